@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and had only the requirements and the plan. They worked concrete cases
+through it and reported only faults they could show. DR-1 to DR-14 are the
+findings of that review. A second review of the plan gave the cases R2-1 to
+R2-5, all of which held for the plan. Every fix is part of the Specification.
+Cycle numbers count SRAM cycles of one bank.
+
+Testbench runs are named by their ``+test=`` argument. Timing runs are at the
+slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 33 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Learns to two buckets of one bank read in cycles 1 and 2. The first
+       loads the pending-write register in cycle 4, a lookup takes cycle 5,
+       and the second decision has nowhere to go.
+     - serious
+     - An operation starts its read only when the pending register is empty
+       and no earlier operation lies between its read and its load.
+     - ``+test=forward_lock``, pipeline model
+   * - DR-2
+     - A lookup reads bucket B in cycle k, the pending write of B drains in
+       k + 1, and the lookup then finds the register empty and returns the old
+       entry after others returned the new one.
+     - serious
+     - A read compares its bucket with the pending register in its own SRAM
+       cycle and carries the hit. A drain clears only the valid bit.
+     - ``+test=forward_lock``, pipeline model
+   * - DR-3
+     - With ``evt_ready`` low, a learn decides with no room for its event and
+       either drops it or holds its bucket locked.
+     - serious
+     - Two event credits per bank, a two-entry event buffer, and a learn
+       starts only with a credit.
+     - ``+test=event_backpressure``
+   * - DR-4
+     - A key learned into bank 1 in ``upper_off`` belongs to bank 5 under the
+       full hash and survives the power-up, later answering with an old MAC.
+     - serious
+     - Setting ``UPPER_EN`` drains and sweeps all eight banks, with the full
+       hash from the start of the sweep.
+     - ``+test=power_cycle``
+   * - DR-5
+     - The 12-bit window start wraps after 409.6 s, so a host that rests
+       430 s after four moves is marked duplicate at its next move.
+     - serious
+     - An aging walk clears the count of every closed window within 1,024
+       ticks, and the window acts as at most 2,048 ticks.
+     - ``+test=aging_wrap``
+   * - DR-6
+     - A CPU read does not fit a 192-bit event, and behind learns it waits for
+       the event path, so a CPU that polls registers first never gets
+       ``reg_ack``.
+     - serious
+     - A CPU slot in each bank ahead of learns, read data on their own return
+       path, one operation outstanding.
+     - ``+test=event_backpressure``
+   * - DR-7
+     - ``pwr_sw_rst_n`` pulsed in mid-traffic clears bank 5's queue while the
+       top still counts its learn credits, and learns then stop in every bank.
+     - serious
+     - The switched reset reloads the credits of banks 4 to 7, holds
+       ``lrn_ready`` low and makes their lookups miss. ``rst_core_n`` also
+       resets the switched domain.
+     - ``+test=reset_switched``, ``+test=reset_core``
+   * - DR-8
+     - One host looked up in every cycle leaves its bank no SRAM cycle, and
+       its full learn queue stops learning in every bank.
+     - serious
+     - A lookup copy answers a repeated bucket and frees the SRAM cycle.
+       Several hot buckets in one bank still starve its learns, which the
+       Interface states.
+     - ``+test=hot_bucket``, pipeline model
+   * - DR-9
+     - ``pwr_clamp`` from the north-west pin to the clamps mid-strip
+       and back to the west registers needs about 940 ps against 0.9 ns.
+     - serious
+     - Two VDD flip-flops beside the clamps synchronize it, so the bound
+       covers about 825 um.
+     - placed timing of ``hrt_top`` (runs/), ``pwr_clamp`` paths
+   * - DR-10
+     - A clock trunk running east from the lookup pins leaves 225 to 405 ps
+       for return segments that need 300 to 400 ps.
+     - serious
+     - A balanced tree with every tap matched to the farthest, and the
+       insertion delay's variation carried in the segment budgets.
+     - placed timing of ``hrt_top`` (runs/), spine segment paths
+   * - DR-11
+     - A grid on M8 and M9 breaks the top's M1 to M7 limit.
+     - serious
+     - The grid runs on M6 and M7, fed at M7 source points under each bump.
+       VDD_SW is the rail to size for.
+     - static IR run of ``hrt_top`` with bump sources
+   * - DR-12
+     - After ``rst_reg_n`` in mid-access, the core finishes the old access and
+       acknowledges the next request, which is never carried out.
+     - serious
+     - The core captures address and data when it sees the request, a new
+       request crosses only after the acknowledge has fallen, and each side's
+       reset returns it to idle without a false acknowledge.
+     - ``+test=reset_reg``
+   * - DR-13
+     - The cell ceiling was stated as twice the estimate, not 1.5 times the
+       locked figure.
+     - minor
+     - No design change. The ceilings are 72,000 cells for a bank and 48,000
+       for the top.
+     - cell counts in runs/
+   * - DR-14
+     - An extra forward stage needs an extra return stage, giving 13 cycles.
+     - minor
+     - The hash moves ahead of the spine head, the latency is 10 cycles, and
+       one reserve cycle is left for each direction.
+     - ``+test=workload``
+   * - R2-1
+     - A lookup reads bucket B as a learn to B loads the pending register. The
+       drain in the next cycle updates the copy, then the lookup's old data
+       fill the copy over it, and repeated lookups of B return the old MAC.
+     - serious
+     - A drain between a lookup read and its copy fill is merged into the
+       fill.
+     - ``+test=forward_lock``
+   * - R2-2
+     - A clearing sweep leaves the lookup copy holding a deleted host, which a
+       repeated lookup then finds. A new learn of that host can leave the key
+       in two ways.
+     - serious
+     - A sweep invalidates the copy until the first SRAM lookup read after it.
+     - ``+test=sweep_copy``
+   * - R2-3
+     - With the event queue full, a switched reset reloads two credits for
+       each of banks 4 to 7 while their old events are still queued, and new
+       events overflow the queue.
+     - serious
+     - At the end of the hold each bank gets two credits less its events
+       still in the queue.
+     - ``+test=reset_switched``
+   * - R2-4
+     - An event stall holds the aging operation behind a learn that waits for
+       a credit. The walk misses the wrap and a host's next move is counted
+       as its fifth.
+     - serious
+     - Aging operations have their own slot ahead of learns and need no event
+       credit.
+     - ``+test=aging_wrap``
+   * - R2-5
+     - A switched reset during the power-up sweep stops it at bucket 100, and
+       nothing restarts it. Random valid bits make buckets full.
+     - serious
+     - A sweep-needed flag per bank on VDD, cleared only by a completed
+       sweep. Flagged banks are swept before learns and lookups reach them.
+     - ``+test=sweep_reset``

@@ -1,0 +1,820 @@
+Specification
+=============
+
+The design is the host-route and MAC binding table of an EVPN border switch,
+in ASAP7 at 1.1 GHz. It holds 8,192 IPv4 or IPv6 hosts in eight banks of four
+ways by 256 buckets. The top level, ``hrt_top``, hashes every lookup to a bank
+and bucket and carries it along a spine under the banks. Each bank is one
+hardened partition, ``hrt_bank``, placed eight times. Banks 4 to 7 and the
+spine segment that serves them sit on the switched supply VDD_SW, which the
+board can turn off in products that need only half the table. Everything else
+is on VDD.
+
+The ports, formats and the outcome of every pair of requests that can meet are
+given in the Interface document. This document says how the block produces
+them, and derives its floorplans, budgets and margins.
+
+Function
+--------
+
+- Lookups. One lookup per ``clk_core`` cycle, with no back-pressure, answered
+  10 cycles later with hit, MAC, adjacency index and duplicate flag.
+- Learns. A learn reads its bucket, rejects a lower sequence number as stale,
+  takes a higher one as a move, counts moves within a window set by register
+  (180 s in service), marks the key duplicate at the fifth move in a window,
+  and writes back. Each learn gives at most one event to the CPU.
+- Table access. The CPU reads, writes and deletes single entries through
+  registers on ``clk_reg``.
+- Clearing. The table is cleared by a sweep after reset, on command, and
+  whenever the upper half comes up.
+- Upper half. With ``UPPER_EN`` clear, keys hash to banks 0 to 3 only and
+  banks 4 to 7 can be powered down.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Levels
+     - ``hrt_top`` (top), ``hrt_bank`` (partition)
+   * - Clocks
+     - ``clk_core`` 1.1 GHz (909 ps), ``clk_reg`` 250 MHz, asynchronous
+   * - Modes, at both levels
+     - ``all_on``, ``upper_off``, ``scan_shift`` (both clocks at 10 ns, both
+       rails up)
+   * - Resets
+     - ``rst_core_n``, ``rst_reg_n``, ``pwr_sw_rst_n``
+   * - Sizing parameter
+     - ``LEARN_QUEUE_DEPTH``, 4 to 8, set to 6
+   * - Bench figures
+     - ``FIGURE lookup_rate``, ``FIGURE learn_rate``,
+       ``FIGURE lookup_latency``
+
+A bank's constraints do not depend on the chip mode, so its ``upper_off`` mode
+reads the same clocks and budgets as ``all_on``. It is kept so that both
+levels report all three modes.
+
+Entry
+-----
+
+An entry is 256 bits: the key (IPv6 flag, VRF, address, 141 bits), MAC,
+adjacency index, 32-bit mobility sequence number, 3-bit move count, 12-bit
+window start in ticks, and the valid and duplicate flags. The bit positions
+are in Interface, section Entry and learn word. Way *w* of a bank is held in
+SRAM macros 2\ *w* (entry bits [127:0]) and 2\ *w* + 1 (bits [255:128]), both
+written in the same cycle, so a bucket is one address in all eight macros and
+one read returns its four ways (1,024 bits).
+
+The SRAMs are used only through the wrapper ``hrt_sram_256x128``. The kit's
+model of ``fakeram_256x128`` ORs a write into the old word and reads X after a
+cycle without chip enable, so the project uses its own model of the macro and
+the RTL captures read data only in the cycle after a read.
+
+Hash
+----
+
+The key is hashed with CRC-32C (polynomial 0x1EDC6F41), not reflected, with
+an initial value of 0 and no final XOR. The key is fed one bit per step from
+bit 140 down to bit 0:
+
+.. code-block:: text
+
+   crc = 0
+   for i = 140 downto 0:
+       feedback = crc[31] xor key[i]
+       crc = (crc << 1) mod 2^32
+       if feedback: crc = crc xor 0x1EDC6F41
+   hash   = crc[10:0]
+   bank   = hash[10:8]
+   bucket = hash[7:0]
+
+While the upper half is not in use, bank bit 2 is forced to 0. The bank is
+masked where it is used, at the spine head for lookups and at dispatch for
+learns, so a learn takes the mask in force when it is dispatched. Lookups and
+learns each have their own hash unit, which the RTL unrolls into an XOR tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 20 16 16
+
+   * - Key (IPv6 flag, VRF, address)
+     - CRC
+     - Bank
+     - Bucket
+   * - 0, 0x001, 10.0.0.1 (0x0A000001)
+     - 0xBACB4C9D
+     - 4
+     - 157
+   * - 1, 0xABC, 2001:db8::1
+     - 0xC59A4F13
+     - 7
+     - 19
+
+Lookup pipeline
+---------------
+
+A lookup sampled at edge 1 leaves its result in the output register at edge
+10. The hash is computed between the input register and the spine head, so the
+bank sees the lookup at edge 3 (banks 0 to 3) or 4 (banks 4 to 7). The near
+and far paths are equalized to the same length, so every lookup takes 10
+cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Edge
+     - Register
+     - Place
+   * - 1
+     - lookup input register
+     - spine band, by the lookup pins
+   * - 2
+     - spine head (bank one-hot, bucket, key)
+     - west end of the spine
+   * - 3
+     - bank input register of banks 0 to 3, forward register F1
+     - banks 0 to 3, F1 just east of the domain boundary
+   * - 4
+     - bank input register of banks 4 to 7
+     - banks 4 to 7
+   * - input + 1
+     - SRAM read
+     - bank
+   * - input + 2
+     - read-data register (1,024 bits)
+     - bank channels
+   * - input + 3
+     - bank output register (edge 6 near, 7 far)
+     - bank south edge
+   * - 7, 8, 9
+     - near return R0n, then equalizing stages EQ1 and EQ2
+     - west end
+   * - 8, 9
+     - far return R1, then R0f after the clamps
+     - R1 east of the boundary on VDD_SW, R0f at the west end on VDD
+   * - 10
+     - OR of near and far, result output register
+     - by the result pins
+
+Only one bank answers a lookup and an idle bank drives zero, so the merge is
+an OR. ``res_valid`` is ``lkp_valid`` delayed by ten registers at the west end.
+The requirement allows 12 cycles, which leaves one reserve cycle for each
+direction of the spine. A segment that needs an extra stage has a return twin
+of the same length, so both directions spend their reserve together.
+
+Spine
+-----
+
+The spine carries one forward word from the head and one return word per
+segment. ``u_seg_lo`` (VDD) taps banks 0 to 3 directly from the head.
+``u_seg_hi`` (VDD_SW) registers the head in F1 and taps banks 4 to 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Word
+     - Contents
+   * - Forward (about 475 bits)
+     - lookup: valid per bank, bucket, key. Operation: valid per bank, kind,
+       bucket, way, 256-bit data. Event credit per bank, event slot per bank,
+       tick, tick count, window.
+   * - Return, per segment (338 bits)
+     - result (68 bits), event valid and word, CPU beat valid and data,
+       and per-bank ``lrn_pop``, ``idle`` and ``sweep_done`` in 8-bit lanes
+       at their bank's bit
+
+Each segment ORs its four banks' outputs into its return word. The near word
+passes R0n, EQ1 and EQ2. The far word passes R1 on VDD_SW, the clamps and R0f
+on VDD. Both are ORed at edge 10 into the result output register and into the
+consumers of events, CPU beats and credits.
+
+The event slot is a one-hot that rotates over the eight banks, one bank per
+cycle and always, whether or not a bank has an event. Every bank has the same
+round trip from the head to the merge, so two events never reach the merge in
+the same cycle.
+
+Bank
+----
+
+A bank holds eight SRAMs, the learn queue, a one-entry CPU slot, an aging
+slot, the port arbiter, the read-data register, the lookup copy, the two-cycle
+learn decision and the pending-write register. Its ports are registered at its
+south edge.
+
+Arbitration
+~~~~~~~~~~~
+
+The SRAMs serve one operation per cycle, in this priority:
+
+#. sweep write
+#. lookup read, unless answered from the lookup copy
+#. pending-write drain
+#. CPU operation
+#. aging operation
+#. learn
+
+Lookups never wait, because their latency is fixed. A CPU operation, an aging
+operation or a learn starts its read only when the pending-write register is
+empty, no earlier operation of the bank lies between its read and its load of
+that register, and, for a learn, the bank holds an event credit. Its decision
+can then always complete (Design review, DR-1). The learn at the head of the
+queue holds no lock while it waits.
+
+Read-modify-write
+~~~~~~~~~~~~~~~~~
+
+For an operation that reads in cycle *r*:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Work
+   * - *r*
+     - SRAM read. The bucket is compared with the pending-write register and
+       the hit, way and entry travel with the data.
+   * - *r* + 1
+     - read data registered (1,024 bits)
+   * - *r* + 2
+     - decision cycle 1: forward applied, four key compares, window age
+   * - *r* + 3
+     - decision cycle 2: sequence compare, new entry and write enables, event.
+       The pending-write register is loaded at the end of the cycle.
+
+The bucket is locked from *r* to *r* + 3, four cycles within the bound of five.
+A drain writes the pending entry into both macros of its way in a free cycle
+and clears only the valid bit, so a read made in the cycle before still
+carries the entry (DR-2). Because the start rule keeps the pending register
+empty at every operation's read, only lookups ever take the forward. No load
+follows a drain within three cycles, so the pending data stay stable for that
+time.
+
+Lookup copy
+~~~~~~~~~~~
+
+The bank keeps the bucket and 1,024 bits of its last SRAM lookup read. A
+lookup of that bucket is answered from the copy, with the forward applied,
+and leaves its SRAM cycle to the drain, the CPU, aging or a learn. One host
+looked up in every cycle therefore does not stop learning (DR-8). The copy is
+kept current by these rules:
+
+- Each drain of the copy's bucket writes that way of the copy.
+- A drain of bucket *B* between an SRAM lookup read of *B* and the copy fill
+  from that read is merged into the fill, from the pending data that the
+  drain left in place. Without this the fill would overwrite the drain's
+  update with old data, and nothing would correct it (Design review, R2-1).
+- A sweep invalidates the copy when it starts. The copy stays invalid until
+  the first SRAM lookup read after the sweep has ended (Design review, R2-2).
+
+Several hot buckets in one bank still leave no free cycle. What learns then
+see is stated in Interface, section Requests that meet.
+
+Queues, slots and events
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Learn queue. ``LEARN_QUEUE_DEPTH`` entries, fed only by learns, in order.
+  ``lrn_pop`` pulses when a learn leaves the queue to start its read.
+- CPU slot. One entry, served ahead of aging and learns. The bank answers
+  every CPU operation with four beats of the entry as read before it, with
+  the forward applied, and sends the beats only after the operation's
+  pending-write load.
+- Aging slot. One operation, armed by the aging walk.
+- Event credits. The bank's count resets to 0, rises by one per credit pulse,
+  falls by one when a learn starts, and rises again when a decision gives no
+  event.
+- Event buffer. Two entries. A decision that gives an event writes it in the
+  cycle that loads the pending register. The oldest event leaves in the
+  bank's slot.
+
+Learn decision and mobility
+---------------------------
+
+The decision follows the outcome table in Interface, section Learns. Its
+first cycle applies the forward, compares the 141-bit key with the four ways
+and computes for each way whether the window is closed. Its second cycle
+compares the 32-bit sequence numbers, picks the matched or lowest free way,
+builds the new entry, the write enables and the event.
+
+We settled these points:
+
+- Sequence numbers are compared as unsigned values without wrap. The senders
+  of learns own the sequence space.
+- When more than one valid way holds the key, the lowest way is taken, by
+  learns and lookups alike. Only CPU writes can make such a bucket.
+- The window is closed when the move count is 0 or the age reaches the
+  window. A new entry has count 0, so its first move always opens a window
+  with count 1, and the fifth move inside that window sets the duplicate
+  flag. With a window of 0 every window is closed and no key is marked
+  duplicate.
+- The count reported in STALE and REFRESH events is 0 when the window is
+  closed. This makes every event independent of when the aging walk last
+  visited the entry.
+- The duplicate flag is never cleared by learns or by aging.
+
+The learn pipeline and the per-key learn rules are model-checked (Model
+checking).
+
+Aging walk
+----------
+
+The window start is a 12-bit tick count, which wraps every 4,096 ticks
+(409.6 s at the 100 ms tick). The age of an entry, (*now* - window start) mod
+4096, equals its true age only while the true age stays below 4,096. The
+aging walk keeps it there by clearing the move count of every entry whose
+window has closed, before the age can wrap (DR-5).
+
+- The walk is bank-local. On each tick pulse the bank's walker, if it has no
+  operation armed, arms one aging operation for its next position, a
+  (bucket, way) pair. There are 1,024 positions, so every entry is visited
+  once every 1,024 ticks.
+- The operation has its own slot, ahead of learns, and needs no event
+  credit, so an event stall does not hold it up (Design review, R2-4). It
+  reads the bucket like a learn. If the way is valid with a count above 0
+  and a closed window, it writes count 0 and keeps the window start.
+  Otherwise it writes nothing. It gives no event.
+- The pointer advances when the operation completes. An operation that has
+  not started by the next tick stays armed, and that tick arms nothing.
+
+The walk keeps its period while every aging operation completes within the
+tick that armed it, and it then cannot alias. ``WINDOW`` acts as at most
+2,048, so an entry that is not cleared at a visit has an age of at most 2,047.
+Its next visit comes at most 1,024 ticks later, at an age of at most 3,071,
+which is below 4,096. That visit sees the true age and clears the count if the
+window has closed, and any learn between the two visits also sees the true
+age. The walk can therefore fall behind by up to 1,024 ticks in one round
+before an age wraps. A switched reset alone restarts the pointer of banks 4
+to 7 at 0, which can delay one visit by up to 1,023 ticks and stays inside
+that margin.
+
+Apart from a few cycles behind a CPU operation or a drain, only two things
+can hold an aging operation past its tick. A sweep lasts 256 cycles, and
+lookups of several hot buckets can take every SRAM cycle of a bank. With the
+default tick of 110,000,000 cycles, only the second can last 1,024 ticks
+(102 s), and then that bank's move counts can alias. This is part of the
+outcome stated for DR-8. ``TICK_DIVIDER`` values from 1 to 7 act as 8,
+so that an aging operation and its drain fit between ticks and an idle bank
+is seen idle between them.
+
+Top control
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Unit
+     - Work
+   * - lookup ingress
+     - input register, hash, bank mask, spine head
+   * - learn dispatch
+     - learn input, hash, learn and event credits, CPU table operations,
+       sweep commands, tick
+   * - spine segments
+     - ``u_seg_lo`` and ``u_seg_hi``: forward register, taps, return OR
+   * - clamps
+     - one kit AND cell on VDD per westward bit of ``u_seg_hi`` and per
+       switched scan output
+   * - result path
+     - equalization, merge, output register
+   * - event queue
+     - 16 entries of 192 bits on VDD
+   * - register block
+     - handshake on ``clk_reg``, configuration, status and table-access
+       registers on ``clk_core``
+   * - power control
+     - mode state, sweep-needed flags, drain, switched clock gate, switched
+       reset and hold
+
+Learn dispatch
+~~~~~~~~~~~~~~
+
+Learns enter a two-entry skid buffer, whose room drives the registered
+``lrn_ready``, then a hash stage and the dispatch head. The head learn is sent
+when learns are allowed and its bank, under the mask in force, has a learn
+credit. The top keeps ``LEARN_QUEUE_DEPTH`` learn credits per bank, takes one
+per learn sent and gets one back per ``lrn_pop``. Learns leave in order, so a
+learn that waits stops those behind it. Learns are not allowed while the core
+is in reset, while a bank in use has its sweep-needed flag set, during a mode
+transition, or while the switched reset or its hold is in force with the upper
+half in use. A pending CPU table operation is sent ahead of the head learn.
+
+Event credits
+~~~~~~~~~~~~~
+
+For each bank the top keeps ``owed``, the credits still to be sent (reset to
+2), and ``queued``, the bank's events in the event queue. While ``owed`` is
+above 0 and the bank is out of reset, one credit pulse per cycle goes to the
+bank. Credits go to banks 4 to 7 only while the switched clock runs, because
+a pulse sent to a stopped bank would be lost. Each event taken at ``evt_``
+adds one to ``owed`` of its bank. So for every bank, ``owed``, the bank's own
+credits, its buffered events, its events on the spine and ``queued`` add up to
+2, and eight banks never hold more than the queue's 16 entries (DR-3).
+
+A switched reset loses the credits, buffered events and in-flight events of
+banks 4 to 7, but not their events already in the queue. At the end of the
+hold the top sets ``owed`` to 2 - ``queued`` for each of them. By then every
+event that had passed the clamps has reached the queue, so the sum is 2 again.
+Reloading 2 instead would let eight new events into a full queue (Design
+review, R2-3).
+
+Table operations
+~~~~~~~~~~~~~~~~
+
+A ``TABLE_CONTROL`` write starts one operation, captures ``TABLE_DATA`` for a
+write, and sets busy. Dispatch sends it ahead of learns, the bank serves it
+from its CPU slot ahead of learns, and its four beats return on their own lanes
+of the return word. The fourth beat fills ``TABLE_DATA`` for a read and clears
+busy. One operation is outstanding at a time, so neither path needs
+back-pressure, and a CPU that polls the registers before reading events never
+deadlocks (DR-6). Banks 4 to 7 are in use for table operations in UP_SWEEP and
+UPPER_ON while the switched reset is not in force. An operation to a bank not
+in use ends at once with error 1, and so does one with operation code 3.
+One to a bank whose sweep-needed flag is set is held in dispatch until that
+flag clears. One in flight to banks 4 to 7 when the switched reset takes hold
+ends with error 1.
+
+Sweep-needed flags
+~~~~~~~~~~~~~~~~~~
+
+Each bank has a sweep-needed flag on VDD. A flag is cleared only by its bank's
+``sweep_done``, so a sweep cut short by any reset is run again from the start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - Flags set
+   * - ``rst_core_n``
+     - all eight
+   * - ``UPPER_EN`` set
+     - all eight (DR-4)
+   * - ``CLEAR`` written
+     - banks in use
+   * - drain for power-down complete
+     - banks 4 to 7
+
+A flagged bank in use is sent a SWEEP once it reports ``idle``. While any bank
+in use is flagged, learns are not allowed. A lookup of a flagged bank is
+dropped at the spine head, so it returns a miss without reaching the bank.
+This covers the time before a bank's sweep starts, when its SRAMs may still
+hold entries from before the clearing or random data after power-up (Design
+review, R2-5).
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - State
+     - Mask
+     - Action and exit
+   * - UPPER_OFF
+     - 011
+     - Four banks in use. Leaves for UP_DRAIN when ``UPPER_EN`` is 1.
+   * - UP_DRAIN
+     - 011
+     - Dispatch stopped, flags of all eight banks set. Waits until all eight
+       banks report ``idle`` and the top holds all their learn credits.
+   * - UP_SWEEP
+     - 111
+     - Full hash from here. Sweeps all eight banks, then UPPER_ON.
+   * - UPPER_ON
+     - 111
+     - Eight banks in use. Leaves for DOWN_DRAIN when ``UPPER_EN`` is 0.
+   * - DOWN_DRAIN
+     - 111
+     - Dispatch stopped. Waits until banks 4 to 7 report ``idle`` and their
+       learn credits are back, then sets their flags, takes mask 011 and goes
+       to UPPER_OFF.
+
+A bank in reset or behind an asserted clamp never reports ``idle``, so
+UP_DRAIN also waits for the end of the power-up sequence if software sets
+``UPPER_EN`` early. ``UPPER_EN`` is examined only in UPPER_OFF and UPPER_ON,
+so a transition always runs to its end. ``pwr_drained`` is a register that is
+1 in UPPER_OFF while the switched clock is stopped.
+
+Tick
+~~~~
+
+A counter divides ``clk_core`` by ``TICK_DIVIDER`` and pulses ``tick``, and the
+12-bit ``tick_now`` counts the pulses and wraps. Both travel in the forward
+word with the window, so every bank ages and decides with the same time.
+
+Switched domain and power sequence
+----------------------------------
+
+The switched domain holds ``u_bank_4`` to ``u_bank_7`` and ``u_seg_hi``. Their
+outputs enter VDD logic only through the clamps, which sit just west of the
+domain boundary, mid-strip. No VDD cell reads a switched net before a clamp.
+A clamp is ``hrt_clamp``, a wrapper around the instantiated kit cell
+``AND2x2_ASAP7_75t_R``, whose other input is the inverse of the synchronized
+clamp. There are 343 of them, for the 338 bits of the far return word and the
+five switched scan outputs. ``pwr_clamp`` is synchronized by two VDD
+flip-flops on ``clk_core`` beside the clamps, which reset to the clamped state
+(DR-9).
+
+The switched reset of ``u_seg_hi`` and banks 4 to 7 is the OR of the core
+reset, the synchronized ``pwr_sw_rst_n`` and a 16-cycle hold. The hold starts
+when both of the others have ended, and it clocks the switched domain with
+the reset still asserted, so that its synchronous resets act. The switched
+clock runs in every mode state other than UPPER_OFF. In UPPER_OFF it runs only
+during the hold, so no clock edge reaches the domain while ``pwr_sw_rst_n`` is
+held, and so none while VDD_SW is off.
+
+The sequence and its minimum times are in Interface, section Power control.
+They are derived as follows.
+
+- Clamp before reset. ``pwr_clamp`` is sampled up to one cycle after it
+  changes and passes two flip-flops, so the clamps hold at most three cycles
+  after the pin. Four cycles leave one cycle of margin. The clamps must hold
+  before ``pwr_sw_rst_n`` so that no reset-time value reaches VDD logic, and
+  ``pwr_sw_rst_n`` must be low before VDD_SW starts to fall so that the
+  domain powers up in reset.
+- Reset release before clamp release. The release of ``pwr_sw_rst_n`` takes
+  up to three cycles through its synchronizer, then the 16-cycle hold runs,
+  and a bank registers its reset once more, about 20 cycles in all. 24
+  cycles leave four cycles of margin, after which every switched output is
+  at its reset value of 0 when the clamps open.
+- Clamp release before ``UPPER_EN``. The four cycles cover the clamp
+  synchronizer. The block does not depend on it, because UP_DRAIN waits for
+  banks 4 to 7 to report ``idle`` through open clamps.
+
+Setting ``UPPER_EN`` stops dispatch, drains all eight banks and sweeps all
+eight, with the full hash in force from the start of the sweep. Entries
+learned in banks 0 to 3 while the upper half was off belong to banks 4 to 7
+under the full hash, so they must not survive (DR-4). Going from eight banks
+to four keeps banks 0 to 3. The UPF names the two domains, their supplies and
+the clamp strategy. There is no on-chip power switch, because the board
+switches VDD_SW.
+
+Clocking
+--------
+
+- ``clk_core`` is a balanced tree over the whole strip. Every tap, gated or
+  not, and the clock pin of every bank are matched to the farthest one. An
+  east-running trunk would lend skew against every westward segment (DR-10).
+  The on-chip variation of the insertion delay, about 90 ps (2 x 5% of the
+  insertion), is taken out of the segment budgets.
+- The switched clock comes from ``hrt_clock_gate``, an integrated clock gate
+  on VDD beside the domain boundary. Its delay is part of the balanced tree,
+  so the gated taps match the ungated ones. ``scan_mode`` forces it open.
+- ``clk_reg`` enters at the west end of the north edge and serves only the
+  register side of the handshake.
+- Port registers sit next to their pins, and skew at port registers is
+  reported.
+- Crossings are the register handshake, the three resets and ``pwr_clamp``.
+  Each crossing and asynchronous input has a ``set_max_delay`` of at most
+  0.9 ns and a ``set_false_path -hold``. ``pwr_drained`` leaves a
+  ``clk_core`` register.
+
+Register handshake
+~~~~~~~~~~~~~~~~~~
+
+The ``clk_reg`` side registers the host request and forwards it to the core as
+a level through a two-flip-flop synchronizer. The core side captures address
+and data when it sees the level, performs the access and raises its own
+acknowledge level, which the ``clk_reg`` side synchronizes and turns into
+``reg_ack``. After the host drops ``reg_req`` the ``clk_reg`` side drops its
+request level, the core drops its acknowledge, and ``reg_ack`` falls once the
+synchronized acknowledge has fallen. A new request is forwarded only then, so
+the core never acknowledges a request it has not seen (DR-12). Address and
+data are stable whenever the core samples them, so they cross without their
+own synchronizers.
+
+Resets
+------
+
+Every flip-flop has a synchronous reset or none, because ASAP7's scan
+flip-flops have no asynchronous reset. Each reset pin is synchronized by two
+flip-flops into its own domain. No port accepts a transfer while the logic
+behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Action when asserted alone
+   * - ``rst_core_n``
+     - Resets all ``clk_core`` logic on both rails, the switched domain
+       included, and the registers. Sets every sweep-needed flag, so banks 0
+       to 3 are swept at once and the table is empty. The core half of the
+       handshake returns to idle and stays in recovery for 32 cycles after
+       the reset, ignoring requests. It shows this on a level that the
+       ``clk_reg`` side synchronizes. The ``clk_reg`` side then drops its
+       request level and, once the core's level falls, forwards again a host
+       request that has not been acknowledged, so no access is lost or
+       doubled.
+   * - ``rst_reg_n``
+     - Returns the ``clk_reg`` half of the handshake to idle without a false
+       acknowledge. The core half finishes its access when the request level
+       falls. Registers and table are untouched. A host request held across
+       the reset is served after it.
+   * - ``pwr_sw_rst_n``
+     - Resets ``u_seg_hi`` and banks 4 to 7 through the hold, and the top's
+       state for them. The SRAMs keep their contents. At the end of the hold
+       the top reloads their learn credits to ``LEARN_QUEUE_DEPTH``, after
+       every ``lrn_pop`` already past the clamps has arrived, and sets their
+       event credits as described under Event credits. With the upper half
+       in use, learns are not allowed and lookups to banks 4 to 7 are
+       dropped at the spine head until the hold ends (DR-7). Flagged banks 4
+       to 7 are swept again.
+
+The bank registers its reset once before use, to keep the reset path inside
+one cycle over the strip.
+
+Scan
+----
+
+``scan_mode`` is static and ``scan_en`` selects shift. A bank has four
+chains, and its RTL declares the scan ports and ties ``scan_out`` low, since
+the flow stitches the chains. At the top, chains are formed per rail and per
+clock, 11 in all (Interface, section Test).
+
+- Chain *k* of banks 0 to 3 runs in series through the four banks as top
+  chain *k*, and chain *k* of banks 4 to 7 as top chain 4 + *k*.
+- The top's own logic forms chain 8 (VDD, ``clk_core``), chain 9 (VDD_SW,
+  ``u_seg_hi``) and chain 10 (``clk_reg``).
+- No chain crosses a rail or a clock domain, and none ends on the first stage
+  of a synchronizer. Synchronizer flip-flops, the clamp synchronizer
+  included, are left out of the chains.
+- Outputs of chains 4 to 7 and 9 pass the clamps, which are open in
+  ``scan_shift`` because both rails are up.
+- ``scan_mode`` opens the switched clock gate and makes the internal resets
+  follow their pins.
+
+Floorplans
+----------
+
+Bank floorplan
+~~~~~~~~~~~~~~
+
+The bank is about 145 by 203 um, 1.4 times as tall as wide, at 54%
+utilization, on M1 to M5. The eight SRAMs stand upright in four columns of
+two, from west to east: a mirrored column, channel A, a column, a mirrored
+column, channel B, a column. The macros' pins are on one long edge, so each
+column faces its channel and the middle two columns stand back to back.
+Channel A serves ways 0 and 1 and channel B ways 2 and 3. The SRAMs fill the
+north 168 um.
+
+- Each channel holds the read-data registers, the lookup copy and the key
+  compares of its two ways, next to the macro pins that feed them.
+- The south band holds the port registers, the learn queue, the slots, the
+  arbiter, the second decision cycle and the pending-write register.
+- All signal pins are on the south edge, on M5.
+- Supply straps run on M5, across the SRAMs' M4 supply pins.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top is about 1,450 by 242 um, six times as long as tall, on M1 to M7.
+
+- The banks stand in one row along the north part, bank 0 at the west, with
+  plain channels of 7 um between them.
+- A spine band of 35 um runs under them along the south edge and holds the
+  spine registers, their repeaters and the clamps.
+- The west block, about 240 um wide, holds the ingress, dispatch, result
+  path, event queue, register block and power control.
+- The switched region is the whole strip east of the middle of the channel
+  between banks 3 and 4. It is a voltage area whose rows, taps, fill, clock
+  and repair buffers are connected to VDD_SW by script and counted.
+- The clamps, the clamp synchronizer and the switched clock gate sit just
+  west of the boundary. F1 and R1 sit just east of it.
+- Lookup, result, learn and event pins and ``clk_core`` lie on the west third
+  of the south edge. Register, power-control, reset, scan and ``clk_reg``
+  pins lie at the west end of the north edge.
+
+Bumps sit on a 50 um grid, alternating VDD and VSS. Over banks 4 to 7 every
+other VDD site is VDD_SW. The top's grid runs on M6 and M7, dense over the
+SRAM part of the banks, and joins the banks' M5 pins from M6. It is fed at the
+bump sites, which the sign-off configuration lists as several M7 source
+points under each bump (DR-11). VDD_SW has the fewest bumps, about 15 against
+about 60 for VDD, and binds.
+
+Sizes and margins
+-----------------
+
+Figures that rest on the typical-only SRAM model (macro timing and power) or
+on the review's repeater figure are estimates and are marked (est.).
+
+Bank outline
+~~~~~~~~~~~~
+
+- Macros: 8 x 16.72 x 84 um = 11,236 um2.
+- Cells: about 4,500 um2 (est.), for the cell estimate below.
+- Core area at 54%: (11,236 + 4,500) / 0.54 = 29,141 um2. Utilization counts
+  macro and cell area against the core.
+- At 1.4:1 the width is the square root of 29,141 / 1.4, or 144.3 um, rounded
+  to 145 um. The height is 203 um, the area 29,435 um2 and the utilization
+  53.5%.
+- Width: four columns take 66.9 um, leaving about 34 um for each channel and
+  10 um for halos.
+- Height: two macros take 168 um, leaving a 35 um south band.
+- Pins: 457 inputs and 333 outputs, 790 in all. The M5 pitch is 48 nm, so at
+  every other track they take 76 um of the 145 um south edge.
+
+Top strip
+~~~~~~~~~
+
+- Height: 203 um of bank, 35 um of spine band and 4 um of edge margin, 242 um.
+- Length: six heights, 1,452 um. Eight banks take 1,160 um and seven 7 um
+  channels 49 um, which leaves 240 um for the west block and 3 um of edge
+  margin.
+- Channels stay under the 10 um limit with 3 um to spare, which the voltage
+  area's boundary between banks 3 and 4 may use.
+- Signal pins on the south edge: 664 on the 483 um west third.
+
+Spine segments
+~~~~~~~~~~~~~~
+
+With the west edge of bank *k* at x = 240 + 152\ *k* um, its pins centred on
+its south edge, the spine head at x = 240 um and F1 and R1 at about 860 um,
+the longest segments are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Segment
+     - Length
+     - Wire delay (est.)
+   * - spine head to F1
+     - 620 um
+     - 300 ps
+   * - spine head to bank 3
+     - 528 um
+     - 255 ps
+   * - F1 to bank 7, bank 7 to R1
+     - 516 um
+     - 250 ps
+   * - R1 through the clamps to R0f
+     - 620 um
+     - 300 ps
+   * - bank 3 to R0n
+     - 528 um
+     - 255 ps
+
+The wire delay is 0.48 ps/um on repeated RVT M6 wire, from the review's
+figure of 680 ps over 1,425 um. The bank's constraints give the top's wiring
+about 600 ps of the 909 ps cycle. From it come the clock's insertion-delay
+variation (90 ps), clock-to-output and setup (about 60 ps, est.) and the
+fan-out to four taps and F1 (about 40 ps, est.). That leaves about 410 ps for
+wire, above the 300 ps that the longest segment needs. The 27 ps uncertainty
+comes out of the bank's own share.
+
+The ``pwr_clamp`` input runs about 825 um from its pin to the synchronizer,
+about 400 ps (est.) against its 0.9 ns bound. From the synchronizer, the
+clamp enable fans out to 343 clamps and the far return crosses 620 um to R0f,
+an ordinary one-cycle path.
+
+Spine tracks
+~~~~~~~~~~~~
+
+West of the boundary the band carries the forward word and both return words,
+about 1,150 signals, and east of it about 810. A 35 um band has 729 M4 tracks
+and 547 M6 tracks, so the west half would fill 90% of them. We therefore also
+route the spine on M6 over the south 35 um of each bank, where the grid is
+kept at its widest pitch. This gives about 1,820 tracks, 63% used west of the
+boundary.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+Drop is linear in current, so 3% at 1.25 times the workload's peak power is
+2.4% at that power. The top gets 1.8% and a bank 0.6%, on each rail. Each
+SRAM is counted at 2.5 mW on top of its Liberty power, so a bank carries
+20 mW of SRAM power and each rail 80 mW (est.). VDD_SW, with the fewest bumps,
+is the rail to size the grid for.
+
+Cells
+~~~~~
+
+- Estimates: about 24,000 cells a bank and 16,000 for the top, 208,000 placed
+  cells in all. A step of ``LEARN_QUEUE_DEPTH`` moves a bank by about 600
+  cells.
+- The top's estimate rests on about 7,400 flip-flops, of which the event
+  queue takes 3,072 and the spine registers about 2,640, plus the two hash
+  units and the spine repeaters.
+- The specification's cell limits are 48,000 for a bank and 32,000 for the
+  top. Sign-off allows 1.5 times these, so the ceilings are 72,000 and 48,000
+  cells (DR-13).
+- SLVT stays at or below 35% of cells. RVT is the base flavour, and LVT and
+  SLVT are used only where slack needs them.
+
+Verification
+------------
+
+A SystemVerilog reference model of the table and a self-checking top-level
+testbench, written from this document and the Interface document by someone
+other than the RTL's author, check every result and event. The workload run
+presents a lookup in every cycle with learns spread over the banks and prints
+``FIGURE lookup_rate``, ``FIGURE learn_rate`` and ``FIGURE lookup_latency``.
+The tests and runs that cover each review finding are listed in the Design
+review.
