@@ -1,0 +1,212 @@
+// Learn dispatch: learn and event credits, table operations, sweeps and the operation half of the spine head.
+module hrt_dispatch (
+  input  logic           clk,
+  input  logic           rst,
+  input  logic           scan_mode,
+
+  // LEARN PORT
+  input  logic           lrn_valid,
+  output logic           lrn_ready,
+  input  logic [255:0]   lrn_data,
+  output logic           learn_accepted,
+
+  // POWER CONTROL
+  input  logic           upper_active,
+  input  logic           learn_open,
+  input  logic           upper_credit_open,
+  input  logic           sw_rst,
+  input  logic [7:0]     bank_in_use,
+  input  logic [7:0]     table_hold,
+  input  logic [7:0]     sweep_command,
+  output logic [7:0]     learn_credit_full,
+  output logic [7:0]     table_outstanding,
+
+  // RETURN WORD
+  input  logic [7:0]     bank_lrn_pop,
+  input  logic           cpu_valid,
+  input  logic [63:0]    cpu_data,
+
+  // EVENT QUEUE
+  input  logic           event_push,
+  input  logic [2:0]     event_push_bank,
+  input  logic           event_pop,
+  input  logic [2:0]     event_pop_bank,
+
+  // TABLE ACCESS
+  input  logic           table_start,
+  input  logic [1:0]     table_op,
+  input  logic [2:0]     table_bank,
+  input  logic [7:0]     table_bucket,
+  input  logic [1:0]     table_way,
+  input  logic [255:0]   table_wdata,
+  output logic           table_done,
+  output logic           table_error,
+  output logic [255:0]   table_rdata,
+
+  // SPINE HEAD
+  output logic [7:0]     head_op_valid,
+  output logic [2:0]     head_op_kind,
+  output logic [7:0]     head_op_bucket,
+  output logic [1:0]     head_op_way,
+  output logic [255:0]   head_op_data,
+  output logic [7:0]     head_evt_credit,
+  output logic [7:0]     head_evt_slot
+);
+
+  localparam int DEPTH = hrt_pkg::LEARN_QUEUE_DEPTH;
+  localparam int CREDITS = hrt_pkg::EVENT_CREDITS;
+
+  logic          learn_valid;
+  logic [10:0]   learn_hash;
+  logic [238:0]  learn_data;
+  logic [2:0]    learn_bank;
+  logic          learn_credit_ok;
+  logic          learn_go;
+  logic          table_request;
+  logic [2:0]    table_kind;
+  logic          table_go;
+  logic          sweep_go;
+
+  logic [7:0]      learn_sent;       // one-hot bank of this cycle's learn
+  logic [7:0]      event_in;         // one-hot bank of an event entering the queue
+  logic [7:0]      event_out;        // one-hot bank of an event popped at the port
+  logic [7:0][3:0] learn_credit_q;
+  logic [7:0][3:0] learn_credit_next;
+  logic [7:0][1:0] owed_q;
+  logic [7:0][1:0] owed_next;
+  logic [7:0][1:0] queued_q;
+  logic [7:0][1:0] queued_next;
+  logic [7:0]      credit_allowed;
+  logic [7:0]      credit_send;
+
+  // LEARN INPUT
+  hrt_learn_input u_learn_input (
+    .clk            (clk),
+    .rst            (rst),
+    .scan_mode      (scan_mode),
+    .port_open      (learn_open),
+    .lrn_valid      (lrn_valid),
+    .lrn_ready      (lrn_ready),
+    .lrn_data       (lrn_data),
+    .learn_accepted (learn_accepted),
+    .head_valid     (learn_valid),
+    .head_hash      (learn_hash),
+    .head_data      (learn_data),
+    .head_take      (learn_go)
+  );
+
+  // TABLE OPERATION
+  hrt_table_op u_table_op (
+    .clk              (clk),
+    .rst              (rst),
+    .scan_mode        (scan_mode),
+    .sw_rst           (sw_rst),
+    .table_start      (table_start),
+    .table_op         (table_op),
+    .table_bank       (table_bank),
+    .table_done       (table_done),
+    .table_error      (table_error),
+    .table_rdata      (table_rdata),
+    .bank_in_use      (bank_in_use),
+    .table_hold       (table_hold),
+    .request          (table_request),
+    .request_kind     (table_kind),
+    .grant            (table_go),
+    .outstanding_next (table_outstanding),
+    .cpu_valid        (cpu_valid),
+    .cpu_data         (cpu_data)
+  );
+
+  // OPERATION SELECT
+  // One operation per cycle: a sweep, then a table operation, then the head learn.
+  assign learn_bank = {learn_hash[10] & upper_active, learn_hash[9:8]};
+  assign sweep_go = |sweep_command;
+  assign table_go = table_request & ~sweep_go;
+  assign learn_credit_ok = learn_credit_q[learn_bank] != '0;
+  assign learn_go = learn_valid & learn_open & learn_credit_ok & ~sweep_go & ~table_request;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      head_op_valid <= '0;
+    else if (sweep_go)
+      head_op_valid <= sweep_command;
+    else if (table_go)
+      head_op_valid <= 8'b1 << table_bank;
+    else if (learn_go)
+      head_op_valid <= 8'b1 << learn_bank;
+    else
+      head_op_valid <= '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (sweep_go)
+      head_op_kind <= hrt_pkg::OP_SWEEP;
+    else if (table_request)
+      head_op_kind <= table_kind;
+    else
+      head_op_kind <= hrt_pkg::OP_LEARN;
+    head_op_bucket <= table_request ? table_bucket : learn_hash[7:0];
+    head_op_way <= table_way;
+    head_op_data <= table_request ? table_wdata : {17'd0, learn_data};
+  end
+
+  assign learn_sent = learn_go ? (8'b1 << learn_bank) : 8'b0;
+  assign event_in = event_push ? (8'b1 << event_push_bank) : 8'b0;
+  assign event_out = event_pop ? (8'b1 << event_pop_bank) : 8'b0;
+
+  // LEARN CREDITS
+  // The switched reset empties the queues of banks 4 to 7, so their credits are reloaded. The
+  // full flag leaves out this cycle's dispatch, which keeps it off the dispatch decision.
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++) begin
+      learn_credit_next[bank] = learn_credit_q[bank] + {3'd0, bank_lrn_pop[bank]} - {3'd0, learn_sent[bank]};
+      if (bank >= 4 && sw_rst)
+        learn_credit_next[bank] = 4'(DEPTH);
+      learn_credit_full[bank] = (learn_credit_q[bank] + {3'd0, bank_lrn_pop[bank]}) == 4'(DEPTH);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      learn_credit_q <= {8{4'(DEPTH)}};
+    else
+      learn_credit_q <= learn_credit_next;
+  end
+
+  // EVENT CREDITS
+  // A bank is owed a credit for each of its events popped at the port. While banks 4 to 7
+  // are in switched reset their credits, buffers and events on the switched side are lost, so
+  // they are owed what the event queue does not hold.
+  assign credit_allowed = {{4{upper_credit_open}}, 4'hF};
+
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++) begin
+      credit_send[bank] = (owed_q[bank] != '0) & credit_allowed[bank];
+      queued_next[bank] = queued_q[bank] + {1'b0, event_in[bank]} - {1'b0, event_out[bank]};
+      owed_next[bank] = owed_q[bank] - {1'b0, credit_send[bank]} + {1'b0, event_out[bank]};
+      if (bank >= 4 && sw_rst)
+        owed_next[bank] = 2'(CREDITS) - queued_next[bank];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      owed_q <= {8{2'(CREDITS)}};
+      queued_q <= '0;
+      head_evt_credit <= '0;
+    end else begin
+      owed_q <= owed_next;
+      queued_q <= queued_next;
+      head_evt_credit <= credit_send;
+    end
+  end
+
+  // EVENT SLOT
+  always_ff @(posedge clk) begin
+    if (rst)
+      head_evt_slot <= 8'b0000_0001;
+    else
+      head_evt_slot <= {head_evt_slot[6:0], head_evt_slot[7]};
+  end
+
+endmodule

@@ -1,0 +1,288 @@
+// Sweep and power control: upper-half mode, drain detection, sweep flags, switched clock and reset, tick.
+module hrt_power (
+  input  logic          clk,
+  input  logic          rst,                  // core reset
+  input  logic          sw_pin_rst,           // synchronized switched-reset pin
+  input  logic          scan_mode,
+
+  // CONFIGURATION
+  input  logic          upper_en,
+  input  logic          clear_pulse,
+  input  logic [31:0]   tick_divider,
+  input  logic [11:0]   window,
+
+  // BANK STATE
+  input  logic [7:0]    bank_idle,
+  input  logic [7:0]    bank_sweep_done,
+  input  logic [7:0]    learn_credit_full,    // with this cycle's pops, before its dispatch
+  input  logic [7:0]    table_outstanding,    // after this cycle's dispatch
+
+  // DISPATCH CONTROL
+  output logic          upper_active,         // bank mask 111
+  output logic          learn_open,
+  output logic          upper_credit_open,
+  output logic [7:0]    bank_in_use,
+  output logic [7:0]    table_hold,
+  output logic [7:0]    sweep_command,        // one-hot, takes the next op slot
+
+  // SWITCHED DOMAIN
+  output logic          sw_rst,
+  output logic          sw_clock_enable,
+  output logic          pwr_drained,
+
+  // SPINE HEAD
+  output logic          head_tick,
+  output logic [11:0]   head_tick_now,
+  output logic [11:0]   head_window,
+
+  // STATUS
+  output logic [7:0]    sweep_needed,
+  output logic [7:0]    status_low,
+  output logic [11:0]   tick_now
+);
+
+  typedef enum logic [2:0] {
+    UPPER_OFF  = 3'd0,
+    UP_DRAIN   = 3'd1,
+    UP_SWEEP   = 3'd2,
+    UPPER_ON   = 3'd3,
+    DOWN_DRAIN = 3'd4
+  } mode_t;
+
+  // The switched clock runs on after the mask drops banks 4 to 7, so that R1 is flushed to
+  // zeros before it stops. A stopped R1 would otherwise feed its last word west every cycle.
+  localparam int CLOCK_TAIL_CYCLES = 12;
+
+  mode_t        mode_q;
+  mode_t        mode_next;
+  logic         mode_settled_q;
+  logic         transition;
+  logic [7:0]   sweep_scope;
+  logic [7:0]   sweep_set;
+  logic [7:0]   sweep_needed_q;
+  logic [7:0]   sweep_needed_next;
+  logic [7:0]   sweep_armed_q;
+  logic [7:0]   sweep_sent_q;
+  logic [7:0]   sweep_allowed;
+  logic [7:0]   sweep_candidate;
+  logic [7:0]   sweep_pick;
+  logic [7:0]   sweep_active;
+  logic [7:0]   sweep_command_q;
+  logic [7:0]   drained_q;
+  logic         sweep_busy;
+
+  logic         sw_source;
+  logic [4:0]   hold_count_q;
+  logic         sw_rst_next;
+  logic         sw_rst_q;
+  logic [3:0]   tail_count_q;
+  logic [3:0]   tail_count_next;
+  logic         sw_clock_enable_q;
+  logic         pwr_drained_q;
+
+  logic [31:0]  tick_divider_q;
+  logic         tick_enabled_q;
+  logic         tick_restart_q;
+  logic [31:0]  tick_count_q;
+  logic [31:0]  tick_count_next;
+  logic         tick_due;
+  logic         tick_q;
+  logic [11:0]  tick_now_q;
+  logic [11:0]  window_q;
+
+  // SWITCHED RESET
+  // Core reset or the pin, then a hold of SWITCHED_HOLD_CYCLES with the clock running so that
+  // the synchronous resets of the switched domain act.
+  assign sw_source = rst | sw_pin_rst;
+
+  always_ff @(posedge clk) begin
+    if (sw_source)
+      hold_count_q <= 5'(hrt_pkg::SWITCHED_HOLD_CYCLES);
+    else if (hold_count_q != '0)
+      hold_count_q <= hold_count_q - 1'b1;
+  end
+
+  assign sw_rst_next = sw_source | (hold_count_q != '0);
+
+  always_ff @(posedge clk) begin
+    sw_rst_q <= sw_rst_next;
+  end
+
+  // In test the reset pins reach the switched domain directly.
+  assign sw_rst = scan_mode ? sw_source : sw_rst_q;
+
+  // MODE
+  assign upper_active = (mode_q == UP_SWEEP) | (mode_q == UPPER_ON) | (mode_q == DOWN_DRAIN);
+  assign transition = (mode_q == UP_DRAIN) | (mode_q == UP_SWEEP) | (mode_q == DOWN_DRAIN);
+
+  // Clearing UPPER_EN during the up-drain returns to four banks, so that a power-up that never
+  // completes does not stop learning.
+  always_comb begin
+    mode_next = mode_q;
+    case (mode_q)
+      UPPER_OFF:
+        if (upper_en)
+          mode_next = UP_DRAIN;
+      UP_DRAIN:
+        if (!upper_en)
+          mode_next = UPPER_OFF;
+        else if (mode_settled_q && &drained_q)
+          mode_next = UP_SWEEP;
+      UP_SWEEP:
+        if (sweep_needed_q == '0)
+          mode_next = UPPER_ON;
+      UPPER_ON:
+        if (!upper_en)
+          mode_next = DOWN_DRAIN;
+      DOWN_DRAIN:
+        if (mode_settled_q && &drained_q[7:4])
+          mode_next = UPPER_OFF;
+      default:
+        mode_next = UPPER_OFF;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mode_q <= UPPER_OFF;
+      mode_settled_q <= 1'b0;
+    end else begin
+      mode_q <= mode_next;
+      mode_settled_q <= mode_next == mode_q;
+    end
+  end
+
+  // DRAIN DETECTION
+  // A bank is drained when its idle bit and its full learn credits come from the same return
+  // word, with no CPU operation or sweep in it. The credits miss the learn dispatched in the
+  // cycle before, so a drain counts only from the second cycle after dispatch has stopped
+  // (mode_settled_q, sweep_armed_q). Dispatch has stopped, so it cannot change back.
+  always_ff @(posedge clk) begin
+    if (rst)
+      drained_q <= '0;
+    else
+      drained_q <= bank_idle & learn_credit_full & ~table_outstanding & ~sweep_active & {{4{~sw_rst_q}}, 4'hF};
+  end
+
+  // SWEEP FLAGS
+  assign sweep_scope = {{4{upper_active}}, 4'hF};
+
+  always_comb begin
+    sweep_set = '0;
+    if (clear_pulse)
+      sweep_set = sweep_scope;
+    // Entries learned with four banks hash elsewhere with eight, so every bank is swept when
+    // the mask widens.
+    if (mode_q == UP_DRAIN && mode_next == UP_SWEEP)
+      sweep_set = 8'hFF;
+    if (mode_q == DOWN_DRAIN && mode_next == UPPER_OFF)
+      sweep_set = sweep_set | 8'hF0;
+  end
+
+  assign sweep_needed_next = (sweep_needed_q | sweep_set) & ~(bank_sweep_done & sweep_sent_q);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      sweep_needed_q <= 8'hFF;
+    else
+      sweep_needed_q <= sweep_needed_next;
+  end
+
+  // SWEEP COMMANDS
+  // One sweep is sent per cycle, to the lowest flagged bank that is drained and in use.
+  assign sweep_allowed[3:0] = {4{mode_q != UP_DRAIN}};
+  assign sweep_allowed[7:4] = {4{((mode_q == UP_SWEEP) | (mode_q == UPPER_ON)) & ~sw_rst_q}};
+  assign sweep_candidate = sweep_needed_q & sweep_armed_q & ~sweep_sent_q & drained_q & sweep_allowed;
+  assign sweep_pick = sweep_candidate & (~sweep_candidate + 1'b1);
+  assign sweep_active = sweep_sent_q | sweep_pick;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep_armed_q <= '0;
+      sweep_command_q <= '0;
+      sweep_sent_q <= '0;
+    end else begin
+      sweep_armed_q <= sweep_needed_q;
+      sweep_command_q <= sweep_pick;
+      sweep_sent_q <= (sweep_sent_q | sweep_pick) & ~bank_sweep_done & {{4{~sw_rst_q}}, 4'hF};
+    end
+  end
+
+  assign sweep_command = sweep_command_q;
+  assign sweep_needed = sweep_needed_q;
+  assign sweep_busy = |(sweep_needed_q & sweep_scope);
+
+  // DISPATCH CONTROL
+  assign learn_open = ~sweep_busy & ~transition & ~(upper_active & sw_rst_q);
+  assign upper_credit_open = ((mode_q == UP_SWEEP) | (mode_q == UPPER_ON)) & ~sw_rst_q;
+  assign bank_in_use = {{4{upper_active & ~sw_rst_q}}, 4'hF};
+  assign table_hold = {8{mode_q == UP_DRAIN || mode_q == UP_SWEEP}} | {{4{mode_q == DOWN_DRAIN}}, 4'h0} | sweep_needed_q;
+
+  // SWITCHED CLOCK
+  always_comb begin
+    tail_count_next = tail_count_q;
+    if (mode_q != UPPER_OFF && mode_next == UPPER_OFF)
+      tail_count_next = 4'(CLOCK_TAIL_CYCLES);
+    else if (tail_count_q != '0)
+      tail_count_next = tail_count_q - 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tail_count_q <= '0;
+      sw_clock_enable_q <= 1'b1;
+      pwr_drained_q <= 1'b0;
+    end else begin
+      tail_count_q <= tail_count_next;
+      sw_clock_enable_q <= (mode_next != UPPER_OFF) | sw_rst_next | (tail_count_next != '0);
+      pwr_drained_q <= (mode_q == UPPER_OFF) & ~sw_clock_enable_q;
+    end
+  end
+
+  assign sw_clock_enable = sw_clock_enable_q;
+  assign pwr_drained = pwr_drained_q;
+
+  // TICK
+  // The count runs from 1 to the divider, so the terminal count is an equality compare. A new
+  // divider restarts the count one cycle after it is taken, so the count never passes it.
+  for (genvar index = 0; index < 32; index++) begin : g_tick_increment
+    assign tick_count_next[index] = tick_count_q[index] ^ (&(tick_count_q | ~32'((64'(1) << index) - 1)));
+  end
+
+  assign tick_due = tick_enabled_q & (tick_count_q == tick_divider_q) & ~tick_restart_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tick_divider_q <= '0;
+      tick_enabled_q <= 1'b0;
+      tick_restart_q <= 1'b0;
+      tick_count_q <= 32'd1;
+      tick_q <= 1'b0;
+      tick_now_q <= '0;
+    end else begin
+      tick_divider_q <= tick_divider;
+      tick_enabled_q <= tick_divider != '0;
+      tick_restart_q <= tick_divider != tick_divider_q;
+      tick_q <= tick_due;
+      if (tick_due | tick_restart_q)
+        tick_count_q <= 32'd1;
+      else if (tick_enabled_q)
+        tick_count_q <= tick_count_next;
+      if (tick_due)
+        tick_now_q <= tick_now_q + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    window_q <= window;
+  end
+
+  assign head_tick = tick_q;
+  assign head_tick_now = tick_now_q;
+  assign head_window = window_q;
+  assign tick_now = tick_now_q;
+
+  // STATUS
+  assign status_low = {3'b000, sw_rst_q, pwr_drained_q, sweep_busy, transition, upper_active};
+
+endmodule
