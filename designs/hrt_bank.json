@@ -1,0 +1,99 @@
+{
+  "top": "hrt_bank",
+  "files": [
+    "rtl/hrt_pkg.sv",
+    "rtl/bank/hrt_bank_aging.sv",
+    "rtl/bank/hrt_bank_arbiter.sv",
+    "rtl/bank/hrt_bank_copy.sv",
+    "rtl/bank/hrt_bank_cpu_response.sv",
+    "rtl/bank/hrt_bank_cpu_slot.sv",
+    "rtl/bank/hrt_bank_decide.sv",
+    "rtl/bank/hrt_bank_events.sv",
+    "rtl/bank/hrt_bank_input.sv",
+    "rtl/bank/hrt_bank_learn_queue.sv",
+    "rtl/bank/hrt_bank_operation.sv",
+    "rtl/bank/hrt_bank_output.sv",
+    "rtl/bank/hrt_bank_pending.sv",
+    "rtl/bank/hrt_bank_select.sv",
+    "rtl/bank/hrt_bank_sweep.sv",
+    "rtl/bank/hrt_bank_way.sv",
+    "rtl/bank/hrt_bank.sv",
+    "rtl/lib/hrt_sram_256x128.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "hrt_tb",
+    "files": [
+      "rtl/top/hrt_spine_pkg.sv",
+      "rtl/lib/hrt_clamp.sv",
+      "rtl/lib/hrt_clock_gate.sv",
+      "rtl/lib/hrt_reset_sync.sv",
+      "rtl/lib/hrt_sync.sv",
+      "rtl/top/hrt_dispatch.sv",
+      "rtl/top/hrt_event_queue.sv",
+      "rtl/top/hrt_ingress.sv",
+      "rtl/top/hrt_learn_input.sv",
+      "rtl/top/hrt_power.sv",
+      "rtl/top/hrt_regs.sv",
+      "rtl/top/hrt_regs_core_side.sv",
+      "rtl/top/hrt_regs_file.sv",
+      "rtl/top/hrt_regs_reg_side.sv",
+      "rtl/top/hrt_result.sv",
+      "rtl/top/hrt_spine_segment.sv",
+      "rtl/top/hrt_table_hash.sv",
+      "rtl/top/hrt_table_op.sv",
+      "rtl/hrt_top.sv",
+      "model/hrt_ref_model.sv",
+      "tb/hrt_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_bank_0",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_switched",
+      "+test=power_cycle",
+      "+test=mobility",
+      "+test=aging_wrap",
+      "+test=forward_lock",
+      "+test=hot_bucket",
+      "+test=sweep_copy",
+      "+test=event_backpressure",
+      "+test=sweep_reset"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/hrt_ref_model.sv",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/hrt_bank/config.mk",
+    "sdc": [
+      "constraints/hrt_bank.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

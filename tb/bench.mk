@@ -1,0 +1,51 @@
+BENCH_DESIGN ?= designs/hrt_top.json
+BENCH_DIR ?= build/bench
+BENCH_JOBS ?= 4
+BENCH_TIMEOUT ?= 120
+
+bench_json = $(shell python3 -c 'import json; d = json.load(open("$(BENCH_DESIGN)")); $(1)')
+
+BENCH_PACKAGES := rtl/hrt_pkg.sv rtl/top/hrt_spine_pkg.sv
+BENCH_RTL := $(BENCH_PACKAGES) $(filter-out $(BENCH_PACKAGES),$(wildcard rtl/lib/*.sv rtl/bank/*.sv rtl/top/*.sv)) rtl/hrt_top.sv
+BENCH_SIM := $(wildcard rtl/sim/*.sv)
+BENCH_SOURCES := model/hrt_ref_model.sv tb/hrt_tb.sv
+BENCH_TOP := $(call bench_json,print(d["bench"]["top"]))
+BENCH_PERIOD := $(call bench_json,print(d["clocks"][0]["period_ns"]))
+
+# DEFAULT RUNS
+# Used only while the design file lists no plusargs of its own.
+BENCH_DEFAULT_RUNS := +test=workload;+test=reset_core;+test=reset_reg;+test=reset_switched;+test=power_cycle;+test=mobility;+test=aging_wrap;+test=forward_lock;+test=hot_bucket;+test=sweep_copy;+test=event_backpressure;+test=sweep_reset
+
+BENCH_RUNS := $(call bench_json,print(";".join(d["bench"].get("plusargs") or "$(BENCH_DEFAULT_RUNS)".split(";"))))
+
+$(BENCH_DIR)/Vbench: $(BENCH_RTL) $(BENCH_SIM) $(BENCH_SOURCES) $(BENCH_DESIGN)
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint \
+	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o ../Vbench \
+	  $(BENCH_RTL) $(BENCH_SIM) $(BENCH_SOURCES)
+
+# Each run must end on BENCH PASS; +verilator+quiet keeps the simulator's own
+# report from following it.
+.PHONY: bench
+bench: $(BENCH_DIR)/Vbench
+	@failed=0; \
+	runs='$(BENCH_RUNS)'; \
+	IFS=';'; \
+	for run in $$runs; do \
+	  name=$$(echo "$$run" | sed 's/^+//; s/ +/,/g'); \
+	  log=$(BENCH_DIR)/$$(echo "$$name" | tr '=,' '__').log; \
+	  start=$$(date +%s.%N); \
+	  IFS=' '; \
+	  timeout $(BENCH_TIMEOUT) ./$(BENCH_DIR)/Vbench $$run +verilator+quiet +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  IFS=';'; \
+	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+	  last=$$(tail -n 1 $$log); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    printf '%-28s PASS %6.1f s\n' "$$name" "$$seconds"; \
+	  else \
+	    printf '%-28s FAIL %6.1f s  (%s)\n' "$$name" "$$seconds" "$$last"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	grep -h '^FIGURE' $(BENCH_DIR)/*.log || true; \
+	exit $$failed

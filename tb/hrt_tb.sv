@@ -1,0 +1,2089 @@
+`timescale 1ns/1ps
+
+module hrt_tb;
+  import hrt_ref_model_pkg::*;
+
+  // REGISTER MAP
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_CONTROL = 8'h01;
+  localparam logic [7:0] REG_STATUS = 8'h02;
+  localparam logic [7:0] REG_WINDOW = 8'h03;
+  localparam logic [7:0] REG_TICK_DIVIDER = 8'h04;
+  localparam logic [7:0] REG_TICK_COUNT = 8'h05;
+  localparam logic [7:0] REG_TABLE_CONTROL = 8'h06;
+  localparam logic [7:0] REG_TABLE_DATA = 8'h08;
+  localparam logic [7:0] REG_LEARN_COUNT = 8'h10;
+  localparam logic [7:0] REG_EVENT_COUNT = 8'h11;
+  localparam logic [31:0] ID_VALUE = 32'h48525401;
+
+  localparam int LATENCY = 10;
+  localparam int OP_READ = 0;
+  localparam int OP_WRITE = 1;
+  localparam int OP_DELETE = 2;
+
+  localparam int LOOKUP_OFF = 0;
+  localparam int LOOKUP_POOL = 1;
+  localparam int LOOKUP_SCRIPT = 2;
+  localparam int LOOKUP_HOT = 3;
+
+  localparam int GENERATE_OFF = 0;
+  localparam int GENERATE_POOL = 1;
+  localparam int GENERATE_FRESH_UPPER = 2;
+
+  localparam int HOOK_NONE = 0;
+  localparam int HOOK_CLEAR = 1;
+  localparam int HOOK_TABLE = 2;
+
+  // DUT PORTS
+  logic         clk_core;
+  logic         clk_reg;
+  logic         rst_core_n;
+  logic         rst_reg_n;
+  logic         pwr_sw_rst_n;
+  logic         lkp_valid;
+  logic [11:0]  lkp_vrf;
+  logic [127:0] lkp_addr;
+  logic         lkp_ipv6;
+  logic         res_valid;
+  logic         res_hit;
+  logic         res_duplicate;
+  logic [47:0]  res_mac;
+  logic [17:0]  res_adj;
+  logic         lrn_valid;
+  logic         lrn_ready;
+  logic [255:0] lrn_data;
+  logic         evt_valid;
+  logic         evt_ready;
+  logic [191:0] evt_data;
+  logic         reg_req;
+  logic         reg_write;
+  logic [7:0]   reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         pwr_clamp;
+  logic         pwr_drained;
+  logic         scan_mode;
+  logic         scan_en;
+  logic [10:0]  scan_in;
+  logic [10:0]  scan_out;
+
+  hrt_top dut (
+    .clk_core     (clk_core),
+    .clk_reg      (clk_reg),
+    .rst_core_n   (rst_core_n),
+    .rst_reg_n    (rst_reg_n),
+    .pwr_sw_rst_n (pwr_sw_rst_n),
+    .lkp_valid    (lkp_valid),
+    .lkp_vrf      (lkp_vrf),
+    .lkp_addr     (lkp_addr),
+    .lkp_ipv6     (lkp_ipv6),
+    .res_valid    (res_valid),
+    .res_hit      (res_hit),
+    .res_duplicate(res_duplicate),
+    .res_mac      (res_mac),
+    .res_adj      (res_adj),
+    .lrn_valid    (lrn_valid),
+    .lrn_ready    (lrn_ready),
+    .lrn_data     (lrn_data),
+    .evt_valid    (evt_valid),
+    .evt_ready    (evt_ready),
+    .evt_data     (evt_data),
+    .reg_req      (reg_req),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .pwr_clamp    (pwr_clamp),
+    .pwr_drained  (pwr_drained),
+    .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // BENCH STATE
+  hrt_ref_model model;
+  string        test_name;
+  bit           trace;
+  int           max_errors;
+  real          core_period;
+  bit           clocks_on;
+  int           errors;
+  longint       watchdog_edges;
+
+  typedef struct {
+    bit      valid;
+    longint  sampled;
+    int      outcome;  // 0 no result, 1 a result, 2 either
+    lookup_t lookup;
+  } slot_t;
+
+  typedef struct {
+    bit   valid;
+    key_t key;
+  } script_t;
+
+  typedef struct {
+    bit       write;
+    logic [7:0] addr;
+    logic [31:0] wdata;
+    int       hook;
+    bit [7:0] banks;
+    int       op;
+    int       bank;
+    int       bucket;
+    int       way;
+    entry_t   entry;
+  } reg_request_t;
+
+  // monitor
+  longint  edge_count;
+  bit      judging;
+  bit      core_low;
+  longint  core_a;
+  longint  core_e;
+  bit      switched_low;
+  bit      switched_in_use;
+  longint  switched_a;
+  longint  switched_e;
+  slot_t   ring [32];
+  bit      event_stalled;
+  event_t  stalled_data;
+  longint  results_seen;
+  longint  learns_seen;
+  longint  events_seen;
+  bit      lookup_alternate;     // a change of the bank mask is under way
+  bit      probe_armed;
+  longint  probe_sampled;
+  longint  probe_latency;
+  realtime last_disturbance;
+
+  // lookup driver
+  int      lookup_mode;
+  int      lookup_percent;
+  int      unknown_percent;
+  key_t    lookup_keys [$];
+  key_t    hot_keys [$];
+  int      hot_index;
+  script_t lookup_script [$];
+
+  // learn driver and generator
+  entry_t      learn_queue [$];
+  int          learn_percent;
+  int          generate_mode;
+  bit [7:0]    generate_banks;
+  key_t        keys [$];
+  bit          key_used [$];
+  logic [31:0] key_seq [$];
+  logic [47:0] key_mac [$];
+  logic [17:0] key_adj [$];
+  key_t        fresh_keys [$];
+
+  // events
+  int      evt_ready_percent;
+
+  // sequence servers
+  longint  drain_requested = 0;
+  longint  drain_finished = 0;
+  int      drain_limit;
+  longint  table_requested = 0;
+  longint  table_finished = 0;
+  int      table_kind;
+  int      table_bank;
+  int      table_bucket;
+  int      table_way;
+  entry_t  table_data;
+  entry_t  table_got;
+  bit      table_failed;
+  bit      table_expect_error;
+
+  // register host
+  reg_request_t next_request;
+  logic [31:0]  last_rdata;
+  longint  reg_issued = 0;
+  longint  reg_completed = 0;
+  bit      reg_lock = 0;
+  longint  reg_edge_count;
+  bit      reg_judging;
+  bit      reg_low;
+  longint  reg_a;
+  logic    reg_ack_before;
+  logic    reg_req_before;
+  bit      table_hook_write;
+  int      hook_bank;
+  int      hook_bucket;
+  int      hook_way;
+  int      hook_op;
+  entry_t  hook_entry;
+  bit [7:0] hook_banks;
+
+  // CLOCKS
+  initial begin
+    clk_core = 1'b0;
+    clk_reg = 1'b0;
+    clocks_on = 1;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 0.909;
+    #0.1;
+    while (clocks_on)
+      #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #1.3;
+    while (clocks_on)
+      #2.0 clk_reg = ~clk_reg;
+  end
+
+  // REPORTING
+  function automatic void error(string message);
+    errors++;
+    $display("BENCH ERROR: edge %0d: %s", edge_count, message);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + model.errors;
+  endfunction
+
+  task automatic finish_fail(string why);
+    $display("BENCH FAIL: %s (%0d errors)", why, total_errors());
+    $finish;
+  endtask
+
+  task automatic finish_pass();
+    if (total_errors() != 0) begin
+      finish_fail("errors seen");
+      return;
+    end
+    $display("lookups %0d (hits %0d), learns %0d, events %0d: new %0d move %0d duplicate %0d stale %0d full %0d refresh %0d",
+             model.lookups_checked, model.lookup_hits, model.learns_taken, model.events_checked,
+             model.kind_count[KIND_NEW], model.kind_count[KIND_MOVE],
+             model.kind_count[KIND_DUPLICATE], model.kind_count[KIND_STALE],
+             model.kind_count[KIND_FULL], model.kind_count[KIND_REFRESH]);
+    $display("BENCH PASS");
+    clocks_on = 0;
+  endtask
+
+  // KEYS
+  function automatic logic [47:0] random_mac();
+    return {16'($urandom), $urandom};
+  endfunction
+
+  function automatic key_t random_key();
+    key_t key;
+    key[140] = ($urandom_range(3) == 0);
+    key[139:128] = 12'($urandom);
+    if (key[140])
+      key[127:0] = {$urandom, $urandom, $urandom, $urandom};
+    else
+      key[127:0] = {96'h0, $urandom};
+    return key;
+  endfunction
+
+  function automatic int key_bank(key_t key);
+    return bank_of(key, model.upper_active);
+  endfunction
+
+  function automatic key_t key_in(int bank, int bucket);
+    key_t key;
+    do
+      key = random_key();
+    while (key_bank(key) != bank || bucket_of(key) != bucket);
+    return key;
+  endfunction
+
+  function automatic key_t key_in_bank(int bank);
+    key_t key;
+    do
+      key = random_key();
+    while (key_bank(key) != bank);
+    return key;
+  endfunction
+
+  function automatic int add_key(key_t key);
+    keys.push_back(key);
+    key_used.push_back(0);
+    key_seq.push_back(32'h0);
+    key_mac.push_back(48'h0);
+    key_adj.push_back(18'h0);
+    return keys.size() - 1;
+  endfunction
+
+  function automatic void make_pool(int count);
+    for (int i = 0; i < count; i++) begin
+      void'(add_key(random_key()));
+      lookup_keys.push_back(keys[keys.size() - 1]);
+    end
+  endfunction
+
+  function automatic bit bucket_queued(int bank, int bucket);
+    foreach (learn_queue[i])
+      if (key_bank(learn_queue[i][140:0]) == bank && bucket_of(learn_queue[i][140:0]) == bucket)
+        return 1;
+    return 0;
+  endfunction
+
+  // A key of the given banks whose bucket has nothing in flight
+  function automatic key_t fresh_key(bit [7:0] banks);
+    key_t key;
+    int bank;
+    int bucket;
+    forever begin
+      key = random_key();
+      bank = key_bank(key);
+      bucket = bucket_of(key);
+      if (banks[bank] && model.bucket_settled(bank, bucket) && !bucket_queued(bank, bucket))
+        return key;
+    end
+  endfunction
+
+  // LEARN WORDS
+  // Bits 255:239 of a learn word are ignored, so they carry noise.
+  function automatic entry_t learn_word(key_t key, logic [47:0] mac, logic [17:0] adj,
+                                        logic [31:0] seq);
+    entry_t word;
+    word = make_learn(key, mac, adj, seq);
+    word[255:239] = 17'($urandom);
+    return word;
+  endfunction
+
+  function automatic entry_t next_learn(int i);
+    int choice;
+    logic [31:0] seq;
+    if (!key_used[i]) begin
+      key_used[i] = 1;
+      key_seq[i] = $urandom_range(32'h3FFF_FFFF, 16);
+      key_mac[i] = random_mac();
+      key_adj[i] = 18'($urandom);
+      return learn_word(keys[i], key_mac[i], key_adj[i], key_seq[i]);
+    end
+    choice = $urandom_range(99);
+    seq = key_seq[i];
+    if (choice < 60) begin
+      key_seq[i] = key_seq[i] + $urandom_range(3, 1);
+      seq = key_seq[i];
+      key_mac[i] = random_mac();
+      key_adj[i] = 18'($urandom);
+    end else if (choice < 72) begin
+      key_mac[i] = random_mac();
+    end else if (choice < 78) begin
+      key_adj[i] = 18'($urandom);
+    end else if (choice < 85) begin
+      seq = key_seq[i];
+    end else begin
+      seq = key_seq[i] - $urandom_range(4, 1);
+    end
+    return learn_word(keys[i], key_mac[i], key_adj[i], seq);
+  endfunction
+
+  function automatic int pick_key(bit [7:0] banks);
+    int i;
+    for (int tries = 0; tries < 10000; tries++) begin
+      i = $urandom_range(keys.size() - 1);
+      if (banks[key_bank(keys[i])])
+        return i;
+    end
+    return -1;
+  endfunction
+
+  function automatic entry_t generated_learn();
+    int i;
+    key_t key;
+    if (generate_mode == GENERATE_FRESH_UPPER && $urandom_range(1) == 1) begin
+      key = fresh_key(8'hF0);
+      fresh_keys.push_back(key);
+      lookup_keys.push_back(key);
+      return learn_word(key, random_mac(), 18'($urandom), $urandom);
+    end
+    i = pick_key(generate_mode == GENERATE_FRESH_UPPER ? (generate_banks & 8'h0F)
+                                                      : generate_banks);
+    return next_learn(i);
+  endfunction
+
+  // LEARN DRIVER
+  always @(posedge clk_core) begin : learn_driver
+    if (lrn_valid && lrn_ready && learn_queue.size() > 0)
+      void'(learn_queue.pop_front());
+    if (generate_mode != GENERATE_OFF)
+      while (learn_queue.size() < 4)
+        learn_queue.push_back(generated_learn());
+    if (learn_queue.size() > 0 && $urandom_range(99) < learn_percent) begin
+      lrn_valid <= 1'b1;
+      lrn_data <= learn_queue[0];
+    end else begin
+      lrn_valid <= 1'b0;
+      lrn_data <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    end
+  end
+
+  // LOOKUP DRIVER
+  always @(posedge clk_core) begin : lookup_driver
+    key_t key;
+    bit present;
+    present = 0;
+    key = random_key();
+    case (lookup_mode)
+      LOOKUP_POOL: begin
+        if ($urandom_range(99) < lookup_percent) begin
+          present = 1;
+          if (lookup_keys.size() > 0 && $urandom_range(99) >= unknown_percent)
+            key = lookup_keys[$urandom_range(lookup_keys.size() - 1)];
+        end
+      end
+      LOOKUP_SCRIPT: begin
+        if (lookup_script.size() > 0) begin
+          present = lookup_script[0].valid;
+          if (present)
+            key = lookup_script[0].key;
+          void'(lookup_script.pop_front());
+        end
+      end
+      LOOKUP_HOT: begin
+        if (hot_keys.size() > 0 && $urandom_range(99) < lookup_percent) begin
+          present = 1;
+          key = hot_keys[hot_index % hot_keys.size()];
+          hot_index++;
+        end
+      end
+      default: present = 0;
+    endcase
+    lkp_valid <= present;
+    lkp_ipv6 <= key[140];
+    lkp_vrf <= key[139:128];
+    lkp_addr <= key[127:0];
+  end
+
+  // EVENT RECEIVER
+  always @(posedge clk_core) begin : event_receiver
+    evt_ready <= ($urandom_range(99) < evt_ready_percent);
+  end
+
+  // CORE MONITOR
+  function automatic void mark_core_either(longint a);
+    for (int i = 0; i < 32; i++)
+      if (ring[i].valid && ring[i].sampled > a - 10) begin
+        ring[i].outcome = 2;
+        ring[i].lookup.miss_ok = 1;
+      end
+  endfunction
+
+  function automatic void mark_switched_either(longint a);
+    for (int i = 0; i < 32; i++)
+      if (ring[i].valid && ring[i].sampled > a - 10 &&
+          (ring[i].lookup.bank >= 4 || (ring[i].lookup.alternate && ring[i].lookup.alt_bank >= 4)))
+        ring[i].lookup.miss_ok = 1;
+  endfunction
+
+  function automatic void check_result();
+    slot_t slot;
+    result_t got;
+    string why;
+    int outcome;
+    if (res_valid && probe_sampled >= 0 && probe_latency < 0)
+      probe_latency = edge_count - probe_sampled;
+    slot = ring[5'(edge_count - LATENCY)];
+    outcome = (slot.valid && slot.sampled == edge_count - LATENCY) ? slot.outcome : 0;
+    got.hit = res_hit;
+    got.duplicate = res_duplicate;
+    got.mac = res_mac;
+    got.adj = res_adj;
+    if (trace && (res_valid || outcome != 0))
+      $display("edge %0d: lookup %h of edge %0d: res_valid %0d %s", edge_count, slot.lookup.key,
+               slot.sampled, res_valid, result_text(got));
+    if (res_valid) begin
+      results_seen++;
+      if (outcome == 0) begin
+        error("res_valid without a lookup 10 cycles before");
+      end else if (!model.check_lookup(slot.lookup, got, why)) begin
+        error($sformatf("lookup %h sampled at edge %0d: got %s, expected %s", slot.lookup.key,
+                        slot.sampled, result_text(got), why));
+      end
+    end else begin
+      if (outcome == 1)
+        error($sformatf("no result for lookup %h sampled at edge %0d", slot.lookup.key,
+                        slot.sampled));
+      if (got != '0)
+        error("result fields not zero while res_valid is low");
+    end
+  endfunction
+
+  function automatic void check_event_port();
+    bit in_reset;
+    in_reset = core_a >= 0 && edge_count >= core_a + 3 &&
+               (core_low || edge_count < core_e + 256);
+    if (event_stalled && !(core_a >= 0 && edge_count >= core_a && edge_count <= core_a + 3))
+      if (!evt_valid || evt_data != stalled_data)
+        error("evt_valid or evt_data changed before the transfer");
+    if (in_reset && evt_valid)
+      error("evt_valid high in the core reset window");
+    if (evt_valid && evt_ready && !in_reset) begin
+      events_seen++;
+      if (trace)
+        $display("edge %0d: event %s", edge_count, event_text(evt_data));
+      model.check_event(evt_data, edge_count);
+    end
+    event_stalled = evt_valid && !evt_ready;
+    stalled_data = evt_data;
+  endfunction
+
+  function automatic void sample_lookup();
+    slot_t slot;
+    key_t key;
+    bit [7:0] miss_banks;
+    bit [7:0] must_miss_banks;
+    slot.valid = lkp_valid;
+    slot.sampled = edge_count;
+    slot.outcome = 1;
+    if (!lkp_valid) begin
+      ring[5'(edge_count)] = slot;
+      return;
+    end
+    key = {lkp_ipv6, lkp_vrf, lkp_addr};
+    if (probe_armed) begin
+      probe_armed = 0;
+      probe_sampled = edge_count;
+    end
+    miss_banks = '0;
+    must_miss_banks = '0;
+    if (core_low) begin
+      slot.outcome = (edge_count >= core_a + 3) ? 0 : 2;
+      miss_banks = 8'hFF;
+    end else if (core_e >= 0 && edge_count <= core_e + 1) begin
+      slot.outcome = 0;
+    end else if (core_e >= 0 && edge_count < core_e + 4) begin
+      slot.outcome = 2;
+      miss_banks = 8'hFF;
+    end
+    if (switched_in_use) begin
+      if (switched_low && edge_count >= switched_a + 3)
+        must_miss_banks = 8'hF0;
+      else if (switched_low)
+        miss_banks |= 8'hF0;
+      else if (switched_e >= 0 && edge_count <= switched_e + 17)
+        must_miss_banks = 8'hF0;
+      else if (switched_e >= 0 && edge_count < switched_e + 20)
+        miss_banks |= 8'hF0;
+    end
+    slot.lookup = model.present(key, edge_count, lookup_alternate, miss_banks, must_miss_banks);
+    ring[5'(edge_count)] = slot;
+  endfunction
+
+  function automatic void check_learn_port();
+    bit core_window;
+    bit switched_window;
+    core_window = core_a >= 0 && edge_count >= core_a + 3 &&
+                  (core_low || edge_count < core_e + 256);
+    switched_window = switched_in_use && switched_a >= 0 && edge_count >= switched_a + 3 &&
+                      (switched_low || edge_count <= switched_e + 18);
+    if (lrn_ready && core_window)
+      error("lrn_ready high in the core reset window");
+    if (lrn_ready && switched_window)
+      error("lrn_ready high in the switched reset window");
+    if (lrn_valid && lrn_ready && !core_window) begin
+      learns_seen++;
+      void'(model.learn(lrn_data));
+    end
+  endfunction
+
+  always @(posedge clk_core) begin : core_monitor
+    edge_count++;
+    if (edge_count > watchdog_edges)
+      finish_fail($sformatf("watchdog after %0d cycles", edge_count));
+    if (!rst_core_n || (core_e >= 0 && edge_count < core_e + 40))
+      last_disturbance = $realtime;
+
+    // resets
+    if (!rst_core_n && !core_low) begin
+      core_low = 1;
+      core_a = edge_count;
+      core_e = -1;
+      mark_core_either(core_a);
+    end else if (rst_core_n && core_low) begin
+      core_low = 0;
+      core_e = edge_count;
+    end
+    if (core_a >= 0 && edge_count == core_a + 3) begin
+      model.core_reset();
+      lookup_alternate = 0;
+      judging = 1;
+    end
+    if (!pwr_sw_rst_n && !switched_low) begin
+      switched_low = 1;
+      switched_a = edge_count;
+      switched_e = -1;
+      switched_in_use = model.upper_active && judging;
+      if (switched_in_use) begin
+        model.switched_reset();
+        mark_switched_either(switched_a);
+      end
+    end else if (pwr_sw_rst_n && switched_low) begin
+      switched_low = 0;
+      switched_e = edge_count;
+    end
+
+    // learns taken up to A + 2 may also have reached the upper banks
+    if (switched_in_use && switched_a >= 0 && edge_count == switched_a + 3)
+      model.switched_reset();
+
+    if (judging) begin
+      check_result();
+      check_event_port();
+      sample_lookup();
+      check_learn_port();
+      if (total_errors() >= max_errors)
+        finish_fail("too many errors");
+    end
+  end
+
+  // REGISTER MONITOR
+  always @(posedge clk_reg) begin : register_monitor
+    reg_edge_count++;
+    if (!rst_reg_n)
+      last_disturbance = $realtime;
+    if (!rst_reg_n && !reg_low) begin
+      reg_low = 1;
+      reg_a = reg_edge_count;
+    end else if (rst_reg_n && reg_low) begin
+      reg_low = 0;
+    end
+    if (reg_a >= 0 && reg_edge_count >= reg_a + 3)
+      reg_judging = 1;
+    if (reg_judging) begin
+      if (reg_ack && !reg_ack_before && !reg_req_before)
+        error("reg_ack rose without a request");
+      if (!reg_ack && reg_rdata != 0)
+        error("reg_rdata not zero while reg_ack is low");
+      if (reg_low && reg_edge_count >= reg_a + 3 && reg_ack)
+        error("reg_ack high during the register reset");
+    end
+    reg_ack_before = reg_ack;
+    reg_req_before = reg_req;
+  end
+
+  // WAITS
+  // Sequences drive pins a moment after a clock edge, so that no pin changes
+  // at the edge that samples it.
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk_core);
+    #0.05;
+  endtask
+
+  task automatic reg_cycles(int count);
+    repeat (count) @(posedge clk_reg);
+    #0.1;
+  endtask
+
+  task automatic wait_learns_sent(int limit);
+    int waited;
+    waited = 0;
+    while (learn_queue.size() > 0 || lrn_valid) begin
+      cycles(1);
+      waited++;
+      if (waited > limit)
+        finish_fail($sformatf("learns not taken within %0d cycles (%0d waiting)", limit,
+                              learn_queue.size()));
+    end
+  endtask
+
+  // Waits for every learn to be taken and every owed event to be transferred.
+  // Learns lost in a switched reset are not waited for. Like the register
+  // host, the wait runs in one process that sequences call.
+  function automatic int firm_owed();
+    int firm;
+    firm = 0;
+    for (int b = 0; b < 8; b++)
+      foreach (model.expected[b][i])
+        firm += !model.expected[b][i].may_be_lost;
+    return firm;
+  endfunction
+
+  function automatic void report_owed();
+    for (int b = 0; b < 8; b++)
+      if (model.expected[b].size() > 0)
+        $display("bank %0d owes %0d events, first %s", b, model.expected[b].size(),
+                 event_text(model.expected[b][0].data));
+  endfunction
+
+  initial begin : drain_server
+    int waited;
+    forever begin
+      wait (drain_requested > drain_finished);
+      generate_mode = GENERATE_OFF;
+      wait_learns_sent(drain_limit);
+      waited = 0;
+      while (firm_owed() != 0) begin
+        cycles(1);
+        waited++;
+        if (waited > drain_limit) begin
+          report_owed();
+          finish_fail($sformatf("events not delivered within %0d cycles", drain_limit));
+        end
+      end
+      cycles(16);
+      drain_finished++;
+    end
+  end
+
+  task automatic drain(int limit);
+    drain_limit = limit;
+    drain_requested++;
+    wait (drain_finished == drain_requested);
+  endtask
+
+  // REGISTER HOST
+  // One process serves every access in request order, so the handshake code
+  // exists once however many sequences use it.
+  task automatic run_hook(reg_request_t request, bit acknowledged);
+    if (request.hook == HOOK_CLEAR) begin
+      if (!acknowledged)
+        model.clear_begin(request.banks);
+      else
+        model.clear_acknowledged(request.banks);
+    end else if (request.hook == HOOK_TABLE && !acknowledged) begin
+      if (request.op == OP_WRITE)
+        model.table_write(request.bank, request.bucket, request.way, request.entry);
+      else if (request.op == OP_DELETE)
+        model.table_delete(request.bank, request.bucket, request.way);
+    end
+  endtask
+
+  initial begin : register_host
+    reg_request_t request;
+    logic [31:0] rdata;
+    int waited;
+    realtime started;
+    forever begin
+      wait (reg_issued > reg_completed && !reg_lock);
+      reg_lock = 1;
+      request = next_request;
+      request.banks = hook_banks;
+      request.op = hook_op;
+      request.bank = hook_bank;
+      request.bucket = hook_bucket;
+      request.way = hook_way;
+      request.entry = hook_entry;
+      reg_cycles(1);
+      reg_write = request.write;
+      reg_addr = request.addr;
+      reg_wdata = request.wdata;
+      reg_req = 1'b1;
+      run_hook(request, 0);
+      started = $realtime;
+
+      // phases 2 and 3
+      reg_cycles(1);
+      waited = 0;
+      while (!reg_ack) begin
+        reg_cycles(1);
+        waited++;
+        if (waited > 3000)
+          finish_fail($sformatf("no reg_ack for access to 0x%02h", request.addr));
+      end
+      rdata = reg_rdata;
+      if (request.write && reg_rdata != 0)
+        error("reg_rdata not zero for a write");
+      run_hook(request, 1);
+      if (waited > 12 && last_disturbance < started - 10.0)
+        error($sformatf("reg_ack rose %0d clk_reg cycles after the request", waited));
+      reg_req = 1'b0;
+      reg_write = 1'($urandom);
+      reg_addr = 8'($urandom);
+      reg_wdata = $urandom;
+
+      // phase 4
+      reg_cycles(1);
+      waited = 0;
+      while (reg_ack) begin
+        reg_cycles(1);
+        waited++;
+        if (waited > 3000)
+          finish_fail("reg_ack stays high");
+      end
+      if (waited > 10 && last_disturbance < started - 10.0)
+        error($sformatf("reg_ack fell %0d clk_reg cycles after the request fell", waited));
+      last_rdata = rdata;
+      reg_completed++;
+      reg_lock = 0;
+    end
+  end
+
+  // One access is open at a time, so the request travels in shared variables
+  task automatic reg_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, input int hook = HOOK_NONE);
+    wait (reg_issued == reg_completed);
+    next_request.write = write;
+    next_request.addr = addr;
+    next_request.wdata = wdata;
+    next_request.hook = hook;
+    reg_issued++;
+    wait (reg_completed == reg_issued);
+    rdata = last_rdata;
+  endtask
+
+  task automatic take_register_port();
+    wait (!reg_lock && reg_issued == reg_completed);
+    reg_lock = 1;
+  endtask
+
+  task automatic reg_wr(logic [7:0] addr, logic [31:0] data, int hook = HOOK_NONE);
+    logic [31:0] unused;
+    reg_access(1'b1, addr, data, unused, hook);
+  endtask
+
+  task automatic reg_rd(logic [7:0] addr, output logic [31:0] data);
+    reg_access(1'b0, addr, 32'($urandom), data);
+  endtask
+
+  task automatic expect_reg(logic [7:0] addr, logic [31:0] want, logic [31:0] mask = '1);
+    logic [31:0] got;
+    reg_rd(addr, got);
+    if ((got & mask) != (want & mask))
+      error($sformatf("register 0x%02h reads 0x%08h, expected 0x%08h (mask 0x%08h)", addr, got,
+                      want, mask));
+  endtask
+
+  task automatic poll_status(logic [31:0] mask, logic [31:0] want, int limit);
+    logic [31:0] status;
+    int tries;
+    tries = 0;
+    forever begin
+      reg_rd(REG_STATUS, status);
+      if ((status & mask) == want)
+        return;
+      tries++;
+      if (tries > limit)
+        finish_fail($sformatf("STATUS stays 0x%08h, waiting for 0x%08h under 0x%08h", status,
+                              want, mask));
+    end
+  endtask
+
+  // TABLE ACCESS
+  initial begin : table_server
+    logic [31:0] control;
+    logic [31:0] word;
+    int tries;
+    forever begin
+      wait (table_requested > table_finished);
+      table_got = '0;
+      if (table_kind == OP_WRITE)
+        for (int i = 0; i < 8; i++)
+          reg_wr(REG_TABLE_DATA + 8'(i), table_data[32 * i +: 32]);
+      hook_op = table_expect_error ? OP_READ : table_kind;
+      hook_bank = table_bank;
+      hook_bucket = table_bucket;
+      hook_way = table_way;
+      hook_entry = table_data;
+      control = '0;
+      control[1:0] = 2'(table_kind);
+      control[4:2] = 3'(table_bank);
+      control[12:5] = 8'(table_bucket);
+      control[14:13] = 2'(table_way);
+      reg_wr(REG_TABLE_CONTROL, control, HOOK_TABLE);
+      tries = 0;
+      forever begin
+        reg_rd(REG_TABLE_CONTROL, word);
+        if (!word[31])
+          break;
+        tries++;
+        if (tries > 200)
+          finish_fail("table operation stays busy");
+      end
+      table_failed = word[30];
+      if (word[14:0] != control[14:0])
+        error($sformatf("TABLE_CONTROL reads 0x%08h after writing 0x%08h", word, control));
+      if (table_failed != table_expect_error)
+        error($sformatf("table operation %0d on bank %0d bucket %0d way %0d: error %0d",
+                        table_kind, table_bank, table_bucket, table_way, table_failed));
+      if (!table_failed && table_kind != OP_READ)
+        model.table_done(table_bank, table_bucket);
+      if (table_kind == OP_READ && !table_failed)
+        for (int i = 0; i < 8; i++) begin
+          reg_rd(REG_TABLE_DATA + 8'(i), word);
+          table_got[32 * i +: 32] = word;
+        end
+      table_finished++;
+    end
+  end
+
+  task automatic table_op(int op, int bank, int bucket, int way, entry_t data,
+                          output entry_t got, output bit failed, input bit expect_error = 0);
+    table_kind = op;
+    table_bank = bank;
+    table_bucket = bucket;
+    table_way = way;
+    table_data = data;
+    table_expect_error = expect_error;
+    table_requested++;
+    wait (table_finished == table_requested);
+    got = table_got;
+    failed = table_failed;
+  endtask
+
+  task automatic check_entry(int bank, int bucket, int way);
+    entry_t got;
+    bit failed;
+    string why;
+    table_op(OP_READ, bank, bucket, way, '0, got, failed);
+    if (!failed && !model.check_read(bank, bucket, way, got, why))
+      error($sformatf("table read bank %0d bucket %0d way %0d: got %h, expected %s", bank, bucket,
+                      way, got, why));
+  endtask
+
+  task automatic check_key(key_t key);
+    if (model.find_way(key) >= 0)
+      check_entry(key_bank(key), bucket_of(key), model.find_way(key));
+  endtask
+
+  task automatic table_write(int bank, int bucket, int way, entry_t data);
+    entry_t unused;
+    bit failed;
+    table_op(OP_WRITE, bank, bucket, way, data, unused, failed);
+  endtask
+
+  task automatic table_delete(int bank, int bucket, int way);
+    entry_t unused;
+    bit failed;
+    table_op(OP_DELETE, bank, bucket, way, '0, unused, failed);
+  endtask
+
+  // TICKS
+  // The tick is stopped while learns decide, so every decision sees a known
+  // tick count. The count is read back and unwrapped against the cycles run.
+  task automatic run_ticks(int divider, int ticks);
+    logic [31:0] count;
+    longint expected_now;
+    longint base;
+    reg_wr(REG_TICK_DIVIDER, divider);
+    cycles(divider * ticks);
+    reg_wr(REG_TICK_DIVIDER, 0);
+    reg_rd(REG_TICK_COUNT, count);
+    expected_now = model.now + ticks;
+    base = expected_now - (expected_now % 4096);
+    model.now = base + count[11:0];
+    if (model.now > expected_now + 2048)
+      model.now -= 4096;
+    else if (model.now < expected_now - 2048)
+      model.now += 4096;
+  endtask
+
+  task automatic set_window(int value);
+    reg_wr(REG_WINDOW, value);
+    model.window = value;
+  endtask
+
+  // POWER SEQUENCES
+  task automatic release_resets();
+    fork
+      begin
+        reg_cycles(6);
+        rst_reg_n = 1'b1;
+      end
+      begin
+        cycles(12);
+        rst_core_n = 1'b1;
+      end
+    join
+  endtask
+
+  // After rst_core_n the lower banks are cleared and the upper half is off
+  task automatic wait_core_ready();
+    logic [31:0] expected_status;
+    poll_status(32'h0000_0004, 32'h0, 400);
+    expected_status = pwr_sw_rst_n ? 32'h0000_F008 : 32'h0000_F018;
+    expect_reg(REG_STATUS, expected_status);
+    if (!pwr_drained)
+      error("pwr_drained low with the upper half off");
+  endtask
+
+  task automatic upper_on();
+    lookup_alternate = 0;
+    hook_banks = 8'hFF;
+    reg_wr(REG_CONTROL, 32'h1, HOOK_CLEAR);
+    poll_status(32'h0000_FF17, 32'h0000_0001, 400);
+    model.upper_active = 1;
+    if (pwr_drained)
+      error("pwr_drained high with the upper half on");
+  endtask
+
+  task automatic power_up();
+    cycles(1);
+    pwr_sw_rst_n = 1'b1;
+    cycles(30);
+    pwr_clamp = 1'b0;
+    cycles(6);
+    upper_on();
+  endtask
+
+  task automatic power_down();
+    int waited;
+    lookup_alternate = 1;
+    reg_wr(REG_CONTROL, 32'h0);
+    waited = 0;
+    while (!pwr_drained) begin
+      cycles(1);
+      waited++;
+      if (waited > 4000)
+        finish_fail("pwr_drained does not rise after UPPER_EN is cleared");
+    end
+    poll_status(32'h0000_000F, 32'h0000_0008, 100);
+    model.upper_active = 0;
+    lookup_alternate = 0;
+    pwr_clamp = 1'b1;
+    cycles(5);
+    pwr_sw_rst_n = 1'b0;
+    cycles(40);
+    expect_reg(REG_STATUS, 32'h0000_F018);
+  endtask
+
+  task automatic start_up(bit upper);
+    release_resets();
+    wait_core_ready();
+    expect_reg(REG_ID, ID_VALUE);
+    if (upper)
+      power_up();
+  endtask
+
+  task automatic pulse_switched_reset(int length);
+    cycles(1);
+    pwr_sw_rst_n = 1'b0;
+    cycles(length);
+    pwr_sw_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_core_reset(int length);
+    cycles(1);
+    rst_core_n = 1'b0;
+    cycles(length);
+    rst_core_n = 1'b1;
+  endtask
+
+  // Looks up every key once, in order, and waits for the results
+  task automatic look_up_all(key_t list [$]);
+    script_t step;
+    int saved_mode;
+    saved_mode = lookup_mode;
+    foreach (list[i]) begin
+      step.valid = 1;
+      step.key = list[i];
+      lookup_script.push_back(step);
+    end
+    lookup_mode = LOOKUP_SCRIPT;
+    wait (lookup_script.size() == 0);
+    cycles(LATENCY + 4);
+    lookup_mode = saved_mode;
+  endtask
+
+  task automatic send_learn(key_t key, logic [47:0] mac, logic [17:0] adj, logic [31:0] seq);
+    learn_queue.push_back(learn_word(key, mac, adj, seq));
+  endtask
+
+  task automatic learn_and_wait(key_t key, logic [47:0] mac, logic [17:0] adj, logic [31:0] seq);
+    send_learn(key, mac, adj, seq);
+    drain(3000);
+  endtask
+
+  task automatic expect_kind(int kind_before [7], int kind, int count);
+    if (model.kind_count[kind] - kind_before[kind] != count)
+      error($sformatf("%0d %s events, expected %0d", model.kind_count[kind] - kind_before[kind],
+                      kind_name(kind), count));
+  endtask
+
+  function automatic int entry_way(key_t key);
+    return model.find_way(key);
+  endfunction
+
+  // TESTS
+  task automatic test_workload();
+    longint start_edge;
+    longint start_results;
+    longint start_learns;
+    longint window;
+    longint latency;
+    real lookup_rate;
+    real learn_rate;
+    start_up(1);
+    make_pool(2600);
+    evt_ready_percent = 100;
+    lookup_percent = 100;
+    unknown_percent = 8;
+    lookup_mode = LOOKUP_POOL;
+    learn_percent = 100;
+    generate_banks = 8'hFF;
+    generate_mode = GENERATE_POOL;
+    cycles(2000);
+
+    // measured window
+    start_edge = edge_count;
+    start_results = results_seen;
+    start_learns = learns_seen;
+    cycles(14000);
+    window = edge_count - start_edge;
+    lookup_rate = real'(results_seen - start_results) / real'(window);
+    learn_rate = real'(learns_seen - start_learns) / real'(window);
+    drain(4000);
+
+    // latency of a lone lookup
+    lookup_mode = LOOKUP_OFF;
+    cycles(LATENCY + 6);
+    probe_latency = -1;
+    probe_armed = 1;
+    begin
+      script_t step;
+      step.valid = 1;
+      step.key = keys[0];
+      lookup_script.push_back(step);
+    end
+    lookup_mode = LOOKUP_SCRIPT;
+    cycles(LATENCY + 20);
+    latency = probe_latency;
+    if (latency != LATENCY)
+      error($sformatf("lookup latency %0d cycles", latency));
+    expect_reg(REG_LEARN_COUNT, 32'(learns_seen));
+    expect_reg(REG_EVENT_COUNT, 32'(events_seen));
+    $display("FIGURE lookup_rate %0.3f", lookup_rate);
+    $display("FIGURE learn_rate %0.3f", learn_rate);
+    $display("FIGURE lookup_latency %0d", latency);
+  endtask
+
+  task automatic test_reset_core();
+    bit acknowledged;
+    start_up(1);
+    make_pool(1200);
+    evt_ready_percent = 90;
+    lookup_percent = 100;
+    unknown_percent = 5;
+    lookup_mode = LOOKUP_POOL;
+    learn_percent = 100;
+    generate_banks = 8'hFF;
+    generate_mode = GENERATE_POOL;
+    cycles(1500);
+
+    // a register write open across the reset is performed after it
+    fork
+      reg_wr(REG_WINDOW, 32'h123);
+      begin
+        wait (reg_req);
+        reg_cycles(1);
+        acknowledged = reg_ack;
+        pulse_core_reset(8);
+      end
+    join
+    wait_core_ready();
+    expect_reg(REG_WINDOW, acknowledged ? 32'd1800 : 32'h123);
+    model.window = acknowledged ? 1800 : 32'h123;
+    expect_reg(REG_CONTROL, 32'h0);
+    cycles(800);
+
+    // an access and a learn in the first cycle after the reset
+    pulse_core_reset(6);
+    reg_wr(REG_WINDOW, 32'h234);
+    wait_core_ready();
+    expect_reg(REG_WINDOW, 32'h234);
+    model.window = 32'h234;
+    cycles(600);
+
+    // back to eight banks
+    drain(3000);
+    upper_on();
+    generate_mode = GENERATE_POOL;
+    cycles(1500);
+    drain(3000);
+  endtask
+
+  task automatic test_reset_reg();
+    start_up(1);
+    make_pool(1200);
+    evt_ready_percent = 80;
+    lookup_percent = 100;
+    unknown_percent = 5;
+    lookup_mode = LOOKUP_POOL;
+    learn_percent = 100;
+    generate_banks = 8'hFF;
+    generate_mode = GENERATE_POOL;
+    cycles(500);
+
+    // the host drops an open write at the reset and writes again at once
+    take_register_port();
+    reg_cycles(1);
+    reg_write = 1'b1;
+    reg_addr = REG_WINDOW;
+    reg_wdata = 32'h111;
+    reg_req = 1'b1;
+    reg_cycles(2);
+    rst_reg_n = 1'b0;
+    reg_req = 1'b0;
+    reg_cycles(6);
+    rst_reg_n = 1'b1;
+    reg_lock = 0;
+    reg_wr(REG_WINDOW, 32'h222);
+    expect_reg(REG_WINDOW, 32'h222);
+    cycles(300);
+
+    // a read held across the reset is performed again
+    take_register_port();
+    reg_cycles(1);
+    reg_write = 1'b0;
+    reg_addr = REG_ID;
+    reg_req = 1'b1;
+    reg_cycles(3);
+    rst_reg_n = 1'b0;
+    reg_cycles(5);
+    rst_reg_n = 1'b1;
+    begin
+      int waited;
+      waited = 0;
+      do begin
+        reg_cycles(1);
+        waited++;
+        if (waited > 200)
+          finish_fail("read held across the register reset is not acknowledged");
+      end while (!reg_ack);
+      if (reg_rdata != ID_VALUE)
+        error($sformatf("ID read across the register reset gives 0x%08h", reg_rdata));
+      reg_req = 1'b0;
+      waited = 0;
+      do begin
+        reg_cycles(1);
+        waited++;
+        if (waited > 200)
+          finish_fail("reg_ack stays high after the register reset");
+      end while (reg_ack);
+    end
+    reg_lock = 0;
+    cycles(300);
+
+    // a reset after the acknowledge, then a write in the first cycle
+    take_register_port();
+    reg_cycles(1);
+    reg_write = 1'b1;
+    reg_addr = REG_WINDOW;
+    reg_wdata = 32'h333;
+    reg_req = 1'b1;
+    do reg_cycles(1); while (!reg_ack);
+    reg_req = 1'b0;
+    reg_cycles(1);
+    rst_reg_n = 1'b0;
+    reg_cycles(4);
+    rst_reg_n = 1'b1;
+    reg_lock = 0;
+    reg_wr(REG_WINDOW, 32'h444);
+    expect_reg(REG_WINDOW, 32'h444);
+    model.window = 32'h444;
+
+    // a table read interrupted by the reset, then one in the first cycle
+    begin
+      key_t key;
+      int way;
+      drain(3000);
+      key = keys[pick_key(8'hFF)];
+      send_learn(key, random_mac(), 18'h1234, 32'h100);
+      drain(3000);
+      way = entry_way(key);
+      fork
+        check_entry(key_bank(key), bucket_of(key), way);
+        begin
+          cycles(30);
+          reg_cycles(1);
+          rst_reg_n = 1'b0;
+          reg_cycles(4);
+          rst_reg_n = 1'b1;
+        end
+      join
+      check_entry(key_bank(key), bucket_of(key), way);
+    end
+    generate_mode = GENERATE_POOL;
+    cycles(800);
+    drain(3000);
+    expect_reg(REG_ID, ID_VALUE);
+  endtask
+
+  task automatic test_reset_switched();
+    key_t stalled [$];
+    start_up(1);
+    make_pool(1000);
+    evt_ready_percent = 90;
+    lookup_percent = 100;
+    unknown_percent = 5;
+    lookup_mode = LOOKUP_POOL;
+    learn_percent = 100;
+    generate_banks = 8'h0F;
+    generate_mode = GENERATE_FRESH_UPPER;
+    cycles(1500);
+    pulse_switched_reset(6);
+    cycles(700);
+
+    // a second pulse must not lose learn credits
+    pulse_switched_reset(4);
+    cycles(1500);
+    drain(4000);
+    cycles(300);
+    model.settle_switched();
+    look_up_all(fresh_keys);
+    if (model.uncertain_count() != 0)
+      error($sformatf("%0d buckets left uncertain", model.uncertain_count()));
+
+    // every upper bank still takes learns
+    for (int b = 4; b < 8; b++)
+      for (int i = 0; i < 12; i++)
+        send_learn(fresh_key(8'h1 << b), random_mac(), 18'($urandom), $urandom);
+    drain(4000);
+
+    // a switched reset with the event queue full: two events per bank wait
+    // and a third learn per bank waits for a credit
+    stalled.delete();
+    evt_ready_percent = 0;
+    for (int b = 0; b < 8; b++)
+      for (int i = 0; i < 3; i++) begin
+        stalled.push_back(fresh_key(8'h1 << b));
+        send_learn(stalled[stalled.size() - 1], random_mac(), 18'(i), 32'd3);
+      end
+    wait_learns_sent(2000);
+    cycles(300);
+    pulse_switched_reset(6);
+    cycles(60);
+
+    // new learns of the upper banks must wait for the old events to leave
+    for (int b = 4; b < 8; b++)
+      for (int i = 0; i < 2; i++) begin
+        stalled.push_back(fresh_key(8'h1 << b));
+        send_learn(stalled[stalled.size() - 1], random_mac(), 18'(i), 32'd4);
+      end
+    wait_learns_sent(2000);
+    cycles(300);
+    evt_ready_percent = 100;
+    drain(4000);
+    cycles(300);
+    model.settle_switched();
+    look_up_all(stalled);
+
+    // credits are back to two per bank: a full queue again, nothing lost
+    evt_ready_percent = 0;
+    stalled.delete();
+    for (int b = 0; b < 8; b++)
+      for (int i = 0; i < 3; i++) begin
+        stalled.push_back(fresh_key(8'h1 << b));
+        send_learn(stalled[stalled.size() - 1], random_mac(), 18'(i), 32'd5);
+      end
+    wait_learns_sent(2000);
+    cycles(300);
+    evt_ready_percent = 100;
+    drain(4000);
+    look_up_all(stalled);
+  endtask
+
+  task automatic test_power_cycle();
+    key_t hot;
+    entry_t unused;
+    bit failed;
+    start_up(0);
+    make_pool(700);
+    evt_ready_percent = 100;
+    lookup_percent = 100;
+    unknown_percent = 5;
+    lookup_mode = LOOKUP_POOL;
+    learn_percent = 100;
+
+    // learn every key with the upper half off
+    foreach (keys[i])
+      learn_queue.push_back(next_learn(i));
+    drain(6000);
+    table_op(OP_READ, 5, 3, 0, '0, unused, failed, 1);
+    table_op(3, 1, 3, 0, '0, unused, failed, 1);
+
+    // power up with a hot key in the lookup copy (the clearing must reach it)
+    hot = keys[pick_key(8'h04)];
+    hot_keys.delete();
+    hot_keys.push_back(hot);
+    hot_keys.push_back(hot);
+    hot_keys.push_back(hot);
+    hot_keys.push_back(keys[1]);
+    lookup_mode = LOOKUP_HOT;
+    cycles(100);
+    power_up();
+    lookup_mode = LOOKUP_POOL;
+    look_up_all(keys);
+
+    // learn again under the full hash
+    foreach (keys[i]) begin
+      key_used[i] = 0;
+      learn_queue.push_back(next_learn(i));
+    end
+    drain(6000);
+    check_key(keys[3]);
+    check_key(keys[4]);
+
+    // power down: entries of the upper banks are no longer found
+    power_down();
+    look_up_all(keys);
+    for (int i = 0; i < 200; i++)
+      learn_queue.push_back(next_learn(i));
+    drain(4000);
+    table_op(OP_READ, 6, 9, 1, '0, unused, failed, 1);
+
+    // power up again: nothing learned before survives
+    lookup_mode = LOOKUP_HOT;
+    hot_keys.delete();
+    hot_keys.push_back(keys[0]);
+    power_up();
+    lookup_mode = LOOKUP_POOL;
+    look_up_all(keys);
+    for (int i = 0; i < 300; i++)
+      learn_queue.push_back(next_learn(i));
+    drain(4000);
+  endtask
+
+  task automatic test_mobility();
+    key_t key;
+    key_t bucket_keys [$];
+    int kinds_before [7];
+    int bank;
+    int bucket;
+    int way;
+    logic [31:0] seq;
+    entry_t entry;
+    entry_t unused;
+    bit failed;
+    start_up(1);
+    reg_wr(REG_TICK_DIVIDER, 0);
+    run_ticks(8, 20);
+    evt_ready_percent = 100;
+    learn_percent = 100;
+    lookup_percent = 60;
+    unknown_percent = 0;
+    lookup_mode = LOOKUP_POOL;
+
+    // five moves in a window make a duplicate
+    key = random_key();
+    lookup_keys.push_back(key);
+    bank = key_bank(key);
+    bucket = bucket_of(key);
+    kinds_before = model.kind_count;
+    seq = 1000;
+    learn_and_wait(key, random_mac(), 18'h11, seq);
+    for (int i = 1; i <= 8; i++) begin
+      seq = seq + 1;
+      learn_and_wait(key, random_mac(), 18'(i), seq);
+    end
+    expect_kind(kinds_before, KIND_NEW, 1);
+    expect_kind(kinds_before, KIND_MOVE, 7);
+    expect_kind(kinds_before, KIND_DUPLICATE, 1);
+    way = entry_way(key);
+    check_entry(bank, bucket, way);
+
+    // stale, refresh and repeat
+    kinds_before = model.kind_count;
+    learn_and_wait(key, random_mac(), 18'h5, seq - 3);
+    learn_and_wait(key, random_mac(), 18'h5, seq);
+    learn_and_wait(key, model.entries[bank][bucket][way][188:141], 18'h6, seq);
+    learn_and_wait(key, model.entries[bank][bucket][way][188:141], 18'h6, seq);
+    expect_kind(kinds_before, KIND_STALE, 1);
+    expect_kind(kinds_before, KIND_REFRESH, 2);
+    check_entry(bank, bucket, way);
+
+    // the CPU rewrites the duplicate entry, which then counts again
+    entry = model.entries[bank][bucket][way];
+    entry[254] = 1'b0;
+    entry[241:239] = 3'd1;
+    entry[253:242] = model.now[11:0];
+    table_write(bank, bucket, way, entry);
+    kinds_before = model.kind_count;
+    for (int i = 0; i < 4; i++) begin
+      seq = seq + 2;
+      learn_and_wait(key, random_mac(), 18'h20, seq);
+    end
+    expect_kind(kinds_before, KIND_MOVE, 3);
+    expect_kind(kinds_before, KIND_DUPLICATE, 1);
+
+    // a closed window restarts the count
+    set_window(40);
+    key = random_key();
+    lookup_keys.push_back(key);
+    seq = 77;
+    learn_and_wait(key, random_mac(), 18'h1, seq);
+    for (int i = 0; i < 4; i++) begin
+      seq++;
+      learn_and_wait(key, random_mac(), 18'h2, seq);
+    end
+    run_ticks(8, 38);
+    kinds_before = model.kind_count;
+    for (int step = 0; step < 6; step++) begin
+      learn_and_wait(key, random_mac(), 18'h3, seq);
+      learn_and_wait(key, random_mac(), 18'h3, seq - 1);
+      seq++;
+      learn_and_wait(key, random_mac(), 18'h4, seq);
+      run_ticks(8, 1);
+    end
+    check_entry(key_bank(key), bucket_of(key), entry_way(key));
+
+    // windows above 2,048 ticks act as 2,048
+    set_window(3000);
+    key = random_key();
+    lookup_keys.push_back(key);
+    seq = 5;
+    learn_and_wait(key, random_mac(), 18'h1, seq);
+    for (int i = 0; i < 3; i++) begin
+      seq++;
+      learn_and_wait(key, random_mac(), 18'h2, seq);
+    end
+    run_ticks(8, 2060);
+    kinds_before = model.kind_count;
+    seq++;
+    learn_and_wait(key, random_mac(), 18'h3, seq);
+    check_entry(key_bank(key), bucket_of(key), entry_way(key));
+    set_window(1800);
+
+    // a full bucket rejects a fifth key, and a delete makes room
+    bank = 6;
+    bucket = 201;
+    bucket_keys.delete();
+    for (int i = 0; i < 6; i++) begin
+      bucket_keys.push_back(key_in(bank, bucket));
+      lookup_keys.push_back(bucket_keys[i]);
+    end
+    kinds_before = model.kind_count;
+    for (int i = 0; i < 6; i++)
+      send_learn(bucket_keys[i], random_mac(), 18'(i), 32'(100 + i));
+    drain(3000);
+    expect_kind(kinds_before, KIND_NEW, 4);
+    expect_kind(kinds_before, KIND_FULL, 2);
+    table_delete(bank, bucket, 2);
+    check_entry(bank, bucket, 2);
+    learn_and_wait(bucket_keys[5], random_mac(), 18'h5, 32'd200);
+    learn_and_wait(bucket_keys[4], random_mac(), 18'h5, 32'd200);
+    for (int w = 0; w < 4; w++)
+      check_entry(bank, bucket, w);
+
+    // the CPU writes an entry that lookups then find, and an IPv4 key with
+    // the IPv6 flag set is another key
+    key = random_key();
+    key[140] = 1'b0;
+    key[127:32] = '0;
+    bank = key_bank(key);
+    bucket = bucket_of(key);
+    lookup_keys.push_back(key);
+    begin
+      key_t twin;
+      twin = key;
+      twin[140] = 1'b1;
+      lookup_keys.push_back(twin);
+    end
+    way = -1;
+    for (int w = 3; w >= 0; w--)
+      if (!model.entries[bank][bucket][w][255])
+        way = w;
+    if (way >= 0) begin
+      entry = make_entry(1'b1, 1'b1, model.now[11:0], 3'd2, 32'd9, 18'h3FFFF, 48'hA1B2C3D4E5F6,
+                         key);
+      table_write(bank, bucket, way, entry);
+      cycles(40);
+      check_entry(bank, bucket, way);
+      learn_and_wait(key, 48'h1, 18'h1, 32'd8);
+      learn_and_wait(key, 48'h2, 18'h2, 32'd10);
+      check_entry(bank, bucket, way);
+      table_delete(bank, bucket, way);
+      cycles(40);
+      learn_and_wait(key, 48'h3, 18'h3, 32'd1);
+    end
+    table_op(3, 0, 0, 0, '0, unused, failed, 1);
+    cycles(100);
+  endtask
+
+  task automatic test_aging_wrap();
+    key_t tracked [$];
+    key_t blockers [$];
+    logic [31:0] seq [$];
+    int bank;
+    int kinds_before [7];
+    start_up(1);
+    reg_wr(REG_TICK_DIVIDER, 0);
+    evt_ready_percent = 100;
+    learn_percent = 100;
+    lookup_percent = 30;
+    unknown_percent = 0;
+    lookup_mode = LOOKUP_POOL;
+    model.strict_aging = 1;
+    model.aging_limit = 1024 + 8;
+
+    // three hosts in one bank, two of them with four moves at tick 0
+    bank = 3;
+    for (int i = 0; i < 3; i++) begin
+      tracked.push_back(key_in_bank(bank));
+      lookup_keys.push_back(tracked[i]);
+      seq.push_back(32'd50);
+      send_learn(tracked[i], random_mac(), 18'h1, seq[i]);
+    end
+    drain(2000);
+    for (int m = 0; m < 4; m++)
+      for (int i = 0; i < 2; i++) begin
+        seq[i] = seq[i] + 1;
+        send_learn(tracked[i], random_mac(), 18'(m), seq[i]);
+      end
+    drain(2000);
+
+    // the third opens its window about 1,000 ticks later
+    run_ticks(8, 1000);
+    for (int m = 0; m < 4; m++) begin
+      seq[2] = seq[2] + 1;
+      send_learn(tracked[2], random_mac(), 18'(m), seq[2]);
+    end
+    drain(2000);
+
+    // an event stall holds learns of the same bank without a credit
+    evt_ready_percent = 0;
+    cycles(20);
+    for (int i = 0; i < 4; i++) begin
+      blockers.push_back(fresh_key(8'h1 << bank));
+      lookup_keys.push_back(blockers[i]);
+      send_learn(blockers[i], random_mac(), 18'h9, 32'd1);
+    end
+    wait_learns_sent(2000);
+
+    // table reads go on during the stall and find the closed counts cleared
+    run_ticks(8, 1950);
+    for (int i = 0; i < 3; i++)
+      check_entry(bank, bucket_of(tracked[i]), model.find_way(tracked[i]));
+
+    // past the wrap of the tick count, still stalled
+    run_ticks(8, 1250);
+    for (int i = 0; i < 3; i++)
+      check_entry(bank, bucket_of(tracked[i]), model.find_way(tracked[i]));
+    evt_ready_percent = 100;
+    drain(3000);
+
+    // each next move opens a new window
+    for (int i = 0; i < 3; i++) begin
+      seq[i] = seq[i] + 1;
+      learn_and_wait(tracked[i], random_mac(), 18'h3, seq[i]);
+      check_entry(bank, bucket_of(tracked[i]), model.find_way(tracked[i]));
+    end
+    kinds_before = model.kind_count;
+    for (int m = 0; m < 4; m++) begin
+      seq[0] = seq[0] + 1;
+      learn_and_wait(tracked[0], random_mac(), 18'h4, seq[0]);
+    end
+    expect_kind(kinds_before, KIND_MOVE, 3);
+    expect_kind(kinds_before, KIND_DUPLICATE, 1);
+  endtask
+
+  task automatic test_forward_lock();
+    key_t group [$];
+    key_t decoys [$];
+    logic [31:0] seq [$];
+    int bank;
+    int buckets [3];
+    script_t step;
+    start_up(1);
+    evt_ready_percent = 100;
+    learn_percent = 100;
+    bank = 2;
+    for (int i = 0; i < 3; i++) begin
+      buckets[i] = 40 + 31 * i;
+      group.push_back(key_in(bank, buckets[i]));
+      group.push_back(key_in(bank, buckets[i]));
+    end
+    decoys.push_back(key_in(bank, 7));
+    decoys.push_back(key_in(bank, 250));
+    foreach (group[i]) begin
+      seq.push_back(32'd10);
+      send_learn(group[i], random_mac(), 18'(i), seq[i]);
+    end
+    drain(2000);
+
+    // random lookups on three buckets of one bank while learns move their keys
+    lookup_mode = LOOKUP_SCRIPT;
+    for (int round = 0; round < 160; round++) begin
+      int first;
+      int second;
+      first = $urandom_range(group.size() - 1);
+      seq[first] = seq[first] + 1;
+      send_learn(group[first], random_mac(), 18'($urandom), seq[first]);
+      if ($urandom_range(2) == 0) begin
+        second = $urandom_range(group.size() - 1);
+        seq[second] = seq[second] + 1;
+        send_learn(group[second], random_mac(), 18'($urandom), seq[second]);
+      end
+      for (int c = 0; c < 30; c++) begin
+        step.valid = ($urandom_range(99) < 70);
+        case ($urandom_range(5))
+          0: step.key = decoys[$urandom_range(1)];
+          1, 2: step.key = group[first];
+          default: step.key = group[$urandom_range(group.size() - 1)];
+        endcase
+        lookup_script.push_back(step);
+      end
+      drain(2000);
+    end
+
+    // a lookup read from the SRAMs meets the last decision cycle, then a free
+    // cycle lets the drain through, then the bucket repeats from the copy
+    for (int offset = 0; offset < 24; offset++) begin
+      int target;
+      longint taken;
+      target = offset % group.size();
+      seq[target] = seq[target] + 1;
+      taken = learns_seen;
+      send_learn(group[target], random_mac(), 18'($urandom), seq[target]);
+      wait (learns_seen != taken);
+      for (int c = 0; c < offset; c++) begin
+        step.valid = 1;
+        step.key = decoys[c % 2];
+        lookup_script.push_back(step);
+      end
+      step.valid = 1;
+      step.key = group[target];
+      lookup_script.push_back(step);
+      step.valid = 0;
+      lookup_script.push_back(step);
+      for (int c = 0; c < 30; c++) begin
+        step.valid = 1;
+        step.key = group[target];
+        lookup_script.push_back(step);
+      end
+      drain(2000);
+      wait (lookup_script.size() == 0);
+    end
+    cycles(LATENCY + 4);
+  endtask
+
+  task automatic test_hot_bucket();
+    key_t hot;
+    key_t others [$];
+    logic [31:0] seq;
+    int bank;
+    longint started;
+    start_up(1);
+    evt_ready_percent = 100;
+    learn_percent = 100;
+
+    // one host looked up in every cycle must not stop learning in its bank
+    bank = 3;
+    hot = key_in_bank(bank);
+    seq = 1;
+    learn_and_wait(hot, random_mac(), 18'h1, seq);
+    hot_keys.push_back(hot);
+    lookup_percent = 100;
+    lookup_mode = LOOKUP_HOT;
+    cycles(20);
+    started = edge_count;
+    for (int i = 0; i < 60; i++) begin
+      others.push_back(key_in_bank(bank));
+      send_learn(others[i], random_mac(), 18'(i), 32'd1);
+      if (i % 6 == 0) begin
+        seq = seq + 1;
+        send_learn(hot, random_mac(), 18'(i), seq);
+      end
+      if (i % 4 == 0)
+        send_learn(random_key(), random_mac(), 18'(i), 32'd1);
+    end
+    drain(3000);
+    $display("learns behind a hot host took %0d cycles", edge_count - started);
+
+    // two hosts of one bucket in turn, with table reads in between
+    hot_keys.push_back(key_in(bank, bucket_of(hot)));
+    send_learn(hot_keys[1], random_mac(), 18'h2, 32'd5);
+    for (int i = 0; i < 12; i++) begin
+      seq = seq + 1;
+      send_learn(hot_keys[i % 2], random_mac(), 18'(i), seq);
+    end
+    drain(3000);
+    check_entry(bank, bucket_of(hot), model.find_way(hot));
+    lookup_mode = LOOKUP_POOL;
+    lookup_keys = others;
+    lookup_keys.push_back(hot);
+    cycles(300);
+  endtask
+
+  task automatic test_sweep_copy();
+    key_t hot;
+    key_t others [$];
+    int bank;
+    start_up(1);
+    evt_ready_percent = 100;
+    learn_percent = 100;
+    lookup_percent = 100;
+
+    // hosts of one bank, one of them looked up in every cycle
+    bank = 2;
+    hot = key_in_bank(bank);
+    learn_and_wait(hot, random_mac(), 18'h1, 32'd9);
+    for (int i = 0; i < 20; i++) begin
+      others.push_back(key_in_bank(bank));
+      send_learn(others[i], random_mac(), 18'(i), 32'd1);
+    end
+    drain(3000);
+    hot_keys.push_back(hot);
+    lookup_mode = LOOKUP_HOT;
+    cycles(40);
+
+    // the clearing must reach the lookup copy
+    hook_banks = 8'hFF;
+    reg_wr(REG_CONTROL, 32'h3, HOOK_CLEAR);
+    poll_status(32'h0000_FF07, 32'h0000_0001, 400);
+    cycles(100);
+
+    // learned again, the host takes way 0 of its empty bucket
+    learn_and_wait(hot, random_mac(), 18'h3, 32'd1);
+    check_entry(bank, bucket_of(hot), 0);
+    cycles(60);
+    learn_and_wait(hot, random_mac(), 18'h4, 32'd2);
+    cycles(60);
+    lookup_mode = LOOKUP_POOL;
+    lookup_keys = others;
+    lookup_keys.push_back(hot);
+    cycles(200);
+
+    // the same through the power-up clearing, from the upper half off
+    lookup_mode = LOOKUP_HOT;
+    drain(3000);
+    power_down();
+    hot_keys.delete();
+    hot_keys.push_back(others[0]);
+    learn_and_wait(others[0], random_mac(), 18'h5, 32'd7);
+    cycles(40);
+    power_up();
+    cycles(100);
+    lookup_mode = LOOKUP_POOL;
+    cycles(200);
+  endtask
+
+  task automatic test_event_backpressure();
+    key_t stalled [$];
+    start_up(1);
+    make_pool(1200);
+    lookup_percent = 100;
+    unknown_percent = 5;
+    lookup_mode = LOOKUP_POOL;
+    learn_percent = 100;
+    generate_banks = 8'hFF;
+    generate_mode = GENERATE_POOL;
+
+    // a slow receiver
+    evt_ready_percent = 15;
+    cycles(3000);
+    evt_ready_percent = 0;
+    cycles(400);
+    evt_ready_percent = 100;
+    drain(4000);
+
+    // fill the event queue: two events per bank, a third learn waits
+    evt_ready_percent = 0;
+    for (int b = 0; b < 8; b++)
+      for (int i = 0; i < 3; i++) begin
+        stalled.push_back(fresh_key(8'h1 << b));
+        send_learn(stalled[stalled.size() - 1], random_mac(), 18'(i), 32'd3);
+      end
+    wait_learns_sent(2000);
+    cycles(300);
+
+    // table reads complete while events are blocked
+    begin
+      int index;
+      for (int b = 1; b < 8; b += 4) begin
+        index = pick_key(8'h1 << b);
+        while (!key_used[index] || model.find_way(keys[index]) < 0)
+          index = pick_key(8'h1 << b);
+        check_entry(key_bank(keys[index]), bucket_of(keys[index]), model.find_way(keys[index]));
+      end
+    end
+    evt_ready_percent = 100;
+    drain(4000);
+    look_up_all(stalled);
+  endtask
+
+  task automatic test_sweep_reset();
+    key_t filled [$];
+    start_up(1);
+    evt_ready_percent = 100;
+    learn_percent = 100;
+    lookup_percent = 100;
+    unknown_percent = 0;
+
+    // fill every bank
+    for (int i = 0; i < 1400; i++) begin
+      filled.push_back(random_key());
+      send_learn(filled[i], random_mac(), 18'(i), 32'd1);
+    end
+    lookup_keys = filled;
+    lookup_mode = LOOKUP_POOL;
+    drain(8000);
+    power_down();
+
+    // power up and pulse the switched reset in the middle of the clearing
+    cycles(1);
+    pwr_sw_rst_n = 1'b1;
+    cycles(30);
+    pwr_clamp = 1'b0;
+    cycles(6);
+    hook_banks = 8'hFF;
+    reg_wr(REG_CONTROL, 32'h1, HOOK_CLEAR);
+    cycles(90);
+    pulse_switched_reset(6);
+    poll_status(32'h0000_FF17, 32'h0000_0001, 400);
+    model.upper_active = 1;
+
+    // nothing from kinds_before is found, and the upper buckets are empty
+    look_up_all(filled);
+    for (int b = 4; b < 8; b++)
+      check_entry(b, 255 - 17 * b, b % 4);
+    for (int i = 0; i < 600; i++) begin
+      key_t key;
+      key = random_key();
+      lookup_keys.push_back(key);
+      send_learn(key, random_mac(), 18'(i), 32'd2);
+    end
+    drain(6000);
+  endtask
+
+  // MAIN
+  initial begin
+    // every bench variable starts from a known value
+    errors = 0;
+    edge_count = 0;
+    reg_edge_count = 0;
+    judging = 0;
+    core_low = 0;
+    core_a = -1;
+    core_e = -1;
+    switched_low = 0;
+    switched_in_use = 0;
+    switched_a = -1;
+    switched_e = -1;
+    for (int i = 0; i < 32; i++)
+      ring[i].valid = 0;
+    event_stalled = 0;
+    stalled_data = '0;
+    results_seen = 0;
+    learns_seen = 0;
+    events_seen = 0;
+    lookup_alternate = 0;
+    probe_armed = 0;
+    probe_sampled = -1;
+    probe_latency = -1;
+    last_disturbance = 0.0;
+    lookup_mode = LOOKUP_OFF;
+    lookup_percent = 0;
+    unknown_percent = 0;
+    hot_index = 0;
+    learn_percent = 100;
+    generate_mode = GENERATE_OFF;
+    generate_banks = 8'hFF;
+    evt_ready_percent = 100;
+    drain_requested = 0;
+    drain_finished = 0;
+    drain_limit = 0;
+    table_requested = 0;
+    table_finished = 0;
+    table_kind = 0;
+    table_bank = 0;
+    table_bucket = 0;
+    table_way = 0;
+    table_data = '0;
+    table_got = '0;
+    table_failed = 0;
+    table_expect_error = 0;
+    reg_lock = 0;
+    reg_issued = 0;
+    reg_completed = 0;
+    reg_judging = 0;
+    reg_low = 0;
+    reg_a = -1;
+    reg_ack_before = 0;
+    reg_req_before = 0;
+    hook_bank = 0;
+    hook_bucket = 0;
+    hook_way = 0;
+    hook_op = 0;
+    hook_entry = '0;
+    hook_banks = '0;
+    watchdog_edges = 200000;
+    max_errors = 5;
+    model = new();
+
+    // pins, with the upper half powered down
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    pwr_sw_rst_n = 1'b0;
+    pwr_clamp = 1'b1;
+    lkp_valid = 1'b0;
+    lkp_vrf = '0;
+    lkp_addr = '0;
+    lkp_ipv6 = 1'b0;
+    lrn_valid = 1'b0;
+    lrn_data = '0;
+    evt_ready = 1'b0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("max_errors=%d", max_errors))
+      max_errors = 5;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    $display("test %s, clk_core period %0.3f ns", test_name, core_period);
+    case (test_name)
+      "workload": begin
+        watchdog_edges = 60000;
+        test_workload();
+      end
+      "reset_core": begin
+        watchdog_edges = 40000;
+        test_reset_core();
+      end
+      "reset_reg": begin
+        watchdog_edges = 40000;
+        test_reset_reg();
+      end
+      "reset_switched": begin
+        watchdog_edges = 40000;
+        test_reset_switched();
+      end
+      "power_cycle": begin
+        watchdog_edges = 60000;
+        test_power_cycle();
+      end
+      "mobility": begin
+        watchdog_edges = 80000;
+        test_mobility();
+      end
+      "aging_wrap": begin
+        watchdog_edges = 60000;
+        test_aging_wrap();
+      end
+      "forward_lock": begin
+        watchdog_edges = 40000;
+        test_forward_lock();
+      end
+      "hot_bucket": begin
+        watchdog_edges = 30000;
+        test_hot_bucket();
+      end
+      "sweep_copy": begin
+        watchdog_edges = 30000;
+        test_sweep_copy();
+      end
+      "event_backpressure": begin
+        watchdog_edges = 40000;
+        test_event_backpressure();
+      end
+      "sweep_reset": begin
+        watchdog_edges = 40000;
+        test_sweep_reset();
+      end
+      default: finish_fail($sformatf("unknown test %s", test_name));
+    endcase
+    lookup_mode = LOOKUP_OFF;
+    drain(4000);
+    cycles(LATENCY + 6);
+    if (model.outstanding() != 0)
+      error($sformatf("%0d events still owed", model.outstanding()));
+    finish_pass();
+  end
+
+endmodule
