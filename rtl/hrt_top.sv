@@ -60,6 +60,7 @@ module hrt_top
   logic           clear_pulse;
   logic [11:0]    window;
   logic [31:0]    tick_divider;
+  logic           tick_divider_written;
   logic [7:0]     status_low;
   logic [7:0]     sweep_needed;
   logic [11:0]    tick_now;
@@ -80,10 +81,12 @@ module hrt_top
   // POWER CONTROL
   logic           upper_active;
   logic           learn_open;
+  logic           learn_port_open;
   logic           upper_credit_open;
   logic [7:0]     bank_in_use;
   logic [7:0]     table_hold;
   logic [7:0]     sweep_command;
+  logic [7:0]     lookup_blocked;
   logic [7:0]     learn_credit_full;
   logic [7:0]     table_outstanding;
 
@@ -215,6 +218,7 @@ module hrt_top
     .clear_pulse     (clear_pulse),
     .window          (window),
     .tick_divider    (tick_divider),
+    .tick_divider_written (tick_divider_written),
     .table_start     (table_start),
     .table_op        (table_op),
     .table_bank      (table_bank),
@@ -240,6 +244,7 @@ module hrt_top
     .upper_en          (upper_en),
     .clear_pulse       (clear_pulse),
     .tick_divider      (tick_divider),
+    .tick_divider_written (tick_divider_written),
     .window            (window),
     .bank_idle         (merged_idle),
     .bank_sweep_done   (merged_sweep_done),
@@ -247,10 +252,12 @@ module hrt_top
     .table_outstanding (table_outstanding),
     .upper_active      (upper_active),
     .learn_open        (learn_open),
+    .learn_port_open   (learn_port_open),
     .upper_credit_open (upper_credit_open),
     .bank_in_use       (bank_in_use),
     .table_hold        (table_hold),
     .sweep_command     (sweep_command),
+    .lookup_blocked    (lookup_blocked),
     .sw_rst            (sw_rst),
     .sw_clock_enable   (sw_clock_enable),
     .pwr_drained       (pwr_drained),
@@ -267,6 +274,7 @@ module hrt_top
     .clk          (clk_core),
     .rst          (core_rst),
     .upper_active (upper_active),
+    .bank_blocked (lookup_blocked),
     .lkp_valid    (lkp_valid),
     .lkp_vrf      (lkp_vrf),
     .lkp_addr     (lkp_addr),
@@ -288,6 +296,7 @@ module hrt_top
     .learn_accepted    (learn_accepted),
     .upper_active      (upper_active),
     .learn_open        (learn_open),
+    .learn_port_open   (learn_port_open),
     .upper_credit_open (upper_credit_open),
     .sw_rst            (sw_rst),
     .bank_in_use       (bank_in_use),
@@ -708,6 +717,7 @@ module hrt_top
   hrt_result u_result (
     .clk           (clk_core),
     .rst           (core_rst),
+    .far_rst       (sw_rst),
     .input_valid   (lookup_input_valid),
     .near_word     (near_word),
     .far_word      (far_word),

@@ -13,6 +13,7 @@ module hrt_dispatch (
   // POWER CONTROL
   input  logic           upper_active,
   input  logic           learn_open,
+  input  logic           learn_port_open,
   input  logic           upper_credit_open,
   input  logic           sw_rst,
   input  logic [7:0]     bank_in_use,
@@ -84,7 +85,7 @@ module hrt_dispatch (
     .clk            (clk),
     .rst            (rst),
     .scan_mode      (scan_mode),
-    .port_open      (learn_open),
+    .port_open      (learn_port_open),
     .lrn_valid      (lrn_valid),
     .lrn_ready      (lrn_ready),
     .lrn_data       (lrn_data),

@@ -3,6 +3,7 @@ module hrt_ingress (
   input  logic           clk,
   input  logic           rst,
   input  logic           upper_active,    // banks 4 to 7 in the hash
+  input  logic [7:0]     bank_blocked,    // flagged for a sweep or in switched reset
 
   input  logic           lkp_valid,
   input  logic [11:0]    lkp_vrf,
@@ -43,11 +44,12 @@ module hrt_ingress (
   assign bank = {hash[10] & upper_active, hash[9:8]};
 
   // SPINE HEAD
+  // A lookup of a blocked bank never reaches it, so it returns a miss.
   always_ff @(posedge clk) begin
     if (rst)
       head_valid <= '0;
     else
-      head_valid <= valid_q ? (8'b1 << bank) : 8'b0;
+      head_valid <= valid_q ? ((8'b1 << bank) & ~bank_blocked) : 8'b0;
   end
 
   always_ff @(posedge clk) begin

@@ -9,6 +9,7 @@ module hrt_power (
   input  logic          upper_en,
   input  logic          clear_pulse,
   input  logic [31:0]   tick_divider,
+  input  logic          tick_divider_written,
   input  logic [11:0]   window,
 
   // BANK STATE
@@ -20,10 +21,12 @@ module hrt_power (
   // DISPATCH CONTROL
   output logic          upper_active,         // bank mask 111
   output logic          learn_open,
+  output logic          learn_port_open,      // for the registered lrn_ready
   output logic          upper_credit_open,
   output logic [7:0]    bank_in_use,
   output logic [7:0]    table_hold,
   output logic [7:0]    sweep_command,        // one-hot, takes the next op slot
+  output logic [7:0]    lookup_blocked,       // lookups dropped at the spine head
 
   // SWITCHED DOMAIN
   output logic          sw_rst,
@@ -72,6 +75,7 @@ module hrt_power (
   logic         sweep_busy;
 
   logic         sw_source;
+  logic         hold_active;
   logic [4:0]   hold_count_q;
   logic         sw_rst_next;
   logic         sw_rst_q;
@@ -80,6 +84,7 @@ module hrt_power (
   logic         sw_clock_enable_q;
   logic         pwr_drained_q;
 
+  logic [31:0]  tick_divider_used;
   logic [31:0]  tick_divider_q;
   logic         tick_enabled_q;
   logic         tick_restart_q;
@@ -102,7 +107,8 @@ module hrt_power (
       hold_count_q <= hold_count_q - 1'b1;
   end
 
-  assign sw_rst_next = sw_source | (hold_count_q != '0);
+  assign hold_active = ~sw_source & (hold_count_q != '0);
+  assign sw_rst_next = sw_source | hold_active;
 
   always_ff @(posedge clk) begin
     sw_rst_q <= sw_rst_next;
@@ -115,8 +121,7 @@ module hrt_power (
   assign upper_active = (mode_q == UP_SWEEP) | (mode_q == UPPER_ON) | (mode_q == DOWN_DRAIN);
   assign transition = (mode_q == UP_DRAIN) | (mode_q == UP_SWEEP) | (mode_q == DOWN_DRAIN);
 
-  // Clearing UPPER_EN during the up-drain returns to four banks, so that a power-up that never
-  // completes does not stop learning.
+  // UPPER_EN is looked at only in UPPER_OFF and UPPER_ON, so every transition runs to its end.
   always_comb begin
     mode_next = mode_q;
     case (mode_q)
@@ -124,9 +129,7 @@ module hrt_power (
         if (upper_en)
           mode_next = UP_DRAIN;
       UP_DRAIN:
-        if (!upper_en)
-          mode_next = UPPER_OFF;
-        else if (mode_settled_q && &drained_q)
+        if (mode_settled_q && &drained_q)
           mode_next = UP_SWEEP;
       UP_SWEEP:
         if (sweep_needed_q == '0)
@@ -171,9 +174,9 @@ module hrt_power (
     sweep_set = '0;
     if (clear_pulse)
       sweep_set = sweep_scope;
-    // Entries learned with four banks hash elsewhere with eight, so every bank is swept when
-    // the mask widens.
-    if (mode_q == UP_DRAIN && mode_next == UP_SWEEP)
+    // Entries learned with four banks hash elsewhere with eight, so every bank is flagged as
+    // soon as UPPER_EN is taken. The flags are then in force before the mask widens.
+    if (mode_q == UPPER_OFF && mode_next == UP_DRAIN)
       sweep_set = 8'hFF;
     if (mode_q == DOWN_DRAIN && mode_next == UPPER_OFF)
       sweep_set = sweep_set | 8'hF0;
@@ -214,11 +217,18 @@ module hrt_power (
 
   // DISPATCH CONTROL
   assign learn_open = ~sweep_busy & ~transition & ~(upper_active & sw_rst_q);
-  assign upper_credit_open = ((mode_q == UP_SWEEP) | (mode_q == UPPER_ON)) & ~sw_rst_q;
-  assign bank_in_use = {{4{upper_active & ~sw_rst_q}}, 4'hF};
+
+  // The port closes a cycle ahead of dispatch, because lrn_ready is registered and no learn may
+  // be taken once the switched reset has been synchronized.
+  assign learn_port_open = learn_open & ~(upper_active & sw_rst_next);
+  assign upper_credit_open = (mode_q != UPPER_OFF) & ~sw_rst_q;
+  assign bank_in_use = {{4{((mode_q == UP_SWEEP) | (mode_q == UPPER_ON)) & ~sw_rst_q}}, 4'hF};
+  assign lookup_blocked = sweep_needed_q | {{4{sw_rst_q}}, 4'h0};
   assign table_hold = {8{mode_q == UP_DRAIN || mode_q == UP_SWEEP}} | {{4{mode_q == DOWN_DRAIN}}, 4'h0} | sweep_needed_q;
 
   // SWITCHED CLOCK
+  // In UPPER_OFF the clock runs only for the hold and the tail, and never while the pin holds the
+  // switched reset, because VDD_SW may then be off.
   always_comb begin
     tail_count_next = tail_count_q;
     if (mode_q != UPPER_OFF && mode_next == UPPER_OFF)
@@ -230,11 +240,11 @@ module hrt_power (
   always_ff @(posedge clk) begin
     if (rst) begin
       tail_count_q <= '0;
-      sw_clock_enable_q <= 1'b1;
+      sw_clock_enable_q <= 1'b0;
       pwr_drained_q <= 1'b0;
     end else begin
       tail_count_q <= tail_count_next;
-      sw_clock_enable_q <= (mode_next != UPPER_OFF) | sw_rst_next | (tail_count_next != '0);
+      sw_clock_enable_q <= (mode_next != UPPER_OFF) | hold_active | ((tail_count_next != '0) & ~sw_pin_rst);
       pwr_drained_q <= (mode_q == UPPER_OFF) & ~sw_clock_enable_q;
     end
   end
@@ -249,6 +259,9 @@ module hrt_power (
     assign tick_count_next[index] = tick_count_q[index] ^ (&(tick_count_q | ~32'((64'(1) << index) - 1)));
   end
 
+  // Dividers of 1 to 7 act as 8, so that an aging operation and its drain fit between ticks.
+  assign tick_divider_used = ((tick_divider != '0) & (tick_divider[31:3] == '0)) ? 32'd8 : tick_divider;
+
   assign tick_due = tick_enabled_q & (tick_count_q == tick_divider_q) & ~tick_restart_q;
 
   always_ff @(posedge clk) begin
@@ -260,9 +273,9 @@ module hrt_power (
       tick_q <= 1'b0;
       tick_now_q <= '0;
     end else begin
-      tick_divider_q <= tick_divider;
-      tick_enabled_q <= tick_divider != '0;
-      tick_restart_q <= tick_divider != tick_divider_q;
+      tick_divider_q <= tick_divider_used;
+      tick_enabled_q <= tick_divider_used != '0;
+      tick_restart_q <= tick_divider_written | (tick_divider_used != tick_divider_q);
       tick_q <= tick_due;
       if (tick_due | tick_restart_q)
         tick_count_q <= 32'd1;

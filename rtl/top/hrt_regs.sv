@@ -15,6 +15,7 @@ module hrt_regs (
   output logic         clear_pulse,
   output logic [11:0]  window,
   output logic [31:0]  tick_divider,
+  output logic         tick_divider_written,   // with the new value
   output logic         table_start,
   output logic [1:0]   table_op,
   output logic [2:0]   table_bank,
@@ -45,6 +46,8 @@ module hrt_regs (
   logic [31:0] access_wdata;
   logic        access_done;
   logic [31:0] read_data;
+  logic        tick_write_q;
+  logic        tick_written_q;
 
   // CLK_REG RESET
   hrt_reset_sync u_reg_reset_sync (
@@ -91,6 +94,23 @@ module hrt_regs (
     .access_wdata  (access_wdata),
     .access_done   (access_done)
   );
+
+  // TICK_DIVIDER WRITE
+  // A write restarts the tick count even when it leaves the value unchanged. The pulse follows
+  // the register file's decode stage, so it comes with the new value.
+  localparam logic [7:0] ADDR_TICK_DIVIDER = 8'h04;
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      tick_write_q <= 1'b0;
+      tick_written_q <= 1'b0;
+    end else begin
+      tick_write_q <= access_valid & access_write & (access_addr == ADDR_TICK_DIVIDER);
+      tick_written_q <= tick_write_q;
+    end
+  end
+
+  assign tick_divider_written = tick_written_q;
 
   // REGISTER FILE
   hrt_regs_file u_file (

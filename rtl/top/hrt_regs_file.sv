@@ -75,8 +75,14 @@ module hrt_regs_file (
   logic               table_error_q;
   logic               table_busy_q;
   logic [7:0][31:0]   table_data_q;
-  logic [31:0]        learn_count_q;
-  logic [31:0]        event_count_q;
+  logic [15:0]        learn_count_low_q;
+  logic [15:0]        learn_count_high_q;
+  logic               learn_carry_q;
+  logic [15:0]        learn_low_snapshot_q;
+  logic [15:0]        event_count_low_q;
+  logic [15:0]        event_count_high_q;
+  logic               event_carry_q;
+  logic [15:0]        event_low_snapshot_q;
   logic [31:0]        read_data_q;
 
   // ADDRESS DECODE
@@ -108,7 +114,7 @@ module hrt_regs_file (
 
   always_comb begin
     for (int word = 0; word < 8; word++)
-      table_data_write[word] = write_strobe & decode_select_q[ADDR_TABLE_DATA_FIRST + word];
+      table_data_write[word] = write_strobe & decode_select_q[ADDR_TABLE_DATA_FIRST + word] & ~table_busy_q;
   end
 
   // CONFIGURATION
@@ -174,15 +180,35 @@ module hrt_regs_file (
   end
 
   // ACTIVITY COUNTERS
+  // Each counter is split into 16-bit halves with a registered carry, for timing. The upper half
+  // then lags the lower by one cycle, so a read takes the lower half in the cycle that the access
+  // starts and the upper half a cycle later. The pair is then the exact count of one cycle.
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
-      learn_count_q <= '0;
-      event_count_q <= '0;
+      learn_count_low_q <= '0;
+      learn_carry_q <= 1'b0;
+      learn_count_high_q <= '0;
+      event_count_low_q <= '0;
+      event_carry_q <= 1'b0;
+      event_count_high_q <= '0;
     end else begin
       if (learn_accepted)
-        learn_count_q <= learn_count_q + 1'b1;
+        learn_count_low_q <= learn_count_low_q + 1'b1;
+      learn_carry_q <= learn_accepted & (&learn_count_low_q);
+      if (learn_carry_q)
+        learn_count_high_q <= learn_count_high_q + 1'b1;
       if (event_delivered)
-        event_count_q <= event_count_q + 1'b1;
+        event_count_low_q <= event_count_low_q + 1'b1;
+      event_carry_q <= event_delivered & (&event_count_low_q);
+      if (event_carry_q)
+        event_count_high_q <= event_count_high_q + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (access_valid) begin
+      learn_low_snapshot_q <= learn_count_low_q;
+      event_low_snapshot_q <= event_count_low_q;
     end
   end
 
@@ -208,9 +234,9 @@ module hrt_regs_file (
     if (decode_select_q[ADDR_TABLE_CONTROL])
       read_value = read_value | {table_busy_q, table_error_q, 15'd0, table_way_q, table_bucket_q, table_bank_q, table_op_q};
     if (decode_select_q[ADDR_LEARN_COUNT])
-      read_value = read_value | learn_count_q;
+      read_value = read_value | {learn_count_high_q, learn_low_snapshot_q};
     if (decode_select_q[ADDR_EVENT_COUNT])
-      read_value = read_value | event_count_q;
+      read_value = read_value | {event_count_high_q, event_low_snapshot_q};
   end
 
   // A write returns zero read data. The register has no reset because it is read only

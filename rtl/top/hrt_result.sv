@@ -4,6 +4,7 @@ module hrt_result
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 far_rst,        // switched reset, including its hold
 
   input  logic                 input_valid,    // lookup input register
   input  logic [RET_BITS-1:0]  near_word,      // R0n
@@ -42,12 +43,15 @@ module hrt_result
   logic [RET_BITS-1:0]     r0f_q;
   logic [RET_BITS-1:0]     merged;
   logic [VALID_STAGES-1:0] valid_delay_q;
+  logic                    result_load;
 
   // NEAR EQUALIZATION AND FAR REGISTER
+  // R1 stops with whatever it held when the switched clock stops for a core reset, and it is
+  // flushed only during the hold. R0f is therefore cleared while the switched reset is active.
   always_ff @(posedge clk) begin
     eq1_q <= rst ? (near_word & ~CONTROL_BITS) : near_word;
     eq2_q <= rst ? (eq1_q & ~CONTROL_BITS) : eq1_q;
-    r0f_q <= rst ? (far_word & ~CONTROL_BITS) : far_word;
+    r0f_q <= (rst | far_rst) ? '0 : far_word;
   end
 
   // MERGE
@@ -72,11 +76,14 @@ module hrt_result
 
   assign res_valid = valid_delay_q[VALID_STAGES-1];
 
+  // The fields load only with a result, so they read zero whenever res_valid is low.
+  assign result_load = ~rst & valid_delay_q[VALID_STAGES-2];
+
   always_ff @(posedge clk) begin
-    res_hit <= merged[RET_HIT];
-    res_duplicate <= merged[RET_DUP];
-    res_mac <= merged[RET_MAC_LO +: 48];
-    res_adj <= merged[RET_ADJ_LO +: 18];
+    res_hit <= merged[RET_HIT] & result_load;
+    res_duplicate <= merged[RET_DUP] & result_load;
+    res_mac <= merged[RET_MAC_LO +: 48] & {48{result_load}};
+    res_adj <= merged[RET_ADJ_LO +: 18] & {18{result_load}};
   end
 
 endmodule

@@ -1,0 +1,53 @@
+// Aging walker, one armed operation per tick over every bucket and way.
+module hrt_bank_aging (
+  input  logic       clk,
+  input  logic       reset,
+  input  logic       tick,
+  input  logic       start,
+  input  logic       done,
+  output logic       armed,
+  output logic       busy,
+  output logic [7:0] bucket,
+  output logic [1:0] way
+);
+
+  logic [9:0] pointer;
+  logic       running;
+
+  assign busy = armed || running;
+  assign bucket = pointer[9:2];
+  assign way = pointer[1:0];
+
+  // ARM AND RUN
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      armed <= 1'b0;
+      running <= 1'b0;
+    end
+    else begin
+      if (start) begin
+        armed <= 1'b0;
+      end
+      else if (tick && !busy) begin
+        armed <= 1'b1;
+      end
+      if (start) begin
+        running <= 1'b1;
+      end
+      else if (done) begin
+        running <= 1'b0;
+      end
+    end
+  end
+
+  // POSITION
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pointer <= '0;
+    end
+    else if (done) begin
+      pointer <= pointer + 10'd1;
+    end
+  end
+
+endmodule
