@@ -611,7 +611,10 @@ also ignored while busy is 1, and their read value is not defined then.
 - Read copies the entry into ``TABLE_DATA0`` to ``TABLE_DATA7``.
 - Write stores ``TABLE_DATA0`` to ``TABLE_DATA7`` as the entry, exactly as
   given. An entry whose key does not hash to its bank and bucket is never
-  found by lookups and learns.
+  found by lookups and learns. An entry written with a move count above 0
+  must have a window start inside its current window, that is
+  (``TICK_COUNT`` - window start) mod 4096 below the window. With an older
+  start the window can look open again after the tick count wraps.
 - Delete stores an all-zero entry. ``TABLE_DATA`` is unchanged.
 
 Busy clears when the operation has taken effect, so a read of
@@ -622,8 +625,9 @@ for table access only while upper active is 1, no drain of the upper half is
 running and the switched domain is out of reset. An operation on bank 4 to 7
 that is under way when the switched reset takes hold ends with error 1, and it
 may or may not have taken effect.
-An operation on a bank whose sweep-needed bit is set waits until that sweep
-has completed.
+While the upper half comes up, every operation that does not end at once
+waits until all eight banks have been cleared. At other times an operation on
+a bank whose sweep-needed bit is set waits until that sweep has completed.
 
 Requests that meet
 ------------------
@@ -665,12 +669,14 @@ Two table operations
 Clearing and lookup
    A lookup of a bank whose sweep-needed bit is set, or whose sweep is
    running, returns a miss. Writing ``CLEAR`` sets the bit for every bank in
-   use, and setting ``UPPER_EN`` sets it for all eight banks. A lookup
-   sampled before the host raises ``reg_req`` for that write sees the table
-   as it was, and one sampled after ``reg_ack`` rises misses, until learns
-   add entries again. Between them a lookup may hit or miss, and once a
-   lookup of a bank has missed for the clearing, no entry from before it is
-   found again.
+   use. Setting ``UPPER_EN`` sets it for all eight banks when the block
+   takes the bit, which is at once unless a transition is running (see
+   Changes of ``UPPER_EN``). A lookup sampled before the host raises
+   ``reg_req`` for that write sees the table as it was, and one sampled
+   after ``reg_ack`` rises, or after the running transition has ended,
+   misses, until learns add entries again. Between them a lookup may hit or
+   miss, and once a lookup of a bank has missed for the clearing, no entry
+   from before it is found again.
 
 Clearing and learn
    No learn is transferred while a bank in use has its sweep-needed bit set.
@@ -686,7 +692,12 @@ Clearing and table operation
 Register writes and learns
    A learn transferred after the ``reg_ack`` of a ``WINDOW`` write uses the
    new window. One whose event was transferred before the ``reg_req`` of that
-   write used the old window. Others use either.
+   write used the old window. Others use either. After ``WINDOW`` is raised,
+   an entry whose window closed under the old value but is open under the
+   new one may be taken either way by its next learn: with its stored move
+   count (a move counts on) or with count 0 (a move restarts at 1). Which one
+   depends on whether the aging walk has already cleared the count, so both
+   outcomes are correct.
 
 Event stall
    While ``evt_ready`` is low, each bank can still start learns until it has
@@ -749,8 +760,11 @@ window marked "either" may see the state before or after the reset.
    low, and changes no register and no table state. An access that is open
    when the reset takes hold may already have been performed. If the host
    still holds ``reg_req`` after the reset, the access is performed again
-   and acknowledged. A request raised in the first ``clk_reg`` cycle after
-   the reset is served normally.
+   and acknowledged. A write performed twice is visible for ``CLEAR``,
+   which clears the table again, for ``TICK_DIVIDER``, which restarts the
+   count to the next tick again, and for ``TABLE_CONTROL``, which starts
+   the operation again if the first has already ended. A request raised in
+   the first ``clk_reg`` cycle after the reset is served normally.
 
 ``pwr_sw_rst_n`` alone, upper half in use
    Resets banks 4 to 7 and their share of the top. Their entries stay in the
@@ -763,6 +777,12 @@ window marked "either" may see the state before or after the reset.
      the top are kept and sent after the reset. A learn already sent to
      banks 4 to 7 and not finished is lost. Its entry may or may not have
      been written, and its event may or may not be transferred.
+   - Each bank holds its latest write in a register until an SRAM cycle is
+     free. A write still held when the reset takes hold is lost, and the
+     entry keeps its value from before the write. This can hit one learn,
+     table operation or aging write in each of banks 4 to 7, even after the
+     learn's event has been transferred or the operation's busy has
+     cleared.
    - Events of banks 4 to 7 that have reached the top's event queue are
      kept. Each bank gets back two event credits less the events of it still
      in the queue, and the rest as those events are transferred, so the
@@ -826,7 +846,8 @@ leave about 600 ps of each cycle to the top's wiring.
    * - ``op_kind``
      - in
      - 3
-     - 0 LEARN, 1 CPU_READ, 2 CPU_WRITE, 3 CPU_DELETE, 4 SWEEP.
+     - 0 LEARN, 1 CPU_READ, 2 CPU_WRITE, 3 CPU_DELETE (writes an all-zero
+       entry), 4 SWEEP.
    * - ``op_bucket``
      - in
      - 8
@@ -922,10 +943,12 @@ register.
 
 - A lookup in the input register in cycle *i* gives its result in the output
   register in cycle *i* + 3. It sees every write whose pending-write load was
-  made at the end of cycle *i* or earlier, and no later one.
+  made at the end of cycle *i* - 1 or earlier, and no later one.
 - An ``evt_slot`` in the input register in cycle *i* puts the oldest buffered
-  event in the output register in cycle *i* + 3, if the buffer holds one.
-  Every event sent is of a learn whose write is already visible to lookups.
+  event in the output register in cycle *i* + 3, if the buffer holds one in
+  cycle *i* + 2, that is, one whose decision ended in cycle *i* + 1 or
+  earlier. Every event sent is of a learn whose write is already visible to
+  lookups.
 - A CPU operation gives four ``cpu_valid`` beats in consecutive cycles, with
   entry bits [64\ *k* + 63 : 64\ *k*] in beat *k*. They carry the entry as it
   was before the operation, for every kind.
@@ -937,6 +960,9 @@ register.
 - Every output is zero when it carries nothing, and while the bank is in
   reset, so a bank in reset never reports ``idle``. A lookup that misses, or
   comes during a sweep, gives an all-zero result.
+- The SRAMs are disabled while the bank is in reset. They keep their
+  contents, but a write that has not left the pending-write register is
+  lost.
 - The top must send at most one operation per cycle, a LEARN only while it
   holds a learn credit for the bank (``LEARN_QUEUE_DEPTH``, 6, per bank, one
   back per ``lrn_pop``), at most one CPU operation at a time in the whole

@@ -73,6 +73,12 @@ register, the lookup copy, the learn queue, the CPU slot, the aging slot, the
 three decision stages, the lookup stages, the event buffer and its credit
 count.
 
+The SRAM output of a read and the read-data register are single resources, as
+in the RTL. Whatever the register loads at the end of the cycle after a read,
+with the forward of that read applied, is what both the lookup compare and
+the operation's decision see. A lookup that hits the copy is compared on the
+copy itself in the cycle after its hit and does not touch the register.
+
 The abstract table changes at the edge that loads the pending-write register
 and is emptied at the edge that takes a sweep. It is checked against:
 
@@ -89,8 +95,11 @@ It also checks that the pending-write register is never loaded while valid,
 that at most one decision is in flight and none waits, that the bucket lock
 stays within five cycles, that the event credits are conserved (bank count,
 credits owed, buffered events and learns in flight add up to two), that the
-event buffer never overflows, and that events leave in learn order. A learn
-carries a ticket, renumbered every cycle so that only the order is kept.
+event buffer has a free entry at every learn decision, and that events leave
+in learn order. A learn carries a ticket, renumbered every cycle so that only
+the order is kept. Because the RTL loads the pending data register at every
+decision, a decision that writes nothing leaves the model's pending entry
+undefined, and Rumur stops on any later read of it.
 
 .. list-table::
    :header-rows: 1
@@ -131,19 +140,24 @@ Decisions
 
 Writing the models forced these choices:
 
-- A lookup is compared with the pending-write register in its own SRAM cycle,
-  and the entry is taken from the pending data register when the result is
-  formed, ignoring the valid bit. The data register is not reloaded within
-  four cycles of a drain, so no copy of the entry needs to travel with the
-  lookup.
+- A lookup that reads the SRAMs is compared with the pending-write register in
+  its own SRAM cycle, and on a hit its way of the read-data register is loaded
+  from the pending data register a cycle later, ignoring the valid bit. No
+  decision follows a drain within three cycles, so no copy of the entry needs
+  to travel with the lookup. Operations read with the register empty and are
+  not compared.
 - The copy's tag (valid bit and bucket) is written at the end of the SRAM
-  lookup read, and its data one cycle later. A lookup that hits the copy takes
-  the copy data one cycle after its hit, in step with the SRAM path. With the
-  tag written together with the data, a hit on the old tag takes data that a
-  fill has just replaced.
-- At the fill, a way that a drain writes in the same cycle for the same bucket
-  takes the pending data instead of the read data. Only that cycle can hold
-  such a drain, because the cycle before was the lookup read.
+  lookup read, and its data one cycle later. A lookup that hits the copy is
+  compared on the copy one cycle after its hit. With the tag written together
+  with the data, a hit on the old tag is compared on data that a fill has just
+  replaced.
+- A copy hit must not take its data through the read-data register, because
+  the operation that reads the SRAMs in the freed cycle needs it in the same
+  cycle.
+- In every cycle in which the pending-write register is valid for the tagged
+  bucket, the copy takes the pending entry, ahead of a fill in the same cycle.
+  A copy hit then needs no forward, and a drain between the lookup read and
+  the fill is kept.
 - Taking a sweep clears the copy's valid bit at the end of that cycle, with
   priority over a tag write by a lookup read in the same cycle. The fill that
   follows does not set the valid bit.
@@ -168,7 +182,7 @@ without an expected property must end with no error, and a run with one must
 fail on exactly that property. Any other outcome, or a run that does not
 finish, stops make. The figures below are from ``make model`` on the
 development machine, shared with other jobs, with 4 threads. The whole target
-took about 7 minutes. A failing run stops at its first error, and with four
+took about 6 minutes. A failing run stops at its first error, and with four
 threads searching at once the states it has seen by then differ from run to
 run.
 
@@ -190,32 +204,32 @@ run.
      - visit gap 2,048 ticks
      - no error
      - 2,245,100
-     - 38
+     - 42
    * - ``learn_walk_over``
      - visit gap 2,560 ticks
      - closed window seen open
-     - 110,128
-     - 1
+     - 109,293
+     - 0
    * - ``learn_walk_stalls``
      - walk without period
      - closed window seen open
-     - 21,356
+     - 21,784
      - 0
    * - ``learn_stored_count``
      - stored count in events
      - event differs from ideal
-     - 333
+     - 2,397
      - 0
    * - ``bank_pipeline``
      - free lookups
      - no error
-     - 2,386,328
-     - 139
+     - 1,868,274
+     - 147
    * - ``bank_hot_bucket``
      - one hot bucket
      - no error, liveness holds
-     - 363,539
-     - 129
+     - 250,719
+     - 91
    * - ``bank_two_hot_buckets``
      - two hot buckets
      - no error, nothing starts
@@ -224,28 +238,33 @@ run.
    * - ``bank_naive_start``
      - start when register empty
      - read data stale at decision
-     - 34,858
-     - 1
+     - 187,436
+     - 4
    * - ``bank_naive_forward``
      - forward when result formed
      - lookup result wrong
-     - 44,826
+     - 38,718
      - 1
    * - ``bank_naive_copy_fill``
      - fill from read data only
      - lookup result wrong
-     - 63,818
+     - 32,373
      - 1
    * - ``bank_naive_copy_tag``
      - tag written with data
      - copy holds another bucket
-     - 28,085
+     - 27,920
      - 1
+   * - ``bank_naive_copy_read_data``
+     - copy hit through the read-data register
+     - read data stale at decision
+     - 266,104
+     - 7
    * - ``bank_naive_sweep_copy``
      - read wins over sweep clear
      - lookup result wrong
-     - 329,930
-     - 11
+     - 298,037
+     - 10
 
 Counterexamples and testbench cases
 -----------------------------------
@@ -272,6 +291,15 @@ lookup's cycle is its SRAM cycle.
        *B*, with different keys in *A* and *B*. Every result is that of its
        own bucket.
      - ``+test=forward_lock``
+   * - operation read in a copy-hit cycle
+     - Key *K1* is in way 0 of bucket *A*, the copy holds *A*, and bucket
+       *B* of the same bank is empty. A lookup of *A* hits the copy in cycle
+       *j*, and a learn of a new key *K2* to *B* reads the SRAMs in *j*. The
+       learn must write *K2* into way 0 of *B* and give NEW for way 0, and
+       the lookup must find *K1*. With the copy data passed through the
+       read-data register, the learn decides on the ways of *A* and takes
+       way 1.
+     - ``+test=hot_bucket``
    * - lookup read as sweep starts
      - A key is valid in *B* and the bank is idle. A lookup of *B* reads the
        SRAMs in the cycle that takes the sweep. The first lookup of the key

@@ -143,7 +143,7 @@ cycles.
      - SRAM read
      - bank
    * - input + 2
-     - read-data register (1,024 bits)
+     - read-data register (1,024 bits), or the compare on the lookup copy
      - bank channels
    * - input + 3
      - bank output register (edge 6 near, 7 far)
@@ -168,8 +168,10 @@ Spine
 -----
 
 The spine carries one forward word from the head and one return word per
-segment. ``u_seg_lo`` (VDD) taps banks 0 to 3 directly from the head.
-``u_seg_hi`` (VDD_SW) registers the head in F1 and taps banks 4 to 7.
+segment. ``u_seg_lo`` (VDD) taps banks 0 to 3 directly from the head, and its
+return register is R0n. ``u_seg_hi`` (VDD_SW) registers the head in F1, taps
+banks 4 to 7 and returns through R1. EQ1, EQ2 and R0f belong to the result
+path.
 
 .. list-table::
    :header-rows: 1
@@ -183,13 +185,14 @@ segment. ``u_seg_lo`` (VDD) taps banks 0 to 3 directly from the head.
        tick, tick count, window.
    * - Return, per segment (338 bits)
      - result (68 bits), event valid and word, CPU beat valid and data,
-       and per-bank ``lrn_pop``, ``idle`` and ``sweep_done`` in 8-bit lanes
-       at their bank's bit
+       and per-bank ``lrn_pop``, ``idle`` and ``sweep_done`` in 4-bit lanes,
+       one bit per bank of the segment
 
 Each segment ORs its four banks' outputs into its return word. The near word
 passes R0n, EQ1 and EQ2. The far word passes R1 on VDD_SW, the clamps and R0f
 on VDD. Both are ORed at edge 10 into the result output register and into the
-consumers of events, CPU beats and credits.
+consumers of events, CPU beats and credits. The merge widens the per-bank
+lanes to 8 bits, with the far segment's lane in bits 7 to 4.
 
 The event slot is a one-hot that rotates over the eight banks, one bank per
 cycle and always, whether or not a bank has an event. Every bank has the same
@@ -235,40 +238,67 @@ For an operation that reads in cycle *r*:
    * - Cycle
      - Work
    * - *r*
-     - SRAM read. The bucket is compared with the pending-write register and
-       the hit, way and entry travel with the data.
+     - SRAM read
    * - *r* + 1
      - read data registered (1,024 bits)
    * - *r* + 2
-     - decision cycle 1: forward applied, four key compares, window age
+     - decision cycle 1: four key compares, window age
    * - *r* + 3
      - decision cycle 2: sequence compare, new entry and write enables, event.
        The pending-write register is loaded at the end of the cycle.
 
 The bucket is locked from *r* to *r* + 3, four cycles within the bound of five.
 A drain writes the pending entry into both macros of its way in a free cycle
-and clears only the valid bit, so a read made in the cycle before still
-carries the entry (DR-2). Because the start rule keeps the pending register
-empty at every operation's read, only lookups ever take the forward. No load
-follows a drain within three cycles, so the pending data stay stable for that
-time.
+and clears only the valid bit.
+
+A lookup that reads the SRAMs in cycle *i* is compared with the pending-write
+register in that cycle. On a hit, only the hit and the way travel with the
+read, and that way of the read-data register is loaded at the end of *i* + 1
+from the pending data register in place of the SRAM output (the forward). A
+read made in the cycle before a drain therefore still takes the entry (DR-2).
+The start rule keeps the pending register empty at every operation's read, so
+operations are not compared at all.
+
+The pending data register is loaded at every decision, and the free entry of
+the event buffer at every learn decision. Only a write sets the pending valid
+bit and only an event advances the buffer, which keeps the late outcome of
+decision cycle 2 off the load enables of these wide registers. No decision
+follows a drain within three cycles, so no forward can find the data
+replaced.
 
 Lookup copy
 ~~~~~~~~~~~
 
 The bank keeps the bucket and 1,024 bits of its last SRAM lookup read. A
-lookup of that bucket is answered from the copy, with the forward applied,
-and leaves its SRAM cycle to the drain, the CPU, aging or a learn. One host
-looked up in every cycle therefore does not stop learning (DR-8). The copy is
-kept current by these rules:
+lookup of that bucket is answered from the copy and leaves its SRAM cycle to
+the drain, the CPU, aging or a learn. One host looked up in every cycle
+therefore does not stop learning (DR-8).
 
-- Each drain of the copy's bucket writes that way of the copy.
-- A drain of bucket *B* between an SRAM lookup read of *B* and the copy fill
-  from that read is merged into the fill, from the pending data that the
-  drain left in place. Without this the fill would overwrite the drain's
-  update with old data, and nothing would correct it (Design review, R2-1).
-- A sweep invalidates the copy when it starts. The copy stays invalid until
-  the first SRAM lookup read after the sweep has ended (Design review, R2-2).
+The copy has its own key compare in each way. A lookup that hits the copy in
+cycle *j* is compared on the copy in cycle *j* + 1, and its result is held for
+a cycle and merged into the bank output register with the SRAM path. A copy
+hit therefore never uses the read-data register, which an operation that
+reads the SRAMs in the freed cycle *j* loads at the end of *j* + 1. If the
+copy data passed through that register, the operation would decide on the
+lookup's bucket (Model checking, section Counterexamples and testbench
+cases).
+
+The copy is kept current by these rules:
+
+- The tag (valid bit and bucket) is written at the end of the SRAM lookup
+  read, and the data one cycle later from the SRAM output. A lookup that hits
+  the new tag in the cycle after the read is therefore compared on the new
+  data.
+- In every cycle in which the pending-write register is valid for the tagged
+  bucket, the copy takes the pending entry into its way, with priority over a
+  fill in the same cycle. A copy hit therefore needs no forward. A drain of
+  bucket *B* between an SRAM lookup read of *B* and the fill from that read
+  is kept, where the fill alone would overwrite it with old data (Design
+  review, R2-1).
+- Taking a SWEEP clears the tag's valid bit, with priority over a tag write
+  by a lookup read in the same cycle, and the fill that follows does not set
+  it. The copy stays invalid until the first SRAM lookup read after the sweep
+  has ended (Design review, R2-2).
 
 Several hot buckets in one bank still leave no free cycle. What learns then
 see is stated in Interface, section Requests that meet.
@@ -279,24 +309,25 @@ Queues, slots and events
 - Learn queue. ``LEARN_QUEUE_DEPTH`` entries, fed only by learns, in order.
   ``lrn_pop`` pulses when a learn leaves the queue to start its read.
 - CPU slot. One entry, served ahead of aging and learns. The bank answers
-  every CPU operation with four beats of the entry as read before it, with
-  the forward applied, and sends the beats only after the operation's
-  pending-write load.
+  every CPU operation with four beats of the entry as read before it, and
+  sends the beats only after the operation's pending-write load.
 - Aging slot. One operation, armed by the aging walk.
 - Event credits. The bank's count resets to 0, rises by one per credit pulse,
   falls by one when a learn starts, and rises again when a decision gives no
   event.
 - Event buffer. Two entries. A decision that gives an event writes it in the
   cycle that loads the pending register. The oldest event leaves in the
-  bank's slot.
+  bank's slot, which the bank delays so that the event reaches its output
+  register in step with a lookup result (Interface, section Bank
+  partition).
 
 Learn decision and mobility
 ---------------------------
 
 The decision follows the outcome table in Interface, section Learns. Its
-first cycle applies the forward, compares the 141-bit key with the four ways
-and computes for each way whether the window is closed. Its second cycle
-compares the 32-bit sequence numbers, picks the matched or lowest free way,
+first cycle compares the 141-bit key with the four ways and computes for each
+way whether the window is closed. Its second cycle compares the 32-bit
+sequence numbers, picks the matched or lowest free way,
 builds the new entry, the write enables and the event.
 
 We settled these points:
@@ -374,12 +405,13 @@ Top control
      - learn input, hash, learn and event credits, CPU table operations,
        sweep commands, tick
    * - spine segments
-     - ``u_seg_lo`` and ``u_seg_hi``: forward register, taps, return OR
+     - ``u_seg_lo`` and ``u_seg_hi``: forward register F1 (``u_seg_hi``
+       only), taps, return OR, return register R0n or R1
    * - clamps
      - one kit AND cell on VDD per westward bit of ``u_seg_hi`` and per
        switched scan output
    * - result path
-     - equalization, merge, output register
+     - EQ1, EQ2, R0f, merge, output register
    * - event queue
      - 16 entries of 192 bits on VDD
    * - register block
@@ -400,7 +432,10 @@ per learn sent and gets one back per ``lrn_pop``. Learns leave in order, so a
 learn that waits stops those behind it. Learns are not allowed while the core
 is in reset, while a bank in use has its sweep-needed flag set, during a mode
 transition, or while the switched reset or its hold is in force with the upper
-half in use. A pending CPU table operation is sent ahead of the head learn.
+half in use. The registered ``lrn_ready`` is computed from the switched reset
+before its own register, so the port closes a cycle ahead of dispatch and
+takes no learn once the reset has been synchronized. A pending CPU table
+operation is sent ahead of the head learn.
 
 Event credits
 ~~~~~~~~~~~~~
@@ -408,11 +443,12 @@ Event credits
 For each bank the top keeps ``owed``, the credits still to be sent (reset to
 2), and ``queued``, the bank's events in the event queue. While ``owed`` is
 above 0 and the bank is out of reset, one credit pulse per cycle goes to the
-bank. Credits go to banks 4 to 7 only while the switched clock runs, because
-a pulse sent to a stopped bank would be lost. Each event taken at ``evt_``
-adds one to ``owed`` of its bank. So for every bank, ``owed``, the bank's own
-credits, its buffered events, its events on the spine and ``queued`` add up to
-2, and eight banks never hold more than the queue's 16 entries (DR-3).
+bank. Credits go to banks 4 to 7 only in the mode states from UP_DRAIN to
+DOWN_DRAIN, in which their clock runs, because a pulse sent to a stopped bank
+would be lost. Each event taken at ``evt_`` adds one to ``owed`` of its bank.
+So for every bank, ``owed``, the bank's own credits, its buffered events, its
+events on the spine and ``queued`` add up to 2, and eight banks never hold
+more than the queue's 16 entries (DR-3).
 
 A switched reset loses the credits, buffered events and in-flight events of
 banks 4 to 7, but not their events already in the queue. At the end of the
@@ -432,10 +468,12 @@ busy. One operation is outstanding at a time, so neither path needs
 back-pressure, and a CPU that polls the registers before reading events never
 deadlocks (DR-6). Banks 4 to 7 are in use for table operations in UP_SWEEP and
 UPPER_ON while the switched reset is not in force. An operation to a bank not
-in use ends at once with error 1, and so does one with operation code 3.
-One to a bank whose sweep-needed flag is set is held in dispatch until that
-flag clears. One in flight to banks 4 to 7 when the switched reset takes hold
-ends with error 1.
+in use ends at once with error 1, which includes banks 4 to 7 in UP_DRAIN and
+DOWN_DRAIN, and so does one with operation code 3. In UP_DRAIN and UP_SWEEP
+every other operation is held in dispatch until UPPER_ON. At other times one
+to a bank whose sweep-needed flag is set is held until that flag clears. An
+operation in flight to banks 4 to 7 when the switched reset takes hold ends
+with error 1.
 
 Sweep-needed flags
 ~~~~~~~~~~~~~~~~~~
@@ -451,7 +489,7 @@ Each bank has a sweep-needed flag on VDD. A flag is cleared only by its bank's
      - Flags set
    * - ``rst_core_n``
      - all eight
-   * - ``UPPER_EN`` set
+   * - UPPER_OFF left for UP_DRAIN
      - all eight (DR-4)
    * - ``CLEAR`` written
      - banks in use
@@ -521,12 +559,17 @@ flip-flops on ``clk_core`` beside the clamps, which reset to the clamped state
 (DR-9).
 
 The switched reset of ``u_seg_hi`` and banks 4 to 7 is the OR of the core
-reset, the synchronized ``pwr_sw_rst_n`` and a 16-cycle hold. The hold starts
-when both of the others have ended, and it clocks the switched domain with
-the reset still asserted, so that its synchronous resets act. The switched
-clock runs in every mode state other than UPPER_OFF. In UPPER_OFF it runs only
-during the hold, so no clock edge reaches the domain while ``pwr_sw_rst_n`` is
-held, and so none while VDD_SW is off.
+reset, the synchronized ``pwr_sw_rst_n`` and a 16-cycle hold, taken from a
+register. The hold starts when both of the others have ended, so the switched
+reset ends 17 cycles after the later of them. The hold clocks the switched
+domain with the reset still asserted, so that its synchronous resets act.
+
+The switched clock runs in every mode state other than UPPER_OFF. In UPPER_OFF
+it runs during the hold, and for 12 cycles after DOWN_DRAIN has ended, which
+flush R1 with the zeros of the idle banks before the clock stops. A stopped R1
+would otherwise send its last word west in every cycle. ``pwr_sw_rst_n`` cuts
+this tail short, so no clock edge reaches the domain while the pin is held
+low, and so none while VDD_SW is off. ``pwr_drained`` rises after the tail.
 
 The sequence and its minimum times are in Interface, section Power control.
 They are derived as follows.
@@ -538,9 +581,9 @@ They are derived as follows.
   ``pwr_sw_rst_n`` must be low before VDD_SW starts to fall so that the
   domain powers up in reset.
 - Reset release before clamp release. The release of ``pwr_sw_rst_n`` takes
-  up to three cycles through its synchronizer, then the 16-cycle hold runs,
-  and a bank registers its reset once more, about 20 cycles in all. 24
-  cycles leave four cycles of margin, after which every switched output is
+  up to three cycles through its synchronizer, then the registered hold
+  runs, and a bank registers its reset once more, 21 cycles in all. 24
+  cycles leave three cycles of margin, after which every switched output is
   at its reset value of 0 when the clamps open.
 - Clamp release before ``UPPER_EN``. The four cycles cover the clamp
   synchronizer. The block does not depend on it, because UP_DRAIN waits for
@@ -565,6 +608,11 @@ Clocking
 - The switched clock comes from ``hrt_clock_gate``, an integrated clock gate
   on VDD beside the domain boundary. Its delay is part of the balanced tree,
   so the gated taps match the ungated ones. ``scan_mode`` forces it open.
+- 19 further instances of ``hrt_clock_gate`` clock wide register groups of
+  the top that load together, in place of an enable multiplexer per bit:
+  the 15 event queue entries behind its output register, the two entries of
+  the learn skid buffer, the dispatch head and the ``TABLE_DATA`` read
+  register. Their test enable is ``scan_mode``, so they are open in test.
 - ``clk_reg`` enters at the west end of the north edge and serves only the
   register side of the handshake.
 - Port registers sit next to their pins, and skew at port registers is
@@ -587,6 +635,11 @@ synchronized acknowledge has fallen. A new request is forwarded only then, so
 the core never acknowledges a request it has not seen (DR-12). Address and
 data are stable whenever the core samples them, so they cross without their
 own synchronizers.
+
+``LEARN_COUNT`` and ``EVENT_COUNT`` are each split into 16-bit halves with a
+registered carry, for timing, so the upper half lags the lower by a cycle. A
+read takes the lower half in the cycle in which the access starts and the
+upper half a cycle later, which gives the exact count of one cycle.
 
 Resets
 ------
@@ -616,19 +669,30 @@ behind it is in reset.
      - Returns the ``clk_reg`` half of the handshake to idle without a false
        acknowledge. The core half finishes its access when the request level
        falls. Registers and table are untouched. A host request held across
-       the reset is served after it.
+       the reset is served after it, and may then be performed twice.
    * - ``pwr_sw_rst_n``
      - Resets ``u_seg_hi`` and banks 4 to 7 through the hold, and the top's
-       state for them. The SRAMs keep their contents. At the end of the hold
-       the top reloads their learn credits to ``LEARN_QUEUE_DEPTH``, after
-       every ``lrn_pop`` already past the clamps has arrived, and sets their
-       event credits as described under Event credits. With the upper half
+       state for them. The SRAMs keep their contents, but a pending write
+       that has not drained is lost. At the end of the hold the top reloads
+       their learn credits to ``LEARN_QUEUE_DEPTH``, after every ``lrn_pop``
+       already past the clamps has arrived, and sets their event credits as
+       described under Event credits. With the upper half
        in use, learns are not allowed and lookups to banks 4 to 7 are
        dropped at the spine head until the hold ends (DR-7). Flagged banks 4
        to 7 are swept again.
 
 The bank registers its reset once before use, to keep the reset path inside
-one cycle over the strip.
+one cycle over the strip. While in reset it holds its SRAMs disabled, so that
+no write reaches them from a register in reset. After a core reset the lost
+pending write does not matter, because the banks are swept.
+
+The spine registers F1, R1 and R0n have no reset. A bank in reset sends
+zeros, and the VDD stages west of them stay in reset until they have been
+flushed. EQ1 and EQ2 clear their control bits (event and CPU beat valid and
+the per-bank lanes) during the core reset. R1 stops with whatever it held
+when a core reset stops the switched clock, and is flushed only during the
+hold, so R0f is cleared while the core reset or the switched reset,
+including its hold, is active.
 
 Scan
 ----
@@ -649,6 +713,9 @@ clock, 11 in all (Interface, section Test).
   ``scan_shift`` because both rails are up.
 - ``scan_mode`` opens the switched clock gate and makes the internal resets
   follow their pins.
+- In the RTL, ``scan_out[8]`` comes from the tied scan port of ``u_seg_lo``
+  and ``scan_out[9]`` from that of ``u_seg_hi``, ``scan_out[10]`` is tied low
+  and ``scan_in[10]`` is unused. The flow stitches chains 8 to 10.
 
 Floorplans
 ----------

@@ -18,6 +18,7 @@ const
   NAIVE_COPY_FILL: false;    -- fill the copy from the read data alone
   NAIVE_SWEEP_COPY: false;   -- a lookup read in the sweep's first cycle validates the copy
   NAIVE_COPY_TAG: false;     -- write the copy tag with the data, a cycle after the read
+  NAIVE_COPY_READ_DATA: false; -- a copy hit takes the copy data through the read-data register
 
   LEARN_CHOICES: KEYS * SEQS;
   CPU_CHOICES: 2;            -- delete of way 0, or write of key 1 with sequence 0 into way 1, bucket 0
@@ -62,8 +63,6 @@ type
     valid: boolean;
     op: Operation;
     data: Row;
-    forward: boolean;
-    forward_way: WayIndex;
     locked: 1..LOCK_LIMIT+1; -- cycles the bucket has been locked, this one included
   end;
 
@@ -71,11 +70,11 @@ type
     valid: boolean;
     key: KeyId;
     copy_hit: boolean;
-    forward: boolean;
-    forward_way: WayIndex;
     match: array [WayIndex] of Match;
     expected: Match;
   end;
+
+  ReadSource: enum { NO_READ, LOOKUP_READ, OPERATION_READ };
 
   PendingWrite: record
     valid: boolean;
@@ -95,8 +94,11 @@ var
   table: array [BucketIndex] of Row;          -- abstract table, changed when a decision completes
   pending: PendingWrite;
   copy: LookupCopy;
-  fill_pending: boolean;                      -- SRAM lookup read last cycle, copy data arrives now
-  fill_bucket: BucketIndex;
+  read_source: ReadSource;                    -- SRAM read of the last cycle
+  sram_out: Row;                              -- SRAM output of that read
+  read_forward: boolean;                      -- that read found its bucket pending
+  read_forward_way: WayIndex;
+  fill_bucket: BucketIndex;                   -- bucket of last cycle's lookup read, filled into the copy now
   queue: array [0..QUEUE_DEPTH-1] of Operation;
   queue_count: 0..QUEUE_DEPTH;
   cpu_slot: Operation;
@@ -324,13 +326,7 @@ procedure canonicalize();
 var keep_pending: boolean;
     keep_copy: boolean;
 begin
-  keep_pending := pending.valid;
-  for i: 1..2 do
-    if lookup[i].valid & lookup[i].forward then keep_pending := true; end;
-  end;
-  for s: Stage do
-    if pipe[s].valid & pipe[s].forward then keep_pending := true; end;
-  end;
+  keep_pending := pending.valid | read_forward;
   if !keep_pending then
     undefine pending;
     pending.valid := false;
@@ -352,6 +348,10 @@ begin
   if !cpu_slot_full then undefine cpu_slot; end;
   if !aging_armed then undefine aging_op; end;
   if !sweeping then undefine sweep_bucket; end;
+  for i: 1..2 do
+    if !lookup[i].valid then undefine lookup[i]; lookup[i].valid := false; end;
+  end;
+  if lookup[1].valid then undefine lookup[1].match; end;
   if LOOKUP_STREAM != 2 then undefine hot_bucket; end;
   renumber();
 end;
@@ -366,34 +366,18 @@ begin
   return 0;
 end;
 
+-- Naive forward: the pending register is compared when the result is formed, a cycle
+-- after the ways. Every other lookup is checked as soon as its ways are compared.
 procedure finish_lookup(var l: LookupStage; pend: PendingWrite);
 var m: array [WayIndex] of Match;
 begin
   m := l.match;
-  if NAIVE_FORWARD then
-    if pend.valid & pend.bucket = bucket_of(l.key) then
-      m[pend.way] := project(pend.entry, l.key);
-    end;
-  else
-    m[l.forward_way] := project(pend.entry, l.key);
+  if pend.valid & pend.bucket = bucket_of(l.key) then
+    m[pend.way] := project(pend.entry, l.key);
   end;
   assert first_match(m) = l.expected "lookup result matches the table at its read";
   undefine l;
   l.valid := false;
-end;
-
--- Once the read data is known only the forwarded way can still change, so a lookup
--- without a forward is checked at once and the other lookups keep just what they need.
-procedure settle_lookup(var l: LookupStage; pend: PendingWrite);
-begin
-  if NAIVE_FORWARD then return; end;
-  if l.forward then
-    undefine l.match[l.forward_way];
-  else
-    assert first_match(l.match) = l.expected "lookup result matches the table at its read";
-    undefine l;
-    l.valid := false;
-  end;
 end;
 
 -- ENVIRONMENT
@@ -450,13 +434,14 @@ end;
 
 procedure cycle(look: 0..KEYS; env: 0..ENV_LAST; evt: 0..2);
 var pend: PendingWrite;
+    source: ReadSource;
+    read_data: Row;
     lookup_read: boolean;
     copy_answer: boolean;
     drain: boolean;
     start: boolean;
     sram_free: boolean;
     stall: boolean;
-    fill: boolean;
     b: BucketIndex;
     kind: EventKind;
     write: boolean;
@@ -469,10 +454,12 @@ var pend: PendingWrite;
     op: Operation;
     arrival: Operation;
     started: InFlight;
+    compared: LookupStage;
     new_lookup: LookupStage;
     sweep_start: boolean;
 begin
   pend := pending;
+  source := read_source;
 
   -- port arbiter
   lookup_read := false;
@@ -516,20 +503,47 @@ begin
     end;
   end;
 
-  -- lookup result, third cycle (only lookups that wait for the pending data)
+  -- lookup result formed a cycle after the compare (naive forward only)
   if lookup[2].valid then
     finish_lookup(lookup[2], pend);
   end;
 
-  -- copy data taken one cycle after a copy hit
-  lookup[2] := lookup[1];
-  if lookup[2].valid & lookup[2].copy_hit then
-    assert copy.bucket = bucket_of(lookup[2].key) "copy still holds the bucket";
-    for w: WayIndex do
-      lookup[2].match[w] := project(copy.data[w], lookup[2].key);
+  -- read-data register, loaded at the end of this cycle from last cycle's SRAM read,
+  -- with the forward found at that read taken from the pending data register now
+  undefine read_data;
+  if source != NO_READ then
+    read_data := sram_out;
+    if read_forward then
+      read_data[read_forward_way] := pend.entry;
     end;
-    lookup[2].copy_hit := false;
-    settle_lookup(lookup[2], pend);
+  end;
+
+  -- key compares of last cycle's lookup: a copy hit compares on the copy itself
+  compared := lookup[1];
+  if compared.valid then
+    if compared.copy_hit then
+      assert copy.bucket = bucket_of(compared.key) "copy still holds the bucket";
+      if NAIVE_COPY_READ_DATA then
+        read_data := copy.data;
+      end;
+      for w: WayIndex do
+        compared.match[w] := project(copy.data[w], compared.key);
+      end;
+    else
+      for w: WayIndex do
+        compared.match[w] := project(read_data[w], compared.key);
+      end;
+    end;
+    if NAIVE_FORWARD & !compared.copy_hit then
+      lookup[2] := compared;
+    else
+      assert first_match(compared.match) = compared.expected "lookup result matches the table at its read";
+    end;
+  end;
+
+  -- the operation read last cycle takes whatever the register holds
+  if source = OPERATION_READ then
+    pipe[1].data := read_data;
   end;
 
   -- new lookup
@@ -544,41 +558,27 @@ begin
       new_lookup.key := look;
       new_lookup.expected := row_lookup(table[b], look);
       new_lookup.copy_hit := copy_answer;
-      new_lookup.forward := false;
-      if !NAIVE_FORWARD & pend.valid & pend.bucket = b then
-        new_lookup.forward := true;
-        new_lookup.forward_way := pend.way;
-      end;
-      if lookup_read then
-        for w: WayIndex do
-          new_lookup.match[w] := project(sram[b][w], look);
-        end;
-        settle_lookup(new_lookup, pend);
-      end;
     end;
   end;
   lookup[1] := new_lookup;
 
-  -- copy: fill from last cycle's read, drain update, tag of this cycle's read
-  fill := fill_pending;
-  if drain & copy.valid & copy.bucket = pend.bucket then
-    copy.data[pend.way] := pend.entry;
-  end;
-  if fill then
+  -- copy: the pending entry of the tagged bucket, ahead of the fill from last cycle's read
+  if source = LOOKUP_READ then
     if NAIVE_COPY_TAG & !sweeping then
       copy.valid := true;
       copy.bucket := fill_bucket;
     end;
     for w: WayIndex do
-      if !NAIVE_COPY_FILL & drain & pend.bucket = fill_bucket & pend.way = w then
+      if !NAIVE_COPY_FILL & pend.valid & pend.bucket = fill_bucket & pend.way = w then
         copy.data[w] := pend.entry;
       else
-        copy.data[w] := sram[fill_bucket][w];
+        copy.data[w] := sram_out[w];
       end;
     end;
+  elsif copy.valid & pend.valid & copy.bucket = pend.bucket then
+    copy.data[pend.way] := pend.entry;
   end;
   sweep_start := env = ENV_SWEEP;
-  fill_pending := lookup_read;
   undefine fill_bucket;
   if lookup_read then
     b := bucket_of(look);
@@ -591,6 +591,24 @@ begin
   end;
   if sweep_start & !(NAIVE_SWEEP_COPY & lookup_read) then
     copy.valid := false;
+  end;
+
+  -- SRAM read of this cycle and its forward compare
+  read_source := NO_READ;
+  undefine sram_out;
+  read_forward := false;
+  undefine read_forward_way;
+  if lookup_read then
+    b := bucket_of(look);
+    read_source := LOOKUP_READ;
+    sram_out := sram[b];
+    if !NAIVE_FORWARD & pend.valid & pend.bucket = b then
+      read_forward := true;
+      read_forward_way := pend.way;
+    end;
+  elsif start then
+    read_source := OPERATION_READ;
+    sram_out := sram[op.bucket];
   end;
 
   -- decision, second cycle
@@ -607,12 +625,16 @@ begin
       pending.way := way;
       pending.entry := e;
       table[pipe[3].op.bucket][way] := e;
+    elsif !pend.valid then
+      -- the data register loads at every decision, so nothing may read the old entry
+      undefine pending;
+      pending.valid := false;
     end;
     if pipe[3].op.kind = LEARN then
+      assert event_count < EVENT_BUFFER "event buffer has a free entry at every learn decision";
       if kind = EV_NONE then
         event_credits := event_credits + 1;
       else
-        assert event_count < EVENT_BUFFER "event buffer overflow";
         event_buffer[event_count] := pipe[3].op.ticket;
         event_count := event_count + 1;
       end;
@@ -620,13 +642,6 @@ begin
   end;
   if drain then
     pending.valid := false;
-  end;
-
-  -- decision, first cycle: forward applied
-  if pipe[2].valid & pipe[2].forward then
-    pipe[2].data[pipe[2].forward_way] := pend.entry;
-    pipe[2].forward := false;
-    undefine pipe[2].forward_way;
   end;
 
   -- advance, or hold every stage behind a stalled decision
@@ -650,12 +665,6 @@ begin
     undefine started;
     started.valid := true;
     started.op := op;
-    started.data := sram[op.bucket];
-    started.forward := false;
-    if pend.valid & pend.bucket = op.bucket then
-      started.forward := true;
-      started.forward_way := pend.way;
-    end;
     started.locked := 2;
     pipe[1] := started;
     if cpu_slot_full then
@@ -736,7 +745,10 @@ begin
   pending.valid := false;
   undefine copy;
   copy.valid := false;
-  fill_pending := false;
+  read_source := NO_READ;
+  undefine sram_out;
+  read_forward := false;
+  undefine read_forward_way;
   undefine fill_bucket;
   undefine queue;
   queue_count := 0;

@@ -19,6 +19,7 @@ MODEL_RUNS := \
   bank_naive_forward \
   bank_naive_copy_fill \
   bank_naive_copy_tag \
+  bank_naive_copy_read_data \
   bank_naive_sweep_copy
 
 # run: model | constant | value | property that must fail, if any
@@ -34,6 +35,7 @@ model_bank_naive_start := bank_pipeline|NAIVE_START|true|locked bucket unchanged
 model_bank_naive_forward := bank_pipeline|NAIVE_FORWARD|true|lookup result matches the table at its read
 model_bank_naive_copy_fill := bank_pipeline|NAIVE_COPY_FILL|true|lookup result matches the table at its read
 model_bank_naive_copy_tag := bank_pipeline|NAIVE_COPY_TAG|true|copy still holds the bucket
+model_bank_naive_copy_read_data := bank_pipeline|NAIVE_COPY_READ_DATA|true|locked bucket unchanged since its read
 model_bank_naive_sweep_copy := bank_pipeline|NAIVE_SWEEP_COPY|true|lookup result matches the table at its read
 
 model_empty :=
