@@ -754,8 +754,9 @@ The top is about 1,450 by 242 um, six times as long as tall, on M1 to M7.
   and repair buffers are connected to VDD_SW by script and counted.
 - The clamps, the clamp synchronizer and the switched clock gate sit just
   west of the boundary. F1 and R1 sit just east of it.
-- Lookup, result, learn and event pins and ``clk_core`` lie on the west third
-  of the south edge. Register, power-control, reset, scan and ``clk_reg``
+- Lookup, result, learn and event pins, ``clk_core`` and ``rst_core_n`` lie
+  on the west third of the south edge, the side of the ingress pipeline that
+  drives them. Register, power-control, scan, ``clk_reg`` and ``rst_reg_n``
   pins lie at the west end of the north edge.
 
 Bumps sit on a 50 um grid, alternating VDD and VSS. Over banks 4 to 7 every

@@ -84,8 +84,12 @@ module hrt_event_queue (
       head_data = head_data | (entry_q[index] & {192{read_select_q[index]}});
   end
 
+  // The word is reset, unlike the other data registers, so the port shows no
+  // unknown value between reset and the first event.
   always_ff @(posedge clk) begin
-    if (load)
+    if (rst)
+      evt_data <= '0;
+    else if (load)
       evt_data <= head_data;
   end
 

@@ -1,0 +1,54 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+NUM_CORES ?= 4
+SIGNOFF_CORES ?= 8
+export NUM_CORES
+
+include model/model.mk
+include tb/bench.mk
+include flow/flow.mk
+include flow/hrt_top/top.mk
+include scripts/checks/checks.mk
+
+.PHONY: help ci ci-function ci-flow ci-early signoff signoff-bank signoff-top docs
+
+help:
+	@echo "make bench         testbench runs on the RTL (Verilator)"
+	@echo "make model         Murphi models of the learn messages and the bank pipeline"
+	@echo "make ci            the checks that run on every landing"
+	@echo "make bank-place    hrt_bank through placement (also bank-synth ... bank-abstract)"
+	@echo "make top-place     hrt_top through placement (also top-synth ... top-final)"
+	@echo "make signoff       both levels to GDS, then sign-off of each"
+	@echo "make docs          the documents, with warnings as errors"
+
+# CONTINUOUS INTEGRATION
+# The bench, its coverage and mutants, and the design files of both levels; the bank through placement with
+# the floorplan check and its planted faults, and the early sign-off of each level.
+ci: ci-function ci-flow ci-early docs
+	@echo "ci: all steps passed"
+
+ci-function:
+	signoff run signoff/hrt_bank.toml --only lock,design,bench,coverage,mutants --out build/ci/bank_function -j $(SIGNOFF_CORES)
+	signoff run signoff/hrt_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function -j $(SIGNOFF_CORES)
+
+ci-flow: bank-place bank-check-floorplan bank-check-floorplan-bad
+
+ci-early: bank-place
+	signoff run signoff/hrt_bank.toml --early $(bank_results)/3_place.odb --out build/ci/bank_early -j $(SIGNOFF_CORES)
+	signoff run signoff/hrt_top.toml --early $(top_results)/1_2_yosys.v --out build/ci/top_early -j $(SIGNOFF_CORES)
+
+# DOCUMENTS
+docs:
+	mkdir -p build/docs
+	/usr/bin/python3 -m sphinx -W -n -q -b html doc build/docs
+
+# SIGN-OFF
+signoff: signoff-bank signoff-top
+	$(MAKE) checks checks-bad
+
+signoff-bank: bank-final
+	signoff run signoff/hrt_bank.toml -j $(SIGNOFF_CORES)
+
+signoff-top: top-final
+	signoff run signoff/hrt_top.toml -j $(SIGNOFF_CORES)

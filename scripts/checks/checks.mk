@@ -1,0 +1,101 @@
+# PROJECT CHECKS
+# Included after flow/hrt_top/top.mk. Each check reads what the flows have left and
+# starts none of them, so a missing input stops it. Each -bad target runs a check on
+# its bad input from tests/cases/checks and must see it fail on the planted fault.
+CHECKS_DIR := $(HRT_ROOT)/build/checks
+CHECKS_CASES := $(HRT_ROOT)/tests/cases/checks
+CHECKS_SCRIPTS := $(HRT_ROOT)/scripts/checks
+
+CHECKS_TOP_NETLIST ?= $(top_results)/1_2_yosys.v
+CHECKS_BANK_NETLIST ?=
+CHECKS_TOP_ODB ?= $(top_results)/3_place.odb
+CHECKS_BANK_ODB ?= $(bank_results)/3_place.odb
+
+# Cells that the flow joined to the switched domain besides u_seg_hi, as the floorplan
+# check lists them. Needed once the top's netlist holds repair or clock buffers.
+CHECKS_SWITCHED_LIST ?=
+
+CHECKS_TIMEOUT ?= 900
+checks_vpi := $(CHECKS_DIR)/x_state.vpi
+checks_x = $(PYTHON) $(CHECKS_SCRIPTS)/check_x.py --vpi $(checks_vpi) --timeout $(CHECKS_TIMEOUT)
+checks_x_netlist = --design netlist --netlist $(CHECKS_TOP_NETLIST) \
+	$(if $(CHECKS_BANK_NETLIST),--bank-netlist $(CHECKS_BANK_NETLIST))
+
+.PHONY: checks checks-bad
+checks: check-unclamped check-reset-x check-switched-x top-check-floorplan
+checks-bad: check-unclamped-bad check-reset-x-bad check-switched-x-bad top-check-floorplan-bad
+
+# SIMULATION PLUG-IN
+$(checks_vpi): $(CHECKS_SCRIPTS)/x_state.c
+	mkdir -p $(CHECKS_DIR)
+	cd $(CHECKS_DIR) && iverilog-vpi --name=x_state $<
+
+# UNCLAMPED SWITCHED NETS
+.PHONY: check-unclamped check-unclamped-bad
+check-unclamped: $(CHECKS_TOP_NETLIST)
+	$(PYTHON) $(CHECKS_SCRIPTS)/check_unclamped.py --netlist $(CHECKS_TOP_NETLIST) \
+		--work $(CHECKS_DIR)/unclamped $(if $(CHECKS_SWITCHED_LIST),--switched-cells $(CHECKS_SWITCHED_LIST))
+
+check-unclamped-bad:
+	mkdir -p $(CHECKS_DIR)/unclamped_bad
+	$(PYTHON) $(CHECKS_SCRIPTS)/check_unclamped.py --netlist $(CHECKS_CASES)/unclamped_bad.v \
+		--work $(CHECKS_DIR)/unclamped_bad > $(CHECKS_DIR)/unclamped_bad/check.log 2>&1; test $$? = 1
+	grep -q "^FAIL switched_outputs" $(CHECKS_DIR)/unclamped_bad/check.log
+	grep -q "^FAIL clamp_enable" $(CHECKS_DIR)/unclamped_bad/check.log
+
+# CONTROL OUTPUTS AFTER RESET
+.PHONY: check-reset-x check-reset-x-rtl check-reset-x-netlist check-reset-x-bad
+check-reset-x: check-reset-x-rtl check-reset-x-netlist
+
+check-reset-x-rtl: $(checks_vpi)
+	$(checks_x) --test reset_x --design rtl --work $(CHECKS_DIR)/reset_x_rtl
+
+check-reset-x-netlist: $(checks_vpi) $(CHECKS_TOP_NETLIST)
+	$(checks_x) --test reset_x $(checks_x_netlist) --work $(CHECKS_DIR)/reset_x_netlist
+
+# The bad input is a patch that takes the reset from a control flop, applied to a copy.
+check-reset-x-bad: $(checks_vpi)
+	rm -rf $(CHECKS_DIR)/reset_x_bad
+	mkdir -p $(CHECKS_DIR)/reset_x_bad
+	cp -r $(HRT_ROOT)/rtl $(CHECKS_DIR)/reset_x_bad/
+	patch -s -p1 -d $(CHECKS_DIR)/reset_x_bad < $(CHECKS_CASES)/reset_x_no_reset.patch
+	$(checks_x) --test reset_x --design rtl --rtl $(CHECKS_DIR)/reset_x_bad/rtl \
+		--work $(CHECKS_DIR)/reset_x_bad > $(CHECKS_DIR)/reset_x_bad/check.log 2>&1; test $$? = 1
+	grep -q "^FAIL control_outputs" $(CHECKS_DIR)/reset_x_bad/check.log
+
+# SWITCHED DOMAIN UNKNOWN
+.PHONY: check-switched-x check-switched-x-rtl check-switched-x-netlist check-switched-x-bad
+check-switched-x: check-switched-x-rtl check-switched-x-netlist
+
+check-switched-x-rtl: $(checks_vpi)
+	$(checks_x) --test switched_x --design rtl --work $(CHECKS_DIR)/switched_x_rtl
+
+check-switched-x-netlist: $(checks_vpi) $(CHECKS_TOP_NETLIST)
+	$(checks_x) --test switched_x $(checks_x_netlist) --work $(CHECKS_DIR)/switched_x_netlist
+
+# The bad input is a patch that feeds the switched event word past the clamps into the
+# event queue.
+check-switched-x-bad: $(checks_vpi)
+	rm -rf $(CHECKS_DIR)/switched_x_bad
+	mkdir -p $(CHECKS_DIR)/switched_x_bad
+	cp -r $(HRT_ROOT)/rtl $(CHECKS_DIR)/switched_x_bad/
+	patch -s -p1 -d $(CHECKS_DIR)/switched_x_bad < $(CHECKS_CASES)/switched_x_bypass.patch
+	$(checks_x) --test switched_x --design rtl --rtl $(CHECKS_DIR)/switched_x_bad/rtl \
+		--work $(CHECKS_DIR)/switched_x_bad > $(CHECKS_DIR)/switched_x_bad/check.log 2>&1; test $$? = 1
+	grep -q "^FAIL vdd_flops" $(CHECKS_DIR)/switched_x_bad/check.log
+
+# TOP FLOORPLAN
+check_top_floorplan = CHECK_ODB=$(CHECKS_TOP_ODB) CHECK_BANK_ODB=$(CHECKS_BANK_ODB) CHECK_CONFIG=$(top_config) \
+	timeout $(CHECKS_TIMEOUT) openroad -no_init -no_splash -exit $(CHECKS_SCRIPTS)/check_top_floorplan.tcl
+
+.PHONY: top-check-floorplan top-check-floorplan-bad
+top-check-floorplan: $(CHECKS_TOP_ODB) $(CHECKS_BANK_ODB)
+	mkdir -p $(CHECKS_DIR)/top_floorplan
+	CHECK_SWITCHED_LIST=$(CHECKS_DIR)/top_floorplan/switched_cells.txt $(check_top_floorplan)
+
+top-check-floorplan-bad: $(CHECKS_TOP_ODB) $(CHECKS_BANK_ODB)
+	mkdir -p $(CHECKS_DIR)/top_floorplan_bad
+	CHECK_EDIT=$(CHECKS_CASES)/top_floorplan_bad.tcl $(check_top_floorplan) \
+		> $(CHECKS_DIR)/top_floorplan_bad/check.log 2>&1; test $$? = 1
+	grep -q "^FAIL channels" $(CHECKS_DIR)/top_floorplan_bad/check.log
+	grep -q "^FAIL pins_south" $(CHECKS_DIR)/top_floorplan_bad/check.log
