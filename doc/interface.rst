@@ -778,11 +778,10 @@ window marked "either" may see the state before or after the reset.
      banks 4 to 7 and not finished is lost. Its entry may or may not have
      been written, and its event may or may not be transferred.
    - Each bank holds its latest write in a register until an SRAM cycle is
-     free. A write still held when the reset takes hold is lost, and the
-     entry keeps its value from before the write. This can hit one learn,
-     table operation or aging write in each of banks 4 to 7, even after the
-     learn's event has been transferred or the operation's busy has
-     cleared.
+     free. A write still held when the reset takes hold is written to the
+     SRAMs in the bank's first reset cycle, so a learn whose event has been
+     transferred, or a table operation whose busy has cleared, keeps its
+     entry.
    - Events of banks 4 to 7 that have reached the top's event queue are
      kept. Each bank gets back two event credits less the events of it still
      in the queue, and the rest as those events are transferred, so the
@@ -960,9 +959,9 @@ register.
 - Every output is zero when it carries nothing, and while the bank is in
   reset, so a bank in reset never reports ``idle``. A lookup that misses, or
   comes during a sweep, gives an all-zero result.
-- The SRAMs are disabled while the bank is in reset. They keep their
-  contents, but a write that has not left the pending-write register is
-  lost.
+- In its first reset cycle the bank writes a valid pending entry to the
+  SRAMs. From then on they are disabled while the bank is in reset, and keep
+  their contents.
 - The top must send at most one operation per cycle, a LEARN only while it
   holds a learn credit for the bank (``LEARN_QUEUE_DEPTH``, 6, per bank, one
   back per ``lrn_pop``), at most one CPU operation at a time in the whole
@@ -971,4 +970,6 @@ register.
   ``evt_credit`` pulse. The top grants at most two credits per bank beyond
   the events it has received.
 - A SWEEP clears the pending write and the lookup copy, then writes zero to
-  all 256 buckets, one per cycle, and gives ``sweep_done``.
+  all 256 buckets, one per cycle, and gives ``sweep_done``. The write of an
+  operation that started before the SWEEP and decides during it is dropped;
+  its completion is still reported.

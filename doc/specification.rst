@@ -567,9 +567,12 @@ domain with the reset still asserted, so that its synchronous resets act.
 The switched clock runs in every mode state other than UPPER_OFF. In UPPER_OFF
 it runs during the hold, and for 12 cycles after DOWN_DRAIN has ended, which
 flush R1 with the zeros of the idle banks before the clock stops. A stopped R1
-would otherwise send its last word west in every cycle. ``pwr_sw_rst_n`` cuts
-this tail short, so no clock edge reaches the domain while the pin is held
-low, and so none while VDD_SW is off. ``pwr_drained`` rises after the tail.
+would otherwise send its last word west in every cycle. In every mode the
+synchronized ``pwr_sw_rst_n`` stops the clock, two edges after the pin falls,
+so no further edge reaches the domain while the pin is held low, and so none
+while VDD_SW is off. With the upper half in use, a lone pulse on the pin
+therefore freezes the domain until the hold, which then clocks it with the
+reset asserted. ``pwr_drained`` rises after the tail.
 
 The sequence and its minimum times are in Interface, section Power control.
 They are derived as follows.
@@ -672,8 +675,9 @@ behind it is in reset.
        the reset is served after it, and may then be performed twice.
    * - ``pwr_sw_rst_n``
      - Resets ``u_seg_hi`` and banks 4 to 7 through the hold, and the top's
-       state for them. The SRAMs keep their contents, but a pending write
-       that has not drained is lost. At the end of the hold the top reloads
+       state for them. The SRAMs keep their contents, and a pending write
+       that has not drained is written in the bank's first reset cycle.
+       At the end of the hold the top reloads
        their learn credits to ``LEARN_QUEUE_DEPTH``, after every ``lrn_pop``
        already past the clamps has arrived, and sets their event credits as
        described under Event credits. With the upper half
@@ -682,9 +686,19 @@ behind it is in reset.
        to 7 are swept again.
 
 The bank registers its reset once before use, to keep the reset path inside
-one cycle over the strip. While in reset it holds its SRAMs disabled, so that
-no write reaches them from a register in reset. After a core reset the lost
-pending write does not matter, because the banks are swept.
+one cycle over the strip. In its first reset cycle the bank writes a valid
+pending entry to its SRAMs, so that a write already reported as done survives
+a lone switched reset, and from then on it holds its SRAMs disabled and
+serves no lookup. The first reset cycle is always clocked: for banks 4 to 7
+it falls in the hold, and for banks 0 to 3 in the core reset itself. After
+power-up the pending register holds a random value, so this can write one
+random entry, which the clearing sweep removes before the bank is used.
+
+A SWEEP also drops the write of an operation that started just before it
+(an aging operation armed by a tick while the top's view of ``idle`` was a
+few cycles old). The pending-write register takes no load while the sweep
+runs, so the operation completes, and its completion is reported as usual,
+but its entry never reaches the SRAMs.
 
 The spine registers F1, R1 and R0n have no reset. A bank in reset sends
 zeros, and the VDD stages west of them stay in reset until they have been

@@ -47,7 +47,7 @@ module hrt_bank_arbiter (
   // GRANTS
   // Priority: sweep write, lookup read, drain, CPU slot, aging, learn. A lookup
   // answered from the copy leaves the SRAMs to the others.
-  assign lookup_served = lookup_valid && !sweep_active;
+  assign lookup_served = lookup_valid && !sweep_active && !reset;
   assign lookup_copy = lookup_served && copy_hit;
   assign lookup_read = lookup_served && !copy_hit;
   assign drain = pending_valid && !sweep_active && !lookup_read;
@@ -84,9 +84,16 @@ module hrt_bank_arbiter (
     end
   end
 
+  // A pending write is drained in the first reset cycle, because the entry may already
+  // have been reported written and the SRAMs keep their contents over the reset.
   always_comb begin
     if (reset) begin
-      sram_enable = 4'b0000;
+      if (drain) begin
+        sram_enable = 4'b0001 << pending_way;
+      end
+      else begin
+        sram_enable = 4'b0000;
+      end
     end
     else if (sweep_active || lookup_read || start_any) begin
       sram_enable = 4'b1111;
@@ -99,7 +106,7 @@ module hrt_bank_arbiter (
     end
   end
 
-  assign sram_write = !reset && (sweep_active || drain);
+  assign sram_write = drain || (sweep_active && !reset);
 
   // FORWARD AT READ TIME
   // Only SRAM lookup reads can find their bucket pending. An operation reads with the

@@ -20,6 +20,10 @@ module hrt_bank_pending (
   // VALID
   // A drain clears only the valid bit. The data stay for the forward of reads made
   // before the drain, and the start rule keeps them for at least four more cycles.
+  // A valid entry drains in the first reset cycle, so clearing the bit there loses
+  // nothing. An operation that started before a SWEEP decides during it. Its write is
+  // dropped, since the sweep clears the bucket anyway and a later write would bring
+  // the old entry back.
   always_ff @(posedge clk) begin
     if (reset) begin
       valid <= 1'b0;
@@ -27,7 +31,7 @@ module hrt_bank_pending (
     else if (sweep_start) begin
       valid <= 1'b0;
     end
-    else if (load) begin
+    else if (load && !sweep_active) begin
       valid <= 1'b1;
     end
     else if (drain) begin

@@ -227,8 +227,9 @@ module hrt_power (
   assign table_hold = {8{mode_q == UP_DRAIN || mode_q == UP_SWEEP}} | {{4{mode_q == DOWN_DRAIN}}, 4'h0} | sweep_needed_q;
 
   // SWITCHED CLOCK
-  // In UPPER_OFF the clock runs only for the hold and the tail, and never while the pin holds the
-  // switched reset, because VDD_SW may then be off.
+  // In UPPER_OFF the clock runs only for the hold and the tail. In every mode it stops while the
+  // synchronized pin holds the switched reset, because VDD_SW may then be off. The domain is then
+  // frozen until the hold, whose first edge registers the banks' reset.
   always_comb begin
     tail_count_next = tail_count_q;
     if (mode_q != UPPER_OFF && mode_next == UPPER_OFF)
@@ -244,12 +245,13 @@ module hrt_power (
       pwr_drained_q <= 1'b0;
     end else begin
       tail_count_q <= tail_count_next;
-      sw_clock_enable_q <= (mode_next != UPPER_OFF) | hold_active | ((tail_count_next != '0) & ~sw_pin_rst);
+      sw_clock_enable_q <= ((mode_next != UPPER_OFF) | hold_active | (tail_count_next != '0)) & ~sw_pin_rst;
       pwr_drained_q <= (mode_q == UPPER_OFF) & ~sw_clock_enable_q;
     end
   end
 
-  assign sw_clock_enable = sw_clock_enable_q;
+  // The pin also gates the enable directly, so that no edge follows its synchronizer.
+  assign sw_clock_enable = sw_clock_enable_q & ~sw_pin_rst;
   assign pwr_drained = pwr_drained_q;
 
   // TICK
