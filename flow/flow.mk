@@ -1,0 +1,163 @@
+# ENGINE
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+PYTHON ?= python3
+HRT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# Yosys's abc hangs where TMPDIR is long.
+export TMPDIR := /tmp
+
+# STAGES
+# Each stage runs the ORFS steps named here, saves its database and writes a
+# stamp with the hash of that database. A stage is redone when the hash of its
+# inputs changes: the stamp of the stage before it, its own scripts, the RTL and
+# SDC for synthesis, and config.mk up to the heading of the next stage (all of
+# it where that heading is missing).
+FLOW_STAGES := synth floorplan place cts route final
+
+flow_steps.synth := do-yosys-canonicalize do-yosys do-1_synth
+flow_steps.floorplan := do-floorplan
+flow_steps.place := do-place
+flow_steps.cts := do-cts
+flow_steps.route := do-route
+flow_steps.final := do-finish do-gds
+
+flow_output.synth := 1_2_yosys.v
+flow_output.floorplan := 2_floorplan.odb
+flow_output.place := 3_place.odb
+flow_output.cts := 4_cts.odb
+flow_output.route := 5_route.odb
+flow_output.final := 6_final.odb
+
+flow_previous.floorplan := synth
+flow_previous.place := floorplan
+flow_previous.cts := place
+flow_previous.route := cts
+flow_previous.final := route
+
+flow_next_heading.synth := FLOORPLAN
+flow_next_heading.floorplan := PLACEMENT
+flow_next_heading.place := CLOCK TREE
+flow_next_heading.cts := ROUTING
+flow_next_heading.route := FINISH
+flow_next_heading.final := END
+
+# Block scripts by the stage that reads them.
+flow_scripts.floorplan := setup.tcl floorplan.tcl pdn.tcl
+flow_scripts.place := scan.tcl place.tcl
+flow_scripts.cts := clock.tcl
+flow_scripts.route := route.tcl
+flow_scripts.final := final.tcl
+
+# Library files that block scripts source. The report and picture scripts are
+# left out, so that a change to them redoes no stage.
+flow_library := floorplan.tcl scan.tcl
+
+# Verilog files of a design, as its design.json lists them.
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(HRT_ROOT)/designs/$(1).json)
+
+# BLOCK RULES
+# $(1) short name for targets (bank gives bank-synth ... bank-final, bank-abstract)
+# $(2) design name, with its settings in flow/$(2)/ and its build in build/$(2)/
+define orfs_block
+$(1)_work := $(HRT_ROOT)/build/$(2)
+$(1)_results := $$($(1)_work)/results/asap7/$(2)/base
+$(1)_stamps := $$($(1)_work)/stamps
+$(1)_config := $(HRT_ROOT)/flow/$(2)/config.mk
+$(1)_rtl ?= $$(addprefix $(HRT_ROOT)/,$$(call design_files,$(2)))
+$(1)_orfs = $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$$($(1)_config) WORK_HOME=$$($(1)_work) \
+	NUM_CORES=$(NUM_CORES) HRT_ROOT=$(HRT_ROOT) \
+	VERILOG_FILES="$$($(1)_rtl)"
+
+$(1)_inputs.synth := $$($(1)_rtl) $(HRT_ROOT)/constraints/$(2).sdc
+$(foreach stage,$(filter-out synth,$(FLOW_STAGES)),$(call orfs_inputs,$(1),$(2),$(stage)))
+
+$(foreach stage,$(FLOW_STAGES),$(call orfs_stage,$(1),$(2),$(stage)))
+$(call orfs_abstract,$(1),$(2))
+
+.PHONY: $(1)-clean
+$(1)-clean:
+	rm -rf $$($(1)_work)/results $$($(1)_work)/logs $$($(1)_work)/reports \
+		$$($(1)_work)/objects $$($(1)_stamps)
+endef
+
+# $(3) stage
+define orfs_inputs
+$(1)_inputs.$(3) = $$($(1)_stamps)/$(flow_previous.$(3)).done $$(wildcard $$(addprefix $(HRT_ROOT)/flow/$(2)/,$(flow_scripts.$(3)))) $(addprefix $(HRT_ROOT)/flow/lib/,$(flow_library))
+
+endef
+
+define orfs_stage
+.PHONY: $(1)-$(3)
+$(1)-$(3): $$($(1)_stamps)/$(3).done
+
+$$($(1)_stamps)/$(3).inputs: FORCE $(if $(flow_previous.$(3)),$$($(1)_stamps)/$(flow_previous.$(3)).done)
+	@mkdir -p $$(@D)
+	@{ sha256sum $$($(1)_inputs.$(3)); \
+	   awk '/^# $(flow_next_heading.$(3))$$$$/ { exit } { print }' $$($(1)_config); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$$($(1)_stamps)/$(3).done: $$($(1)_stamps)/$(3).inputs
+	@echo "== $(2) $(3)"
+	+$$($(1)_orfs) $(flow_steps.$(3))
+	$(if $(flow_output.$(3)),+$$($(1)_orfs) run RUN_SCRIPT=$(HRT_ROOT)/flow/lib/report_stage.tcl RUN_LOG_NAME_STEM=report_$(3) HRT_STAGE=$(3))
+	$(if $(flow_output.$(3)),! grep -E '^\[WARNING STA-[0-9]+\] .* not found\.$$$$' $$($(1)_work)/logs/asap7/$(2)/base/report_$(3).log)
+	$(if $(flow_output.$(3)),sha256sum $$($(1)_results)/$(flow_output.$(3)),cat $$<) > $$@
+
+endef
+
+# TIMING VIEWS
+# The abstract and a Liberty view for each corner, written in a session of its
+# own: with both corners loaded, the fast view takes the slow clock-to-output.
+# The views come from the stage in $(1)_abstract_from, final unless the top
+# starts early from another.
+define orfs_abstract
+$(1)_abstract_from ?= final
+
+.PHONY: $(1)-abstract
+$(1)-abstract: $$($(1)_stamps)/abstract.done
+
+$$($(1)_stamps)/abstract.inputs: FORCE $$($(1)_stamps)/$$($(1)_abstract_from).done
+	@{ cat $$($(1)_stamps)/$$($(1)_abstract_from).done; \
+	   sha256sum $(HRT_ROOT)/flow/lib/abstract.tcl $(HRT_ROOT)/constraints/$(2).sdc; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$$($(1)_stamps)/abstract.done: $$($(1)_stamps)/abstract.inputs
+	@echo "== $(2) abstract from $$($(1)_abstract_from)"
+	+$$($(1)_orfs) run RUN_SCRIPT=$(HRT_ROOT)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
+		CORNERS=fast HRT_STAGE=$$($(1)_abstract_from) HRT_TIMING_VIEWS=1
+	+$$($(1)_orfs) run RUN_SCRIPT=$(HRT_ROOT)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
+		CORNERS=slow HRT_STAGE=$$($(1)_abstract_from) HRT_TIMING_VIEWS=1
+	cat $$< > $$@
+
+endef
+
+# LAYOUT PICTURES
+# layout_image,DATABASE,PICTURE
+layout_image = QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(1) IMAGE_PNG=$(2) IMAGE_WIDTH=400 \
+	openroad -no_init -no_splash -exit $(HRT_ROOT)/flow/lib/layout_image.tcl
+
+.PHONY: FORCE
+FORCE:
+
+$(eval $(call orfs_block,bank,hrt_bank))
+
+# BANK CHECKS
+check_floorplan = CHECK_ODB=$(bank_results)/3_place.odb CHECK_CONFIG=$(bank_config) \
+	openroad -no_init -no_splash -exit $(HRT_ROOT)/scripts/check_floorplan.tcl
+
+.PHONY: bank-check-floorplan bank-check-floorplan-bad bank-image
+bank-check-floorplan: $(bank_stamps)/place.done
+	$(check_floorplan)
+
+# The check must find each fault planted by the bad input.
+bank-check-floorplan-bad: $(bank_stamps)/place.done
+	CHECK_EDIT=$(HRT_ROOT)/tests/cases/check_floorplan_bad.tcl $(check_floorplan) \
+		> $(bank_work)/check_floorplan_bad.log 2>&1; test $$? = 1
+	grep -q "^FAIL orientation" $(bank_work)/check_floorplan_bad.log
+	grep -q "^FAIL pin_side" $(bank_work)/check_floorplan_bad.log
+	grep -q "^FAIL scan_chains" $(bank_work)/check_floorplan_bad.log
+
+bank-image: $(bank_stamps)/place.done
+	$(call layout_image,$(bank_results)/3_place.odb,$(HRT_ROOT)/doc/images/hrt_bank_placed.png)
