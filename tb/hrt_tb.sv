@@ -126,6 +126,12 @@ module hrt_tb;
   } script_t;
 
   typedef struct {
+    int bank;
+    int bucket;
+    int way;
+  } place_t;
+
+  typedef struct {
     bit       write;
     logic [7:0] addr;
     logic [31:0] wdata;
@@ -190,6 +196,7 @@ module hrt_tb;
   int      drain_limit;
   longint  table_requested = 0;
   longint  table_finished = 0;
+  longint  table_started = 0;
   int      table_kind;
   int      table_bank;
   int      table_bucket;
@@ -881,6 +888,7 @@ module hrt_tb;
       control[12:5] = 8'(table_bucket);
       control[14:13] = 2'(table_way);
       reg_wr(REG_TABLE_CONTROL, control, HOOK_TABLE);
+      table_started++;
       tries = 0;
       forever begin
         reg_rd(REG_TABLE_CONTROL, word);
@@ -946,6 +954,33 @@ module hrt_tb;
     entry_t unused;
     bit failed;
     table_op(OP_DELETE, bank, bucket, way, '0, unused, failed);
+  endtask
+
+  // Starts a table write and returns once TABLE_CONTROL has been written
+  task automatic table_write_started(int bank, int bucket, int way, entry_t data);
+    longint started;
+    started = table_started;
+    fork
+      table_write(bank, bucket, way, data);
+    join_none
+    wait (table_started != started);
+  endtask
+
+  task automatic wait_table_done();
+    wait (table_finished == table_requested);
+  endtask
+
+  function automatic void script_lookup(bit valid, key_t key = '0);
+    script_t step;
+    step.valid = valid;
+    step.key = key;
+    lookup_script.push_back(step);
+  endfunction
+
+  // Waits for the transfer of the next learn, then for the edge to pass
+  task automatic wait_next_learn(longint taken);
+    wait (learns_seen != taken);
+    #0.05;
   endtask
 
   // TICKS
@@ -1517,6 +1552,25 @@ module hrt_tb;
     end
     check_entry(key_bank(key), bucket_of(key), entry_way(key));
 
+    // one move, then the window closes: STALE and REFRESH report count 0
+    // before and after the walk has passed the entry
+    key = random_key();
+    lookup_keys.push_back(key);
+    seq = 300;
+    learn_and_wait(key, random_mac(), 18'h1, seq);
+    seq++;
+    learn_and_wait(key, random_mac(), 18'h2, seq);
+    run_ticks(8, 42);
+    for (int pass = 0; pass < 2; pass++) begin
+      kinds_before = model.kind_count;
+      learn_and_wait(key, random_mac(), 18'h3, seq - 1);
+      learn_and_wait(key, random_mac(), 18'(4 + pass), seq);
+      expect_kind(kinds_before, KIND_STALE, 1);
+      expect_kind(kinds_before, KIND_REFRESH, 1);
+      check_entry(key_bank(key), bucket_of(key), entry_way(key));
+      run_ticks(8, 1030);
+    end
+
     // windows above 2,048 ticks act as 2,048
     set_window(3000);
     key = random_key();
@@ -1590,6 +1644,51 @@ module hrt_tb;
     cycles(100);
   endtask
 
+  // Entries at the first and last walk positions of every bank and two
+  // between. Closed counts must be cleared within one walk pass, open ones
+  // kept, and invalid or count-0 entries left exactly as written.
+  task automatic walk_all_banks();
+    place_t places [$];
+    place_t place;
+    entry_t entry;
+    int middle;
+    set_window(1500);
+    for (int b = 0; b < 8; b++) begin
+      middle = 1 + $urandom_range(252);
+      for (int i = 0; i < 5; i++) begin
+        place.bank = b;
+        case (i)
+          0: begin place.bucket = 0; place.way = 0; end
+          1: begin place.bucket = 255; place.way = 3; end
+          2: begin place.bucket = middle; place.way = 1; end
+          3: begin place.bucket = middle + 1; place.way = 2; end
+          default: begin place.bucket = middle + 2; place.way = $urandom_range(3); end
+        endcase
+        entry = make_entry(1'b1, 1'($urandom), 12'(model.now - 1440), 3'd3, $urandom,
+                           18'($urandom), random_mac(), random_key());
+        if (i == 2) begin
+          entry[253:242] = model.now[11:0];
+          entry[241:239] = 3'd2;
+        end else if (i == 3) begin
+          entry[255] = 1'b0;
+          entry[253:242] = 12'(model.now - 2000);
+          entry[241:239] = 3'd5;
+        end else if (i == 4) begin
+          entry[253:242] = 12'(model.now - 2000);
+          entry[241:239] = 3'd0;
+        end
+        table_write(place.bank, place.bucket, place.way, entry);
+        places.push_back(place);
+      end
+    end
+
+    // 60 ticks to close, one pass of 1,024 positions and a margin
+    run_ticks(8, 1150);
+    foreach (places[i])
+      check_entry(places[i].bank, places[i].bucket, places[i].way);
+    set_window(1800);
+  endtask
+
   task automatic test_aging_wrap();
     key_t tracked [$];
     key_t blockers [$];
@@ -1622,6 +1721,21 @@ module hrt_tb;
       end
     drain(2000);
 
+    // a fourth host written by the CPU with count 4 near the end of its window
+    begin
+      entry_t entry;
+      int way;
+      tracked.push_back(key_in_bank(bank));
+      lookup_keys.push_back(tracked[3]);
+      seq.push_back(32'd50);
+      way = 0;
+      while (way < 3 && model.entries[bank][bucket_of(tracked[3])][way][255])
+        way++;
+      entry = make_entry(1'b1, 1'b0, 12'(model.now - 1790), 3'd4, seq[3], 18'h1, random_mac(),
+                         tracked[3]);
+      table_write(bank, bucket_of(tracked[3]), way, entry);
+    end
+
     // the third opens its window about 1,000 ticks later
     run_ticks(8, 1000);
     for (int m = 0; m < 4; m++) begin
@@ -1642,18 +1756,18 @@ module hrt_tb;
 
     // table reads go on during the stall and find the closed counts cleared
     run_ticks(8, 1950);
-    for (int i = 0; i < 3; i++)
+    for (int i = 0; i < 4; i++)
       check_entry(bank, bucket_of(tracked[i]), model.find_way(tracked[i]));
 
     // past the wrap of the tick count, still stalled
     run_ticks(8, 1250);
-    for (int i = 0; i < 3; i++)
+    for (int i = 0; i < 4; i++)
       check_entry(bank, bucket_of(tracked[i]), model.find_way(tracked[i]));
     evt_ready_percent = 100;
     drain(3000);
 
     // each next move opens a new window
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < 4; i++) begin
       seq[i] = seq[i] + 1;
       learn_and_wait(tracked[i], random_mac(), 18'h3, seq[i]);
       check_entry(bank, bucket_of(tracked[i]), model.find_way(tracked[i]));
@@ -1665,6 +1779,9 @@ module hrt_tb;
     end
     expect_kind(kinds_before, KIND_MOVE, 3);
     expect_kind(kinds_before, KIND_DUPLICATE, 1);
+
+    // the walk in every bank
+    walk_all_banks();
   endtask
 
   task automatic test_forward_lock();
@@ -1745,6 +1862,187 @@ module hrt_tb;
       wait (lookup_script.size() == 0);
     end
     cycles(LATENCY + 4);
+
+    // copy fill after drain: a new key is loaded in the cycle that a lookup
+    // of its bucket reads the SRAMs, the drain takes the free cycle of the
+    // copy fill and the key is looked up from the copy. The offset moves the
+    // read across the decision, so earlier offsets read before the load.
+    for (int offset = 0; offset < 12; offset++) begin
+      key_t fresh;
+      longint taken;
+      fresh = key_in(bank, 131 + 9 * offset);
+      taken = learns_seen;
+      send_learn(fresh, random_mac(), 18'(offset), 32'd1);
+      wait_next_learn(taken);
+      for (int c = 0; c < offset; c++)
+        script_lookup(0);
+      script_lookup(1, decoys[0]);
+      script_lookup(1, fresh);
+      script_lookup(0);
+      for (int c = 0; c < 30; c++)
+        script_lookup(1, fresh);
+      wait (lookup_script.size() == 0);
+      drain(2000);
+    end
+
+    // forward across a drain: lookups of two other buckets take every SRAM
+    // cycle after the decision until the event has left, then the bucket is
+    // read with the entry still pending and drains in the next cycle
+    for (int offset = 0; offset < 12; offset++) begin
+      int target;
+      longint taken;
+      target = offset % group.size();
+      seq[target] = seq[target] + 1;
+      taken = learns_seen;
+      send_learn(group[target], random_mac(), 18'($urandom), seq[target]);
+      wait_next_learn(taken);
+      for (int c = 0; c < offset; c++)
+        script_lookup(0);
+      for (int c = 0; c < 36; c++)
+        script_lookup(1, decoys[c % 2]);
+      script_lookup(1, group[target]);
+      script_lookup(0);
+      for (int c = 0; c < 30; c++)
+        script_lookup(1, group[target]);
+      wait (lookup_script.size() == 0);
+      drain(2000);
+    end
+
+    // copy hits against a refilling copy: A, B, A, then A, A, B
+    begin
+      int pattern [$] = '{0, -1, -1, 0, 1, 0, 0, 0, 1, 0, 1, 1, 0, 1, 0, 0, 1, 1, 1, 0};
+      foreach (pattern[i])
+        if (pattern[i] < 0)
+          script_lookup(0);
+        else
+          script_lookup(1, group[2 * pattern[i]]);
+      wait (lookup_script.size() == 0);
+      cycles(LATENCY + 4);
+    end
+
+    // start behind an undecided operation: a table write to way 0 of a bucket
+    // and a learn of its key wait together in a starved bank, then the learn
+    // must see the write
+    begin
+      entry_t entry;
+      int way;
+      longint taken;
+      way = model.find_way(group[0]);
+      hot_keys = decoys;
+      lookup_percent = 100;
+      lookup_mode = LOOKUP_HOT;
+      cycles(10);
+      seq[0] = seq[0] + 100;
+      entry = make_entry(1'b1, 1'b0, model.now[11:0], 3'd2, seq[0], 18'h2A, random_mac(), group[0]);
+      table_write_started(bank, buckets[0], 0, entry);
+      cycles(30);
+      seq[0] = seq[0] + 1;
+      taken = learns_seen;
+      send_learn(group[0], random_mac(), 18'h2B, seq[0]);
+      wait_next_learn(taken);
+      cycles(20);
+      lookup_mode = LOOKUP_OFF;
+      drain(2000);
+      wait_table_done();
+      check_entry(bank, buckets[0], 0);
+      if (way != 0)
+        check_entry(bank, buckets[0], way);
+    end
+
+    // two learns back to back, then lookups of other buckets in every cycle
+    lookup_mode = LOOKUP_SCRIPT;
+    for (int offset = 0; offset < 10; offset++) begin
+      longint taken;
+      seq[2] = seq[2] + 1;
+      seq[4] = seq[4] + 1;
+      taken = learns_seen;
+      send_learn(group[2], random_mac(), 18'($urandom), seq[2]);
+      send_learn(group[4], random_mac(), 18'($urandom), seq[4]);
+      wait_next_learn(taken);
+      for (int c = 0; c < offset; c++)
+        script_lookup(0);
+      for (int c = 0; c < 16; c++)
+        script_lookup(1, decoys[c % 2]);
+      for (int c = 0; c < 20; c++)
+        script_lookup(1, group[2 + 2 * (c % 2)]);
+      wait (lookup_script.size() == 0);
+      drain(2000);
+    end
+    cycles(LATENCY + 4);
+  endtask
+
+  // One hot host per bank leaves its bank free cycles through the lookup
+  // copy. Two hot buckets leave none: the bank queue, the dispatch head and
+  // the skid buffer fill, and a table write and the aging walk wait with them.
+  task automatic starve_bank(int bank);
+    key_t hot;
+    key_t pair [$];
+    key_t written;
+    entry_t entry;
+    int bucket;
+    int way;
+    longint taken;
+    int accepted;
+    int low_cycles;
+    int waited;
+
+    hot = key_in_bank(bank);
+    hot_keys.delete();
+    hot_keys.push_back(hot);
+    lookup_percent = 100;
+    lookup_mode = LOOKUP_HOT;
+    cycles(4);
+    for (int i = 0; i < 6; i++)
+      send_learn(fresh_key(8'h1 << bank), random_mac(), 18'(i), 32'd1);
+    send_learn(hot, random_mac(), 18'h7, 32'd1);
+    drain(1500);
+
+    // two buckets in turn, every cycle
+    pair.push_back(hot);
+    do
+      pair.push_back(key_in_bank(bank));
+    while (bucket_of(pair[1]) == bucket_of(hot));
+    hot_keys = pair;
+    cycles(8);
+    run_ticks(8, 3);
+
+    bucket = (bucket_of(hot) + 1 + $urandom_range(250)) % 256;
+    while (bucket == bucket_of(pair[1]))
+      bucket = (bucket + 1) % 256;
+    way = $urandom_range(3);
+    written = key_in(bank, bucket);
+    entry = make_entry(1'b1, 1'b0, model.now[11:0], 3'd0, $urandom, 18'($urandom), random_mac(),
+                       written);
+    table_write_started(bank, bucket, way, entry);
+    cycles(30);
+
+    // LEARN_QUEUE_DEPTH learns in the bank, one at the dispatch head and two
+    // in the skid buffer before lrn_ready falls
+    taken = learns_seen;
+    for (int i = 0; i < 12; i++)
+      send_learn(fresh_key(8'h1 << bank), random_mac(), 18'(i), 32'd2);
+    low_cycles = 0;
+    waited = 0;
+    while (low_cycles < 40) begin
+      cycles(1);
+      low_cycles = lrn_ready ? 0 : low_cycles + 1;
+      waited++;
+      if (waited > 400)
+        finish_fail($sformatf("lrn_ready stays high with bank %0d starved", bank));
+    end
+    accepted = int'(learns_seen - taken);
+    $display("bank %0d starved: %0d learns taken before lrn_ready fell", bank, accepted);
+    if (accepted < 9 || accepted > 10)
+      error($sformatf("%0d learns taken for starved bank %0d, expected 9 (6 queued, 1 head, 2 buffered)",
+                      accepted, bank));
+    if (table_finished == table_requested)
+      error($sformatf("table write to starved bank %0d finished", bank));
+
+    // the lookups stop: the table write acts first, then aging and the learns
+    lookup_mode = LOOKUP_OFF;
+    drain(2000);
+    wait_table_done();
+    check_entry(bank, bucket, way);
   endtask
 
   task automatic test_hot_bucket();
@@ -1793,6 +2091,10 @@ module hrt_tb;
     lookup_keys = others;
     lookup_keys.push_back(hot);
     cycles(300);
+
+    // every bank, one hot host and then two hot buckets
+    for (int b = 0; b < 8; b++)
+      starve_bank(b);
   endtask
 
   task automatic test_sweep_copy();
@@ -1833,6 +2135,24 @@ module hrt_tb;
     lookup_keys = others;
     lookup_keys.push_back(hot);
     cycles(200);
+
+    // lookups of two buckets in turn read the SRAMs in every cycle up to the
+    // sweep, so the last read before it fills the copy
+    hot_keys.delete();
+    hot_keys.push_back(hot);
+    foreach (others[i])
+      if (hot_keys.size() == 1 && bucket_of(others[i]) != bucket_of(hot))
+        hot_keys.push_back(others[i]);
+    lookup_mode = LOOKUP_HOT;
+    cycles(40);
+    hook_banks = 8'hFF;
+    reg_wr(REG_CONTROL, 32'h3, HOOK_CLEAR);
+    poll_status(32'h0000_FF07, 32'h0000_0001, 400);
+    cycles(40);
+    hot_keys.delete();
+    hot_keys.push_back(hot);
+    learn_and_wait(hot, random_mac(), 18'h6, 32'd3);
+    cycles(60);
 
     // the same through the power-up clearing, from the upper half off
     lookup_mode = LOOKUP_HOT;
@@ -2049,11 +2369,11 @@ module hrt_tb;
         test_power_cycle();
       end
       "mobility": begin
-        watchdog_edges = 80000;
+        watchdog_edges = 120000;
         test_mobility();
       end
       "aging_wrap": begin
-        watchdog_edges = 60000;
+        watchdog_edges = 160000;
         test_aging_wrap();
       end
       "forward_lock": begin
@@ -2061,7 +2381,7 @@ module hrt_tb;
         test_forward_lock();
       end
       "hot_bucket": begin
-        watchdog_edges = 30000;
+        watchdog_edges = 60000;
         test_hot_bucket();
       end
       "sweep_copy": begin
