@@ -1,0 +1,131 @@
+# Times in ps, capacitances in fF.
+
+# MODE
+# Sign-off names its mode (all_on, upper_off, scan_shift). The flow reads this
+# file without one and leaves scan_en free, so that both the functional and the
+# shift paths into every scan flop are timed and repaired.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set top_mode $::env(SIGNOFF_MODE)
+} else {
+  set top_mode flow
+}
+
+# CLOCKS
+# Scan shift runs both clocks at 100 MHz. clk_reg is asynchronous to clk_core in
+# every mode, and its crossings are bounded below.
+if {$top_mode eq "scan_shift"} {
+  create_clock -name clk_core -period 10000 [get_ports clk_core]
+  create_clock -name clk_reg -period 10000 [get_ports clk_reg]
+} else {
+  create_clock -name clk_core -period 909 [get_ports clk_core]
+  create_clock -name clk_reg -period 4000 [get_ports clk_reg]
+}
+set_clock_uncertainty -setup 27 [get_clocks {clk_core clk_reg}]
+set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_reg}]
+
+# DERATES
+set_timing_derate -cell_delay -net_delay -early 0.95
+set_timing_derate -cell_delay -net_delay -late 1.05
+
+# TEST MODE
+# Case analysis: scan_mode is static, low in every mode but scan shift, and
+# scan_en is held low in the functional modes and high in scan shift.
+if {$top_mode eq "scan_shift"} {
+  set_case_analysis 1 [get_ports scan_mode]
+  set_case_analysis 1 [get_ports scan_en]
+} else {
+  set_case_analysis 0 [get_ports scan_mode]
+}
+if {$top_mode in {all_on upper_off}} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# SWITCHED DOMAIN OFF
+# Case analysis: with the upper half off the synchronized clamp holds every clamp
+# cell's control input low, so no path leaves the switched domain.
+if {$top_mode eq "upper_off"} {
+  set_case_analysis 0 [get_pins -of_objects [get_nets clamp_n] -filter "direction == input"]
+}
+
+# PORT ENVIRONMENT
+# Neighbouring blocks' registers and repeaters drive the inputs, and the outputs
+# see a short wire into the next block.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_core clk_reg}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 5 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+set reg_clock [at_mean_arrival clk_reg]
+
+# LOOKUP AND RESULT (CLK_CORE)
+set_input_delay {*}$core_clock -max 330 [get_ports lkp_*]
+set_input_delay {*}$core_clock -min 0 [get_ports lkp_*]
+set_output_delay {*}$core_clock -max 360 [get_ports res_*]
+set_output_delay {*}$core_clock -min 0 [get_ports res_*]
+
+# LEARN (CLK_CORE)
+set_input_delay {*}$core_clock -max 410 [get_ports {lrn_valid lrn_data}]
+set_input_delay {*}$core_clock -min 0 [get_ports {lrn_valid lrn_data}]
+set_output_delay {*}$core_clock -max 410 [get_ports lrn_ready]
+set_output_delay {*}$core_clock -min 0 [get_ports lrn_ready]
+
+# EVENT (CLK_CORE)
+set_input_delay {*}$core_clock -max 455 [get_ports evt_ready]
+set_input_delay {*}$core_clock -min 0 [get_ports evt_ready]
+set_output_delay {*}$core_clock -max 455 [get_ports {evt_valid evt_data}]
+set_output_delay {*}$core_clock -min 0 [get_ports {evt_valid evt_data}]
+
+# POWER CONTROL (CLK_CORE)
+# pwr_drained leaves a register, and the power controller takes it within half a
+# cycle.
+set_output_delay {*}$core_clock -max 455 [get_ports pwr_drained]
+set_output_delay {*}$core_clock -min 0 [get_ports pwr_drained]
+
+# REGISTER ACCESS (CLK_REG)
+set_input_delay {*}$reg_clock -max 2000 [get_ports {reg_req reg_write reg_addr reg_wdata}]
+set_input_delay {*}$reg_clock -min 0 [get_ports {reg_req reg_write reg_addr reg_wdata}]
+set_output_delay {*}$reg_clock -max 2000 [get_ports {reg_ack reg_rdata}]
+set_output_delay {*}$reg_clock -min 0 [get_ports {reg_ack reg_rdata}]
+
+# SCAN (CLK_CORE)
+# The tester shifts the chains on clk_core and holds scan_en steady for several
+# cycles around each capture.
+set_input_delay {*}$core_clock -max 2000 [get_ports {scan_in scan_en}]
+set_input_delay {*}$core_clock -min 0 [get_ports {scan_in scan_en}]
+set_output_delay {*}$core_clock -max 2000 [get_ports scan_out]
+set_output_delay {*}$core_clock -min 0 [get_ports scan_out]
+
+# Exception: scan data and scan_en carry no function outside scan shift, so their
+# setup at 909 ps is not timed there. The bank chains run through the banks'
+# timing models, where the held scan_en cannot block them. Hold stays timed.
+if {$top_mode ne "scan_shift"} {
+  set_false_path -setup -from [get_ports {scan_in scan_en}]
+  set_false_path -setup -to [get_ports scan_out]
+}
+
+# ASYNCHRONOUS INPUTS
+# Exception: each reset and pwr_clamp enters a two-flop synchronizer. The bound
+# keeps the pin-to-first-stage wire within 0.9 ns whatever the clock tree, and hold
+# has no meaning for an asynchronous pin.
+set asynchronous_inputs [get_ports {rst_core_n rst_reg_n pwr_sw_rst_n pwr_clamp}]
+if {$top_mode eq "scan_shift"} {
+  # In scan shift the tester drives the resets, which reach the flops directly.
+  set_input_delay {*}$core_clock -max 2000 [get_ports {rst_core_n pwr_sw_rst_n}]
+  set_input_delay {*}$core_clock -min 0 [get_ports {rst_core_n pwr_sw_rst_n}]
+  set_input_delay {*}$reg_clock -max 2000 [get_ports rst_reg_n]
+  set_input_delay {*}$reg_clock -min 0 [get_ports rst_reg_n]
+  set asynchronous_inputs [get_ports pwr_clamp]
+}
+set_max_delay 900 -ignore_clock_latency -from $asynchronous_inputs
+set_false_path -hold -from $asynchronous_inputs
+
+# REGISTER HANDSHAKE CROSSINGS
+# Exception: the request and acknowledge levels enter two-flop synchronizers, and
+# address, data and read data are held stable while they are sampled. Each crossing
+# keeps a 0.9 ns bound from launch to capture, and hold is not timed across it.
+set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]

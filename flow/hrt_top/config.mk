@@ -1,0 +1,85 @@
+export PLATFORM = asap7
+export DESIGN_NAME = hrt_top
+export DESIGN_NICKNAME = hrt_top
+
+HRT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export HRT_ROOT
+export HRT_BLOCK_DIR = $(HRT_ROOT)/flow/hrt_top
+export SDC_FILE = $(HRT_ROOT)/constraints/hrt_top.sdc
+
+# Verilog files come from designs/hrt_top.json through flow/hrt_top/top.mk.
+export VERILOG_FILES ?=
+export SYNTH_HDL_FRONTEND = slang
+
+# Cells and views
+# The bank is hardened: its abstract and one timing view for each corner come from
+# its own flow, and synthesis takes it as a black box.
+export HRT_BANK_VIEWS ?= $(HRT_ROOT)/build/hrt_bank/results/asap7/hrt_bank/base
+export ASAP7_USE_VT = RVT LVT SLVT
+export ADDITIONAL_LEFS = $(HRT_BANK_VIEWS)/hrt_bank.lef
+export ADDITIONAL_LIBS = $(HRT_BANK_VIEWS)/hrt_bank_slow.lib
+
+# The platform sets DONT_USE_CELLS after this file, so only override keeps
+# DFFHQx4 out: it has no scan twin, while every DFFHQN has SDFH.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Setup at SS, hold at FF.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(HRT_BANK_VIEWS)/hrt_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(HRT_BANK_VIEWS)/hrt_bank_fast.lib
+
+# SYNTHESIS
+# Every unit keeps its instance, so that the floorplan finds the switched segment,
+# the clamps and their synchronizer by name.
+export CORNER = WC
+export ABC_CLOCK_PERIOD_IN_PS = 909
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+
+# Synthesis maps to RVT alone. LVT and SLVT stay loaded for the repair steps,
+# which swap to them only where slack needs it.
+ifneq ($(filter do-yosys%,$(MAKECMDGOALS)),)
+  override DONT_USE_CELLS += *_ASAP7_75t_L *_ASAP7_75t_SL
+endif
+
+# FLOORPLAN
+# The outline is derived from the bank abstract before ORFS initializes the floorplan
+# (outline.tcl); the banks, the switched domain and the clamp area follow it.
+export PRE_FLOORPLAN_TCL = $(HRT_BLOCK_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(HRT_BLOCK_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(HRT_BLOCK_DIR)/pins.tcl
+export PDN_TCL = $(HRT_BLOCK_DIR)/pdn.tcl
+export POST_PDN_TCL = $(HRT_BLOCK_DIR)/voltage_area.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Rows stop half a channel short of each bank, so that the channels stay plain.
+export MACRO_ROWS_HALO_X = 4.0
+export MACRO_ROWS_HALO_Y = 2.16
+export MACRO_PLACE_HALO = 4.0 2.16
+
+# PLACEMENT
+# The cells fill a few percent of the strip outside the banks, where inflating
+# them for routability only makes the global placer diverge.
+export PLACE_DENSITY = 0.40
+export GPL_ROUTABILITY_DRIVEN = 0
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+# Repair buffers on nets that cross a bank, such as pwr_clamp's, start over the bank
+# and are legalized into the spine band below it, up to 200 rows away.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}
+export PRE_DETAIL_PLACE_TCL = $(HRT_BLOCK_DIR)/voltage_area.tcl
+export POST_DETAIL_PLACE_TCL = $(HRT_BLOCK_DIR)/voltage_area.tcl
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# ROUTING
+
+# FINISH

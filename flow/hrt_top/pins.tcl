@@ -1,0 +1,24 @@
+source $::env(HRT_BLOCK_DIR)/setup.tcl
+
+# Pin groups lie along the west block's edges, given as fractions of its width from
+# west to east.
+proc pin_span {edge from to} {
+  lassign [core_box_um] core_left
+  return [format "%s:%.2f-%.2f" $edge [expr {$core_left + $from * $::top_west_width}] \
+    [expr {$core_left + $to * $::top_west_width}]]
+}
+
+# SOUTH EDGE
+# Lookups enter where the spine starts; results, learns and events sit west of them
+# beside their units.
+set_io_pin_constraint -pin_names [get_ports evt_*] -region [pin_span bottom 0.05 0.30]
+set_io_pin_constraint -pin_names [get_ports lrn_*] -region [pin_span bottom 0.30 0.60]
+set_io_pin_constraint -pin_names [get_ports {clk_core rst_core_n}] -region [pin_span bottom 0.60 0.63]
+set_io_pin_constraint -pin_names [get_ports res_*] -region [pin_span bottom 0.63 0.76]
+set_io_pin_constraint -pin_names [get_ports lkp_*] -region [pin_span bottom 0.76 0.99]
+
+# NORTH EDGE
+set_io_pin_constraint -pin_names [get_ports {clk_reg rst_reg_n}] -region [pin_span top 0.05 0.10]
+set_io_pin_constraint -pin_names [get_ports reg_*] -region [pin_span top 0.10 0.50]
+set_io_pin_constraint -pin_names [get_ports pwr_*] -region [pin_span top 0.50 0.60]
+set_io_pin_constraint -pin_names [get_ports scan_*] -region [pin_span top 0.60 0.95]

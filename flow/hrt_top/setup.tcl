@@ -1,0 +1,165 @@
+source $::env(HRT_ROOT)/flow/lib/floorplan.tcl
+
+# STRIP
+# The outline follows from the bank abstract: the west block, eight banks in one row
+# and the spine band under them.
+set ::top_bank_master hrt_bank
+set ::top_edge_margin 1.08           ;# four rows between die and core
+set ::top_west_width 240.0           ;# ingress, dispatch, result path, event queue, registers
+set ::top_channel_width 8.0          ;# plain channel between banks
+set ::top_spine_height 35.1          ;# 130 rows under the banks
+set ::top_switched_banks {4 5 6 7}
+
+# CLAMP AREA
+# Clamps and the clamp synchronizer sit in the spine band just west of the domain boundary.
+set ::top_clamp_area_width 24.0
+set ::top_clamp_patterns {u_clamp/* u_clamp_*/* */u_clamp_sync/*}
+
+# POWER GRID
+set ::top_supply_layer M7
+set ::top_strap_width 0.544
+set ::top_m5_pitch 10.8
+set ::top_m6_pitch_spine 21.6
+set ::top_m6_pitch_dense 5.4
+set ::top_m7_pitch 10.8
+
+
+# SWITCHED DOMAIN
+# Cells inside the voltage area take VDD_SW, all others VDD. add_global_connection
+# -region leaves a region's cells on the first rule's supply without an error, so the
+# supplies are connected here after every step that adds cells.
+proc top_switched_box {} {
+  set region [[ord::get_db_block] findRegion PD_SW]
+  if {$region eq "NULL"} {
+    utl::error FLW 940 "The voltage area PD_SW is missing."
+  }
+  return [lindex [$region getBoundaries] 0]
+}
+
+proc top_inside {inst box} {
+  set bbox [$inst getBBox]
+  set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+  set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+  return [expr {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]}]
+}
+
+proc top_group_name {inst} {
+  set group [$inst getGroup]
+  return [expr {$group eq "NULL" ? "" : [$group getName]}]
+}
+
+# Clock and repair buffers join no group. A buffer on a net that a switched cell
+# drives must be switched itself, or a VDD cell would read that net ahead of the
+# clamps. A buffer, tie, tap or filler inside the area joins it too, while any other
+# cell of the default domain there is an error.
+proc top_join_switched_group {} {
+  set block [ord::get_db_block]
+  set group [$block findGroup PD_SW]
+  set box [top_switched_box]
+  set joined 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {[top_group_name $inst] ne "" || [[$inst getMaster] isBlock]} continue
+      if {![[$inst getMaster] isCore]} continue
+      set switched_driver 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal] && [top_group_name [$driver getInst]] eq "PD_SW"} {
+            set switched_driver 1
+          }
+        }
+      }
+      set buffer [regexp {^(BUF|INV|HB|TIE|TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]
+      set inside [expr {[$inst isPlaced] && [top_inside $inst $box]}]
+      if {$inside && !$buffer} {
+        utl::error FLW 945 "[$inst getName] of the default domain lies inside the voltage area."
+      }
+      if {$buffer && ($switched_driver || $inside)} {
+        $group addInst $inst
+        incr joined
+        set changed 1
+      }
+    }
+  }
+  utl::info FLW 941 "$joined cells joined the switched domain."
+}
+
+proc top_cell_kind {inst} {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock]} { return bank }
+  if {[string match TAPCELL* $name]} { return tap }
+  if {[string match FILLER* $name] || [string match DECAP* $name]} { return fill }
+  if {[regexp {^(clkbuf|clkload|cts)} [$inst getName]]} { return clock }
+  if {[regexp {^(BUF|HB)} $name]} { return buffer }
+  return logic
+}
+
+proc top_connect_supplies {} {
+  set block [ord::get_db_block]
+  set vdd [$block findNet VDD]
+  set vdd_sw [$block findNet VDD_SW]
+  set vss [$block findNet VSS]
+  set box [top_switched_box]
+  set counts {}
+  foreach inst [$block getInsts] {
+    set switched [expr {[top_group_name $inst] eq "PD_SW"}]
+    if {!$switched && [$inst isPlaced] && ![[$inst getMaster] isBlock] && [top_inside $inst $box]} {
+      set switched 1
+    }
+    foreach iterm [$inst getITerms] {
+      switch [[$iterm getMTerm] getSigType] {
+        POWER { set net [expr {$switched ? $vdd_sw : $vdd}] }
+        GROUND { set net $vss }
+        default { continue }
+      }
+      if {[$iterm getNet] ne $net} {
+        if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+        $iterm connect $net
+      }
+      if {$net ne $vss} {
+        dict incr counts "[$net getName] [top_cell_kind $inst]"
+      }
+    }
+  }
+  foreach key [lsort [dict keys $counts]] {
+    utl::info FLW 942 [format "%-7s %-7s %7d" {*}$key [dict get $counts $key]]
+  }
+}
+
+# pdngen leaves the two domains' grounds apart. Each M6 ground strap that stops at the
+# domain boundary is bridged to its twin on the same track across it.
+proc top_bridge_ground {} {
+  set block [ord::get_db_block]
+  set vss [$block findNet VSS]
+  set boundary [[top_switched_box] xMin]
+  set west {}
+  set east {}
+  foreach swire [$vss getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
+      set span "[$box yMin] [$box yMax]"
+      if {[$box xMin] < $boundary && [$box xMax] > $boundary} { return }
+      if {[$box xMax] < $boundary} { dict set west $span [list [$box xMax] $swire] }
+      if {[$box xMin] > $boundary} { dict set east $span [$box xMin] }
+    }
+  }
+  set layer [[ord::get_db_tech] findLayer M6]
+  set bridges 0
+  dict for {span end} $west {
+    if {![dict exists $east $span]} continue
+    lassign $end x0 swire
+    lassign $span y0 y1
+    odb::dbSBox_create $swire $layer [expr {$x0 - 100}] $y0 [expr {[dict get $east $span] + 100}] $y1 STRIPE
+    incr bridges
+  }
+  if {$bridges == 0} {
+    utl::error FLW 943 "No M6 ground strap meets the domain boundary."
+  }
+  utl::info FLW 944 "$bridges M6 ground bridges cross the domain boundary."
+}
