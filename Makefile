@@ -25,7 +25,10 @@ help:
 # CONTINUOUS INTEGRATION
 # The bench, its coverage and mutants, and the design files of both levels; the bank through placement with
 # the floorplan check and its planted faults, and the early sign-off of each level.
-ci: ci-function ci-flow ci-early docs
+# The top's early run needs the bank's views, taken from its placement here so
+# that CI does not route the bank.
+ci:
+	$(MAKE) ci-function ci-flow ci-early docs bank_abstract_from=place
 	@echo "ci: all steps passed"
 
 ci-function:
@@ -34,7 +37,7 @@ ci-function:
 
 ci-flow: bank-place bank-check-floorplan bank-check-floorplan-bad
 
-ci-early: bank-place
+ci-early: bank-place top-synth
 	signoff run signoff/hrt_bank.toml --early $(bank_results)/3_place.odb --out build/ci/bank_early -j $(SIGNOFF_CORES)
 	signoff run signoff/hrt_top.toml --early $(top_results)/1_2_yosys.v --out build/ci/top_early -j $(SIGNOFF_CORES)
 

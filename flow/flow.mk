@@ -129,6 +129,8 @@ $$($(1)_stamps)/abstract.done: $$($(1)_stamps)/abstract.inputs
 		CORNERS=fast HRT_STAGE=$$($(1)_abstract_from) HRT_TIMING_VIEWS=1
 	+$$($(1)_orfs) run RUN_SCRIPT=$(HRT_ROOT)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
 		CORNERS=slow HRT_STAGE=$$($(1)_abstract_from) HRT_TIMING_VIEWS=1
+	+$$($(1)_orfs) run RUN_SCRIPT=$(HRT_ROOT)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical \
+		CORNERS=typical HRT_STAGE=$$($(1)_abstract_from) HRT_TIMING_VIEWS=1
 	cat $$< > $$@
 
 endef
