@@ -160,3 +160,50 @@ slow corner.
      - A sweep-needed flag per bank on VDD, cleared only by a completed
        sweep. Flagged banks are swept before learns and lookups reach them.
      - ``+test=sweep_reset``
+
+Review of the implemented changes
+---------------------------------
+
+The changes that the implementation made to the plan (the lookup copy compared
+on itself, bank-local aging, event credits and slots, sweep flags, the
+switched clock's hold and tail, the register handshake's extra levels) were
+reviewed in the same way, by working cases through the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 27 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C-1
+     - A tick arms an aging operation two or three cycles before a SWEEP,
+       whose write lands after the sweep and brings a cleared entry back.
+     - serious
+     - The pending-write register takes no load while a sweep runs.
+     - reviewer's bank-level run (not in the bench); listed as open
+   * - C-2
+     - Two hot buckets keep a completed write in the pending register, and a
+       lone switched reset then loses it.
+     - serious
+     - The bank drains a valid pending write in its first reset cycle.
+     - bank-level run (not in the bench); listed as open
+   * - C-3
+     - The bank section of the interface said a lookup sees a load made at
+       the end of its own cycle.
+     - minor
+     - The interface now says the cycle before.
+     - ``+test=forward_lock``
+   * - C-4
+     - The switched clock ran while ``pwr_sw_rst_n`` was held in some
+       sequences.
+     - minor
+     - The synchronized pin stops the clock in every mode.
+     - ``+test=reset_switched``, ``+test=power_cycle``
+   * - C-5
+     - The specification described 8-bit return lanes per bank.
+     - minor
+     - The specification states the 4-bit lanes widened at the merge.
+     - none needed
