@@ -183,13 +183,13 @@ reviewed in the same way, by working cases through the RTL.
        whose write lands after the sweep and brings a cleared entry back.
      - serious
      - The pending-write register takes no load while a sweep runs.
-     - reviewer's bank-level run (not in the bench); listed as open
+     - ``+test=sweep_copy``
    * - C-2
      - Two hot buckets keep a completed write in the pending register, and a
        lone switched reset then loses it.
      - serious
      - The bank drains a valid pending write in its first reset cycle.
-     - bank-level run (not in the bench); listed as open
+     - ``+test=reset_switched``
    * - C-3
      - The bank section of the interface said a lookup sees a load made at
        the end of its own cycle.

@@ -963,7 +963,7 @@ register.
   SRAMs. From then on they are disabled while the bank is in reset, and keep
   their contents.
 - The top must send at most one operation per cycle, a LEARN only while it
-  holds a learn credit for the bank (``LEARN_QUEUE_DEPTH``, 6, per bank, one
+  holds a learn credit for the bank (``LEARN_QUEUE_DEPTH``, 4, per bank, one
   back per ``lrn_pop``), at most one CPU operation at a time in the whole
   block, and a SWEEP only to a bank that reports ``idle``.
 - The bank's event credit count starts at 0 after reset and rises by one per

@@ -46,7 +46,7 @@ Function
    * - Resets
      - ``rst_core_n``, ``rst_reg_n``, ``pwr_sw_rst_n``
    * - Sizing parameter
-     - ``LEARN_QUEUE_DEPTH``, 4 to 8, set to 6
+     - ``LEARN_QUEUE_DEPTH``, 4 to 8, set to 4
    * - Bench figures
      - ``FIGURE lookup_rate``, ``FIGURE learn_rate``,
        ``FIGURE lookup_latency``

@@ -2,7 +2,7 @@
 package hrt_pkg;
 
   // SIZES
-  parameter int LEARN_QUEUE_DEPTH = 6;   // learn queue entries per bank (4 to 8)
+  parameter int LEARN_QUEUE_DEPTH = 4;   // learn queue entries per bank (4 to 8)
   parameter int BANKS = 8;
   parameter int WAYS = 4;
   parameter int BUCKETS = 256;

@@ -1334,6 +1334,70 @@ module hrt_tb;
     expect_reg(REG_ID, ID_VALUE);
   endtask
 
+  // Lookups of two buckets of an upper bank in turn take every SRAM cycle
+  // from just after a learn has read, so its write stays in the pending
+  // register after its event has been taken. A lone switched reset must then
+  // write it in the bank's first reset cycle. The offset moves the start of
+  // the lookups across the learn's read and decision.
+  task automatic reset_with_pending_write();
+    key_t key;
+    key_t pair [$];
+    key_t other;
+    key_t moved [$];
+    longint taken;
+    int bank;
+    int waited;
+    int finished;
+    lookup_mode = LOOKUP_OFF;
+    evt_ready_percent = 100;
+    finished = 0;
+    for (int offset = 0; offset < 16; offset++) begin
+      bank = 4 + offset % 4;
+      key = fresh_key(8'h1 << bank);
+      learn_and_wait(key, random_mac(), 18'h1, 32'd10);
+      pair.delete();
+      while (pair.size() < 2) begin
+        other = key_in_bank(bank);
+        if (bucket_of(other) != bucket_of(key) &&
+            (pair.size() == 0 || bucket_of(other) != bucket_of(pair[0])))
+          pair.push_back(other);
+      end
+      hot_keys = pair;
+      hot_index = 0;
+
+      // a move, then the two buckets in every cycle
+      taken = learns_seen;
+      send_learn(key, random_mac(), 18'h2, 32'd11);
+      wait_next_learn(taken);
+      cycles(offset);
+      lookup_percent = 100;
+      lookup_mode = LOOKUP_HOT;
+      waited = 0;
+      while (firm_owed() != 0 && waited < 60) begin
+        cycles(1);
+        waited++;
+      end
+
+      // A move that has not read when the lookups start waits until they
+      // stop, and gets no reset.
+      if (firm_owed() == 0) begin
+        finished++;
+        cycles(4);
+        pulse_switched_reset(6);
+        cycles(30);
+      end
+      lookup_mode = LOOKUP_OFF;
+      drain(2000);
+
+      // the move is found after the reset
+      moved.delete();
+      moved.push_back(key);
+      look_up_all(moved);
+      check_key(key);
+    end
+    $display("%0d of 16 moves finished before the switched reset", finished);
+  endtask
+
   task automatic test_reset_switched();
     key_t stalled [$];
     start_up(1);
@@ -1406,6 +1470,9 @@ module hrt_tb;
     evt_ready_percent = 100;
     drain(4000);
     look_up_all(stalled);
+
+    // a completed write held by two hot buckets
+    reset_with_pending_write();
   endtask
 
   task automatic test_power_cycle();
@@ -2019,7 +2086,7 @@ module hrt_tb;
     // LEARN_QUEUE_DEPTH learns in the bank, one at the dispatch head and two
     // in the skid buffer before lrn_ready falls
     taken = learns_seen;
-    for (int i = 0; i < 12; i++)
+    for (int i = 0; i < hrt_pkg::LEARN_QUEUE_DEPTH + 6; i++)
       send_learn(fresh_key(8'h1 << bank), random_mac(), 18'(i), 32'd2);
     low_cycles = 0;
     waited = 0;
@@ -2032,9 +2099,9 @@ module hrt_tb;
     end
     accepted = int'(learns_seen - taken);
     $display("bank %0d starved: %0d learns taken before lrn_ready fell", bank, accepted);
-    if (accepted < 9 || accepted > 10)
-      error($sformatf("%0d learns taken for starved bank %0d, expected 9 (6 queued, 1 head, 2 buffered)",
-                      accepted, bank));
+    if (accepted < hrt_pkg::LEARN_QUEUE_DEPTH + 3 || accepted > hrt_pkg::LEARN_QUEUE_DEPTH + 4)
+      error($sformatf("%0d learns taken for starved bank %0d, expected %0d (%0d queued, 1 head, 2 buffered)",
+                      accepted, bank, hrt_pkg::LEARN_QUEUE_DEPTH + 3, hrt_pkg::LEARN_QUEUE_DEPTH));
     if (table_finished == table_requested)
       error($sformatf("table write to starved bank %0d finished", bank));
 
@@ -2095,6 +2162,83 @@ module hrt_tb;
     // every bank, one hot host and then two hot buckets
     for (int b = 0; b < 8; b++)
       starve_bank(b);
+  endtask
+
+  // Four keys for each of buckets 0 to count - 1 in every bank
+  function automatic void low_bucket_keys(int count, ref key_t list [$]);
+    int taken [8][256];
+    key_t key;
+    int bank;
+    int bucket;
+    list.delete();
+    foreach (taken[b, k])
+      taken[b][k] = 0;
+    while (list.size() < 32 * count) begin
+      key = random_key();
+      bank = key_bank(key);
+      bucket = bucket_of(key);
+      if (bucket < count && taken[bank][bucket] < 4) begin
+        taken[bank][bucket]++;
+        list.push_back(key);
+      end
+    end
+  endfunction
+
+  // A tick arms an aging operation two or three cycles before the SWEEP of a
+  // clearing reaches its bank. The operation decides during the sweep, and
+  // its write must be dropped, or the cleared entry comes back. Sweeps go out
+  // one bank per cycle, so one clearing gives the eight banks eight different
+  // gaps, and the tick divider shifts all of them between clearings.
+  task automatic sweep_behind_tick();
+    key_t filled [$];
+    logic [31:0] count;
+    int position;
+    int divider;
+    lookup_mode = LOOKUP_OFF;
+    set_window(0);
+    drain(3000);
+
+    // No tick has come since the core reset, so every walk is at position 0.
+    expect_reg(REG_TICK_COUNT, 32'h0);
+    position = 0;
+    for (int round = 0; round < 6; round++) begin
+      // every way of buckets 0 to position in every bank, moved once, so
+      // that its window is closed and the walk writes count 0 back
+      low_bucket_keys(position + 1, filled);
+      foreach (filled[i])
+        send_learn(filled[i], random_mac(), 18'(i), 32'd1);
+      drain(4000);
+      foreach (filled[i])
+        send_learn(filled[i], random_mac(), 18'(i), 32'd2);
+      drain(4000);
+      cycles(20);
+
+      // The first tick comes a divider after its write. A divider of 100,
+      // written 64 cycles ahead of the clearing, puts it a few cycles before
+      // the sweep of bank 0, and each round moves it two cycles later, which
+      // covers the delay of the register port. The divider is cleared again
+      // before a second tick.
+      divider = 100 + 2 * round;
+      reg_wr(REG_TICK_DIVIDER, divider);
+      cycles(64);
+      hook_banks = 8'hFF;
+      reg_wr(REG_CONTROL, 32'h3, HOOK_CLEAR);
+      reg_wr(REG_TICK_DIVIDER, 0);
+      poll_status(32'h0000_FF07, 32'h0000_0001, 400);
+      reg_rd(REG_TICK_COUNT, count);
+      if (count[11:0] != 12'(model.now + 1))
+        error($sformatf("TICK_COUNT 0x%03h after one tick of divider %0d, expected 0x%03h",
+                        count[11:0], divider, 12'(model.now + 1)));
+      model.now = model.now + 1;
+
+      // the walk position reads zero in every bank, and no key is found
+      cycles(40);
+      look_up_all(filled);
+      for (int b = 0; b < 8; b++)
+        check_entry(b, position / 4, position % 4);
+      position++;
+    end
+    set_window(1800);
   endtask
 
   task automatic test_sweep_copy();
@@ -2166,6 +2310,9 @@ module hrt_tb;
     cycles(100);
     lookup_mode = LOOKUP_POOL;
     cycles(200);
+
+    // aging write against the sweep
+    sweep_behind_tick();
   endtask
 
   task automatic test_event_backpressure();
@@ -2385,7 +2532,7 @@ module hrt_tb;
         test_hot_bucket();
       end
       "sweep_copy": begin
-        watchdog_edges = 30000;
+        watchdog_edges = 60000;
         test_sweep_copy();
       end
       "event_backpressure": begin
