@@ -1,6 +1,9 @@
 # TOP LEVEL
 # Included after flow/flow.mk. The top's stages run through the same block rules as
 # the bank's, with the bank's abstract and timing views as inputs.
+# The design file lists the bank's RTL for the testbench. Synthesis takes the bank
+# from its Liberty view instead, so its sources and the SRAM wrapper stay out.
+top_rtl := $(addprefix $(HRT_ROOT)/,$(filter-out rtl/bank/% rtl/lib/hrt_sram_256x128.sv,$(call design_files,hrt_top)))
 $(eval $(call orfs_block,top,hrt_top))
 
 HRT_BANK_VIEWS ?= $(bank_results)
