@@ -22,8 +22,8 @@ checks_x_netlist = --design netlist --netlist $(CHECKS_TOP_NETLIST) \
 	$(if $(CHECKS_BANK_NETLIST),--bank-netlist $(CHECKS_BANK_NETLIST))
 
 .PHONY: checks checks-bad
-checks: check-unclamped check-reset-x check-switched-x top-check-floorplan
-checks-bad: check-unclamped-bad check-reset-x-bad check-switched-x-bad top-check-floorplan-bad
+checks: check-unclamped check-reset-x check-switched-x top-check-floorplan check-scan-shift
+checks-bad: check-unclamped-bad check-reset-x-bad check-switched-x-bad top-check-floorplan-bad check-scan-shift-bad
 
 # SIMULATION PLUG-IN
 $(checks_vpi): $(CHECKS_SCRIPTS)/x_state.c
@@ -99,3 +99,22 @@ top-check-floorplan-bad: $(CHECKS_TOP_ODB) $(CHECKS_BANK_ODB)
 		> $(CHECKS_DIR)/top_floorplan_bad/check.log 2>&1; test $$? = 1
 	grep -q "^FAIL channels" $(CHECKS_DIR)/top_floorplan_bad/check.log
 	grep -q "^FAIL pins_south" $(CHECKS_DIR)/top_floorplan_bad/check.log
+
+# SCAN SHIFT
+# The top's chains are not stitched yet, so only the bank is shifted.
+CHECKS_SCAN_DIR := $(HRT_ROOT)/build/checks_scan
+checks_scan_bank = $(PYTHON) $(CHECKS_SCRIPTS)/scan_shift.py --timeout $(CHECKS_TIMEOUT) \
+	--odb $(CHECKS_BANK_ODB) --top hrt_bank --chains 4 --clock clk --tie scan_en=1
+
+.PHONY: check-scan-shift check-scan-shift-bad
+check-scan-shift: $(CHECKS_BANK_ODB)
+	$(checks_scan_bank) --work $(CHECKS_SCAN_DIR)/bank
+
+# The bad input crosses chains 0 and 1 at their first flops.
+check-scan-shift-bad: $(CHECKS_BANK_ODB)
+	mkdir -p $(CHECKS_SCAN_DIR)/bank_bad
+	$(checks_scan_bank) --edit $(CHECKS_CASES)/scan_shift_bad.tcl --work $(CHECKS_SCAN_DIR)/bank_bad \
+		> $(CHECKS_SCAN_DIR)/bank_bad/check.log 2>&1; test $$? = 1
+	grep -q "^FAIL chain 0" $(CHECKS_SCAN_DIR)/bank_bad/check.log
+	grep -q "^FAIL chain 1" $(CHECKS_SCAN_DIR)/bank_bad/check.log
+	grep -q "^PASS chain 2" $(CHECKS_SCAN_DIR)/bank_bad/check.log

@@ -1,0 +1,129 @@
+import argparse
+import glob
+import os
+import re
+import subprocess
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+CELLS = os.path.join(FLOW_HOME, "platforms", "asap7", "verilog", "stdcell")
+CELL_VERILOG = sorted(glob.glob(os.path.join(CELLS, "asap7sc7p5t_*_RVT_*.v")))
+SCRIPTS = os.path.join(ROOT, "scripts", "checks")
+
+
+def fail(message):
+    print(f"FAIL scan_shift: {message}")
+    sys.exit(1)
+
+
+def run(command, log, timeout, environment=None):
+    with open(log, "w") as output:
+        try:
+            result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, timeout=timeout,
+                                    env=environment)
+        except FileNotFoundError:
+            fail(f"{command[0]} is not installed")
+        except subprocess.TimeoutExpired:
+            fail(f"{command[0]} did not finish within {timeout} s (see {log})")
+    if result.returncode != 0:
+        fail(f"{command[0]} exited with {result.returncode} (see {log})")
+
+
+# CELL MODELS
+# The kit gives Verilog for its RVT cells only, so the LVT and SLVT models are
+# the RVT ones renamed. Tap, fill and decap cells come from the kit's empty modules.
+def cell_models(netlists, work):
+    if not CELL_VERILOG:
+        fail(f"no cell models in {CELLS}")
+    text = "".join(open(path).read() for path in netlists)
+    models = CELL_VERILOG + [os.path.join(CELLS, "empty.v")]
+    for suffix in ("L", "SL"):
+        if not re.search(rf"_ASAP7_75t_{suffix}\b", text):
+            continue
+        for source in CELL_VERILOG:
+            target = os.path.join(work, os.path.basename(source).replace("_RVT_", f"_{suffix}VT_"))
+            body = re.sub(r"(\bmodule\s+\w+_ASAP7_75t_)R\b", rf"\g<1>{suffix}", open(source).read())
+            open(target, "w").write(body)
+            models.append(target)
+    return models
+
+
+# SCAN FLOPS
+# Counted through the hierarchy, so that a level holding hardened blocks counts
+# the flops of each instance.
+def scan_flops(netlists, top):
+    modules = {}
+    for path in netlists:
+        for name, body in re.findall(r"^module\s+(\w+)(.*?)^endmodule", open(path).read(), re.M | re.S):
+            modules[name] = re.findall(r"^\s*(\w+)\s+\S+\s*\(", body, re.M)
+
+    def count(module):
+        return sum(1 if re.match(r"SDF[HL]x", cell) else count(cell) if cell in modules else 0
+                   for cell in modules[module])
+
+    if top not in modules:
+        fail(f"no module {top} in {' '.join(netlists)}")
+    return count(top)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--odb", help="database of the level, written to a netlist in the work folder")
+    parser.add_argument("--edit", help="script that changes the database before it is written")
+    parser.add_argument("--netlist", action="append", default=[], help="netlist of the level or of a block in it")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--chains", type=int, required=True)
+    parser.add_argument("--clock", action="append", default=[], help="clock port, driven at 100 MHz")
+    parser.add_argument("--tie", action="append", default=[], help="PORT=VALUE held through the shift")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--timeout", type=int, default=600)
+    options = parser.parse_args()
+
+    os.makedirs(options.work, exist_ok=True)
+    netlists = list(options.netlist)
+    if options.odb:
+        if not os.path.exists(options.odb):
+            fail(f"the database {options.odb} is missing")
+        netlist = os.path.join(options.work, f"{options.top}.v")
+        if os.path.exists(netlist):
+            os.remove(netlist)
+        environment = dict(os.environ, SCAN_ODB=options.odb, SCAN_EDIT=options.edit or "", SCAN_NETLIST=netlist)
+        run(["openroad", "-no_init", "-no_splash", "-exit", os.path.join(SCRIPTS, "scan_shift.tcl")],
+            os.path.join(options.work, "netlist.log"), options.timeout, environment)
+        netlists.insert(0, netlist)
+    fakeram = os.path.join(ROOT, "rtl", "sim", "fakeram_256x128.sv")
+    for path in netlists + [fakeram]:
+        if not os.path.exists(path):
+            fail(f"{path} is missing")
+    if not options.clock:
+        fail("no clock port given")
+
+    flops = scan_flops(netlists, options.top)
+    if flops == 0:
+        fail(f"{options.top} holds no scan flops")
+    ports = [f".{name}(clock)" for name in options.clock]
+    for tie in options.tie:
+        name, value = tie.split("=")
+        ports.append(f".{name}(1'b{value})")
+
+    # COMPILE
+    image = os.path.join(options.work, "scan_shift.vvp")
+    defines = [f"-DSCAN_TOP={options.top}", f"-DSCAN_PORTS={', '.join(ports)}",
+               f"-DSCAN_CHAINS={options.chains}", f"-DSCAN_FLOPS={flops}"]
+    run(["iverilog", "-g2012", "-o", image, "-s", "scan_shift_bench"] + defines
+        + cell_models(netlists, options.work) + [fakeram] + netlists + [os.path.join(SCRIPTS, "scan_shift.sv")],
+        os.path.join(options.work, "compile.log"), options.timeout)
+
+    # SHIFT
+    log = os.path.join(options.work, "shift.log")
+    run(["vvp", "-n", image], log, options.timeout)
+    lines = [line for line in open(log).read().splitlines() if re.match(r"^(PASS|FAIL) ", line)]
+    for line in lines:
+        print(line)
+    if not any(line.startswith(("PASS scan_shift:", "FAIL scan_shift:")) for line in lines):
+        fail(f"the simulation ended without its summary (see {log})")
+    sys.exit(1 if any(line.startswith("FAIL ") for line in lines) else 0)
+
+
+main()
