@@ -50,6 +50,8 @@ module hrt_top
   logic           core_rst;
   logic           sw_pin_rst;
   logic           sw_rst;
+  logic           low_bank_rst;
+  logic           high_bank_rst;
   logic           clk_sw;
   logic           sw_clock_enable;
   logic           clamp_active;
@@ -334,6 +336,9 @@ module hrt_top
     .FORWARD_STAGE (1'b0)
   ) u_seg_lo (
     .clk                (clk_core),
+    .scan_mode          (scan_mode),
+    .bank_rst_in        (core_rst),
+    .bank_rst           (low_bank_rst),
     .lkp_valid          (head_lkp_valid[3:0]),
     .lkp_bucket         (head_lkp_bucket),
     .lkp_key            (head_lkp_key),
@@ -382,6 +387,9 @@ module hrt_top
     .FORWARD_STAGE (1'b1)
   ) u_seg_hi (
     .clk                (clk_sw),
+    .scan_mode          (scan_mode),
+    .bank_rst_in        (sw_rst),
+    .bank_rst           (high_bank_rst),
     .lkp_valid          (head_lkp_valid[7:4]),
     .lkp_bucket         (head_lkp_bucket),
     .lkp_key            (head_lkp_key),
@@ -428,7 +436,7 @@ module hrt_top
   // BANKS 0 TO 3 (VDD)
   hrt_bank u_bank_0 (
     .clk           (clk_core),
-    .rst_n         (~core_rst),
+    .rst_n         (~low_bank_rst),
     .bank_id       (3'd0),
     .lkp_valid     (low_lkp_valid[0]),
     .lkp_bucket    (low_lkp_bucket),
@@ -461,7 +469,7 @@ module hrt_top
 
   hrt_bank u_bank_1 (
     .clk           (clk_core),
-    .rst_n         (~core_rst),
+    .rst_n         (~low_bank_rst),
     .bank_id       (3'd1),
     .lkp_valid     (low_lkp_valid[1]),
     .lkp_bucket    (low_lkp_bucket),
@@ -494,7 +502,7 @@ module hrt_top
 
   hrt_bank u_bank_2 (
     .clk           (clk_core),
-    .rst_n         (~core_rst),
+    .rst_n         (~low_bank_rst),
     .bank_id       (3'd2),
     .lkp_valid     (low_lkp_valid[2]),
     .lkp_bucket    (low_lkp_bucket),
@@ -527,7 +535,7 @@ module hrt_top
 
   hrt_bank u_bank_3 (
     .clk           (clk_core),
-    .rst_n         (~core_rst),
+    .rst_n         (~low_bank_rst),
     .bank_id       (3'd3),
     .lkp_valid     (low_lkp_valid[3]),
     .lkp_bucket    (low_lkp_bucket),
@@ -561,7 +569,7 @@ module hrt_top
   // BANKS 4 TO 7 (VDD_SW)
   hrt_bank u_bank_4 (
     .clk           (clk_sw),
-    .rst_n         (~sw_rst),
+    .rst_n         (~high_bank_rst),
     .bank_id       (3'd4),
     .lkp_valid     (high_lkp_valid[0]),
     .lkp_bucket    (high_lkp_bucket),
@@ -594,7 +602,7 @@ module hrt_top
 
   hrt_bank u_bank_5 (
     .clk           (clk_sw),
-    .rst_n         (~sw_rst),
+    .rst_n         (~high_bank_rst),
     .bank_id       (3'd5),
     .lkp_valid     (high_lkp_valid[1]),
     .lkp_bucket    (high_lkp_bucket),
@@ -627,7 +635,7 @@ module hrt_top
 
   hrt_bank u_bank_6 (
     .clk           (clk_sw),
-    .rst_n         (~sw_rst),
+    .rst_n         (~high_bank_rst),
     .bank_id       (3'd6),
     .lkp_valid     (high_lkp_valid[2]),
     .lkp_bucket    (high_lkp_bucket),
@@ -660,7 +668,7 @@ module hrt_top
 
   hrt_bank u_bank_7 (
     .clk           (clk_sw),
-    .rst_n         (~sw_rst),
+    .rst_n         (~high_bank_rst),
     .bank_id       (3'd7),
     .lkp_valid     (high_lkp_valid[3]),
     .lkp_bucket    (high_lkp_bucket),

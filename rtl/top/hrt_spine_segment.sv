@@ -5,6 +5,11 @@ module hrt_spine_segment
   parameter bit FORWARD_STAGE = 1'b0     // 1 adds the forward register F1
 ) (
   input  logic                   clk,
+  input  logic                   scan_mode,
+
+  // BANK RESET
+  input  logic                   bank_rst_in,
+  output logic                   bank_rst,
 
   // FORWARD WORD
   input  logic [3:0]             lkp_valid,
@@ -109,6 +114,17 @@ module hrt_spine_segment
     assign bank_tick = tick_q;
     assign bank_tick_now = tick_now_q;
     assign bank_window = window_q;
+
+    // The banks' reset passes F1 with their requests, so that it stays in step with
+    // them and does not cross the far segment in a cycle of its own. Scan takes the
+    // source directly, as everywhere else.
+    logic bank_rst_q;
+
+    always_ff @(posedge clk) begin
+      bank_rst_q <= bank_rst_in;
+    end
+
+    assign bank_rst = scan_mode ? bank_rst_in : bank_rst_q;
   end else begin : g_direct
     assign bank_lkp_valid = lkp_valid;
     assign bank_lkp_bucket = lkp_bucket;
@@ -123,6 +139,7 @@ module hrt_spine_segment
     assign bank_tick = tick;
     assign bank_tick_now = tick_now;
     assign bank_window = window;
+    assign bank_rst = bank_rst_in;
   end
 
   // RETURN MERGE
