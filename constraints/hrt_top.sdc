@@ -117,7 +117,15 @@ if {$top_mode eq "scan_shift"} {
   set_input_delay {*}$reg_clock -max 2000 [get_ports rst_reg_n]
   set_input_delay {*}$reg_clock -min 0 [get_ports rst_reg_n]
   set asynchronous_inputs [get_ports pwr_clamp]
+} else {
+  # The pins count from the clock edge, so that check_setup sees them constrained.
+  set_input_delay {*}$core_clock -max 0 [get_ports {rst_core_n pwr_sw_rst_n}]
+  set_input_delay {*}$core_clock -min 0 [get_ports {rst_core_n pwr_sw_rst_n}]
+  set_input_delay {*}$reg_clock -max 0 [get_ports rst_reg_n]
+  set_input_delay {*}$reg_clock -min 0 [get_ports rst_reg_n]
 }
+set_input_delay {*}$core_clock -max 0 [get_ports pwr_clamp]
+set_input_delay {*}$core_clock -min 0 [get_ports pwr_clamp]
 set_max_delay 900 -ignore_clock_latency -from $asynchronous_inputs
 set_false_path -hold -from $asynchronous_inputs
 
