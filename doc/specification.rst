@@ -742,11 +742,20 @@ utilization, on M1 to M5. The eight SRAMs stand upright in four columns of
 two, from west to east: a mirrored column, channel A, a column, a mirrored
 column, channel B, a column. The macros' pins are on one long edge, so each
 column faces its channel and the middle two columns stand back to back.
-Channel A serves ways 0 and 1 and channel B ways 2 and 3. The SRAMs fill the
-north 168 um.
+Channel A faces the low words of all four ways and channel B the high words.
+The low word holds the first 128 bits of the key, so each channel compares
+and writes its own bits and only the match and way signals cross the middle
+columns. The SRAMs fill the north 168 um, and the middle columns' south
+macros stand 5.4 um lower, which leaves a horizontal routing corridor at
+mid-height.
 
+- The macros block M1 to M4 and M5 runs north and south, so the south band
+  and the corridor are the only horizontal paths between the channels. With
+  ways 0 and 1 in channel A and ways 2 and 3 in channel B, global routing
+  ended with 70,823 gcells over capacity; with the words split by channel
+  and the corridor, with none (runs bank-R8 and bank-R10).
 - Each channel holds the read-data registers, the lookup copy and the key
-  compares of its two ways, next to the macro pins that feed them.
+  compares of its word.
 - The south band holds the port registers, the learn queue, the slots, the
   arbiter, the second decision cycle and the pending-write register.
 - All signal pins are on the south edge, on M5.

@@ -65,7 +65,13 @@ export IO_PLACER_V = M5
 export PLACE_PINS_ARGS = -exclude left:* -exclude right:* -exclude top:*
 
 # CLOCK TREE
+# A tree of strong buffers over the whole bank, M4 and M5 only.
+export PRE_CTS_TCL = $(HRT_BLOCK_DIR)/tree.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HRT_BLOCK_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(HRT_BLOCK_DIR)/route.tcl
