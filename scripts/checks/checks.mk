@@ -22,8 +22,9 @@ checks_x_netlist = --design netlist --netlist $(CHECKS_TOP_NETLIST) \
 	$(if $(CHECKS_BANK_NETLIST),--bank-netlist $(CHECKS_BANK_NETLIST))
 
 .PHONY: checks checks-bad
-checks: check-unclamped check-reset-x check-switched-x top-check-floorplan check-scan-shift
-checks-bad: check-unclamped-bad check-reset-x-bad check-switched-x-bad top-check-floorplan-bad check-scan-shift-bad
+checks: check-unclamped check-reset-x check-switched-x top-check-floorplan check-scan-shift check-flat-timing
+checks-bad: check-unclamped-bad check-reset-x-bad check-switched-x-bad top-check-floorplan-bad check-scan-shift-bad \
+	check-flat-timing-bad
 
 # SIMULATION PLUG-IN
 $(checks_vpi): $(CHECKS_SCRIPTS)/x_state.c
@@ -118,3 +119,29 @@ check-scan-shift-bad: $(CHECKS_BANK_ODB)
 	grep -q "^FAIL chain 0" $(CHECKS_SCAN_DIR)/bank_bad/check.log
 	grep -q "^FAIL chain 1" $(CHECKS_SCAN_DIR)/bank_bad/check.log
 	grep -q "^PASS chain 2" $(CHECKS_SCAN_DIR)/bank_bad/check.log
+
+# FLAT TIMING
+# The top with the banks' netlists and parasitics in place of their timing views, in
+# every mode, setup at the slow corner and hold at the fast one. CHECKS_FLAT_STAGE=place
+# times the placed levels with estimated parasitics.
+CHECKS_FLAT_STAGE ?= final
+CHECKS_FLAT_DIR := $(HRT_ROOT)/build/checks_flat/$(CHECKS_FLAT_STAGE)
+CHECKS_FLAT_TIMEOUT ?= 600
+checks_flat_database := $(if $(filter place,$(CHECKS_FLAT_STAGE)),3_place.odb,6_final.odb)
+CHECKS_FLAT_TOP_ODB ?= $(top_results)/$(checks_flat_database)
+CHECKS_FLAT_BANK_ODB ?= $(bank_results)/$(checks_flat_database)
+checks_flat_timing = FLOW_HOME=$(FLOW_HOME) FLAT_STAGE=$(CHECKS_FLAT_STAGE) FLAT_TIMEOUT=$(CHECKS_FLAT_TIMEOUT) \
+	FLAT_TOP_ODB=$(CHECKS_FLAT_TOP_ODB) FLAT_BANK_ODB=$(CHECKS_FLAT_BANK_ODB) \
+	sta -no_init -no_splash -exit $(CHECKS_SCRIPTS)/flat_timing.tcl
+
+.PHONY: check-flat-timing check-flat-timing-bad
+check-flat-timing: $(CHECKS_FLAT_TOP_ODB) $(CHECKS_FLAT_BANK_ODB)
+	mkdir -p $(CHECKS_FLAT_DIR)/check
+	FLAT_WORK=$(CHECKS_FLAT_DIR)/check $(checks_flat_timing)
+
+# The bad input leaves bank 5's copy without parasitics.
+check-flat-timing-bad: $(CHECKS_FLAT_TOP_ODB) $(CHECKS_FLAT_BANK_ODB)
+	mkdir -p $(CHECKS_FLAT_DIR)/bad
+	FLAT_WORK=$(CHECKS_FLAT_DIR)/bad FLAT_EDIT=$(CHECKS_CASES)/flat_timing_bad.tcl $(checks_flat_timing) \
+		> $(CHECKS_FLAT_DIR)/bad/check.log 2>&1; test $$? = 1
+	grep -q "^FAIL flat_timing: .*drivers without parasitics: u_bank_5 [0-9]" $(CHECKS_FLAT_DIR)/bad/check.log
