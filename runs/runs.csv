@@ -8,3 +8,10 @@ bank-R7,hrt_bank,2026-12-22,2e708cd,place,-1.3,-2,3.6,,,35027,4909,RTL after the
 top-R1,hrt_top,2026-12-22,none,synth,-0.6,-1,-20.3,,,21550,3519,bank as stub views
 top-R5,hrt_top,2026-12-22,none,place,,,,,,,,killed: global placement diverged in routability mode with a 12 um clamp fence
 top-R7,hrt_top,2026-12-22,c74141e,place,-975,-668000,,,,36107,6214,far spine segment F1 to banks 5-7 and bank 7 to R1 miss; evt_ready fan-out misses by 720 ps
+bank-R8,hrt_bank,2026-12-22,6e5b8a0,place,-15.8,-113,0.5,70823,,32212,4520,learn queue depth 4; trial global route at 0.2 reserve stopped with overflow
+bank-R9,hrt_bank,2026-12-22,6e5b8a0,place,2.1,0,0.6,1298,,31653,4453,low and high words by channel; overflow at 0.1 reserve (5889 at 0.2)
+bank-R10,hrt_bank,2026-12-22,cf28b71,place,-1.2,-2,0.7,0,,31766,4459,mid-height corridor between the middle columns; trial global route clean at 0.1 reserve
+top-R8,hrt_top,2026-12-22,6e5b8a0,place,-1607.7,-344784,-3.4,,,36972,6145,repair buffers of switched nets legalized at the ends of the domain; far bank reset from the west block
+top-R9,hrt_top,2026-12-22,see top_place.rst,place,-94.6,-504,-2.9,,,37290,6211,switched cells pulled into the domain's rows before legalization; setup repair after placement; far bank reset through F1
+top-R10,hrt_top,2026-12-22,none,place,,,,,,,,stopped: detailed placement ran 42 minutes with the port units fenced into the west block; fence dropped
+bank-R11,hrt_bank,2026-12-22,fd1a3bd,final,-64.0,-2615,-42.2,0,2,34389,4771,routed to GDS; 2 detailed-route violations left; flow's own final report

@@ -27,3 +27,69 @@ off the site grid (DPL-0008); global placement diverged in routability mode
 with a 12 um clamp fence, so routability mode is off and the fence is 24 um
 wide. pdngen left the switched domain's ground apart until the M6 ground
 straps were bridged across the boundary.
+
+Second placement
+----------------
+
+Run top-R8 (commit 6e5b8a0, learn queue depth 4) missed by 1,608 ps. The
+picture showed most of the switched segment's buffers packed into two
+triangles at the ends of the voltage area. Repair buffers join no group, so
+global placement put buffers of switched nets over banks 4 to 7 and west of
+the boundary. The script that then moves them into the switched domain
+(``voltage_area.tcl``) left them where they were, and the legalizer dropped
+5,646 of them at the region's far ends, which turned the far segment's
+buffer chains into single wires up to 600 um long::
+
+    u_seg_hi/_0822_/Y (INVx1_ASAP7_75t_R)   slew 911.2   delay 1999.8
+    u_bank_6/evt_slot                        slack -1620.7 ps
+
+The worst path that was not a wire ran from ``u_power/sw_rst_q`` in the
+west block to ``u_bank_7/rst_n`` across 1.2 mm (-1,066 ps).
+
+For run top-R9 we made three changes: every cell that joins the switched
+domain is first moved to the nearest point of the domain's rows
+(``top_pull_into_domain``), the top repairs setup after ``repair_design`` as
+the bank does (``flow/hrt_top/place.tcl``), and the reset of banks 4 to 7
+passes a register beside F1 (commit 1927217).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - top-R8 (ps)
+     - top-R9 (ps)
+   * - F1 to banks 4 to 7
+     - -1,620.7
+     - -33.3
+   * - banks 4 to 7 to R1
+     - -1,152.9
+     - -16.7
+   * - R1 through the clamps to R0f
+     - -405.2
+     - +159.2
+   * - spine head to banks 0 to 3
+     - +72.6
+     - +13.0
+   * - learn inputs (``lrn_valid`` to a clock gate enable)
+     - -163.8
+     - -94.6
+   * - result outputs
+     - -75.8
+     - -20.8
+   * - event ready
+     - -129.9
+     - -5.9
+   * - ``pwr_clamp`` to its synchronizer (DR-9)
+     - +18.3
+     - +1.2
+   * - worst
+     - -1,607.7
+     - -94.6
+
+The worst paths left are port paths: the placer spread the port units along
+the spine band, up to 650 um from their pins (the learn input unit's centre
+lies at x = 401 um, its pins at x = 122 um). Run top-R10 fenced these units
+into the west block, but detailed placement had not finished after 42
+minutes and was stopped, so the fence was dropped. The flat timing script on
+top-R9 shows a worse far segment than the bank's view does: -331.9 ps into
+``u_bank_7``, whose own input buffer follows an unbuffered 99 fF wire.

@@ -72,6 +72,7 @@ export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 # Repair buffers on nets that cross a bank, such as pwr_clamp's, start over the bank
 # and are legalized into the spine band below it, up to 200 rows away.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}
+export POST_RESIZE_TCL = $(HRT_BLOCK_DIR)/place.tcl
 export PRE_DETAIL_PLACE_TCL = $(HRT_BLOCK_DIR)/voltage_area.tcl
 export POST_DETAIL_PLACE_TCL = $(HRT_BLOCK_DIR)/voltage_area.tcl
 

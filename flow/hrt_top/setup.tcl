@@ -89,6 +89,35 @@ proc top_join_switched_group {} {
   utl::info FLW 941 "$joined cells joined the switched domain."
 }
 
+# A cell that joins the domain after global placement can lie far outside it, over
+# a bank or west of the boundary. The legalizer then drops it wherever the region
+# has room, often at its far ends, so each such cell is first moved to the nearest
+# point of the domain's rows.
+proc top_pull_into_domain {} {
+  set block [ord::get_db_block]
+  set box [top_switched_box]
+  set rows_top [$box yMin]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] >= [$box xMin] && [$row_box yMax] > $rows_top} {
+      set rows_top [$row_box yMax]
+    }
+  }
+  set pulled 0
+  foreach inst [$block getInsts] {
+    if {[top_group_name $inst] ne "PD_SW" || [$inst getPlacementStatus] ne "PLACED"} continue
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set new_x [expr {max([$box xMin], min($x, [$box xMax] - [$master getWidth]))}]
+    set new_y [expr {max([$box yMin], min($y, $rows_top - [$master getHeight]))}]
+    if {$new_x != $x || $new_y != $y} {
+      $inst setLocation $new_x $new_y
+      incr pulled
+    }
+  }
+  utl::info FLW 946 "$pulled cells of the switched domain were moved into its rows."
+}
+
 proc top_cell_kind {inst} {
   set master [$inst getMaster]
   set name [$master getName]

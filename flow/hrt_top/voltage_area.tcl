@@ -2,6 +2,7 @@ source $::env(HRT_BLOCK_DIR)/setup.tcl
 
 # SWITCHED CELLS AND SUPPLIES
 top_join_switched_group
+top_pull_into_domain
 top_connect_supplies
 
 # GRID

@@ -1,0 +1,10 @@
+source $::env(HRT_BLOCK_DIR)/setup.tcl
+
+# SETUP REPAIR
+# repair_design has buffered the spine on RVT. Setup repair may also swap cells
+# to LVT and SLVT where slack needs it. Its buffers join the switched domain
+# before detailed placement (voltage_area.tcl).
+unset_dont_use [get_lib_cells {*_ASAP7_75t_L *_ASAP7_75t_SL}]
+set_dont_use [lsearch -all -inline -not -regexp $::env(DONT_USE_CELLS) {_ASAP7_75t_S?L$}]
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -verbose
