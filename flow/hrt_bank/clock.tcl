@@ -1,8 +1,11 @@
 source $::env(HRT_BLOCK_DIR)/setup.tcl
 
 # SRAM CLOCK PINS
-# Each SRAM's clock pin joins the leaf net whose buffer is nearest to it.
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the net that
+# feeds the nearest leaf buffer, so that it sits at a leaf's depth without
+# loading a leaf net with a long wire to the macro's edge.
 set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set leaves {}
 foreach inst [$block getInsts] {
   if {[string match clkbuf_leaf_* [$inst getName]]} {
@@ -12,6 +15,7 @@ foreach inst [$block getInsts] {
 if {![llength $leaves]} {
   utl::error FLW 922 "The clock tree has no leaf buffers."
 }
+set index 0
 foreach macro [instances_of_master $::bank_sram_master] {
   set pin [$macro findITerm clk]
   if {[$pin getNet] ne "NULL"} {
@@ -28,10 +32,21 @@ foreach macro [instances_of_master $::bank_sram_master] {
       set nearest $leaf
     }
   }
-  set net [[$nearest findITerm Y] getNet]
+  set feed [[$nearest findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
   $pin connect $net
-  utl::info FLW 924 [format "%s/clk joins %s, %.1f um away." [$macro getName] [$net getName] [ord::dbu_to_microns $best]]
+  utl::info FLW 924 [format "%s/clk is driven by clkbuf_sram_%d from %s, %.1f um from the nearest leaf." \
+    [$macro getName] $index [$feed getName] [ord::dbu_to_microns $best]]
+  incr index
 }
+global_connect
+detailed_placement
 
 # PORT BUDGETS AFTER THE TREE
 # The SDC is read again once the tree exists, so that the port delays count

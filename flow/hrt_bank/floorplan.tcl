@@ -31,7 +31,9 @@ set middle [snap_down [expr {($core_left + $core_right) / 2 - $macro_width}] [si
 set column_x [list $core_left $middle [expr {$middle + $macro_width}] [expr {$core_right - $macro_width}]]
 set column_orientation {MY R0 MY R0}
 set north_y [snap_down [expr {$core_top - $macro_height}] [layer_pitch_um M4]]
-set south_y [expr {$north_y - $macro_height}]
+# A gap between the two macros of a column keeps the wire from a pin at the
+# north macro's south end clear of the south macro's blockage on M4.
+set south_y [snap_down [expr {$north_y - $macro_height - $::bank_stack_gap}] [layer_pitch_um M4]]
 
 # The middle columns' south macros stand lower by a corridor, so that nets
 # between the channels at mid-height need not go round through the south band.
