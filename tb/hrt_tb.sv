@@ -1072,6 +1072,39 @@ module hrt_tb;
     expect_reg(REG_STATUS, 32'h0000_F018);
   endtask
 
+  // Lookups of two buckets of bank 5 in every cycle take every SRAM cycle of
+  // the bank, so an aging operation armed by a tick waits there. The bank is
+  // not idle, and pwr_drained must stay low until the lookups stop.
+  task automatic power_down_held();
+    key_t pair [$];
+    logic [31:0] count;
+    int bank;
+    bank = 5;
+    pair.push_back(key_in_bank(bank));
+    do
+      pair.push_back(key_in_bank(bank));
+    while (bucket_of(pair[1]) == bucket_of(pair[0]));
+    hot_keys = pair;
+    lookup_percent = 100;
+    lookup_mode = LOOKUP_HOT;
+    cycles(8);
+    reg_wr(REG_TICK_DIVIDER, 8);
+    cycles(40);
+    lookup_alternate = 1;
+    reg_wr(REG_CONTROL, 32'h0);
+    for (int i = 0; i < 300 && !pwr_drained; i++)
+      cycles(1);
+    if (pwr_drained)
+      error($sformatf("pwr_drained high with an aging operation held in bank %0d", bank));
+
+    // the lookups stop, the aging operations run, then the power-down ends
+    lookup_mode = LOOKUP_OFF;
+    reg_wr(REG_TICK_DIVIDER, 0);
+    reg_rd(REG_TICK_COUNT, count);
+    model.now += longint'(12'(count[11:0] - model.now[11:0]));
+    power_down();
+  endtask
+
   task automatic start_up(bit upper);
     release_resets();
     wait_core_ready();
@@ -1225,6 +1258,40 @@ module hrt_tb;
     generate_mode = GENERATE_POOL;
     cycles(1500);
     drain(3000);
+
+    // resets during aging operations
+    aging_after_reset();
+  endtask
+
+  // With a tick every 8 cycles an aging operation is under way in most
+  // cycles, so resets at eight phases of the tick cut some of them short.
+  // Each bank must still report idle, so that its clearing sweep runs, and
+  // its walk starts again from bucket 0 way 0 at the first tick.
+  task automatic aging_after_reset();
+    key_t key;
+    entry_t entry;
+    lookup_mode = LOOKUP_OFF;
+    drain(3000);
+    for (int phase = 0; phase < 8; phase++) begin
+      reg_wr(REG_TICK_DIVIDER, 8);
+      cycles(40 + phase);
+      pulse_core_reset(6);
+      wait_core_ready();
+    end
+
+    // a count that aging must clear at the first tick, in every lower bank
+    for (int b = 0; b < 4; b++) begin
+      key = key_in(b, 0);
+      entry = make_entry(1'b1, 1'b0, 12'(model.now - 1900), 3'd3, $urandom, 18'($urandom),
+                         random_mac(), key);
+      table_write(b, 0, 0, entry);
+    end
+    model.strict_aging = 1;
+    model.aging_limit = 4;
+    run_ticks(8, 8);
+    for (int b = 0; b < 4; b++)
+      check_entry(b, 0, 0);
+    model.strict_aging = 0;
   endtask
 
   task automatic test_reset_reg();
@@ -1534,6 +1601,9 @@ module hrt_tb;
     for (int i = 0; i < 300; i++)
       learn_queue.push_back(next_learn(i));
     drain(4000);
+
+    // power down while an aging operation waits in bank 5
+    power_down_held();
   endtask
 
   task automatic test_mobility();
