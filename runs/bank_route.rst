@@ -64,3 +64,43 @@ We changed two things in ``flow/hrt_bank/floorplan.tcl``:
 The flow keeps 10% of each layer back in global routing
 (``flow/hrt_bank/route.tcl``), in place of the platform's 25%. The plan's floorplan section names channel A
 for ways 0 and 1; the specification now gives the word assignment instead.
+
+First routed bank and its sign-off
+----------------------------------
+
+Run bank-R11 (commit fd1a3bd) took the bank through clock tree, routing and
+GDS. Detailed routing ended with two violations, and the first whole
+``signoff run`` on it (run bank-S1) passed 23 checks, among them DRC, LVS,
+equivalence, gate-level simulation, crossings, power (63.5 mW on the
+workload) and static IR (0.566% against the bank's 0.6% share), and failed
+five::
+
+    fail setup/all_on/SS: -0.06597 ns, u_arbiter.operation_q3 to u_cpu_response.cpu_data[47]; 432 of 12094 endpoints miss
+    fail output_setup/all_on/SS: -0.019714 ns, u_events.evt_data[72] to evt_data[72]; 12 of 333 endpoints miss
+    fail slew/all_on/SS: 123 pins over; worst _34535_/A2 0.4076 ns (at most 0.32)
+    fail slew/all_on/TT: 86.955 ps (at most 60), u_way_2.entry[133]/CLK; 4 of 5495 pins over
+    fail rules/Metal_Spacing/M4: 2 at 17.248 118.488 um and 127.904 118.488 um
+
+Hold passed at +3.7 ps. The ``record`` check failed only because
+``runs/signoff.csv`` has no row yet.
+
+- The two M4 faults sat where the wire from a pin at a north macro's south
+  end ran along the south macro's blockage. The macros of a column now stand
+  0.96 um apart.
+- The four clock pins over the slew limit were on leaf nets that also carried
+  an SRAM clock pin 80 to 99 um away. Each SRAM now has a clock buffer beside
+  its pin, fed from the net that feeds the nearest leaf buffer.
+- The slew and setup misses show only with routed wires. We tried a
+  scripted ECO after detailed routing (run bank-R12): repair of slew, setup
+  with a 20 ps margin and hold on global-route parasitics, then a new route
+  of every net on a changed cell. Detailed routing of bank-R12 had ended
+  with no violation, and the ECO's repair found 61 slew misses and 297 setup
+  endpoints (-28.0 ps on its estimate). OpenROAD then crashed inside
+  ``repair_timing -setup``, after 31 minutes of the routing stage::
+
+      95* | 1 | 75 | 0 | 0 | 0 | -0.0% | -6.439 | -52.6 | -56.8 | 297 | u_cpu_response.cpu_data[4]
+      Signal 11 received
+
+  No database was written, so the ECO is not part of the flow, and bank-R11
+  stays the best routed bank. The next attempt repairs slew and hold only
+  in the ECO and leaves setup to a margin at the clock-tree stage.

@@ -9,33 +9,66 @@ supply (VDD_SW) that the board can switch off.
 
 ![placed bank](doc/images/hrt_bank_placed.png)
 
-The placed bank (run bank-R7): eight SRAMs in four columns facing two logic
-channels, ports on the south edge.
+The placed bank (run bank-R12): eight SRAMs in four columns, low words facing
+channel A and high words facing channel B, a routing corridor between the
+middle columns, ports on the south edge. The top's placement (run top-R9) is
+in `doc/images/hrt_top_placed.png`.
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, models, constraints and the
-flow through placement are in place at both levels; clock trees, routing, GDS
-and a whole `signoff run` are not done yet. Open items are listed in
-`signoff/pending`.
+The design is **not signed off**. The bank has been routed to GDS and through
+a whole `signoff run`, which fails on setup, slew, clock slew, two M4 spacing
+faults and the missing figure record. The top is placed but has no clock tree,
+routing or GDS. Open items, each with its figure, are in `signoff/pending`.
+RTL freeze has not been declared.
+
+Since that sign-off run the bank's macros stand apart within a column and
+each SRAM has its own clock buffer, aimed at the spacing and clock-slew
+faults. That layout (run bank-R12) routed with no violation, but OpenROAD
+crashed in a trial ECO's setup repair before the database was written, so it
+has not been signed off.
+
+Each figure names the run and commit that gave it.
 
 | Target | Measured | Run, commit |
 |---|---|---|
-| One lookup per cycle | 1.000 | bench `workload`, 2e708cd |
-| Learns at one per two cycles | 0.763 per cycle | bench `workload`, 2e708cd |
-| Lookup latency at most 12 cycles | 10 | bench `workload`, 2e708cd |
-| Bench, coverage, mutants (both levels) | pass; mutants 29/30 and 19/20 (top), 26/30 and 19/20 (bank) | `signoff --only lock,design,bench,coverage,mutants`, 2e708cd |
-| Bank placed setup at SS, 909 ps | -1.3 ps (TNS -2 ps), hold +3.6 ps | bank-R7, 2e708cd |
-| Bank cells (estimate 24,000) | 28,806 logic cells placed, 35,027 with buffers | bank-R7, 2e708cd |
-| Bank utilization 54% | 55.9% | bank-R7, 2e708cd |
-| SLVT at most 35% | bank 0.6%, top 0.0% | bank-R7; top-R7 |
-| Top placed setup at SS | **-975 ps**, open | top-R7, c74141e |
-| Top cells (estimate 16,000) | 19,876 logic cells synthesized | top-R7, c74141e |
-| Top strip six times as long as tall, channels at most 10 um | 1,459.4 x 240.3 um (6.07), 8 um | top-R7 |
+| One lookup per cycle | 1.000 | bench `workload`, e536f87 |
+| Learns at one per two cycles | 0.674 per cycle | bench `workload`, e536f87 |
+| Lookup latency at most 12 cycles | 10 | bench `workload`, e536f87 |
+| Bench, coverage, mutants (both levels) | pass; mutants 29/30 and 19/20 (top), 26/30 and 19/20 (bank) | CI run on a fresh clone, e7106d1 |
+| Bank cells (estimate 24,000) | 26,363 logic cells placed, 32,252 with buffers | bank-R12, e16f94e |
+| Bank utilization 54% | 54.5% placed (bank-R12), 55.4% routed (bank-R11) | e16f94e; fd1a3bd |
+| Bank 1.4 times as tall as wide | 145.152 x 203.04 um (1.399) | bank-R12 |
+| Bank placed setup at SS, 909 ps | +0.6 ps, hold +0.6 ps | bank-R12, e16f94e |
+| Bank global route overflow | 0 | bank-R10, fd1a3bd |
+| Bank routed setup at SS (sign-off) | **-66.0 ps**, 432 endpoints; output ports -19.7 ps | bank-S1 on bank-R11, fd1a3bd |
+| Bank routed hold at FF (sign-off) | +3.7 ps | bank-S1, fd1a3bd |
+| Bank slew, clock slew | **123 pins over 320 ps at SS; 4 clock pins at 87 ps (limit 60)** | bank-S1, fd1a3bd |
+| Bank detailed-route violations | 2 (bank-R11); 0 (bank-R12, not signed off) | fd1a3bd; e16f94e |
+| Bank DRC, LVS | DRC pass (0 judged, stock markers aside); LVS pass; routing check: **2 M4 spacing faults** | bank-S1, fd1a3bd |
+| Bank static IR, share 0.6% | 0.566% (VSS), 0.557% (VDD) at 63.5 mW | bank-S1, fd1a3bd |
+| SLVT at most 35% | bank 1.3% (routed), top 2.2% (placed) | bank-R11; top-R9 |
+| Top placed setup at SS | **-94.6 ps** (TNS -504 ps), goal -45 ps | top-R9, e7106d1 |
+| Top cells (estimate 16,000) | 20,105 logic cells synthesized | top-R9 |
+| Top strip six times as long as tall, channels at most 10 um | 1,459.4 x 240.3 um (6.07), 8 um | top-R9 |
+| `pwr_clamp` bound 0.9 ns (DR-9) | met by 1.2 ps at placement | top-R9 |
 | No unclamped switched-to-VDD net | 343 of 343 nets clamped (synthesized netlist) | `check_unclamped`, df46245 |
 | Four-state run with the switched domain unknown | pass on RTL and synthesized netlist | `check_switched_x`, df46245 |
-| `signoff --early` | PARTIAL (pass) on both levels | bank-R7 database; top synthesized netlist |
-| Static IR, DRC, LVS, routed timing in all modes | not run | |
+| Scan shift through every chain | bank: 4 chains, 5,495 flops, pass; top not stitched | `check-scan-shift`, 0a55603 |
+| Flat timing across both levels | **-331.9 ps** setup (placed databases, estimated parasitics) | `check-flat-timing`, b005870 |
+| `signoff --early` | pass in CI on both levels | CI run, e7106d1 |
+| Top DRC, LVS, IR, routed timing in all modes | not run | |
+
+Weaknesses we know of:
+
+- Three mutants still survive: the learn queue's full check, the sweep's done
+  flag and the aging write of an entry whose count is already zero. With the
+  top's credit and idle rules none of them changes what the ports show, so
+  the bench has no test for them.
+- The top's port units are spread along the spine band, up to 650 um from
+  their pins; fencing them into the west block stalled detailed placement.
+- Timing through the SRAMs rests on the kit's typical-only view with a 10%
+  derate, and power and IR on 2.5 mW a macro: these figures are estimates.
 
 `runs/runs.csv` lists every run; `runs/*.rst` record the runs that decided
 something.
@@ -51,12 +84,14 @@ model`) and Sphinx (for `make docs`).
 
     make bench          the twelve testbench runs on the RTL
     make model          the Murphi models (about 7 minutes)
-    make bank-place     hrt_bank through placement
+    make bank-place     hrt_bank through placement (bank-final to GDS)
     make top-place      hrt_top through placement
-    make checks         the project's own checks
-    make signoff        both levels to GDS and sign-off (not yet complete)
+    make checks         the project's own checks (they need both final databases)
+    make signoff        both levels to GDS and sign-off (the top's clock tree and
+                        routing steps are not set up yet, so it stops there)
 
-The test command, which `.ci/run` calls, is `make ci`.
+The test command, which `.ci/run` calls, is `make ci`. A clean clone with an
+empty HOME passed it in about 18 minutes (commit e7106d1).
 
 ## Documents
 
