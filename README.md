@@ -35,7 +35,7 @@ Each figure names the run and commit that gave it.
 | One lookup per cycle | 1.000 | bench `workload`, e536f87 |
 | Learns at one per two cycles | 0.674 per cycle | bench `workload`, e536f87 |
 | Lookup latency at most 12 cycles | 10 | bench `workload`, e536f87 |
-| Bench, coverage, mutants (both levels) | pass; mutants 29/30 and 19/20 (top), 26/30 and 19/20 (bank) | CI run on a fresh clone, e7106d1 |
+| Bench, coverage, mutants (both levels) | pass; mutants 29/30 and 19/20 (top), 27/30 and 19/20 (bank) | CI run on a fresh clone, b6be05a |
 | Bank cells (estimate 24,000) | 26,363 logic cells placed, 32,252 with buffers | bank-R12, e16f94e |
 | Bank utilization 54% | 54.5% placed (bank-R12), 55.4% routed (bank-R11) | e16f94e; fd1a3bd |
 | Bank 1.4 times as tall as wide | 145.152 x 203.04 um (1.399) | bank-R12 |
@@ -61,10 +61,14 @@ Each figure names the run and commit that gave it.
 
 Weaknesses we know of:
 
-- Three mutants still survive: the learn queue's full check, the sweep's done
-  flag and the aging write of an entry whose count is already zero. With the
-  top's credit and idle rules none of them changes what the ports show, so
-  the bench has no test for them.
+- Mutants still survive: in the bank's learn queue full check, the sweep's
+  done flag, the arbiter's read capture during a write and the aging write
+  of an entry whose count is already zero; at the top, the sweep's done flag
+  in bank 4 and bank 3's aging unit ignoring reset. The bench check added
+  for the last one fails on a hand-made copy of that fault but not on the
+  sign-off command's mutant, so it is still open. For the queue, sweep and
+  aging-write survivors we found no port behaviour that differs under the
+  top's credit and idle rules.
 - The top's port units are spread along the spine band, up to 650 um from
   their pins; fencing them into the west block stalled detailed placement.
 - Timing through the SRAMs rests on the kit's typical-only view with a 10%
@@ -91,7 +95,7 @@ model`) and Sphinx (for `make docs`).
                         routing steps are not set up yet, so it stops there)
 
 The test command, which `.ci/run` calls, is `make ci`. A clean clone with an
-empty HOME passed it in about 18 minutes (commit e7106d1).
+empty HOME passed it in about 18 minutes (commits e7106d1 and b6be05a).
 
 ## Documents
 
