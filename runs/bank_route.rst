@@ -101,6 +101,43 @@ Hold passed at +3.7 ps. The ``record`` check failed only because
       95* | 1 | 75 | 0 | 0 | 0 | -0.0% | -6.439 | -52.6 | -56.8 | 297 | u_cpu_response.cpu_data[4]
       Signal 11 received
 
-  No database was written, so the ECO is not part of the flow, and bank-R11
-  stays the best routed bank. The next attempt repairs slew and hold only
-  in the ECO and leaves setup to a margin at the clock-tree stage.
+  No database was written, so the ECO is not part of the flow. The next
+  attempt repairs slew and hold only in the ECO and leaves setup to a margin
+  at the clock-tree stage.
+
+Without the ECO, bank-R12 (commit e16f94e) routed to GDS with no violation,
+and its sign-off run (bank-S2) passes routing and clocks::
+
+    fail setup/all_on/SS: -0.094485 ns, u_select.copy_key[75] to u_select.copy_mac_q[15]; 430 of 12094 endpoints miss
+    fail output_setup/all_on/SS: -0.015084 ns, u_output.res_mac[9] to res_mac[9]; 15 of 333 endpoints miss
+    fail slew/all_on/SS: 149 pins over; worst _31049_/A2 0.4777 ns (at most 0.32)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup (ps)
+     - Hold (ps)
+     - Slew pins at SS
+     - Clock slew
+     - Routing faults
+     - IR
+   * - bank-S1 on bank-R11
+     - -66.0
+     - +3.7
+     - 123
+     - 4 pins at 87 ps
+     - 2
+     - 0.566%
+   * - bank-S2 on bank-R12
+     - -94.5
+     - +2.1
+     - 149
+     - pass
+     - 0
+     - 0.508%
+
+Setup got worse by 28 ps with the SRAMs' own clock buffers, which clock them
+later than before; the worst paths now start at the lookup copy and at the
+SRAM read data. Not checked: whether the SRAM buffers' position or a setup
+margin at the clock-tree stage recovers it.

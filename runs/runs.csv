@@ -16,4 +16,5 @@ top-R9,hrt_top,2026-12-22,see top_place.rst,place,-94.6,-504,-2.9,,,37290,6211,s
 top-R10,hrt_top,2026-12-22,none,place,,,,,,,,stopped: detailed placement ran 42 minutes with the port units fenced into the west block; fence dropped
 bank-R11,hrt_bank,2026-12-22,fd1a3bd,final,-64.0,-2615,-42.2,0,2,34389,4771,routed to GDS; 2 detailed-route violations left; flow's own final report
 bank-S1,hrt_bank,2026-12-22,fd1a3bd,signoff,-66.0,,3.7,0,2,34389,4771,whole signoff run on bank-R11: SIGNOFF FAIL on slack (setup; output -19.7 ps) electrical (123 slew pins) clocks (4 pins 87 ps) routing (2 M4 spacing) record; DRC LVS IR (0.566%) pass
-bank-R12,hrt_bank,2026-12-22,e16f94e,route,,,,0,0,32252,4511,0.96 um gap between stacked macros and one clock buffer per SRAM; placed +0.6 ps; detailed route clean; OpenROAD crashed (signal 11) in the trial ECO's setup repair; no database
+bank-R12,hrt_bank,2026-12-22,e16f94e,final,-52.4,-2267,-45.7,0,0,35165,4841,0.96 um gap between stacked macros and one clock buffer per SRAM; placed +0.6 ps; flow's own final report; a first try with a trial ECO after routing crashed OpenROAD (signal 11) and was rerun without it
+bank-S2,hrt_bank,2026-12-22,e16f94e,signoff,-94.5,,2.1,0,0,35165,4841,whole signoff run on bank-R12: routing and clocks now pass; slack (setup; output -15.1 ps) electrical (149 slew pins) record open; DRC LVS IR (0.508%) mutants (27/30 19/20) pass

@@ -17,16 +17,17 @@ in `doc/images/hrt_top_placed.png`.
 ## Status
 
 The design is **not signed off**. The bank has been routed to GDS and through
-a whole `signoff run`, which fails on setup, slew, clock slew, two M4 spacing
-faults and the missing figure record. The top is placed but has no clock tree,
+two whole `signoff run`s. The second (bank-S2, commit e16f94e) passes 23
+checks, DRC, LVS, routing and clocks among them, and fails on setup, slew and
+the missing figure record. The top is placed but has no clock tree,
 routing or GDS. Open items, each with its figure, are in `signoff/pending`.
 RTL freeze has not been declared.
 
-Since that sign-off run the bank's macros stand apart within a column and
-each SRAM has its own clock buffer, aimed at the spacing and clock-slew
-faults. That layout (run bank-R12) routed with no violation, but OpenROAD
-crashed in a trial ECO's setup repair before the database was written, so it
-has not been signed off.
+Between the two runs the bank's macros came to stand apart within a column
+and each SRAM got its own clock buffer, which cleared the first run's two M4
+spacing faults and four clock-slew misses. A trial ECO after routing crashed
+OpenROAD (signal 11 in its setup repair) and is not in the flow, so setup and
+slew are still open.
 
 Each figure names the run and commit that gave it.
 
@@ -37,17 +38,17 @@ Each figure names the run and commit that gave it.
 | Lookup latency at most 12 cycles | 10 | bench `workload`, e536f87 |
 | Bench, coverage, mutants (both levels) | pass; mutants 29/30 and 19/20 (top), 27/30 and 19/20 (bank) | CI run on a fresh clone, b6be05a |
 | Bank cells (estimate 24,000) | 26,363 logic cells placed, 32,252 with buffers | bank-R12, e16f94e |
-| Bank utilization 54% | 54.5% placed (bank-R12), 55.4% routed (bank-R11) | e16f94e; fd1a3bd |
+| Bank utilization 54% | 54.5% placed, 55.6% routed | bank-R12, e16f94e |
 | Bank 1.4 times as tall as wide | 145.152 x 203.04 um (1.399) | bank-R12 |
 | Bank placed setup at SS, 909 ps | +0.6 ps, hold +0.6 ps | bank-R12, e16f94e |
 | Bank global route overflow | 0 | bank-R10, fd1a3bd |
-| Bank routed setup at SS (sign-off) | **-66.0 ps**, 432 endpoints; output ports -19.7 ps | bank-S1 on bank-R11, fd1a3bd |
-| Bank routed hold at FF (sign-off) | +3.7 ps | bank-S1, fd1a3bd |
-| Bank slew, clock slew | **123 pins over 320 ps at SS; 4 clock pins at 87 ps (limit 60)** | bank-S1, fd1a3bd |
-| Bank detailed-route violations | 2 (bank-R11); 0 (bank-R12, not signed off) | fd1a3bd; e16f94e |
-| Bank DRC, LVS | DRC pass (0 judged, stock markers aside); LVS pass; routing check: **2 M4 spacing faults** | bank-S1, fd1a3bd |
-| Bank static IR, share 0.6% | 0.566% (VSS), 0.557% (VDD) at 63.5 mW | bank-S1, fd1a3bd |
-| SLVT at most 35% | bank 1.3% (routed), top 2.2% (placed) | bank-R11; top-R9 |
+| Bank routed setup at SS (sign-off) | **-94.5 ps**, 430 endpoints; output ports -15.1 ps (bank-S1: -66.0 and -19.7 ps) | bank-S2 on bank-R12, e16f94e |
+| Bank routed hold at FF (sign-off) | +2.1 ps | bank-S2, e16f94e |
+| Bank slew, clock slew | **149 pins over 320 ps at SS (worst 477.7 ps)**; clock slew passes | bank-S2, e16f94e |
+| Bank detailed-route violations | 0 | bank-R12, e16f94e |
+| Bank DRC, LVS, routing rules | pass (DRC: 0 judged, stock markers aside) | bank-S2, e16f94e |
+| Bank static IR, share 0.6% | 0.508% at 63.7 mW | bank-S2, e16f94e |
+| SLVT at most 35% | bank 2.7% (routed), top 2.2% (placed) | bank-R12; top-R9 |
 | Top placed setup at SS | **-94.6 ps** (TNS -504 ps), goal -45 ps | top-R9, e7106d1 |
 | Top cells (estimate 16,000) | 20,105 logic cells synthesized | top-R9 |
 | Top strip six times as long as tall, channels at most 10 um | 1,459.4 x 240.3 um (6.07), 8 um | top-R9 |
