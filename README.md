@@ -29,7 +29,17 @@ spacing faults and four clock-slew misses. A trial ECO after routing crashed
 OpenROAD (signal 11 in its setup repair) and is not in the flow, so setup and
 slew are still open.
 
-Each figure names the run and commit that gave it.
+Closed so far: the bench (12 runs), coverage and mutants pass at both levels
+and in CI; `signoff --early` passes at both levels; the bank places within its
+outline at 54.5% with setup met (+0.6 ps), routes with no violation, and its
+sign-off passes DRC, LVS, routing rules, clocks, equivalence, gate-level
+simulation, crossings, power and IR. Open: the bank's routed setup and slew,
+the top's placement goal and everything after it, the top's scan chains,
+flat timing and scan shift on final netlists, and RTL freeze; each is a row of
+`signoff/pending`.
+
+The figures come from commits df46245 to b6be05a, each row naming its own run
+and commit. No figure was measured after ae6eb8c.
 
 | Target | Measured | Run, commit |
 |---|---|---|
