@@ -425,7 +425,11 @@ Learn dispatch
 ~~~~~~~~~~~~~~
 
 Learns enter a two-entry skid buffer, whose room drives the registered
-``lrn_ready``, then a hash stage and the dispatch head. The head learn is sent
+``lrn_ready``, then a hash stage and the dispatch head. The buffer's entries
+load on gated clocks whose enables do not depend on ``lrn_valid``: a free entry
+takes the port's data in every cycle that the port is ready, and the entry
+count alone says which entries hold learns, so the port reaches only register
+inputs. The head learn is sent
 when learns are allowed and its bank, under the mask in force, has a learn
 credit. The top keeps ``LEARN_QUEUE_DEPTH`` learn credits per bank, takes one
 per learn sent and gets one back per ``lrn_pop``. Learns leave in order, so a

@@ -34,11 +34,14 @@ module hrt_learn_input (
   // BUFFER
   // The oldest learn always sits in the same register, so the hash needs no multiplexer in
   // front of it. A pop from a full buffer moves the newest learn down.
+  // The load enables leave lrn_valid out, so that the port reaches only register inputs: a
+  // free entry loads the port every cycle that it could take a learn, and holds a learn
+  // only once the count covers it.
   assign push = lrn_valid & ready_q;
   assign pop = (count_q != '0) & (~head_valid | head_take);
   assign count_next = count_q + {1'b0, push} - {1'b0, pop};
-  assign oldest_load = (push & ((count_q == 2'd0) | ((count_q == 2'd1) & pop))) | (pop & (count_q == 2'd2));
-  assign newest_load = push & (((count_q == 2'd1) & ~pop) | ((count_q == 2'd2) & pop));
+  assign oldest_load = (ready_q & ((count_q == 2'd0) | ((count_q == 2'd1) & pop))) | (pop & (count_q == 2'd2));
+  assign newest_load = ready_q & (((count_q == 2'd1) & ~pop) | ((count_q == 2'd2) & pop));
 
   always_ff @(posedge clk) begin
     if (rst) begin
