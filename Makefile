@@ -47,8 +47,16 @@ docs:
 	/usr/bin/python3 -m sphinx -W -n -q -b html doc build/docs
 
 # SIGN-OFF
+# The project's checks read the final databases and netlists of both levels. The
+# floorplan check lists the cells that the flow joined to the switched domain,
+# which the clamp check then reads.
+final_checks = CHECKS_TOP_ODB=$(top_results)/6_final.odb CHECKS_BANK_ODB=$(bank_results)/6_final.odb \
+	CHECKS_TOP_NETLIST=$(top_results)/6_final.v CHECKS_BANK_NETLIST=$(bank_results)/6_final.v \
+	CHECKS_SWITCHED_LIST=$(CHECKS_DIR)/top_floorplan/switched_cells.txt
+
 signoff: signoff-bank signoff-top
-	$(MAKE) checks checks-bad
+	$(MAKE) top-check-floorplan $(final_checks)
+	$(MAKE) checks checks-bad $(final_checks)
 
 signoff-bank: bank-final
 	signoff run signoff/hrt_bank.toml -j $(SIGNOFF_CORES)

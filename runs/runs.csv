@@ -18,3 +18,8 @@ bank-R11,hrt_bank,2026-12-22,fd1a3bd,final,-64.0,-2615,-42.2,0,2,34389,4771,rout
 bank-S1,hrt_bank,2026-12-22,fd1a3bd,signoff,-66.0,,3.7,0,2,34389,4771,whole signoff run on bank-R11: SIGNOFF FAIL on slack (setup; output -19.7 ps) electrical (123 slew pins) clocks (4 pins 87 ps) routing (2 M4 spacing) record; DRC LVS IR (0.566%) pass
 bank-R12,hrt_bank,2026-12-22,e16f94e,final,-52.4,-2267,-45.7,0,0,35165,4841,0.96 um gap between stacked macros and one clock buffer per SRAM; placed +0.6 ps; flow's own final report; a first try with a trial ECO after routing crashed OpenROAD (signal 11) and was rerun without it
 bank-S2,hrt_bank,2026-12-22,e16f94e,signoff,-94.5,,2.1,0,0,35165,4841,whole signoff run on bank-R12: routing and clocks now pass; slack (setup; output -15.1 ps) electrical (149 slew pins) record open; DRC LVS IR (0.508%) mutants (27/30 19/20) pass
+top-R11,hrt_top,2026-12-23,682d61a,place,-85.6,-14604,-16.1,,,35339,6281,learn buffer enables without lrn_valid; south pins spread over the west third; density 0.55; top scan chains stitched (8: 6856 flops; 9: 798; 10: 79); clock tree stopped twice: the tree builder moved the switched clock gate into the voltage area, and its clock inverters joined no domain
+top-T1,hrt_top,2026-12-23,none,place,,,,,,,,trial on top-R11's pin placement: port units fenced into the west block and the band under banks 0 and 1; after repair -45.8 ps (one endpoint) but 6046 members lay outside the fence and detailed placement ran 14 minutes without end; stopped
+top-T2,hrt_top,2026-12-23,none,place,,,,,,,,trial on top-R12's pins: 690 registers of the learn and event ports moved to their pins after global placement; after repair -172.3 ps at the event output registers' inputs from the queue's read multiplexer; stopped
+top-R12,hrt_top,2026-12-23,see top_place.rst,place,-104.5,-7572,-19.0,,,34925,5989,south pins east end of the west third (learn lookup clock event result); worst pwr_drained output -104.5 ps; events -55.4 ps; F1 to bank 7 -33.0 ps; lookups +302.2 ps; results +117.2 ps
+top-T3,hrt_top,2026-12-23,none,place,,,,,,,,trial: results and events swapped; pwr_drained and learn-port registers moved to their pins without the buffers between: -541.9 ps at pwr_drained after repair; stopped

@@ -66,3 +66,6 @@ foreach inst [$block getInsts] {
 }
 if {$clamps == 0} { utl::error FLW 935 "No clamp cell found for the clamp area." }
 utl::info FLW 936 [format "Clamp area %.1f to %.1f um holds %d cells." $clamp_x0 $clamp_x1 $clamps]
+
+# SCAN FLOPS
+scan_swap_flops scan_en $::top_scan_keep_out

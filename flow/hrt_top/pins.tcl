@@ -1,7 +1,7 @@
 source $::env(HRT_BLOCK_DIR)/setup.tcl
 
-# Pin groups lie along the west block's edges, given as fractions of its width from
-# west to east.
+# Pin groups are given as fractions of the west block's width from the core's west
+# edge. South pins reach up to twice that width, within the west third of the strip.
 proc pin_span {edge from to} {
   lassign [core_box_um] core_left
   return [format "%s:%.2f-%.2f" $edge [expr {$core_left + $from * $::top_west_width}] \
@@ -9,13 +9,14 @@ proc pin_span {edge from to} {
 }
 
 # SOUTH EDGE
-# Lookups enter where the spine starts; results, learns and events sit west of them
-# beside their units.
-set_io_pin_constraint -pin_names [get_ports evt_*] -region [pin_span bottom 0.05 0.30]
-set_io_pin_constraint -pin_names [get_ports lrn_*] -region [pin_span bottom 0.30 0.60]
-set_io_pin_constraint -pin_names [get_ports {clk_core rst_core_n}] -region [pin_span bottom 0.60 0.63]
-set_io_pin_constraint -pin_names [get_ports res_*] -region [pin_span bottom 0.63 0.76]
-set_io_pin_constraint -pin_names [get_ports lkp_*] -region [pin_span bottom 0.76 0.99]
+# The port units meet the spine under banks 0 to 3, so their pins lie at the east end
+# of the west third. Results and events sit furthest east, nearest the far return
+# register behind the clamps (run top-R11: event ports 400 um from their queue).
+set_io_pin_constraint -pin_names [get_ports lrn_*] -region [pin_span bottom 0.70 1.05]
+set_io_pin_constraint -pin_names [get_ports lkp_*] -region [pin_span bottom 1.05 1.40]
+set_io_pin_constraint -pin_names [get_ports {clk_core rst_core_n}] -region [pin_span bottom 1.40 1.45]
+set_io_pin_constraint -pin_names [get_ports evt_*] -region [pin_span bottom 1.45 1.72]
+set_io_pin_constraint -pin_names [get_ports res_*] -region [pin_span bottom 1.72 1.98]
 
 # NORTH EDGE
 set_io_pin_constraint -pin_names [get_ports {clk_reg rst_reg_n}] -region [pin_span top 0.05 0.10]

@@ -87,3 +87,16 @@ foreach {title direction pattern} {
 
 # WHOLE DESIGN
 report_group "worst path" -scenes slow
+
+# CLOCK SKEW
+# Once the tree exists, the path reports above show each end's clock arrival; the
+# skew and latency of each clock over all its registers follow, with the banks'
+# own insertion counted.
+if {$stage in {cts route final}} {
+  set channel [open $report a]
+  puts $channel "\n==== clock skew"
+  close $channel
+  report_clock_skew -setup -scenes slow -include_internal_latency -digits 1 >> $report
+  report_clock_skew -hold -scenes fast -include_internal_latency -digits 1 >> $report
+  report_clock_latency -scenes slow -include_internal_latency -digits 1 >> $report
+}

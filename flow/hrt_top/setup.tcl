@@ -1,4 +1,5 @@
 source $::env(HRT_ROOT)/flow/lib/floorplan.tcl
+source $::env(HRT_ROOT)/flow/lib/scan.tcl
 
 # STRIP
 # The outline follows from the bank abstract: the west block, eight banks in one row
@@ -9,11 +10,19 @@ set ::top_west_width 240.0           ;# ingress, dispatch, result path, event qu
 set ::top_channel_width 8.0          ;# plain channel between banks
 set ::top_spine_height 35.1          ;# 130 rows under the banks
 set ::top_switched_banks {4 5 6 7}
+set ::top_sdc $::env(HRT_ROOT)/constraints/hrt_top.sdc
 
 # CLAMP AREA
 # Clamps and the clamp synchronizer sit in the spine band just west of the domain boundary.
 set ::top_clamp_area_width 24.0
 set ::top_clamp_patterns {u_clamp/* u_clamp_*/* */u_clamp_sync/*}
+
+# SCAN
+# The top's own flops form one chain for each rail and clock, on scan_in and scan_out
+# bits 8 to 10; bits 0 to 7 carry the banks' chains. Synchronizer flops stay out.
+set ::top_scan_chains {8 {VDD clk_core} 9 {VDD_SW clk_core} 10 {VDD clk_reg}}
+set ::top_scan_keep_out {*sync_stage*}
+set ::top_scan_column_width 20.0
 
 # POWER GRID
 set ::top_supply_layer M7
@@ -74,7 +83,7 @@ proc top_join_switched_group {} {
           }
         }
       }
-      set buffer [regexp {^(BUF|INV|HB|TIE|TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]
+      set buffer [regexp {^(BUF|INV|CKINV|HB|TIE|TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]
       set inside [expr {[$inst isPlaced] && [top_inside $inst $box]}]
       if {$inside && !$buffer} {
         utl::error FLW 945 "[$inst getName] of the default domain lies inside the voltage area."
@@ -191,4 +200,20 @@ proc top_bridge_ground {} {
     utl::error FLW 943 "No M6 ground strap meets the domain boundary."
   }
   utl::info FLW 944 "$bridges M6 ground bridges cross the domain boundary."
+}
+
+# LEGALIZATION AFTER PLACEMENT
+# The tree and routing steps of the flow legalize without DETAIL_PLACEMENT_ARGS and
+# before any hook could move new buffers into the switched domain. From the tree on,
+# every legalization first sorts new cells into their domain and allows the long
+# moves that buffers over the banks need.
+proc top_wrap_detailed_placement {} {
+  if {[info commands ::top_detailed_placement_base] ne ""} return
+  rename ::detailed_placement ::top_detailed_placement_base
+  proc ::detailed_placement {args} {
+    top_join_switched_group
+    top_pull_into_domain
+    ::top_detailed_placement_base {*}$::env(DETAIL_PLACEMENT_ARGS) {*}$args
+    top_connect_supplies
+  }
 }

@@ -30,10 +30,13 @@ top-bumps: $(top_stamps)/floorplan.done
 		openroad -no_init -no_splash -exit $(HRT_ROOT)/bumps/make_bumps.tcl
 
 # SPINE REPORT
-# The spine segments, the clamp request and the port paths at the slow corner.
+# The spine segments, the clamp request and the port paths at the slow corner, and
+# the clock skew from the tree on, for the stage in TOP_REPORT_STAGE.
+TOP_REPORT_STAGE ?= place
 .PHONY: top-report
-top-report: $(top_stamps)/place.done
-	+$(top_orfs) run RUN_SCRIPT=$(top_dir)/report_spine.tcl RUN_LOG_NAME_STEM=report_spine HRT_STAGE=place
+top-report: $(top_stamps)/$(TOP_REPORT_STAGE).done
+	+$(top_orfs) run RUN_SCRIPT=$(top_dir)/report_spine.tcl RUN_LOG_NAME_STEM=report_spine_$(TOP_REPORT_STAGE) \
+		HRT_STAGE=$(TOP_REPORT_STAGE)
 
 # PICTURE AND EARLY SIGN-OFF
 .PHONY: top-image top-early

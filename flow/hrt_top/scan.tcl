@@ -1,0 +1,94 @@
+source $::env(HRT_BLOCK_DIR)/setup.tcl
+
+# CLOCK OF A FLOP
+# The clock port that reaches a pin through clock gates and buffers, or "" if none does.
+proc top_clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next "NULL"
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set master [[$driver getInst] getMaster]
+      foreach pin {CLK A} {
+        set input [[$driver getInst] findITerm $pin]
+        if {$input ne "NULL" && [regexp {^(ICG|BUF|INV|HB)} [$master getName]]} {
+          set next [$input getNet]
+          break
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# CHAIN ORDER
+# The strip is long and low, so a chain runs through columns of flops from west to
+# east, north in one column and south in the next.
+proc top_chain_order {flops} {
+  set column_width [ord::microns_to_dbu $::top_scan_column_width]
+  set columns {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    dict lappend columns [expr {$x / $column_width}] [list $y $inst]
+  }
+  set order {}
+  foreach column [lsort -integer [dict keys $columns]] {
+    set direction [expr {$column % 2 ? "-decreasing" : "-increasing"}]
+    foreach item [lsort -integer $direction -index 0 [dict get $columns $column]] {
+      lappend order [lindex $item 1]
+    }
+  }
+  return $order
+}
+
+# A chain that ends in the switched domain leaves it through its clamp, like the
+# banks' chains: the chain's last output replaces the clamp cell's tied input.
+proc top_chain_end {port net} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set port_net [$bterm getNet]
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || ![string match u_clamp/* [$inst getName]]} continue
+    set data [$inst findITerm A]
+    set old [$data getNet]
+    $data disconnect
+    $data connect $net
+    if {$old ne "NULL" && ![llength [$old getBTerms]]} {
+      foreach other [$old getITerms] {
+        if {[string match TIE* [[[$other getInst] getMaster] getName]] && [llength [$old getITerms]] == 1} {
+          odb::dbInst_destroy [$other getInst]
+        }
+      }
+      if {![llength [$old getITerms]]} {
+        odb::dbNet_destroy $old
+      }
+    }
+    return
+  }
+  scan_drive_output $port $net
+}
+
+# STITCHING
+set chains {}
+foreach inst [scan_flops] {
+  set rail [expr {[top_group_name $inst] eq "PD_SW" ? "VDD_SW" : "VDD"}]
+  set clock [top_clock_root [$inst findITerm CLK]]
+  dict lappend chains "$rail $clock" $inst
+}
+foreach {bit key} $::top_scan_chains {
+  if {![dict exists $chains $key]} {
+    utl::error FLW 950 "No scan flop on $key for chain $bit."
+  }
+  set members [top_chain_order [dict get $chains $key]]
+  set last [scan_stitch_chain [bterm_net "scan_in\[$bit\]"] $members]
+  top_chain_end "scan_out\[$bit\]" $last
+  utl::info FLW 951 "Scan chain $bit ($key) holds [llength $members] flops."
+  set chains [dict remove $chains $key]
+}
+dict for {key members} $chains {
+  utl::error FLW 952 "[llength $members] scan flops on $key belong to no chain."
+}
