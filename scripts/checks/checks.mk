@@ -22,9 +22,10 @@ checks_x_netlist = --design netlist --netlist $(CHECKS_TOP_NETLIST) \
 	$(if $(CHECKS_BANK_NETLIST),--bank-netlist $(CHECKS_BANK_NETLIST))
 
 .PHONY: checks checks-bad
-checks: check-unclamped check-reset-x check-switched-x top-check-floorplan check-scan-shift check-flat-timing
+checks: check-unclamped check-reset-x check-switched-x top-check-floorplan check-scan-shift check-scan-shift-top \
+	check-flat-timing
 checks-bad: check-unclamped-bad check-reset-x-bad check-switched-x-bad top-check-floorplan-bad check-scan-shift-bad \
-	check-flat-timing-bad
+	check-scan-shift-top-bad check-flat-timing-bad
 
 # SIMULATION PLUG-IN
 $(checks_vpi): $(CHECKS_SCRIPTS)/x_state.c
@@ -102,7 +103,6 @@ top-check-floorplan-bad: $(CHECKS_TOP_ODB) $(CHECKS_BANK_ODB)
 	grep -q "^FAIL pins_south" $(CHECKS_DIR)/top_floorplan_bad/check.log
 
 # SCAN SHIFT
-# The top's chains are not stitched yet, so only the bank is shifted.
 CHECKS_SCAN_DIR := $(HRT_ROOT)/build/checks_scan
 checks_scan_bank = $(PYTHON) $(CHECKS_SCRIPTS)/scan_shift.py --timeout $(CHECKS_TIMEOUT) \
 	--odb $(CHECKS_BANK_ODB) --top hrt_bank --chains 4 --clock clk --tie scan_en=1
@@ -119,6 +119,32 @@ check-scan-shift-bad: $(CHECKS_BANK_ODB)
 	grep -q "^FAIL chain 0" $(CHECKS_SCAN_DIR)/bank_bad/check.log
 	grep -q "^FAIL chain 1" $(CHECKS_SCAN_DIR)/bank_bad/check.log
 	grep -q "^PASS chain 2" $(CHECKS_SCAN_DIR)/bank_bad/check.log
+
+# The top is simulated with each bank's netlist, written from the bank's database.
+# Both clocks get the same 100 MHz waveform, as the tester drives them in shift,
+# and the resets are held inactive. The clamps open two clk_core edges after
+# pwr_clamp goes low, long before any chain's first known bit reaches them.
+# Icarus takes about 20 minutes to shift the longest chain, so the top has its
+# own time limit.
+CHECKS_SCAN_BANK_ODB ?= $(bank_results)/6_final.odb
+CHECKS_SCAN_TOP_TIMEOUT ?= 2400
+checks_scan_top = $(PYTHON) $(CHECKS_SCRIPTS)/scan_shift.py --timeout $(CHECKS_SCAN_TOP_TIMEOUT) \
+	--odb $(CHECKS_TOP_ODB) --block-odb $(CHECKS_SCAN_BANK_ODB) --top hrt_top --chains 11 \
+	--clock clk_core --clock clk_reg --tie scan_mode=1 --tie scan_en=1 \
+	--tie rst_core_n=1 --tie rst_reg_n=1 --tie pwr_sw_rst_n=1 --tie pwr_clamp=0
+
+.PHONY: check-scan-shift-top check-scan-shift-top-bad
+check-scan-shift-top: $(CHECKS_TOP_ODB) $(CHECKS_SCAN_BANK_ODB)
+	$(checks_scan_top) --work $(CHECKS_SCAN_DIR)/top
+
+# The bad input crosses chains 8 and 10 at their first flops.
+check-scan-shift-top-bad: $(CHECKS_TOP_ODB) $(CHECKS_SCAN_BANK_ODB)
+	mkdir -p $(CHECKS_SCAN_DIR)/top_bad
+	$(checks_scan_top) --edit $(CHECKS_CASES)/scan_shift_top_bad.tcl --work $(CHECKS_SCAN_DIR)/top_bad \
+		> $(CHECKS_SCAN_DIR)/top_bad/check.log 2>&1; test $$? = 1
+	grep -q "^FAIL chain 8" $(CHECKS_SCAN_DIR)/top_bad/check.log
+	grep -q "^FAIL chain 10" $(CHECKS_SCAN_DIR)/top_bad/check.log
+	grep -q "^PASS chain 0" $(CHECKS_SCAN_DIR)/top_bad/check.log
 
 # FLAT TIMING
 # The top with the banks' netlists and parasitics in place of their timing views, in

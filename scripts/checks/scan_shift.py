@@ -37,12 +37,15 @@ def cell_models(netlists, work):
     if not CELL_VERILOG:
         fail(f"no cell models in {CELLS}")
     text = "".join(open(path).read() for path in netlists)
-    models = CELL_VERILOG + [os.path.join(CELLS, "empty.v")]
+    empty = os.path.join(CELLS, "empty.v")
+    models = CELL_VERILOG + [empty]
     for suffix in ("L", "SL"):
         if not re.search(rf"_ASAP7_75t_{suffix}\b", text):
             continue
-        for source in CELL_VERILOG:
-            target = os.path.join(work, os.path.basename(source).replace("_RVT_", f"_{suffix}VT_"))
+        for source in CELL_VERILOG + [empty]:
+            name = os.path.basename(source)
+            name = name.replace("_RVT_", f"_{suffix}VT_") if "_RVT_" in name else f"{suffix}VT_{name}"
+            target = os.path.join(work, name)
             body = re.sub(r"(\bmodule\s+\w+_ASAP7_75t_)R\b", rf"\g<1>{suffix}", open(source).read())
             open(target, "w").write(body)
             models.append(target)
@@ -71,6 +74,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", help="database of the level, written to a netlist in the work folder")
     parser.add_argument("--edit", help="script that changes the database before it is written")
+    parser.add_argument("--block-odb", action="append", default=[],
+                        help="database of a hardened block in the level, written to a netlist in the work folder")
     parser.add_argument("--netlist", action="append", default=[], help="netlist of the level or of a block in it")
     parser.add_argument("--top", required=True)
     parser.add_argument("--chains", type=int, required=True)
@@ -82,16 +87,18 @@ def main():
 
     os.makedirs(options.work, exist_ok=True)
     netlists = list(options.netlist)
-    if options.odb:
-        if not os.path.exists(options.odb):
-            fail(f"the database {options.odb} is missing")
-        netlist = os.path.join(options.work, f"{options.top}.v")
+    databases = [(options.odb, options.edit, options.top)] if options.odb else []
+    databases += [(path, None, f"block_{index}") for index, path in enumerate(options.block_odb)]
+    for database, edit, name in databases:
+        if not os.path.exists(database):
+            fail(f"the database {database} is missing")
+        netlist = os.path.join(options.work, f"{name}.v")
         if os.path.exists(netlist):
             os.remove(netlist)
-        environment = dict(os.environ, SCAN_ODB=options.odb, SCAN_EDIT=options.edit or "", SCAN_NETLIST=netlist)
+        environment = dict(os.environ, SCAN_ODB=database, SCAN_EDIT=edit or "", SCAN_NETLIST=netlist)
         run(["openroad", "-no_init", "-no_splash", "-exit", os.path.join(SCRIPTS, "scan_shift.tcl")],
-            os.path.join(options.work, "netlist.log"), options.timeout, environment)
-        netlists.insert(0, netlist)
+            os.path.join(options.work, f"{name}_netlist.log"), options.timeout, environment)
+        netlists.append(netlist)
     fakeram = os.path.join(ROOT, "rtl", "sim", "fakeram_256x128.sv")
     for path in netlists + [fakeram]:
         if not os.path.exists(path):

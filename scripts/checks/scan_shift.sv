@@ -16,6 +16,7 @@ module scan_shift_bench;
   logic [CHAINS-1:0] sent [LIMIT];
   logic [CHAINS-1:0] seen [LIMIT];
   int                known [CHAINS];
+  bit                right [CHAINS];
   int                cycles;
 
   `SCAN_TOP dut (`SCAN_PORTS, .scan_in(scan_in), .scan_out(scan_out));
@@ -24,11 +25,13 @@ module scan_shift_bench;
   always #5 clock = ~clock;
 
   // SHIFT
-  // Each chain gets its own random bits, which flip with a probability of 1/8.
-  // That halves the run time against plain random data and still tells the
-  // chains apart. The shift stops once every output has been known for MARGIN
-  // cycles, or at LIMIT. Outputs are sampled just before each rising edge. The
-  // first edge comes before the first input, so that it loads X.
+  // Each chain gets MARGIN random bits of its own and then holds the last one.
+  // Every chain is compared from its first known output on, so each comparison
+  // covers those bits, and the held input keeps the logic behind the flops
+  // quiet, which saves about a third of the run time. The shift stops once
+  // every output has been known for MARGIN cycles, or at LIMIT. Outputs are
+  // sampled just before each rising edge. The first edge comes before the
+  // first input, so that it loads X.
   function automatic bit settled();
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (known[chain] < MARGIN)
@@ -37,22 +40,48 @@ module scan_shift_bench;
     return 1;
   endfunction
 
+  // A chain whose output has been known and right for MARGIN cycles has the
+  // length at which it turned known. The lengths must add up to FLOPS, so a
+  // chain still unknown after FLOPS less those lengths cannot pass. Stopping
+  // there keeps a broken chain from running the shift to LIMIT.
+  function automatic int bound();
+    int remaining;
+    remaining = FLOPS + MARGIN;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (known[chain] >= MARGIN && right[chain])
+        remaining -= cycles - known[chain];
+    end
+    return remaining;
+  endfunction
+
   initial begin
     int seed;
+    int start;
+    logic output_bit;
     logic [CHAINS-1:0] pattern;
     seed = 1;
     pattern = '0;
-    for (cycles = 0; cycles < LIMIT && !settled(); cycles++) begin
+    for (cycles = 0; cycles < LIMIT && cycles < bound() && !settled(); cycles++) begin
       @(negedge clock);
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        pattern[chain] ^= ($random(seed) & 7) == 0;
-      end
+      if (cycles < MARGIN)
+        pattern = $random(seed);
       scan_in = pattern;
       sent[cycles] = pattern;
       #4;
       seen[cycles] = scan_out;
       for (int chain = 0; chain < CHAINS; chain++) begin
-        known[chain] = $isunknown(scan_out[chain]) ? 0 : known[chain] + 1;
+        output_bit = scan_out[chain];
+        if ($isunknown(output_bit)) begin
+          known[chain] = 0;
+        end
+        else begin
+          start = cycles - known[chain];
+          if (known[chain] == 0)
+            right[chain] = 1;
+          if (output_bit !== (sent[cycles - start][chain] ^ start[0]))
+            right[chain] = 0;
+          known[chain]++;
+        end
       end
     end
     check();
