@@ -13,13 +13,14 @@ export TMPDIR := /tmp
 # inputs changes: the stamp of the stage before it, its own scripts, the RTL and
 # SDC for synthesis, and config.mk up to the heading of the next stage (all of
 # it where that heading is missing).
-FLOW_STAGES := synth floorplan place cts route final
+FLOW_STAGES := synth floorplan place cts route eco final
 
 flow_steps.synth := do-yosys-canonicalize do-yosys do-1_synth
 flow_steps.floorplan := do-floorplan
 flow_steps.place := do-place
 flow_steps.cts := do-cts
 flow_steps.route := do-route
+flow_steps.eco := run RUN_SCRIPT=$(HRT_ROOT)/flow/lib/eco_stage.tcl RUN_LOG_NAME_STEM=5_4_eco
 flow_steps.final := do-finish do-gds
 
 flow_output.synth := 1_2_yosys.v
@@ -27,19 +28,22 @@ flow_output.floorplan := 2_floorplan.odb
 flow_output.place := 3_place.odb
 flow_output.cts := 4_cts.odb
 flow_output.route := 5_route.odb
+flow_output.eco := 5_route.odb
 flow_output.final := 6_final.odb
 
 flow_previous.floorplan := synth
 flow_previous.place := floorplan
 flow_previous.cts := place
 flow_previous.route := cts
-flow_previous.final := route
+flow_previous.eco := route
+flow_previous.final := eco
 
 flow_next_heading.synth := FLOORPLAN
 flow_next_heading.floorplan := PLACEMENT
 flow_next_heading.place := CLOCK TREE
 flow_next_heading.cts := ROUTING
 flow_next_heading.route := FINISH
+flow_next_heading.eco := FINISH
 flow_next_heading.final := END
 
 # Block scripts by the stage that reads them.
@@ -47,6 +51,7 @@ flow_scripts.floorplan := setup.tcl floorplan.tcl pdn.tcl
 flow_scripts.place := scan.tcl place.tcl
 flow_scripts.cts := tree.tcl clock.tcl
 flow_scripts.route := route.tcl
+flow_scripts.eco := eco.tcl ../lib/eco_stage.tcl
 flow_scripts.final := final.tcl
 
 # Library files that block scripts source. The report and picture scripts are
@@ -136,8 +141,8 @@ $$($(1)_stamps)/abstract.done: $$($(1)_stamps)/abstract.inputs
 endef
 
 # LAYOUT PICTURES
-# layout_image,DATABASE,PICTURE
-layout_image = QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(1) IMAGE_PNG=$(2) IMAGE_WIDTH=400 \
+# layout_image,DATABASE,PICTURE[,WIDTH]
+layout_image = QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(1) IMAGE_PNG=$(2) IMAGE_WIDTH=$(or $(3),400) \
 	openroad -no_init -no_splash -exit $(HRT_ROOT)/flow/lib/layout_image.tcl
 
 .PHONY: FORCE

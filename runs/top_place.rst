@@ -93,3 +93,67 @@ into the west block, but detailed placement had not finished after 42
 minutes and was stopped, so the fence was dropped. The flat timing script on
 top-R9 shows a worse far segment than the bank's view does: -331.9 ps into
 ``u_bank_7``, whose own input buffer follows an unbuffered 99 fF wire.
+
+Third placement
+---------------
+
+Runs top-R11 to top-R13 and trials top-T1 to top-T4 (commits 682d61a to
+cf0c951) worked on the port paths.
+
+- The learn buffer's clock-gate enables no longer read ``lrn_valid``
+  (682d61a), and the learn inputs went from -94.6 ps to +110.6 ps (top-R11).
+- With the south pins spread over the west third and a placement density of
+  0.55, the event queue moved 400 um east of its pins (centre x = 662 um) and
+  the event ports missed by 85.6 ps (top-R11).
+- A fence that kept the port units in the west block and under banks 0 and 1
+  reached -45.8 ps after repair, but global placement left 6,046 of its
+  17,510 cells outside it, and detailed placement had not finished after 14
+  minutes (top-T1, stopped), as in top-R10.
+- With the pins at the east end of the west third, the worst path was
+  ``pwr_drained`` (-104.5 ps), then the event ports (-55.4 ps) and F1 to
+  bank 7 (-33.0 ps); lookups (+302.2 ps) and results (+117.2 ps) met
+  (top-R12).
+- Moving the event output registers to their pins moved the miss to the
+  queue's read multiplexer (-172.3 ps, top-T2). Moving the ``pwr_drained``
+  register without the buffers that global placement had strung towards the
+  pin doubled its path (-541.9 ps, top-T3). Moving the learn and
+  ``pwr_drained`` registers with the cells in front of them, and the event
+  pins furthest east, gave -70.4 ps after repair (top-T4), at the event
+  output registers' load enables from ``evt_ready``.
+
+Run top-R13 (commit of this record's table row) took top-T4's pins and port
+registers, and left the second stage of every synchronizer out of the scan
+chains (chain 8 now 6,854 flops, chain 10 76). After setup repair it placed
+at **-37.3 ps** (TNS -42 ps, hold -12.8 ps), within the -45 ps goal, on 34,649
+cells (20,103 logic, 5,955 um2). The picture is ``doc/images/hrt_top_placed.png``.
+top-R13 ran on views of bank-R12's routed bank, copied aside so that the bank
+could be rerun beside it.
+
+The spine report of top-R13 at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - top-R13 (ps)
+   * - spine head to banks 0 to 3, to F1
+     - +70.6 to +233.4, +102.3
+   * - F1 to banks 4 to 7
+     - -4.7 (bank 7's event credit) to +454.1
+   * - banks to R0n and R1
+     - +105.0 to +407.6
+   * - R1 through the clamps to R0f
+     - +35.7
+   * - ``pwr_clamp`` to its synchronizer (DR-9)
+     - +93.8
+   * - lookups, results, learns, learn ready
+     - +374.9, +135.5, +163.7, +267.9
+   * - event ready, event outputs
+     - +0.8, +5.4
+   * - worst (core reset synchronizer to the moved ``pwr_drained`` register)
+     - -37.3
+
+The event ports meet by less than 6 ps: the event queue sits where its far
+input, the return register behind the clamps, pulls it. A registered
+``evt_ready`` in front of the output stage would give them room; it is an RTL
+change with an extra entry and has not been made.

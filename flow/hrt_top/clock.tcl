@@ -12,7 +12,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 # the mean clock arrival at the registers. Timing is repaired only then.
 set ::clock_tree_built 1
 read_sdc $::top_sdc
+# The tree moves each bank's clock pin ahead by the bank's insertion delay at the
+# slow corner, which leaves the bank's outputs early at the fast corner: about 4,800
+# return registers missed hold by up to 101 ps, past the resizer's default share of
+# buffers (run top-R12, first try). Leaving the insertion out instead unbalanced the
+# gated branches by 337 ps (second try).
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 60
 detailed_placement
 check_placement -verbose

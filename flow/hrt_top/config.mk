@@ -71,6 +71,7 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HRT_BLOCK_DIR)/scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(HRT_BLOCK_DIR)/ports.tcl
 # Repair buffers on nets that cross a bank, such as pwr_clamp's, start over the bank
 # and are legalized into the spine band below it, up to 200 rows away.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}
@@ -82,12 +83,7 @@ export POST_DETAIL_PLACE_TCL = $(HRT_BLOCK_DIR)/voltage_area.tcl
 # Legalization after the tree and in routing keeps the placement's search range.
 export HRT_DETAIL_PLACEMENT_ARGS := $(DETAIL_PLACEMENT_ARGS)
 export PRE_CTS_TCL = $(HRT_BLOCK_DIR)/tree.tcl
-# The banks' clock pins are not moved ahead by their own insertion delay. Counted
-# ahead at the slow corner, they left the fast corner's bank outputs 101 ps early at
-# about 4,800 return registers, past what hold repair could buffer (run top-R12, first
-# try). Their views carry the insertion, and the spine segments' slack absorbs it.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
-	-buf_list {BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HRT_BLOCK_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 10

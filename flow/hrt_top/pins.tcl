@@ -10,13 +10,13 @@ proc pin_span {edge from to} {
 
 # SOUTH EDGE
 # The port units meet the spine under banks 0 to 3, so their pins lie at the east end
-# of the west third. Results and events sit furthest east, nearest the far return
-# register behind the clamps (run top-R11: event ports 400 um from their queue).
+# of the west third. Events sit furthest east, nearest their queue, which the far
+# return behind the clamps pulls east (runs top-R11 and top-R12).
 set_io_pin_constraint -pin_names [get_ports lrn_*] -region [pin_span bottom 0.70 1.05]
 set_io_pin_constraint -pin_names [get_ports lkp_*] -region [pin_span bottom 1.05 1.40]
 set_io_pin_constraint -pin_names [get_ports {clk_core rst_core_n}] -region [pin_span bottom 1.40 1.45]
-set_io_pin_constraint -pin_names [get_ports evt_*] -region [pin_span bottom 1.45 1.72]
-set_io_pin_constraint -pin_names [get_ports res_*] -region [pin_span bottom 1.72 1.98]
+set_io_pin_constraint -pin_names [get_ports res_*] -region [pin_span bottom 1.45 1.72]
+set_io_pin_constraint -pin_names [get_ports evt_*] -region [pin_span bottom 1.72 1.98]
 
 # NORTH EDGE
 set_io_pin_constraint -pin_names [get_ports {clk_reg rst_reg_n}] -region [pin_span top 0.05 0.10]

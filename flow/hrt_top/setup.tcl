@@ -21,7 +21,8 @@ set ::top_clamp_patterns {u_clamp/* u_clamp_*/* */u_clamp_sync/*}
 # The top's own flops form one chain for each rail and clock, on scan_in and scan_out
 # bits 8 to 10; bits 0 to 7 carry the banks' chains. Synchronizer flops stay out.
 set ::top_scan_chains {8 {VDD clk_core} 9 {VDD_SW clk_core} 10 {VDD clk_reg}}
-set ::top_scan_keep_out {*sync_stage*}
+# Synthesis names a synchronizer's second stage after its output.
+set ::top_scan_keep_out {*sync_stage* *_sync/sync_out*}
 set ::top_scan_column_width 20.0
 
 # POWER GRID

@@ -14,7 +14,7 @@ top_bank_views := $(addprefix $(HRT_BANK_VIEWS)/,hrt_bank.lef hrt_bank_slow.lib 
 top_inputs.synth += $(top_bank_views)
 top_inputs.floorplan += $(addprefix $(top_dir)/,outline.tcl pins.tcl voltage_area.tcl) \
 	$(HRT_ROOT)/constraints/hrt_top.sdc $(top_bank_views)
-top_inputs.place += $(addprefix $(top_dir)/,setup.tcl voltage_area.tcl) $(HRT_ROOT)/constraints/hrt_top.sdc
+top_inputs.place += $(addprefix $(top_dir)/,setup.tcl voltage_area.tcl ports.tcl) $(HRT_ROOT)/constraints/hrt_top.sdc
 top_inputs.cts += $(addprefix $(top_dir)/,setup.tcl voltage_area.tcl)
 
 # The bank's views are built first, unless HRT_BANK_VIEWS names others.
@@ -41,7 +41,7 @@ top-report: $(top_stamps)/$(TOP_REPORT_STAGE).done
 # PICTURE AND EARLY SIGN-OFF
 .PHONY: top-image top-early
 top-image: $(top_stamps)/place.done
-	$(call layout_image,$(top_results)/3_place.odb,$(HRT_ROOT)/doc/images/hrt_top_placed.png)
+	$(call layout_image,$(top_results)/3_place.odb,$(HRT_ROOT)/doc/images/hrt_top_placed.png,1200)
 
 top-early: $(top_stamps)/place.done
 	cd $(HRT_ROOT) && signoff run signoff/hrt_top.toml --early $(top_results)/3_place.odb

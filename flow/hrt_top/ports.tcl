@@ -1,0 +1,87 @@
+source $::env(HRT_BLOCK_DIR)/setup.tcl
+
+# PORT REGISTERS
+# A top port is registered next to its pin. Global placement puts the port units
+# where the spine pulls them, up to 450 um from their pins (runs top-R11 and top-R12).
+# The registers of the ports that missed there move to their pins before repair and
+# legalization, so that their paths into the unit have a whole cycle. The event
+# registers stay with their queue: moved, its read multiplexer missed by 172 ps
+# (trial top-T2).
+set ::top_port_patterns {pwr_drained lrn_valid lrn_ready}
+set ::top_port_depth 3
+
+proc top_is_flop {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+# Registers that a net reaches through at most depth gates, forward from an input
+# port or backward from an output port, with the gates, buffers and inverters on the
+# way. Buffers and inverters, which repair strings along such nets during global
+# placement, do not count against the depth. Left behind, they would double the
+# path (trial top-T3: -541.9 ps at pwr_drained).
+proc top_port_cells {net forward depth {seen {}}} {
+  if {$seen eq ""} {
+    set seen [dict create]
+  }
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {$forward != [$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[dict exists $seen [$inst getName]]} continue
+    dict set seen [$inst getName] 1
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+    if {[top_is_flop $inst]} {
+      if {!$forward || [[$iterm getMTerm] getName] eq "D"} {
+        lappend found $inst
+      }
+      continue
+    }
+    set level [expr {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] ? $depth : $depth - 1}]
+    if {$level < 0} continue
+    set below {}
+    foreach other [$inst getITerms] {
+      if {$forward ? ![$other isOutputSignal] : ![$other isInputSignal]} continue
+      set other_net [$other getNet]
+      if {$other_net eq "NULL" || [$other_net getSigType] ne "SIGNAL"} continue
+      lappend below {*}[top_port_cells $other_net $forward $level $seen]
+    }
+    if {[llength $below]} {
+      lappend found $inst {*}$below
+    }
+  }
+  return $found
+}
+
+proc top_place_port_registers {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row_height [[lindex [$block getRows] 0] getSite]
+  set row_height [$row_height getHeight]
+  set moved [dict create]
+  foreach bterm [$block getBTerms] {
+    if {![matches_any [$bterm getName] $::top_port_patterns]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set pin_box [$bterm getBBox]
+    if {[$pin_box dx] == 0 && [$pin_box xMin] == 0} {
+      utl::error FLW 955 "Port [$bterm getName] has no place."
+    }
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set x [expr {max([$core xMin], min($pin_x, [$core xMax]))}]
+    if {$pin_y < ([$core yMin] + [$core yMax]) / 2} {
+      set y [expr {[$core yMin] + $row_height}]
+    } else {
+      set y [expr {[$core yMax] - 2 * $row_height}]
+    }
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    foreach inst [top_port_cells $net $forward $::top_port_depth] {
+      if {[dict exists $moved [$inst getName]]} continue
+      $inst setLocation [expr {int($x)}] [expr {int($y)}]
+      dict set moved [$inst getName] 1
+    }
+  }
+  utl::info FLW 956 "[dict size $moved] port registers and the cells before them moved next to their pins."
+}
+
+top_place_port_registers
