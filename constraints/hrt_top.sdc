@@ -89,13 +89,21 @@ set_input_delay {*}$reg_clock -min 0 [get_ports {reg_req reg_write reg_addr reg_
 set_output_delay {*}$reg_clock -max 2000 [get_ports {reg_ack reg_rdata}]
 set_output_delay {*}$reg_clock -min 0 [get_ports {reg_ack reg_rdata}]
 
-# SCAN (CLK_CORE)
-# The tester shifts the chains on clk_core and holds scan_en steady for several
-# cycles around each capture.
-set_input_delay {*}$core_clock -max 2000 [get_ports {scan_in scan_en}]
-set_input_delay {*}$core_clock -min 0 [get_ports {scan_in scan_en}]
-set_output_delay {*}$core_clock -max 2000 [get_ports scan_out]
-set_output_delay {*}$core_clock -min 0 [get_ports scan_out]
+# SCAN (CLK_CORE, CLK_REG)
+# The tester shifts the chains and holds scan_en steady for several cycles around
+# each capture. Chain 10 holds the register block's clk_reg flops, so its ends
+# count from clk_reg; flat timing read a 0.9 ns crossing bound on it while they
+# counted from clk_core (run top-R13).
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_en}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+set_input_delay {*}$core_clock -max 2000 $core_scan_in
+set_input_delay {*}$core_clock -min 0 $core_scan_in
+set_output_delay {*}$core_clock -max 2000 $core_scan_out
+set_output_delay {*}$core_clock -min 0 $core_scan_out
+set_input_delay {*}$reg_clock -max 2000 [get_ports {scan_in[10]}]
+set_input_delay {*}$reg_clock -min 0 [get_ports {scan_in[10]}]
+set_output_delay {*}$reg_clock -max 2000 [get_ports {scan_out[10]}]
+set_output_delay {*}$reg_clock -min 0 [get_ports {scan_out[10]}]
 
 # Exception: scan data and scan_en carry no function outside scan shift, so their
 # setup at 909 ps is not timed there. The bank chains run through the banks'
