@@ -141,3 +141,24 @@ Setup got worse by 28 ps with the SRAMs' own clock buffers, which clock them
 later than before; the worst paths now start at the lookup copy and at the
 SRAM read data. Not checked: whether the SRAM buffers' position or a setup
 margin at the clock-tree stage recovers it.
+
+Repair margins and a trial ECO
+------------------------------
+
+Run bank-R13 repaired after the tree and after global routing with 60 ps of
+setup margin and 20% of slew and capacitance margin. Sign-off (bank-S3,
+``--record``) then read setup -66.4 ps on 104 endpoints (bank-S2: -94.5 ps on
+430), hold -9.4 ps at 40 ``op_data`` inputs, and 6 slew pins, worst 336.8 ps
+(bank-S2: 149, worst 477.7 ps). The other 25 checks pass.
+
+A trial ECO on bank-R13's routed database (bank-E1) read sign-off's SPEF,
+repaired slew, setup and hold (+15.8 ps setup, +10.0 ps hold, no slew pin
+with the repaired nets estimated), padded new and resized cells by a site,
+which cleared the DRT-1231 stop of the first tries, and routed with no
+violation. Its own extraction and sign-off's then read -1,033.7 ps on 359
+endpoints and 51 pins with slews up to 2.25 ns. Not yet found: which of the
+new wires are that long. The script is out of the flow, which keeps an empty
+ECO stage for the next try, and the bank's database is routing's own again.
+The hold misses at ``op_data`` inputs count from the mean clock arrival that
+sign-off computes; the ECO's session read them as passing (+2.9 ps), so an
+ECO would not have seen them.

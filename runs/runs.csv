@@ -23,3 +23,9 @@ top-T1,hrt_top,2026-12-23,none,place,,,,,,,,trial on top-R11's pin placement: po
 top-T2,hrt_top,2026-12-23,none,place,,,,,,,,trial on top-R12's pins: 690 registers of the learn and event ports moved to their pins after global placement; after repair -172.3 ps at the event output registers' inputs from the queue's read multiplexer; stopped
 top-R12,hrt_top,2026-12-23,see top_place.rst,place,-104.5,-7572,-19.0,,,34925,5989,south pins east end of the west third (learn lookup clock event result); worst pwr_drained output -104.5 ps; events -55.4 ps; F1 to bank 7 -33.0 ps; lookups +302.2 ps; results +117.2 ps
 top-T3,hrt_top,2026-12-23,none,place,,,,,,,,trial: results and events swapped; pwr_drained and learn-port registers moved to their pins without the buffers between: -541.9 ps at pwr_drained after repair; stopped
+top-T4,hrt_top,2026-12-23,none,place,-65.3,,,,,,,trial: results and events swapped; pwr_drained and learn-port registers moved to their pins with the cells before them; worst evt_ready -65.3 ps; events out -41.6 ps; F1 to bank 7 -33.7 ps
+bank-R13,hrt_bank,2026-12-23,see bank_route.rst,final,-23.4,-205,-45.7,0,0,35171,4855,setup margin 60 ps and slew and cap margins 20% at repair after the tree and global routing; flow's own final report
+bank-S3,hrt_bank,2026-12-23,see bank_route.rst,signoff,-66.4,-3064,-9.4,0,0,35171,4855,whole signoff run on bank-R13 with --record: slack (setup 104 endpoints; hold 40 op_data inputs) and electrical (6 slew pins worst 336.8 ps) open; record written; 25 checks pass
+bank-E1,hrt_bank,2026-12-23,none,eco,-1033.7,-133339,6.3,,0,35300,4872,trial ECO after routing of bank-R13 against bank-S3's extraction: repair reached +15.8 ps with no slew pin; new cells padded by a site routed with 0 violations; sign-off of the result (bank-S4 stopped before its end) read -1033.7 ps at SS and 51 slew pins up to 2.25 ns; the ECO script was taken out of the flow and the bank's routing restored
+top-R13,hrt_top,2026-12-23,45ccb2e,place,-37.3,-42,-12.8,,,34649,5955,on bank-R12's views; port registers of pwr_drained and the learn port at their pins; event pins furthest east; synchronizers out of the chains; events +0.8 ps; F1 to bank 7 -4.7 ps
+top-R13,hrt_top,2026-12-23,45ccb2e,cts,-1234.8,-279197,-231.1,,,50106,7427,clock tree: 0.9 to 1.3 ns insertion and 421 ps skew at SS; 13,603 hold buffers; global routing ran over 30 minutes of extra iterations against overflow and was stopped; no detailed routing (runs/top_clock.rst)

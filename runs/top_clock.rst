@@ -2,7 +2,7 @@ Top clock tree
 ==============
 
 The top's first clock trees were built on placements top-R12 and top-R13
-(commit cf0c951 and the commit of this record). None is fit for routing.
+(commits cf0c951 and 45ccb2e). None is fit for routing.
 
 Tries on top-R12
 ----------------
@@ -43,9 +43,9 @@ Hold repair added 13,603 buffers and still left -204 ps at the scan input of
 ``u_dispatch/u_table_op/table_rdata[14]``. The setup report after the tree
 reads -1,234.8 ps at ``pwr_clamp``, whose input delay counts from the mean
 clock arrival of 1.47 ns while its 0.9 ns bound ignores it, and -407.6 ps
-at ``evt_ready``. Global routing then ran its 30 extra iterations
-against overflow for more than 20 minutes, and detailed routing was not
-started.
+at ``evt_ready``. Global routing then spent 55 minutes in extra iterations
+against overflow, reached the 25th of 30 and was stopped; detailed routing
+was not started.
 
 The insertion of 1.3 ns over a 1.46 mm strip, from a clock pin 340 um from
 its west end, is three to four times what a tree of strong buffers gives

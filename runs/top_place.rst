@@ -121,7 +121,7 @@ cf0c951) worked on the port paths.
   pins furthest east, gave -70.4 ps after repair (top-T4), at the event
   output registers' load enables from ``evt_ready``.
 
-Run top-R13 (commit of this record's table row) took top-T4's pins and port
+Run top-R13 (commit 45ccb2e) took top-T4's pins and port
 registers, and left the second stage of every synchronizer out of the scan
 chains (chain 8 now 6,854 flops, chain 10 76). After setup repair it placed
 at **-37.3 ps** (TNS -42 ps, hold -12.8 ps), within the -45 ps goal, on 34,649

@@ -71,7 +71,14 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HRT_BLOCK_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# Routed setup at sign-off read 42 ps below the flow's final report and 95 ps below
+# zero with no margin here, and 149 pins broke the slew limit (run bank-S2). Repair
+# after the tree and after global routing keeps these margins.
+export SETUP_SLACK_MARGIN = 60
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(HRT_BLOCK_DIR)/route.tcl
+# FINISH
+

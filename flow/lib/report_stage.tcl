@@ -4,9 +4,9 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set stage $::env(HRT_STAGE)
 set databases {synth 1_synth.odb floorplan 2_floorplan.odb place 3_place.odb
-  cts 4_cts.odb route 5_route.odb final 6_final.odb}
+  cts 4_cts.odb route 5_route.odb eco 5_route.odb final 6_final.odb}
 read_db $::env(RESULTS_DIR)/[dict get $databases $stage]
-if {$stage in {cts route final}} {
+if {$stage in {cts route eco final}} {
   set ::clock_tree_built 1
 }
 # The project's SDC rather than the copy that ORFS rewrites, so that every stage
