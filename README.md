@@ -11,67 +11,78 @@ supply (VDD_SW) that the board can switch off.
 
 The placed bank (run bank-R12): eight SRAMs in four columns, low words facing
 channel A and high words facing channel B, a routing corridor between the
-middle columns, ports on the south edge. The top's placement (run top-R9) is
-in `doc/images/hrt_top_placed.png`.
+middle columns, ports on the south edge. The top's placement (run top-R13):
+
+![placed top](doc/images/hrt_top_placed.png)
 
 ## Status
 
-The design is **not signed off**. The bank has been routed to GDS and through
-two whole `signoff run`s. The second (bank-S2, commit e16f94e) passes 23
-checks, DRC, LVS, routing and clocks among them, and fails on setup, slew and
-the missing figure record. The top is placed but has no clock tree,
-routing or GDS. Open items, each with its figure, are in `signoff/pending`.
-RTL freeze has not been declared.
+The design is **not signed off**.
 
-Between the two runs the bank's macros came to stand apart within a column
-and each SRAM got its own clock buffer, which cleared the first run's two M4
-spacing faults and four clock-slew misses. A trial ECO after routing crashed
-OpenROAD (signal 11 in its setup repair) and is not in the flow, so setup and
-slew are still open.
+- RTL freeze is declared at commit 682d61a, the last RTL change (the learn
+  buffer's clock-gate enables). From here on an RTL change names, in its
+  commit, the report, review finding or failing test that calls for it.
+- Both levels place within the goal at the slow corner: the bank at +0.6 ps
+  (bank-R12 and bank-R13 share that placement) and the top at -37.3 ps
+  against -45 ps (top-R13, commit 45ccb2e).
+- The bank is routed to GDS and ran a whole `signoff run` (bank-S3, commit
+  1bf0bd8, recorded in `runs/signoff.csv`): 25 checks pass, DRC, LVS,
+  routing, clocks, equivalence, gate-level simulation, crossings, power and
+  IR among them; setup misses by 66.4 ps on 104 endpoints, hold by 9.4 ps at
+  40 inputs, and 6 pins break the slew limit by up to 16.8 ps.
+- The top has scan chains (11 chains, 51,688 flops, shifted in simulation)
+  and a first clock tree, but the tree is far from usable: 0.9 to 1.3 ns of
+  insertion and 421 ps of skew at SS, and 13,603 hold buffers that left
+  -204 ps. Global routing did not clear its overflow, so the top was not
+  routed in detail and has no GDS or sign-off run (`runs/top_clock.rst`).
 
-Closed so far: the bench (12 runs), coverage and mutants pass at both levels
-and in CI; `signoff --early` passes at both levels; the bank places within its
-outline at 54.5% with setup met (+0.6 ps), routes with no violation, and its
-sign-off passes DRC, LVS, routing rules, clocks, equivalence, gate-level
-simulation, crossings, power and IR. Open: the bank's routed setup and slew,
-the top's placement goal and everything after it, the top's scan chains,
-flat timing and scan shift on final netlists, and RTL freeze; each is a row of
-`signoff/pending`.
+Open items, each with its figure, are the rows of `signoff/pending`.
 
-The figures come from commits df46245 to b6be05a, each row naming its own run
-and commit. No figure was measured after ae6eb8c.
+The figures come from commits df46245 to 1bf0bd8; each row names its run and
+commit.
 
 | Target | Measured | Run, commit |
 |---|---|---|
-| One lookup per cycle | 1.000 | bench `workload`, e536f87 |
-| Learns at one per two cycles | 0.674 per cycle | bench `workload`, e536f87 |
-| Lookup latency at most 12 cycles | 10 | bench `workload`, e536f87 |
+| One lookup per cycle | 1.000 | bench `workload`, 682d61a |
+| Learns at one per two cycles | 0.674 per cycle | bench `workload`, 682d61a |
+| Lookup latency at most 12 cycles | 10 | bench `workload`, 682d61a |
 | Bench, coverage, mutants (both levels) | pass; mutants 29/30 and 19/20 (top), 27/30 and 19/20 (bank) | CI run on a fresh clone, b6be05a |
 | Bank cells (estimate 24,000) | 26,363 logic cells placed, 32,252 with buffers | bank-R12, e16f94e |
-| Bank utilization 54% | 54.5% placed, 55.6% routed | bank-R12, e16f94e |
+| Bank utilization 54% | 54.5% placed, 55.7% routed | bank-R12; bank-R13, 1bf0bd8 |
 | Bank 1.4 times as tall as wide | 145.152 x 203.04 um (1.399) | bank-R12 |
 | Bank placed setup at SS, 909 ps | +0.6 ps, hold +0.6 ps | bank-R12, e16f94e |
 | Bank global route overflow | 0 | bank-R10, fd1a3bd |
-| Bank routed setup at SS (sign-off) | **-94.5 ps**, 430 endpoints; output ports -15.1 ps (bank-S1: -66.0 and -19.7 ps) | bank-S2 on bank-R12, e16f94e |
-| Bank routed hold at FF (sign-off) | +2.1 ps | bank-S2, e16f94e |
-| Bank slew, clock slew | **149 pins over 320 ps at SS (worst 477.7 ps)**; clock slew passes | bank-S2, e16f94e |
-| Bank detailed-route violations | 0 | bank-R12, e16f94e |
-| Bank DRC, LVS, routing rules | pass (DRC: 0 judged, stock markers aside) | bank-S2, e16f94e |
+| Bank routed setup at SS (sign-off) | **-66.4 ps**, 104 endpoints (bank-S2: -94.5 ps, 430) | bank-S3 on bank-R13, 1bf0bd8 |
+| Bank routed hold at FF (sign-off) | **-9.4 ps** at 40 `op_data` inputs | bank-S3, 1bf0bd8 |
+| Bank slew, clock slew | **6 pins over 320 ps at SS (worst 336.8 ps)**; clock slew passes | bank-S3, 1bf0bd8 |
+| Bank DRC, LVS, routing rules, detailed-route violations | pass; 0 | bank-S3, 1bf0bd8 |
 | Bank static IR, share 0.6% | 0.508% at 63.7 mW | bank-S2, e16f94e |
-| SLVT at most 35% | bank 2.7% (routed), top 2.2% (placed) | bank-R12; top-R9 |
-| Top placed setup at SS | **-94.6 ps** (TNS -504 ps), goal -45 ps | top-R9, e7106d1 |
-| Top cells (estimate 16,000) | 20,105 logic cells synthesized | top-R9 |
-| Top strip six times as long as tall, channels at most 10 um | 1,459.4 x 240.3 um (6.07), 8 um | top-R9 |
-| `pwr_clamp` bound 0.9 ns (DR-9) | met by 1.2 ps at placement | top-R9 |
+| SLVT at most 35% | bank 4.4% (routed), top 0.6% (placed) | bank-R13; top-R13 |
+| Top placed setup at SS, goal -45 ps | -37.3 ps (TNS -42 ps), hold -12.8 ps | top-R13, 45ccb2e |
+| Top spine segments and ports, placed | spine -4.7 ps (F1 to bank 7) to +454.1 ps; events +0.8 and +5.4 ps | top-R13 |
+| `pwr_clamp` bound 0.9 ns (DR-9) | met by 93.8 ps at placement | top-R13 |
+| Top cells (estimate 16,000) | 20,103 logic cells, 34,649 placed | top-R13 |
+| Top strip six times as long as tall, channels at most 10 um | 1,459.4 x 240.3 um (6.07), 8 um; pins, layers and domain checks pass | `top-check-floorplan` on top-R13 |
+| Top clock tree | **0.9 to 1.3 ns insertion, 421 ps skew (clk_core)**; clk_reg 75 ps | top-R13, 45ccb2e |
 | No unclamped switched-to-VDD net | 343 of 343 nets clamped (synthesized netlist) | `check_unclamped`, df46245 |
 | Four-state run with the switched domain unknown | pass on RTL and synthesized netlist | `check_switched_x`, df46245 |
-| Scan shift through every chain | bank: 4 chains, 5,495 flops, pass; top not stitched | `check-scan-shift`, 0a55603 |
-| Flat timing across both levels | **-331.9 ps** setup (placed databases, estimated parasitics) | `check-flat-timing`, b005870 |
-| `signoff --early` | pass in CI on both levels | CI run, e7106d1 |
+| Scan shift through every chain | top: 11 chains, 51,688 flops, pass (placed); bank: 4 chains, 5,495 flops, pass | `check-scan-shift-top` on top-R13; `check-scan-shift`, 0a55603 |
+| Flat timing across both levels | **-232.1 ps** setup into `u_bank_7` (placed databases, estimated parasitics); scan shift +81.4 ps; hold +6.8 ps | `check-flat-timing`, 3fa1958 |
+| `signoff --early` | pass in CI on both levels | CI run, b6be05a |
 | Top DRC, LVS, IR, routed timing in all modes | not run | |
 
 Weaknesses we know of:
 
+- The top's clock tree: each of the 22 gated clock nets is built as its own
+  tree from a clock gate that stays in place, and the latency and skew that
+  result are three to four times what this strip should need. Until that is
+  mended the top cannot be routed.
+- The event ports meet at placement by less than 6 ps; a registered
+  `evt_ready` in front of the event output stage would give them room, which
+  is an RTL change.
+- The bank's hold misses at `op_data` inputs count from the mean clock arrival
+  that sign-off computes; a repair session that computes it itself reads
+  them as passing.
 - Mutants still survive: in the bank's learn queue full check, the sweep's
   done flag, the arbiter's read capture during a write and the aging write
   of an entry whose count is already zero; at the top, the sweep's done flag
@@ -80,8 +91,6 @@ Weaknesses we know of:
   sign-off command's mutant, so it is still open. For the queue, sweep and
   aging-write survivors we found no port behaviour that differs under the
   top's credit and idle rules.
-- The top's port units are spread along the spine band, up to 650 um from
-  their pins; fencing them into the west block stalled detailed placement.
 - Timing through the SRAMs rests on the kit's typical-only view with a 10%
   derate, and power and IR on 2.5 mW a macro: these figures are estimates.
 
@@ -102,8 +111,9 @@ model`) and Sphinx (for `make docs`).
     make bank-place     hrt_bank through placement (bank-final to GDS)
     make top-place      hrt_top through placement
     make checks         the project's own checks (they need both final databases)
-    make signoff        both levels to GDS and sign-off (the top's clock tree and
-                        routing steps are not set up yet, so it stops there)
+    make signoff        both levels to GDS, sign-off of each, then the project's
+                        checks on the final databases (the top stops in
+                        routing today)
 
 The test command, which `.ci/run` calls, is `make ci`. A clean clone with an
 empty HOME passed it in about 18 minutes (commits e7106d1 and b6be05a).
