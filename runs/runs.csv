@@ -29,3 +29,4 @@ bank-S3,hrt_bank,2026-12-23,see bank_route.rst,signoff,-66.4,-3064,-9.4,0,0,3517
 bank-E1,hrt_bank,2026-12-23,none,eco,-1033.7,-133339,6.3,,0,35300,4872,trial ECO after routing of bank-R13 against bank-S3's extraction: repair reached +15.8 ps with no slew pin; new cells padded by a site routed with 0 violations; sign-off of the result (bank-S4 stopped before its end) read -1033.7 ps at SS and 51 slew pins up to 2.25 ns; the ECO script was taken out of the flow and the bank's routing restored
 top-R13,hrt_top,2026-12-23,45ccb2e,place,-37.3,-42,-12.8,,,34649,5955,on bank-R12's views; port registers of pwr_drained and the learn port at their pins; event pins furthest east; synchronizers out of the chains; events +0.8 ps; F1 to bank 7 -4.7 ps
 top-R13,hrt_top,2026-12-23,45ccb2e,cts,-1234.8,-279197,-231.1,,,50106,7427,clock tree: 0.9 to 1.3 ns insertion and 421 ps skew at SS; 13,603 hold buffers; global routing ran over 30 minutes of extra iterations against overflow and was stopped; no detailed routing (runs/top_clock.rst)
+top-T5,hrt_top,2026-12-23,none,cts,,,,,,,,trial tree on top-R13's placement with clock gates free (switched one fixed) and -balance_levels: latency 991 to 1381 ps and skew 389 ps at SS; 26 delay buffers (about 630 ps) at the register tree's root balance it against the banks' insertion

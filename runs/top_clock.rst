@@ -47,8 +47,18 @@ at ``evt_ready``. Global routing then spent 55 minutes in extra iterations
 against overflow, reached the 25th of 30 and was stopped; detailed routing
 was not started.
 
-The insertion of 1.3 ns over a 1.46 mm strip, from a clock pin 340 um from
-its west end, is three to four times what a tree of strong buffers gives
-on M5 here. Not yet examined: the tree's levels and buffer places, and
-whether the 22 gated nets, each built as its own H-tree from a fixed clock
-gate, account for the depth and the skew.
+Where the insertion comes from
+------------------------------
+
+A trial tree on top-R13's placement (top-T5: clock gates free to move except
+the switched one, ``-balance_levels``) read the same: 991 to 1,381 ps of
+latency and 389 ps of skew at SS. Its clock path to the latest register
+(``u_regs/u_core_side/access_wdata[20]``) runs through 26 ``delaybuf_*``
+buffers in a row at the root of the register tree, about 630 ps of delay,
+before the tree itself begins at 738 ps. The builder adds them when it
+balances the register tree against the banks' tree, to whose pins it adds
+the banks' own insertion delay from their timing views. So the depth is set
+by the banks' insertion and the skew by the gated branches, not by the
+strip's length. Not yet tried: giving the banks' pins their insertion by
+hand (an early tap for the banks' tree, the rest without delay buffers), or
+a views' insertion that the top's tree can meet without delay chains.

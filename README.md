@@ -73,10 +73,10 @@ commit.
 
 Weaknesses we know of:
 
-- The top's clock tree: each of the 22 gated clock nets is built as its own
-  tree from a clock gate that stays in place, and the latency and skew that
-  result are three to four times what this strip should need. Until that is
-  mended the top cannot be routed.
+- The top's clock tree: the tree builder puts about 630 ps of delay buffers
+  at the root of the register tree to match the banks' own insertion delay,
+  and the gated branches spread by about 400 ps (`runs/top_clock.rst`).
+  Until that is mended the top cannot be routed.
 - The event ports meet at placement by less than 6 ps; a registered
   `evt_ready` in front of the event output stage would give them room, which
   is an RTL change.
