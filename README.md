@@ -38,7 +38,7 @@ The design is **not signed off**.
 
 Open items, each with its figure, are the rows of `signoff/pending`.
 
-The figures come from commits df46245 to 1bf0bd8; each row names its run and
+The figures come from commits df46245 to b76718e; each row names its run and
 commit.
 
 | Target | Measured | Run, commit |
@@ -46,7 +46,7 @@ commit.
 | One lookup per cycle | 1.000 | bench `workload`, 682d61a |
 | Learns at one per two cycles | 0.674 per cycle | bench `workload`, 682d61a |
 | Lookup latency at most 12 cycles | 10 | bench `workload`, 682d61a |
-| Bench, coverage, mutants (both levels) | pass; mutants 29/30 and 19/20 (top), 27/30 and 19/20 (bank) | CI run on a fresh clone, b6be05a |
+| Bench, coverage, mutants (both levels) | pass; mutants 29/30 and 19/20 (top), 27/30 and 19/20 (bank) | CI run on a fresh clone, b76718e |
 | Bank cells (estimate 24,000) | 26,363 logic cells placed, 32,252 with buffers | bank-R12, e16f94e |
 | Bank utilization 54% | 54.5% placed, 55.7% routed | bank-R12; bank-R13, 1bf0bd8 |
 | Bank 1.4 times as tall as wide | 145.152 x 203.04 um (1.399) | bank-R12 |
@@ -68,7 +68,7 @@ commit.
 | Four-state run with the switched domain unknown | pass on RTL and synthesized netlist | `check_switched_x`, df46245 |
 | Scan shift through every chain | top: 11 chains, 51,688 flops, pass (placed); bank: 4 chains, 5,495 flops, pass | `check-scan-shift-top` on top-R13; `check-scan-shift`, 0a55603 |
 | Flat timing across both levels | **-232.1 ps** setup into `u_bank_7` (placed databases, estimated parasitics); scan shift +81.4 ps; hold +6.8 ps | `check-flat-timing`, 3fa1958 |
-| `signoff --early` | pass in CI on both levels | CI run, b6be05a |
+| `signoff --early` | pass in CI on both levels | CI run, b76718e |
 | Top DRC, LVS, IR, routed timing in all modes | not run | |
 
 Weaknesses we know of:
@@ -116,7 +116,9 @@ model`) and Sphinx (for `make docs`).
                         routing today)
 
 The test command, which `.ci/run` calls, is `make ci`. A clean clone with an
-empty HOME passed it in about 18 minutes (commits e7106d1 and b6be05a).
+empty HOME passed it in 21 min 44 s at commit b76718e (18 minutes at
+e7106d1 and b6be05a; the 20-minute aim is missed by the top's mutants and
+the longer top synthesis).
 
 ## Documents
 
