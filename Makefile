@@ -27,8 +27,16 @@ help:
 # the floorplan check and its planted faults, and the early sign-off of each level.
 # The top's early run needs the bank's views, taken from its placement here so
 # that CI does not route the bank.
+# The sign-off runs of the bench and mutants need no layout, so they run as a make
+# of their own beside the flow, whose steps stay in order: one after the other
+# they took 21 min 44 s on a fresh clone (b76718e). Their log is printed at the end.
 ci:
-	$(MAKE) ci-function ci-flow ci-early docs bank_abstract_from=place
+	mkdir -p build/ci
+	{ $(MAKE) ci-function > build/ci/function.log 2>&1; echo $$? > build/ci/function.status; } & \
+	$(MAKE) ci-flow ci-early docs bank_abstract_from=place; flow=$$?; wait; \
+	cat build/ci/function.log; \
+	echo "ci: flow steps exit $$flow, function steps exit $$(cat build/ci/function.status)"; \
+	test $$flow = 0 && test "$$(cat build/ci/function.status)" = 0
 	@echo "ci: all steps passed"
 
 ci-function:
