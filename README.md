@@ -36,17 +36,26 @@ The design is **not signed off**.
   -204 ps. Global routing did not clear its overflow, so the top was not
   routed in detail and has no GDS or sign-off run (`runs/top_clock.rst`).
 
-Open items, each with its figure, are the rows of `signoff/pending`.
+Closed: the bench, coverage and mutants at both levels (in CI); the early
+sign-off of both levels; the placement goal at both levels; the bank's DRC,
+LVS, routing rules, clocks, equivalence, gate-level simulation, crossings,
+power and IR (bank-S3); the top's floorplan check and the scan shift through
+every chain of the placed top and of the bank; RTL freeze.
 
-The figures come from commits df46245 to b76718e; each row names its run and
-commit.
+Open: the bank's setup, hold and slew; the top's clock tree, routing, GDS and
+whole sign-off in `all_on`, `upper_off` and `scan_shift`; flat timing, the
+clamp check and the four-state runs on final netlists; six mutant survivors.
+Each is a row of `signoff/pending` with its figure.
+
+The figures come from commits df46245 to 50eecd0; each row names its run and
+commit. Later commits change only this README.
 
 | Target | Measured | Run, commit |
 |---|---|---|
 | One lookup per cycle | 1.000 | bench `workload`, 682d61a |
 | Learns at one per two cycles | 0.674 per cycle | bench `workload`, 682d61a |
 | Lookup latency at most 12 cycles | 10 | bench `workload`, 682d61a |
-| Bench, coverage, mutants (both levels) | pass; mutants 29/30 and 19/20 (top), 27/30 and 19/20 (bank) | CI run on a fresh clone, b76718e |
+| Bench, coverage, mutants (both levels) | pass; mutants 29/30 and 19/20 (top), 27/30 and 19/20 (bank) | CI run on a fresh clone, 50eecd0 |
 | Bank cells (estimate 24,000) | 26,363 logic cells placed, 32,252 with buffers | bank-R12, e16f94e |
 | Bank utilization 54% | 54.5% placed, 55.7% routed | bank-R12; bank-R13, 1bf0bd8 |
 | Bank 1.4 times as tall as wide | 145.152 x 203.04 um (1.399) | bank-R12 |
@@ -56,7 +65,7 @@ commit.
 | Bank routed hold at FF (sign-off) | **-9.4 ps** at 40 `op_data` inputs | bank-S3, 1bf0bd8 |
 | Bank slew, clock slew | **6 pins over 320 ps at SS (worst 336.8 ps)**; clock slew passes | bank-S3, 1bf0bd8 |
 | Bank DRC, LVS, routing rules, detailed-route violations | pass; 0 | bank-S3, 1bf0bd8 |
-| Bank static IR, share 0.6% | 0.508% at 63.7 mW | bank-S2, e16f94e |
+| Bank static IR, share 0.6% | 0.508% at 63.7 mW | bank-S3, 1bf0bd8 |
 | SLVT at most 35% | bank 4.4% (routed), top 0.6% (placed) | bank-R13; top-R13 |
 | Top placed setup at SS, goal -45 ps | -37.3 ps (TNS -42 ps), hold -12.8 ps | top-R13, 45ccb2e |
 | Top spine segments and ports, placed | spine -4.7 ps (F1 to bank 7) to +454.1 ps; events +0.8 and +5.4 ps | top-R13 |
@@ -68,7 +77,7 @@ commit.
 | Four-state run with the switched domain unknown | pass on RTL and synthesized netlist | `check_switched_x`, df46245 |
 | Scan shift through every chain | top: 11 chains, 51,688 flops, pass (placed); bank: 4 chains, 5,495 flops, pass | `check-scan-shift-top` on top-R13; `check-scan-shift`, 0a55603 |
 | Flat timing across both levels | **-232.1 ps** setup into `u_bank_7` (placed databases, estimated parasitics); scan shift +81.4 ps; hold +6.8 ps | `check-flat-timing`, 3fa1958 |
-| `signoff --early` | pass in CI on both levels | CI run, b76718e |
+| `signoff --early` | pass in CI on both levels | CI run, 50eecd0 |
 | Top DRC, LVS, IR, routed timing in all modes | not run | |
 
 Weaknesses we know of:
@@ -116,9 +125,9 @@ model`) and Sphinx (for `make docs`).
                         routing today)
 
 The test command, which `.ci/run` calls, is `make ci`. A clean clone with an
-empty HOME passed it in 21 min 44 s at commit b76718e (18 minutes at
-e7106d1 and b6be05a; the 20-minute aim is missed by the top's mutants and
-the longer top synthesis).
+empty HOME passed it in 11 min 45 s at commit 50eecd0, where the bench and
+mutant sign-off runs beside the flow (21 min 44 s one after the other at
+b76718e; the aim is 20 minutes).
 
 ## Documents
 
