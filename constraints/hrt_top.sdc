@@ -127,13 +127,16 @@ if {$top_mode eq "scan_shift"} {
   set asynchronous_inputs [get_ports pwr_clamp]
 } else {
   # The pins count from the clock edge, so that check_setup sees them constrained.
-  set_input_delay {*}$core_clock -max 0 [get_ports {rst_core_n pwr_sw_rst_n}]
-  set_input_delay {*}$core_clock -min 0 [get_ports {rst_core_n pwr_sw_rst_n}]
-  set_input_delay {*}$reg_clock -max 0 [get_ports rst_reg_n]
-  set_input_delay {*}$reg_clock -min 0 [get_ports rst_reg_n]
+  # They name no reference pin: the bound below ignores clock latency, but not a
+  # reference pin's arrival, which after the tree put 1.2 ns of latency into the
+  # pin-to-flop wire (top-R13: -1,234.8 ps at pwr_clamp).
+  set_input_delay -clock clk_core -max 0 [get_ports {rst_core_n pwr_sw_rst_n}]
+  set_input_delay -clock clk_core -min 0 [get_ports {rst_core_n pwr_sw_rst_n}]
+  set_input_delay -clock clk_reg -max 0 [get_ports rst_reg_n]
+  set_input_delay -clock clk_reg -min 0 [get_ports rst_reg_n]
 }
-set_input_delay {*}$core_clock -max 0 [get_ports pwr_clamp]
-set_input_delay {*}$core_clock -min 0 [get_ports pwr_clamp]
+set_input_delay -clock clk_core -max 0 [get_ports pwr_clamp]
+set_input_delay -clock clk_core -min 0 [get_ports pwr_clamp]
 set_max_delay 900 -ignore_clock_latency -from $asynchronous_inputs
 set_false_path -hold -from $asynchronous_inputs
 

@@ -12,6 +12,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 # the mean clock arrival at the registers. Timing is repaired only then.
 set ::clock_tree_built 1
 read_sdc $::top_sdc
+
+# CLOCK BALANCE
+# The groups of clk_core are brought to the latest group's median (balance.tcl),
+# and the SDC is read again so that the port budgets count from the new mean.
+source $::env(HRT_BLOCK_DIR)/balance.tcl
+top_balance_clock clk_core
+read_sdc $::top_sdc
 # The tree moves each bank's clock pin ahead by the bank's insertion delay at the
 # slow corner, which leaves the bank's outputs early at the fast corner: about 4,800
 # return registers missed hold by up to 101 ps, past the resizer's default share of

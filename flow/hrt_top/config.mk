@@ -65,7 +65,7 @@ export MACRO_PLACE_HALO = 4.0 2.16
 # The cells fill a few percent of the strip outside the banks, where inflating
 # them for routability only makes the global placer diverge. At a density of 0.40
 # the port units spread 400 um along the spine band, away from their pins (run top-R9).
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
@@ -83,7 +83,11 @@ export POST_DETAIL_PLACE_TCL = $(HRT_BLOCK_DIR)/voltage_area.tcl
 # Legalization after the tree and in routing keeps the placement's search range.
 export HRT_DETAIL_PLACEMENT_ARGS := $(DETAIL_PLACEMENT_ARGS)
 export PRE_CTS_TCL = $(HRT_BLOCK_DIR)/tree.tcl
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
+# Strong buffers from the root down: with BUFx12f to BUFx4 the register tree over
+# the strip ran 10 levels and about 500 ps (trial tree top-C1); with BUFx16f first,
+# latency fell by about 50 ps (top-C2).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx16f_ASAP7_75t_R \
+	-buf_list {BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HRT_BLOCK_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 10

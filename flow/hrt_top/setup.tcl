@@ -8,14 +8,14 @@ set ::top_bank_master hrt_bank
 set ::top_edge_margin 1.08           ;# four rows between die and core
 set ::top_west_width 240.0           ;# ingress, dispatch, result path, event queue, registers
 set ::top_channel_width 8.0          ;# plain channel between banks
-set ::top_spine_height 35.1          ;# 130 rows under the banks
+set ::top_spine_height 45.9          ;# 170 rows under the banks
 set ::top_switched_banks {4 5 6 7}
 set ::top_sdc $::env(HRT_ROOT)/constraints/hrt_top.sdc
 
 # CLAMP AREA
 # Clamps and the clamp synchronizer sit in the spine band just west of the domain boundary.
 set ::top_clamp_area_width 24.0
-set ::top_clamp_patterns {u_clamp/* u_clamp_*/* */u_clamp_sync/*}
+set ::top_clamp_patterns {u_clamp/* u_clamp_*/* */u_clamp_sync/* u_sw_clock_gate/*}
 
 # SCAN
 # The top's own flops form one chain for each rail and clock, on scan_in and scan_out
@@ -30,7 +30,7 @@ set ::top_supply_layer M7
 set ::top_strap_width 0.544
 set ::top_m5_pitch 10.8
 set ::top_m6_pitch_spine 21.6
-set ::top_m6_pitch_dense 5.4
+set ::top_m6_pitch_dense 10.8
 set ::top_m7_pitch 10.8
 
 

@@ -15,7 +15,7 @@ top_inputs.synth += $(top_bank_views)
 top_inputs.floorplan += $(addprefix $(top_dir)/,outline.tcl pins.tcl voltage_area.tcl) \
 	$(HRT_ROOT)/constraints/hrt_top.sdc $(top_bank_views)
 top_inputs.place += $(addprefix $(top_dir)/,setup.tcl voltage_area.tcl ports.tcl) $(HRT_ROOT)/constraints/hrt_top.sdc
-top_inputs.cts += $(addprefix $(top_dir)/,setup.tcl voltage_area.tcl)
+top_inputs.cts += $(addprefix $(top_dir)/,setup.tcl voltage_area.tcl) $(HRT_ROOT)/constraints/hrt_top.sdc
 
 # The bank's views are built first, unless HRT_BANK_VIEWS names others.
 ifeq ($(HRT_BANK_VIEWS),$(bank_results))
