@@ -30,3 +30,14 @@ bank-E1,hrt_bank,2026-12-23,none,eco,-1033.7,-133339,6.3,,0,35300,4872,trial ECO
 top-R13,hrt_top,2026-12-23,45ccb2e,place,-37.3,-42,-12.8,,,34649,5955,on bank-R12's views; port registers of pwr_drained and the learn port at their pins; event pins furthest east; synchronizers out of the chains; events +0.8 ps; F1 to bank 7 -4.7 ps
 top-R13,hrt_top,2026-12-23,45ccb2e,cts,-1234.8,-279197,-231.1,,,50106,7427,clock tree: 0.9 to 1.3 ns insertion and 421 ps skew at SS; 13,603 hold buffers; global routing ran over 30 minutes of extra iterations against overflow and was stopped; no detailed routing (runs/top_clock.rst)
 top-T5,hrt_top,2026-12-23,none,cts,,,,,,,,trial tree on top-R13's placement with clock gates free (switched one fixed) and -balance_levels: latency 991 to 1381 ps and skew 389 ps at SS; 26 delay buffers (about 630 ps) at the register tree's root balance it against the banks' insertion
+top-G13,hrt_top,2026-12-23,none,place,,,,56455,,,,global routing of top-R13's placement in a probe (three congestion iterations): overflow 56455 (M6 34010; M2 and M4 about 11000 each) under bank 2 where the port units crowd the 35.1 um spine band
+top-C1,hrt_top,2026-12-23,none,cts,,,,,,,,trial tree on top-R13's placement with the switched clock gate beside the domain boundary: 896 to 1294 ps latency and 398 ps skew at SS (M5 clock wires)
+top-C2,hrt_top,2026-12-23,none,cts,,,,,,,,trial as top-C1 with BUFx16f root and tree buffers: 851 to 1206 ps; ungated registers median 1005 ps against 1139 to 1202 ps behind gates; the balancing step then brought every group to within 15 ps of 1202 ps
+top-C3,hrt_top,2026-12-23,none,cts,,,,,,,,trial tree with -no_insertion_delay: banks 4 to 7 at 1190 to 1374 ps (clock pin plus insertion) against 730 to 990 ps for the registers; stopped
+top-P2,hrt_top,2026-12-23,none,place,,,,59587,,,,trial placement with the 35.1 um band at density 0.45 and M6 straps 10.8 um apart: global routing probe overflow 59587; the band's height is what counts
+top-R14,hrt_top,2026-12-23,0353513,place,-6.5,-7,-10.9,686,,32877,5553,spine band 45.9 um; M6 straps over the banks 10.8 um apart; density 0.50; switched clock gate in the clamp area; global routing probe (three iterations) overflow 686
+top-R14,hrt_top,2026-12-23,0353513,cts,-890.9,,-133.8,928,,56475,7649,tree with BUFx16f and the balancing step (groups within 1201 to 1245 ps at SS); 21686 hold buffers; slack read with one corner a session and M5 clock wires: setup at the switched gate's enable; hold at 734 scan inputs between clock groups; global routing probe (three iterations) overflow 928 under bank 2
+bank-S5,hrt_bank,2026-12-23,0353513,signoff,-66.4,-3064,-9.4,0,0,35171,4855,whole signoff run of the unchanged bank-R13 in build/signoff/hrt_bank for the top's levels check: 26 pass; slack and electrical open as in bank-S3
+top-G14,hrt_top,2026-12-23,none,route,,,,0,,,,global routing probe on top-R14's tree with no layer share kept back: overflow cleared in three congestion iterations (2 min 17 s); with a tenth kept back the flow's own global routing of top-R14 (first try) ran 30 iterations and restarted without non-default rules and was stopped
+top-R14,hrt_top,2026-12-23,0353513,route,,,,0,,,,second try with no layer share kept back: global routing without overflow in 2 min 30 s; the repair after it then fixed 675 slew violations and ran setup repair on 2112 endpoints (worst the switched gate's enable at -837.6 ps) and hold repair at about 4 s a pass with 3240 endpoints (worst -130.7 ps); stopped after 40 minutes
+top-R14,hrt_top,2026-12-23,0353513,route,,,,0,84343,,,third try without the repair after global routing: detailed routing's first pass took 36 min and 24 GB and left 84343 violations (M2 and M4 shorts and end-of-line keep-outs) with 1.86 m of wire; the second pass ran as slowly (67577 at half way) and the run was stopped; no GDS

@@ -62,3 +62,69 @@ by the banks' insertion and the skew by the gated branches, not by the
 strip's length. Not yet tried: giving the banks' pins their insertion by
 hand (an early tap for the banks' tree, the rest without delay buffers), or
 a views' insertion that the top's tree can meet without delay chains.
+
+Trial trees on top-R13's placement
+----------------------------------
+
+Three trees were built on a copy of top-R13's placement, each read after the
+tree with M5 clock wires at SS, arrivals from the timer by sink group
+(``flow/hrt_top/balance.tcl`` reports them):
+
+- top-C1: the switched half's clock gate moved beside the domain boundary,
+  otherwise the stock settings: 896 to 1,294 ps, 398 ps of skew.
+- top-C2: as C1 with BUFx16f as root and first tree buffer: 851 to 1,206 ps.
+  By group the cause is plain: the 2,998 ungated registers of clk_core had a
+  median of 1,005 ps, every group behind a clock gate 1,139 to 1,202 ps, and
+  the banks (clock pin plus the mean of the view's two insertion paths,
+  282 ps) 1,041 to 1,111 ps. The builder's balancing counts the gates and
+  the banks differently from the timer.
+- top-C3: ``-no_insertion_delay``: the banks behind the switched gate came
+  to 1,190 to 1,374 ps and the rest 730 to 990 ps. Stopped.
+
+A balancing step after the tree (``balance.tcl``) then adds a chain of
+buffers at each early group's own point (the gate's clock pin, the bank's
+clock pin, or the input of the builder's register-tree root) and, in a
+second pass, in front of each early leaf buffer. On top-C2 it brought every
+group's median to within 15 ps of 1,202 ps. With BUFx4 chains the fast
+corner was left 200 ps apart (top-R14, first tree), since the builder's own
+chains are BUFx16f, which speed up less from SS to FF; the step now uses
+BUFx16f.
+
+Run top-R14
+-----------
+
+Commit 0353513: spine band 45.9 um, M6 straps over the banks 10.8 um apart,
+the switched clock gate in the clamp area, the tree above and the balancing
+step. Placement met -6.5 ps at SS (TNS -7 ps, hold -10.9 ps, 32,877 cells).
+
+After the tree, before balancing, the groups' medians lay between 1,071 and
+1,232 ps; after it between 1,201 and 1,245 ps (63 plus 34 buffers in the
+first try, 67 plus 38 in the second). Repair after the tree added 21,686
+hold buffers (56,475 cells, 7,649 um2). Read afterwards in sessions with one
+corner each (M5 clock wires, placement parasitics):
+
+- hold at FF: -133.8 ps, 734 endpoints, all of them scan inputs whose chain
+  runs from one clock group into another (``u_dispatch/head_op_data[151]``
+  from ``u_learn_input/newest_q[190]``: launched at 552 ps behind its gate,
+  captured at 796 ps on the ungated tree);
+- setup at SS: -890.9 ps at the switched clock gate's enable, -380 to
+  -427 ps at the learn buffer's three gates, about -200 ps at 240
+  ``oldest_q`` registers of the learn buffer, 1,065 endpoints in all.
+
+Two causes remain, both in the structure rather than the balance:
+
+- A clock gate's clock pin is early by the depth of the tree below it. The
+  switched gate's pin sees the clock at 244 ps, while the registers that
+  make its enable see it at about 1,230 ps; below the gate come the gate's
+  own 109 ps (an ICGx1 driving 300 um of wire), seven wire repeaters, a
+  four-level tree and the banks' 279 ps. The learn gates lose less, through
+  a longer enable path (the power controller's mode through dispatch).
+- Launch and capture share only the first 60 to 110 ps of the tree. The
+  sign-off derates of 5% early and late then take about 110 ps at SS from
+  every path between two groups (2 x 5% of 1.1 ns), which the placement,
+  with ideal clocks, did not see.
+
+Not yet tried: clocking the enable registers of each gate from the gate's
+own clock net through a short delay chain (useful skew, so that the enable
+is launched before the gate's clock), a stronger gate cell for the switched
+half, and sharing more of the tree between groups.

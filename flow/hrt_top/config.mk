@@ -95,6 +95,10 @@ export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(HRT_BLOCK_DIR)/route.tcl
+# No repair after global routing. On top-R14 it fixed slew in 10 minutes and setup
+# in 10 more, then repaired hold at about 4 s a pass with 3,240 endpoints to go;
+# it was stopped after 40 minutes. Timing is repaired after the tree.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISH
 # The banks' layouts are merged into the top's GDS.

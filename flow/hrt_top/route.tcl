@@ -5,6 +5,9 @@ set ::env(DETAIL_PLACEMENT_ARGS) $::env(HRT_DETAIL_PLACEMENT_ARGS)
 top_wrap_detailed_placement
 
 # LAYER RESERVE
-# A tenth of each layer is kept back in global routing, in place of the platform's
-# quarter, as in the bank: the spine band's wires need most of M2 to M7.
-set_global_routing_layer_adjustment M2-M7 0.10
+# No share of a layer is kept back in global routing. With a tenth kept back, as
+# in the bank, top-R14's global routing still overflowed under bank 2 after 30
+# congestion iterations (where bank 0 to 3's return buses meet); with none kept
+# back, a probe on the same database cleared every overflow in three iterations
+# (top-G14). Over the whole strip the router used 9% of M2 to M7.
+set_global_routing_layer_adjustment M2-M7 0.0

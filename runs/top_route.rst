@@ -1,0 +1,59 @@
+Top routing
+===========
+
+Global routing
+--------------
+
+Only M2, M4 and M6 run east-west, and over the banks (which block M1 to M5)
+only M6. Probes of global routing with three congestion iterations, on the
+placed database unless named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Spine band, M6 straps over banks, density
+     - Overflow
+   * - top-G13 (top-R13's placement)
+     - 35.1 um, 5.4 um, 0.55
+     - 56,455 (M6 34,010; M2 11,293; M4 10,979)
+   * - top-P2 (trial)
+     - 35.1 um, 10.8 um, 0.45
+     - 59,587
+   * - top-R14
+     - 45.9 um, 10.8 um, 0.50
+     - 686
+   * - top-R14 after the tree (21,686 hold buffers)
+     - as above
+     - 928
+   * - top-G14, the same with no layer share kept back
+     - as above
+     - 0 after three iterations
+
+In every probe the overflow lay under bank 2 (x 550 to 650 um), in and just
+above the spine band, on the nets of ``u_seg_lo``, ``u_result`` and
+``u_evq``: the return buses of banks 0 to 3 meet there. So the band's height
+is what counts; the straps and the density helped little.
+
+The flow's own global routing of top-R14 with a tenth of each layer kept back
+ran 30 congestion iterations, restarted without the clock nets' non-default
+rules, and was stopped. With nothing kept back (``route.tcl``) it finished
+without overflow in 2 min 30 s.
+
+The repair after global routing (ORFS's default) fixed 675 slew violations,
+then ran setup repair on 2,112 endpoints (worst -837.6 ps, the switched clock
+gate's enable; see ``top_clock.rst``) and hold repair at about 4 s a pass with
+3,240 endpoints left. It was stopped after 40 minutes and is now skipped
+(``SKIP_INCREMENTAL_REPAIR``).
+
+Detailed routing
+----------------
+
+Detailed routing of top-R14 started at 08:00 on 8 threads. Its first pass
+took 36 minutes and 24 GB and left 84,343 violations, most of them on M2 and
+M4 (shorts 16,702 and 7,198, end-of-line keep-outs 13,836 and 9,089), with
+1.86 m of wire. The second pass ran at about the same speed. The router
+had no spare track where global routing had used every one, so the next
+placement needs room in the band rather than a router without reserve:
+a lower density in the band, and the return buses of banks 0 to 3 merged
+bank by bank on their way west rather than at one place under bank 2.
