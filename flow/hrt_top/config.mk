@@ -65,6 +65,8 @@ export MACRO_PLACE_HALO = 4.0 2.16
 # The cells fill a few percent of the strip outside the banks, where inflating
 # them for routability only makes the global placer diverge. At a density of 0.40
 # the port units spread 400 um along the spine band, away from their pins (run top-R9).
+# At 0.50 in the 45.9 um band global routing clears (top-R14), but detailed routing
+# does not: the band under bank 2 has no track to spare (runs/top_route.rst).
 export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 export IO_PLACER_H = M4

@@ -8,12 +8,17 @@ set ::top_bank_master hrt_bank
 set ::top_edge_margin 1.08           ;# four rows between die and core
 set ::top_west_width 240.0           ;# ingress, dispatch, result path, event queue, registers
 set ::top_channel_width 8.0          ;# plain channel between banks
+# Only M2, M4 and M6 run east-west, and over the banks only M6. With a band of
+# 35.1 um, top-R13's placement overflowed global routing by 56,455 (M6 34,010,
+# M2 and M4 about 11,000 each) under bank 2, where the port units crowd the band.
 set ::top_spine_height 45.9          ;# 170 rows under the banks
 set ::top_switched_banks {4 5 6 7}
 set ::top_sdc $::env(HRT_ROOT)/constraints/hrt_top.sdc
 
 # CLAMP AREA
 # Clamps and the clamp synchronizer sit in the spine band just west of the domain boundary.
+# So does the switched half's clock gate, a VDD cell that the placer had left about
+# 120 um west of the boundary (top-R13).
 set ::top_clamp_area_width 24.0
 set ::top_clamp_patterns {u_clamp/* u_clamp_*/* */u_clamp_sync/* u_sw_clock_gate/*}
 
@@ -30,6 +35,8 @@ set ::top_supply_layer M7
 set ::top_strap_width 0.544
 set ::top_m5_pitch 10.8
 set ::top_m6_pitch_spine 21.6
+# M6 straps over the banks every 10.8 um: at 5.4 um the pairs took 28% of M6,
+# the only east-west layer there.
 set ::top_m6_pitch_dense 10.8
 set ::top_m7_pitch 10.8
 

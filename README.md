@@ -11,7 +11,8 @@ supply (VDD_SW) that the board can switch off.
 
 The placed bank (run bank-R12): eight SRAMs in four columns, low words facing
 channel A and high words facing channel B, a routing corridor between the
-middle columns, ports on the south edge. The top's placement (run top-R13):
+middle columns, ports on the south edge. The top's placement (run top-R14),
+with the port units in the spine band under banks 0 to 2:
 
 ![placed top](doc/images/hrt_top_placed.png)
 
@@ -23,31 +24,36 @@ The design is **not signed off**.
   buffer's clock-gate enables). From here on an RTL change names, in its
   commit, the report, review finding or failing test that calls for it.
 - Both levels place within the goal at the slow corner: the bank at +0.6 ps
-  (bank-R12 and bank-R13 share that placement) and the top at -37.3 ps
-  against -45 ps (top-R13, commit 45ccb2e).
+  (bank-R12 and bank-R13 share that placement) and the top at -6.5 ps
+  against -45 ps (top-R14, commit 0353513).
 - The bank is routed to GDS and ran a whole `signoff run` (bank-S3, commit
-  1bf0bd8, recorded in `runs/signoff.csv`): 25 checks pass, DRC, LVS,
-  routing, clocks, equivalence, gate-level simulation, crossings, power and
-  IR among them; setup misses by 66.4 ps on 104 endpoints, hold by 9.4 ps at
-  40 inputs, and 6 pins break the slew limit by up to 16.8 ps.
-- The top has scan chains (11 chains, 51,688 flops, shifted in simulation)
-  and a first clock tree, but the tree is far from usable: 0.9 to 1.3 ns of
-  insertion and 421 ps of skew at SS, and 13,603 hold buffers that left
-  -204 ps. Global routing did not clear its overflow, so the top was not
-  routed in detail and has no GDS or sign-off run (`runs/top_clock.rst`).
+  1bf0bd8, recorded in `runs/signoff.csv`; repeated unchanged as bank-S5 at
+  0353513): 26 checks pass, DRC, LVS, routing, clocks, equivalence,
+  gate-level simulation, crossings, power and IR among them; setup misses by
+  66.4 ps on 104 endpoints, hold by 9.4 ps at 40 inputs, and 6 pins break
+  the slew limit by up to 16.8 ps.
+- The top is **not routed**. Its spine band is now 45.9 um tall, and global
+  routing clears its overflow (top-R14). But after its clock tree setup
+  misses by 890.9 ps at the switched half's clock-gate enable and by about
+  200 ps on about 1,000 endpoints at SS, hold by 133.8 ps at 734 scan
+  inputs at FF after 21,686 hold buffers, and the first detailed-routing
+  pass left 84,343 violations; it was stopped. So the top has no GDS and
+  no sign-off run (`runs/top_clock.rst`, `runs/top_route.rst`).
 
 Closed: the bench, coverage and mutants at both levels (in CI); the early
 sign-off of both levels; the placement goal at both levels; the bank's DRC,
 LVS, routing rules, clocks, equivalence, gate-level simulation, crossings,
-power and IR (bank-S3); the top's floorplan check and the scan shift through
-every chain of the placed top and of the bank; RTL freeze.
+power and IR (bank-S3, bank-S5); the top's floorplan check and the scan
+shift through every chain of the placed top (top-R14) and of the bank; RTL
+freeze.
 
-Open: the bank's setup, hold and slew; the top's clock tree, routing, GDS and
-whole sign-off in `all_on`, `upper_off` and `scan_shift`; flat timing, the
-clamp check and the four-state runs on final netlists; six mutant survivors.
-Each is a row of `signoff/pending` with its figure.
+Open: the bank's setup, hold and slew; the top's clock tree (gate enables,
+derates on unshared clock paths), detailed routing, GDS and whole sign-off in
+`all_on`, `upper_off` and `scan_shift`; flat timing, the clamp check and the
+four-state runs on final netlists; six mutant survivors. Each is a row of
+`signoff/pending` with its figure.
 
-The figures come from commits df46245 to 50eecd0; each row names its run and
+The figures come from commits df46245 to 57149d6; each row names its run and
 commit. Later commits change only this README.
 
 | Target | Measured | Run, commit |
@@ -61,31 +67,43 @@ commit. Later commits change only this README.
 | Bank 1.4 times as tall as wide | 145.152 x 203.04 um (1.399) | bank-R12 |
 | Bank placed setup at SS, 909 ps | +0.6 ps, hold +0.6 ps | bank-R12, e16f94e |
 | Bank global route overflow | 0 | bank-R10, fd1a3bd |
-| Bank routed setup at SS (sign-off) | **-66.4 ps**, 104 endpoints (bank-S2: -94.5 ps, 430) | bank-S3 on bank-R13, 1bf0bd8 |
-| Bank routed hold at FF (sign-off) | **-9.4 ps** at 40 `op_data` inputs | bank-S3, 1bf0bd8 |
-| Bank slew, clock slew | **6 pins over 320 ps at SS (worst 336.8 ps)**; clock slew passes | bank-S3, 1bf0bd8 |
-| Bank DRC, LVS, routing rules, detailed-route violations | pass; 0 | bank-S3, 1bf0bd8 |
-| Bank static IR, share 0.6% | 0.508% at 63.7 mW | bank-S3, 1bf0bd8 |
-| SLVT at most 35% | bank 4.4% (routed), top 0.6% (placed) | bank-R13; top-R13 |
-| Top placed setup at SS, goal -45 ps | -37.3 ps (TNS -42 ps), hold -12.8 ps | top-R13, 45ccb2e |
-| Top spine segments and ports, placed | spine -4.7 ps (F1 to bank 7) to +454.1 ps; events +0.8 and +5.4 ps | top-R13 |
-| `pwr_clamp` bound 0.9 ns (DR-9) | met by 93.8 ps at placement | top-R13 |
-| Top cells (estimate 16,000) | 20,103 logic cells, 34,649 placed | top-R13 |
-| Top strip six times as long as tall, channels at most 10 um | 1,459.4 x 240.3 um (6.07), 8 um; pins, layers and domain checks pass | `top-check-floorplan` on top-R13 |
-| Top clock tree | **0.9 to 1.3 ns insertion, 421 ps skew (clk_core)**; clk_reg 75 ps | top-R13, 45ccb2e |
+| Bank routed setup at SS (sign-off) | **-66.4 ps**, 104 endpoints (bank-S2: -94.5 ps, 430) | bank-S3 on bank-R13, 1bf0bd8; bank-S5, 0353513 |
+| Bank routed hold at FF (sign-off) | **-9.4 ps** at 40 `op_data` inputs | bank-S3, 1bf0bd8; bank-S5 |
+| Bank slew, clock slew | **6 pins over 320 ps at SS (worst 336.8 ps)**; clock slew passes | bank-S3, 1bf0bd8; bank-S5 |
+| Bank DRC, LVS, routing rules, detailed-route violations | pass; 0 | bank-S3, 1bf0bd8; bank-S5 |
+| Bank static IR, share 0.6% | 0.508% at 63.7 mW | bank-S3, 1bf0bd8; bank-S5 |
+| SLVT at most 35% | bank 4.4% (routed), top 0.4% (placed) | bank-R13; top-R14 |
+| Top placed setup at SS, goal -45 ps | -6.5 ps (TNS -7 ps), hold -10.9 ps | top-R14, 0353513 |
+| `pwr_clamp` bound 0.9 ns (DR-9) | met by 18.4 ps after the tree (report at the tree stage) | top-R14, 0353513 |
+| Top cells (estimate 16,000) | 20,103 logic cells, 32,877 placed, 56,475 after the tree | top-R14 |
+| Top strip six times as long as tall, channels at most 10 um | 1,459.4 x 251.1 um (5.81), 8 um; pins, layers and domain checks pass | `top-check-floorplan` on top-R14 |
+| Top global route overflow | 0 (no layer share kept back) | top-R14, 57149d6 |
+| Top clock tree | **groups at 1,201 to 1,245 ps at SS after balancing; switched gate's enable -890.9 ps; hold -133.8 ps at 734 scan inputs after 21,686 hold buffers** | top-R14, 0353513 |
+| Top detailed routing | **84,343 violations after the first pass; stopped** | top-R14, 57149d6 |
 | No unclamped switched-to-VDD net | 343 of 343 nets clamped (synthesized netlist) | `check_unclamped`, df46245 |
 | Four-state run with the switched domain unknown | pass on RTL and synthesized netlist | `check_switched_x`, df46245 |
-| Scan shift through every chain | top: 11 chains, 51,688 flops, pass (placed); bank: 4 chains, 5,495 flops, pass | `check-scan-shift-top` on top-R13; `check-scan-shift`, 0a55603 |
-| Flat timing across both levels | **-232.1 ps** setup into `u_bank_7` (placed databases, estimated parasitics); scan shift +81.4 ps; hold +6.8 ps | `check-flat-timing`, 3fa1958 |
+| Scan shift through every chain | top: 11 chains, 51,688 flops, pass (placed); bank: 4 chains, 5,495 flops, pass | `check-scan-shift-top` on top-R14; `check-scan-shift`, 0a55603 |
+| Flat timing across both levels | **-156.2 ps** setup from F1 to `u_bank_7` (placed databases, estimated parasitics); scan shift +11.9 ps; hold +4.9 ps | `check-flat-timing` on top-R14, 0353513 |
 | `signoff --early` | pass in CI on both levels | CI run, 50eecd0 |
 | Top DRC, LVS, IR, routed timing in all modes | not run | |
 
 Weaknesses we know of:
 
-- The top's clock tree: the tree builder puts about 630 ps of delay buffers
-  at the root of the register tree to match the banks' own insertion delay,
-  and the gated branches spread by about 400 ps (`runs/top_clock.rst`).
-  Until that is mended the top cannot be routed.
+- The top's clock tree. Its balance is mended (`flow/hrt_top/balance.tcl`),
+  but a clock gate's clock pin comes early by the depth of the tree below
+  it: the switched half's gate sees the clock at 244 ps while the registers
+  that make its enable see it at about 1,230 ps. And launch and capture
+  share only the first 60 to 110 ps of a 1.2 ns tree, so the 5% derates
+  take about 110 ps from every path between two clock groups. Both need a
+  change of structure (enable registers on an early clock, a shared trunk),
+  not more repair (`runs/top_clock.rst`).
+- The return buses of banks 0 to 3 meet under bank 2, where global routing
+  needs every track and detailed routing then fails. The placement needs
+  room there.
+- In a session with both corners' Liberty loaded, OpenSTA reports the bank's
+  slow insertion delay (325 ps) at the fast corner too, so the flow's own
+  hold repair around the banks is not what sign-off, one corner a session,
+  will read.
 - The event ports meet at placement by less than 6 ps; a registered
   `evt_ready` in front of the event output stage would give them room, which
   is an RTL change.
@@ -122,7 +140,7 @@ model`) and Sphinx (for `make docs`).
     make checks         the project's own checks (they need both final databases)
     make signoff        both levels to GDS, sign-off of each, then the project's
                         checks on the final databases (the top stops in
-                        routing today)
+                        detailed routing today)
 
 The test command, which `.ci/run` calls, is `make ci`. A clean clone with an
 empty HOME passed it in 11 min 45 s at commit 50eecd0, where the bench and
