@@ -41,3 +41,5 @@ bank-S5,hrt_bank,2026-12-23,0353513,signoff,-66.4,-3064,-9.4,0,0,35171,4855,whol
 top-G14,hrt_top,2026-12-23,none,route,,,,0,,,,global routing probe on top-R14's tree with no layer share kept back: overflow cleared in three congestion iterations (2 min 17 s); with a tenth kept back the flow's own global routing of top-R14 (first try) ran 30 iterations and restarted without non-default rules and was stopped
 top-R14,hrt_top,2026-12-23,0353513,route,,,,0,,,,second try with no layer share kept back: global routing without overflow in 2 min 30 s; the repair after it then fixed 675 slew violations and ran setup repair on 2112 endpoints (worst the switched gate's enable at -837.6 ps) and hold repair at about 4 s a pass with 3240 endpoints (worst -130.7 ps); stopped after 40 minutes
 top-R14,hrt_top,2026-12-23,0353513,route,,,,0,84343,,,third try without the repair after global routing: detailed routing's first pass took 36 min and 24 GB and left 84343 violations (M2 and M4 shorts and end-of-line keep-outs) with 1.86 m of wire; the second pass ran as slowly (67577 at half way) and the run was stopped; no GDS
+top-P3,hrt_top,2026-12-23,none,place,,,,3337,,,,trial placement of feee711's flow with a 56.16 um band (die aspect 5.58; the floorplan check wants at least 5.7): global routing probe (three iterations) overflow 3337 under bank 2 (x 500 to 700 um)
+top-P4,hrt_top,2026-12-23,none,place,,,,10426,,,,trial placement of feee711's flow at density 0.40 in the 45.9 um band: global routing probe overflow 10426 under bank 2; the cells spread along the band and the same buses cross the same place

@@ -29,11 +29,20 @@ placed database unless named:
    * - top-G14, the same with no layer share kept back
      - as above
      - 0 after three iterations
+   * - top-P3 (trial)
+     - 56.16 um, 10.8 um, 0.50
+     - 3,337
+   * - top-P4 (trial)
+     - 45.9 um, 10.8 um, 0.40
+     - 10,426
 
-In every probe the overflow lay under bank 2 (x 550 to 650 um), in and just
+In every probe the overflow lay under bank 2 (x 500 to 700 um), in and just
 above the spine band, on the nets of ``u_seg_lo``, ``u_result`` and
 ``u_evq``: the return buses of banks 0 to 3 meet there. So the band's height
-is what counts; the straps and the density helped little.
+mattered most at first; but the two later trials, with a taller band
+(top-P3, whose die would also fall below the floorplan check's aspect of 5.7)
+or a lower density (top-P4), overflowed more than top-R14, in the same place.
+Neither knob removes the meeting point of the buses.
 
 The flow's own global routing of top-R14 with a tenth of each layer kept back
 ran 30 congestion iterations, restarted without the clock nets' non-default
@@ -52,8 +61,10 @@ Detailed routing
 Detailed routing of top-R14 started at 08:00 on 8 threads. Its first pass
 took 36 minutes and 24 GB and left 84,343 violations, most of them on M2 and
 M4 (shorts 16,702 and 7,198, end-of-line keep-outs 13,836 and 9,089), with
-1.86 m of wire. The second pass ran at about the same speed. The router
-had no spare track where global routing had used every one, so the next
-placement needs room in the band rather than a router without reserve:
-a lower density in the band, and the return buses of banks 0 to 3 merged
-bank by bank on their way west rather than at one place under bank 2.
+1.86 m of wire. The second pass ran at about the same speed
+(67,577 violations half way) and the run was stopped. The router had no
+spare track where global routing had used every one. Since neither a taller
+band nor a lower density removed the hot spot (top-P3, top-P4), the next
+step is the buses themselves: the return words of banks 0 to 3 are merged in
+one place under bank 2 (``u_seg_lo``'s four-input ORs), where merging them
+bank by bank on their way west would spread the crossing.

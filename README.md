@@ -53,7 +53,7 @@ derates on unshared clock paths), detailed routing, GDS and whole sign-off in
 four-state runs on final netlists; six mutant survivors. Each is a row of
 `signoff/pending` with its figure.
 
-The figures come from commits df46245 to 57149d6; each row names its run and
+The figures come from commits df46245 to feee711; each row names its run and
 commit. Later commits change only this README.
 
 | Target | Measured | Run, commit |
@@ -61,7 +61,7 @@ commit. Later commits change only this README.
 | One lookup per cycle | 1.000 | bench `workload`, 682d61a |
 | Learns at one per two cycles | 0.674 per cycle | bench `workload`, 682d61a |
 | Lookup latency at most 12 cycles | 10 | bench `workload`, 682d61a |
-| Bench, coverage, mutants (both levels) | pass; mutants 29/30 and 19/20 (top), 27/30 and 19/20 (bank) | CI run on a fresh clone, 50eecd0 |
+| Bench, coverage, mutants (both levels) | pass; mutants 29/30 and 19/20 (top), 27/30 and 19/20 (bank) | CI run on a fresh clone, feee711 |
 | Bank cells (estimate 24,000) | 26,363 logic cells placed, 32,252 with buffers | bank-R12, e16f94e |
 | Bank utilization 54% | 54.5% placed, 55.7% routed | bank-R12; bank-R13, 1bf0bd8 |
 | Bank 1.4 times as tall as wide | 145.152 x 203.04 um (1.399) | bank-R12 |
@@ -84,7 +84,7 @@ commit. Later commits change only this README.
 | Four-state run with the switched domain unknown | pass on RTL and synthesized netlist | `check_switched_x`, df46245 |
 | Scan shift through every chain | top: 11 chains, 51,688 flops, pass (placed); bank: 4 chains, 5,495 flops, pass | `check-scan-shift-top` on top-R14; `check-scan-shift`, 0a55603 |
 | Flat timing across both levels | **-156.2 ps** setup from F1 to `u_bank_7` (placed databases, estimated parasitics); scan shift +11.9 ps; hold +4.9 ps | `check-flat-timing` on top-R14, 0353513 |
-| `signoff --early` | pass in CI on both levels | CI run, 50eecd0 |
+| `signoff --early` | pass in CI on both levels | CI run, feee711 |
 | Top DRC, LVS, IR, routed timing in all modes | not run | |
 
 Weaknesses we know of:
@@ -97,9 +97,12 @@ Weaknesses we know of:
   take about 110 ps from every path between two clock groups. Both need a
   change of structure (enable registers on an early clock, a shared trunk),
   not more repair (`runs/top_clock.rst`).
-- The return buses of banks 0 to 3 meet under bank 2, where global routing
-  needs every track and detailed routing then fails. The placement needs
-  room there.
+- The return buses of banks 0 to 3 meet under bank 2 (`u_seg_lo`'s return
+  registers take a four-input OR of the four banks' words), where global
+  routing needs every track and detailed routing then fails. A taller band
+  or a lower density made it worse in trials (top-P3, top-P4,
+  `runs/top_route.rst`); merging the words bank by bank on their way west
+  would spread the crossing, which is an RTL change.
 - In a session with both corners' Liberty loaded, OpenSTA reports the bank's
   slow insertion delay (325 ps) at the fast corner too, so the flow's own
   hold repair around the banks is not what sign-off, one corner a session,
@@ -143,9 +146,10 @@ model`) and Sphinx (for `make docs`).
                         detailed routing today)
 
 The test command, which `.ci/run` calls, is `make ci`. A clean clone with an
-empty HOME passed it in 11 min 45 s at commit 50eecd0, where the bench and
-mutant sign-off runs beside the flow (21 min 44 s one after the other at
-b76718e; the aim is 20 minutes).
+empty HOME passed it in 9 min 42 s at commit feee711 (mutants 27/30 and 19/20
+in the bank, 29/30 and 19/20 at the top); the bench and mutant sign-off runs
+beside the flow (21 min 44 s one after the other at b76718e; the aim is 20
+minutes).
 
 ## Documents
 
