@@ -125,6 +125,21 @@ Two causes remain, both in the structure rather than the balance:
   with ideal clocks, did not see.
 
 Not yet tried: clocking the enable registers of each gate from the gate's
-own clock net through a short delay chain (useful skew, so that the enable
-is launched before the gate's clock), a stronger gate cell for the switched
+own clock net through a delay chain (useful skew, so that the enable is
+launched before the gate's clock), a stronger gate cell for the switched
 half, and sharing more of the tree between groups.
+
+For the switched gate the figures of top-R14 bound such a tap. Its enable is
+``u_power``'s ``sw_clock_enable_q`` and ``u_sw_rst_sync``'s second stage,
+joined by one gate; their paths to the enable take about 590 ps today, most
+of it 600 um of wire, and the enable is required by 1,031 ps (the gate's
+clock at 244 ps plus the period, less the gate's 108 ps of setup). Where
+they stay, no tap serves: the enable wants them clocked by about 440 ps,
+while their own inputs, launched at about 1,230 ps, want them clocked no
+earlier than about 430 ps (the synchronizer's second stage) and 750 ps
+(``sw_clock_enable_q``, through the controller's logic). Moved beside the
+gate with their gate, the window at SS is about 750 to 930 ps, which a chain
+of about 22 BUFx16f from the gate's own clock net reaches. This is arithmetic on the reported paths, not a run; the
+hold at their readers (``pwr_drained_q``, the power controller) would then
+need about 90 ps at SS. The learn buffer's gates take their enable straight
+from logic, so a register there is an RTL change.
