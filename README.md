@@ -103,10 +103,6 @@ Weaknesses we know of:
   or a lower density made it worse in trials (top-P3, top-P4,
   `runs/top_route.rst`); merging the words bank by bank on their way west
   would spread the crossing, which is an RTL change.
-- In a session with both corners' Liberty loaded, OpenSTA reports the bank's
-  slow insertion delay (325 ps) at the fast corner too, so the flow's own
-  hold repair around the banks is not what sign-off, one corner a session,
-  will read.
 - The event ports meet at placement by less than 6 ps; a registered
   `evt_ready` in front of the event output stage would give them room, which
   is an RTL change.
