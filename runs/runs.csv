@@ -43,3 +43,4 @@ top-R14,hrt_top,2026-12-23,0353513,route,,,,0,,,,second try with no layer share 
 top-R14,hrt_top,2026-12-23,0353513,route,,,,0,84343,,,third try without the repair after global routing: detailed routing's first pass took 36 min and 24 GB and left 84343 violations (M2 and M4 shorts and end-of-line keep-outs) with 1.86 m of wire; the second pass ran as slowly (67577 at half way) and the run was stopped; no GDS
 top-P3,hrt_top,2026-12-23,none,place,,,,3337,,,,trial placement of feee711's flow with a 56.16 um band (die aspect 5.58; the floorplan check wants at least 5.7): global routing probe (three iterations) overflow 3337 under bank 2 (x 500 to 700 um)
 top-P4,hrt_top,2026-12-23,none,place,,,,10426,,,,trial placement of feee711's flow at density 0.40 in the 45.9 um band: global routing probe overflow 10426 under bank 2; the cells spread along the band and the same buses cross the same place
+top-P5,hrt_top,2026-12-23,none,place,-64.0,-114,-8.9,1374,,,,trial of an RTL change not kept: each segment's return words merged bank by bank (one OR step per bank in a module of its own) instead of by one four-input OR; bench 12/12 passed; global routing probe wire 1.73 m against 2.00 m for top-R14 and overflow 1374 against 686: the hot spot moved west to x 500 to 550 um on the dispatch and register units' nets and the forward buses; placement slack -64.0 ps against -6.5 ps

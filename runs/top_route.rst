@@ -35,6 +35,9 @@ placed database unless named:
    * - top-P4 (trial)
      - 45.9 um, 10.8 um, 0.40
      - 10,426
+   * - top-P5 (trial of an RTL change, not kept)
+     - 45.9 um, 10.8 um, 0.50
+     - 1,374
 
 In every probe the overflow lay under bank 2 (x 500 to 700 um), in and just
 above the spine band, on the nets of ``u_seg_lo``, ``u_result`` and
@@ -64,7 +67,15 @@ M4 (shorts 16,702 and 7,198, end-of-line keep-outs 13,836 and 9,089), with
 1.86 m of wire. The second pass ran at about the same speed
 (67,577 violations half way) and the run was stopped. The router had no
 spare track where global routing had used every one. Since neither a taller
-band nor a lower density removed the hot spot (top-P3, top-P4), the next
-step is the buses themselves: the return words of banks 0 to 3 are merged in
-one place under bank 2 (``u_seg_lo``'s four-input ORs), where merging them
-bank by bank on their way west would spread the crossing.
+band nor a lower density removed the hot spot (top-P3, top-P4), a trial
+changed the buses themselves: the return words of banks 0 to 3 had met in
+one place under bank 2 (``u_seg_lo``'s four-input ORs), and top-P5 merged
+them bank by bank, an OR step per bank in a module of its own. The bench
+passed (12 of 12). Global routing's wire fell from 2.00 m to 1.73 m, but
+the overflow rose from 686 to 1,374 and moved west, to x 500 to 550 um,
+onto the nets of the dispatch and register units and the forward buses
+(``head_op_data``, ``head_lkp_key``), and placement slack fell from -6.5 to
+-64.0 ps. The change was not kept. Those units sit in the band under banks
+0 to 2, while the west block that the plan gives them (240 by 240 um) stays
+nearly empty: putting them there is the next step, with the learn and lookup
+pins beside it.

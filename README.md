@@ -97,12 +97,14 @@ Weaknesses we know of:
   take about 110 ps from every path between two clock groups. Both need a
   change of structure (enable registers on an early clock, a shared trunk),
   not more repair (`runs/top_clock.rst`).
-- The return buses of banks 0 to 3 meet under bank 2 (`u_seg_lo`'s return
-  registers take a four-input OR of the four banks' words), where global
-  routing needs every track and detailed routing then fails. A taller band
-  or a lower density made it worse in trials (top-P3, top-P4,
-  `runs/top_route.rst`); merging the words bank by bank on their way west
-  would spread the crossing, which is an RTL change.
+- Global routing needs every track in the band under banks 1 and 2, where
+  the port units (dispatch, registers, ingress, result, event queue) sit
+  beside the return buses of banks 0 to 3, and detailed routing then fails.
+  A taller band or a lower density made it worse in trials (top-P3,
+  top-P4); merging the return words bank by bank cut the wire by 13% but
+  moved the hot spot onto the units' nets (top-P5, not kept). The plan puts
+  the units in the west block, which stays nearly empty
+  (`runs/top_route.rst`).
 - The event ports meet at placement by less than 6 ps; a registered
   `evt_ready` in front of the event output stage would give them room, which
   is an RTL change.
