@@ -44,3 +44,4 @@ top-R14,hrt_top,2026-12-23,0353513,route,,,,0,84343,,,third try without the repa
 top-P3,hrt_top,2026-12-23,none,place,,,,3337,,,,trial placement of feee711's flow with a 56.16 um band (die aspect 5.58; the floorplan check wants at least 5.7): global routing probe (three iterations) overflow 3337 under bank 2 (x 500 to 700 um)
 top-P4,hrt_top,2026-12-23,none,place,,,,10426,,,,trial placement of feee711's flow at density 0.40 in the 45.9 um band: global routing probe overflow 10426 under bank 2; the cells spread along the band and the same buses cross the same place
 top-P5,hrt_top,2026-12-23,none,place,-64.0,-114,-8.9,1374,,,,trial of an RTL change not kept: each segment's return words merged bank by bank (one OR step per bank in a module of its own) instead of by one four-input OR; bench 12/12 passed; global routing probe wire 1.73 m against 2.00 m for top-R14 and overflow 1374 against 686: the hot spot moved west to x 500 to 550 um on the dispatch and register units' nets and the forward buses; placement slack -64.0 ps against -6.5 ps
+top-P6,hrt_top,2026-12-23,none,place,-30.7,-1703,-9.2,4691,,,,trial of feee711's flow with the south pins inside the west block's edge (0.08 to 0.97 of its width): the port units still spread along the band under banks 0 to 2 rather than into the block above it; global routing probe overflow 4691 and 2.11 m of wire; placement slack -30.7 ps

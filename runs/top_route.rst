@@ -38,6 +38,9 @@ placed database unless named:
    * - top-P5 (trial of an RTL change, not kept)
      - 45.9 um, 10.8 um, 0.50
      - 1,374
+   * - top-P6 (trial: south pins inside the west block's edge)
+     - 45.9 um, 10.8 um, 0.50
+     - 4,691
 
 In every probe the overflow lay under bank 2 (x 500 to 700 um), in and just
 above the spine band, on the nets of ``u_seg_lo``, ``u_result`` and
@@ -77,5 +80,9 @@ onto the nets of the dispatch and register units and the forward buses
 (``head_op_data``, ``head_lkp_key``), and placement slack fell from -6.5 to
 -64.0 ps. The change was not kept. Those units sit in the band under banks
 0 to 2, while the west block that the plan gives them (240 by 240 um) stays
-nearly empty: putting them there is the next step, with the learn and lookup
-pins beside it.
+nearly empty. Moving the south pins into the west block's edge alone did
+not bring them there (top-P6): they spread along the band from the pins to
+bank 2, and the overflow rose to 4,691. So the next step is a fence or a
+region that holds the units in the west block, whose earlier trial (top-T1)
+stalled in detailed placement with 6,046 members outside the fence after
+global placement.

@@ -54,7 +54,8 @@ four-state runs on final netlists; six mutant survivors. Each is a row of
 `signoff/pending` with its figure.
 
 The figures come from commits df46245 to feee711; each row names its run and
-commit. Later commits change only this README.
+commit. Later commits change only this README and the run records
+(`runs/`), which add trials run on copies of the flow.
 
 | Target | Measured | Run, commit |
 |---|---|---|
@@ -102,9 +103,10 @@ Weaknesses we know of:
   beside the return buses of banks 0 to 3, and detailed routing then fails.
   A taller band or a lower density made it worse in trials (top-P3,
   top-P4); merging the return words bank by bank cut the wire by 13% but
-  moved the hot spot onto the units' nets (top-P5, not kept). The plan puts
-  the units in the west block, which stays nearly empty
-  (`runs/top_route.rst`).
+  moved the hot spot onto the units' nets (top-P5, not kept); pins moved
+  into the west block's edge did not draw the units there (top-P6). The plan
+  puts the units in the west block, which stays nearly empty: they need a
+  fence that placement can meet (`runs/top_route.rst`).
 - The event ports meet at placement by less than 6 ps; a registered
   `evt_ready` in front of the event output stage would give them room, which
   is an RTL change.
