@@ -28,14 +28,15 @@ The design is **not signed off**.
   against -45 ps (top-R14, commit 0353513).
 - The bank is routed to GDS and ran a whole `signoff run` (bank-S3, commit
   1bf0bd8, recorded in `runs/signoff.csv`; repeated unchanged as bank-S5 at
-  0353513): 26 checks pass, DRC, LVS, routing, clocks, equivalence,
+  0353513): 25 checks pass in bank-S3 and 26 in bank-S5 (the record check
+  too), DRC, LVS, routing, clocks, equivalence,
   gate-level simulation, crossings, power and IR among them; setup misses by
   66.4 ps on 104 endpoints, hold by 9.4 ps at 40 inputs, and 6 pins break
   the slew limit by up to 16.8 ps.
 - The top is **not routed**. Its spine band is now 45.9 um tall, and global
   routing clears its overflow (top-R14). But after its clock tree setup
   misses by 890.9 ps at the switched half's clock-gate enable and by about
-  200 ps on about 1,000 endpoints at SS, hold by 133.8 ps at 734 scan
+  200 ps on most of 1,065 failing endpoints at SS, hold by 133.8 ps at 734 scan
   inputs at FF after 21,686 hold buffers, and the first detailed-routing
   pass left 84,343 violations; it was stopped. So the top has no GDS and
   no sign-off run (`runs/top_clock.rst`, `runs/top_route.rst`).
@@ -146,8 +147,9 @@ model`) and Sphinx (for `make docs`).
                         detailed routing today)
 
 The test command, which `.ci/run` calls, is `make ci`. A clean clone with an
-empty HOME passed it in 9 min 42 s at commit feee711 (mutants 27/30 and 19/20
-in the bank, 29/30 and 19/20 at the top); the bench and mutant sign-off runs
+empty HOME passed it in 9 min 42 s at commit feee711 and in 11 min 13 s at
+1e1a020 (mutants 27/30 and 19/20 in the bank, 29/30 and 19/20 at the top,
+both times); the bench and mutant sign-off runs
 beside the flow (21 min 44 s one after the other at b76718e; the aim is 20
 minutes).
 
