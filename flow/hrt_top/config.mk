@@ -101,6 +101,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(HRT_BLOCK_DIR)/route.tcl
 # in 10 more, then repaired hold at about 4 s a pass with 3,240 endpoints to go;
 # it was stopped after 40 minutes. Timing is repaired after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Detailed routing stops after three passes, whatever is left. On top-R14 the first
+# pass took 36 minutes on 8 threads and left 84,343 violations, and the second ran
+# as slowly; the router's default of 64 passes would not end within a working day.
+# What is left shows in the sign-off run's DRC and routing checks.
+export DETAILED_ROUTE_END_ITERATION = 3
 
 # FINISH
 # The banks' layouts are merged into the top's GDS.
