@@ -267,3 +267,40 @@ proc top_balance_clock {clock} {
     }
   }
 }
+
+# Marks every cell that drives a clock net, and the net, as not to be touched by
+# the repair steps that follow: no resizing, no VT swap, no removal.
+proc top_hold_clock_network {} {
+  set cells 0
+  set nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    $net setDoNotTouch 1
+    incr nets
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] setDoNotTouch 1
+        incr cells
+      }
+    }
+  }
+  utl::info FLW 968 "Clock network held: $cells cells on $nets nets."
+}
+
+# Lets the later steps connect supplies to the clock cells again.
+proc top_release_clock_network {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { [$iterm getInst] setDoNotTouch 0 }
+    }
+  }
+}
+
+# The groups' arrivals as they stand, for the log.
+proc top_balance_report {clock label} {
+  set insertion [top_balance::bank_insertion]
+  lassign [top_balance::measure $clock $insertion] groups leaves
+  top_balance::report $groups $label
+}

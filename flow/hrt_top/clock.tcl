@@ -24,7 +24,15 @@ read_sdc $::top_sdc
 # return registers missed hold by up to 101 ps, past the resizer's default share of
 # buffers (run top-R12, first try). Leaving the insertion out instead unbalanced the
 # gated branches by 337 ps (second try).
+# The repair keeps the clock network as the tree and the balance left it. On
+# top-R14 it swapped clock buffers to SLVT and removed delay buffers after the
+# balance, which left the learn buffer's gated groups and bank 0 up to 230 ps
+# early against the balance's figures (probe of top-R14's tree database).
+top_hold_clock_network
 estimate_parasitics -placement
 repair_timing_helper -max_buffer_percent 60
+top_release_clock_network
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+top_balance_report clk_core repaired
