@@ -143,3 +143,82 @@ of about 22 BUFx16f from the gate's own clock net reaches. This is arithmetic on
 hold at their readers (``pwr_drained_q``, the power controller) would then
 need about 90 ps at SS. The learn buffer's gates take their enable straight
 from logic, so a register there is an RTL change.
+
+The repair after the balance (top-C4)
+-------------------------------------
+
+A probe of top-R14's tree database, in a fresh session at SS with M5 clock
+wires, did not read the balance's figures: the learn buffer's gated groups
+had medians of 999 to 1,043 ps and bank 0 1,030 ps, against 1,221 to
+1,245 ps and 1,223 ps in the balance's own report. The same probe with both
+corners loaded read the same, so it was not the session. The cause was the
+repair after the balance (``repair_timing`` in ``clock.tcl``): it swapped
+1,474 cells to a faster VT and removed 206 buffers, and the clock network
+was not exempt. The learn gates' clock path ran through SLVT delay buffers
+(15 ps a stage against 23 ps for the builder's RVT ones).
+
+Commit 2c0a204 holds every cell that drives a clock net, and the net
+(``dont_touch``), through the repair, and releases them before the supplies
+are connected. A trial tree on top-R14's placement with that change
+(top-C4, the same files in a copy of the flow) kept the groups at 1,219 to
+1,246 ps after the repair, in the flow's report and in a fresh probe alike.
+At SS the learn gates' enables now miss by 180 to 265 ps (were 380 to
+427 ps), ``oldest_q[69]`` by 21 ps (was 200 ps), and 975 endpoints fail
+(were 1,065); the switched gate's enable still misses by 847.5 ps. Hold
+repair added 22,623 buffers (21,686 in top-R14): the hold misses come from
+the derates on the unshared clock paths, not from the imbalance.
+
+Early tap for the switched gate's enable (top-C5 to top-C9)
+-----------------------------------------------------------
+
+``top_enable_tap`` (``balance.tcl``, called from ``clock.tcl``) moves the
+registers that make the switched gate's enable, with the logic between them
+and the enable, beside the gate, and clocks them from the gate's own clock
+net through a chain of BUFx16f. Trial trees on top-R14's placement, each a
+copy of the flow, read at SS in a fresh session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Registers at
+     - Switched gate's enable
+     - Worst other miss on the moved paths
+   * - top-C4
+     - none (tree held through the repair)
+     - 1,331.8 ps
+     - -847.5 ps
+     -
+   * - top-C5
+     - tap, no buffering of the moved cells' wires
+     - 994.9 ps
+     - (stopped)
+     - -3,642 ps: the moved cells drove their old readers 600 um away
+   * - top-C6
+     - ``repair_design`` after the tap; both synchronizer stages moved
+     - 994.9 ps
+     - -39.3 ps
+     - ``pwr_sw_rst_n`` -84.0 ps (its repeaters moved too)
+   * - top-C7
+     - first synchronizer stage left on the common tree
+     - 994.6 ps
+     - (not probed)
+     - first stage's input -422.6 ps in the repair's log (its port repeaters had moved)
+   * - top-C8
+     - input ports' repeaters stay; first stage left
+     - 969.3 ps
+     - (not probed)
+     - first to second stage -257.4 ps (600 um at 1,331 to 858 ps)
+   * - top-C9
+     - input ports' repeaters stay; both stages tapped and moved
+     - 969.5 ps
+     - -13.1 ps
+     - ``sw_clock_enable_q``'s input -84.6 ps; ``pwr_sw_rst_n`` +62.9 ps
+
+Commit (this record's) takes top-C9's form. Its worst paths at SS are now the
+learn buffer's gate enables (-263.7 ps at ``u_head_gate``, -246.1 ps,
+-165.8 ps), the event queue's count and data registers (-90 to -131 ps), the
+switched gate's input side (-84.6 ps), 1,088 endpoints in all, with 22,624
+hold buffers. The learn gates need a registered enable in the RTL; none of
+these trees was routed.

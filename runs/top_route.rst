@@ -86,3 +86,20 @@ bank 2, and the overflow rose to 4,691. So the next step is a fence or a
 region that holds the units in the west block, whose earlier trial (top-T1)
 stalled in detailed placement with 6,046 members outside the fence after
 global placement.
+
+A layer reserve in the band alone (probe top-G15)
+-------------------------------------------------
+
+The congestion report of top-R14's tree (probe, a tenth of each layer kept
+back) names the same nets in every overflowing cell under bank 2: the low
+segment's merged return words (``low_evt_data``, ``low_cpu_data``,
+``low_res_mac``, ``low_res_adj``, ``near_word``), about 1,100 wires that
+leave ``u_seg_lo`` westward for the result unit and the event queue, beside
+the forward buses. Global routing without a reserve used 20% of M2 and M4
+over the strip, 10.5% of M6 and 0.08% of M7, so the idea was to keep part
+of M2 and M4 back in the band only and let the buses climb onto M6 over
+the banks. ``set_global_routing_region_adjustment`` over the band
+(M2 0.4, M3 0.1, M4 0.25, M6 0.1) made the router report 26 times more
+resources on those layers (M2 136,540,373 against 5,110,274), not fewer,
+and the probe was stopped after 19 extra iterations; its figures are not
+used. The command was not tried again with other units.

@@ -18,6 +18,12 @@ read_sdc $::top_sdc
 # and the SDC is read again so that the port budgets count from the new mean.
 source $::env(HRT_BLOCK_DIR)/balance.tcl
 top_balance_clock clk_core
+# The switched gate's enable registers launch from an early tap beside the gate.
+# The reset synchronizer's first stage goes with its second: left on the common
+# tree 600 um away, its path to the second stage missed by 257 ps (top-C8).
+top_enable_tap u_sw_clock_gate/u_icg {u_power/sw_clock_enable_q* u_sw_rst_sync/sync_stage*} 980
+# The moved cells' wires back to their readers are buffered before the repair.
+repair_design
 read_sdc $::top_sdc
 # The tree moves each bank's clock pin ahead by the bank's insertion delay at the
 # slow corner, which leaves the bank's outputs early at the fast corner: about 4,800
