@@ -45,3 +45,12 @@ top-P3,hrt_top,2026-12-23,none,place,,,,3337,,,,trial placement of feee711's flo
 top-P4,hrt_top,2026-12-23,none,place,,,,10426,,,,trial placement of feee711's flow at density 0.40 in the 45.9 um band: global routing probe overflow 10426 under bank 2; the cells spread along the band and the same buses cross the same place
 top-P5,hrt_top,2026-12-23,none,place,-64.0,-114,-8.9,1374,,,,trial of an RTL change not kept: each segment's return words merged bank by bank (one OR step per bank in a module of its own) instead of by one four-input OR; bench 12/12 passed; global routing probe wire 1.73 m against 2.00 m for top-R14 and overflow 1374 against 686: the hot spot moved west to x 500 to 550 um on the dispatch and register units' nets and the forward buses; placement slack -64.0 ps against -6.5 ps
 top-P6,hrt_top,2026-12-23,none,place,-30.7,-1703,-9.2,4691,,,,trial of feee711's flow with the south pins inside the west block's edge (0.08 to 0.97 of its width): the port units still spread along the band under banks 0 to 2 rather than into the block above it; global routing probe overflow 4691 and 2.11 m of wire; placement slack -30.7 ps
+top-R14,hrt_top,2026-12-23,6787e75,route,-1037.8,-148402,-328.9,0,41411,56475,7649,fourth try: detailed routing stopped after passes 0 to 3 (79659 / 52351 / 52821 / 41411 violations; 33 to 40 min a pass on 8 threads; 92% of the markers at x 500 to 700 um in the spine band); flow's own route report (estimated parasitics)
+top-R14,hrt_top,2026-12-23,6787e75,final,-1037.8,-148402,-328.9,0,41411,56475,7649,GDS with the banks' layouts merged (6_final.gds); final report as the route report
+top-G15,hrt_top,2026-12-23,none,route,,,,,,,,global routing probe on top-R14's tree with a layer reserve in the spine band only (set_global_routing_region_adjustment): the router reported 26 times more resources on the reserved layers; stopped after 19 extra iterations; figures not used
+top-C4,hrt_top,2026-12-23,2c0a204,cts,-847.5,,,,,,,trial tree on top-R14's placement with the clock network held through the repair: groups 1219 to 1246 ps after the repair (top-R14's database read 999 to 1043 ps for the learn gates); learn gate enables -180 to -265 ps; 975 failing endpoints at SS; 22623 hold buffers
+top-C5,hrt_top,2026-12-23,none,cts,-3642.1,,,,,,,trial of the early tap for the switched gate's enable without buffering the moved cells' wires: stopped after the repair read -3642 ps at the synchronizer's second stage
+top-C6,hrt_top,2026-12-23,none,cts,-263.7,,,,,,,trial: tap with repair_design after it; switched gate enable -39.3 ps; pwr_sw_rst_n -84.0 ps (its repeaters had moved); 1089 failing endpoints
+top-C7,hrt_top,2026-12-23,none,cts,-422.6,,,,,,,trial: the synchronizer's first stage left on the common tree: its input -422.6 ps in the repair log; not probed
+top-C8,hrt_top,2026-12-23,none,cts,-268.1,,,,,,,trial: port repeaters stay and the first stage is left: first to second stage -257.4 ps; 1090 failing endpoints
+top-C9,hrt_top,2026-12-23,86f3966,cts,-263.7,,,,,,,trial tree of the committed tap (port repeaters stay; both stages tapped): switched gate enable -13.1 ps; sw_clock_enable_q input -84.6 ps; pwr_sw_rst_n +62.9 ps; worst a learn gate enable; 1088 failing endpoints at SS; 22624 hold buffers; not routed

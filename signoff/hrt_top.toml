@@ -25,6 +25,13 @@ sdc = ["constraints/hrt_top.sdc"]
 name = "scan_shift"
 sdc = ["constraints/hrt_top.sdc"]
 
+# STRUCTURE
+# Bits 255 to 239 of a learn word are ignored (Interface, "Entry and learn word").
+[[allow]]
+what = "unread_input"
+names = ["lrn_data[239]", "lrn_data[240]", "lrn_data[241]", "lrn_data[242]", "lrn_data[243]", "lrn_data[244]", "lrn_data[245]", "lrn_data[246]", "lrn_data[247]", "lrn_data[248]", "lrn_data[249]", "lrn_data[250]", "lrn_data[251]", "lrn_data[252]", "lrn_data[253]", "lrn_data[254]", "lrn_data[255]"]
+reason = "bits 255 to 239 of a learn word are ignored by the specification"
+
 # PORT ENVIRONMENT
 [[timing.port]]
 name = "*"
