@@ -54,3 +54,5 @@ top-C6,hrt_top,2026-12-23,none,cts,-263.7,,,,,,,trial: tap with repair_design af
 top-C7,hrt_top,2026-12-23,none,cts,-422.6,,,,,,,trial: the synchronizer's first stage left on the common tree: its input -422.6 ps in the repair log; not probed
 top-C8,hrt_top,2026-12-23,none,cts,-268.1,,,,,,,trial: port repeaters stay and the first stage is left: first to second stage -257.4 ps; 1090 failing endpoints
 top-C9,hrt_top,2026-12-23,86f3966,cts,-263.7,,,,,,,trial tree of the committed tap (port repeaters stay; both stages tapped): switched gate enable -13.1 ps; sw_clock_enable_q input -84.6 ps; pwr_sw_rst_n +62.9 ps; worst a learn gate enable; 1088 failing endpoints at SS; 22624 hold buffers; not routed
+top-S1,hrt_top,2026-12-23,6787e75,signoff,-771.0,,-210.6,0,41411,56475,7649,whole signoff run on top-R14's final database in all_on upper_off and scan_shift (from a checkout of 6787e75; lock not applicable there): SIGNOFF FAIL; 18 pass; fail structure (17 unread learn-word bits) crossings (85 unlisted) routing drc lvs (663 shorts) slack (setup -771.0 ps at the switched gate's enable; hold -210.6 ps) clocks (port skew 198.8 ps) electrical (4110 slew pins; 5.24 ns on scan_mode) ir (VDD 14.1% VDD_SW 21.3% VSS 14.6%); levels open (bank); 547.2 mW
+top-R15,hrt_top,2026-12-23,51af108,cts,-353.3,-66292,-199.2,,,57359,7696,tree of the committed flow (clock network held through the repair; early tap for the switched gate's enable at 969.5 ps) on top-R14's placement; flow's own report; not routed

@@ -14,3 +14,19 @@ hrt_bank,setup_slack_ns,-0.066405
 hrt_bank,synth_cells,28898
 hrt_bank,timed_endpoints,37281
 hrt_bank,wire_length_um,467497
+hrt_top,bench_learn_rate,0.656
+hrt_top,bench_lookup_latency,10
+hrt_top,bench_lookup_rate,1
+hrt_top,cell_area_um2,7649.32
+hrt_top,core_area_um2,362766
+hrt_top,die_area_um2,366456
+hrt_top,excepted_endpoints,531
+hrt_top,exceptions,13
+hrt_top,hold_slack_ns,-0.21059
+hrt_top,max_delays_ns,0.9
+hrt_top,period_ns,0.909
+hrt_top,power_mw,547.184
+hrt_top,setup_slack_ns,-0.770953
+hrt_top,synth_cells,22036
+hrt_top,timed_endpoints,57872
+hrt_top,wire_length_um,1.86818e+06

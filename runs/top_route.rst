@@ -103,3 +103,57 @@ the banks. ``set_global_routing_region_adjustment`` over the band
 resources on those layers (M2 136,540,373 against 5,110,274), not fewer,
 and the probe was stopped after 19 extra iterations; its figures are not
 used. The command was not tried again with other units.
+
+Detailed routing to GDS (top-R14, fourth try)
+---------------------------------------------
+
+Commit 6787e75 stops detailed routing after passes 0 to 3. On top-R14's
+tree (the same global routing, without overflow) the passes took 33 to
+40 minutes each on 8 threads and left 79,659, 52,351, 52,821 and 41,411
+violations. The router's report, cut at 10,000 markers a kind, puts 92% of
+them at x 500 to 700 um and y 10 to 40 um, the band under bank 2 where the
+low segment's return words meet the forward buses, and another 5% at the
+clamp area (x 800 to 900 um); shorts and end-of-line keep-outs on M2, M4
+and M3 lead. The last two passes barely moved, so more passes would not
+have cleared it. The final stage then wrote the GDS with the eight banks'
+layouts merged.
+
+Whole sign-off run on it (top-S1)
+---------------------------------
+
+``signoff run signoff/hrt_top.toml`` on top-R14's final database, all three
+modes, run from a checkout of 6787e75 beside the repository (so its lock
+check found no lock to compare and reads not applicable). Failures, with
+the first figure of each:
+
+- slack: setup at SS -771.0 ps at the switched gate's enable (2,690 of
+  19,100 endpoints in ``all_on``), event outputs -199.9 ps, hold -210.6 ps
+  at a scan input between clock groups (SS) and -152.6 ps at FF; scan
+  shift's timing passes;
+- electrical: 4,110 pins over the 320 ps slew limit at SS, worst 5.24 ns on
+  the ``scan_mode`` net (``u_sw_clock_gate/u_icg/SE``, ``u_seg_hi``), one
+  pin over its capacitance limit;
+- clocks: skew at the port registers 198.8 ps at SS against 45.5 ps, clock
+  slew at TT up to 296.7 ps on 258 pins against 60 ps;
+- lvs: 663 shorts from the unfinished routing, one of them joining VDD,
+  VDD_SW and VSS;
+- routing: 33 of 37 rule items, the same markers as the router's;
+- ir: static drop 14.1% on VDD (98.7 mV inside bank 2), 21.3% on VDD_SW
+  (bank 5) and 14.6% on VSS against 1.8%; the drop sits inside the banks,
+  which points at the join between the top's M6 straps and the banks' M5
+  pins rather than at the top's own grid; not investigated further;
+- crossings: 85 crossings without an entry (scan inputs into the banks'
+  chains, the register block's handshake), and the register handshake's
+  entries match no crossing in the final netlist's names;
+- structure: 17 unread inputs, bits 255 to 239 of the learn word, which the
+  interface ignores (now listed, not yet rerun);
+- drc: 14 of 17 judged rules fail on the 760 of 3,796 windows that the deck
+  sampled, among them M4 horizontal spacing (2,110), M4 bends (956), M4
+  vertical spacing (815) and V4 spacing (460), the sampled markers at
+  x 575 to 630 um; 63 minutes;
+- levels: open, since the bank's own run is open.
+
+Passed: size, equivalence, placement, bench, design, coverage, grid, macros,
+RTL, gate-level simulation, power, parasitics, corners, mutants,
+constraints, exceptions, SDC and the goals; its figures are in
+``runs/signoff.csv`` (547.2 mW, 1.87 m of wire).
