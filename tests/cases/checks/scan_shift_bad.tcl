@@ -1,7 +1,8 @@
-# Chains 0 and 1 crossed at their first flops, past the input buffers
+# Chains 0 and 1 crossed at their first flops, past the input and hold buffers
+# (the routed bank has more than four behind scan_in[0])
 proc first_scan_pin {port} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
-  for {set step 0} {$step < 4} {incr step} {
+  for {set step 0} {$step < 64} {incr step} {
     foreach load [$net getITerms] {
       if {[$load isInputSignal]} break
     }
