@@ -33,30 +33,45 @@ The design is **not signed off**.
   gate-level simulation, crossings, power and IR among them; setup misses by
   66.4 ps on 104 endpoints, hold by 9.4 ps at 40 inputs, and 6 pins break
   the slew limit by up to 16.8 ps.
-- The top is **not routed**. Its spine band is now 45.9 um tall, and global
-  routing clears its overflow (top-R14). But after its clock tree setup
-  misses by 890.9 ps at the switched half's clock-gate enable and by about
-  200 ps on most of 1,065 failing endpoints at SS, hold by 133.8 ps at 734 scan
-  inputs at FF after 21,686 hold buffers, and the first detailed-routing
-  pass left 84,343 violations; it was stopped. So the top has no GDS and
-  no sign-off run (`runs/top_clock.rst`, `runs/top_route.rst`).
+- The top is routed to GDS, **dirty**, and ran a whole `signoff run` in
+  `all_on`, `upper_off` and `scan_shift` (top-R14 routed at commit 6787e75,
+  sign-off run top-S1): **SIGNOFF FAIL**, 18 checks pass (equivalence,
+  gate-level simulation, bench, coverage, mutants, power, grid, macros,
+  placement, SDC and constraints among them). Detailed routing stopped after
+  four passes with 41,411 violations, 92% of them in the spine band under
+  bank 2, so DRC, LVS (663 shorts) and the routing rules fail; setup misses
+  by 771.0 ps at the switched clock gate's enable, hold by 210.6 ps; slew,
+  clock skew at the ports, IR (14.1% on VDD, 21.3% on VDD_SW, inside the
+  banks) and 85 unlisted crossings fail too. Each is a row of
+  `signoff/pending` (`runs/top_route.rst`).
+- The committed clock tree (commits 2c0a204 and 86f3966) fixes the two
+  causes found in the tree of that run: the repair after the balance no
+  longer touches the clock network (it had made the learn gates' groups
+  220 ps early), and the switched gate's enable registers launch from an
+  early tap beside the gate (-847.5 ps to -13.1 ps at SS in trial top-C9).
+  Its worst paths are now the learn buffer's gate enables (-263.7 ps, an RTL
+  matter). This tree (top-R15) is not routed (`runs/top_clock.rst`).
 
 Closed: the bench, coverage and mutants at both levels (in CI); the early
 sign-off of both levels; the placement goal at both levels; the bank's DRC,
 LVS, routing rules, clocks, equivalence, gate-level simulation, crossings,
-power and IR (bank-S3, bank-S5); the top's floorplan check and the scan
-shift through every chain of the placed top (top-R14) and of the bank; RTL
-freeze.
+power and IR (bank-S3, bank-S5); a first pass of both levels to GDS and
+through a whole sign-off run in all three modes (bank-S5, top-S1); the top's
+equivalence, gate-level simulation, power and grid checks on its final
+netlist, and its structure check (run alone at 45c371c, once the learn
+word's ignored bits were listed); RTL freeze.
 
-Open: the bank's setup, hold and slew; the top's clock tree (gate enables,
-derates on unshared clock paths), detailed routing, GDS and whole sign-off in
-`all_on`, `upper_off` and `scan_shift`; flat timing, the clamp check and the
-four-state runs on final netlists; six mutant survivors. Each is a row of
+Open: the bank's setup, hold and slew; at the top, the routing hot spot
+under bank 2 and with it DRC, LVS and the routing rules; setup, hold, slew
+and clock skew; static IR; 85 unlisted crossings; and on its final netlist
+the clamp check (16 non-clamp loads of switched nets), the four-state runs
+(`scan_out` unknown), the scan shift (chain 8 broken), flat timing
+(-771.0 ps) and one floorplan item; six mutant survivors. Each is a row of
 `signoff/pending` with its figure.
 
-The figures come from commits df46245 to feee711; each row names its run and
-commit. Later commits change only this README and the run records
-(`runs/`), which add trials run on copies of the flow.
+The figures come from commits df46245 to 45c371c; each row names its run and
+commit. Sign-off run top-S1 was made on commit 6787e75; the tree committed
+after it (86f3966) has been built (top-R15) but not routed.
 
 | Target | Measured | Run, commit |
 |---|---|---|
@@ -80,25 +95,37 @@ commit. Later commits change only this README and the run records
 | Top cells (estimate 16,000) | 20,103 logic cells, 32,877 placed, 56,475 after the tree | top-R14 |
 | Top strip six times as long as tall, channels at most 10 um | 1,459.4 x 251.1 um (5.81), 8 um; pins, layers and domain checks pass | `top-check-floorplan` on top-R14 |
 | Top global route overflow | 0 (no layer share kept back) | top-R14, 57149d6 |
-| Top clock tree | **groups at 1,201 to 1,245 ps at SS after balancing; switched gate's enable -890.9 ps; hold -133.8 ps at 734 scan inputs after 21,686 hold buffers** | top-R14, 0353513 |
-| Top detailed routing | **84,343 violations after the first pass; stopped** | top-R14, 57149d6 |
-| No unclamped switched-to-VDD net | 343 of 343 nets clamped (synthesized netlist) | `check_unclamped`, df46245 |
-| Four-state run with the switched domain unknown | pass on RTL and synthesized netlist | `check_switched_x`, df46245 |
-| Scan shift through every chain | top: 11 chains, 51,688 flops, pass (placed); bank: 4 chains, 5,495 flops, pass | `check-scan-shift-top` on top-R14; `check-scan-shift`, 0a55603 |
-| Flat timing across both levels | **-156.2 ps** setup from F1 to `u_bank_7` (placed databases, estimated parasitics); scan shift +11.9 ps; hold +4.9 ps | `check-flat-timing` on top-R14, 0353513 |
+| Top clock tree | groups at 1,219 to 1,246 ps at SS after the repair; switched gate's enable -13.1 ps; **learn gate enables -263.7 ps; 1,088 endpoints; 22,624 hold buffers** | trial top-C9 (probe), 86f3966 |
+| Top detailed routing | **41,411 violations after four passes, 92% under bank 2** | top-R14, 6787e75 |
+| Top routed setup at SS, hold (sign-off) | **-771.0 ps** (switched gate's enable; 2,690 endpoints), **hold -210.6 ps** | top-S1 on top-R14, 6787e75 |
+| Top DRC, LVS, routing rules | **fail**: 14 of 17 judged DRC rules, 663 shorts, 33 of 37 rule items | top-S1, 6787e75 |
+| Top static IR, share 1.8% | **14.1% VDD, 21.3% VDD_SW, 14.6% VSS** (inside the banks) at 547.2 mW | top-S1, 6787e75 |
+| Top slew, clock skew at ports | **4,110 pins over 320 ps (5.24 ns on `scan_mode`); port skew 198.8 ps against 45.5 ps** | top-S1, 6787e75 |
+| No unclamped switched-to-VDD net | **16 loads of switched nets are not clamps** (final netlist); 343 of 343 nets clamped in the synthesized netlist | `check_unclamped` on top-R14 final; df46245 |
+| Four-state run with the switched domain unknown | control outputs and VDD flops known on the final netlist; **`scan_out` unknown**; RTL passes | `check_switched_x` on top-R14 final |
+| Scan shift through every chain | top final: **chain 8 broken**, 10 of 11 pass; bank final: 4 chains, 5,495 flops, pass | `check-scan-shift-top` on top-R14 final; `check-scan-shift` on bank-R13 |
+| Flat timing across both levels | **-771.0 ps** setup, **hold -152.6 ps** (final netlists and SPEF); scan shift hold -104.6 ps | `check-flat-timing` on top-R14 final, 6787e75 |
 | `signoff --early` | pass in CI on both levels | CI run, feee711 |
-| Top DRC, LVS, IR, routed timing in all modes | not run | |
 
 Weaknesses we know of:
 
-- The top's clock tree. Its balance is mended (`flow/hrt_top/balance.tcl`),
-  but a clock gate's clock pin comes early by the depth of the tree below
-  it: the switched half's gate sees the clock at 244 ps while the registers
-  that make its enable see it at about 1,230 ps. And launch and capture
-  share only the first 60 to 110 ps of a 1.2 ns tree, so the 5% derates
-  take about 110 ps from every path between two clock groups. Both need a
-  change of structure (enable registers on an early clock, a shared trunk),
-  not more repair (`runs/top_clock.rst`).
+- The top's clock tree. A clock gate's clock pin comes early by the depth
+  of the tree below it. The switched gate's enable registers now launch
+  from an early tap beside the gate, but the window is gone: at 969.5 ps
+  the enable misses by 13.1 ps and `sw_clock_enable_q`'s input by 84.6 ps
+  (top-C9). The learn buffer's gates take their enable straight from
+  logic and miss by up to 263.7 ps; a registered enable is an RTL change.
+  Launch and capture share only the first 60 to 110 ps of a 1.2 ns tree,
+  so the 5% derates take about 110 ps from every path between two clock
+  groups; hold repair adds about 22,600 buffers for it
+  (`runs/top_clock.rst`).
+- The top's static IR drop (14% to 21%) sits inside the banks, ten times
+  the bank's own figure: the join between the top's M6 straps and the
+  banks' M5 pins is the first suspect; not yet examined.
+- On the top's final netlist the scan shift breaks chain 8 and `scan_out`
+  stays unknown in the four-state runs, where the placed netlist passed;
+  the cause is not found. A race in the zero-delay simulation between
+  clock branches of different depth is one guess, not checked.
 - Global routing needs every track in the band under banks 1 and 2, where
   the port units (dispatch, registers, ingress, result, event queue) sit
   beside the return buses of banks 0 to 3, and detailed routing then fails.
@@ -143,8 +170,9 @@ model`) and Sphinx (for `make docs`).
     make top-place      hrt_top through placement
     make checks         the project's own checks (they need both final databases)
     make signoff        both levels to GDS, sign-off of each, then the project's
-                        checks on the final databases (the top stops in
-                        detailed routing today)
+                        checks on the final databases (the top's detailed
+                        routing stops after four passes with violations left,
+                        about 2.5 hours on 8 threads)
 
 The test command, which `.ci/run` calls, is `make ci`. A clean clone with an
 empty HOME passed it in 9 min 42 s at commit feee711 and in 11 min 13 s at
