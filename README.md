@@ -175,9 +175,10 @@ model`) and Sphinx (for `make docs`).
                         about 2.5 hours on 8 threads)
 
 The test command, which `.ci/run` calls, is `make ci`. A clean clone with an
-empty HOME passed it in 9 min 42 s at commit feee711 and in 11 min 13 s at
-1e1a020 (mutants 27/30 and 19/20 in the bank, 29/30 and 19/20 at the top,
-both times); the bench and mutant sign-off runs
+empty HOME passed it in 10 min 32 s at commit 9022bde (the same six mutant
+survivors as before; earlier 9 min 42 s at feee711 and 11 min 13 s at
+1e1a020, with mutants 27/30 and 19/20 in the bank, 29/30 and 19/20 at the
+top); the bench and mutant sign-off runs
 beside the flow (21 min 44 s one after the other at b76718e; the aim is 20
 minutes).
 
