@@ -71,7 +71,8 @@ the clamp check (16 non-clamp loads of switched nets), the four-state runs
 
 The figures come from commits df46245 to 45c371c; each row names its run and
 commit. Sign-off run top-S1 was made on commit 6787e75; the tree committed
-after it (86f3966) has been built (top-R15) but not routed.
+after it (86f3966) has been built (top-R15) but not routed. Later commits
+change only this README.
 
 | Target | Measured | Run, commit |
 |---|---|---|
@@ -175,7 +176,8 @@ model`) and Sphinx (for `make docs`).
                         about 2.5 hours on 8 threads)
 
 The test command, which `.ci/run` calls, is `make ci`. A clean clone with an
-empty HOME passed it in 10 min 32 s at commit 9022bde (the same six mutant
+empty HOME passed it in 10 min 32 s at commit 9022bde, whose files differ
+from the later README-only commits in this README alone (the same six mutant
 survivors as before; earlier 9 min 42 s at feee711 and 11 min 13 s at
 1e1a020, with mutants 27/30 and 19/20 in the bank, 29/30 and 19/20 at the
 top); the bench and mutant sign-off runs
