@@ -120,8 +120,8 @@ Weaknesses we know of:
   so the 5% derates take about 110 ps from every path between two clock
   groups; hold repair adds about 22,600 buffers for it
   (`runs/top_clock.rst`).
-- The top's static IR drop (14% to 21%) sits inside the banks, ten times
-  the bank's own figure: the join between the top's M6 straps and the
+- The top's static IR drop (14% to 21%, top-S1) sits inside the banks,
+  about thirty times the bank's own 0.508% (bank-S3): the join between the top's M6 straps and the
   banks' M5 pins is the first suspect; not yet examined.
 - On the top's final netlist the scan shift breaks chain 8 and `scan_out`
   stays unknown in the four-state runs, where the placed netlist passed;
