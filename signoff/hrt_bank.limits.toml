@@ -23,3 +23,10 @@ name = "*"
 modes = ["scan_shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: eight SRAMs (11,236 um2) and about 4,620 um2 of
+# placed cells at 54% utilization give a core of about 29,360 um2, and the die
+# ring adds about 380 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 29800

@@ -69,3 +69,10 @@ min = 0.5
 [[goal]]
 figure = "bench_lookup_latency"
 max = 12
+
+# Outline at RTL freeze: the west block, eight bank outlines and seven channels
+# set the strip's length (about 1,459 um), and a strip six times as long as tall,
+# with 5% allowed on the height, bounds the die.
+[[goal]]
+figure = "die_area_um2"
+max = 372000
