@@ -67,5 +67,22 @@ foreach inst [$block getInsts] {
 if {$clamps == 0} { utl::error FLW 935 "No clamp cell found for the clamp area." }
 utl::info FLW 936 [format "Clamp area %.1f to %.1f um holds %d cells." $clamp_x0 $clamp_x1 $clamps]
 
+# WEST BLOCK
+set west_x1 [expr {$core_left + [snap_down [expr {$::top_west_width - $::top_channel_width / 2.0}] $site_width]}]
+set west_region [odb::dbRegion_create $block west_block]
+$west_region setRegionType INCLUSIVE
+odb::dbBox_create $west_region [ord::microns_to_dbu $core_left] [ord::microns_to_dbu $core_bottom] \
+  [ord::microns_to_dbu $west_x1] [ord::microns_to_dbu $core_top]
+set west_group [odb::dbGroup_create $west_region west_block]
+set members 0
+foreach inst [$block getInsts] {
+  if {[matches_any [$inst getName] $::top_west_patterns]} {
+    $west_group addInst $inst
+    incr members
+  }
+}
+if {$members == 0} { utl::error FLW 937 "No port unit cell found for the west block." }
+utl::info FLW 938 [format "West block %.1f to %.1f um holds %d cells." $core_left $west_x1 $members]
+
 # SCAN FLOPS
 scan_swap_flops scan_en $::top_scan_keep_out

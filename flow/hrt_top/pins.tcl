@@ -1,7 +1,7 @@
 source $::env(HRT_BLOCK_DIR)/setup.tcl
 
 # Pin groups are given as fractions of the west block's width from the core's west
-# edge. South pins reach up to twice that width, within the west third of the strip.
+# edge.
 proc pin_span {edge from to} {
   lassign [core_box_um] core_left
   return [format "%s:%.2f-%.2f" $edge [expr {$core_left + $from * $::top_west_width}] \
@@ -9,14 +9,13 @@ proc pin_span {edge from to} {
 }
 
 # SOUTH EDGE
-# The port units meet the spine under banks 0 to 3, so their pins lie at the east end
-# of the west third. Events sit furthest east, nearest their queue, which the far
-# return behind the clamps pulls east (runs top-R11 and top-R12).
-set_io_pin_constraint -pin_names [get_ports lrn_*] -region [pin_span bottom 0.70 1.05]
-set_io_pin_constraint -pin_names [get_ports lkp_*] -region [pin_span bottom 1.05 1.40]
-set_io_pin_constraint -pin_names [get_ports {clk_core rst_core_n}] -region [pin_span bottom 1.40 1.45]
-set_io_pin_constraint -pin_names [get_ports res_*] -region [pin_span bottom 1.45 1.72]
-set_io_pin_constraint -pin_names [get_ports evt_*] -region [pin_span bottom 1.72 1.98]
+# The port units sit in the west block, so their pins lie on its south edge. Lookups
+# enter furthest east, where the spine leaves the block, and learns furthest west.
+set_io_pin_constraint -pin_names [get_ports lrn_*] -region [pin_span bottom 0.02 0.36]
+set_io_pin_constraint -pin_names [get_ports evt_*] -region [pin_span bottom 0.36 0.62]
+set_io_pin_constraint -pin_names [get_ports res_*] -region [pin_span bottom 0.62 0.74]
+set_io_pin_constraint -pin_names [get_ports {clk_core rst_core_n}] -region [pin_span bottom 0.74 0.76]
+set_io_pin_constraint -pin_names [get_ports lkp_*] -region [pin_span bottom 0.76 0.97]
 
 # NORTH EDGE
 set_io_pin_constraint -pin_names [get_ports {clk_reg rst_reg_n}] -region [pin_span top 0.05 0.10]

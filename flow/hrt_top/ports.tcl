@@ -84,4 +84,38 @@ proc top_place_port_registers {} {
   utl::info FLW 956 "[dict size $moved] port registers and the cells before them moved next to their pins."
 }
 
+# WEST BLOCK
+# Global placement holds each region's group inside it. A member that ends outside
+# is moved to the nearest point of the block, and the fence is then removed. The
+# legalizer keeps a fenced region's rows for the group alone, and had not finished
+# after 14 minutes with the fence in force, nor after 27 with its group empty
+# (top-R16); without it every cell moves only a short way.
+proc top_pull_into_west_block {} {
+  set block [ord::get_db_block]
+  set group [$block findGroup west_block]
+  if {$group eq "NULL"} { utl::error FLW 957 "The west block's group is missing." }
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  set pulled 0
+  set members 0
+  foreach inst [$group getInsts] {
+    incr members
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set new_x [expr {max([$box xMin], min($x, [$box xMax] - [$master getWidth]))}]
+    set new_y [expr {max([$box yMin], min($y, [$box yMax] - [$master getHeight]))}]
+    if {$new_x != $x || $new_y != $y} {
+      $inst setLocation $new_x $new_y
+      incr pulled
+    }
+  }
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+  utl::info FLW 958 "$pulled of $members west block cells were moved into the block."
+}
+
+top_pull_into_west_block
 top_place_port_registers

@@ -15,6 +15,14 @@ set ::top_spine_height 45.9          ;# 170 rows under the banks
 set ::top_switched_banks {4 5 6 7}
 set ::top_sdc $::env(HRT_ROOT)/constraints/hrt_top.sdc
 
+# WEST BLOCK
+# The port units sit in the west block, so that the spine band under the banks
+# carries only the spine. Left free, global placement spread them along the band
+# under banks 0 to 2 (top-R14), where they met the return buses and detailed
+# routing could not finish. The power controller stays free: its switched clock
+# enable runs to the clamp area in the middle of the strip.
+set ::top_west_patterns {u_regs/* u_ingress/* u_dispatch/* u_result/* u_evq/* u_core_rst_sync/*}
+
 # CLAMP AREA
 # Clamps and the clamp synchronizer sit in the spine band just west of the domain boundary.
 # So does the switched half's clock gate, a VDD cell that the placer had left about
