@@ -130,16 +130,16 @@ VDD = [
   ["M7", 727.424, 225.0], ["M7", 716.624, 225.0], ["M7", 835.424, 225.0], ["M7", 824.624, 225.0],
   ["M7", 813.824, 225.0],
 ]
-# VDD_SW: 15 bumps, 32 feed points
+# VDD_SW: 15 bumps, 30 feed points
 VDD_SW = [
-  ["M7", 927.764, 25.0], ["M7", 916.964, 25.0], ["M7", 1132.964, 25.0], ["M7", 1122.164, 25.0],
-  ["M7", 1327.364, 25.0], ["M7", 1316.564, 25.0], ["M7", 981.764, 75.0], ["M7", 970.964, 75.0],
-  ["M7", 1186.964, 75.0], ["M7", 1176.164, 75.0], ["M7", 1165.364, 75.0], ["M7", 1381.364, 75.0],
-  ["M7", 1370.564, 75.0], ["M7", 927.764, 125.0], ["M7", 916.964, 125.0], ["M7", 1132.964, 125.0],
-  ["M7", 1122.164, 125.0], ["M7", 1327.364, 125.0], ["M7", 1316.564, 125.0], ["M7", 981.764, 175.0],
-  ["M7", 970.964, 175.0], ["M7", 1186.964, 175.0], ["M7", 1176.164, 175.0], ["M7", 1165.364, 175.0],
-  ["M7", 1381.364, 175.0], ["M7", 1370.564, 175.0], ["M7", 927.764, 225.0], ["M7", 916.964, 225.0],
-  ["M7", 1132.964, 225.0], ["M7", 1122.164, 225.0], ["M7", 1327.364, 225.0], ["M7", 1316.564, 225.0],
+  ["M7", 928.034, 25.0], ["M7", 917.234, 25.0], ["M7", 1133.234, 25.0], ["M7", 1122.434, 25.0],
+  ["M7", 1327.634, 25.0], ["M7", 1316.834, 25.0], ["M7", 982.034, 75.0], ["M7", 971.234, 75.0],
+  ["M7", 1176.434, 75.0], ["M7", 1165.634, 75.0], ["M7", 1381.634, 75.0], ["M7", 1370.834, 75.0],
+  ["M7", 928.034, 125.0], ["M7", 917.234, 125.0], ["M7", 1133.234, 125.0], ["M7", 1122.434, 125.0],
+  ["M7", 1327.634, 125.0], ["M7", 1316.834, 125.0], ["M7", 982.034, 175.0], ["M7", 971.234, 175.0],
+  ["M7", 1176.434, 175.0], ["M7", 1165.634, 175.0], ["M7", 1381.634, 175.0], ["M7", 1370.834, 175.0],
+  ["M7", 928.034, 225.0], ["M7", 917.234, 225.0], ["M7", 1133.234, 225.0], ["M7", 1122.434, 225.0],
+  ["M7", 1327.634, 225.0], ["M7", 1316.834, 225.0],
 ]
 # VSS: 72 bumps, 163 feed points
 VSS = [
@@ -147,41 +147,41 @@ VSS = [
   ["M7", 165.080, 25.0], ["M7", 283.880, 25.0], ["M7", 273.080, 25.0], ["M7", 381.080, 25.0],
   ["M7", 370.280, 25.0], ["M7", 478.280, 25.0], ["M7", 467.480, 25.0], ["M7", 586.280, 25.0],
   ["M7", 575.480, 25.0], ["M7", 564.680, 25.0], ["M7", 683.480, 25.0], ["M7", 672.680, 25.0],
-  ["M7", 780.680, 25.0], ["M7", 769.880, 25.0], ["M7", 883.820, 25.0], ["M7", 873.020, 25.0],
-  ["M7", 981.020, 25.0], ["M7", 970.220, 25.0], ["M7", 1078.220, 25.0], ["M7", 1067.420, 25.0],
-  ["M7", 1186.220, 25.0], ["M7", 1175.420, 25.0], ["M7", 1164.620, 25.0], ["M7", 1283.420, 25.0],
-  ["M7", 1272.620, 25.0], ["M7", 1380.620, 25.0], ["M7", 1369.820, 25.0], ["M7", 35.480, 75.0],
+  ["M7", 780.680, 25.0], ["M7", 769.880, 25.0], ["M7", 884.090, 25.0], ["M7", 873.290, 25.0],
+  ["M7", 981.290, 25.0], ["M7", 970.490, 25.0], ["M7", 1078.490, 25.0], ["M7", 1067.690, 25.0],
+  ["M7", 1186.490, 25.0], ["M7", 1175.690, 25.0], ["M7", 1164.890, 25.0], ["M7", 1283.690, 25.0],
+  ["M7", 1272.890, 25.0], ["M7", 1380.890, 25.0], ["M7", 1370.090, 25.0], ["M7", 35.480, 75.0],
   ["M7", 24.680, 75.0], ["M7", 13.880, 75.0], ["M7", 132.680, 75.0], ["M7", 121.880, 75.0],
   ["M7", 229.880, 75.0], ["M7", 219.080, 75.0], ["M7", 327.080, 75.0], ["M7", 316.280, 75.0],
   ["M7", 435.080, 75.0], ["M7", 424.280, 75.0], ["M7", 413.480, 75.0], ["M7", 532.280, 75.0],
   ["M7", 521.480, 75.0], ["M7", 629.480, 75.0], ["M7", 618.680, 75.0], ["M7", 726.680, 75.0],
   ["M7", 715.880, 75.0], ["M7", 834.680, 75.0], ["M7", 823.880, 75.0], ["M7", 813.080, 75.0],
-  ["M7", 927.020, 75.0], ["M7", 916.220, 75.0], ["M7", 1035.020, 75.0], ["M7", 1024.220, 75.0],
-  ["M7", 1013.420, 75.0], ["M7", 1132.220, 75.0], ["M7", 1121.420, 75.0], ["M7", 1229.420, 75.0],
-  ["M7", 1218.620, 75.0], ["M7", 1326.620, 75.0], ["M7", 1315.820, 75.0], ["M7", 1434.620, 75.0],
-  ["M7", 1423.820, 75.0], ["M7", 1413.020, 75.0], ["M7", 78.680, 125.0], ["M7", 67.880, 125.0],
+  ["M7", 927.290, 75.0], ["M7", 916.490, 75.0], ["M7", 1035.290, 75.0], ["M7", 1024.490, 75.0],
+  ["M7", 1013.690, 75.0], ["M7", 1132.490, 75.0], ["M7", 1121.690, 75.0], ["M7", 1229.690, 75.0],
+  ["M7", 1218.890, 75.0], ["M7", 1326.890, 75.0], ["M7", 1316.090, 75.0], ["M7", 1434.890, 75.0],
+  ["M7", 1424.090, 75.0], ["M7", 1413.290, 75.0], ["M7", 78.680, 125.0], ["M7", 67.880, 125.0],
   ["M7", 186.680, 125.0], ["M7", 175.880, 125.0], ["M7", 165.080, 125.0], ["M7", 283.880, 125.0],
   ["M7", 273.080, 125.0], ["M7", 381.080, 125.0], ["M7", 370.280, 125.0], ["M7", 478.280, 125.0],
   ["M7", 467.480, 125.0], ["M7", 586.280, 125.0], ["M7", 575.480, 125.0], ["M7", 564.680, 125.0],
   ["M7", 683.480, 125.0], ["M7", 672.680, 125.0], ["M7", 780.680, 125.0], ["M7", 769.880, 125.0],
-  ["M7", 883.820, 125.0], ["M7", 873.020, 125.0], ["M7", 981.020, 125.0], ["M7", 970.220, 125.0],
-  ["M7", 1078.220, 125.0], ["M7", 1067.420, 125.0], ["M7", 1186.220, 125.0], ["M7", 1175.420, 125.0],
-  ["M7", 1164.620, 125.0], ["M7", 1283.420, 125.0], ["M7", 1272.620, 125.0], ["M7", 1380.620, 125.0],
-  ["M7", 1369.820, 125.0], ["M7", 35.480, 175.0], ["M7", 24.680, 175.0], ["M7", 13.880, 175.0],
+  ["M7", 884.090, 125.0], ["M7", 873.290, 125.0], ["M7", 981.290, 125.0], ["M7", 970.490, 125.0],
+  ["M7", 1078.490, 125.0], ["M7", 1067.690, 125.0], ["M7", 1186.490, 125.0], ["M7", 1175.690, 125.0],
+  ["M7", 1164.890, 125.0], ["M7", 1283.690, 125.0], ["M7", 1272.890, 125.0], ["M7", 1380.890, 125.0],
+  ["M7", 1370.090, 125.0], ["M7", 35.480, 175.0], ["M7", 24.680, 175.0], ["M7", 13.880, 175.0],
   ["M7", 132.680, 175.0], ["M7", 121.880, 175.0], ["M7", 229.880, 175.0], ["M7", 219.080, 175.0],
   ["M7", 327.080, 175.0], ["M7", 316.280, 175.0], ["M7", 435.080, 175.0], ["M7", 424.280, 175.0],
   ["M7", 413.480, 175.0], ["M7", 532.280, 175.0], ["M7", 521.480, 175.0], ["M7", 629.480, 175.0],
   ["M7", 618.680, 175.0], ["M7", 726.680, 175.0], ["M7", 715.880, 175.0], ["M7", 834.680, 175.0],
-  ["M7", 823.880, 175.0], ["M7", 813.080, 175.0], ["M7", 927.020, 175.0], ["M7", 916.220, 175.0],
-  ["M7", 1035.020, 175.0], ["M7", 1024.220, 175.0], ["M7", 1013.420, 175.0], ["M7", 1132.220, 175.0],
-  ["M7", 1121.420, 175.0], ["M7", 1229.420, 175.0], ["M7", 1218.620, 175.0], ["M7", 1326.620, 175.0],
-  ["M7", 1315.820, 175.0], ["M7", 1434.620, 175.0], ["M7", 1423.820, 175.0], ["M7", 1413.020, 175.0],
+  ["M7", 823.880, 175.0], ["M7", 813.080, 175.0], ["M7", 927.290, 175.0], ["M7", 916.490, 175.0],
+  ["M7", 1035.290, 175.0], ["M7", 1024.490, 175.0], ["M7", 1013.690, 175.0], ["M7", 1132.490, 175.0],
+  ["M7", 1121.690, 175.0], ["M7", 1229.690, 175.0], ["M7", 1218.890, 175.0], ["M7", 1326.890, 175.0],
+  ["M7", 1316.090, 175.0], ["M7", 1434.890, 175.0], ["M7", 1424.090, 175.0], ["M7", 1413.290, 175.0],
   ["M7", 78.680, 225.0], ["M7", 67.880, 225.0], ["M7", 186.680, 225.0], ["M7", 175.880, 225.0],
   ["M7", 165.080, 225.0], ["M7", 283.880, 225.0], ["M7", 273.080, 225.0], ["M7", 381.080, 225.0],
   ["M7", 370.280, 225.0], ["M7", 478.280, 225.0], ["M7", 467.480, 225.0], ["M7", 586.280, 225.0],
   ["M7", 575.480, 225.0], ["M7", 564.680, 225.0], ["M7", 683.480, 225.0], ["M7", 672.680, 225.0],
-  ["M7", 780.680, 225.0], ["M7", 769.880, 225.0], ["M7", 883.820, 225.0], ["M7", 873.020, 225.0],
-  ["M7", 981.020, 225.0], ["M7", 970.220, 225.0], ["M7", 1078.220, 225.0], ["M7", 1067.420, 225.0],
-  ["M7", 1186.220, 225.0], ["M7", 1175.420, 225.0], ["M7", 1164.620, 225.0], ["M7", 1283.420, 225.0],
-  ["M7", 1272.620, 225.0], ["M7", 1380.620, 225.0], ["M7", 1369.820, 225.0],
+  ["M7", 780.680, 225.0], ["M7", 769.880, 225.0], ["M7", 884.090, 225.0], ["M7", 873.290, 225.0],
+  ["M7", 981.290, 225.0], ["M7", 970.490, 225.0], ["M7", 1078.490, 225.0], ["M7", 1067.690, 225.0],
+  ["M7", 1186.490, 225.0], ["M7", 1175.690, 225.0], ["M7", 1164.890, 225.0], ["M7", 1283.690, 225.0],
+  ["M7", 1272.890, 225.0], ["M7", 1380.890, 225.0], ["M7", 1370.090, 225.0],
 ]

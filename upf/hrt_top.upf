@@ -33,9 +33,13 @@ add_pst_state upper_off -pst hrt_top_pst -state {ON OFF GND}
 # Every output of the switched domain is forced to 0 on VDD while the synchronized
 # clamp is asserted. The RTL instantiates these cells as u_clamp, an AND gate per bit
 # whose second input is clamp_n, the inverse of the synchronizer u_clamp_sync.
+# Outputs that stay inside the domain (bank to u_seg_hi, bank to bank in the scan
+# chains) pass through the top's scope but need no clamp, so the strategy applies
+# only where the receiving supply differs.
 set_isolation iso_switched_outputs \
   -domain PD_SW \
   -applies_to outputs \
+  -diff_supply_only TRUE \
   -clamp_value 0 \
   -isolation_power_net VDD \
   -isolation_ground_net VSS \
