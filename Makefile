@@ -10,6 +10,7 @@ include tb/bench.mk
 include flow/flow.mk
 include flow/hrt_top/top.mk
 include scripts/checks/checks.mk
+include flow/views.mk
 
 .PHONY: help ci ci-function ci-flow ci-early signoff signoff-bank signoff-top docs
 
@@ -19,7 +20,8 @@ help:
 	@echo "make ci            the checks that run on every landing"
 	@echo "make bank-place    hrt_bank through placement (also bank-synth ... bank-abstract)"
 	@echo "make top-place     hrt_top through placement (also top-synth ... top-final)"
-	@echo "make signoff       both levels to GDS, then sign-off of each"
+	@echo "make signoff       both levels to GDS, their hand-off views, then sign-off of each"
+	@echo "make views         GDS, LEF, Liberty, netlist, SPEF and SDC of both levels (build/views/)"
 	@echo "make docs          the documents, with warnings as errors"
 
 # CONTINUOUS INTEGRATION
@@ -62,7 +64,7 @@ final_checks = CHECKS_TOP_ODB=$(top_results)/6_final.odb CHECKS_BANK_ODB=$(bank_
 	CHECKS_TOP_NETLIST=$(top_results)/6_final.v CHECKS_BANK_NETLIST=$(bank_results)/6_final.v \
 	CHECKS_SWITCHED_LIST=$(CHECKS_DIR)/top_floorplan/switched_cells.txt
 
-signoff: signoff-bank signoff-top
+signoff: views signoff-bank signoff-top
 	$(MAKE) top-check-floorplan $(final_checks)
 	$(MAKE) checks checks-bad $(final_checks)
 

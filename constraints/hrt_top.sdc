@@ -3,9 +3,12 @@
 # MODE
 # Sign-off names its mode (all_on, upper_off, scan_shift). The flow reads this
 # file without one and leaves scan_en free, so that both the functional and the
-# shift paths into every scan flop are timed and repaired.
+# shift paths into every scan flop are timed and repaired. The block's timing
+# views are written in a mode of their own.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set top_mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::env(HRT_TIMING_VIEWS)]} {
+  set top_mode views
 } else {
   set top_mode flow
 }
@@ -50,8 +53,12 @@ if {$top_mode eq "upper_off"} {
 # PORT ENVIRONMENT
 # Neighbouring blocks' registers and repeaters drive the inputs, and the outputs
 # see a short wire into the next block.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_core clk_reg}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# The timing views get no drivers, since write_timing_model would count the
+# clock ports' driver into every arc.
+if {$top_mode ne "views"} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_core clk_reg}]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+}
 set_load 5 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers.
@@ -107,8 +114,9 @@ set_output_delay {*}$reg_clock -min 0 [get_ports {scan_out[10]}]
 
 # Exception: scan data and scan_en carry no function outside scan shift, so their
 # setup at 909 ps is not timed there. The bank chains run through the banks'
-# timing models, where the held scan_en cannot block them. Hold stays timed.
-if {$top_mode ne "scan_shift"} {
+# timing models, where the held scan_en cannot block them. Hold stays timed. The
+# timing views keep the scan ports' setup arcs for the chip's own shift timing.
+if {$top_mode ni {scan_shift views}} {
   set_false_path -setup -from [get_ports {scan_in scan_en}]
   set_false_path -setup -to [get_ports scan_out]
 }
