@@ -22,6 +22,7 @@ help:
 	@echo "make top-place     hrt_top through placement (also top-synth ... top-final)"
 	@echo "make signoff       both levels to GDS, their hand-off views, then sign-off of each"
 	@echo "make views         GDS, LEF, Liberty, netlist, SPEF and SDC of both levels (build/views/)"
+	@echo "make views-report  the top's timing model against the routed top, at SS and FF"
 	@echo "make docs          the documents, with warnings as errors"
 
 # CONTINUOUS INTEGRATION

@@ -53,3 +53,18 @@ $(top_views)/views.done: $(bank_views)/views.done
 .PHONY: views
 views: bank-views top-views
 
+# MODEL AGAINST THE ROUTED TOP
+# The top's timing model and its routed database, timed alike at the slow and fast
+# corners, side by side in build/views/report/table_CORNER.txt.
+VIEWS_REPORT := $(VIEWS_DIR)/report
+views_report = $(top_views_orfs) RUN_SCRIPT=$(HRT_ROOT)/flow/lib/views_report.tcl VIEWS_REPORT=$(VIEWS_REPORT)
+
+.PHONY: views-report
+views-report: $(top_views)/views.done
+	rm -rf $(VIEWS_REPORT)
+	mkdir -p $(VIEWS_REPORT)
+	+for corner in slow fast; do \
+		$(views_report) RUN_LOG_NAME_STEM=report_layout_$$corner VIEWS_SIDE=layout VIEWS_CORNER=$$corner CORNERS=$$corner && \
+		$(views_report) RUN_LOG_NAME_STEM=report_model_$$corner VIEWS_SIDE=model VIEWS_CORNER=$$corner || exit 1; \
+	done
+	cat $(VIEWS_REPORT)/table_slow.txt $(VIEWS_REPORT)/table_fast.txt
