@@ -56,3 +56,4 @@ top-C8,hrt_top,2026-12-23,none,cts,-268.1,,,,,,,trial: port repeaters stay and t
 top-C9,hrt_top,2026-12-23,86f3966,cts,-263.7,,,,,,,trial tree of the committed tap (port repeaters stay; both stages tapped): switched gate enable -13.1 ps; sw_clock_enable_q input -84.6 ps; pwr_sw_rst_n +62.9 ps; worst a learn gate enable; 1088 failing endpoints at SS; 22624 hold buffers; not routed
 top-S1,hrt_top,2026-12-23,6787e75,signoff,-771.0,,-210.6,0,41411,56475,7649,whole signoff run on top-R14's final database in all_on upper_off and scan_shift (from a checkout of 6787e75; lock not applicable there): SIGNOFF FAIL; 18 pass; fail structure (17 unread learn-word bits) crossings (85 unlisted) routing drc lvs (663 shorts) slack (setup -771.0 ps at the switched gate's enable; hold -210.6 ps) clocks (port skew 198.8 ps) electrical (4110 slew pins; 5.24 ns on scan_mode) ir (VDD 14.1% VDD_SW 21.3% VSS 14.6%); levels open (bank); 547.2 mW
 top-R15,hrt_top,2026-12-23,51af108,cts,-353.3,-66292,-199.2,,,57359,7696,tree of the committed flow (clock network held through the repair; early tap for the switched gate's enable at 969.5 ps) on top-R14's placement; flow's own report; not routed
+views-V1,hrt_top,2026-12-23,763e28a,views,,,,,,,,make views and make views-report on copies of the final databases of top-R14 (6787e75) and bank-R13: views of both levels in about 14 min on 2 threads; every lkp_ res_ lrn_ evt_ reg_ and pwr_ port has arcs but lrn_data[255:239]; the top's model against the routed top at SS (FF): setup and hold arcs 51 to 75 ps (33 to 43 ps) optimistic on clk_core ports and shortest clock-to-output 44 to 49 ps (26 to 31 ps) long; longest clock-to-output within 2 ps (22 ps on reg_rdata); clk_core mean arrival at the registers 1081.2 ps (647.7 ps)
