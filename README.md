@@ -184,6 +184,26 @@ top); the bench and mutant sign-off runs
 beside the flow (21 min 44 s one after the other at b76718e; the aim is 20
 minutes).
 
+## Hand-off views
+
+`make views` writes the views of each level from its final database into
+`build/views/hrt_top/` and `build/views/hrt_bank/`. `make signoff` builds them
+before its sign-off runs; `VIEWS_TOP_RESULTS` and `VIEWS_BANK_RESULTS` name
+another results folder (with `6_final.odb`, `.v` and `.gds`) to take them from.
+
+| File (`LEVEL` is `hrt_top` or `hrt_bank`) | Contents |
+|---|---|
+| `LEVEL.gds` | the final layout, banks and SRAMs merged |
+| `LEVEL.lef` | abstract: size, signal pins, supply pins (VDD, VDD_SW, VSS at the top), obstructions |
+| `LEVEL_slow.lib`, `_typical.lib`, `_fast.lib` | timing models, one session per corner |
+| `LEVEL.v` | the final netlist |
+| `LEVEL_slow.spef`, `_typical.spef`, `_fast.spef` | parasitics; ASAP7 has one set of extraction rules, so the three are the same |
+| `LEVEL_all_on.sdc`, `_upper_off.sdc`, `_scan_shift.sdc` | each mode's constraints as sign-off reads them on the final netlist |
+
+`make views-report` times the top's model against the routed top at SS and FF
+(`build/views/report/`). The integration notes say how to use the views and
+what the model leaves out.
+
 ## Documents
 
 `doc/` holds the specification, the interface, the design review table, the
