@@ -1051,7 +1051,7 @@ module hrt_tb;
     upper_on();
   endtask
 
-  task automatic power_down();
+  task automatic power_down(int limit = 4000);
     int waited;
     lookup_alternate = 1;
     reg_wr(REG_CONTROL, 32'h0);
@@ -1059,8 +1059,9 @@ module hrt_tb;
     while (!pwr_drained) begin
       cycles(1);
       waited++;
-      if (waited > 4000)
-        finish_fail("pwr_drained does not rise after UPPER_EN is cleared");
+      if (waited > limit)
+        finish_fail($sformatf("pwr_drained does not rise within %0d cycles after UPPER_EN is cleared",
+                              limit));
     end
     poll_status(32'h0000_000F, 32'h0000_0008, 100);
     model.upper_active = 0;
@@ -1103,6 +1104,51 @@ module hrt_tb;
     reg_rd(REG_TICK_COUNT, count);
     model.now += longint'(12'(count[11:0] - model.now[11:0]));
     power_down();
+  endtask
+
+  // Lookups of two buckets of bank 5 in every cycle again, with one cycle
+  // left free after a tick has armed an aging operation. The operation takes
+  // that cycle and visits bucket 0 way 0, the first position after the
+  // switched reset, where the entry has count 0, so it writes nothing. Bank 5
+  // then holds no work, and the power-down must end while the lookups go on.
+  task automatic power_down_no_work();
+    key_t pair [$];
+    logic [31:0] count;
+    entry_t entry;
+    int bank;
+    bank = 5;
+    lookup_mode = LOOKUP_OFF;
+    drain(4000);
+    entry = make_entry(1'b1, 1'b0, 12'(model.now), 3'd0, $urandom, 18'($urandom), random_mac(),
+                       key_in(bank, 0));
+    table_write(bank, 0, 0, entry);
+    pair.push_back(key_in_bank(bank));
+    do
+      pair.push_back(key_in_bank(bank));
+    while (bucket_of(pair[1]) == bucket_of(pair[0]));
+    hot_keys = pair;
+    hot_index = 0;
+    lookup_percent = 100;
+    lookup_mode = LOOKUP_HOT;
+    cycles(8);
+
+    // ticks after the first find the operation armed and arm nothing
+    reg_wr(REG_TICK_DIVIDER, 8);
+    cycles(40);
+    reg_wr(REG_TICK_DIVIDER, 0);
+    reg_rd(REG_TICK_COUNT, count);
+    if (count[11:0] == model.now[11:0])
+      error("no tick while the divider was 8");
+    model.now += longint'(12'(count[11:0] - model.now[11:0]));
+
+    // one free cycle for the aging operation
+    lookup_percent = 0;
+    cycles(1);
+    lookup_percent = 100;
+    cycles(20);
+    power_down(300);
+    lookup_mode = LOOKUP_OFF;
+    power_up();
   endtask
 
   task automatic start_up(bit upper);
@@ -1601,6 +1647,9 @@ module hrt_tb;
     for (int i = 0; i < 300; i++)
       learn_queue.push_back(next_learn(i));
     drain(4000);
+
+    // power down with lookups in every cycle but one, and no work in bank 5
+    power_down_no_work();
 
     // power down while an aging operation waits in bank 5
     power_down_held();
