@@ -66,7 +66,7 @@ under bank 2 and with it DRC, LVS and the routing rules; setup, hold, slew
 and clock skew; static IR; 85 unlisted crossings; and on its final netlist
 the clamp check (16 non-clamp loads of switched nets), the four-state runs
 (`scan_out` unknown), the scan shift (chain 8 broken), flat timing
-(-771.0 ps) and one floorplan item; six mutant survivors. Each is a row of
+(-771.0 ps) and one floorplan item; five mutant survivors. Each is a row of
 `signoff/pending` with its figure.
 
 The figures come from commits df46245 to 45c371c; each row names its run and
@@ -79,7 +79,7 @@ change only this README.
 | One lookup per cycle | 1.000 | bench `workload`, 682d61a |
 | Learns at one per two cycles | 0.674 per cycle | bench `workload`, 682d61a |
 | Lookup latency at most 12 cycles | 10 | bench `workload`, 682d61a |
-| Bench, coverage, mutants (both levels) | pass; mutants 29/30 and 19/20 (top), 27/30 and 19/20 (bank) | CI run on a fresh clone, feee711 |
+| Bench, coverage, mutants (both levels) | pass; mutants 29/30 and 19/20 (top), 27/30 and 20/20 (bank) | tests-M1 (bank), tests-M2 (top), 9686146 |
 | Bank cells (estimate 24,000) | 26,363 logic cells placed, 32,252 with buffers | bank-R12, e16f94e |
 | Bank utilization 54% | 54.5% placed, 55.7% routed | bank-R12; bank-R13, 1bf0bd8 |
 | Bank 1.4 times as tall as wide | 145.152 x 203.04 um (1.399) | bank-R12 |
@@ -142,14 +142,15 @@ Weaknesses we know of:
 - The bank's hold misses at `op_data` inputs count from the mean clock arrival
   that sign-off computes; a repair session that computes it itself reads
   them as passing.
-- Mutants still survive: in the bank's learn queue full check, the sweep's
-  done flag, the arbiter's read capture during a write and the aging write
-  of an entry whose count is already zero; at the top, the sweep's done flag
-  in bank 4 and bank 3's aging unit ignoring reset. The bench check added
-  for the last one fails on a hand-made copy of that fault but not on the
-  sign-off command's mutant, so it is still open. For the queue, sweep and
-  aging-write survivors we found no port behaviour that differs under the
-  top's credit and idle rules.
+- Five mutants survive, and we found no port behaviour that the interface
+  lets a test see for any of them: the learn queue's full check and the
+  sweep's done flag (in bank 4 at the top too) act only on a LEARN beyond
+  the credits or a SWEEP during a sweep, which the bank's interface rules
+  out, and the arbiter's capture during a write loads read data that no
+  cycle uses (all eight banks' ports matched the unmutated RTL in every
+  cycle of the twelve runs). Bank 3's aging walker with its running flag
+  held at 0 only lets a tick during an aging operation arm the next one,
+  which the specification's walk allows.
 - Timing through the SRAMs rests on the kit's typical-only view with a 10%
   derate, and power and IR on 2.5 mW a macro: these figures are estimates.
 
