@@ -101,13 +101,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(HRT_BLOCK_DIR)/route.tcl
 # in 10 more, then repaired hold at about 4 s a pass with 3,240 endpoints to go;
 # it was stopped after 40 minutes. Timing is repaired after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
-# Detailed routing stops after its fourth pass (passes 0 to 3), whatever is left.
-# On top-R14 (third try, commit 6787e75) the passes took 33 to 40 minutes each on 8
-# threads and left 79,659, 52,351, 52,821 and 41,411 violations, 92% of them under
-# bank 2 (x 500 to 700 um, in the spine band); the router's default of 64 passes
-# would not end within a working day. What is left shows in the sign-off run's DRC
-# and routing checks.
-export DETAILED_ROUTE_END_ITERATION = 3
+# Detailed routing stops after its sixth pass (passes 0 to 5), whatever is left.
+# On top-R14, with the port units in the spine band, passes took 33 to 40 minutes
+# each on 8 threads and left 79,659, 52,351, 52,821 and 41,411 violations, 92% of
+# them under bank 2; the router's default of 64 passes would not end within a
+# working day. What is left shows in the sign-off run's DRC and routing checks.
+export DETAILED_ROUTE_END_ITERATION = 5
 
 # FINISH
 # The banks' layouts are merged into the top's GDS.

@@ -5,9 +5,9 @@ set ::env(DETAIL_PLACEMENT_ARGS) $::env(HRT_DETAIL_PLACEMENT_ARGS)
 top_wrap_detailed_placement
 
 # LAYER RESERVE
-# No share of a layer is kept back in global routing. With a tenth kept back, as
-# in the bank, top-R14's global routing still overflowed under bank 2 after 30
-# congestion iterations (where bank 0 to 3's return buses meet); with none kept
-# back, a probe on the same database cleared every overflow in three iterations
-# (top-G14). Over the whole strip the router used 9% of M2 to M7.
-set_global_routing_layer_adjustment M2-M7 0.0
+# A share of every layer is kept back in global routing for the detailed router.
+# With the port units in the spine band, even a tenth overflowed under bank 2 after
+# 30 congestion iterations (top-R14). With them in the west block, probes on
+# top-R16's placement routed without overflow with a tenth and with a fifth kept
+# back (top-G16a, top-G16b: 26% and 29% of M2 used, 11% of M6).
+set_global_routing_layer_adjustment M2-M7 0.15
