@@ -207,3 +207,66 @@ reviewed in the same way, by working cases through the RTL.
      - minor
      - The specification states the 4-bit lanes widened at the merge.
      - none needed
+
+Review of the floorplan and clock changes
+-----------------------------------------
+
+The second round of changes (the port units in the west block, the band's bus
+plan, the clock distribution, a clock gate per switched bank, registered
+enables for the learn buffer's gates, and the bank's floorplan by word) was
+reviewed by a reviewer who had no part in them, with the requirements and the
+specification. Figures are estimates from the specification's 0.48 ps/um of
+repeated wire and the measured clock groups; no timing run was made for the
+review itself. Net counts at a cut are taken from top-R14's netlist with the
+units moved as planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 33 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-1
+     - With the units in the west block, 1,814 nets cross the cut at bank 2's
+       west edge (467 forward, 338 far return, 658 from banks 0 and 1 to the
+       low segment's merge, 338 near return). After straps and a tenth kept
+       back, the band has 1,001 M2, 860 M4 and 604 M6 tracks, and M6 over a
+       bank 2,462. The buses fit only if part of them climbs to M6 over the
+       banks, which nothing in the flow asks for.
+     - serious
+     - Open. Global routing of top-R16's placement kept a fifth of every
+       layer back without overflow (top-G16b), so the router finds room;
+       merging the return words bank by bank and a minimum layer for the long
+       buses stay as the next steps if detailed routing does not clear.
+     - top-G16a, top-G16b, top-R16 routing
+   * - RV-2
+     - Packing the units into the block by rank puts the spine heads 120 to
+       180 um west of the block's east edge, and the head to bank 3 then
+       misses by about 30 to 44 ps.
+     - serious
+     - Dropped before use: global placement honours the block's region
+       itself, and only members left outside (50 of 16,112 in top-R16) move
+       to its edge.
+     - top-R16 placement
+   * - RV-3
+     - The built tree shares 60 to 110 ps of a 1.22 to 1.25 ns insertion, so
+       the 5% derates cost 111 to 117 ps on a path between groups, not 90 ps,
+       and the wire allowance falls from 410 to 356 ps (742 um).
+     - minor
+     - The specification's segment budget now uses 117 ps. The longest
+       segment (620 um, 300 ps) still fits.
+     - spine report of top-R16
+   * - RV-7
+     - In the bank, the lookup copy's match path crosses the middle SRAM
+       columns twice in one cycle: ``copy_key`` bits 128 to 140 are
+       registered in channel A beside their pins (x 16 to 50 um) while
+       ``u_way_2.copy_entry`` and ``u_select.copy_adj_q`` sit in channel B,
+       about 180 um of M2 to M4 through the 6.4 um corridor (bank-S3:
+       -66.4 ps).
+     - serious
+     - Open at the time of writing: the key's top bits registered in
+       channel B, or the match split by word.
+     - bank sign-off run

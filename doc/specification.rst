@@ -768,22 +768,27 @@ mid-height.
 Top floorplan
 ~~~~~~~~~~~~~
 
-The top is about 1,450 by 242 um, six times as long as tall, on M1 to M7.
+The top is 1,459.4 by 251.1 um, 5.8 times as long as tall, on M1 to M7.
 
 - The banks stand in one row along the north part, bank 0 at the west, with
-  plain channels of 7 um between them.
-- A spine band of 35 um runs under them along the south edge and holds the
+  plain channels of 8 um between them.
+- A spine band of 45.9 um runs under them along the south edge and holds the
   spine registers, their repeaters and the clamps.
-- The west block, about 240 um wide, holds the ingress, dispatch, result
-  path, event queue, register block and power control.
+- The west block, 240 um wide, holds the ingress with the spine head, the
+  dispatch, the result path, the event queue and the register block. Global
+  placement keeps these units inside it by a region, which is removed before
+  legalization. Left free, they spread along the band under banks 0 to 2,
+  where they met the return buses (top-R14). The power controller is left
+  free, because its switched clock enable runs to the middle of the strip.
 - The switched region is the whole strip east of the middle of the channel
   between banks 3 and 4. It is a voltage area whose rows, taps, fill, clock
   and repair buffers are connected to VDD_SW by script and counted.
 - The clamps, the clamp synchronizer and the switched clock gate sit just
   west of the boundary. F1 and R1 sit just east of it.
 - Lookup, result, learn and event pins, ``clk_core`` and ``rst_core_n`` lie
-  on the west third of the south edge, the side of the ingress pipeline that
-  drives them. Register, power-control, scan, ``clk_reg`` and ``rst_reg_n``
+  on the west block's south edge, the side of the ingress pipeline that
+  drives them. From the west: learns, events, results, the clock and reset,
+  and lookups, nearest the spine. Register, power-control, scan, ``clk_reg`` and ``rst_reg_n``
   pins lie at the west end of the north edge.
 
 Bumps sit on a 50 um grid, alternating VDD and VSS. Over banks 4 to 7 every
@@ -818,13 +823,13 @@ Bank outline
 Top strip
 ~~~~~~~~~
 
-- Height: 203 um of bank, 35 um of spine band and 4 um of edge margin, 242 um.
-- Length: six heights, 1,452 um. Eight banks take 1,160 um and seven 7 um
-  channels 49 um, which leaves 240 um for the west block and 3 um of edge
-  margin.
-- Channels stay under the 10 um limit with 3 um to spare, which the voltage
-  area's boundary between banks 3 and 4 may use.
-- Signal pins on the south edge: 664 on the 483 um west third.
+- Height: 203.0 um of bank, 45.9 um of spine band and 2.2 um of edge margin,
+  251.1 um.
+- Length: eight banks take 1,161.2 um and seven 8 um channels 56 um, which
+  with the 240 um west block and the edge margin gives 1,459.4 um, 5.8 heights.
+- Channels stay under the 10 um limit with 2 um to spare.
+- Signal pins on the south edge: 665 on the west block's 233 um, at least
+  0.31 um apart against two M5 tracks (0.096 um).
 
 Spine segments
 ~~~~~~~~~~~~~~
@@ -859,9 +864,11 @@ the longest segments are:
 The wire delay is 0.48 ps/um on repeated RVT M6 wire, from the review's
 figure of 680 ps over 1,425 um. The bank's constraints give the top's wiring
 about 600 ps of the 909 ps cycle. From it come the clock's insertion-delay
-variation (90 ps), clock-to-output and setup (about 60 ps, est.) and the
-fan-out to four taps and F1 (about 40 ps, est.). That leaves about 410 ps for
-wire, above the 300 ps that the longest segment needs. The 27 ps uncertainty
+variation, clock-to-output and setup (about 60 ps, est.) and the fan-out to
+four taps and F1 (about 40 ps, est.). The built tree reaches the register
+groups at 1,219 to 1,246 ps at SS and launch and capture share 60 to 110 ps of
+it, so the 5% derates take up to 117 ps. That leaves about 356 ps for wire
+(742 um), above the 300 ps that the longest segment needs. The 27 ps uncertainty
 comes out of the bank's own share.
 
 The ``pwr_clamp`` input runs about 825 um from its pin to the synchronizer,
@@ -872,12 +879,17 @@ an ordinary one-cycle path.
 Spine tracks
 ~~~~~~~~~~~~
 
-West of the boundary the band carries the forward word and both return words,
-about 1,150 signals, and east of it about 810. A 35 um band has 729 M4 tracks
-and 547 M6 tracks, so the west half would fill 90% of them. We therefore also
-route the spine on M6 over the south 35 um of each bank, where the grid is
-kept at its widest pitch. This gives about 1,820 tracks, 63% used west of the
-boundary.
+East-west wires run on M2, M4 and M6, and over a bank, which blocks M1 to
+M5, on M6 alone. After the supply rails and straps and with a tenth of each
+layer kept back, the 45.9 um band has about 1,000 M2, 860 M4 and 600 M6
+tracks, and M6 over one bank about 2,460. The forward word is 475 bits (443
+shared and 32 for each bank), a segment's return word 338 and a bank's
+outputs 329. The busiest cut lies at the west edge of bank 2, where the
+forward word, the far return, the outputs of banks 0 and 1 on their way to the
+low segment's merge and the near return cross it: about 1,810 nets. The band
+alone cannot take them with its local wiring, so global routing lets part of
+them climb to M6 over the banks. On top-R16's placement it routed without
+overflow with a fifth of every layer kept back (top-G16b).
 
 Static IR drop
 ~~~~~~~~~~~~~~

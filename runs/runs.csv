@@ -57,3 +57,9 @@ top-C9,hrt_top,2026-12-23,86f3966,cts,-263.7,,,,,,,trial tree of the committed t
 top-S1,hrt_top,2026-12-23,6787e75,signoff,-771.0,,-210.6,0,41411,56475,7649,whole signoff run on top-R14's final database in all_on upper_off and scan_shift (from a checkout of 6787e75; lock not applicable there): SIGNOFF FAIL; 18 pass; fail structure (17 unread learn-word bits) crossings (85 unlisted) routing drc lvs (663 shorts) slack (setup -771.0 ps at the switched gate's enable; hold -210.6 ps) clocks (port skew 198.8 ps) electrical (4110 slew pins; 5.24 ns on scan_mode) ir (VDD 14.1% VDD_SW 21.3% VSS 14.6%); levels open (bank); 547.2 mW
 top-R15,hrt_top,2026-12-23,51af108,cts,-353.3,-66292,-199.2,,,57359,7696,tree of the committed flow (clock network held through the repair; early tap for the switched gate's enable at 969.5 ps) on top-R14's placement; flow's own report; not routed
 views-V1,hrt_top,2026-12-23,763e28a,views,,,,,,,,make views and make views-report on copies of the final databases of top-R14 (6787e75) and bank-R13: views of both levels in about 14 min on 2 threads; every lkp_ res_ lrn_ evt_ reg_ and pwr_ port has arcs but lrn_data[255:239]; the top's model against the routed top at SS (FF): setup and hold arcs 51 to 75 ps (33 to 43 ps) optimistic on clk_core ports and shortest clock-to-output 44 to 49 ps (26 to 31 ps) long; longest clock-to-output within 2 ps (22 ps on reg_rdata); clk_core mean arrival at the registers 1081.2 ps (647.7 ps)
+top-T5,hrt_top,2026-12-23,none,place,,,,,,,,trial of the west block fence kept through legalization: global placement held the region (GPL-1016; 37 of 16824 members left outside) but detailed placement had not finished after 14 minutes and was stopped
+top-T6,hrt_top,2026-12-23,none,place,,,,,,,,trial with the fence's group emptied after global placement and its region kept: detailed placement had not finished after 27 minutes and was stopped
+top-R16,hrt_top,2026-12-23,2acdbaa,place,-6.2,-6,-7.1,,,31454,5285,port units in the west block by a region for global placement (50 of 16112 members pulled in) removed before legalization; south pins on the west block's edge; scan_mode buffered (9 buffers); flow's own report
+top-G16a,hrt_top,2026-12-23,2acdbaa,place,,,,0,,,,global routing probe on top-R16's placement with a tenth of each layer kept back: no overflow after the extra iterations; M2 26.2% M4 23.8% M6 10.9% M7 0.06%; 1.91 m of wire (top-R14 with the same reserve overflowed after 30 iterations)
+top-G16b,hrt_top,2026-12-23,2acdbaa,place,,,,0,,,,global routing probe on top-R16's placement with a fifth of each layer kept back: no overflow; 12.2% of all resources used
+top-R16,hrt_top,2026-12-23,2acdbaa,cts,-262.5,-95330,-197.6,,,49933,6961,tree of the committed flow on top-R16's placement; worst the switched gate's enable register input (u_power/drained_q to sw_clock_enable_q); head to bank 3 -68.9 ps; bank 7 to R1 -116.9 ps; event ready -135.1 ps; flow's own report

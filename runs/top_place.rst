@@ -157,3 +157,71 @@ The event ports meet by less than 6 ps: the event queue sits where its far
 input, the return register behind the clamps, pulls it. A registered
 ``evt_ready`` in front of the output stage would give them room; it is an RTL
 change with an extra entry and has not been made.
+
+Fourth placement: the port units in the west block
+---------------------------------------------------
+
+Top-R14's detailed routing failed in the band under bank 2, where the port
+units sat beside the return buses (``runs/top_route.rst``): the event queue
+(6,193 cells) and the result path (2,929) had their centres at x = 628 and
+608 um, the dispatch at 270 um, all in the band. Run top-R16 (commit
+2acdbaa) places them in the west block.
+
+- A region over the west block (x 1.1 to 237.1 um, the full core height)
+  holds the register block, the ingress with the spine head, the dispatch,
+  the result path, the event queue and the core reset synchronizer, 17,517
+  cells at the floorplan. The power controller stays free, because its
+  switched clock enable runs to the clamp area (review finding RV-4).
+- Global placement honours the region as a group of its own::
+
+      [INFO GPL-1016] Region 'west_block' placement finished at iteration 361
+
+  so the members need no packing by script, which the first try did and
+  which the review showed would put the spine heads 120 to 180 um from the
+  block's east edge (RV-2). 50 of 16,112 members were left outside and are
+  moved to the block's edge.
+- The legalizer does not manage the fence: kept through detailed placement
+  it had not finished after 14 minutes (top-T5), and with the group emptied
+  but its region kept, after 27 (top-T6), since it keeps a region's rows for
+  the group. With the region removed after global placement it finished in
+  about 6 minutes, and the members stay where global placement put them.
+- The south pins moved onto the west block's edge: learns, events, results,
+  ``clk_core`` and ``rst_core_n``, and lookups from the west.
+- ``scan_mode``, held at 0 by case analysis in the flow, is now buffered with
+  the case analysis lifted (9 buffers; top-S1 had read 5.24 ns of slew).
+
+The units now form one dense group in the block's south-east corner, next to
+their pins and the spine, and the band under the banks holds only the spine
+(``doc/images/hrt_top_placed.png``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-R14
+     - top-R16
+   * - placed setup at SS (flow's report)
+     - -6.5 ps
+     - -6.2 ps
+   * - global routing with a tenth kept back
+     - overflow left after 30 iterations
+     - no overflow (top-G16a)
+   * - global routing with a fifth kept back
+     - not tried
+     - no overflow (top-G16b)
+   * - use of M2, M4, M6 (a tenth kept back)
+     - 20%, 20%, 10.5% (nothing kept back)
+     - 26.2%, 23.8%, 10.9%
+   * - cells after the tree
+     - 57,359 (top-R15)
+     - 49,933
+   * - setup, hold at SS and FF after the tree (flow's report)
+     - -353.3 ps, -199.2 ps (top-R15)
+     - -262.5 ps, -197.6 ps
+
+After the tree the worst path is the switched gate's enable register input
+(-262.5 ps, from ``u_power/drained_q``, which the early tap moved beside the
+gate), then the event ready input (-135.1 ps), bank 7 to R1 (-116.9 ps), R1
+through the clamps (-73.5 ps) and the head to bank 3 (-68.9 ps). The
+clock-gate changes in the RTL (a registered gate per switched bank, the learn
+buffer's enables) are not in this run.
