@@ -38,7 +38,9 @@ set ::top_m6_pitch_spine 21.6
 # M6 straps over the banks every 10.8 um: at 5.4 um the pairs took 28% of M6,
 # the only east-west layer there.
 set ::top_m6_pitch_dense 10.8
-set ::top_m7_pitch 10.8
+# M7 carries almost no signal (5.5 mm on top-R14), so its straps stand every 1.8 um:
+# at 10.8 um they carried the banks' current to the bump rows with a 14% drop on VDD.
+set ::top_m7_pitch 1.8
 
 
 # SWITCHED DOMAIN
