@@ -787,11 +787,16 @@ The top is about 1,450 by 242 um, six times as long as tall, on M1 to M7.
   pins lie at the west end of the north edge.
 
 Bumps sit on a 50 um grid, alternating VDD and VSS. Over banks 4 to 7 every
-other VDD site is VDD_SW. The top's grid runs on M6 and M7, dense over the
-SRAM part of the banks, and joins the banks' M5 pins from M6. It is fed at the
-bump sites, which the sign-off configuration lists as several M7 source
-points under each bump (DR-11). VDD_SW has the fewest bumps, about 15 against
-about 60 for VDD, and binds.
+other VDD site is VDD_SW. The top's grid runs on M6 and M7 and joins the
+banks' M5 pins from M6. M6 straps stand every 10.8 um over the banks and the
+west block, and two pairs in the spine band, because M6 is the only east-west
+signal layer over the banks. M7 carries almost no signal, so its straps stand
+every 1.8 um over the whole strip. One more M6 power strap, with a VSS strap on
+either side, crosses the banks' pins at their middle, where the sign-off's
+solver places each bank's current. The grid is fed at the bump sites, which
+the sign-off configuration lists as M7 source points on every strap under
+each bump (DR-11). VDD_SW has the fewest bumps, 15 against 43 for VDD, and
+binds.
 
 Sizes and margins
 -----------------
@@ -884,9 +889,21 @@ Static IR drop
 
 Drop is linear in current, so 3% at 1.25 times the workload's peak power is
 2.4% at that power. The top gets 1.8% and a bank 0.6%, on each rail. Each
-SRAM is counted at 2.5 mW on top of its Liberty power, so a bank carries
-20 mW of SRAM power and each rail 80 mW (est.). VDD_SW, with the fewest bumps,
-is the rail to size the grid for.
+SRAM is counted at 2.5 mW on top of its Liberty power. At the workload a bank
+draws 63.7 mW (its own sign-off run), 91 mA at 0.7 V, so the four banks of a
+rail draw 255 mW and VDD_SW's 15 bumps about 25 mA each. VDD_SW is the rail to
+size the grid for.
+
+The kit gives M6 0.380 and M7 0.401 ohm a square. A 0.544 um strap of one net
+every 10.8 um is then a sheet of 7.5 ohm a square on M6 and 8.0 on M7, and at
+1.8 um on M7, 1.3. The sign-off's solver places a bank's current at the middle
+of its pins, 23.5 um from the bump row below and 26.5 um from the one above,
+so over a 145 um bank the M7 straps alone cost 8.0 x 12.45 / 145 = 0.69 ohm
+(62 mV, 8.9%) at 10.8 um and 0.11 ohm (10 mV, 1.5%) at 1.8 um. Around a
+VDD_SW bump the spreading costs at least 25 mA x 3.2 / 2 pi = 12.6 mV (1.8%)
+on the sheet of both layers. The top's 1.8% share is therefore not met with
+this bump map and bank power. The grid reaches about 3% on VDD and VSS and
+6% on VDD_SW (run record "Top static IR drop").
 
 Cells
 ~~~~~

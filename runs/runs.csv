@@ -56,3 +56,12 @@ top-C8,hrt_top,2026-12-23,none,cts,-268.1,,,,,,,trial: port repeaters stay and t
 top-C9,hrt_top,2026-12-23,86f3966,cts,-263.7,,,,,,,trial tree of the committed tap (port repeaters stay; both stages tapped): switched gate enable -13.1 ps; sw_clock_enable_q input -84.6 ps; pwr_sw_rst_n +62.9 ps; worst a learn gate enable; 1088 failing endpoints at SS; 22624 hold buffers; not routed
 top-S1,hrt_top,2026-12-23,6787e75,signoff,-771.0,,-210.6,0,41411,56475,7649,whole signoff run on top-R14's final database in all_on upper_off and scan_shift (from a checkout of 6787e75; lock not applicable there): SIGNOFF FAIL; 18 pass; fail structure (17 unread learn-word bits) crossings (85 unlisted) routing drc lvs (663 shorts) slack (setup -771.0 ps at the switched gate's enable; hold -210.6 ps) clocks (port skew 198.8 ps) electrical (4110 slew pins; 5.24 ns on scan_mode) ir (VDD 14.1% VDD_SW 21.3% VSS 14.6%); levels open (bank); 547.2 mW
 top-R15,hrt_top,2026-12-23,51af108,cts,-353.3,-66292,-199.2,,,57359,7696,tree of the committed flow (clock network held through the repair; early tap for the switched gate's enable at 969.5 ps) on top-R14's placement; flow's own report; not routed
+ir-P1,hrt_top,2026-12-23,6787e75,final,,,,,,,,IR probe on top-S1's final database with its powers and feed points; network solved for every node: VDD 14.08% (top-S1 14.10%); worst path 24.7 mV in the last 2.5 um of bank pin and 68 mV in M7 to the bump rows; 513 V5 vias of 16 cuts and 247 to 266 V6 vias of 14 cuts per bank
+ir-P2,hrt_top,2026-12-23,4dbccbc,floorplan,,,,,,,,IR probe on the committed floorplan with the banks at 63.7 mW and no top cells: VDD 14.04% VDD_SW 21.11% VSS 14.61%
+ir-P3,hrt_top,2026-12-23,none,floorplan,,,,,,,,IR probe of a trial grid with M7 every 2.7 um: VDD 7.31% VDD_SW 11.99%
+ir-P4,hrt_top,2026-12-23,none,floorplan,,,,,,,,IR probe: M7 every 2.7 um and M6 straps at the banks' pin middle: VDD 4.38% VDD_SW 8.45% VSS 4.46%
+ir-P5,hrt_top,2026-12-23,none,floorplan,,,,,,,,IR probe: M7 every 1.8 um and middle straps 0.27 um off: VDD 3.20% VDD_SW 6.40% VSS 3.20%
+ir-P6,hrt_top,2026-12-23,none,floorplan,,,,,,,,IR probe: as ir-P5 with M6 every 5.4 um: VDD_SW 5.26%; not kept (M6 tracks over the banks)
+ir-P7,hrt_top,2026-12-23,none,floorplan,,,,,,,,IR probe: as ir-P5 with 14 more M6 pairs over the north of the banks: VDD 2.95% VDD_SW 5.44% VSS 2.96%; not kept
+ir-P8,hrt_top,2026-12-23,f3f0b19,floorplan,,,,,,,,IR probe: committed grid script rebuilt on the floorplan: VDD 3.06% VDD_SW 6.19% VSS 3.49%
+ir-P9,hrt_top,2026-12-23,f3f0b19,floorplan,,,,,,,,IR probe on make top-floorplan with the new grid and reprinted feed points: VDD 3.02% VDD_SW 6.15% VSS 3.47% against 1.8%; grid checks pass on all three nets
