@@ -63,3 +63,12 @@ top-R16,hrt_top,2026-12-23,2acdbaa,place,-6.2,-6,-7.1,,,31454,5285,port units in
 top-G16a,hrt_top,2026-12-23,2acdbaa,place,,,,0,,,,global routing probe on top-R16's placement with a tenth of each layer kept back: no overflow after the extra iterations; M2 26.2% M4 23.8% M6 10.9% M7 0.06%; 1.91 m of wire (top-R14 with the same reserve overflowed after 30 iterations)
 top-G16b,hrt_top,2026-12-23,2acdbaa,place,,,,0,,,,global routing probe on top-R16's placement with a fifth of each layer kept back: no overflow; 12.2% of all resources used
 top-R16,hrt_top,2026-12-23,2acdbaa,cts,-262.5,-95330,-197.6,,,49933,6961,tree of the committed flow on top-R16's placement; worst the switched gate's enable register input (u_power/drained_q to sw_clock_enable_q); head to bank 3 -68.9 ps; bank 7 to R1 -116.9 ps; event ready -135.1 ps; flow's own report
+ir-P1,hrt_top,2026-12-23,6787e75,final,,,,,,,,IR probe on top-S1's final database with its powers and feed points; network solved for every node: VDD 14.08% (top-S1 14.10%); worst path 24.7 mV in the last 2.5 um of bank pin and 68 mV in M7 to the bump rows; 513 V5 vias of 16 cuts and 247 to 266 V6 vias of 14 cuts per bank
+ir-P2,hrt_top,2026-12-23,4dbccbc,floorplan,,,,,,,,IR probe on the committed floorplan with the banks at 63.7 mW and no top cells: VDD 14.04% VDD_SW 21.11% VSS 14.61%
+ir-P3,hrt_top,2026-12-23,none,floorplan,,,,,,,,IR probe of a trial grid with M7 every 2.7 um: VDD 7.31% VDD_SW 11.99%
+ir-P4,hrt_top,2026-12-23,none,floorplan,,,,,,,,IR probe: M7 every 2.7 um and M6 straps at the banks' pin middle: VDD 4.38% VDD_SW 8.45% VSS 4.46%
+ir-P5,hrt_top,2026-12-23,none,floorplan,,,,,,,,IR probe: M7 every 1.8 um and middle straps 0.27 um off: VDD 3.20% VDD_SW 6.40% VSS 3.20%
+ir-P6,hrt_top,2026-12-23,none,floorplan,,,,,,,,IR probe: as ir-P5 with M6 every 5.4 um: VDD_SW 5.26%; not kept (M6 tracks over the banks)
+ir-P7,hrt_top,2026-12-23,none,floorplan,,,,,,,,IR probe: as ir-P5 with 14 more M6 pairs over the north of the banks: VDD 2.95% VDD_SW 5.44% VSS 2.96%; not kept
+ir-P8,hrt_top,2026-12-23,f3f0b19,floorplan,,,,,,,,IR probe: committed grid script rebuilt on the floorplan: VDD 3.06% VDD_SW 6.19% VSS 3.49%
+ir-P9,hrt_top,2026-12-23,f3f0b19,floorplan,,,,,,,,IR probe on make top-floorplan with the new grid and reprinted feed points: VDD 3.02% VDD_SW 6.15% VSS 3.47% against 1.8%; grid checks pass on all three nets
