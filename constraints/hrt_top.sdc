@@ -105,12 +105,23 @@ set_input_delay {*}$reg_clock -min 0 [get_ports {scan_in[10]}]
 set_output_delay {*}$reg_clock -max 2000 [get_ports {scan_out[10]}]
 set_output_delay {*}$reg_clock -min 0 [get_ports {scan_out[10]}]
 
-# Exception: scan data and scan_en carry no function outside scan shift, so their
-# setup at 909 ps is not timed there. The bank chains run through the banks'
-# timing models, where the held scan_en cannot block them. Hold stays timed.
-if {$top_mode ne "scan_shift"} {
+# Exception: scan data and scan_en carry no function outside scan shift, so the
+# flow, which leaves scan_en free, does not time their setup at 909 ps. Hold stays
+# timed.
+if {$top_mode eq "flow"} {
   set_false_path -setup -from [get_ports {scan_in scan_en}]
+}
+if {$top_mode ne "scan_shift"} {
   set_false_path -setup -to [get_ports scan_out]
+}
+
+# Case analysis: in the functional modes the held scan_en keeps every chain input
+# out of its first flop, but the banks' timing models have no scan_en condition on
+# their chain inputs, so the inputs are held too. Without this the crossing search
+# read scan_in as an asynchronous input into banks 0 and 4 (run cross-C1), and a
+# set_disable_timing on the banks' pins did not remove it (cross-C2).
+if {$top_mode in {all_on upper_off}} {
+  set_case_analysis 0 [get_ports scan_in]
 }
 
 # ASYNCHRONOUS INPUTS

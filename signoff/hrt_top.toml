@@ -81,15 +81,22 @@ scheme = "synchroniser"
 from = ["pwr_clamp"]
 reason = "the power controller's clamp request, synchronized by two VDD flops beside the clamps"
 
+# Register handshake. A register goes by its output net, which the netlist names
+# after the port that it drives, in the synthesized and the routed netlist alike.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.u_reg_side.request_q", "u_regs.u_core_side.ack_q", "u_regs.u_core_side.blocked_q"]
-reason = "the register handshake's request, acknowledge and blocked levels, each through two flops"
+from = ["u_regs.u_reg_side.request", "u_regs.u_core_side.core_ack", "u_regs.u_core_side.core_busy", "u_regs.u_core_side.core_blocked"]
+reason = "the handshake's request and acknowledge levels, each through two flops (Specification, section Register handshake), and the core side's busy and recovery levels, which the clk_reg side synchronizes the same way (Specification, section Resets)"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.u_reg_side.request_write_q", "u_regs.u_reg_side.request_addr_q", "u_regs.u_reg_side.request_wdata_q"]
-reason = "held by clk_reg while the request is high; the core side captures them once it sees the request"
+from = ["u_regs.u_reg_side.request_write", "u_regs.u_reg_side.request_addr", "u_regs.u_reg_side.request_wdata"]
+reason = "held by clk_reg while the request level is high, and captured by the core side only once its synchronizer has seen that level (Specification, section Register handshake)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_file.read_data"]
+reason = "held by clk_core from the access until the next one, and taken by the clk_reg side only once its synchronizer has seen the acknowledge (Specification, section Register handshake)"
 
 # SCAN
 [[inserted]]
