@@ -227,7 +227,9 @@ proc switched_driver {inst} {
 
 # The switched domain is the group of the voltage area. It holds the cells of the switched
 # segment and banks 4 to 7, which lie inside the area, and the buffers, ties and physical
-# cells that the flow joins to it, because they sit in its rows or drive its nets. Repair
+# cells that the flow joins to it, because they sit in its rows or drive its nets. The
+# clock tree's load inverters (clkload) belong there too when a switched cell drives them,
+# as they balance the leaves of the switched tree. Repair
 # buffers that feed the segment from VDD take its name but stay in the default domain.
 # Every cell outside the group lies outside the area.
 set members {}
@@ -253,7 +255,9 @@ foreach inst [$block getInsts] {
       }
     } else {
       incr joined
-      if {![regexp {^(BUF|INV|HB|TIE|TAPCELL|FILLER|DECAP)} $master] || ![inside_area $inst]} {
+      set switched_clock_load [expr {[regexp {^CKINV} $master] && [switched_driver $inst]}]
+      if {!([regexp {^(BUF|INV|HB|TIE|TAPCELL|FILLER|DECAP)} $master] || $switched_clock_load)
+          || ![inside_area $inst]} {
         lappend joined_bad "$name ($master)"
       }
     }
@@ -282,7 +286,7 @@ foreach name [lrange [concat $default_inside $joined_bad] 0 4] {
   puts "  $name is not a switched cell but lies in or joins $voltage_area"
 }
 verdict [expr {[llength $default_inside] == 0 && [llength $joined_bad] == 0}] default_outside \
-  "[llength $default_inside] other cells overlap $voltage_area, [llength $joined_bad] of $joined cells joined to it are not buffers, ties or physical cells inside it"
+  "[llength $default_inside] other cells overlap $voltage_area, [llength $joined_bad] of $joined cells joined to it are not buffers, ties, physical cells or switched clock loads inside it"
 
 if {[info exists ::env(CHECK_SWITCHED_LIST)] && $::env(CHECK_SWITCHED_LIST) ne ""} {
   set list [open $::env(CHECK_SWITCHED_LIST) w]

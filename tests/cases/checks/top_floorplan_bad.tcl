@@ -16,3 +16,13 @@ set height [$box getDY]
 odb::dbBox_destroy $box
 set right [expr {[$die xMax] - [ord::microns_to_dbu 5.0]}]
 odb::dbBox_create $bpin $layer [expr {$right - $width}] [$die yMin] $right [expr {[$die yMin] + $height}]
+
+# A clock load inverter on clk_core joined to the switched domain, inside its area
+set region [$block findRegion PD_SW]
+set area [lindex [$region getBoundaries] 0]
+set master [[ord::get_db] findMaster CKINVDCx5p33_ASAP7_75t_R]
+set load [odb::dbInst_create $block $master bad_clock_load]
+[$load findITerm A] connect [[$block findBTerm clk_core] getNet]
+[$block findGroup PD_SW] addInst $load
+$load setLocation [expr {[$area xMin] + [ord::microns_to_dbu 20.0]}] [expr {[$area yMin] + [ord::microns_to_dbu 2.16]}]
+$load setPlacementStatus PLACED
