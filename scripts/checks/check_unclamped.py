@@ -14,7 +14,10 @@ LIBERTY = os.path.join(FLOW_HOME, "platforms", "asap7", "lib", "NLDM")
 SWITCHED_INSTANCES = ("u_bank_4", "u_bank_5", "u_bank_6", "u_bank_7")
 SWITCHED_SCOPE = "u_seg_hi"
 CLAMP_SCOPE = "u_clamp"
-CLAMP_CELL = "AND2x2_ASAP7_75t_R"
+# The RTL places AND2x2 cells of the RVT flavour. Timing repair may swap a clamp to
+# another flavour or drive (16 to SLVT in top-R14's tree stage), which keeps its
+# function and its rail.
+CLAMP_CELL = re.compile(r"^AND2x\d+_ASAP7_75t_(R|L|SL)$")
 CLAMP_SYNC_SCOPE = "u_clamp_sync"
 CLAMP_PIN = "pwr_clamp"
 SWITCHED_SCAN_OUTPUTS = (4, 5, 6, 7, 9)
@@ -143,7 +146,8 @@ def main():
                 bit_names[bit] = f"{name}[{index}]" if len(wire["bits"]) > 1 else name
 
     def is_clamp(name):
-        return name is not None and scope_of(name) == CLAMP_SCOPE and cells[name]["type"] == CLAMP_CELL
+        return (name is not None and scope_of(name) == CLAMP_SCOPE
+                and CLAMP_CELL.match(cells[name]["type"]) is not None)
 
     # DOMAIN
     present = [name for name in SWITCHED_INSTANCES if name in cells]
