@@ -33,20 +33,40 @@ def run(command, log, timeout, environment=None):
 # CELL MODELS
 # The kit gives Verilog for its RVT cells only, so the LVT and SLVT models are
 # the RVT ones renamed. Tap, fill and decap cells come from the kit's empty modules.
+# Every flop's output is delayed by one step of the models' time precision (10 ps).
+# The clock tree has no delay here, so without it a flop behind a deeper branch
+# takes its edge some delta cycles after a flop behind a shallower one and samples
+# that flop's new value, and bits skip a stage (chain 8 of top-R14's final netlist).
+FLOP_OUTPUT = re.compile(r"^(\s*)buf(\s*\((?:Q|QN)\s*,)", re.M)
+
+
+def delay_flop_outputs(body):
+    modules = re.split(r"(?=^module\s)", body, flags=re.M)
+    return "".join(FLOP_OUTPUT.sub(r"\1buf #0.01\2", module) if re.match(r"module\s+(DFF|SDF)", module)
+                   else module for module in modules)
+
+
 def cell_models(netlists, work):
     if not CELL_VERILOG:
         fail(f"no cell models in {CELLS}")
     text = "".join(open(path).read() for path in netlists)
-    empty = os.path.join(CELLS, "empty.v")
-    models = CELL_VERILOG + [empty]
-    for suffix in ("L", "SL"):
-        if not re.search(rf"_ASAP7_75t_{suffix}\b", text):
+    sources = CELL_VERILOG + [os.path.join(CELLS, "empty.v")]
+    models = []
+    for suffix in ("R", "L", "SL"):
+        if suffix != "R" and not re.search(rf"_ASAP7_75t_{suffix}\b", text):
             continue
-        for source in CELL_VERILOG + [empty]:
+        for source in sources:
             name = os.path.basename(source)
-            name = name.replace("_RVT_", f"_{suffix}VT_") if "_RVT_" in name else f"{suffix}VT_{name}"
+            body = open(source).read()
+            if suffix != "R":
+                name = name.replace("_RVT_", f"_{suffix}VT_") if "_RVT_" in name else f"{suffix}VT_{name}"
+                body = re.sub(r"(\bmodule\s+\w+_ASAP7_75t_)R\b", rf"\g<1>{suffix}", body)
+            if "_SEQ_" in name:
+                body = delay_flop_outputs(body)
+            elif suffix == "R":
+                models.append(source)
+                continue
             target = os.path.join(work, name)
-            body = re.sub(r"(\bmodule\s+\w+_ASAP7_75t_)R\b", rf"\g<1>{suffix}", open(source).read())
             open(target, "w").write(body)
             models.append(target)
     return models
