@@ -159,13 +159,53 @@ static int is_flop_cell(const char *definition) {
   return !strncmp(definition, "DFF", 3) || !strncmp(definition, "SDF", 3);
 }
 
+/* A flat netlist keeps an instance's cells beside each other as escaped names
+   NAME/CELL, so a scope also covers them. */
 static int excluded(const char *name, char **exclusions, int exclusion_count) {
+  char plain[4096];
+  int used = 0;
+  for (const char *from = name; *from && used < (int)sizeof(plain) - 1; from++)
+    if (*from != '\\')
+      plain[used++] = *from;
+  plain[used] = 0;
   for (int index = 0; index < exclusion_count; index++) {
     int length = strlen(exclusions[index]);
-    if (!strncmp(name, exclusions[index], length) && (name[length] == 0 || name[length] == '.'))
+    if (!strncmp(plain, exclusions[index], length)
+        && (plain[length] == 0 || plain[length] == '.' || plain[length] == '/'))
       return 1;
   }
   return 0;
+}
+
+static void for_each_part(const char *scope_name, void (*action)(vpiHandle)) {
+  vpiHandle scope = vpi_handle_by_name(scope_name, NULL);
+  if (scope) {
+    action(scope);
+    return;
+  }
+  const char *dot = strrchr(scope_name, '.');
+  char *parent_name = copy_string(scope_name);
+  if (dot)
+    parent_name[dot - scope_name] = 0;
+  vpiHandle parent = dot ? vpi_handle_by_name(parent_name, NULL) : NULL;
+  free(parent_name);
+  int length = dot ? strlen(dot + 1) : 0;
+  int count = 0;
+  vpiHandle children = parent ? vpi_iterate(vpiModule, parent) : NULL;
+  vpiHandle child;
+  while (children && (child = vpi_scan(children))) {
+    const char *name = vpi_get_str(vpiName, child);
+    if (*name == '\\')
+      name++;
+    if (!strncmp(name, dot + 1, length) && name[length] == '/') {
+      action(child);
+      count++;
+    }
+  }
+  if (!count) {
+    vpi_printf("X_ERROR no scope %s\n", scope_name);
+    unresolved++;
+  }
 }
 
 static void find_cells(vpiHandle scope, char **exclusions, int exclusion_count) {
@@ -280,15 +320,8 @@ static PLI_INT32 scramble(PLI_BYTE8 *unused) {
   vpiHandle arguments = vpi_iterate(vpiArgument, call);
   char *scope_name;
   while (arguments && (scope_name = string_argument(arguments))) {
-    vpiHandle scope = vpi_handle_by_name(scope_name, NULL);
-    if (!scope) {
-      vpi_printf("X_ERROR no scope %s\n", scope_name);
-      unresolved++;
-      free(scope_name);
-      continue;
-    }
     scrambled = 0;
-    scramble_scope(scope);
+    for_each_part(scope_name, scramble_scope);
     vpi_printf("X_INFO %ld variables of %s set to X\n", scrambled, scope_name);
     free(scope_name);
   }
@@ -329,18 +362,15 @@ static void force_outputs(vpiHandle scope, int force) {
 
 /* $x_force_outputs("scope", ...) and $x_release_outputs("scope", ...): every output port of
    each instance held at X, or let go */
+static void force_scope(vpiHandle scope) { force_outputs(scope, 1); }
+static void release_scope(vpiHandle scope) { force_outputs(scope, 0); }
+
 static PLI_INT32 force_or_release(int force) {
   vpiHandle call = vpi_handle(vpiSysTfCall, NULL);
   vpiHandle arguments = vpi_iterate(vpiArgument, call);
   char *scope_name;
   while (arguments && (scope_name = string_argument(arguments))) {
-    vpiHandle scope = vpi_handle_by_name(scope_name, NULL);
-    if (scope)
-      force_outputs(scope, force);
-    else {
-      vpi_printf("X_ERROR no scope %s\n", scope_name);
-      unresolved++;
-    }
+    for_each_part(scope_name, force ? force_scope : release_scope);
     free(scope_name);
   }
   return 0;
