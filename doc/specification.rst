@@ -275,8 +275,11 @@ the drain, the CPU, aging or a learn. One host looked up in every cycle
 therefore does not stop learning (DR-8).
 
 The copy has its own key compare in each way. A lookup that hits the copy in
-cycle *j* is compared on the copy in cycle *j* + 1, and its result is held for
-a cycle and merged into the bank output register with the SRAM path. A copy
+cycle *j* is compared on the copy in cycle *j* + 1. The four match bits and
+the result fields of the four ways are held for a cycle, and in *j* + 2 the
+lowest matching way is chosen and merged into the bank output register with
+the SRAM path. The compare reads key bits from both channels and the fields
+lie in channel B, so compare and choice in one cycle missed setup. A copy
 hit therefore never uses the read-data register, which an operation that
 reads the SRAMs in the freed cycle *j* loads at the end of *j* + 1. If the
 copy data passed through that register, the operation would decide on the

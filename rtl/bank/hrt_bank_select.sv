@@ -36,13 +36,12 @@ module hrt_bank_select (
   logic [3:0]   select_key;
   logic [255:0] selected;
   logic [1:0]   way;
-  logic [3:0]   copy_lowest;
   logic [3:0][66:0] copy_fields;
+  logic [3:0]   copy_match_q;
+  logic [3:0][66:0] copy_fields_q;
+  logic [3:0]   copy_lowest;
   logic [66:0]  copy_selected;
-  logic         copy_hit_q;
-  logic         copy_duplicate_q;
-  logic [47:0]  copy_mac_q;
-  logic [17:0]  copy_adj_q;
+  logic         copy_hit;
 
   // KEY ALIGNMENT
   // The compare key follows the read data, taken from the lookup pipeline or from the
@@ -122,29 +121,32 @@ module hrt_bank_select (
   end
 
   // COPY RESULT
-  // Lookups answered from the copy are compared one cycle early and wait here.
-  assign copy_lowest = copy_match & ~(copy_match << 1) & ~(copy_match << 2) & ~(copy_match << 3);
+  // Lookups answered from the copy are compared one cycle early. The match and the
+  // result fields of all four ways wait here, and the way is chosen in the result
+  // cycle, because the compare's key bits sit in both channels and the fields in
+  // channel B: compare and choice in one cycle missed setup at SS (run bank-S3).
   assign copy_fields[0] = {copy_entries[0][hrt_pkg::E_DUP], copy_entries[0][hrt_pkg::E_ADJ_HI:hrt_pkg::E_MAC_LO]};
   assign copy_fields[1] = {copy_entries[1][hrt_pkg::E_DUP], copy_entries[1][hrt_pkg::E_ADJ_HI:hrt_pkg::E_MAC_LO]};
   assign copy_fields[2] = {copy_entries[2][hrt_pkg::E_DUP], copy_entries[2][hrt_pkg::E_ADJ_HI:hrt_pkg::E_MAC_LO]};
   assign copy_fields[3] = {copy_entries[3][hrt_pkg::E_DUP], copy_entries[3][hrt_pkg::E_ADJ_HI:hrt_pkg::E_MAC_LO]};
-  assign copy_selected = (copy_fields[0] & {67{copy_lowest[0]}})
-                       | (copy_fields[1] & {67{copy_lowest[1]}})
-                       | (copy_fields[2] & {67{copy_lowest[2]}})
-                       | (copy_fields[3] & {67{copy_lowest[3]}});
 
   always_ff @(posedge clk) begin
-    copy_hit_q <= copy_match != 4'b0000;
-    copy_duplicate_q <= copy_selected[66];
-    copy_adj_q <= copy_selected[65:48];
-    copy_mac_q <= copy_selected[47:0];
+    copy_match_q <= copy_match;
+    copy_fields_q <= copy_fields;
   end
 
+  assign copy_hit = copy_match_q != 4'b0000;
+  assign copy_lowest = copy_match_q & ~(copy_match_q << 1) & ~(copy_match_q << 2) & ~(copy_match_q << 3);
+  assign copy_selected = (copy_fields_q[0] & {67{copy_lowest[0]}})
+                       | (copy_fields_q[1] & {67{copy_lowest[1]}})
+                       | (copy_fields_q[2] & {67{copy_lowest[2]}})
+                       | (copy_fields_q[3] & {67{copy_lowest[3]}});
+
   // LOOKUP RESULT
-  assign result_hit = (lookup_q2 && hit) || (copy_q2 && copy_hit_q);
-  assign result_duplicate = copy_q2 ? copy_duplicate_q : selected[hrt_pkg::E_DUP];
-  assign result_mac = copy_q2 ? copy_mac_q : selected[hrt_pkg::E_MAC_HI:hrt_pkg::E_MAC_LO];
-  assign result_adj = copy_q2 ? copy_adj_q : selected[hrt_pkg::E_ADJ_HI:hrt_pkg::E_ADJ_LO];
+  assign result_hit = (lookup_q2 && hit) || (copy_q2 && copy_hit);
+  assign result_duplicate = copy_q2 ? copy_selected[66] : selected[hrt_pkg::E_DUP];
+  assign result_mac = copy_q2 ? copy_selected[47:0] : selected[hrt_pkg::E_MAC_HI:hrt_pkg::E_MAC_LO];
+  assign result_adj = copy_q2 ? copy_selected[65:48] : selected[hrt_pkg::E_ADJ_HI:hrt_pkg::E_ADJ_LO];
 
   // FIRST DECISION REGISTER
   always_ff @(posedge clk) begin
