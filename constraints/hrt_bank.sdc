@@ -59,14 +59,26 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 set spine_budget 600
 
+# The flow repairs hold at the inputs against 10 ps less than the budget's least
+# delay. With both corners in one session it picks one reference register for both,
+# and sign-off, a corner a session, picks its own: op_data missed hold at FF by
+# 9.4 ps where the flow's own view read +2.9 ps (runs bank-S3 and bank-E1). More
+# margin does not fit: op_data passed setup at SS by 81 ps, and each ps of delay
+# at FF costs about three at SS.
+if {$bank_mode eq "flow"} {
+  set input_hold -10
+} else {
+  set input_hold 0
+}
+
 # Lookup, operations, event credits and tick
 set spine_requests [get_ports {lkp_* op_* evt_credit evt_slot tick tick_now window}]
 set_input_delay {*}$outside -max $spine_budget $spine_requests
-set_input_delay {*}$outside -min 0 $spine_requests
+set_input_delay {*}$outside -min $input_hold $spine_requests
 
 # Reset and bank number
 set_input_delay {*}$outside -max $spine_budget [get_ports {rst_n bank_id}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n bank_id}]
+set_input_delay {*}$outside -min $input_hold [get_ports {rst_n bank_id}]
 
 # Results, events, CPU data, queue pops and status
 set spine_returns [get_ports {res_* evt_valid evt_data cpu_* lrn_pop idle sweep_done}]
@@ -75,7 +87,7 @@ set_output_delay {*}$outside -min 0 $spine_returns
 
 # Scan, which passes along the spine like the data
 set_input_delay {*}$outside -max $spine_budget [get_ports {scan_en scan_in}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in}]
+set_input_delay {*}$outside -min $input_hold [get_ports {scan_en scan_in}]
 set_output_delay {*}$outside -max $spine_budget [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
 

@@ -58,6 +58,10 @@ flow_scripts.final := final.tcl
 # left out, so that a change to them redoes no stage.
 flow_library := floorplan.tcl scan.tcl
 
+# Stages whose block scripts read the SDC again: the tree stage repairs against
+# the port budgets once the tree exists, so a change to them redoes it.
+flow_sdc_stages := cts
+
 # Verilog files of a design, as its design.json lists them.
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(HRT_ROOT)/designs/$(1).json)
 
@@ -89,7 +93,7 @@ endef
 
 # $(3) stage
 define orfs_inputs
-$(1)_inputs.$(3) = $$($(1)_stamps)/$(flow_previous.$(3)).done $$(wildcard $$(addprefix $(HRT_ROOT)/flow/$(2)/,$(flow_scripts.$(3)))) $(addprefix $(HRT_ROOT)/flow/lib/,$(flow_library))
+$(1)_inputs.$(3) = $$($(1)_stamps)/$(flow_previous.$(3)).done $$(wildcard $$(addprefix $(HRT_ROOT)/flow/$(2)/,$(flow_scripts.$(3)))) $(addprefix $(HRT_ROOT)/flow/lib/,$(flow_library)) $(if $(filter $(3),$(flow_sdc_stages)),$(HRT_ROOT)/constraints/$(2).sdc)
 
 endef
 

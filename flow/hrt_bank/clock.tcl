@@ -55,5 +55,13 @@ set ::clock_tree_built 1
 read_sdc $::bank_sdc
 estimate_parasitics -placement
 repair_timing_helper
+
+# HOLD AT THE INPUTS
+# Hold repair keeps the setup margin of 60 ps on every path it delays, which stopped
+# it at the op_data registers: their inputs passed setup by 81 ps at SS and still
+# missed hold at FF by 9.4 ps (run bank-S3). The input paths run from a pin to a
+# register beside it, with no wire between the channels for the estimate to miss,
+# so a second hold pass keeps 20 ps of setup.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 20 -verbose
 detailed_placement
 check_placement -verbose
