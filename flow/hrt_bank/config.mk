@@ -73,9 +73,11 @@ export POST_CTS_TCL = $(HRT_BLOCK_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 10
 # Routed setup at sign-off read 42 ps below the flow's final report and 95 ps below
 # zero with no margin here, and 149 pins broke the slew limit (run bank-S2). Repair
-# after the tree and after global routing keeps these margins.
+# after the tree and after global routing keeps these margins. With 20% of slew
+# margin, 6 pins on nets between the channels still read up to 336.8 ps against
+# 320 ps (run bank-S3), 31% above the estimate.
 export SETUP_SLACK_MARGIN = 60
-export SLEW_MARGIN = 20
+export SLEW_MARGIN = 35
 export CAP_MARGIN = 20
 
 # ROUTING
