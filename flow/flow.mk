@@ -48,7 +48,7 @@ flow_next_heading.final := END
 
 # Block scripts by the stage that reads them.
 flow_scripts.floorplan := setup.tcl floorplan.tcl pdn.tcl
-flow_scripts.place := scan.tcl place.tcl
+flow_scripts.place := scan.tcl pins.tcl place.tcl
 flow_scripts.cts := tree.tcl clock.tcl balance.tcl
 flow_scripts.route := route.tcl
 flow_scripts.eco := eco.tcl ../lib/eco_stage.tcl
@@ -157,6 +157,16 @@ $(eval $(call orfs_block,bank,hrt_bank))
 # BANK CHECKS
 check_floorplan = CHECK_ODB=$(bank_results)/3_place.odb CHECK_CONFIG=$(bank_config) \
 	openroad -no_init -no_splash -exit $(HRT_ROOT)/scripts/check_floorplan.tcl
+
+# PIN LIST
+# Written from a built database (PIN_ODB) into flow/hrt_bank/pins.tcl, which the
+# placement stage reads. Run it only when the top takes a new pin placement.
+PIN_ODB ?= $(bank_results)/6_final.odb
+
+.PHONY: bank-pins
+bank-pins:
+	PIN_ODB=$(PIN_ODB) PIN_TCL=$(HRT_ROOT)/flow/hrt_bank/pins.tcl \
+		openroad -no_init -no_splash -exit $(HRT_ROOT)/flow/lib/write_pins.tcl
 
 .PHONY: bank-check-floorplan bank-check-floorplan-bad bank-image
 bank-check-floorplan: $(bank_stamps)/place.done

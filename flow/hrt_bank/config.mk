@@ -63,6 +63,9 @@ export POST_RESIZE_TCL = $(HRT_BLOCK_DIR)/place.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_PINS_ARGS = -exclude left:* -exclude right:* -exclude top:*
+# The top is built around the pins of run bank-R13, so every pin is placed where
+# that run put it (make bank-pins writes the list from a built database).
+export PRE_IO_PLACEMENT_TCL = $(HRT_BLOCK_DIR)/pins.tcl
 
 # CLOCK TREE
 # A tree of strong buffers over the whole bank, M4 and M5 only.
