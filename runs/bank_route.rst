@@ -162,3 +162,124 @@ ECO stage for the next try, and the bank's database is routing's own again.
 The hold misses at ``op_data`` inputs count from the mean clock arrival that
 sign-off computes; the ECO's session read them as passing (+2.9 ps), so an
 ECO would not have seen them.
+
+Copy compare, input hold and an ECO by flavour
+----------------------------------------------
+
+The worst path of bank-S3 ran through the copy compare of way 2. We read it
+in bank-R13's routed database with its extracted parasitics, which gave
+sign-off's -66.4 ps::
+
+    0.4450 v place10486/Y (BUFx6f_ASAP7_75t_SL)      (92.9, 61.6) channel B
+    0.6073 v _30975_/Y (XOR2x2_ASAP7_75t_SL)         (46.9, 61.0) channel A
+    0.8769 v _31042_/Y (OR4x1_ASAP7_75t_SL)          six OR levels later
+    1.0699 v place8036/Y (BUFx6f_ASAP7_75t_SL)       (99.3, 69.9) channel B
+    1.2144 v u_select.copy_adj_q[9]$_DFF_P_/D        -0.0664 slack (VIOLATED)
+
+Key bit 134 lies in the high word, so its copy register sits in channel B,
+while the other 128 key bits and the compare's OR tree sit in channel A. The
+result fields lie in channel B. The path therefore crossed the middle columns
+twice in one cycle, each time round the middle macros: the two nets were
+routed 179 and 190 um long for pins 47 and 57 um apart, with 98 and 109 ps of
+wire delay. A fence could have moved the few high key registers into channel
+A, but the match must still reach the fields in channel B, so one crossing
+is inherent to the compare. We gave it a cycle instead: the copy now holds
+the four match bits and the 67 result bits of each way after the compare,
+and chooses the way in the result cycle, which the lookup result leaves
+unchanged (``make bench``, 12 of 12).
+
+The hold misses at ``op_data`` had two causes. Sign-off picks the reference
+register of the port budgets for each corner alone, while the flow picks one
+for both corners, which read 12 ps more hold (bank-E1: +2.9 ps against
+-9.4 ps). And hold repair keeps the 60 ps setup margin on every path it
+delays, so it stopped at ``op_data[223]``, whose setup at SS was +81 ps::
+
+    final |       1 |    1706 |            0 |    +0.8% | -36.058 | -2872.612 | u_input.operation_data[223]$_DFF_P_/D
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The flow's SDC now takes the inputs' least delay 10 ps early, and a second
+hold pass after the tree keeps 20 ps of setup (426 buffers, -3.3 ps in the
+flow's view, bank-R17). A first tree with 20 ps at the inputs (683 buffers)
+made the flow's own report read -93.5 ps of setup at the ``op_data``
+registers, against -55.0 ps with 10 ps, because each ps of delay at FF costs
+about three at SS. That report times the clock wires with the platform's
+resistance, so its port paths read about 30 ps low, but the window is narrow
+either way. The tree stage did not count the SDC among its inputs, so a
+change of these margins had left the tree as it was; ``flow/flow.mk`` now
+counts it. The six slew pins lay on nets between the channels, 31% above
+their estimate, so the slew margin went from 20% to 35%.
+
+Trial bank-E1 had two faults. Its global routing of the 1,910 nets left
+without wires reported 8.6% of the tracks in use on a routed block,
+so it planned them as if the block were empty, and detailed routing then
+took long detours: one net ran 553.6 um with 239 vias for pins 84 um apart,
+another 231.4 um for 48 um. The repair had timed those nets on estimates, so
+it read +15.8 ps where sign-off read a single wire of 1,085 ps::
+
+    0.4800 v place10414/Y (BUFx3_ASAP7_75t_R)
+    1.5651 v _30869_/Y (XOR2x2_ASAP7_75t_R)
+
+The new ECO stage (``flow/hrt_bank/eco.tcl``) changes no wire. It extracts
+the routed block as the final report does, moves cells on paths within 10 ps
+of a setup miss from RVT to LVT to SLVT, whose layouts are the same, takes a
+change back where it breaks hold at FF, and checks that every changed cell
+keeps its outline. On bank-R13's database (trial bank-E2) it took setup from
+-66.4 ps to -47.2 ps with 138 cells, and left only the copy compare's 67
+endpoints, whose cells were SLVT already. ``repair_timing -sequence vt_swap``
+crashed (signal 11) in the global router's callback at its first swap, so
+the stage swaps cells itself.
+
+Sign-off of that database with the checks that read timing (bank-S6,
+``--only slack,electrical,parasitics``) read exactly what the ECO read::
+
+    fail setup/all_on/SS: -0.047211 ns (at least 0), u_way_2.copy_entry[135]$_DFFE_PP_/QN to
+      u_select.copy_adj_q[9]$_DFF_P_/D; 67 of 12094 endpoints miss, by 1.588 ns in all
+    fail hold/all_on/FF: -0.009442 ns (at least 0), op_data[223] to u_input.operation_data[223]$_DFF_P_/D
+
+The new RTL and margins have not been routed. Run bank-R16 (copy pipeline,
+20 ps at the inputs, slew margin 35%) placed at +0.6 ps with the copy's
+match registers at +25.0 ps, and its repair after global routing reached
++11.5 ps (bank-R13: -3.8 ps), but hold repair stopped at ``op_data[223]``.
+Its detailed routing ended 20 minutes into the first pass, outside the flow.
+Run bank-R17 (10 ps at the inputs and the second hold pass) reached global
+routing with no overflow, setup -14.8 ps at ``u_output.res_mac[40]`` and
+hold -6.5 ps at ``op_data[165]`` in the flow's view. Its detailed routing
+was stopped after 13 minutes at 11.6 GB, when the machine had less than 6 GB
+free with another routing run beside it. Detailed routing of this bank needs
+about 14 GB on 4 threads (bank-R16), and 17 GB on 6 (bank-R13).
+
+Both runs also moved the pins: the placer put 785 of the 844 pin shapes
+elsewhere than in bank-R13, whose LEF the top is built around. The placement
+stage now reads every signal pin's place from ``flow/hrt_bank/pins.tcl``,
+written from bank-R13's database by ``make bank-pins``
+(``flow/lib/write_pins.tcl``). Run bank-R18 placed with all 844 pin shapes
+where bank-R13 has them, at +2.3 ps of setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Slew pins at SS
+     - Database
+   * - bank-S3
+     - -66.4 (104 endpoints)
+     - -9.4 (40)
+     - 6, worst 336.8 ps
+     - bank-R13
+   * - bank-S6 (timing checks only)
+     - -47.2 (67 endpoints)
+     - -9.4 (40)
+     - 6, worst 336.8 ps
+     - bank-R13 with the ECO (bank-E2)
+   * - flow's view after global routing
+     - -14.8
+     - -6.5 with 10 ps margin
+     - 191 repaired
+     - bank-R17, not routed
+
+Not run: detailed routing, the final stage and a whole sign-off of the new
+RTL and margins, so the copy pipeline, the input hold margin and the slew
+margin are unproven after routing. The bench passed on the new RTL; mutants,
+coverage, equivalence and gate-level simulation were not run on it.

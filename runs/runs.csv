@@ -56,3 +56,7 @@ top-C8,hrt_top,2026-12-23,none,cts,-268.1,,,,,,,trial: port repeaters stay and t
 top-C9,hrt_top,2026-12-23,86f3966,cts,-263.7,,,,,,,trial tree of the committed tap (port repeaters stay; both stages tapped): switched gate enable -13.1 ps; sw_clock_enable_q input -84.6 ps; pwr_sw_rst_n +62.9 ps; worst a learn gate enable; 1088 failing endpoints at SS; 22624 hold buffers; not routed
 top-S1,hrt_top,2026-12-23,6787e75,signoff,-771.0,,-210.6,0,41411,56475,7649,whole signoff run on top-R14's final database in all_on upper_off and scan_shift (from a checkout of 6787e75; lock not applicable there): SIGNOFF FAIL; 18 pass; fail structure (17 unread learn-word bits) crossings (85 unlisted) routing drc lvs (663 shorts) slack (setup -771.0 ps at the switched gate's enable; hold -210.6 ps) clocks (port skew 198.8 ps) electrical (4110 slew pins; 5.24 ns on scan_mode) ir (VDD 14.1% VDD_SW 21.3% VSS 14.6%); levels open (bank); 547.2 mW
 top-R15,hrt_top,2026-12-23,51af108,cts,-353.3,-66292,-199.2,,,57359,7696,tree of the committed flow (clock network held through the repair; early tap for the switched gate's enable at 969.5 ps) on top-R14's placement; flow's own report; not routed
+bank-E2,hrt_bank,2026-12-23,6161fe7,eco,-47.2,-1588,-9.4,,0,35171,4855,ECO by flavour only (flow/hrt_bank/eco.tcl) on bank-R13's routed database: 138 cells moved from RVT or LVT to faster flavours with no wire changed; its own extraction read -47.2 ps on 67 endpoints (the copy compare; SLVT already); hold and slew unchanged
+bank-S6,hrt_bank,2026-12-23,6161fe7,signoff,-47.2,-1588,-9.4,,,35171,4855,signoff run --only slack electrical parasitics on bank-E2's database (SIGNOFF PARTIAL): setup -47.2 ps on 67 endpoints as the ECO read; hold -9.4 ps at 40 op_data inputs and 6 slew pins (worst 336.8 ps) as in bank-S3
+bank-R16,hrt_bank,2026-12-23,see bank_route.rst,grt,11.5,,-40.1,0,,34812,4846,copy way chosen in the result cycle (RTL); 20 ps flow hold margin at inputs; slew margin 35%; placed +0.6 ps (copy_match_q +25.0 ps); repair after global routing +11.5 ps (bank-R13 -3.8 ps); hold repair stopped at op_data[223] -40.1 ps in the flow's view; detailed routing ended 20 min into its first pass outside the flow (about 14 GB on 4 threads); pins moved by the placer
+bank-R17,hrt_bank,2026-12-23,see bank_route.rst,grt,-14.8,-340,-6.5,0,,35241,4877,10 ps flow hold margin at inputs and a second hold pass after the tree (426 buffers; op_data[223] -3.3 ps in the flow's view); repair after global routing -14.8 ps at u_output.res_mac[40]; hold -6.5 ps at op_data[165]; detailed routing stopped at 13 min (11.6 GB) when the machine had under 6 GB free beside another routing run; 785 of 844 pin shapes moved from bank-R13's
