@@ -253,7 +253,10 @@ elsewhere than in bank-R13, whose LEF the top is built around. The placement
 stage now reads every signal pin's place from ``flow/hrt_bank/pins.tcl``,
 written from bank-R13's database by ``make bank-pins``
 (``flow/lib/write_pins.tcl``). Run bank-R18 placed with all 844 pin shapes
-where bank-R13 has them, at +2.3 ps of setup.
+where bank-R13 has them, at +2.3 ps of setup. After global routing its
+repair read -33.7 ps at ``u_select.decision_entry[248]`` and hold -12.3 ps at
+``u_input.operation_bucket[3]`` in the flow's view, and it was stopped before
+detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -278,6 +281,11 @@ where bank-R13 has them, at +2.3 ps of setup.
      - -6.5 with 10 ps margin
      - 191 repaired
      - bank-R17, not routed
+   * - flow's view after global routing
+     - -33.7
+     - -12.3 with 10 ps margin
+     - 170 nets repaired
+     - bank-R18, pins as bank-R13, not routed
 
 Not run: detailed routing, the final stage and a whole sign-off of the new
 RTL and margins, so the copy pipeline, the input hold margin and the slew

@@ -60,3 +60,4 @@ bank-E2,hrt_bank,2026-12-23,6161fe7,eco,-47.2,-1588,-9.4,,0,35171,4855,ECO by fl
 bank-S6,hrt_bank,2026-12-23,6161fe7,signoff,-47.2,-1588,-9.4,,,35171,4855,signoff run --only slack electrical parasitics on bank-E2's database (SIGNOFF PARTIAL): setup -47.2 ps on 67 endpoints as the ECO read; hold -9.4 ps at 40 op_data inputs and 6 slew pins (worst 336.8 ps) as in bank-S3
 bank-R16,hrt_bank,2026-12-23,see bank_route.rst,grt,11.5,,-40.1,0,,34812,4846,copy way chosen in the result cycle (RTL); 20 ps flow hold margin at inputs; slew margin 35%; placed +0.6 ps (copy_match_q +25.0 ps); repair after global routing +11.5 ps (bank-R13 -3.8 ps); hold repair stopped at op_data[223] -40.1 ps in the flow's view; detailed routing ended 20 min into its first pass outside the flow (about 14 GB on 4 threads); pins moved by the placer
 bank-R17,hrt_bank,2026-12-23,see bank_route.rst,grt,-14.8,-340,-6.5,0,,35241,4877,10 ps flow hold margin at inputs and a second hold pass after the tree (426 buffers; op_data[223] -3.3 ps in the flow's view); repair after global routing -14.8 ps at u_output.res_mac[40]; hold -6.5 ps at op_data[165]; detailed routing stopped at 13 min (11.6 GB) when the machine had under 6 GB free beside another routing run; 785 of 844 pin shapes moved from bank-R13's
+bank-R18,hrt_bank,2026-12-23,eab2a81,grt,-33.7,-2026,-12.3,0,,35370,4896,every signal pin placed as in bank-R13 (all 844 pin shapes equal); placed +2.3 ps; tree with the second hold pass (391 buffers; op_data[228] -1.6 ps in the flow's view); repair after global routing -33.7 ps at u_select.decision_entry[248] and hold -12.3 ps at u_input.operation_bucket[3] in the flow's view (10 ps input margin); stopped before detailed routing for memory and time
