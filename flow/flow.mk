@@ -48,7 +48,7 @@ flow_next_heading.final := END
 
 # Block scripts by the stage that reads them.
 flow_scripts.floorplan := setup.tcl floorplan.tcl pdn.tcl
-flow_scripts.place := scan.tcl place.tcl
+flow_scripts.place := scan.tcl pins.tcl place.tcl
 flow_scripts.cts := tree.tcl clock.tcl balance.tcl
 flow_scripts.route := route.tcl
 flow_scripts.eco := eco.tcl ../lib/eco_stage.tcl
@@ -57,6 +57,10 @@ flow_scripts.final := final.tcl
 # Library files that block scripts source. The report and picture scripts are
 # left out, so that a change to them redoes no stage.
 flow_library := floorplan.tcl scan.tcl
+
+# Stages whose block scripts read the SDC again: the tree stage repairs against
+# the port budgets once the tree exists, so a change to them redoes it.
+flow_sdc_stages := cts
 
 # Verilog files of a design, as its design.json lists them.
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(HRT_ROOT)/designs/$(1).json)
@@ -89,7 +93,7 @@ endef
 
 # $(3) stage
 define orfs_inputs
-$(1)_inputs.$(3) = $$($(1)_stamps)/$(flow_previous.$(3)).done $$(wildcard $$(addprefix $(HRT_ROOT)/flow/$(2)/,$(flow_scripts.$(3)))) $(addprefix $(HRT_ROOT)/flow/lib/,$(flow_library))
+$(1)_inputs.$(3) = $$($(1)_stamps)/$(flow_previous.$(3)).done $$(wildcard $$(addprefix $(HRT_ROOT)/flow/$(2)/,$(flow_scripts.$(3)))) $(addprefix $(HRT_ROOT)/flow/lib/,$(flow_library)) $(if $(filter $(3),$(flow_sdc_stages)),$(HRT_ROOT)/constraints/$(2).sdc)
 
 endef
 
@@ -153,6 +157,16 @@ $(eval $(call orfs_block,bank,hrt_bank))
 # BANK CHECKS
 check_floorplan = CHECK_ODB=$(bank_results)/3_place.odb CHECK_CONFIG=$(bank_config) \
 	openroad -no_init -no_splash -exit $(HRT_ROOT)/scripts/check_floorplan.tcl
+
+# PIN LIST
+# Written from a built database (PIN_ODB) into flow/hrt_bank/pins.tcl, which the
+# placement stage reads. Run it only when the top takes a new pin placement.
+PIN_ODB ?= $(bank_results)/6_final.odb
+
+.PHONY: bank-pins
+bank-pins:
+	PIN_ODB=$(PIN_ODB) PIN_TCL=$(HRT_ROOT)/flow/hrt_bank/pins.tcl \
+		openroad -no_init -no_splash -exit $(HRT_ROOT)/flow/lib/write_pins.tcl
 
 .PHONY: bank-check-floorplan bank-check-floorplan-bad bank-image
 bank-check-floorplan: $(bank_stamps)/place.done
