@@ -5,6 +5,7 @@
     "rtl/top/hrt_spine_pkg.sv",
     "rtl/lib/hrt_clamp.sv",
     "rtl/lib/hrt_clock_gate.sv",
+    "rtl/lib/hrt_registered_clock_gate.sv",
     "rtl/lib/hrt_reset_sync.sv",
     "rtl/lib/hrt_sram_256x128.sv",
     "rtl/lib/hrt_sync.sv",

@@ -425,11 +425,14 @@ Learn dispatch
 ~~~~~~~~~~~~~~
 
 Learns enter a two-entry skid buffer, whose room drives the registered
-``lrn_ready``, then a hash stage and the dispatch head. The buffer's entries
-load on gated clocks whose enables do not depend on ``lrn_valid``: a free entry
-takes the port's data in every cycle that the port is ready, and the entry
-count alone says which entries hold learns, so the port reaches only register
-inputs. The head learn is sent
+``lrn_ready``, then a hash stage and the dispatch head. The buffer's load
+enables do not depend on ``lrn_valid``: a free entry takes the port's data in
+every cycle that the port is ready, and the entry count alone says which
+entries hold learns, so the port reaches only register inputs. The oldest
+entry and the head load in the cycle in which dispatch takes the head, so they
+are load-enabled registers. The newest entry is free whenever the port is open
+with one learn held, which is known a cycle ahead, so it loads on a gated clock
+whose enable comes from a register. The head learn is sent
 when learns are allowed and its bank, under the mask in force, has a learn
 credit. The top keeps ``LEARN_QUEUE_DEPTH`` learn credits per bank, takes one
 per learn sent and gets one back per ``lrn_pop``. Learns leave in order, so a
@@ -615,11 +618,18 @@ Clocking
 - The switched clock comes from ``hrt_clock_gate``, an integrated clock gate
   on VDD beside the domain boundary. Its delay is part of the balanced tree,
   so the gated taps match the ungated ones. ``scan_mode`` forces it open.
-- 19 further instances of ``hrt_clock_gate`` clock wide register groups of
-  the top that load together, in place of an enable multiplexer per bit:
-  the 15 event queue entries behind its output register, the two entries of
-  the learn skid buffer, the dispatch head and the ``TABLE_DATA`` read
-  register. Their test enable is ``scan_mode``, so they are open in test.
+- 17 further clock gates clock wide register groups of the top that load
+  together, in place of an enable multiplexer per bit: the 15 event queue
+  entries behind its output register, the newest entry of the learn skid
+  buffer and the ``TABLE_DATA`` read register. Their test enable is
+  ``scan_mode``, so they are open in test.
+- A gate's clock pin sits above the registers it drives in the tree, so it
+  sees the clock early and its enable has a short cycle. The enable of the
+  learn buffer's gate therefore comes straight from a register
+  (``hrt_registered_clock_gate``). The oldest entry of the learn buffer and
+  the dispatch head load in the cycle in which dispatch takes the head, which
+  no register can know a cycle ahead, so they hold through an enable
+  multiplexer instead of a gate.
 - ``clk_reg`` enters at the west end of the north edge and serves only the
   register side of the handshake.
 - Port registers sit next to their pins, and skew at port registers is

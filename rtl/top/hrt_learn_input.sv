@@ -23,13 +23,11 @@ module hrt_learn_input (
   logic         push;
   logic         pop;
   logic         oldest_load;
-  logic         newest_load;
+  logic         newest_load_next;
   logic         ready_q;
   logic         accepted_q;
-  logic         oldest_clk;
   logic         newest_clk;
   logic [10:0]  oldest_hash;
-  logic         head_clk;
 
   // BUFFER
   // The oldest learn always sits in the same register, so the hash needs no multiplexer in
@@ -41,7 +39,10 @@ module hrt_learn_input (
   assign pop = (count_q != '0) & (~head_valid | head_take);
   assign count_next = count_q + {1'b0, push} - {1'b0, pop};
   assign oldest_load = (ready_q & ((count_q == 2'd0) | ((count_q == 2'd1) & pop))) | (pop & (count_q == 2'd2));
-  assign newest_load = ready_q & (((count_q == 2'd1) & ~pop) | ((count_q == 2'd2) & pop));
+
+  // The newest entry is free whenever the port is open with one learn held, which is known
+  // a cycle ahead. It also loads when that learn leaves in the same cycle, and is then unused.
+  assign newest_load_next = ~rst & port_open & (count_next == 2'd1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -55,24 +56,21 @@ module hrt_learn_input (
     end
   end
 
-  // The buffer registers load on gated clocks, which saves an enable multiplexer per bit.
-  hrt_clock_gate u_oldest_gate (
-    .clk         (clk),
-    .enable      (oldest_load),
-    .test_enable (scan_mode),
-    .gated_clk   (oldest_clk)
-  );
+  // The oldest entry and the head load in the cycle in which the dispatch takes the head,
+  // so their enables follow head_take and cannot come from a register. They hold through an
+  // enable multiplexer: behind a clock gate, whose clock pin sits high in the tree, that
+  // enable missed setup (trial tree top-C9).
+  always_ff @(posedge clk) begin
+    if (oldest_load)
+      oldest_q <= (count_q == 2'd2) ? newest_q : lrn_data[238:0];
+  end
 
-  hrt_clock_gate u_newest_gate (
+  hrt_registered_clock_gate u_newest_gate (
     .clk         (clk),
-    .enable      (newest_load),
+    .enable_next (newest_load_next),
     .test_enable (scan_mode),
     .gated_clk   (newest_clk)
   );
-
-  always_ff @(posedge oldest_clk) begin
-    oldest_q <= (count_q == 2'd2) ? newest_q : lrn_data[238:0];
-  end
 
   always_ff @(posedge newest_clk) begin
     newest_q <= lrn_data[238:0];
@@ -91,21 +89,16 @@ module hrt_learn_input (
       head_valid <= 1'b0;
   end
 
-  hrt_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (pop),
-    .test_enable (scan_mode),
-    .gated_clk   (head_clk)
-  );
-
   hrt_table_hash u_hash (
     .key  (oldest_q[140:0]),
     .hash (oldest_hash)
   );
 
-  always_ff @(posedge head_clk) begin
-    head_hash <= oldest_hash;
-    head_data <= oldest_q;
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      head_hash <= oldest_hash;
+      head_data <= oldest_q;
+    end
   end
 
   logic [16:0] unused_learn_bits;
