@@ -433,7 +433,7 @@ Test
    * - ``scan_mode``
      - in
      - 1
-     - Static test mode. Opens the switched clock gate and makes the
+     - Static test mode. Opens the switched clock gates and makes the
        internal resets follow their pins.
    * - ``scan_en``
      - in
@@ -470,8 +470,9 @@ Test
      - top logic on VDD
    * - 9
      - VDD_SW
-     - switched ``clk_core``
-     - top logic on VDD_SW
+     - ``clk_core``, switched and ungated
+     - top logic on VDD_SW, the switched clock gates' enable registers
+       included
    * - 10
      - VDD
      - ``clk_reg``

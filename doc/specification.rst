@@ -418,8 +418,8 @@ Top control
      - handshake on ``clk_reg``, configuration, status and table-access
        registers on ``clk_core``
    * - power control
-     - mode state, sweep-needed flags, drain, switched clock gate, switched
-       reset and hold
+     - mode state, sweep-needed flags, drain, switched clock enable,
+       switched reset and hold
 
 Learn dispatch
 ~~~~~~~~~~~~~~
@@ -575,11 +575,43 @@ The switched clock runs in every mode state other than UPPER_OFF. In UPPER_OFF
 it runs during the hold, and for 12 cycles after DOWN_DRAIN has ended, which
 flush R1 with the zeros of the idle banks before the clock stops. A stopped R1
 would otherwise send its last word west in every cycle. In every mode the
-synchronized ``pwr_sw_rst_n`` stops the clock, two edges after the pin falls,
-so no further edge reaches the domain while the pin is held low, and so none
-while VDD_SW is off. With the upper half in use, a lone pulse on the pin
+synchronized ``pwr_sw_rst_n`` stops the clock, three edges after the pin
+falls, so no further edge reaches the domain while the pin is held low, and so
+none while VDD_SW is off. With the upper half in use, a lone pulse on the pin
 therefore freezes the domain until the hold, which then clocks it with the
 reset asserted. ``pwr_drained`` rises after the tail.
+
+The clock is gated inside ``u_seg_hi``, by one gate for the segment's own
+registers (``u_sw_gate_seg``) and one for each bank (``u_sw_gate_4`` to
+``u_sw_gate_7``). Each gate is a ``hrt_registered_clock_gate``, whose enable
+comes straight from its own register on ``clk_core``. The power control
+computes the enable for the next cycle and loads it into all five registers
+and into its own copy, ``sw_clock_enable_q``, from which ``pwr_drained`` is
+derived. The registers see the synchronized pin one edge later than a gate
+driven from logic would, which gives the third edge above. At that edge the
+domain is not yet in reset. The return word that it loads into R1 is cleared
+at R0f, which is held in reset from the same edge, and a learn or table
+operation that it completes is one that the interface already treats as lost
+under a switched reset.
+
+The gates and their registers are on VDD_SW, for these reasons.
+
+- They sit beside the clock pins that they serve, inside the voltage area,
+  whose rows are on VDD_SW.
+- They drive only switched cells, so they need no clamp. Their inputs come
+  from VDD logic, which a switched cell may read.
+- Power-down. The clock is already stopped when ``pwr_drained`` rises, so
+  the registers hold 0 while the clamp is asserted, and the gates lose their
+  supply together with their loads.
+- Power-up. While ``pwr_sw_rst_n`` is held, the synchronized pin holds the
+  registers' input at 0, so a register that comes up at 1 lets at most one
+  edge through, into a domain whose state is random and whose outputs are
+  clamped. Any SRAM write from that edge is removed by the clearing sweep,
+  as is the random pending entry. The hold then runs the domain's reset
+  through its 16 clocked cycles as before.
+- Scan shift. Both rails are up, ``scan_mode`` opens every gate, and the
+  enable registers are scan flip-flops on VDD_SW and ``clk_core``, in chain 9
+  with the rest of ``u_seg_hi``.
 
 The sequence and its minimum times are in Interface, section Power control.
 They are derived as follows.
@@ -615,9 +647,13 @@ Clocking
   east-running trunk would lend skew against every westward segment (DR-10).
   The on-chip variation of the insertion delay, about 90 ps (2 x 5% of the
   insertion), is taken out of the segment budgets.
-- The switched clock comes from ``hrt_clock_gate``, an integrated clock gate
-  on VDD beside the domain boundary. Its delay is part of the balanced tree,
-  so the gated taps match the ungated ones. ``scan_mode`` forces it open.
+- The switched clock comes from five integrated clock gates on VDD_SW in
+  ``u_seg_hi``, one beside each switched bank's clock pin and one among the
+  segment's registers. Each enable register shares its gate's clock tap, so
+  the enable has the whole cycle. A single gate for the domain would sit near
+  the root of the tree, with too little of the cycle left for its enable.
+  The gates' delay is part of the balanced tree, so the gated taps match the
+  ungated ones. ``scan_mode`` forces them open.
 - 17 further clock gates clock wide register groups of the top that load
   together, in place of an enable multiplexer per bit: the 15 event queue
   entries behind its output register, the newest entry of the learn skid
@@ -733,13 +769,14 @@ clock, 11 in all (Interface, section Test).
 - Chain *k* of banks 0 to 3 runs in series through the four banks as top
   chain *k*, and chain *k* of banks 4 to 7 as top chain 4 + *k*.
 - The top's own logic forms chain 8 (VDD, ``clk_core``), chain 9 (VDD_SW,
-  ``u_seg_hi``) and chain 10 (``clk_reg``).
+  ``u_seg_hi`` with the switched clock gates' enable registers) and chain 10
+  (``clk_reg``).
 - No chain crosses a rail or a clock domain, and none ends on the first stage
   of a synchronizer. Synchronizer flip-flops, the clamp synchronizer
   included, are left out of the chains.
 - Outputs of chains 4 to 7 and 9 pass the clamps, which are open in
   ``scan_shift`` because both rails are up.
-- ``scan_mode`` opens the switched clock gate and makes the internal resets
+- ``scan_mode`` opens the switched clock gates and makes the internal resets
   follow their pins.
 - In the RTL, ``scan_out[8]`` comes from the tied scan port of ``u_seg_lo``
   and ``scan_out[9]`` from that of ``u_seg_hi``, ``scan_out[10]`` is tied low
@@ -789,8 +826,9 @@ The top is about 1,450 by 242 um, six times as long as tall, on M1 to M7.
 - The switched region is the whole strip east of the middle of the channel
   between banks 3 and 4. It is a voltage area whose rows, taps, fill, clock
   and repair buffers are connected to VDD_SW by script and counted.
-- The clamps, the clamp synchronizer and the switched clock gate sit just
-  west of the boundary. F1 and R1 sit just east of it.
+- The clamps and the clamp synchronizer sit just west of the boundary. F1
+  and R1 sit just east of it. Each switched clock gate sits with its enable
+  register beside the clock pins that it serves.
 - Lookup, result, learn and event pins, ``clk_core`` and ``rst_core_n`` lie
   on the west third of the south edge, the side of the ingress pipeline that
   drives them. Register, power-control, scan, ``clk_reg`` and ``rst_reg_n``

@@ -52,8 +52,9 @@ module hrt_top
   logic           sw_rst;
   logic           low_bank_rst;
   logic           high_bank_rst;
-  logic           clk_sw;
-  logic           sw_clock_enable;
+  logic           sw_clock_enable_next;
+  logic [3:0]     low_bank_clk;
+  logic [3:0]     high_bank_clk;
   logic           clamp_active;
   logic           clamp_n;
 
@@ -195,14 +196,6 @@ module hrt_top
     .rst_out   (sw_pin_rst)
   );
 
-  // SWITCHED CLOCK
-  hrt_clock_gate u_sw_clock_gate (
-    .clk         (clk_core),
-    .enable      (sw_clock_enable),
-    .test_enable (scan_mode),
-    .gated_clk   (clk_sw)
-  );
-
   // REGISTER BLOCK
   hrt_regs u_regs (
     .clk_reg         (clk_reg),
@@ -261,7 +254,7 @@ module hrt_top
     .sweep_command     (sweep_command),
     .lookup_blocked    (lookup_blocked),
     .sw_rst            (sw_rst),
-    .sw_clock_enable   (sw_clock_enable),
+    .sw_clock_enable_next (sw_clock_enable_next),
     .pwr_drained       (pwr_drained),
     .head_tick         (head_tick),
     .head_tick_now     (head_tick_now),
@@ -333,10 +326,13 @@ module hrt_top
 
   // NEAR SPINE SEGMENT (VDD)
   hrt_spine_segment #(
-    .FORWARD_STAGE (1'b0)
+    .FORWARD_STAGE (1'b0),
+    .SWITCHED      (1'b0)
   ) u_seg_lo (
     .clk                (clk_core),
     .scan_mode          (scan_mode),
+    .clock_enable_next  (1'b1),
+    .bank_clk           (low_bank_clk),
     .bank_rst_in        (core_rst),
     .bank_rst           (low_bank_rst),
     .lkp_valid          (head_lkp_valid[3:0]),
@@ -383,11 +379,15 @@ module hrt_top
   );
 
   // FAR SPINE SEGMENT (VDD_SW)
+  // It holds the switched clock gates, one for itself and one for each of banks 4 to 7.
   hrt_spine_segment #(
-    .FORWARD_STAGE (1'b1)
+    .FORWARD_STAGE (1'b1),
+    .SWITCHED      (1'b1)
   ) u_seg_hi (
-    .clk                (clk_sw),
+    .clk                (clk_core),
     .scan_mode          (scan_mode),
+    .clock_enable_next  (sw_clock_enable_next),
+    .bank_clk           (high_bank_clk),
     .bank_rst_in        (sw_rst),
     .bank_rst           (high_bank_rst),
     .lkp_valid          (head_lkp_valid[7:4]),
@@ -435,7 +435,7 @@ module hrt_top
 
   // BANKS 0 TO 3 (VDD)
   hrt_bank u_bank_0 (
-    .clk           (clk_core),
+    .clk           (low_bank_clk[0]),
     .rst_n         (~low_bank_rst),
     .bank_id       (3'd0),
     .lkp_valid     (low_lkp_valid[0]),
@@ -468,7 +468,7 @@ module hrt_top
   );
 
   hrt_bank u_bank_1 (
-    .clk           (clk_core),
+    .clk           (low_bank_clk[1]),
     .rst_n         (~low_bank_rst),
     .bank_id       (3'd1),
     .lkp_valid     (low_lkp_valid[1]),
@@ -501,7 +501,7 @@ module hrt_top
   );
 
   hrt_bank u_bank_2 (
-    .clk           (clk_core),
+    .clk           (low_bank_clk[2]),
     .rst_n         (~low_bank_rst),
     .bank_id       (3'd2),
     .lkp_valid     (low_lkp_valid[2]),
@@ -534,7 +534,7 @@ module hrt_top
   );
 
   hrt_bank u_bank_3 (
-    .clk           (clk_core),
+    .clk           (low_bank_clk[3]),
     .rst_n         (~low_bank_rst),
     .bank_id       (3'd3),
     .lkp_valid     (low_lkp_valid[3]),
@@ -568,7 +568,7 @@ module hrt_top
 
   // BANKS 4 TO 7 (VDD_SW)
   hrt_bank u_bank_4 (
-    .clk           (clk_sw),
+    .clk           (high_bank_clk[0]),
     .rst_n         (~high_bank_rst),
     .bank_id       (3'd4),
     .lkp_valid     (high_lkp_valid[0]),
@@ -601,7 +601,7 @@ module hrt_top
   );
 
   hrt_bank u_bank_5 (
-    .clk           (clk_sw),
+    .clk           (high_bank_clk[1]),
     .rst_n         (~high_bank_rst),
     .bank_id       (3'd5),
     .lkp_valid     (high_lkp_valid[1]),
@@ -634,7 +634,7 @@ module hrt_top
   );
 
   hrt_bank u_bank_6 (
-    .clk           (clk_sw),
+    .clk           (high_bank_clk[2]),
     .rst_n         (~high_bank_rst),
     .bank_id       (3'd6),
     .lkp_valid     (high_lkp_valid[2]),
@@ -667,7 +667,7 @@ module hrt_top
   );
 
   hrt_bank u_bank_7 (
-    .clk           (clk_sw),
+    .clk           (high_bank_clk[3]),
     .rst_n         (~high_bank_rst),
     .bank_id       (3'd7),
     .lkp_valid     (high_lkp_valid[3]),

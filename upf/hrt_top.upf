@@ -14,7 +14,8 @@ connect_supply_net VDD_SW -ports VDD_SW
 connect_supply_net VSS -ports VSS
 
 # POWER DOMAINS
-# Banks 4 to 7 and the far spine segment form the switched domain. Everything else,
+# Banks 4 to 7 and the far spine segment, which holds the switched clock gates and their
+# enable registers, form the switched domain. Everything else,
 # the clamps and their synchronizer included, stays on VDD.
 create_power_domain PD_TOP -include_scope
 create_power_domain PD_SW -elements {u_bank_4 u_bank_5 u_bank_6 u_bank_7 u_seg_hi}

@@ -30,7 +30,7 @@ module hrt_power (
 
   // SWITCHED DOMAIN
   output logic          sw_rst,
-  output logic          sw_clock_enable,
+  output logic          sw_clock_enable_next, // for the switched segment's gate registers
   output logic          pwr_drained,
 
   // SPINE HEAD
@@ -238,20 +238,25 @@ module hrt_power (
       tail_count_next = tail_count_q - 1'b1;
   end
 
+  // The gates sit in the switched segment, each behind its own copy of sw_clock_enable_q.
+  // They take the synchronized pin a cycle later than a gate driven from logic would, so
+  // one more edge reaches the domain after the pin falls.
+  assign sw_clock_enable_next = ~rst & ((mode_next != UPPER_OFF) | hold_active | (tail_count_next != '0)) & ~sw_pin_rst;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       tail_count_q <= '0;
-      sw_clock_enable_q <= 1'b0;
       pwr_drained_q <= 1'b0;
     end else begin
       tail_count_q <= tail_count_next;
-      sw_clock_enable_q <= ((mode_next != UPPER_OFF) | hold_active | (tail_count_next != '0)) & ~sw_pin_rst;
       pwr_drained_q <= (mode_q == UPPER_OFF) & ~sw_clock_enable_q;
     end
   end
 
-  // The pin also gates the enable directly, so that no edge follows its synchronizer.
-  assign sw_clock_enable = sw_clock_enable_q & ~sw_pin_rst;
+  always_ff @(posedge clk) begin
+    sw_clock_enable_q <= sw_clock_enable_next;
+  end
+
   assign pwr_drained = pwr_drained_q;
 
   // TICK

@@ -2,10 +2,15 @@
 module hrt_spine_segment
   import hrt_spine_pkg::*;
 #(
-  parameter bit FORWARD_STAGE = 1'b0     // 1 adds the forward register F1
+  parameter bit FORWARD_STAGE = 1'b0,    // 1 adds the forward register F1
+  parameter bit SWITCHED = 1'b0          // 1 gates the clocks of the segment and its banks
 ) (
   input  logic                   clk,
   input  logic                   scan_mode,
+
+  // CLOCKS
+  input  logic                   clock_enable_next,    // switched clock enable for the next cycle
+  output logic [3:0]             bank_clk,
 
   // BANK RESET
   input  logic                   bank_rst_in,
@@ -66,6 +71,54 @@ module hrt_spine_segment
   logic [17:0]         adj_merged;
   logic [191:0]        evt_merged;
   logic [63:0]         cpu_merged;
+  logic                segment_clk;
+
+  // CLOCKS
+  // The switched segment gates its own clock and each bank's. Every gate has its own enable
+  // register, so that the flow can place gate and register together beside the clock pins
+  // that they serve, on one clock tap.
+  if (SWITCHED) begin : g_switched
+    hrt_registered_clock_gate u_sw_gate_seg (
+      .clk         (clk),
+      .enable_next (clock_enable_next),
+      .test_enable (scan_mode),
+      .gated_clk   (segment_clk)
+    );
+
+    hrt_registered_clock_gate u_sw_gate_4 (
+      .clk         (clk),
+      .enable_next (clock_enable_next),
+      .test_enable (scan_mode),
+      .gated_clk   (bank_clk[0])
+    );
+
+    hrt_registered_clock_gate u_sw_gate_5 (
+      .clk         (clk),
+      .enable_next (clock_enable_next),
+      .test_enable (scan_mode),
+      .gated_clk   (bank_clk[1])
+    );
+
+    hrt_registered_clock_gate u_sw_gate_6 (
+      .clk         (clk),
+      .enable_next (clock_enable_next),
+      .test_enable (scan_mode),
+      .gated_clk   (bank_clk[2])
+    );
+
+    hrt_registered_clock_gate u_sw_gate_7 (
+      .clk         (clk),
+      .enable_next (clock_enable_next),
+      .test_enable (scan_mode),
+      .gated_clk   (bank_clk[3])
+    );
+  end else begin : g_ungated
+    assign segment_clk = clk;
+    assign bank_clk = {4{clk}};
+
+    logic unused_clock_enable;
+    assign unused_clock_enable = clock_enable_next;
+  end
 
   // FORWARD
   if (FORWARD_STAGE) begin : g_forward
@@ -85,7 +138,7 @@ module hrt_spine_segment
 
     // F1 has no reset. Its banks ignore their inputs while in reset, and the switched reset
     // lasts long enough to flush it with the head's values.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge segment_clk) begin
       lkp_valid_q <= lkp_valid;
       lkp_bucket_q <= lkp_bucket;
       lkp_key_q <= lkp_key;
@@ -120,7 +173,7 @@ module hrt_spine_segment
     // source directly, as everywhere else.
     logic bank_rst_q;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge segment_clk) begin
       bank_rst_q <= bank_rst_in;
     end
 
@@ -172,7 +225,7 @@ module hrt_spine_segment
   // RETURN REGISTER
   // R0n or R1 has no reset. The banks send zeros while in reset, and the VDD stages west of it
   // stay in reset until it has been flushed.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge segment_clk) begin
     return_word <= return_next;
   end
 
