@@ -186,9 +186,9 @@ Power intent
 ``upf/hrt_top.upf`` (UPF 2.1) holds what the chip's power-aware tools need:
 
 - supply ports and nets VDD, VDD_SW and VSS
-- domain PD_TOP on VDD (the top's scope, with the clamps, their synchronizer
-  and the switched clock gate) and PD_SW on VDD_SW (``u_bank_4`` to
-  ``u_bank_7`` and ``u_seg_hi``)
+- domain PD_TOP on VDD (the top's scope, with the clamps and their
+  synchronizer) and PD_SW on VDD_SW (``u_bank_4`` to ``u_bank_7`` and
+  ``u_seg_hi``, which holds the switched clock gates)
 - the power states ``all_on`` (VDD and VDD_SW on) and ``upper_off`` (VDD_SW
   off), scan shift running in ``all_on``
 - the clamp strategy: every output of PD_SW that reaches another supply is
@@ -241,7 +241,7 @@ cycles after the step before.
      - clamps hold within 3 cycles of the pin
    * - Down 4
      - The controller pulls ``pwr_sw_rst_n`` low.
-     - at least 4 after Down 3. The switched clock is held stopped 2 edges
+     - at least 4 after Down 3. The switched clock is held stopped 3 edges
        later.
    * - Down 5
      - The controller removes VDD_SW.
@@ -395,8 +395,9 @@ register accesses are served again, is in Interface, section Resets.
 Scan
 ----
 
-``scan_mode`` is static and selects test: it opens the switched clock gate and
-the 19 other clock gates and makes the internal resets follow their pins.
+``scan_mode`` is static and selects test: it opens the five switched clock
+gates and the 17 other clock gates and makes the internal resets follow their
+pins.
 ``scan_en`` selects shift. Shift runs at 100 MHz on both clocks, with both
 rails up, ``pwr_clamp`` low and the resets held inactive. Every scan flop is
 an ``SDFH`` with only an inverted output, so each stage inverts the bit it

@@ -570,6 +570,10 @@ reset, the synchronized ``pwr_sw_rst_n`` and a 16-cycle hold, taken from a
 register. The hold starts when both of the others have ended, so the switched
 reset ends 17 cycles after the later of them. The hold clocks the switched
 domain with the reset still asserted, so that its synchronous resets act.
+Each hold cycle lets one edge through, so ``u_seg_hi`` registers the reset on
+the 16 edges of the hold. The banks take it from the segment's reset
+register, one edge later, and so see at least 15 of these edges, all 16 when
+that register already held the reset.
 
 The switched clock runs in every mode state other than UPPER_OFF. In UPPER_OFF
 it runs during the hold, and for 12 cycles after DOWN_DRAIN has ended, which

@@ -13,8 +13,9 @@
 #   - the registers under a clock gate whose net has no bank: the gate's clock pin;
 #   - the registers split off a net that also feeds banks (the builder's
 #     clkbuf_regs_* buffer): that buffer's input;
-#   - each bank: its clock pin, the bank's arrival being the pin's plus the
-#     mean of the view's shortest and longest clock tree path.
+#   - each bank: its clock pin, or the clock pin of the bank's own gate, the
+#     bank's arrival being the pin's plus the mean of the view's shortest and
+#     longest clock tree path.
 # A second pass then delays each leaf buffer whose registers are still early.
 # Arrivals are the slow corner's late rising ones; the chains are the same
 # buffers as the builder's, so the fast corner scales with the rest of the tree.
@@ -135,6 +136,25 @@ proc top_balance::delay_pin {iterm n} {
   }
 }
 
+# A bank's chain goes on its clock pin, or, for a bank behind a clock gate of its
+# own, on the gate's clock pin. The gate and the enable register that shares its
+# tap (clock.tcl) then see the clock as late as the bank allows, which leaves the
+# register's input most of the cycle.
+proc top_balance::bank_point {inst} {
+  set pin [$inst findITerm clk]
+  set load $pin
+  for {set i 0} {$i < 20} {incr i} {
+    set net [$load getNet]
+    set drv [driver $net]
+    if {$drv eq "" || [llength [$net getITerms]] != 2} { return $pin }
+    set up [$drv getInst]
+    if {[string match ICG* [[$up getMaster] getName]]} { return [$up findITerm CLK] }
+    set load [input_iterm $up]
+    if {$load eq "" || [[$up getMaster] isSequential]} { return $pin }
+  }
+  return $pin
+}
+
 proc top_balance::measure {clock insertion} {
   set block [ord::get_db_block]
   set groups [dict create]
@@ -222,7 +242,7 @@ proc top_balance_clock {clock} {
       lassign $key kind name
       set inst [$block findInst $name]
       switch $kind {
-        bank { set pin [$inst findITerm clk] }
+        bank { set pin [top_balance::bank_point $inst] }
         gate { set pin [$inst findITerm CLK] }
         regs { set pin [top_balance::input_iterm $inst] }
       }
@@ -305,154 +325,36 @@ proc top_balance_report {clock label} {
   top_balance::report $groups $label
 }
 
-# EARLY TAP FOR A CLOCK GATE'S ENABLE
-# A clock gate's clock pin comes early by the depth of the tree below it. The
-# switched half's gate drives banks 4 to 7 across 560 um: on top-R14 its clock
-# pin saw the clock at 244 ps at SS while the registers that make its enable,
-# launched at about 1,230 ps with the rest, reached it through 600 um of wire,
-# and the enable missed by 890.9 ps (847.5 ps on the held tree of top-C4).
-# This step moves those registers, and the logic between them and the enable,
-# beside the gate, and clocks the registers from the gate's own clock net
-# through a chain of buffers, so that they launch the enable early. Their
-# inputs, launched at about 1,230 ps 600 um away, then have the rest of the
-# period. The caller's target comes from trial trees on top-R14's placement:
-# with the registers at 969.5 ps (top-C9) the enable missed by 13.1 ps and
-# sw_clock_enable_q's input by 84.6 ps at SS, so no target meets both.
-# The chain starts three stages short and grows to just under the target.
-# A repeater on the way from an input port: the cell and every cell before it
-# have one input, and the first is driven by the port.
-proc top_balance::port_repeater {inst} {
-  for {set i 0} {$i < 20} {incr i} {
-    set ins {}
-    foreach in [$inst getITerms] {
-      if {[$in isInputSignal] && [$in getNet] ne "NULL"} { lappend ins $in }
-    }
-    if {[llength $ins] != 1 || [[$inst getMaster] isSequential]} { return 0 }
-    set drv [driver [[lindex $ins 0] getNet]]
-    if {$drv eq ""} { return 1 }
-    set inst [$drv getInst]
-  }
-  return 0
-}
-
-# The combinational cells between the gate's enable and the registers or ports
-# that feed it.
-proc top_balance::enable_cone {iterm} {
-  set cells {}
-  set registers {}
-  set todo [list $iterm]
-  while {[llength $todo] > 0} {
-    set todo [lassign $todo load]
-    set net [$load getNet]
-    if {$net eq "NULL"} continue
-    set drv [driver $net]
-    if {$drv eq ""} continue
-    set inst [$drv getInst]
-    if {[lsearch -exact $cells $inst] >= 0 || [lsearch -exact $registers $inst] >= 0} continue
-    if {[[$inst getMaster] isSequential]} {
-      lappend registers $inst
-      continue
-    }
-    # Repeaters of an input port stay on the port's side.
-    if {[port_repeater $inst]} continue
-    lappend cells $inst
-    if {[llength $cells] > 40} { utl::error FLW 969 "The enable cone of [[$iterm getInst] getName] has more than 40 cells." }
-    foreach in [$inst getITerms] {
-      if {[$in isInputSignal] && [$in getNet] ne "NULL"} { lappend todo $in }
-    }
-  }
-  return [list $cells $registers]
-}
-
-proc top_enable_tap {gate_name register_patterns target} {
+# SWITCHED GATES
+# Each switched gate's place, the arrival at its clock pin, and the worst setup
+# slack at its enable and at its register's input, with the power controller's
+# median place, for the log.
+proc top_switched_gate_report {} {
   set block [ord::get_db_block]
-  set gate [$block findInst $gate_name]
-  if {$gate eq "NULL"} { utl::error FLW 970 "No clock gate $gate_name." }
-  set ena [$gate findITerm ENA]
-  set clk [$gate findITerm CLK]
-  lassign [top_balance::enable_cone $ena] cells registers
-  set tapped {}
-  foreach reg $registers {
-    foreach pattern $register_patterns {
-      if {[string match $pattern [$reg getName]]} { lappend tapped $reg; break }
-    }
-  }
-  # Registers that match but lie outside the cone, such as a synchronizer's
-  # first stage, move and take the tap too, so that a pair stays together.
+  set xs {}
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isSequential] || [lsearch -exact $tapped $inst] >= 0} continue
-    foreach pattern $register_patterns {
-      if {[string match $pattern [$inst getName]]} { lappend tapped $inst; break }
-    }
+    if {[string match u_power/* [$inst getName]]} { lappend xs [lindex [$inst getLocation] 0] }
   }
-  if {[llength $tapped] == 0} { utl::error FLW 971 "No enable register of $gate_name matches $register_patterns." }
-  # So do the cells between two of the registers, such as the synchronizer's
-  # inverter between its stages: each cell whose inputs all come from the
-  # registers or from cells that move.
-  set moved [concat $cells $tapped]
-  set added 1
-  while {$added} {
-    set added 0
-    foreach reg $moved {
-      foreach out [$reg getITerms] {
-        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
-        foreach load [[$out getNet] getITerms] {
-          set inst [$load getInst]
-          if {[lsearch -exact $moved $inst] >= 0 || [[$inst getMaster] isSequential]} continue
-          if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
-          set all 1
-          foreach in [$inst getITerms] {
-            if {![$in isInputSignal] || [$in getNet] eq "NULL"} continue
-            set drv [top_balance::driver [$in getNet]]
-            if {$drv eq "" || [lsearch -exact $moved [$drv getInst]] < 0} { set all 0; break }
-          }
-          if {$all} { lappend moved $inst; lappend cells $inst; set added 1 }
-        }
+  set xs [lsort -integer $xs]
+  utl::info FLW 981 [format "Power controller: %d cells at x %.1f to %.1f um, median %.1f um." [llength $xs] \
+    [ord::dbu_to_microns [lindex $xs 0]] [ord::dbu_to_microns [lindex $xs end]] \
+    [ord::dbu_to_microns [lindex $xs [expr {[llength $xs] / 2}]]]]
+  foreach icg [$block getInsts] {
+    if {![string match $::top_switched_gate_pattern [$icg getName]]} continue
+    set prefix [string range [$icg getName] 0 end-[string length u_icg]]
+    set figures {}
+    foreach reg [$block getInsts] {
+      if {[string first $prefix [$reg getName]] != 0 || $reg eq $icg} continue
+      if {![[$reg getMaster] isSequential]} continue
+      foreach pin [list [$icg getName]/ENA [$reg getName]/D] {
+        set path [find_timing_paths -to [get_pins $pin] -path_delay max -group_path_count 1]
+        lappend figures [format "%s %.1f ps from %s" [lindex [split $pin /] end] \
+          [expr {[get_property $path slack] * 1.0}] [get_full_name [get_property $path startpoint]]]
       }
     }
-  }
-  set box [$gate getBBox]
-  set gx [expr {[$box xMin] - [ord::microns_to_dbu 2.0]}]
-  set gy [$box yMin]
-  foreach inst [concat $cells $tapped] {
-    $inst setLocation $gx $gy
-    $inst setPlacementStatus PLACED
-    utl::info FLW 972 "Enable tap of $gate_name: [$inst getName] moved beside the gate."
-  }
-  # The registers hang on the gate's clock net, the first behind a chain.
-  set first [lindex $tapped 0]
-  foreach reg $tapped {
-    set ck [$reg findITerm CLK]
-    $ck disconnect
-    $ck connect [$clk getNet]
-  }
-  estimate_parasitics -placement
-  set arrival [top_balance::arrival $clk]
-  set n [expr {max(1, int(floor(($target - $arrival) / [top_balance::stage_delay])) - 3)}]
-  top_balance::delay_pin [$first findITerm CLK] $n
-  set tap_net [[$first findITerm CLK] getNet]
-  foreach reg [lrange $tapped 1 end] {
-    set ck [$reg findITerm CLK]
-    $ck disconnect
-    $ck connect $tap_net
-  }
-  # The chain grows at its end nearest the registers until they reach the target.
-  for {set pass 0} {$pass < 4} {incr pass} {
-    estimate_parasitics -placement
-    set t [top_balance::arrival [$first findITerm CLK]]
-    set more [expr {int(floor(($target - $t) / [top_balance::stage_delay]))}]
-    if {$more < 1} break
-    set drv [[top_balance::driver $tap_net] getInst]
-    top_balance::delay_pin [top_balance::input_iterm $drv] $more
-    incr n $more
-  }
-  utl::info FLW 973 [format "Enable tap of %s: %d buffers, registers at %.1f ps against a target of %.1f ps." \
-    $gate_name $n $t $target]
-  foreach inst [$block getInsts] {
-    if {[string match *clkbal_* [$inst getName]]} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal]} { [$iterm getNet] setSigType CLOCK }
-      }
-    }
+    lassign [$icg getLocation] x y
+    utl::info FLW 982 [format "Switched gate %s at (%.1f, %.1f) um, clock pin at %.1f ps: %s." [$icg getName] \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [top_balance::arrival [$icg findITerm CLK]] \
+      [join $figures {; }]]
   }
 }

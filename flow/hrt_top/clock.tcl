@@ -18,13 +18,30 @@ read_sdc $::top_sdc
 # and the SDC is read again so that the port budgets count from the new mean.
 source $::env(HRT_BLOCK_DIR)/balance.tcl
 top_balance_clock clk_core
-# The switched gate's enable registers launch from an early tap beside the gate.
-# The reset synchronizer's first stage goes with its second: left on the common
-# tree 600 um away, its path to the second stage missed by 257 ps (top-C8).
-top_enable_tap u_sw_clock_gate/u_icg {u_power/sw_clock_enable_q* u_sw_rst_sync/sync_stage*} 980
-# The moved cells' wires back to their readers are buffered before the repair.
-repair_design
+
+# SWITCHED GATES' TAP
+# Each switched gate's enable register, placed beside its gate (ports.tcl), takes
+# the net that feeds the gate's clock pin, after the balance has set that pin's
+# arrival. The enable then has a whole cycle of the gate's own clock, and the
+# register's input, launched by the power controller with the balanced registers,
+# has the cycle less the gap between the two arrivals.
+foreach icg [[ord::get_db_block] getInsts] {
+  if {![string match $::top_switched_gate_pattern [$icg getName]]} continue
+  set tap [[$icg findITerm CLK] getNet]
+  set prefix [string range [$icg getName] 0 end-[string length u_icg]]
+  foreach reg [[ord::get_db_block] getInsts] {
+    if {[string first $prefix [$reg getName]] != 0 || $reg eq $icg} continue
+    if {![[$reg getMaster] isSequential]} continue
+    [$reg findITerm CLK] connect $tap
+    set distance [expr {abs([lindex [$reg getLocation] 0] - [lindex [$icg getLocation] 0]) \
+      + abs([lindex [$reg getLocation] 1] - [lindex [$icg getLocation] 1])}]
+    utl::info FLW 980 [format "Switched gate %s: register %s on net %s, %.1f um from the gate." \
+      [$icg getName] [$reg getName] [$tap getName] [ord::dbu_to_microns $distance]]
+  }
+}
 read_sdc $::top_sdc
+
+# REPAIR
 # The tree moves each bank's clock pin ahead by the bank's insertion delay at the
 # slow corner, which leaves the bank's outputs early at the fast corner: about 4,800
 # return registers missed hold by up to 101 ps, past the resizer's default share of
@@ -42,3 +59,4 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 top_balance_report clk_core repaired
+top_switched_gate_report

@@ -119,3 +119,72 @@ proc top_pull_into_west_block {} {
 
 top_pull_into_west_block
 top_place_port_registers
+
+# SWITCHED CLOCK GATES
+# Each switched bank's gate, with its enable register and that register's inverter,
+# goes in the spine band's top row under the bank's clock pin, and the segment's own
+# gate goes to the median of the registers that it clocks (F1 and R1, east of the
+# boundary). The tree is then built to the gates where they stay, and repair buffers
+# the enable's net from the power controller to its five registers.
+proc top_switched_gate_cells {icg} {
+  set prefix [string range [$icg getName] 0 end-[string length /u_icg]]/
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string first $prefix [$inst getName]] == 0} { lappend cells $inst }
+  }
+  return $cells
+}
+
+proc top_place_switched_gates {} {
+  set block [ord::get_db_block]
+  set gates 0
+  foreach icg [$block getInsts] {
+    if {![string match ICG* [[$icg getMaster] getName]]} continue
+    if {![string match $::top_switched_gate_pattern [$icg getName]]} continue
+    set bank ""
+    set xs {}
+    set ys {}
+    foreach load [[[$icg findITerm GCLK] getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      if {[[[$load getInst] getMaster] isBlock]} {
+        set bank [$load getInst]
+        set pin [$load getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      } else {
+        lassign [[$load getInst] getLocation] lx ly
+        lappend xs $lx
+        lappend ys $ly
+      }
+    }
+    if {$bank ne ""} {
+      # The highest row that runs under the pin.
+      set y ""
+      set bank_bottom [[$bank getBBox] yMin]
+      foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] > $x || [$box xMax] < $x || [$box yMax] > $bank_bottom} continue
+        if {$y eq "" || [$box yMin] > $y} { set y [$box yMin] }
+      }
+      if {$y eq ""} { utl::error FLW 975 "No row under the clock pin of [$bank getName]." }
+      set target "the clock pin of [$bank getName]"
+    } else {
+      if {[llength $xs] == 0} { utl::error FLW 976 "[$icg getName] clocks neither a bank nor a register." }
+      set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+      set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+      set target "the median of its [llength $xs] registers"
+    }
+    # The gate sits at the point, its register and inverter just west of it.
+    set offset 0
+    foreach inst [top_switched_gate_cells $icg] {
+      set shift [expr {$inst eq $icg ? 0 : [incr offset [[$inst getMaster] getWidth]]}]
+      $inst setLocation [expr {$x - $shift}] $y
+      $inst setPlacementStatus PLACED
+    }
+    utl::info FLW 977 [format "Switched gate %s and its register at (%.1f, %.1f) um, at %s." [$icg getName] \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $target]
+    incr gates
+  }
+  if {$gates != 5} { utl::error FLW 978 "Expected 5 switched clock gates, found $gates." }
+}
+
+top_place_switched_gates

@@ -25,10 +25,14 @@ set ::top_west_patterns {u_regs/* u_ingress/* u_dispatch/* u_result/* u_evq/* u_
 
 # CLAMP AREA
 # Clamps and the clamp synchronizer sit in the spine band just west of the domain boundary.
-# So does the switched half's clock gate, a VDD cell that the placer had left about
-# 120 um west of the boundary (top-R13).
 set ::top_clamp_area_width 24.0
-set ::top_clamp_patterns {u_clamp/* u_clamp_*/* */u_clamp_sync/* u_sw_clock_gate/*}
+set ::top_clamp_patterns {u_clamp/* u_clamp_*/* */u_clamp_sync/*}
+
+# SWITCHED CLOCK GATES
+# Five registered gates in u_seg_hi, one for each switched bank and one for the
+# segment's own registers (ports.tcl places them, clock.tcl gives their enable
+# registers the gate's tap).
+set ::top_switched_gate_pattern {u_seg_hi/*u_sw_gate_*/u_icg}
 
 # SCAN
 # The top's own flops form one chain for each rail and clock, on scan_in and scan_out

@@ -18,3 +18,21 @@ foreach inst [[ord::get_db_block] getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
+
+# SWITCHED GATES' ENABLE REGISTERS
+# Each switched gate's enable register leaves the clock net until the balance is
+# done, and then takes the net that feeds its gate's clock pin (clock.tcl). Left
+# on the tree, it could share a leaf buffer with its gate, and the balance would
+# delay that leaf as an early register, the gate and its bank with it.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match $::top_switched_gate_pattern [$inst getName]]} continue
+  set prefix [string range [$inst getName] 0 end-[string length u_icg]]
+  set registers 0
+  foreach reg [[ord::get_db_block] getInsts] {
+    if {[string first $prefix [$reg getName]] != 0 || $reg eq $inst} continue
+    if {![[$reg getMaster] isSequential]} continue
+    [$reg findITerm CLK] disconnect
+    incr registers
+  }
+  if {$registers != 1} { utl::error FLW 979 "[$inst getName] has $registers enable registers." }
+}
