@@ -571,13 +571,15 @@ register. The hold starts when both of the others have ended, so the switched
 reset ends 17 cycles after the later of them. The hold clocks the switched
 domain with the reset still asserted, so that its synchronous resets act.
 Each hold cycle lets one edge through, so ``u_seg_hi`` registers the reset on
-the 16 edges of the hold. The banks take it from the segment's reset
-register, one edge later, and so see at least 15 of these edges, all 16 when
-that register already held the reset.
+the 16 edges of the hold, after those of a core reset if there was one. The
+banks take it from the segment's reset register, one edge later, and so see
+at least 15 of the hold's edges, all 16 when that register already held the
+reset.
 
 The switched clock runs in every mode state other than UPPER_OFF. In UPPER_OFF
-it runs during the hold, and for 12 cycles after DOWN_DRAIN has ended, which
-flush R1 with the zeros of the idle banks before the clock stops. A stopped R1
+it runs during the core reset and the hold, and for 12 cycles after
+DOWN_DRAIN has ended, which flush R1 with the zeros of the idle banks before
+the clock stops. A stopped R1
 would otherwise send its last word west in every cycle. In every mode the
 synchronized ``pwr_sw_rst_n`` stops the clock, three edges after the pin
 falls, so no further edge reaches the domain while the pin is held low, and so
@@ -589,11 +591,19 @@ The clock is gated inside ``u_seg_hi``, by one gate for the segment's own
 registers (``u_sw_gate_seg``) and one for each bank (``u_sw_gate_4`` to
 ``u_sw_gate_7``). Each gate is a ``hrt_registered_clock_gate``, whose enable
 comes straight from its own register on ``clk_core``. The power control
-computes the enable for the next cycle and loads it into all five registers
-and into its own copy, ``sw_clock_enable_q``, from which ``pwr_drained`` is
-derived. The registers see the synchronized pin one edge later than a gate
-driven from logic would, which gives the third edge above. At that edge the
-domain is not yet in reset. The return word that it loads into R1 is cleared
+decides a cycle ahead whether the clock is to run, from the next values of
+the mode, ``UPPER_EN``, the tail and the hold, into ``sw_clock_run_q``, a VDD
+register in the clamp area. ``u_seg_hi`` masks it with the synchronized pin
+and loads the result into all five registers, and the power control loads
+the same value into its own copy, ``sw_clock_enable_q``, from which
+``pwr_drained`` is derived. The run register sits in the middle of the strip,
+because from beside the power controller, about 1,050 um west of bank 7's
+gate, the path does not fit the cycle (run top-C10). The core reset is
+synchronized in the west block, too far from the gates for that cycle, so
+the clock runs on through a core reset as long as the pin is high. The
+registers see the synchronized pin one edge later than a gate driven from
+logic would, which gives the third edge above. At that edge the domain is not
+yet in reset. The return word that it loads into R1 is cleared
 at R0f, which is held in reset from the same edge, and a learn or table
 operation that it completes is one that the interface already treats as lost
 under a switched reset.
@@ -744,7 +754,8 @@ one cycle over the strip. In its first reset cycle the bank writes a valid
 pending entry to its SRAMs, so that a write already reported as done survives
 a lone switched reset, and from then on it holds its SRAMs disabled and
 serves no lookup. The first reset cycle is always clocked: for banks 4 to 7
-it falls in the hold, and for banks 0 to 3 in the core reset itself. After
+it falls in the hold, and also in the core reset while ``pwr_sw_rst_n`` is
+high, and for banks 0 to 3 in the core reset itself. After
 power-up the pending register holds a random value, so this can write one
 random entry, which the clearing sweep removes before the bank is used.
 
@@ -758,9 +769,9 @@ The spine registers F1, R1 and R0n have no reset. A bank in reset sends
 zeros, and the VDD stages west of them stay in reset until they have been
 flushed. EQ1 and EQ2 clear their control bits (event and CPU beat valid and
 the per-bank lanes) during the core reset. R1 stops with whatever it held
-when a core reset stops the switched clock, and is flushed only during the
-hold, so R0f is cleared while the core reset or the switched reset,
-including its hold, is active.
+when the pin stops the switched clock, and is flushed during the hold, so
+R0f is cleared while the core reset or the switched reset, including its
+hold, is active.
 
 Scan
 ----
@@ -830,7 +841,8 @@ The top is about 1,450 by 242 um, six times as long as tall, on M1 to M7.
 - The switched region is the whole strip east of the middle of the channel
   between banks 3 and 4. It is a voltage area whose rows, taps, fill, clock
   and repair buffers are connected to VDD_SW by script and counted.
-- The clamps and the clamp synchronizer sit just west of the boundary. F1
+- The clamps, the clamp synchronizer, the synchronizer of ``pwr_sw_rst_n``
+  and the switched clock's run register sit just west of the boundary. F1
   and R1 sit just east of it. Each switched clock gate sits with its enable
   register beside the clock pins that it serves.
 - Lookup, result, learn and event pins, ``clk_core`` and ``rst_core_n`` lie

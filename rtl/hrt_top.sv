@@ -52,7 +52,7 @@ module hrt_top
   logic           sw_rst;
   logic           low_bank_rst;
   logic           high_bank_rst;
-  logic           sw_clock_enable_next;
+  logic           sw_clock_run;
   logic [3:0]     low_bank_clk;
   logic [3:0]     high_bank_clk;
   logic           clamp_active;
@@ -60,6 +60,7 @@ module hrt_top
 
   // CONFIGURATION AND STATUS
   logic           upper_en;
+  logic           upper_en_next;
   logic           clear_pulse;
   logic [11:0]    window;
   logic [31:0]    tick_divider;
@@ -210,6 +211,7 @@ module hrt_top
     .reg_ack         (reg_ack),
     .reg_rdata       (reg_rdata),
     .upper_en        (upper_en),
+    .upper_en_next   (upper_en_next),
     .clear_pulse     (clear_pulse),
     .window          (window),
     .tick_divider    (tick_divider),
@@ -237,6 +239,7 @@ module hrt_top
     .sw_pin_rst        (sw_pin_rst),
     .scan_mode         (scan_mode),
     .upper_en          (upper_en),
+    .upper_en_next     (upper_en_next),
     .clear_pulse       (clear_pulse),
     .tick_divider      (tick_divider),
     .tick_divider_written (tick_divider_written),
@@ -254,7 +257,7 @@ module hrt_top
     .sweep_command     (sweep_command),
     .lookup_blocked    (lookup_blocked),
     .sw_rst            (sw_rst),
-    .sw_clock_enable_next (sw_clock_enable_next),
+    .sw_clock_run      (sw_clock_run),
     .pwr_drained       (pwr_drained),
     .head_tick         (head_tick),
     .head_tick_now     (head_tick_now),
@@ -331,7 +334,8 @@ module hrt_top
   ) u_seg_lo (
     .clk                (clk_core),
     .scan_mode          (scan_mode),
-    .clock_enable_next  (1'b1),
+    .clock_run          (1'b1),
+    .clock_stop         (1'b0),
     .bank_clk           (low_bank_clk),
     .bank_rst_in        (core_rst),
     .bank_rst           (low_bank_rst),
@@ -386,7 +390,8 @@ module hrt_top
   ) u_seg_hi (
     .clk                (clk_core),
     .scan_mode          (scan_mode),
-    .clock_enable_next  (sw_clock_enable_next),
+    .clock_run          (sw_clock_run),
+    .clock_stop         (sw_pin_rst),
     .bank_clk           (high_bank_clk),
     .bank_rst_in        (sw_rst),
     .bank_rst           (high_bank_rst),

@@ -25,6 +25,7 @@ namespace eval top_balance {
   variable drive_cell BUFx16f_ASAP7_75t_R
   variable tolerance 12.0
   variable count 0
+  variable target 0.0
 }
 
 # The bank's mean insertion from its slow view, in ps.
@@ -230,6 +231,7 @@ proc top_balance_clock {clock} {
     set target [expr {max($target, [top_balance::median $values])}]
   }
   utl::info FLW 963 [format "Target for %s: %.1f ps." $clock $target]
+  set top_balance::target $target
 
   # Groups, then leaves, each in passes.
   set added 0

@@ -22,9 +22,11 @@ top_balance_clock clk_core
 # SWITCHED GATES' TAP
 # Each switched gate's enable register, placed beside its gate (ports.tcl), takes
 # the net that feeds the gate's clock pin, after the balance has set that pin's
-# arrival. The enable then has a whole cycle of the gate's own clock, and the
-# register's input, launched by the power controller with the balanced registers,
-# has the cycle less the gap between the two arrivals.
+# arrival, and then a chain of the balance's buffers up to the balance's target.
+# Its input, launched by the run register with the balanced registers, then has
+# the whole cycle, and the enable has the cycle less the chain. On the gate's own
+# net alone, the register took the clock about 320 ps early, the bank's insertion
+# and the gate's delay, and its input missed by up to 596.9 ps at bank 7 (top-C10).
 foreach icg [[ord::get_db_block] getInsts] {
   if {![string match $::top_switched_gate_pattern [$icg getName]]} continue
   set tap [[$icg findITerm CLK] getNet]
@@ -32,11 +34,26 @@ foreach icg [[ord::get_db_block] getInsts] {
   foreach reg [[ord::get_db_block] getInsts] {
     if {[string first $prefix [$reg getName]] != 0 || $reg eq $icg} continue
     if {![[$reg getMaster] isSequential]} continue
-    [$reg findITerm CLK] connect $tap
-    set distance [expr {abs([lindex [$reg getLocation] 0] - [lindex [$icg getLocation] 0]) \
-      + abs([lindex [$reg getLocation] 1] - [lindex [$icg getLocation] 1])}]
-    utl::info FLW 980 [format "Switched gate %s: register %s on net %s, %.1f um from the gate." \
-      [$icg getName] [$reg getName] [$tap getName] [ord::dbu_to_microns $distance]]
+    set ck [$reg findITerm CLK]
+    $ck connect $tap
+    set stages 0
+    for {set pass 0} {$pass < 3} {incr pass} {
+      estimate_parasitics -placement
+      set early [expr {$top_balance::target - [top_balance::arrival $ck]}]
+      set n [expr {int(floor($early / [top_balance::stage_delay]))}]
+      if {$n < 1} break
+      top_balance::delay_pin $ck $n
+      incr stages $n
+    }
+    utl::info FLW 980 [format "Switched gate %s: register %s on the gate's net %s behind %d buffers, at %.1f ps." \
+      [$icg getName] [$reg getName] [$tap getName] $stages [top_balance::arrival $ck]]
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match *clkbal_* [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal]} { [$iterm getNet] setSigType CLOCK }
+    }
   }
 }
 read_sdc $::top_sdc

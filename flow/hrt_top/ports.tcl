@@ -125,7 +125,7 @@ top_place_port_registers
 # goes in the spine band's top row under the bank's clock pin, and the segment's own
 # gate goes to the median of the registers that it clocks (F1 and R1, east of the
 # boundary). The tree is then built to the gates where they stay, and repair buffers
-# the enable's net from the power controller to its five registers.
+# the enable's net from the clamp area to its five registers.
 proc top_switched_gate_cells {icg} {
   set prefix [string range [$icg getName] 0 end-[string length /u_icg]]/
   set cells {}

@@ -25,8 +25,12 @@ set ::top_west_patterns {u_regs/* u_ingress/* u_dispatch/* u_result/* u_evq/* u_
 
 # CLAMP AREA
 # Clamps and the clamp synchronizer sit in the spine band just west of the domain boundary.
+# So do the switched clock's run register and the pwr_sw_rst_n synchronizer, whose
+# outputs reach the five switched gates' enable registers up to 520 um east. From
+# beside the power controller at x = 314 um the enable missed at bank 7 by 150.7 ps
+# with ideal clocks (placement of top-C10).
 set ::top_clamp_area_width 24.0
-set ::top_clamp_patterns {u_clamp/* u_clamp_*/* */u_clamp_sync/*}
+set ::top_clamp_patterns {u_clamp/* u_clamp_*/* */u_clamp_sync/* u_power/sw_clock_run* u_sw_rst_sync/*}
 
 # SWITCHED CLOCK GATES
 # Five registered gates in u_seg_hi, one for each switched bank and one for the

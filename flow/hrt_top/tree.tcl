@@ -21,7 +21,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # SWITCHED GATES' ENABLE REGISTERS
 # Each switched gate's enable register leaves the clock net until the balance is
-# done, and then takes the net that feeds its gate's clock pin (clock.tcl). Left
+# done, and then takes the net that feeds its gate's clock pin, behind a chain up
+# to the balanced registers' arrival (clock.tcl). Left
 # on the tree, it could share a leaf buffer with its gate, and the balance would
 # delay that leaf as an early register, the gate and its bank with it.
 foreach inst [[ord::get_db_block] getInsts] {

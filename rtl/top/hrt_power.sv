@@ -7,6 +7,7 @@ module hrt_power (
 
   // CONFIGURATION
   input  logic          upper_en,
+  input  logic          upper_en_next,        // the value upper_en takes at the next edge
   input  logic          clear_pulse,
   input  logic [31:0]   tick_divider,
   input  logic          tick_divider_written,
@@ -30,7 +31,7 @@ module hrt_power (
 
   // SWITCHED DOMAIN
   output logic          sw_rst,
-  output logic          sw_clock_enable_next, // for the switched segment's gate registers
+  output logic          sw_clock_run,         // for the switched segment's gate registers, with the pin
   output logic          pwr_drained,
 
   // SPINE HEAD
@@ -81,6 +82,8 @@ module hrt_power (
   logic         sw_rst_q;
   logic [3:0]   tail_count_q;
   logic [3:0]   tail_count_next;
+  logic         sw_clock_run_next;
+  logic         sw_clock_run_q;
   logic         sw_clock_enable_q;
   logic         pwr_drained_q;
 
@@ -227,7 +230,7 @@ module hrt_power (
   assign table_hold = {8{mode_q == UP_DRAIN || mode_q == UP_SWEEP}} | {{4{mode_q == DOWN_DRAIN}}, 4'h0} | sweep_needed_q;
 
   // SWITCHED CLOCK
-  // In UPPER_OFF the clock runs only for the hold and the tail. In every mode it stops while the
+  // In UPPER_OFF the clock runs only for the core reset, the hold and the tail. In every mode it stops while the
   // synchronized pin holds the switched reset, because VDD_SW may then be off. The domain is then
   // frozen until the hold, whose first edge registers the banks' reset.
   always_comb begin
@@ -238,10 +241,18 @@ module hrt_power (
       tail_count_next = tail_count_q - 1'b1;
   end
 
-  // The gates sit in the switched segment, each behind its own copy of sw_clock_enable_q.
-  // They take the synchronized pin a cycle later than a gate driven from logic would, so
-  // one more edge reaches the domain after the pin falls.
-  assign sw_clock_enable_next = ~rst & ((mode_next != UPPER_OFF) | hold_active | (tail_count_next != '0)) & ~sw_pin_rst;
+  // The run term is computed a cycle ahead from the next values of the registers that it reads,
+  // because its register sits in the clamp area and feeds the five gate registers, up to 520 um
+  // east, in one cycle. The gates add the pin there. The core reset is synchronized in the west
+  // block, too far for that cycle, so the clock runs on through a core reset while the pin allows.
+  assign sw_clock_run_next = ((mode_next != UPPER_OFF) & ~rst) | upper_en_next | ((tail_count_next > 4'd1) & ~rst)
+                             | sw_source | (hold_count_q > 5'd1);
+
+  always_ff @(posedge clk) begin
+    sw_clock_run_q <= sw_clock_run_next;
+  end
+
+  assign sw_clock_run = sw_clock_run_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -253,8 +264,9 @@ module hrt_power (
     end
   end
 
+  // The same enable as the gate registers load, for pwr_drained.
   always_ff @(posedge clk) begin
-    sw_clock_enable_q <= sw_clock_enable_next;
+    sw_clock_enable_q <= sw_clock_run_q & ~sw_pin_rst;
   end
 
   assign pwr_drained = pwr_drained_q;

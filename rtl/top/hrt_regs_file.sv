@@ -9,6 +9,7 @@ module hrt_regs_file (
   output logic         access_done,        // one cycle, with read_data
   output logic [31:0]  read_data,          // held until the next access
   output logic         upper_en,
+  output logic         upper_en_next,      // the value upper_en takes at the next edge
   output logic         clear_pulse,
   output logic [11:0]  window,
   output logic [31:0]  tick_divider,
@@ -118,15 +119,18 @@ module hrt_regs_file (
   end
 
   // CONFIGURATION
+  assign upper_en_next = core_rst ? 1'b0 : control_write ? access_wdata[0] : upper_en_q;
+
+  always_ff @(posedge clk_core) begin
+    upper_en_q <= upper_en_next;
+  end
+
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
-      upper_en_q <= 1'b0;
       clear_pulse_q <= 1'b0;
       window_q <= WINDOW_RESET;
       tick_divider_q <= TICK_DIVIDER_RESET;
     end else begin
-      if (control_write)
-        upper_en_q <= access_wdata[0];
       clear_pulse_q <= control_write & access_wdata[1];
       if (window_write)
         window_q <= access_wdata[11:0];

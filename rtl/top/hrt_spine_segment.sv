@@ -9,7 +9,8 @@ module hrt_spine_segment
   input  logic                   scan_mode,
 
   // CLOCKS
-  input  logic                   clock_enable_next,    // switched clock enable for the next cycle
+  input  logic                   clock_run,            // switched clock enable, without the pin
+  input  logic                   clock_stop,           // synchronized switched-reset pin
   output logic [3:0]             bank_clk,
 
   // BANK RESET
@@ -78,6 +79,10 @@ module hrt_spine_segment
   // register, so that the flow can place gate and register together beside the clock pins
   // that they serve, on one clock tap.
   if (SWITCHED) begin : g_switched
+    logic clock_enable_next;
+
+    assign clock_enable_next = clock_run & ~clock_stop;
+
     hrt_registered_clock_gate u_sw_gate_seg (
       .clk         (clk),
       .enable_next (clock_enable_next),
@@ -117,7 +122,7 @@ module hrt_spine_segment
     assign bank_clk = {4{clk}};
 
     logic unused_clock_enable;
-    assign unused_clock_enable = clock_enable_next;
+    assign unused_clock_enable = clock_run | clock_stop;
   end
 
   // FORWARD
