@@ -207,3 +207,63 @@ reviewed in the same way, by working cases through the RTL.
      - minor
      - The specification states the 4-bit lanes widened at the merge.
      - none needed
+
+Review of the switched clock gates and the learn buffer's enables
+-----------------------------------------------------------------
+
+The switched domain's clock later moved from one shared gate to one
+registered gate for each switched bank and one for ``u_seg_hi``, and the
+learn buffer's gates to registered enables or load-enabled registers. These
+changes were reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 27 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-4
+     - The gate registers beside banks 4 to 7 load the power controller's
+       enable for the next cycle. From the west end it runs about 1,100 um
+       to bank 7 after the mode logic, and misses there by about 190 ps.
+       With the controller left free it was placed at x = 298 um, and the
+       path still missed by 150.7 ps with ideal clocks and by 534.1 ps after
+       the tree.
+     - serious
+     - The controller computes a cycle ahead whether the clock is to run,
+       into a register in the clamp area, and ``u_seg_hi`` adds the
+       synchronized pin, whose synchronizer also sits in the clamp area. The
+       gate registers take a chain up to the balanced registers' arrival.
+       The clock now runs on through a core reset while the pin is high.
+     - trial trees top-C10 and top-C11 (bank 7 still -56.9 ps, the run
+       register -27.5 ps, open), and every bench run (the gate enable equal
+       to the former one outside core reset)
+   * - RV-5
+     - A gate on VDD beside a switched bank's clock pin cannot be placed,
+       because the rows there are on VDD_SW.
+     - minor
+     - The gates and their enable registers are in ``u_seg_hi``, on
+       VDD_SW. Their inputs come from VDD, which a switched cell may read.
+     - placement of top-C10: all five gates and registers in the PD_SW rows
+   * - RV-6
+     - A gate register loaded from ``sw_clock_enable_q`` opens one edge
+       after the hold starts, so the domain sees 15 reset edges, not 16.
+     - minor
+     - The gate registers load the value that ``sw_clock_enable_q`` takes
+       (the next-state enable). The specification states the counts. The
+       segment registers the reset on all 16 edges of the hold and the
+       banks, one register later, on at least 15.
+     - ``+test=reset_switched``, ``+test=power_cycle``, ``+test=reset_core``,
+       ``+test=sweep_reset``, whose holds were counted edge by edge in a
+       probe (not kept), before and after the change
+   * - RV-F
+     - The learn buffer's newest entry with a registered enable, the oldest
+       entry and the dispatch head as load-enabled registers. No fault:
+       registered enables are exact only when loaded from the next-state
+       value, which they are, and no case was found in which a load moves.
+     - none
+     - none needed
+     - every bench run, with the same figures

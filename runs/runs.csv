@@ -57,3 +57,5 @@ top-C9,hrt_top,2026-12-23,86f3966,cts,-263.7,,,,,,,trial tree of the committed t
 top-S1,hrt_top,2026-12-23,6787e75,signoff,-771.0,,-210.6,0,41411,56475,7649,whole signoff run on top-R14's final database in all_on upper_off and scan_shift (from a checkout of 6787e75; lock not applicable there): SIGNOFF FAIL; 18 pass; fail structure (17 unread learn-word bits) crossings (85 unlisted) routing drc lvs (663 shorts) slack (setup -771.0 ps at the switched gate's enable; hold -210.6 ps) clocks (port skew 198.8 ps) electrical (4110 slew pins; 5.24 ns on scan_mode) ir (VDD 14.1% VDD_SW 21.3% VSS 14.6%); levels open (bank); 547.2 mW
 top-R15,hrt_top,2026-12-23,51af108,cts,-353.3,-66292,-199.2,,,57359,7696,tree of the committed flow (clock network held through the repair; early tap for the switched gate's enable at 969.5 ps) on top-R14's placement; flow's own report; not routed
 views-V1,hrt_top,2026-12-23,763e28a,views,,,,,,,,make views and make views-report on copies of the final databases of top-R14 (6787e75) and bank-R13: views of both levels in about 14 min on 2 threads; every lkp_ res_ lrn_ evt_ reg_ and pwr_ port has arcs but lrn_data[255:239]; the top's model against the routed top at SS (FF): setup and hold arcs 51 to 75 ps (33 to 43 ps) optimistic on clk_core ports and shortest clock-to-output 44 to 49 ps (26 to 31 ps) long; longest clock-to-output within 2 ps (22 ps on reg_rdata); clk_core mean arrival at the registers 1081.2 ps (647.7 ps)
+top-C10,hrt_top,2026-12-23,b4f7445,cts,-534.1,-205284,-238.2,,,47332,6760,trial tree of the five switched gates (placed under the banks' clock pins; enable registers on each gate's own net; bank chains ahead of the gate) on its own placement with u_power free (x 145 to 405 um): gate registers' input -373.1 to -534.1 ps (banks 4 to 7) and -155.5 ps (segment); their enables +674 to +704 ps; learn buffer count_q -270.1 ps lrn_ready -229.2 ps newest gate register -207.6 ps; 1368 failing endpoints after the setup repair; 4055 hold buffers (hold left at -238.2 ps); groups 1182.6 to 1216.2 ps; project's report hrt_cts.rpt; not routed
+top-C11,hrt_top,2026-12-23,d2feb00,cts,-273.9,-112075,-257.6,,,50931,7152,trial tree with the run register and the pwr_sw_rst_n synchronizer in the clamp area and the gate registers chained to the balanced arrival: placement -26.3 ps; after the tree gate registers' input -56.9 ps (bank 7) -1.7 ps (bank 6) and met at banks 4 5 and the segment; enables +258 to +508 ps; run register input -27.5 ps; worst lrn_ready -273.9 ps from the moved pin synchronizer; learn buffer count_q -266.7 ps newest gate register -242.4 ps oldest_q -186.2 ps; 417 failing endpoints after the setup repair; 1046 hold buffers; target 1438.5 ps (groups 1425.2 to 1463.0 ps); hrt_cts.rpt; not routed

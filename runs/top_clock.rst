@@ -222,3 +222,96 @@ learn buffer's gate enables (-263.7 ps at ``u_head_gate``, -246.1 ps,
 switched gate's input side (-84.6 ps), 1,088 endpoints in all, with 22,624
 hold buffers. The learn gates need a registered enable in the RTL; none of
 these trees was routed.
+
+Gates per switched bank (top-C10, top-C11)
+------------------------------------------
+
+The shared switched gate became five registered gates in ``u_seg_hi``, one
+beside each of banks 4 to 7 and one among the segment's registers, each with
+its own enable register. The flow places each gate, its register and the
+register's inverter under its bank's clock pin after global placement
+(``ports.tcl``), and the segment's gate at the median of its 798 registers
+(x 857 um). The balance puts a bank's chain ahead of the bank's own gate.
+
+Trial tree top-C10 (commit b4f7445, full flow from synthesis) hung each
+enable register on its gate's own net, as planned. The balance held every
+group at 1,183 to 1,216 ps against a target of 1,196 ps, and the gates'
+enables had 674 to 704 ps to spare. The gates' clock pins, however, saw the
+clock at 794 to 822 ps, about 390 ps ahead of the balanced registers (the
+bank's 279 ps of insertion and the gate's own delay), and the registers'
+inputs came from ``u_power``, which placement put at x = 145 to 405 um.
+From the project's report after the tree (``hrt_cts.rpt``, slow corner)::
+
+   -534.1      2  u_seg_hi/g_switched.u_sw_gate_7/enable_q
+   -491.5      2  u_seg_hi/g_switched.u_sw_gate_6/enable_q
+   -446.0      2  u_seg_hi/g_switched.u_sw_gate_5/enable_q
+   -373.1      2  u_seg_hi/g_switched.u_sw_gate_4/enable_q
+   -270.1      4  u_dispatch/u_learn_input/count_q
+
+With ideal clocks the placement already missed at bank 7 by 150.7 ps
+(``u_power/drained_q[7]`` through the mode logic, 1,040 um of repeaters at
+about 0.65 ps/um). Two changes followed, in RTL and flow.
+
+- The power controller decides a cycle ahead whether the clock runs, into
+  a register that the flow puts in the clamp area, and ``u_seg_hi`` adds the
+  synchronized pin, whose synchronizer moves there too. This leaves about
+  520 um and no logic to bank 7. The core reset no longer stops the switched
+  clock, because its synchronizer in the west block is 1,170 um from bank 7.
+  A probe of all twelve bench runs compared the gates' enable with the
+  former one in every cycle outside core reset and found no difference.
+- Each enable register takes its gate's net and then a chain of the
+  balance's buffers up to the balance's target, so that its input has the
+  whole cycle, and the enable keeps the cycle less the chain.
+
+Trial tree top-C11 (commit d2feb00, full flow) took both changes. The tree
+came out later as a whole (target 1,438.5 ps, groups 1,425 to 1,463 ps after
+the repair). At SS, from ``hrt_cts.rpt`` and the flow's gate report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-C9
+     - top-C10
+     - top-C11
+   * - placement WNS
+     - (top-R14) -6.5 ps
+     - -144.5 ps
+     - -26.3 ps
+   * - switched gate registers' input
+     - -84.6 ps (shared gate)
+     - -373.1 to -534.1 ps
+     - -56.9 ps (bank 7), -1.7 ps (bank 6), others met
+   * - switched gates' enables
+     - -13.1 ps
+     - +674 to +704 ps
+     - +258 to +508 ps
+   * - run register's input
+     - 
+     - 
+     - -27.5 ps
+   * - worst learn buffer path
+     - -263.7 ps (gate enable)
+     - -270.1 ps (``count_q``)
+     - -273.9 ps (``lrn_ready``), -242.4 ps (newest gate register)
+   * - failing endpoints after the setup repair
+     - 1,088
+     - 1,368
+     - 417
+   * - hold buffers
+     - 22,624
+     - 4,055
+     - 1,046
+   * - hold WNS
+     - 
+     - -238.2 ps
+     - -257.6 ps
+
+The worst path is now ``u_sw_rst_sync`` to ``lrn_ready``: the synchronizer
+moved to the clamp area, 750 um from the learn port. Bank 7's register
+still misses by 56.9 ps and the run register's input by 27.5 ps. Placing
+the run register and the synchronizer between the power controller and
+bank 4, rather than in the clamp area, would share the distance; that was
+not tried. The hold repair inserted far fewer buffers than in top-C9 and
+left hold at -238 to -258 ps; the cause was not examined. Neither tree was
+routed.

@@ -51,6 +51,12 @@ The design is **not signed off**.
   early tap beside the gate (-847.5 ps to -13.1 ps at SS in trial top-C9).
   Its worst paths are now the learn buffer's gate enables (-263.7 ps, an RTL
   matter). This tree (top-R15) is not routed (`runs/top_clock.rst`).
+- The shared switched gate is now one registered gate on VDD_SW beside each
+  switched bank's clock pin and one for `u_seg_hi`. Fed from the power
+  controller, their registers missed by up to 534.1 ps (trial top-C10); with
+  the run term computed a cycle ahead in the clamp area they miss by
+  56.9 ps at bank 7, and the worst path is `lrn_ready` (-273.9 ps, trial
+  top-C11). Neither tree is routed.
 
 Closed: the bench, coverage and mutants at both levels (in CI); the early
 sign-off of both levels; the placement goal at both levels; the bank's DRC,
@@ -96,7 +102,7 @@ change only this README.
 | Top cells (estimate 16,000) | 20,103 logic cells, 32,877 placed, 56,475 after the tree | top-R14 |
 | Top strip six times as long as tall, channels at most 10 um | 1,459.4 x 251.1 um (5.81), 8 um; pins, layers and domain checks pass | `top-check-floorplan` on top-R14 |
 | Top global route overflow | 0 (no layer share kept back) | top-R14, 57149d6 |
-| Top clock tree | groups at 1,219 to 1,246 ps at SS after the repair; switched gate's enable -13.1 ps; **learn gate enables -263.7 ps; 1,088 endpoints; 22,624 hold buffers** | trial top-C9 (probe), 86f3966 |
+| Top clock tree | groups at 1,425 to 1,463 ps at SS after the repair; five switched gates, registers' input **-56.9 ps** at bank 7; **`lrn_ready` -273.9 ps; 417 endpoints; hold -257.6 ps**, 1,046 hold buffers | trial top-C11 (flow report), d2feb00 |
 | Top detailed routing | **41,411 violations after four passes, 92% under bank 2** | top-R14, 6787e75 |
 | Top routed setup at SS, hold (sign-off) | **-771.0 ps** (switched gate's enable; 2,690 endpoints), **hold -210.6 ps** | top-S1 on top-R14, 6787e75 |
 | Top DRC, LVS, routing rules | **fail**: 14 of 17 judged DRC rules, 663 shorts, 33 of 37 rule items | top-S1, 6787e75 |
