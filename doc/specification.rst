@@ -421,18 +421,21 @@ Top control
      - handshake on ``clk_reg``, configuration, status and table-access
        registers on ``clk_core``
    * - power control
-     - mode state, sweep-needed flags, drain, switched clock gate, switched
-       reset and hold
+     - mode state, sweep-needed flags, drain, switched clock enable,
+       switched reset and hold
 
 Learn dispatch
 ~~~~~~~~~~~~~~
 
 Learns enter a two-entry skid buffer, whose room drives the registered
-``lrn_ready``, then a hash stage and the dispatch head. The buffer's entries
-load on gated clocks whose enables do not depend on ``lrn_valid``: a free entry
-takes the port's data in every cycle that the port is ready, and the entry
-count alone says which entries hold learns, so the port reaches only register
-inputs. The head learn is sent
+``lrn_ready``, then a hash stage and the dispatch head. The buffer's load
+enables do not depend on ``lrn_valid``: a free entry takes the port's data in
+every cycle that the port is ready, and the entry count alone says which
+entries hold learns, so the port reaches only register inputs. The oldest
+entry and the head load in the cycle in which dispatch takes the head, so they
+are load-enabled registers. The newest entry is free whenever the port is open
+with one learn held, which is known a cycle ahead, so it loads on a gated clock
+whose enable comes from a register. The head learn is sent
 when learns are allowed and its bank, under the mask in force, has a learn
 credit. The top keeps ``LEARN_QUEUE_DEPTH`` learn credits per bank, takes one
 per learn sent and gets one back per ``lrn_pop``. Learns leave in order, so a
@@ -570,16 +573,62 @@ reset, the synchronized ``pwr_sw_rst_n`` and a 16-cycle hold, taken from a
 register. The hold starts when both of the others have ended, so the switched
 reset ends 17 cycles after the later of them. The hold clocks the switched
 domain with the reset still asserted, so that its synchronous resets act.
+Each hold cycle lets one edge through, so ``u_seg_hi`` registers the reset on
+the 16 edges of the hold, after those of a core reset if there was one. The
+banks take it from the segment's reset register, one edge later, and so see
+at least 15 of the hold's edges, all 16 when that register already held the
+reset.
 
 The switched clock runs in every mode state other than UPPER_OFF. In UPPER_OFF
-it runs during the hold, and for 12 cycles after DOWN_DRAIN has ended, which
-flush R1 with the zeros of the idle banks before the clock stops. A stopped R1
+it runs during the core reset and the hold, and for 12 cycles after
+DOWN_DRAIN has ended, which flush R1 with the zeros of the idle banks before
+the clock stops. A stopped R1
 would otherwise send its last word west in every cycle. In every mode the
-synchronized ``pwr_sw_rst_n`` stops the clock, two edges after the pin falls,
-so no further edge reaches the domain while the pin is held low, and so none
-while VDD_SW is off. With the upper half in use, a lone pulse on the pin
+synchronized ``pwr_sw_rst_n`` stops the clock, three edges after the pin
+falls, so no further edge reaches the domain while the pin is held low, and so
+none while VDD_SW is off. With the upper half in use, a lone pulse on the pin
 therefore freezes the domain until the hold, which then clocks it with the
 reset asserted. ``pwr_drained`` rises after the tail.
+
+The clock is gated inside ``u_seg_hi``, by one gate for the segment's own
+registers (``u_sw_gate_seg``) and one for each bank (``u_sw_gate_4`` to
+``u_sw_gate_7``). Each gate is a ``hrt_registered_clock_gate``, whose enable
+comes straight from its own register on ``clk_core``. The power control
+decides a cycle ahead whether the clock is to run, from the next values of
+the mode, ``UPPER_EN``, the tail and the hold, into ``sw_clock_run_q``, a VDD
+register in the clamp area. ``u_seg_hi`` masks it with the synchronized pin
+and loads the result into all five registers, and the power control loads
+the same value into its own copy, ``sw_clock_enable_q``, from which
+``pwr_drained`` is derived. The run register sits in the middle of the strip,
+because from beside the power controller, about 1,050 um west of bank 7's
+gate, the path does not fit the cycle (run top-C10). The core reset is
+synchronized in the west block, too far from the gates for that cycle, so
+the clock runs on through a core reset as long as the pin is high. The
+registers see the synchronized pin one edge later than a gate driven from
+logic would, which gives the third edge above. At that edge the domain is not
+yet in reset. The return word that it loads into R1 is cleared
+at R0f, which is held in reset from the same edge, and a learn or table
+operation that it completes is one that the interface already treats as lost
+under a switched reset.
+
+The gates and their registers are on VDD_SW, for these reasons.
+
+- They sit beside the clock pins that they serve, inside the voltage area,
+  whose rows are on VDD_SW.
+- They drive only switched cells, so they need no clamp. Their inputs come
+  from VDD logic, which a switched cell may read.
+- Power-down. The clock is already stopped when ``pwr_drained`` rises, so
+  the registers hold 0 while the clamp is asserted, and the gates lose their
+  supply together with their loads.
+- Power-up. While ``pwr_sw_rst_n`` is held, the synchronized pin holds the
+  registers' input at 0, so a register that comes up at 1 lets at most one
+  edge through, into a domain whose state is random and whose outputs are
+  clamped. Any SRAM write from that edge is removed by the clearing sweep,
+  as is the random pending entry. The hold then runs the domain's reset
+  through its 16 clocked cycles as before.
+- Scan shift. Both rails are up, ``scan_mode`` opens every gate, and the
+  enable registers are scan flip-flops on VDD_SW and ``clk_core``, in chain 9
+  with the rest of ``u_seg_hi``.
 
 The sequence and its minimum times are in Interface, section Power control.
 They are derived as follows.
@@ -615,14 +664,25 @@ Clocking
   east-running trunk would lend skew against every westward segment (DR-10).
   The on-chip variation of the insertion delay, about 90 ps (2 x 5% of the
   insertion), is taken out of the segment budgets.
-- The switched clock comes from ``hrt_clock_gate``, an integrated clock gate
-  on VDD beside the domain boundary. Its delay is part of the balanced tree,
-  so the gated taps match the ungated ones. ``scan_mode`` forces it open.
-- 19 further instances of ``hrt_clock_gate`` clock wide register groups of
-  the top that load together, in place of an enable multiplexer per bit:
-  the 15 event queue entries behind its output register, the two entries of
-  the learn skid buffer, the dispatch head and the ``TABLE_DATA`` read
-  register. Their test enable is ``scan_mode``, so they are open in test.
+- The switched clock comes from five integrated clock gates on VDD_SW in
+  ``u_seg_hi``, one beside each switched bank's clock pin and one among the
+  segment's registers. Each enable register shares its gate's clock tap, so
+  the enable has the whole cycle. A single gate for the domain would sit near
+  the root of the tree, with too little of the cycle left for its enable.
+  The gates' delay is part of the balanced tree, so the gated taps match the
+  ungated ones. ``scan_mode`` forces them open.
+- 17 further clock gates clock wide register groups of the top that load
+  together, in place of an enable multiplexer per bit: the 15 event queue
+  entries behind its output register, the newest entry of the learn skid
+  buffer and the ``TABLE_DATA`` read register. Their test enable is
+  ``scan_mode``, so they are open in test.
+- A gate's clock pin sits above the registers it drives in the tree, so it
+  sees the clock early and its enable has a short cycle. The enable of the
+  learn buffer's gate therefore comes straight from a register
+  (``hrt_registered_clock_gate``). The oldest entry of the learn buffer and
+  the dispatch head load in the cycle in which dispatch takes the head, which
+  no register can know a cycle ahead, so they hold through an enable
+  multiplexer instead of a gate.
 - ``clk_reg`` enters at the west end of the north edge and serves only the
   register side of the handshake.
 - Port registers sit next to their pins, and skew at port registers is
@@ -697,7 +757,8 @@ one cycle over the strip. In its first reset cycle the bank writes a valid
 pending entry to its SRAMs, so that a write already reported as done survives
 a lone switched reset, and from then on it holds its SRAMs disabled and
 serves no lookup. The first reset cycle is always clocked: for banks 4 to 7
-it falls in the hold, and for banks 0 to 3 in the core reset itself. After
+it falls in the hold, and also in the core reset while ``pwr_sw_rst_n`` is
+high, and for banks 0 to 3 in the core reset itself. After
 power-up the pending register holds a random value, so this can write one
 random entry, which the clearing sweep removes before the bank is used.
 
@@ -711,9 +772,9 @@ The spine registers F1, R1 and R0n have no reset. A bank in reset sends
 zeros, and the VDD stages west of them stay in reset until they have been
 flushed. EQ1 and EQ2 clear their control bits (event and CPU beat valid and
 the per-bank lanes) during the core reset. R1 stops with whatever it held
-when a core reset stops the switched clock, and is flushed only during the
-hold, so R0f is cleared while the core reset or the switched reset,
-including its hold, is active.
+when the pin stops the switched clock, and is flushed during the hold, so
+R0f is cleared while the core reset or the switched reset, including its
+hold, is active.
 
 Scan
 ----
@@ -726,13 +787,14 @@ clock, 11 in all (Interface, section Test).
 - Chain *k* of banks 0 to 3 runs in series through the four banks as top
   chain *k*, and chain *k* of banks 4 to 7 as top chain 4 + *k*.
 - The top's own logic forms chain 8 (VDD, ``clk_core``), chain 9 (VDD_SW,
-  ``u_seg_hi``) and chain 10 (``clk_reg``).
+  ``u_seg_hi`` with the switched clock gates' enable registers) and chain 10
+  (``clk_reg``).
 - No chain crosses a rail or a clock domain, and none ends on the first stage
   of a synchronizer. Synchronizer flip-flops, the clamp synchronizer
   included, are left out of the chains.
 - Outputs of chains 4 to 7 and 9 pass the clamps, which are open in
   ``scan_shift`` because both rails are up.
-- ``scan_mode`` opens the switched clock gate and makes the internal resets
+- ``scan_mode`` opens the switched clock gates and makes the internal resets
   follow their pins.
 - In the RTL, ``scan_out[8]`` comes from the tied scan port of ``u_seg_lo``
   and ``scan_out[9]`` from that of ``u_seg_hi``, ``scan_out[10]`` is tied low
@@ -786,8 +848,10 @@ The top is 1,459.4 by 251.1 um, 5.8 times as long as tall, on M1 to M7.
 - The switched region is the whole strip east of the middle of the channel
   between banks 3 and 4. It is a voltage area whose rows, taps, fill, clock
   and repair buffers are connected to VDD_SW by script and counted.
-- The clamps, the clamp synchronizer and the switched clock gate sit just
-  west of the boundary. F1 and R1 sit just east of it.
+- The clamps, the clamp synchronizer, the synchronizer of ``pwr_sw_rst_n``
+  and the switched clock's run register sit just west of the boundary. F1
+  and R1 sit just east of it. Each switched clock gate sits with its enable
+  register beside the clock pins that it serves.
 - Lookup, result, learn and event pins, ``clk_core`` and ``rst_core_n`` lie
   on the west block's south edge, the side of the ingress pipeline that
   drives them. From the west: learns, events, results, the clock and reset,

@@ -77,3 +77,5 @@ bank-S6,hrt_bank,2026-12-23,6161fe7,signoff,-47.2,-1588,-9.4,,,35171,4855,signof
 bank-R16,hrt_bank,2026-12-23,see bank_route.rst,grt,11.5,,-40.1,0,,34812,4846,copy way chosen in the result cycle (RTL); 20 ps flow hold margin at inputs; slew margin 35%; placed +0.6 ps (copy_match_q +25.0 ps); repair after global routing +11.5 ps (bank-R13 -3.8 ps); hold repair stopped at op_data[223] -40.1 ps in the flow's view; detailed routing ended 20 min into its first pass outside the flow (about 14 GB on 4 threads); pins moved by the placer
 bank-R17,hrt_bank,2026-12-23,see bank_route.rst,grt,-14.8,-340,-6.5,0,,35241,4877,10 ps flow hold margin at inputs and a second hold pass after the tree (426 buffers; op_data[223] -3.3 ps in the flow's view); repair after global routing -14.8 ps at u_output.res_mac[40]; hold -6.5 ps at op_data[165]; detailed routing stopped at 13 min (11.6 GB) when the machine had under 6 GB free beside another routing run; 785 of 844 pin shapes moved from bank-R13's
 bank-R18,hrt_bank,2026-12-23,eab2a81,grt,-33.7,-2026,-12.3,0,,35370,4896,every signal pin placed as in bank-R13 (all 844 pin shapes equal); placed +2.3 ps; tree with the second hold pass (391 buffers; op_data[228] -1.6 ps in the flow's view); repair after global routing -33.7 ps at u_select.decision_entry[248] and hold -12.3 ps at u_input.operation_bucket[3] in the flow's view (10 ps input margin); stopped before detailed routing for memory and time
+top-C10,hrt_top,2026-12-23,b4f7445,cts,-534.1,-205284,-238.2,,,47332,6760,trial tree of the five switched gates (placed under the banks' clock pins; enable registers on each gate's own net; bank chains ahead of the gate) on its own placement with u_power free (x 145 to 405 um): gate registers' input -373.1 to -534.1 ps (banks 4 to 7) and -155.5 ps (segment); their enables +674 to +704 ps; learn buffer count_q -270.1 ps lrn_ready -229.2 ps newest gate register -207.6 ps; 1368 failing endpoints after the setup repair; 4055 hold buffers (hold left at -238.2 ps); groups 1182.6 to 1216.2 ps; project's report hrt_cts.rpt; not routed
+top-C11,hrt_top,2026-12-23,d2feb00,cts,-273.9,-112075,-257.6,,,50931,7152,trial tree with the run register and the pwr_sw_rst_n synchronizer in the clamp area and the gate registers chained to the balanced arrival: placement -26.3 ps; after the tree gate registers' input -56.9 ps (bank 7) -1.7 ps (bank 6) and met at banks 4 5 and the segment; enables +258 to +508 ps; run register input -27.5 ps; worst lrn_ready -273.9 ps from the moved pin synchronizer; learn buffer count_q -266.7 ps newest gate register -242.4 ps oldest_q -186.2 ps; 417 failing endpoints after the setup repair; 1046 hold buffers; target 1438.5 ps (groups 1425.2 to 1463.0 ps); hrt_cts.rpt; not routed

@@ -18,13 +18,47 @@ read_sdc $::top_sdc
 # and the SDC is read again so that the port budgets count from the new mean.
 source $::env(HRT_BLOCK_DIR)/balance.tcl
 top_balance_clock clk_core
-# The switched gate's enable registers launch from an early tap beside the gate.
-# The reset synchronizer's first stage goes with its second: left on the common
-# tree 600 um away, its path to the second stage missed by 257 ps (top-C8).
-top_enable_tap u_sw_clock_gate/u_icg {u_power/sw_clock_enable_q* u_sw_rst_sync/sync_stage*} 980
-# The moved cells' wires back to their readers are buffered before the repair.
-repair_design
+
+# SWITCHED GATES' TAP
+# Each switched gate's enable register, placed beside its gate (ports.tcl), takes
+# the net that feeds the gate's clock pin, after the balance has set that pin's
+# arrival, and then a chain of the balance's buffers up to the balance's target.
+# Its input, launched by the run register with the balanced registers, then has
+# the whole cycle, and the enable has the cycle less the chain. On the gate's own
+# net alone, the register took the clock about 320 ps early, the bank's insertion
+# and the gate's delay, and its input missed by up to 596.9 ps at bank 7 (top-C10).
+foreach icg [[ord::get_db_block] getInsts] {
+  if {![string match $::top_switched_gate_pattern [$icg getName]]} continue
+  set tap [[$icg findITerm CLK] getNet]
+  set prefix [string range [$icg getName] 0 end-[string length u_icg]]
+  foreach reg [[ord::get_db_block] getInsts] {
+    if {[string first $prefix [$reg getName]] != 0 || $reg eq $icg} continue
+    if {![[$reg getMaster] isSequential]} continue
+    set ck [$reg findITerm CLK]
+    $ck connect $tap
+    set stages 0
+    for {set pass 0} {$pass < 3} {incr pass} {
+      estimate_parasitics -placement
+      set early [expr {$top_balance::target - [top_balance::arrival $ck]}]
+      set n [expr {int(floor($early / [top_balance::stage_delay]))}]
+      if {$n < 1} break
+      top_balance::delay_pin $ck $n
+      incr stages $n
+    }
+    utl::info FLW 980 [format "Switched gate %s: register %s on the gate's net %s behind %d buffers, at %.1f ps." \
+      [$icg getName] [$reg getName] [$tap getName] $stages [top_balance::arrival $ck]]
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match *clkbal_* [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal]} { [$iterm getNet] setSigType CLOCK }
+    }
+  }
+}
 read_sdc $::top_sdc
+
+# REPAIR
 # The tree moves each bank's clock pin ahead by the bank's insertion delay at the
 # slow corner, which leaves the bank's outputs early at the fast corner: about 4,800
 # return registers missed hold by up to 101 ps, past the resizer's default share of
@@ -42,3 +76,4 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 top_balance_report clk_core repaired
+top_switched_gate_report

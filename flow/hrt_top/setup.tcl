@@ -25,10 +25,18 @@ set ::top_west_patterns {u_regs/* u_ingress/* u_dispatch/* u_result/* u_evq/* u_
 
 # CLAMP AREA
 # Clamps and the clamp synchronizer sit in the spine band just west of the domain boundary.
-# So does the switched half's clock gate, a VDD cell that the placer had left about
-# 120 um west of the boundary (top-R13).
+# So do the switched clock's run register and the pwr_sw_rst_n synchronizer, whose
+# outputs reach the five switched gates' enable registers up to 520 um east. From
+# beside the power controller at x = 314 um the enable missed at bank 7 by 150.7 ps
+# with ideal clocks (placement of top-C10).
 set ::top_clamp_area_width 24.0
-set ::top_clamp_patterns {u_clamp/* u_clamp_*/* */u_clamp_sync/* u_sw_clock_gate/*}
+set ::top_clamp_patterns {u_clamp/* u_clamp_*/* */u_clamp_sync/* u_power/sw_clock_run* u_sw_rst_sync/*}
+
+# SWITCHED CLOCK GATES
+# Five registered gates in u_seg_hi, one for each switched bank and one for the
+# segment's own registers (ports.tcl places them, clock.tcl gives their enable
+# registers the gate's tap).
+set ::top_switched_gate_pattern {u_seg_hi/*u_sw_gate_*/u_icg}
 
 # SCAN
 # The top's own flops form one chain for each rail and clock, on scan_in and scan_out
