@@ -79,3 +79,5 @@ bank-R17,hrt_bank,2026-12-23,see bank_route.rst,grt,-14.8,-340,-6.5,0,,35241,487
 bank-R18,hrt_bank,2026-12-23,eab2a81,grt,-33.7,-2026,-12.3,0,,35370,4896,every signal pin placed as in bank-R13 (all 844 pin shapes equal); placed +2.3 ps; tree with the second hold pass (391 buffers; op_data[228] -1.6 ps in the flow's view); repair after global routing -33.7 ps at u_select.decision_entry[248] and hold -12.3 ps at u_input.operation_bucket[3] in the flow's view (10 ps input margin); stopped before detailed routing for memory and time
 top-C10,hrt_top,2026-12-23,b4f7445,cts,-534.1,-205284,-238.2,,,47332,6760,trial tree of the five switched gates (placed under the banks' clock pins; enable registers on each gate's own net; bank chains ahead of the gate) on its own placement with u_power free (x 145 to 405 um): gate registers' input -373.1 to -534.1 ps (banks 4 to 7) and -155.5 ps (segment); their enables +674 to +704 ps; learn buffer count_q -270.1 ps lrn_ready -229.2 ps newest gate register -207.6 ps; 1368 failing endpoints after the setup repair; 4055 hold buffers (hold left at -238.2 ps); groups 1182.6 to 1216.2 ps; project's report hrt_cts.rpt; not routed
 top-C11,hrt_top,2026-12-23,d2feb00,cts,-273.9,-112075,-257.6,,,50931,7152,trial tree with the run register and the pwr_sw_rst_n synchronizer in the clamp area and the gate registers chained to the balanced arrival: placement -26.3 ps; after the tree gate registers' input -56.9 ps (bank 7) -1.7 ps (bank 6) and met at banks 4 5 and the segment; enables +258 to +508 ps; run register input -27.5 ps; worst lrn_ready -273.9 ps from the moved pin synchronizer; learn buffer count_q -266.7 ps newest gate register -242.4 ps oldest_q -186.2 ps; 417 failing endpoints after the setup repair; 1046 hold buffers; target 1438.5 ps (groups 1425.2 to 1463.0 ps); hrt_cts.rpt; not routed
+top-R16,hrt_top,2026-12-23,dc166ca,route,-382.4,-191634,,0,10,49933,6961,global routing with 15% of every layer kept back: no overflow (M2 27.5% M4 24.0% M6 12.0% used); detailed routing passes 0 to 5 left 24400 / 4065 / 3043 / 44 / 10 / 10 violations in 1 h 47 min on 8 threads (peak 27.5 GB); the 10 at x 229.3 to 229.6 um y 7.4 to 8.1 um; setup from the flow's finish report with the routed parasitics
+top-R16,hrt_top,2026-12-23,dc166ca,final,-382.4,-191634,,0,10,49933,6961,GDS with the banks' layouts merged; flow's finish report

@@ -157,3 +157,57 @@ Passed: size, equivalence, placement, bench, design, coverage, grid, macros,
 RTL, gate-level simulation, power, parasitics, corners, mutants,
 constraints, exceptions, SDC and the goals; its figures are in
 ``runs/signoff.csv`` (547.2 mW, 1.87 m of wire).
+
+Detailed routing with the port units in the west block (top-R16)
+----------------------------------------------------------------
+
+Run top-R16 (placement at 2acdbaa, routing settings at dc166ca) routed the
+placement of ``top_place.rst``'s fourth section. Global routing kept 15% of
+every layer back, between the two probes that had routed without overflow
+(top-G16a with a tenth, top-G16b with a fifth), and finished without
+overflow after the tree::
+
+   M2   4240938   1167334   27.53%   0 / 0 / 0
+   M4   3967811    953104   24.02%   0 / 0 / 0
+   M6   4404901    526895   11.96%   0 / 0 / 0
+
+Detailed routing converged where top-R14's had stalled:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - top-R14
+     - top-R16
+   * - 0
+     - 79,659
+     - 24,400
+   * - 1
+     - 52,351
+     - 4,065
+   * - 2
+     - 52,821
+     - 3,043
+   * - 3
+     - 41,411
+     - 44
+   * - 4, 5
+     - not run
+     - 10, 10
+
+The six passes took 1 h 47 min on 8 threads, the first 29 minutes, with a
+peak of 27.5 GB. The 10 violations left all lie in one spot at x 229.3 to
+229.6 um, y 7.4 to 8.1 um, next to the lookup pins at the west block's
+south-east corner: three shorts on M2 to M4 (one against VSS), two spacing
+faults, three M3 end-of-line keep-outs and two V3 cut spacings, between nets
+of the ingress, the result path and their buffers::
+
+   violation type: Short
+     srcs: net:VSS net:u_evq/net53568
+     bbox = (229.3280, 8.1110) - (229.4320, 8.1130) on Layer M4
+
+The last two passes did not move them, so they need a local fix (cell
+padding or a keep-out at that corner, or an ECO on the routed database)
+rather than more passes. The flow's finish report with the routed parasitics
+reads setup -382.4 ps (TNS -191.6 ns). This run has the old power grid and
+the RTL before the learn buffer's and the switched gates' changes.

@@ -11,152 +11,165 @@ supply (VDD_SW) that the board can switch off.
 
 The placed bank (run bank-R12): eight SRAMs in four columns, low words facing
 channel A and high words facing channel B, a routing corridor between the
-middle columns, ports on the south edge. The top's placement (run top-R14),
-with the port units in the spine band under banks 0 to 2:
+middle columns, ports on the south edge. The routed top (run top-R16, its
+cells): the port units in the west block's south-east corner, the spine band
+under the eight banks holding only the spine.
 
-![placed top](doc/images/hrt_top_placed.png)
+![routed top](doc/images/hrt_top_routed.png)
 
 ## Status
 
 The design is **not signed off**.
 
-- RTL freeze is declared at commit 682d61a, the last RTL change (the learn
-  buffer's clock-gate enables). From here on an RTL change names, in its
-  commit, the report, review finding or failing test that calls for it.
-- Both levels place within the goal at the slow corner: the bank at +0.6 ps
-  (bank-R12 and bank-R13 share that placement) and the top at -6.5 ps
-  against -45 ps (top-R14, commit 0353513).
-- The bank is routed to GDS and ran a whole `signoff run` (bank-S3, commit
-  1bf0bd8, recorded in `runs/signoff.csv`; repeated unchanged as bank-S5 at
-  0353513): 25 checks pass in bank-S3 and 26 in bank-S5 (the record check
-  too), DRC, LVS, routing, clocks, equivalence,
-  gate-level simulation, crossings, power and IR among them; setup misses by
-  66.4 ps on 104 endpoints, hold by 9.4 ps at 40 inputs, and 6 pins break
-  the slew limit by up to 16.8 ps.
-- The top is routed to GDS, **dirty**, and ran a whole `signoff run` in
-  `all_on`, `upper_off` and `scan_shift` (top-R14 routed at commit 6787e75,
-  sign-off run top-S1): **SIGNOFF FAIL**, 18 checks pass (equivalence,
-  gate-level simulation, bench, coverage, mutants, power, grid, macros,
-  placement, SDC and constraints among them). Detailed routing stopped after
-  four passes with 41,411 violations, 92% of them in the spine band under
-  bank 2, so DRC, LVS (663 shorts) and the routing rules fail; setup misses
-  by 771.0 ps at the switched clock gate's enable, hold by 210.6 ps; slew,
-  clock skew at the ports, IR (14.1% on VDD, 21.3% on VDD_SW, inside the
-  banks) and 85 unlisted crossings fail too. Each is a row of
-  `signoff/pending` (`runs/top_route.rst`).
-- The committed clock tree (commits 2c0a204 and 86f3966) fixes the two
-  causes found in the tree of that run: the repair after the balance no
-  longer touches the clock network (it had made the learn gates' groups
-  220 ps early), and the switched gate's enable registers launch from an
-  early tap beside the gate (-847.5 ps to -13.1 ps at SS in trial top-C9).
-  Its worst paths are now the learn buffer's gate enables (-263.7 ps, an RTL
-  matter). This tree (top-R15) is not routed (`runs/top_clock.rst`).
-- The shared switched gate is now one registered gate on VDD_SW beside each
-  switched bank's clock pin and one for `u_seg_hi`. Fed from the power
-  controller, their registers missed by up to 534.1 ps (trial top-C10); with
-  the run term computed a cycle ahead in the clamp area they miss by
-  56.9 ps at bank 7, and the worst path is `lrn_ready` (-273.9 ps, trial
-  top-C11). Neither tree is routed.
+- RTL freeze was declared at 682d61a. Three RTL changes followed, each
+  naming its report: the bank's lookup copy registers its match before the
+  result select (bank-S3: -66.4 ps over two crossings of the middle SRAM
+  columns); the learn buffer's clock gates get a registered enable or
+  become load-enabled registers (trial tree top-C9: -263.7 ps at their
+  enables); and the switched domain gets one registered clock gate per
+  switched bank and one for its segment, on VDD_SW, in place of one shared
+  gate (top-C9: -13.1 ps at the shared gate's enable, -84.6 ps at its
+  register). The bench passes on all three (12 of 12); the top's mutants
+  pass at 29/30 and 19/20 on the last. An independent review of these and
+  the floorplan changes is in the design review table (RV-1 to RV-7).
+- The top's routing hot spot is gone. With the port units placed in the west
+  block by a region that global placement honours (top-R16, commit 2acdbaa),
+  global routing keeps 15% of every layer back without overflow, and
+  detailed routing (commit dc166ca) left 24,400, 4,065, 3,043, 44, 10 and 10
+  violations after its six passes, in 1 h 47 min on 8 threads (top-R14:
+  41,411 after four). The 10 left lie in one spot at x 229.3 to 229.6 um,
+  y 7.4 to 8.1 um, at the west block's south-east corner. The flow's own
+  final report reads setup -382.4 ps with the routed parasitics, on 49,933
+  cells (6,961 um2). This database predates the three RTL changes and the new
+  power grid.
+- The top's IR drop (top-S1: 14.1% VDD, 21.3% VDD_SW, 14.6% VSS) came from
+  the banks' current reaching the bumps over sparse M7 and down their M5 pins,
+  not from missing vias (`runs/top_ir.rst`). The committed grid (M7 every
+  1.8 um, an M6 strap along the banks' pin middles) reads 3.02%, 6.15% and
+  3.47% in a probe on the floorplan (ir-P9), still above the top's 1.8%:
+  the banks draw 255 mW a rail at the workload, against 80 mW in the plan,
+  and VDD_SW has 15 bumps. It is not yet placed, routed or signed off.
+- The top's crossings, clamp, scan shift and floorplan checks now pass on
+  top-R14's final netlist (cross-C3, checks-U2, checks-S5, checks-F2): the
+  handshake's entries name the registers by the names that synthesis keeps,
+  the scan inputs are held in the functional modes, the clamp check takes
+  clamps that the repair resized, the scan simulation gives each flop a
+  clock-to-output delay (the chain 8 failure was a zero-delay race between
+  clock branches), and the floorplan check takes load inverters on switched
+  clock leaves (`runs/top_final_checks.rst`). The four-state run still
+  leaves `scan_out` unknown: five chains end on flops with no reset.
+- The bank has an ECO stage that swaps threshold flavours on the routed
+  database without moving a wire; on bank-R13 it took setup from -66.4 to
+  -47.2 ps (bank-E2, sign-off's timing checks in bank-S6), all 67 endpoints
+  on the copy path that the RTL change removes. The changed bank (pins held
+  at bank-R13's places) is placed (bank-R18) but not routed. The earlier
+  ECO's disagreement (bank-E1: +15.8 ps in repair, -1,033.7 ps in sign-off)
+  came from global routing seeing an empty block after 1,910 nets had their
+  wires removed (`runs/bank_route.rst`).
+- `make views` writes the hand-off views of both levels (below).
 
 Closed: the bench, coverage and mutants at both levels (in CI); the early
 sign-off of both levels; the placement goal at both levels; the bank's DRC,
 LVS, routing rules, clocks, equivalence, gate-level simulation, crossings,
 power and IR (bank-S3, bank-S5); a first pass of both levels to GDS and
 through a whole sign-off run in all three modes (bank-S5, top-S1); the top's
-equivalence, gate-level simulation, power and grid checks on its final
-netlist, and its structure check (run alone at 45c371c, once the learn
-word's ignored bits were listed); RTL freeze.
+equivalence, gate-level simulation, power, grid and structure checks; the
+top's crossings (cross-C3), the clamp check, the scan shift through every
+chain and the top floorplan check on top-R14's final netlist; the top's
+global routing without overflow with a routing reserve (top-R16).
 
-Open: the bank's setup, hold and slew; at the top, the routing hot spot
-under bank 2 and with it DRC, LVS and the routing rules; setup, hold, slew
-and clock skew; static IR; 85 unlisted crossings; and on its final netlist
-the clamp check (16 non-clamp loads of switched nets), the four-state runs
-(`scan_out` unknown), the scan shift (chain 8 broken), flat timing
-(-771.0 ps) and one floorplan item; five mutant survivors. Each is a row of
-`signoff/pending` with its figure.
+Open: the bank's setup, hold and slew (its changes not yet routed); at the
+top, the last 10 routing violations and with them DRC, LVS and the routing
+rules on top-R16; setup, hold, slew and clock skew; static IR (above the
+top's share on the new grid); flat timing and the four-state run's
+`scan_out`; four mutant survivors. Each is a row of `signoff/pending` with
+its figure.
 
-The figures come from commits df46245 to 45c371c; each row names its run and
-commit. Sign-off run top-S1 was made on commit 6787e75; the tree committed
-after it (86f3966) has been built (top-R15) but not routed. Later commits
-change only this README.
+The figures come from commits 6787e75 to the last merge; each row names its
+run and commit. The routed top (top-R16) was built from commit dc166ca's
+flow and RTL; the RTL, grid and constraint changes merged after it have not
+been routed.
 
 | Target | Measured | Run, commit |
 |---|---|---|
 | One lookup per cycle | 1.000 | bench `workload`, 682d61a |
 | Learns at one per two cycles | 0.674 per cycle | bench `workload`, 682d61a |
 | Lookup latency at most 12 cycles | 10 | bench `workload`, 682d61a |
-| Bench, coverage, mutants (both levels) | pass; mutants 29/30 and 19/20 (top), 27/30 and 20/20 (bank) | tests-M1 (bank), tests-M2 (top), 9686146 |
+| Bench, coverage, mutants (both levels) | pass; mutants 29/30 and 19/20 (top), 28/30 and 20/20 (bank) | CI run on a fresh clone, 2530736 |
 | Bank cells (estimate 24,000) | 26,363 logic cells placed, 32,252 with buffers | bank-R12, e16f94e |
 | Bank utilization 54% | 54.5% placed, 55.7% routed | bank-R12; bank-R13, 1bf0bd8 |
 | Bank 1.4 times as tall as wide | 145.152 x 203.04 um (1.399) | bank-R12 |
 | Bank placed setup at SS, 909 ps | +0.6 ps, hold +0.6 ps | bank-R12, e16f94e |
 | Bank global route overflow | 0 | bank-R10, fd1a3bd |
-| Bank routed setup at SS (sign-off) | **-66.4 ps**, 104 endpoints (bank-S2: -94.5 ps, 430) | bank-S3 on bank-R13, 1bf0bd8; bank-S5, 0353513 |
+| Bank routed setup at SS (sign-off) | **-66.4 ps**, 104 endpoints; **-47.2 ps**, 67 endpoints after the ECO stage (timing checks only) | bank-S3 on bank-R13, 1bf0bd8; bank-S6 on bank-E2, 6161fe7 |
 | Bank routed hold at FF (sign-off) | **-9.4 ps** at 40 `op_data` inputs | bank-S3, 1bf0bd8; bank-S5 |
 | Bank slew, clock slew | **6 pins over 320 ps at SS (worst 336.8 ps)**; clock slew passes | bank-S3, 1bf0bd8; bank-S5 |
 | Bank DRC, LVS, routing rules, detailed-route violations | pass; 0 | bank-S3, 1bf0bd8; bank-S5 |
 | Bank static IR, share 0.6% | 0.508% at 63.7 mW | bank-S3, 1bf0bd8; bank-S5 |
 | SLVT at most 35% | bank 4.4% (routed), top 0.4% (placed) | bank-R13; top-R14 |
-| Top placed setup at SS, goal -45 ps | -6.5 ps (TNS -7 ps), hold -10.9 ps | top-R14, 0353513 |
+| Top placed setup at SS, goal -45 ps | -6.2 ps (TNS -6 ps), hold -7.1 ps | top-R16, 2acdbaa |
 | `pwr_clamp` bound 0.9 ns (DR-9) | met by 18.4 ps after the tree (report at the tree stage) | top-R14, 0353513 |
-| Top cells (estimate 16,000) | 20,103 logic cells, 32,877 placed, 56,475 after the tree | top-R14 |
+| Top cells (estimate 16,000) | 20,103 logic cells, 31,454 placed, 49,933 after the tree | top-R16 |
 | Top strip six times as long as tall, channels at most 10 um | 1,459.4 x 251.1 um (5.81), 8 um; pins, layers and domain checks pass | `top-check-floorplan` on top-R14 |
-| Top global route overflow | 0 (no layer share kept back) | top-R14, 57149d6 |
+| Top global route overflow | 0 with 15% of every layer kept back | top-R16, dc166ca |
 | Top clock tree | groups at 1,425 to 1,463 ps at SS after the repair; five switched gates, registers' input **-56.9 ps** at bank 7; **`lrn_ready` -273.9 ps; 417 endpoints; hold -257.6 ps**, 1,046 hold buffers | trial top-C11 (flow report), d2feb00 |
-| Top detailed routing | **41,411 violations after four passes, 92% under bank 2** | top-R14, 6787e75 |
+| Top detailed routing | **10 violations after six passes** (24,400 after the first), all at x 229.3 to 229.6 um, y 7.4 to 8.1 um | top-R16, dc166ca |
 | Top routed setup at SS, hold (sign-off) | **-771.0 ps** (switched gate's enable; 2,690 endpoints), **hold -210.6 ps** | top-S1 on top-R14, 6787e75 |
 | Top DRC, LVS, routing rules | **fail**: 14 of 17 judged DRC rules, 663 shorts, 33 of 37 rule items | top-S1, 6787e75 |
-| Top static IR, share 1.8% | **14.1% VDD, 21.3% VDD_SW, 14.6% VSS** (inside the banks) at 547.2 mW | top-S1, 6787e75 |
+| Top static IR, share 1.8% | **14.1% VDD, 21.3% VDD_SW, 14.6% VSS** at 547.2 mW (top-S1); committed grid **3.02%, 6.15%, 3.47%** in a probe on the floorplan | top-S1, 6787e75; ir-P9, f3f0b19 |
 | Top slew, clock skew at ports | **4,110 pins over 320 ps (5.24 ns on `scan_mode`); port skew 198.8 ps against 45.5 ps** | top-S1, 6787e75 |
-| No unclamped switched-to-VDD net | **16 loads of switched nets are not clamps** (final netlist); 343 of 343 nets clamped in the synthesized netlist | `check_unclamped` on top-R14 final; df46245 |
-| Four-state run with the switched domain unknown | control outputs and VDD flops known on the final netlist; **`scan_out` unknown**; RTL passes | `check_switched_x` on top-R14 final |
-| Scan shift through every chain | top final: **chain 8 broken**, 10 of 11 pass; bank final: 4 chains, 5,495 flops, pass | `check-scan-shift-top` on top-R14 final; `check-scan-shift` on bank-R13 |
+| No unclamped switched-to-VDD net | 343 of 343 switched nets clamped on the final netlist | checks-U2 on top-R14 final, 0baa028 |
+| Four-state run with the switched domain unknown | control outputs and 28,926 VDD flops known on the final netlist; **`scan_out` unknown** (chains ending on flops with no reset); RTL passes | checks-X2 on top-R14 final, 50cbd6f |
+| Scan shift through every chain | top final: 11 of 11 chains (chain 8: 6,854 flops); bank final: 4 chains, 5,495 flops | checks-S5 on top-R14 final, d02a59d; `check-scan-shift` on bank-R13 |
 | Flat timing across both levels | **-771.0 ps** setup, **hold -152.6 ps** (final netlists and SPEF); scan shift hold -104.6 ps | `check-flat-timing` on top-R14 final, 6787e75 |
 | `signoff --early` | pass in CI on both levels | CI run, feee711 |
 
 Weaknesses we know of:
 
-- The top's clock tree. A clock gate's clock pin comes early by the depth
-  of the tree below it. The switched gate's enable registers now launch
-  from an early tap beside the gate, but the window is gone: at 969.5 ps
-  the enable misses by 13.1 ps and `sw_clock_enable_q`'s input by 84.6 ps
-  (top-C9). The learn buffer's gates take their enable straight from
-  logic and miss by up to 263.7 ps; a registered enable is an RTL change.
-  Launch and capture share only the first 60 to 110 ps of a 1.2 ns tree,
-  so the 5% derates take about 110 ps from every path between two clock
-  groups; hold repair adds about 22,600 buffers for it
+- The top's clock tree. Launch and capture share only 60 to 110 ps of a
+  1.2 ns tree, so the 5% derates take up to 117 ps from every path between
+  two clock groups (review RV-3). In trial top-C11 the per-bank switched
+  gates' enable registers still miss at bank 7 (-56.9 ps) and the new run
+  register by 27.5 ps, and the worst path is the switched reset synchronizer,
+  now in the clamp area, to `lrn_ready` (-273.9 ps). Port-register skew
+  (top-S1: 198.8 ps against 45.5 ps) has not been worked on
   (`runs/top_clock.rst`).
-- The top's static IR drop (14% to 21%, top-S1) sits inside the banks,
-  about thirty times the bank's own 0.508% (bank-S3): the join between the top's M6 straps and the
-  banks' M5 pins is the first suspect; not yet examined.
-- On the top's final netlist the scan shift breaks chain 8 and `scan_out`
-  stays unknown in the four-state runs, where the placed netlist passed;
-  the cause is not found. A race in the zero-delay simulation between
-  clock branches of different depth is one guess, not checked.
-- Global routing needs every track in the band under banks 1 and 2, where
-  the port units (dispatch, registers, ingress, result, event queue) sit
-  beside the return buses of banks 0 to 3, and detailed routing then fails.
-  A taller band or a lower density made it worse in trials (top-P3,
-  top-P4); merging the return words bank by bank cut the wire by 13% but
-  moved the hot spot onto the units' nets (top-P5, not kept); pins moved
-  into the west block's edge did not draw the units there (top-P6). The plan
-  puts the units in the west block, which stays nearly empty: they need a
-  fence that placement can meet (`runs/top_route.rst`).
-- The event ports meet at placement by less than 6 ps; a registered
-  `evt_ready` in front of the event output stage would give them room, which
-  is an RTL change.
-- The bank's hold misses at `op_data` inputs count from the mean clock arrival
-  that sign-off computes; a repair session that computes it itself reads
-  them as passing.
-- Five mutants survive, and we found no port behaviour that the interface
+- The switched clock now runs through a core reset while `pwr_sw_rst_n` is
+  high, because an exact one-cycle-early enable would need the core reset at
+  bank 7 in the same cycle. The specification says so; outside a core reset
+  the gates' enable equals the former one in every bench cycle (a probe, not
+  kept).
+- Top IR on the committed grid is 3.0% to 6.2% in a probe, above the top's
+  1.8%; closing it needs more VDD_SW bumps, less bank power or another split
+  between the levels. 15 VDD bump sites east of the domain boundary land on
+  no block metal, and the UPF does not name the 343 clamps as existing
+  isolation cells.
+- The band's buses fit only with part of them on M6 over the banks (review
+  RV-1). Global routing finds room, but nothing in the flow asks for it.
+- The scan shift pass on the final netlist rests on a per-link check and
+  hold timing at TT (20 of 21 suspect links at +27 to +85 ps); the
+  simulation with delays annotated from the SPEF did not finish.
+- The top's timing model from `make views` is optimistic against the routed
+  top: input setup and hold arcs by 51 to 75 ps at SS, since
+  `write_timing_model` leaves out the 5% derates (`doc/integration.rst`).
+- Routing the bank takes about 14 GB; the changed bank was not routed this
+  time, and its placement (bank-R18) reads -33.7 ps after global routing, so
+  it leans on the ECO stage.
+- The event ready input misses by 135.1 ps after the tree (top-R16); a
+  registered `evt_ready` in front of the event output stage would give it
+  room, which is an RTL change.
+- The bank's hold misses at `op_data` inputs count from each corner's own
+  reference register in sign-off, where the flow picked one for both corners
+  and read 12 ps more slack. The flow now keeps a 10 ps input hold margin,
+  not yet measured in sign-off.
+- Four mutants survive, and we found no port behaviour that the interface
   lets a test see for any of them: the learn queue's full check and the
   sweep's done flag (in bank 4 at the top too) act only on a LEARN beyond
   the credits or a SWEEP during a sweep, which the bank's interface rules
-  out, and the arbiter's capture during a write loads read data that no
-  cycle uses (all eight banks' ports matched the unmutated RTL in every
-  cycle of the twelve runs). Bank 3's aging walker with its running flag
-  held at 0 only lets a tick during an aging operation arm the next one,
-  which the specification's walk allows.
+  out, and bank 3's aging walker with its running flag held at 0 only lets a
+  tick during an aging operation arm the next one, which the specification's
+  walk allows. The new bench step in `power_cycle` kills the aging write of a
+  zero count.
 - Timing through the SRAMs rests on the kit's typical-only view with a 10%
   derate, and power and IR on 2.5 mW a macro: these figures are estimates.
 
@@ -179,17 +192,14 @@ model`) and Sphinx (for `make docs`).
     make checks         the project's own checks (they need both final databases)
     make signoff        both levels to GDS, sign-off of each, then the project's
                         checks on the final databases (the top's detailed
-                        routing stops after four passes with violations left,
-                        about 2.5 hours on 8 threads)
+                        routing stops after six passes, about 1 h 47 min on
+                        8 threads in top-R16)
+    make views          the hand-off views of both levels
 
-The test command, which `.ci/run` calls, is `make ci`. A clean clone with an
-empty HOME passed it in 10 min 32 s at commit 9022bde, whose files differ
-from the later README-only commits in this README alone (the same six mutant
-survivors as before; earlier 9 min 42 s at feee711 and 11 min 13 s at
-1e1a020, with mutants 27/30 and 19/20 in the bank, 29/30 and 19/20 at the
-top); the bench and mutant sign-off runs
-beside the flow (21 min 44 s one after the other at b76718e; the aim is 20
-minutes).
+The test command, which `.ci/run` calls, is `make ci`. A clean clone of
+2530736 with an empty HOME passed it in 13 min 0 s (mutants 28/30 and 20/20
+in the bank, 29/30 and 19/20 at the top); the bench and mutant sign-off runs
+go beside the flow. Later commits change records, documents and this README.
 
 ## Hand-off views
 
