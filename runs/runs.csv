@@ -81,3 +81,4 @@ top-C10,hrt_top,2026-12-23,b4f7445,cts,-534.1,-205284,-238.2,,,47332,6760,trial 
 top-C11,hrt_top,2026-12-23,d2feb00,cts,-273.9,-112075,-257.6,,,50931,7152,trial tree with the run register and the pwr_sw_rst_n synchronizer in the clamp area and the gate registers chained to the balanced arrival: placement -26.3 ps; after the tree gate registers' input -56.9 ps (bank 7) -1.7 ps (bank 6) and met at banks 4 5 and the segment; enables +258 to +508 ps; run register input -27.5 ps; worst lrn_ready -273.9 ps from the moved pin synchronizer; learn buffer count_q -266.7 ps newest gate register -242.4 ps oldest_q -186.2 ps; 417 failing endpoints after the setup repair; 1046 hold buffers; target 1438.5 ps (groups 1425.2 to 1463.0 ps); hrt_cts.rpt; not routed
 top-R16,hrt_top,2026-12-23,dc166ca,route,-382.4,-191634,,0,10,49933,6961,global routing with 15% of every layer kept back: no overflow (M2 27.5% M4 24.0% M6 12.0% used); detailed routing passes 0 to 5 left 24400 / 4065 / 3043 / 44 / 10 / 10 violations in 1 h 47 min on 8 threads (peak 27.5 GB); the 10 at x 229.3 to 229.6 um y 7.4 to 8.1 um; setup from the flow's finish report with the routed parasitics
 top-R16,hrt_top,2026-12-23,dc166ca,final,-382.4,-191634,,0,10,49933,6961,GDS with the banks' layouts merged; flow's finish report
+top-S2,hrt_top,2026-12-23,c744bd4,signoff,-382.4,-184200,-156.9,0,10,49933,6961,signoff run --only lock lvs slack electrical clocks on top-R16's final database (routed at dc166ca; constraints of c744bd4) in all three modes: SIGNOFF PARTIAL; lock passes; setup SS -382.4 ps (bank 7 to R1) hold SS -109.8 FF -156.9 ps at scan inputs between clock groups; scan_shift passes; 394 slew pins (worst 0.973 ns); capacitance passes; LVS 2 shorts (the router's); port skew 55.0 ps against 45.5; clock slew 77.0 ps on 2 pins

@@ -211,3 +211,48 @@ padding or a keep-out at that corner, or an ECO on the routed database)
 rather than more passes. The flow's finish report with the routed parasitics
 reads setup -382.4 ps (TNS -191.6 ns). This run has the old power grid and
 the RTL before the learn buffer's and the switched gates' changes.
+
+Sign-off checks on top-R16 (top-S2)
+-----------------------------------
+
+``signoff run --only lock,lvs,slack,electrical,clocks`` on top-R16's final
+database, from the repository at c744bd4 (its constraints hold the scan
+inputs in the functional modes, see ``top_final_checks.rst``). Drc, routing
+and ir were left out for time; the grid's sources in the configuration now
+follow the new grid, which top-R16 does not have.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-S1 (top-R14)
+     - top-S2 (top-R16)
+   * - setup at SS, endpoints missing in all_on
+     - -771.0 ps, 2,690
+     - -382.4 ps, 2,311
+   * - hold at SS, at FF
+     - -210.6 ps, -152.6 ps
+     - -109.8 ps, -156.9 ps
+   * - slew pins at SS, worst
+     - 4,110, 5.24 ns
+     - 394, 0.973 ns
+   * - capacitance
+     - 1 pin over
+     - pass
+   * - port-register skew at SS
+     - 198.8 ps
+     - 55.0 ps
+   * - clock slew at TT
+     - 296.7 ps on 258 pins
+     - 77.0 ps on 2 pins
+   * - LVS shorts
+     - 663
+     - 2
+
+The worst setup path and the worst slew are the same wires: bank 7's result
+outputs to R1 (``u_seg_hi/return_word``), unrepaired since the flow skips
+the repair after global routing. Hold misses sit at scan inputs between
+clock groups (``u_evq`` to ``u_dispatch/u_table_op``), and port skew comes
+from the learn buffer's gated entries, which the RTL change since turned
+into a registered-enable gate and load-enabled registers. The two LVS
+shorts are two of the router's last ten violations.

@@ -40,8 +40,11 @@ The design is **not signed off**.
   41,411 after four). The 10 left lie in one spot at x 229.3 to 229.6 um,
   y 7.4 to 8.1 um, at the west block's south-east corner. The flow's own
   final report reads setup -382.4 ps with the routed parasitics, on 49,933
-  cells (6,961 um2). This database predates the three RTL changes and the new
-  power grid.
+  cells (6,961 um2). Sign-off's timing, electrical, clock and LVS checks
+  on it (top-S2) read setup -382.4 ps and hold -156.9 ps, 394 slew pins,
+  port skew 55.0 ps against 45.5 ps, and 2 shorts, the router's own
+  (top-S1 on top-R14: -771.0 ps, 4,110 slew pins, 198.8 ps, 663 shorts).
+  This database predates the three RTL changes and the new power grid.
 - The top's IR drop (top-S1: 14.1% VDD, 21.3% VDD_SW, 14.6% VSS) came from
   the banks' current reaching the bumps over sparse M7 and down their M5 pins,
   not from missing vias (`runs/top_ir.rst`). The committed grid (M7 every
@@ -114,10 +117,10 @@ been routed.
 | Top global route overflow | 0 with 15% of every layer kept back | top-R16, dc166ca |
 | Top clock tree | groups at 1,425 to 1,463 ps at SS after the repair; five switched gates, registers' input **-56.9 ps** at bank 7; **`lrn_ready` -273.9 ps; 417 endpoints; hold -257.6 ps**, 1,046 hold buffers | trial top-C11 (flow report), d2feb00 |
 | Top detailed routing | **10 violations after six passes** (24,400 after the first), all at x 229.3 to 229.6 um, y 7.4 to 8.1 um | top-R16, dc166ca |
-| Top routed setup at SS, hold (sign-off) | **-771.0 ps** (switched gate's enable; 2,690 endpoints), **hold -210.6 ps** | top-S1 on top-R14, 6787e75 |
-| Top DRC, LVS, routing rules | **fail**: 14 of 17 judged DRC rules, 663 shorts, 33 of 37 rule items | top-S1, 6787e75 |
+| Top routed setup at SS, hold (sign-off) | **-382.4 ps** (bank 7 to R1; 2,311 endpoints), **hold -109.8 ps at SS, -156.9 ps at FF**; scan shift passes | top-S2 on top-R16, dc166ca |
+| Top DRC, LVS, routing rules | LVS **2 shorts** (the router's last violations), DRC and routing rules not run | top-S2 on top-R16, dc166ca (top-S1: 663 shorts) |
 | Top static IR, share 1.8% | **14.1% VDD, 21.3% VDD_SW, 14.6% VSS** at 547.2 mW (top-S1); committed grid **3.02%, 6.15%, 3.47%** in a probe on the floorplan | top-S1, 6787e75; ir-P9, f3f0b19 |
-| Top slew, clock skew at ports | **4,110 pins over 320 ps (5.24 ns on `scan_mode`); port skew 198.8 ps against 45.5 ps** | top-S1, 6787e75 |
+| Top slew, clock skew at ports | **394 pins over 320 ps** (bank 7 to R1 wires); **port skew 55.0 ps against 45.5 ps**; clock slew 77.0 ps on 2 pins against 60 ps | top-S2 on top-R16, dc166ca |
 | No unclamped switched-to-VDD net | 343 of 343 switched nets clamped on the final netlist | checks-U2 on top-R14 final, 0baa028 |
 | Four-state run with the switched domain unknown | control outputs and 28,926 VDD flops known on the final netlist; **`scan_out` unknown** (chains ending on flops with no reset); RTL passes | checks-X2 on top-R14 final, 50cbd6f |
 | Scan shift through every chain | top final: 11 of 11 chains (chain 8: 6,854 flops); bank final: 4 chains, 5,495 flops | checks-S5 on top-R14 final, d02a59d; `check-scan-shift` on bank-R13 |
