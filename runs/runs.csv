@@ -82,3 +82,4 @@ top-C11,hrt_top,2026-12-23,d2feb00,cts,-273.9,-112075,-257.6,,,50931,7152,trial 
 top-R16,hrt_top,2026-12-23,dc166ca,route,-382.4,-191634,,0,10,49933,6961,global routing with 15% of every layer kept back: no overflow (M2 27.5% M4 24.0% M6 12.0% used); detailed routing passes 0 to 5 left 24400 / 4065 / 3043 / 44 / 10 / 10 violations in 1 h 47 min on 8 threads (peak 27.5 GB); the 10 at x 229.3 to 229.6 um y 7.4 to 8.1 um; setup from the flow's finish report with the routed parasitics
 top-R16,hrt_top,2026-12-23,dc166ca,final,-382.4,-191634,,0,10,49933,6961,GDS with the banks' layouts merged; flow's finish report
 top-S2,hrt_top,2026-12-23,c744bd4,signoff,-382.4,-184200,-156.9,0,10,49933,6961,signoff run --only lock lvs slack electrical clocks on top-R16's final database (routed at dc166ca; constraints of c744bd4) in all three modes: SIGNOFF PARTIAL; lock passes; setup SS -382.4 ps (bank 7 to R1) hold SS -109.8 FF -156.9 ps at scan inputs between clock groups; scan_shift passes; 394 slew pins (worst 0.973 ns); capacitance passes; LVS 2 shorts (the router's); port skew 55.0 ps against 45.5; clock slew 77.0 ps on 2 pins
+top-R17,hrt_top,2026-12-23,3f92d6c,place,-26.3,-26,-9.2,,,32810,5446,placement of the merged tree (learn buffer and switched gate RTL changes; new power grid; bank views of bank-R13): west block 18560 cells at the floorplan (25 of 16995 pulled in after global placement); worst the switched clock's run register input (u_power/sw_clock_run); flow's own report; not taken further

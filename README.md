@@ -110,7 +110,7 @@ been routed.
 | Bank DRC, LVS, routing rules, detailed-route violations | pass; 0 | bank-S3, 1bf0bd8; bank-S5 |
 | Bank static IR, share 0.6% | 0.508% at 63.7 mW | bank-S3, 1bf0bd8; bank-S5 |
 | SLVT at most 35% | bank 4.4% (routed), top 0.4% (placed) | bank-R13; top-R14 |
-| Top placed setup at SS, goal -45 ps | -6.2 ps (TNS -6 ps), hold -7.1 ps | top-R16, 2acdbaa |
+| Top placed setup at SS, goal -45 ps | -6.2 ps (TNS -6 ps), hold -7.1 ps; the merged tree -26.3 ps, hold -9.2 ps | top-R16, 2acdbaa; top-R17, 3f92d6c |
 | `pwr_clamp` bound 0.9 ns (DR-9) | met by 18.4 ps after the tree (report at the tree stage) | top-R14, 0353513 |
 | Top cells (estimate 16,000) | 20,103 logic cells, 31,454 placed, 49,933 after the tree | top-R16 |
 | Top strip six times as long as tall, channels at most 10 um | 1,459.4 x 251.1 um (5.81), 8 um; pins, layers and domain checks pass | `top-check-floorplan` on top-R14 |
