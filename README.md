@@ -72,9 +72,10 @@ The design is **not signed off**.
 - `make views` writes the hand-off views of both levels (below).
 
 Closed: the bench, coverage and mutants at both levels (in CI); the early
-sign-off of both levels; the placement goal at both levels; the bank's DRC,
-LVS, routing rules, clocks, equivalence, gate-level simulation, crossings,
-power and IR (bank-S3, bank-S5); a first pass of both levels to GDS and
+sign-off of both levels; the placement goal at both levels (bank-R18,
+top-R17); the bank's DRC, LVS, routing rules, clocks, equivalence, gate-level
+simulation, crossings, power and IR on bank-R13, before its latest RTL and
+flow changes (bank-S3, bank-S5); a first pass of both levels to GDS and
 through a whole sign-off run in all three modes (bank-S5, top-S1); the top's
 equivalence, gate-level simulation, power, grid and structure checks; the
 top's crossings (cross-C3), the clamp check, the scan shift through every
@@ -88,17 +89,18 @@ top's share on the new grid); flat timing and the four-state run's
 `scan_out`; four mutant survivors. Each is a row of `signoff/pending` with
 its figure.
 
-The figures come from commits 6787e75 to the last merge; each row names its
-run and commit. The routed top (top-R16) was built from commit dc166ca's
-flow and RTL; the RTL, grid and constraint changes merged after it have not
-been routed.
+The figures come from commits 6787e75 to b9a2c38, and each row names its run
+and commit; the commits after b9a2c38 change only this README. The routed top
+(top-R16) was built from commit dc166ca's flow and RTL; the RTL, grid and
+constraint changes merged after it (up to 2530736) are placed (top-R17) but
+not routed.
 
 | Target | Measured | Run, commit |
 |---|---|---|
 | One lookup per cycle | 1.000 | bench `workload`, 682d61a |
 | Learns at one per two cycles | 0.674 per cycle | bench `workload`, 682d61a |
 | Lookup latency at most 12 cycles | 10 | bench `workload`, 682d61a |
-| Bench, coverage, mutants (both levels) | pass; mutants 29/30 and 19/20 (top), 28/30 and 20/20 (bank) | CI run on a fresh clone, 2530736 |
+| Bench, coverage, mutants (both levels) | pass; mutants 29/30 and 19/20 (top), 28/30 and 20/20 (bank) | CI run on a fresh clone, b9a2c38 |
 | Bank cells (estimate 24,000) | 26,363 logic cells placed, 32,252 with buffers | bank-R12, e16f94e |
 | Bank utilization 54% | 54.5% placed, 55.7% routed | bank-R12; bank-R13, 1bf0bd8 |
 | Bank 1.4 times as tall as wide | 145.152 x 203.04 um (1.399) | bank-R12 |
@@ -200,9 +202,9 @@ model`) and Sphinx (for `make docs`).
     make views          the hand-off views of both levels
 
 The test command, which `.ci/run` calls, is `make ci`. A clean clone of
-2530736 with an empty HOME passed it in 13 min 0 s (mutants 28/30 and 20/20
-in the bank, 29/30 and 19/20 at the top); the bench and mutant sign-off runs
-go beside the flow. Later commits change records, documents and this README.
+b9a2c38 with an empty HOME passed it in 15 min 23 s (mutants 28/30 and 20/20
+in the bank, 29/30 and 19/20 at the top; 13 min 0 s at 2530736); the bench and
+mutant sign-off runs go beside the flow.
 
 ## Hand-off views
 
