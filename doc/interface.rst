@@ -446,7 +446,8 @@ Test
    * - ``scan_out``
      - out
      - 11
-     - Chain outputs. Bits 4 to 7 and 9 pass the clamps.
+     - Chain outputs. Bits 4 to 7 and 9 pass the clamps. The others are
+       low while ``scan_mode`` is low.
 
 .. list-table::
    :header-rows: 1

@@ -590,6 +590,18 @@ none while VDD_SW is off. With the upper half in use, a lone pulse on the pin
 therefore freezes the domain until the hold, which then clocks it with the
 reset asserted. ``pwr_drained`` rises after the tail.
 
+The pin has two synchronizers: ``u_sw_gate_rst_sync`` in the clamp area for
+the gates' registers, and ``u_sw_rst_sync`` beside the power control for the
+switched reset, the learn port's ready and ``sw_clock_enable_q``. With one
+synchronizer for both, the path to ``lrn_ready`` or to the gates' registers
+spans about 750 um with logic and misses the cycle (run top-C11: -273.9 ps
+at ``lrn_ready``). The two can take a pin edge one cycle apart. At the fall
+the domain is about to be reset or is already drained, so one edge more or
+less before the clock stops changes nothing at the ports. At the release the
+hold may clock the domain in reset on one edge fewer, still more than its
+synchronous resets need, and the end of the hold, from which the times at
+the ports count, comes from the power control alone.
+
 The clock is gated inside ``u_seg_hi``, by one gate for the segment's own
 registers (``u_sw_gate_seg``) and one for each bank (``u_sw_gate_4`` to
 ``u_sw_gate_7``). Each gate is a ``hrt_registered_clock_gate``, whose enable
@@ -794,6 +806,9 @@ clock, 11 in all (Interface, section Test).
   included, are left out of the chains.
 - Outputs of chains 4 to 7 and 9 pass the clamps, which are open in
   ``scan_shift`` because both rails are up.
+- The outputs of chains 0 to 3, 8 and 10 are ANDed with ``scan_mode`` at
+  their pins, because those chains end on flops without a reset and would
+  leave the pins unknown after a functional reset.
 - ``scan_mode`` opens the switched clock gates and makes the internal resets
   follow their pins.
 - In the RTL, ``scan_out[8]`` comes from the tied scan port of ``u_seg_lo``
@@ -848,8 +863,9 @@ The top is 1,459.4 by 251.1 um, 5.8 times as long as tall, on M1 to M7.
 - The switched region is the whole strip east of the middle of the channel
   between banks 3 and 4. It is a voltage area whose rows, taps, fill, clock
   and repair buffers are connected to VDD_SW by script and counted.
-- The clamps, the clamp synchronizer, the synchronizer of ``pwr_sw_rst_n``
-  and the switched clock's run register sit just west of the boundary. F1
+- The clamps, the clamp synchronizer, the switched gates' synchronizer of
+  ``pwr_sw_rst_n`` and the switched clock's run register sit just west of the
+  boundary. F1
   and R1 sit just east of it. Each switched clock gate sits with its enable
   register beside the clock pins that it serves.
 - Lookup, result, learn and event pins, ``clk_core`` and ``rst_core_n`` lie

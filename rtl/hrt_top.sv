@@ -49,6 +49,7 @@ module hrt_top
   // RESETS AND CLOCKS
   logic           core_rst;
   logic           sw_pin_rst;
+  logic           sw_gate_pin_rst;
   logic           sw_rst;
   logic           low_bank_rst;
   logic           high_bank_rst;
@@ -195,6 +196,16 @@ module hrt_top
     .rst_in_n  (pwr_sw_rst_n),
     .scan_mode (scan_mode),
     .rst_out   (sw_pin_rst)
+  );
+
+  // The switched gates' registers take the pin from a synchronizer of their own in the
+  // clamp area. Shared with the power control, the synchronizer sat 750 um from either
+  // the learn port or the gates (run top-C11: -273.9 ps at lrn_ready).
+  hrt_reset_sync u_sw_gate_rst_sync (
+    .clk       (clk_core),
+    .rst_in_n  (pwr_sw_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out   (sw_gate_pin_rst)
   );
 
   // REGISTER BLOCK
@@ -391,7 +402,7 @@ module hrt_top
     .clk                (clk_core),
     .scan_mode          (scan_mode),
     .clock_run          (sw_clock_run),
-    .clock_stop         (sw_pin_rst),
+    .clock_stop         (sw_gate_pin_rst),
     .bank_clk           (high_bank_clk),
     .bank_rst_in        (sw_rst),
     .bank_rst           (high_bank_rst),

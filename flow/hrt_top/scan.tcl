@@ -92,3 +92,22 @@ foreach {bit key} $::top_scan_chains {
 dict for {key members} $chains {
   utl::error FLW 952 "[llength $members] scan flops on $key belong to no chain."
 }
+
+# OUTPUT GATES
+# The chains of the VDD rail end on flops without a reset, so their outputs would be
+# unknown after a functional reset. Each is ANDed with scan_mode at its pin and so is
+# low outside test. The switched chains' outputs are already held by their clamps.
+set block [ord::get_db_block]
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set scan_mode_net [bterm_net scan_mode]
+foreach bit $::top_scan_gated_outputs {
+  set bterm [$block findBTerm "scan_out\[$bit\]"]
+  set chain_net [$bterm getNet]
+  $bterm disconnect
+  set gate [odb::dbInst_create $block $and_master u_scan_out_gate_$bit]
+  set port_net [odb::dbNet_create $block scan_out_gated_$bit]
+  [$gate findITerm A] connect $chain_net
+  [$gate findITerm B] connect $scan_mode_net
+  [$gate findITerm Y] connect $port_net
+  $bterm connect $port_net
+}

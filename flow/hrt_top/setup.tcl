@@ -25,12 +25,13 @@ set ::top_west_patterns {u_regs/* u_ingress/* u_dispatch/* u_result/* u_evq/* u_
 
 # CLAMP AREA
 # Clamps and the clamp synchronizer sit in the spine band just west of the domain boundary.
-# So do the switched clock's run register and the pwr_sw_rst_n synchronizer, whose
-# outputs reach the five switched gates' enable registers up to 520 um east. From
+# So do the switched clock's run register and the gates' own pwr_sw_rst_n synchronizer,
+# whose outputs reach the five switched gates' enable registers up to 520 um east. From
 # beside the power controller at x = 314 um the enable missed at bank 7 by 150.7 ps
-# with ideal clocks (placement of top-C10).
+# with ideal clocks (placement of top-C10). The power control's synchronizer of the
+# same pin stays beside it, for the learn port's ready.
 set ::top_clamp_area_width 24.0
-set ::top_clamp_patterns {u_clamp/* u_clamp_*/* */u_clamp_sync/* u_power/sw_clock_run* u_sw_rst_sync/*}
+set ::top_clamp_patterns {u_clamp/* u_clamp_*/* */u_clamp_sync/* u_power/sw_clock_run* u_sw_gate_rst_sync/*}
 
 # SWITCHED CLOCK GATES
 # Five registered gates in u_seg_hi, one for each switched bank and one for the
@@ -45,6 +46,7 @@ set ::top_scan_chains {8 {VDD clk_core} 9 {VDD_SW clk_core} 10 {VDD clk_reg}}
 # Synthesis names a synchronizer's second stage after its output.
 set ::top_scan_keep_out {*sync_stage* *_sync/sync_out*}
 set ::top_scan_column_width 20.0
+set ::top_scan_gated_outputs {0 1 2 3 8 10}  ;# chains on VDD, without a clamp
 
 # POWER GRID
 set ::top_supply_layer M7
