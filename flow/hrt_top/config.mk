@@ -97,10 +97,12 @@ export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(HRT_BLOCK_DIR)/route.tcl
-# No repair after global routing. On top-R14 it fixed slew in 10 minutes and setup
-# in 10 more, then repaired hold at about 4 s a pass with 3,240 endpoints to go;
-# it was stopped after 40 minutes. Timing is repaired after the tree.
+# The flow's repair after global routing is skipped. On top-R14 it fixed slew in
+# 10 minutes and setup in 10 more, then repaired hold at about 4 s a pass with 3,240
+# endpoints to go; it was stopped after 40 minutes. route_repair.tcl repairs slew
+# and setup only.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(HRT_BLOCK_DIR)/route_repair.tcl
 # Detailed routing stops after its sixth pass (passes 0 to 5), whatever is left.
 # On top-R14, with the port units in the spine band, passes took 33 to 40 minutes
 # each on 8 threads and left 79,659, 52,351, 52,821 and 41,411 violations, 92% of

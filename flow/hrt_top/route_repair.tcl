@@ -1,0 +1,27 @@
+source $::env(HRT_BLOCK_DIR)/balance.tcl
+
+# REPAIR AFTER GLOBAL ROUTING
+# Slew and setup only. The long return wires from bank 7 to R1 left the tree's repair
+# within its limits on placement estimates and then missed on the global routes:
+# 0.97 ns slew and -382.4 ps setup in sign-off on top-R16, whose flow repaired nothing
+# after global routing. Hold stays as the tree's repair left it, because a hold pass
+# here took about 4 s an endpoint on top-R14 and was stopped after 40 minutes.
+top_hold_clock_network
+estimate_parasitics -global_routing
+report_worst_slack -max
+repair_design_helper
+estimate_parasitics -global_routing
+repair_timing_helper -setup -repair_tns 20
+top_release_clock_network
+
+# Cells that the repair added or resized are legalized and their nets routed again.
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# ORFS writes the guides before this script.
+write_guides $::env(RESULTS_DIR)/route.guide
