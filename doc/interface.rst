@@ -446,8 +446,8 @@ Test
    * - ``scan_out``
      - out
      - 11
-     - Chain outputs. Bits 4 to 7 and 9 pass the clamps. The others are
-       low while ``scan_mode`` is low.
+     - Chain outputs, low while ``scan_mode`` is low. Bits 4 to 7 and 9
+       pass the clamps.
 
 .. list-table::
    :header-rows: 1

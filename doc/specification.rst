@@ -806,9 +806,10 @@ clock, 11 in all (Interface, section Test).
   included, are left out of the chains.
 - Outputs of chains 4 to 7 and 9 pass the clamps, which are open in
   ``scan_shift`` because both rails are up.
-- The outputs of chains 0 to 3, 8 and 10 are ANDed with ``scan_mode`` at
-  their pins, because those chains end on flops without a reset and would
-  leave the pins unknown after a functional reset.
+- Every chain output is ANDed with ``scan_mode``, because chains end on
+  flops without a reset and would leave the pins unknown after a functional
+  reset. The gates of chains 4 to 7 and 9 sit in the switched domain ahead
+  of their clamps, the others at their pins.
 - ``scan_mode`` opens the switched clock gates and makes the internal resets
   follow their pins.
 - In the RTL, ``scan_out[8]`` comes from the tied scan port of ``u_seg_lo``

@@ -94,20 +94,41 @@ dict for {key members} $chains {
 }
 
 # OUTPUT GATES
-# The chains of the VDD rail end on flops without a reset, so their outputs would be
-# unknown after a functional reset. Each is ANDed with scan_mode at its pin and so is
-# low outside test. The switched chains' outputs are already held by their clamps.
+# Chains end on flops without a reset, so their outputs would be unknown after a
+# functional reset. Each output is ANDed with scan_mode and so is low outside test:
+# at its pin on VDD, or, where a clamp drives the pin, ahead of the clamp inside the
+# switched domain, so that the clamp still takes the switched net itself.
 set block [ord::get_db_block]
 set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
 set scan_mode_net [bterm_net scan_mode]
-foreach bit $::top_scan_gated_outputs {
+set switched_group [$block findGroup PD_SW]
+for {set bit 0} {$bit < 11} {incr bit} {
   set bterm [$block findBTerm "scan_out\[$bit\]"]
-  set chain_net [$bterm getNet]
-  $bterm disconnect
-  set gate [odb::dbInst_create $block $and_master u_scan_out_gate_$bit]
-  set port_net [odb::dbNet_create $block scan_out_gated_$bit]
+  set clamp ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match u_clamp/* [[$iterm getInst] getName]]} {
+      set clamp [$iterm getInst]
+    }
+  }
+  if {$clamp eq ""} {
+    set load_pin ""
+    set chain_net [$bterm getNet]
+    set gate [odb::dbInst_create $block $and_master u_scan_out_gate_$bit]
+  } else {
+    set load_pin [$clamp findITerm A]
+    set chain_net [$load_pin getNet]
+    set gate [odb::dbInst_create $block $and_master u_seg_hi/scan_out_gate_$bit]
+    $switched_group addInst $gate
+  }
+  set gated_net [odb::dbNet_create $block scan_out_gated_$bit]
   [$gate findITerm A] connect $chain_net
   [$gate findITerm B] connect $scan_mode_net
-  [$gate findITerm Y] connect $port_net
-  $bterm connect $port_net
+  [$gate findITerm Y] connect $gated_net
+  if {$load_pin eq ""} {
+    $bterm disconnect
+    $bterm connect $gated_net
+  } else {
+    $load_pin disconnect
+    $load_pin connect $gated_net
+  }
 }

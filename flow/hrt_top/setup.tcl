@@ -46,7 +46,6 @@ set ::top_scan_chains {8 {VDD clk_core} 9 {VDD_SW clk_core} 10 {VDD clk_reg}}
 # Synthesis names a synchronizer's second stage after its output.
 set ::top_scan_keep_out {*sync_stage* *_sync/sync_out*}
 set ::top_scan_column_width 20.0
-set ::top_scan_gated_outputs {0 1 2 3 8 10}  ;# chains on VDD, without a clamp
 
 # POWER GRID
 set ::top_supply_layer M7
