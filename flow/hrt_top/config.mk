@@ -103,12 +103,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(HRT_BLOCK_DIR)/route.tcl
 # and setup only.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(HRT_BLOCK_DIR)/route_repair.tcl
-# Detailed routing stops after its sixth pass (passes 0 to 5), whatever is left.
-# On top-R14, with the port units in the spine band, passes took 33 to 40 minutes
-# each on 8 threads and left 79,659, 52,351, 52,821 and 41,411 violations, 92% of
-# them under bank 2; the router's default of 64 passes would not end within a
-# working day. What is left shows in the sign-off run's DRC and routing checks.
-export DETAILED_ROUTE_END_ITERATION = 5
+# Detailed routing stops after pass 20, whatever is left. On top-R14, with the port
+# units in the spine band, passes took 33 to 40 minutes each on 8 threads and left
+# 79,659, 52,351, 52,821 and 41,411 violations; the router's default of 64 passes
+# would not have ended within a working day. On top-R16 passes 4 and 5 left the
+# same 10 in one spot. A pass works only where violations are left, so the later
+# passes, whose rip-up is wider, take minutes.
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # FINISH
 # The banks' layouts are merged into the top's GDS.
