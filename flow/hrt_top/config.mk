@@ -107,8 +107,9 @@ export POST_GLOBAL_ROUTE_TCL = $(HRT_BLOCK_DIR)/route_repair.tcl
 # units in the spine band, passes took 33 to 40 minutes each on 8 threads and left
 # 79,659, 52,351, 52,821 and 41,411 violations; the router's default of 64 passes
 # would not have ended within a working day. On top-R16 passes 4 and 5 left the
-# same 10 in one spot. A pass works only where violations are left, so the later
-# passes, whose rip-up is wider, take minutes.
+# same 10 in one spot. After the first passes the router works only around the
+# violations left, so with a few left a pass is short, and later passes rip up
+# wider areas.
 export DETAILED_ROUTE_END_ITERATION = 20
 
 # FINISH
