@@ -83,3 +83,7 @@ top-R16,hrt_top,2026-12-23,dc166ca,route,-382.4,-191634,,0,10,49933,6961,global 
 top-R16,hrt_top,2026-12-23,dc166ca,final,-382.4,-191634,,0,10,49933,6961,GDS with the banks' layouts merged; flow's finish report
 top-S2,hrt_top,2026-12-23,c744bd4,signoff,-382.4,-184200,-156.9,0,10,49933,6961,signoff run --only lock lvs slack electrical clocks on top-R16's final database (routed at dc166ca; constraints of c744bd4) in all three modes: SIGNOFF PARTIAL; lock passes; setup SS -382.4 ps (bank 7 to R1) hold SS -109.8 FF -156.9 ps at scan inputs between clock groups; scan_shift passes; 394 slew pins (worst 0.973 ns); capacitance passes; LVS 2 shorts (the router's); port skew 55.0 ps against 45.5; clock slew 77.0 ps on 2 pins
 top-R17,hrt_top,2026-12-23,3f92d6c,place,-26.3,-26,-9.2,,,32810,5446,placement of the merged tree (learn buffer and switched gate RTL changes; new power grid; bank views of bank-R13): west block 18560 cells at the floorplan (25 of 16995 pulled in after global placement); worst the switched clock's run register input (u_power/sw_clock_run); flow's own report; not taken further
+tests-M3,hrt_bank,2026-12-23,726b864,signoff,,,,,,,,signoff run --only lock design bench mutants (SIGNOFF PARTIAL): mutants 28/30 and 20/20; survivors 9 (learn queue accept) and 12 (sweep done); no test possible under the bank's credit and idle rules (bench_mutants.rst)
+tests-M4,hrt_top,2026-12-23,726b864,signoff,,,,,,,,signoff run --only lock design bench mutants (SIGNOFF PARTIAL): mutants 29/30 and 19/20; survivors 7 (bank 4 sweep done) and 90 (bank 3 aging running flag); ports unchanged in all twelve runs (bench_mutants.rst)
+tests-C1,hrt_bank,2026-12-23,726b864,signoff,,,,,,,,signoff run --only lock design bench coverage (SIGNOFF PARTIAL): lines 372/372 branches 170/170; twelve runs 8.4 s
+tests-C2,hrt_top,2026-12-23,726b864,signoff,,,,,,,,signoff run --only lock design bench coverage (SIGNOFF PARTIAL): lines 846/852 (99.3%) branches 392/399 (98.2%); twelve runs 7.6 s
