@@ -1,5 +1,18 @@
 source $::env(HRT_BLOCK_DIR)/setup.tcl
 
+# PORT NET NAMES
+# A net named after a port bit that it no longer carries is written by write_verilog
+# as that port, beside the port's own driver. The scan output gates leave four such
+# nets (scan_out[0] to [3], from bank 3's pins to the gates), so they are renamed.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || $net eq [$bterm getNet]} continue
+  $net rename [string map {[ _ ] {}} $name]_chain
+  utl::info FLW 960 "Net $name, apart from its port, renamed [$net getName]."
+}
+
 # The flow clears DETAIL_PLACEMENT_ARGS in this stage; config.mk passes it on.
 set ::env(DETAIL_PLACEMENT_ARGS) $::env(HRT_DETAIL_PLACEMENT_ARGS)
 top_wrap_detailed_placement
