@@ -10,7 +10,7 @@ foreach bterm [$block getBTerms] {
   set net [$block findNet $name]
   if {$net eq "NULL" || $net eq [$bterm getNet]} continue
   $net rename [string map {[ _ ] {}} $name]_chain
-  utl::info FLW 960 "Net $name, apart from its port, renamed [$net getName]."
+  utl::info FLW 985 "Net $name, apart from its port, renamed [$net getName]."
 }
 
 # The flow clears DETAIL_PLACEMENT_ARGS in this stage; config.mk passes it on.
