@@ -87,3 +87,7 @@ tests-M3,hrt_bank,2026-12-23,726b864,signoff,,,,,,,,signoff run --only lock desi
 tests-M4,hrt_top,2026-12-23,726b864,signoff,,,,,,,,signoff run --only lock design bench mutants (SIGNOFF PARTIAL): mutants 29/30 and 19/20; survivors 7 (bank 4 sweep done) and 90 (bank 3 aging running flag); ports unchanged in all twelve runs (bench_mutants.rst)
 tests-C1,hrt_bank,2026-12-23,726b864,signoff,,,,,,,,signoff run --only lock design bench coverage (SIGNOFF PARTIAL): lines 372/372 branches 170/170; twelve runs 8.4 s
 tests-C2,hrt_top,2026-12-23,726b864,signoff,,,,,,,,signoff run --only lock design bench coverage (SIGNOFF PARTIAL): lines 846/852 (99.3%) branches 392/399 (98.2%); twelve runs 7.6 s
+bank-R19,hrt_bank,2026-12-24,7285b7a,final,-69.0,-7570,5.9,0,0,35819,4983,whole flow on a new machine from the bank inputs of bank-R18 (unchanged since eab2a81): placed +2.3 ps as bank-R18; repair after global routing -33.7 ps and hold -12.3 ps in the flow's view as bank-R18; detailed routing 17135 / 3952 / 3178 / 127 / 28 / 4 / 4 / 0 violations in 1 h 06 min on 8 threads (18.3 GB); ECO stage -72.8 to -69.0 ps on its extraction (318 cells changed flavour); hold +5.9 ps at FF; 8 slew pins; worst u_way_1.entry[139] through the key compare to u_output.res_adj[0]; flow's finish report
+top-R18,hrt_top,2026-12-24,726b864,place,-4.5,-4,11.2,,,32706,5427,second pwr_sw_rst_n synchronizer for the switched gates (131d4f0) and scan outputs ANDed with scan_mode (726b864); bank views from bank-R19's tree stage; 38 of 16995 west block cells pulled in; flow's own report
+top-R18,hrt_top,2026-12-24,726b864,cts,-216.2,-161827,-263.2,,,47273,6816,balance target 1340.1 ps; ungated register tree 1317 to 1487 ps in the balance's view; repair in the tree stage left -86.1 ps on 1000 endpoints and hold -119.5 ps (4638 hold buffers); the project's report after it: setup -216.2 ps at u_evq/count_q from evt_ready (its capture clock 1279.5 ps against the port reference's 1607.4 ps) and hold -263.2 ps at FF at u_evq/g_entry[4] scan inputs (launch behind 21 delay buffers at 12 ps each at FF and 22 ps at SS; capture over repeated wires of 92 and 110 ps)
+checks-X3,hrt_top,2026-12-24,726b864,place,,,,,,,,four-state runs on the netlist written from top-R18's placement (nets renamed as route.tcl now does): reset_x passes with every output known from edge E+14; switched_x passes with 7298 VDD flops known; scan_out no longer unknown (checks-X2 on top-R14: all_outputs failed)
