@@ -315,3 +315,47 @@ bank 4, rather than in the clamp area, would share the distance; that was
 not tried. The hold repair inserted far fewer buffers than in top-C9 and
 left hold at -238 to -258 ps; the cause was not examined. Neither tree was
 routed.
+
+Two synchronizers and the hold misses at the fast corner (top-R18)
+------------------------------------------------------------------
+
+Top-R18 (commit 726b864) gives the switched gates' registers a
+synchronizer of ``pwr_sw_rst_n`` of their own in the clamp area and keeps
+the power control's beside it (specification, section Switched clock).
+Placement reads -4.5 ps at SS (top-R17: -26.3 ps at the run register), and
+``lrn_ready`` no longer shows among the worst paths. The banks' views came
+from bank-R19's tree stage.
+
+After the tree the balance put every group at 1,321 to 1,359 ps against a
+target of 1,340.1 ps in its own view, but the project's report after the
+repair reads setup -216.2 ps and hold -263.2 ps at FF, where the repair's
+own log ended at -86.1 ps (1,000 endpoints) and -119.5 ps. Two probes on
+the tree database (``report_checks`` with the flow's SDC) show two causes.
+
+Port budgets. The SDC counts port delays from the register nearest the
+mean arrival, which at SS is 1,436 ps in the timer's view (registers from
+1,352 to 1,644 ps, midway between early and late). Within the ungated
+register tree the event queue's count and data registers sit at the early
+end::
+
+   clock network delay (propagated)   1607.4  (evt_ready input delay reference)
+   clock network delay (propagated)   1279.5  (u_evq/count_q capture)
+   slack (VIOLATED)                   -216.2
+
+Hold at FF. The balance pads early groups with chains of BUFx16f, 22 ps a
+stage at SS and 12 ps at FF, while a gated group can reach its gate over
+repeated wires whose delay falls far less from SS to FF. At
+``u_evq/g_entry[4]`` the launch register sits behind 21 chain stages and
+the capture gate behind two wire repeaters of 92 and 110 ps at FF::
+
+   793.2  u_evq/evt_data[181]/CLK          (launch, FF)
+   1145.3 u_evq/g_entry[4].data_q[175]/CLK (capture, FF)
+   -263.2 slack (VIOLATED)                 scan input, FF
+
+Balanced at SS, such groups part by about 350 ps at FF, and hold repair on
+scan inputs cannot close that with the setup margin it keeps. The balance
+has to hold at both corners: groups should reach their gates over short
+branches of the same make-up as the chains, or be balanced at FF as well,
+and the event queue's registers need a place in the tree close to the mean.
+This tree was routed as it stands (top-R18) to learn the routing of the new
+grid and placement; its timing is not a candidate for sign-off.
