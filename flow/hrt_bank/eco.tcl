@@ -9,10 +9,12 @@ read_sdc $::bank_sdc
 # that repaired on estimates for the nets it changed and then routed them anew read
 # +15.8 ps, and -1,033.7 ps once extracted: two of its new wires ran 554 and 231 um
 # where their pins lay 84 and 48 um apart (run bank-E1).
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Extraction drops the router's patch wires from the database that it runs on, and
+# the ECO wrote that database: sign-off then found 13,557 minimum-area faults on M2
+# and two wires missing from the GDS (bank-S7). The parasitics therefore come from a
+# session of their own on the same routed database.
 set spef $::env(RESULTS_DIR)/5_4_eco.spef
-write_spef $spef
+exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::env(HRT_BLOCK_DIR)/eco_extract.tcl >@ stdout 2>@ stderr
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
