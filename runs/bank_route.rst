@@ -291,3 +291,44 @@ Not run: detailed routing, the final stage and a whole sign-off of the new
 RTL and margins, so the copy pipeline, the input hold margin and the slew
 margin are unproven after routing. The bench passed on the new RTL; mutants,
 coverage, equivalence and gate-level simulation were not run on it.
+
+Whole flow and sign-off of the changed bank (bank-R19, bank-S7)
+---------------------------------------------------------------
+
+Bank-R19 ran every stage on a new machine from the bank inputs of bank-R18,
+which no commit since has changed. Placement and the repair after global
+routing read exactly as in bank-R18 (+2.3 ps; -33.7 ps and hold -12.3 ps in
+the flow's view). Detailed routing left 17,135, 3,952, 3,178, 127, 28, 4, 4
+and 0 violations after its eight passes, in 1 h 06 min on 8 threads at
+18.3 GB. The ECO stage read -72.8 ps on its extraction and moved 318 cells
+to faster flavours for -69.0 ps, with hold at +5.9 ps and 8 slew pins.
+
+Sign-off run bank-S7 (``signoff run signoff/hrt_bank.toml``, whole) passed
+23 checks, among them clocks, IR, gate-level simulation, equivalence,
+coverage and mutants (28/30 and 20/20), and hold at every corner. It found:
+
+.. code-block:: text
+
+   OPEN  slack        setup/all_on/SS: -0.069006 ns, u_way_1.entry[139]$_DFFE_PP_/QN
+                      to u_output.res_adj[0]$_SDFF_PN0_/D; 183 of 12502 endpoints miss
+   OPEN  electrical   slew/all_on/SS: 8 pins over; worst place11578/A 0.4885 ns
+   FAIL  routing      rules/Min_Area/M2: 13557 ... rules/Corner_Spacing/M4: 1326
+                      note: no wire has a patch: extract_parasitics drops them,
+                      so write the database and the DEF before it
+   FAIL  lvs          gds/wires: 2 wires, vias or pins of the database are missing
+                      from the GDS: on M2 at 46.734 16.623 um, on M2 at 108.876 70.785 um
+   FAIL  drc          rule/M2.S.6: 284 ... rule/M2.S.2: 1
+
+The routing, DRC and LVS faults come from the ECO stage, which extracted
+the parasitics in the session that then wrote 5_route.odb, and extraction
+drops the router's patch wires (bank-S5 on bank-R13, with no ECO, passed
+all three). The missing wire at 46.734 um is the 3 nm end of an M2 pin
+stub of ``_01592_`` at ``u_select.decision_entry[87]/SI``. The ECO now
+takes its parasitics from a session of its own (``eco_extract.tcl``).
+
+The worst setup path is no longer the copy compare, which the RTL change
+removed, but the key compare of way 1's registered entry into the result
+register: an XOR, five levels of OR and the way select, with two wires of
+65 and 75 ps and about 200 ps of slew where the entry bits leave channel A.
+All its cells are SLVT already, so no flavour ECO reaches it. The 8 slew
+pins lie on such wires too (``place11578``, ``place9067``).
