@@ -91,5 +91,5 @@ bank-R19,hrt_bank,2026-12-24,7285b7a,final,-69.0,-7570,5.9,0,0,35819,4983,whole 
 top-R18,hrt_top,2026-12-24,726b864,place,-4.5,-4,11.2,,,32706,5427,second pwr_sw_rst_n synchronizer for the switched gates (131d4f0) and scan outputs ANDed with scan_mode (726b864); bank views from bank-R19's tree stage; 38 of 16995 west block cells pulled in; flow's own report
 top-R18,hrt_top,2026-12-24,726b864,cts,-216.2,-161827,-263.2,,,47273,6816,balance target 1340.1 ps; ungated register tree 1317 to 1487 ps in the balance's view; repair in the tree stage left -86.1 ps on 1000 endpoints and hold -119.5 ps (4638 hold buffers); the project's report after it: setup -216.2 ps at u_evq/count_q from evt_ready (its capture clock 1279.5 ps against the port reference's 1607.4 ps) and hold -263.2 ps at FF at u_evq/g_entry[4] scan inputs (launch behind 21 delay buffers at 12 ps each at FF and 22 ps at SS; capture over repeated wires of 92 and 110 ps)
 checks-X3,hrt_top,2026-12-24,726b864,place,,,,,,,,four-state runs on the netlist written from top-R18's placement (nets renamed as route.tcl now does): reset_x passes with every output known from edge E+14; switched_x passes with 7298 VDD flops known; scan_out no longer unknown (checks-X2 on top-R14: all_outputs failed)
-bank-S7,hrt_bank,2026-12-24,726b864,signoff,-69.0,-7569,,0,1598,35819,4983,whole signoff run on bank-R19 (SIGNOFF FAIL): 23 checks pass (clocks ir gatesim equiv coverage mutants 28/30 20/20 and hold at every corner); slack setup -69.0 ps on 183 endpoints (way 1 key compare to u_output.res_adj[0]); electrical 8 slew pins worst 488.5 ps; routing 13557 M2 minimum-area and 1326 M4 corner faults and drc 285 M2 spacing faults because the ECO wrote a database whose patch wires extraction had dropped; lvs two M2 wire ends missing from the GDS
+bank-S7,hrt_bank,2026-12-24,726b864,signoff,-69.0,-7569,,0,285,35819,4983,whole signoff run on bank-R19 (SIGNOFF FAIL): 23 checks pass (clocks ir gatesim equiv coverage mutants 28/30 20/20 and hold at every corner); slack setup -69.0 ps on 183 endpoints (way 1 key compare to u_output.res_adj[0]); electrical 8 slew pins worst 488.5 ps; routing 13557 M2 minimum-area and 1326 M4 corner faults and drc 285 M2 spacing faults because the ECO wrote a database whose patch wires extraction had dropped; lvs two M2 wire ends missing from the GDS
 top-R18,hrt_top,2026-12-24,846a05a,grt,-156.3,-80977,,0,,,,global routing with 15% kept back: no overflow after 9 extra iterations (7 min 45 s); route_repair.tcl: 329 slew nets buffered, setup -290.0 to -156.3 ps (u_seg_hi/return_word[46]) on 491 of 2457 endpoints in 33 min, 2289 still failing; flow's own log
