@@ -331,3 +331,77 @@ changes were reviewed in the same way.
      - none
      - none needed
      - every bench run, with the same figures
+
+Review of the second synchronizer and the scan output gates
+-----------------------------------------------------------
+
+The switched-reset pin later got a second synchronizer, in the clamp area
+for the switched gates' registers, beside the power control's own. Every
+scan output got an AND with ``scan_mode``, ahead of the clamp for the
+switched chains, and the flow renames nets that carry a port's name but not
+the port. A reviewer with no part in these changes worked the power
+sequences with the synchronizers in step, one edge apart in either order and
+two edges apart, in a copy of the bench, and probed top-R18's databases.
+With one edge apart every bench run passed, the port cycle numbers were
+unchanged and the clamp release rule held (the last domain edge is always
+*E* + 18).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 27 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-8
+     - A ``scan_en`` buffer placed just inside the voltage area (x 851.5 um
+       against the boundary at 849.7 um) joins the switched domain, since
+       the flow joins every buffer inside the area, and drives the run
+       register ``u_power/sw_clock_run``, a VDD flop: a switched net read by
+       a VDD cell before any clamp, in top-R18's placed, tree and routed
+       databases.
+     - serious
+     - A buffer inside the area with a load outside the domain, other than
+       a clamp's input, is moved west of the boundary and stays on VDD.
+       Not yet in the flow, so top-R18 keeps the fault.
+     - ``check-unclamped`` on a netlist written from the placed database,
+       with the floorplan check's list of switched cells
+   * - RV-9
+     - The timing model is written with ``scan_mode`` held at 0, so the
+       gated ``scan_out`` bits are constant in it and have no arcs, where
+       the integration notes promised them.
+     - minor
+     - The notes now say so. A model written in ``scan_shift`` would give
+       the chip its scan output timing; not yet written.
+     - ``make views``, the slow model's ``scan_out`` pins
+   * - RV-10
+     - The nets renamed before routing still carry the port names in the
+       placed and tree databases, so netlists written from them give
+       ``scan_out[0]`` to ``[3]`` two drivers (the scan shift check writes
+       one from the placed database).
+     - minor
+     - The scan script should move the chain's driver onto the new net and
+       leave the port's net in place; not yet changed.
+     - ``write_verilog`` from the placed database, one driver per bit
+   * - RV-11
+     - Nothing bounds the skew between the two synchronizers but the 0.9 ns
+       bound on each pin path. Two edges apart at the fall, one edge reaches
+       the drained domain at *A* + 4, after ``pwr_drained`` (bench copy with
+       the gates' synchronizer two edges late).
+     - minor
+     - Bound both pin-to-first-stage paths to about 400 ps, or let the power
+       control drop the run register's input while its own synchronizer
+       shows the pin low, which stops the clock by *A* + 3 whatever the other
+       does. Open.
+     - the bench copy with a two-edge skew; the timing report of both
+       arrivals
+   * - RV-12
+     - The documents still gave the reset edge counts, the clock stop edge
+       and ``sw_clock_enable_q`` as for one synchronizer, and the interface
+       did not say which synchronizer defines *A* and *E*.
+     - minor
+     - The specification gives the counts and edges with the skew, and the
+       interface names the power control's synchronizer.
+     - the bench copy's edge counts (segment 15 to 17, banks 14 to 16)

@@ -521,8 +521,11 @@ clocks, a setup and a hold time at every input against its clock, and a
 clock-to-output time at every output. Every ``lkp_``, ``res_``, ``lrn_``,
 ``evt_``, ``reg_`` and ``pwr_`` port has its arcs, except ``lrn_data[255:239]``,
 which the block ignores. The resets and ``pwr_clamp`` have setup arcs only,
-the scan ports have both, and ``scan_mode`` has none, since the model is
-written with it held at 0.
+``scan_in`` and ``scan_en`` have both, and ``scan_mode`` has none, since the
+model is written with it held at 0. For the same reason ``scan_out``, which
+is ANDed with ``scan_mode`` at the block's edge, has no arc in the model;
+its timing in ``scan_shift`` is in the mode's constraints and the block's
+sign-off.
 
 The model leaves out:
 

@@ -16,7 +16,8 @@ Edges are rising ``clk_core`` edges. Cycle *n* runs from edge *n* to edge
 *n* + 1. An input driven in cycle *n* is sampled at edge *n* + 1, and an output
 loaded at edge *n* is seen in cycle *n*. For an asynchronous input, edge *A* is
 the first edge that samples it low and edge *E* the first edge that samples it
-high again.
+high again. ``pwr_sw_rst_n`` is sampled by two synchronizers, and *A* and *E*
+are the edges of the one beside the power control.
 
 Clocks and resets
 -----------------

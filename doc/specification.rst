@@ -577,7 +577,9 @@ Each hold cycle lets one edge through, so ``u_seg_hi`` registers the reset on
 the 16 edges of the hold, after those of a core reset if there was one. The
 banks take it from the segment's reset register, one edge later, and so see
 at least 15 of the hold's edges, all 16 when that register already held the
-reset.
+reset. These counts hold when both synchronizers of the pin (below) take its
+release at the same edge. One edge apart, the segment sees 15 or 17 and the
+banks 14 or 16.
 
 The switched clock runs in every mode state other than UPPER_OFF. In UPPER_OFF
 it runs during the core reset and the hold, and for 12 cycles after
@@ -585,8 +587,9 @@ DOWN_DRAIN has ended, which flush R1 with the zeros of the idle banks before
 the clock stops. A stopped R1
 would otherwise send its last word west in every cycle. In every mode the
 synchronized ``pwr_sw_rst_n`` stops the clock, three edges after the pin
-falls, so no further edge reaches the domain while the pin is held low, and so
-none while VDD_SW is off. With the upper half in use, a lone pulse on the pin
+falls (two to four with the synchronizers one edge apart), so no further edge
+reaches the domain while the pin is held low, and so none while VDD_SW is
+off. With the upper half in use, a lone pulse on the pin
 therefore freezes the domain until the hold, which then clocks it with the
 reset asserted. ``pwr_drained`` rises after the tail.
 
@@ -600,7 +603,10 @@ the domain is about to be reset or is already drained, so one edge more or
 less before the clock stops changes nothing at the ports. At the release the
 hold may clock the domain in reset on one edge fewer, still more than its
 synchronous resets need, and the end of the hold, from which the times at
-the ports count, comes from the power control alone.
+the ports count, comes from the power control alone. Two edges apart, one
+edge could reach the domain after ``pwr_drained`` and the clamps; only the
+0.9 ns bound on each pin-to-first-stage path keeps them within one edge,
+which is open in the design review (RV-11).
 
 The clock is gated inside ``u_seg_hi``, by one gate for the segment's own
 registers (``u_sw_gate_seg``) and one for each bank (``u_sw_gate_4`` to
@@ -610,15 +616,17 @@ decides a cycle ahead whether the clock is to run, from the next values of
 the mode, ``UPPER_EN``, the tail and the hold, into ``sw_clock_run_q``, a VDD
 register in the clamp area. ``u_seg_hi`` masks it with the synchronized pin
 and loads the result into all five registers, and the power control loads
-the same value into its own copy, ``sw_clock_enable_q``, from which
-``pwr_drained`` is derived. The run register sits in the middle of the strip,
+the same value, masked by its own synchronizer, into its own copy,
+``sw_clock_enable_q``, from which ``pwr_drained`` is derived. Around a pin
+edge the copy can differ from the gates' registers for one edge. The run register sits in the middle of the strip,
 because from beside the power controller, about 1,050 um west of bank 7's
 gate, the path does not fit the cycle (run top-C10). The core reset is
 synchronized in the west block, too far from the gates for that cycle, so
 the clock runs on through a core reset as long as the pin is high. The
 registers see the synchronized pin one edge later than a gate driven from
 logic would, which gives the third edge above. At that edge the domain is not
-yet in reset. The return word that it loads into R1 is cleared
+yet in reset, or, with the gates' synchronizer one edge late, has just loaded
+the segment's reset register. The return word that it loads into R1 is cleared
 at R0f, which is held in reset from the same edge, and a learn or table
 operation that it completes is one that the interface already treats as lost
 under a switched reset.

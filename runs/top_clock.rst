@@ -321,7 +321,7 @@ Two synchronizers and the hold misses at the fast corner (top-R18)
 
 Top-R18 (commit 726b864) gives the switched gates' registers a
 synchronizer of ``pwr_sw_rst_n`` of their own in the clamp area and keeps
-the power control's beside it (specification, section Switched clock).
+the power control's beside it (specification, section Switched domain and power sequence).
 Placement reads -4.5 ps at SS (top-R17: -26.3 ps at the run register), and
 ``lrn_ready`` no longer shows among the worst paths. The banks' views came
 from bank-R19's tree stage.
