@@ -332,3 +332,43 @@ register: an XOR, five levels of OR and the way select, with two wires of
 65 and 75 ps and about 200 ps of slew where the entry bits leave channel A.
 All its cells are SLVT already, so no flavour ECO reaches it. The 8 slew
 pins lie on such wires too (``place11578``, ``place9067``).
+
+With the ECO's extraction in a session of its own, the ECO and final stages
+ran again (the ECO read the same -69.0 ps) and sign-off run bank-S8 passed
+routing, DRC (63 of 315 windows) and LVS again, with 26 checks in all. What
+is left:
+
+.. code-block:: text
+
+   OPEN  slack        setup/all_on/SS: -0.069006 ns ... 183 of 12502 endpoints miss
+   OPEN  electrical   slew/all_on/SS: 8 pins over; worst place11578/A 0.4885 ns
+   FAIL  record       cell_area_um2: 4983.4, recorded as 4855 (within 97.1)
+                      timed_endpoints: 38505, recorded as 37281 (within 746)
+   SIGNOFF FAIL hrt_bank (not signed off): 26 passed; failed: record; open: slack, electrical
+
+The record held bank-R13's figures, from before the RTL changes; it was
+renewed from this database (``--only placement,slack --record``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - bank-S5 (bank-R13)
+     - bank-S7 (bank-R19)
+     - bank-S8 (bank-R19, ECO fixed)
+   * - setup at SS
+     - -66.4 ps, 104 endpoints
+     - -69.0 ps, 183
+     - -69.0 ps, 183
+   * - hold
+     - -9.4 ps at FF, 40 inputs
+     - pass
+     - pass
+   * - slew pins at SS
+     - 6, worst 336.8 ps
+     - 8, worst 488.5 ps
+     - 8, worst 488.5 ps
+   * - routing, DRC, LVS
+     - pass
+     - fail (patches dropped)
+     - pass

@@ -93,3 +93,4 @@ top-R18,hrt_top,2026-12-24,726b864,cts,-216.2,-161827,-263.2,,,47273,6816,balanc
 checks-X3,hrt_top,2026-12-24,726b864,place,,,,,,,,four-state runs on the netlist written from top-R18's placement (nets renamed as route.tcl now does): reset_x passes with every output known from edge E+14; switched_x passes with 7298 VDD flops known; scan_out no longer unknown (checks-X2 on top-R14: all_outputs failed)
 bank-S7,hrt_bank,2026-12-24,726b864,signoff,-69.0,-7569,,0,285,35819,4983,whole signoff run on bank-R19 (SIGNOFF FAIL): 23 checks pass (clocks ir gatesim equiv coverage mutants 28/30 20/20 and hold at every corner); slack setup -69.0 ps on 183 endpoints (way 1 key compare to u_output.res_adj[0]); electrical 8 slew pins worst 488.5 ps; routing 13557 M2 minimum-area and 1326 M4 corner faults and drc 285 M2 spacing faults because the ECO wrote a database whose patch wires extraction had dropped; lvs two M2 wire ends missing from the GDS
 top-R18,hrt_top,2026-12-24,846a05a,grt,-156.3,-80977,,0,,,,global routing with 15% kept back: no overflow after 9 extra iterations (7 min 45 s); route_repair.tcl: 329 slew nets buffered, setup -290.0 to -156.3 ps (u_seg_hi/return_word[46]) on 491 of 2457 endpoints in 33 min, 2289 still failing; flow's own log
+bank-S8,hrt_bank,2026-12-24,f7943b1,signoff,-69.0,-7569,,0,0,35819,4983,whole signoff run on bank-R19 with the ECO's extraction in its own session (SIGNOFF FAIL on the record only): 26 checks pass including routing drc lvs clocks ir power gatesim equiv mutants and hold; slack setup -69.0 ps on 183 endpoints and electrical 8 slew pins worst 488.5 ps stay open; record held bank-R13's cell area and endpoint count
