@@ -2,8 +2,9 @@ source $::env(HRT_BLOCK_DIR)/setup.tcl
 
 # PORT NET NAMES
 # A net named after a port bit that it no longer carries is written by write_verilog
-# as that port, beside the port's own driver. The scan output gates leave four such
-# nets (scan_out[0] to [3], from bank 3's pins to the gates), so they are renamed.
+# as that port, beside the port's own driver, so it is renamed. The scan output
+# gates left four such nets in top-R18 (scan_out[0] to [3]) before they kept the
+# port's own net.
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]

@@ -112,7 +112,12 @@ for {set bit 0} {$bit < 11} {incr bit} {
   }
   if {$clamp eq ""} {
     set load_pin ""
-    set chain_net [$bterm getNet]
+    set port_net [$bterm getNet]
+    set chain_net [odb::dbNet_create $block scan_chain_end_$bit]
+    foreach iterm [$port_net getITerms] {
+      $iterm disconnect
+      $iterm connect $chain_net
+    }
     set gate [odb::dbInst_create $block $and_master u_scan_out_gate_$bit]
   } else {
     set load_pin [$clamp findITerm A]
@@ -120,14 +125,13 @@ for {set bit 0} {$bit < 11} {incr bit} {
     set gate [odb::dbInst_create $block $and_master u_seg_hi/scan_out_gate_$bit]
     $switched_group addInst $gate
   }
-  set gated_net [odb::dbNet_create $block scan_out_gated_$bit]
   [$gate findITerm A] connect $chain_net
   [$gate findITerm B] connect $scan_mode_net
-  [$gate findITerm Y] connect $gated_net
   if {$load_pin eq ""} {
-    $bterm disconnect
-    $bterm connect $gated_net
+    [$gate findITerm Y] connect $port_net
   } else {
+    set gated_net [odb::dbNet_create $block scan_out_gated_$bit]
+    [$gate findITerm Y] connect $gated_net
     $load_pin disconnect
     $load_pin connect $gated_net
   }

@@ -93,6 +93,7 @@ proc top_join_switched_group {} {
   set group [$block findGroup PD_SW]
   set box [top_switched_box]
   set joined 0
+  set moved 0
   set changed 1
   while {$changed} {
     set changed 0
@@ -115,6 +116,12 @@ proc top_join_switched_group {} {
       if {$inside && !$buffer} {
         utl::error FLW 945 "[$inst getName] of the default domain lies inside the voltage area."
       }
+      if {$buffer && $inside && !$switched_driver && [top_feeds_default $inst $box]} {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {[$box xMin] - [[$inst getMaster] getWidth]}] $y
+        incr moved
+        continue
+      }
       if {$buffer && ($switched_driver || $inside)} {
         $group addInst $inst
         incr joined
@@ -122,7 +129,31 @@ proc top_join_switched_group {} {
       }
     }
   }
-  utl::info FLW 941 "$joined cells joined the switched domain."
+  utl::info FLW 941 "$joined cells joined the switched domain, $moved buffers with VDD loads moved west of it."
+}
+
+# A buffer that VDD cells outside the area read must stay on VDD, or a switched net
+# would reach them ahead of any clamp. A scan_en buffer inside the area that drove
+# the VDD run register joined the domain in top-R18 (design review RV-8).
+# Repair buffers in a chain along the boundary are followed to the chain's end.
+proc top_feeds_default {inst box {depth 0}} {
+  if {$depth > 16} { return 0 }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set other [$load getInst]
+      if {[[$other getMaster] isBlock]} continue
+      set inside [expr {[$other isPlaced] && [top_inside $other $box]}]
+      if {$inside && [regexp {^(BUF|HB)} [[$other getMaster] getName]]} {
+        if {[top_feeds_default $other $box [expr {$depth + 1}]]} { return 1 }
+        continue
+      }
+      if {[top_group_name $other] eq "PD_SW" || $inside} continue
+      return 1
+    }
+  }
+  return 0
 }
 
 # A cell that joins the domain after global placement can lie far outside it, over
