@@ -363,9 +363,10 @@ unchanged and the clamp release rule held (the last domain edge is always
        a VDD cell before any clamp, in top-R18's placed, tree and routed
        databases.
      - serious
-     - A buffer inside the area with a load outside the domain, other than
-       a clamp's input, is moved west of the boundary and stays on VDD.
-       Not yet in the flow, so top-R18 keeps the fault.
+     - A buffer inside the area whose chain reaches a cell outside the
+       domain is moved west of the boundary and stays on VDD. On top-R18's
+       placement this moves the seven buffers; top-R18 itself, placed
+       before the fix, keeps the fault.
      - ``check-unclamped`` on a netlist written from the placed database,
        with the floorplan check's list of switched cells
    * - RV-9
@@ -382,8 +383,9 @@ unchanged and the clamp release rule held (the last domain edge is always
        ``scan_out[0]`` to ``[3]`` two drivers (the scan shift check writes
        one from the placed database).
      - minor
-     - The scan script should move the chain's driver onto the new net and
-       leave the port's net in place; not yet changed.
+     - The scan script moves the chain's pins onto a new net and leaves the
+       port's net in place; on top-R18's floorplan database the netlist then
+       has one driver for every bit.
      - ``write_verilog`` from the placed database, one driver per bit
    * - RV-11
      - Nothing bounds the skew between the two synchronizers but the 0.9 ns
