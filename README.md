@@ -21,79 +21,64 @@ under the eight banks holding only the spine.
 
 The design is **not signed off**.
 
-- RTL freeze was declared at 682d61a. Three RTL changes followed, each
-  naming its report: the bank's lookup copy registers its match before the
-  result select (bank-S3: -66.4 ps over two crossings of the middle SRAM
-  columns); the learn buffer's clock gates get a registered enable or
-  become load-enabled registers (trial tree top-C9: -263.7 ps at their
-  enables); and the switched domain gets one registered clock gate per
-  switched bank and one for its segment, on VDD_SW, in place of one shared
-  gate (top-C9: -13.1 ps at the shared gate's enable, -84.6 ps at its
-  register). The bench passes on all three (12 of 12); the top's mutants
-  pass at 29/30 and 19/20 on the last. An independent review of these and
-  the floorplan changes is in the design review table (RV-1 to RV-7).
-- The top's routing hot spot is gone. With the port units placed in the west
-  block by a region that global placement honours (top-R16, commit 2acdbaa),
-  global routing keeps 15% of every layer back without overflow, and
-  detailed routing (commit dc166ca) left 24,400, 4,065, 3,043, 44, 10 and 10
-  violations after its six passes, in 1 h 47 min on 8 threads (top-R14:
-  41,411 after four). The 10 left lie in one spot at x 229.3 to 229.6 um,
-  y 7.4 to 8.1 um, at the west block's south-east corner. The flow's own
-  final report reads setup -382.4 ps with the routed parasitics, on 49,933
-  cells (6,961 um2). Sign-off's timing, electrical, clock and LVS checks
-  on it (top-S2) read setup -382.4 ps and hold -156.9 ps, 394 slew pins,
-  port skew 55.0 ps against 45.5 ps, and 2 shorts, the router's own
-  (top-S1 on top-R14: -771.0 ps, 4,110 slew pins, 198.8 ps, 663 shorts).
-  This database predates the three RTL changes and the new power grid.
-- The top's IR drop (top-S1: 14.1% VDD, 21.3% VDD_SW, 14.6% VSS) came from
-  the banks' current reaching the bumps over sparse M7 and down their M5 pins,
-  not from missing vias (`runs/top_ir.rst`). The committed grid (M7 every
-  1.8 um, an M6 strap along the banks' pin middles) reads 3.02%, 6.15% and
-  3.47% in a probe on the floorplan (ir-P9), still above the top's 1.8%:
-  the banks draw 255 mW a rail at the workload, against 80 mW in the plan,
-  and VDD_SW has 15 bumps. It is not yet placed, routed or signed off.
-- The top's crossings, clamp, scan shift and floorplan checks now pass on
-  top-R14's final netlist (cross-C3, checks-U2, checks-S5, checks-F2): the
-  handshake's entries name the registers by the names that synthesis keeps,
-  the scan inputs are held in the functional modes, the clamp check takes
-  clamps that the repair resized, the scan simulation gives each flop a
-  clock-to-output delay (the chain 8 failure was a zero-delay race between
-  clock branches), and the floorplan check takes load inverters on switched
-  clock leaves (`runs/top_final_checks.rst`). The four-state run still
-  leaves `scan_out` unknown: five chains end on flops with no reset.
-- The bank has an ECO stage that swaps threshold flavours on the routed
-  database without moving a wire; on bank-R13 it took setup from -66.4 to
-  -47.2 ps (bank-E2, sign-off's timing checks in bank-S6), all 67 endpoints
-  on the copy path that the RTL change removes. The changed bank (pins held
-  at bank-R13's places) is placed (bank-R18) but not routed. The earlier
-  ECO's disagreement (bank-E1: +15.8 ps in repair, -1,033.7 ps in sign-off)
-  came from global routing seeing an empty block after 1,910 nets had their
-  wires removed (`runs/bank_route.rst`).
-- `make views` writes the hand-off views of both levels (below).
+- The bank was rebuilt from the committed files through every stage and
+  signed off as a whole (bank-R19, bank-S8, commit f7943b1): 26 checks pass,
+  DRC, LVS, routing rules, clocks, IR (0.508%), hold at every corner,
+  equivalence, gate-level simulation and mutants among them. Setup misses by
+  69.0 ps on 183 endpoints, on the key compare of way 1's registered entry
+  into the result register, and 8 pins exceed the slew limit (worst
+  488.5 ps), on the wires that leave channel A (`runs/bank_route.rst`). The
+  copy compare that missed before is gone with the RTL change, and hold no
+  longer misses.
+- The bank's ECO stage wrote a database whose patch wires extraction had
+  dropped, so its first sign-off (bank-S7) failed routing (13,557 minimum
+  area faults), DRC and LVS. The ECO now extracts in a session of its own.
+- RTL change after freeze, named by its report: the switched-reset pin has a
+  second synchronizer in the clamp area for the switched gates, so that
+  neither the learn port nor the gates sit 750 um from a shared one (trial
+  top-C11: -273.9 ps at `lrn_ready`). The top then places at -4.5 ps
+  (top-R18, 726b864). An independent review (RV-8 to RV-12) found a
+  switched `scan_en` buffer chain driving the VDD run register in top-R18,
+  which the flow now prevents, and an unbounded skew between the two
+  synchronizers, which is open.
+- Every scan output is now ANDed with `scan_mode`, so the four-state runs
+  pass with every output known after reset (checks-X3 on top-R18's placed
+  netlist).
+- The top's tree (top-R18) misses setup by 216.2 ps and hold by 263.2 ps at
+  FF in the project's report. Two causes are found (`runs/top_clock.rst`):
+  the port budgets count from a register 328 ps later than the event
+  queue's count registers, and the balance pads early groups with buffer
+  chains that run 12 ps a stage at FF against 22 ps at SS, while the groups
+  behind long repeated wires change far less, so groups balanced at SS part
+  by about 350 ps at FF. The tree was routed as it stands to learn the new
+  grid's routing: global routing is clean with 15% kept back, and the new
+  repair after global routing took setup from -290.0 to -156.3 ps.
+- The top's IR on the new grid reads 3.02% to 6.15% in a probe (ir-P9)
+  against its 1.8% share; 45.1 of the bank's 64.4 mW is its eight macros
+  (bank-S8).
+- The previous routed top (top-R16) and its sign-off figures (top-S2) still
+  stand for the top's routing, DRC, LVS and clocks checks.
 
 Closed: the bench, coverage and mutants at both levels (in CI); the early
-sign-off of both levels; the placement goal at both levels (bank-R18,
-top-R17); the bank's DRC, LVS, routing rules, clocks, equivalence, gate-level
-simulation, crossings, power and IR on bank-R13, before its latest RTL and
-flow changes (bank-S3, bank-S5); a first pass of both levels to GDS and
-through a whole sign-off run in all three modes (bank-S5, top-S1); the top's
-equivalence, gate-level simulation, power, grid and structure checks; the
-top's crossings (cross-C3), the clamp check, the scan shift through every
-chain and the top floorplan check on top-R14's final netlist; the top's
-global routing without overflow with a routing reserve (top-R16).
+sign-off of both levels; the placement goal at both levels (bank-R19,
+top-R18); at the bank, DRC, LVS, routing rules, clocks, hold, equivalence,
+gate-level simulation, crossings, power and IR on the changed RTL (bank-S8);
+at the top, equivalence, gate-level simulation, power, grid and structure
+(top-S1), the crossings, clamp, scan shift and floorplan checks on top-R14's
+final netlist, global routing without overflow with a routing reserve
+(top-R16, top-R18), and the four-state runs on top-R18's placed netlist.
 
-Open: the bank's setup, hold and slew (its changes not yet routed); at the
-top, the last 10 routing violations and with them DRC, LVS and the routing
-rules on top-R16; setup, hold, slew and clock skew; static IR (above the
-top's share on the new grid); flat timing and the four-state run's
-`scan_out`; four mutant survivors. Each is a row of `signoff/pending` with
-its figure.
+Open: the bank's setup and slew; at the top, setup, hold, slew and clock
+skew (the clock distribution), the last routing violations and with them
+DRC, LVS and the routing rules, static IR, the unclamped buffer chain in
+top-R18, flat timing; four mutant survivors, which no port can show
+(`runs/bench_mutants.rst`). Each is a row of `signoff/pending` with its
+figure.
 
-The figures come from commits 6787e75 to b9a2c38, and each row names its run
-and commit; the commits after b9a2c38 change only this README. The routed top
-(top-R16) was built from commit dc166ca's flow and RTL; the RTL, grid and
-constraint changes merged after it (up to 2530736) are placed (top-R17) but
-not routed.
+The figures come from commits 6787e75 to bcd81fb, and each row names its run
+and commit. This session's machine was new, so both levels were rebuilt from
+committed files: the bank from 7285b7a's bank inputs (bank-R19), the top
+from 726b864 (top-R18), with the bank views of bank-R19's tree stage.
 
 | Target | Measured | Run, commit |
 |---|---|---|
@@ -106,47 +91,51 @@ not routed.
 | Bank 1.4 times as tall as wide | 145.152 x 203.04 um (1.399) | bank-R12 |
 | Bank placed setup at SS, 909 ps | +0.6 ps, hold +0.6 ps | bank-R12, e16f94e |
 | Bank global route overflow | 0 | bank-R10, fd1a3bd |
-| Bank routed setup at SS (sign-off) | **-66.4 ps**, 104 endpoints; **-47.2 ps**, 67 endpoints after the ECO stage (timing checks only) | bank-S3 on bank-R13, 1bf0bd8; bank-S6 on bank-E2, 6161fe7 |
-| Bank routed hold at FF (sign-off) | **-9.4 ps** at 40 `op_data` inputs | bank-S3, 1bf0bd8; bank-S5 |
-| Bank slew, clock slew | **6 pins over 320 ps at SS (worst 336.8 ps)**; clock slew passes | bank-S3, 1bf0bd8; bank-S5 |
-| Bank DRC, LVS, routing rules, detailed-route violations | pass; 0 | bank-S3, 1bf0bd8; bank-S5 |
-| Bank static IR, share 0.6% | 0.508% at 63.7 mW | bank-S3, 1bf0bd8; bank-S5 |
-| SLVT at most 35% | bank 4.4% (routed), top 0.4% (placed) | bank-R13; top-R14 |
-| Top placed setup at SS, goal -45 ps | -6.2 ps (TNS -6 ps), hold -7.1 ps; the merged tree -26.3 ps, hold -9.2 ps | top-R16, 2acdbaa; top-R17, 3f92d6c |
+| Bank routed setup at SS (sign-off) | **-69.0 ps**, 183 endpoints, after the ECO stage (way 1's key compare to `res_adj`); before the RTL change -66.4 ps (bank-S3) | bank-S8 on bank-R19, f7943b1 |
+| Bank routed hold (sign-off) | pass at every corner (+0.8 ps at FF); bank-S3: -9.4 ps | bank-S8, f7943b1 |
+| Bank slew, clock slew | **8 pins over 320 ps at SS (worst 488.5 ps)**; clock slew passes (24.2 ps), port skew 38.9 ps | bank-S8, f7943b1 |
+| Bank DRC, LVS, routing rules, detailed-route violations | pass; 0 (bank-S7 failed all three while the ECO dropped the patch wires) | bank-S8, f7943b1 |
+| Bank static IR, share 0.6% | 0.508% at 64.4 mW (45.1 mW of it the macros) | bank-S8, f7943b1 |
+| SLVT at most 35% | bank 4.4% (routed), top 0.1% (placed), 6.3% after the tree | bank-R19; top-R18 |
+| Top placed setup at SS, goal -45 ps | -4.5 ps (TNS -4 ps), hold +11.2 ps | top-R18, 726b864 |
 | `pwr_clamp` bound 0.9 ns (DR-9) | met by 18.4 ps after the tree (report at the tree stage) | top-R14, 0353513 |
 | Top cells (estimate 16,000) | 20,103 logic cells, 31,454 placed, 49,933 after the tree | top-R16 |
 | Top strip six times as long as tall, channels at most 10 um | 1,459.4 x 251.1 um (5.81), 8 um; pins, layers and domain checks pass | `top-check-floorplan` on top-R14 |
-| Top global route overflow | 0 with 15% of every layer kept back | top-R16, dc166ca |
-| Top clock tree | groups at 1,425 to 1,463 ps at SS after the repair; five switched gates, registers' input **-56.9 ps** at bank 7; **`lrn_ready` -273.9 ps; 417 endpoints; hold -257.6 ps**, 1,046 hold buffers | trial top-C11 (flow report), d2feb00 |
+| Top global route overflow | 0 with 15% of every layer kept back; repair after it -290.0 to **-156.3 ps** | top-R16, dc166ca; top-R18, 846a05a |
+| Top clock tree | balance target 1,340.1 ps; **setup -216.2 ps** (event queue against the port reference), **hold -263.2 ps at FF** (buffer chains against repeated wires), 4,638 hold buffers | top-R18 (project's report after the tree), 726b864 |
 | Top detailed routing | **10 violations after six passes** (24,400 after the first), all at x 229.3 to 229.6 um, y 7.4 to 8.1 um | top-R16, dc166ca |
 | Top routed setup at SS, hold (sign-off) | **-382.4 ps** (bank 7 to R1; 2,311 endpoints), **hold -109.8 ps at SS, -156.9 ps at FF**; scan shift passes | top-S2 on top-R16, dc166ca |
 | Top DRC, LVS, routing rules | LVS **2 shorts** (the router's last violations), DRC and routing rules not run | top-S2 on top-R16, dc166ca (top-S1: 663 shorts) |
 | Top static IR, share 1.8% | **14.1% VDD, 21.3% VDD_SW, 14.6% VSS** at 547.2 mW (top-S1); committed grid **3.02%, 6.15%, 3.47%** in a probe on the floorplan | top-S1, 6787e75; ir-P9, f3f0b19 |
 | Top slew, clock skew at ports | **394 pins over 320 ps** (bank 7 to R1 wires); **port skew 55.0 ps against 45.5 ps**; clock slew 77.0 ps on 2 pins against 60 ps | top-S2 on top-R16, dc166ca |
 | No unclamped switched-to-VDD net | 343 of 343 switched nets clamped on the final netlist | checks-U2 on top-R14 final, 0baa028 |
-| Four-state run with the switched domain unknown | control outputs and 28,926 VDD flops known on the final netlist; **`scan_out` unknown** (chains ending on flops with no reset); RTL passes | checks-X2 on top-R14 final, 50cbd6f |
+| Four-state run with the switched domain unknown | every output known from edge E+14, 7,298 VDD flops known, on the placed netlist (bank RTL); final netlist not yet run | checks-X3 on top-R18, 726b864 |
 | Scan shift through every chain | top final: 11 of 11 chains (chain 8: 6,854 flops); bank final: 4 chains, 5,495 flops | checks-S5 on top-R14 final, d02a59d; `check-scan-shift` on bank-R13 |
 | Flat timing across both levels | **-771.0 ps** setup, **hold -152.6 ps** (final netlists and SPEF); scan shift hold -104.6 ps | `check-flat-timing` on top-R14 final, 6787e75 |
 | `signoff --early` | pass in CI on both levels | CI run, feee711 |
 
 Weaknesses we know of:
 
-- The top's clock tree. Launch and capture share only 60 to 110 ps of a
-  1.2 ns tree, so the 5% derates take up to 117 ps from every path between
-  two clock groups (review RV-3). In trial top-C11 the per-bank switched
-  gates' enable registers still miss at bank 7 (-56.9 ps) and the new run
-  register by 27.5 ps, and the worst path is the switched reset synchronizer,
-  now in the clamp area, to `lrn_ready` (-273.9 ps). Port-register skew
-  (top-S1: 198.8 ps against 45.5 ps) has not been worked on
-  (`runs/top_clock.rst`).
+- The top's clock distribution. Balanced at SS with buffer chains, its
+  groups part by about 350 ps at FF, so scan inputs between groups miss hold
+  there, and the port budgets count from a register 328 ps later than the
+  event queue's registers (top-R18, `runs/top_clock.rst`). Launch and
+  capture share only part of a 1.3 ns tree, so the 5% derates cost up to
+  117 ps between groups (review RV-3).
+- The two synchronizers of `pwr_sw_rst_n` are kept within one edge of each
+  other only by the 0.9 ns bound on each pin path (review RV-11); two edges
+  apart, one clock edge would reach the drained domain.
+- The top's timing model has no arcs to `scan_out`, which is constant with
+  `scan_mode` held at 0 as the model is written (review RV-9).
 - The switched clock now runs through a core reset while `pwr_sw_rst_n` is
   high, because an exact one-cycle-early enable would need the core reset at
   bank 7 in the same cycle. The specification says so; outside a core reset
   the gates' enable equals the former one in every bench cycle (a probe, not
   kept).
 - Top IR on the committed grid is 3.0% to 6.2% in a probe, above the top's
-  1.8%; closing it needs more VDD_SW bumps, less bank power or another split
-  between the levels. 15 VDD bump sites east of the domain boundary land on
+  1.8%; closing it needs more VDD_SW bumps, less bank power (45.1 of the
+  bank's 64.4 mW is its macros, with the 2.5 mW estimate each) or another
+  split between the levels. 15 VDD bump sites east of the domain boundary land on
   no block metal, and the UPF does not name the 343 clamps as existing
   isolation cells.
 - The band's buses fit only with part of them on M6 over the banks (review
@@ -157,24 +146,22 @@ Weaknesses we know of:
 - The top's timing model from `make views` is optimistic against the routed
   top: input setup and hold arcs by 51 to 75 ps at SS, since
   `write_timing_model` leaves out the 5% derates (`doc/integration.rst`).
-- Routing the bank takes about 14 GB; the changed bank was not routed this
-  time, and its placement (bank-R18) reads -33.7 ps after global routing, so
-  it leans on the ECO stage.
+- Routing the bank takes 18.3 GB (bank-R19), and the top's detailed routing
+  about 27 GB, so the two cannot route side by side on a 48 GB machine.
+- The bank's worst paths now run from the registered entries of a way
+  through the key compare into the result register, across channel A's
+  edge; only a placement or pipeline change reaches them, since their cells
+  are SLVT already.
 - The event ready input misses by 135.1 ps after the tree (top-R16); a
   registered `evt_ready` in front of the event output stage would give it
   room, which is an RTL change.
-- The bank's hold misses at `op_data` inputs count from each corner's own
-  reference register in sign-off, where the flow picked one for both corners
-  and read 12 ps more slack. The flow now keeps a 10 ps input hold margin,
-  not yet measured in sign-off.
 - Four mutants survive, and we found no port behaviour that the interface
   lets a test see for any of them: the learn queue's full check and the
   sweep's done flag (in bank 4 at the top too) act only on a LEARN beyond
   the credits or a SWEEP during a sweep, which the bank's interface rules
   out, and bank 3's aging walker with its running flag held at 0 only lets a
   tick during an aging operation arm the next one, which the specification's
-  walk allows. The new bench step in `power_cycle` kills the aging write of a
-  zero count.
+  walk allows (`runs/bench_mutants.rst`).
 - Timing through the SRAMs rests on the kit's typical-only view with a 10%
   derate, and power and IR on 2.5 mW a macro: these figures are estimates.
 
@@ -197,8 +184,8 @@ model`) and Sphinx (for `make docs`).
     make checks         the project's own checks (they need both final databases)
     make signoff        both levels to GDS, sign-off of each, then the project's
                         checks on the final databases (the top's detailed
-                        routing stops after six passes, about 1 h 47 min on
-                        8 threads in top-R16)
+                        routing stops after pass 20 at the latest; six passes
+                        took 1 h 47 min on 8 threads in top-R16)
     make views          the hand-off views of both levels
 
 The test command, which `.ci/run` calls, is `make ci`. A clean clone of
