@@ -256,3 +256,28 @@ clock groups (``u_evq`` to ``u_dispatch/u_table_op``), and port skew comes
 from the learn buffer's gated entries, which the RTL change since turned
 into a registered-enable gate and load-enabled registers. The two LVS
 shorts are two of the router's last ten violations.
+
+Routing of the merged tree (top-R18)
+------------------------------------
+
+Top-R18 (placement and tree at 726b864, routing settings at 846a05a and
+b9bd5d2) routed the merged RTL on the new power grid, whose M7 straps stand
+every 1.8 um, with the tree as it stands (``top_clock.rst``). Global routing
+kept 15% of every layer back and ended without overflow after nine extra
+iterations, in 7 min 45 s. The routing resources after the reserve and the
+straps:
+
+.. code-block:: text
+
+   Layer     Direction    Resources     Resources    Reduction (%)
+   M2         Horizontal    5132431       4256989          17.06%
+   M4         Horizontal    4794052       3979949          16.98%
+   M6         Horizontal    5732861       4374821          23.69%
+   M7         Vertical      3330972       2391233          28.21%
+
+The new repair after global routing (``route_repair.tcl``) buffered 329
+nets for slew in 6 min and then repaired setup on the worst fifth of the
+endpoints for 33 min: -290.0 ps to -156.3 ps at ``u_seg_hi/return_word[46]``
+(bank 7 to R1), with 2,289 endpoints still failing in the flow's view.
+Detailed routing's first pass left 24,879 violations (top-R16: 24,400) and
+took about 50 minutes on 8 threads beside other runs, at 25.7 GB.
