@@ -94,3 +94,4 @@ checks-X3,hrt_top,2026-12-24,726b864,place,,,,,,,,four-state runs on the netlist
 bank-S7,hrt_bank,2026-12-24,726b864,signoff,-69.0,-7569,,0,285,35819,4983,whole signoff run on bank-R19 (SIGNOFF FAIL): 23 checks pass (clocks ir gatesim equiv coverage mutants 28/30 20/20 and hold at every corner); slack setup -69.0 ps on 183 endpoints (way 1 key compare to u_output.res_adj[0]); electrical 8 slew pins worst 488.5 ps; routing 13557 M2 minimum-area and 1326 M4 corner faults and drc 285 M2 spacing faults because the ECO wrote a database whose patch wires extraction had dropped; lvs two M2 wire ends missing from the GDS
 top-R18,hrt_top,2026-12-24,846a05a,grt,-156.3,-80977,,0,,,,global routing with 15% kept back: no overflow after 9 extra iterations (7 min 45 s); route_repair.tcl: 329 slew nets buffered, setup -290.0 to -156.3 ps (u_seg_hi/return_word[46]) on 491 of 2457 endpoints in 33 min, 2289 still failing; flow's own log
 bank-S8,hrt_bank,2026-12-24,f7943b1,signoff,-69.0,-7569,,0,0,35819,4983,whole signoff run on bank-R19 with the ECO's extraction in its own session (SIGNOFF FAIL on the record only): 26 checks pass including routing drc lvs clocks ir power gatesim equiv mutants and hold; slack setup -69.0 ps on 183 endpoints and electrical 8 slew pins worst 488.5 ps stay open; record held bank-R13's cell area and endpoint count
+ci-bcd81fb,both,2026-12-24,bcd81fb,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME and SIGNOFF_CORES=4 beside top-R18's detailed routing: all steps passed in 24 min 59 s; bench coverage and mutants pass at both levels (bank 28/30 and 20/20; top 29/30 and 19/20); bank placed +2.3 ps; early sign-off of both levels passes

@@ -85,7 +85,7 @@ from 726b864 (top-R18), with the bank views of bank-R19's tree stage.
 | One lookup per cycle | 1.000 | bench `workload`, 682d61a |
 | Learns at one per two cycles | 0.674 per cycle | bench `workload`, 682d61a |
 | Lookup latency at most 12 cycles | 10 | bench `workload`, 682d61a |
-| Bench, coverage, mutants (both levels) | pass; mutants 29/30 and 19/20 (top), 28/30 and 20/20 (bank) | CI run on a fresh clone, b9a2c38 |
+| Bench, coverage, mutants (both levels) | pass; mutants 29/30 and 19/20 (top), 28/30 and 20/20 (bank) | CI run on a fresh clone, bcd81fb |
 | Bank cells (estimate 24,000) | 26,363 logic cells placed, 32,252 with buffers | bank-R12, e16f94e |
 | Bank utilization 54% | 54.5% placed, 55.7% routed | bank-R12; bank-R13, 1bf0bd8 |
 | Bank 1.4 times as tall as wide | 145.152 x 203.04 um (1.399) | bank-R12 |
@@ -189,9 +189,11 @@ model`) and Sphinx (for `make docs`).
     make views          the hand-off views of both levels
 
 The test command, which `.ci/run` calls, is `make ci`. A clean clone of
-b9a2c38 with an empty HOME passed it in 15 min 23 s (mutants 28/30 and 20/20
-in the bank, 29/30 and 19/20 at the top; 13 min 0 s at 2530736); the bench and
-mutant sign-off runs go beside the flow.
+bcd81fb with an empty HOME passed it in 24 min 59 s with `SIGNOFF_CORES=4`,
+beside the top's detailed routing on 8 threads (mutants 28/30 and 20/20 in
+the bank, 29/30 and 19/20 at the top); a clean clone of b9a2c38 on an idle
+machine took 15 min 23 s. The bench and mutant sign-off runs go beside the
+flow.
 
 ## Hand-off views
 
