@@ -280,4 +280,8 @@ nets for slew in 6 min and then repaired setup on the worst fifth of the
 endpoints for 33 min: -290.0 ps to -156.3 ps at ``u_seg_hi/return_word[46]``
 (bank 7 to R1), with 2,289 endpoints still failing in the flow's view.
 Detailed routing's first pass left 24,879 violations (top-R16: 24,400) and
-took about 50 minutes on 8 threads beside other runs, at 25.7 GB.
+took about 50 minutes on 8 threads beside other runs, at 25.7 GB; the
+second left 4,274 (top-R16: 4,065) after about an hour beside the bank's
+sign-off and a CI run. The later passes, the finish stage and any sign-off
+check of top-R18 were not reached in this working session, so its routing
+result is not recorded.
