@@ -22,7 +22,8 @@ under the eight banks holding only the spine.
 The design is **not signed off**.
 
 - The bank was rebuilt from the committed files through every stage and
-  signed off as a whole (bank-R19, bank-S8, commit f7943b1): 26 checks pass,
+  went through a whole sign-off run (bank-R19, bank-S8, commit f7943b1),
+  which it does not pass: 26 checks pass,
   DRC, LVS, routing rules, clocks, IR (0.508%), hold at every corner,
   equivalence, gate-level simulation and mutants among them. Setup misses by
   69.0 ps on 183 endpoints, on the key compare of way 1's registered entry
@@ -75,19 +76,19 @@ top-R18, flat timing; four mutant survivors, which no port can show
 (`runs/bench_mutants.rst`). Each is a row of `signoff/pending` with its
 figure.
 
-The figures come from commits 6787e75 to bcd81fb, and each row names its run
+The figures come from commits 6787e75 to 7ef6f25, and each row names its run
 and commit. This session's machine was new, so both levels were rebuilt from
 committed files: the bank from 7285b7a's bank inputs (bank-R19), the top
 from 726b864 (top-R18), with the bank views of bank-R19's tree stage.
 
 | Target | Measured | Run, commit |
 |---|---|---|
-| One lookup per cycle | 1.000 | bench `workload`, 682d61a |
-| Learns at one per two cycles | 0.674 per cycle | bench `workload`, 682d61a |
-| Lookup latency at most 12 cycles | 10 | bench `workload`, 682d61a |
+| One lookup per cycle | 1.000 | bench `workload` in bank-S8, f7943b1 |
+| Learns at one per two cycles | 0.656 per cycle | bench `workload` in bank-S8, f7943b1 |
+| Lookup latency at most 12 cycles | 10 | bench `workload` in bank-S8, f7943b1 |
 | Bench, coverage, mutants (both levels) | pass; mutants 29/30 and 19/20 (top), 28/30 and 20/20 (bank) | CI run on a fresh clone, bcd81fb |
-| Bank cells (estimate 24,000) | 26,363 logic cells placed, 32,252 with buffers | bank-R12, e16f94e |
-| Bank utilization 54% | 54.5% placed, 55.7% routed | bank-R12; bank-R13, 1bf0bd8 |
+| Bank cells (estimate 24,000) | 26,699 logic cells placed, 35,819 routed with buffers | bank-R19, 7285b7a |
+| Bank utilization 54% | 54.8% placed, 56.1% routed | bank-R19, 7285b7a; bank-S8 |
 | Bank 1.4 times as tall as wide | 145.152 x 203.04 um (1.399) | bank-R12 |
 | Bank placed setup at SS, 909 ps | +0.6 ps, hold +0.6 ps | bank-R12, e16f94e |
 | Bank global route overflow | 0 | bank-R10, fd1a3bd |
