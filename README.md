@@ -86,7 +86,7 @@ from 726b864 (top-R18), with the bank views of bank-R19's tree stage.
 | One lookup per cycle | 1.000 | bench `workload` in bank-S8, f7943b1 |
 | Learns at one per two cycles | 0.656 per cycle | bench `workload` in bank-S8, f7943b1 |
 | Lookup latency at most 12 cycles | 10 | bench `workload` in bank-S8, f7943b1 |
-| Bench, coverage, mutants (both levels) | pass; mutants 29/30 and 19/20 (top), 28/30 and 20/20 (bank) | CI run on a fresh clone, bcd81fb |
+| Bench, coverage, mutants (both levels) | pass; mutants 29/30 and 19/20 (top), 28/30 and 20/20 (bank) | CI run on a fresh clone, 7ef6f25 |
 | Bank cells (estimate 24,000) | 26,699 logic cells placed, 35,819 routed with buffers | bank-R19, 7285b7a |
 | Bank utilization 54% | 54.8% placed, 56.1% routed | bank-R19, 7285b7a; bank-S8 |
 | Bank 1.4 times as tall as wide | 145.152 x 203.04 um (1.399) | bank-R12 |
@@ -190,11 +190,12 @@ model`) and Sphinx (for `make docs`).
     make views          the hand-off views of both levels
 
 The test command, which `.ci/run` calls, is `make ci`. A clean clone of
-bcd81fb with an empty HOME passed it in 24 min 59 s with `SIGNOFF_CORES=4`,
-beside the top's detailed routing on 8 threads (mutants 28/30 and 20/20 in
-the bank, 29/30 and 19/20 at the top); a clean clone of b9a2c38 on an idle
-machine took 15 min 23 s. The bench and mutant sign-off runs go beside the
-flow.
+7ef6f25 with an empty HOME passed it on an otherwise idle machine, but in
+**27 min 14 s, over the 20 min target** (mutants 28/30 and 20/20 in the
+bank, 29/30 and 19/20 at the top; the function steps took about 10 min
+beside the flow steps). A clean clone of b9a2c38 took 15 min 23 s on the
+previous machine; why this one is slower has not been examined. The bench
+and mutant sign-off runs go beside the flow.
 
 ## Hand-off views
 
