@@ -95,5 +95,5 @@ bank-S7,hrt_bank,2026-12-24,726b864,signoff,-69.0,-7569,,0,285,35819,4983,whole 
 top-R18,hrt_top,2026-12-24,846a05a,grt,-156.3,-80977,,0,,,,global routing with 15% kept back: no overflow after 9 extra iterations (7 min 45 s); route_repair.tcl: 329 slew nets buffered, setup -290.0 to -156.3 ps (u_seg_hi/return_word[46]) on 491 of 2457 endpoints in 33 min, 2289 still failing; flow's own log
 bank-S8,hrt_bank,2026-12-24,f7943b1,signoff,-69.0,-7569,,0,0,35819,4983,whole signoff run on bank-R19 with the ECO's extraction in its own session (SIGNOFF FAIL on the record only): 26 checks pass including routing drc lvs clocks ir power gatesim equiv mutants and hold; slack setup -69.0 ps on 183 endpoints and electrical 8 slew pins worst 488.5 ps stay open; record held bank-R13's cell area and endpoint count
 ci-bcd81fb,both,2026-12-24,bcd81fb,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME and SIGNOFF_CORES=4 beside top-R18's detailed routing: all steps passed in 24 min 59 s; bench coverage and mutants pass at both levels (bank 28/30 and 20/20; top 29/30 and 19/20); bank placed +2.3 ps; early sign-off of both levels passes
-top-R18,hrt_top,2026-12-24,b9bd5d2,route,,,,0,4274,,,detailed routing passes 0 and 1 left 24879 and 4274 violations (top-R16: 24400 and 4065) in about 1 h 50 min on 8 threads beside other runs at 26.0 GB; later passes and the finish stage not reached in this working session
+top-R18,hrt_top,2026-12-24,b9bd5d2,route,,,,0,4274,,,detailed routing passes 0 and 1 left 24879 and 4274 violations (top-R16: 24400 and 4065) in about 1 h 50 min on 8 threads beside other runs at 26.0 GB; stopped in pass 2 before landing; later passes and the finish stage not reached
 ci-7ef6f25,both,2026-12-24,7ef6f25,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME and default settings on an otherwise idle machine: all steps passed in 27 min 14 s against the 20 min target (function steps about 10 min; bank place and checks, top synthesis, early sign-off and docs the rest); mutants bank 28/30 and 20/20 top 29/30 and 19/20; the slowdown against 15 min 23 s on the previous machine was not examined

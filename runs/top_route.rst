@@ -282,6 +282,7 @@ endpoints for 33 min: -290.0 ps to -156.3 ps at ``u_seg_hi/return_word[46]``
 Detailed routing's first pass left 24,879 violations (top-R16: 24,400) and
 took about 50 minutes on 8 threads beside other runs, at 25.7 GB; the
 second left 4,274 (top-R16: 4,065) after about an hour beside the bank's
-sign-off and a CI run. The later passes, the finish stage and any sign-off
-check of top-R18 were not reached in this working session, so its routing
-result is not recorded.
+sign-off and a CI run. The run was then stopped in pass 2, so that CI could
+run on an idle machine before the work was landed; the later passes, the
+finish stage and any sign-off check of top-R18 were not reached, and its
+routing result is not recorded.
