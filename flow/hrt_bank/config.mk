@@ -85,5 +85,6 @@ export CAP_MARGIN = 20
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(HRT_BLOCK_DIR)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HRT_BLOCK_DIR)/route_repair.tcl
 # FINISH
 

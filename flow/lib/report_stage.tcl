@@ -13,6 +13,14 @@ if {$stage in {cts route eco final}} {
 # is judged by the same constraints.
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Clock wires are estimated on M5, as the tree builder and the repairs after it see
+# them. With the platform's 51 ohm/um this report read setup -216.2 ps and hold
+# -263.2 ps at FF on top-R18's tree, where the same database reads -93.3 ps and
+# -91.7 ps on M5 (probe top-P1), and the repair's own log -86.1 ps and -119.5 ps.
+if {$stage in {cts route eco final}} {
+  set_wire_rc -clock -layer M5
+}
 if {$stage ni {synth floorplan}} {
   estimate_parasitics -placement
 }

@@ -92,7 +92,8 @@ module hrt_bank
   logic         copy_fill;
   logic [3:0]   copy_update;
   logic [3:0]   forward;
-  logic [140:0] compare_key;
+  logic [127:0] compare_key_low;
+  logic [12:0]  next_key_high;
   logic [140:0] copy_key;
   logic [3:0][255:0] entries;
   logic [3:0]   match;
@@ -297,7 +298,8 @@ module hrt_bank
     .copy_update  (copy_update[0]),
     .pending_data (pending_data),
     .forward      (forward[0]),
-    .compare_key  (compare_key),
+    .compare_key_low (compare_key_low),
+    .next_key_high (next_key_high),
     .copy_key     (copy_key),
     .entry        (entries[0]),
     .match        (match[0]),
@@ -316,7 +318,8 @@ module hrt_bank
     .copy_update  (copy_update[1]),
     .pending_data (pending_data),
     .forward      (forward[1]),
-    .compare_key  (compare_key),
+    .compare_key_low (compare_key_low),
+    .next_key_high (next_key_high),
     .copy_key     (copy_key),
     .entry        (entries[1]),
     .match        (match[1]),
@@ -335,7 +338,8 @@ module hrt_bank
     .copy_update  (copy_update[2]),
     .pending_data (pending_data),
     .forward      (forward[2]),
-    .compare_key  (compare_key),
+    .compare_key_low (compare_key_low),
+    .next_key_high (next_key_high),
     .copy_key     (copy_key),
     .entry        (entries[2]),
     .match        (match[2]),
@@ -354,7 +358,8 @@ module hrt_bank
     .copy_update  (copy_update[3]),
     .pending_data (pending_data),
     .forward      (forward[3]),
-    .compare_key  (compare_key),
+    .compare_key_low (compare_key_low),
+    .next_key_high (next_key_high),
     .copy_key     (copy_key),
     .entry        (entries[3]),
     .match        (match[3]),
@@ -390,7 +395,8 @@ module hrt_bank
     .lookup_key       (lookup_key),
     .operation_q1     (operation_q1),
     .operation_key    (active_data[E_KEY_HI:E_KEY_LO]),
-    .compare_key      (compare_key),
+    .compare_key_low  (compare_key_low),
+    .next_key_high    (next_key_high),
     .copy_key         (copy_key),
     .entries          (entries),
     .match            (match),

@@ -4,7 +4,8 @@ module hrt_bank_select (
   input  logic [140:0]     lookup_key,
   input  logic             operation_q1,
   input  logic [140:0]     operation_key,
-  output logic [140:0]     compare_key,
+  output logic [127:0]     compare_key_low,
+  output logic [12:0]      next_key_high,
   output logic [140:0]     copy_key,
   input  logic [3:0][255:0] entries,
   input  logic [3:0]       match,
@@ -26,6 +27,7 @@ module hrt_bank_select (
 );
 
   logic [140:0] key_q1;
+  logic [140:0] next_key;
   logic [3:0]   valid;
   logic [3:0]   lowest_match;
   logic [1:0]   match_way;
@@ -45,10 +47,14 @@ module hrt_bank_select (
 
   // KEY ALIGNMENT
   // The compare key follows the read data, taken from the lookup pipeline or from the
-  // operation register one cycle before the compare.
+  // operation register one cycle before the compare. The ways compare the high word's
+  // key bits in that cycle, so they take them before the register.
+  assign next_key = operation_q1 ? operation_key : key_q1;
+  assign next_key_high = next_key[140:128];
+
   always_ff @(posedge clk) begin
     key_q1 <= lookup_key;
-    compare_key <= operation_q1 ? operation_key : key_q1;
+    compare_key_low <= next_key[127:0];
   end
 
   assign copy_key = key_q1;

@@ -1,0 +1,20 @@
+# SLEW AFTER THE TIMING REPAIR
+# The flow repairs slew on the global routes and then setup and hold, whose new
+# buffers and larger loads nobody checks again: bank-R19 ended global routing with 9
+# pins over the slew limit (482.3 ps at place9067/A), and 8 of them reached sign-off
+# (bank-S8). Slew is repaired once more here, and the nets that it changed are
+# routed again.
+estimate_parasitics -global_routing
+report_check_types -max_slew -violators
+repair_design_helper
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# ORFS writes the guides before this script.
+write_guides $::env(RESULTS_DIR)/route.guide
