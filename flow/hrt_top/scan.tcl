@@ -28,7 +28,7 @@ proc top_clock_root {iterm} {
 # CHAIN ORDER
 # The strip is long and low, so a chain runs through columns of flops from west to
 # east, north in one column and south in the next.
-proc top_chain_order {flops} {
+proc top_chain_columns {flops} {
   set column_width [ord::microns_to_dbu $::top_scan_column_width]
   set columns {}
   foreach inst $flops {
@@ -41,6 +41,31 @@ proc top_chain_order {flops} {
     foreach item [lsort -integer $direction -index 0 [dict get $columns $column]] {
       lappend order [lindex $item 1]
     }
+  }
+  return $order
+}
+
+# The flops of one clock net (one gate's, or the ungated tree's) follow each other,
+# and the nets' groups go from west to east by their mean x. Branches of the tree
+# can differ by more at the fast corner than hold repair pads: on top-R18's tree 792
+# of the 941 hold misses at FF were scan inputs, the worst -91.7 ps from an event
+# queue register on the ungated tree to an entry behind its gate.
+proc top_chain_order {flops} {
+  set groups {}
+  foreach inst $flops {
+    dict lappend groups [[$inst findITerm CLK] getNet] $inst
+  }
+  set placed {}
+  dict for {net members} $groups {
+    set sum 0.0
+    foreach inst $members {
+      set sum [expr {$sum + [lindex [$inst getLocation] 0]}]
+    }
+    lappend placed [list [expr {$sum / [llength $members]}] $members]
+  }
+  set order {}
+  foreach item [lsort -real -index 0 $placed] {
+    lappend order {*}[top_chain_columns [lindex $item 1]]
   }
   return $order
 }
