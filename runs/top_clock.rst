@@ -359,3 +359,59 @@ branches of the same make-up as the chains, or be balanced at FF as well,
 and the event queue's registers need a place in the tree close to the mean.
 This tree was routed as it stands (top-R18) to learn the routing of the new
 grid and placement; its timing is not a candidate for sign-off.
+
+The report's clock wires (probe top-P1)
+---------------------------------------
+
+The tree stage builds and balances the tree with clock wires estimated on
+M5 (about 19 ohm/um), and its repair sees the same. The project's report
+after the stage (``report_stage.tcl``) read the platform's estimate of
+51 ohm/um instead, which slows every long clock wire. A probe on top-R18's
+tree database (commit a801372) read the same database three ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock wire estimate
+     - Setup WNS at SS
+     - Hold WNS at FF
+     - Hold WNS at SS
+   * - platform, 51 ohm/um (the stage report)
+     - -216.2 ps
+     - -263.2 ps
+     - -193.7 ps
+   * - M5 (tree and repair)
+     - -93.3 ps
+     - -91.7 ps
+     - -93.5 ps
+   * - M6
+     - -74.7 ps
+     - -58.5 ps
+     - -91.7 ps
+
+So most of the gap between the repair's log (-86.1 ps, -119.5 ps) and the
+report came from the report. The stage report now uses M5 as well. Global
+routing puts clock nets on M4 to M7, so sign-off's extracted wires, not
+either estimate, decide.
+
+With M5 wires, 792 of the 941 hold misses at FF are scan inputs between
+clock groups (worst -91.7 ps, ``u_evq/evt_data[181]`` on the ungated tree
+to ``u_evq/g_entry[4]`` behind its gate), and 141 are functional inputs
+(worst -53.5 ps). The two clock paths of the worst one at FF::
+
+   launch   clock pin, 3 wire buffers, 21 delay buffers of the tree builder,
+            4 balance buffers, 10 levels of the register tree      673.9 ps
+   capture  clock pin, 5 wire buffers, 6 levels, 10 delay buffers, 2 wire
+            repeaters (52.7 and 62.8 ps), the entry gate, 3 levels  846.5 ps
+
+The chains speed up at FF by about 45%, the repeated wires much less. The
+scan chains now take the flops of one clock net together (``scan.tcl``),
+so that few scan inputs cross between groups.
+
+At SS the worst paths are ports: ``lrn_valid`` to
+``u_dispatch/u_learn_input`` misses setup (-93.3 ps at ``count_q``) and
+hold (-93.5 ps at ``learn_accepted``) at once. The port reference is
+``u_seg_hi/g_switched.u_sw_gate_4/enable_q`` in the clamp area, whose clock
+path leaves the learn registers' at the root, so the 5% derates act on
+about 1.2 ns of clock on each side. A tree with a common trunk that splits
+late, and less latency overall, would shrink that share.
