@@ -12,7 +12,7 @@ include flow/hrt_top/top.mk
 include scripts/checks/checks.mk
 include flow/views.mk
 
-.PHONY: help ci ci-function ci-flow ci-early signoff signoff-bank signoff-top docs
+.PHONY: help ci ci-function ci-flow ci-check-floorplan ci-check-floorplan-bad ci-early ci-early-bank ci-early-top signoff signoff-bank signoff-top docs
 
 help:
 	@echo "make bench         testbench runs on the RTL (Verilator)"
@@ -26,30 +26,58 @@ help:
 	@echo "make docs          the documents, with warnings as errors"
 
 # CONTINUOUS INTEGRATION
-# The bench, its coverage and mutants, and the design files of both levels; the bank through placement with
-# the floorplan check and its planted faults, and the early sign-off of each level.
-# The top's early run needs the bank's views, taken from its placement here so
-# that CI does not route the bank.
+# The bench, its coverage and mutants, and the design files of both levels; the bank through global
+# placement with the floorplan check and its planted faults, and the early sign-off of each level.
+# Resizing, detailed placement and the placement report are left to the full flow.
+# The top's early run needs the bank's views, taken from its global placement here so
+# that CI does not route the bank. Their delays are those of unrepaired cells, which
+# the early run does not judge.
 # The sign-off runs of the bench and mutants need no layout, so they run as a make
 # of their own beside the flow, whose steps stay in order: one after the other
-# they took 21 min 44 s on a fresh clone (b76718e). Their log is printed at the end.
+# they took 21 min 44 s on a fresh clone (b76718e). The bank's early run needs only
+# the global placement, so it runs beside the abstract and the top's synthesis.
+# It is started as a plain command, not through make, because two makes at once
+# would both rewrite the stage stamps. Their logs are printed at the end.
+ci_early_bank = signoff run signoff/hrt_bank.toml --early $(bank_results)/3_3_place_gp.odb --out build/ci/bank_early \
+	-j $(SIGNOFF_CORES)
+
 ci:
 	mkdir -p build/ci
+	rm -f build/ci/function.status build/ci/bank_early.status
 	{ $(MAKE) ci-function > build/ci/function.log 2>&1; echo $$? > build/ci/function.status; } & \
-	$(MAKE) ci-flow ci-early docs bank_abstract_from=place; flow=$$?; wait; \
+	$(MAKE) bank-global_place \
+	&& { { $(ci_early_bank) > build/ci/bank_early.log 2>&1; echo $$? > build/ci/bank_early.status; } & \
+	     $(MAKE) ci-flow ci-early-top docs bank_abstract_from=global_place; }; flow=$$?; wait; \
 	cat build/ci/function.log; \
-	echo "ci: flow steps exit $$flow, function steps exit $$(cat build/ci/function.status)"; \
-	test $$flow = 0 && test "$$(cat build/ci/function.status)" = 0
+	test -f build/ci/bank_early.status && cat build/ci/bank_early.log; \
+	echo "ci: flow steps exit $$flow, bank early run exit $$(cat build/ci/bank_early.status 2>/dev/null)," \
+		"function steps exit $$(cat build/ci/function.status)"; \
+	test $$flow = 0 && test "$$(cat build/ci/bank_early.status)" = 0 && test "$$(cat build/ci/function.status)" = 0
 	@echo "ci: all steps passed"
 
 ci-function:
 	signoff run signoff/hrt_bank.toml --only lock,design,bench,coverage,mutants --out build/ci/bank_function -j $(SIGNOFF_CORES)
 	signoff run signoff/hrt_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function -j $(SIGNOFF_CORES)
 
-ci-flow: bank-place bank-check-floorplan bank-check-floorplan-bad
+ci-flow: bank-global_place ci-check-floorplan ci-check-floorplan-bad
 
-ci-early: bank-place top-synth
-	signoff run signoff/hrt_bank.toml --early $(bank_results)/3_place.odb --out build/ci/bank_early -j $(SIGNOFF_CORES)
+# In the database from global placement the cells are not yet legalized, and
+# repair_design and the setup repair have not run. The keep-outs are therefore
+# judged on the rows and fixed cells, and the utilization counts the cells before
+# repair (54.6% against 54.8% after detailed placement, both from the databases of
+# the CI run of 7ef6f25). Pins, chains, macros and settings are judged as before.
+ci-check-floorplan: $(bank_stamps)/global_place.done
+	$(call check_floorplan,3_3_place_gp.odb,global_place)
+
+ci-check-floorplan-bad: $(bank_stamps)/global_place.done
+	$(call check_floorplan_bad,3_3_place_gp.odb,global_place)
+
+ci-early: ci-early-bank ci-early-top
+
+ci-early-bank: bank-global_place
+	$(ci_early_bank)
+
+ci-early-top: top-synth
 	signoff run signoff/hrt_top.toml --early $(top_results)/1_2_yosys.v --out build/ci/top_early -j $(SIGNOFF_CORES)
 
 # DOCUMENTS

@@ -154,9 +154,31 @@ FORCE:
 
 $(eval $(call orfs_block,bank,hrt_bank))
 
+# GLOBAL PLACEMENT
+# CI takes the bank only through global placement (ORFS steps 3_1 to 3_3). The
+# stage hashes the placement stage's inputs into a stamp of its own, so the
+# placement stage and its stamp stay as they are, and that stage still runs
+# every step from 3_1.
+flow_steps.global_place := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+flow_output.global_place := 3_3_place_gp.odb
+flow_previous.global_place := floorplan
+flow_next_heading.global_place := CLOCK TREE
+flow_scripts.global_place := $(flow_scripts.place)
+$(eval $(call orfs_inputs,bank,hrt_bank,global_place))
+$(eval $(call orfs_stage,bank,hrt_bank,global_place))
+
 # BANK CHECKS
-check_floorplan = CHECK_ODB=$(bank_results)/3_place.odb CHECK_CONFIG=$(bank_config) \
+# check_floorplan,DATABASE,STAGE
+check_floorplan = CHECK_ODB=$(bank_results)/$(1) CHECK_STAGE=$(2) CHECK_CONFIG=$(bank_config) \
 	openroad -no_init -no_splash -exit $(HRT_ROOT)/scripts/check_floorplan.tcl
+
+# The check must find each fault planted by the bad input.
+check_floorplan_bad = CHECK_EDIT=$(HRT_ROOT)/tests/cases/check_floorplan_bad.tcl $(call check_floorplan,$(1),$(2)) \
+		> $(bank_work)/check_floorplan_bad.log 2>&1; test $$? = 1 \
+	&& grep -q "^FAIL orientation" $(bank_work)/check_floorplan_bad.log \
+	&& grep -q "^FAIL pin_side" $(bank_work)/check_floorplan_bad.log \
+	&& grep -q "^FAIL scan_chains" $(bank_work)/check_floorplan_bad.log \
+	&& grep -E "^(FAIL|[0-9]+ passed)" $(bank_work)/check_floorplan_bad.log
 
 # PIN LIST
 # Written from a built database (PIN_ODB) into flow/hrt_bank/pins.tcl, which the
@@ -170,15 +192,10 @@ bank-pins:
 
 .PHONY: bank-check-floorplan bank-check-floorplan-bad bank-image
 bank-check-floorplan: $(bank_stamps)/place.done
-	$(check_floorplan)
+	$(call check_floorplan,3_place.odb,place)
 
-# The check must find each fault planted by the bad input.
 bank-check-floorplan-bad: $(bank_stamps)/place.done
-	CHECK_EDIT=$(HRT_ROOT)/tests/cases/check_floorplan_bad.tcl $(check_floorplan) \
-		> $(bank_work)/check_floorplan_bad.log 2>&1; test $$? = 1
-	grep -q "^FAIL orientation" $(bank_work)/check_floorplan_bad.log
-	grep -q "^FAIL pin_side" $(bank_work)/check_floorplan_bad.log
-	grep -q "^FAIL scan_chains" $(bank_work)/check_floorplan_bad.log
+	$(call check_floorplan_bad,3_place.odb,place)
 
 bank-image: $(bank_stamps)/place.done
 	$(call layout_image,$(bank_results)/3_place.odb,$(HRT_ROOT)/doc/images/hrt_bank_placed.png)

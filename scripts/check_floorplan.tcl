@@ -26,7 +26,8 @@ proc um {dbu} {
 }
 
 # SETTINGS
-# CHECK_CONFIG names the block's config.mk, CHECK_ODB its placed database, and
+# CHECK_CONFIG names the block's config.mk, CHECK_ODB its placed database,
+# CHECK_STAGE the stage that wrote it (place, or global_place in CI), and
 # CHECK_EDIT an optional script that changes the design before the checks.
 set settings {}
 set config [open $::env(CHECK_CONFIG)]
@@ -162,11 +163,12 @@ foreach inst $macros {
 }
 
 # KEEP-OUTS
-# No cell, tap included, may come nearer a macro than the row halo.
-set intruders 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set cell [$inst getBBox]
+# No cell, tap included, may come nearer a macro than the row halo. After
+# global placement the movable cells still straddle the halo edges, and only
+# detailed placement puts them on rows, so there the rows and the fixed cells
+# are held to the halo instead.
+proc halo_intrusion {name cell} {
+  global macros halo_x halo_y intruders
   foreach macro $macros {
     set box [$macro getBBox]
     set gap_x [expr {max([$box xMin] - [$cell xMax], [$cell xMin] - [$box xMax])}]
@@ -174,12 +176,26 @@ foreach inst [$block getInsts] {
     if {[um $gap_x] < $halo_x - 1e-3 && [um $gap_y] < $halo_y - 1e-3} {
       incr intruders
       if {$intruders <= 5} {
-        puts "  [$inst getName] lies within the halo of [$macro getName]"
+        puts "  $name lies within the halo of [$macro getName]"
       }
     }
   }
 }
-verdict [expr {$intruders == 0}] halos "$intruders cells inside the $halo_x by $halo_y um macro halos"
+
+set intruders 0
+set legalized [expr {![info exists ::env(CHECK_STAGE)] || $::env(CHECK_STAGE) ne "global_place"}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  if {!$legalized && [$inst getPlacementStatus] eq "PLACED"} continue
+  halo_intrusion [$inst getName] [$inst getBBox]
+}
+if {!$legalized} {
+  foreach row [$block getRows] {
+    halo_intrusion "row [$row getName]" [$row getBBox]
+  }
+}
+set judged [expr {$legalized ? "cells" : "rows and fixed cells"}]
+verdict [expr {$intruders == 0}] halos "$intruders $judged inside the $halo_x by $halo_y um macro halos"
 
 # PINS
 set off_side 0

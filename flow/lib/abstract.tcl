@@ -3,10 +3,10 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set stage $::env(HRT_STAGE)
-set stems {place 3_place cts 4_cts route 5_route final 6_final}
+set stems {global_place 3_3_place_gp place 3_place cts 4_cts route 5_route final 6_final}
 set stem [dict get $stems $stage]
 read_db $::env(RESULTS_DIR)/$stem.odb
-if {$stage ne "place"} {
+if {$stage ni {global_place place}} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(SDC_FILE)

@@ -3,8 +3,8 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set stage $::env(HRT_STAGE)
-set databases {synth 1_synth.odb floorplan 2_floorplan.odb place 3_place.odb
-  cts 4_cts.odb route 5_route.odb eco 5_route.odb final 6_final.odb}
+set databases {synth 1_synth.odb floorplan 2_floorplan.odb global_place 3_3_place_gp.odb
+  place 3_place.odb cts 4_cts.odb route 5_route.odb eco 5_route.odb final 6_final.odb}
 read_db $::env(RESULTS_DIR)/[dict get $databases $stage]
 if {$stage in {cts route eco final}} {
   set ::clock_tree_built 1
@@ -123,6 +123,9 @@ puts "HRT $summary"
 # A stage fails on an unconstrained endpoint or port, an illegal macro, an
 # unconnected supply or an illegal placement. Names in the SDC that match
 # nothing are caught by flow/flow.mk in this script's log.
+# After global placement the movable cells lie off the rows until detailed
+# placement, so their placement is not judged and the grid is checked with
+# the fixed instances alone (macros and taps).
 set faults {}
 if {$stage ni {synth floorplan}} {
   set setup_report $::env(REPORTS_DIR)/hrt_${stage}_check_setup.rpt
@@ -131,13 +134,14 @@ if {$stage ni {synth floorplan}} {
   if {[file size $setup_report] > 0} {
     lappend faults "check_setup found unconstrained paths or ports ($setup_report)"
   }
-  if {[catch {check_placement -verbose} message]} {
+  if {$stage ne "global_place" && [catch {check_placement -verbose} message]} {
     lappend faults "check_placement: $message"
   }
 }
 if {$stage ne "synth"} {
+  set grid_options [expr {$stage eq "global_place" ? "-floorplanning" : ""}]
   foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net} message]} {
+    if {[catch {check_power_grid -net $net {*}$grid_options} message]} {
       lappend faults "check_power_grid $net: $message"
     }
   }
