@@ -98,3 +98,4 @@ ci-bcd81fb,both,2026-12-24,bcd81fb,ci,,,,,,,,.ci/run on a fresh clone with an em
 top-R18,hrt_top,2026-12-24,b9bd5d2,route,,,,0,4274,,,detailed routing passes 0 and 1 left 24879 and 4274 violations (top-R16: 24400 and 4065) in about 1 h 50 min on 8 threads beside other runs at 26.0 GB; stopped in pass 2 before landing; later passes and the finish stage not reached
 ci-7ef6f25,both,2026-12-24,7ef6f25,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME and default settings on an otherwise idle machine: all steps passed in 27 min 14 s against the 20 min target (function steps about 10 min; bank place and checks, top synthesis, early sign-off and docs the rest); mutants bank 28/30 and 20/20 top 29/30 and 19/20; the slowdown against 15 min 23 s on the previous machine was not examined
 top-P1,hrt_top,2026-12-24,a801372,cts,-93.3,,-91.7,,,,,probe on top-R18 tree database (4_cts.odb) with the flow SDC: clock wires at the platform estimate (51 ohm/um) read setup -216.2 ps and hold -263.2 ps at FF as the stage report did; with clock wires on M5 as the tree and repair see them -93.3 ps and -91.7 ps; on M6 -74.7 ps and -58.5 ps; at FF 941 hold misses of which 792 at scan inputs (worst -91.7 ps) and 141 at D (worst -53.5 ps); at SS hold -93.5 ps at learn_accepted from lrn_valid and setup -93.3 ps on 787 register endpoints and 356 bank pins
+ci-d5a89af,both,2026-12-24,d5a89af,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME and NUM_CORES=4 SIGNOFF_CORES=4 beside other runs (load about 6.7 on 15 cores): all steps passed in 19 min 14 s against the 20 min target with the bank taken only through global placement; bank synth 2.3 min floorplan 4.4 min global placement 7.5 min (3_3 5.4 min report 0.6 min) floorplan checks 13 s abstract 1.1 min top synth 1.9 min top early run 1.6 min; bank early run 2.0 min beside them; function steps 15 min; mutants bank 28/30 and 20/20 top 29/30 and 19/20; bank utilization 54.4% at global placement

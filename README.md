@@ -189,13 +189,15 @@ model`) and Sphinx (for `make docs`).
                         took 1 h 47 min on 8 threads in top-R16)
     make views          the hand-off views of both levels
 
-The test command, which `.ci/run` calls, is `make ci`. A clean clone of
-7ef6f25 with an empty HOME passed it on an otherwise idle machine, but in
-**27 min 14 s, over the 20 min target** (mutants 28/30 and 20/20 in the
-bank, 29/30 and 19/20 at the top; the function steps took about 10 min
-beside the flow steps). A clean clone of b9a2c38 took 15 min 23 s on the
-previous machine; why this one is slower has not been examined. The bench
-and mutant sign-off runs go beside the flow.
+The test command, which `.ci/run` calls, is `make ci`. It takes the bank
+through global placement only, and the bank's floorplan check, early
+sign-off and abstract read that database. A clean clone of d5a89af with an
+empty HOME passed it in 19 min 14 s with 4 threads (`NUM_CORES=4`,
+`SIGNOFF_CORES=4`) beside other runs on the machine (mutants 28/30 and
+20/20 in the bank, 29/30 and 19/20 at the top; the function steps took
+15 min beside the flow steps). A clean clone of 7ef6f25, which still took
+the bank through detailed placement, needed 27 min 14 s on the idle
+machine. The bench and mutant sign-off runs go beside the flow.
 
 ## Hand-off views
 
