@@ -18,7 +18,7 @@ bank-R11,hrt_bank,2026-12-22,fd1a3bd,final,-64.0,-2615,-42.2,0,2,34389,4771,rout
 bank-S1,hrt_bank,2026-12-22,fd1a3bd,signoff,-66.0,,3.7,0,2,34389,4771,whole signoff run on bank-R11: SIGNOFF FAIL on slack (setup; output -19.7 ps) electrical (123 slew pins) clocks (4 pins 87 ps) routing (2 M4 spacing) record; DRC LVS IR (0.566%) pass
 bank-R12,hrt_bank,2026-12-22,e16f94e,final,-52.4,-2267,-45.7,0,0,35165,4841,0.96 um gap between stacked macros and one clock buffer per SRAM; placed +0.6 ps; flow's own final report; a first try with a trial ECO after routing crashed OpenROAD (signal 11) and was rerun without it
 bank-S2,hrt_bank,2026-12-22,e16f94e,signoff,-94.5,,2.1,0,0,35165,4841,whole signoff run on bank-R12: routing and clocks now pass; slack (setup; output -15.1 ps) electrical (149 slew pins) record open; DRC LVS IR (0.508%) mutants (27/30 19/20) pass
-top-R11,hrt_top,2026-12-23,682d61a,place,-85.6,-14604,-16.1,,,35339,6281,learn buffer enables without lrn_valid; south pins spread over the west third; density 0.55; top scan chains stitched (8: 6856 flops; 9: 798; 10: 79); clock tree stopped twice: the tree builder moved the switched clock gate into the voltage area, and its clock inverters joined no domain
+top-R11,hrt_top,2026-12-23,682d61a,place,-85.6,-14604,-16.1,,,35339,6281,"learn buffer enables without lrn_valid; south pins spread over the west third; density 0.55; top scan chains stitched (8: 6856 flops; 9: 798; 10: 79); clock tree stopped twice: the tree builder moved the switched clock gate into the voltage area, and its clock inverters joined no domain"
 top-T1,hrt_top,2026-12-23,none,place,,,,,,,,trial on top-R11's pin placement: port units fenced into the west block and the band under banks 0 and 1; after repair -45.8 ps (one endpoint) but 6046 members lay outside the fence and detailed placement ran 14 minutes without end; stopped
 top-T2,hrt_top,2026-12-23,none,place,,,,,,,,trial on top-R12's pins: 690 registers of the learn and event ports moved to their pins after global placement; after repair -172.3 ps at the event output registers' inputs from the queue's read multiplexer; stopped
 top-R12,hrt_top,2026-12-23,see top_place.rst,place,-104.5,-7572,-19.0,,,34925,5989,south pins east end of the west third (learn lookup clock event result); worst pwr_drained output -104.5 ps; events -55.4 ps; F1 to bank 7 -33.0 ps; lookups +302.2 ps; results +117.2 ps
@@ -28,7 +28,7 @@ bank-R13,hrt_bank,2026-12-23,see bank_route.rst,final,-23.4,-205,-45.7,0,0,35171
 bank-S3,hrt_bank,2026-12-23,see bank_route.rst,signoff,-66.4,-3064,-9.4,0,0,35171,4855,whole signoff run on bank-R13 with --record: slack (setup 104 endpoints; hold 40 op_data inputs) and electrical (6 slew pins worst 336.8 ps) open; record written; 25 checks pass
 bank-E1,hrt_bank,2026-12-23,none,eco,-1033.7,-133339,6.3,,0,35300,4872,trial ECO after routing of bank-R13 against bank-S3's extraction: repair reached +15.8 ps with no slew pin; new cells padded by a site routed with 0 violations; sign-off of the result (bank-S4 stopped before its end) read -1033.7 ps at SS and 51 slew pins up to 2.25 ns; the ECO script was taken out of the flow and the bank's routing restored
 top-R13,hrt_top,2026-12-23,45ccb2e,place,-37.3,-42,-12.8,,,34649,5955,on bank-R12's views; port registers of pwr_drained and the learn port at their pins; event pins furthest east; synchronizers out of the chains; events +0.8 ps; F1 to bank 7 -4.7 ps
-top-R13,hrt_top,2026-12-23,45ccb2e,cts,-1234.8,-279197,-231.1,,,50106,7427,clock tree: 0.9 to 1.3 ns insertion and 421 ps skew at SS; 13,603 hold buffers; global routing ran over 30 minutes of extra iterations against overflow and was stopped; no detailed routing (runs/top_clock.rst)
+top-R13,hrt_top,2026-12-23,45ccb2e,cts,-1234.8,-279197,-231.1,,,50106,7427,"clock tree: 0.9 to 1.3 ns insertion and 421 ps skew at SS; 13,603 hold buffers; global routing ran over 30 minutes of extra iterations against overflow and was stopped; no detailed routing (runs/top_clock.rst)"
 top-T5,hrt_top,2026-12-23,none,cts,,,,,,,,trial tree on top-R13's placement with clock gates free (switched one fixed) and -balance_levels: latency 991 to 1381 ps and skew 389 ps at SS; 26 delay buffers (about 630 ps) at the register tree's root balance it against the banks' insertion
 top-G13,hrt_top,2026-12-23,none,place,,,,56455,,,,global routing of top-R13's placement in a probe (three congestion iterations): overflow 56455 (M6 34010; M2 and M4 about 11000 each) under bank 2 where the port units crowd the 35.1 um spine band
 top-C1,hrt_top,2026-12-23,none,cts,,,,,,,,trial tree on top-R13's placement with the switched clock gate beside the domain boundary: 896 to 1294 ps latency and 398 ps skew at SS (M5 clock wires)
@@ -92,10 +92,10 @@ top-R18,hrt_top,2026-12-24,726b864,place,-4.5,-4,11.2,,,32706,5427,second pwr_sw
 top-R18,hrt_top,2026-12-24,726b864,cts,-216.2,-161827,-263.2,,,47273,6816,balance target 1340.1 ps; ungated register tree 1317 to 1487 ps in the balance's view; repair in the tree stage left -86.1 ps on 1000 endpoints and hold -119.5 ps (4638 hold buffers); the project's report after it: setup -216.2 ps at u_evq/count_q from evt_ready (its capture clock 1279.5 ps against the port reference's 1607.4 ps) and hold -263.2 ps at FF at u_evq/g_entry[4] scan inputs (launch behind 21 delay buffers at 12 ps each at FF and 22 ps at SS; capture over repeated wires of 92 and 110 ps)
 checks-X3,hrt_top,2026-12-24,726b864,place,,,,,,,,four-state runs on the netlist written from top-R18's placement (nets renamed as route.tcl now does): reset_x passes with every output known from edge E+14; switched_x passes with 7298 VDD flops known; scan_out no longer unknown (checks-X2 on top-R14: all_outputs failed)
 bank-S7,hrt_bank,2026-12-24,726b864,signoff,-69.0,-7569,,0,285,35819,4983,whole signoff run on bank-R19 (SIGNOFF FAIL): 23 checks pass (clocks ir gatesim equiv coverage mutants 28/30 20/20 and hold at every corner); slack setup -69.0 ps on 183 endpoints (way 1 key compare to u_output.res_adj[0]); electrical 8 slew pins worst 488.5 ps; routing 13557 M2 minimum-area and 1326 M4 corner faults and drc 285 M2 spacing faults because the ECO wrote a database whose patch wires extraction had dropped; lvs two M2 wire ends missing from the GDS
-top-R18,hrt_top,2026-12-24,846a05a,grt,-156.3,-80977,,0,,,,global routing with 15% kept back: no overflow after 9 extra iterations (7 min 45 s); route_repair.tcl: 329 slew nets buffered, setup -290.0 to -156.3 ps (u_seg_hi/return_word[46]) on 491 of 2457 endpoints in 33 min, 2289 still failing; flow's own log
+top-R18,hrt_top,2026-12-24,846a05a,grt,-156.3,-80977,,0,,,,"global routing with 15% kept back: no overflow after 9 extra iterations (7 min 45 s); route_repair.tcl: 329 slew nets buffered, setup -290.0 to -156.3 ps (u_seg_hi/return_word[46]) on 491 of 2457 endpoints in 33 min, 2289 still failing; flow's own log"
 bank-S8,hrt_bank,2026-12-24,f7943b1,signoff,-69.0,-7569,,0,0,35819,4983,whole signoff run on bank-R19 with the ECO's extraction in its own session (SIGNOFF FAIL on the record only): 26 checks pass including routing drc lvs clocks ir power gatesim equiv mutants and hold; slack setup -69.0 ps on 183 endpoints and electrical 8 slew pins worst 488.5 ps stay open; record held bank-R13's cell area and endpoint count
 ci-bcd81fb,both,2026-12-24,bcd81fb,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME and SIGNOFF_CORES=4 beside top-R18's detailed routing: all steps passed in 24 min 59 s; bench coverage and mutants pass at both levels (bank 28/30 and 20/20; top 29/30 and 19/20); bank placed +2.3 ps; early sign-off of both levels passes
 top-R18,hrt_top,2026-12-24,b9bd5d2,route,,,,0,4274,,,detailed routing passes 0 and 1 left 24879 and 4274 violations (top-R16: 24400 and 4065) in about 1 h 50 min on 8 threads beside other runs at 26.0 GB; stopped in pass 2 before landing; later passes and the finish stage not reached
-ci-7ef6f25,both,2026-12-24,7ef6f25,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME and default settings on an otherwise idle machine: all steps passed in 27 min 14 s against the 20 min target (function steps about 10 min; bank place and checks, top synthesis, early sign-off and docs the rest); mutants bank 28/30 and 20/20 top 29/30 and 19/20; the slowdown against 15 min 23 s on the previous machine was not examined
+ci-7ef6f25,both,2026-12-24,7ef6f25,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and default settings on an otherwise idle machine: all steps passed in 27 min 14 s against the 20 min target (function steps about 10 min; bank place and checks, top synthesis, early sign-off and docs the rest); mutants bank 28/30 and 20/20 top 29/30 and 19/20; the slowdown against 15 min 23 s on the previous machine was not examined"
 top-P1,hrt_top,2026-12-24,a801372,cts,-93.3,,-91.7,,,,,probe on top-R18 tree database (4_cts.odb) with the flow SDC: clock wires at the platform estimate (51 ohm/um) read setup -216.2 ps and hold -263.2 ps at FF as the stage report did; with clock wires on M5 as the tree and repair see them -93.3 ps and -91.7 ps; on M6 -74.7 ps and -58.5 ps; at FF 941 hold misses of which 792 at scan inputs (worst -91.7 ps) and 141 at D (worst -53.5 ps); at SS hold -93.5 ps at learn_accepted from lrn_valid and setup -93.3 ps on 787 register endpoints and 356 bank pins
 ci-d5a89af,both,2026-12-24,d5a89af,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME and NUM_CORES=4 SIGNOFF_CORES=4 beside other runs (load about 6.7 on 15 cores): all steps passed in 19 min 14 s against the 20 min target with the bank taken only through global placement; bank synth 2.3 min floorplan 4.4 min global placement 7.5 min (3_3 5.4 min report 0.6 min) floorplan checks 13 s abstract 1.1 min top synth 1.9 min top early run 1.6 min; bank early run 2.0 min beside them; function steps 15 min; mutants bank 28/30 and 20/20 top 29/30 and 19/20; bank utilization 54.4% at global placement
