@@ -16,6 +16,7 @@ include flow/views.mk
 
 help:
 	@echo "make bench         testbench runs on the RTL (Verilator)"
+	@echo "make bench-skew    the power_cycle run with the switched gates' reset synchronizer two edges late"
 	@echo "make model         Murphi models of the learn messages and the bank pipeline"
 	@echo "make ci            the checks that run on every landing"
 	@echo "make bank-place    hrt_bank through placement (also bank-synth ... bank-abstract)"
@@ -26,8 +27,8 @@ help:
 	@echo "make docs          the documents, with warnings as errors"
 
 # CONTINUOUS INTEGRATION
-# The bench, its coverage and mutants, and the design files of both levels; the bank through placement with
-# the floorplan check and its planted faults, and the early sign-off of each level.
+# The bench, its coverage, mutants and skew run, and the design files of both levels; the bank through placement
+# with the floorplan check and its planted faults, and the early sign-off of each level.
 # The top's early run needs the bank's views, taken from its placement here so
 # that CI does not route the bank.
 # The sign-off runs of the bench and mutants need no layout, so they run as a make
@@ -45,6 +46,7 @@ ci:
 ci-function:
 	signoff run signoff/hrt_bank.toml --only lock,design,bench,coverage,mutants --out build/ci/bank_function -j $(SIGNOFF_CORES)
 	signoff run signoff/hrt_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function -j $(SIGNOFF_CORES)
+	$(MAKE) bench-skew
 
 ci-flow: bank-place bank-check-floorplan bank-check-floorplan-bad
 

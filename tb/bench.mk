@@ -18,11 +18,12 @@ BENCH_DEFAULT_RUNS := +test=workload;+test=reset_core;+test=reset_reg;+test=rese
 
 BENCH_RUNS := $(call bench_json,print(";".join(d["bench"].get("plusargs") or "$(BENCH_DEFAULT_RUNS)".split(";"))))
 
+bench_verilator = verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint \
+	--top-module $(BENCH_TOP) -Mdir $(1)/obj -o ../Vbench $(BENCH_RTL) $(BENCH_SIM) $(BENCH_SOURCES)
+
 $(BENCH_DIR)/Vbench: $(BENCH_RTL) $(BENCH_SIM) $(BENCH_SOURCES) $(BENCH_DESIGN)
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint \
-	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o ../Vbench \
-	  $(BENCH_RTL) $(BENCH_SIM) $(BENCH_SOURCES)
+	$(call bench_verilator,$(BENCH_DIR))
 
 # Each run must end on BENCH PASS; +verilator+quiet keeps the simulator's own
 # report from following it.
@@ -49,3 +50,26 @@ bench: $(BENCH_DIR)/Vbench
 	done; \
 	grep -h '^FIGURE' $(BENCH_DIR)/*.log || true; \
 	exit $$failed
+
+# SYNCHRONIZER SKEW
+# The power_cycle run again, with the switched gates' synchronizer of pwr_sw_rst_n
+# two edges behind the power control's. The module that forces it reaches inside the
+# design, which the bench that sign-off runs may not, so it has a build of its own.
+BENCH_SKEW_DIR ?= build/bench_skew
+
+$(BENCH_SKEW_DIR)/Vbench: $(BENCH_RTL) $(BENCH_SIM) $(BENCH_SOURCES) tb/hrt_gate_sync_skew.sv
+	mkdir -p $(BENCH_SKEW_DIR)
+	$(call bench_verilator,$(BENCH_SKEW_DIR)) tb/hrt_gate_sync_skew.sv
+
+.PHONY: bench-skew
+bench-skew: $(BENCH_SKEW_DIR)/Vbench
+	@log=$(BENCH_SKEW_DIR)/power_skew.log; \
+	timeout $(BENCH_TIMEOUT) ./$(BENCH_SKEW_DIR)/Vbench +test=power_cycle +verilator+quiet +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	last=$$(tail -n 1 $$log); \
+	if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	  echo "power_skew PASS"; \
+	else \
+	  grep "^BENCH" $$log | head -n 12; \
+	  echo "power_skew FAIL"; \
+	  exit 1; \
+	fi
