@@ -245,8 +245,10 @@ module hrt_power (
   // because its register sits in the clamp area and feeds the five gate registers, up to 520 um
   // east, in one cycle. The gates add the pin there. The core reset is synchronized in the west
   // block, too far for that cycle, so the clock runs on through a core reset while the pin allows.
-  assign sw_clock_run_next = ((mode_next != UPPER_OFF) & ~rst) | upper_en_next | ((tail_count_next > 4'd1) & ~rst)
-                             | sw_source | (hold_count_q > 5'd1);
+  // The term is dropped while this synchronizer shows the pin, because the gates' own synchronizer
+  // may show it up to two edges later and would then open a gate after pwr_drained (RV-11).
+  assign sw_clock_run_next = (((mode_next != UPPER_OFF) & ~rst) | upper_en_next | ((tail_count_next > 4'd1) & ~rst)
+                              | sw_source | (hold_count_q > 5'd1)) & ~sw_pin_rst;
 
   always_ff @(posedge clk) begin
     sw_clock_run_q <= sw_clock_run_next;
