@@ -393,12 +393,15 @@ unchanged and the clamp release rule held (the last domain edge is always
        the drained domain at *A* + 4, after ``pwr_drained`` (bench copy with
        the gates' synchronizer two edges late).
      - minor
-     - Bound both pin-to-first-stage paths to about 400 ps, or let the power
-       control drop the run register's input while its own synchronizer
-       shows the pin low, which stops the clock by *A* + 3 whatever the other
-       does. Open.
-     - the bench copy with a two-edge skew; the timing report of both
-       arrivals
+     - Fixed in RTL: the power control drops the run register's input while
+       its own synchronizer shows the pin low, so the gates load 0 from
+       *A* + 3 whatever their synchronizer shows. After the pin's release the
+       clock now starts one edge later (*E* + 4), so the segment registers
+       the reset on 15 edges of the hold, 14 with the gates' synchronizer two
+       edges late. Not yet placed.
+     - ``power_skew`` (``make bench-skew``: ``+test=power_cycle`` with the
+       gates' synchronizer forced two edges late, an edge at *A* + 4 before
+       the fix), every bench run
    * - RV-12
      - The documents still gave the reset edge counts, the clock stop edge
        and ``sw_clock_enable_q`` as for one synchronizer, and the interface

@@ -573,13 +573,16 @@ reset, the synchronized ``pwr_sw_rst_n`` and a 16-cycle hold, taken from a
 register. The hold starts when both of the others have ended, so the switched
 reset ends 17 cycles after the later of them. The hold clocks the switched
 domain with the reset still asserted, so that its synchronous resets act.
-Each hold cycle lets one edge through, so ``u_seg_hi`` registers the reset on
-the 16 edges of the hold, after those of a core reset if there was one. The
-banks take it from the segment's reset register, one edge later, and so see
-at least 15 of the hold's edges, all 16 when that register already held the
-reset. These counts hold when both synchronizers of the pin (below) take its
-release at the same edge. One edge apart, the segment sees 15 or 17 and the
-banks 14 or 16.
+After a core reset alone the clock is already running, and ``u_seg_hi``
+registers the reset on the 16 edges of the hold, after those of the core
+reset. After the release of the pin the clock starts one edge into the hold,
+because the run register follows the power control's synchronizer of the pin
+(below), so the segment registers the reset on 15 edges, *E* + 4 to
+*E* + 18. The banks take it from the segment's reset register, one edge
+later, and so see at least 15 of the hold's edges after a core reset and at
+least 14 after the pin. The gates' own synchronizer changes these counts only
+when it takes the release two edges after the power control's, which leaves
+the segment 14 edges.
 
 The switched clock runs in every mode state other than UPPER_OFF. In UPPER_OFF
 it runs during the core reset and the hold, and for 12 cycles after
@@ -587,9 +590,9 @@ DOWN_DRAIN has ended, which flush R1 with the zeros of the idle banks before
 the clock stops. A stopped R1
 would otherwise send its last word west in every cycle. In every mode the
 synchronized ``pwr_sw_rst_n`` stops the clock, three edges after the pin
-falls (two to four with the synchronizers one edge apart), so no further edge
-reaches the domain while the pin is held low, and so none while VDD_SW is
-off. With the upper half in use, a lone pulse on the pin
+falls (two to four with the synchronizers up to two edges apart), so no
+further edge reaches the domain while the pin is held low, and so none while
+VDD_SW is off. With the upper half in use, a lone pulse on the pin
 therefore freezes the domain until the hold, which then clocks it with the
 reset asserted. ``pwr_drained`` rises after the tail.
 
@@ -598,15 +601,17 @@ the gates' registers, and ``u_sw_rst_sync`` beside the power control for the
 switched reset, the learn port's ready and ``sw_clock_enable_q``. With one
 synchronizer for both, the path to ``lrn_ready`` or to the gates' registers
 spans about 750 um with logic and misses the cycle (run top-C11: -273.9 ps
-at ``lrn_ready``). The two can take a pin edge one cycle apart. At the fall
-the domain is about to be reset or is already drained, so one edge more or
-less before the clock stops changes nothing at the ports. At the release the
-hold may clock the domain in reset on one edge fewer, still more than its
-synchronous resets need, and the end of the hold, from which the times at
-the ports count, comes from the power control alone. Two edges apart, one
-edge could reach the domain after ``pwr_drained`` and the clamps; only the
-0.9 ns bound on each pin-to-first-stage path keeps them within one edge,
-which is open in the design review (RV-11).
+at ``lrn_ready``). Each pin-to-first-stage path is bounded only by 0.9 ns,
+so the two can take a pin edge up to two edges apart. The power control
+clears the run register while its own synchronizer shows the pin, so the
+gates' registers load 0 from edge *A* + 3 whatever the gates' synchronizer
+shows, and no edge reaches a drained domain after ``pwr_drained`` (RV-11).
+At the fall the domain is about to be reset or is already drained, so an
+edge more or less before the clock stops changes nothing at the ports. At
+the release the gates' synchronizer can only delay the start of the hold, by
+one edge at most, which still leaves more edges than the synchronous resets
+need, and the end of the hold, from which the times at the ports count,
+comes from the power control alone.
 
 The clock is gated inside ``u_seg_hi``, by one gate for the segment's own
 registers (``u_sw_gate_seg``) and one for each bank (``u_sw_gate_4`` to
@@ -614,11 +619,13 @@ registers (``u_sw_gate_seg``) and one for each bank (``u_sw_gate_4`` to
 comes straight from its own register on ``clk_core``. The power control
 decides a cycle ahead whether the clock is to run, from the next values of
 the mode, ``UPPER_EN``, the tail and the hold, into ``sw_clock_run_q``, a VDD
-register in the clamp area. ``u_seg_hi`` masks it with the synchronized pin
+register in the clamp area, which it clears while its synchronizer shows the
+pin. ``u_seg_hi`` masks it with the synchronized pin
 and loads the result into all five registers, and the power control loads
 the same value, masked by its own synchronizer, into its own copy,
 ``sw_clock_enable_q``, from which ``pwr_drained`` is derived. Around a pin
-edge the copy can differ from the gates' registers for one edge. The run register sits in the middle of the strip,
+edge the copy can differ from the gates' registers for up to two edges.
+The run register sits in the middle of the strip,
 because from beside the power controller, about 1,050 um west of bank 7's
 gate, the path does not fit the cycle (run top-C10). The core reset is
 synchronized in the west block, too far from the gates for that cycle, so

@@ -41,7 +41,8 @@ The design is **not signed off**.
   (top-R18, 726b864). An independent review (RV-8 to RV-12) found a
   switched `scan_en` buffer chain driving the VDD run register in top-R18,
   which the flow now prevents, and an unbounded skew between the two
-  synchronizers, which is open.
+  synchronizers, which the power control now tolerates (RTL, not yet
+  placed).
 - Every scan output is now ANDed with `scan_mode`, so the four-state runs
   pass with every output known after reset (checks-X3 on top-R18's placed
   netlist).
@@ -123,9 +124,11 @@ Weaknesses we know of:
   event queue's registers (top-R18, `runs/top_clock.rst`). Launch and
   capture share only part of a 1.3 ns tree, so the 5% derates cost up to
   117 ps between groups (review RV-3).
-- The two synchronizers of `pwr_sw_rst_n` are kept within one edge of each
-  other only by the 0.9 ns bound on each pin path (review RV-11); two edges
-  apart, one clock edge would reach the drained domain.
+- The run register of the switched clock is now cleared while the power
+  control's synchronizer of `pwr_sw_rst_n` shows the pin, so that a skew of
+  two edges between the two synchronizers lets no edge into the drained
+  domain (review RV-11, `make bench-skew`). The change is not yet placed, and
+  the hold after the pin's release now clocks the domain on 15 edges, not 16.
 - The top's timing model has no arcs to `scan_out`, which is constant with
   `scan_mode` held at 0 as the model is written (review RV-9).
 - The switched clock now runs through a core reset while `pwr_sw_rst_n` is
