@@ -99,3 +99,7 @@ top-R18,hrt_top,2026-12-24,b9bd5d2,route,,,,0,4274,,,detailed routing passes 0 a
 ci-7ef6f25,both,2026-12-24,7ef6f25,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and default settings on an otherwise idle machine: all steps passed in 27 min 14 s against the 20 min target (function steps about 10 min; bank place and checks, top synthesis, early sign-off and docs the rest); mutants bank 28/30 and 20/20 top 29/30 and 19/20; the slowdown against 15 min 23 s on the previous machine was not examined"
 top-P1,hrt_top,2026-12-24,a801372,cts,-93.3,,-91.7,,,,,probe on top-R18 tree database (4_cts.odb) with the flow SDC: clock wires at the platform estimate (51 ohm/um) read setup -216.2 ps and hold -263.2 ps at FF as the stage report did; with clock wires on M5 as the tree and repair see them -93.3 ps and -91.7 ps; on M6 -74.7 ps and -58.5 ps; at FF 941 hold misses of which 792 at scan inputs (worst -91.7 ps) and 141 at D (worst -53.5 ps); at SS hold -93.5 ps at learn_accepted from lrn_valid and setup -93.3 ps on 787 register endpoints and 356 bank pins
 ci-d5a89af,both,2026-12-24,d5a89af,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME and NUM_CORES=4 SIGNOFF_CORES=4 beside other runs (load about 6.7 on 15 cores): all steps passed in 19 min 14 s against the 20 min target with the bank taken only through global placement; bank synth 2.3 min floorplan 4.4 min global placement 7.5 min (3_3 5.4 min report 0.6 min) floorplan checks 13 s abstract 1.1 min top synth 1.9 min top early run 1.6 min; bank early run 2.0 min beside them; function steps 15 min; mutants bank 28/30 and 20/20 top 29/30 and 19/20; bank utilization 54.4% at global placement
+top-R19,hrt_top,2026-12-24,e50a64a,place,-11.3,-11,9.2,,,32636,5433,scan chains by clock net; RV-8 buffer move and RV-10 chain ends in the flow; bank views of bank-R19's tree stage; floorplan report once failed on a partly written report script and passed when run again on the same database
+checks-U3,hrt_top,2026-12-24,e50a64a,place,,,,,,,,check_unclamped on the netlist written from top-R19's placement: 343 of 343 switched nets reach only clamps and 5 of 5 switched chain outputs pass a clamp (top-R18 had a switched scan_en buffer chain into the VDD run register); top floorplan check 12 of 12
+checks-X4,hrt_top,2026-12-24,e50a64a,place,,,,,,,,four-state runs on top-R19's placed netlist: reset_x and switched_x pass with every output known from edge E+14 and 506 VDD flops and flop signals known
+top-R19,hrt_top,2026-12-24,e50a64a,cts,-114.9,-71044,-99.8,,,40749,6332,tree stage with the report's clock wires on M5: balance target 1341.8 ps; 1608 hold buffers (top-R18 4638) and hold TNS -6743 ps in the repair's view (top-R18 -32616 ps); hold misses at FF 100 (8 at scan inputs worst -22.0 ps; top-R18 941 and 792 worst -91.7 ps) and at SS 93 (learn_accepted from lrn_valid -99.8 ps); setup at SS -114.9 ps on 1189 register and 471 bank pin endpoints (learn port count_q and lrn_ready; r0f_q in u_result about -104 ps)

@@ -415,3 +415,51 @@ hold (-93.5 ps at ``learn_accepted``) at once. The port reference is
 path leaves the learn registers' at the root, so the 5% derates act on
 about 1.2 ns of clock on each side. A tree with a common trunk that splits
 late, and less latency overall, would shrink that share.
+
+Scan chains by clock net (top-R19)
+----------------------------------
+
+Top-R19 (commit e50a64a) stitches each chain through the flops of one
+clock net in a row, before the tree exists, and is otherwise top-R18's flow
+with the RV-8 and RV-10 changes. Placement read -11.3 ps (top-R18: -4.5 ps).
+After the tree, with the report's clock wires on M5 in both runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-R18 (probe top-P1)
+     - top-R19
+   * - hold buffers of the tree stage's repair
+     - 4,638
+     - 1,608
+   * - hold misses at FF (at scan inputs)
+     - 941 (792)
+     - 100 (8)
+   * - worst hold at FF, scan input / functional
+     - -91.7 ps / -53.5 ps
+     - -22.0 ps / -63.8 ps
+   * - worst hold at SS
+     - -93.5 ps (``learn_accepted``)
+     - -99.8 ps (``learn_accepted``)
+   * - setup WNS at SS, failing endpoints
+     - -93.3 ps, 1,143
+     - -114.9 ps, 1,660
+
+So the scan inputs no longer make the hold misses. What is left is the
+learn port, which misses setup at ``count_q`` (-114.9 ps) and hold at
+``learn_accepted`` (-99.8 ps at SS) together: its registers' clock leaves
+the port reference's at the root, and the 5% derates act on both whole
+paths. The far return into ``u_result/r0f_q`` misses setup by about
+104 ps. Neither is a repair problem, so the tree was not routed in detail.
+
+The next tree should cut the derate's share and the latency. The
+balance's before-figures (top-R18) put bank 7's clock pin at 849 ps
+(1,195 ps less the bank's 346.5 ps), 1,200 um from the clock pin, about
+0.7 ps/um through the builder's H-tree. A trunk of BUFx16f on M6 every
+150 um would take about 48 ps a stage at SS (about 25 ps of buffer and
+23 ps of wire for 1.8 kohm and 26 fF), or about 390 ps to bank 7, and the
+groups could then meet at about 800 ps instead of 1,340 ps. With every
+group fed from one trunk, a port register's clock path and the port
+reference's part late, so the derates act on a shorter piece of each. This
+was estimated by hand and not built.
