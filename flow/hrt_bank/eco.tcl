@@ -96,6 +96,49 @@ foreach path [find_timing_paths -path_delay min -scenes fast -slack_max [sta::ti
 }
 utl::info FLW 942 "ECO: [dict size $original] cells changed flavour, $restored restored for hold."
 
+# SLOWER FLAVOURS FOR HOLD
+# Cells on paths that miss hold at FF by the margin move one step from SLVT to LVT
+# to RVT, and each change stays only where the cell's paths keep the setup margin at
+# SS. In bank-R20 the inputs from op_data missed hold at FF by up to 24.9 ps after
+# routing, their registers behind a leaf buffer about 70 ps later than the port
+# reference, with SLVT and LVT buffers on the paths. Like the swaps above, a change
+# keeps the cell's layout.
+set slower {SL L L R}
+set slowed 0
+set kept_fast 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set changed 0
+  set paths [find_timing_paths -path_delay min -scenes fast -slack_max [sta::time_ui_sta $hold_margin] \
+    -group_path_count 5000 -endpoint_path_count 1]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL"} continue
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavour]} continue
+      if {[regexp {^(SDF|DFF|ICG)} $master] || [[[$inst getFirstOutput] getNet] getSigType] eq "CLOCK"} continue
+      set name [$inst getName]
+      replace_cell [get_cells $name] [lindex [get_lib_cells $stem[dict get $slower $flavour]] 0]
+      set setup [sta::time_sta_ui [get_property [get_pins [get_full_name $pin]] slack_max]]
+      if {$setup < $setup_margin} {
+        replace_cell [get_cells $name] [lindex [get_lib_cells $master] 0]
+        incr kept_fast
+        continue
+      }
+      if {![dict exists $original $name]} {
+        dict set original $name $master
+      }
+      incr changed
+    }
+  }
+  utl::info FLW 944 "ECO hold pass $pass: [llength $paths] endpoints within $hold_margin ps, $changed cells slowed."
+  incr slowed $changed
+  if {!$changed} break
+}
+utl::info FLW 945 "ECO: $slowed cells slowed for hold, $kept_fast left fast for setup."
+
 # Every change must keep the cell's outline, or the routed wires no longer fit.
 foreach {name master} $original {
   set inst [[ord::get_db_block] findInst $name]
