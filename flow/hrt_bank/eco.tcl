@@ -110,6 +110,8 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   set changed 0
   set paths [find_timing_paths -path_delay min -scenes fast -slack_max [sta::time_ui_sta $hold_margin] \
     -group_path_count 5000 -endpoint_path_count 1]
+  # The paths are read before any change, since a timing update frees them.
+  set candidates {}
   foreach path $paths {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
@@ -117,21 +119,26 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       set inst [sta::sta_to_db_inst [$pin instance]]
       if {$inst eq "NULL"} continue
       set master [[$inst getMaster] getName]
-      if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavour]} continue
+      if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master]} continue
       if {[regexp {^(SDF|DFF|ICG)} $master] || [[[$inst getFirstOutput] getNet] getSigType] eq "CLOCK"} continue
-      set name [$inst getName]
-      replace_cell [get_cells $name] [lindex [get_lib_cells $stem[dict get $slower $flavour]] 0]
-      set setup [sta::time_sta_ui [get_property [get_pins [get_full_name $pin]] slack_max]]
-      if {$setup < $setup_margin} {
-        replace_cell [get_cells $name] [lindex [get_lib_cells $master] 0]
-        incr kept_fast
-        continue
-      }
-      if {![dict exists $original $name]} {
-        dict set original $name $master
-      }
-      incr changed
+      dict set candidates [$inst getName] [get_full_name $pin]
     }
+  }
+  dict for {name pin_name} $candidates {
+    set inst [[ord::get_db_block] findInst $name]
+    set master [[$inst getMaster] getName]
+    regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavour
+    replace_cell [get_cells $name] [lindex [get_lib_cells $stem[dict get $slower $flavour]] 0]
+    set setup [sta::time_sta_ui [get_property [get_pins $pin_name] slack_max]]
+    if {$setup < $setup_margin} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells $master] 0]
+      incr kept_fast
+      continue
+    }
+    if {![dict exists $original $name]} {
+      dict set original $name $master
+    }
+    incr changed
   }
   utl::info FLW 944 "ECO hold pass $pass: [llength $paths] endpoints within $hold_margin ps, $changed cells slowed."
   incr slowed $changed
