@@ -259,6 +259,16 @@ read made in the cycle before a drain therefore still takes the entry (DR-2).
 The start rule keeps the pending register empty at every operation's read, so
 operations are not compared at all.
 
+The valid bit and the 13 key bits of the high word are compared a cycle
+early, on the value that each way's read-data register takes at the end of
+*r* + 1 (the SRAM output, the forwarded entry or the held one) and with the
+key that the compare will use, and the result is registered beside it. In
+*r* + 2 only the low word's 128-bit compare runs, in channel A, and its
+match meets the registered high match once, in channel B. Compared whole
+after the register, the high word's key bits crossed to channel A and the
+match crossed back, and the lookup result missed setup at SS by 69.0 ps
+(run bank-S8).
+
 The pending data register is loaded at every decision, and the free entry of
 the event buffer at every learn decision. Only a write sets the pending valid
 bit and only an event advances the buffer, which keeps the late outcome of

@@ -372,3 +372,75 @@ renewed from this database (``--only placement,slack --record``).
      - pass
      - fail (patches dropped)
      - pass
+
+High word compared a cycle early, slew after the timing repair (bank-R20, bank-S9)
+---------------------------------------------------------------------------------
+
+Bank-S8's worst path started at ``u_way_1.entry[139]``, a high-word key bit
+in channel B, ran to the key compare in channel A and came back to the way
+select in channel B. The RTL now compares the valid bit and the 13 high key
+bits a cycle early, on each value that the read-data register can take, and
+registers the result (commit 1461322); only the low word's compare runs
+after the register. Bank-R19 had also ended global routing with 9 pins over
+the slew limit, made by the setup and hold repair after the slew repair;
+``route_repair.tcl`` now repairs slew again after it (8 nets, 11 buffers in
+bank-R20).
+
+Bank-R20 ran the whole flow from synthesis at that commit: placement
++1.0 ps, tree +11.5 ps, global routing +30.7 ps with hold -10.5 ps and no
+slew fault (bank-R19: -33.7 ps), detailed routing to 0 violations. The ECO
+read, on extracted wires::
+
+   ECO before: setup WNS -16.5 ps at SS, hold WNS -24.9 ps at FF, 0 slew violators
+   ECO: 17 cells changed flavour, 0 restored for hold.
+   ECO hold pass 1: 37 endpoints within 5 ps, 62 cells slowed.
+   ECO hold pass 2: 35 endpoints within 5 ps, 55 cells slowed.
+   ECO after: setup WNS 2.9 ps at SS, hold WNS -21.5 ps at FF, 0 slew violators
+
+The hold misses are the ``op_data`` inputs into ``u_input.operation_data``.
+Their registers hang from ``clkbuf_leaf_209_clk``, whose branch buffer
+``clkbuf_5_14_0_clk`` (x = 66 um) sits 35 to 57 um west of its 13 leaf
+buffers (x = 101 to 123 um), so after routing that leaf stage takes 102.8 ps
+at FF and the registers take the clock about 70 ps after the port
+reference. The tree stage's estimate had read hold -3.3 ps there. The ECO's
+new hold pass moves cells on such paths to slower flavours where setup
+keeps its margin; its first version aborted in OpenSTA because it read
+paths that a timing update had freed (fixed in 0f70a00).
+
+Sign-off run bank-S9 (commit 0f70a00)::
+
+   FAIL  electrical   nothing fails under the pending row hrt_bank:electrical: remove the row
+   OPEN  slack        setup/all_on/SS: -0.002303 ns, op_data[216] to u_input.operation_data[216]; 1 of 12484 endpoints
+                      hold/all_on/FF: -0.0058 ns, op_data[185] to u_input.operation_data[185]; 16 of 12484 endpoints
+   FAIL  record       setup_slack_ns: -0.002303, recorded as -0.069006
+                      wire_length_um: 4.4764e+05, recorded as 4.675e+05
+   SIGNOFF FAIL hrt_bank (not signed off): 26 passed; failed: electrical, record; open: slack
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - bank-S8 (bank-R19)
+     - bank-S9 (bank-R20)
+   * - setup at SS
+     - -69.0 ps, 183 endpoints
+     - -2.3 ps, 1 endpoint
+   * - hold at FF
+     - pass
+     - -5.8 ps, 16 inputs
+   * - slew pins at SS
+     - 8, worst 488.5 ps
+     - 0
+   * - routing, DRC, LVS, clocks, IR, gate-level simulation, mutants
+     - pass
+     - pass
+   * - power
+     - 64.4 mW
+     - 64.3 mW
+
+The electrical row was removed from ``signoff/pending`` and the record
+renewed from this database. What is left is the input window at the
+``op_data`` registers, which the flavour ECO cannot move further: every
+cell on the worst hold paths is RVT now. Not yet tried: placing the branch
+buffer beside its leaves after the tree, or a hold pass after global
+routing that keeps the tree stage's 20 ps of setup at the inputs.

@@ -103,3 +103,7 @@ top-R19,hrt_top,2026-12-24,e50a64a,place,-11.3,-11,9.2,,,32636,5433,scan chains 
 checks-U3,hrt_top,2026-12-24,e50a64a,place,,,,,,,,check_unclamped on the netlist written from top-R19's placement: 343 of 343 switched nets reach only clamps and 5 of 5 switched chain outputs pass a clamp (top-R18 had a switched scan_en buffer chain into the VDD run register); top floorplan check 12 of 12
 checks-X4,hrt_top,2026-12-24,e50a64a,place,,,,,,,,four-state runs on top-R19's placed netlist: reset_x and switched_x pass with every output known from edge E+14 and 506 VDD flops and flop signals known
 top-R19,hrt_top,2026-12-24,e50a64a,cts,-114.9,-71044,-99.8,,,40749,6332,tree stage with the report's clock wires on M5: balance target 1341.8 ps; 1608 hold buffers (top-R18 4638) and hold TNS -6743 ps in the repair's view (top-R18 -32616 ps); hold misses at FF 100 (8 at scan inputs worst -22.0 ps; top-R18 941 and 792 worst -91.7 ps) and at SS 93 (learn_accepted from lrn_valid -99.8 ps); setup at SS -114.9 ps on 1189 register and 471 bank pin endpoints (learn port count_q and lrn_ready; r0f_q in u_result about -104 ps)
+bank-R20,hrt_bank,2026-12-24,1461322,place,1.0,0,-9.0,,,31771,4514,high word's valid and key bits compared a cycle early (RTL); utilization 54.5%
+bank-R20,hrt_bank,2026-12-24,1461322,grt,30.7,,-10.5,0,,,,global routing and repair with route_repair.tcl's slew pass after the timing repair (8 nets and 11 buffers): no slew fault left; bank-R19 had -33.7 ps and 9 slew pins here
+bank-R20,hrt_bank,2026-12-24,0f70a00,eco,2.9,,-21.5,0,0,35396,4931,detailed routing to 0 violations; ECO on extracted wires: setup -16.5 to +2.9 ps (17 cells faster) and hold at FF -24.9 to -21.5 ps (117 cells slower) at the op_data input registers behind a leaf 70 ps later than the port reference; the hold pass's first version aborted in OpenSTA (paths read after a timing update) and was fixed
+bank-S9,hrt_bank,2026-12-24,0f70a00,signoff,-2.3,,-5.8,0,0,35396,4931,whole signoff run on bank-R20 (SIGNOFF FAIL): 26 checks pass including routing drc lvs clocks ir (64.3 mW) gatesim equiv coverage mutants 28/30 and 20/20 and electrical (the pending row was removed); slack open with setup -2.3 ps on 1 endpoint and hold at FF -5.8 ps on 16 op_data inputs; record renewed afterwards
