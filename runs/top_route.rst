@@ -286,3 +286,25 @@ sign-off and a CI run. The run was then stopped in pass 2, so that CI could
 run on an idle machine before the work was landed; the later passes, the
 finish stage and any sign-off check of top-R18 were not reached, and its
 routing result is not recorded.
+
+The west block's east edge (top-R19)
+------------------------------------
+
+Top-R19's tree (``runs/top_clock.rst``) went to global routing with 15% of
+every layer kept back, as top-R18's did. After 30 extra iterations (47 min)
+the router gave up with 399 overflows, 320 of them on M6::
+
+   M4             3979949        967500           24.31%             2 /  0 / 42
+   M6             4374821        529038           12.09%             2 /  0 / 320
+   Total         23980247       3422779           14.27%             6 /  5 / 399
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Every congested gcell lies at x = 228 to 242 um, the east edge of the
+west block, where the spine head's buses (``head_lkp_key``,
+``head_op_data``) leave the port units and meet nets of ``u_result`` and
+``u_ingress``. Top-R16's last 10 detailed-routing violations sat in the same
+spot (x = 229.3 to 229.6 um). Top-R18 routed it without overflow, so the
+edge has almost no margin and a change of placement tips it. The buses need
+a wider exit: the spine head's registers placed at the fence edge rather
+than inside the block, or the fence opened over the band's height. Neither
+was tried.
