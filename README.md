@@ -9,7 +9,7 @@ supply (VDD_SW) that the board can switch off.
 
 ![placed bank](doc/images/hrt_bank_placed.png)
 
-The placed bank (run bank-R12): eight SRAMs in four columns, low words facing
+The placed bank (run bank-R20): eight SRAMs in four columns, low words facing
 channel A and high words facing channel B, a routing corridor between the
 middle columns, ports on the south edge. The routed top (run top-R16, its
 cells): the port units in the west block's south-east corner, the spine band
@@ -21,66 +21,70 @@ under the eight banks holding only the spine.
 
 The design is **not signed off**.
 
-- The bank was rebuilt from the committed files through every stage and
-  went through a whole sign-off run (bank-R19, bank-S8, commit f7943b1),
-  which it does not pass: 26 checks pass,
-  DRC, LVS, routing rules, clocks, IR (0.508%), hold at every corner,
-  equivalence, gate-level simulation and mutants among them. Setup misses by
-  69.0 ps on 183 endpoints, on the key compare of way 1's registered entry
-  into the result register, and 8 pins exceed the slew limit (worst
-  488.5 ps), on the wires that leave channel A (`runs/bank_route.rst`). The
-  copy compare that missed before is gone with the RTL change, and hold no
-  longer misses.
-- The bank's ECO stage wrote a database whose patch wires extraction had
-  dropped, so its first sign-off (bank-S7) failed routing (13,557 minimum
-  area faults), DRC and LVS. The ECO now extracts in a session of its own.
-- RTL change after freeze, named by its report: the switched-reset pin has a
-  second synchronizer in the clamp area for the switched gates, so that
-  neither the learn port nor the gates sit 750 um from a shared one (trial
-  top-C11: -273.9 ps at `lrn_ready`). The top then places at -4.5 ps
-  (top-R18, 726b864). An independent review (RV-8 to RV-12) found a
-  switched `scan_en` buffer chain driving the VDD run register in top-R18,
-  which the flow now prevents, and an unbounded skew between the two
-  synchronizers, which the power control now tolerates (RTL, not yet
-  placed).
-- Every scan output is now ANDed with `scan_mode`, so the four-state runs
-  pass with every output known after reset (checks-X3 on top-R18's placed
-  netlist).
-- The top's tree (top-R18) misses setup by 216.2 ps and hold by 263.2 ps at
-  FF in the project's report. Two causes are found (`runs/top_clock.rst`):
-  the port budgets count from a register 328 ps later than the event
-  queue's count registers, and the balance pads early groups with buffer
-  chains that run 12 ps a stage at FF against 22 ps at SS, while the groups
-  behind long repeated wires change far less, so groups balanced at SS part
-  by about 350 ps at FF. The tree was routed as it stands to learn the new
-  grid's routing: global routing is clean with 15% kept back, and the new
-  repair after global routing took setup from -290.0 to -156.3 ps.
+- The bank was rebuilt from synthesis through every stage at commit 1461322
+  (bank-R20) and went through a whole sign-off run (bank-S9, commit
+  0f70a00). It misses only on slack: setup by 2.3 ps at one endpoint and
+  hold at FF by 5.8 ps on 16 endpoints, all `op_data` inputs into
+  `u_input`. 26 checks pass, slew (electrical) among them for the first
+  time, with DRC, LVS, routing rules, clocks, IR (0.582%), gate-level
+  simulation, equivalence and mutants (`runs/bank_route.rst`).
+- Two changes gave that. The valid bit and the high word's 13 key bits are
+  compared a cycle early and registered, so the lookup's key compare crosses
+  the channels once (bank-S8: -69.0 ps on 183 endpoints, now passing). Slew is
+  repaired again after the timing repair on the global routes (bank-S8: 8
+  pins over the limit, now none).
+- The `op_data` input registers hang from a leaf whose branch buffer sits
+  35 to 57 um away from its leaves, so after routing they see the clock
+  about 70 ps after the port reference at FF. The ECO stage now also moves
+  cells to slower flavours for hold (117 cells), which took the miss from
+  -24.9 to -21.5 ps in its own view, and has nothing left to move.
+- The top's scan chains now take the flops of one clock net in a row. On
+  the new tree (top-R19) the hold misses at FF fell from 941 to 100 (scan
+  inputs from 792 to 8) and the tree stage's hold buffers from 4,638 to
+  1,608. Setup after the tree is -114.9 ps at SS, at the learn port and the
+  far return into `u_result`, so the tree was not routed in detail, and its
+  global routing overflowed by 399 at the west block's east edge, the spot
+  of top-R16's last router violations (`runs/top_clock.rst`,
+  `runs/top_route.rst`).
+- The project's stage report read the platform's clock-wire estimate
+  (51 ohm/um), which made top-R18's tree look far worse (setup -216.2 ps,
+  hold -263.2 ps at FF) than the tree's and the repair's own view (-93.3 ps
+  and -91.7 ps). It now uses M5 as they do (probe top-P1).
+- Review finding RV-11 is fixed in RTL: the switched clock's run register is
+  cleared while the power control's synchronizer shows `pwr_sw_rst_n`, and
+  the `power_skew` run (`make bench-skew`, in CI) fails on the old RTL and
+  passes on the new. No top with it has been placed.
+- RV-8 is fixed in the flow: `check_unclamped` and the four-state runs pass
+  on top-R19's placed netlist (checks-U3, checks-X4).
+- CI now takes the bank through global placement only (19 min 14 s on a
+  fresh clone of d5a89af with 4 threads beside other runs).
 - The top's IR on the new grid reads 3.02% to 6.15% in a probe (ir-P9)
   against its 1.8% share; 45.1 of the bank's 64.4 mW is its eight macros
-  (bank-S8).
-- The previous routed top (top-R16) and its sign-off figures (top-S2) still
-  stand for the top's routing, DRC, LVS and clocks checks.
+  (bank-S8). The previous routed top (top-R16) and its sign-off figures
+  (top-S2) still stand for the top's routing, DRC, LVS and clocks checks.
 
 Closed: the bench, coverage and mutants at both levels (in CI); the early
-sign-off of both levels; the placement goal at both levels (bank-R19,
-top-R18); at the bank, DRC, LVS, routing rules, clocks, hold, equivalence,
-gate-level simulation, crossings, power and IR on the changed RTL (bank-S8);
-at the top, equivalence, gate-level simulation, power, grid and structure
-(top-S1), the crossings, clamp, scan shift and floorplan checks on top-R14's
-final netlist, global routing without overflow with a routing reserve
-(top-R16, top-R18), and the four-state runs on top-R18's placed netlist.
+sign-off of both levels; the placement goal at both levels (bank-R20,
+top-R19); at the bank, DRC, LVS, routing rules, clocks, slew and
+capacitance, equivalence, gate-level simulation, crossings, power and IR
+(bank-S9); at the top, equivalence, gate-level simulation, power, grid and
+structure (top-S1), the crossings, clamp, scan shift and floorplan checks on
+top-R14's final netlist, global routing without overflow with a routing
+reserve (top-R16, top-R18), and the clamp and four-state checks on
+top-R19's placed netlist.
 
-Open: the bank's setup and slew; at the top, setup, hold, slew and clock
-skew (the clock distribution), the last routing violations and with them
-DRC, LVS and the routing rules, static IR, the unclamped buffer chain in
-top-R18, flat timing; four mutant survivors, which no port can show
+Open: the bank's input window (setup -2.3 ps, hold -5.8 ps); at the top,
+setup, hold, slew and clock skew (the clock distribution), the congestion
+at the west block's east edge and with it the last routing violations,
+DRC, LVS and the routing rules, static IR, flat timing and the project's
+checks on a final netlist; four mutant survivors, which no port can show
 (`runs/bench_mutants.rst`). Each is a row of `signoff/pending` with its
 figure.
 
-The figures come from commits 6787e75 to 7ef6f25, and each row names its run
-and commit. This session's machine was new, so both levels were rebuilt from
-committed files: the bank from 7285b7a's bank inputs (bank-R19), the top
-from 726b864 (top-R18), with the bank views of bank-R19's tree stage.
+The figures come from commits 6787e75 to 9b558f4, and each row names its
+run and commit. The bank was rebuilt from 1461322 (bank-R20, ECO and final
+from 0f70a00); the top from e50a64a (top-R19) with the bank views of
+bank-R19's tree stage.
 
 | Target | Measured | Run, commit |
 |---|---|---|
@@ -88,42 +92,49 @@ from 726b864 (top-R18), with the bank views of bank-R19's tree stage.
 | Learns at one per two cycles | 0.656 per cycle | bench `workload` in bank-S8, f7943b1 |
 | Lookup latency at most 12 cycles | 10 | bench `workload` in bank-S8, f7943b1 |
 | Bench, coverage, mutants (both levels) | pass; mutants 29/30 and 19/20 (top), 28/30 and 20/20 (bank) | CI run on a fresh clone, 7ef6f25 |
-| Bank cells (estimate 24,000) | 26,699 logic cells placed, 35,819 routed with buffers | bank-R19, 7285b7a |
-| Bank utilization 54% | 54.8% placed, 56.1% routed | bank-R19, 7285b7a; bank-S8 |
+| Bank cells (estimate 24,000) | 26,745 logic cells placed, 35,396 routed with buffers | bank-R20, 1461322 |
+| Bank utilization 54% | 54.5% placed, 55.9% routed | bank-R20, 1461322 |
 | Bank 1.4 times as tall as wide | 145.152 x 203.04 um (1.399) | bank-R12 |
-| Bank placed setup at SS, 909 ps | +0.6 ps, hold +0.6 ps | bank-R12, e16f94e |
-| Bank global route overflow | 0 | bank-R10, fd1a3bd |
-| Bank routed setup at SS (sign-off) | **-69.0 ps**, 183 endpoints, after the ECO stage (way 1's key compare to `res_adj`); before the RTL change -66.4 ps (bank-S3) | bank-S8 on bank-R19, f7943b1 |
-| Bank routed hold (sign-off) | pass at every corner (+0.8 ps at FF); bank-S3: -9.4 ps | bank-S8, f7943b1 |
-| Bank slew, clock slew | **8 pins over 320 ps at SS (worst 488.5 ps)**; clock slew passes (24.2 ps), port skew 38.9 ps | bank-S8, f7943b1 |
-| Bank DRC, LVS, routing rules, detailed-route violations | pass; 0 (bank-S7 failed all three while the ECO dropped the patch wires) | bank-S8, f7943b1 |
-| Bank static IR, share 0.6% | 0.508% at 64.4 mW (45.1 mW of it the macros) | bank-S8, f7943b1 |
-| SLVT at most 35% | bank 4.4% (routed), top 0.1% (placed), 6.3% after the tree | bank-R19; top-R18 |
-| Top placed setup at SS, goal -45 ps | -4.5 ps (TNS -4 ps), hold +11.2 ps | top-R18, 726b864 |
+| Bank placed setup at SS, 909 ps | +1.0 ps, hold -9.0 ps (repaired in the tree stage) | bank-R20, 1461322 |
+| Bank global route overflow | 0; setup +30.7 ps after the repair | bank-R20, 1461322 |
+| Bank routed setup at SS (sign-off) | **-2.3 ps** at 1 endpoint (`op_data[216]` into `u_input`), after the ECO stage; bank-S8: -69.0 ps on 183 endpoints (way 1's key compare) | bank-S9 on bank-R20, 0f70a00 |
+| Bank routed hold (sign-off) | **-5.8 ps at FF** on 16 `op_data` inputs (their leaf about 70 ps after the port reference); +31.8 ps at SS; bank-S8 passed | bank-S9, 0f70a00 |
+| Bank slew, clock slew | pass (bank-S8: 8 pins, worst 488.5 ps); clock slew 23.9 ps, port skew 36.7 ps | bank-S9, 0f70a00 |
+| Bank DRC, LVS, routing rules, detailed-route violations | pass; 0 | bank-S9, 0f70a00 |
+| Bank static IR, share 0.6% | 0.487% VDD, 0.582% VSS at 64.3 mW (45.2 mW of it the macros) | bank-S9, 0f70a00 |
+| SLVT at most 35% | bank 4.7% (routed), top 2.7% (placed), 5.5% after the tree | bank-R20; top-R19 |
+| Top placed setup at SS, goal -45 ps | -11.3 ps (TNS -11 ps), hold +9.2 ps; top-R18: -4.5 ps | top-R19, e50a64a |
 | `pwr_clamp` bound 0.9 ns (DR-9) | met by 18.4 ps after the tree (report at the tree stage) | top-R14, 0353513 |
 | Top cells (estimate 16,000) | 20,103 logic cells, 31,454 placed, 49,933 after the tree | top-R16 |
 | Top strip six times as long as tall, channels at most 10 um | 1,459.4 x 251.1 um (5.81), 8 um; pins, layers and domain checks pass | `top-check-floorplan` on top-R14 |
-| Top global route overflow | 0 with 15% of every layer kept back; repair after it -290.0 to **-156.3 ps** | top-R16, dc166ca; top-R18, 846a05a |
-| Top clock tree | balance target 1,340.1 ps; **setup -216.2 ps** (event queue against the port reference), **hold -263.2 ps at FF** (buffer chains against repeated wires), 4,638 hold buffers | top-R18 (project's report after the tree), 726b864 |
+| Top global route overflow | 0 with 15% of every layer kept back, repair after it -290.0 to -156.3 ps (top-R18, 846a05a); **399** on top-R19's placement, all at the west block's east edge | top-R16, top-R18; top-R19, e50a64a |
+| Top clock tree | balance target 1,341.8 ps; **setup -114.9 ps** (learn port, far return), **hold -99.8 ps at SS** (learn port), 100 hold misses at FF (8 at scan inputs), 1,608 hold buffers; top-R18: 941 misses at FF, 4,638 buffers | top-R19, e50a64a (report with M5 clock wires) |
 | Top detailed routing | **10 violations after six passes** (24,400 after the first), all at x 229.3 to 229.6 um, y 7.4 to 8.1 um | top-R16, dc166ca |
 | Top routed setup at SS, hold (sign-off) | **-382.4 ps** (bank 7 to R1; 2,311 endpoints), **hold -109.8 ps at SS, -156.9 ps at FF**; scan shift passes | top-S2 on top-R16, dc166ca |
 | Top DRC, LVS, routing rules | LVS **2 shorts** (the router's last violations), DRC and routing rules not run | top-S2 on top-R16, dc166ca (top-S1: 663 shorts) |
 | Top static IR, share 1.8% | **14.1% VDD, 21.3% VDD_SW, 14.6% VSS** at 547.2 mW (top-S1); committed grid **3.02%, 6.15%, 3.47%** in a probe on the floorplan | top-S1, 6787e75; ir-P9, f3f0b19 |
 | Top slew, clock skew at ports | **394 pins over 320 ps** (bank 7 to R1 wires); **port skew 55.0 ps against 45.5 ps**; clock slew 77.0 ps on 2 pins against 60 ps | top-S2 on top-R16, dc166ca |
-| No unclamped switched-to-VDD net | 343 of 343 switched nets clamped on the final netlist | checks-U2 on top-R14 final, 0baa028 |
-| Four-state run with the switched domain unknown | every output known from edge E+14, 7,298 VDD flops known, on the placed netlist (bank RTL); final netlist not yet run | checks-X3 on top-R18, 726b864 |
+| No unclamped switched-to-VDD net | 343 of 343 switched nets clamped on top-R19's placed netlist and on top-R14's final one | checks-U3, e50a64a; checks-U2, 0baa028 |
+| Four-state run with the switched domain unknown | every output known from edge E+14, 506 VDD flops and flop signals known, on top-R19's placed netlist (bank RTL); final netlist not yet run | checks-X4 on top-R19, e50a64a |
 | Scan shift through every chain | top final: 11 of 11 chains (chain 8: 6,854 flops); bank final: 4 chains, 5,495 flops | checks-S5 on top-R14 final, d02a59d; `check-scan-shift` on bank-R13 |
 | Flat timing across both levels | **-771.0 ps** setup, **hold -152.6 ps** (final netlists and SPEF); scan shift hold -104.6 ps | `check-flat-timing` on top-R14 final, 6787e75 |
 | `signoff --early` | pass in CI on both levels | CI run, feee711 |
 
 Weaknesses we know of:
 
-- The top's clock distribution. Balanced at SS with buffer chains, its
-  groups part by about 350 ps at FF, so scan inputs between groups miss hold
-  there, and the port budgets count from a register 328 ps later than the
-  event queue's registers (top-R18, `runs/top_clock.rst`). Launch and
-  capture share only part of a 1.3 ns tree, so the 5% derates cost up to
-  117 ps between groups (review RV-3).
+- The top's clock distribution. The builder's H-tree over the strip
+  reaches bank 7's pin at about 850 ps and every group at about 1,340 ps,
+  and the port registers' clock paths part from the port reference's at
+  the root, so the 5% derates act on about 1.2 ns of each (review RV-3).
+  The learn port misses setup and hold together for that reason (top-R19).
+  A trunk on M6 with taps, estimated by hand at about 390 ps to bank 7, is
+  the next tree; it was not built (`runs/top_clock.rst`).
+- The west block's east edge, where the spine head's buses leave the port
+  units, has almost no routing margin: top-R18 routed it, top-R19's
+  placement overflowed there, and top-R16's last router violations sat
+  there.
+- The bank's `op_data` inputs have a window of a few ps at the routed skew
+  (bank-S9), and flavour changes alone cannot move it further.
 - The run register of the switched clock is now cleared while the power
   control's synchronizer of `pwr_sw_rst_n` shows the pin, so that a skew of
   two edges between the two synchronizers lets no edge into the drained
@@ -152,10 +163,6 @@ Weaknesses we know of:
   `write_timing_model` leaves out the 5% derates (`doc/integration.rst`).
 - Routing the bank takes 18.3 GB (bank-R19), and the top's detailed routing
   about 27 GB, so the two cannot route side by side on a 48 GB machine.
-- The bank's worst paths now run from the registered entries of a way
-  through the key compare into the result register, across channel A's
-  edge; only a placement or pipeline change reaches them, since their cells
-  are SLVT already.
 - The event ready input misses by 135.1 ps after the tree (top-R16); a
   registered `evt_ready` in front of the event output stage would give it
   room, which is an RTL change.
@@ -182,6 +189,8 @@ model`) and Sphinx (for `make docs`).
 ## Use
 
     make bench          the twelve testbench runs on the RTL
+    make bench-skew     the power_cycle run with the switched gates' reset
+                        synchronizer two edges late (RV-11)
     make model          the Murphi models (about 7 minutes)
     make bank-place     hrt_bank through placement (bank-final to GDS)
     make top-place      hrt_top through placement
