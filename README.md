@@ -203,13 +203,12 @@ model`) and Sphinx (for `make docs`).
 
 The test command, which `.ci/run` calls, is `make ci`. It takes the bank
 through global placement only, and the bank's floorplan check, early
-sign-off and abstract read that database. A clean clone of d5a89af with an
-empty HOME passed it in 19 min 14 s with 4 threads (`NUM_CORES=4`,
-`SIGNOFF_CORES=4`) beside other runs on the machine (mutants 28/30 and
-20/20 in the bank, 29/30 and 19/20 at the top; the function steps took
-15 min beside the flow steps). A clean clone of 7ef6f25, which still took
-the bank through detailed placement, needed 27 min 14 s on the idle
-machine. The bench and mutant sign-off runs go beside the flow.
+sign-off and abstract read that database. A clean clone of 9b558f4 with an
+empty HOME and default settings passed it in 14 min 16 s on a machine with
+one other two-thread job (mutants 28/30 and 20/20 in the bank, 29/30 and
+19/20 at the top; the `power_skew` run passed). A clean clone of 7ef6f25,
+which still took the bank through detailed placement, needed 27 min 14 s.
+The bench and mutant sign-off runs go beside the flow.
 
 ## Hand-off views
 
