@@ -410,3 +410,55 @@ unchanged and the clamp release rule held (the last domain edge is always
      - The specification gives the counts and edges with the skew, and the
        interface names the power control's synchronizer.
      - the bench copy's edge counts (segment 15 to 17, banks 14 to 16)
+
+Review of the early high-word compare, the scan order and the RV-11 fix
+-----------------------------------------------------------------------
+
+A reviewer with no part in them worked three later changes: the bank's
+valid and high-word key bits compared a cycle early, the top's scan chains
+stitched by clock net, and the run register cleared while the power
+control's synchronizer shows the pin (RV-11).
+
+- Early compare: no fault found. ``read_data`` and ``high_match`` load
+  under the same forward, capture and hold branches, and both halves of
+  the key come from the same ``next_key``, so ``match`` equals the former
+  compare in every cycle. The cases worked were a forward and a capture in
+  one cycle, reads with no capture (writes, sweep), CPU and aging
+  operations, back-to-back lookups, unknown values after reset and scan
+  shift.
+- Scan order: no fault found. Chains are still split by rail and clock
+  before they are ordered, and the synchronizers stay out. On top-R19's
+  placement the longest hop is 514 um (chain 9, from the enable register of
+  ``u_sw_gate_7`` back west to the segment's group), about 250 ps of
+  repeated wire against 909 ps.
+- RV-11 fix: power-down, power-up, a core reset alone and during the pin,
+  and the hold count behave as the specification says. The fault below is
+  older than the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 27 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-13
+     - The gates' synchronizer shows the pin's fall two edges before the
+       power control's, with the upper half in use. The gates' registers
+       load 0 at edge *A*, the last gated edge, and R1 holds its word
+       W\ :sub:`A`. R0f takes W\ :sub:`A` at *A* + 1 and again at *A* + 2,
+       because the far reset clears it only from *A* + 3, so a result, event,
+       CPU beat or pop in W\ :sub:`A` is counted twice. A bench copy with
+       that synchronizer two edges early failed ``reset_switched``: a lookup
+       of bank 7 sampled at *A* - 6 got another lookup's hit and MAC. The
+       specification's claim that an edge more or less before the clock
+       stops changes nothing at the ports does not hold for this order.
+     - serious
+     - Clear R0f, or the one-shot fields of the far return at the clamps,
+       while either synchronizer shows the pin, or register the gates' own
+       enable in the clamp area and drop the return word that follows the
+       last gated edge. Open.
+     - a skew run with the gates' synchronizer two edges early (not yet in
+       the repository)

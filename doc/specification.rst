@@ -616,8 +616,10 @@ so the two can take a pin edge up to two edges apart. The power control
 clears the run register while its own synchronizer shows the pin, so the
 gates' registers load 0 from edge *A* + 3 whatever the gates' synchronizer
 shows, and no edge reaches a drained domain after ``pwr_drained`` (RV-11).
-At the fall the domain is about to be reset or is already drained, so an
-edge more or less before the clock stops changes nothing at the ports. At
+At the fall, with the gates' synchronizer one edge either way or two edges
+late, an edge more or less before the clock stops changes nothing at the
+ports. Two edges early it does: R0f takes R1's last word twice, which is
+open in the design review (RV-13). At
 the release the gates' synchronizer can only delay the start of the hold, by
 one edge at most, which still leaves more edges than the synchronous resets
 need, and the end of the hold, from which the times at the ports count,

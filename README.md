@@ -140,6 +140,12 @@ Weaknesses we know of:
   two edges between the two synchronizers lets no edge into the drained
   domain (review RV-11, `make bench-skew`). The change is not yet placed, and
   the hold after the pin's release now clocks the domain on 15 edges, not 16.
+- An independent review of the late changes found one serious fault, older
+  than them (RV-13): if the gates' synchronizer of `pwr_sw_rst_n` shows the
+  pin's fall two edges before the power control's, R0f takes R1's last
+  word twice, so a result or event from the upper half can be counted
+  twice. A bench copy with that skew failed `reset_switched`. It is open,
+  with a proposed fix, in the design review.
 - The top's timing model has no arcs to `scan_out`, which is constant with
   `scan_mode` held at 0 as the model is written (review RV-9).
 - The switched clock now runs through a core reset while `pwr_sw_rst_n` is
