@@ -109,3 +109,4 @@ bank-R20,hrt_bank,2026-12-24,0f70a00,eco,2.9,,-21.5,0,0,35396,4931,detailed rout
 bank-S9,hrt_bank,2026-12-24,0f70a00,signoff,-2.3,,-5.8,0,0,35396,4931,whole signoff run on bank-R20 (SIGNOFF FAIL): 26 checks pass including routing drc lvs clocks ir (64.3 mW) gatesim equiv coverage mutants 28/30 and 20/20 and electrical (the pending row was removed); slack open with setup -2.3 ps on 1 endpoint and hold at FF -5.8 ps on 16 op_data inputs; record renewed afterwards
 top-R19,hrt_top,2026-12-24,e50a64a,grt,,,,399,,,,"global routing with 15% kept back ended with 399 overflow (M6 320, M4 42) after 30 extra iterations in 47 min and failed (GRT-0116); the repair after it was not reached; every congested gcell lies at x 228 to 242 um, the west block's east edge, where the spine head's buses (head_lkp_key, head_op_data) leave the port units beside u_result and u_ingress nets: the spot of top-R16's last 10 router violations; top-R18 routed there without overflow after 9 iterations"
 ci-9b558f4,both,2026-12-24,9b558f4,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME and default settings (NUM_CORES=4 SIGNOFF_CORES=8) beside one two-thread job: all steps passed in 14 min 16 s against the 20 min target; bank through global placement; floorplan check passes and its planted faults fail as planted; early sign-off of both levels passes; mutants bank 28/30 and 20/20 top 29/30 and 19/20; power_skew passes
+ci-1a12caf,both,2026-12-24,1a12caf,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME and default settings on an otherwise idle machine: all steps passed in 18 min 20 s against the 20 min target; mutants bank 28/30 and 20/20 top 29/30 and 19/20; power_skew passes

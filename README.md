@@ -81,7 +81,7 @@ checks on a final netlist; four mutant survivors, which no port can show
 (`runs/bench_mutants.rst`). Each is a row of `signoff/pending` with its
 figure.
 
-The figures come from commits 6787e75 to 9b558f4, and each row names its
+The figures come from commits 6787e75 to 1a12caf, and each row names its
 run and commit. The bank was rebuilt from 1461322 (bank-R20, ECO and final
 from 0f70a00); the top from e50a64a (top-R19) with the bank views of
 bank-R19's tree stage.
@@ -209,10 +209,11 @@ model`) and Sphinx (for `make docs`).
 
 The test command, which `.ci/run` calls, is `make ci`. It takes the bank
 through global placement only, and the bank's floorplan check, early
-sign-off and abstract read that database. A clean clone of 9b558f4 with an
-empty HOME and default settings passed it in 14 min 16 s on a machine with
-one other two-thread job (mutants 28/30 and 20/20 in the bank, 29/30 and
-19/20 at the top; the `power_skew` run passed). A clean clone of 7ef6f25,
+sign-off and abstract read that database. A clean clone of 1a12caf with an
+empty HOME and default settings passed it in 18 min 20 s on an otherwise
+idle machine (mutants 28/30 and 20/20 in the bank, 29/30 and 19/20 at the
+top; the `power_skew` run passed), and a clean clone of 9b558f4 in
+14 min 16 s beside one two-thread job. A clean clone of 7ef6f25,
 which still took the bank through detailed placement, needed 27 min 14 s.
 The bench and mutant sign-off runs go beside the flow.
 
