@@ -54,21 +54,24 @@ set_load 5 [all_outputs]
 # SPINE BUDGETS
 # The spine takes 600 ps of each cycle between its registers and the bank's
 # south edge, both ways, counted from the mean clock arrival at the bank's
-# registers. The hold side assumes nothing of the spine.
+# registers. On the hold side an input changes no earlier than the fastest
+# spine register's clock-to-output at FF: 22.3 ps for DFFHQNx1 in SLVT at the
+# least slew and load, 21.2 ps after the 5% early derate, taken as 20 ps. The
+# wire to the bank and the top's clock skew are left to the top's own hold check.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 set spine_budget 600
+set spine_hold 20
 
 # The flow repairs hold at the inputs against 10 ps less than the budget's least
 # delay. With both corners in one session it picks one reference register for both,
 # and sign-off, a corner a session, picks its own: op_data missed hold at FF by
 # 9.4 ps where the flow's own view read +2.9 ps (runs bank-S3 and bank-E1). More
-# margin does not fit: op_data passed setup at SS by 81 ps, and each ps of delay
-# at FF costs about three at SS.
+# margin does not fit: each ps of delay at FF costs about three at SS.
 if {$bank_mode eq "flow"} {
-  set input_hold -10
+  set input_hold [expr {$spine_hold - 10}]
 } else {
-  set input_hold 0
+  set input_hold $spine_hold
 }
 
 # Lookup, operations, event credits and tick
