@@ -987,6 +987,15 @@ it, so the 5% derates take up to 117 ps. That leaves about 356 ps for wire
 (742 um), above the 300 ps that the longest segment needs. The 27 ps uncertainty
 comes out of the bank's own share.
 
+On the hold side the bank counts on an input changing no earlier than the
+fastest spine register's clock-to-output at FF. That is 22.3 ps for
+``DFFHQNx1`` in SLVT at the least slew and load, 21.2 ps after the 5% early
+derate, and the bank's constraints take 20 ps. The wire to the bank and the
+top's skew between the spine register and the bank's clock are left to the
+top's own hold check. With 0 ps instead, the ``op_data`` inputs missed hold at
+FF by 5.8 ps while their setup at SS was 2.3 ps short (run bank-S9), because
+every hold buffer costs about three times its FF delay at SS.
+
 The ``pwr_clamp`` input runs about 825 um from its pin to the synchronizer,
 about 400 ps (est.) against its 0.9 ns bound. From the synchronizer, the
 clamp enable fans out to 343 clamps and the far return crosses 620 um to R0f,
