@@ -456,9 +456,13 @@ control's synchronizer shows the pin (RV-11).
        specification's claim that an edge more or less before the clock
        stops changes nothing at the ports does not hold for this order.
      - serious
-     - Clear R0f, or the one-shot fields of the far return at the clamps,
-       while either synchronizer shows the pin, or register the gates' own
-       enable in the clamp area and drop the return word that follows the
-       last gated edge. Open.
-     - a skew run with the gates' synchronizer two edges early (not yet in
-       the repository)
+     - Fixed in RTL: two VDD flip-flops in the clamp area, ``far_enable_q``
+       and ``far_clocked_q``, load what the enable register of
+       ``u_sw_gate_seg`` loads and then that value again, and R0f loads
+       zero at an edge where ``far_clocked_q`` and ``scan_mode`` are 0. R0f
+       then takes W\ :sub:`A` once, at *A* + 1, and takes every word of R1
+       once with the gates' synchronizer up to two edges either way. Clearing
+       R0f while either synchronizer shows the pin was not taken, because
+       two edges early it would also drop W\ :sub:`A-1` and W\ :sub:`A`,
+       which are not repeats. Not yet placed.
+     - ``bench-skew-early`` run (``power_skew_early``)

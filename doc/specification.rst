@@ -597,8 +597,8 @@ the segment 14 edges.
 The switched clock runs in every mode state other than UPPER_OFF. In UPPER_OFF
 it runs during the core reset and the hold, and for 12 cycles after
 DOWN_DRAIN has ended, which flush R1 with the zeros of the idle banks before
-the clock stops. A stopped R1
-would otherwise send its last word west in every cycle. In every mode the
+the clock stops. R0f takes the word that a stopped R1 keeps only once (below).
+In every mode the
 synchronized ``pwr_sw_rst_n`` stops the clock, three edges after the pin
 falls (two to four with the synchronizers up to two edges apart), so no
 further edge reaches the domain while the pin is held low, and so none while
@@ -616,14 +616,45 @@ so the two can take a pin edge up to two edges apart. The power control
 clears the run register while its own synchronizer shows the pin, so the
 gates' registers load 0 from edge *A* + 3 whatever the gates' synchronizer
 shows, and no edge reaches a drained domain after ``pwr_drained`` (RV-11).
-At the fall, with the gates' synchronizer one edge either way or two edges
-late, an edge more or less before the clock stops changes nothing at the
-ports. Two edges early it does: R0f takes R1's last word twice, which is
-open in the design review (RV-13). At
-the release the gates' synchronizer can only delay the start of the hold, by
+At the fall the gates' synchronizer therefore makes the last gated edge any
+of *A* to *A* + 3. At the release it can only delay the start of the hold, by
 one edge at most, which still leaves more edges than the synchronous resets
 need, and the end of the hold, from which the times at the ports count,
 comes from the power control alone.
+
+With the gates' synchronizer two edges early, the last gated edge is *A*,
+but the switched reset clears R0f only from *A* + 3. R0f would then take
+R1's word from *A* at *A* + 1 and again at *A* + 2, and count its result,
+event, CPU beat or pop twice (RV-13). R0f therefore loads zero at every edge
+that follows one which did not clock R1, so it takes each word of R1 once,
+whatever the skew. Two VDD flip-flops on ``clk_core`` in the clamp area mark
+those edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Register
+     - Loads
+     - Meaning
+   * - ``far_enable_q``
+     - ``sw_clock_run`` and not the gates' synchronized pin
+     - the value that the enable register of ``u_sw_gate_seg`` loads at
+       the same edge
+   * - ``far_clocked_q``
+     - ``far_enable_q``
+     - the edge that loaded it clocked R1
+
+R0f loads zero at an edge where ``far_clocked_q`` and ``scan_mode`` are both
+0, a term of the same synchronous clear as the core and switched resets. The
+two flip-flops read only VDD nets (the run register and the gates'
+synchronizer). The core reset sets them to 1, so R0f behaves as before out
+of reset, and the switched reset that follows lasts well beyond the two edges
+that they take to follow the gate again. In test ``scan_mode`` opens the gates and R1
+is clocked at every edge, so the term is held off and R0f captures as
+before. Once the switched clock stops, R0f takes R1's last word once and
+then holds zero, so banks 4 to 7 report ``idle`` again only after the clock
+has restarted.
 
 The clock is gated inside ``u_seg_hi``, by one gate for the segment's own
 registers (``u_sw_gate_seg``) and one for each bank (``u_sw_gate_4`` to
@@ -813,7 +844,8 @@ flushed. EQ1 and EQ2 clear their control bits (event and CPU beat valid and
 the per-bank lanes) during the core reset. R1 stops with whatever it held
 when the pin stops the switched clock, and is flushed during the hold, so
 R0f is cleared while the core reset or the switched reset, including its
-hold, is active.
+hold, is active. It is also cleared at each edge that follows one which did
+not clock R1 (Switched domain and power sequence).
 
 Scan
 ----

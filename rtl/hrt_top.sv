@@ -115,6 +115,9 @@ module hrt_top
   logic [RET_BITS-1:0] near_word;
   logic [RET_BITS-1:0] far_word_switched;
   logic [RET_BITS-1:0] far_word;
+  logic           far_enable_q;       // copy of the segment gate's enable register
+  logic           far_clocked_q;      // R1 took a word at the last edge
+  logic           far_repeat;
   logic           merged_evt_valid;
   logic [191:0]   merged_evt_data;
   logic           merged_cpu_valid;
@@ -737,11 +740,30 @@ module hrt_top
     .data_out ({scan_out[9], scan_out[7:4], far_word})
   );
 
+  // FAR RETURN EDGE
+  // With the gates' synchronizer two edges ahead of the power control's, R1 stops while R0f is
+  // still out of reset, and R0f would take R1's last word twice (RV-13). These VDD flops in the
+  // clamp area load what the segment gate's enable register loads, so that R0f can drop a word
+  // that R1 did not load again.
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      far_enable_q <= 1'b1;
+      far_clocked_q <= 1'b1;
+    end else begin
+      far_enable_q <= sw_clock_run & ~sw_gate_pin_rst;
+      far_clocked_q <= far_enable_q;
+    end
+  end
+
+  // In test scan_mode opens the gate, so R1 takes every edge.
+  assign far_repeat = ~(far_clocked_q | scan_mode);
+
   // RESULT PATH
   hrt_result u_result (
     .clk           (clk_core),
     .rst           (core_rst),
     .far_rst       (sw_rst),
+    .far_repeat    (far_repeat),
     .input_valid   (lookup_input_valid),
     .near_word     (near_word),
     .far_word      (far_word),

@@ -5,6 +5,7 @@ module hrt_result
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 far_rst,        // switched reset, including its hold
+  input  logic                 far_repeat,     // R1 did not take a word at the last edge
 
   input  logic                 input_valid,    // lookup input register
   input  logic [RET_BITS-1:0]  near_word,      // R0n
@@ -48,10 +49,12 @@ module hrt_result
   // NEAR EQUALIZATION AND FAR REGISTER
   // R1 stops with whatever it held when the switched clock stops for a core reset, and it is
   // flushed only during the hold. R0f is therefore cleared while the switched reset is active.
+  // It is also cleared after an edge that did not reach R1, so that a word held there is
+  // counted once even when the switched reset comes later.
   always_ff @(posedge clk) begin
     eq1_q <= rst ? (near_word & ~CONTROL_BITS) : near_word;
     eq2_q <= rst ? (eq1_q & ~CONTROL_BITS) : eq1_q;
-    r0f_q <= (rst | far_rst) ? '0 : far_word;
+    r0f_q <= (rst | far_rst | far_repeat) ? '0 : far_word;
   end
 
   // MERGE

@@ -144,8 +144,9 @@ Weaknesses we know of:
   than them (RV-13): if the gates' synchronizer of `pwr_sw_rst_n` shows the
   pin's fall two edges before the power control's, R0f takes R1's last
   word twice, so a result or event from the upper half can be counted
-  twice. A bench copy with that skew failed `reset_switched`. It is open,
-  with a proposed fix, in the design review.
+  twice. It is fixed in RTL: two VDD flops in the clamp area copy the
+  segment gate's enable, and R0f loads zero after an edge that did not
+  clock R1. The change is not yet placed.
 - The top's timing model has no arcs to `scan_out`, which is constant with
   `scan_mode` held at 0 as the model is written (review RV-9).
 - The switched clock now runs through a core reset while `pwr_sw_rst_n` is
