@@ -15,19 +15,20 @@ include flow/views.mk
 .PHONY: help ci ci-function ci-flow ci-check-floorplan ci-check-floorplan-bad ci-early ci-early-bank ci-early-top signoff signoff-bank signoff-top docs
 
 help:
-	@echo "make bench         testbench runs on the RTL (Verilator)"
-	@echo "make bench-skew    the power_cycle run with the switched gates' reset synchronizer two edges late"
-	@echo "make model         Murphi models of the learn messages and the bank pipeline"
-	@echo "make ci            the checks that run on every landing"
-	@echo "make bank-place    hrt_bank through placement (also bank-synth ... bank-abstract)"
-	@echo "make top-place     hrt_top through placement (also top-synth ... top-final)"
-	@echo "make signoff       both levels to GDS, their hand-off views, then sign-off of each"
-	@echo "make views         GDS, LEF, Liberty, netlist, SPEF and SDC of both levels (build/views/)"
-	@echo "make views-report  the top's timing model against the routed top, at SS and FF"
-	@echo "make docs          the documents, with warnings as errors"
+	@echo "make bench             testbench runs on the RTL (Verilator)"
+	@echo "make bench-skew        the power_cycle run with the switched gates' reset synchronizer two edges late"
+	@echo "make bench-skew-early  the switched reset and power cycle runs with that synchronizer two edges early"
+	@echo "make model             Murphi models of the learn messages and the bank pipeline"
+	@echo "make ci                the checks that run on every landing"
+	@echo "make bank-place        hrt_bank through placement (also bank-synth ... bank-abstract)"
+	@echo "make top-place         hrt_top through placement (also top-synth ... top-final)"
+	@echo "make signoff           both levels to GDS, their hand-off views, then sign-off of each"
+	@echo "make views             GDS, LEF, Liberty, netlist, SPEF and SDC of both levels (build/views/)"
+	@echo "make views-report      the top's timing model against the routed top, at SS and FF"
+	@echo "make docs              the documents, with warnings as errors"
 
 # CONTINUOUS INTEGRATION
-# The bench, its coverage, mutants and skew run, and the design files of both levels; the bank through global
+# The bench, its coverage, mutants and skew runs, and the design files of both levels; the bank through global
 # placement with the floorplan check and its planted faults, and the early sign-off of each level.
 # Resizing, detailed placement and the placement report are left to the full flow.
 # The top's early run needs the bank's views, taken from its global placement here so
@@ -60,6 +61,7 @@ ci-function:
 	signoff run signoff/hrt_bank.toml --only lock,design,bench,coverage,mutants --out build/ci/bank_function -j $(SIGNOFF_CORES)
 	signoff run signoff/hrt_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function -j $(SIGNOFF_CORES)
 	$(MAKE) bench-skew
+	$(MAKE) bench-skew-early
 
 ci-flow: bank-global_place ci-check-floorplan ci-check-floorplan-bad
 

@@ -460,5 +460,7 @@ control's synchronizer shows the pin (RV-11).
        while either synchronizer shows the pin, or register the gates' own
        enable in the clamp area and drop the return word that follows the
        last gated edge. Open.
-     - a skew run with the gates' synchronizer two edges early (not yet in
-       the repository)
+     - ``power_skew_early`` (``make bench-skew-early``:
+       ``+test=reset_switched``, ``+test=power_cycle``, ``+test=sweep_reset``
+       and ``+test=sweep_copy`` with the gates' synchronizer forced two edges
+       early), which fails ``reset_switched`` on the RTL before the fix

@@ -52,24 +52,48 @@ bench: $(BENCH_DIR)/Vbench
 	exit $$failed
 
 # SYNCHRONIZER SKEW
-# The power_cycle run again, with the switched gates' synchronizer of pwr_sw_rst_n
-# two edges behind the power control's. The module that forces it reaches inside the
-# design, which the bench that sign-off runs may not, so it has a build of its own.
+# Bench runs again with the switched gates' synchronizer of pwr_sw_rst_n two edges
+# behind the power control's (bench-skew) or two edges ahead of it (bench-skew-early).
+# The module that forces it reaches inside the design, which the bench that sign-off
+# runs may not, so each has a build of its own.
 BENCH_SKEW_DIR ?= build/bench_skew
+BENCH_SKEW_EARLY_DIR ?= build/bench_skew_early
+BENCH_SKEW_TESTS := power_cycle
+BENCH_SKEW_EARLY_TESTS := reset_switched power_cycle sweep_reset sweep_copy
 
 $(BENCH_SKEW_DIR)/Vbench: $(BENCH_RTL) $(BENCH_SIM) $(BENCH_SOURCES) tb/hrt_gate_sync_skew.sv
 	mkdir -p $(BENCH_SKEW_DIR)
 	$(call bench_verilator,$(BENCH_SKEW_DIR)) tb/hrt_gate_sync_skew.sv
 
-.PHONY: bench-skew
-bench-skew: $(BENCH_SKEW_DIR)/Vbench
-	@log=$(BENCH_SKEW_DIR)/power_skew.log; \
-	timeout $(BENCH_TIMEOUT) ./$(BENCH_SKEW_DIR)/Vbench +test=power_cycle +verilator+quiet +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
-	last=$$(tail -n 1 $$log); \
-	if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
-	  echo "power_skew PASS"; \
+$(BENCH_SKEW_EARLY_DIR)/Vbench: $(BENCH_RTL) $(BENCH_SIM) $(BENCH_SOURCES) tb/hrt_gate_sync_skew.sv
+	mkdir -p $(BENCH_SKEW_EARLY_DIR)
+	$(call bench_verilator,$(BENCH_SKEW_EARLY_DIR)) +define+GATE_SYNC_SKEW_EDGES=-2 tb/hrt_gate_sync_skew.sv
+
+# Runs each test of $(3) with the build in $(1) and gathers them in $(1)/$(2).log,
+# ending on one line for the whole set.
+bench_skew_run = log=$(1)/$(2).log; \
+	rm -f $$log; \
+	failed=0; \
+	for test in $(3); do \
+	  timeout $(BENCH_TIMEOUT) ./$(1)/Vbench +test=$$test +verilator+quiet +period_ns=$(BENCH_PERIOD) > $$log.run 2>&1; \
+	  last=$$(tail -n 1 $$log.run); \
+	  if [ "$$last" != "BENCH PASS" ] || grep -q "BENCH FAIL" $$log.run; then \
+	    grep "^test \|^BENCH" $$log.run | head -n 12; \
+	    failed=1; \
+	  fi; \
+	  cat $$log.run >> $$log; \
+	done; \
+	rm -f $$log.run; \
+	if [ $$failed = 0 ]; then \
+	  echo "$(2) PASS"; \
 	else \
-	  grep "^BENCH" $$log | head -n 12; \
-	  echo "power_skew FAIL"; \
+	  echo "$(2) FAIL"; \
 	  exit 1; \
 	fi
+
+.PHONY: bench-skew bench-skew-early
+bench-skew: $(BENCH_SKEW_DIR)/Vbench
+	@$(call bench_skew_run,$(BENCH_SKEW_DIR),power_skew,$(BENCH_SKEW_TESTS))
+
+bench-skew-early: $(BENCH_SKEW_EARLY_DIR)/Vbench
+	@$(call bench_skew_run,$(BENCH_SKEW_EARLY_DIR),power_skew_early,$(BENCH_SKEW_EARLY_TESTS))

@@ -144,8 +144,9 @@ Weaknesses we know of:
   than them (RV-13): if the gates' synchronizer of `pwr_sw_rst_n` shows the
   pin's fall two edges before the power control's, R0f takes R1's last
   word twice, so a result or event from the upper half can be counted
-  twice. A bench copy with that skew failed `reset_switched`. It is open,
-  with a proposed fix, in the design review.
+  twice. The `power_skew_early` run (`make bench-skew-early`, in CI) forces
+  that skew and fails `reset_switched` on the present RTL, so CI fails until
+  the fix lands. It is open, with a proposed fix, in the design review.
 - The top's timing model has no arcs to `scan_out`, which is constant with
   `scan_mode` held at 0 as the model is written (review RV-9).
 - The switched clock now runs through a core reset while `pwr_sw_rst_n` is
@@ -197,6 +198,10 @@ model`) and Sphinx (for `make docs`).
     make bench          the twelve testbench runs on the RTL
     make bench-skew     the power_cycle run with the switched gates' reset
                         synchronizer two edges late (RV-11)
+    make bench-skew-early
+                        the reset_switched, power_cycle, sweep_reset and
+                        sweep_copy runs with that synchronizer two edges
+                        early (RV-13, fails before its fix)
     make model          the Murphi models (about 7 minutes)
     make bank-place     hrt_bank through placement (bank-final to GDS)
     make top-place      hrt_top through placement
