@@ -465,4 +465,8 @@ control's synchronizer shows the pin (RV-11).
        R0f while either synchronizer shows the pin was not taken, because
        two edges early it would also drop W\ :sub:`A-1` and W\ :sub:`A`,
        which are not repeats. Not yet placed.
-     - ``bench-skew-early`` run (``power_skew_early``)
+     - ``power_skew_early`` (``make bench-skew-early``:
+       ``+test=reset_switched``, ``+test=power_cycle``, ``+test=sweep_reset``
+       and ``+test=sweep_copy`` with the gates' synchronizer forced two edges
+       early), which fails ``reset_switched`` on the RTL before the fix and
+       passes after it

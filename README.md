@@ -146,7 +146,9 @@ Weaknesses we know of:
   word twice, so a result or event from the upper half can be counted
   twice. It is fixed in RTL: two VDD flops in the clamp area copy the
   segment gate's enable, and R0f loads zero after an edge that did not
-  clock R1. The change is not yet placed.
+  clock R1. The `power_skew_early` run (`make bench-skew-early`, in CI)
+  forces that skew: it fails `reset_switched` on the RTL before the fix and
+  passes after it. The change is not yet placed.
 - The top's timing model has no arcs to `scan_out`, which is constant with
   `scan_mode` held at 0 as the model is written (review RV-9).
 - The switched clock now runs through a core reset while `pwr_sw_rst_n` is
@@ -198,6 +200,10 @@ model`) and Sphinx (for `make docs`).
     make bench          the twelve testbench runs on the RTL
     make bench-skew     the power_cycle run with the switched gates' reset
                         synchronizer two edges late (RV-11)
+    make bench-skew-early
+                        the reset_switched, power_cycle, sweep_reset and
+                        sweep_copy runs with that synchronizer two edges
+                        early (RV-13, fails before its fix)
     make model          the Murphi models (about 7 minutes)
     make bank-place     hrt_bank through placement (bank-final to GDS)
     make top-place      hrt_top through placement
