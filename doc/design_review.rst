@@ -456,8 +456,8 @@ control's synchronizer shows the pin (RV-11).
        specification's claim that an edge more or less before the clock
        stops changes nothing at the ports does not hold for this order.
      - serious
-     - Fixed in RTL: two VDD flip-flops in the clamp area, ``far_enable_q``
-       and ``far_clocked_q``, load what the enable register of
+     - Fixed in RTL: two VDD flip-flops, ``far_enable_q`` (clamp area)
+       and ``far_clocked_q`` (west block, RV-14), load what the enable register of
        ``u_sw_gate_seg`` loads and then that value again, and R0f loads
        zero at an edge where ``far_clocked_q`` and ``scan_mode`` are 0. R0f
        then takes W\ :sub:`A` once, at *A* + 1, and takes every word of R1
@@ -470,3 +470,72 @@ control's synchronizer shows the pin (RV-11).
        and ``+test=sweep_copy`` with the gates' synchronizer forced two edges
        early), which fails ``reset_switched`` on the RTL before the fix and
        passes after it
+
+Review of the RV-13 fix, the bank's input hold budget and the spine exit
+--------------------------------------------------------------------------
+
+The reviewer had no part in the three changes and worked by hand and with
+the tools: a query of top-R19's placed database for what lies in the exit
+strip, a parse of the SLVT FF Liberty for the least clock-to-output, a parse
+of the bank's FF timing view, and ``write_timing_model`` on a three-cell
+design. No bench or flow was run for the review.
+
+- RV-13 fix: no functional fault found. The cases worked were the gates'
+  synchronizer two and one edges early, nominal, one and two late,
+  DOWN_DRAIN with its 12-cycle tail, power-up with the hold, a core reset
+  alone and with the pin, scan shift and capture, and UPPER_OFF with the
+  clamp asserted. After a tail with the clamp open, ``idle[7:4]`` now reads
+  0 until the clock restarts, which can move the end of UP_DRAIN by at most
+  two edges; the interface gives no cycle count there, and none of the
+  bench's runs sets ``UPPER_EN`` again without a pin pulse.
+- Bank input hold budget: every spine request, ``tick``, ``tick_now``,
+  ``window`` and the mission-mode ``rst_n`` come from top flip-flops, whose
+  least clock-to-output at FF is 22.3 ps (21.2 ps derated); the scan
+  flip-flops are slower. ``bank_id`` is tied. The exception is RV-15.
+- Spine exit: no fault found. Ten lookup pins lie under the strip and their
+  input registers end 0.1 to 5.8 um from them. No moved port register, clamp
+  or switched gate is in it. On top-R19's placement 1,649 cells sat in the
+  strip, among them the easternmost spine head flip-flops and about half of
+  R0f, so the head to F1 and R1 to R0f segments grow by about 12 um (6 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 27 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-14
+     - With both new flip-flops in the clamp area, as first written, the
+       clear from ``far_clocked_q`` crosses about 600 um and fans out to the
+       338 flip-flops of R0f in one cycle, between clock paths that part at
+       the root. R1 to R0f, with one clamp gate instead of an OR and a
+       338-load tree, already missed setup by about 104 ps after top-R19's
+       tree, so this path would miss by more (estimate from top-R19's
+       figures, not run).
+     - minor
+     - ``far_enable_q`` stays in the clamp area beside its inputs and
+       ``far_clocked_q`` is placed in the west block with the result path,
+       so the long hop is a flip-flop to flip-flop wire with one load and
+       the fan-out is local. Fixed in the flow, not yet placed.
+     - the next top run's timing after the tree
+   * - RV-15
+     - The ``scan_in`` of banks 1 to 3 and 5 to 7 comes from the
+       neighbouring bank's ``scan_out``. A bank's own constraints let
+       ``scan_out`` change from 0 ps after its reference while its
+       neighbour counts on 20 ps, and the top's hold check reads the bank's
+       timing view, which has only the late clock-to-output of each output
+       (``write_timing_model`` on a three-cell design: minimum 43.8 ps,
+       maximum 102.8 ps, model 105.4 ps). So the 12 ps between the two
+       budgets, the 118 to 154 um of wire and the skew are held by no check
+       but flat timing. The same optimism applies to every bank output into
+       R0n and R1 at the top.
+     - minor
+     - Give ``scan_out`` a least output delay of -20 ps, the guarantee that
+       its neighbour assumes, and hold bank-launched paths at the top by
+       flat timing at FF rather than by the view. Open: the bank's
+       constraints are not changed while its sign-off run is built.
+     - flat timing at FF on the next routed top
+

@@ -627,8 +627,11 @@ but the switched reset clears R0f only from *A* + 3. R0f would then take
 R1's word from *A* at *A* + 1 and again at *A* + 2, and count its result,
 event, CPU beat or pop twice (RV-13). R0f therefore loads zero at every edge
 that follows one which did not clock R1, so it takes each word of R1 once,
-whatever the skew. Two VDD flip-flops on ``clk_core`` in the clamp area mark
-those edges.
+whatever the skew. Two VDD flip-flops on ``clk_core`` mark those edges. The
+first sits in the clamp area beside the run register and the gates'
+synchronizer, which feed it. The second sits in the west block with the
+result path, so that the 620 um to R0f's 338 flip-flops is crossed by a
+flip-flop to flip-flop wire rather than by the clear's fan-out (RV-14).
 
 .. list-table::
    :header-rows: 1

@@ -110,3 +110,7 @@ bank-S9,hrt_bank,2026-12-24,0f70a00,signoff,-2.3,,-5.8,0,0,35396,4931,whole sign
 top-R19,hrt_top,2026-12-24,e50a64a,grt,,,,399,,,,"global routing with 15% kept back ended with 399 overflow (M6 320, M4 42) after 30 extra iterations in 47 min and failed (GRT-0116); the repair after it was not reached; every congested gcell lies at x 228 to 242 um, the west block's east edge, where the spine head's buses (head_lkp_key, head_op_data) leave the port units beside u_result and u_ingress nets: the spot of top-R16's last 10 router violations; top-R18 routed there without overflow after 9 iterations"
 ci-9b558f4,both,2026-12-24,9b558f4,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME and default settings (NUM_CORES=4 SIGNOFF_CORES=8) beside one two-thread job: all steps passed in 14 min 16 s against the 20 min target; bank through global placement; floorplan check passes and its planted faults fail as planted; early sign-off of both levels passes; mutants bank 28/30 and 20/20 top 29/30 and 19/20; power_skew passes
 ci-1a12caf,both,2026-12-24,1a12caf,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME and default settings on an otherwise idle machine: all steps passed in 18 min 20 s against the 20 min target; mutants bank 28/30 and 20/20 top 29/30 and 19/20; power_skew passes
+bank-P1,hrt_bank,2026-12-24,0f70a00,cts,-6.1,-10.9,-4.8,,,,,"probe on bank-R20's tree database (placement wires, clock on M5): each branch buffer moved to the centre of its loads, deepest first, then legalized; insertion skew at FF 95.2 to 72.0 ps and at SS 133.2 to 123.1 ps, but with bank-R20's hold buffers still in place the op_data inputs went from setup +11.5 / hold -3.3 ps to -6.1 / -2.8 ps and lookup_key to hold -4.8 ps; not adopted, since the hold budget of the inputs was the cause"
+top-G19,hrt_top,2026-12-24,e50a64a,grt,,,,,,,,"probe on top-R19's tree database: a hard placement blockage at x 226 to 242 um over the band, the 3,903 cells in it legalized out (check_placement then failed on 42 cells off their rows), global routing with 15% kept back: 3,649 congested gcells after 5 extra iterations and 2,699 after 10 (top-R19: 208 and 88), at x 214 to 222 um where legalization had piled the cells; stopped, since the strip needs global placement to spread the cells"
+top-G19b,hrt_top,2026-12-24,e50a64a,grt,,,,0,,,,"probe: global routing of top-R19's placement before the tree, 15% kept back: no overflow after 6 extra iterations (5 min; M2 27.0%, M4 23.5%, M6 12.0%); so top-R19's 399 came from the tree stage, whose hold and tree buffers took the west block's cells at x 212 to 236 um, y below 50 um, from about 55% to 73 to 80% of the area and the nets across x = 236 um from 1,779 to 1,907"
+top-R20,hrt_top,2026-12-24,2ec0b5c,place,-2385.8,,,,,,,"top-R19's flow plus a hard placement blockage from 9 um inside the west block's east edge to 5 um east of it over the band (uncommitted trial); timing-driven global placement left the spine's long nets driven from buffers just east of the strip (u_bank_6/lkp_valid from place38288 at x = 244.9 um, 915 um from its bank) and the placement repair started at -2,385.8 ps on 4,071 endpoints (top-R19: -190.8 ps on 345); stopped in that repair at -2,119 ps after 2,340 iterations; the blockage was taken out of the flow, since top-G19b put the overflow on the tree stage, not on placement"

@@ -21,7 +21,7 @@ set ::top_sdc $::env(HRT_ROOT)/constraints/hrt_top.sdc
 # under banks 0 to 2 (top-R14), where they met the return buses and detailed
 # routing could not finish. The power controller stays free: its switched clock
 # enable runs to the clamp area in the middle of the strip.
-set ::top_west_patterns {u_regs/* u_ingress/* u_dispatch/* u_result/* u_evq/* u_core_rst_sync/*}
+set ::top_west_patterns {u_regs/* u_ingress/* u_dispatch/* u_result/* u_evq/* u_core_rst_sync/* far_clocked_q*}
 
 # CLAMP AREA
 # Clamps and the clamp synchronizer sit in the spine band just west of the domain boundary.
@@ -31,7 +31,7 @@ set ::top_west_patterns {u_regs/* u_ingress/* u_dispatch/* u_result/* u_evq/* u_
 # with ideal clocks (placement of top-C10). The power control's synchronizer of the
 # same pin stays beside it, for the learn port's ready.
 set ::top_clamp_area_width 24.0
-set ::top_clamp_patterns {u_clamp/* u_clamp_*/* */u_clamp_sync/* u_power/sw_clock_run* u_sw_gate_rst_sync/*}
+set ::top_clamp_patterns {u_clamp/* u_clamp_*/* */u_clamp_sync/* u_power/sw_clock_run* u_sw_gate_rst_sync/* far_enable_q*}
 
 # SWITCHED CLOCK GATES
 # Five registered gates in u_seg_hi, one for each switched bank and one for the
