@@ -308,3 +308,41 @@ edge has almost no margin and a change of placement tips it. The buses need
 a wider exit: the spine head's registers placed at the fence edge rather
 than inside the block, or the fence opened over the band's height. Neither
 was tried.
+
+Where top-R19's overflow came from (top-G19, top-G19b, top-R20)
+---------------------------------------------------------------
+
+Global routing of top-R19's placement alone, before the tree, with the same
+15% kept back, ended without overflow after 6 extra iterations in 5 minutes
+(probe top-G19b)::
+
+   M2             4258183       1147981           26.96%             0 /  0 /  0
+   M4             3979949        936083           23.52%             0 /  0 /  0
+   M6             4374821        523162           11.96%             0 /  0 /  0
+   Total         23981351       3300518           13.76%             0 /  0 /  0
+
+So the 399 overflows came from what the tree stage added. Below y = 50 um,
+in 4 um slices from x = 212 to 236 um, the cells of the west block take
+about 55% of the area after placement and 73 to 80% after the tree, and the
+signal nets across x = 236 um grow from 1,779 to 1,907. The tree stage's
+hold buffers (1,608 in top-R19) and its clock buffers land where the port
+units already crowd against the block's east edge.
+
+Two tries at a cell-free exit strip did not help and were not kept:
+
+- top-G19: the strip (x = 226 to 242 um over the band) on top-R19's tree
+  database, its 3,903 cells legalized out. They piled up at x = 214 to
+  222 um, and global routing had 3,649 congested gcells after 5 extra
+  iterations and 2,699 after 10, against top-R19's 208 and 88. Stopped.
+- top-R20: the same strip (x = 228.1 to 242.1 um) as a placement blockage
+  from the floorplan on. Timing-driven global placement then drove the
+  spine's long nets from buffers just east of the strip
+  (``u_bank_6/lkp_valid`` from ``place38288`` at x = 244.9 um, 915 um from
+  its bank), and the placement's setup repair started at -2,385.8 ps on
+  4,071 endpoints (top-R19: -190.8 ps on 345). It was stopped after 2,340
+  iterations at -2,119 ps. Why the blockage changed the placement's
+  buffering this much was not found.
+
+The fix belongs in the tree stage: hold buffers and tree cells kept out of
+the corner, the hold repaired where the data path has room, or the corner's
+placement density lowered before the tree. Not yet tried.
