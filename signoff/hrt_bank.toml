@@ -23,10 +23,12 @@ sdc = ["constraints/hrt_bank.sdc"]
 
 # PORT BUDGETS
 # The spine between the top's registers and the bank's south edge takes 600 ps
-# of each cycle, in every mode.
+# of each cycle, in every mode. An input changes no earlier than the fastest
+# spine register's clock-to-output at FF, 22.3 ps for SLVT DFFHQNx1, 21.2 ps
+# after the 5% early derate, taken as 20 ps (the specification's spine budget).
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.600]
+input_ns = [0.020, 0.600]
 output_ns = [0.0, 0.600]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
