@@ -444,3 +444,75 @@ renewed from this database. What is left is the input window at the
 cell on the worst hold paths is RVT now. Not yet tried: placing the branch
 buffer beside its leaves after the tree, or a hold pass after global
 routing that keeps the tree stage's 20 ps of setup at the inputs.
+
+The inputs' hold budget (bank-R21, bank-S10)
+--------------------------------------------
+
+Bank-S9's last misses were a window problem at the ``op_data`` input
+registers. Their constraint counted an input change from 0 ps after the
+port reference, so at FF the path needed more delay than the leaf's late
+clock gave it (hold -5.8 ps), while the hold buffers that the repair had put
+there cost about three times their FF delay at SS (setup -2.3 ps with four
+of them on ``op_data[216]``). The top drives every such input from a
+flip-flop, and the fastest of them, ``DFFHQNx1`` in SLVT, takes 22.3 ps from
+clock to output at FF with the least slew and load, 21.2 ps after the 5%
+early derate. The constraints now take 20 ps as the inputs' least delay
+(commit 350e3b5), and the sign-off configuration's budget window is
+[20, 600] ps to match (a39fb2e). The first CI run after the change failed
+its early sign-off run on exactly that window (sdc: "min at most 0"), which
+is how the configuration was found to need it.
+
+A probe before the change (bank-P1) moved every branch buffer of the tree
+to the centre of its loads, since ``clkbuf_5_14_0_clk`` sat 35 to 57 um
+from its leaves. The tree's skew at FF fell from 95.2 to 72.0 ps, but on
+bank-R20's repaired database the inputs did not gain, so it was not kept.
+
+Bank-R21 reran the flow from synthesis at 350e3b5. Synthesis wrote the same
+netlist, so the floorplan and placement of bank-R20 were reused and the
+tree stage ran again::
+
+   HRT cts:   33936 cells, setup WNS 39.9 ps, hold WNS 5.9 ps   (bank-R20: +11.5, -3.3)
+   HRT route: 34652 cells, setup WNS 50.6 ps, hold WNS 6.3 ps
+   detailed routing: 16836, 3736, 3435, 154, 5, 0 violations
+   ECO before: setup WNS 5.3 ps at SS, hold WNS 0.9 ps at FF, 0 slew violators
+   ECO pass 1: 0 endpoints within 10 ps, 0 cells swapped.
+   ECO hold pass 1: 0 endpoints within 5 ps, 0 cells slowed.
+
+Sign-off run bank-S11 (commit a39fb2e, ``signoff run --record``)::
+
+   PASS  slack        54 of 54 items passed, 434 s
+   PASS  ir           drop/VDD 0.519 % (at most 0.6), drop/VSS 0.58671 % (at most 0.6)
+   PASS  mutants      2 of 2 items passed (survivors 9 and 12, as before)
+   figures: power_mw=64.11 setup_slack_ns=0.005324 hold_slack_ns=0.001771 clock_slew_ps=23.73 port_skew_ns=0.0332
+   SIGNOFF PASS hrt_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - bank-S9 (bank-R20)
+     - bank-S11 (bank-R21)
+   * - setup at SS
+     - -2.3 ps, 1 endpoint
+     - +5.3 ps
+   * - hold at FF
+     - -5.8 ps, 16 inputs
+     - +1.8 ps
+   * - IR drop VDD, VSS
+     - 0.487%, 0.582%
+     - 0.519%, 0.587%
+   * - power
+     - 64.3 mW
+     - 64.1 mW
+   * - port skew, clock slew
+     - 36.7 ps, 23.9 ps
+     - 33.2 ps, 23.7 ps
+
+A first whole run, bank-S10, was stopped once its slack check had passed
+its 54 timing items and failed only on the pending row that no longer had a
+miss to excuse. The row was removed and the whole run started again with
+``--record``, which wrote its figures to ``runs/signoff.csv``. The margins
+are thin (+5.3 ps setup, +1.8 ps hold), and the bank-to-bank scan inputs
+and the bank outputs into the spine are held only by flat timing at the top
+(design review, RV-15). Not run on this database: the project's own bank
+checks (scan shift, flat timing with the top).

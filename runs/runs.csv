@@ -114,3 +114,8 @@ bank-P1,hrt_bank,2026-12-24,0f70a00,cts,-6.1,-10.9,-4.8,,,,,"probe on bank-R20's
 top-G19,hrt_top,2026-12-24,e50a64a,grt,,,,,,,,"probe on top-R19's tree database: a hard placement blockage at x 226 to 242 um over the band, the 3,903 cells in it legalized out (check_placement then failed on 42 cells off their rows), global routing with 15% kept back: 3,649 congested gcells after 5 extra iterations and 2,699 after 10 (top-R19: 208 and 88), at x 214 to 222 um where legalization had piled the cells; stopped, since the strip needs global placement to spread the cells"
 top-G19b,hrt_top,2026-12-24,e50a64a,grt,,,,0,,,,"probe: global routing of top-R19's placement before the tree, 15% kept back: no overflow after 6 extra iterations (5 min; M2 27.0%, M4 23.5%, M6 12.0%); so top-R19's 399 came from the tree stage, whose hold and tree buffers took the west block's cells at x 212 to 236 um, y below 50 um, from about 55% to 73 to 80% of the area and the nets across x = 236 um from 1,779 to 1,907"
 top-R20,hrt_top,2026-12-24,2ec0b5c,place,-2385.8,,,,,,,"top-R19's flow plus a hard placement blockage from 9 um inside the west block's east edge to 5 um east of it over the band (uncommitted trial); timing-driven global placement left the spine's long nets driven from buffers just east of the strip (u_bank_6/lkp_valid from place38288 at x = 244.9 um, 915 um from its bank) and the placement repair started at -2,385.8 ps on 4,071 endpoints (top-R19: -190.8 ps on 345); stopped in that repair at -2,119 ps after 2,340 iterations; the blockage was taken out of the flow, since top-G19b put the overflow on the tree stage, not on placement"
+ci-f2c6e21,both,2026-12-24,f2c6e21,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME beside the bank's ECO and final stages: FAILED in 20 min 13 s on the bank's early sign-off run (sdc: the constraints' input window [20, 600] ps against the configuration's [0, 600]); flow steps and function steps (bench, power_skew, power_skew_early, mutants) passed"
+bank-R21,hrt_bank,2026-12-24,350e3b5,eco,5.3,,0.9,0,0,34652,4876,"inputs' hold budget 20 ps; synthesis gave bank-R20's netlist, so floorplan and placement were reused; tree stage +39.9 / +5.9 ps (bank-R20 +11.5 / -3.3), 1,396 hold buffers; route report +50.6 / +6.3 ps; detailed routing 16,836 to 0 violations; ECO on extracted wires: setup +5.3 ps at SS, hold +0.9 ps at FF, no slew violator, nothing changed"
+bank-S10,hrt_bank,2026-12-24,a39fb2e,signoff,,,,,,,,"whole sign-off run on bank-R21, stopped after 12 checks had run (lock placement size structure design grid crossings equiv lvs electrical parasitics corners coverage passed): slack's 54 timing items passed and it failed only because the pending row hrt_bank:slack had nothing left to excuse; the row was removed and the run started again with --record"
+ci-a39fb2e,both,2026-12-24,a39fb2e,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and default settings beside a whole bank sign-off run on 8 threads: all steps passed in 20 min 15 s against the 20 min target; bank early run passes its sdc check with the [20, 600] ps window; power_skew and power_skew_early pass"
+bank-S11,hrt_bank,2026-12-24,a39fb2e,signoff,5.3,,1.8,0,0,34652,4876,"whole signoff run on bank-R21 with --record: SIGNOFF PASS in all_on, upper_off and scan_shift, 28 checks pass; IR 0.519% VDD 0.587% VSS; power 64.11 mW; port skew 33.2 ps, clock slew 23.7 ps; mutants 28/30 and 20/20 (survivors 9 and 12)"

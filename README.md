@@ -19,25 +19,32 @@ under the eight banks holding only the spine.
 
 ## Status
 
-The design is **not signed off**.
+The design is **not signed off**: the bank is, the top is not.
 
-- The bank was rebuilt from synthesis through every stage at commit 1461322
-  (bank-R20) and went through a whole sign-off run (bank-S9, commit
-  0f70a00). It misses only on slack: setup by 2.3 ps at one endpoint and
-  hold at FF by 5.8 ps on 16 endpoints, all `op_data` inputs into
-  `u_input`. 26 checks pass, slew (electrical) among them for the first
-  time, with DRC, LVS, routing rules, clocks, IR (0.582%), gate-level
-  simulation, equivalence and mutants (`runs/bank_route.rst`).
-- Two changes gave that. The valid bit and the high word's 13 key bits are
-  compared a cycle early and registered, so the lookup's key compare crosses
-  the channels once (bank-S8: -69.0 ps on 183 endpoints, now passing). Slew is
-  repaired again after the timing repair on the global routes (bank-S8: 8
-  pins over the limit, now none).
-- The `op_data` input registers hang from a leaf whose branch buffer sits
-  35 to 57 um away from its leaves, so after routing they see the clock
-  about 70 ps after the port reference at FF. The ECO stage now also moves
-  cells to slower flavours for hold (117 cells), which took the miss from
-  -24.9 to -21.5 ps in its own view, and has nothing left to move.
+- **hrt_bank: SIGNOFF PASS** in all_on, upper_off and scan_shift (run
+  bank-S11, commit a39fb2e, on bank-R21). Its last misses were the
+  `op_data` inputs' window (bank-S9: setup -2.3 ps, hold -5.8 ps at FF).
+  The inputs' least delay is now derived from the fastest spine register's
+  clock-to-output at FF (22.3 ps, 20 ps in the constraints and the sign-off
+  configuration) instead of 0, which let the tree stage repair hold without
+  the setup cost. Bank-R21's ECO stage read +5.3 ps setup and +0.9 ps hold
+  on extracted wires and changed nothing (`runs/bank_route.rst`).
+- Review finding RV-13 (serious) is fixed in RTL: R0f loads zero after an
+  edge that did not clock R1, so a word of the far return is never taken
+  twice, whatever the skew between the two synchronizers of
+  `pwr_sw_rst_n`. The new `power_skew_early` run (`make bench-skew-early`,
+  in CI) failed on the RTL before the fix and passes after it. An
+  independent review of the fix found no functional fault; its timing note
+  (RV-14) put the second flop in the west block. A second finding, RV-15
+  (minor, open), is that bank-to-bank scan inputs and bank outputs at the
+  top are held only by flat timing, since the bank's timing view carries
+  only the late clock-to-output. No top has been placed with the fix.
+- Top-R19's global routing overflow (399 at the west block's east edge)
+  came from the tree stage: the same placement routed globally without
+  overflow before the tree (top-G19b), and the tree's hold and clock buffers
+  took that corner from about 55% to 73 to 80% of its area. A cell-free
+  exit strip was tried twice and not kept (top-G19, top-R20; the second
+  broke the placement's buffering of the spine, -2,385.8 ps).
 - The top's scan chains now take the flops of one clock net in a row. On
   the new tree (top-R19) the hold misses at FF fell from 941 to 100 (scan
   inputs from 792 to 8) and the tree stage's hold buffers from 4,638 to
@@ -63,17 +70,16 @@ The design is **not signed off**.
   (bank-S8). The previous routed top (top-R16) and its sign-off figures
   (top-S2) still stand for the top's routing, DRC, LVS and clocks checks.
 
-Closed: the bench, coverage and mutants at both levels (in CI); the early
-sign-off of both levels; the placement goal at both levels (bank-R20,
-top-R19); at the bank, DRC, LVS, routing rules, clocks, slew and
-capacitance, equivalence, gate-level simulation, crossings, power and IR
-(bank-S9); at the top, equivalence, gate-level simulation, power, grid and
+Closed: the bank, which passes its whole sign-off run in all three modes
+(bank-S11); the bench, coverage and mutants at both levels (in CI); the
+early sign-off of both levels; the placement goal at both levels (bank-R20,
+top-R19); at the top, equivalence, gate-level simulation, power, grid and
 structure (top-S1), the crossings, clamp, scan shift and floorplan checks on
 top-R14's final netlist, global routing without overflow with a routing
 reserve (top-R16, top-R18), and the clamp and four-state checks on
 top-R19's placed netlist.
 
-Open: the bank's input window (setup -2.3 ps, hold -5.8 ps); at the top,
+Open: at the top,
 setup, hold, slew and clock skew (the clock distribution), the congestion
 at the west block's east edge and with it the last routing violations,
 DRC, LVS and the routing rules, static IR, flat timing and the project's
@@ -81,9 +87,10 @@ checks on a final netlist; four mutant survivors, which no port can show
 (`runs/bench_mutants.rst`). Each is a row of `signoff/pending` with its
 figure.
 
-The figures come from commits 6787e75 to 1a12caf, and each row names its
-run and commit. The bank was rebuilt from 1461322 (bank-R20, ECO and final
-from 0f70a00); the top from e50a64a (top-R19) with the bank views of
+The figures come from commits 6787e75 to a39fb2e, and each row names its
+run and commit. The bank's routed figures come from bank-R21 (flow at
+350e3b5, placement reused from bank-R20 at 1461322) and its sign-off run
+bank-S11 at a39fb2e; the top's from e50a64a (top-R19) with the bank views of
 bank-R19's tree stage.
 
 | Target | Measured | Run, commit |
@@ -97,11 +104,11 @@ bank-R19's tree stage.
 | Bank 1.4 times as tall as wide | 145.152 x 203.04 um (1.399) | bank-R12 |
 | Bank placed setup at SS, 909 ps | +1.0 ps, hold -9.0 ps (repaired in the tree stage) | bank-R20, 1461322 |
 | Bank global route overflow | 0; setup +30.7 ps after the repair | bank-R20, 1461322 |
-| Bank routed setup at SS (sign-off) | **-2.3 ps** at 1 endpoint (`op_data[216]` into `u_input`), after the ECO stage; bank-S8: -69.0 ps on 183 endpoints (way 1's key compare) | bank-S9 on bank-R20, 0f70a00 |
-| Bank routed hold (sign-off) | **-5.8 ps at FF** on 16 `op_data` inputs (their leaf about 70 ps after the port reference); +31.8 ps at SS; bank-S8 passed | bank-S9, 0f70a00 |
-| Bank slew, clock slew | pass (bank-S8: 8 pins, worst 488.5 ps); clock slew 23.9 ps, port skew 36.7 ps | bank-S9, 0f70a00 |
-| Bank DRC, LVS, routing rules, detailed-route violations | pass; 0 | bank-S9, 0f70a00 |
-| Bank static IR, share 0.6% | 0.487% VDD, 0.582% VSS at 64.3 mW (45.2 mW of it the macros) | bank-S9, 0f70a00 |
+| Bank sign-off, all three modes | **SIGNOFF PASS** | bank-S11 on bank-R21, a39fb2e |
+| Bank routed setup at SS, hold at FF (sign-off) | pass in every mode, worst setup +5.3 ps at SS, hold +1.8 ps; bank-S9: -2.3 ps and -5.8 ps at the `op_data` inputs | bank-S11, a39fb2e |
+| Bank slew, clock slew | pass; clock slew 23.7 ps, port skew 33.2 ps, clock skew 55.0 ps | bank-S11, a39fb2e |
+| Bank DRC, LVS, routing rules, detailed-route violations | pass; 0 | bank-S11, a39fb2e |
+| Bank static IR, share 0.6% | 0.519% VDD, 0.587% VSS at 64.1 mW | bank-S11, a39fb2e |
 | SLVT at most 35% | bank 4.7% (routed), top 2.7% (placed), 5.5% after the tree | bank-R20; top-R19 |
 | Top placed setup at SS, goal -45 ps | -11.3 ps (TNS -11 ps), hold +9.2 ps; top-R18: -4.5 ps | top-R19, e50a64a |
 | `pwr_clamp` bound 0.9 ns (DR-9) | met by 18.4 ps after the tree (report at the tree stage) | top-R14, 0353513 |
@@ -133,8 +140,11 @@ Weaknesses we know of:
   units, has almost no routing margin: top-R18 routed it, top-R19's
   placement overflowed there, and top-R16's last router violations sat
   there.
-- The bank's `op_data` inputs have a window of a few ps at the routed skew
-  (bank-S9), and flavour changes alone cannot move it further.
+- The bank's timing margins are thin: its ECO stage read +5.3 ps setup and
+  +0.9 ps hold on extracted wires (bank-R21). The inputs' hold budget
+  counts on the top driving every bank input from a flip-flop; the
+  bank-to-bank scan inputs and the bank outputs into the spine are held
+  only by flat timing (review RV-15, open).
 - The run register of the switched clock is now cleared while the power
   control's synchronizer of `pwr_sw_rst_n` shows the pin, so that a skew of
   two edges between the two synchronizers lets no edge into the drained
@@ -216,7 +226,12 @@ model`) and Sphinx (for `make docs`).
 
 The test command, which `.ci/run` calls, is `make ci`. It takes the bank
 through global placement only, and the bank's floorplan check, early
-sign-off and abstract read that database. A clean clone of 1a12caf with an
+sign-off and abstract read that database. A clean clone of a39fb2e with an
+empty HOME and default settings passed it in 20 min 15 s beside a whole
+bank sign-off run on 8 threads (mutants unchanged, `power_skew` and
+`power_skew_early` passed); the clone of f2c6e21 before it failed the
+bank's early sign-off run on the inputs' budget window, which a39fb2e
+fixed. A clean clone of 1a12caf with an
 empty HOME and default settings passed it in 18 min 20 s on an otherwise
 idle machine (mutants 28/30 and 20/20 in the bank, 29/30 and 19/20 at the
 top; the `power_skew` run passed), and a clean clone of 9b558f4 in
