@@ -1029,7 +1029,8 @@ derate, and the bank's constraints take 20 ps. The wire to the bank and the
 top's skew between the spine register and the bank's clock are left to the
 top's own hold check. With 0 ps instead, the ``op_data`` inputs missed hold at
 FF by 5.8 ps while their setup at SS was 2.3 ps short (run bank-S9), because
-every hold buffer costs about three times its FF delay at SS.
+every hold buffer costs about three times its FF delay at SS. With 20 ps the
+bank passes every timing check (run bank-S11).
 
 The ``pwr_clamp`` input runs about 825 um from its pin to the synchronizer,
 about 400 ps (est.) against its 0.9 ns bound. From the synchronizer, the
