@@ -119,3 +119,4 @@ bank-R21,hrt_bank,2026-12-24,350e3b5,eco,5.3,,0.9,0,0,34652,4876,"inputs' hold b
 bank-S10,hrt_bank,2026-12-24,a39fb2e,signoff,,,,,,,,"whole sign-off run on bank-R21, stopped after 12 checks had run (lock placement size structure design grid crossings equiv lvs electrical parasitics corners coverage passed): slack's 54 timing items passed and it failed only because the pending row hrt_bank:slack had nothing left to excuse; the row was removed and the run started again with --record"
 ci-a39fb2e,both,2026-12-24,a39fb2e,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and default settings beside a whole bank sign-off run on 8 threads: all steps passed in 20 min 15 s against the 20 min target; bank early run passes its sdc check with the [20, 600] ps window; power_skew and power_skew_early pass"
 bank-S11,hrt_bank,2026-12-24,a39fb2e,signoff,5.3,,1.8,0,0,34652,4876,"whole signoff run on bank-R21 with --record: SIGNOFF PASS in all_on, upper_off and scan_shift, 28 checks pass; IR 0.519% VDD 0.587% VSS; power 64.11 mW; port skew 33.2 ps, clock slew 23.7 ps; mutants 28/30 and 20/20 (survivors 9 and 12)"
+ci-e6218f0,both,2026-12-24,e6218f0,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and default settings on an otherwise idle machine: all steps passed in 19 min 10 s against the 20 min target; bank early run passes; mutants bank 28/30 and 20/20, top 29/30 and 19/20; power_skew and power_skew_early pass"

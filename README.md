@@ -79,15 +79,19 @@ top-R14's final netlist, global routing without overflow with a routing
 reserve (top-R16, top-R18), and the clamp and four-state checks on
 top-R19's placed netlist.
 
-Open: at the top,
-setup, hold, slew and clock skew (the clock distribution), the congestion
-at the west block's east edge and with it the last routing violations,
-DRC, LVS and the routing rules, static IR, flat timing and the project's
-checks on a final netlist; four mutant survivors, which no port can show
-(`runs/bench_mutants.rst`). Each is a row of `signoff/pending` with its
-figure.
+Open: at the top, setup, hold, slew and clock skew (the clock
+distribution), the congestion that the tree stage's buffers make at the west
+block's east edge and with it the last routing violations, DRC, LVS and the
+routing rules, static IR, the levels check, flat timing and the project's
+checks on a final netlist; the RV-13 fix, which no top has yet been placed
+with; review finding RV-15 (bank-to-bank scan inputs and bank outputs held
+only by flat timing); four mutant survivors, which no port can show
+(`runs/bench_mutants.rst`). Each sign-off miss is a row of
+`signoff/pending` with its figure, and the review findings are in the design
+review.
 
-The figures come from commits 6787e75 to a39fb2e, and each row names its
+This README stands at commit e6218f0 plus its own update. The figures come
+from commits 6787e75 to e6218f0, and each row names its
 run and commit. The bank's routed figures come from bank-R21 (flow at
 350e3b5, placement reused from bank-R20 at 1461322) and its sign-off run
 bank-S11 at a39fb2e; the top's from e50a64a (top-R19) with the bank views of
@@ -226,8 +230,11 @@ model`) and Sphinx (for `make docs`).
 
 The test command, which `.ci/run` calls, is `make ci`. It takes the bank
 through global placement only, and the bank's floorplan check, early
-sign-off and abstract read that database. A clean clone of a39fb2e with an
-empty HOME and default settings passed it in 20 min 15 s beside a whole
+sign-off and abstract read that database. A clean clone of e6218f0 with an
+empty HOME and default settings passed it in 19 min 10 s on an otherwise idle
+machine (mutants 28/30 and 20/20 in the bank, 29/30 and 19/20 at the top;
+`power_skew` and `power_skew_early` passed). A clean clone of a39fb2e passed
+in 20 min 15 s beside a whole
 bank sign-off run on 8 threads (mutants unchanged, `power_skew` and
 `power_skew_early` passed); the clone of f2c6e21 before it failed the
 bank's early sign-off run on the inputs' budget window, which a39fb2e
