@@ -11,8 +11,8 @@
 # that is early against the latest group's median with a chain of buffers at
 # that point:
 #   - the registers under a clock gate whose net has no bank: the gate's clock pin;
-#   - the registers split off a net that also feeds banks (the builder's
-#     clkbuf_regs_* buffer): that buffer's input;
+#   - the registers of a trunk tap (trunk.tcl), or those split off a net that
+#     also feeds banks (the builder's clkbuf_regs_* buffer): that buffer's input;
 #   - each bank: its clock pin, or the clock pin of the bank's own gate, the
 #     bank's arrival being the pin's plus the mean of the view's shortest and
 #     longest clock tree path.
@@ -72,7 +72,9 @@ proc top_balance::group_of {iterm} {
     set inst [$drv getInst]
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} { return [list gate [$inst getName]] }
-    if {[string match clkbuf_regs_* [$inst getName]]} { return [list regs [$inst getName]] }
+    if {[string match clkbuf_regs_* [$inst getName]] || [regexp {^(clone_[0-9]+_)?clktap_[a-z0-9]+$} [$inst getName]]} {
+      return [list regs [$inst getName]]
+    }
     set in [input_iterm $inst]
     if {$in eq ""} { return {} }
     set net [$in getNet]
@@ -193,6 +195,27 @@ proc top_balance::measure {clock insertion} {
   return [list $result $leaves]
 }
 
+# Whether a group's delay point lies below the given buffer.
+proc top_balance::below {key shared} {
+  lassign $key kind name
+  set inst [[ord::get_db_block] findInst $name]
+  switch $kind {
+    bank { set net [[$inst findITerm clk] getNet] }
+    gate { set net [[$inst findITerm CLK] getNet] }
+    default { set net [[input_iterm $inst] getNet] }
+  }
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set drv [driver $net]
+    if {$drv eq ""} { return 0 }
+    set up [$drv getInst]
+    if {$up eq $shared} { return 1 }
+    set in [input_iterm $up]
+    if {$in eq ""} { return 0 }
+    set net [$in getNet]
+  }
+  return 0
+}
+
 proc top_balance::root_of_pin {iterm} {
   set group [group_of $iterm]
   if {[lindex $group 0] eq "root"} { return [lindex $group 1] }
@@ -233,8 +256,29 @@ proc top_balance_clock {clock} {
   utl::info FLW 963 [format "Target for %s: %.1f ps." $clock $target]
   set top_balance::target $target
 
-  # Groups, then leaves, each in passes.
+  # SHARED WEST CHAIN
+  # Every clock of the west block hangs below one buffer (trunk.tcl), which takes
+  # the delay that the latest of its groups needs. A port path's launch and capture
+  # then share that chain, and the derates act only on the local trees below it.
   set added 0
+  set shared [$block findInst clkwest]
+  if {$shared ne "NULL"} {
+    set latest 0.0
+    dict for {key values} $groups {
+      if {[top_balance::below $key $shared]} {
+        set latest [expr {max($latest, [top_balance::median $values])}]
+      }
+    }
+    set n [expr {int(floor(($target - $latest) / [top_balance::stage_delay]))}]
+    if {$latest > 0.0 && $n > 0} {
+      top_balance::delay_pin [top_balance::input_iterm $shared] $n
+      incr added $n
+      estimate_parasitics -placement
+      lassign [top_balance::measure $clock $insertion] groups leaves
+    }
+  }
+
+  # Groups, then leaves, each in passes.
   for {set pass 0} {$pass < 3} {incr pass} {
     set n_pass 0
     dict for {key values} $groups {

@@ -70,7 +70,16 @@ read_sdc $::top_sdc
 # early against the balance's figures (probe of top-R14's tree database).
 top_hold_clock_network
 estimate_parasitics -placement
+
+# HOLD CELLS
+# The kit's delay cells give the delay of several buffers in one cell. With buffers
+# alone the repair put 6,665 cells into top-R19, 3,777 of them in the west block's
+# south-east corner beside the lookup and learn pins, and global routing overflowed
+# there. They are free for this repair only.
+set hold_cells [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+unset_dont_use $hold_cells
 repair_timing_helper -max_buffer_percent 60
+set_dont_use $hold_cells
 top_release_clock_network
 detailed_placement
 check_placement -verbose

@@ -37,3 +37,5 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   if {$registers != 1} { utl::error FLW 979 "[$inst getName] has $registers enable registers." }
 }
+
+source $::env(HRT_BLOCK_DIR)/trunk.tcl
