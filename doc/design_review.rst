@@ -539,3 +539,85 @@ design. No bench or flow was run for the review.
        constraints are not changed while its sign-off run is built.
      - flat timing at FF on the next routed top
 
+
+Review of the clock trunk
+-------------------------
+
+The first trunk proposal ran ``clk_core`` from its pin east along the band's
+north edge, a BUFx16f every 150 um, with one register tap per stage, the
+gates and bank pins hung on the stages, and the balance as before. The
+reviewer had no part in it and worked by hand from the kit's Liberty tables,
+the bank's timing views and top-R19's logs, with a small RC model of a stage.
+No flow or timer was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 27 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - RV-16
+     - A 150 um stage at the flow's M5 estimate takes 100 to 113 ps at SS
+       (62 ps of cell behind a 118 ps wire slew), not the 45 to 50 ps that
+       the proposal took, so bank 7's registers stay near 1.33 ns and the
+       target does not fall.
+     - serious
+     - The pitch is 100 um (about 70 ps a stage, 0.7 ps/um), which gains no
+       latency either. Open: the trunk on M6 with a non-default rule, timed
+       on that layer (about 0.59 ps/um), or a clock pin nearer the strip's
+       middle.
+     - the balance's target in probe top-P3 (1,429.8 ps against 1,341.8)
+       and in top-R21
+   * - RV-17
+     - Each west group took its own chain at the first stage, so a west
+       port register and its reference shared about 90 ps of clock and the
+       derates acted on the rest.
+     - serious
+     - One west buffer carries a single shared chain, with the register tap
+       and the gates' buffer below it. OpenSTA credits no reconvergence
+       between a reference pin's clock path and the capture path, so the
+       port paths gain nothing from it: in probe top-P3 the reference
+       register shared the whole west chain with ``learn_accepted`` and the
+       report read 0.0 ps of clock reconvergence pessimism and -171.4 ps of
+       hold from ``lrn_valid``. Paths between west registers do gain.
+     - probe top-P3
+   * - RV-18
+     - The balance matches groups at SS on M5 wire. Chains scale to 0.53 of
+       their SS delay at FF and the trunk to 0.70, so at FF bank 3 lags the
+       west block by about 77 ps and bank 7 by about 149 ps, and about 460
+       inputs of banks 0 and 1 need hold padding. Routed on M6, east groups
+       arrive about 18 ps a stage early at SS.
+     - serious
+     - Open: delay for early groups built like the trunk, or a root at
+       which every group passes the same trunk length, and the balance
+       checked at FF and on global-route parasitics.
+     - top-R21 hold at FF after the tree and after global routing
+   * - RV-19
+     - As first written the balance read the tap registers as the root group
+       and never delayed them, and 17 west gates on the first stage's net
+       added about 2.5 mm of stubs.
+     - serious
+     - Tap buffers are a group kind, and the west gates hang on one buffer.
+     - the balance's lines for every tap in probe top-P3
+   * - RV-20
+     - M7 runs north and south, so the trunk can be only on M6, M4 or M2,
+       and trunk nets made by script get no rule or layer.
+     - minor
+     - Open, with RV-16.
+     - the trunk nets' layers in top-R21's global route
+   * - RV-21
+     - Chain 8 is stitched before the taps exist, so a hop between taps
+       needs up to about 150 ps of hold at FF.
+     - minor
+     - Open: order chain 8 by tap, east to west.
+     - top-R21 hold at FF at scan inputs
+   * - RV-22
+     - The west chain is about 40 stages counted at 24.0 ps, so a stage
+       half a picosecond slower puts the west block about 20 ps past the
+       target, and no pass removes a buffer.
+     - minor
+     - Open: insert 90% of the need first.
+     - the west tap's line after the balance in top-R21

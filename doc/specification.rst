@@ -732,11 +732,24 @@ switches VDD_SW.
 Clocking
 --------
 
-- ``clk_core`` is a balanced tree over the whole strip. Every tap, gated or
-  not, and the clock pin of every bank are matched to the farthest one. An
-  east-running trunk would lend skew against every westward segment (DR-10).
-  The on-chip variation of the insertion delay, about 90 ps (2 x 5% of the
-  insertion), is taken out of the segment budgets.
+- ``clk_core`` runs from its pin east along the band's north edge on a
+  trunk of BUFx16f buffers, one every 100 um. Each stage feeds the next, the
+  clock gates and bank pins within its reach, and a tap buffer for the
+  ungated registers near it, under which the tree builder makes a local tree.
+  The west block's registers and gates hang below one buffer on the first
+  stage. Every group, gated or not, and every bank is then delayed to the
+  latest one, bank 7, with chains of the trunk's buffer, so that no segment
+  borrows skew from the trunk (DR-10). The west block's groups share one
+  chain. A stage takes about 70 ps at SS on the flow's M5 estimate, so the
+  insertion is about 1.36 ns, set by the 1,170 um from the pin to bank 7's
+  gate and the bank's own 283 ps.
+- The groups are matched at SS on that estimate. Chains speed up more than
+  the trunk's wire at FF, so there the west block is early against the banks
+  (design review RV-18), and the hold repair after the tree carries the
+  difference. The derates take 10% of each clock path that two registers do
+  not share, about 135 ps between the west block and the band. A port
+  path's reference register gets no credit for a shared path, so every port
+  pays 10% of the whole insertion.
 - The switched clock comes from five integrated clock gates on VDD_SW in
   ``u_seg_hi``, one beside each switched bank's clock pin and one among the
   segment's registers. Each enable register shares its gate's clock tap, so
@@ -1016,10 +1029,11 @@ The wire delay is 0.48 ps/um on repeated RVT M6 wire, from the review's
 figure of 680 ps over 1,425 um. The bank's constraints give the top's wiring
 about 600 ps of the 909 ps cycle. From it come the clock's insertion-delay
 variation, clock-to-output and setup (about 60 ps, est.) and the fan-out to
-four taps and F1 (about 40 ps, est.). The built tree reaches the register
-groups at 1,219 to 1,246 ps at SS and launch and capture share 60 to 110 ps of
-it, so the 5% derates take up to 117 ps. That leaves about 356 ps for wire
-(742 um), above the 300 ps that the longest segment needs. The 27 ps uncertainty
+four taps and F1 (about 40 ps, est.). The trunk reaches the register groups
+at about 1,360 ps at SS (run top-R21), and a segment from the west block
+shares only the first stage, about 70 ps of it, so the 5% derates take up to
+about 130 ps. That leaves about 343 ps for wire (715 um), above the 300 ps
+that the longest segment needs. The 27 ps uncertainty
 comes out of the bank's own share.
 
 On the hold side the bank counts on an input changing no earlier than the

@@ -120,3 +120,8 @@ bank-S10,hrt_bank,2026-12-24,a39fb2e,signoff,,,,,,,,"whole sign-off run on bank-
 ci-a39fb2e,both,2026-12-24,a39fb2e,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and default settings beside a whole bank sign-off run on 8 threads: all steps passed in 20 min 15 s against the 20 min target; bank early run passes its sdc check with the [20, 600] ps window; power_skew and power_skew_early pass"
 bank-S11,hrt_bank,2026-12-24,a39fb2e,signoff,5.3,,1.8,0,0,34652,4876,"whole signoff run on bank-R21 with --record: SIGNOFF PASS in all_on, upper_off and scan_shift, 28 checks pass; IR 0.519% VDD 0.587% VSS; power 64.11 mW; port skew 33.2 ps, clock slew 23.7 ps; mutants 28/30 and 20/20 (survivors 9 and 12)"
 ci-e6218f0,both,2026-12-24,e6218f0,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and default settings on an otherwise idle machine: all steps passed in 19 min 10 s against the 20 min target; bank early run passes; mutants bank 28/30 and 20/20, top 29/30 and 19/20; power_skew and power_skew_early pass"
+top-P2,hrt_top,2026-12-24,163bbb2,cts,-215.7,-87992,-206.6,,,,,"probe: the committed tree stage without its repair on top-R19's placement (bank views of bank-R19's tree stage, M5 clock wires): target 1341.8 ps; 1550 setup and 3764 hold endpoints failing; top-R19's tree database holds 6665 hold cells by name (the repair log's count of 1608 restarts), 3777 of them in the west block's south-east corner"
+top-P3,hrt_top,2026-12-24,ee3f2bf,cts,-212.3,-156270,-191.8,,,,,"probe: the trunk tree (BUFx16f every 100 um, register taps, one west chain) without repair on the same placement: target 1429.8 ps, 456 chain buffers; 2371 setup and 720 hold endpoints failing; a 150 um pitch took about 105 ps a stage and a 100 um pitch about 70 ps (0.7 ps/um); no reconvergence credit on the port paths (learn_accepted from lrn_valid -171.4 ps with the reference register in the shared west chain)"
+top-R21,hrt_top,2026-12-24,163bbb2,place,-18.4,-19,2.2,,,32520,5431,"placement of the RV-13 RTL (far_enable_q in the clamp area, far_clocked_q in the west block) with bank-R21's final views"
+top-R21,hrt_top,2026-12-24,ee3f2bf,cts,-105.0,-63979,-137.6,,,34880,5954,"trunk tree: target 1359.3 ps (bank insertion 283.0 ps), 410 chain buffers; before repair setup -180.2 ps on 1775 endpoints, hold -165.0 ps on 1030 within 10 ps (top-R19: -220.3 on 1572, -206.5 on 5242); 804 hold cells, 448 in the west block's south-east corner (top-R19: 6665 and 3777); repair stopped at -136.8 ps hold at the learn port's newest_q from lrn_data"
+top-R21,hrt_top,2026-12-24,ee3f2bf,grt,,,,0,,,,"global routing of the trunk tree with 15% of every layer kept back: no overflow after 7 extra iterations in 5 min 30 s (M2 27.2%, M4 24.1%, M6 11.9%; top-R19: 399 after 30)"

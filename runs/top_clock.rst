@@ -430,7 +430,7 @@ After the tree, with the report's clock wires on M5 in both runs:
    * - Figure
      - top-R18 (probe top-P1)
      - top-R19
-   * - hold buffers of the tree stage's repair
+   * - hold buffers of the tree stage's repair (the repair log's count)
      - 4,638
      - 1,608
    * - hold misses at FF (at scan inputs)
@@ -463,3 +463,103 @@ groups could then meet at about 800 ps instead of 1,340 ps. With every
 group fed from one trunk, a port register's clock path and the port
 reference's part late, so the derates act on a shorter piece of each. This
 was estimated by hand and not built.
+
+A trunk along the band (top-P2, top-P3, top-R21)
+------------------------------------------------
+
+Two readings of top-R19's tree decided the next one. Its hold repair did not
+insert 1,608 cells, as its closing line says: that count restarts every few
+hundred iterations. Counted by name in the database, the tree stage holds
+6,665 hold cells, 3,777 of them (275 um2) in the west block's south-east
+corner (x 200 to 240 um, y below 50 um), on the input registers of
+``u_ingress``, ``u_dispatch`` and ``u_result`` beside the lookup and learn
+pins. That is the corner where global routing overflowed. And the clock path
+to bank 7 went from the pin at x = 180 um east to a root at x = 639 um (286
+ps), then through the builder's branch buffers, one every 46 um at about
+39 ps each::
+
+   286.0 ^ clkbuf_0_clk_core/Y (BUFx16f_ASAP7_75t_R)
+   625.2 ^ clkbuf_leaf_4_clk_core/Y (BUFx16f_ASAP7_75t_R)
+   863.3 ^ u_seg_hi/g_switched.u_sw_gate_7/clkbal_4146584/Y (BUFx16f_ASAP7_75t_R)
+   987.8 ^ u_seg_hi/g_switched.u_sw_gate_7/u_icg/GCLK (ICGx1_ASAP7_75t_R)
+
+The new tree (``trunk.tcl``) runs a trunk of BUFx16f from the pin east along
+the band's north edge. Each stage feeds the next, the gates and bank pins in
+its reach and a tap buffer for its ungated registers. The west block's
+registers and gates hang below one buffer, so that the balance gives them a
+single chain. The builder builds only the taps' and gates' trees. The five
+switched gates are ICGx4, which drive a bank pin in about 54 ps with 68 ps
+of slew, against ICGx1's 124.5 ps and 244 ps. The hold repair after the tree
+may use the kit's delay cells.
+
+The trunk gained no latency. A 150 um stage took about 105 ps at SS on the
+M5 estimate and a 100 um stage about 70 ps, 0.7 ps/um either way, close to
+the builder's 0.85 ps/um, so the target stays where the pin's distance to
+bank 7 puts it. An independent review reached the same figure by hand
+(design review RV-16 to RV-22). The shared west chain did not help port
+paths either: with the reference register inside that chain, the hold
+report from ``lrn_valid`` to ``learn_accepted`` read no reconvergence
+credit::
+
+    1267.5 ^ u_evq/evt_data[101]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_R)
+    1477.1 ^ u_dispatch/u_learn_input/learn_accepted$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+       0.0 1485.1   clock reconvergence pessimism
+             -171.4   slack (VIOLATED)
+
+What it changed was hold. On top-R19's placement before repair, with the
+same bank views and M5 clock wires (probes top-P2 and top-P3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - builder's tree (top-P2)
+     - trunk (top-P3)
+   * - balance target
+     - 1,341.8 ps
+     - 1,429.8 ps
+   * - setup WNS at SS, failing endpoints
+     - -215.7 ps, 1,550
+     - -212.3 ps, 2,371
+   * - hold WNS, failing endpoints
+     - -206.6 ps, 3,764
+     - -191.8 ps, 720
+
+Top-R21 (commit ee3f2bf) built it on the placement of the RV-13 RTL with the
+bank's final views (283.0 ps of insertion against 346.5 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-R19
+     - top-R21
+   * - balance target, chain buffers
+     - 1,341.8 ps, 138
+     - 1,359.3 ps, 410
+   * - before repair: setup WNS, endpoints; hold WNS, endpoints within 10 ps
+     - -220.3 ps, 1,572; -206.5 ps, 5,242
+     - -180.2 ps, 1,775; -165.0 ps, 1,030
+   * - hold cells after repair (in the corner)
+     - 6,665 (3,777)
+     - 804 (448)
+   * - cell area in the corner, of 2,000 um2
+     - 1,316 um2
+     - 1,084 um2
+   * - after repair: setup WNS, TNS; hold WNS
+     - -114.9 ps, -71.0 ns; -99.8 ps
+     - -105.0 ps, -64.0 ns; -137.6 ps
+
+The repair stopped at -136.8 ps of hold on ``u_dispatch/u_learn_input/newest_q``
+from ``lrn_data``: the learn port, whose setup misses too, since both ends pay
+10% of the insertion.
+
+Global routing of top-R21's tree, with 15% of every layer kept back as
+before, ended without overflow after 7 extra iterations in 5 min 30 s, where
+top-R19's had 399 after 30::
+
+   M2             4240931       1153996           27.21%             0 /  0 /  0
+   M4             3967811        956329           24.10%             0 /  0 /  0
+   M6             4366725        521773           11.95%             0 /  0 /  0
+   Total         23897827       3326202           13.92%             0 /  0 /  0 Not yet checked: hold at FF by itself and on global-route
+parasitics (RV-18), and the trunk nets' routed layers (RV-20).
