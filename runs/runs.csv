@@ -124,4 +124,4 @@ top-P2,hrt_top,2026-12-24,163bbb2,cts,-215.7,-87992,-206.6,,,,,"probe: the commi
 top-P3,hrt_top,2026-12-24,ee3f2bf,cts,-212.3,-156270,-191.8,,,,,"probe: the trunk tree (BUFx16f every 100 um, register taps, one west chain) without repair on the same placement: target 1429.8 ps, 456 chain buffers; 2371 setup and 720 hold endpoints failing; a 150 um pitch took about 105 ps a stage and a 100 um pitch about 70 ps (0.7 ps/um); no reconvergence credit on the port paths (learn_accepted from lrn_valid -171.4 ps with the reference register in the shared west chain)"
 top-R21,hrt_top,2026-12-24,163bbb2,place,-18.4,-19,2.2,,,32520,5431,"placement of the RV-13 RTL (far_enable_q in the clamp area, far_clocked_q in the west block) with bank-R21's final views"
 top-R21,hrt_top,2026-12-24,ee3f2bf,cts,-105.0,-63979,-137.6,,,34880,5954,"trunk tree: target 1359.3 ps (bank insertion 283.0 ps), 410 chain buffers; before repair setup -180.2 ps on 1775 endpoints, hold -165.0 ps on 1030 within 10 ps (top-R19: -220.3 on 1572, -206.5 on 5242); 804 hold cells, 448 in the west block's south-east corner (top-R19: 6665 and 3777); repair stopped at -136.8 ps hold at the learn port's newest_q from lrn_data"
-top-R21,hrt_top,2026-12-24,ee3f2bf,grt,,,,0,,,,"global routing of the trunk tree with 15% of every layer kept back: no overflow after 7 extra iterations in 5 min 30 s (M2 27.2%, M4 24.1%, M6 11.9%; top-R19: 399 after 30)"
+top-R21,hrt_top,2026-12-24,ee3f2bf,grt,-218.2,-87645,,0,,,,"global routing of the trunk tree with 15% of every layer kept back: no overflow after 7 extra iterations in 5 min 30 s (M2 27.2%, M4 24.1%, M6 11.9%; top-R19: 399 after 30); the repair after it buffered 223 nets for slew and took setup from -338.6 to -218.2 ps on 2035 endpoints in 37 min (bank 7's return words into R1 and r0f_q); detailed routing not started, since timing was not near met"
