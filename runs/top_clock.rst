@@ -563,3 +563,29 @@ top-R19's had 399 after 30::
    M6             4366725        521773           11.95%             0 /  0 /  0
    Total         23897827       3326202           13.92%             0 /  0 /  0 Not yet checked: hold at FF by itself and on global-route
 parasitics (RV-18), and the trunk nets' routed layers (RV-20).
+
+The repair after global routing took setup from -338.6 to -218.2 ps on 2,035
+endpoints in 37 min, and the run was stopped before detailed routing. The
+worst path, bank 7's result into R1, read +89.4 ps on the placement's wire
+estimate and -338.6 ps on global-route parasitics. Two things moved. The data
+wires through ``u_seg_hi``'s placement buffers slowed by about 230 ps (slews
+of 190 to 310 ps behind BUFx2 and OR4x1), and the trunk slowed more toward
+bank 7 than toward R1, against the balance made on the M5 estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrival at SS
+     - placement estimate
+     - global route
+   * - bank 7's clock pin (launch)
+     - 1,061.2 ps
+     - 1,265.8 ps
+   * - R1's clock pin (capture, less one cycle)
+     - 1,177.1 ps
+     - 1,280.3 ps
+
+This is design review RV-18 and RV-20 as they were predicted: the balance
+holds only for the parasitics it was made on, and the trunk's nets have no
+layer or rule of their own.
+
