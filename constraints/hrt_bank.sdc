@@ -92,7 +92,10 @@ set_output_delay {*}$outside -min 0 $spine_returns
 set_input_delay {*}$outside -max $spine_budget [get_ports {scan_en scan_in}]
 set_input_delay {*}$outside -min $input_hold [get_ports {scan_en scan_in}]
 set_output_delay {*}$outside -max $spine_budget [get_ports scan_out]
-set_output_delay {*}$outside -min 0 [get_ports scan_out]
+
+# Each scan_out drives the next bank's scan_in with no spine register between,
+# so it must change no earlier than that input's least delay, 20 ps.
+set_output_delay {*}$outside -min [expr {-$spine_hold}] [get_ports scan_out]
 
 # The flow leaves scan_en free only for the shift paths' sake. Exception: its
 # setup into every SE pin is not timed here, because it settles over several

@@ -34,6 +34,12 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 against = "mean"
 
+# A bank's scan_out feeds its neighbour's scan_in directly, so its least output
+# delay must cover that input's 20 ps.
+[[timing.port]]
+name = "scan_out*"
+output_ns = [-0.020, 0.600]
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
