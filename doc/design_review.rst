@@ -533,9 +533,13 @@ design. No bench or flow was run for the review.
        but flat timing. The same optimism applies to every bank output into
        R0n and R1 at the top.
      - minor
-     - Give ``scan_out`` a least output delay of -20 ps, the guarantee that
-       its neighbour assumes, and hold bank-launched paths at the top by
-       flat timing at FF rather than by the view. Open: the bank's
-       constraints are not changed while its sign-off run is built.
-     - flat timing at FF on the next routed top
+     - Fixed at the bank: ``scan_out`` has a least output delay of -20 ps,
+       the guarantee that its neighbour assumes, and the bank's sign-off
+       configuration holds it to that window. The other outputs end at
+       spine registers behind the segments' merge and keep 0 ps, since no
+       other partition's budget rests on them. Open at the top:
+       bank-launched paths are to be held by flat timing at FF rather than
+       by the view.
+     - run bank-S12 on bank-R22 (``scan_out`` hold at FF 41.1 ps); flat
+       timing at FF on the next routed top
 

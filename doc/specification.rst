@@ -1032,6 +1032,20 @@ FF by 5.8 ps while their setup at SS was 2.3 ps short (run bank-S9), because
 every hold buffer costs about three times its FF delay at SS. With 20 ps the
 bank passes every timing check (run bank-S11).
 
+A bank's ``scan_out`` drives the next bank's ``scan_in`` directly, with no
+spine register between them, so on that path one bank's budget meets the
+other's and no check of either bank sees the whole of it. The bank's
+constraints therefore give ``scan_out`` a least output delay of -20 ps: it
+changes no earlier than 20 ps after the bank's clock, which is what
+``scan_in`` counts on. The wire between the banks and the skew between their
+clocks are left to the top's hold check, as at the inputs. The other outputs
+keep a least output delay of 0 ps. Each of them ends at a spine register
+behind its segment's merge, whose hold the top checks against the register's
+own hold time, and no budget of another partition rests on them. That check
+must use flat timing at FF, because the bank's timing view carries only the
+late clock-to-output (Design review, RV-15). With -20 ps, ``scan_out`` meets
+hold at FF with 41.1 ps to spare (run bank-S12).
+
 The ``pwr_clamp`` input runs about 825 um from its pin to the synchronizer,
 about 400 ps (est.) against its 0.9 ns bound. From the synchronizer, the
 clamp enable fans out to 343 clamps and the far return crosses 620 um to R0f,

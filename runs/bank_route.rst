@@ -516,3 +516,71 @@ are thin (+5.3 ps setup, +1.8 ps hold), and the bank-to-bank scan inputs
 and the bank outputs into the spine are held only by flat timing at the top
 (design review, RV-15). Not run on this database: the project's own bank
 checks (scan shift, flat timing with the top).
+
+The scan outputs' hold budget (bank-R22, bank-S12)
+--------------------------------------------------
+
+A bank's ``scan_out`` feeds the next bank's ``scan_in`` at the top with no
+spine register between them. The receiving bank counts on that input
+changing no earlier than 20 ps after its clock, while the sending bank's
+constraints let ``scan_out`` change from 0 ps, and the top's hold check
+reads the bank's timing view, which has only the late clock-to-output. The
+gap between the two budgets was therefore held by no check of either level
+(design review, RV-15). The constraints now give ``scan_out`` a least
+output delay of -20 ps, and the bank's sign-off configuration holds it to a
+window of [-20, 600] ps. The other outputs end at spine registers behind the
+segments' merge and keep 0 ps.
+
+Bank-R22 ran the whole flow from synthesis at dd128e0, on 6 threads.
+``scan_out`` already held 61 ps at FF, so no repair reached it, and the
+netlist, floorplan, placement, tree, routed and final databases came out
+with the same sha256 as bank-R21's::
+
+   HRT route: 34652 cells, setup WNS 50.6 ps, hold WNS 6.3 ps
+   ECO before: setup WNS 5.3 ps at SS, hold WNS 0.9 ps at FF, 0 slew violators
+   ECO hold pass 1: 0 endpoints within 5 ps, 0 cells slowed.
+
+The detailed router's process was ended by a SIGTERM from outside the flow
+just after it had written ``5_2_route.odb``, whose hash equals bank-R21's.
+The route stage was finished from fill insertion on that database, and the
+ECO and final stages then ran under make as usual.
+
+Sign-off run bank-S12 (commit dd128e0, ``signoff run`` without ``--record``)::
+
+   slack  min  output hold  0.041082  scan_out[1]  u_learn_queue.data_store[0][119]$_DFFE_PP_/QN   (all_on, FF)
+   PASS  slack        54 of 54 items passed
+   SIGNOFF PASS hrt_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - bank-S11 (bank-R21)
+     - bank-S12 (bank-R22)
+   * - ``scan_out`` least output delay
+     - 0 ps
+     - -20 ps
+   * - ``scan_out`` hold at FF, SS
+     - +61.1 ps, +147.5 ps
+     - +41.1 ps, +127.5 ps
+   * - ``scan_out`` setup at SS (``all_on``)
+     - +94.7 ps
+     - +94.7 ps
+   * - setup at SS, hold at FF
+     - +5.3 ps, +1.8 ps
+     - +5.3 ps, +1.8 ps
+   * - cells
+     - 34,652
+     - 34,652
+
+An early run on bank-R22's global placement with ``scan_out`` put back to
+0 ps failed its sdc check on the new window (min at most -0.02 ns), so a
+return of the old constraint cannot pass sign-off unseen.
+
+The run was made from a worktree whose parent holds no copy of the locked
+files, so its lock check had nothing to compare (N/A). The limits file is
+unchanged and equals the locked copy. The wire between neighbouring banks and
+the skew between their clocks are still left to the top, and so is hold on
+every bank output into R0n and R1, which the top must judge by flat timing at
+FF rather than by the bank's view. Not run: the project's own bank checks and
+any top-level flow.

@@ -120,3 +120,5 @@ bank-S10,hrt_bank,2026-12-24,a39fb2e,signoff,,,,,,,,"whole sign-off run on bank-
 ci-a39fb2e,both,2026-12-24,a39fb2e,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and default settings beside a whole bank sign-off run on 8 threads: all steps passed in 20 min 15 s against the 20 min target; bank early run passes its sdc check with the [20, 600] ps window; power_skew and power_skew_early pass"
 bank-S11,hrt_bank,2026-12-24,a39fb2e,signoff,5.3,,1.8,0,0,34652,4876,"whole signoff run on bank-R21 with --record: SIGNOFF PASS in all_on, upper_off and scan_shift, 28 checks pass; IR 0.519% VDD 0.587% VSS; power 64.11 mW; port skew 33.2 ps, clock slew 23.7 ps; mutants 28/30 and 20/20 (survivors 9 and 12)"
 ci-e6218f0,both,2026-12-24,e6218f0,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and default settings on an otherwise idle machine: all steps passed in 19 min 10 s against the 20 min target; bank early run passes; mutants bank 28/30 and 20/20, top 29/30 and 19/20; power_skew and power_skew_early pass"
+bank-R22,hrt_bank,2026-12-24,dd128e0,eco,5.3,,0.9,0,0,34652,4876,"scan_out's least output delay -20 ps (RV-15); whole flow from synthesis on 6 threads: netlist, floorplan, placement, tree, routed and final databases have bank-R21's sha256, since scan_out held 61 ps at FF and no repair reached it; the detailed router was ended by an outside SIGTERM after writing 5_2_route.odb (bank-R21's hash), and the route stage was finished from fill insertion; ECO changed nothing"
+bank-S12,hrt_bank,2026-12-24,dd128e0,signoff,5.3,,1.8,0,0,34652,4876,"whole signoff run on bank-R22 without --record: SIGNOFF PASS in all_on, upper_off and scan_shift, 28 checks pass, record within 2%; scan_out hold +41.1 ps at FF (bank-S11 +61.1 ps against 0 ps); lock N/A, since the worktree's parent holds no locked copies (limits file unchanged); an early run with scan_out back at 0 ps fails sdc against the new [-20, 600] ps window"

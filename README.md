@@ -84,8 +84,9 @@ distribution), the congestion that the tree stage's buffers make at the west
 block's east edge and with it the last routing violations, DRC, LVS and the
 routing rules, static IR, the levels check, flat timing and the project's
 checks on a final netlist; the RV-13 fix, which no top has yet been placed
-with; review finding RV-15 (bank-to-bank scan inputs and bank outputs held
-only by flat timing); four mutant survivors, which no port can show
+with; the top's part of review finding RV-15 (bank outputs into the spine,
+and the wire and skew between banks on the scan chains, held only by flat
+timing); four mutant survivors, which no port can show
 (`runs/bench_mutants.rst`). Each sign-off miss is a row of
 `signoff/pending` with its figure, and the review findings are in the design
 review.
@@ -146,9 +147,10 @@ Weaknesses we know of:
   there.
 - The bank's timing margins are thin: its ECO stage read +5.3 ps setup and
   +0.9 ps hold on extracted wires (bank-R21). The inputs' hold budget
-  counts on the top driving every bank input from a flip-flop; the
-  bank-to-bank scan inputs and the bank outputs into the spine are held
-  only by flat timing (review RV-15, open).
+  counts on the top driving every bank input from a flip-flop, and each
+  bank's `scan_out` changes no earlier than the 20 ps that the next bank's
+  `scan_in` counts on (bank-S12). The bank outputs into the spine are held
+  only by flat timing at the top (review RV-15, open there).
 - The run register of the switched clock is now cleared while the power
   control's synchronizer of `pwr_sw_rst_n` shows the pin, so that a skew of
   two edges between the two synchronizers lets no edge into the drained
