@@ -125,3 +125,5 @@ top-P3,hrt_top,2026-12-24,ee3f2bf,cts,-212.3,-156270,-191.8,,,,,"probe: the trun
 top-R21,hrt_top,2026-12-24,163bbb2,place,-18.4,-19,2.2,,,32520,5431,"placement of the RV-13 RTL (far_enable_q in the clamp area, far_clocked_q in the west block) with bank-R21's final views"
 top-R21,hrt_top,2026-12-24,ee3f2bf,cts,-105.0,-63979,-137.6,,,34880,5954,"trunk tree: target 1359.3 ps (bank insertion 283.0 ps), 410 chain buffers; before repair setup -180.2 ps on 1775 endpoints, hold -165.0 ps on 1030 within 10 ps (top-R19: -220.3 on 1572, -206.5 on 5242); 804 hold cells, 448 in the west block's south-east corner (top-R19: 6665 and 3777); repair stopped at -136.8 ps hold at the learn port's newest_q from lrn_data"
 top-R21,hrt_top,2026-12-24,ee3f2bf,grt,-218.2,-87645,,0,,,,"global routing of the trunk tree with 15% of every layer kept back: no overflow after 7 extra iterations in 5 min 30 s (M2 27.2%, M4 24.1%, M6 11.9%; top-R19: 399 after 30); the repair after it buffered 223 nets for slew and took setup from -338.6 to -218.2 ps on 2035 endpoints in 37 min (bank 7's return words into R1 and r0f_q); detailed routing not started, since timing was not near met"
+bank-R22,hrt_bank,2026-12-24,dd128e0,eco,5.3,,0.9,0,0,34652,4876,"scan_out's least output delay -20 ps (RV-15); whole flow from synthesis on 6 threads: netlist, floorplan, placement, tree, routed and final databases have bank-R21's sha256, since scan_out held 61 ps at FF and no repair reached it; the detailed router was ended by a SIGTERM from a script meant to stop top-R21's detailed routing, after writing 5_2_route.odb (bank-R21's hash), and the route stage was finished from fill insertion; ECO changed nothing"
+bank-S12,hrt_bank,2026-12-24,dd128e0,signoff,5.3,,1.8,0,0,34652,4876,"whole signoff run on bank-R22 without --record: SIGNOFF PASS in all_on, upper_off and scan_shift, 28 checks pass, record within 2%; scan_out hold +41.1 ps at FF (bank-S11 +61.1 ps against 0 ps); lock N/A, since the worktree's parent holds no locked copies (limits file unchanged); an early run with scan_out back at 0 ps fails sdc against the new [-20, 600] ps window"
