@@ -931,10 +931,11 @@ The top is 1,459.4 by 251.1 um, 5.8 times as long as tall, on M1 to M7.
   boundary. F1
   and R1 sit just east of it. Each switched clock gate sits with its enable
   register beside the clock pins that it serves.
-- Lookup, result, learn and event pins, ``clk_core`` and ``rst_core_n`` lie
-  on the west block's south edge, the side of the ingress pipeline that
-  drives them. From the west: learns, events, results, the clock and reset,
-  and lookups, nearest the spine. Register, power-control, scan, ``clk_reg`` and ``rst_reg_n``
+- Lookup, result, learn and event pins and ``rst_core_n`` lie on the west
+  block's south edge, the side of the ingress pipeline that drives them. From
+  the west: learns, events, results, the reset, and lookups, nearest the
+  spine. ``clk_core`` enters at the middle of the south edge, where the trunk
+  reaches both ends of the strip in about the same time (Clocking). Register, power-control, scan, ``clk_reg`` and ``rst_reg_n``
   pins lie at the west end of the north edge.
 
 Bumps sit on a 50 um grid, alternating VDD and VSS. Over banks 4 to 7 every

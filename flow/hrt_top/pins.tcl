@@ -14,8 +14,16 @@ proc pin_span {edge from to} {
 set_io_pin_constraint -pin_names [get_ports lrn_*] -region [pin_span bottom 0.02 0.36]
 set_io_pin_constraint -pin_names [get_ports evt_*] -region [pin_span bottom 0.36 0.62]
 set_io_pin_constraint -pin_names [get_ports res_*] -region [pin_span bottom 0.62 0.74]
-set_io_pin_constraint -pin_names [get_ports {clk_core rst_core_n}] -region [pin_span bottom 0.74 0.76]
+set_io_pin_constraint -pin_names [get_ports rst_core_n] -region [pin_span bottom 0.74 0.76]
 set_io_pin_constraint -pin_names [get_ports lkp_*] -region [pin_span bottom 0.76 0.97]
+
+# The clock enters at the middle of the south edge. From there the trunk reaches
+# the west block's registers and bank 7's in about the same time, so neither end
+# waits on a chain (trunk.tcl). From the west block's edge, bank 7 set every
+# register's insertion at 1.36 ns, and each port paid 10% of it (top-R21).
+lassign [core_box_um] core_left core_bottom core_right
+set middle [expr {($core_left + $core_right) / 2}]
+set_io_pin_constraint -pin_names [get_ports clk_core] -region [format "bottom:%.2f-%.2f" [expr {$middle - 5}] [expr {$middle + 5}]]
 
 # NORTH EDGE
 set_io_pin_constraint -pin_names [get_ports {clk_reg rst_reg_n}] -region [pin_span top 0.05 0.10]

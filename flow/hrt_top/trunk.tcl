@@ -1,11 +1,11 @@
 # CLOCK TRUNK
-# clk_core runs east from its pin along the band's north edge, one buffer every
-# 100 um, just under the banks' clock pins. The tree builder alone rooted an H-tree
-# at mid-strip, 286 ps from the pin, and buffered its branches every 46 um, which put
-# bank 7's pin at 991 ps and every register at about 1.3 ns (top-R19). Each stage
-# feeds the next one, the clock gates and bank pins in its reach, and a tap buffer
-# for its ungated registers. The builder then builds only the taps' and the gates'
-# local trees, and the balance (balance.tcl) matches every group to the latest one.
+# clk_core runs from its pin at the middle of the south edge, both ways along the
+# band's north edge, one buffer every 100 um, just under the banks' clock pins. Each
+# stage feeds the next one, the clock gates and bank pins in its reach, and a tap
+# buffer for its ungated registers. The builder then builds only the taps' and the
+# gates' local trees, and the balance (balance.tcl) matches every group to the
+# latest one. The builder alone rooted an H-tree at mid-strip 286 ps from a pin at
+# the west block's edge, and buffered its branches every 46 um (top-R19).
 set trunk_cell BUFx16f_ASAP7_75t_R
 set trunk_pitch 100.0
 set block [ord::get_db_block]
@@ -32,6 +32,8 @@ proc trunk_buffer {name cell x y input} {
 }
 
 # STAGES
+# Stage 0 stands by the pin. The trunk runs both ways from it, as far as the west
+# block's edge and the core's east end.
 lassign [core_box_um] core_left core_bottom core_right
 set banks_bottom 1e9
 foreach inst [instances_of_master $::top_bank_master] {
@@ -40,20 +42,28 @@ foreach inst [instances_of_master $::top_bank_master] {
 set trunk_y [expr {$banks_bottom - 4.0}]
 set pin_x [lindex [trunk_center [$clock_port getBBox]] 0]
 set west_edge [expr {$core_left + $::top_west_width}]
-set stage_nets {}
-set input $clock_net
-for {set x $pin_x} {$x < $core_right - 20.0} {set x [expr {$x + $trunk_pitch}]} {
-  set input [trunk_buffer clktrunk_[llength $stage_nets] $trunk_cell $x $trunk_y $input]
-  lappend stage_nets $input
+set stage_x [dict create 0 $pin_x]
+set stage_nets [dict create 0 [trunk_buffer clktrunk_0 $trunk_cell $pin_x $trunk_y $clock_net]]
+foreach {step limit} [list 1 [expr {$core_right - 20.0}] -1 [expr {$west_edge + 20.0}]] {
+  set input [dict get $stage_nets 0]
+  for {set k $step} {1} {incr k $step} {
+    set x [expr {$pin_x + $k * $trunk_pitch}]
+    if {($step > 0 && $x > $limit) || ($step < 0 && $x < $limit)} break
+    set name clktrunk_[expr {$k < 0 ? "w[expr {-$k}]" : $k}]
+    set input [trunk_buffer $name $trunk_cell $x $trunk_y $input]
+    dict set stage_x $k $x
+    dict set stage_nets $k $input
+  }
 }
-set stage_count [llength $stage_nets]
+set west_stage [tcl::mathfunc::min {*}[dict keys $stage_x]]
 
 # SINKS
-# The west block's registers share one tap and its gates one buffer, both fed by
-# the first stage. Elsewhere a sink joins the stage nearest in x.
+# The west block's registers share one tap and its gates one buffer, both below
+# one buffer fed by the westernmost stage. Elsewhere a sink joins the stage nearest
+# in x.
 set sinks {}
 foreach iterm [$clock_net getITerms] {
-  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni {clktrunk_0}} { lappend sinks $iterm }
+  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clktrunk_0"} { lappend sinks $iterm }
 }
 set registers [dict create]
 set gates [dict create]
@@ -63,7 +73,10 @@ foreach iterm $sinks {
   if {$x < $west_edge} {
     set stage west
   } else {
-    set stage [expr {max(0, min($stage_count - 1, int(round(($x - $pin_x) / $trunk_pitch))))}]
+    set stage 0
+    dict for {k kx} $stage_x {
+      if {abs($x - $kx) < abs($x - [dict get $stage_x $stage])} { set stage $k }
+    }
   }
   set master [$inst getMaster]
   if {[$master isBlock] || [string match ICG* [$master getName]]} {
@@ -100,14 +113,14 @@ foreach kind [list $registers $gates] {
   if {[dict exists $kind west]} { lappend west_sinks {*}[dict get $kind west] }
 }
 lassign [trunk_centroid $west_sinks] x y
-set west_net [trunk_buffer clkwest $trunk_cell $x $y [lindex $stage_nets 0]]
+set west_net [trunk_buffer clkwest $trunk_cell $x $y [dict get $stage_nets $west_stage]]
 
 # TAPS AND GATES
 set tree_nets {}
 dict for {stage iterms} $registers {
-  set feed [expr {$stage eq "west" ? $west_net : [lindex $stage_nets $stage]}]
+  set feed [expr {$stage eq "west" ? $west_net : [dict get $stage_nets $stage]}]
   lassign [trunk_centroid $iterms] x y
-  set tap [trunk_buffer clktap_$stage $trunk_cell $x $y $feed]
+  set tap [trunk_buffer clktap_[string map {- w} $stage] $trunk_cell $x $y $feed]
   trunk_move $iterms $tap
   lappend tree_nets [$tap getName]
 }
@@ -116,7 +129,7 @@ dict for {stage iterms} $gates {
     lassign [trunk_centroid $iterms] x y
     trunk_move $iterms [trunk_buffer clkgates_west $trunk_cell $x $y $west_net]
   } else {
-    trunk_move $iterms [lindex $stage_nets $stage]
+    trunk_move $iterms [dict get $stage_nets $stage]
   }
 }
 
@@ -143,4 +156,4 @@ foreach inst [$block getInsts] {
 }
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "]]]
 utl::info FLW 990 [format "Clock trunk: %d stages from x = %.1f um at y = %.1f um, %d register taps, %d trees for the builder." \
-  $stage_count $pin_x $trunk_y [dict size $registers] [llength $tree_nets]]
+  [dict size $stage_x] $pin_x $trunk_y [dict size $registers] [llength $tree_nets]]

@@ -148,7 +148,8 @@ proc pin_group {name patterns edge share} {
 
 pin_group pins_south {lkp_* res_* lrn_* evt_*} south $south_share
 pin_group pins_north {reg_* pwr_*} north $north_share
-pin_group pins_clock_south {clk_core rst_core_n} south $south_share
+pin_group pins_reset_south {rst_core_n} south $south_share
+pin_group pins_clock_south {clk_core} south 1.0
 pin_group pins_reset_scan_north {clk_reg rst_reg_n scan_*} north $north_share
 
 # THRESHOLD VOLTAGE
