@@ -570,11 +570,12 @@ No flow or timer was run for the review.
        target does not fall.
      - serious
      - The pitch is 100 um (about 70 ps a stage, 0.7 ps/um), which gains no
-       latency either. Open: the trunk on M6 with a non-default rule, timed
-       on that layer (about 0.59 ps/um), or a clock pin nearer the strip's
-       middle.
-     - the balance's target in probe top-P3 (1,429.8 ps against 1,341.8)
-       and in top-R21
+       latency either. The clock pin moved to the middle of the south edge,
+       so the trunk is about half as long: target 949.6 ps in top-R22
+       against 1,359.3 ps in top-R21. Open: the trunk on M6 with a
+       non-default rule, timed on that layer (about 0.59 ps/um).
+     - the balance's target in probe top-P3 (1,429.8 ps against 1,341.8),
+       top-R21 and top-R22
    * - RV-17
      - Each west group took its own chain at the first stage, so a west
        port register and its reference shared about 90 ps of clock and the

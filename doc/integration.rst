@@ -122,7 +122,7 @@ above. All 769 signal pins are on M5, at the north and south edges.
      -
    * - ``clk_core``
      - south
-     - 337
+     - 725 (top-R22)
      -
    * - ``rst_core_n``
      - south
@@ -137,7 +137,8 @@ above. All 769 signal pins are on M5, at the north and south edges.
      - 458 to 476
      -
 
-Every pin lies on the west third of its edge. The exact shapes are in
+Every pin but ``clk_core`` lies on the west third of its edge. The clock
+enters at the middle of the south edge, where the block's trunk starts. The exact shapes are in
 ``hrt_top.lef``.
 
 Bumps and supplies
@@ -316,7 +317,9 @@ the block's ``clk_core`` pin 1,081 ps earlier than those registers at SS, and
 remains between them comes out of the external delays of the next section.
 The block's insertion falls from SS to FF by a ratio (1,081 to 648 ps) that
 the chip's tree need not share, so the chip's tree must be checked at both
-corners.
+corners. These figures are top-R16's. The trunk with the pin at the middle
+of the south edge balances at 949.6 ps at SS in the tree stage of top-R22,
+which has not been routed.
 
 A chip that times the block by its model must propagate its clocks into the
 block's pins. With an ideal clock, OpenSTA takes the model's insertion back out

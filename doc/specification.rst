@@ -732,24 +732,27 @@ switches VDD_SW.
 Clocking
 --------
 
-- ``clk_core`` runs from its pin east along the band's north edge on a
-  trunk of BUFx16f buffers, one every 100 um. Each stage feeds the next, the
+- ``clk_core`` enters at the middle of the south edge and runs both ways
+  along the band's north edge on a trunk of BUFx16f buffers, one every
+  100 um. Each stage feeds the next, the
   clock gates and bank pins within its reach, and a tap buffer for the
   ungated registers near it, under which the tree builder makes a local tree.
   The west block's registers and gates hang below one buffer on the first
   stage. Every group, gated or not, and every bank is then delayed to the
-  latest one, bank 7, with chains of the trunk's buffer, so that no segment
-  borrows skew from the trunk (DR-10). The west block's groups share one
-  chain. A stage takes about 70 ps at SS on the flow's M5 estimate, so the
-  insertion is about 1.36 ns, set by the 1,170 um from the pin to bank 7's
-  gate and the bank's own 283 ps.
+  latest one with chains of the trunk's buffer, so that no segment borrows
+  skew from the trunk (DR-10). The west block's groups share one chain. A
+  stage takes about 70 ps at SS on the flow's M5 estimate. From the middle
+  the trunk reaches the west block's gated registers and bank 7's registers
+  (its gate plus the bank's own 283 ps) in about the same time, and the
+  insertion is about 950 ps (run top-R22). From a pin at the west block's
+  edge it was 1,359 ps (run top-R21).
 - The groups are matched at SS on that estimate. Chains speed up more than
   the trunk's wire at FF, so there the west block is early against the banks
   (design review RV-18), and the hold repair after the tree carries the
   difference. The derates take 10% of each clock path that two registers do
-  not share, about 135 ps between the west block and the band. A port
+  not share, about 90 ps between the west block and the band. A port
   path's reference register gets no credit for a shared path, so every port
-  pays 10% of the whole insertion.
+  pays 10% of the whole insertion, about 95 ps.
 - The switched clock comes from five integrated clock gates on VDD_SW in
   ``u_seg_hi``, one beside each switched bank's clock pin and one among the
   segment's registers. Each enable register shares its gate's clock tap, so
@@ -1031,9 +1034,9 @@ figure of 680 ps over 1,425 um. The bank's constraints give the top's wiring
 about 600 ps of the 909 ps cycle. From it come the clock's insertion-delay
 variation, clock-to-output and setup (about 60 ps, est.) and the fan-out to
 four taps and F1 (about 40 ps, est.). The trunk reaches the register groups
-at about 1,360 ps at SS (run top-R21), and a segment from the west block
-shares only the first stage, about 70 ps of it, so the 5% derates take up to
-about 130 ps. That leaves about 343 ps for wire (715 um), above the 300 ps
+at about 950 ps at SS (run top-R22), and a segment from the west block shares
+only the pin and the first stage, about 50 ps of it, so the 5% derates take up
+to about 90 ps. That leaves about 383 ps for wire (798 um), above the 300 ps
 that the longest segment needs. The 27 ps uncertainty
 comes out of the bank's own share.
 

@@ -127,3 +127,6 @@ top-R21,hrt_top,2026-12-24,ee3f2bf,cts,-105.0,-63979,-137.6,,,34880,5954,"trunk 
 top-R21,hrt_top,2026-12-24,ee3f2bf,grt,-218.2,-87645,,0,,,,"global routing of the trunk tree with 15% of every layer kept back: no overflow after 7 extra iterations in 5 min 30 s (M2 27.2%, M4 24.1%, M6 11.9%; top-R19: 399 after 30); the repair after it buffered 223 nets for slew and took setup from -338.6 to -218.2 ps on 2035 endpoints in 37 min (bank 7's return words into R1 and r0f_q); detailed routing not started, since timing was not near met"
 bank-R22,hrt_bank,2026-12-24,dd128e0,eco,5.3,,0.9,0,0,34652,4876,"scan_out's least output delay -20 ps (RV-15); whole flow from synthesis on 6 threads: netlist, floorplan, placement, tree, routed and final databases have bank-R21's sha256, since scan_out held 61 ps at FF and no repair reached it; the detailed router was ended by a SIGTERM from a script meant to stop top-R21's detailed routing, after writing 5_2_route.odb (bank-R21's hash), and the route stage was finished from fill insertion; ECO changed nothing"
 bank-S12,hrt_bank,2026-12-24,dd128e0,signoff,5.3,,1.8,0,0,34652,4876,"whole signoff run on bank-R22 without --record: SIGNOFF PASS in all_on, upper_off and scan_shift, 28 checks pass, record within 2%; scan_out hold +41.1 ps at FF (bank-S11 +61.1 ps against 0 ps); lock N/A, since the worktree's parent holds no locked copies (limits file unchanged); an early run with scan_out back at 0 ps fails sdc against the new [-20, 600] ps window"
+ci-f9e416d,both,2026-12-24,f9e416d,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and default settings beside top-R22's tree stage on 8 threads: all steps passed in 22 min 45 s against the 20 min target; bank early run passes with the scan_out window [-20, 600] ps"
+top-R22,hrt_top,2026-12-24,5cf7d15,place,-1.3,-1,3.6,,,32589,5440,"clk_core at the middle of the south edge (x = 724.8 um), otherwise top-R21's flow; the place stage ran twice, since the tree stage's make was started before the first had written its stamp"
+top-R22,hrt_top,2026-12-24,5cf7d15,cts,-54.0,-8815,-65.8,,,35059,5955,"trunk both ways from the pin: target 949.6 ps (top-R21 1359.3), 343 chain buffers; before repair setup -120.2 ps on 767 endpoints, hold -138.6 ps TNS -30.3 ns on 1026 within 10 ps; setup repair to +0.8 ps, hold repair stopped at -81.5 ps on the learn port's newest_q; 1052 hold cells, 536 in the west block's south-east corner"

@@ -589,3 +589,42 @@ This is design review RV-18 and RV-20 as they were predicted: the balance
 holds only for the parasitics it was made on, and the trunk's nets have no
 layer or rule of their own.
 
+The clock pin at the strip's middle (top-R22)
+---------------------------------------------
+
+With the trunk's 0.7 ps/um fixed by the kit at SS, the only way to a lower
+insertion was a shorter trunk. Top-R22 (commit 5cf7d15) puts ``clk_core`` at
+the middle of the south edge (x = 724.8 um) and runs the trunk both ways from
+it, so that it reaches the west block's gated registers and bank 7's
+registers in about the same time. The rest of the flow is top-R21's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-R21 (pin at x = 178.7 um)
+     - top-R22 (pin at x = 724.8 um)
+   * - balance target (latest group)
+     - 1,359.3 ps (bank 7)
+     - 949.6 ps (the learn buffer's gated registers)
+   * - chain buffers
+     - 410
+     - 343
+   * - before repair: setup WNS, endpoints
+     - -180.2 ps, 1,775
+     - -120.2 ps, 767
+   * - before repair: hold WNS, TNS, endpoints within 10 ps
+     - -165.0 ps, -47.2 ns, 1,030
+     - -138.6 ps, -30.3 ns, 1,026
+   * - hold cells (in the west block's south-east corner)
+     - 804 (448)
+     - 1,052 (536)
+   * - after repair, stage report: setup WNS, TNS; hold WNS
+     - -105.0 ps, -64.0 ns; -137.6 ps
+     - -54.0 ps, -8.8 ns; -65.8 ps
+
+The setup repair reached +0.8 ps in its own view before the hold repair,
+which then stopped at -81.5 ps on ``newest_q`` from ``lrn_data`` with its
+margin of 10 ps. The learn port still pays 10% of the insertion on both
+sides, now about 95 ps instead of 136 ps.
+
