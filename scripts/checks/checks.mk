@@ -101,6 +101,7 @@ top-check-floorplan-bad: $(CHECKS_TOP_ODB) $(CHECKS_BANK_ODB)
 		> $(CHECKS_DIR)/top_floorplan_bad/check.log 2>&1; test $$? = 1
 	grep -q "^FAIL channels" $(CHECKS_DIR)/top_floorplan_bad/check.log
 	grep -q "^FAIL pins_south" $(CHECKS_DIR)/top_floorplan_bad/check.log
+	grep -q "^FAIL pins_clock_south" $(CHECKS_DIR)/top_floorplan_bad/check.log
 	grep -q "^  bad_clock_load .* joins PD_SW" $(CHECKS_DIR)/top_floorplan_bad/check.log
 
 # SCAN SHIFT

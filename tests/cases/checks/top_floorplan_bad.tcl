@@ -26,3 +26,14 @@ set load [odb::dbInst_create $block $master bad_clock_load]
 [$block findGroup PD_SW] addInst $load
 $load setLocation [expr {[$area xMin] + [ord::microns_to_dbu 20.0]}] [expr {[$area yMin] + [ord::microns_to_dbu 2.16]}]
 $load setPlacementStatus PLACED
+
+# clk_core moved to the north edge
+set bpin [lindex [[$block findBTerm clk_core] getBPins] 0]
+set box [lindex [$bpin getBoxes] 0]
+set layer [$box getTechLayer]
+set width [$box getDX]
+set height [$box getDY]
+set left [$box xMin]
+odb::dbBox_destroy $box
+odb::dbBox_create $bpin $layer $left [expr {[$die yMax] - $height}] [expr {$left + $width}] [$die yMax]
+
