@@ -26,33 +26,35 @@ The design is **not signed off**: the bank is, the top is not.
   `op_data` inputs' window (bank-S9: setup -2.3 ps, hold -5.8 ps at FF).
   The inputs' least delay is now derived from the fastest spine register's
   clock-to-output at FF (22.3 ps, 20 ps in the constraints and the sign-off
-  configuration) instead of 0, which let the tree stage repair hold without
-  the setup cost. Bank-R21's ECO stage read +5.3 ps setup and +0.9 ps hold
-  on extracted wires and changed nothing (`runs/bank_route.rst`).
-- Review finding RV-13 (serious) is fixed in RTL: R0f loads zero after an
-  edge that did not clock R1, so a word of the far return is never taken
-  twice, whatever the skew between the two synchronizers of
-  `pwr_sw_rst_n`. The new `power_skew_early` run (`make bench-skew-early`,
-  in CI) failed on the RTL before the fix and passes after it. An
-  independent review of the fix found no functional fault; its timing note
-  (RV-14) put the second flop in the west block. A second finding, RV-15
-  (minor, open), is that bank-to-bank scan inputs and bank outputs at the
-  top are held only by flat timing, since the bank's timing view carries
-  only the late clock-to-output. No top has been placed with the fix.
-- Top-R19's global routing overflow (399 at the west block's east edge)
-  came from the tree stage: the same placement routed globally without
-  overflow before the tree (top-G19b), and the tree's hold and clock buffers
-  took that corner from about 55% to 73 to 80% of its area. A cell-free
-  exit strip was tried twice and not kept (top-G19, top-R20; the second
-  broke the placement's buffering of the spine, -2,385.8 ps).
-- The top's scan chains now take the flops of one clock net in a row. On
-  the new tree (top-R19) the hold misses at FF fell from 941 to 100 (scan
-  inputs from 792 to 8) and the tree stage's hold buffers from 4,638 to
-  1,608. Setup after the tree is -114.9 ps at SS, at the learn port and the
-  far return into `u_result`, so the tree was not routed in detail, and its
-  global routing overflowed by 399 at the west block's east edge, the spot
-  of top-R16's last router violations (`runs/top_clock.rst`,
-  `runs/top_route.rst`).
+  configuration) instead of 0. Review finding RV-15 gave `scan_out` the same
+  20 ps as its least output delay, which the next bank's `scan_in` counts on;
+  the rebuilt bank has bank-R21's databases and passes again (bank-S12 on
+  bank-R22, dd128e0, run without `--record`).
+- The top's clock now runs on a trunk of BUFx16f along the band, with
+  register taps, one shared chain for the west block, ICGx4 at the switched
+  banks' clock pins, and the kit's delay cells for the tree stage's hold
+  repair. On top-R21 (ee3f2bf) the tree stage put 804 hold cells where
+  top-R19's put 6,665 (the repair log's count of 1,608 restarts every few
+  hundred iterations), 448 of them in the west block's south-east corner
+  against 3,777, and global routing ended without overflow (top-R19: 399).
+  Its repair after global routing ended at -218.2 ps on bank 7's return
+  words into R1, whose wires and whose trunk were slower on global-route
+  parasitics than on the estimate that the balance used (review RV-18,
+  RV-20), so it was not routed in detail.
+- The trunk costs about 0.7 ps/um at SS, as the builder's tree did, so with
+  the clock pin at the west block's edge every register sat at 1.36 ns and
+  every port paid 10% of it: OpenSTA gives a port's reference register no
+  reconvergence credit (probe top-P3). `clk_core` now enters at the middle
+  of the south edge. Top-R22's tree (5cf7d15) balances at 949.6 ps against
+  1,359.3 ps and reads setup -54.0 ps (TNS -8.8 ns) and hold -65.8 ps after
+  its repair, against -105.0 ps (TNS -64.0 ns) and -137.6 ps on top-R21. It
+  has not been routed. An independent review of the trunk (RV-16 to RV-22)
+  is in the design review; its open points are the trunk's layer and rule,
+  the balance at FF and on routed parasitics, and scan order by tap.
+- Review finding RV-13 (serious) is fixed in RTL and is in both new top
+  runs: R0f loads zero after an edge that did not clock R1, so a word of the
+  far return is never taken twice, whatever the skew between the two
+  synchronizers of `pwr_sw_rst_n` (`make bench-skew-early`, in CI).
 - The project's stage report read the platform's clock-wire estimate
   (51 ohm/um), which made top-R18's tree look far worse (setup -216.2 ps,
   hold -263.2 ps at FF) than the tree's and the repair's own view (-93.3 ps
@@ -60,7 +62,7 @@ The design is **not signed off**: the bank is, the top is not.
 - Review finding RV-11 is fixed in RTL: the switched clock's run register is
   cleared while the power control's synchronizer shows `pwr_sw_rst_n`, and
   the `power_skew` run (`make bench-skew`, in CI) fails on the old RTL and
-  passes on the new. No top with it has been placed.
+  passes on the new. It is in top-R21's and top-R22's placements.
 - RV-8 is fixed in the flow: `check_unclamped` and the four-state runs pass
   on top-R19's placed netlist (checks-U3, checks-X4).
 - CI now takes the bank through global placement only (19 min 14 s on a
@@ -76,27 +78,30 @@ early sign-off of both levels; the placement goal at both levels (bank-R20,
 top-R19); at the top, equivalence, gate-level simulation, power, grid and
 structure (top-S1), the crossings, clamp, scan shift and floorplan checks on
 top-R14's final netlist, global routing without overflow with a routing
-reserve (top-R16, top-R18), and the clamp and four-state checks on
-top-R19's placed netlist.
+reserve (top-R16, top-R18, and top-R21 with the trunk tree), the clamp and
+four-state checks on top-R19's placed netlist, and the floorplan check on
+top-R22's placement.
 
-Open: at the top, setup, hold, slew and clock skew (the clock
-distribution), the congestion that the tree stage's buffers make at the west
-block's east edge and with it the last routing violations, DRC, LVS and the
-routing rules, static IR, the levels check, flat timing and the project's
-checks on a final netlist; the RV-13 fix, which no top has yet been placed
-with; the top's part of review finding RV-15 (bank outputs into the spine,
-and the wire and skew between banks on the scan chains, held only by flat
-timing); four mutant survivors, which no port can show
-(`runs/bench_mutants.rst`). Each sign-off miss is a row of
+Open: at the top, setup, hold, slew and clock skew, which now wait on the
+trunk's layer and on a balance that holds after routing (RV-18, RV-20), and
+on the bank 7 to R1 return wires; detailed routing with the new tree, DRC,
+LVS and the routing rules; static IR; the levels check, flat timing and the
+project's checks on a final netlist; the top's part of review finding RV-15
+(bank outputs into the spine, and the wire and skew between banks on the
+scan chains, held only by flat timing); four mutant survivors, which no port
+can show (`runs/bench_mutants.rst`). Each sign-off miss is a row of
 `signoff/pending` with its figure, and the review findings are in the design
 review.
 
-This README stands at commit e6218f0 plus its own update. The figures come
-from commits 6787e75 to e6218f0, and each row names its
-run and commit. The bank's routed figures come from bank-R21 (flow at
-350e3b5, placement reused from bank-R20 at 1461322) and its sign-off run
-bank-S11 at a39fb2e; the top's from e50a64a (top-R19) with the bank views of
-bank-R19's tree stage.
+This README stands at commit 621b165 plus its own update. The figures come
+from commits 6787e75 to 621b165, and each row names its run and commit. The
+bank's routed figures come from bank-R21 (flow at 350e3b5, placement reused
+from bank-R20 at 1461322) and its sign-off runs bank-S11 at a39fb2e and
+bank-S12 at dd128e0; the top's newest from top-R21 (ee3f2bf) and top-R22
+(5cf7d15) with bank-R21's final views. CI passed on a fresh clone of f9e416d
+in 22 min 45 s beside a top run (ci-f9e416d); the later commits change the
+top's tree-stage scripts, pins, the top floorplan check, documents and
+records, of which CI builds only the documents.
 
 | Target | Measured | Run, commit |
 |---|---|---|
@@ -115,12 +120,12 @@ bank-R19's tree stage.
 | Bank DRC, LVS, routing rules, detailed-route violations | pass; 0 | bank-S11, a39fb2e |
 | Bank static IR, share 0.6% | 0.519% VDD, 0.587% VSS at 64.1 mW | bank-S11, a39fb2e |
 | SLVT at most 35% | bank 4.7% (routed), top 2.7% (placed), 5.5% after the tree | bank-R20; top-R19 |
-| Top placed setup at SS, goal -45 ps | -11.3 ps (TNS -11 ps), hold +9.2 ps; top-R18: -4.5 ps | top-R19, e50a64a |
+| Top placed setup at SS, goal -45 ps | -1.3 ps (TNS -1 ps), hold +3.6 ps; top-R21: -18.4 ps | top-R22, 5cf7d15 |
 | `pwr_clamp` bound 0.9 ns (DR-9) | met by 18.4 ps after the tree (report at the tree stage) | top-R14, 0353513 |
 | Top cells (estimate 16,000) | 20,103 logic cells, 31,454 placed, 49,933 after the tree | top-R16 |
-| Top strip six times as long as tall, channels at most 10 um | 1,459.4 x 251.1 um (5.81), 8 um; pins, layers and domain checks pass | `top-check-floorplan` on top-R14 |
-| Top global route overflow | 0 with 15% of every layer kept back, repair after it -290.0 to -156.3 ps (top-R18, 846a05a); **399** on top-R19's placement, all at the west block's east edge | top-R16, top-R18; top-R19, e50a64a |
-| Top clock tree | balance target 1,341.8 ps; **setup -114.9 ps** (learn port, far return), **hold -99.8 ps at SS** (learn port), 100 hold misses at FF (8 at scan inputs), 1,608 hold buffers; top-R18: 941 misses at FF, 4,638 buffers | top-R19, e50a64a (report with M5 clock wires) |
+| Top strip six times as long as tall, channels at most 10 um | 1,459.4 x 251.1 um (5.81), 8 um; pins, layers and domain checks pass, 13 of 13 | checks-F1 on top-R22's placement, 2ba9248 |
+| Top global route overflow | **0** with 15% of every layer kept back after 7 extra iterations; the repair after it -338.6 to -218.2 ps (bank 7 to R1); top-R19: 399 | top-R21, ee3f2bf |
+| Top clock tree | trunk, pin at the middle of the south edge: balance target 949.6 ps, **setup -54.0 ps** (TNS -8.8 ns), **hold -65.8 ps** (learn port), 1,052 hold cells; top-R21 (pin at the west block): 1,359.3 ps, -105.0 ps, -137.6 ps, 804 hold cells; top-R19 (builder's tree): 1,341.8 ps, -114.9 ps, 6,665 hold cells | top-R22, 5cf7d15; top-R21, ee3f2bf (report with M5 clock wires) |
 | Top detailed routing | **10 violations after six passes** (24,400 after the first), all at x 229.3 to 229.6 um, y 7.4 to 8.1 um | top-R16, dc166ca |
 | Top routed setup at SS, hold (sign-off) | **-382.4 ps** (bank 7 to R1; 2,311 endpoints), **hold -109.8 ps at SS, -156.9 ps at FF**; scan shift passes | top-S2 on top-R16, dc166ca |
 | Top DRC, LVS, routing rules | LVS **2 shorts** (the router's last violations), DRC and routing rules not run | top-S2 on top-R16, dc166ca (top-S1: 663 shorts) |
@@ -134,17 +139,15 @@ bank-R19's tree stage.
 
 Weaknesses we know of:
 
-- The top's clock distribution. The builder's H-tree over the strip
-  reaches bank 7's pin at about 850 ps and every group at about 1,340 ps,
-  and the port registers' clock paths part from the port reference's at
-  the root, so the 5% derates act on about 1.2 ns of each (review RV-3).
-  The learn port misses setup and hold together for that reason (top-R19).
-  A trunk on M6 with taps, estimated by hand at about 390 ps to bank 7, is
-  the next tree; it was not built (`runs/top_clock.rst`).
+- The top's clock distribution. The trunk is balanced at SS on the
+  placement's M5 estimate. Its nets have no layer or rule of their own, and
+  on global-route parasitics bank 7's clock pin moved 205 ps and R1's 103
+  ps (top-R21). At FF the balance chains speed up more than the trunk's
+  wire (RV-18). Every port still pays 10% of the insertion, about 95 ps.
 - The west block's east edge, where the spine head's buses leave the port
-  units, has almost no routing margin: top-R18 routed it, top-R19's
-  placement overflowed there, and top-R16's last router violations sat
-  there.
+  units, has little routing margin: top-R16's last router violations and
+  top-R19's overflow sat there. With the tree stage's hold cells cut by
+  six, top-R21 routed it globally without overflow.
 - The bank's timing margins are thin: its ECO stage read +5.3 ps setup and
   +0.9 ps hold on extracted wires (bank-R21). The inputs' hold budget
   counts on the top driving every bank input from a flip-flop, and each
@@ -154,8 +157,8 @@ Weaknesses we know of:
 - The run register of the switched clock is now cleared while the power
   control's synchronizer of `pwr_sw_rst_n` shows the pin, so that a skew of
   two edges between the two synchronizers lets no edge into the drained
-  domain (review RV-11, `make bench-skew`). The change is not yet placed, and
-  the hold after the pin's release now clocks the domain on 15 edges, not 16.
+  domain (review RV-11, `make bench-skew`). The change is placed in top-R21
+  and top-R22, not routed, and the hold after the pin's release now clocks the domain on 15 edges, not 16.
 - An independent review of the late changes found one serious fault, older
   than them (RV-13): if the gates' synchronizer of `pwr_sw_rst_n` shows the
   pin's fall two edges before the power control's, R0f takes R1's last
@@ -164,7 +167,7 @@ Weaknesses we know of:
   segment gate's enable, and R0f loads zero after an edge that did not
   clock R1. The `power_skew_early` run (`make bench-skew-early`, in CI)
   forces that skew: it fails `reset_switched` on the RTL before the fix and
-  passes after it. The change is not yet placed.
+  passes after it. The change is placed in top-R21 and top-R22, not routed.
 - The top's timing model has no arcs to `scan_out`, which is constant with
   `scan_mode` held at 0 as the model is written (review RV-9).
 - The switched clock now runs through a core reset while `pwr_sw_rst_n` is
