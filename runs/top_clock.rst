@@ -628,3 +628,12 @@ which then stopped at -81.5 ps on ``newest_q`` from ``lrn_data`` with its
 margin of 10 ps. The learn port still pays 10% of the insertion on both
 sides, now about 95 ps instead of 136 ps.
 
+Global routing of top-R22's tree (probe top-G22, without the repair after
+it) ended without overflow after 10 extra iterations in 7 min 51 s. On its
+parasitics setup read -198.4 ps on 60 endpoints, all on the far return into
+``r0f_q`` (top-R21 before its repair: -338.6 ps on 2,056), and hold -242.6 ps
+on 1,658 endpoints. The tree stage, on the M5 estimate, had left -65.8 ps of
+hold, so the balance again moved once the wires had layers (RV-18, RV-20).
+Where the hold misses lie was not analysed, and top-R22 was not routed in
+detail.
+
