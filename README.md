@@ -48,7 +48,9 @@ The design is **not signed off**: the bank is, the top is not.
   of the south edge. Top-R22's tree (5cf7d15) balances at 949.6 ps against
   1,359.3 ps and reads setup -54.0 ps (TNS -8.8 ns) and hold -65.8 ps after
   its repair, against -105.0 ps (TNS -64.0 ns) and -137.6 ps on top-R21. It
-  has not been routed. An independent review of the trunk (RV-16 to RV-22)
+  routes globally without overflow, but on global-route parasitics hold reads
+  -242.6 ps on 1,658 endpoints (probe top-G22), so it was not routed in
+  detail. An independent review of the trunk (RV-16 to RV-22)
   is in the design review; its open points are the trunk's layer and rule,
   the balance at FF and on routed parasitics, and scan order by tap.
 - Review finding RV-13 (serious) is fixed in RTL and is in both new top
@@ -93,8 +95,8 @@ can show (`runs/bench_mutants.rst`). Each sign-off miss is a row of
 `signoff/pending` with its figure, and the review findings are in the design
 review.
 
-This README stands at commit 621b165 plus its own update. The figures come
-from commits 6787e75 to 621b165, and each row names its run and commit. The
+This README stands at commit bc4a415 plus its own update. The figures come
+from commits 6787e75 to bc4a415, and each row names its run and commit. The
 bank's routed figures come from bank-R21 (flow at 350e3b5, placement reused
 from bank-R20 at 1461322) and its sign-off runs bank-S11 at a39fb2e and
 bank-S12 at dd128e0; the top's newest from top-R21 (ee3f2bf) and top-R22
@@ -124,7 +126,7 @@ records, of which CI builds only the documents.
 | `pwr_clamp` bound 0.9 ns (DR-9) | met by 18.4 ps after the tree (report at the tree stage) | top-R14, 0353513 |
 | Top cells (estimate 16,000) | 20,103 logic cells, 31,454 placed, 49,933 after the tree | top-R16 |
 | Top strip six times as long as tall, channels at most 10 um | 1,459.4 x 251.1 um (5.81), 8 um; pins, layers and domain checks pass, 13 of 13 | checks-F1 on top-R22's placement, 2ba9248 |
-| Top global route overflow | **0** with 15% of every layer kept back after 7 extra iterations; the repair after it -338.6 to -218.2 ps (bank 7 to R1); top-R19: 399 | top-R21, ee3f2bf |
+| Top global route overflow | **0** with 15% of every layer kept back after 7 extra iterations; the repair after it -338.6 to -218.2 ps (bank 7 to R1); top-R19: 399. Top-R22's tree: 0, and before any repair setup -198.4 ps (60 endpoints) and **hold -242.6 ps** (1,658) on global-route parasitics | top-R21, ee3f2bf; top-G22, 5cf7d15 |
 | Top clock tree | trunk, pin at the middle of the south edge: balance target 949.6 ps, **setup -54.0 ps** (TNS -8.8 ns), **hold -65.8 ps** (learn port), 1,052 hold cells; top-R21 (pin at the west block): 1,359.3 ps, -105.0 ps, -137.6 ps, 804 hold cells; top-R19 (builder's tree): 1,341.8 ps, -114.9 ps, 6,665 hold cells | top-R22, 5cf7d15; top-R21, ee3f2bf (report with M5 clock wires) |
 | Top detailed routing | **10 violations after six passes** (24,400 after the first), all at x 229.3 to 229.6 um, y 7.4 to 8.1 um | top-R16, dc166ca |
 | Top routed setup at SS, hold (sign-off) | **-382.4 ps** (bank 7 to R1; 2,311 endpoints), **hold -109.8 ps at SS, -156.9 ps at FF**; scan shift passes | top-S2 on top-R16, dc166ca |
