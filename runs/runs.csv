@@ -132,3 +132,4 @@ top-R22,hrt_top,2026-12-24,5cf7d15,place,-1.3,-1,3.6,,,32589,5440,"clk_core at t
 top-R22,hrt_top,2026-12-24,5cf7d15,cts,-54.0,-8815,-65.8,,,35059,5955,"trunk both ways from the pin: target 949.6 ps (top-R21 1359.3), 343 chain buffers; before repair setup -120.2 ps on 767 endpoints, hold -138.6 ps TNS -30.3 ns on 1026 within 10 ps; setup repair to +0.8 ps, hold repair stopped at -81.5 ps on the learn port's newest_q; 1052 hold cells, 536 in the west block's south-east corner"
 checks-F1,hrt_top,2026-12-24,2ba9248,place,,,,,,,,"top-check-floorplan on top-R22's placement: 13 of 13 pass, clk_core at x = 724.8 um on the south edge, rst_core_n in the west third; the planted case fails channels, pins_south, pins_clock_south (clk_core moved to the north edge) and default_outside as intended"
 top-G22,hrt_top,2026-12-24,5cf7d15,grt,-198.4,-3358,-242.6,0,,,,"probe: global routing of top-R22's tree database without the repair after it, 15% of every layer kept back: no overflow after 10 extra iterations in 7 min 51 s (M2 27.3%, M4 24.4%, M6 11.9%); on global-route parasitics setup -198.4 ps on 60 endpoints (the far return into r0f_q; top-R21 before its repair: -338.6 ps on 2056) and hold -242.6 ps on 1658 endpoints, which the tree stage's balance on the M5 estimate had not seen (review RV-18, RV-20); not analysed further"
+ci-b6f92c5,both,2026-12-24,b6f92c5,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and default settings on an otherwise idle machine: all steps passed in 17 min 35 s against the 20 min target; mutants pass at both levels; power_skew and power_skew_early pass; bank early run passes"

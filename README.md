@@ -100,10 +100,9 @@ from commits 6787e75 to bc4a415, and each row names its run and commit. The
 bank's routed figures come from bank-R21 (flow at 350e3b5, placement reused
 from bank-R20 at 1461322) and its sign-off runs bank-S11 at a39fb2e and
 bank-S12 at dd128e0; the top's newest from top-R21 (ee3f2bf) and top-R22
-(5cf7d15) with bank-R21's final views. CI passed on a fresh clone of f9e416d
-in 22 min 45 s beside a top run (ci-f9e416d); the later commits change the
-top's tree-stage scripts, pins, the top floorplan check, documents and
-records, of which CI builds only the documents.
+(5cf7d15) with bank-R21's final views. CI passed on a fresh clone of b6f92c5
+with an empty HOME in 17 min 35 s on an otherwise idle machine (ci-b6f92c5);
+the commit after it changes only this README and the runs table.
 
 | Target | Measured | Run, commit |
 |---|---|---|
