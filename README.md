@@ -77,7 +77,7 @@ The design is **not signed off**: the bank is, the top is not.
 Closed: the bank, which passes its whole sign-off run in all three modes
 (bank-S11); the bench, coverage and mutants at both levels (in CI); the
 early sign-off of both levels; the placement goal at both levels (bank-R20,
-top-R19); at the top, equivalence, gate-level simulation, power, grid and
+top-R22); at the top, equivalence, gate-level simulation, power, grid and
 structure (top-S1), the crossings, clamp, scan shift and floorplan checks on
 top-R14's final netlist, global routing without overflow with a routing
 reserve (top-R16, top-R18, and top-R21 with the trunk tree), the clamp and
@@ -95,8 +95,8 @@ can show (`runs/bench_mutants.rst`). Each sign-off miss is a row of
 `signoff/pending` with its figure, and the review findings are in the design
 review.
 
-This README stands at commit bc4a415 plus its own update. The figures come
-from commits 6787e75 to bc4a415, and each row names its run and commit. The
+This README stands at commit b6f92c5 plus its own update. The figures come
+from commits 6787e75 to b6f92c5, and each row names its run and commit. The
 bank's routed figures come from bank-R21 (flow at 350e3b5, placement reused
 from bank-R20 at 1461322) and its sign-off runs bank-S11 at a39fb2e and
 bank-S12 at dd128e0; the top's newest from top-R21 (ee3f2bf) and top-R22
