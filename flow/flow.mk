@@ -50,7 +50,7 @@ flow_next_heading.final := END
 flow_scripts.floorplan := setup.tcl floorplan.tcl pdn.tcl
 flow_scripts.place := scan.tcl pins.tcl place.tcl
 flow_scripts.cts := tree.tcl trunk.tcl clock.tcl balance.tcl
-flow_scripts.route := route.tcl route_repair.tcl
+flow_scripts.route := route.tcl route_repair.tcl rebalance.tcl
 flow_scripts.eco := eco.tcl eco_extract.tcl ../lib/eco_stage.tcl
 flow_scripts.final := final.tcl
 

@@ -1,4 +1,7 @@
 source $::env(HRT_BLOCK_DIR)/balance.tcl
+source $::env(HRT_BLOCK_DIR)/rebalance.tcl
+
+top_rebalance_routed clk_core
 
 # REPAIR AFTER GLOBAL ROUTING
 # Slew and setup only. The long return wires from bank 7 to R1 left the tree's repair
