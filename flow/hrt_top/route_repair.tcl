@@ -7,14 +7,24 @@ top_rebalance_routed clk_core
 # Slew and setup only. The long return wires from bank 7 to R1 left the tree's repair
 # within its limits on placement estimates and then missed on the global routes:
 # 0.97 ns slew and -382.4 ps setup in sign-off on top-R16, whose flow repaired nothing
-# after global routing. Hold stays as the tree's repair left it, because a hold pass
-# here took about 4 s an endpoint on top-R14 and was stopped after 40 minutes.
+# after global routing.
 top_hold_clock_network
 estimate_parasitics -global_routing
 report_worst_slack -max
 repair_design_helper
 estimate_parasitics -global_routing
 repair_timing_helper -setup -repair_tns 20
+
+# HOLD
+# Once the groups are balanced on the routes, hold misses lie at the learn, event
+# and lookup inputs, whose reference register gets no reconvergence credit: -91.0 ps
+# on 387 endpoints (probe top-G22c). A hold pass took about 4 s an endpoint on
+# top-R14, with 3,240 endpoints, and was stopped after 40 minutes. The kit's delay
+# cells are free for this repair only, as in the tree stage.
+set hold_cells [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+unset_dont_use $hold_cells
+repair_timing_helper -hold -max_buffer_percent 10
+set_dont_use $hold_cells
 top_release_clock_network
 
 # Cells that the repair added or resized are legalized and their nets routed again.
