@@ -596,10 +596,12 @@ No flow or timer was run for the review.
        inputs of banks 0 and 1 need hold padding. Routed on M6, east groups
        arrive about 18 ps a stage early at SS.
      - serious
-     - Open: delay for early groups built like the trunk, or a root at
-       which every group passes the same trunk length, and the balance
-       checked at FF and on global-route parasitics.
-     - top-R21 hold at FF after the tree and after global routing
+     - Partly fixed. On global routes the trunk, not the chains, moved the
+       groups (bank 7 +195 ps, the west block +88 ps), so the balance is
+       made again on the global routes before the repair after them
+       (``rebalance.tcl``): group medians 966 to 1,137 ps before, 1,043 to
+       1,069 ps after. Open: the balance at FF.
+     - probes top-G22b and top-G22c, run top-R23
    * - RV-19
      - As first written the balance read the tap registers as the root group
        and never delayed them, and 17 west gates on the first stage's net
@@ -611,8 +613,10 @@ No flow or timer was run for the review.
      - M7 runs north and south, so the trunk can be only on M6, M4 or M2,
        and trunk nets made by script get no rule or layer.
      - minor
-     - Open, with RV-16.
-     - the trunk nets' layers in top-R21's global route
+     - Open. The router put part of the trunk on M2 although the clock
+       layers are M4 to M7, and with M6 to M7 for every clock net it did not
+       converge, so the routed balance (RV-18) makes up for the layer.
+     - probes top-G22b, top-G22d and top-G22e
    * - RV-21
      - Chain 8 is stitched before the taps exist, so a hop between taps
        needs up to about 150 ps of hold at FF.
@@ -624,5 +628,6 @@ No flow or timer was run for the review.
        half a picosecond slower puts the west block about 20 ps past the
        target, and no pass removes a buffer.
      - minor
-     - Open: insert 90% of the need first.
-     - the west tap's line after the balance in top-R21
+     - Partly fixed: the balance on the global routes takes buffers out of
+       a late group's chain as well as adding them. Open in the tree stage.
+     - the west tap's line after the balance in top-R21, probe top-G22c

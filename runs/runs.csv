@@ -130,6 +130,12 @@ bank-S12,hrt_bank,2026-12-24,dd128e0,signoff,5.3,,1.8,0,0,34652,4876,"whole sign
 ci-f9e416d,both,2026-12-24,f9e416d,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and default settings beside top-R22's tree stage on 8 threads: all steps passed in 22 min 45 s against the 20 min target; bank early run passes with the scan_out window [-20, 600] ps"
 top-R22,hrt_top,2026-12-24,5cf7d15,place,-1.3,-1,3.6,,,32589,5440,"clk_core at the middle of the south edge (x = 724.8 um), otherwise top-R21's flow; the place stage ran twice, since the tree stage's make was started before the first had written its stamp"
 top-R22,hrt_top,2026-12-24,5cf7d15,cts,-54.0,-8815,-65.8,,,35059,5955,"trunk both ways from the pin: target 949.6 ps (top-R21 1359.3), 343 chain buffers; before repair setup -120.2 ps on 767 endpoints, hold -138.6 ps TNS -30.3 ns on 1026 within 10 ps; setup repair to +0.8 ps, hold repair stopped at -81.5 ps on the learn port's newest_q; 1052 hold cells, 536 in the west block's south-east corner"
+top-R22,hrt_top,2026-12-25,79e2840,grt,-377.1,,-91.0,0,,,,"make top-route from top-R22's tree (flow of 79e2840, before the routed balance): no overflow, setup -360.5 ps before the repair, slew repair 332 buffers on 323 nets, setup repair -279.9 ps in its own view, -377.1 ps after the incremental routing; stopped as detailed routing began"
 checks-F1,hrt_top,2026-12-24,2ba9248,place,,,,,,,,"top-check-floorplan on top-R22's placement: 13 of 13 pass, clk_core at x = 724.8 um on the south edge, rst_core_n in the west third; the planted case fails channels, pins_south, pins_clock_south (clk_core moved to the north edge) and default_outside as intended"
-top-G22,hrt_top,2026-12-24,5cf7d15,grt,-198.4,-3358,-242.6,0,,,,"probe: global routing of top-R22's tree database without the repair after it, 15% of every layer kept back: no overflow after 10 extra iterations in 7 min 51 s (M2 27.3%, M4 24.4%, M6 11.9%); on global-route parasitics setup -198.4 ps on 60 endpoints (the far return into r0f_q; top-R21 before its repair: -338.6 ps on 2056) and hold -242.6 ps on 1658 endpoints, which the tree stage's balance on the M5 estimate had not seen (review RV-18, RV-20); not analysed further"
+top-G22,hrt_top,2026-12-24,5cf7d15,grt,,,,0,,,,"probe: global routing of top-R22's tree database without the repair after it, 15% of every layer kept back: no overflow after 10 extra iterations in 7 min 51 s (M2 27.3%, M4 24.4%, M6 11.9%); its timing figures (setup -198.4 ps, hold -242.6 ps) are withdrawn, since they were read from the guides in another session, from which OpenROAD estimates no parasitics (GRT-0008); see top-G22a"
 ci-b6f92c5,both,2026-12-24,b6f92c5,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and default settings on an otherwise idle machine: all steps passed in 17 min 35 s against the 20 min target; mutants pass at both levels; power_skew and power_skew_early pass; bank early run passes"
+top-G22a,hrt_top,2026-12-25,79e2840,grt,-360.5,-137393,-91.0,0,,,,"probe: top-R22's tree database routed globally and timed in one session: setup -360.5 ps on 1750 endpoints, hold -91.0 ps on 378 (all at the learn, event and lookup inputs)"
+top-G22b,hrt_top,2026-12-25,79e2840,grt,,,,0,,,,"probe: clock arrivals at sample sinks on the M5 estimate and on the global routes: trunk stages 10 to 50 ps slower each (clktrunk_5_net ran its last 85 um on M2 at y = 25 um), chains and local trees about 1 ps a buffer; bank 7's clock pin 658.8 to 853.9 ps, bank 3's 698.7 to 729.6 ps, a west block register 973.6 to 1061.8 ps"
+top-G22c,hrt_top,2026-12-25,ce15300,grt,-239.9,-98888,-91.0,0,,,,"probe: rebalance.tcl on top-G22a's routes: target 1053.7 ps, 4 chain buffers removed and 40 added, group medians 1042.7 to 1069.2 ps (before 966.4 to 1136.9); setup -360.5 to -239.9 ps (2023 endpoints: bank 7 to R1, the power control to the learn input, R1 to bank 7, the ports), hold -91.0 ps on 387"
+top-G22d,hrt_top,2026-12-25,79e2840,grt,,,,,,,,"probe: clock nets on M6 to M7 (set_routing_layers -clock M6-M7): still removing overflow after 30 extra iterations, the router dropping the tree's non-default rules; stopped"
+top-G22e,hrt_top,2026-12-25,79e2840,grt,,,,0,,,,"probe: clock nets on M4 to M7 set again before global routing: the same routes and clock arrivals as top-G22a to the picosecond, so the trunk's M2 wires are not from a missing setting"

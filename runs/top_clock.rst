@@ -561,7 +561,9 @@ top-R19's had 399 after 30::
    M2             4240931       1153996           27.21%             0 /  0 /  0
    M4             3967811        956329           24.10%             0 /  0 /  0
    M6             4366725        521773           11.95%             0 /  0 /  0
-   Total         23897827       3326202           13.92%             0 /  0 /  0 Not yet checked: hold at FF by itself and on global-route
+   Total         23897827       3326202           13.92%             0 /  0 /  0
+
+Not yet checked: hold at FF by itself and on global-route
 parasitics (RV-18), and the trunk nets' routed layers (RV-20).
 
 The repair after global routing took setup from -338.6 to -218.2 ps on 2,035
@@ -629,11 +631,99 @@ margin of 10 ps. The learn port still pays 10% of the insertion on both
 sides, now about 95 ps instead of 136 ps.
 
 Global routing of top-R22's tree (probe top-G22, without the repair after
-it) ended without overflow after 10 extra iterations in 7 min 51 s. On its
-parasitics setup read -198.4 ps on 60 endpoints, all on the far return into
-``r0f_q`` (top-R21 before its repair: -338.6 ps on 2,056), and hold -242.6 ps
-on 1,658 endpoints. The tree stage, on the M5 estimate, had left -65.8 ps of
-hold, so the balance again moved once the wires had layers (RV-18, RV-20).
-Where the hold misses lie was not analysed, and top-R22 was not routed in
-detail.
+it) ended without overflow after 10 extra iterations in 7 min 51 s. Its
+timing figures (setup -198.4 ps on 60 endpoints, hold -242.6 ps on 1,658) are
+withdrawn: they were read in a later session that loaded the database and
+the written guides, and OpenROAD does not estimate parasitics from guides
+(``GRT-0008 The read_guides command does not allow parasitics estimation
+from the guides file``). The same holds for the table of top-R21's clock
+arrivals above. What the timer used instead was not established. The figures
+on global-route parasitics, from global routing in the same session, follow.
+
+The balance on the global routes (top-G22a to top-G22f, top-R23)
+-----------------------------------------------------------------
+
+Each probe below routes top-R22's tree database globally in its own session,
+with the flow's settings (15% of every layer kept back), and times it on
+those routes. On them, before any repair, setup read -360.5 ps on 1,750
+endpoints (TNS -137.4 ns) and hold -91.0 ps on 378 (probe top-G22a). The
+flow's own route stage on the same database (run top-R22, route) read the
+same -360.5 ps, and its slew and setup repairs left -377.1 ps after the
+incremental routing, so it was stopped as detailed routing began.
+
+Probe top-G22b followed the clock from the pin to sample sinks on both
+estimates. The chains and the local trees moved by about 1 ps a buffer. The
+trunk moved by 10 to 50 ps a stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrival at SS
+     - M5 estimate
+     - global routes
+   * - ``clktrunk_w4`` output (west end of the trunk)
+     - 378.9 ps
+     - 442.2 ps
+   * - ``clktrunk_3`` output
+     - 299.3 ps
+     - 336.5 ps
+   * - ``clktrunk_6`` output (east end)
+     - 504.0 ps
+     - 693.1 ps
+   * - bank 3's clock pin (28 chain buffers)
+     - 698.7 ps
+     - 729.6 ps
+   * - bank 7's clock pin
+     - 658.8 ps
+     - 853.9 ps
+   * - an ingress register in the west block
+     - 973.6 ps
+     - 1,061.8 ps
+
+The trunk's nets took whatever layer the router found. ``clktrunk_5_net``
+left its buffer at x = 1,200 um, went 18 um south to y = 25 um on M4, and
+ran its last 85 um on M2. The platform's clock layer range (M4 to M7) was
+not applied to it: setting ``-clock M4-M7`` again gave the same arrivals to
+the picosecond (top-G22e). With ``-clock M6-M7`` the router was still
+removing overflow after 30 extra iterations, had begun to drop the tree's
+non-default rules, and was stopped (top-G22d), because every chain net then
+needed its own stack of vias up to M6 among the chains' packed buffers.
+
+The fix follows what the probes showed: the routes decide the trunk's delay,
+so the balance is made again on them. ``rebalance.tcl`` runs at the start of
+the repair after global routing (commit ce15300). It times the groups on the
+global routes, sets the target to the latest arrival that a group can reach
+by losing its whole chain, takes buffers out of late groups' chains, adds
+them to early groups, legalizes, and routes the changed nets incrementally.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global routes of top-R22's tree
+     - as built (top-G22a)
+     - balanced again (top-G22c)
+   * - group medians
+     - 966.4 to 1,136.9 ps
+     - 1,042.7 to 1,069.2 ps
+   * - target, chain buffers changed
+     - 949.6 ps (tree stage)
+     - 1,053.7 ps, 4 removed, 40 added
+   * - setup WNS, TNS, endpoints
+     - -360.5 ps, -137.4 ns, 1,750
+     - -239.9 ps, -98.9 ns, 2,023
+   * - hold WNS, endpoints
+     - -91.0 ps, 378
+     - -91.0 ps, 387
+
+After the new balance the setup misses lie on the spine's long wires and at
+the ports. By start and end unit: bank 7 to R1 (303 endpoints), the power
+control to the learn input (280), R1 to bank 7 (279), the far return into
+the result path (185), ``evt_ready`` (160) and ``lrn_data``
+(156) at the ports, dispatch and ingress to F1 and bank 3 (88 to 124 each).
+The spine's forward wires run through BUFx10 repeaters with 94 to 131 ps of
+wire between them and 283 to 396 ps of slew on the global routes. The hold
+misses are all at the inputs: ``lrn_data`` into the learn buffer (181),
+``evt_ready`` into the event queue (156) and ``lkp_addr`` into ingress (30).
+The repair after global routing now ends with a hold pass with the kit's
+delay cells (commit 5a78edf).
 
