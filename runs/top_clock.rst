@@ -727,3 +727,42 @@ misses are all at the inputs: ``lrn_data`` into the learn buffer (181),
 The repair after global routing now ends with a hold pass with the kit's
 delay cells (commit 5a78edf).
 
+Top-R23 is top-R22's tree database through the flow's route stage with both
+changes (commit 5a78edf, 8 threads). The balance repeated top-G22c's exactly
+(target 1,053.7 ps, 4 buffers out, 40 in). A first attempt was stopped in
+its setup repair by our own watch script, which found top-R22's stale
+detailed-routing log and took it for the new one; the stage was run again
+from its start and is the one reported here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route stage
+     - top-R22 (79e2840)
+     - top-R23 (5a78edf)
+   * - setup before the repair
+     - -360.5 ps
+     - -239.9 ps (after the balance)
+   * - slew repair
+     - 332 buffers on 323 nets
+     - 323 buffers on 314 nets
+   * - setup repair, own view (endpoints left)
+     - -279.9 ps (1,615)
+     - -151.8 ps (1,133), 30 min
+   * - hold pass
+     - none
+     - 680 endpoints within 10 ps, -91.0 to -35.3 ps in 6 min
+   * - after the incremental routing: setup, hold
+     - -377.1 ps, -91.0 ps
+     - -204.6 ps, -35.3 ps
+   * - slew violators after the stage
+     - 127, up to 717 ps
+     - 185, up to 727 ps (R1's return words, F1's ``bank_op_data``)
+
+The hold pass stopped at ``u_evq/count_q`` from ``evt_ready``, where setup
+misses too. The worst setup paths are still bank 7's return words into R1,
+whose last wires reach 560 to 730 ps of slew after the timing repair and the
+incremental routing. The stage was stopped as detailed routing began, since
+timing is not near met; the global-route database and its log are kept in
+the build only.
+

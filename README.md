@@ -48,11 +48,25 @@ The design is **not signed off**: the bank is, the top is not.
   of the south edge. Top-R22's tree (5cf7d15) balances at 949.6 ps against
   1,359.3 ps and reads setup -54.0 ps (TNS -8.8 ns) and hold -65.8 ps after
   its repair, against -105.0 ps (TNS -64.0 ns) and -137.6 ps on top-R21. It
-  routes globally without overflow, but on global-route parasitics hold reads
-  -242.6 ps on 1,658 endpoints (probe top-G22), so it was not routed in
-  detail. An independent review of the trunk (RV-16 to RV-22)
-  is in the design review; its open points are the trunk's layer and rule,
-  the balance at FF and on routed parasitics, and scan order by tap.
+  routes globally without overflow. On the global routes, before any repair,
+  setup reads -360.5 ps and hold -91.0 ps (probe top-G22a; the figures that
+  an earlier probe read from written guides are withdrawn, since OpenROAD
+  estimates no parasitics from guides). An independent review of the trunk
+  (RV-16 to RV-22) is in the design review.
+- On the global routes the trunk, not the balance chains, was slow: its
+  100 um stages took 10 to 50 ps more than the M5 estimate, partly on M2,
+  so bank 7's clock pin arrived 195 ps and the west block 88 ps late (probe
+  top-G22b). The router did not keep the trunk on the clock layers, and
+  with M6 and M7 for every clock net it did not converge (top-G22d, e). The
+  repair after global routing therefore first balances the groups again on
+  the routes (`flow/hrt_top/rebalance.tcl`, ce15300): group medians 966 to
+  1,137 ps before, 1,043 to 1,069 ps after, and setup -360.5 to -239.9 ps
+  before any other repair (top-G22c). Top-R23 (5a78edf) is top-R22's tree
+  through this repair and a new hold pass with the kit's delay cells: after
+  the route stage setup reads -204.6 ps on bank 7's return into R1 and hold
+  -35.3 ps at the event port (top-R22's stage: -377.1 ps and -91.0 ps), with
+  185 slew violators on R1's return words. Timing is not near met, so it
+  was stopped as detailed routing began.
 - Review finding RV-13 (serious) is fixed in RTL and is in both new top
   runs: R0f loads zero after an edge that did not clock R1, so a word of the
   far return is never taken twice, whatever the skew between the two
@@ -85,8 +99,9 @@ four-state checks on top-R19's placed netlist, and the floorplan check on
 top-R22's placement.
 
 Open: at the top, setup, hold, slew and clock skew, which now wait on the
-trunk's layer and on a balance that holds after routing (RV-18, RV-20), and
-on the bank 7 to R1 return wires; detailed routing with the new tree, DRC,
+spine's wire layers (bank 7 to R1 and the forward segments), the ports'
+share of the insertion, the power control's paths into the learn input,
+the trunk's layer (RV-20) and the balance at FF (RV-18); detailed routing with the new tree, DRC,
 LVS and the routing rules; static IR; the levels check, flat timing and the
 project's checks on a final netlist; the top's part of review finding RV-15
 (bank outputs into the spine, and the wire and skew between banks on the
@@ -95,14 +110,16 @@ can show (`runs/bench_mutants.rst`). Each sign-off miss is a row of
 `signoff/pending` with its figure, and the review findings are in the design
 review.
 
-This README stands at commit b6f92c5 plus its own update. The figures come
-from commits 6787e75 to b6f92c5, and each row names its run and commit. The
+This README stands at commit 2545d26 plus its own update. The figures come
+from commits 6787e75 to 5a78edf, and each row names its run and commit. The
 bank's routed figures come from bank-R21 (flow at 350e3b5, placement reused
 from bank-R20 at 1461322) and its sign-off runs bank-S11 at a39fb2e and
-bank-S12 at dd128e0; the top's newest from top-R21 (ee3f2bf) and top-R22
-(5cf7d15) with bank-R21's final views. CI passed on a fresh clone of b6f92c5
-with an empty HOME in 17 min 35 s on an otherwise idle machine (ci-b6f92c5);
-the commit after it changes only this README and the runs table.
+bank-S12 at dd128e0; the top's newest from top-R22 (5cf7d15, tree) and
+top-R23 (5a78edf, route stage to global routing) with bank-R21's final
+views. CI passed on a fresh clone of 2545d26 with an empty HOME in 21 min
+15 s beside a top run on 8 threads (ci-2545d26; on an idle machine, b6f92c5
+took 17 min 35 s). The commits after 2545d26 change only this README, the
+runs and the list of open items.
 
 | Target | Measured | Run, commit |
 |---|---|---|
@@ -125,7 +142,7 @@ the commit after it changes only this README and the runs table.
 | `pwr_clamp` bound 0.9 ns (DR-9) | met by 18.4 ps after the tree (report at the tree stage) | top-R14, 0353513 |
 | Top cells (estimate 16,000) | 20,103 logic cells, 31,454 placed, 49,933 after the tree | top-R16 |
 | Top strip six times as long as tall, channels at most 10 um | 1,459.4 x 251.1 um (5.81), 8 um; pins, layers and domain checks pass, 13 of 13 | checks-F1 on top-R22's placement, 2ba9248 |
-| Top global route overflow | **0** with 15% of every layer kept back after 7 extra iterations; the repair after it -338.6 to -218.2 ps (bank 7 to R1); top-R19: 399. Top-R22's tree: 0, and before any repair setup -198.4 ps (60 endpoints) and **hold -242.6 ps** (1,658) on global-route parasitics | top-R21, ee3f2bf; top-G22, 5cf7d15 |
+| Top global route overflow | **0** with 15% of every layer kept back; top-R19: 399. After the route stage's balance, repairs and incremental routing: **setup -204.6 ps** (bank 7 to R1), **hold -35.3 ps**, 185 slew violators (top-R22's stage: -377.1 ps, -91.0 ps) | top-R23, 5a78edf; top-R22, 79e2840 |
 | Top clock tree | trunk, pin at the middle of the south edge: balance target 949.6 ps, **setup -54.0 ps** (TNS -8.8 ns), **hold -65.8 ps** (learn port), 1,052 hold cells; top-R21 (pin at the west block): 1,359.3 ps, -105.0 ps, -137.6 ps, 804 hold cells; top-R19 (builder's tree): 1,341.8 ps, -114.9 ps, 6,665 hold cells | top-R22, 5cf7d15; top-R21, ee3f2bf (report with M5 clock wires) |
 | Top detailed routing | **10 violations after six passes** (24,400 after the first), all at x 229.3 to 229.6 um, y 7.4 to 8.1 um | top-R16, dc166ca |
 | Top routed setup at SS, hold (sign-off) | **-382.4 ps** (bank 7 to R1; 2,311 endpoints), **hold -109.8 ps at SS, -156.9 ps at FF**; scan shift passes | top-S2 on top-R16, dc166ca |
@@ -140,11 +157,15 @@ the commit after it changes only this README and the runs table.
 
 Weaknesses we know of:
 
-- The top's clock distribution. The trunk is balanced at SS on the
-  placement's M5 estimate. Its nets have no layer or rule of their own, and
-  on global-route parasitics bank 7's clock pin moved 205 ps and R1's 103
-  ps (top-R21). At FF the balance chains speed up more than the trunk's
-  wire (RV-18). Every port still pays 10% of the insertion, about 95 ps.
+- The top's clock distribution. The trunk's nets have no layer or rule of
+  their own, and the router takes parts of them down to M2, so the balance
+  is made again on the global routes; detailed routing can still move them.
+  The balance is made at SS only, and at FF the chains speed up more than
+  the trunk's wire (RV-18). Every port pays 10% of the insertion on each
+  side, about 105 ps at the routed target of 1,054 ps.
+- The spine's long wires run mostly on M2 and M4 (27% and 24% used, M6
+  12%, M7 almost nothing), with 94 to 131 ps of wire between repeaters, and
+  bank 7's return into R1 is the worst path after every repair.
 - The west block's east edge, where the spine head's buses leave the port
   units, has little routing margin: top-R16's last router violations and
   top-R19's overflow sat there. With the tree stage's hold cells cut by
