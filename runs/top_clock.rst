@@ -766,3 +766,15 @@ incremental routing. The stage was stopped as detailed routing began, since
 timing is not near met; the global-route database and its log are kept in
 the build only.
 
+Probe top-G23a routed top-R23's database globally again from the start (8
+threads) and read setup -262.1 ps, hold -41.1 ps and 226 slew violators,
+against -204.6 ps, -35.3 ps and 185 after the stage's incremental routing, so
+the same placement moves by about 60 ps between one global routing and
+another. The worst path shows why the slews are back: bank 7's ``evt_data``
+reaches R1 through one buffer, an OR4x2 and one more buffer, with 295 ps and
+181 ps of wire delay and 544 ps of slew at R1, after the setup repair had
+taken out 269 buffers. A second slew repair after the timing repairs (233
+buffers on 225 nets), with legalization and incremental routing, left no
+slew violator and took setup to -200.5 ps, hold unchanged. The repair after
+global routing now ends with it; no route stage has yet run with it.
+

@@ -25,6 +25,13 @@ set hold_cells [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 unset_dont_use $hold_cells
 repair_timing_helper -hold -max_buffer_percent 10
 set_dont_use $hold_cells
+
+# SLEW AGAIN
+# The setup repair takes out repeaters that it judges needless, and R1's return
+# words then ran 560 to 730 ps of slew (185 violators after top-R23's stage). A
+# second slew repair on top-R23's routes left none and took setup from -262.1 to
+# -200.5 ps (probe top-G23a).
+repair_design_helper
 top_release_clock_network
 
 # Cells that the repair added or resized are legalized and their nets routed again.

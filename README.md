@@ -66,7 +66,11 @@ The design is **not signed off**: the bank is, the top is not.
   the route stage setup reads -204.6 ps on bank 7's return into R1 and hold
   -35.3 ps at the event port (top-R22's stage: -377.1 ps and -91.0 ps), with
   185 slew violators on R1's return words. Timing is not near met, so it
-  was stopped as detailed routing began.
+  was stopped as detailed routing began. The setup repair had taken out 269
+  repeaters; a second slew repair after it cleared every slew violator and
+  took setup from -262.1 to -200.5 ps in a probe on top-R23's routes
+  (top-G23a), and the flow now ends its repair with it (not yet run as a
+  stage).
 - Review finding RV-13 (serious) is fixed in RTL and is in both new top
   runs: R0f loads zero after an edge that did not clock R1, so a word of the
   far return is never taken twice, whatever the skew between the two
