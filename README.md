@@ -114,16 +114,15 @@ can show (`runs/bench_mutants.rst`). Each sign-off miss is a row of
 `signoff/pending` with its figure, and the review findings are in the design
 review.
 
-This README stands at commit 2545d26 plus its own update. The figures come
-from commits 6787e75 to 5a78edf, and each row names its run and commit. The
+This README stands at commit 7affda5 plus its own update. The figures come
+from commits 6787e75 to 22f71a3, and each row names its run and commit. The
 bank's routed figures come from bank-R21 (flow at 350e3b5, placement reused
 from bank-R20 at 1461322) and its sign-off runs bank-S11 at a39fb2e and
-bank-S12 at dd128e0; the top's newest from top-R22 (5cf7d15, tree) and
-top-R23 (5a78edf, route stage to global routing) with bank-R21's final
-views. CI passed on a fresh clone of 2545d26 with an empty HOME in 21 min
-15 s beside a top run on 8 threads (ci-2545d26; on an idle machine, b6f92c5
-took 17 min 35 s). The commits after 2545d26 change only this README, the
-runs and the list of open items.
+bank-S12 at dd128e0; the top's newest from top-R22 (5cf7d15, tree),
+top-R23 (5a78edf, route stage to global routing) and probe top-G23a, with
+bank-R21's final views. CI passed on a fresh clone of 7affda5 with an empty
+HOME in 18 min 4 s beside a top run on 8 threads (ci-7affda5). The commit
+after it changes only this README and the runs table.
 
 | Target | Measured | Run, commit |
 |---|---|---|
