@@ -121,8 +121,8 @@ from bank-R20 at 1461322) and its sign-off runs bank-S11 at a39fb2e and
 bank-S12 at dd128e0; the top's newest from top-R22 (5cf7d15, tree),
 top-R23 (5a78edf, route stage to global routing) and probe top-G23a, with
 bank-R21's final views. CI passed on a fresh clone of 7affda5 with an empty
-HOME in 18 min 4 s beside a top run on 8 threads (ci-7affda5). The commit
-after it changes only this README and the runs table.
+HOME in 18 min 4 s beside a top run on 8 threads (ci-7affda5). The commits
+after it change only this README and the runs table.
 
 | Target | Measured | Run, commit |
 |---|---|---|
