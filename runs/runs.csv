@@ -139,6 +139,8 @@ top-G22b,hrt_top,2026-12-25,79e2840,grt,,,,0,,,,"probe: clock arrivals at sample
 top-G22c,hrt_top,2026-12-25,ce15300,grt,-239.9,-98888,-91.0,0,,,,"probe: rebalance.tcl on top-G22a's routes: target 1053.7 ps, 4 chain buffers removed and 40 added, group medians 1042.7 to 1069.2 ps (before 966.4 to 1136.9); setup -360.5 to -239.9 ps (2023 endpoints: bank 7 to R1, the power control to the learn input, R1 to bank 7, the ports), hold -91.0 ps on 387"
 top-G22d,hrt_top,2026-12-25,79e2840,grt,,,,,,,,"probe: clock nets on M6 to M7 (set_routing_layers -clock M6-M7): still removing overflow after 30 extra iterations, the router dropping the tree's non-default rules; stopped"
 top-G22e,hrt_top,2026-12-25,79e2840,grt,,,,0,,,,"probe: clock nets on M4 to M7 set again before global routing: the same routes and clock arrivals as top-G22a to the picosecond, so the trunk's M2 wires are not from a missing setting"
+top-G22f,hrt_top,2026-12-25,79e2840,grt,,,,,,,,probe: global routing of top-R22's tree with -resistance_aware: sat in its tenth extra iteration on one thread for 22 min and was stopped; no figures
+top-G22g,hrt_top,2026-12-25,ce15300,grt,,,,,,,,"probe: M2 and M3 kept back by 45% and 30% (others 15%), to push the spine's long nets up: still removing overflow at extra iteration 18 after about 50 min and stopped; no figures"
 top-R23,hrt_top,2026-12-25,5a78edf,grt,-204.6,,-35.3,0,,,,"make top-route from top-R22's tree with the balance on the global routes and the hold pass: target 1053.7 ps (4 chain buffers removed, 40 added), setup -239.9 ps before the repair, -151.8 ps in the setup repair's own view (1133 endpoints), hold -91.0 to -35.3 ps (680 endpoints, 6 min), -204.6 ps and -35.3 ps after the incremental routing, 185 slew violators (R1's return words); stopped as detailed routing began; a first attempt was stopped in its setup repair by a watch script that took top-R22's stale log for the new one"
 top-R24,hrt_top,2026-12-25,7affda5,grt,,,,0,,,,"make top-route from top-R22's tree with the second slew repair: the same routes, balance and slew repair as top-R23 up to its setup repair (-151.8 ps in its own view at iteration 2700); stopped there to end the working session, so the second slew repair has not run as a stage"
 ci-2545d26,both,2026-12-25,2545d26,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and default settings, beside top-R23's route stage on 8 threads: all steps passed in 21 min 15 s; mutants pass at both levels"
