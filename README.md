@@ -165,10 +165,11 @@ Weaknesses we know of:
   is made again on the global routes; detailed routing can still move them.
   The balance is made at SS only, and at FF the chains speed up more than
   the trunk's wire (RV-18). Every port pays 10% of the insertion on each
-  side, about 105 ps at the routed target of 1,054 ps.
+  side, about 105 ps at the routed target of 1,053.7 ps (top-G22c).
 - The spine's long wires run mostly on M2 and M4 (27% and 24% used, M6
-  12%, M7 almost nothing), with 94 to 131 ps of wire between repeaters, and
-  bank 7's return into R1 is the worst path after every repair.
+  12%, M7 almost nothing, in top-R22's route stage), with 94 to 131 ps of
+  wire between repeaters (top-G22c), and bank 7's return into R1 is the
+  worst path after every repair (top-R22, top-R23).
 - The west block's east edge, where the spine head's buses leave the port
   units, has little routing margin: top-R16's last router violations and
   top-R19's overflow sat there. With the tree stage's hold cells cut by
