@@ -146,3 +146,6 @@ top-R24,hrt_top,2026-12-25,7affda5,grt,,,,0,,,,"make top-route from top-R22's tr
 ci-2545d26,both,2026-12-25,2545d26,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and default settings, beside top-R23's route stage on 8 threads: all steps passed in 21 min 15 s; mutants pass at both levels"
 top-G23a,hrt_top,2026-12-25,22f71a3,grt,-200.5,,-41.1,0,,,,"probe: top-R23's global-route database routed globally again: setup -262.1 ps, hold -41.1 ps, 226 slew violators (the stage's incremental routing: -204.6 ps, -35.3 ps, 185); a second slew repair (233 buffers on 225 nets), legalization and incremental routing: no slew violator, setup -200.5 ps on 1693 endpoints, hold -41.1 ps"
 ci-7affda5,both,2026-12-25,7affda5,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and default settings, beside top-R24's route stage on 8 threads: all steps passed in 18 min 4 s; mutants pass at both levels"
+top-G24a,hrt_top,2026-12-25,c358ef4,grt,-262.1,-78355,-41.1,0,,,,"probe: top-R23's global-route database routed globally again with -critical_nets_percentage 10 (3 threads): 11 min 44 s against about 4 min; setup -262.09 ps on 1763 endpoints, hold -41.06 ps and 226 slew violators, the same as without the option (top-G23a), and the same layer use (M2 27.4%, M4 24.0%, M6 12.1%, M7 0.11%); not kept"
+top-G24b,hrt_top,2026-12-25,c358ef4,grt,,,,90711,,,,"probe: the same database routed globally with -use_cugr: 4 min 5 s, but 21815 nets and a wire overflow of 90711 after its maze routing stage; stopped before timing; not kept"
+top-G24c,hrt_top,2026-12-25,c358ef4,grt,,,,,,,,"probe: the same database routed globally as the flow does (setup -262.09 ps, 226 slew violators, as top-G23a), then repair_design -max_wire_length 150 on global-route parasitics: the tool warned that its optimal length is 173 um (RSZ-0065) and after 25 min had worked through 8000 of 38838 nets (1101 buffers); stopped without figures"

@@ -11,6 +11,13 @@ top_rebalance_routed clk_core
 top_hold_clock_network
 estimate_parasitics -global_routing
 report_worst_slack -max
+
+# The timing repairs here take out no buffer. The setup repair estimates a merged
+# net from the placement, not the routes, and on top-R22's tree took out 269
+# repeaters, most on the spine's long wires: after the incremental routing setup
+# read -289.4 ps (top-R24). Without removal the same stage read -167.6 ps (probe
+# top-G24d).
+set ::env(SKIP_BUFFER_REMOVAL) 1
 repair_design_helper
 estimate_parasitics -global_routing
 repair_timing_helper -setup -repair_tns 20
