@@ -149,3 +149,5 @@ ci-7affda5,both,2026-12-25,7affda5,ci,,,,,,,,".ci/run on a fresh clone with an e
 top-G24a,hrt_top,2026-12-25,c358ef4,grt,-262.1,-78355,-41.1,0,,,,"probe: top-R23's global-route database routed globally again with -critical_nets_percentage 10 (3 threads): 11 min 44 s against about 4 min; setup -262.09 ps on 1763 endpoints, hold -41.06 ps and 226 slew violators, the same as without the option (top-G23a), and the same layer use (M2 27.4%, M4 24.0%, M6 12.1%, M7 0.11%); not kept"
 top-G24b,hrt_top,2026-12-25,c358ef4,grt,,,,90711,,,,"probe: the same database routed globally with -use_cugr: 4 min 5 s, but 21815 nets and a wire overflow of 90711 after its maze routing stage; stopped before timing; not kept"
 top-G24c,hrt_top,2026-12-25,c358ef4,grt,,,,,,,,"probe: the same database routed globally as the flow does (setup -262.09 ps, 226 slew violators, as top-G23a), then repair_design -max_wire_length 150 on global-route parasitics: the tool warned that its optimal length is 173 um (RSZ-0065) and after 25 min had worked through 8000 of 38838 nets (1101 buffers); stopped without figures"
+top-R25,hrt_top,2026-12-25,b3e17f9,place,-111.5,-51443,2.3,,,33381,5591,"trial: clk_core's setup uncertainty before the tree 132 ps (27 ps and 105 ps for the derates on a 1050 ps insertion), in flow mode only; the placement's setup repair ended at -124.6 ps on u_result/r0f_q (R1 to R0f, about 630 um); flow's own report with that uncertainty, so -6.5 ps against the 27 ps of top-R22's -1.3 ps"
+top-R26,hrt_top,2026-12-25,1b7af05,place,-32.7,-2063,4.4,,,33388,5593,"trial: top-R25 with R0f (u_result/r0f_q) left out of the west block's group, so that global placement puts it between the clamps and the result registers; the placement's setup repair ended at -37.1 ps on u_evq/evt_data; flow's own report with the 132 ps uncertainty (TNS -2.1 ns against top-R25's -51.4 ns)"

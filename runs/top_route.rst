@@ -346,3 +346,78 @@ Two tries at a cell-free exit strip did not help and were not kept:
 The fix belongs in the tree stage: hold buffers and tree cells kept out of
 the corner, the hold repaired where the data path has room, or the corner's
 placement density lowered before the tree. Not yet tried.
+
+Buffer removal after global routing (top-R24, top-G24a to top-G24d)
+--------------------------------------------------------------------
+
+Top-R24 ran the flow's route stage of commit 7affda5, with the second slew
+repair, on top-R22's tree (8 threads). Up to the setup repair it repeated
+top-R23 exactly: the balance on the global routes (target 1,053.7 ps, 4
+chain buffers out and 40 in), 323 slew buffers, and a setup repair that
+ended at -151.8 ps in its own view after taking out 269 buffers. The hold
+pass ended at -35.3 ps, the second slew repair added 136 buffers on 124
+nets, and after the incremental routing:
+
+.. code-block:: text
+
+   worst slack max -289.44
+   worst slack min -35.27
+   u_seg_hi/return_word[261]$_DFF_P_/D   320.00  762.53 -442.53 (VIOLATED)
+   u_seg_hi/_1840_/B                     320.00  638.92 -318.92 (VIOLATED)
+   u_seg_hi/_1861_/A                     320.00  612.70 -292.70 (VIOLATED)
+
+so the same stage read -204.6 ps in top-R23 and -289.4 ps here, 63 slew
+violators in all. Its detailed routing was stopped in the first pass (70%
+done, 13,600 violations) once the probe below had shown a better stage.
+
+The slews sit on the far return's merge. Bank 7's return bit leaves a
+buffer at x = 1,339 um, meets the other banks' bits in an OR4 at x = 1,056
+to 1,136 um, and goes on to R1 at x = 852 to 880 um, just east of the
+clamps (x = 820 to 830 um). R0f is in the west block at x = 202 to 236 um,
+so R1 to R0f is also about 630 um in one cycle.
+
+Three probes looked for a way to move the spine's long nets to the upper
+layers or to shorten their unrepeated wires, each on top-R23's global-route
+database routed again from the start. None was kept:
+
+- top-G24a, ``-critical_nets_percentage 10``: the same figures as without
+  it (setup -262.09 ps on 1,763 endpoints, 226 slew violators) and the same
+  layers (M2 27.4%, M4 24.0%, M6 12.1%, M7 0.11%), in 11 min 44 s against
+  about 4 min.
+- top-G24b, ``-use_cugr``: 21,815 nets with overflow (wire overflow 90,711)
+  after the router's maze stage. Stopped.
+- top-G24c, ``repair_design -max_wire_length 150`` after the flow's global
+  routing: the tool warned that its best length is 173 um (RSZ-0065), and
+  after 25 minutes it had worked through 8,000 of 38,838 nets. Stopped.
+
+The setup repair's buffer removal is where the stage lost ground. It
+judges a removal on the merged net's placement estimate, since that net has
+no route yet, and then the incremental routing finds the long wire. Probe
+top-G24d ran the whole route stage of top-R24 on the same tree database with
+buffer removal off (6 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route stage on top-R22's tree
+     - top-R24 (7affda5)
+     - top-G24d (removal off)
+   * - setup repair, own view (endpoints left), time
+     - -151.8 ps (1,133), 42 min
+     - -98.3 ps (1,084), 26 min
+   * - buffers removed, inserted, cells resized
+     - 269, 330, 4,226
+     - 0, 189, 4,286
+   * - hold pass
+     - -91.0 to -35.3 ps
+     - -91.0 to -65.9 ps (``u_dispatch/u_learn_input/newest_q``)
+   * - second slew repair
+     - 136 buffers on 124 nets
+     - 23 buffers on 23 nets
+   * - after the incremental routing: setup, hold, slew violators
+     - -289.4 ps, -35.3 ps, 63
+     - -167.6 ps, -65.9 ps, 34
+
+The repair after global routing now takes out no buffer (commit dcbff07).
+The hold pass ends worse, because it does not trade away the setup that the
+kept repeaters give.
