@@ -151,3 +151,5 @@ top-G24b,hrt_top,2026-12-25,c358ef4,grt,,,,90711,,,,"probe: the same database ro
 top-G24c,hrt_top,2026-12-25,c358ef4,grt,,,,,,,,"probe: the same database routed globally as the flow does (setup -262.09 ps, 226 slew violators, as top-G23a), then repair_design -max_wire_length 150 on global-route parasitics: the tool warned that its optimal length is 173 um (RSZ-0065) and after 25 min had worked through 8000 of 38838 nets (1101 buffers); stopped without figures"
 top-R25,hrt_top,2026-12-25,b3e17f9,place,-111.5,-51443,2.3,,,33381,5591,"trial: clk_core's setup uncertainty before the tree 132 ps (27 ps and 105 ps for the derates on a 1050 ps insertion), in flow mode only; the placement's setup repair ended at -124.6 ps on u_result/r0f_q (R1 to R0f, about 630 um); flow's own report with that uncertainty, so -6.5 ps against the 27 ps of top-R22's -1.3 ps"
 top-R26,hrt_top,2026-12-25,1b7af05,place,-32.7,-2063,4.4,,,33388,5593,"trial: top-R25 with R0f (u_result/r0f_q) left out of the west block's group, so that global placement puts it between the clamps and the result registers; the placement's setup repair ended at -37.1 ps on u_evq/evt_data; flow's own report with the 132 ps uncertainty (TNS -2.1 ns against top-R25's -51.4 ns)"
+ci-e74b9e9,both,2026-12-25,e74b9e9,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and default settings, beside top-R27's detailed routing on 8 threads and two 4-thread placement and tree runs: all steps passed in 24 min 56 s against the 20 min target; mutants pass at both levels"
+top-G26,hrt_top,2026-12-25,6bf9e1b,grt,,,,,,,,"probe: the flow's global routing of top-R26's tree database (R0f outside the west block), 15% of every layer kept back, 4 threads: 1015, 1000 and 1019 congested gcells after extra iterations 5, 10 and 15, all at x = 235 to 251 um, the west block's east edge, on u_result's and the spine head's nets; stopped at iteration 19 of 30"

@@ -225,3 +225,75 @@ gate), then the event ready input (-135.1 ps), bank 7 to R1 (-116.9 ps), R1
 through the clamps (-73.5 ps) and the head to bank 3 (-68.9 ps). The
 clock-gate changes in the RTL (a registered gate per switched bank, the learn
 buffer's enables) are not in this run.
+
+The derates before the tree and R0f's place (top-R25, top-R26)
+---------------------------------------------------------------
+
+Before the tree the flow timed ``clk_core`` with its 27 ps of uncertainty
+alone. After the tree each path between distant registers also pays the
+derates on its clock paths, about 5% of a 1,050 ps insertion on each side,
+with little reconvergence credit. So the spine's long segments passed at
+placement (top-R22: -1.3 ps) and missed by 200 ps and more on global routes
+(top-R23, top-R24).
+
+Two trials, both from synthesis with bank-R21's views (4 threads each,
+beside other runs), in branches not yet merged:
+
+- top-R25: 105 ps added to ``clk_core``'s setup uncertainty in the
+  constraints' flow mode before the tree (132 ps in all).
+- top-R26: top-R25 with R0f (``u_result/r0f_q``) left out of the west
+  block's group, so that global placement puts it between the clamps and
+  the result registers instead of the block. In top-R24's placement R1 sat
+  at x = 852 to 880 um, just east of the clamps, and R0f in the west block
+  at x = 202 to 236 um: about 630 um for one cycle, after about 550 um from
+  bank 7 to R1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow's reports
+     - top-R22
+     - top-R25
+     - top-R26
+   * - placement: setup WNS, TNS (uncertainty)
+     - -1.3 ps, -1 ps (27 ps)
+     - -111.5 ps, -51.4 ns (132 ps)
+     - -32.7 ps, -2.1 ns (132 ps)
+   * - placement repair's last worst endpoint
+     - ``u_dispatch/u_learn_input/count_q``
+     - ``u_result/r0f_q[29]`` at -124.6 ps
+     - ``u_evq/evt_data[181]`` at -37.1 ps
+   * - SLVT after placement
+     - 0.2%
+     - 3.7%
+     - 3.6%
+   * - tree: setup WNS, TNS, hold WNS (27 ps)
+     - -54.0 ps, -8.8 ns, -65.8 ps
+     - -125.7 ps, -57.5 ns, -26.5 ps
+     - -64.3 ps, -15.2 ns, -71.8 ps
+   * - tree repair's last worst endpoint
+     - ``u_newest_gate/enable_q`` at -38.0 ps
+     - ``u_result/r0f_q[299]`` at -112.8 ps
+     - ``u_evq/evt_data[18]`` at -52.3 ps
+
+The extra uncertainty alone made the placement's repair show the far
+return into R0f as the worst class, and the tree stage could not recover
+it. With R0f free the same budget nearly closes at placement, and after the
+tree the worst endpoints are the event and learn ports, which pay the
+derates on the whole insertion.
+
+R0f did not move to the middle, though. In top-R26's tree database it sits
+at x = 243 to 271 um, just outside the west block (R1 at 850 to 881 um),
+since its outputs and its clear come from the block. Why the repair then
+did so much better was not found: the 338 flops no longer count against
+the block's crowded south-east corner, but that was not measured. A place
+for R0f halfway along, set by the floorplan, was not tried.
+
+Top-R26 does not route. Its global routing (probe top-G26, 15% of every
+layer kept back) left 1,015, 1,000 and 1,019 congested gcells after extra
+iterations 5, 10 and 15, all at x = 235 to 251 um, where R0f now sits on
+the west block's east edge beside the spine head's buses (top-R19's
+overflow was in the same place). It was stopped at iteration 19. Top-R25
+was not routed either. Neither change is kept: R0f needs a place of its own
+away from the block's edge, and the stricter budget before the tree is worth
+trying again with it.
