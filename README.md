@@ -22,75 +22,37 @@ under the eight banks holding only the spine.
 The design is **not signed off**: the bank is, the top is not.
 
 - **hrt_bank: SIGNOFF PASS** in all_on, upper_off and scan_shift (run
-  bank-S11, commit a39fb2e, on bank-R21). Its last misses were the
-  `op_data` inputs' window (bank-S9: setup -2.3 ps, hold -5.8 ps at FF).
-  The inputs' least delay is now derived from the fastest spine register's
-  clock-to-output at FF (22.3 ps, 20 ps in the constraints and the sign-off
-  configuration) instead of 0. Review finding RV-15 gave `scan_out` the same
-  20 ps as its least output delay, which the next bank's `scan_in` counts on;
-  the rebuilt bank has bank-R21's databases and passes again (bank-S12 on
-  bank-R22, dd128e0, run without `--record`).
-- The top's clock now runs on a trunk of BUFx16f along the band, with
-  register taps, one shared chain for the west block, ICGx4 at the switched
-  banks' clock pins, and the kit's delay cells for the tree stage's hold
-  repair. On top-R21 (ee3f2bf) the tree stage put 804 hold cells where
-  top-R19's put 6,665 (the repair log's count of 1,608 restarts every few
-  hundred iterations), 448 of them in the west block's south-east corner
-  against 3,777, and global routing ended without overflow (top-R19: 399).
-  Its repair after global routing ended at -218.2 ps on bank 7's return
-  words into R1, whose wires and whose trunk were slower on global-route
-  parasitics than on the estimate that the balance used (review RV-18,
-  RV-20), so it was not routed in detail.
-- The trunk costs about 0.7 ps/um at SS, as the builder's tree did, so with
-  the clock pin at the west block's edge every register sat at 1.36 ns and
-  every port paid 10% of it: OpenSTA gives a port's reference register no
-  reconvergence credit (probe top-P3). `clk_core` now enters at the middle
-  of the south edge. Top-R22's tree (5cf7d15) balances at 949.6 ps against
-  1,359.3 ps and reads setup -54.0 ps (TNS -8.8 ns) and hold -65.8 ps after
-  its repair, against -105.0 ps (TNS -64.0 ns) and -137.6 ps on top-R21. It
-  routes globally without overflow. On the global routes, before any repair,
-  setup reads -360.5 ps and hold -91.0 ps (probe top-G22a; the figures that
-  an earlier probe read from written guides are withdrawn, since OpenROAD
-  estimates no parasitics from guides). An independent review of the trunk
-  (RV-16 to RV-22) is in the design review.
-- On the global routes the trunk, not the balance chains, was slow: its
-  100 um stages took 10 to 50 ps more than the M5 estimate, partly on M2,
-  so bank 7's clock pin arrived 195 ps and the west block 88 ps late (probe
-  top-G22b). The router did not keep the trunk on the clock layers, and
-  with M6 and M7 for every clock net it did not converge (top-G22d, e). The
-  repair after global routing therefore first balances the groups again on
-  the routes (`flow/hrt_top/rebalance.tcl`, ce15300): group medians 966 to
-  1,137 ps before, 1,043 to 1,069 ps after, and setup -360.5 to -239.9 ps
-  before any other repair (top-G22c). Top-R23 (5a78edf) is top-R22's tree
-  through this repair and a new hold pass with the kit's delay cells: after
-  the route stage setup reads -204.6 ps on bank 7's return into R1 and hold
-  -35.3 ps at the event port (top-R22's stage: -377.1 ps and -91.0 ps), with
-  185 slew violators on R1's return words. Timing is not near met, so it
-  was stopped as detailed routing began. The setup repair had taken out 269
-  repeaters; a second slew repair after it cleared every slew violator and
-  took setup from -262.1 to -200.5 ps in a probe on top-R23's routes
-  (top-G23a), and the flow now ends its repair with it (not yet run as a
-  stage).
-- Review finding RV-13 (serious) is fixed in RTL and is in both new top
-  runs: R0f loads zero after an edge that did not clock R1, so a word of the
-  far return is never taken twice, whatever the skew between the two
-  synchronizers of `pwr_sw_rst_n` (`make bench-skew-early`, in CI).
-- The project's stage report read the platform's clock-wire estimate
-  (51 ohm/um), which made top-R18's tree look far worse (setup -216.2 ps,
-  hold -263.2 ps at FF) than the tree's and the repair's own view (-93.3 ps
-  and -91.7 ps). It now uses M5 as they do (probe top-P1).
-- Review finding RV-11 is fixed in RTL: the switched clock's run register is
-  cleared while the power control's synchronizer shows `pwr_sw_rst_n`, and
-  the `power_skew` run (`make bench-skew`, in CI) fails on the old RTL and
-  passes on the new. It is in top-R21's and top-R22's placements.
-- RV-8 is fixed in the flow: `check_unclamped` and the four-state runs pass
-  on top-R19's placed netlist (checks-U3, checks-X4).
-- CI now takes the bank through global placement only (19 min 14 s on a
-  fresh clone of d5a89af with 4 threads beside other runs).
-- The top's IR on the new grid reads 3.02% to 6.15% in a probe (ir-P9)
-  against its 1.8% share; 45.1 of the bank's 64.4 mW is its eight macros
-  (bank-S8). The previous routed top (top-R16) and its sign-off figures
-  (top-S2) still stand for the top's routing, DRC, LVS and clocks checks.
+  bank-S11, commit a39fb2e, on bank-R21). The bank rebuilt with
+  `scan_out`'s least output delay of 20 ps (review RV-15) has bank-R21's
+  databases and passes again (bank-S12 on bank-R22, dd128e0, run without
+  `--record`).
+- **hrt_top** misses setup, hold and slew on the spine's longest segments
+  and at the learn and event ports. Top-R27 (top-R22's tree through the
+  route stage of commit dcbff07) is the first top with the trunk clock and
+  the pin at the middle of the south edge to go to detailed routing. On
+  global routes it reads setup -167.6 ps and hold -65.9 ps with 34 slew
+  violators. Its detailed routing left 21,036 violations after the first
+  pass and was still in the second (4,839 at 80%) when this README was
+  written, so its routed timing, DRC and LVS are not yet known.
+- The route stage that made it (commit dcbff07) keeps the repeaters that
+  its setup repair used to take out. The repair judged each removal on the
+  merged net's placement estimate, and the incremental routing then found
+  the long wire. On top-R22's tree the stage read -289.4 ps with removal
+  (top-R24) and -167.6 ps without (probe top-G24d), on global routes.
+- The far return is the worst class. Bank 7 to R1 is about 550 um and R1
+  to R0f, in the west block, about 630 um, each in one cycle, mostly on M2
+  and M4, and each such path pays the derates on about 1.05 ns of clock
+  with little reconvergence credit. Two trials judged at placement and
+  after the tree (top-R25, top-R26, not merged) count that derate in the
+  setup budget before the tree and free R0f from the west block: placement
+  then reads -32.7 ps against the stricter budget (TNS -2.1 ns), against
+  -111.5 ps (TNS -51.4 ns) with R0f in the block (`runs/top_place.rst`).
+  But R0f stayed on the west block's east edge, and global routing
+  overflowed there (probe top-G26), so neither change is kept; a fence for
+  R0f halfway along is the next trial.
+- Static IR at the top reads 3.02% to 6.15% against its 1.8% share in a
+  probe on the floorplan (ir-P9), and the project's own checks have not run
+  on a final netlist of the trunk tree.
 
 Closed: the bank, which passes its whole sign-off run in all three modes
 (bank-S11); the bench, coverage and mutants at both levels (in CI); the
@@ -98,31 +60,28 @@ early sign-off of both levels; the placement goal at both levels (bank-R20,
 top-R22); at the top, equivalence, gate-level simulation, power, grid and
 structure (top-S1), the crossings, clamp, scan shift and floorplan checks on
 top-R14's final netlist, global routing without overflow with a routing
-reserve (top-R16, top-R18, and top-R21 with the trunk tree), the clamp and
-four-state checks on top-R19's placed netlist, and the floorplan check on
-top-R22's placement.
+reserve (top-R16, top-R18, top-R21 to top-R24, top-R27), the clamp and four-state checks on
+top-R19's placed netlist, and the floorplan check on top-R22's placement.
 
-Open: at the top, setup, hold, slew and clock skew, which now wait on the
-spine's wire layers (bank 7 to R1 and the forward segments), the ports'
-share of the insertion, the power control's paths into the learn input,
-the trunk's layer (RV-20) and the balance at FF (RV-18); detailed routing with the new tree, DRC,
-LVS and the routing rules; static IR; the levels check, flat timing and the
-project's checks on a final netlist; the top's part of review finding RV-15
-(bank outputs into the spine, and the wire and skew between banks on the
-scan chains, held only by flat timing); four mutant survivors, which no port
+Open: at the top, setup, hold, slew and clock skew; detailed routing with
+the trunk tree (top-R27 running), DRC, LVS and the routing rules; static
+IR; the levels check, flat timing and the project's checks on a final
+netlist; the top's part of review finding RV-15 (bank outputs into the
+spine, and the wire and skew between banks on the scan chains, held only by
+flat timing); review findings RV-18 (balance at FF), RV-20 (trunk layer),
+RV-21 (scan chain 8 order) and RV-22; four mutant survivors, which no port
 can show (`runs/bench_mutants.rst`). Each sign-off miss is a row of
 `signoff/pending` with its figure, and the review findings are in the design
 review.
 
-This README stands at commit 7affda5 plus its own update. The figures come
-from commits 6787e75 to 22f71a3, and each row names its run and commit. The
-bank's routed figures come from bank-R21 (flow at 350e3b5, placement reused
-from bank-R20 at 1461322) and its sign-off runs bank-S11 at a39fb2e and
-bank-S12 at dd128e0; the top's newest from top-R22 (5cf7d15, tree),
-top-R23 (5a78edf, route stage to global routing) and probe top-G23a, with
-bank-R21's final views. CI passed on a fresh clone of 7affda5 with an empty
-HOME in 18 min 4 s beside a top run on 8 threads (ci-7affda5). The commits
-after it change only this README and the runs table.
+This README stands at commit a0bec53 plus its own update. The figures come
+from commits 6787e75 to dcbff07, and each row names its run and commit. The
+bank's routed figures come from bank-R21 and its sign-off runs bank-S11 at
+a39fb2e and bank-S12 at dd128e0; the top's newest from top-R22 (5cf7d15,
+tree), top-R24 and probe top-G24d (7affda5 and dcbff07, route stage), with
+bank-R21's final views. CI passed on a fresh clone of e74b9e9 with an empty
+HOME in 24 min 56 s, beside top-R27's detailed routing and two placement
+runs (ci-e74b9e9).
 
 | Target | Measured | Run, commit |
 |---|---|---|
@@ -145,9 +104,9 @@ after it change only this README and the runs table.
 | `pwr_clamp` bound 0.9 ns (DR-9) | met by 18.4 ps after the tree (report at the tree stage) | top-R14, 0353513 |
 | Top cells (estimate 16,000) | 20,103 logic cells, 31,454 placed, 49,933 after the tree | top-R16 |
 | Top strip six times as long as tall, channels at most 10 um | 1,459.4 x 251.1 um (5.81), 8 um; pins, layers and domain checks pass, 13 of 13 | checks-F1 on top-R22's placement, 2ba9248 |
-| Top global route overflow | **0** with 15% of every layer kept back; top-R19: 399. After the route stage's balance, repairs and incremental routing: **setup -204.6 ps** (bank 7 to R1), **hold -35.3 ps**, 185 slew violators (top-R22's stage: -377.1 ps, -91.0 ps) | top-R23, 5a78edf; top-R22, 79e2840 |
+| Top global route overflow | **0** with 15% of every layer kept back (top-R19: 399; top-G26: about 1,000 congested gcells at the west block's edge). After the route stage's balance, repairs and incremental routing: **setup -167.6 ps**, **hold -65.9 ps**, 34 slew violators; with buffer removal -289.4 ps, -35.3 ps, 63 (top-R24) | top-G24d (top-R27's route stage), dcbff07; top-R24, 7affda5 |
 | Top clock tree | trunk, pin at the middle of the south edge: balance target 949.6 ps, **setup -54.0 ps** (TNS -8.8 ns), **hold -65.8 ps** (learn port), 1,052 hold cells; top-R21 (pin at the west block): 1,359.3 ps, -105.0 ps, -137.6 ps, 804 hold cells; top-R19 (builder's tree): 1,341.8 ps, -114.9 ps, 6,665 hold cells | top-R22, 5cf7d15; top-R21, ee3f2bf (report with M5 clock wires) |
-| Top detailed routing | **10 violations after six passes** (24,400 after the first), all at x 229.3 to 229.6 um, y 7.4 to 8.1 um | top-R16, dc166ca |
+| Top detailed routing | trunk tree: **21,036 violations after the first pass**, second pass running (top-R27); port units in the west block: **10 violations after six passes** (24,400 after the first), all at x 229.3 to 229.6 um | top-R27, dcbff07; top-R16, dc166ca |
 | Top routed setup at SS, hold (sign-off) | **-382.4 ps** (bank 7 to R1; 2,311 endpoints), **hold -109.8 ps at SS, -156.9 ps at FF**; scan shift passes | top-S2 on top-R16, dc166ca |
 | Top DRC, LVS, routing rules | LVS **2 shorts** (the router's last violations), DRC and routing rules not run | top-S2 on top-R16, dc166ca (top-S1: 663 shorts) |
 | Top static IR, share 1.8% | **14.1% VDD, 21.3% VDD_SW, 14.6% VSS** at 547.2 mW (top-S1); committed grid **3.02%, 6.15%, 3.47%** in a probe on the floorplan | top-S1, 6787e75; ir-P9, f3f0b19 |
@@ -164,12 +123,16 @@ Weaknesses we know of:
   their own, and the router takes parts of them down to M2, so the balance
   is made again on the global routes; detailed routing can still move them.
   The balance is made at SS only, and at FF the chains speed up more than
-  the trunk's wire (RV-18). Every port pays 10% of the insertion on each
-  side, about 105 ps at the routed target of 1,053.7 ps (top-G22c).
+  the trunk's wire (RV-18).
 - The spine's long wires run mostly on M2 and M4 (27% and 24% used, M6
   12%, M7 almost nothing, in top-R22's route stage), with 94 to 131 ps of
   wire between repeaters (top-G22c), and bank 7's return into R1 is the
-  worst path after every repair (top-R22, top-R23).
+  worst path after every repair (top-R22 to top-R24). The global router
+  offers no per-net layer range; a share of critical nets and the CUGR
+  router did not help (top-G24a, top-G24b).
+- Timing on global routes moves by about 60 ps between one global routing
+  of a placement and another (top-G23a), so route-stage figures carry that
+  spread.
 - The west block's east edge, where the spine head's buses leave the port
   units, has little routing margin: top-R16's last router violations and
   top-R19's overflow sat there. With the tree stage's hold cells cut by
@@ -183,8 +146,8 @@ Weaknesses we know of:
 - The run register of the switched clock is now cleared while the power
   control's synchronizer of `pwr_sw_rst_n` shows the pin, so that a skew of
   two edges between the two synchronizers lets no edge into the drained
-  domain (review RV-11, `make bench-skew`). The change is placed in top-R21
-  and top-R22, not routed, and the hold after the pin's release now clocks the domain on 15 edges, not 16.
+  domain (review RV-11, `make bench-skew`). The hold after the pin's
+  release now clocks the domain on 15 edges, not 16.
 - An independent review of the late changes found one serious fault, older
   than them (RV-13): if the gates' synchronizer of `pwr_sw_rst_n` shows the
   pin's fall two edges before the power control's, R0f takes R1's last
@@ -193,7 +156,7 @@ Weaknesses we know of:
   segment gate's enable, and R0f loads zero after an edge that did not
   clock R1. The `power_skew_early` run (`make bench-skew-early`, in CI)
   forces that skew: it fails `reset_switched` on the RTL before the fix and
-  passes after it. The change is placed in top-R21 and top-R22, not routed.
+  passes after it.
 - The top's timing model has no arcs to `scan_out`, which is constant with
   `scan_mode` held at 0 as the model is written (review RV-9).
 - The switched clock now runs through a core reset while `pwr_sw_rst_n` is
@@ -217,9 +180,14 @@ Weaknesses we know of:
   `write_timing_model` leaves out the 5% derates (`doc/integration.rst`).
 - Routing the bank takes 18.3 GB (bank-R19), and the top's detailed routing
   about 27 GB, so the two cannot route side by side on a 48 GB machine.
-- The event ready input misses by 135.1 ps after the tree (top-R16); a
-  registered `evt_ready` in front of the event output stage would give it
-  room, which is an RTL change.
+- The learn and event ports pay the derates on the whole insertion, since
+  OpenSTA gives a port's reference register no reconvergence credit: about
+  105 ps at the routed target of 1,053.7 ps (top-G22c). They are the worst
+  endpoints after top-R26's tree. A registered `evt_ready` in front of the
+  event output stage would give that port room, which is an RTL change.
+- The top's ECO stage only changes cell flavours, which keeps every wire.
+  Hold cells and repeaters after detailed routing would need the router
+  again, and the flow has no such step.
 - Four mutants survive, and we found no port behaviour that the interface
   lets a test see for any of them: the learn queue's full check and the
   sweep's done flag (in bank 4 at the top too) act only on a LEARN beyond
