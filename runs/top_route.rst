@@ -421,3 +421,22 @@ buffer removal off (6 threads):
 The repair after global routing now takes out no buffer (commit dcbff07).
 The hold pass ends worse, because it does not trade away the setup that the
 kept repeaters give.
+
+Detailed routing of the trunk tree (top-R27)
+--------------------------------------------
+
+Top-R27 is top-R22's tree database through the route stage of commit
+dcbff07. That stage ran as probe top-G24d, in a folder of its own with 6
+threads and the option set from the environment, which is what the
+committed ``route_repair.tcl`` now sets. Its global-route database and guides
+were then copied into the flow's build folder, detailed routing ran there
+with the flow's own steps on 8 threads, and the stage's stamps were written
+by hand after the stage inputs' hashes had been checked against the
+committed scripts. A clean build runs the stage at the thread count it is
+given, so its figures can differ from these by the spread between global
+routings.
+
+The first pass left 21,036 violations in 65 minutes (top-R16: 24,400 in 29
+minutes; top-R24's first pass was
+at 13,600 when it was stopped at 70%). The second pass was at 4,839 at
+80% of its work when this record was written.
