@@ -438,5 +438,5 @@ routings.
 
 The first pass left 21,036 violations in 65 minutes (top-R16: 24,400 in 29
 minutes; top-R24's first pass was
-at 13,600 when it was stopped at 70%). The second pass was at 4,839 at
-80% of its work when this record was written.
+at 13,600 when it was stopped at 70%). The second left 3,667 (top-R16:
+4,065), and the third was running when this record was written.
