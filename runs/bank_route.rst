@@ -374,7 +374,7 @@ renewed from this database (``--only placement,slack --record``).
      - pass
 
 High word compared a cycle early, slew after the timing repair (bank-R20, bank-S9)
----------------------------------------------------------------------------------
+----------------------------------------------------------------------------------
 
 Bank-S8's worst path started at ``u_way_1.entry[139]``, a high-word key bit
 in channel B, ran to the key compare in channel A and came back to the way
