@@ -440,3 +440,34 @@ The first pass left 21,036 violations in 65 minutes (top-R16: 24,400 in 29
 minutes; top-R24's first pass was
 at 13,600 when it was stopped at 70%). The second left 3,667 (top-R16:
 4,065), and the third was running when this record was written.
+
+Probe top-G27a routed top-R27's global-route database globally again from
+the start. It read setup -230.2 ps on 1,502 endpoints, hold -65.4 ps and
+188 slew violators, against the stage's -167.6 ps and 34 after its
+incremental routing, so the spread between global routings is again about
+60 ps. Detailed routing follows the stage's own guides. Among the worst 60
+setup endpoints, 26 are bank 7's ``op_data`` inputs (F1 to bank 7, the
+forward twin of the far return), led by ``op_data[133]`` at -230.2 ps, then
+bank 3's ``op_data`` (6), ``u_seg_hi``'s ``bank_lkp_key`` (5), bank 3's
+``lkp_key`` (4) and bank 7's ``op_bucket`` (4); R0f and R1 have 3 each. The
+worst 30 hold endpoints are all behind ports: the event queue's
+``evt_data`` (8), the learn buffer's ``newest_q`` (6), ingress ``key_q``
+(5) and the event queue's ``count_q`` (4). The worst hold path shows the
+port window:
+
+.. code-block:: text
+
+   895.87  895.87   clock network delay (propagated)
+     0.00  895.87 v input external delay
+    32.58  928.45 v lrn_data[21] (in)
+    47.72  976.17 v input311/Y (BUFx2_ASAP7_75t_L)
+     5.21  981.38 v u_dispatch/u_learn_input/newest_q[21]$_DFF_P_/D
+  1037.67 1037.67   clock network delay (propagated)
+     8.00 1045.67   clock uncertainty
+     0.00 1045.67   clock reconvergence pessimism
+   -65.37   slack (VIOLATED)
+
+The reference register's clock, taken early, and the capture clock, taken
+late, are about 940 ps and 990 ps before the derates, and no reconvergence
+credit is given, so the derates alone open about 95 ps between them. How
+much setup margin that input leaves for a hold delay was not read.
