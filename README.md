@@ -39,10 +39,13 @@ The design is **not signed off**: the bank is, the top is not.
   merged net's placement estimate, and the incremental routing then found
   the long wire. On top-R22's tree the stage read -289.4 ps with removal
   (top-R24) and -167.6 ps without (probe top-G24d), on global routes.
-- The far return is the worst class. Bank 7 to R1 is about 550 um and R1
-  to R0f, in the west block, about 630 um, each in one cycle, mostly on M2
-  and M4, and each such path pays the derates on about 1.05 ns of clock
-  with little reconvergence credit. Two trials judged at placement and
+- The far segments are the worst class: F1 to bank 7 leads on top-R27's
+  global routes (26 of the worst 60 setup endpoints are bank 7's `op_data`,
+  probe top-G27a), then bank 7 to R1 (about 550 um) and R1 to R0f in the
+  west block (about 630 um), each in one cycle, mostly on M2 and M4. Each
+  such path pays the derates on about 1.05 ns of clock with little
+  reconvergence credit, and the learn and event ports lead hold for the
+  same reason. Two trials judged at placement and
   after the tree (top-R25, top-R26, not merged) count that derate in the
   setup budget before the tree and free R0f from the west block: placement
   then reads -32.7 ps against the stricter budget (TNS -2.1 ns), against
