@@ -438,8 +438,43 @@ routings.
 
 The first pass left 21,036 violations in 65 minutes (top-R16: 24,400 in 29
 minutes; top-R24's first pass was
-at 13,600 when it was stopped at 70%). The second left 3,667 (top-R16:
-4,065), and the third was running when this record was written.
+at 13,600 when it was stopped at 70%). The passes went on as top-R16's
+did:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - top-R27 (trunk tree)
+     - 21,036
+     - 3,667
+     - 2,907
+     - 159
+     - 56
+     - 17
+     - 17
+   * - top-R16 (builder's tree)
+     - 24,400
+     - 4,065
+     - 3,043
+     - 44
+     - 10
+     - 10
+     -
+
+The first two passes took about 65 minutes each and pass 6 ended 2 h 50 min
+after the start. All 17 violations left lie at x = 226.9 to 230.1 um, y =
+12.1 to 17.7 um, the west block's south-east corner, where top-R16's last
+10 were too: shorts, spacing and end-of-line rules on M2 to M4. Pass 7 was
+running when this record was written, so the finish stage, the ECO and any
+sign-off check of top-R27 are not in it.
 
 Probe top-G27a routed top-R27's global-route database globally again from
 the start. It read setup -230.2 ps on 1,502 endpoints, hold -65.4 ps and

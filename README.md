@@ -32,7 +32,8 @@ The design is **not signed off**: the bank is, the top is not.
   the pin at the middle of the south edge to go to detailed routing. On
   global routes it reads setup -167.6 ps and hold -65.9 ps with 34 slew
   violators. Its detailed routing left 21,036 violations after the first
-  pass and 3,667 after the second, and was still in the third when this
+  pass and 17 after the sixth, all in the west block's south-east corner
+  where top-R16's last 10 were, and was still in its seventh pass when this
   README was written, so its routed timing, DRC and LVS are not yet known.
 - The route stage that made it (commit dcbff07) keeps the repeaters that
   its setup repair used to take out. The repair judged each removal on the
@@ -109,7 +110,7 @@ runs (ci-e74b9e9).
 | Top strip six times as long as tall, channels at most 10 um | 1,459.4 x 251.1 um (5.81), 8 um; pins, layers and domain checks pass, 13 of 13 | checks-F1 on top-R22's placement, 2ba9248 |
 | Top global route overflow | **0** with 15% of every layer kept back (top-R19: 399; top-G26: about 1,000 congested gcells at the west block's edge). After the route stage's balance, repairs and incremental routing: **setup -167.6 ps**, **hold -65.9 ps**, 34 slew violators; with buffer removal -289.4 ps, -35.3 ps, 63 (top-R24) | top-G24d (top-R27's route stage), dcbff07; top-R24, 7affda5 |
 | Top clock tree | trunk, pin at the middle of the south edge: balance target 949.6 ps, **setup -54.0 ps** (TNS -8.8 ns), **hold -65.8 ps** (learn port), 1,052 hold cells; top-R21 (pin at the west block): 1,359.3 ps, -105.0 ps, -137.6 ps, 804 hold cells; top-R19 (builder's tree): 1,341.8 ps, -114.9 ps, 6,665 hold cells | top-R22, 5cf7d15; top-R21, ee3f2bf (report with M5 clock wires) |
-| Top detailed routing | trunk tree: **21,036 and 3,667 violations after the first two passes**, third pass running (top-R27); port units in the west block: **10 violations after six passes** (24,400 after the first), all at x 229.3 to 229.6 um | top-R27, dcbff07; top-R16, dc166ca |
+| Top detailed routing | trunk tree: **17 violations after seven passes** (21,036 after the first), all at x 226.9 to 230.1 um, y 12.1 to 17.7 um, later passes running (top-R27); port units in the west block: **10 violations after six passes** (24,400 after the first), all at x 229.3 to 229.6 um | top-R27, dcbff07; top-R16, dc166ca |
 | Top routed setup at SS, hold (sign-off) | **-382.4 ps** (bank 7 to R1; 2,311 endpoints), **hold -109.8 ps at SS, -156.9 ps at FF**; scan shift passes | top-S2 on top-R16, dc166ca |
 | Top DRC, LVS, routing rules | LVS **2 shorts** (the router's last violations), DRC and routing rules not run | top-S2 on top-R16, dc166ca (top-S1: 663 shorts) |
 | Top static IR, share 1.8% | **14.1% VDD, 21.3% VDD_SW, 14.6% VSS** at 547.2 mW (top-S1); committed grid **3.02%, 6.15%, 3.47%** in a probe on the floorplan | top-S1, 6787e75; ir-P9, f3f0b19 |
