@@ -297,3 +297,10 @@ overflow was in the same place). It was stopped at iteration 19. Top-R25
 was not routed either. Neither change is kept: R0f needs a place of its own
 away from the block's edge, and the stricter budget before the tree is worth
 trying again with it.
+
+Top-R28 (commit b92d34d) gave R0f that place, a fence of its own at x =
+516.3 to 546.4 um in the band, halfway between the clamp area and the west
+block. Its placement's setup repair ended at -1,439.9 ps on R1's
+``return_word[259]`` (top-R26: -37.1 ps), by the repair's log. Why R1's
+inputs got so much worse was not examined; the run was still legalizing
+when this record was written.
