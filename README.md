@@ -52,8 +52,9 @@ The design is **not signed off**: the bank is, the top is not.
   then reads -32.7 ps against the stricter budget (TNS -2.1 ns), against
   -111.5 ps (TNS -51.4 ns) with R0f in the block (`runs/top_place.rst`).
   But R0f stayed on the west block's east edge, and global routing
-  overflowed there (probe top-G26), so neither change is kept; a fence for
-  R0f halfway along is the next trial.
+  overflowed there (probe top-G26), so neither change is kept. With R0f
+  in a fence halfway along (top-R28), the placement's repair ended at
+  -1,439.9 ps at R1, for a reason not yet examined.
 - Static IR at the top reads 3.02% to 6.15% against its 1.8% share in a
   probe on the floorplan (ir-P9), and the project's own checks have not run
   on a final netlist of the trunk tree.
