@@ -79,8 +79,9 @@ can show (`runs/bench_mutants.rst`). Each sign-off miss is a row of
 `signoff/pending` with its figure, and the review findings are in the design
 review.
 
-This README stands at commit a0bec53 plus its own update. The figures come
-from commits 6787e75 to dcbff07, and each row names its run and commit. The
+This README stands at commit 5240925 plus its own update. The figures come
+from commits 6787e75 to dcbff07 and from the trial branches at b3e17f9,
+1b7af05 and b92d34d, and each row names its run and commit. The
 bank's routed figures come from bank-R21 and its sign-off runs bank-S11 at
 a39fb2e and bank-S12 at dd128e0; the top's newest from top-R22 (5cf7d15,
 tree), top-R24 and probe top-G24d (7affda5 and dcbff07, route stage), with
