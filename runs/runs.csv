@@ -154,6 +154,7 @@ top-R26,hrt_top,2026-12-25,1b7af05,place,-32.7,-2063,4.4,,,33388,5593,"trial: to
 ci-e74b9e9,both,2026-12-25,e74b9e9,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME and default settings, beside top-R27's detailed routing on 8 threads and two 4-thread placement and tree runs: all steps passed in 24 min 56 s against the 20 min target; mutants pass at both levels"
 top-G26,hrt_top,2026-12-25,6bf9e1b,grt,,,,,,,,"probe: the flow's global routing of top-R26's tree database (R0f outside the west block), 15% of every layer kept back, 4 threads: 1015, 1000 and 1019 congested gcells after extra iterations 5, 10 and 15, all at x = 235 to 251 um, the west block's east edge, on u_result's and the spine head's nets; stopped at iteration 19 of 30"
 top-R27,hrt_top,2026-12-25,dcbff07,grt,-167.6,,-65.9,0,,,,"route stage of top-R22's tree with no buffer removal, run as probe top-G24d (6 threads): setup repair -98.3 ps in its own view (1084 endpoints, 0 removed, 189 inserted), hold pass to -65.9 ps, second slew repair 23 buffers; after the incremental routing setup -167.6 ps, hold -65.9 ps, 34 slew violators"
-top-R27,hrt_top,2026-12-25,dcbff07,route,,,,0,17,,,"detailed routing on 8 threads in the flow's folder from top-G24d's global-route database: passes 0 to 6 left 21036 / 3667 / 2907 / 159 / 56 / 17 / 17 violations (about 65 min for each of the first two, 2 h 50 min to pass 6; top-R16: 24400 / 4065 / 3043 / 44 / 10 / 10), all 17 at x = 226.9 to 230.1 um, y = 12.1 to 17.7 um, the west block's south-east corner (M2 to M4 shorts, spacing and end-of-line); pass 7 running when recorded"
+top-R27,hrt_top,2026-12-25,dcbff07,route,-218.4,,-17.4,0,0,35853,6185,"detailed routing on 8 threads in the flow's folder from top-G24d's global-route database: passes 0 to 7 left 21036 / 3667 / 2907 / 159 / 56 / 17 / 17 / 0 violations in 2 h 57 min at 25.5 GB (top-R16: 24400 / 4065 / 3043 / 44 / 10 / 10 after six); the 17 of passes 5 and 6 at x = 226.9 to 230.1 um, y = 12.1 to 17.7 um; setup at SS and hold at FF from the ECO stage's reading on parasitics extracted from the routes, 143 slew violators; SLVT 8.5%"
 top-G27a,hrt_top,2026-12-25,dcbff07,grt,-230.2,,-65.4,0,,,,"probe: top-R27's global-route database (top-G24d) routed globally again from the start (3 threads): setup -230.17 ps at u_bank_7/op_data[133] (F1 to bank 7) on 1502 endpoints, hold -65.37 ps at u_dispatch/u_learn_input/newest_q[21] from lrn_data[21], 188 slew violators; the stage's incremental routing had read -167.6 ps and 34"
 top-R28,hrt_top,2026-12-25,b92d34d,place,-1439.9,-890749,,,,,,"trial on top-R26's flow: R0f in a fence of its own at x = 516.3 to 546.4 um (338 cells), halfway between the clamps and the west block; the placement's setup repair ended at -1439.9 ps on u_seg_hi/return_word[259] (R1), with the 132 ps uncertainty before the tree, against -37.1 ps in top-R26; from the repair's log, the cause not examined; the stage was still legalizing when recorded"
+top-R27,hrt_top,2026-12-25,dcbff07,eco,-1194.9,,-12.1,0,0,35853,6185,"the flavour ECO on top-R27's routed database with extracted parasitics: 1847 endpoints within 10 ps, 5626 cells changed flavour (6069 and 223 swaps in two passes, 12 restored and 16 slowed for hold), SLVT 8.5% to 20.0%; setup -218.4 to -1194.9 ps at SS, hold -17.4 to -12.1 ps at FF, slew violators 143 to 132, while the stage report on placement estimates went from -187.5 to -130.4 ps; no swapped cell drives a clock net; cause not found; the top's ECO stage withdrawn (f13147b) and run again as a copy"

@@ -452,6 +452,7 @@ did:
      - 4
      - 5
      - 6
+     - 7
    * - top-R27 (trunk tree)
      - 21,036
      - 3,667
@@ -460,6 +461,7 @@ did:
      - 56
      - 17
      - 17
+     - 0
    * - top-R16 (builder's tree)
      - 24,400
      - 4,065
@@ -468,13 +470,34 @@ did:
      - 10
      - 10
      -
+     -
 
-The first two passes took about 65 minutes each and pass 6 ended 2 h 50 min
-after the start. All 17 violations left lie at x = 226.9 to 230.1 um, y =
-12.1 to 17.7 um, the west block's south-east corner, where top-R16's last
-10 were too: shorts, spacing and end-of-line rules on M2 to M4. Pass 7 was
-running when this record was written, so the finish stage, the ECO and any
-sign-off check of top-R27 are not in it.
+The first two passes took about 65 minutes each. The 17 violations of
+passes 5 and 6 lay at x = 226.9 to 230.1 um, y = 12.1 to 17.7 um, the west
+block's south-east corner, where top-R16's last 10 stayed: shorts, spacing
+and end-of-line rules on M2 to M4. Pass 7, the router's first on stubborn
+tiles, cleared them, so top-R27 is the first top routed without a
+violation. Detailed routing took 2 h 57 min on 8 threads at 25.5 GB.
+
+The ECO stage read the routed database on parasitics extracted from it:
+
+.. code-block:: text
+
+   [INFO FLW-0940] ECO before: setup WNS -218.4 ps at SS, hold WNS -17.4 ps at FF, 143 slew violators, SLVT 8.5%
+   [INFO FLW-0941] ECO pass 1: 1847 endpoints within 10 ps, 6069 cells swapped.
+   [INFO FLW-0941] ECO pass 2: 673 endpoints within 10 ps, 223 cells swapped.
+   [INFO FLW-0942] ECO: 5623 cells changed flavour, 12 restored for hold.
+   [INFO FLW-0940] ECO after: setup WNS -1194.9 ps at SS, hold WNS -12.1 ps at FF, 132 slew violators, SLVT 20.0%
+
+So the routed top stands at -218.4 ps of setup at SS and -17.4 ps of hold
+at FF before any ECO, against -382.4 ps and -156.9 ps for top-R16 in
+sign-off (top-S2). The flavour ECO, which the top had taken from the bank
+this session, made setup about a nanosecond worse in its own extracted view,
+while the project's stage report on placement estimates went from -187.5 to
+-130.4 ps. A comparison of the two databases found 5,626 changed cells, none
+of them driving a clock net. The cause was not found, so the top's ECO stage
+copies routing's database again (commit f13147b), and the finish stage ran
+again on that copy.
 
 Probe top-G27a routed top-R27's global-route database globally again from
 the start. It read setup -230.2 ps on 1,502 endpoints, hold -65.4 ps and
