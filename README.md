@@ -31,10 +31,16 @@ The design is **not signed off**: the bank is, the top is not.
   route stage of commit dcbff07) is the first top with the trunk clock and
   the pin at the middle of the south edge to go to detailed routing. On
   global routes it reads setup -167.6 ps and hold -65.9 ps with 34 slew
-  violators. Its detailed routing left 21,036 violations after the first
-  pass and 17 after the sixth, all in the west block's south-east corner
-  where top-R16's last 10 were, and was still in its seventh pass when this
-  README was written, so its routed timing, DRC and LVS are not yet known.
+  violators. Its detailed routing ended with no violation after eight
+  passes (2 h 57 min on 8 threads), the first top to do so. On parasitics
+  extracted from its routes it reads setup -218.4 ps at SS, hold -17.4 ps
+  at FF and 143 slew violators (its ECO stage's reading), against
+  -382.4 ps and -156.9 ps in top-R16's sign-off. Its DRC, LVS and sign-off
+  timing have not run yet.
+- The top's ECO stage copies routing's database again. The bank's flavour
+  ECO, given to the top in commit 768d70b, took top-R27 from -218.4 ps to
+  -1,194.9 ps in its own extracted view after changing 5,626 cells, for a
+  reason not found (`runs/top_route.rst`).
 - The route stage that made it (commit dcbff07) keeps the repeaters that
   its setup repair used to take out. The repair judged each removal on the
   merged net's placement estimate, and the incremental routing then found
@@ -65,11 +71,12 @@ early sign-off of both levels; the placement goal at both levels (bank-R20,
 top-R22); at the top, equivalence, gate-level simulation, power, grid and
 structure (top-S1), the crossings, clamp, scan shift and floorplan checks on
 top-R14's final netlist, global routing without overflow with a routing
-reserve (top-R16, top-R18, top-R21 to top-R24, top-R27), the clamp and four-state checks on
+reserve (top-R16, top-R18, top-R21 to top-R24, top-R27), detailed
+routing without a violation (top-R27), the clamp and four-state checks on
 top-R19's placed netlist, and the floorplan check on top-R22's placement.
 
-Open: at the top, setup, hold, slew and clock skew; detailed routing with
-the trunk tree (top-R27 running), DRC, LVS and the routing rules; static
+Open: at the top, setup, hold, slew and clock skew; DRC, LVS and the
+routing rules on top-R27; static
 IR; the levels check, flat timing and the project's checks on a final
 netlist; the top's part of review finding RV-15 (bank outputs into the
 spine, and the wire and skew between banks on the scan chains, held only by
@@ -79,7 +86,7 @@ can show (`runs/bench_mutants.rst`). Each sign-off miss is a row of
 `signoff/pending` with its figure, and the review findings are in the design
 review.
 
-This README stands at commit 5240925 plus its own update. The figures come
+This README stands at commit c387b23 plus its own update. The figures come
 from commits 6787e75 to dcbff07 and from the trial branches at b3e17f9,
 1b7af05 and b92d34d, and each row names its run and commit. The
 bank's routed figures come from bank-R21 and its sign-off runs bank-S11 at
@@ -112,8 +119,8 @@ runs (ci-e74b9e9).
 | Top strip six times as long as tall, channels at most 10 um | 1,459.4 x 251.1 um (5.81), 8 um; pins, layers and domain checks pass, 13 of 13 | checks-F1 on top-R22's placement, 2ba9248 |
 | Top global route overflow | **0** with 15% of every layer kept back (top-R19: 399; top-G26: about 1,000 congested gcells at the west block's edge). After the route stage's balance, repairs and incremental routing: **setup -167.6 ps**, **hold -65.9 ps**, 34 slew violators; with buffer removal -289.4 ps, -35.3 ps, 63 (top-R24) | top-G24d (top-R27's route stage), dcbff07; top-R24, 7affda5 |
 | Top clock tree | trunk, pin at the middle of the south edge: balance target 949.6 ps, **setup -54.0 ps** (TNS -8.8 ns), **hold -65.8 ps** (learn port), 1,052 hold cells; top-R21 (pin at the west block): 1,359.3 ps, -105.0 ps, -137.6 ps, 804 hold cells; top-R19 (builder's tree): 1,341.8 ps, -114.9 ps, 6,665 hold cells | top-R22, 5cf7d15; top-R21, ee3f2bf (report with M5 clock wires) |
-| Top detailed routing | trunk tree: **17 violations after seven passes** (21,036 after the first), all at x 226.9 to 230.1 um, y 12.1 to 17.7 um, later passes running (top-R27); port units in the west block: **10 violations after six passes** (24,400 after the first), all at x 229.3 to 229.6 um | top-R27, dcbff07; top-R16, dc166ca |
-| Top routed setup at SS, hold (sign-off) | **-382.4 ps** (bank 7 to R1; 2,311 endpoints), **hold -109.8 ps at SS, -156.9 ps at FF**; scan shift passes | top-S2 on top-R16, dc166ca |
+| Top detailed routing | trunk tree: **0 violations after eight passes** (21,036 after the first, 17 after the sixth) | top-R27, dcbff07 |
+| Top routed setup at SS, hold at FF | **-218.4 ps**, **-17.4 ps**, 143 slew violators on extracted parasitics (ECO stage's reading, not sign-off); sign-off on top-R16: **-382.4 ps** (bank 7 to R1), **-156.9 ps** at FF; scan shift passes | top-R27, dcbff07; top-S2 on top-R16, dc166ca |
 | Top DRC, LVS, routing rules | LVS **2 shorts** (the router's last violations), DRC and routing rules not run | top-S2 on top-R16, dc166ca (top-S1: 663 shorts) |
 | Top static IR, share 1.8% | **14.1% VDD, 21.3% VDD_SW, 14.6% VSS** at 547.2 mW (top-S1); committed grid **3.02%, 6.15%, 3.47%** in a probe on the floorplan | top-S1, 6787e75; ir-P9, f3f0b19 |
 | Top slew, clock skew at ports | **394 pins over 320 ps** (bank 7 to R1 wires); **port skew 55.0 ps against 45.5 ps**; clock slew 77.0 ps on 2 pins against 60 ps | top-S2 on top-R16, dc166ca |
@@ -191,9 +198,9 @@ Weaknesses we know of:
   105 ps at the routed target of 1,053.7 ps (top-G22c). They are the worst
   endpoints after top-R26's tree. A registered `evt_ready` in front of the
   event output stage would give that port room, which is an RTL change.
-- The top's ECO stage only changes cell flavours, which keeps every wire.
-  Hold cells and repeaters after detailed routing would need the router
-  again, and the flow has no such step.
+- The top has no working ECO stage: the flavour ECO made top-R27 worse
+  for a reason not found, and hold cells or repeaters after detailed routing
+  would need the router again, which the flow has no step for.
 - Four mutants survive, and we found no port behaviour that the interface
   lets a test see for any of them: the learn queue's full check and the
   sweep's done flag (in bank 4 at the top too) act only on a LEARN beyond
