@@ -11,9 +11,10 @@ supply (VDD_SW) that the board can switch off.
 
 The placed bank (run bank-R20): eight SRAMs in four columns, low words facing
 channel A and high words facing channel B, a routing corridor between the
-middle columns, ports on the south edge. The routed top (run top-R16, its
+middle columns, ports on the south edge. The routed top (run top-R27, its
 cells): the port units in the west block's south-east corner, the spine band
-under the eight banks holding only the spine.
+under the eight banks holding only the spine, the clamps mid-strip. Both
+pictures are drawn by `flow/lib/layout_image.tcl`.
 
 ![routed top](doc/images/hrt_top_routed.png)
 
