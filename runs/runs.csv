@@ -158,3 +158,4 @@ top-R27,hrt_top,2026-12-25,dcbff07,route,-218.4,,-17.4,0,0,35853,6185,"detailed 
 top-G27a,hrt_top,2026-12-25,dcbff07,grt,-230.2,,-65.4,0,,,,"probe: top-R27's global-route database (top-G24d) routed globally again from the start (3 threads): setup -230.17 ps at u_bank_7/op_data[133] (F1 to bank 7) on 1502 endpoints, hold -65.37 ps at u_dispatch/u_learn_input/newest_q[21] from lrn_data[21], 188 slew violators; the stage's incremental routing had read -167.6 ps and 34"
 top-R28,hrt_top,2026-12-25,b92d34d,place,-1439.9,-890749,,,,,,"trial on top-R26's flow: R0f in a fence of its own at x = 516.3 to 546.4 um (338 cells), halfway between the clamps and the west block; the placement's setup repair ended at -1439.9 ps on u_seg_hi/return_word[259] (R1), with the 132 ps uncertainty before the tree, against -37.1 ps in top-R26; from the repair's log, the cause not examined; the stage was still legalizing when recorded"
 top-R27,hrt_top,2026-12-25,dcbff07,eco,-1194.9,,-12.1,0,0,35853,6185,"the flavour ECO on top-R27's routed database with extracted parasitics: 1847 endpoints within 10 ps, 5626 cells changed flavour (6069 and 223 swaps in two passes, 12 restored and 16 slowed for hold), SLVT 8.5% to 20.0%; setup -218.4 to -1194.9 ps at SS, hold -17.4 to -12.1 ps at FF, slew violators 143 to 132, while the stage report on placement estimates went from -187.5 to -130.4 ps; no swapped cell drives a clock net; cause not found; the top's ECO stage withdrawn (f13147b) and run again as a copy"
+top-R27,hrt_top,2026-12-25,f13147b,final,-218.4,-93852,-70.9,0,0,35853,6185,"finish stage on routing's database (ECO stage a copy): GDS with the banks merged; the flow's finish report on extracted parasitics: setup -218.40 ps at SS at u_seg_hi/bank_lkp_key[119] from u_ingress/head_key[119] (spine head to F1), TNS -93.9 ns, hold -70.85 ps at SS at u_dispatch/u_learn_input/newest_q[24] from lrn_data[24], 273 hold and 143 slew violators"

@@ -499,6 +499,25 @@ of them driving a clock net. The cause was not found, so the top's ECO stage
 copies routing's database again (commit f13147b), and the finish stage ran
 again on that copy.
 
+The flow's finish report on that copy, with parasitics extracted from the
+routes, agrees with the ECO stage's first reading and adds the paths:
+
+.. code-block:: text
+
+   Startpoint: u_ingress/head_key[119]$_DFF_P_
+   Endpoint: u_seg_hi/bank_lkp_key[119]$_DFF_P_
+                                  -218.40   slack (VIOLATED)
+   Startpoint: lrn_data[24] (input port clocked by clk_core)
+   Endpoint: u_dispatch/u_learn_input/newest_q[24]$_DFF_P_
+                                   -70.85   slack (VIOLATED)
+   tns max -93852.24
+   max slew violation count 143
+   hold violation count 273
+
+The worst setup path is the spine head to F1, the forward segment from the
+west block across banks 0 to 3 to the domain boundary, and the worst hold
+path is the learn port at SS (-17.4 ps at FF).
+
 Probe top-G27a routed top-R27's global-route database globally again from
 the start. It read setup -230.2 ps on 1,502 endpoints, hold -65.4 ps and
 188 slew violators, against the stage's -167.6 ps and 34 after its

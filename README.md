@@ -34,10 +34,10 @@ The design is **not signed off**: the bank is, the top is not.
   global routes it reads setup -167.6 ps and hold -65.9 ps with 34 slew
   violators. Its detailed routing ended with no violation after eight
   passes (2 h 57 min on 8 threads), the first top to do so. On parasitics
-  extracted from its routes it reads setup -218.4 ps at SS, hold -17.4 ps
-  at FF and 143 slew violators (its ECO stage's reading), against
-  -382.4 ps and -156.9 ps in top-R16's sign-off. Its DRC, LVS and sign-off
-  timing have not run yet.
+  extracted from its routes the flow reads setup -218.4 ps at SS (spine
+  head to F1), hold -70.9 ps at SS and -17.4 ps at FF (learn port) and 143
+  slew violators, against -382.4 ps of setup and -156.9 ps of hold at FF
+  in top-R16's sign-off. Its sign-off checks have not finished yet.
 - The top's ECO stage copies routing's database again. The bank's flavour
   ECO, given to the top in commit 768d70b, took top-R27 from -218.4 ps to
   -1,194.9 ps in its own extracted view after changing 5,626 cells, for a
@@ -121,7 +121,7 @@ runs (ci-e74b9e9).
 | Top global route overflow | **0** with 15% of every layer kept back (top-R19: 399; top-G26: about 1,000 congested gcells at the west block's edge). After the route stage's balance, repairs and incremental routing: **setup -167.6 ps**, **hold -65.9 ps**, 34 slew violators; with buffer removal -289.4 ps, -35.3 ps, 63 (top-R24) | top-G24d (top-R27's route stage), dcbff07; top-R24, 7affda5 |
 | Top clock tree | trunk, pin at the middle of the south edge: balance target 949.6 ps, **setup -54.0 ps** (TNS -8.8 ns), **hold -65.8 ps** (learn port), 1,052 hold cells; top-R21 (pin at the west block): 1,359.3 ps, -105.0 ps, -137.6 ps, 804 hold cells; top-R19 (builder's tree): 1,341.8 ps, -114.9 ps, 6,665 hold cells | top-R22, 5cf7d15; top-R21, ee3f2bf (report with M5 clock wires) |
 | Top detailed routing | trunk tree: **0 violations after eight passes** (21,036 after the first, 17 after the sixth) | top-R27, dcbff07 |
-| Top routed setup at SS, hold at FF | **-218.4 ps**, **-17.4 ps**, 143 slew violators on extracted parasitics (ECO stage's reading, not sign-off); sign-off on top-R16: **-382.4 ps** (bank 7 to R1), **-156.9 ps** at FF; scan shift passes | top-R27, dcbff07; top-S2 on top-R16, dc166ca |
+| Top routed setup at SS, hold | **-218.4 ps** (spine head to F1, TNS -93.9 ns), hold **-70.9 ps at SS**, **-17.4 ps at FF**, 143 slew violators, on extracted parasitics (flow's finish report and ECO stage, not sign-off); sign-off on top-R16: **-382.4 ps** (bank 7 to R1), **-156.9 ps** at FF | top-R27, dcbff07 and f13147b; top-S2 on top-R16, dc166ca |
 | Top DRC, LVS, routing rules | LVS **2 shorts** (the router's last violations), DRC and routing rules not run | top-S2 on top-R16, dc166ca (top-S1: 663 shorts) |
 | Top static IR, share 1.8% | **14.1% VDD, 21.3% VDD_SW, 14.6% VSS** at 547.2 mW (top-S1); committed grid **3.02%, 6.15%, 3.47%** in a probe on the floorplan | top-S1, 6787e75; ir-P9, f3f0b19 |
 | Top slew, clock skew at ports | **394 pins over 320 ps** (bank 7 to R1 wires); **port skew 55.0 ps against 45.5 ps**; clock slew 77.0 ps on 2 pins against 60 ps | top-S2 on top-R16, dc166ca |
