@@ -92,7 +92,7 @@ can show (`runs/bench_mutants.rst`). Each sign-off miss is a row of
 `signoff/pending` with its figure, and the review findings are in the design
 review.
 
-This README stands at commit 89a0668 plus its own update. The figures come
+This README stands at commit c9c1a12 plus its own update. The figures come
 from commits 6787e75 to f13147b and from the trial branches at b3e17f9,
 1b7af05 and b92d34d, and each row names its run and commit. The
 bank's routed figures come from bank-R21 and its sign-off runs bank-S11 at
