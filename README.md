@@ -40,8 +40,8 @@ The design is **not signed off**: the bank is, the top is not.
   in top-R16's sign-off. Sign-off timing (top-S3t) agrees: setup
   -218.4 ps at SS, -88.0 ps at TT and -0.3 ps at FF; hold -60.2 ps at SS
   and -39.9 ps at FF on 153 endpoints (top-R16: -156.9 ps on 1,889); 143
-  slew pins at SS. Port skew, LVS and the routing rules pass (top-S3l); the
-  DRC check had not finished when this README was written.
+  slew pins at SS. Port skew, LVS and the routing rules pass (top-S3l); its
+  DRC check was stopped unfinished, to give CI an idle machine.
 - The top's ECO stage copies routing's database again. The bank's flavour
   ECO, given to the top in commit 768d70b, took top-R27 from -218.4 ps to
   -1,194.9 ps in its own extracted view after changing 5,626 cells, for a
@@ -97,8 +97,9 @@ from commits 6787e75 to f13147b and from the trial branches at b3e17f9,
 1b7af05 and b92d34d, and each row names its run and commit. The
 bank's routed figures come from bank-R21 and its sign-off runs bank-S11 at
 a39fb2e and bank-S12 at dd128e0; the top's newest from top-R22 (5cf7d15,
-tree), top-R24 and probe top-G24d (7affda5 and dcbff07, route stage), with
-bank-R21's final views. CI passed on a fresh clone of e74b9e9 with an empty
+tree), top-R24 and probe top-G24d (7affda5 and dcbff07, route stage),
+top-R27 (dcbff07, detailed routing; f13147b, finish stage) and its sign-off
+runs top-S3t and top-S3l (checkout of f13147b), with bank-R21's final views. CI passed on a fresh clone of e74b9e9 with an empty
 HOME in 24 min 56 s, beside top-R27's detailed routing and two placement
 runs (ci-e74b9e9).
 
@@ -127,7 +128,7 @@ runs (ci-e74b9e9).
 | Top clock tree | trunk, pin at the middle of the south edge: balance target 949.6 ps, **setup -54.0 ps** (TNS -8.8 ns), **hold -65.8 ps** (learn port), 1,052 hold cells; top-R21 (pin at the west block): 1,359.3 ps, -105.0 ps, -137.6 ps, 804 hold cells; top-R19 (builder's tree): 1,341.8 ps, -114.9 ps, 6,665 hold cells | top-R22, 5cf7d15; top-R21, ee3f2bf (report with M5 clock wires) |
 | Top detailed routing | trunk tree: **0 violations after eight passes** (21,036 after the first, 17 after the sixth) | top-R27, dcbff07 |
 | Top routed setup and hold (sign-off) | setup **-218.4 ps at SS** (spine head to F1; 1,895 of 19,123 endpoints), -88.0 ps at TT, -0.3 ps at FF; hold **-60.2 ps at SS**, -46.0 ps at TT, **-39.9 ps at FF** (153 endpoints, the learn port); output setup -19.1 ps at `evt_data`; scan shift hold -80.3 ps at FF at `rst_core_n`'s first synchronizer stage; top-R16 in top-S2: -382.4 ps, -156.9 ps at FF | top-S3t on top-R27, f13147b; top-S2 on top-R16, dc166ca |
-| Top DRC, LVS, routing rules | **LVS and the routing rules pass**; DRC was still running when this README was written; top-R16 had 2 LVS shorts | top-S3l on top-R27, f13147b; top-S2 on top-R16, dc166ca |
+| Top DRC, LVS, routing rules | **LVS and the routing rules pass**; DRC started and stopped unfinished; top-R16 had 2 LVS shorts | top-S3l on top-R27, f13147b; top-S2 on top-R16, dc166ca |
 | Top static IR, share 1.8% | **14.1% VDD, 21.3% VDD_SW, 14.6% VSS** at 547.2 mW (top-S1); committed grid **3.02%, 6.15%, 3.47%** in a probe on the floorplan | top-S1, 6787e75; ir-P9, f3f0b19 |
 | Top slew, clock skew at ports | **143 pins over 320 ps** at SS (worst 663 ps at R1's inputs from bank 7); `scan_out[10]` and `scan_out[8]` meet logic with no buffer; **port skew passes**; clock slew at TT **83.6 ps on 14 of 7,755 pins** (clk_reg's tree) against 60 ps | top-S3t on top-R27, f13147b |
 | No unclamped switched-to-VDD net | 343 of 343 switched nets clamped on top-R19's placed netlist and on top-R14's final one | checks-U3, e50a64a; checks-U2, 0baa028 |
