@@ -92,16 +92,16 @@ can show (`runs/bench_mutants.rst`). Each sign-off miss is a row of
 `signoff/pending` with its figure, and the review findings are in the design
 review.
 
-This README stands at commit c9c1a12 plus its own update. The figures come
+This README stands at commit 37ff2de plus its own update. The figures come
 from commits 6787e75 to f13147b and from the trial branches at b3e17f9,
 1b7af05 and b92d34d, and each row names its run and commit. The
 bank's routed figures come from bank-R21 and its sign-off runs bank-S11 at
 a39fb2e and bank-S12 at dd128e0; the top's newest from top-R22 (5cf7d15,
 tree), top-R24 and probe top-G24d (7affda5 and dcbff07, route stage),
 top-R27 (dcbff07, detailed routing; f13147b, finish stage) and its sign-off
-runs top-S3t and top-S3l (checkout of f13147b), with bank-R21's final views. CI passed on a fresh clone of e74b9e9 with an empty
-HOME in 24 min 56 s, beside top-R27's detailed routing and two placement
-runs (ci-e74b9e9).
+runs top-S3t and top-S3l (checkout of f13147b), with bank-R21's final views. CI passed on a fresh clone of 3604d78 with an empty
+HOME in 19 min 48 s on an otherwise idle machine (ci-3604d78); the commits
+after it change only this README, runs/ and signoff/pending.
 
 | Target | Measured | Run, commit |
 |---|---|---|
