@@ -120,6 +120,39 @@ proc top_pull_into_west_block {} {
 top_pull_into_west_block
 top_place_port_registers
 
+# SCAN OUTPUT BUFFERS
+# buffer_ports passes over the scan outputs, because the flow's constraints hold
+# scan_mode low and so make them constant. Each gets its buffer here, beside its
+# pin. Without it the output gates of chains 8 and 10 drove their pins directly
+# (sign-off run top-S3t on top-R27).
+set block [ord::get_db_block]
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+for {set bit 0} {$bit < 11} {incr bit} {
+  set bterm [$block findBTerm "scan_out\[$bit\]"]
+  set port_net [$bterm getNet]
+  set driven_net [odb::dbNet_create $block scan_out_driven_$bit]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $driven_net
+  }
+  set buffer [odb::dbInst_create $block $port_buffer_master u_scan_out_buffer_$bit]
+  [$buffer findITerm A] connect $driven_net
+  [$buffer findITerm Y] connect $port_net
+  set pin_box [$bterm getBBox]
+  set x [expr {max([$core xMin], min(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMax]))}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {$pin_y < ([$core yMin] + [$core yMax]) / 2} {
+    set y [expr {[$core yMin] + $row_height}]
+  } else {
+    set y [expr {[$core yMax] - 2 * $row_height}]
+  }
+  $buffer setLocation [expr {int($x)}] $y
+  $buffer setPlacementStatus PLACED
+}
+utl::info FLW 959 "11 scan outputs buffered beside their pins."
+
 # SWITCHED CLOCK GATES
 # Each switched bank's gate, with its enable register and that register's inverter,
 # goes in the spine band's top row under the bank's clock pin, and the segment's own
