@@ -94,6 +94,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HRT_BLOCK_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+# No repair swaps the inputs of a gate. A clamp takes the switched net on A and
+# the clamp enable on B, and the setup repair after global routing swapped them
+# on one clamp of top-R27 (the clamp check on its final netlist).
+export SKIP_PIN_SWAP = 1
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(HRT_BLOCK_DIR)/route.tcl

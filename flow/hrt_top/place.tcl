@@ -16,4 +16,4 @@ set_case_analysis 0 [get_ports scan_mode]
 unset_dont_use [get_lib_cells {*_ASAP7_75t_L *_ASAP7_75t_SL}]
 set_dont_use [lsearch -all -inline -not -regexp $::env(DONT_USE_CELLS) {_ASAP7_75t_S?L$}]
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -repair_tns 100 -skip_pin_swap -verbose
