@@ -69,6 +69,7 @@ read_sdc $::top_sdc
 # balance, which left the learn buffer's gated groups and bank 0 up to 230 ps
 # early against the balance's figures (probe of top-R14's tree database).
 top_hold_clock_network
+top_split_port_buffers
 estimate_parasitics -placement
 
 # HOLD CELLS

@@ -275,3 +275,43 @@ proc top_wrap_detailed_placement {} {
     top_connect_supplies
   }
 }
+
+# PORT INPUT BUFFERS
+# Each load of a lookup, learn or event input gets a port buffer of its own, so
+# that the hold repair can delay one load without the others. On top-R27
+# lrn_data[24]'s buffer fed newest_q, 70.8 ps short of hold with 193.6 ps of setup
+# to spare, and the mux into oldest_q, with 67.2 ps of setup. The repair delays a
+# driver's failing loads together, so it added nothing there.
+set ::top_split_port_patterns {lkp_* lrn_valid lrn_data* evt_ready}
+set ::top_split_port_fanout 16
+
+proc top_split_port_buffers {} {
+  set block [ord::get_db_block]
+  set copies 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || ![matches_any [$bterm getName] $::top_split_port_patterns]} continue
+    set port_net [$bterm getNet]
+    set port_loads [$port_net getITerms]
+    if {[llength $port_loads] != 1} continue
+    set buffer [[lindex $port_loads 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    set loads {}
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] < 2 || [llength $loads] > $::top_split_port_fanout} continue
+    lassign [$buffer getLocation] x y
+    foreach load [lrange $loads 1 end] {
+      incr copies
+      set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_load$copies]
+      set net [odb::dbNet_create $block [$buffer getName]_load$copies]
+      [$copy findITerm A] connect $port_net
+      $load disconnect
+      $load connect $net
+      [$copy findITerm Y] connect $net
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+    }
+  }
+  utl::info FLW 972 "$copies port buffers added, one for each further load of an input."
+}
