@@ -144,6 +144,17 @@ if {$top_mode eq "scan_shift"} {
   set_input_delay {*}$reg_clock -max 2000 [get_ports rst_reg_n]
   set_input_delay {*}$reg_clock -min 0 [get_ports rst_reg_n]
   set asynchronous_inputs [get_ports pwr_clamp]
+} elseif {$top_mode eq "flow"} {
+  # The flow times the resets as scan shift does, from the mean clock arrival,
+  # so that it repairs their hold. Left out, rst_core_n missed hold into its
+  # first synchronizer stage by 80.3 ps at FF in scan shift (top-S3t on
+  # top-R27). Their functional bound is then left to sign-off, and the flow
+  # holds the same wires within one cycle instead.
+  set_input_delay {*}$core_clock -max 0 [get_ports {rst_core_n pwr_sw_rst_n}]
+  set_input_delay {*}$core_clock -min 0 [get_ports {rst_core_n pwr_sw_rst_n}]
+  set_input_delay {*}$reg_clock -max 0 [get_ports rst_reg_n]
+  set_input_delay {*}$reg_clock -min 0 [get_ports rst_reg_n]
+  set asynchronous_inputs [get_ports pwr_clamp]
 } else {
   # The pins count from the clock edge, so that check_setup sees them constrained.
   # They name no reference pin: the bound below ignores clock latency, but not a
