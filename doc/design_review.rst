@@ -631,3 +631,71 @@ No flow or timer was run for the review.
      - Partly fixed: the balance on the global routes takes buffers out of
        a late group's chain as well as adding them. Open in the tree stage.
      - the west tap's line after the balance in top-R21, probe top-G22c
+
+Review of spending the spine's reserve cycles
+---------------------------------------------
+
+After top-R27 missed setup by up to 218.4 ps at SS on the far segments, we
+proposed to spend both reserve cycles of the 12-cycle bound on the far
+path: a VDD forward register between the spine head and F1, a VDD return
+register between the clamps and R0f, two more near equalizing stages, and
+F1 and R1 moved east, so that each far segment would be about 385 um. A
+reviewer who had no part in the proposal worked it against top-S3t's own
+paths, the final database's placement and the bank's pin positions, and ran
+the twelve bench runs and both skew runs on copies of the RTL with the
+change made by hand, outside the repository. The change was not built, and
+the design keeps its latency of 10 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 27 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-23
+     - The change does not close timing. Of the 1,895 failing endpoints in
+       top-S3t only 929 lie in the four far segments: 358 are the head to
+       banks 0 to 3, which stays one cycle (bank 3's ``op_data[148]``,
+       580 um from the head, -207.5 ps), and 456 are at the input ports.
+       The far paths spend 1.08 ps/um of repeated wire, not the 0.7 ps/um
+       that the proposal assumed, bank 7's farthest pins lie at x =
+       1,439 um, and the OR merge ahead of R1 takes 189 ps, so a far
+       segment of about 430 um still reads about -90 ps on a fit over
+       top-S3t's paths. The worst path also captures 152 ps before it
+       launches (the west block's clock 53 ps late, and the derates).
+     - serious
+     - None taken. Closing the spine needs the wire on faster layers, a
+       smaller fixed part (clock skew between the west block and the
+       segment, the merge) and a near forward stage as well as the far
+       ones, within two spare cycles.
+     - top-S3t's path reports, read for the review
+   * - RV-24
+     - Two more edges in the event credit loop cut the learn rate. A bank's
+       event slot recurs every 8 edges, and with the credit back 2 edges
+       later a bank sends at most 2 events in 24 cycles. The workload with
+       a learn queue depth of 4 read 0.496 to 0.522 learns a cycle over 30
+       seeds (0.656 to 0.698 today), below the interface's one learn every
+       two cycles. The bench still passed, and sign-off's learn-rate goal
+       of 0.5 reads the one seed of the bench's own workload run.
+     - serious
+     - None taken, since the change was not built. Sending the credit in
+       the cycle in which the pop is seen gave 0.610 to 0.648, and loading
+       an event that enters an empty queue straight into the output stage
+       gave 0.648 to 0.682.
+     - workload on a copy of the RTL, seeds 1 to 30
+   * - RV-25
+     - If R0f kept its switched-reset and repeat clears behind a new
+       return register, both would act one stage late, and a word held in
+       R1 when the switched clock stops would be counted no times.
+     - minor
+     - The new register would take both clears, R0f only the core reset.
+     - ``reset_switched``, ``power_skew``, ``power_skew_early`` on a copy
+   * - RV-26
+     - In scan mode banks 4 to 7 would take their reset from the new
+       forward register, a scan flop, instead of the pin.
+     - minor
+     - Bypass the new register's reset bit in scan mode, as F1 does.
+     - none, the change was not built
