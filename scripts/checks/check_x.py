@@ -105,16 +105,38 @@ def write_flops(flops, path):
 # The kit gives Verilog for its RVT cells only. The LVT and SLVT cells that repair swaps in
 # have the same function, so their models are the RVT ones renamed, written to the build
 # folder. The shared primitives are guarded against a second definition.
+# The models have no delays, so behind a clock tree a flop on a longer chain of buffers took
+# data that a flop on a shorter chain launched at the same time: ten mismatches against the
+# model on top-R27's final netlist, with the switched domain powered as well. Each flip-flop's
+# output therefore changes 20 ps after its clock, while every buffer stays at zero.
+FLOP_DELAY_NS = 0.02
+
+
+def flop_delay(body):
+    lines = []
+    flop = False
+    for line in body.splitlines(keepends=True):
+        module = re.match(r"\s*module\s+(\w+)", line)
+        if module:
+            flop = module.group(1).startswith(("DFF", "SDF"))
+        if flop:
+            line = re.sub(r"^(\s*)buf \((QN?), ", rf"\g<1>buf #{FLOP_DELAY_NS} (\g<2>, ", line)
+        lines.append(line)
+    return "".join(lines)
+
+
 def cell_models(netlist, work):
     text = open(netlist).read()
-    models = list(CELL_VERILOG)
-    for suffix in ("L", "SL"):
-        if not re.search(rf"_ASAP7_75t_{suffix}\b", text):
-            continue
+    models = []
+    suffixes = [""] + [suffix for suffix in ("L", "SL") if re.search(rf"_ASAP7_75t_{suffix}\b", text)]
+    for suffix in suffixes:
         for source in CELL_VERILOG:
-            target = os.path.join(work, os.path.basename(source).replace("_RVT_", f"_{suffix}VT_"))
-            body = open(source).read()
-            body = re.sub(r"(\bmodule\s+\w+_ASAP7_75t_)R\b", rf"\g<1>{suffix}", body)
+            body = flop_delay(open(source).read())
+            name = os.path.basename(source)
+            if suffix:
+                name = name.replace("_RVT_", f"_{suffix}VT_")
+                body = re.sub(r"(\bmodule\s+\w+_ASAP7_75t_)R\b", rf"\g<1>{suffix}", body)
+            target = os.path.join(work, name)
             open(target, "w").write(body)
             models.append(target)
     return models
