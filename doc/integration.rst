@@ -9,9 +9,16 @@ M7. These notes are for the team that places it in the chip. The ports,
 registers and the outcome of every pair of requests are in the Interface
 document, and the sizes and budgets behind them in the Specification.
 
-The design is not signed off. The views below come from the best routed
-databases, top-R14 and bank-R13, and the README lists what is still open with
-its figures.
+The bank is signed off in all three modes (run bank-S11 on bank-R21), and
+the top is not. The views below come from bank-R21 and from top-R27, the
+first top routed without a detailed-routing violation. Top-R27 has the trunk
+clock tree, with the ``clk_core`` pin at the middle of the south edge. It
+was routed at commit dcbff07 and finished at f13147b. Its sign-off timing
+(top-S3t) misses setup by 218.4 ps at SS on the spine and hold by 60.2 ps
+at SS and 39.9 ps at FF at the learn port, and the README lists what else is
+open with its figures. Two later changes of the flow are not in top-R27: a port buffer
+on each scan output (commit 07f7d9b) and repairs that never swap the inputs
+of a gate (commit 467bee5).
 
 Hand-off views
 --------------
@@ -22,7 +29,14 @@ builds them before its sign-off runs. By default the source is each flow's own
 results folder, which is then built first. ``VIEWS_TOP_RESULTS`` and
 ``VIEWS_BANK_RESULTS`` name another folder that holds ``6_final.odb``,
 ``6_final.v`` and ``6_final.gds``. The top's views are timed with the bank's
-views as written in the same run.
+views in ``build/views/hrt_bank/``.
+
+The views of this hand-off come from run views-V2: ``make top-views
+views-report`` on top-R27's final database, with the bank's views written
+before from bank-R21's, at a checkout of commit 3824239, whose flow equals
+f13147b's. It took 16 min 45 s on 2 threads. ``make views-report`` times
+the top's model against the routed top (section Timing model) and writes its
+tables to ``build/views/report/``.
 
 .. list-table::
    :header-rows: 1
@@ -52,9 +66,11 @@ ASAP7 ships one set of extraction rules, so the three SPEF files hold the same
 extraction (byte for byte, apart from the date line). The mode constraints are
 written with the slow corner's parasitics and both timing corners loaded, so
 their port budgets name the register nearest the mean clock arrival at both
-corners (``u_evq/g_entry[9].data_q[163]`` for ``clk_core``,
-``u_regs/u_reg_side/reg_rdata[11]`` for ``clk_reg``). They need no other file
-of this repository.
+corners. In views-V2 these are ``u_evq/g_entry[14].data_q[172]`` for
+``clk_core`` and ``u_regs/u_reg_side/request_addr[4]`` for ``clk_reg`` in
+``all_on`` and ``upper_off``. The ``scan_shift`` constraints name
+``u_dispatch/u_learn_input/head_data[89]`` for ``clk_core`` and the same
+``clk_reg`` register. The constraints need no other file of this repository.
 
 The rest of the hand-off is in the repository itself.
 
@@ -86,7 +102,8 @@ The block is 1,459.404 by 251.100 um, a strip 5.8 times as long as tall. It
 must sit with its south edge towards the ingress pipeline and its north edge
 towards the traffic manager. It routes signals and supplies on M1 to M7, and
 its abstract blocks all of them, so the chip routes over it only on M8 and
-above. All 769 signal pins are on M5, at the north and south edges.
+above. All 769 signal pins are on M5, at the north and south edges. The
+positions below are those of top-R27's abstract (views-V2).
 
 .. list-table::
    :header-rows: 1
@@ -108,45 +125,49 @@ above. All 769 signal pins are on M5, at the north and south edges.
      - north
      - 145
      -
-   * - ``scan_*`` (24)
+   * - ``scan_in[8]``, ``scan_in[10]``
+     - north
+     - 180
+     - the inputs of chains 8 and 10
+   * - ``scan_*`` (22)
      - north
      - 227 to 229
-     - ``scan_en``, ``scan_mode``, 11 inputs, 11 outputs
+     - ``scan_en``, ``scan_mode``, the other 9 inputs, 11 outputs
    * - ``lrn_*`` (258)
      - south
-     - 169 to 253
-     -
-   * - ``lkp_*`` (142)
-     - south
-     - 324 to 337
-     -
-   * - ``clk_core``
-     - south
-     - 725 (top-R22)
-     -
-   * - ``rst_core_n``
-     - south
-     - 349
-     -
-   * - ``res_*`` (69)
-     - south
-     - 407 to 414
+     - 6 to 87
      -
    * - ``evt_*`` (194)
      - south
-     - 458 to 476
+     - 131 to 150
      -
+   * - ``res_*`` (69)
+     - south
+     - 172 to 179
+     -
+   * - ``rst_core_n``
+     - south
+     - 183
+     -
+   * - ``lkp_*`` (142)
+     - south
+     - 211 to 234
+     -
+   * - ``clk_core``
+     - south
+     - 724.8
+     - the middle of the edge
 
-Every pin but ``clk_core`` lies on the west third of its edge. The clock
-enters at the middle of the south edge, where the block's trunk starts. The exact shapes are in
-``hrt_top.lef``.
+Every pin but ``clk_core`` lies within 235 um of the west end of its edge.
+The clock enters at the middle of the south edge, where the block's trunk
+starts and runs both ways. The exact shapes are in ``hrt_top.lef``.
 
 Bumps and supplies
 ------------------
 
 The bumps sit on a 50 um grid over the block, from (25, 25) um, 29 columns by
 5 rows. VDD and VSS alternate like a chessboard. East of the switched domain's
-boundary (x = 849 um, the middle of the channel between banks 3 and 4) every
+boundary (x = 849.7 um, the middle of the channel between banks 3 and 4) every
 other VDD site of each row is VDD_SW, offset by one site from row to row.
 
 .. list-table::
@@ -167,19 +188,24 @@ other VDD site of each row is VDD_SW, offset by one site from row to row.
      - 72
      - all
 
-The supply pins of the abstract are the M7 straps, 0.544 um wide at a pitch of
-10.8 um: VDD from x = 3.6 to 846.5 um, VDD_SW from 852.2 to 1,457.5 um, and VSS
-over the whole strip. A bump feeds the straps of its net that lie under its
+The supply pins of the abstract are the M7 straps, 0.544 um wide, with one
+strap of each net every 1.8 um: VDD from x = 3.6 to 848.3 um (470 straps),
+VDD_SW from 852.2 to 1,457.5 um (337) and VSS over the whole strip (809), in
+top-R27's abstract. A bump feeds the straps of its net that lie under its
 pad, taken as 24 um wide. ``make top-bumps`` writes the map from the
 floorplan and prints these feed points, which the sign-off configuration takes
-as the IR-drop sources (two or three M7 points a bump, 97 on VDD, 30 on VDD_SW
-and 163 on VSS).
+as the IR-drop sources (13 or 14 M7 points a bump, 574 on VDD, 201 on VDD_SW
+and 958 on VSS).
 
 The specification gives each level a share of the 3% static drop: 1.8% to the
-top and 0.6% to a bank. Bank-R13 meets its share (0.508%, run bank-S3), but
-the routed top does not: top-S1 read 14.1% on VDD, 21.3% on VDD_SW and 14.6% on
-VSS at 547.2 mW, inside the banks. The chip's grid and its own share must
-allow for the top's drop as it stands, which the README keeps current.
+top and 0.6% to a bank. Bank-R21 meets its share (0.519% on VDD and 0.587% on
+VSS at 64.1 mW, run bank-S11). The top's last sign-off figures are top-S1's,
+on top-R14 and its sparser grid: 14.1% on VDD, 21.3% on VDD_SW and 14.6% on
+VSS at 547.2 mW, inside the banks. On the present grid a probe on the
+floorplan reads 3.02%, 6.15% and 3.47% (ir-P9), still above the top's share,
+and static IR has not yet been read on top-R27. The chip's grid and its own
+share must allow for the top's drop as it stands, which the README keeps
+current.
 
 Power intent
 ------------
@@ -197,9 +223,21 @@ Power intent
 - no level shifters, since both rails run at the same voltage.
 
 There is no power switch in the block, because the board switches VDD_SW. The
-clamps are already in the RTL (``u_clamp``, one ``AND2x2_ASAP7_75t_R`` per
-bit, 343 of them), so a tool that inserts isolation cells from the UPF must be
-told that they exist.
+clamps are already in the RTL (``u_clamp``, one AND2 cell per bit, 343 of
+them), so a tool that inserts isolation cells from the UPF must be told that
+they exist. The RTL instantiates ``AND2x2_ASAP7_75t_R`` with the switched bit
+on pin A and ``clamp_n`` on pin B, and the flow's repairs may resize them. In
+top-R27, 238 are ``AND2x2_ASAP7_75t_SL``, 97 ``AND2x2_ASAP7_75t_R`` and 8
+larger.
+
+Top-R27 has one clamp with its inputs swapped. The setup repair after global
+routing made ``u_clamp/g_bit[295].u_and`` an ``AND2x6_ASAP7_75t_SL`` and put
+the switched bit ``far_word_switched[295]`` on B and ``clamp_n`` on A. The
+output is still the AND of the two and is held at 0 while ``clamp_n`` is low,
+but the project's clamp check fails on this bit, and a tool that finds
+isolation cells by their enable pin must be told that this one takes it on
+A. The flow's repairs swap no gate inputs from commit 467bee5 on, but
+top-R27 keeps the swap.
 
 No tool of this repository reads the UPF. The flow builds the switched domain
 from its own scripts (a voltage area for PD_SW, with rows, taps, fill and the
@@ -208,6 +246,34 @@ sign-off command does not judge UPF, which supply a cell is on or missing
 clamps, and the project's own checks find unclamped switched nets in the
 netlist and run the netlist with the switched domain unknown. Nothing has
 checked the UPF against the netlist with a power-aware tool.
+
+On top-R27's final netlist, with bank-R21's, the project's checks give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Check
+     - Result
+     - Figures
+   * - switched nets into VDD logic
+     - fail
+     - 343 nets leave the switched domain, 342 reach only clamp A inputs and
+       one (bit 295) a B input. 342 clamps are enabled by the clamp
+       synchronizer's second flop on B. The 5 switched chain outputs pass a
+       clamp.
+   * - four-state run after reset
+     - pass
+     - every output known from edge E+14, the control outputs from A+3,
+       no mismatch in 28 lookups, 1 learn and 1 table read
+   * - four-state run with the switched domain unknown
+     - fail
+     - every output and all 29,712 watched VDD flops and flop signals stay
+       known, but 33 lookups, 20 learns and 4 table reads checked against
+       the model give 10 mismatches (5 events, 4 lookup hits, 1 table
+       read). The same run on the RTL passes.
+
+The cause of the mismatches has not been examined.
 
 Power-down and power-up
 -----------------------
@@ -280,46 +346,56 @@ Clocks
 The two clocks are asynchronous to each other, and the block synchronizes
 every crossing itself. Each enters through one pin and drives a balanced tree
 inside the block, so the chip must treat the block's pins as clock sinks with
-the insertion delay below (top-R14, run views-V1).
+the insertion delay below (top-R27, run views-V2). The ``clk_core`` tree of
+top-R27 is top-R22's trunk, run both ways from the pin and balanced again on
+the global routes of its route stage.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 12 28 22 24
+   :widths: 12 10 30 20 28
 
    * - Clock
      - Period
-     - Pin to registers, SS
+     - Pin to registers, SS / FF
      - Mean, SS / FF
      - Model's insertion, SS / FF
    * - ``clk_core``
      - 909 ps
-     - 882 to 1,260 ps (7,660 registers)
-     - 1,081 / 648 ps
-     - 866 to 1,037 / 531 to 699 ps
+     - 908 to 1,035 / 522 to 665 ps (7,671 registers)
+     - 956.5 / 601.1 ps
+     - 757.9 to 951.8 / 402.5 to 548.0 ps
    * - ``clk_reg``
      - 4 ns
-     - 134 to 150 ps (84 registers)
-     - 140 / 94 ps
-     - 130 to 154 / 86 to 106 ps
+     - 48 to 146 / 42 to 122 ps (84 registers)
+     - 110.7 / 92.7 ps
+     - 46.0 to 165.1 / 40.8 to 139.6 ps
 
-The pin-to-register figures are those of the top's own registers for a rising
-edge, without the derate, and the mean is the one from which the port budgets
-count. The model's insertion is what its ``min_clock_tree_path`` and
-``max_clock_tree_path`` attributes carry. They span less than the registers'
-own spread and serve the chip's reports only, since every arc of the model
-already counts from the pin.
+The pin-to-register figures are those of the top's own registers for their
+active edge, without the derate, read from top-R27's final database with the
+parasitics of views-V2. The ends of the ``clk_core`` range are the enable
+registers of the switched clock gates, and every other register lies within
+931 to 1,004 ps at SS. The mean is the one from which the port budgets count.
+The model's insertion is what its ``min_clock_tree_path`` and
+``max_clock_tree_path`` attributes carry, for a rising and a falling edge.
+These do not bound the registers' arrival: at SS the model's
+``max_clock_tree_path`` for a rising edge (757.9 ps) lies below its
+``min_clock_tree_path`` (895.0 ps) and below every register. They serve the
+chip's reports only, since every arc of the model already counts from the pin.
 
 Every port budget counts from the mean clock arrival at the block's
 registers, not from the clock pin. The chip's tree must therefore clock the
 registers that drive and take the block's ports at that mean: it must reach
-the block's ``clk_core`` pin 1,081 ps earlier than those registers at SS, and
-648 ps earlier at FF, and ``clk_reg`` 140 ps and 94 ps earlier. Whatever skew
-remains between them comes out of the external delays of the next section.
-The block's insertion falls from SS to FF by a ratio (1,081 to 648 ps) that
-the chip's tree need not share, so the chip's tree must be checked at both
-corners. These figures are top-R16's. The trunk with the pin at the middle
-of the south edge balances at 949.6 ps at SS in the tree stage of top-R22,
-which has not been routed.
+the block's ``clk_core`` pin 956.5 ps earlier than those registers at SS, and
+601.1 ps earlier at FF, and ``clk_reg`` 110.7 ps and 92.7 ps earlier
+(views-V2). Whatever skew remains between them comes out of the external
+delays of the next section. The block's insertion falls from SS to FF by a
+ratio (956.5 to 601.1 ps) that the chip's tree need not share, so the chip's
+tree must be checked at both corners.
+
+Sign-off drives each clock pin from a ``BUFx4_ASAP7_75t_R`` and counts the
+budgets from 980.7 ps and 134.6 ps at SS and from 610.4 ps and 101.2 ps at
+FF (top-S3t). The difference from the figures above is that driver's delay,
+which in the chip belongs to the chip's own tree.
 
 A chip that times the block by its model must propagate its clocks into the
 block's pins. With an ideal clock, OpenSTA takes the model's insertion back out
@@ -356,17 +432,74 @@ The external delays that the block was built to, in ``all_on`` and
    * - ``reg_*``
      - ``clk_reg``
      - 2.0 ns input and output
-   * - ``scan_in``, ``scan_en``, ``scan_out``
+   * - ``scan_in``, ``scan_out``
      - ``clk_core`` (bit 10: ``clk_reg``)
-     - 2.0 ns, setup timed in ``scan_shift`` only and hold in every mode
+     - 2.0 ns, timed in ``scan_shift`` only
+   * - ``scan_en``
+     - ``clk_core``
+     - 2.0 ns, held constant in every mode, so never timed
    * - ``rst_core_n``, ``rst_reg_n``, ``pwr_sw_rst_n``, ``pwr_clamp``
      - none
      - asynchronous, 0.9 ns from the pin to the first synchronizer stage
+       (in ``scan_shift`` the three resets are 2.0 ns inputs)
 
 The block's setup and hold uncertainties are 27 ps and 8 ps, with a derate of
 5% on every cell and net. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and
 outputs see 5 fF, as the mode constraints set them. Each data port is
 registered next to its pin, and every functional output leaves a register.
+
+The routed block does not meet all of these budgets. Sign-off on top-R27
+(top-S3t, ``all_on``) gives these worst slacks at the ports, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Ports
+     - Setup, SS
+     - Hold, SS
+     - Hold, FF
+   * - ``lkp_*`` in
+     - -85.4 (``lkp_addr[53]``)
+     - 78.1
+     - -7.8 (``lkp_addr[117]``)
+   * - ``lrn_valid``, ``lrn_data`` in
+     - -108.8 (``lrn_data[134]``)
+     - -60.2 (``lrn_data[24]``)
+     - -39.9 (``lrn_data[24]``)
+   * - ``evt_ready`` in
+     - -40.1
+     - -1.6
+     - -28.5
+   * - ``res_*`` out
+     - 123.2
+     - 230.0
+     - 126.5
+   * - ``lrn_ready`` out
+     - 167.9
+     - 250.5
+     - 137.3
+   * - ``evt_valid``, ``evt_data`` out
+     - -19.1 (``evt_data[186]``)
+     - 144.0
+     - 82.5
+   * - ``pwr_drained`` out
+     - 193.8
+     - 203.7
+     - 112.4
+   * - ``reg_*`` in
+     - 1,787.5
+     - 39.4
+     - 10.0
+   * - ``reg_*`` out
+     - 1,594.8
+     - 189.7
+     - 93.3
+
+Setup passes at every port at TT and FF, and hold misses at TT only at the
+learn and event inputs. Inside the block the same run misses setup by
+218.4 ps at SS, from the spine head to F1, so top-R27 does not run at
+1.1 GHz at SS as it stands.
 
 Resets
 ------
@@ -543,7 +676,7 @@ The model leaves out:
   output, since an arc has one delay table for both.
 
 We timed the model against the routed block itself at the same ports (run
-views-V1, ``make views-report``, on top-R14 and bank-R13). Both sides count
+views-V2, ``make views-report``, on top-R27 with bank-R21's views). Both sides count
 every port from its clock at the pin, with no external delay and no input
 driver, and take the specification's uncertainties, 5 fF on outputs and the
 5% derate. The figures are setup and hold times of inputs and the longest and
@@ -564,172 +697,172 @@ worst in the routed block.
      - Routed
    * - lookup
      - setup
-     - ``lkp_addr[82]``
-     - -740.5
-     - -665.9
-     - same
-     - -497.2
-     - -454.7
+     - ``lkp_addr[53]``
+     - -473.1
+     - -403.2
+     - ``lkp_addr[68]``
+     - -399.3
+     - -359.3
    * - lookup
      - hold
-     - ``lkp_valid``
-     - 989.8
-     - 1,058.4
+     - ``lkp_addr[117]``
+     - 744.0
+     - 805.7
      - same
-     - 610.7
-     - 651.7
+     - 521.8
+     - 560.5
    * - result
      - output, longest
-     - ``res_adj[9]``
-     - 1,743.3
-     - 1,744.0
+     - ``res_mac[19]``
+     - 1,420.5
+     - 1,425.9
      - same
-     - 989.2
-     - 989.8
+     - 865.6
+     - 873.8
    * - result
      - output, shortest
-     - ``res_mac[36]``
-     - 1,270.3
-     - 1,224.1
-     - ``res_mac[32]``
-     - 737.7
-     - 712.2
+     - ``res_valid``
+     - 1,167.4
+     - 1,123.9
+     - same
+     - 718.4
+     - 692.3
    * - learn
      - setup
-     - ``lrn_data[141]``
-     - -726.0
-     - -675.2
-     - same
-     - -485.4
-     - -452.6
-   * - learn
-     - hold
+     - ``lrn_data[134]``
+     - -548.9
+     - -484.9
      - ``lrn_valid``
-     - 964.1
-     - 1,037.2
+     - -400.7
+     - -358.9
+   * - learn
+     - hold
+     - ``lrn_data[24]``
+     - 908.1
+     - 959.1
      - same
-     - 627.2
-     - 670.3
+     - 565.2
+     - 597.4
    * - learn
      - output, longest
      - ``lrn_ready``
-     - 1,506.6
-     - 1,507.2
+     - 1,330.6
+     - 1,331.2
      - same
-     - 884.7
-     - 885.2
+     - 809.1
+     - 809.7
    * - learn
      - output, shortest
      - ``lrn_ready``
-     - 1,356.7
-     - 1,307.4
+     - 1,190.3
+     - 1,144.4
      - same
-     - 799.7
-     - 768.7
+     - 731.5
+     - 703.1
    * - event
      - setup
      - ``evt_ready``
-     - -795.5
-     - -721.8
+     - -647.3
+     - -589.7
      - same
-     - -434.6
-     - -391.6
+     - -409.3
+     - -371.5
    * - event
      - hold
      - ``evt_ready``
-     - 1,025.9
-     - 1,095.5
+     - 840.3
+     - 898.2
      - same
-     - 632.4
-     - 672.8
+     - 550.4
+     - 585.7
    * - event
      - output, longest
-     - ``evt_data[45]``
-     - 1,780.3
-     - 1,782.4
-     - ``evt_data[66]``
-     - 998.7
-     - 999.8
+     - ``evt_data[186]``
+     - 1,468.6
+     - 1,473.2
+     - ``evt_data[26]``
+     - 910.3
+     - 927.0
    * - event
      - output, shortest
-     - ``evt_data[162]``
-     - 1,307.9
-     - 1,263.6
-     - ``evt_data[144]``
-     - 760.9
-     - 734.8
+     - ``evt_data[121]``
+     - 1,078.9
+     - 1,037.9
+     - ``evt_data[114]``
+     - 672.5
+     - 648.3
    * - register
      - setup
-     - ``reg_wdata[22]``
-     - 99.5
-     - 116.0
+     - ``reg_wdata[4]``
+     - 49.4
+     - 55.9
      - same
-     - 81.6
-     - 93.9
+     - 3.1
+     - 7.6
    * - register
      - hold
-     - ``reg_wdata[27]``
-     - 86.3
-     - 97.8
+     - ``reg_req``
+     - 51.8
+     - 60.3
      - same
-     - 64.3
-     - 71.9
+     - 61.2
+     - 67.4
    * - register
      - output, longest
-     - ``reg_rdata[30]``
-     - 544.1
-     - 566.1
-     - same
-     - 373.1
-     - 395.7
+     - ``reg_rdata[11]``
+     - 487.6
+     - 489.0
+     - ``reg_rdata[8]``
+     - 285.3
+     - 287.8
    * - register
      - output, shortest
-     - ``reg_rdata[12]``
-     - 379.1
-     - 362.4
-     - ``reg_rdata[2]``
-     - 214.2
-     - 218.6
+     - ``reg_ack``
+     - 304.0
+     - 289.2
+     - same
+     - 187.7
+     - 180.2
    * - power
      - output, longest
      - ``pwr_drained``
-     - 1,559.1
-     - 1,559.6
+     - 1,259.9
+     - 1,260.3
      - same
-     - 945.6
-     - 946.0
+     - 775.7
+     - 776.1
    * - power
      - output, shortest
      - ``pwr_drained``
-     - 1,407.9
-     - 1,363.0
+     - 1,135.1
+     - 1,097.7
      - same
-     - 855.4
-     - 828.2
+     - 701.3
+     - 678.2
 
-The derate acts on the model's clock-to-output arcs as on the block's own
-cells, so the longest clock-to-output times agree within 2 ps on the
-``clk_core`` outputs (22 ps on ``reg_rdata``). The rest is optimistic in the
-model:
+Every figure of the model is optimistic against the routed block:
 
-- input setup and hold times are short by 51 to 75 ps at SS and 33 to 43 ps
-  at FF on the ``clk_core`` inputs, and by 8 to 17 ps on the register port,
-  because a check arc takes no cell derate
-- the shortest clock-to-output times are long by 44 to 49 ps at SS and 26 to
-  31 ps at FF on the ``clk_core`` outputs, because each arc has one table for
-  both the shortest and the longest path.
+- input setup and hold times are short by 51.0 to 69.9 ps at SS and 32.2 to
+  41.8 ps at FF on the ``clk_core`` inputs, and by 4.5 to 8.5 ps on the
+  register port, because a check arc takes no cell derate
+- the shortest clock-to-output times are long by 37.4 to 45.9 ps at SS and
+  23.1 to 28.4 ps at FF on the ``clk_core`` outputs (14.8 ps and 7.5 ps on
+  ``reg_ack``), because each arc has one table for both the shortest and the
+  longest path
+- the longest clock-to-output times are short by at most 5.4 ps at SS and
+  16.7 ps at FF on the ``clk_core`` outputs (at most 2.5 ps on
+  ``reg_rdata``). The
+  derate acts on these arcs as on the block's own cells, so they come
+  closest. The 16.7 ps at ``evt_data[26]`` at FF has not been explained.
 
-With no derate on either side the model's input arcs equal the routed block's
-within 0.1 ps (the same report with the derates removed, a trial in views-V1). Until the views carry these
-margins, the chip should add them at the block's ports, or time the interface
-flat with ``hrt_top.v``, ``hrt_top_CORNER.spef`` and the banks' netlists and
+With no derate on either side the model's input arcs equaled the routed
+block's within 0.1 ps in a trial of views-V1 on top-R14, which has not been
+repeated on top-R27. Until the views carry these margins, the chip should
+add them at the block's ports, or time the interface flat with
+``hrt_top.v``, ``hrt_top_CORNER.spef`` and the banks' netlists and
 parasitics. The banks' own models are written the same way, so the top's
 sign-off, which times the banks by their models, carries the same kind of
 error inside the top.
-
-The routed block does not meet its own budgets. At SS in top-S1 the event
-outputs miss by 199.9 ps against their 455 ps budget, and the block's
-internal setup by 771.0 ps at the switched clock gate's enable.
 
 Estimates
 ---------
@@ -740,7 +873,7 @@ These figures rest on estimates and must be read as such:
   the bank's constraints derate by 10% (0.90 early, 1.10 late) at every
   corner. The SRAMs sit behind registers inside the banks, so no arc of the
   banks' or the top's models passes through one, but the banks' own timing
-  (bank-S3) rests on that view.
+  (bank-S11) rests on that view.
 - SRAM power. Each macro is taken as 2.5 mW on top of its Liberty power in the
   static IR figures (20 mW a bank).
 - The spine's wire delays in the Specification, section Sizes and margins.
