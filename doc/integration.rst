@@ -16,9 +16,9 @@ clock tree, with the ``clk_core`` pin at the middle of the south edge. It
 was routed at commit dcbff07 and finished at f13147b. Its sign-off timing
 (top-S3t) misses setup by 218.4 ps at SS on the spine and hold by 60.2 ps
 at SS and 39.9 ps at FF at the learn port, and the README lists what else is
-open with its figures. Two later changes of the flow are not in top-R27: a port buffer
-on each scan output (commit 07f7d9b) and repairs that never swap the inputs
-of a gate (commit 467bee5).
+open with its figures. Two later changes of the flow are not in top-R27: a
+port buffer on each scan output (commit 07f7d9b) and repairs that never swap
+the inputs of a gate (commit 467bee5).
 
 Hand-off views
 --------------
@@ -188,24 +188,24 @@ other VDD site of each row is VDD_SW, offset by one site from row to row.
      - 72
      - all
 
-The supply pins of the abstract are the M7 straps, 0.544 um wide, with one
-strap of each net every 1.8 um: VDD from x = 3.6 to 848.3 um (470 straps),
-VDD_SW from 852.2 to 1,457.5 um (337) and VSS over the whole strip (809), in
-top-R27's abstract. A bump feeds the straps of its net that lie under its
+In top-R27's abstract the supply pins are the M7 straps, 0.544 um wide, with
+one strap of each net every 1.8 um: VDD from x = 3.6 to 848.3 um (470
+straps), VDD_SW from 852.2 to 1,457.5 um (337) and VSS over the whole strip
+(809). A bump feeds the straps of its net that lie under its
 pad, taken as 24 um wide. ``make top-bumps`` writes the map from the
 floorplan and prints these feed points, which the sign-off configuration takes
 as the IR-drop sources (13 or 14 M7 points a bump, 574 on VDD, 201 on VDD_SW
 and 958 on VSS).
 
 The specification gives each level a share of the 3% static drop: 1.8% to the
-top and 0.6% to a bank. Bank-R21 meets its share (0.519% on VDD and 0.587% on
-VSS at 64.1 mW, run bank-S11). The top's last sign-off figures are top-S1's,
-on top-R14 and its sparser grid: 14.1% on VDD, 21.3% on VDD_SW and 14.6% on
-VSS at 547.2 mW, inside the banks. On the present grid a probe on the
-floorplan reads 3.02%, 6.15% and 3.47% (ir-P9), still above the top's share,
-and static IR has not yet been read on top-R27. The chip's grid and its own
-share must allow for the top's drop as it stands, which the README keeps
-current.
+top and 0.6% to a bank. Bank-R21 meets its share (0.519% on VDD and 0.587%
+on VSS at 64.1 mW, run bank-S11). The top's last sign-off IR figures are
+top-S1's, on top-R14 and its sparser grid: 14.1% on VDD, 21.3% on VDD_SW and
+14.6% on VSS at 547.2 mW, inside the banks. On the present grid a probe on
+the floorplan reads 3.02%, 6.15% and 3.47% (ir-P9), still above the top's
+share, and static IR has not yet been read on top-R27. The chip's grid and
+its own share must allow for the top's drop as it stands, which the README
+keeps current.
 
 Power intent
 ------------
@@ -228,7 +228,7 @@ them), so a tool that inserts isolation cells from the UPF must be told that
 they exist. The RTL instantiates ``AND2x2_ASAP7_75t_R`` with the switched bit
 on pin A and ``clamp_n`` on pin B, and the flow's repairs may resize them. In
 top-R27, 238 are ``AND2x2_ASAP7_75t_SL``, 97 ``AND2x2_ASAP7_75t_R`` and 8
-larger.
+are larger AND2 cells.
 
 Top-R27 has one clamp with its inputs swapped. The setup repair after global
 routing made ``u_clamp/g_bit[295].u_and`` an ``AND2x6_ASAP7_75t_SL`` and put
@@ -549,35 +549,35 @@ are in none.
      - Clock
      - Flops
      - Path
-   * - 0
+   * - 0, 2
      - VDD
      - ``clk_core``
-     - 5,492
-     - bank chain 0 of banks 0, 1, 2 and 3 in series
-   * - 1 to 3
+     - 5,688
+     - bank chain *k* of banks 0, 1, 2 and 3 in series
+   * - 1, 3
      - VDD
      - ``clk_core``
-     - 5,496
+     - 5,692
      - bank chain *k* of banks 0 to 3
-   * - 4
+   * - 4, 6
      - VDD_SW
      - switched ``clk_core``
-     - 5,492
-     - bank chain 0 of banks 4 to 7, out through a clamp
-   * - 5 to 7
+     - 5,688
+     - bank chain *k* - 4 of banks 4 to 7, out through a clamp
+   * - 5, 7
      - VDD_SW
      - switched ``clk_core``
-     - 5,496
+     - 5,692
      - bank chain *k* - 4 of banks 4 to 7, out through a clamp
    * - 8
      - VDD
      - ``clk_core``
-     - 6,854
+     - 6,858
      - the top's own VDD flops
    * - 9
      - VDD_SW
      - switched ``clk_core``
-     - 798
+     - 803
      - ``u_seg_hi``, out through a clamp
    * - 10
      - VDD
@@ -585,16 +585,27 @@ are in none.
      - 76
      - the register side of the handshake
 
-The lengths were traced through top-R14's final database and bank-R13's
-(chains 0 to 7 hold no top flops). ``scan_in`` and ``scan_out`` bit *k* are
-the ends of chain *k*.
+``scan_in`` and ``scan_out`` bit *k* are the ends of chain *k*. The lengths
+were traced through top-R27's final netlist, with bank-R21's chains of 1,422
+flops (bank chains 0 and 2) and 1,423 flops (1 and 3). Chains 0 to 7 hold no
+top flops, and chains 8 to 10 hold all 7,737 of the top's scan flops.
 
 A pattern is shifted in with ``scan_en`` high, captured with ``scan_en`` low,
 and shifted out. The tester holds ``scan_en`` steady for several cycles
-around each capture, since its setup to the flops is timed only at the 10 ns
-shift clock. On top-R14's final netlist the project's shift simulation passes
-ten chains and the banks' own four, but chain 8 does not shift (an open item
-in the README), so its length above is traced and not simulated.
+around each capture, since the mode constraints hold it constant and no mode
+times it to the flops. In ``scan_shift``, sign-off on top-R27 (top-S3t)
+finds every path from ``scan_in`` and to ``scan_out`` within setup and hold at
+SS and FF, the closest hold by 1.1 ps at SS and 2.0 ps at FF. The mode's
+worst hold, -80.3 ps at FF, is from ``rst_core_n`` into its first
+synchronizer stage, and the tester holds that pin inactive during shift. In
+top-R27 ``scan_out[8]`` and ``scan_out[10]`` reach their pins from logic with
+no port buffer. The flow adds one from commit 07f7d9b on.
+
+The project's shift simulation passes bank-R21's four chains (5,690 flops
+in 1,487 shift cycles). On top-R27's final netlist it did not finish within
+its limit of 2,400 s, so the top's chains are traced there but not
+simulated, and the check stands as failed. The last top netlist that it
+passed is top-R14's (checks-S5, all 11 chains).
 
 Registers
 ---------
@@ -676,12 +687,12 @@ The model leaves out:
   output, since an arc has one delay table for both.
 
 We timed the model against the routed block itself at the same ports (run
-views-V2, ``make views-report``, on top-R27 with bank-R21's views). Both sides count
-every port from its clock at the pin, with no external delay and no input
-driver, and take the specification's uncertainties, 5 fF on outputs and the
-5% derate. The figures are setup and hold times of inputs and the longest and
-shortest clock-to-output times, in ps, for the port of each interface that is
-worst in the routed block.
+views-V2, ``make views-report``, on top-R27 with bank-R21's views). Both
+sides count every port from its clock at the pin, with no external delay and
+no input driver, and take the specification's uncertainties, 5 fF on
+outputs and the 5% derate. The figures are setup and hold times of inputs and
+the longest and shortest clock-to-output times, in ps, for the port of each
+interface that is worst in the routed block.
 
 .. list-table::
    :header-rows: 1
@@ -851,9 +862,9 @@ Every figure of the model is optimistic against the routed block:
   longest path
 - the longest clock-to-output times are short by at most 5.4 ps at SS and
   16.7 ps at FF on the ``clk_core`` outputs (at most 2.5 ps on
-  ``reg_rdata``). The
-  derate acts on these arcs as on the block's own cells, so they come
-  closest. The 16.7 ps at ``evt_data[26]`` at FF has not been explained.
+  ``reg_rdata``). The derate acts on these arcs as on the block's own cells,
+  so they come closest. The 16.7 ps at ``evt_data[26]`` at FF has not been
+  explained.
 
 With no derate on either side the model's input arcs equaled the routed
 block's within 0.1 ps in a trial of views-V1 on top-R14, which has not been
