@@ -596,10 +596,10 @@ around each capture, since the mode constraints hold it constant and no mode
 times it to the flops. In ``scan_shift``, sign-off on top-R27 (top-S3t)
 finds every path from ``scan_in`` and to ``scan_out`` within setup and hold at
 SS and FF, the closest hold by 1.1 ps at SS and 2.0 ps at FF. The mode's
-worst hold, -80.3 ps at FF, is from ``rst_core_n`` into its first
-synchronizer stage, and the tester holds that pin inactive during shift. In
-top-R27 ``scan_out[8]`` and ``scan_out[10]`` reach their pins from logic with
-no port buffer. The flow adds one from commit 07f7d9b on.
+worst hold is -80.3 ps at FF, from ``rst_core_n`` into its first
+synchronizer stage. In top-R27 ``scan_out[8]`` and ``scan_out[10]`` reach
+their pins from logic with no port buffer. The flow adds one from commit
+07f7d9b on.
 
 The project's shift simulation passes bank-R21's four chains (5,690 flops
 in 1,487 shift cycles). On top-R27's final netlist it did not finish within
