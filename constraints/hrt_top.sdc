@@ -115,12 +115,10 @@ set_output_delay {*}$reg_clock -min 0 [get_ports {scan_out[10]}]
 # Exception: scan data and scan_en carry no function outside scan shift, so the
 # flow, which leaves scan_en free, does not time their setup at 909 ps. Hold stays
 # timed. The timing views keep the scan ports' setup arcs for the chip's own shift
-# timing.
+# timing. The scan outputs need no exception: outside scan shift they are ANDed
+# with scan_mode, held low, so no path reaches them.
 if {$top_mode eq "flow"} {
   set_false_path -setup -from [get_ports {scan_in scan_en}]
-}
-if {$top_mode ni {scan_shift views}} {
-  set_false_path -setup -to [get_ports scan_out]
 }
 
 # Case analysis: in the functional modes the held scan_en keeps every chain input
