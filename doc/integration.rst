@@ -16,9 +16,11 @@ clock tree, with the ``clk_core`` pin at the middle of the south edge. It
 was routed at commit dcbff07 and finished at f13147b. Its sign-off timing
 (top-S3t) misses setup by 218.4 ps at SS on the spine and hold by 60.2 ps
 at SS and 39.9 ps at FF at the learn port, and the README lists what else is
-open with its figures. Two later changes of the flow are not in top-R27: a
-port buffer on each scan output (commit 07f7d9b) and repairs that never swap
-the inputs of a gate (commit 467bee5).
+open with its figures. Its whole sign-off run top-S4 reads the same timing
+figures. Four changes of the flow made after release 1.0 are not in
+top-R27: a port buffer on each scan output, repairs that never swap the
+inputs of a gate, a port buffer for each load of the lookup, learn and
+event inputs, and the resets timed in the flow as in scan shift.
 
 Hand-off views
 --------------
@@ -199,11 +201,11 @@ and 958 on VSS).
 
 The specification gives each level a share of the 3% static drop: 1.8% to the
 top and 0.6% to a bank. Bank-R21 meets its share (0.519% on VDD and 0.587%
-on VSS at 64.1 mW, run bank-S11). The top's last sign-off IR figures are
-top-S1's, on top-R14 and its sparser grid: 14.1% on VDD, 21.3% on VDD_SW and
-14.6% on VSS at 547.2 mW, inside the banks. On the present grid a probe on
-the floorplan reads 3.02%, 6.15% and 3.47% (ir-P9), still above the top's
-share, and static IR has not yet been read on top-R27. The chip's grid and
+on VSS at 64.1 mW, run bank-S11). The routed top-R27 reads 3.88% on VDD,
+6.23% on VDD_SW and 5.32% on VSS (top-S4), above the top's share. The worst
+VDD node lies in the spine band under bank 2, and the worst VDD_SW and VSS
+nodes in ``u_seg_hi`` just east of the domain boundary (top-R14 read 14.1%,
+21.3% and 14.6% on its sparser grid in top-S1). The chip's grid and
 its own share must allow for the top's drop as it stands, which the README
 keeps current.
 
@@ -267,13 +269,17 @@ On top-R27's final netlist, with bank-R21's, the project's checks give:
      - every output known from edge E+14, the control outputs from A+3,
        no mismatch in 28 lookups, 1 learn and 1 table read
    * - four-state run with the switched domain unknown
-     - fail
+     - pass
      - every output and all 29,712 watched VDD flops and flop signals stay
-       known, but 33 lookups, 20 learns and 4 table reads checked against
-       the model give 10 mismatches (5 events, 4 lookup hits, 1 table
-       read). The same run on the RTL passes.
+       known, and 33 lookups, 20 learns and 4 table reads match the model
+       (checks-X6)
 
-The cause of the mismatches has not been examined.
+The four-state runs simulate the netlists with the kit's cell models, which
+have no delays, and give each flip-flop 20 ps of output delay. Without that
+delay a flop behind a longer chain of the clock tree's zero-delay buffers
+took data launched in the same time step, and the run with the switched
+domain unknown gave 10 mismatches, in its reference run with the domain
+powered as well (checks-X5).
 
 Power-down and power-up
 -----------------------

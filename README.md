@@ -18,90 +18,66 @@ pictures are drawn by `flow/lib/layout_image.tcl`.
 
 ![routed top](doc/images/hrt_top_routed.png)
 
-## Status
+## Release 1.0
 
-The design is **not signed off**: the bank is, the top is not.
+Release 1.0 is the commit tagged `v1.0` on the branch `release-1.0`. It
+hands over bank-R21 and top-R27, the first top routed without a
+detailed-routing violation, with their views from `make views` (run
+views-V2) and the integration notes. The design is **not signed off**: the
+bank is, the top is not, and every miss stands in `signoff/pending` with its
+best figure and cause. The databases were built stage by stage across
+several working sessions, not by one clean `make signoff`, which takes
+longer than a session here; `runs/release.rst` says how each was made and
+gives the sign-off runs behind this release.
+
+## Status
 
 - **hrt_bank: SIGNOFF PASS** in all_on, upper_off and scan_shift (run
   bank-S11, commit a39fb2e, on bank-R21). The bank rebuilt with
   `scan_out`'s least output delay of 20 ps (review RV-15) has bank-R21's
-  databases and passes again (bank-S12 on bank-R22, dd128e0, run without
-  `--record`).
-- **hrt_top** misses setup, hold and slew on the spine's longest segments
-  and at the learn and event ports. Top-R27 (top-R22's tree through the
-  route stage of commit dcbff07) is the first top with the trunk clock and
-  the pin at the middle of the south edge to go to detailed routing. On
-  global routes it reads setup -167.6 ps and hold -65.9 ps with 34 slew
-  violators. Its detailed routing ended with no violation after eight
-  passes (2 h 57 min on 8 threads), the first top to do so. On parasitics
-  extracted from its routes the flow reads setup -218.4 ps at SS (spine
-  head to F1), hold -70.9 ps at SS and -17.4 ps at FF (learn port) and 143
-  slew violators, against -382.4 ps of setup and -156.9 ps of hold at FF
-  in top-R16's sign-off. Sign-off timing (top-S3t) agrees: setup
-  -218.4 ps at SS, -88.0 ps at TT and -0.3 ps at FF; hold -60.2 ps at SS
-  and -39.9 ps at FF on 153 endpoints (top-R16: -156.9 ps on 1,889); 143
-  slew pins at SS. Port skew, LVS and the routing rules pass (top-S3l); its
-  DRC check was stopped unfinished, to give CI an idle machine.
-- The top's ECO stage copies routing's database again. The bank's flavour
-  ECO, given to the top in commit 768d70b, took top-R27 from -218.4 ps to
-  -1,194.9 ps in its own extracted view after changing 5,626 cells, for a
-  reason not found (`runs/top_route.rst`).
-- The route stage that made it (commit dcbff07) keeps the repeaters that
-  its setup repair used to take out. The repair judged each removal on the
-  merged net's placement estimate, and the incremental routing then found
-  the long wire. On top-R22's tree the stage read -289.4 ps with removal
-  (top-R24) and -167.6 ps without (probe top-G24d), on global routes.
-- The far segments are the worst class: F1 to bank 7 leads on top-R27's
-  global routes (26 of the worst 60 setup endpoints are bank 7's `op_data`,
-  probe top-G27a), then bank 7 to R1 (about 550 um) and R1 to R0f in the
-  west block (about 630 um), each in one cycle, mostly on M2 and M4. Each
-  such path pays the derates on about 1.05 ns of clock with little
-  reconvergence credit, and the learn and event ports lead hold for the
-  same reason. Two trials judged at placement and
-  after the tree (top-R25, top-R26, not merged) count that derate in the
-  setup budget before the tree and free R0f from the west block: placement
-  then reads -32.7 ps against the stricter budget (TNS -2.1 ns), against
-  -111.5 ps (TNS -51.4 ns) with R0f in the block (`runs/top_place.rst`).
-  But R0f stayed on the west block's east edge, and global routing
-  overflowed there (probe top-G26), so neither change is kept. With R0f
-  in a fence halfway along (top-R28), the placement's repair ended at
-  -1,439.9 ps at R1, for a reason not yet examined.
-- Static IR at the top reads 3.02% to 6.15% against its 1.8% share in a
-  probe on the floorplan (ir-P9), and the project's own checks have not run
-  on a final netlist of the trunk tree.
+  databases and passes again (bank-S12 on bank-R22, dd128e0).
+- **hrt_top: SIGNOFF FAIL** in one whole sign-off run on top-R27 (top-S4,
+  checkout of 3824239). It passes LVS, the routing rules, equivalence, the
+  bench and gate-level runs, coverage, mutants, crossings, port skew, power,
+  the grid and the placement checks. It misses:
+  - setup by 218.4 ps at SS on the spine head to F1 (1,895 of 19,123
+    endpoints), 88.0 ps at TT and 0.3 ps at FF;
+  - hold by 60.2 ps at SS and 39.9 ps at FF at the learn port, and by
+    80.3 ps at FF in scan shift at `rst_core_n`'s first synchronizer stage;
+  - slew on 143 pins at SS (R1's inputs from bank 7) and the port buffers of
+    `scan_out[10]` and `scan_out[8]`;
+  - clock slew at TT on 14 pins of `clk_reg`'s tree (83.6 ps against 60);
+  - static IR: 3.88% on VDD, 6.23% on VDD_SW, 5.32% on VSS against the
+    top's 1.8% share;
+  - DRC and the levels check: TBD.
+- The project's own checks on top-R27's final netlist: the floorplan and
+  pin checks, the four-state runs (checks-X6, after the check's cell models
+  got a flip-flop delay) and the bank's scan shift pass. The clamp check
+  fails on one clamp whose inputs the setup repair swapped, flat timing
+  reads setup -269.1 ps from the spine head into bank 3 and hold -40.3 ps
+  at FF at the learn port (checks-T1), and the top's scan shift simulation
+  did not finish within its 40 minutes.
+- Why the top misses. The far spine's one-cycle segments (spine head to F1
+  about 620 um, F1 to bank 7, bank 7 to R1 about 520 um, R1 to R0f about
+  630 um) and the head to bank 3 (580 um) run mostly on M2 and M4 at about
+  1.08 ps/um, and each pays the derates on about 1 ns of clock with little
+  reconvergence credit; the learn and event ports pay the same derates on
+  their hold. A proposal to spend the spine's two reserve cycles on the far
+  path was reviewed and shown not to close timing on its own (design review
+  RV-23 to RV-26).
+- Fixed in the flow after top-R27 and not in this release's databases, on
+  the main line after `v1.0`: a port buffer on each scan output, no gate
+  input swaps in the repairs, a port buffer for each load of the lookup,
+  learn and event inputs (so that hold can be padded per load), and the
+  resets timed in the flow as in scan shift.
 
-Closed: the bank, which passes its whole sign-off run in all three modes
-(bank-S11); the bench, coverage and mutants at both levels (in CI); the
-early sign-off of both levels; the placement goal at both levels (bank-R20,
-top-R22); at the top, equivalence, gate-level simulation, power, grid and
-structure (top-S1), the crossings, clamp, scan shift and floorplan checks on
-top-R14's final netlist, global routing without overflow with a routing
-reserve (top-R16, top-R18, top-R21 to top-R24, top-R27), detailed
-routing without a violation, LVS, the routing rules and the skew at the
-port registers (top-R27, top-S3l, top-S3t), the clamp and four-state checks on
-top-R19's placed netlist, and the floorplan check on top-R22's placement.
-
-Open: at the top, setup, hold, slew, clock slew at TT and two scan output
-buffers; DRC on top-R27; static
-IR; the levels check, flat timing and the project's checks on a final
-netlist; the top's part of review finding RV-15 (bank outputs into the
-spine, and the wire and skew between banks on the scan chains, held only by
-flat timing); review findings RV-18 (balance at FF), RV-20 (trunk layer),
-RV-21 (scan chain 8 order) and RV-22; four mutant survivors, which no port
-can show (`runs/bench_mutants.rst`). Each sign-off miss is a row of
-`signoff/pending` with its figure, and the review findings are in the design
-review.
-
-This README stands at commit 37ff2de plus its own update. The figures come
-from commits 6787e75 to f13147b and from the trial branches at b3e17f9,
-1b7af05 and b92d34d, and each row names its run and commit. The
-bank's routed figures come from bank-R21 and its sign-off runs bank-S11 at
-a39fb2e and bank-S12 at dd128e0; the top's newest from top-R22 (5cf7d15,
-tree), top-R24 and probe top-G24d (7affda5 and dcbff07, route stage),
-top-R27 (dcbff07, detailed routing; f13147b, finish stage) and its sign-off
-runs top-S3t and top-S3l (checkout of f13147b), with bank-R21's final views. CI passed on a fresh clone of 3604d78 with an empty
-HOME in 19 min 48 s on an otherwise idle machine (ci-3604d78); the commits
-after it change only this README, runs/ and signoff/pending.
+This README stands at the release commit. Its figures come from the runs
+that each table row names: bank-R21 and its sign-off run bank-S11 (a39fb2e),
+top-R27 (top-R22's tree at 5cf7d15, the route stage of dcbff07, the finish
+stage at f13147b), its whole sign-off run top-S4 and the project's checks on
+its final netlists (checkout of 3824239, whose flow equals f13147b's, and of
+this branch for the checks' cell models and the exception fix), and the views
+run views-V2.
 
 | Target | Measured | Run, commit |
 |---|---|---|
@@ -127,14 +103,15 @@ after it change only this README, runs/ and signoff/pending.
 | Top global route overflow | **0** with 15% of every layer kept back (top-R19: 399; top-G26: about 1,000 congested gcells at the west block's edge). After the route stage's balance, repairs and incremental routing: **setup -167.6 ps**, **hold -65.9 ps**, 34 slew violators; with buffer removal -289.4 ps, -35.3 ps, 63 (top-R24) | top-G24d (top-R27's route stage), dcbff07; top-R24, 7affda5 |
 | Top clock tree | trunk, pin at the middle of the south edge: balance target 949.6 ps, **setup -54.0 ps** (TNS -8.8 ns), **hold -65.8 ps** (learn port), 1,052 hold cells; top-R21 (pin at the west block): 1,359.3 ps, -105.0 ps, -137.6 ps, 804 hold cells; top-R19 (builder's tree): 1,341.8 ps, -114.9 ps, 6,665 hold cells | top-R22, 5cf7d15; top-R21, ee3f2bf (report with M5 clock wires) |
 | Top detailed routing | trunk tree: **0 violations after eight passes** (21,036 after the first, 17 after the sixth) | top-R27, dcbff07 |
-| Top routed setup and hold (sign-off) | setup **-218.4 ps at SS** (spine head to F1; 1,895 of 19,123 endpoints), -88.0 ps at TT, -0.3 ps at FF; hold **-60.2 ps at SS**, -46.0 ps at TT, **-39.9 ps at FF** (153 endpoints, the learn port); output setup -19.1 ps at `evt_data`; scan shift hold -80.3 ps at FF at `rst_core_n`'s first synchronizer stage; top-R16 in top-S2: -382.4 ps, -156.9 ps at FF | top-S3t on top-R27, f13147b; top-S2 on top-R16, dc166ca |
-| Top DRC, LVS, routing rules | **LVS and the routing rules pass**; DRC started and stopped unfinished; top-R16 had 2 LVS shorts | top-S3l on top-R27, f13147b; top-S2 on top-R16, dc166ca |
-| Top static IR, share 1.8% | **14.1% VDD, 21.3% VDD_SW, 14.6% VSS** at 547.2 mW (top-S1); committed grid **3.02%, 6.15%, 3.47%** in a probe on the floorplan | top-S1, 6787e75; ir-P9, f3f0b19 |
-| Top slew, clock skew at ports | **143 pins over 320 ps** at SS (worst 663 ps at R1's inputs from bank 7); `scan_out[10]` and `scan_out[8]` meet logic with no buffer; **port skew passes**; clock slew at TT **83.6 ps on 14 of 7,755 pins** (clk_reg's tree) against 60 ps | top-S3t on top-R27, f13147b |
-| No unclamped switched-to-VDD net | 343 of 343 switched nets clamped on top-R19's placed netlist and on top-R14's final one | checks-U3, e50a64a; checks-U2, 0baa028 |
-| Four-state run with the switched domain unknown | every output known from edge E+14, 506 VDD flops and flop signals known, on top-R19's placed netlist (bank RTL); final netlist not yet run | checks-X4 on top-R19, e50a64a |
-| Scan shift through every chain | top final: 11 of 11 chains (chain 8: 6,854 flops); bank final: 4 chains, 5,495 flops | checks-S5 on top-R14 final, d02a59d; `check-scan-shift` on bank-R13 |
-| Flat timing across both levels | **-771.0 ps** setup, **hold -152.6 ps** (final netlists and SPEF); scan shift hold -104.6 ps | `check-flat-timing` on top-R14 final, 6787e75 |
+| Top routed setup and hold (sign-off) | setup **-218.4 ps at SS** (spine head to F1; 1,895 of 19,123 endpoints), -88.0 ps at TT, -0.3 ps at FF; hold **-60.2 ps at SS**, -46.0 ps at TT, **-39.9 ps at FF** (153 endpoints, the learn port); output setup -19.1 ps at `evt_data`; scan shift hold -80.3 ps at FF at `rst_core_n`'s first synchronizer stage; top-R16 in top-S2: -382.4 ps, -156.9 ps at FF | top-S4 on top-R27, 3824239; top-S2 on top-R16, dc166ca |
+| Top DRC, LVS, routing rules | **LVS and the routing rules pass**; DRC TBD; top-R16 had 2 LVS shorts | top-S4 on top-R27, 3824239; top-S2 on top-R16, dc166ca |
+| Top static IR, share 1.8% | **3.88% VDD, 6.23% VDD_SW, 5.32% VSS** on the routed top (top-R14 in top-S1: 14.1%, 21.3%, 14.6%) | top-S4 on top-R27, 3824239; top-S1, 6787e75 |
+| Top slew, clock skew at ports | **143 pins over 320 ps** at SS (worst 663 ps at R1's inputs from bank 7); `scan_out[10]` and `scan_out[8]` meet logic with no buffer; **port skew passes**; clock slew at TT **83.6 ps on 14 of 7,755 pins** (clk_reg's tree) against 60 ps | top-S4 on top-R27, 3824239 |
+| No unclamped switched-to-VDD net | **fails on one clamp**: 342 of 343 switched nets reach a clamp's A input; the setup repair after global routing swapped the inputs of `u_clamp/g_bit[295]` (fixed in the flow on the main line after `v1.0`); top-R19's placed netlist passed | checks-U4 on top-R27 final; checks-U3, e50a64a |
+| Four-state run with the switched domain unknown | every output and every VDD flop known, and no mismatch against the model, on top-R27's and bank-R21's final netlists with a 20 ps flip-flop delay in the cell models (without it, ten mismatches from zero-delay races behind the clock tree, checks-X5) | checks-X6 on top-R27 final |
+| Scan shift through every chain | bank final: 4 chains, 5,690 flops, pass; top final: the simulation did not finish within its 40 minutes (top-R14's final netlist passed 11 of 11) | checks-S8 on top-R27 and bank-R21 final; checks-S5 on top-R14 final, d02a59d |
+| Flat timing across both levels | **-269.1 ps** setup (spine head into bank 3's input register), **hold -40.3 ps** at FF (learn port); scan shift hold -92.3 ps at `rst_core_n`; top-R14: -771.0 ps, -152.6 ps | checks-T1 on top-R27 and bank-R21 final; top-R14 final, 6787e75 |
+| Hand-off views of both levels | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode; the top's model is 51.0 to 69.9 ps optimistic on its input arcs at SS against the routed top | views-V2 on top-R27 and bank-R21, 3824239 |
 | `signoff --early` | pass in CI on both levels | CI run, feee711 |
 
 Weaknesses we know of:
@@ -184,7 +161,7 @@ Weaknesses we know of:
   bank 7 in the same cycle. The specification says so; outside a core reset
   the gates' enable equals the former one in every bench cycle (a probe, not
   kept).
-- Top IR on the committed grid is 3.0% to 6.2% in a probe, above the top's
+- Top IR on the routed top is 3.88% to 6.23% (top-S4), above the top's
   1.8%; closing it needs more VDD_SW bumps, less bank power (45.1 of the
   bank's 64.4 mW is its macros, with the 2.5 mW estimate each) or another
   split between the levels. 15 VDD bump sites east of the domain boundary land on
@@ -192,11 +169,15 @@ Weaknesses we know of:
   isolation cells.
 - The band's buses fit only with part of them on M6 over the banks (review
   RV-1). Global routing finds room, but nothing in the flow asks for it.
-- The scan shift pass on the final netlist rests on a per-link check and
-  hold timing at TT (20 of 21 suspect links at +27 to +85 ps); the
-  simulation with delays annotated from the SPEF did not finish.
+- The top's scan shift simulation on top-R27's final netlist did not finish
+  within its 40 minutes (checks-S8). Top-R14's pass rested on a per-link
+  check and hold timing at TT (20 of 21 suspect links at +27 to +85 ps).
+- The four-state check simulates the netlists with the kit's delay-free
+  cell models and a 20 ps delay on each flip-flop's output, which stands
+  for the clock-to-output time. Without it the clock tree's zero-delay
+  buffer chains race, and it gave ten false mismatches (checks-X5).
 - The top's timing model from `make views` is optimistic against the routed
-  top: input setup and hold arcs by 51 to 75 ps at SS, since
+  top: input setup and hold arcs by 51.0 to 69.9 ps at SS (views-V2), since
   `write_timing_model` leaves out the 5% derates (`doc/integration.rst`).
 - Routing the bank takes 18.3 GB (bank-R19), and the top's detailed routing
   about 27 GB, so the two cannot route side by side on a 48 GB machine.
@@ -244,7 +225,7 @@ model`) and Sphinx (for `make docs`).
     make signoff        both levels to GDS, sign-off of each, then the project's
                         checks on the final databases (the top's detailed
                         routing stops after pass 20 at the latest; six passes
-                        took 1 h 47 min on 8 threads in top-R16)
+                        and eight took 2 h 57 min on 8 threads in top-R27)
     make views          the hand-off views of both levels
 
 The test command, which `.ci/run` calls, is `make ci`. It takes the bank
