@@ -46,7 +46,9 @@ Sign-off
      - SIGNOFF FAIL
      - slack, electrical, clocks and ir open (pending rows); exceptions
        failed on one dead exception, fixed before the release (top-S4x);
-       drc and levels: TO BE FILLED
+       drc and levels had nothing failing under their pending rows, which
+       were removed (levels needs the bank's own passing run beside the
+       top's, top-S4l); record held top-S1's figures (top-S4r)
 
 Top-S4 is one whole run of ``signoff run signoff/hrt_top.toml`` on
 top-R27's final database with bank-R21's views, 8 jobs, from a checkout of
@@ -79,6 +81,16 @@ top-R27's final database with bank-R21's views, 8 jobs, from a checkout of
        x = 866 to 877 um (VDD_SW, VSS)
      - probe ir-P9 on the floorplan: 3.02%, 6.15%, 3.47%; top-S1: 14.1%,
        21.3%, 14.6%
+   * - drc
+     - passes on the 760 of 3,796 windows that the check draws; 258,052
+       markers lie in 15 rules that stock blocks break too and are not
+       judged; 2 h 31 min of the run
+     - top-S3l stopped unfinished
+   * - levels
+     - passes once the bank's own run (the passing report of bank-R21's
+       databases) stands under the top's build folder (top-S4l); top-S4's
+       checkout had none there
+     - top-S1 failed it while the bank was open
    * - lvs, routing
      - pass
      - top-S3l

@@ -37,9 +37,11 @@ gives the sign-off runs behind this release.
   `scan_out`'s least output delay of 20 ps (review RV-15) has bank-R21's
   databases and passes again (bank-S12 on bank-R22, dd128e0).
 - **hrt_top: SIGNOFF FAIL** in one whole sign-off run on top-R27 (top-S4,
-  checkout of 3824239). It passes LVS, the routing rules, equivalence, the
-  bench and gate-level runs, coverage, mutants, crossings, port skew, power,
-  the grid and the placement checks. It misses:
+  checkout of 3824239). It passes DRC (on the 760 of 3,796 windows that the
+  check draws), LVS, the routing rules, equivalence, the bench and
+  gate-level runs, coverage, mutants, crossings, port skew, power, the grid
+  and the placement checks, and the levels check once the bank's own
+  passing run stands beside it (top-S4l). It misses:
   - setup by 218.4 ps at SS on the spine head to F1 (1,895 of 19,123
     endpoints), 88.0 ps at TT and 0.3 ps at FF;
   - hold by 60.2 ps at SS and 39.9 ps at FF at the learn port, and by
@@ -49,7 +51,10 @@ gives the sign-off runs behind this release.
   - clock slew at TT on 14 pins of `clk_reg`'s tree (83.6 ps against 60);
   - static IR: 3.88% on VDD, 6.23% on VDD_SW, 5.32% on VSS against the
     top's 1.8% share;
-  - DRC and the levels check: TBD.
+  - the record of its main figures, which still held top-S1's until a run
+    with `--record` (top-S4r);
+  - one timing exception that matched no path, removed for the release
+    (top-S4x).
 - The project's own checks on top-R27's final netlist: the floorplan and
   pin checks, the four-state runs (checks-X6, after the check's cell models
   got a flip-flop delay) and the bank's scan shift pass. The clamp check
@@ -104,7 +109,7 @@ run views-V2.
 | Top clock tree | trunk, pin at the middle of the south edge: balance target 949.6 ps, **setup -54.0 ps** (TNS -8.8 ns), **hold -65.8 ps** (learn port), 1,052 hold cells; top-R21 (pin at the west block): 1,359.3 ps, -105.0 ps, -137.6 ps, 804 hold cells; top-R19 (builder's tree): 1,341.8 ps, -114.9 ps, 6,665 hold cells | top-R22, 5cf7d15; top-R21, ee3f2bf (report with M5 clock wires) |
 | Top detailed routing | trunk tree: **0 violations after eight passes** (21,036 after the first, 17 after the sixth) | top-R27, dcbff07 |
 | Top routed setup and hold (sign-off) | setup **-218.4 ps at SS** (spine head to F1; 1,895 of 19,123 endpoints), -88.0 ps at TT, -0.3 ps at FF; hold **-60.2 ps at SS**, -46.0 ps at TT, **-39.9 ps at FF** (153 endpoints, the learn port); output setup -19.1 ps at `evt_data`; scan shift hold -80.3 ps at FF at `rst_core_n`'s first synchronizer stage; top-R16 in top-S2: -382.4 ps, -156.9 ps at FF | top-S4 on top-R27, 3824239; top-S2 on top-R16, dc166ca |
-| Top DRC, LVS, routing rules | **LVS and the routing rules pass**; DRC TBD; top-R16 had 2 LVS shorts | top-S4 on top-R27, 3824239; top-S2 on top-R16, dc166ca |
+| Top DRC, LVS, routing rules | **pass**: DRC on the 760 of 3,796 windows that the check draws (258,052 markers in the 15 rules that stock blocks break too, not judged), LVS, the routing rules; top-R16 had 2 LVS shorts | top-S4 on top-R27, 3824239; top-S2 on top-R16, dc166ca |
 | Top static IR, share 1.8% | **3.88% VDD, 6.23% VDD_SW, 5.32% VSS** on the routed top (top-R14 in top-S1: 14.1%, 21.3%, 14.6%) | top-S4 on top-R27, 3824239; top-S1, 6787e75 |
 | Top slew, clock skew at ports | **143 pins over 320 ps** at SS (worst 663 ps at R1's inputs from bank 7); `scan_out[10]` and `scan_out[8]` meet logic with no buffer; **port skew passes**; clock slew at TT **83.6 ps on 14 of 7,755 pins** (clk_reg's tree) against 60 ps | top-S4 on top-R27, 3824239 |
 | No unclamped switched-to-VDD net | **fails on one clamp**: 342 of 343 switched nets reach a clamp's A input; the setup repair after global routing swapped the inputs of `u_clamp/g_bit[295]` (fixed in the flow on the main line after `v1.0`); top-R19's placed netlist passed | checks-U4 on top-R27 final; checks-U3, e50a64a |
