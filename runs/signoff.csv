@@ -20,13 +20,13 @@ hrt_top,bench_lookup_rate,1
 hrt_top,cell_area_um2,7649.32
 hrt_top,core_area_um2,362766
 hrt_top,die_area_um2,366456
-hrt_top,excepted_endpoints,531
-hrt_top,exceptions,13
-hrt_top,hold_slack_ns,-0.21059
+hrt_top,excepted_endpoints,500
+hrt_top,exceptions,12
+hrt_top,hold_slack_ns,-0.080345
 hrt_top,max_delays_ns,0.9
 hrt_top,period_ns,0.909
-hrt_top,power_mw,547.184
-hrt_top,setup_slack_ns,-0.770953
-hrt_top,synth_cells,22036
+hrt_top,power_mw,551.647
+hrt_top,setup_slack_ns,-0.218401
+hrt_top,synth_cells,22982
 hrt_top,timed_endpoints,57872
-hrt_top,wire_length_um,1.86818e+06
+hrt_top,wire_length_um,1.90729e+06
