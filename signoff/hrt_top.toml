@@ -44,6 +44,14 @@ name = "pwr_drained"
 modes = ["all_on", "upper_off"]
 output_ns = [0.0, 0.455]
 
+# The scan outputs carry nothing outside scan shift. The layout ANDs them with
+# scan_mode, held low, so no path reaches them there; the synthesized netlist,
+# which the early run reads, has no such gate yet, and takes the SDC's shift budget.
+[[timing.port]]
+name = "scan_out*"
+modes = ["all_on", "upper_off"]
+output_ns = [0.0, 2.0]
+
 # Scan shift keeps the mission budgets, so the tightest of them bounds every port.
 [[timing.port]]
 name = "*"

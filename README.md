@@ -51,8 +51,8 @@ gives the sign-off runs behind this release.
   - clock slew at TT on 14 pins of `clk_reg`'s tree (83.6 ps against 60);
   - static IR: 3.88% on VDD, 6.23% on VDD_SW, 5.32% on VSS against the
     top's 1.8% share;
-  - the record of its main figures, which still held top-S1's until a run
-    with `--record` (top-S4r);
+  - the record of its main figures, which still held top-S1's, renewed from
+    top-R27 by a run with `--record` (top-S4r);
   - one timing exception that matched no path, removed for the release
     (top-S4x).
 - The project's own checks on top-R27's final netlist: the floorplan and
@@ -82,7 +82,8 @@ top-R27 (top-R22's tree at 5cf7d15, the route stage of dcbff07, the finish
 stage at f13147b), its whole sign-off run top-S4 and the project's checks on
 its final netlists (checkout of 3824239, whose flow equals f13147b's, and of
 this branch for the checks' cell models and the exception fix), and the views
-run views-V2.
+runs views-V2 and views-V3 (the latter from this branch, with the same
+model-against-routed tables).
 
 | Target | Measured | Run, commit |
 |---|---|---|
