@@ -643,8 +643,10 @@ F1 and R1 moved east, so that each far segment would be about 385 um. A
 reviewer who had no part in the proposal worked it against top-S3t's own
 paths, the final database's placement and the bank's pin positions, and ran
 the twelve bench runs and both skew runs on copies of the RTL with the
-change made by hand, outside the repository. The change was not built, and
-the design keeps its latency of 10 cycles.
+change made by hand, outside the repository. The change was not merged,
+and the design keeps its latency of 10 cycles. A trial of it on separate
+branches, with RV-24 to RV-26 fixed, ran through its tree stage, and its
+global routing did not converge around the new stages (top-R30).
 
 .. list-table::
    :header-rows: 1
@@ -681,21 +683,23 @@ the design keeps its latency of 10 cycles.
        two cycles. The bench still passed, and sign-off's learn-rate goal
        of 0.5 reads the one seed of the bench's own workload run.
      - serious
-     - None taken, since the change was not built. Sending the credit in
-       the cycle in which the pop is seen gave 0.610 to 0.648, and loading
-       an event that enters an empty queue straight into the output stage
-       gave 0.648 to 0.682.
+     - Fixed on the trial branch only. Sending the credit in the cycle in
+       which the pop is seen gave 0.610 to 0.648, and loading an event that
+       enters an empty queue straight into the output stage gave 0.648 to
+       0.682 on the copies; the trial's workload reads 0.661.
      - workload on a copy of the RTL, seeds 1 to 30
    * - RV-25
      - If R0f kept its switched-reset and repeat clears behind a new
        return register, both would act one stage late, and a word held in
        R1 when the switched clock stops would be counted no times.
      - minor
-     - The new register would take both clears, R0f only the core reset.
+     - The new register takes both clears, R0f none (trial branch only).
      - ``reset_switched``, ``power_skew``, ``power_skew_early`` on a copy
+       and on the trial branch
    * - RV-26
      - In scan mode banks 4 to 7 would take their reset from the new
        forward register, a scan flop, instead of the pin.
      - minor
-     - Bypass the new register's reset bit in scan mode, as F1 does.
-     - none, the change was not built
+     - The new register's reset bit is bypassed in scan mode, as F1's is
+       (trial branch only).
+     - none

@@ -548,3 +548,70 @@ The reference register's clock, taken early, and the capture clock, taken
 late, are about 940 ps and 990 ps before the derates, and no reconvergence
 credit is given, so the derates alone open about 95 ps between them. How
 much setup margin that input leaves for a hold delay was not read.
+
+The flow after release 1.0 and the 12-cycle spine trial (top-R29, top-R30)
+--------------------------------------------------------------------------
+
+The margin asked about above was read on top-R27's final database (probe
+top-P6): ``lrn_data[24]``'s port buffer feeds ``newest_q[24]``, with hold
+-70.8 ps and setup +193.6 ps, and a mux into ``oldest_q[24]``, with hold
+-8.7 ps and setup +67.2 ps. The hold repair delays a driver's failing loads
+together, and the delay that ``newest_q`` needs would break ``oldest_q``'s
+setup, so it added nothing. The tree stage now gives each further load of a
+lookup, learn or event input a port buffer of its own before its hold
+repair (1b7d795). Top-R29 is the main line after release 1.0 with that
+change, the port buffers on the scan outputs, no input swaps in the repairs
+and the resets timed in the flow (b26aea5), built through the route stage's
+global routing and repairs on 4 threads; it was not routed in detail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Reading
+     - top-R22 and its route stage (top-G24d)
+     - top-R29
+   * - placement setup
+     - -1.3 ps
+     - -1.7 ps
+   * - tree stage setup, hold
+     - -54.0 ps, -65.8 ps (1,052 hold cells)
+     - -69.0 ps, +2.2 ps (1 hold buffer, 242 port buffers)
+   * - setup repair's own view after global routing
+     - -98.3 ps
+     - -86.3 ps at R1
+   * - after the incremental routing: setup, hold, slew
+     - -167.6 ps, -65.9 ps, 34
+     - -197.6 ps, -41.2 ps (``u_evq/count_q`` from ``evt_ready``), 16
+       repaired
+
+The learn port no longer leads hold in the tree stage. On the global routes
+hold starts at -88.3 ps at ``newest_q`` again and the repair takes it to
+-41.2 ps, where the event queue's count, behind ``evt_ready``'s logic,
+stops it. Setup after the incremental routing is 30 ps worse than
+top-G24d's, inside the spread of about 60 ps between global routings.
+
+Top-R30 tried the proposal that design review RV-23 to RV-26 judged: the
+12-cycle spine, with FM and RM in a 30 um VDD fence at a third of the far
+path (x = 607.6 to 637.6 um) and F1 and R1 held in a grid of five columns at
+two thirds (x = 984 um) through global placement, on branch trial-reserve
+(the RTL of branch reserve, with the learn rate restored to 0.661 by a
+shorter event credit loop, and its bench on branch reserve-bench). The
+macro placer stopped on the fixed flops the first time (MPL-0050), so they
+are placed after it. Placement read -26.4 ps, at the ``pwr_clamp`` bound,
+with every spine path met on placement estimates, and the tree stage
+-75.3 ps, led by the learn port and by the event queue's new direct load
+(-73.2 ps). Global routing did not converge:
+
+.. code-block:: text
+
+   iteration   congested gcells   overflow   where (x, um)
+           5                763       1569   200-250: 387, 600-650: 243, 950-1000: 127
+          10                444        823   200-250: 188, 600-650: 148, 950-1000: 108
+          15                397        568   200-250: 160, 600-650: 121, 950-1000: 116
+
+It was stopped at extra iteration 18 of 30. Every far word enters and
+leaves the fence and the grid east to west, so a 30 um fence and an 8 um
+column pitch put about 800 flops' wires into too short a stretch of the
+band. A wider fence and grid are the next try, with a near forward stage as
+RV-23 asks. The branches stay unmerged.

@@ -74,16 +74,24 @@ gives the sign-off runs behind this release.
   the main line after `v1.0`: a port buffer on each scan output, no gate
   input swaps in the repairs, a port buffer for each load of the lookup,
   learn and event inputs (so that hold can be padded per load), and the
-  resets timed in the flow as in scan shift.
+  resets timed in the flow as in scan shift. With them top-R29 holds hold
+  in its tree stage (+2.2 ps against top-R22's -65.8 ps) and reads setup
+  -197.6 ps and hold -41.2 ps after its route stage on global routes
+  (top-R22's tree: -167.6 ps and -65.9 ps); it was not routed in detail.
+- The 12-cycle spine of that proposal was tried on the branches reserve,
+  reserve-bench and trial-reserve (bench and skew runs pass, learn rate
+  0.661): its global routing did not converge around the new stages'
+  narrow fence and grid (top-R30), so it stays unmerged
+  (`runs/top_route.rst`).
 
-This README stands at the release commit. Its figures come from the runs
-that each table row names: bank-R21 and its sign-off run bank-S11 (a39fb2e),
-top-R27 (top-R22's tree at 5cf7d15, the route stage of dcbff07, the finish
-stage at f13147b), its whole sign-off run top-S4 and the project's checks on
-its final netlists (checkout of 3824239, whose flow equals f13147b's, and of
-this branch for the checks' cell models and the exception fix), and the views
-runs views-V2 and views-V3 (the latter from this branch, with the same
-model-against-routed tables).
+This README stands at the main line after release 1.0. Its figures come
+from the runs that each table row names: bank-R21 and its sign-off run
+bank-S11 (a39fb2e), top-R27 (top-R22's tree at 5cf7d15, the route stage of
+dcbff07, the finish stage at f13147b), its whole sign-off run top-S4 and the
+project's checks on its final netlists (checkout of 3824239, and of the
+release branch for the checks' cell models and the exception fix), the views
+runs views-V2 and views-V3, and top-R29 (b26aea5) and the trial top-R30
+(a167b2a) after the release. CI_LINE
 
 | Target | Measured | Run, commit |
 |---|---|---|
