@@ -83,7 +83,9 @@ stage at f13147b), its whole sign-off run top-S4 and the project's checks on
 its final netlists (checkout of 3824239, whose flow equals f13147b's, and of
 this branch for the checks' cell models and the exception fix), and the views
 runs views-V2 and views-V3 (the latter from this branch, with the same
-model-against-routed tables).
+model-against-routed tables). CI passed on a fresh clone of 1967aea with an
+empty HOME in 18 min 47 s, beside a second CI run and a sign-off run
+(ci-1967aea); the commits after it change only this README and runs/.
 
 | Target | Measured | Run, commit |
 |---|---|---|
