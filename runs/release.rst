@@ -98,7 +98,9 @@ top-R27's final database with bank-R21's views, 8 jobs, from a checkout of
      - 1 of 13 exceptions matched no path: the false path to ``scan_out``
        outside scan shift, dead since the outputs were gated with
        ``scan_mode``
-     - passes after 51384db (top-S4x)
+     - passes once it is removed (top-S4x), and with the scan outputs'
+       port entry that the early run then needs, sdc and exceptions pass
+       together (top-S4s)
    * - every other check
      - pass: size, structure, design, equiv, placement, crossings, bench,
        grid, coverage, macros, gatesim, rtl, parasitics, corners, power,
