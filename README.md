@@ -84,14 +84,17 @@ gives the sign-off runs behind this release.
   narrow fence and grid (top-R30), so it stays unmerged
   (`runs/top_route.rst`).
 
-This README stands at the main line after release 1.0. Its figures come
-from the runs that each table row names: bank-R21 and its sign-off run
-bank-S11 (a39fb2e), top-R27 (top-R22's tree at 5cf7d15, the route stage of
-dcbff07, the finish stage at f13147b), its whole sign-off run top-S4 and the
-project's checks on its final netlists (checkout of 3824239, and of the
-release branch for the checks' cell models and the exception fix), the views
-runs views-V2 and views-V3, and top-R29 (b26aea5) and the trial top-R30
-(a167b2a) after the release. CI_LINE
+This README stands at the main line after release 1.0, which is commit
+070fdea (tag `v1.0`). Its figures come from the runs that each table row
+names: bank-R21 and its sign-off run bank-S11 (a39fb2e), top-R27 (top-R22's
+tree at 5cf7d15, the route stage of dcbff07, the finish stage at f13147b),
+its whole sign-off run top-S4 and the project's checks on its final netlists
+(checkout of 3824239, and of the release branch for the checks' cell models
+and the exception fix), the views runs views-V2 and views-V3, and top-R29
+(b26aea5) and the trial top-R30 (a167b2a) after the release. CI passed on a
+fresh clone of 0a2c67c with an empty HOME in 18 min 57 s, beside a second CI
+run and a sign-off run (ci-0a2c67c), and on the release branch's 1967aea
+(ci-1967aea); the commits after 0a2c67c change only this README and runs/.
 
 | Target | Measured | Run, commit |
 |---|---|---|
