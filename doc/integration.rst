@@ -592,9 +592,10 @@ are in none.
      - the register side of the handshake
 
 ``scan_in`` and ``scan_out`` bit *k* are the ends of chain *k*. The lengths
-were traced through top-R27's final netlist, with bank-R21's chains of 1,422
-flops (bank chains 0 and 2) and 1,423 flops (1 and 3). Chains 0 to 7 hold no
-top flops, and chains 8 to 10 hold all 7,737 of the top's scan flops.
+are those that the shift simulation of top-R27's final netlist found, with
+bank-R21's chains of 1,422 flops (bank chains 0 and 2) and 1,423 flops
+(1 and 3) (checks-S9). Chains 0 to 7 hold no top flops, and chains 8 to 10
+hold all 7,737 of the top's scan flops.
 
 A pattern is shifted in with ``scan_en`` high, captured with ``scan_en`` low,
 and shifted out. The tester holds ``scan_en`` steady for several cycles
@@ -608,10 +609,10 @@ their pins from logic with no port buffer. The flow adds one from commit
 07f7d9b on.
 
 The project's shift simulation passes bank-R21's four chains (5,690 flops
-in 1,487 shift cycles). On top-R27's final netlist it did not finish within
-its limit of 2,400 s, so the top's chains are traced there but not
-simulated, and the check stands as failed. The last top netlist that it
-passed is top-R14's (checks-S5, all 11 chains).
+in 1,487 shift cycles) and all 11 chains of top-R27's final netlist, 53,257
+scan flops in 6,922 shift cycles (checks-S9, 32 min 28 s). Its first run on
+that netlist, beside other runs, did not finish within the former limit of
+2,400 s (checks-S8).
 
 Registers
 ---------

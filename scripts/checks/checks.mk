@@ -126,10 +126,11 @@ check-scan-shift-bad: $(CHECKS_BANK_ODB)
 # Both clocks get the same 100 MHz waveform, as the tester drives them in shift,
 # and the resets are held inactive. The clamps open two clk_core edges after
 # pwr_clamp goes low, long before any chain's first known bit reaches them.
-# Icarus takes about 20 minutes to shift the longest chain, so the top has its
-# own time limit.
+# Icarus took 32 min 28 s to shift the top's final netlist of top-R27 on an idle
+# machine and did not finish within 40 minutes beside other runs, so the top has
+# its own time limit of an hour.
 CHECKS_SCAN_BANK_ODB ?= $(bank_results)/6_final.odb
-CHECKS_SCAN_TOP_TIMEOUT ?= 2400
+CHECKS_SCAN_TOP_TIMEOUT ?= 3600
 checks_scan_top = $(PYTHON) $(CHECKS_SCRIPTS)/scan_shift.py --timeout $(CHECKS_SCAN_TOP_TIMEOUT) \
 	--odb $(CHECKS_TOP_ODB) --block-odb $(CHECKS_SCAN_BANK_ODB) --top hrt_top --chains 11 \
 	--clock clk_core --clock clk_reg --tie scan_mode=1 --tie scan_en=1 \

@@ -57,11 +57,13 @@ gives the sign-off runs behind this release.
     (top-S4x).
 - The project's own checks on top-R27's final netlist: the floorplan and
   pin checks, the four-state runs (checks-X6, after the check's cell models
-  got a flip-flop delay) and the bank's scan shift pass. The clamp check
+  got a flip-flop delay) and the scan shift through all 11 chains pass. The clamp check
   fails on one clamp whose inputs the setup repair swapped, flat timing
   reads setup -269.1 ps from the spine head into bank 3 and hold -40.3 ps
-  at FF at the learn port (checks-T1), and the top's scan shift simulation
-  did not finish within its 40 minutes.
+  at FF at the learn port (checks-T1). The top's scan shift simulation
+  took 32 min 28 s on an idle machine (checks-S9), after it had not
+  finished within its former 40 minutes beside other runs (checks-S8, the
+  release's record).
 - Why the top misses. The far spine's one-cycle segments (spine head to F1
   about 620 um, F1 to bank 7, bank 7 to R1 about 520 um, R1 to R0f about
   630 um) and the head to bank 3 (580 um) run mostly on M2 and M4 at about
@@ -126,7 +128,7 @@ run and a sign-off run (ci-0a2c67c), and on the release branch's 1967aea
 | Top slew, clock skew at ports | **143 pins over 320 ps** at SS (worst 663 ps at R1's inputs from bank 7); `scan_out[10]` and `scan_out[8]` meet logic with no buffer; **port skew passes**; clock slew at TT **83.6 ps on 14 of 7,755 pins** (clk_reg's tree) against 60 ps | top-S4 on top-R27, 3824239 |
 | No unclamped switched-to-VDD net | **fails on one clamp**: 342 of 343 switched nets reach a clamp's A input; the setup repair after global routing swapped the inputs of `u_clamp/g_bit[295]` (fixed in the flow on the main line after `v1.0`); top-R19's placed netlist passed | checks-U4 on top-R27 final; checks-U3, e50a64a |
 | Four-state run with the switched domain unknown | every output and every VDD flop known, and no mismatch against the model, on top-R27's and bank-R21's final netlists with a 20 ps flip-flop delay in the cell models (without it, ten mismatches from zero-delay races behind the clock tree, checks-X5) | checks-X6 on top-R27 final |
-| Scan shift through every chain | bank final: 4 chains, 5,690 flops, pass; top final: the simulation did not finish within its 40 minutes (top-R14's final netlist passed 11 of 11) | checks-S8 on top-R27 and bank-R21 final; checks-S5 on top-R14 final, d02a59d |
+| Scan shift through every chain | top final: 11 of 11 chains, 53,257 flops in 6,922 shift cycles (chain 8: 6,858); bank final: 4 chains, 5,690 flops | checks-S9 on top-R27 and bank-R21 final, 070fdea; checks-S8 did not finish in 40 min |
 | Flat timing across both levels | **-269.1 ps** setup (spine head into bank 3's input register), **hold -40.3 ps** at FF (learn port); scan shift hold -92.3 ps at `rst_core_n`; top-R14: -771.0 ps, -152.6 ps | checks-T1 on top-R27 and bank-R21 final; top-R14 final, 6787e75 |
 | Hand-off views of both levels | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode; the top's model is 51.0 to 69.9 ps optimistic on its input arcs at SS against the routed top | views-V2 on top-R27 and bank-R21, 3824239 |
 | `signoff --early` | pass in CI on both levels | CI run, feee711 |
@@ -186,9 +188,9 @@ Weaknesses we know of:
   isolation cells.
 - The band's buses fit only with part of them on M6 over the banks (review
   RV-1). Global routing finds room, but nothing in the flow asks for it.
-- The top's scan shift simulation on top-R27's final netlist did not finish
-  within its 40 minutes (checks-S8). Top-R14's pass rested on a per-link
-  check and hold timing at TT (20 of 21 suspect links at +27 to +85 ps).
+- The top's scan shift simulation takes about 33 minutes on an idle
+  machine (checks-S9), so its limit is an hour; beside other runs it did
+  not finish within the former 40 minutes (checks-S8).
 - The four-state check simulates the netlists with the kit's delay-free
   cell models and a 20 ps delay on each flip-flop's output, which stands
   for the clock-to-output time. Without it the clock tree's zero-delay
