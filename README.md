@@ -94,9 +94,10 @@ its whole sign-off run top-S4 and the project's checks on its final netlists
 (checkout of 3824239, and of the release branch for the checks' cell models
 and the exception fix), the views runs views-V2 and views-V3, and top-R29
 (b26aea5) and the trial top-R30 (a167b2a) after the release. CI passed on a
-fresh clone of 0a2c67c with an empty HOME in 18 min 57 s, beside a second CI
-run and a sign-off run (ci-0a2c67c), and on the release branch's 1967aea
-(ci-1967aea); the commits after 0a2c67c change only this README and runs/.
+fresh clone of f5443e8 with an empty HOME in 16 min 58 s on an otherwise
+idle machine (ci-f5443e8), and earlier on 0a2c67c (ci-0a2c67c) and on the
+release branch's 1967aea (ci-1967aea); the commits after f5443e8 change only
+this README and runs/.
 
 | Target | Measured | Run, commit |
 |---|---|---|
