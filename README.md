@@ -86,6 +86,27 @@ gives the sign-off runs behind this release.
   narrow fence and grid (top-R30), so it stays unmerged
   (`runs/top_route.rst`).
 
+Closed: the bank's whole sign-off in all three modes (bank-S11); at the top,
+DRC on the windows that the check draws, LVS, the routing rules,
+equivalence, the bench and gate-level runs, coverage, mutants, crossings,
+port skew, power, the grid, placement, the constraints checks, the levels
+check and the record (top-S4, top-S4l, top-S4r, top-S4s); global routing
+without overflow (top-R27, top-R29); detailed routing without a violation
+(top-R27); the project's floorplan, four-state and scan shift checks on
+top-R27's final netlists (checks-F2, checks-X6, checks-S9); CI; the
+hand-off views (views-V2, views-V3); release 1.0 as tag `v1.0`.
+
+Open: at the top, setup (-218.4 ps at SS), hold (-60.2 ps at SS, -39.9 ps
+at FF, -80.3 ps at FF in scan shift), slew on 143 pins, the scan outputs'
+port buffers, clock slew on `clk_reg` and static IR (3.88%, 6.23%, 5.32%
+against 1.8%), all top-S4; the project's flat timing (-269.1 ps, -40.3 ps,
+checks-T1) and clamp check (one clamp with its inputs swapped, checks-U4);
+four mutant survivors that no port can show; review findings RV-15 (at the
+top), RV-18, RV-20 to RV-23; one clean `make signoff`, which has not been
+run for the release. The four flow fixes after the release (top-R29) and the
+12-cycle spine trial (top-R30) are not routed in detail. Each sign-off miss
+is a row of `signoff/pending` with its figure and cause.
+
 This README stands at the main line after release 1.0, which is commit
 070fdea (tag `v1.0`). Its figures come from the runs that each table row
 names: bank-R21 and its sign-off run bank-S11 (a39fb2e), top-R27 (top-R22's
