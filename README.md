@@ -79,7 +79,7 @@ gives the sign-off runs behind this release.
   resets timed in the flow as in scan shift. With them top-R29 holds hold
   in its tree stage (+2.2 ps against top-R22's -65.8 ps) and reads setup
   -197.6 ps and hold -41.2 ps after its route stage on global routes
-  (top-R22's tree: -167.6 ps and -65.9 ps); it was not routed in detail.
+  (top-R22's tree in probe top-G24d: -167.6 ps and -65.9 ps); it was not routed in detail.
 - The 12-cycle spine of that proposal was tried on the branches reserve,
   reserve-bench and trial-reserve (bench and skew runs pass, learn rate
   0.661): its global routing did not converge around the new stages'
