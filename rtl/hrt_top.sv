@@ -91,6 +91,7 @@ module hrt_top
   logic [7:0]     bank_in_use;
   logic [7:0]     table_hold;
   logic [7:0]     sweep_command;
+  logic           sweep_flush;
   logic [7:0]     lookup_blocked;
   logic [7:0]     learn_credit_full;
   logic [7:0]     table_outstanding;
@@ -269,6 +270,7 @@ module hrt_top
     .bank_in_use       (bank_in_use),
     .table_hold        (table_hold),
     .sweep_command     (sweep_command),
+    .sweep_flush       (sweep_flush),
     .lookup_blocked    (lookup_blocked),
     .sw_rst            (sw_rst),
     .sw_clock_run      (sw_clock_run),
@@ -314,6 +316,9 @@ module hrt_top
     .bank_in_use       (bank_in_use),
     .table_hold        (table_hold),
     .sweep_command     (sweep_command),
+    .sweep_flush       (sweep_flush),
+    .sweep_needed      (sweep_needed),
+    .bank_sweep_done   (merged_sweep_done),
     .learn_credit_full (learn_credit_full),
     .table_outstanding (table_outstanding),
     .bank_lrn_pop      (merged_lrn_pop),

@@ -66,6 +66,12 @@ min = 1.0
 figure = "bench_learn_rate"
 min = 0.5
 
+# The half-table product (upper half off) learns at the same rate over its four
+# banks.
+[[goal]]
+figure = "bench_learn_rate_upper_off"
+min = 0.5
+
 [[goal]]
 figure = "bench_lookup_latency"
 max = 12

@@ -52,7 +52,12 @@ module hrt_bank
   logic [11:0]  window_ticks;
 
   // OPERATION SOURCES
+  logic         sweep_request;
+  logic         sweep_waiting_q;
+  logic         sweep_flush_q;
   logic         sweep_start;
+  logic         learn_drop;
+  logic         learn_pop_any;
   logic         learn_push;
   logic         cpu_load;
   logic         sweep_active;
@@ -180,9 +185,35 @@ module hrt_bank
   );
 
   // OPERATION DECODE
-  assign sweep_start = operation_valid && operation_kind == OP_SWEEP;
+  assign sweep_request = operation_valid && operation_kind == OP_SWEEP;
   assign learn_push = operation_valid && operation_kind == OP_LEARN;
   assign cpu_load = operation_valid && (operation_kind == OP_CPU_READ || operation_kind == OP_CPU_WRITE || operation_kind == OP_CPU_DELETE);
+
+  // SWEEP START
+  // A sweep waits until every operation that has started has written back and sent its event,
+  // and no operation that can start is left. Learns that wait for an event credit do not hold
+  // it up. They stay queued, or with the flush bit (the upper-half clearing) they are dropped
+  // while the sweep runs, because they were hashed over four banks.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sweep_waiting_q <= 1'b0;
+      sweep_flush_q <= 1'b0;
+    end
+    else begin
+      if (sweep_request) begin
+        sweep_waiting_q <= 1'b1;
+        sweep_flush_q <= operation_way[0];
+      end
+      else if (sweep_start) begin
+        sweep_waiting_q <= 1'b0;
+      end
+    end
+  end
+
+  assign sweep_start = sweep_waiting_q && !operation_busy && !pending_valid && events_empty && !response_busy
+                       && !slot_valid && !aging_armed && !(learn_valid && credit_available);
+  assign learn_drop = sweep_active && sweep_flush_q && learn_valid;
+  assign learn_pop_any = start_learn || learn_drop;
 
   hrt_bank_sweep u_sweep (
     .clk        (clk),
@@ -199,7 +230,7 @@ module hrt_bank
     .push        (learn_push),
     .push_bucket (operation_bucket),
     .push_data   (operation_data[E_SEQ_HI:0]),
-    .pop         (start_learn),
+    .pop         (learn_pop_any),
     .head_valid  (learn_valid),
     .head_bucket (learn_bucket),
     .head_data   (learn_data)
@@ -222,15 +253,16 @@ module hrt_bank
   );
 
   hrt_bank_aging u_aging (
-    .clk    (clk),
-    .reset  (reset),
-    .tick   (tick_pulse),
-    .start  (start_aging),
-    .done   (aging_done),
-    .armed  (aging_armed),
-    .busy   (aging_busy),
-    .bucket (aging_bucket),
-    .way    (aging_way)
+    .clk           (clk),
+    .reset         (reset),
+    .tick          (tick_pulse),
+    .tick_position (tick_count[9:0] - 10'd1),
+    .start         (start_aging),
+    .done          (aging_done),
+    .armed         (aging_armed),
+    .busy          (aging_busy),
+    .bucket        (aging_bucket),
+    .way           (aging_way)
   );
 
   hrt_bank_arbiter u_arbiter (
@@ -473,6 +505,7 @@ module hrt_bank
     .credit           (event_credit),
     .take_credit      (start_learn),
     .return_credit    (credit_return),
+    .drop_credits     (sweep_start),
     .slot             (event_slot),
     .decide           (operation_q3 && is_learn),
     .push             (event_push),
@@ -500,7 +533,7 @@ module hrt_bank
 
   // IDLE
   assign bank_idle = !operation_valid && !learn_valid && !slot_valid && !aging_busy && !operation_busy
-                     && !pending_valid && events_empty && !response_busy && !sweep_active;
+                     && !pending_valid && events_empty && !response_busy && !sweep_waiting_q && !sweep_active;
 
   hrt_bank_output u_output (
     .clk              (clk),
@@ -509,7 +542,7 @@ module hrt_bank
     .result_duplicate (result_duplicate),
     .result_mac       (result_mac),
     .result_adj       (result_adj),
-    .learn_pop        (start_learn),
+    .learn_pop        (learn_pop_any),
     .bank_idle        (bank_idle),
     .res_hit          (res_hit),
     .res_duplicate    (res_duplicate),

@@ -3,6 +3,7 @@ module hrt_bank_aging (
   input  logic       clk,
   input  logic       reset,
   input  logic       tick,
+  input  logic [9:0] tick_position,     // ticks since the core reset, less one, mod 1024
   input  logic       start,
   input  logic       done,
   output logic       armed,
@@ -41,12 +42,14 @@ module hrt_bank_aging (
   end
 
   // POSITION
+  // Each tick arms the position that the tick count names, so the walk keeps its period
+  // through a switched reset of the bank and the ticks that pass while it is held.
   always_ff @(posedge clk) begin
     if (reset) begin
       pointer <= '0;
     end
-    else if (done) begin
-      pointer <= pointer + 10'd1;
+    else if (tick && !busy) begin
+      pointer <= tick_position;
     end
   end
 

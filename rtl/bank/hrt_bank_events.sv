@@ -1,4 +1,4 @@
-// Event credits, the two-entry event buffer and the event output register.
+// Event credits, the four-entry event buffer and the event output register.
 module hrt_bank_events
   import hrt_pkg::*;
 (
@@ -8,6 +8,7 @@ module hrt_bank_events
   input  logic         credit,
   input  logic         take_credit,
   input  logic         return_credit,
+  input  logic         drop_credits,
   input  logic         slot,
   input  logic         decide,
   input  logic         push,
@@ -23,51 +24,54 @@ module hrt_bank_events
   output logic [191:0] evt_data
 );
 
-  logic [1:0]            credits;
+  logic [2:0]            credits;
   logic [EVENT_BITS-1:0] word;
-  logic [EVENT_BITS-1:0] store [2];
+  logic [EVENT_BITS-1:0] store [4];
   logic [EVENT_BITS-1:0] head;
-  logic                  write_pointer;
-  logic                  read_pointer;
-  logic [1:0]            count;
+  logic [1:0]            write_pointer;
+  logic [1:0]            read_pointer;
+  logic [2:0]            count;
   logic                  slot_d1;
   logic                  slot_d2;
   logic                  send;
   logic                  accept;
 
   // CREDITS
-  // The top grants at most two, and every credit stays tied to one learn or one
-  // event until it returns, so two bits cannot overflow.
+  // The top grants at most four, and every credit stays tied to one learn or one
+  // event until it returns, so the buffer cannot overflow. Unused credits are dropped
+  // when a sweep starts, and the top then counts only the events it holds.
   always_ff @(posedge clk) begin
     if (reset) begin
-      credits <= 2'd0;
+      credits <= 3'd0;
+    end
+    else if (drop_credits) begin
+      credits <= 3'd0;
     end
     else begin
-      credits <= credits + 2'(credit) + 2'(return_credit) - 2'(take_credit);
+      credits <= credits + 3'(credit) + 3'(return_credit) - 3'(take_credit);
     end
   end
-
-  assign credit_available = credits != 2'd0;
+  assign credit_available = credits != 3'd0;
 
   // BUFFER
-  assign accept = push && count != 2'd2;
-  assign empty = count == 2'd0;
+  assign accept = push && count != 3'd4;
+  assign empty = count == 3'd0;
   assign head = store[read_pointer];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
-      count <= 2'd0;
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
+      count <= 3'd0;
     end
     else begin
       if (accept) begin
-        write_pointer <= !write_pointer;
+        write_pointer <= write_pointer + 2'd1;
       end
       if (send) begin
-        read_pointer <= !read_pointer;
+        read_pointer <= read_pointer + 2'd1;
       end
-      count <= count + 2'(accept) - 2'(send);
+      count <= count + 3'(accept) - 3'(send);
     end
   end
 

@@ -19,6 +19,9 @@ module hrt_dispatch (
   input  logic [7:0]     bank_in_use,
   input  logic [7:0]     table_hold,
   input  logic [7:0]     sweep_command,
+  input  logic           sweep_flush,
+  input  logic [7:0]     sweep_needed,
+  input  logic [7:0]     bank_sweep_done,
   output logic [7:0]     learn_credit_full,
   output logic [7:0]     table_outstanding,
 
@@ -73,10 +76,11 @@ module hrt_dispatch (
   logic [7:0]      event_out;        // one-hot bank of an event popped at the port
   logic [7:0][3:0] learn_credit_q;
   logic [7:0][3:0] learn_credit_next;
-  logic [7:0][1:0] owed_q;
-  logic [7:0][1:0] owed_next;
-  logic [7:0][1:0] queued_q;
-  logic [7:0][1:0] queued_next;
+  logic [7:0][2:0] granted_q;        // event credits out, until their events are popped
+  logic [7:0][2:0] granted_next;
+  logic [7:0][2:0] queued_q;
+  logic [7:0][2:0] queued_next;
+  logic [7:0][2:0] allotment;
   logic [7:0]      credit_allowed;
   logic [7:0]      credit_send;
 
@@ -147,7 +151,7 @@ module hrt_dispatch (
     else
       head_op_kind <= hrt_pkg::OP_LEARN;
     head_op_bucket <= table_request ? table_bucket : learn_hash[7:0];
-    head_op_way <= table_way;
+    head_op_way <= sweep_go ? {1'b0, sweep_flush} : table_way;
     head_op_data <= table_request ? table_wdata : {17'd0, learn_data};
   end
 
@@ -175,36 +179,48 @@ module hrt_dispatch (
   end
 
   // EVENT CREDITS
-  // A bank is owed a credit for each of its events popped at the port. While banks 4 to 7
-  // are in switched reset their credits, buffers and events on the switched side are lost, so
-  // they are owed what the event queue does not hold.
-  assign credit_allowed = {{4{upper_credit_open}}, 4'hF};
-
+  // Banks b and b + 4 share 2 * CREDITS entries of the event queue. With the upper half in the
+  // hash each has CREDITS, and with it out bank b has them all. A credit is granted while the
+  // bank is below its allotment and the pair below its share, and returns when its event is
+  // popped at the port. A bank drops its unused credits when its sweep starts, and a switched
+  // reset drops those of banks 4 to 7, so their count is then set to the events that the queue
+  // still holds for them. No credit is sent while a bank's sweep is flagged, so none reaches it
+  // after the sweep has started.
+  assign credit_allowed = {{4{upper_credit_open}}, 4'hF} & ~sweep_needed;
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
-      credit_send[bank] = (owed_q[bank] != '0) & credit_allowed[bank];
-      queued_next[bank] = queued_q[bank] + {1'b0, event_in[bank]} - {1'b0, event_out[bank]};
-      owed_next[bank] = owed_q[bank] - {1'b0, credit_send[bank]} + {1'b0, event_out[bank]};
-      if (bank >= 4 && sw_rst)
-        owed_next[bank] = 2'(CREDITS) - queued_next[bank];
+      if (upper_active)
+        allotment[bank] = 3'(CREDITS);
+      else
+        allotment[bank] = (bank < 4) ? 3'(2 * CREDITS) : 3'd0;
+      credit_send[bank] = (granted_q[bank] < allotment[bank])
+                          & ((4'(granted_q[bank]) + 4'(granted_q[bank ^ 4])) < 4'(2 * CREDITS))
+                          & credit_allowed[bank];
+      queued_next[bank] = queued_q[bank] + {2'b0, event_in[bank]} - {2'b0, event_out[bank]};
+      granted_next[bank] = granted_q[bank] + {2'b0, credit_send[bank]} - {2'b0, event_out[bank]};
+      if (bank_sweep_done[bank] || (bank >= 4 && sw_rst))
+        granted_next[bank] = queued_next[bank];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      owed_q <= {8{2'(CREDITS)}};
+      granted_q <= '0;
       queued_q <= '0;
       head_evt_credit <= '0;
     end else begin
-      owed_q <= owed_next;
+      granted_q <= granted_next;
       queued_q <= queued_next;
       head_evt_credit <= credit_send;
     end
   end
 
   // EVENT SLOT
+  // With the upper half out of the hash the slot turns over banks 0 to 3 only.
   always_ff @(posedge clk) begin
     if (rst)
+      head_evt_slot <= 8'b0000_0001;
+    else if (!upper_active && head_evt_slot[3])
       head_evt_slot <= 8'b0000_0001;
     else
       head_evt_slot <= {head_evt_slot[6:0], head_evt_slot[7]};

@@ -27,6 +27,7 @@ module hrt_power (
   output logic [7:0]    bank_in_use,
   output logic [7:0]    table_hold,
   output logic [7:0]    sweep_command,        // one-hot, takes the next op slot
+  output logic          sweep_flush,          // with sweep_command: drop learns still queued
   output logic [7:0]    lookup_blocked,       // lookups dropped at the spine head
 
   // SWITCHED DOMAIN
@@ -73,6 +74,8 @@ module hrt_power (
   logic [7:0]   sweep_active;
   logic [7:0]   sweep_command_q;
   logic [7:0]   drained_q;
+  logic [7:0]   quiet_q;
+  logic         sweep_flush_q;
   logic         sweep_busy;
 
   logic         sw_source;
@@ -132,7 +135,7 @@ module hrt_power (
         if (upper_en)
           mode_next = UP_DRAIN;
       UP_DRAIN:
-        if (mode_settled_q && &drained_q)
+        if (mode_settled_q && &quiet_q)
           mode_next = UP_SWEEP;
       UP_SWEEP:
         if (sweep_needed_q == '0)
@@ -170,6 +173,16 @@ module hrt_power (
       drained_q <= bank_idle & learn_credit_full & ~table_outstanding & ~sweep_active & {{4{~sw_rst_q}}, 4'hF};
   end
 
+  // A sweep and the upper-half clearing need no drain of the learn queues, because the bank
+  // starts its sweep only once its started operations are done and its queued learns wait for
+  // event credits. A drain would wait for evt_ready.
+  always_ff @(posedge clk) begin
+    if (rst)
+      quiet_q <= '0;
+    else
+      quiet_q <= ~table_outstanding & ~sweep_active & {{4{~sw_rst_q}}, 4'hF};
+  end
+
   // SWEEP FLAGS
   assign sweep_scope = {{4{upper_active}}, 4'hF};
 
@@ -198,7 +211,7 @@ module hrt_power (
   // One sweep is sent per cycle, to the lowest flagged bank that is drained and in use.
   assign sweep_allowed[3:0] = {4{mode_q != UP_DRAIN}};
   assign sweep_allowed[7:4] = {4{((mode_q == UP_SWEEP) | (mode_q == UPPER_ON)) & ~sw_rst_q}};
-  assign sweep_candidate = sweep_needed_q & sweep_armed_q & ~sweep_sent_q & drained_q & sweep_allowed;
+  assign sweep_candidate = sweep_needed_q & sweep_armed_q & ~sweep_sent_q & quiet_q & sweep_allowed;
   assign sweep_pick = sweep_candidate & (~sweep_candidate + 1'b1);
   assign sweep_active = sweep_sent_q | sweep_pick;
 
@@ -206,15 +219,18 @@ module hrt_power (
     if (rst) begin
       sweep_armed_q <= '0;
       sweep_command_q <= '0;
+      sweep_flush_q <= 1'b0;
       sweep_sent_q <= '0;
     end else begin
       sweep_armed_q <= sweep_needed_q;
       sweep_command_q <= sweep_pick;
+      sweep_flush_q <= mode_q == UP_SWEEP;
       sweep_sent_q <= (sweep_sent_q | sweep_pick) & ~bank_sweep_done & {{4{~sw_rst_q}}, 4'hF};
     end
   end
 
   assign sweep_command = sweep_command_q;
+  assign sweep_flush = sweep_flush_q;
   assign sweep_needed = sweep_needed_q;
   assign sweep_busy = |(sweep_needed_q & sweep_scope);
 

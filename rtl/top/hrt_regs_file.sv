@@ -143,7 +143,7 @@ module hrt_regs_file (
   // A write to TABLE_CONTROL while an operation is busy is dropped as a whole, so the
   // operation fields stay stable until table_done.
   assign table_start_next = table_control_write & ~table_busy_q;
-  assign table_read_done = table_done & (table_op_q == TABLE_OP_READ);
+  assign table_read_done = table_done & ~table_error & (table_op_q == TABLE_OP_READ);
 
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
@@ -171,7 +171,8 @@ module hrt_regs_file (
   end
 
   // Read data of a finishing operation takes priority over a register write in the same
-  // cycle.
+  // cycle. A read that ends with an error read nothing, or lost some of its beats to the
+  // switched reset, so it leaves the words as they were.
   always_ff @(posedge clk_core) begin
     for (int word = 0; word < 8; word++) begin
       if (core_rst)
@@ -243,10 +244,11 @@ module hrt_regs_file (
       read_value = read_value | {event_count_high_q, event_low_snapshot_q};
   end
 
-  // A write returns zero read data. The register has no reset because it is read only
-  // after an access has loaded it.
+  // A write returns zero read data. The register also follows the selected register through a
+  // core reset, because the clk_reg side can still complete an access that was acknowledged just
+  // before the reset. That read then returns the register as the reset leaves it.
   always_ff @(posedge clk_core) begin
-    if (decode_valid_q)
+    if (decode_valid_q || core_rst)
       read_data_q <= access_write ? '0 : read_value;
   end
 

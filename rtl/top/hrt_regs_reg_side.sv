@@ -32,6 +32,13 @@ module hrt_regs_reg_side (
   logic        withdraw;
   logic        complete;
   logic        host_done;
+  logic        repeat_q;            // an acknowledged access to perform again
+  logic        repeat_request_q;    // the request out is that repeat
+  logic [1:0]  watch_q;
+  logic        core_free;
+  logic        repeat_issue;
+  logic        repeat_done;
+  logic        undone;
 
   // CORE STATE SYNCHRONIZERS
   // All reset to 1, so that after a reset of this side no request is issued until the
@@ -77,10 +84,46 @@ module hrt_regs_reg_side (
   // HANDSHAKE
   // A request cut off by a core reset is withdrawn and issued again once the core
   // side has recovered, because the core drops everything it was doing.
-  assign issue = host_req_q & ~request_q & ~ack_seen & ~busy_seen & ~blocked_seen;
-  assign withdraw = request_q & ~reg_ack_q & blocked_seen;
-  assign complete = request_q & ~reg_ack_q & ack_seen & ~blocked_seen;
+  assign core_free = ~ack_seen & ~busy_seen & ~blocked_seen;
+  assign issue = host_req_q & ~request_q & ~reg_ack_q & ~repeat_q & core_free;
+  assign withdraw = request_q & blocked_seen & (~reg_ack_q | repeat_request_q);
+  assign complete = request_q & ~repeat_request_q & ~reg_ack_q & ack_seen & ~blocked_seen;
   assign host_done = reg_ack_q & ~host_req_q;
+
+  // REPEAT AFTER A CORE RESET
+  // The acknowledge and the blocked level rise in that order on the core side, so an access
+  // performed just before a core reset can complete here before the reset is seen, and the
+  // reset then undoes it. The blocked level arrives within three cycles of the completion, and
+  // such an access is performed again from the held request once the core side has recovered,
+  // with no second reg_ack.
+  assign undone = (watch_q != 2'd0) & blocked_seen;
+  assign repeat_issue = repeat_q & ~request_q & core_free;
+  assign repeat_done = request_q & repeat_request_q & ack_seen & ~blocked_seen;
+
+  always_ff @(posedge clk_reg) begin
+    if (reg_rst) begin
+      watch_q <= 2'd0;
+      repeat_q <= 1'b0;
+      repeat_request_q <= 1'b0;
+    end else begin
+      if (complete || repeat_done)
+        watch_q <= 2'd3;
+      else if (undone)
+        watch_q <= 2'd0;
+      else if (watch_q != 2'd0)
+        watch_q <= watch_q - 2'd1;
+
+      if (undone || (withdraw && repeat_request_q))
+        repeat_q <= 1'b1;
+      else if (repeat_issue)
+        repeat_q <= 1'b0;
+
+      if (repeat_issue)
+        repeat_request_q <= 1'b1;
+      else if (withdraw || repeat_done)
+        repeat_request_q <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk_reg) begin
     if (reg_rst) begin
@@ -88,9 +131,9 @@ module hrt_regs_reg_side (
       reg_ack_q <= 1'b0;
       reg_rdata_q <= '0;
     end else begin
-      if (issue)
+      if (issue || repeat_issue)
         request_q <= 1'b1;
-      else if (withdraw || host_done)
+      else if (withdraw || undone || repeat_done || (host_done && !repeat_request_q))
         request_q <= 1'b0;
 
       if (complete)
