@@ -75,6 +75,7 @@ module hrt_power (
   logic [7:0]   sweep_command_q;
   logic [7:0]   drained_q;
   logic [7:0]   quiet_q;
+  logic [3:0]   upper_idle_q;
   logic         sweep_flush_q;
   logic         sweep_busy;
 
@@ -135,7 +136,7 @@ module hrt_power (
         if (upper_en)
           mode_next = UP_DRAIN;
       UP_DRAIN:
-        if (mode_settled_q && &quiet_q)
+        if (mode_settled_q && &quiet_q && &upper_idle_q)
           mode_next = UP_SWEEP;
       UP_SWEEP:
         if (sweep_needed_q == '0)
@@ -175,12 +176,16 @@ module hrt_power (
 
   // A sweep and the upper-half clearing need no drain of the learn queues, because the bank
   // starts its sweep only once its started operations are done and its queued learns wait for
-  // event credits. A drain would wait for evt_ready.
+  // event credits. A drain would wait for evt_ready. Banks 4 to 7 hold no learns in UP_DRAIN,
+  // and their idle bit shows that the power-up sequence has released their reset and clamp.
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       quiet_q <= '0;
-    else
+      upper_idle_q <= '0;
+    end else begin
       quiet_q <= ~table_outstanding & ~sweep_active & {{4{~sw_rst_q}}, 4'hF};
+      upper_idle_q <= bank_idle[7:4] & {4{~sw_rst_q}};
+    end
   end
 
   // SWEEP FLAGS
