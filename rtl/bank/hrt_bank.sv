@@ -483,7 +483,6 @@ module hrt_bank
   hrt_bank_pending u_pending (
     .clk          (clk),
     .reset        (reset),
-    .sweep_start  (sweep_start),
     .sweep_active (sweep_active),
     .decide       (operation_q3),
     .load         (pending_load),

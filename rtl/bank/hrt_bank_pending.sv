@@ -2,7 +2,6 @@
 module hrt_bank_pending (
   input  logic         clk,
   input  logic         reset,
-  input  logic         sweep_start,
   input  logic         sweep_active,
   input  logic         decide,
   input  logic         load,
@@ -21,17 +20,12 @@ module hrt_bank_pending (
   // A drain clears only the valid bit. The data stay for the forward of reads made
   // before the drain, and the start rule keeps them for at least four more cycles.
   // A valid entry drains in the first reset cycle, so clearing the bit there loses
-  // nothing. An operation that started before a SWEEP decides during it. Its write is
-  // dropped, since the sweep clears the bucket anyway and a later write would bring
-  // the old entry back.
+  // nothing. A sweep starts only with the register empty and no operation in flight.
   always_ff @(posedge clk) begin
     if (reset) begin
       valid <= 1'b0;
     end
-    else if (sweep_start) begin
-      valid <= 1'b0;
-    end
-    else if (load && !sweep_active) begin
+    else if (load) begin
       valid <= 1'b1;
     end
     else if (drain) begin

@@ -22,6 +22,7 @@ module hrt_dispatch (
   input  logic           sweep_flush,
   input  logic [7:0]     sweep_needed,
   input  logic [7:0]     bank_sweep_done,
+  input  logic           upper_drained,
   output logic [7:0]     learn_credit_full,
   output logic [7:0]     table_outstanding,
 
@@ -184,7 +185,8 @@ module hrt_dispatch (
   // bank is below its allotment and the pair below its share, and returns when its event is
   // popped at the port. A bank drops its unused credits when its sweep starts, and a switched
   // reset drops those of banks 4 to 7, so their count is then set to the events that the queue
-  // still holds for them. No credit is sent while a bank's sweep is flagged, so none reaches it
+  // still holds for them. The same is done for banks 4 to 7 when their drain for power-down is
+  // complete, because the credits that they still hold are never used before their next sweep. No credit is sent while a bank's sweep is flagged, so none reaches it
   // after the sweep has started.
   assign credit_allowed = {{4{upper_credit_open}}, 4'hF} & ~sweep_needed;
   always_comb begin
@@ -198,7 +200,7 @@ module hrt_dispatch (
                           & credit_allowed[bank];
       queued_next[bank] = queued_q[bank] + {2'b0, event_in[bank]} - {2'b0, event_out[bank]};
       granted_next[bank] = granted_q[bank] + {2'b0, credit_send[bank]} - {2'b0, event_out[bank]};
-      if (bank_sweep_done[bank] || (bank >= 4 && sw_rst))
+      if (bank_sweep_done[bank] || (bank >= 4 && (sw_rst || upper_drained)))
         granted_next[bank] = queued_next[bank];
     end
   end

@@ -28,6 +28,7 @@ module hrt_power (
   output logic [7:0]    table_hold,
   output logic [7:0]    sweep_command,        // one-hot, takes the next op slot
   output logic          sweep_flush,          // with sweep_command: drop learns still queued
+  output logic          upper_drained,        // the drain of banks 4 to 7 for power-down is complete
   output logic [7:0]    lookup_blocked,       // lookups dropped at the spine head
 
   // SWITCHED DOMAIN
@@ -68,6 +69,7 @@ module hrt_power (
   logic [7:0]   sweep_needed_next;
   logic [7:0]   sweep_armed_q;
   logic [7:0]   sweep_sent_q;
+  logic [7:0]   sweep_stale_q;
   logic [7:0]   sweep_allowed;
   logic [7:0]   sweep_candidate;
   logic [7:0]   sweep_pick;
@@ -203,7 +205,9 @@ module hrt_power (
       sweep_set = sweep_set | 8'hF0;
   end
 
-  assign sweep_needed_next = (sweep_needed_q | sweep_set) & ~(bank_sweep_done & sweep_sent_q);
+  // A flag set again while its bank's sweep is under way survives that sweep's done, so
+  // that the upper-half clearing repeats a CLEAR sweep with the flush bit.
+  assign sweep_needed_next = (sweep_needed_q & ~(bank_sweep_done & sweep_sent_q & ~sweep_stale_q)) | sweep_set;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -223,6 +227,7 @@ module hrt_power (
   always_ff @(posedge clk) begin
     if (rst) begin
       sweep_armed_q <= '0;
+      sweep_stale_q <= '0;
       sweep_command_q <= '0;
       sweep_flush_q <= 1'b0;
       sweep_sent_q <= '0;
@@ -231,11 +236,14 @@ module hrt_power (
       sweep_command_q <= sweep_pick;
       sweep_flush_q <= mode_q == UP_SWEEP;
       sweep_sent_q <= (sweep_sent_q | sweep_pick) & ~bank_sweep_done & {{4{~sw_rst_q}}, 4'hF};
+      sweep_stale_q <= (sweep_stale_q | (sweep_set & (sweep_sent_q | sweep_pick))) & ~bank_sweep_done
+                       & {{4{~sw_rst_q}}, 4'hF};
     end
   end
 
   assign sweep_command = sweep_command_q;
   assign sweep_flush = sweep_flush_q;
+  assign upper_drained = (mode_q == DOWN_DRAIN) & (mode_next == UPPER_OFF);
   assign sweep_needed = sweep_needed_q;
   assign sweep_busy = |(sweep_needed_q & sweep_scope);
 

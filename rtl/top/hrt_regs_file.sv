@@ -85,6 +85,8 @@ module hrt_regs_file (
   logic               event_carry_q;
   logic [15:0]        event_low_snapshot_q;
   logic [31:0]        read_data_q;
+  logic [31:0]        read_reset_value;
+  logic               core_rst_q;
 
   // ADDRESS DECODE
   // The address is decoded into a registered one-hot select a cycle ahead of the access,
@@ -244,11 +246,32 @@ module hrt_regs_file (
       read_value = read_value | {event_count_high_q, event_low_snapshot_q};
   end
 
-  // A write returns zero read data. The register also follows the selected register through a
-  // core reset, because the clk_reg side can still complete an access that was acknowledged just
-  // before the reset. That read then returns the register as the reset leaves it.
+  // RESET VALUE OF THE SELECTED REGISTER
+  // The clk_reg side can still complete an access that was acknowledged just before a core
+  // reset, so the first reset cycle loads the read data register with the value that the
+  // selected register takes in the reset. It changes only at that edge, and is stable by
+  // edge A + 3. STATUS reads 0x0000FF14 while the core reset is held.
+  always_comb begin
+    read_reset_value = '0;
+    if (decode_select_q[ADDR_ID])
+      read_reset_value = read_reset_value | ID_VALUE;
+    if (decode_select_q[ADDR_STATUS])
+      read_reset_value = read_reset_value | 32'h0000_FF14;
+    if (decode_select_q[ADDR_WINDOW])
+      read_reset_value = read_reset_value | {20'd0, WINDOW_RESET};
+    if (decode_select_q[ADDR_TICK_DIVIDER])
+      read_reset_value = read_reset_value | TICK_DIVIDER_RESET;
+  end
+
   always_ff @(posedge clk_core) begin
-    if (decode_valid_q || core_rst)
+    core_rst_q <= core_rst;
+  end
+
+  // A write returns zero read data.
+  always_ff @(posedge clk_core) begin
+    if (core_rst && !core_rst_q)
+      read_data_q <= access_write ? '0 : read_reset_value;
+    else if (decode_valid_q)
       read_data_q <= access_write ? '0 : read_value;
   end
 
