@@ -73,7 +73,12 @@
       "+test=hot_bucket",
       "+test=sweep_copy",
       "+test=event_backpressure",
-      "+test=sweep_reset"
+      "+test=sweep_reset",
+      "+test=table_read_error",
+      "+test=reset_core_window",
+      "+test=event_stall_table",
+      "+test=aging_switched_resets",
+      "+test=workload_upper_off"
     ]
   },
   "spec": "doc/specification.rst",

@@ -32,6 +32,7 @@ package hrt_ref_model_pkg;
     int     bucket;
     int     version;      // bucket version the learn wrote, -1 when it wrote nothing
     bit     may_be_lost;  // sent to a bank that was reset before the event left
+    bit     either;       // owed across a clearing, so its entry may be cleared or kept
   } expected_t;
 
   // A lookup as sampled, with the bucket versions it may see
@@ -389,6 +390,7 @@ package hrt_ref_model_pkg;
         item.bucket = k;
         item.version = written ? top_version(b, k) : -1;
         item.may_be_lost = 0;
+        item.either = 0;
         expected[b].push_back(item);
       end
       return kind;
@@ -421,7 +423,9 @@ package hrt_ref_model_pkg;
       for (int i = 0; i < found; i++)
         if (expected[b][i].version >= 0)
           uncertain[b][expected[b][i].bucket] = 1;
-      if (expected[b][found].version > delivered[b][expected[b][found].bucket])
+      if (expected[b][found].either)
+        uncertain[b][expected[b][found].bucket] = 1;
+      else if (expected[b][found].version > delivered[b][expected[b][found].bucket])
         delivered[b][expected[b][found].bucket] = expected[b][found].version;
       kind_count[int'(data[191:189])]++;
       events_checked++;
@@ -553,6 +557,30 @@ package hrt_ref_model_pkg;
           sweep_version[b][k] = top_version(b, k);
           uncertain[b][k] = 0;
         end
+        keep_either(b);
+      end
+    endfunction
+
+    // A learn still owed when a clearing begins may act before the sweep or
+    // after it, on the cleared bucket. Only a NEW in way 0 of a bucket with
+    // no other learn owed gives the same event both ways, so the bucket then
+    // holds either the cleared version or one with the new entry.
+    function void keep_either(int b);
+      int k;
+      foreach (expected[b][i]) begin
+        if (expected[b][i].may_be_lost)
+          continue;
+        k = expected[b][i].bucket;
+        if (int'(expected[b][i].data[191:189]) != KIND_NEW || expected[b][i].data[177:176] != 0 ||
+            top_version(b, k) != sweep_version[b][k]) begin
+          fail($sformatf("learn owed across a clearing, outcome not predicted: %s",
+                         event_text(expected[b][i].data)));
+          continue;
+        end
+        entries[b][k][0] = history[b][k][expected[b][i].version].way[0];
+        snapshot(b, k);
+        expected[b][i].version = top_version(b, k);
+        expected[b][i].either = 1;
       end
     endfunction
 

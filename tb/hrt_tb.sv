@@ -17,6 +17,7 @@ module hrt_tb;
   localparam logic [31:0] ID_VALUE = 32'h48525401;
 
   localparam int LATENCY = 10;
+  localparam real REG_PERIOD = 4.0;
   localparam int OP_READ = 0;
   localparam int OP_WRITE = 1;
   localparam int OP_DELETE = 2;
@@ -29,6 +30,7 @@ module hrt_tb;
   localparam int GENERATE_OFF = 0;
   localparam int GENERATE_POOL = 1;
   localparam int GENERATE_FRESH_UPPER = 2;
+  localparam int GENERATE_ROTATE = 3;
 
   localparam int HOOK_NONE = 0;
   localparam int HOOK_CLEAR = 1;
@@ -150,6 +152,8 @@ module hrt_tb;
   bit      core_low;
   longint  core_a;
   longint  core_e;
+  realtime core_a_time;
+  realtime core_a3_time;
   bit      switched_low;
   bit      switched_in_use;
   longint  switched_a;
@@ -186,6 +190,8 @@ module hrt_tb;
   logic [47:0] key_mac [$];
   logic [17:0] key_adj [$];
   key_t        fresh_keys [$];
+  int          rotate_keys [$];
+  int          rotate_index;
 
   // events
   int      evt_ready_percent;
@@ -218,6 +224,8 @@ module hrt_tb;
   longint  reg_a;
   logic    reg_ack_before;
   logic    reg_req_before;
+  longint  ack_rises;
+  realtime ack_rise_time;
   bit      table_hook_write;
   int      hook_bank;
   int      hook_bucket;
@@ -241,7 +249,7 @@ module hrt_tb;
   initial begin
     #1.3;
     while (clocks_on)
-      #2.0 clk_reg = ~clk_reg;
+      #(REG_PERIOD / 2.0) clk_reg = ~clk_reg;
   end
 
   // REPORTING
@@ -395,9 +403,22 @@ module hrt_tb;
     return -1;
   endfunction
 
+  // A move of a known key, so every such learn gives an event
+  function automatic entry_t move_learn(int i);
+    key_seq[i] = key_seq[i] + 1;
+    key_mac[i] = random_mac();
+    key_adj[i] = 18'($urandom);
+    return learn_word(keys[i], key_mac[i], key_adj[i], key_seq[i]);
+  endfunction
+
   function automatic entry_t generated_learn();
     int i;
     key_t key;
+    if (generate_mode == GENERATE_ROTATE) begin
+      i = rotate_keys[rotate_index % rotate_keys.size()];
+      rotate_index++;
+      return move_learn(i);
+    end
     if (generate_mode == GENERATE_FRESH_UPPER && $urandom_range(1) == 1) begin
       key = fresh_key(8'hF0);
       fresh_keys.push_back(key);
@@ -605,6 +626,7 @@ module hrt_tb;
     if (!rst_core_n && !core_low) begin
       core_low = 1;
       core_a = edge_count;
+      core_a_time = $realtime;
       core_e = -1;
       mark_core_either(core_a);
     end else if (rst_core_n && core_low) begin
@@ -612,6 +634,7 @@ module hrt_tb;
       core_e = edge_count;
     end
     if (core_a >= 0 && edge_count == core_a + 3) begin
+      core_a3_time = $realtime;
       model.core_reset();
       lookup_alternate = 0;
       judging = 1;
@@ -667,6 +690,11 @@ module hrt_tb;
     end
     reg_ack_before = reg_ack;
     reg_req_before = reg_req;
+  end
+
+  always @(posedge reg_ack) begin : acknowledge_counter
+    ack_rises++;
+    ack_rise_time = $realtime;
   end
 
   // WAITS
@@ -867,6 +895,16 @@ module hrt_tb;
   endtask
 
   // TABLE ACCESS
+  function automatic logic [31:0] table_command(int op, int bank, int bucket, int way);
+    logic [31:0] control;
+    control = '0;
+    control[1:0] = 2'(op);
+    control[4:2] = 3'(bank);
+    control[12:5] = 8'(bucket);
+    control[14:13] = 2'(way);
+    return control;
+  endfunction
+
   initial begin : table_server
     logic [31:0] control;
     logic [31:0] word;
@@ -882,11 +920,7 @@ module hrt_tb;
       hook_bucket = table_bucket;
       hook_way = table_way;
       hook_entry = table_data;
-      control = '0;
-      control[1:0] = 2'(table_kind);
-      control[4:2] = 3'(table_bank);
-      control[12:5] = 8'(table_bucket);
-      control[14:13] = 2'(table_way);
+      control = table_command(table_kind, table_bank, table_bucket, table_way);
       reg_wr(REG_TABLE_CONTROL, control, HOOK_TABLE);
       table_started++;
       tries = 0;
@@ -987,14 +1021,16 @@ module hrt_tb;
   // The tick is stopped while learns decide, so every decision sees a known
   // tick count. The count is read back and unwrapped against the cycles run.
   task automatic run_ticks(int divider, int ticks);
-    logic [31:0] count;
-    longint expected_now;
-    longint base;
     reg_wr(REG_TICK_DIVIDER, divider);
     cycles(divider * ticks);
     reg_wr(REG_TICK_DIVIDER, 0);
+    take_tick_count(model.now + ticks);
+  endtask
+
+  task automatic take_tick_count(longint expected_now);
+    logic [31:0] count;
+    longint base;
     reg_rd(REG_TICK_COUNT, count);
-    expected_now = model.now + ticks;
     base = expected_now - (expected_now % 4096);
     model.now = base + count[11:0];
     if (model.now > expected_now + 2048)
@@ -2522,6 +2558,664 @@ module hrt_tb;
     drain(6000);
   endtask
 
+  // TABLE ACCESS BY HAND
+  function automatic entry_t random_words();
+    entry_t words;
+    for (int i = 0; i < 8; i++)
+      words[32 * i +: 32] = $urandom;
+    return words;
+  endfunction
+
+  task automatic write_table_data(entry_t data);
+    for (int i = 0; i < 8; i++)
+      reg_wr(REG_TABLE_DATA + 8'(i), data[32 * i +: 32]);
+  endtask
+
+  task automatic read_table_data(output entry_t data);
+    logic [31:0] word;
+    for (int i = 0; i < 8; i++) begin
+      reg_rd(REG_TABLE_DATA + 8'(i), word);
+      data[32 * i +: 32] = word;
+    end
+  endtask
+
+  // Writes TABLE_CONTROL, then polls it until busy clears
+  task automatic run_table_command(logic [31:0] control, output bit failed);
+    logic [31:0] word;
+    int tries;
+    reg_wr(REG_TABLE_CONTROL, control);
+    tries = 0;
+    do begin
+      reg_rd(REG_TABLE_CONTROL, word);
+      tries++;
+      if (tries > 200)
+        finish_fail($sformatf("TABLE_CONTROL 0x%08h stays busy", control));
+    end while (word[31]);
+    if (word[14:0] != control[14:0])
+      error($sformatf("TABLE_CONTROL reads 0x%08h after writing 0x%08h", word, control));
+    failed = word[30];
+  endtask
+
+  // TABLE_DATA must still hold the words written, or the entry where allowed
+  task automatic check_table_data(string what, entry_t written, bit entry_allowed = 0,
+                                  entry_t entry = '0);
+    entry_t got;
+    int word;
+    read_table_data(got);
+    if (got == written || (entry_allowed && got == entry))
+      return;
+    word = 0;
+    while (word < 7 && got[32 * word +: 32] == written[32 * word +: 32])
+      word++;
+    if (entry_allowed)
+      error($sformatf("%s: TABLE_DATA%0d reads 0x%08h, expected 0x%08h as written or 0x%08h of the entry",
+                      what, word, got[32 * word +: 32], written[32 * word +: 32],
+                      entry[32 * word +: 32]));
+    else
+      error($sformatf("%s: TABLE_DATA%0d reads 0x%08h, expected 0x%08h as written", what, word,
+                      got[32 * word +: 32], written[32 * word +: 32]));
+  endtask
+
+  task automatic expect_refused(string what, logic [31:0] control, entry_t written);
+    bit failed;
+    run_table_command(control, failed);
+    if (!failed)
+      error($sformatf("%s: TABLE_CONTROL 0x%08h ended without error", what, control));
+    check_table_data(what, written);
+  endtask
+
+  // The switched reset and its hold are over, and learns are open again
+  task automatic wait_switched_ready();
+    int waited;
+    poll_status(32'h0000_0010, 32'h0, 100);
+    waited = 0;
+    while (!lrn_ready) begin
+      cycles(1);
+      waited++;
+      if (waited > 200)
+        finish_fail("lrn_ready stays low after the switched reset");
+    end
+  endtask
+
+  task automatic wait_edge(longint target);
+    while (edge_count < target)
+      cycles(1);
+  endtask
+
+  task automatic test_table_read_error();
+    entry_t written;
+    entry_t entry;
+    entry_t got;
+    key_t key;
+    key_t upper_keys [$];
+    bit failed;
+    int bank;
+    int bucket;
+    int way;
+    int refused;
+    string why;
+    start_up(0);
+    evt_ready_percent = 100;
+    learn_percent = 100;
+
+    // reads of banks 4 to 7 with the upper half off, before any read
+    written = random_words();
+    written[31:0] = 32'h5AC32AFD;
+    write_table_data(written);
+    for (int i = 0; i < 4; i++) begin
+      bank = 4 + (i + 2) % 4;
+      expect_refused($sformatf("read of bank %0d with the upper half off", bank),
+                     table_command(OP_READ, bank, 0, 0), written);
+    end
+
+    // the same after a completed read, and operation 3
+    key = key_in_bank(2);
+    learn_and_wait(key, random_mac(), 18'h2A, 32'd5);
+    check_key(key);
+    bucket = bucket_of(key);
+    way = entry_way(key);
+    written = random_words();
+    write_table_data(written);
+    expect_refused("read of bank 5 after a completed read", table_command(OP_READ, 5, bucket, way),
+                   written);
+    expect_refused("operation 3 on bank 2", table_command(3, 2, bucket, way), written);
+    expect_refused("operation 3 on bank 6", table_command(3, 6, bucket, way), written);
+
+    // an entry in every upper bank
+    power_up();
+    for (int b = 4; b < 8; b++)
+      upper_keys.push_back(key_in_bank(b));
+    foreach (upper_keys[i])
+      send_learn(upper_keys[i], random_mac(), 18'(i + 1), 32'd3);
+    drain(3000);
+
+    // a read started 40 cycles into a switched reset
+    written = random_words();
+    write_table_data(written);
+    cycles(1);
+    pwr_sw_rst_n = 1'b0;
+    cycles(40);
+    expect_refused("read of bank 6 started 40 cycles into the switched reset",
+                   table_command(OP_READ, 6, bucket_of(upper_keys[2]), entry_way(upper_keys[2])),
+                   written);
+    pwr_sw_rst_n = 1'b1;
+    wait_switched_ready();
+
+    // the reset swept across reads of the upper banks
+    refused = 0;
+    for (int offset = 0; offset < 48; offset++) begin
+      key = upper_keys[offset % 4];
+      bank = key_bank(key);
+      bucket = bucket_of(key);
+      way = entry_way(key);
+      entry = model.entries[bank][bucket][way];
+      written = random_words();
+      write_table_data(written);
+      fork
+        run_table_command(table_command(OP_READ, bank, bucket, way), failed);
+        begin
+          wait (reg_req && reg_write && reg_addr == REG_TABLE_CONTROL);
+          cycles(offset);
+          pwr_sw_rst_n = 1'b0;
+          cycles(8);
+          pwr_sw_rst_n = 1'b1;
+        end
+      join
+      if (failed) begin
+        refused++;
+        check_table_data($sformatf("read of bank %0d, switched reset %0d cycles after the request, error 1",
+                                   bank, offset), written, 1, entry);
+      end else begin
+        read_table_data(got);
+        if (!model.check_read(bank, bucket, way, got, why))
+          error($sformatf("read of bank %0d, switched reset %0d cycles after the request, error 0: got %h, expected %s",
+                          bank, offset, got, why));
+      end
+      wait_switched_ready();
+    end
+    $display("%0d of 48 reads met by the switched reset ended with error 1", refused);
+    look_up_all(upper_keys);
+  endtask
+
+  // REGISTER ACCESS ACROSS THE CORE RESET
+  // The host side of one WINDOW access, started just after a clk_reg edge.
+  // The host drops reg_req hold clk_reg cycles after it sees reg_ack.
+  task automatic window_host(bit write, logic [31:0] value, int hold, output logic [31:0] rdata,
+                             output realtime requested, output realtime acknowledged);
+    int waited;
+    reg_write = write;
+    reg_addr = REG_WINDOW;
+    reg_wdata = value;
+    reg_req = 1'b1;
+    requested = $realtime;
+    waited = 0;
+    do begin
+      reg_cycles(1);
+      waited++;
+      if (waited > 400)
+        finish_fail("no reg_ack for the WINDOW access across the core reset");
+    end while (!reg_ack);
+    acknowledged = ack_rise_time;
+    rdata = reg_rdata;
+    if (write && reg_rdata != 0)
+      error("reg_rdata not zero for a write");
+    for (int i = 0; i < hold; i++) begin
+      reg_cycles(1);
+      if (!reg_ack)
+        error("reg_ack fell while the host held reg_req");
+    end
+    reg_req = 1'b0;
+    reg_write = 1'($urandom);
+    reg_addr = 8'($urandom);
+    reg_wdata = $urandom;
+    waited = 0;
+    do begin
+      reg_cycles(1);
+      waited++;
+      if (waited > 400)
+        finish_fail("reg_ack stays high after the WINDOW access");
+    end while (reg_ack);
+  endtask
+
+  // No request is raised until 150 cycles after edge E, well past the 32
+  // cycles of recovery, so an access served again shows as a second reg_ack.
+  task automatic wait_recovered();
+    cycles(2);
+    wait_edge(core_e + 150);
+  endtask
+
+  // The window rule: 2 performed after the reset, 0 not performed again, 1 either
+  function automatic int window_class(realtime acknowledged);
+    if (acknowledged > core_a3_time)
+      return 2;
+    if (acknowledged < core_a_time - REG_PERIOD)
+      return 0;
+    return 1;
+  endfunction
+
+  function automatic string class_text(int class_value);
+    case (class_value)
+      2: return "after A + 3";
+      0: return "more than one clk_reg cycle before A";
+      default: return "either";
+    endcase
+  endfunction
+
+  // Judges one access once the core has recovered. A read returns WINDOW
+  // written beforehand or the reset value, and a write leaves the value or
+  // the reset value.
+  task automatic judge_window(string what, bit write, logic [31:0] previous, logic [31:0] value,
+                              logic [31:0] rdata, realtime requested, realtime acknowledged,
+                              longint rises, ref int classes [3]);
+    logic [31:0] after;
+    logic [31:0] got;
+    logic [31:0] want_after;
+    logic [31:0] want_before;
+    int class_value;
+    string timing;
+    string seen;
+    seen = "the read returned";
+    if (write)
+      seen = "WINDOW reads";
+    class_value = window_class(acknowledged);
+    classes[class_value]++;
+    timing = $sformatf("%s, edge A %0.3f ns after reg_req, reg_ack %0.3f ns after A (%s)", what,
+                       core_a_time - requested, acknowledged - core_a_time,
+                       class_text(class_value));
+    if (trace)
+      $display("%s", timing);
+    if (rises != 1)
+      error($sformatf("%s: reg_ack rose %0d times", timing, rises));
+    reg_rd(REG_WINDOW, after);
+    model.window = after;
+    got = write ? after : rdata;
+    want_after = write ? value : 32'h708;
+    want_before = write ? 32'h708 : previous;
+    if (!write && after != 32'h708)
+      error($sformatf("%s: WINDOW reads 0x%03h after the reset", timing, after));
+    if (class_value == 2 && got != want_after)
+      error($sformatf("%s: %s 0x%03h, expected 0x%03h", timing, seen, got, want_after));
+    else if (class_value == 0 && got != want_before)
+      error($sformatf("%s: %s 0x%03h, expected 0x%03h", timing, seen, got, want_before));
+    else if (class_value == 1 && got != want_after && got != want_before)
+      error($sformatf("%s: %s 0x%03h, expected 0x%03h or 0x%03h", timing, seen, got,
+                      want_before, want_after));
+  endtask
+
+  // rst_core_n falls at every clk_core edge from about 13 cycles before the
+  // request to 37 after it, and stays low for 8 cycles
+  task automatic window_sweep(bit write, int hold);
+    logic [31:0] previous;
+    logic [31:0] value;
+    logic [31:0] rdata;
+    realtime requested;
+    realtime acknowledged;
+    longint rises;
+    int classes [3];
+    real earliest;
+    real latest;
+    string what;
+    string access;
+    access = "read";
+    if (write)
+      access = "write";
+    classes = '{0, 0, 0};
+    for (int offset = 0; offset <= 50; offset++) begin
+      previous = 32'h2A5;
+      value = write ? 32'h175 : 32'($urandom);
+      if (!write)
+        reg_wr(REG_WINDOW, previous);
+      take_register_port();
+      reg_cycles(1);
+      rises = ack_rises;
+      fork
+        begin
+          reg_cycles(3);
+          window_host(write, value, hold, rdata, requested, acknowledged);
+        end
+        begin
+          cycles(offset);
+          rst_core_n = 1'b0;
+          cycles(8);
+          rst_core_n = 1'b1;
+        end
+      join
+      reg_lock = 0;
+      wait_recovered();
+      rises = ack_rises - rises;
+      wait_core_ready();
+      if (offset == 0)
+        earliest = core_a_time - requested;
+      latest = core_a_time - requested;
+      what = $sformatf("%s of WINDOW, reg_req held %0d cycles after reg_ack, offset %0d", access,
+                       hold, offset);
+      judge_window(what, write, previous, value, rdata, requested, acknowledged, rises, classes);
+    end
+    $display("%s, reg_req held %0d cycles: edge A from %0.1f to %0.1f ns after reg_req, %0d acknowledged after A + 3, %0d more than a cycle before A, %0d either",
+             access, hold, earliest, latest, classes[2], classes[0], classes[1]);
+  endtask
+
+  // The reported case: reg_req rises just after a clk_reg edge, and edge A
+  // comes 14.506 ns after that edge, then rst_core_n stays low for 8 cycles.
+  task automatic window_reported_case();
+    realtime edge_time;
+    realtime period;
+    realtime target;
+    realtime a_time;
+    realtime requested;
+    realtime acknowledged;
+    logic [31:0] rdata;
+    longint rises;
+    int classes [3];
+    int steps;
+    classes = '{0, 0, 0};
+    take_register_port();
+    @(posedge clk_core);
+    edge_time = $realtime;
+    @(posedge clk_core);
+    period = $realtime - edge_time;
+    edge_time = $realtime;
+    steps = 0;
+    forever begin
+      @(posedge clk_reg);
+      target = $realtime + 14.506;
+      a_time = edge_time + period * $floor((target - edge_time) / period + 0.5);
+      if (a_time - target < 0.02 && target - a_time < 0.02)
+        break;
+      steps++;
+      if (steps > 2000)
+        finish_fail("no clk_reg edge found for the reported case");
+    end
+    #0.1;
+    rises = ack_rises;
+    fork
+      window_host(1'b1, 32'h175, 0, rdata, requested, acknowledged);
+      begin
+        #(a_time - 0.4 - $realtime);
+        rst_core_n = 1'b0;
+        cycles(8);
+        rst_core_n = 1'b1;
+      end
+    join
+    reg_lock = 0;
+    wait_recovered();
+    rises = ack_rises - rises;
+    wait_core_ready();
+    if (core_a_time - a_time > 0.001 || a_time - core_a_time > 0.001)
+      error($sformatf("edge A at %0.3f ns, planned at %0.3f ns", core_a_time, a_time));
+    $display("reported case: reg_req at %0.3f ns, edge A at %0.3f ns, reg_ack at %0.3f ns",
+             requested, core_a_time, acknowledged);
+    judge_window("reported case, write of WINDOW", 1'b1, 32'h708, 32'h175, rdata, requested,
+                 acknowledged, rises, classes);
+  endtask
+
+  task automatic test_reset_core_window();
+    start_up(0);
+    window_reported_case();
+    window_sweep(1'b1, 0);
+    window_sweep(1'b0, 0);
+    window_sweep(1'b1, 6);
+    window_sweep(1'b0, 6);
+  endtask
+
+  // TABLE OPERATIONS BEHIND AN EVENT STALL
+  // A key of the bank under both hash masks, in a bucket that no key of the
+  // list uses
+  function automatic key_t lone_key(int bank, key_t used [$]);
+    key_t key;
+    bit clash;
+    forever begin
+      key = random_key();
+      clash = bank_of(key, 0) != bank || bank_of(key, 1) != bank;
+      foreach (used[i])
+        if (bucket_of(used[i]) == bucket_of(key))
+          clash = 1;
+      if (!clash)
+        return key;
+    end
+  endfunction
+
+  // Learns of bank 1 wait for event credits when the table is cleared by
+  // CLEAR, or by setting UPPER_EN, and a table read must then complete with
+  // evt_ready still low. Eight sweeps of 256 cycles one after another, the
+  // drain and the polls fit in 3,000 cycles.
+  task automatic stall_and_clear(bit upper);
+    key_t used [$];
+    key_t settled [$];
+    key_t stalled [$];
+    key_t read_key;
+    logic [31:0] control;
+    logic [31:0] word;
+    entry_t got;
+    string why;
+    string what;
+    longint taken;
+    longint written;
+    int read_bank;
+    int low_cycles;
+    int waited;
+    int kept;
+    read_bank = upper ? 2 : 1;
+    what = "CLEAR";
+    if (upper)
+      what = "UPPER_EN";
+    evt_ready_percent = 100;
+    lookup_mode = LOOKUP_OFF;
+
+    // entries in banks 1 and 2
+    for (int i = 0; i < 8; i++) begin
+      settled.push_back(lone_key(1 + i % 2, used));
+      used.push_back(settled[i]);
+      send_learn(settled[i], random_mac(), 18'(i), 32'd7);
+    end
+    drain(3000);
+    lookup_keys = used;
+    lookup_percent = 60;
+    unknown_percent = 30;
+    lookup_mode = LOOKUP_POOL;
+
+    // events held, then learns of bank 1 until lrn_ready falls
+    evt_ready_percent = 0;
+    cycles(20);
+    taken = learns_seen;
+    for (int i = 0; i < 20; i++) begin
+      stalled.push_back(lone_key(1, used));
+      used.push_back(stalled[i]);
+      lookup_keys.push_back(stalled[i]);
+      send_learn(stalled[i], random_mac(), 18'(i), 32'd9);
+    end
+    low_cycles = 0;
+    waited = 0;
+    while (low_cycles < 40) begin
+      cycles(1);
+      low_cycles = lrn_ready ? 0 : low_cycles + 1;
+      waited++;
+      if (waited > 2000)
+        finish_fail("lrn_ready stays high with events held");
+    end
+    $display("%0d learns of bank 1 taken before lrn_ready fell", learns_seen - taken);
+
+    // the clearing, then a table read with evt_ready still low
+    read_key = settled[read_bank - 1];
+    hook_banks = upper ? 8'hFF : 8'h0F;
+    reg_wr(REG_CONTROL, upper ? 32'h1 : 32'h2, HOOK_CLEAR);
+    written = edge_count;
+    control = table_command(OP_READ, read_bank, bucket_of(read_key), 0);
+    reg_wr(REG_TABLE_CONTROL, control);
+    do
+      reg_rd(REG_TABLE_CONTROL, word);
+    while (word[31] && edge_count < written + 3000);
+    if (word[31]) begin
+      error($sformatf("read of bank %0d (TABLE_CONTROL 0x%08h) busy %0d cycles after the %s write, evt_ready low",
+                      read_bank, control, edge_count - written, what));
+      evt_ready_percent = 100;
+      written = edge_count;
+      do
+        reg_rd(REG_TABLE_CONTROL, word);
+      while (word[31] && edge_count < written + 20000);
+      if (word[31])
+        finish_fail($sformatf("the read is still busy %0d cycles after evt_ready rose",
+                              edge_count - written));
+      $display("the read ended %0d cycles after evt_ready rose", edge_count - written);
+    end
+    if (word[30])
+      error($sformatf("read of bank %0d after the %s write ended with error 1", read_bank, what));
+    read_table_data(got);
+    if (!model.check_read(read_bank, bucket_of(read_key), 0, got, why))
+      error($sformatf("read of bank %0d bucket %0d after the %s write: got %h, expected %s",
+                      read_bank, bucket_of(read_key), what, got, why));
+    if (upper) begin
+      poll_status(32'h0000_FF07, 32'h0000_0001, 20);
+      model.upper_active = 1;
+    end
+
+    // every owed event arrives once the receiver takes them
+    evt_ready_percent = 100;
+    drain(4000);
+    look_up_all(used);
+    if (model.uncertain_count() != 0)
+      error($sformatf("%0d buckets left uncertain after the lookups", model.uncertain_count()));
+    kept = 0;
+    foreach (stalled[i])
+      kept += model.find_way(stalled[i]) >= 0;
+    $display("%0d of 20 learns of bank 1 are in the table after the %s write", kept, what);
+    foreach (stalled[i])
+      check_key(stalled[i]);
+    lookup_mode = LOOKUP_OFF;
+    lookup_keys.delete();
+  endtask
+
+  task automatic test_event_stall_table();
+    start_up(0);
+    learn_percent = 100;
+    stall_and_clear(0);
+
+    // a fresh start, the upper half powered but not in use
+    drain(3000);
+    pulse_core_reset(8);
+    wait_core_ready();
+    cycles(1);
+    pwr_sw_rst_n = 1'b1;
+    cycles(30);
+    pwr_clamp = 1'b0;
+    cycles(6);
+    stall_and_clear(1);
+  endtask
+
+  // AGING ACROSS SWITCHED RESETS
+  // Four keys for every bucket of one bank under the full hash
+  function automatic void bank_keys(int bank, ref key_t list [$]);
+    int taken [256];
+    key_t key;
+    list.delete();
+    foreach (taken[k])
+      taken[k] = 0;
+    while (list.size() < 1024) begin
+      key = random_key();
+      if (bank_of(key, 1) == bank && taken[bucket_of(key)] < 4) begin
+        taken[bucket_of(key)]++;
+        list.push_back(key);
+      end
+    end
+  endfunction
+
+  // Every way of bank 7 is moved once at t0, then switched resets come
+  // every 300 ticks. At t0 + 4,136 the 12-bit age reads 40, below the
+  // window, so a count that the walk has not cleared looks open. The
+  // entries stay in the SRAMs across a lone switched reset.
+  task automatic test_aging_switched_resets();
+    key_t filled [$];
+    int kinds_before [7];
+    longint t0;
+    longint started;
+    start_up(1);
+    reg_wr(REG_TICK_DIVIDER, 0);
+    set_window(100);
+    evt_ready_percent = 100;
+    learn_percent = 100;
+
+    // every bucket and way of bank 7, then one move of each key
+    bank_keys(7, filled);
+    foreach (filled[i])
+      send_learn(filled[i], random_mac(), 18'(i), 32'd1);
+    drain(20000);
+    kinds_before = model.kind_count;
+    foreach (filled[i])
+      send_learn(filled[i], random_mac(), 18'(i), 32'd2);
+    drain(20000);
+    expect_kind(kinds_before, KIND_MOVE, 1024);
+    t0 = model.now;
+
+    // a tick every 8 cycles, a switched reset every 300 ticks from t0 + 100
+    // to t0 + 3,700
+    reg_wr(REG_TICK_DIVIDER, 8);
+    started = edge_count;
+    for (int pulse = 0; pulse <= 12; pulse++) begin
+      wait_edge(started + 8 * (100 + 300 * pulse));
+      pulse_switched_reset(4 + pulse % 4);
+      wait_switched_ready();
+    end
+
+    // on to t0 + 4,136
+    wait_edge(started + 8 * 4136);
+    reg_wr(REG_TICK_DIVIDER, 0);
+    take_tick_count(t0 + 4136);
+    if (model.now - t0 <= 4096 || model.now - t0 >= 4096 + 100)
+      finish_fail($sformatf("tick count stopped at t0 + %0d, outside t0 + 4,097 to 4,195",
+                            model.now - t0));
+    $display("t0 %0d, moves again at t0 + %0d", t0, model.now - t0);
+
+    // every window closed long ago: each move restarts at count 1, taken
+    // in walk order, bucket by bucket
+    kinds_before = model.kind_count;
+    for (int k = 0; k < 256; k++)
+      for (int w = 0; w < 4; w++)
+        send_learn(model.entries[7][k][w][140:0], random_mac(), 18'(4 * k + w), 32'd3);
+    drain(20000);
+    expect_kind(kinds_before, KIND_MOVE, 1024);
+    expect_kind(kinds_before, KIND_DUPLICATE, 0);
+  endtask
+
+  // LEARN RATE WITH THE UPPER HALF OFF
+  task automatic test_workload_upper_off();
+    longint start_edge;
+    longint start_learns;
+    real learn_rate;
+    int index;
+    start_up(0);
+    evt_ready_percent = 100;
+    learn_percent = 100;
+
+    // 64 known keys per lower bank, taken in bank order 0, 1, 2, 3
+    rotate_keys.delete();
+    for (int i = 0; i < 64; i++)
+      for (int b = 0; b < 4; b++) begin
+        index = add_key(key_in_bank(b));
+        rotate_keys.push_back(index);
+        lookup_keys.push_back(keys[index]);
+        learn_queue.push_back(next_learn(index));
+      end
+    drain(6000);
+
+    // a lookup and a move offered in every cycle
+    lookup_percent = 100;
+    unknown_percent = 8;
+    lookup_mode = LOOKUP_POOL;
+    rotate_index = 0;
+    generate_mode = GENERATE_ROTATE;
+    cycles(2000);
+    start_edge = edge_count;
+    start_learns = learns_seen;
+    cycles(20000);
+    learn_rate = real'(learns_seen - start_learns) / real'(edge_count - start_edge);
+    drain(4000);
+    lookup_mode = LOOKUP_OFF;
+    cycles(LATENCY + 6);
+    expect_reg(REG_LEARN_COUNT, 32'(learns_seen));
+    expect_reg(REG_EVENT_COUNT, 32'(events_seen));
+    $display("FIGURE learn_rate_upper_off %0.3f", learn_rate);
+  endtask
+
   // MAIN
   initial begin
     // every bench variable starts from a known value
@@ -2532,6 +3226,8 @@ module hrt_tb;
     core_low = 0;
     core_a = -1;
     core_e = -1;
+    core_a_time = 0.0;
+    core_a3_time = 0.0;
     switched_low = 0;
     switched_in_use = 0;
     switched_a = -1;
@@ -2552,6 +3248,7 @@ module hrt_tb;
     lookup_percent = 0;
     unknown_percent = 0;
     hot_index = 0;
+    rotate_index = 0;
     learn_percent = 100;
     generate_mode = GENERATE_OFF;
     generate_banks = 8'hFF;
@@ -2577,6 +3274,8 @@ module hrt_tb;
     reg_a = -1;
     reg_ack_before = 0;
     reg_req_before = 0;
+    ack_rises = 0;
+    ack_rise_time = 0.0;
     hook_bank = 0;
     hook_bucket = 0;
     hook_way = 0;
@@ -2661,6 +3360,26 @@ module hrt_tb;
       "sweep_reset": begin
         watchdog_edges = 40000;
         test_sweep_reset();
+      end
+      "table_read_error": begin
+        watchdog_edges = 80000;
+        test_table_read_error();
+      end
+      "reset_core_window": begin
+        watchdog_edges = 120000;
+        test_reset_core_window();
+      end
+      "event_stall_table": begin
+        watchdog_edges = 80000;
+        test_event_stall_table();
+      end
+      "aging_switched_resets": begin
+        watchdog_edges = 120000;
+        test_aging_switched_resets();
+      end
+      "workload_upper_off": begin
+        watchdog_edges = 60000;
+        test_workload_upper_off();
       end
       default: finish_fail($sformatf("unknown test %s", test_name));
     endcase
