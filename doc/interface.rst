@@ -189,7 +189,8 @@ change or withdraw an offer that has not been taken. While ``lrn_ready`` stays
 high, a learn can be transferred at every edge.
 
 ``lrn_ready`` is low while the core is in reset, while a bank in use waits
-for or runs a clearing sweep, during a change of ``UPPER_EN``, while the
+for or runs a clearing sweep, from the rise of the ``reg_ack`` of a write that
+changes ``UPPER_EN`` until transition busy clears, while the
 switched domain is in reset with the upper half in use, and when the learn at
 the head of the top's dispatch waits for room in its bank's learn queue.
 Learns are dispatched in order, so one bank that cannot take learns stops
@@ -550,12 +551,14 @@ Addresses not listed read 0 and ignore writes.
      - ``WINDOW``
      - RW
      - 1,800 (0x708)
-     - [11:0] move window in ticks. Values above 2,048 act as 2,048.
+     - [11:0] move window in ticks. Values above 2,048 act as 2,048 and
+       read back as written.
    * - 0x04
      - ``TICK_DIVIDER``
      - RW
      - 110,000,000 (0x068E7780)
-     - ``clk_core`` cycles per tick. 0 stops the tick, and 1 to 7 act as 8.
+     - ``clk_core`` cycles per tick. 0 stops the tick, and 1 to 7 act as 8
+       and read back as written.
    * - 0x05
      - ``TICK_COUNT``
      - RO
@@ -611,7 +614,8 @@ sets busy and starts the operation on the entry at (bank, bucket, way). A write
 while busy is 1 is ignored. Writes of ``TABLE_DATA0`` to ``TABLE_DATA7`` are
 also ignored while busy is 1, and their read value is not defined then.
 
-- Read copies the entry into ``TABLE_DATA0`` to ``TABLE_DATA7``.
+- Read copies the entry into ``TABLE_DATA0`` to ``TABLE_DATA7``. A read
+  that ends with error 1 leaves them unchanged.
 - Write stores ``TABLE_DATA0`` to ``TABLE_DATA7`` as the entry, exactly as
   given. An entry whose key does not hash to its bank and bucket is never
   found by lookups and learns. An entry written with a move count above 0
@@ -671,8 +675,8 @@ Two table operations
 
 Clearing and lookup
    A lookup of a bank whose sweep-needed bit is set, or whose sweep is
-   running, returns a miss. Writing ``CLEAR`` sets the bit for every bank in
-   use. Setting ``UPPER_EN`` sets it for all eight banks when the block
+   running, returns a miss. Writing ``CLEAR`` sets the bit for banks 0 to 3,
+   and for banks 4 to 7 too while upper active is 1. Setting ``UPPER_EN`` sets it for all eight banks when the block
    takes the bit, which is at once unless a transition is running (see
    Changes of ``UPPER_EN``). A lookup sampled before the host raises
    ``reg_req`` for that write sees the table as it was, and one sampled
@@ -683,8 +687,11 @@ Clearing and lookup
 
 Clearing and learn
    No learn is transferred while a bank in use has its sweep-needed bit set.
-   A learn transferred before the ``reg_req`` of the ``CLEAR`` or
-   ``UPPER_EN`` write may be cleared or kept. One transferred after
+   A learn transferred before the ``reg_ack`` of the ``CLEAR`` or
+   ``UPPER_EN`` write may be cleared or kept. When ``UPPER_EN`` is set, such
+   a learn that still waits in its bank for an event credit when the bank's
+   sweep starts is dropped and gives no event. This happens only during an
+   event stall. One transferred after
    ``reg_ack`` is kept.
 
 Clearing and table operation
@@ -704,7 +711,7 @@ Register writes and learns
 
 Event stall
    While ``evt_ready`` is low, each bank can still start learns until it has
-   two events outstanding. Its further learns then wait in its learn queue
+   two events outstanding, or four for banks 0 to 3 while upper active is 0. Its further learns then wait in its learn queue
    without locking their buckets, and the learns behind them wait in turn,
    until ``lrn_ready`` falls. No event is lost or reordered. Lookups, table
    operations and the aging of move counts go on.
@@ -754,8 +761,10 @@ window marked "either" may see the state before or after the reset.
      the block, and ``evt_valid`` is low from *A* + 3.
    - ``CONTROL`` returns to 0, so the upper half is off and ``pwr_drained``
      rises after the reset and the switched domain's hold.
-   - A register access that is open during the reset is performed after it
-     and acknowledged once. The core side ignores requests until 32
+   - A register access whose ``reg_ack`` rises after edge *A* + 3 is
+     performed after the reset and acknowledged once. One whose ``reg_ack``
+     rose more than one ``clk_reg`` cycle before edge *A* is not performed
+     again, so the reset undoes a write. Others either. The core side ignores requests until 32
      ``clk_core`` cycles after the reset ends.
 
 ``rst_reg_n`` alone
@@ -857,7 +866,7 @@ leave about 600 ps of each cycle to the top's wiring.
    * - ``op_way``
      - in
      - 2
-     - Way, for CPU operations.
+     - Way, for CPU operations. Bit 0 of a SWEEP is its flush bit.
    * - ``op_data``
      - in
      - 256
@@ -922,7 +931,7 @@ leave about 600 ps of each cycle to the top's wiring.
      - out
      - 1
      - Learn queue, CPU slot, aging operation, pipeline, pending write, event
-       buffer and CPU response are empty, and no sweep runs.
+       buffer and CPU response are empty, and no sweep waits or runs.
    * - ``sweep_done``
      - out
      - 1
@@ -968,11 +977,15 @@ register.
 - The top must send at most one operation per cycle, a LEARN only while it
   holds a learn credit for the bank (``LEARN_QUEUE_DEPTH``, 4, per bank, one
   back per ``lrn_pop``), at most one CPU operation at a time in the whole
-  block, and a SWEEP only to a bank that reports ``idle``.
-- The bank's event credit count starts at 0 after reset and rises by one per
-  ``evt_credit`` pulse. The top grants at most two credits per bank beyond
-  the events it has received.
-- A SWEEP clears the pending write and the lookup copy, then writes zero to
-  all 256 buckets, one per cycle, and gives ``sweep_done``. The write of an
-  operation that started before the SWEEP and decides during it is dropped;
-  its completion is still reported.
+  block, and no ``evt_credit`` pulse between a SWEEP and its ``sweep_done``.
+- The bank's event credit count starts at 0 after reset, rises by one per
+  ``evt_credit`` pulse and returns to 0 when a sweep starts. The top grants at
+  most four credits per bank beyond the events it has received, and the bank
+  buffers up to four events.
+- A SWEEP waits in the bank until every operation that has started has
+  written its entry and sent its event, and no CPU or aging operation and no
+  learn that holds an event credit is left to start. The sweep then clears the
+  lookup copy, writes zero to all 256 buckets, one per cycle, and gives
+  ``sweep_done``. Learns that wait for an event credit stay queued, or with
+  the flush bit they leave the queue one per cycle during the sweep, each with
+  an ``lrn_pop`` and no event.

@@ -194,10 +194,11 @@ on VDD. Both are ORed at edge 10 into the result output register and into the
 consumers of events, CPU beats and credits. The merge widens the per-bank
 lanes to 8 bits, with the far segment's lane in bits 7 to 4.
 
-The event slot is a one-hot that rotates over the eight banks, one bank per
-cycle and always, whether or not a bank has an event. Every bank has the same
-round trip from the head to the merge, so two events never reach the merge in
-the same cycle.
+The event slot is a one-hot that moves on by one bank in every cycle, whether
+or not a bank has an event. It turns over the eight banks while upper active
+is 1 and over banks 0 to 3 only while it is 0, so that each bank in use then
+has a slot every fourth cycle. Every bank has the same round trip from the
+head to the merge, so two events never reach the merge in the same cycle.
 
 Bank
 ----
@@ -224,7 +225,8 @@ operation or a learn starts its read only when the pending-write register is
 empty, no earlier operation of the bank lies between its read and its load of
 that register, and, for a learn, the bank holds an event credit. Its decision
 can then always complete (Design review, DR-1). The learn at the head of the
-queue holds no lock while it waits.
+queue holds no lock while it waits. No operation starts in the cycle in which
+a sweep starts or while it runs.
 
 Read-modify-write
 ~~~~~~~~~~~~~~~~~
@@ -308,10 +310,10 @@ The copy is kept current by these rules:
   bucket *B* between an SRAM lookup read of *B* and the fill from that read
   is kept, where the fill alone would overwrite it with old data (Design
   review, R2-1).
-- Taking a SWEEP clears the tag's valid bit, with priority over a tag write
-  by a lookup read in the same cycle, and the fill that follows does not set
-  it. The copy stays invalid until the first SRAM lookup read after the sweep
-  has ended (Design review, R2-2).
+- The start of a sweep clears the tag's valid bit, with priority over a tag
+  write by a lookup read in the same cycle, and the fill that follows does
+  not set it. The copy stays invalid until the first SRAM lookup read after
+  the sweep has ended (Design review, R2-2).
 
 Several hot buckets in one bank still leave no free cycle. What learns then
 see is stated in Interface, section Requests that meet.
@@ -320,19 +322,49 @@ Queues, slots and events
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Learn queue. ``LEARN_QUEUE_DEPTH`` entries, fed only by learns, in order.
-  ``lrn_pop`` pulses when a learn leaves the queue to start its read.
+  ``lrn_pop`` pulses when a learn leaves the queue to start its read, and
+  when the flush of a sweep drops it (Sweep).
 - CPU slot. One entry, served ahead of aging and learns. The bank answers
   every CPU operation with four beats of the entry as read before it, and
   sends the beats only after the operation's pending-write load.
 - Aging slot. One operation, armed by the aging walk.
 - Event credits. The bank's count resets to 0, rises by one per credit pulse,
   falls by one when a learn starts, and rises again when a decision gives no
-  event.
-- Event buffer. Two entries. A decision that gives an event writes it in the
-  cycle that loads the pending register. The oldest event leaves in the
-  bank's slot, which the bank delays so that the event reaches its output
-  register in step with a lookup result (Interface, section Bank
-  partition).
+  event. It holds up to four, and it drops to 0 when the bank's sweep starts.
+- Event buffer. Four entries, one for each credit that the bank can hold. A
+  decision that gives an event writes it in the cycle that loads the pending
+  register. The oldest event leaves in the bank's slot, which the bank delays
+  so that the event reaches its output register in step with a lookup result
+  (Interface, section Bank partition).
+
+Sweep
+~~~~~
+
+A SWEEP does not start the sweep at once. The bank latches it and starts the
+sweep only when every operation that has started has written back and sent
+its event, and no further operation can start. This means that the operation
+pipeline, the pending-write register, the CPU response and the event buffer
+are empty, the CPU and aging slots are empty, and the learn at the head of the
+queue, if there is one, has no event credit. The sweep then writes zero to the
+256 buckets, one per cycle, first in the arbitration, and gives
+``sweep_done``. Its start clears the lookup copy and drops the bank's unused
+event credits (Event credits). The bank reports ``idle`` neither while a
+SWEEP waits nor while the sweep runs.
+
+Learns that wait for an event credit do not hold the sweep up, and a
+buffered event always has room in the event queue, so a sweep never waits for
+``evt_ready``. Without the flush bit below, those learns stay queued and start
+after ``sweep_done``, once credits come back. No learn reaches the bank behind
+the SWEEP, because dispatch sends none while a bank in use is flagged, and a
+learn sent before it arrives ahead of it.
+
+The top sets a flush bit on the SWEEPs that it sends in UP_SWEEP, the
+clearing when the upper half comes up, and carries it in bit 0 of the
+operation's way field. With that bit the bank drops its queued learns while the sweep runs,
+one per cycle, because they were hashed over four banks (DR-4). Each dropped
+learn returns its learn credit through ``lrn_pop`` as a pop does, and gives no
+event. The queue holds at most eight learns, so it is empty long before the
+sweep ends.
 
 Learn decision and mobility
 ---------------------------
@@ -371,37 +403,42 @@ The window start is a 12-bit tick count, which wraps every 4,096 ticks
 aging walk keeps it there by clearing the move count of every entry whose
 window has closed, before the age can wrap (DR-5).
 
-- The walk is bank-local. On each tick pulse the bank's walker, if it has no
-  operation armed, arms one aging operation for its next position, a
-  (bucket, way) pair. There are 1,024 positions, so every entry is visited
-  once every 1,024 ticks.
+- The walk is bank-local and follows the tick count. There are 1,024
+  positions, (bucket, way) pairs. Each tick pulse names the position that the
+  walk owes, (tick count - 1) mod 1024, with the tick count that arrives with
+  the tick in the bank's input register, so the *n*-th tick after the core
+  reset names position (*n* - 1) mod 1024.
+- The walker keeps a pointer to the next position to visit. While the pointer
+  is behind the position of the last tick and no aging operation is armed or
+  running, it arms one for the pointer's position, and the pointer advances
+  when the operation completes. A walk held back by other work falls behind
+  and then catches up, one operation after another, and skips nothing.
+- After a reset of its bank the walker takes the position of the first tick
+  as its pointer. The walk keeps its period through a switched reset, and the
+  positions of the ticks that passed during the reset wait for the next round.
 - The operation has its own slot, ahead of learns, and needs no event
   credit, so an event stall does not hold it up (Design review, R2-4). It
   reads the bucket like a learn. If the way is valid with a count above 0
   and a closed window, it writes count 0 and keeps the window start.
   Otherwise it writes nothing. It gives no event.
-- The pointer advances when the operation completes. An operation that has
-  not started by the next tick stays armed, and that tick arms nothing.
 
-The walk keeps its period while every aging operation completes within the
-tick that armed it, and it then cannot alias. ``WINDOW`` acts as at most
-2,048, so an entry that is not cleared at a visit has an age of at most 2,047.
-Its next visit comes at most 1,024 ticks later, at an age of at most 3,071,
-which is below 4,096. That visit sees the true age and clears the count if the
-window has closed, and any learn between the two visits also sees the true
-age. The walk can therefore fall behind by up to 1,024 ticks in one round
-before an age wraps. A switched reset alone restarts the pointer of banks 4
-to 7 at 0, which can delay one visit by up to 1,023 ticks and stays inside
-that margin.
+``WINDOW`` acts as at most 2,048, so an entry that is not cleared at a visit
+has an age of at most 2,047. Its next visit comes at most 1,024 ticks later
+while the walk keeps up, at an age of at most 3,071, which is below 4,096.
+That visit sees the true age and clears the count if the window has closed,
+and any learn between the two visits also sees the true age. The walk can
+therefore fall behind by up to 1,024 ticks in one round before an age wraps.
+A position whose tick passes during a switched reset is visited a round late,
+2,048 ticks after its last visit, at an age of at most 4,095, so that case
+leaves no room for the walk to be behind as well.
 
-Apart from a few cycles behind a CPU operation or a drain, only two things
-can hold an aging operation past its tick. A sweep lasts 256 cycles, and
-lookups of several hot buckets can take every SRAM cycle of a bank. With the
-default tick of 110,000,000 cycles, only the second can last 1,024 ticks
-(102 s), and then that bank's move counts can alias. This is part of the
-outcome stated for DR-8. ``TICK_DIVIDER`` values from 1 to 7 act as 8,
-so that an aging operation and its drain fit between ticks and an idle bank
-is seen idle between them.
+Apart from a few cycles behind an operation in flight or a drain, only two
+things hold the walk back. A sweep lasts 256 cycles, and lookups of several
+hot buckets can take every SRAM cycle of a bank (DR-8). With the default tick
+of 110,000,000 cycles, only the second can last 1,024 ticks (102 s), and then
+that bank's move counts can alias. This is part of the outcome stated for
+DR-8. ``TICK_DIVIDER`` values from 1 to 7 act as 8, so that an aging
+operation and its drain usually fit between ticks.
 
 Top control
 -----------
@@ -460,22 +497,58 @@ operation is sent ahead of the head learn.
 Event credits
 ~~~~~~~~~~~~~
 
-For each bank the top keeps ``owed``, the credits still to be sent (reset to
-2), and ``queued``, the bank's events in the event queue. While ``owed`` is
-above 0 and the bank is out of reset, one credit pulse per cycle goes to the
-bank. Credits go to banks 4 to 7 only in the mode states from UP_DRAIN to
-DOWN_DRAIN, in which their clock runs, because a pulse sent to a stopped bank
-would be lost. Each event taken at ``evt_`` adds one to ``owed`` of its bank.
-So for every bank, ``owed``, the bank's own credits, its buffered events, its
-events on the spine and ``queued`` add up to 2, and eight banks never hold
-more than the queue's 16 entries (DR-3).
+For each bank the top keeps ``granted``, the credits sent to the bank and not
+yet returned by a pop of one of its events at ``evt_``, and ``queued``, the
+bank's events in the event queue. Banks *b* and *b* + 4 share 2 x
+``EVENT_CREDITS`` = 4 entries of the 16-entry queue, and each has an allotment
+of them.
 
-A switched reset loses the credits, buffered events and in-flight events of
-banks 4 to 7, but not their events already in the queue. At the end of the
-hold the top sets ``owed`` to 2 - ``queued`` for each of them. By then every
-event that had passed the clamps has reached the queue, so the sum is 2 again.
-Reloading 2 instead would let eight new events into a full queue (Design
-review, R2-3).
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Upper active
+     - Bank *b* (0 to 3)
+     - Bank *b* + 4
+   * - 1
+     - 2
+     - 2
+   * - 0
+     - 4
+     - 0
+
+One credit pulse per cycle goes to a bank while its ``granted`` count is below
+its allotment, the pair's sum of ``granted`` is below 4, the bank is allowed
+credits and its sweep-needed flag is clear. Banks 4 to 7 are allowed credits
+only while ``upper_credit_open`` is 1, in the mode states from UP_DRAIN to
+DOWN_DRAIN outside the switched reset, in which their clock runs, because a
+pulse sent to a stopped bank would be lost. Each pop takes one from
+``granted`` and ``queued`` of its bank.
+
+Until its event is popped, each credit sent is an unused credit in the bank,
+a learn, a buffered event, an event on the spine or an event in the queue, or
+it has been dropped by a sweep or a switched reset. ``granted`` is therefore
+never below the bank's share of the queue. Both banks of a pair can receive a
+pulse in one cycle only while each is below 2, so each pair's sum stays at 4
+or less. The four pairs therefore never hold more than the queue's 16 entries
+(DR-3), and no bank holds more credits and events than its four-entry buffer
+can take.
+
+At a bank's ``sweep_done`` the top sets ``granted`` to ``queued``. The bank
+dropped its unused credits when the sweep started, and then held no learn in
+flight and no event (Sweep). Its last event on the spine has reached the queue
+during the 256 cycles of the sweep. For banks 4 to 7 the top does the same in
+every cycle of the switched reset, which loses their credits, buffered events
+and in-flight events but not their events already in the queue. By the end of
+the hold every event that had passed the clamps has reached the queue, so the
+count is exact again (Design review, R2-3).
+
+No credit reaches a bank after its sweep has started, which would leave the
+bank a credit that the recount at ``sweep_done`` does not count. None is sent
+while the bank's flag is set, and the flag is set before the SWEEP is sent
+and stays set until ``sweep_done``. A credit sent earlier travels in the
+forward word with the SWEEP or ahead of it, so the bank takes it before the
+sweep starts and drops it then.
 
 Table operations
 ~~~~~~~~~~~~~~~~
@@ -483,10 +556,12 @@ Table operations
 A ``TABLE_CONTROL`` write starts one operation, captures ``TABLE_DATA`` for a
 write, and sets busy. Dispatch sends it ahead of learns, the bank serves it
 from its CPU slot ahead of learns, and its four beats return on their own lanes
-of the return word. The fourth beat fills ``TABLE_DATA`` for a read and clears
-busy. One operation is outstanding at a time, so neither path needs
-back-pressure, and a CPU that polls the registers before reading events never
-deadlocks (DR-6). Banks 4 to 7 are in use for table operations in UP_SWEEP and
+of the return word. The fourth beat clears busy and, for a read, fills
+``TABLE_DATA0`` to ``TABLE_DATA7``. Only a read that completes without error
+loads them, so an operation that ends with error 1 leaves them unchanged.
+One operation is outstanding at a time, so neither path needs back-pressure,
+and a CPU that polls the registers before reading events never deadlocks
+(DR-6). Banks 4 to 7 are in use for table operations in UP_SWEEP and
 UPPER_ON while the switched reset is not in force. An operation to a bank not
 in use ends at once with error 1, which includes banks 4 to 7 in UP_DRAIN and
 DOWN_DRAIN, and so does one with operation code 3. In UP_DRAIN and UP_SWEEP
@@ -512,16 +587,19 @@ Each bank has a sweep-needed flag on VDD. A flag is cleared only by its bank's
    * - UPPER_OFF left for UP_DRAIN
      - all eight (DR-4)
    * - ``CLEAR`` written
-     - banks in use
+     - banks 0 to 3, and 4 to 7 while upper active is 1
    * - drain for power-down complete
      - banks 4 to 7
 
-A flagged bank in use is sent a SWEEP once it reports ``idle``. While any bank
-in use is flagged, learns are not allowed. A lookup of a flagged bank is
-dropped at the spine head, so it returns a miss without reaching the bank.
-This covers the time before a bank's sweep starts, when its SRAMs may still
-hold entries from before the clearing or random data after power-up (Design
-review, R2-5).
+A flagged bank in use is sent a SWEEP once no table operation is outstanding
+for it and no SWEEP sent to it is still running (``quiet_q``), without waiting
+for its learn queue. The bank itself orders the sweep behind its started
+operations (Sweep). One SWEEP is sent per cycle, to the lowest such bank, and
+none in UP_DRAIN. While any bank in use is flagged, learns are not allowed. A
+lookup of a flagged bank is dropped at the spine head, so it returns a miss
+without reaching the bank. This covers the time before a bank's sweep starts,
+when its SRAMs may still hold entries from before the clearing or random data
+after power-up (Design review, R2-5).
 
 Modes
 ~~~~~
@@ -538,8 +616,10 @@ Modes
      - Four banks in use. Leaves for UP_DRAIN when ``UPPER_EN`` is 1.
    * - UP_DRAIN
      - 011
-     - Dispatch stopped, flags of all eight banks set. Waits until all eight
-       banks report ``idle`` and the top holds all their learn credits.
+     - Dispatch stopped, flags of all eight banks set. Waits until dispatch
+       has stopped (the mode has settled), no table operation is outstanding,
+       no SWEEP is running, and banks 4 to 7 are out of the switched reset
+       and report ``idle``.
    * - UP_SWEEP
      - 111
      - Full hash from here. Sweeps all eight banks, then UPPER_ON.
@@ -552,18 +632,26 @@ Modes
        learn credits are back, then sets their flags, takes mask 011 and goes
        to UPPER_OFF.
 
-A bank in reset or behind an asserted clamp never reports ``idle``, so
-UP_DRAIN also waits for the end of the power-up sequence if software sets
-``UPPER_EN`` early. ``UPPER_EN`` is examined only in UPPER_OFF and UPPER_ON,
-so a transition always runs to its end. ``pwr_drained`` is a register that is
-1 in UPPER_OFF while the switched clock is stopped.
+Banks 4 to 7 hold no learns in UP_DRAIN, so their ``idle`` does not wait for
+``evt_ready``. A bank in reset or behind an asserted clamp never reports
+``idle``, so UP_DRAIN still waits for the end of the power-up sequence if
+software sets ``UPPER_EN`` early. Without that wait, SWEEPs would reach banks
+4 to 7 while the clamp hides their ``sweep_done``, and their flags would never
+clear. Banks 0 to 3 need not be idle, because each orders its sweep behind its
+own started operations (Sweep). DOWN_DRAIN does drain banks 4 to 7, whose
+learns must finish before their clock stops, so it can last as long as
+``evt_ready`` is held low. ``UPPER_EN`` is examined only in UPPER_OFF and
+UPPER_ON, so a transition always runs to its end. ``pwr_drained`` is a
+register that is 1 in UPPER_OFF while the switched clock is stopped.
 
 Tick
 ~~~~
 
 A counter divides ``clk_core`` by ``TICK_DIVIDER`` and pulses ``tick``, and the
-12-bit ``tick_now`` counts the pulses and wraps. Both travel in the forward
-word with the window, so every bank ages and decides with the same time.
+12-bit ``tick_now`` counts the pulses and wraps. The count steps at the edge
+that raises the pulse, so the *n*-th tick after the core reset arrives with
+count *n* mod 4096. Both travel in the forward word with the window, so every
+bank ages and decides with the same time.
 
 Switched domain and power sequence
 ----------------------------------
@@ -721,13 +809,14 @@ They are derived as follows.
   synchronizer. The block does not depend on it, because UP_DRAIN waits for
   banks 4 to 7 to report ``idle`` through open clamps.
 
-Setting ``UPPER_EN`` stops dispatch, drains all eight banks and sweeps all
-eight, with the full hash in force from the start of the sweep. Entries
-learned in banks 0 to 3 while the upper half was off belong to banks 4 to 7
-under the full hash, so they must not survive (DR-4). Going from eight banks
-to four keeps banks 0 to 3. The UPF names the two domains, their supplies and
-the clamp strategy. There is no on-chip power switch, because the board
-switches VDD_SW.
+Setting ``UPPER_EN`` stops dispatch and sweeps all eight banks, with the full
+hash in force from the start of the sweep. Learns still queued in banks 0 to 3
+run before their bank's sweep while the bank holds event credits, and the
+flush drops the rest (Sweep). Entries learned in banks 0 to 3 while the upper
+half was off belong to banks 4 to 7 under the full hash, so they must not
+survive (DR-4). Going from eight banks to four keeps banks 0 to 3. The UPF
+names the two domains, their supplies and the clamp strategy. There is no
+on-chip power switch, because the board switches VDD_SW.
 
 Clocking
 --------
@@ -795,6 +884,25 @@ the core never acknowledges a request it has not seen (DR-12). Address and
 data are stable whenever the core samples them, so they cross without their
 own synchronizers.
 
+A core reset can undo an access that the ``clk_reg`` side has already
+completed. The core side raises its acknowledge before the reset sets its
+blocked level, which shows the reset and the recovery after it (Resets), so an
+acknowledge of a cycle or two before the reset can pass its synchronizer
+first. After each completion (``reg_ack`` rises) the ``clk_reg`` side
+therefore watches the synchronized blocked level for three ``clk_reg``
+cycles. If it rises, the access is taken as undone. It is performed again from
+the held request once the core side is free (acknowledge, busy and blocked
+seen low), with no second ``reg_ack``, and before any new host request is
+issued. A repeat that another core reset cuts off is withdrawn and repeated
+again.
+
+The register file's read data register is loaded while the core reset is
+held, so a read that completes at the ``clk_reg`` side just before that side
+sees the reset returns the selected register as the reset leaves it. An
+access whose ``reg_ack`` rises after edge *A* + 3 is thus performed after the
+reset and acknowledged once, and one whose ``reg_ack`` rose more than one
+``clk_reg`` cycle before edge *A* is not performed again (Interface, Resets).
+
 ``LEARN_COUNT`` and ``EVENT_COUNT`` are each split into 16-bit halves with a
 registered carry, for timing, so the upper half lags the lower by a cycle. A
 read takes the lower half in the cycle in which the access starts and the
@@ -819,11 +927,11 @@ behind it is in reset.
        included, and the registers. Sets every sweep-needed flag, so banks 0
        to 3 are swept at once and the table is empty. The core half of the
        handshake returns to idle and stays in recovery for 32 cycles after
-       the reset, ignoring requests. It shows this on a level that the
-       ``clk_reg`` side synchronizes. The ``clk_reg`` side then drops its
-       request level and, once the core's level falls, forwards again a host
-       request that has not been acknowledged, so no access is lost or
-       doubled.
+       the reset, ignoring requests. It shows this on its blocked level,
+       which the ``clk_reg`` side synchronizes. The ``clk_reg`` side then
+       drops its request level and, once the blocked level falls, forwards
+       again a host request that has not been acknowledged, and repeats one
+       that was acknowledged just before the reset (Register handshake).
    * - ``rst_reg_n``
      - Returns the ``clk_reg`` half of the handshake to idle without a false
        acknowledge. The core half finishes its access when the request level
@@ -851,11 +959,10 @@ high, and for banks 0 to 3 in the core reset itself. After
 power-up the pending register holds a random value, so this can write one
 random entry, which the clearing sweep removes before the bank is used.
 
-A SWEEP also drops the write of an operation that started just before it
-(an aging operation armed by a tick while the top's view of ``idle`` was a
-few cycles old). The pending-write register takes no load while the sweep
-runs, so the operation completes, and its completion is reported as usual,
-but its entry never reaches the SRAMs.
+An operation that started just before a SWEEP, such as an aging operation
+armed by a tick a few cycles before it, writes back before the sweep starts,
+because the bank holds the SWEEP until then (Sweep). No older write can
+therefore bring a cleared entry back after the sweep (Design review, C-1).
 
 The spine registers F1, R1 and R0n have no reset. A bank in reset sends
 zeros, and the VDD stages west of them stay in reset until they have been

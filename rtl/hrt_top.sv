@@ -93,6 +93,7 @@ module hrt_top
   logic [7:0]     sweep_command;
   logic           sweep_flush;
   logic           upper_drained;
+  logic [7:0]     sweep_hold;
   logic [7:0]     lookup_blocked;
   logic [7:0]     learn_credit_full;
   logic [7:0]     table_outstanding;
@@ -273,6 +274,7 @@ module hrt_top
     .sweep_command     (sweep_command),
     .sweep_flush       (sweep_flush),
     .upper_drained     (upper_drained),
+    .sweep_hold        (sweep_hold),
     .lookup_blocked    (lookup_blocked),
     .sw_rst            (sw_rst),
     .sw_clock_run      (sw_clock_run),
@@ -320,7 +322,7 @@ module hrt_top
     .sweep_command     (sweep_command),
     .sweep_flush       (sweep_flush),
     .upper_drained     (upper_drained),
-    .sweep_needed      (sweep_needed),
+    .sweep_hold        (sweep_hold),
     .bank_sweep_done   (merged_sweep_done),
     .learn_credit_full (learn_credit_full),
     .table_outstanding (table_outstanding),

@@ -1,4 +1,4 @@
-// Aging walker, one armed operation per tick over every bucket and way.
+// Aging walker, one operation for every bucket and way in each round of 1,024 ticks.
 module hrt_bank_aging (
   input  logic       clk,
   input  logic       reset,
@@ -13,11 +13,42 @@ module hrt_bank_aging (
 );
 
   logic [9:0] pointer;
+  logic [9:0] target;
+  logic       synced;
   logic       running;
+  logic       behind;
 
   assign busy = armed || running;
   assign bucket = pointer[9:2];
   assign way = pointer[1:0];
+
+  // POSITIONS
+  // Each tick names the position that the walk owes (ticks since the core reset, less one,
+  // mod 1024). The walker visits positions in turn until it has caught up, so an operation
+  // held past its tick delays the walk but skips nothing. After a reset the walk starts at
+  // the position of the first tick, so it keeps its period through a switched reset of the
+  // bank, and only the positions of the ticks during the reset wait a round.
+  assign behind = synced && pointer != target + 10'd1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      synced <= 1'b0;
+      target <= '0;
+      pointer <= '0;
+    end
+    else begin
+      if (tick) begin
+        target <= tick_position;
+        synced <= 1'b1;
+      end
+      if (tick && !synced) begin
+        pointer <= tick_position;
+      end
+      else if (done) begin
+        pointer <= pointer + 10'd1;
+      end
+    end
+  end
 
   // ARM AND RUN
   always_ff @(posedge clk) begin
@@ -29,7 +60,7 @@ module hrt_bank_aging (
       if (start) begin
         armed <= 1'b0;
       end
-      else if (tick && !busy) begin
+      else if (behind && !busy) begin
         armed <= 1'b1;
       end
       if (start) begin
@@ -38,18 +69,6 @@ module hrt_bank_aging (
       else if (done) begin
         running <= 1'b0;
       end
-    end
-  end
-
-  // POSITION
-  // Each tick arms the position that the tick count names, so the walk keeps its period
-  // through a switched reset of the bank and the ticks that pass while it is held.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      pointer <= '0;
-    end
-    else if (tick && !busy) begin
-      pointer <= tick_position;
     end
   end
 

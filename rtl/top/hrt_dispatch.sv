@@ -20,7 +20,7 @@ module hrt_dispatch (
   input  logic [7:0]     table_hold,
   input  logic [7:0]     sweep_command,
   input  logic           sweep_flush,
-  input  logic [7:0]     sweep_needed,
+  input  logic [7:0]     sweep_hold,
   input  logic [7:0]     bank_sweep_done,
   input  logic           upper_drained,
   output logic [7:0]     learn_credit_full,
@@ -186,9 +186,10 @@ module hrt_dispatch (
   // popped at the port. A bank drops its unused credits when its sweep starts, and a switched
   // reset drops those of banks 4 to 7, so their count is then set to the events that the queue
   // still holds for them. The same is done for banks 4 to 7 when their drain for power-down is
-  // complete, because the credits that they still hold are never used before their next sweep. No credit is sent while a bank's sweep is flagged, so none reaches it
-  // after the sweep has started.
-  assign credit_allowed = {{4{upper_credit_open}}, 4'hF} & ~sweep_needed;
+  // complete, because the credits that they still hold are never used before their next sweep.
+  // No credit is sent from the cycle before a bank's SWEEP until its sweep_done, so none reaches
+  // it after the sweep has started.
+  assign credit_allowed = {{4{upper_credit_open}}, 4'hF} & ~sweep_hold;
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
       if (upper_active)

@@ -29,6 +29,7 @@ module hrt_power (
   output logic [7:0]    sweep_command,        // one-hot, takes the next op slot
   output logic          sweep_flush,          // with sweep_command: drop learns still queued
   output logic          upper_drained,        // the drain of banks 4 to 7 for power-down is complete
+  output logic [7:0]    sweep_hold,           // no event credits: a sweep is due or sent
   output logic [7:0]    lookup_blocked,       // lookups dropped at the spine head
 
   // SWITCHED DOMAIN
@@ -243,6 +244,10 @@ module hrt_power (
 
   assign sweep_command = sweep_command_q;
   assign sweep_flush = sweep_flush_q;
+
+  // A flagged bank that may not be swept yet keeps getting event credits, so that the learns
+  // of a drain for power-down finish. The flag is in force a cycle before the SWEEP is sent.
+  assign sweep_hold = sweep_needed_q & (sweep_allowed | sweep_sent_q);
   assign upper_drained = (mode_q == DOWN_DRAIN) & (mode_next == UPPER_OFF);
   assign sweep_needed = sweep_needed_q;
   assign sweep_busy = |(sweep_needed_q & sweep_scope);
