@@ -40,8 +40,9 @@ slow corner.
      - With ``evt_ready`` low, a learn decides with no room for its event and
        either drops it or holds its bucket locked.
      - serious
-     - Two event credits per bank, a two-entry event buffer, and a learn
-       starts only with a credit.
+     - Event credits per bank (two, or four for banks 0 to 3 while the
+       upper half is out of the hash), an event buffer of four entries, and
+       a learn starts only with a credit.
      - ``+test=event_backpressure``
    * - DR-4
      - A key learned into bank 1 in ``upper_off`` belongs to bank 5 under the
@@ -142,8 +143,8 @@ slow corner.
        each of banks 4 to 7 while their old events are still queued, and new
        events overflow the queue.
      - serious
-     - At the end of the hold each bank gets two credits less its events
-       still in the queue.
+     - At the end of the hold each bank's count of credits out is set to its
+       events still in the queue, so it gets its allotment less those.
      - ``+test=reset_switched``
    * - R2-4
      - An event stall holds the aging operation behind a learn that waits for
@@ -703,3 +704,83 @@ global routing did not converge around the new stages (top-R30).
      - The new register's reset bit is bypassed in scan mode, as F1's is
        (trial branch only).
      - none
+
+Review of the clearing, event credit, aging and register changes
+----------------------------------------------------------------
+
+Four faults seen at the ports and the four-bank learn rate changed the RTL
+in one step: a sweep no longer waits for the learn queues, banks b and b + 4
+share four event credits, the event slot turns over banks 0 to 3 while the
+upper half is out of the hash, the aging walk follows the tick count, and
+the register port repeats an access that a core reset undid. A reviewer who
+had no part in the change worked it by hand and with a directed bench of its
+own on copies of the RTL (Verilator), and a second reading came from the
+update of the Specification. RV-27 to RV-30 were found on the first version
+and fixed before the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 27 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-27
+     - With the upper half in use and ``evt_ready`` low, bank 5 holds learns
+       with no event credit. ``CLEAR`` is written, or written during a drain
+       for power-down. Credits were masked for every flagged bank, and no
+       SWEEP goes to banks 4 to 7 in DOWN_DRAIN, so bank 5 never drained and
+       the block stayed in DOWN_DRAIN.
+     - serious
+     - Credits stop for a flagged bank only once its SWEEP may be sent, from
+       the cycle before it.
+     - the reviewer's directed run; no bench run yet
+   * - RV-28
+     - A ``CLEAR`` sweep of bank 1 runs when ``UPPER_EN`` is set, with learns
+       hashed over four banks waiting for credits. Its ``sweep_done`` cleared
+       the flag that the upper-half clearing had set again, so bank 1 was not
+       swept with the flush bit and a learn left its key in bank 1 (DR-4).
+     - serious
+     - A flag set again during its bank's sweep survives that sweep's done,
+       and the bank is swept once more.
+     - the reviewer's directed run; no bench run yet
+   * - RV-29
+     - ``UPPER_EN`` set before the controller releases the clamp. With the
+       drain left on outstanding table operations alone, SWEEPs reached
+       banks 4 to 7 while the clamp hid their ``sweep_done``.
+     - serious
+     - UP_DRAIN also waits for banks 4 to 7 to report ``idle``.
+     - ``power_cycle``
+   * - RV-30
+     - An aging walk that armed only the position of each tick lost that
+       position whenever a learn held the walker through the next tick. At a
+       divider of 8 with moves every 12 cycles, 221 positions went 3,072 to
+       5,120 ticks between visits over 20 rounds.
+     - serious
+     - The walker keeps its pointer and catches up to the position of the
+       last tick, skipping nothing (Specification, Aging walk).
+     - ``aging_switched_resets``, ``aging_wrap``, ``power_cycle``
+   * - RV-31
+     - ``LEARN_COUNT`` read whose ``reg_ack`` rises after *A* + 3 returned the
+       count from before the reset, because the read data register held it.
+     - serious
+     - The first core reset cycle loads the selected register's reset value.
+     - ``reset_core_window``
+   * - RV-32
+     - That load changes the read data register at edge *A* + 2, so an access
+       that the ``clk_reg`` side completes within about 1 ns after it can
+       capture a mix of the old and the reset value.
+     - minor
+     - None in the RTL. The window lies inside the Interface's "either"
+       window for the reset, and the Interface states that such read data
+       are not defined.
+     - none
+   * - RV-33
+     - After a power-down with no switched reset, banks 4 to 7 kept two
+       unused credits each, and banks 0 to 3 got only two.
+     - minor
+     - Banks 4 to 7 are recounted from the queue when their drain completes.
+     - ``workload_upper_off``
+

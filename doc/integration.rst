@@ -333,8 +333,8 @@ cycles after the step before.
      - The controller releases ``pwr_clamp``.
      - at least 24 after Up 2
    * - Up 4
-     - Software sets ``UPPER_EN``. The block drains all eight banks, sweeps all
-       eight with the full hash in force, and resumes learning.
+     - Software sets ``UPPER_EN``. The block sweeps all eight banks with the
+       full hash in force, and resumes learning.
      - at least 4 after Up 3. The sweep takes 256 cycles a bank, with the
        banks started one cycle apart, so about 270 cycles once the banks
        are idle.

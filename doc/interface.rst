@@ -194,9 +194,10 @@ changes ``UPPER_EN`` until transition busy clears, while the
 switched domain is in reset with the upper half in use, and when the learn at
 the head of the top's dispatch waits for room in its bank's learn queue.
 Learns are dispatched in order, so one bank that cannot take learns stops
-learns to every bank. With learns spread evenly over eight banks in use, a
-lookup in every cycle and ``evt_ready`` high, the block takes at least one
-learn every two cycles.
+learns to every bank. With learns spread evenly over the banks in use, eight
+or four (in rotation, or each to a bank chosen at random), a lookup in every
+cycle and ``evt_ready`` high, the block takes at least one learn every two
+cycles.
 
 Each learn reads its bucket and ends in one of the outcomes below, at most one
 event per learn. The learn carries key *K*, MAC *M*, adjacency index *D* and
@@ -409,8 +410,8 @@ each no earlier than its minimum time after the one before.
      - The controller releases ``pwr_clamp``.
      - 24 ``clk_core`` cycles (21.8 ns)
    * - Up 4
-     - Software sets ``UPPER_EN``. The block drains all eight banks, clears
-       them, and resumes learning with all eight banks in the hash.
+     - Software sets ``UPPER_EN``. The block clears all eight banks, and
+       resumes learning with all eight banks in the hash.
      - 4 ``clk_core`` cycles
 
 ``clk_core`` must run throughout. ``pwr_clamp`` may be high only from step
@@ -690,8 +691,7 @@ Clearing and learn
    A learn transferred before the ``reg_ack`` of the ``CLEAR`` or
    ``UPPER_EN`` write may be cleared or kept. When ``UPPER_EN`` is set, such
    a learn that still waits in its bank for an event credit when the bank's
-   sweep starts is dropped and gives no event. This happens only during an
-   event stall. One transferred after
+   sweep starts is dropped and gives no event. One transferred after
    ``reg_ack`` is kept.
 
 Clearing and table operation
@@ -764,7 +764,9 @@ window marked "either" may see the state before or after the reset.
    - A register access whose ``reg_ack`` rises after edge *A* + 3 is
      performed after the reset and acknowledged once. One whose ``reg_ack``
      rose more than one ``clk_reg`` cycle before edge *A* is not performed
-     again, so the reset undoes a write. Others either. The core side ignores requests until 32
+     again, so the reset undoes a write. Others either. The read data of an
+     access whose ``reg_ack`` rises between edges *A* + 2 and *A* + 3 are not
+     defined. The core side ignores requests until 32
      ``clk_core`` cycles after the reset ends.
 
 ``rst_reg_n`` alone
@@ -795,7 +797,7 @@ window marked "either" may see the state before or after the reset.
      transferred, or a table operation whose busy has cleared, keeps its
      entry.
    - Events of banks 4 to 7 that have reached the top's event queue are
-     kept. Each bank gets back two event credits less the events of it still
+     kept. Each bank gets back its event credits less the events of it still
      in the queue, and the rest as those events are transferred, so the
      queue never overflows.
    - A sweep of banks 4 to 7 that had not completed runs again from the
