@@ -409,8 +409,8 @@ window has closed, before the age can wrap (DR-5).
   the tick in the bank's input register, so the *n*-th tick after the core
   reset names position (*n* - 1) mod 1024.
 - The walker keeps a pointer to the next position to visit. While the pointer
-  is behind the position of the last tick and no aging operation is armed or
-  running, it arms one for the pointer's position, and the pointer advances
+  has not passed the position of the last tick and no aging operation is
+  armed or running, it arms one for the pointer's position, and the pointer advances
   when the operation completes. A walk held back by other work falls behind
   and then catches up, one operation after another, and skips nothing.
 - After a reset of its bank the walker takes the position of the first tick

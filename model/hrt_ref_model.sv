@@ -33,6 +33,8 @@ package hrt_ref_model_pkg;
     int     version;      // bucket version the learn wrote, -1 when it wrote nothing
     bit     may_be_lost;  // sent to a bank that was reset before the event left
     bit     either;       // owed across a clearing, so its entry may be cleared or kept
+    bit     may_drop;     // owed across the clearing of an UPPER_EN set
+    longint stall_mark;   // stall edges counted before its transfer
   } expected_t;
 
   // A lookup as sampled, with the bucket versions it may see
@@ -168,17 +170,22 @@ package hrt_ref_model_pkg;
     int          sweep_version [8][256];
     bit          sweep_seen [8];
     bit          uncertain [8][256];
+    bit          clearing_open [8];    // between reg_req and reg_ack of a clearing write
+    bit          clearing_drops;       // that write sets UPPER_EN
 
     // EVENTS AND LOOKUPS
     expected_t   expected [8][$];
     seen_t       seen [key_t];
 
     // COUNTS
+    longint      stall_edges;          // edges that sampled evt_ready low
     int          errors;
     int          events_checked;
     int          lookups_checked;
     int          lookup_hits;
     int          learns_taken;
+    int          learns_dropped;
+    int          learns_in_clearing;
     int          kind_count [7];
 
     function new();
@@ -188,17 +195,22 @@ package hrt_ref_model_pkg;
       now = 0;
       strict_aging = 0;
       aging_limit = 1024;
+      stall_edges = 0;
+      clearing_drops = 0;
       errors = 0;
       events_checked = 0;
       lookups_checked = 0;
       lookup_hits = 0;
       learns_taken = 0;
+      learns_dropped = 0;
+      learns_in_clearing = 0;
       foreach (kind_count[i])
         kind_count[i] = 0;
       foreach (empty.way[w])
         empty.way[w] = '0;
       for (int b = 0; b < 8; b++) begin
         sweep_seen[b] = 0;
+        clearing_open[b] = 0;
         for (int k = 0; k < 256; k++) begin
           for (int w = 0; w < 4; w++) begin
             entries[b][k][w] = '0;
@@ -243,15 +255,26 @@ package hrt_ref_model_pkg;
       return delivered[b][k] == top_version(b, k) && !uncertain[b][k];
     endfunction
 
+    // A learn owed across the clearing of an UPPER_EN set may have been
+    // dropped without an event, but only if an event stall came after its
+    // transfer.
+    function bit droppable(expected_t item);
+      return item.may_drop && stall_edges > item.stall_mark;
+    endfunction
+
     function int outstanding();
       int total = 0;
       for (int b = 0; b < 8; b++)
-        total += expected[b].size();
+        foreach (expected[b][i])
+          total += !droppable(expected[b][i]);
       return total;
     endfunction
 
     function int outstanding_bank(int b);
-      return expected[b].size();
+      int total = 0;
+      foreach (expected[b][i])
+        total += !droppable(expected[b][i]);
+      return total;
     endfunction
 
     function int uncertain_count();
@@ -318,6 +341,10 @@ package hrt_ref_model_pkg;
       seq = word[238:207];
       b = bank_of(key, upper_active);
       k = bucket_of(key);
+      if (clearing_open[b]) begin
+        learns_in_clearing++;
+        check_open_clearing(b, k, key);
+      end
       match = -1;
       free = -1;
       for (int w = 3; w >= 0; w--) begin
@@ -390,7 +417,9 @@ package hrt_ref_model_pkg;
         item.bucket = k;
         item.version = written ? top_version(b, k) : -1;
         item.may_be_lost = 0;
-        item.either = 0;
+        item.either = clearing_open[b];
+        item.may_drop = clearing_open[b] && clearing_drops;
+        item.stall_mark = stall_edges;
         expected[b].push_back(item);
       end
       return kind;
@@ -407,7 +436,7 @@ package hrt_ref_model_pkg;
           found = i;
           break;
         end
-        if (!expected[b][i].may_be_lost)
+        if (!expected[b][i].may_be_lost && !droppable(expected[b][i]))
           break;
       end
       if (found < 0) begin
@@ -419,10 +448,15 @@ package hrt_ref_model_pkg;
         return;
       end
 
-      // Skipped learns were lost in a switched reset, written or not
-      for (int i = 0; i < found; i++)
-        if (expected[b][i].version >= 0)
-          uncertain[b][expected[b][i].bucket] = 1;
+      // Skipped learns were lost in a switched reset, written or not, or
+      // dropped by the clearing of an UPPER_EN set
+      for (int i = found - 1; i >= 0; i--)
+        if (expected[b][i].may_be_lost) begin
+          if (expected[b][i].version >= 0)
+            uncertain[b][expected[b][i].bucket] = 1;
+        end else begin
+          drop_learn(b, expected[b][i], at_edge);
+        end
       if (expected[b][found].either)
         uncertain[b][expected[b][found].bucket] = 1;
       else if (expected[b][found].version > delivered[b][expected[b][found].bucket])
@@ -545,11 +579,13 @@ package hrt_ref_model_pkg;
     endfunction
 
     // CLEARING
-    function void clear_begin(bit [7:0] banks);
+    function void clear_begin(bit [7:0] banks, bit drops);
+      clearing_drops = drops;
       for (int b = 0; b < 8; b++) begin
         if (!banks[b])
           continue;
         sweep_seen[b] = 0;
+        clearing_open[b] = 1;
         for (int k = 0; k < 256; k++) begin
           for (int w = 0; w < 4; w++)
             entries[b][k][w] = '0;
@@ -581,22 +617,65 @@ package hrt_ref_model_pkg;
         snapshot(b, k);
         expected[b][i].version = top_version(b, k);
         expected[b][i].either = 1;
+        expected[b][i].may_drop |= clearing_drops;
       end
+    endfunction
+
+    // A learn transferred while the clearing write is open may also act
+    // before the sweep, on the bucket as it was. As above, only a NEW in way
+    // 0 both ways is predicted.
+    function void check_open_clearing(int b, int k, key_t key);
+      bucket_t previous;
+      previous = history[b][k][sweep_version[b][k] - 1];
+      if (top_version(b, k) != sweep_version[b][k] || previous.way[0][255] ||
+          result_in(previous, key).hit)
+        fail($sformatf("learn of key %h during a clearing of bank %0d, outcome not predicted", key,
+                       b));
+    endfunction
+
+    // A dropped learn wrote nothing, so its bucket goes back to the version
+    // before it
+    function void drop_learn(int b, expected_t item, longint at_edge);
+      int k;
+      key_t key;
+      k = item.bucket;
+      key = item.data[140:0];
+      if (item.version < 0)
+        return;
+      if (item.version != top_version(b, k)) begin
+        fail($sformatf("edge %0d: dropped learn under later writes of its bucket, outcome not predicted: %s",
+                       at_edge, event_text(item.data)));
+        return;
+      end
+      if (seen.exists(key) && seen[key].bank == b && seen[key].bucket == k &&
+          seen[key].version >= item.version) begin
+        fail($sformatf("edge %0d: no event for a learn whose entry a lookup has found: %s", at_edge,
+                       event_text(item.data)));
+        return;
+      end
+      learns_dropped++;
+      void'(history[b][k].pop_back());
+      for (int w = 0; w < 4; w++)
+        entries[b][k][w] = history[b][k][top_version(b, k)].way[w];
+      if (delivered[b][k] > top_version(b, k))
+        delivered[b][k] = top_version(b, k);
     endfunction
 
     function void clear_acknowledged(bit [7:0] banks);
       for (int b = 0; b < 8; b++)
-        if (banks[b])
+        if (banks[b]) begin
+          clearing_open[b] = 0;
           for (int k = 0; k < 256; k++)
             if (delivered[b][k] < sweep_version[b][k])
               delivered[b][k] = sweep_version[b][k];
+        end
     endfunction
 
     // RESETS
     function void core_reset();
       for (int b = 0; b < 8; b++)
         expected[b].delete();
-      clear_begin(8'hFF);
+      clear_begin(8'hFF, 0);
       clear_acknowledged(8'hFF);
       seen.delete();
       upper_active = 0;

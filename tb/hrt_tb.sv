@@ -662,6 +662,8 @@ module hrt_tb;
       check_event_port();
       sample_lookup();
       check_learn_port();
+      if (!evt_ready)
+        model.stall_edges++;
       if (total_errors() >= max_errors)
         finish_fail("too many errors");
     end
@@ -730,7 +732,7 @@ module hrt_tb;
     firm = 0;
     for (int b = 0; b < 8; b++)
       foreach (model.expected[b][i])
-        firm += !model.expected[b][i].may_be_lost;
+        firm += !model.expected[b][i].may_be_lost && !model.droppable(model.expected[b][i]);
     return firm;
   endfunction
 
@@ -773,7 +775,7 @@ module hrt_tb;
   task automatic run_hook(reg_request_t request, bit acknowledged);
     if (request.hook == HOOK_CLEAR) begin
       if (!acknowledged)
-        model.clear_begin(request.banks);
+        model.clear_begin(request.banks, request.wdata[0] && !model.upper_active);
       else
         model.clear_acknowledged(request.banks);
     end else if (request.hook == HOOK_TABLE && !acknowledged) begin
@@ -1142,47 +1144,95 @@ module hrt_tb;
     power_down();
   endtask
 
-  // Lookups of two buckets of bank 5 in every cycle again, with one cycle
-  // left free after a tick has armed an aging operation. The operation takes
-  // that cycle and visits bucket 0 way 0, the first position after the
-  // switched reset, where the entry has count 0, so it writes nothing. Bank 5
-  // then holds no work, and the power-down must end while the lookups go on.
+  // Lookups of two buckets of bank 5 in every cycle hold its aging walk,
+  // which then owes one operation per tick and catches up one operation per
+  // free cycle. With one tick owed, a single free cycle leaves bank 5 with
+  // no work, and the power-down must end while the lookups go on. With
+  // several owed, it must wait until the lookups leave cycles.
   task automatic power_down_no_work();
     key_t pair [$];
     logic [31:0] count;
     entry_t entry;
     int bank;
+    int position;
+    int ticks;
     bank = 5;
     lookup_mode = LOOKUP_OFF;
     drain(4000);
-    entry = make_entry(1'b1, 1'b0, 12'(model.now), 3'd0, $urandom, 18'($urandom), random_mac(),
-                       key_in(bank, 0));
-    table_write(bank, 0, 0, entry);
     pair.push_back(key_in_bank(bank));
     do
       pair.push_back(key_in_bank(bank));
     while (bucket_of(pair[1]) == bucket_of(pair[0]));
     hot_keys = pair;
+
+    // The first tick since the switched reset names the walk's first
+    // position. Its way gets an entry with count 0, so the visit writes
+    // nothing.
+    take_tick_count(model.now);
+    position = int'(model.now % 1024);
+    entry = make_entry(1'b1, 1'b0, 12'(model.now), 3'd0, $urandom, 18'($urandom), random_mac(),
+                       key_in(bank, position / 4));
+    table_write(bank, position / 4, position % 4, entry);
     hot_index = 0;
     lookup_percent = 100;
     lookup_mode = LOOKUP_HOT;
     cycles(8);
 
-    // ticks after the first find the operation armed and arm nothing
-    reg_wr(REG_TICK_DIVIDER, 8);
-    cycles(40);
+    // exactly one tick
+    reg_wr(REG_TICK_DIVIDER, 400);
+    count = 32'(model.now[11:0]);
+    for (int i = 0; i < 100 && count[11:0] == model.now[11:0]; i++)
+      reg_rd(REG_TICK_COUNT, count);
     reg_wr(REG_TICK_DIVIDER, 0);
     reg_rd(REG_TICK_COUNT, count);
-    if (count[11:0] == model.now[11:0])
-      error("no tick while the divider was 8");
+    if (count[11:0] != 12'(model.now + 1))
+      error($sformatf("TICK_COUNT 0x%03h, expected exactly one tick after 0x%03h", count[11:0],
+                      model.now[11:0]));
     model.now += longint'(12'(count[11:0] - model.now[11:0]));
 
-    // one free cycle for the aging operation
+    // one free cycle for the one aging operation
+    cycles(20);
     lookup_percent = 0;
     cycles(1);
     lookup_percent = 100;
     cycles(20);
     power_down(300);
+    lookup_mode = LOOKUP_OFF;
+    power_up();
+
+    // several ticks, and again one free cycle
+    hot_index = 0;
+    lookup_percent = 100;
+    lookup_mode = LOOKUP_HOT;
+    cycles(8);
+    take_tick_count(model.now);
+    reg_wr(REG_TICK_DIVIDER, 8);
+    cycles(40);
+    reg_wr(REG_TICK_DIVIDER, 0);
+    reg_rd(REG_TICK_COUNT, count);
+    ticks = int'(12'(count[11:0] - model.now[11:0]));
+    if (ticks < 3)
+      error($sformatf("%0d ticks while the divider was 8, expected 3 or more", ticks));
+    model.now += longint'(ticks);
+    $display("%0d ticks with the aging walk of bank %0d held", ticks, bank);
+    cycles(20);
+    lookup_percent = 0;
+    cycles(1);
+    lookup_percent = 100;
+    cycles(20);
+
+    // bank 5 still owes aging operations, so pwr_drained stays low
+    lookup_alternate = 1;
+    reg_wr(REG_CONTROL, 32'h0);
+    for (int i = 0; i < 300 && !pwr_drained; i++)
+      cycles(1);
+    if (pwr_drained)
+      error($sformatf("pwr_drained high with %0d aging operations owed in bank %0d", ticks - 1,
+                      bank));
+
+    // lookups in half the cycles let the walk catch up
+    lookup_percent = 50;
+    power_down(1000);
     lookup_mode = LOOKUP_OFF;
     power_up();
   endtask
@@ -2984,6 +3034,7 @@ module hrt_tb;
     key_t settled [$];
     key_t stalled [$];
     key_t read_key;
+    key_t probe;
     logic [31:0] control;
     logic [31:0] word;
     entry_t got;
@@ -2995,6 +3046,7 @@ module hrt_tb;
     int low_cycles;
     int waited;
     int kept;
+    int drops_before;
     read_bank = upper ? 2 : 1;
     what = "CLEAR";
     if (upper)
@@ -3069,8 +3121,15 @@ module hrt_tb;
       model.upper_active = 1;
     end
 
-    // every owed event arrives once the receiver takes them
+    // Every owed event arrives once the receiver takes them. Setting
+    // UPPER_EN may drop learns that wait for a credit, and the event of a
+    // later learn of bank 1 shows which.
     evt_ready_percent = 100;
+    drops_before = model.learns_dropped;
+    drain(4000);
+    probe = lone_key(1, used);
+    used.push_back(probe);
+    send_learn(probe, random_mac(), 18'h3FF, 32'd11);
     drain(4000);
     look_up_all(used);
     if (model.uncertain_count() != 0)
@@ -3078,9 +3137,74 @@ module hrt_tb;
     kept = 0;
     foreach (stalled[i])
       kept += model.find_way(stalled[i]) >= 0;
-    $display("%0d of 20 learns of bank 1 are in the table after the %s write", kept, what);
+    $display("%0d of 20 learns of bank 1 are in the table after the %s write, %0d dropped", kept,
+             what, model.learns_dropped - drops_before);
+
+    // way 0 of each bucket holds the learn if it was kept and is empty if it
+    // was cleared or dropped
     foreach (stalled[i])
-      check_key(stalled[i]);
+      check_entry(1, bucket_of(stalled[i]), 0);
+    check_key(probe);
+    lookup_mode = LOOKUP_OFF;
+    lookup_keys.delete();
+  endtask
+
+  // A key whose bucket is empty and has no learn in flight, and that no key
+  // of the list shares
+  function automatic key_t empty_bucket_key(key_t used [$]);
+    key_t key;
+    int bank;
+    int bucket;
+    bit clash;
+    forever begin
+      key = random_key();
+      bank = key_bank(key);
+      bucket = bucket_of(key);
+      clash = !model.bucket_settled(bank, bucket) || bucket_queued(bank, bucket);
+      for (int w = 0; w < 4; w++)
+        clash |= model.entries[bank][bucket][w][255];
+      foreach (used[i])
+        if (key_bank(used[i]) == bank && bucket_of(used[i]) == bucket)
+          clash = 1;
+      if (!clash)
+        return key;
+    end
+  endfunction
+
+  // Learns stream while CLEAR is written. Those transferred before its
+  // reg_ack may be cleared or kept, and those after it are kept. Every key
+  // has an empty bucket of its own, so both ways give NEW in way 0.
+  task automatic learns_across_clear();
+    key_t streamed [$];
+    longint taken;
+    int open_before;
+    evt_ready_percent = 100;
+    lookup_mode = LOOKUP_OFF;
+    drain(3000);
+    for (int i = 0; i < 40; i++) begin
+      streamed.push_back(empty_bucket_key(streamed));
+      send_learn(streamed[i], random_mac(), 18'(i), 32'd5);
+    end
+    lookup_keys = streamed;
+    lookup_percent = 60;
+    unknown_percent = 10;
+    lookup_mode = LOOKUP_POOL;
+    taken = learns_seen;
+    open_before = model.learns_in_clearing;
+    wait (learns_seen >= taken + 8);
+    #0.05;
+    hook_banks = 8'h0F;
+    reg_wr(REG_CONTROL, 32'h2, HOOK_CLEAR);
+    drain(4000);
+    look_up_all(streamed);
+    if (model.uncertain_count() != 0)
+      error($sformatf("%0d buckets left uncertain after the lookups", model.uncertain_count()));
+    $display("%0d of 40 learns transferred between reg_req and reg_ack of the CLEAR write",
+             model.learns_in_clearing - open_before);
+    if (model.learns_in_clearing == open_before)
+      error("no learn transferred between reg_req and reg_ack of the CLEAR write");
+    foreach (streamed[i])
+      check_entry(key_bank(streamed[i]), bucket_of(streamed[i]), 0);
     lookup_mode = LOOKUP_OFF;
     lookup_keys.delete();
   endtask
@@ -3089,6 +3213,7 @@ module hrt_tb;
     start_up(0);
     learn_percent = 100;
     stall_and_clear(0);
+    learns_across_clear();
 
     // a fresh start, the upper half powered but not in use
     drain(3000);
