@@ -78,7 +78,8 @@
       "+test=reset_core_window",
       "+test=event_stall_table",
       "+test=aging_switched_resets",
-      "+test=workload_upper_off"
+      "+test=workload_upper_off",
+      "+test=clear_transitions"
     ]
   },
   "spec": "doc/specification.rst",

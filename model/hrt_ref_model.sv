@@ -34,7 +34,7 @@ package hrt_ref_model_pkg;
     bit     may_be_lost;  // sent to a bank that was reset before the event left
     bit     either;       // owed across a clearing, so its entry may be cleared or kept
     bit     may_drop;     // owed across the clearing of an UPPER_EN set
-    longint stall_mark;   // stall edges counted before its transfer
+    bit     gone;         // its entry is cleared whether it acts or is dropped
   } expected_t;
 
   // A lookup as sampled, with the bucket versions it may see
@@ -178,7 +178,6 @@ package hrt_ref_model_pkg;
     seen_t       seen [key_t];
 
     // COUNTS
-    longint      stall_edges;          // edges that sampled evt_ready low
     int          errors;
     int          events_checked;
     int          lookups_checked;
@@ -195,7 +194,6 @@ package hrt_ref_model_pkg;
       now = 0;
       strict_aging = 0;
       aging_limit = 1024;
-      stall_edges = 0;
       clearing_drops = 0;
       errors = 0;
       events_checked = 0;
@@ -255,11 +253,10 @@ package hrt_ref_model_pkg;
       return delivered[b][k] == top_version(b, k) && !uncertain[b][k];
     endfunction
 
-    // A learn owed across the clearing of an UPPER_EN set may have been
-    // dropped without an event, but only if an event stall came after its
-    // transfer.
+    // A learn transferred before the reg_ack of a write that sets UPPER_EN
+    // may have been dropped without an event
     function bit droppable(expected_t item);
-      return item.may_drop && stall_edges > item.stall_mark;
+      return item.may_drop;
     endfunction
 
     function int outstanding();
@@ -419,7 +416,7 @@ package hrt_ref_model_pkg;
         item.may_be_lost = 0;
         item.either = clearing_open[b];
         item.may_drop = clearing_open[b] && clearing_drops;
-        item.stall_mark = stall_edges;
+        item.gone = 0;
         expected[b].push_back(item);
       end
       return kind;
@@ -459,7 +456,8 @@ package hrt_ref_model_pkg;
         end
       if (expected[b][found].either)
         uncertain[b][expected[b][found].bucket] = 1;
-      else if (expected[b][found].version > delivered[b][expected[b][found].bucket])
+      else if (!expected[b][found].gone &&
+               expected[b][found].version > delivered[b][expected[b][found].bucket])
         delivered[b][expected[b][found].bucket] = expected[b][found].version;
       kind_count[int'(data[191:189])]++;
       events_checked++;
@@ -600,7 +598,10 @@ package hrt_ref_model_pkg;
     // A learn still owed when a clearing begins may act before the sweep or
     // after it, on the cleared bucket. Only a NEW in way 0 of a bucket with
     // no other learn owed gives the same event both ways, so the bucket then
-    // holds either the cleared version or one with the new entry.
+    // holds either the cleared version or one with the new entry. When
+    // UPPER_EN is set, a learn of a key that the full hash puts in another
+    // bank acts before the flushing sweep or is dropped by it, so its bucket
+    // stays cleared.
     function void keep_either(int b);
       int k;
       foreach (expected[b][i]) begin
@@ -611,6 +612,12 @@ package hrt_ref_model_pkg;
             top_version(b, k) != sweep_version[b][k]) begin
           fail($sformatf("learn owed across a clearing, outcome not predicted: %s",
                          event_text(expected[b][i].data)));
+          continue;
+        end
+        if (clearing_drops && bank_of(expected[b][i].data[140:0], 1) != b) begin
+          expected[b][i].gone = 1;
+          expected[b][i].either = 0;
+          expected[b][i].may_drop = 1;
           continue;
         end
         entries[b][k][0] = history[b][k][expected[b][i].version].way[0];
@@ -642,6 +649,16 @@ package hrt_ref_model_pkg;
       key = item.data[140:0];
       if (item.version < 0)
         return;
+      if (item.gone) begin
+        if (seen.exists(key) && seen[key].bank == b && seen[key].bucket == k &&
+            seen[key].version >= item.version &&
+            result_in(history[b][k][seen[key].version], key).hit)
+          fail($sformatf("edge %0d: no event for a learn whose entry a lookup has found: %s",
+                         at_edge, event_text(item.data)));
+        else
+          learns_dropped++;
+        return;
+      end
       if (item.version != top_version(b, k)) begin
         fail($sformatf("edge %0d: dropped learn under later writes of its bucket, outcome not predicted: %s",
                        at_edge, event_text(item.data)));

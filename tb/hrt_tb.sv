@@ -662,8 +662,6 @@ module hrt_tb;
       check_event_port();
       sample_lookup();
       check_learn_port();
-      if (!evt_ready)
-        model.stall_edges++;
       if (total_errors() >= max_errors)
         finish_fail("too many errors");
     end
@@ -1081,12 +1079,17 @@ module hrt_tb;
   endtask
 
   task automatic power_up();
+    switch_on_upper();
+    upper_on();
+  endtask
+
+  // Steps Up 1 to Up 3, with VDD_SW taken as restored at once
+  task automatic switch_on_upper();
     cycles(1);
     pwr_sw_rst_n = 1'b1;
     cycles(30);
     pwr_clamp = 1'b0;
     cycles(6);
-    upper_on();
   endtask
 
   task automatic power_down(int limit = 4000);
@@ -1101,6 +1104,11 @@ module hrt_tb;
         finish_fail($sformatf("pwr_drained does not rise within %0d cycles after UPPER_EN is cleared",
                               limit));
     end
+    switch_off_upper();
+  endtask
+
+  // Steps Down 3 to Down 5 once pwr_drained is high
+  task automatic switch_off_upper();
     poll_status(32'h0000_000F, 32'h0000_0008, 100);
     model.upper_active = 0;
     lookup_alternate = 0;
@@ -3341,6 +3349,226 @@ module hrt_tb;
     $display("FIGURE learn_rate_upper_off %0.3f", learn_rate);
   endtask
 
+  // CLEARING ACROSS MODE TRANSITIONS
+  // A key of bank 5 under the full hash, and so of bank 1 under the
+  // four-bank hash, whose bucket is empty in both and used by no key of the
+  // list
+  function automatic key_t moving_key(key_t used [$]);
+    key_t key;
+    int bucket;
+    bit clash;
+    forever begin
+      key = random_key();
+      bucket = bucket_of(key);
+      clash = bank_of(key, 1) != 5 || !model.bucket_settled(1, bucket) ||
+              !model.bucket_settled(5, bucket) || bucket_queued(1, bucket) ||
+              bucket_queued(5, bucket);
+      for (int w = 0; w < 4; w++)
+        clash |= model.entries[1][bucket][w][255] || model.entries[5][bucket][w][255];
+      foreach (used[i])
+        if (bucket_of(used[i]) == bucket)
+          clash = 1;
+      if (!clash)
+        return key;
+    end
+  endfunction
+
+  // Entries in banks 0 to 3, looked up while the case runs
+  task automatic lower_entries(ref key_t used [$]);
+    key_t key;
+    evt_ready_percent = 100;
+    lookup_mode = LOOKUP_OFF;
+    drain(3000);
+    for (int i = 0; i < 8; i++) begin
+      key = lone_key(i % 4, used);
+      used.push_back(key);
+      send_learn(key, random_mac(), 18'(i), 32'd3);
+    end
+    drain(3000);
+    lookup_keys = used;
+    lookup_percent = 60;
+    unknown_percent = 20;
+    lookup_mode = LOOKUP_POOL;
+  endtask
+
+  // Learns of one bank with events held, all taken into the bank: its event
+  // credits start the first ones and its learn queue holds the rest
+  task automatic held_learns(int count, ref key_t used [$], ref key_t held [$]);
+    held.delete();
+    evt_ready_percent = 0;
+    cycles(20);
+    for (int i = 0; i < count; i++) begin
+      held.push_back(moving_key(used));
+      used.push_back(held[i]);
+      lookup_keys.push_back(held[i]);
+      send_learn(held[i], random_mac(), 18'(i), 32'd5);
+    end
+    wait_learns_sent(200);
+    cycles(60);
+  endtask
+
+  // Five learns of bank 5 on its two event credits take three rounds of
+  // some 20 cycles from credit to event. The bound adds a 256-cycle sweep of
+  // the lower banks, in case the drain ends only behind it, and the tail.
+  localparam int DRAIN_BOUND = 500;
+
+  // With the upper half in use and events held, bank 5 starts two learns
+  // and queues three that wait for event credits. CLEAR with UPPER_EN 0
+  // flags every bank and starts a drain for power-down, or comes during a
+  // drain already running. Bank 5 gets no SWEEP while the upper half drains,
+  // so the drain can end only if its learns still get credits.
+  task automatic clear_in_drain(bit drain_first);
+    key_t used [$];
+    key_t held [$];
+    int kinds_before [7];
+    longint written;
+    longint raised;
+    string what;
+    what = drain_first ? "CLEAR during the drain" : "CLEAR with UPPER_EN 0";
+    lower_entries(used);
+    kinds_before = model.kind_count;
+    held_learns(5, used, held);
+
+    lookup_alternate = 1;
+    if (drain_first) begin
+      reg_wr(REG_CONTROL, 32'h0);
+      cycles(100);
+      if (pwr_drained)
+        error("pwr_drained high with learns of bank 5 waiting for event credits");
+    end
+    hook_banks = 8'hFF;
+    reg_wr(REG_CONTROL, 32'h2, HOOK_CLEAR);
+    written = edge_count;
+    expect_reg(REG_STATUS, 32'h0000_FF03, 32'h0000_FF0B);
+
+    // the drain cannot end while the learns of bank 5 wait
+    while (edge_count < written + 400 && !pwr_drained)
+      cycles(1);
+    if (pwr_drained)
+      error($sformatf("%s: pwr_drained high with learns of bank 5 waiting for event credits",
+                      what));
+    expect_reg(REG_STATUS, 32'h0000_F003, 32'h0000_F00B);
+
+    // the receiver takes events again
+    evt_ready_percent = 100;
+    raised = edge_count;
+    while (!pwr_drained) begin
+      cycles(1);
+      if (edge_count > raised + DRAIN_BOUND) begin
+        report_owed();
+        finish_fail($sformatf("%s: pwr_drained does not rise within %0d cycles after evt_ready",
+                              what, DRAIN_BOUND));
+      end
+    end
+    $display("%s: pwr_drained rose %0d cycles after evt_ready", what, edge_count - raised);
+    switch_off_upper();
+    drain(2000);
+    expect_kind(kinds_before, KIND_NEW, held.size());
+
+    // under the four-bank hash every key misses in the cleared banks 0 to 3
+    look_up_all(used);
+    lookup_mode = LOOKUP_OFF;
+    lookup_keys.delete();
+  endtask
+
+  // With the upper half off and events held, bank 1 starts four learns and
+  // queues three that wait for event credits, all of keys that the full
+  // hash puts in bank 5. CLEAR starts a sweep of bank 1, and UPPER_EN is
+  // set before that sweep can have ended. The upper-half clearing must
+  // still sweep bank 1 with the flush bit, so that none of these keys is
+  // left in bank 1. The receiver takes events again at once, during the
+  // drain of the upper-half clearing, or only once the upper half is active.
+  task automatic upper_during_clear(int delay, bit late_events);
+    key_t used [$];
+    key_t held [$];
+    key_t probe;
+    entry_t got;
+    bit failed;
+    string why;
+    realtime clear_time;
+    real gap;
+    int drops_before;
+    int dropped;
+    switch_on_upper();
+    lower_entries(used);
+    held_learns(7, used, held);
+
+    hook_banks = 8'h0F;
+    clear_time = $realtime;
+    reg_wr(REG_CONTROL, 32'h2, HOOK_CLEAR);
+    cycles(delay);
+    hook_banks = 8'hFF;
+    lookup_alternate = 1;
+    reg_wr(REG_CONTROL, 32'h1, HOOK_CLEAR);
+
+    // The sweep of bank 1 cannot start before the CLEAR write and lasts 256
+    // cycles, so an UPPER_EN write acknowledged earlier came during it or
+    // before it.
+    gap = (ack_rise_time - clear_time) / core_period;
+    $display("UPPER_EN acknowledged %0.0f cycles after the CLEAR write began", gap);
+    if (gap >= 256.0)
+      error($sformatf("UPPER_EN acknowledged %0.0f cycles after the CLEAR write, when the sweep of bank 1 may have ended",
+                      gap));
+
+    if (!late_events)
+      evt_ready_percent = 100;
+    poll_status(32'h0000_FF17, 32'h0000_0001, 400);
+    model.upper_active = 1;
+    lookup_alternate = 0;
+    evt_ready_percent = 100;
+    drops_before = model.learns_dropped;
+    drain(4000);
+
+    // a later learn of bank 1 shows which learns were dropped
+    probe = lone_key(1, used);
+    used.push_back(probe);
+    send_learn(probe, random_mac(), 18'h3FF, 32'd11);
+    drain(4000);
+    dropped = model.learns_dropped - drops_before;
+    $display("%0d of %0d learns of bank 1 gave an event, %0d dropped", held.size() - dropped,
+             held.size(), dropped);
+    if (late_events && dropped != 3)
+      error($sformatf("%0d learns dropped, expected the 3 that waited for an event credit throughout",
+                      dropped));
+
+    // no way of their buckets in bank 1 holds one of these keys
+    foreach (held[i])
+      for (int w = 0; w < 4; w++) begin
+        table_op(OP_READ, 1, bucket_of(held[i]), w, '0, got, failed);
+        if (failed)
+          continue;
+        foreach (held[j])
+          if (got[255] && got[140:0] == held[j])
+            error($sformatf("bank 1 bucket %0d way %0d holds key %h, which the full hash puts in bank 5",
+                            bucket_of(held[i]), w, held[j]));
+        if (!model.check_read(1, bucket_of(held[i]), w, got, why))
+          error($sformatf("table read bank 1 bucket %0d way %0d: got %h, expected %s",
+                          bucket_of(held[i]), w, got, why));
+      end
+    look_up_all(used);
+
+    // learned again, the keys are found in bank 5
+    foreach (held[i])
+      send_learn(held[i], random_mac(), 18'(i), 32'd13);
+    drain(3000);
+    look_up_all(held);
+    foreach (held[i])
+      check_key(held[i]);
+    lookup_mode = LOOKUP_OFF;
+    lookup_keys.delete();
+  endtask
+
+  task automatic test_clear_transitions();
+    start_up(1);
+    learn_percent = 100;
+    clear_in_drain(0);
+    power_up();
+    clear_in_drain(1);
+    upper_during_clear(0, 0);
+    power_down();
+    upper_during_clear(150, 1);
+  endtask
+
   // MAIN
   initial begin
     // every bench variable starts from a known value
@@ -3505,6 +3733,10 @@ module hrt_tb;
       "workload_upper_off": begin
         watchdog_edges = 60000;
         test_workload_upper_off();
+      end
+      "clear_transitions": begin
+        watchdog_edges = 100000;
+        test_clear_transitions();
       end
       default: finish_fail($sformatf("unknown test %s", test_name));
     endcase
