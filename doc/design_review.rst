@@ -41,7 +41,7 @@ slow corner.
        either drops it or holds its bucket locked.
      - serious
      - Event credits per bank (two, or four for banks 0 to 3 while the
-       upper half is out of the hash), an event buffer of four entries, and
+       upper half is out of the hash), a two-entry event buffer, and
        a learn starts only with a credit.
      - ``+test=event_backpressure``
    * - DR-4

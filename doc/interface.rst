@@ -982,8 +982,9 @@ register.
   block, and no ``evt_credit`` pulse between a SWEEP and its ``sweep_done``.
 - The bank's event credit count starts at 0 after reset, rises by one per
   ``evt_credit`` pulse and returns to 0 when a sweep starts. The top grants at
-  most four credits per bank beyond the events it has received, and the bank
-  buffers up to four events.
+  most four credits per bank beyond the events it has received, and sends
+  ``evt_slot`` to a bank with four credits at least every fourth cycle. The
+  bank buffers two events.
 - A SWEEP waits in the bank until every operation that has started has
   written its entry and sent its event, and no CPU or aging operation and no
   learn that holds an event credit is left to start. The sweep then clears the

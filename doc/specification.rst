@@ -195,9 +195,11 @@ consumers of events, CPU beats and credits. The merge widens the per-bank
 lanes to 8 bits, with the far segment's lane in bits 7 to 4.
 
 The event slot is a one-hot that moves on by one bank in every cycle, whether
-or not a bank has an event. It turns over the eight banks while upper active
-is 1 and over banks 0 to 3 only while it is 0, so that each bank in use then
-has a slot every fourth cycle. Every bank has the same round trip from the
+or not a bank has an event. It turns over the eight banks in UPPER_ON and
+DOWN_DRAIN, and over banks 0 to 3 only in the other modes, so that each bank
+in use then has a slot every fourth cycle. Banks 0 to 3 can hold four event
+credits until their sweep in UP_SWEEP, and banks 4 to 7 have no events before
+UPPER_ON. Every bank has the same round trip from the
 head to the merge, so two events never reach the merge in the same cycle.
 
 Bank
@@ -331,9 +333,12 @@ Queues, slots and events
 - Event credits. The bank's count resets to 0, rises by one per credit pulse,
   falls by one when a learn starts, and rises again when a decision gives no
   event. It holds up to four, and it drops to 0 when the bank's sweep starts.
-- Event buffer. Four entries, one for each credit that the bank can hold. A
-  decision that gives an event writes it in the cycle that loads the pending
-  register. The oldest event leaves in the bank's slot, which the bank delays
+- Event buffer. Two entries. A bank with two credits has at most two events,
+  and a bank with four has its slot every fourth cycle while its learns
+  decide at least five cycles apart, since each starts only after the
+  previous one's pending write has drained, so two entries hold every event.
+  A decision that gives an event writes it in the cycle that loads the
+  pending register. The oldest event leaves in the bank's slot, which the bank delays
   so that the event reaches its output register in step with a lookup result
   (Interface, section Bank partition).
 
@@ -531,8 +536,7 @@ it has been dropped by a sweep or a switched reset. ``granted`` is therefore
 never below the bank's share of the queue. Both banks of a pair can receive a
 pulse in one cycle only while each is below 2, so each pair's sum stays at 4
 or less. The four pairs therefore never hold more than the queue's 16 entries
-(DR-3), and no bank holds more credits and events than its four-entry buffer
-can take.
+(DR-3).
 
 At a bank's ``sweep_done`` the top sets ``granted`` to ``queued``. The bank
 dropped its unused credits when the sweep started, and then held no learn in

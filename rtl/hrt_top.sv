@@ -93,6 +93,7 @@ module hrt_top
   logic [7:0]     sweep_command;
   logic           sweep_flush;
   logic           upper_drained;
+  logic           slot_all_banks;
   logic [7:0]     sweep_hold;
   logic [7:0]     lookup_blocked;
   logic [7:0]     learn_credit_full;
@@ -274,6 +275,7 @@ module hrt_top
     .sweep_command     (sweep_command),
     .sweep_flush       (sweep_flush),
     .upper_drained     (upper_drained),
+    .slot_all_banks    (slot_all_banks),
     .sweep_hold        (sweep_hold),
     .lookup_blocked    (lookup_blocked),
     .sw_rst            (sw_rst),
@@ -322,6 +324,7 @@ module hrt_top
     .sweep_command     (sweep_command),
     .sweep_flush       (sweep_flush),
     .upper_drained     (upper_drained),
+    .slot_all_banks    (slot_all_banks),
     .sweep_hold        (sweep_hold),
     .bank_sweep_done   (merged_sweep_done),
     .learn_credit_full (learn_credit_full),

@@ -1,4 +1,4 @@
-// Event credits, the four-entry event buffer and the event output register.
+// Event credits, the two-entry event buffer and the event output register.
 module hrt_bank_events
   import hrt_pkg::*;
 (
@@ -26,11 +26,11 @@ module hrt_bank_events
 
   logic [2:0]            credits;
   logic [EVENT_BITS-1:0] word;
-  logic [EVENT_BITS-1:0] store [4];
+  logic [EVENT_BITS-1:0] store [2];
   logic [EVENT_BITS-1:0] head;
-  logic [1:0]            write_pointer;
-  logic [1:0]            read_pointer;
-  logic [2:0]            count;
+  logic                  write_pointer;
+  logic                  read_pointer;
+  logic [1:0]            count;
   logic                  slot_d1;
   logic                  slot_d2;
   logic                  send;
@@ -38,8 +38,8 @@ module hrt_bank_events
 
   // CREDITS
   // The top grants at most four, and every credit stays tied to one learn or one
-  // event until it returns, so the buffer cannot overflow. Unused credits are dropped
-  // when a sweep starts, and the top then counts only the events it holds.
+  // event until it returns. Unused credits are dropped when a sweep starts, and the
+  // top then counts only the events it holds.
   always_ff @(posedge clk) begin
     if (reset) begin
       credits <= 3'd0;
@@ -54,24 +54,27 @@ module hrt_bank_events
   assign credit_available = credits != 3'd0;
 
   // BUFFER
-  assign accept = push && count != 3'd4;
-  assign empty = count == 3'd0;
+  // Two entries hold every event. With two credits the bank has at most two events, and
+  // with four its slot comes every fourth cycle while its learns decide five or more
+  // cycles apart, because each waits for the previous one's pending write.
+  assign accept = push && count != 2'd2;
+  assign empty = count == 2'd0;
   assign head = store[read_pointer];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_pointer <= 2'd0;
-      read_pointer <= 2'd0;
-      count <= 3'd0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      count <= 2'd0;
     end
     else begin
       if (accept) begin
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= !write_pointer;
       end
       if (send) begin
-        read_pointer <= read_pointer + 2'd1;
+        read_pointer <= !read_pointer;
       end
-      count <= count + 3'(accept) - 3'(send);
+      count <= count + 2'(accept) - 2'(send);
     end
   end
 

@@ -23,6 +23,7 @@ module hrt_dispatch (
   input  logic [7:0]     sweep_hold,
   input  logic [7:0]     bank_sweep_done,
   input  logic           upper_drained,
+  input  logic           slot_all_banks,
   output logic [7:0]     learn_credit_full,
   output logic [7:0]     table_outstanding,
 
@@ -219,11 +220,11 @@ module hrt_dispatch (
   end
 
   // EVENT SLOT
-  // With the upper half out of the hash the slot turns over banks 0 to 3 only.
+  // The slot turns over banks 0 to 3 only unless banks 4 to 7 can have events.
   always_ff @(posedge clk) begin
     if (rst)
       head_evt_slot <= 8'b0000_0001;
-    else if (!upper_active && head_evt_slot[3])
+    else if (!slot_all_banks && head_evt_slot[3])
       head_evt_slot <= 8'b0000_0001;
     else
       head_evt_slot <= {head_evt_slot[6:0], head_evt_slot[7]};

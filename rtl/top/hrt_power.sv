@@ -30,6 +30,7 @@ module hrt_power (
   output logic          sweep_flush,          // with sweep_command: drop learns still queued
   output logic          upper_drained,        // the drain of banks 4 to 7 for power-down is complete
   output logic [7:0]    sweep_hold,           // no event credits: a sweep is due or sent
+  output logic          slot_all_banks,       // the event slot turns over eight banks
   output logic [7:0]    lookup_blocked,       // lookups dropped at the spine head
 
   // SWITCHED DOMAIN
@@ -249,6 +250,10 @@ module hrt_power (
   // of a drain for power-down finish. The flag is in force a cycle before the SWEEP is sent.
   assign sweep_hold = sweep_needed_q & (sweep_allowed | sweep_sent_q);
   assign upper_drained = (mode_q == DOWN_DRAIN) & (mode_next == UPPER_OFF);
+
+  // Banks 0 to 3 can hold four event credits until their sweep in UP_SWEEP, so the slot
+  // turns over them alone until then. Banks 4 to 7 have no events before UPPER_ON.
+  assign slot_all_banks = (mode_q == UPPER_ON) | (mode_q == DOWN_DRAIN);
   assign sweep_needed = sweep_needed_q;
   assign sweep_busy = |(sweep_needed_q & sweep_scope);
 

@@ -1,0 +1,111 @@
+Four port faults and the four-bank learn rate
+=============================================
+
+Four faults were seen at the ports of ``hrt_top`` against the Interface, and
+the learn rate with the upper half off was below the requirements' one learn
+every two cycles. All of them change RTL of the laid-out design, so they went
+into one change (1e0e861 to a230838) and one new layout of both levels.
+Five bench runs were written from the Interface apart from the RTL, first
+against the RTL of 0e7c4f3 (tests-B1), and then run on the mended RTL
+(tests-B2, tests-B3).
+
+Failures before the change
+--------------------------
+
+Tests-B1 is ``make bench`` on 0e7c4f3 with the five new runs. The earlier
+twelve pass, and the new ones print::
+
+   table_read_error       read of bank 6 with the upper half off: TABLE_DATA0
+                          reads 0x00000000, expected 0x5ac32afd as written
+   reset_core_window      reported case, write of WINDOW, edge A 14.395 ns
+                          after reg_req, reg_ack 9.505 ns after A (after A + 3):
+                          WINDOW reads 0x708, expected 0x175
+                          (reads at offsets 29 to 36: the read returned
+                          0x2a5, expected 0x708)
+   event_stall_table      read of bank 1 (TABLE_CONTROL 0x00000964) busy 3007
+                          cycles after the CLEAR write, evt_ready low
+   aging_switched_resets  event MOVE bank 7 bucket 97 way 2 count 2 ...,
+                          expected MOVE bank 7 bucket 97 way 2 count 1
+   workload_upper_off     FIGURE learn_rate_upper_off 0.468
+
+The simulator starts registers at zero, so the failed read shows 0 rather
+than the response register's power-up value.
+
+Causes and fixes
+----------------
+
+- The register file loaded ``TABLE_DATA`` at every finished read, whether or
+  not it ended with an error. A read that ends with error now leaves it.
+- The core side raises its acknowledge before its reset sets the blocked
+  level, so an access performed a cycle or two before a core reset passed
+  the ``clk_reg`` side's synchronizers as complete, and the reset undid it.
+  That side now watches the blocked level for three cycles after each
+  completion and performs such an access again from its held request, with
+  no second ``reg_ack``. The read data register takes the selected
+  register's reset value at the first core reset cycle, so a read completed
+  in that window returns the register as the reset leaves it.
+- A sweep waited for every learn queue to drain, and a queue with learns
+  waiting for event credits waited for ``evt_ready``. The bank now starts
+  its sweep once the operations that have started are done, and learns that
+  wait for a credit stay queued, or are dropped in the upper-half clearing,
+  since they were hashed over four banks.
+- The aging pointer restarted at 0 at every switched reset. The walk now
+  follows the tick count and catches up when held back.
+- Each bank had two event credits and its event slot came round every eight
+  cycles, so with four banks a bank whose learns all give events took about
+  one learn in eight cycles. With the upper half out of the hash the slot now
+  turns over banks 0 to 3, and bank b also takes the two credits of bank
+  b + 4. A first version gave the bank a four-entry event buffer, and the
+  bank's global routing then ended with 39 overflows in the corridor between
+  its middle columns (bank-R25), because the buffer's flops sit near the
+  decision logic that loads them. Two entries hold every event once the slot
+  turns over banks 0 to 3 until their sweep in UP_SWEEP, since a bank's learns
+  decide at least five cycles apart.
+
+A reviewer who had no part in the change found seven faults in its first
+version (Design review, RV-27 to RV-33). RV-27 to RV-31 and RV-33 were fixed
+in b41d52c and a230838; RV-32, a read data window of about 1 ns at a core
+reset, is stated in the Interface.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Run
+     - 0e7c4f3 (tests-B1)
+     - f04aee1 (tests-B3)
+   * - table_read_error
+     - fail
+     - pass
+   * - reset_core_window
+     - fail (writes and reads)
+     - pass
+   * - event_stall_table
+     - fail (busy for 3,007 cycles)
+     - pass
+   * - aging_switched_resets
+     - fail (count 2 from position 390)
+     - pass
+   * - workload_upper_off
+     - 0.468
+     - 0.700
+   * - the twelve earlier runs
+     - pass
+     - pass
+
+Two earlier runs failed on a230838 before the bench followed the changed
+documents (tests-B2): ``power_cycle``, whose ``power_down_no_work`` expected
+the former walk to arm nothing at ticks that pass while an operation is
+held, and the ``UPPER_EN`` part of ``event_stall_table``, which did not yet
+allow the learns that the upper-half clearing drops. The bench was brought
+to the Specification's Aging walk and the Interface's Clearing and learn in
+f04aee1.
+
+Probe tests-L1 ran ``workload_upper_off`` on a copy of the bench at 2ba106a
+with the key choice changed, outside the repository, to see the other loads
+that the Interface's learn-rate sentence names: four banks at random 0.545,
+0.556 and 0.547 (seeds 1 to 3), eight banks at random 0.678 and 0.688, eight
+banks in rotation 0.980.
