@@ -63,23 +63,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=reset_core",
+      "+test=reset_core,reset_core_window",
       "+test=reset_reg",
-      "+test=reset_switched",
+      "+test=reset_switched,table_read_error",
       "+test=power_cycle",
       "+test=mobility",
-      "+test=aging_wrap",
+      "+test=aging_wrap,aging_switched_resets",
       "+test=forward_lock",
-      "+test=hot_bucket",
-      "+test=sweep_copy",
-      "+test=event_backpressure",
-      "+test=sweep_reset",
-      "+test=table_read_error",
-      "+test=reset_core_window",
-      "+test=event_stall_table",
-      "+test=aging_switched_resets",
-      "+test=workload_upper_off",
-      "+test=clear_transitions"
+      "+test=hot_bucket,workload_upper_off",
+      "+test=sweep_copy,clear_transitions",
+      "+test=event_backpressure,event_stall_table",
+      "+test=sweep_reset"
     ]
   },
   "spec": "doc/specification.rst",

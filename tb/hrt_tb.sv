@@ -113,6 +113,8 @@ module hrt_tb;
   real          core_period;
   bit           clocks_on;
   int           errors;
+  bit           stopped;  // a failure has ended the run
+  string        start_randstate;
   longint       watchdog_edges;
 
   typedef struct {
@@ -264,6 +266,7 @@ module hrt_tb;
 
   task automatic finish_fail(string why);
     $display("BENCH FAIL: %s (%0d errors)", why, total_errors());
+    stopped = 1;
     $finish;
   endtask
 
@@ -272,11 +275,6 @@ module hrt_tb;
       finish_fail("errors seen");
       return;
     end
-    $display("lookups %0d (hits %0d), learns %0d, events %0d: new %0d move %0d duplicate %0d stale %0d full %0d refresh %0d",
-             model.lookups_checked, model.lookup_hits, model.learns_taken, model.events_checked,
-             model.kind_count[KIND_NEW], model.kind_count[KIND_MOVE],
-             model.kind_count[KIND_DUPLICATE], model.kind_count[KIND_STALE],
-             model.kind_count[KIND_FULL], model.kind_count[KIND_REFRESH]);
     $display("BENCH PASS");
     clocks_on = 0;
   endtask
@@ -3569,9 +3567,10 @@ module hrt_tb;
     upper_during_clear(150, 1);
   endtask
 
-  // MAIN
-  initial begin
-    // every bench variable starts from a known value
+  // BENCH RESET
+  // Every bench variable, pin and the model as at time 0, with all three
+  // resets low and the upper half clamped
+  function automatic void reset_bench();
     errors = 0;
     edge_count = 0;
     reg_edge_count = 0;
@@ -3600,17 +3599,29 @@ module hrt_tb;
     lookup_mode = LOOKUP_OFF;
     lookup_percent = 0;
     unknown_percent = 0;
+    lookup_keys.delete();
+    hot_keys.delete();
     hot_index = 0;
-    rotate_index = 0;
+    lookup_script.delete();
+    learn_queue.delete();
     learn_percent = 100;
     generate_mode = GENERATE_OFF;
     generate_banks = 8'hFF;
+    keys.delete();
+    key_used.delete();
+    key_seq.delete();
+    key_mac.delete();
+    key_adj.delete();
+    fresh_keys.delete();
+    rotate_keys.delete();
+    rotate_index = 0;
     evt_ready_percent = 100;
     drain_requested = 0;
     drain_finished = 0;
     drain_limit = 0;
     table_requested = 0;
     table_finished = 0;
+    table_started = 0;
     table_kind = 0;
     table_bank = 0;
     table_bucket = 0;
@@ -3619,6 +3630,8 @@ module hrt_tb;
     table_got = '0;
     table_failed = 0;
     table_expect_error = 0;
+    next_request = '{default: '0};
+    last_rdata = '0;
     reg_lock = 0;
     reg_issued = 0;
     reg_completed = 0;
@@ -3629,6 +3642,7 @@ module hrt_tb;
     reg_req_before = 0;
     ack_rises = 0;
     ack_rise_time = 0.0;
+    table_hook_write = 0;
     hook_bank = 0;
     hook_bucket = 0;
     hook_way = 0;
@@ -3636,7 +3650,6 @@ module hrt_tb;
     hook_entry = '0;
     hook_banks = '0;
     watchdog_edges = 200000;
-    max_errors = 5;
     model = new();
 
     // pins, with the upper half powered down
@@ -3658,94 +3671,185 @@ module hrt_tb;
     scan_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
+  endfunction
 
-    trace = $test$plusargs("trace");
-    if (!$value$plusargs("max_errors=%d", max_errors))
-      max_errors = 5;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    $display("test %s, clk_core period %0.3f ns", test_name, core_period);
-    case (test_name)
-      "workload": begin
-        watchdog_edges = 60000;
-        test_workload();
-      end
-      "reset_core": begin
-        watchdog_edges = 40000;
-        test_reset_core();
-      end
-      "reset_reg": begin
-        watchdog_edges = 40000;
-        test_reset_reg();
-      end
-      "reset_switched": begin
-        watchdog_edges = 40000;
-        test_reset_switched();
-      end
-      "power_cycle": begin
-        watchdog_edges = 60000;
-        test_power_cycle();
-      end
-      "mobility": begin
-        watchdog_edges = 120000;
-        test_mobility();
-      end
-      "aging_wrap": begin
-        watchdog_edges = 160000;
-        test_aging_wrap();
-      end
-      "forward_lock": begin
-        watchdog_edges = 40000;
-        test_forward_lock();
-      end
-      "hot_bucket": begin
-        watchdog_edges = 60000;
-        test_hot_bucket();
-      end
-      "sweep_copy": begin
-        watchdog_edges = 60000;
-        test_sweep_copy();
-      end
-      "event_backpressure": begin
-        watchdog_edges = 40000;
-        test_event_backpressure();
-      end
-      "sweep_reset": begin
-        watchdog_edges = 40000;
-        test_sweep_reset();
-      end
-      "table_read_error": begin
-        watchdog_edges = 80000;
-        test_table_read_error();
-      end
-      "reset_core_window": begin
-        watchdog_edges = 120000;
-        test_reset_core_window();
-      end
-      "event_stall_table": begin
-        watchdog_edges = 80000;
-        test_event_stall_table();
-      end
-      "aging_switched_resets": begin
-        watchdog_edges = 120000;
-        test_aging_switched_resets();
-      end
-      "workload_upper_off": begin
-        watchdog_edges = 60000;
-        test_workload_upper_off();
-      end
-      "clear_transitions": begin
-        watchdog_edges = 100000;
-        test_clear_transitions();
-      end
-      default: finish_fail($sformatf("unknown test %s", test_name));
+  // RESTART BETWEEN TESTS
+  // The core reset comes first, so the upper half is out of use before the
+  // controller clamps it and resets the switched domain. The next test then
+  // starts at a time when both clocks stand as they did at time 0, with the
+  // bench, the model and $urandom as they were then, so it runs exactly as
+  // it would alone.
+  function automatic longint common_period(longint first, longint second);
+    longint a;
+    longint b;
+    longint r;
+    a = first;
+    b = second;
+    while (b != 0) begin
+      r = a % b;
+      a = b;
+      b = r;
+    end
+    return first / a * second;
+  endfunction
+
+  task automatic restart();
+    realtime edge_time;
+    longint core_ps;
+    longint reg_ps;
+    longint now_ps;
+    longint start_ps;
+    watchdog_edges = edge_count + 4000;
+    wait (table_finished == table_requested);
+    wait (!reg_lock && reg_issued == reg_completed);
+    cycles(1);
+    rst_core_n = 1'b0;
+    cycles(8);
+    pwr_clamp = 1'b1;
+    cycles(5);
+    pwr_sw_rst_n = 1'b0;
+    rst_reg_n = 1'b0;
+
+    // clock periods as generated, in whole picoseconds
+    @(posedge clk_core);
+    edge_time = $realtime;
+    @(posedge clk_core);
+    core_ps = longint'(($realtime - edge_time) * 1000.0);
+    @(posedge clk_reg);
+    edge_time = $realtime;
+    @(posedge clk_reg);
+    reg_ps = longint'(($realtime - edge_time) * 1000.0);
+    reg_cycles(4);
+
+    now_ps = longint'($realtime * 1000.0);
+    start_ps = (now_ps / common_period(core_ps, reg_ps) + 1) * common_period(core_ps, reg_ps);
+    #((start_ps - now_ps) / 1000.0);
+    if (total_errors() != 0) begin
+      finish_fail($sformatf("errors seen in the restart after test %s", test_name));
+      return;
+    end
+    process::self().set_randstate(start_randstate);
+    reset_bench();
+  endtask
+
+  // TEST LIST
+  // The watchdog of each test, and 0 for a name that is no test
+  function automatic longint test_watchdog(string name);
+    case (name)
+      "workload": return 60000;
+      "reset_core": return 40000;
+      "reset_reg": return 40000;
+      "reset_switched": return 40000;
+      "power_cycle": return 60000;
+      "mobility": return 120000;
+      "aging_wrap": return 160000;
+      "forward_lock": return 40000;
+      "hot_bucket": return 60000;
+      "sweep_copy": return 60000;
+      "event_backpressure": return 40000;
+      "sweep_reset": return 40000;
+      "table_read_error": return 80000;
+      "reset_core_window": return 120000;
+      "event_stall_table": return 80000;
+      "aging_switched_resets": return 120000;
+      "workload_upper_off": return 60000;
+      "clear_transitions": return 100000;
+      default: return 0;
     endcase
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "reset_core": test_reset_core();
+      "reset_reg": test_reset_reg();
+      "reset_switched": test_reset_switched();
+      "power_cycle": test_power_cycle();
+      "mobility": test_mobility();
+      "aging_wrap": test_aging_wrap();
+      "forward_lock": test_forward_lock();
+      "hot_bucket": test_hot_bucket();
+      "sweep_copy": test_sweep_copy();
+      "event_backpressure": test_event_backpressure();
+      "sweep_reset": test_sweep_reset();
+      "table_read_error": test_table_read_error();
+      "reset_core_window": test_reset_core_window();
+      "event_stall_table": test_event_stall_table();
+      "aging_switched_resets": test_aging_switched_resets();
+      "workload_upper_off": test_workload_upper_off();
+      "clear_transitions": test_clear_transitions();
+      default: finish_fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // The end of every test: lookups stop, learns and events drain, and
+  // nothing may still be owed
+  task automatic end_test();
     lookup_mode = LOOKUP_OFF;
     drain(4000);
     cycles(LATENCY + 6);
     if (model.outstanding() != 0)
       error($sformatf("%0d events still owed", model.outstanding()));
+    if (total_errors() != 0) begin
+      finish_fail($sformatf("errors seen in test %s", test_name));
+      return;
+    end
+    $display("test %s done: lookups %0d (hits %0d), learns %0d, events %0d: new %0d move %0d duplicate %0d stale %0d full %0d refresh %0d",
+             test_name, model.lookups_checked, model.lookup_hits, model.learns_taken,
+             model.events_checked, model.kind_count[KIND_NEW], model.kind_count[KIND_MOVE],
+             model.kind_count[KIND_DUPLICATE], model.kind_count[KIND_STALE],
+             model.kind_count[KIND_FULL], model.kind_count[KIND_REFRESH]);
+  endtask
+
+  // +test= names one test or several, separated by commas, which run in
+  // order in one simulation
+  function automatic void split_tests(string list, ref string names [$]);
+    int first;
+    names.delete();
+    first = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
+  task automatic run_tests(string names [$]);
+    foreach (names[i])
+      if (test_watchdog(names[i]) == 0) begin
+        finish_fail($sformatf("unknown test %s", names[i]));
+        return;
+      end
+    foreach (names[i]) begin
+      if (i > 0)
+        restart();
+      if (stopped)
+        return;
+      test_name = names[i];
+      watchdog_edges = test_watchdog(test_name);
+      $display("test %s, clk_core period %0.3f ns", test_name, core_period);
+      run_test(test_name);
+      if (!stopped)
+        end_test();
+      if (stopped)
+        return;
+    end
     finish_pass();
+  endtask
+
+  // MAIN
+  initial begin
+    string list;
+    string names [$];
+    start_randstate = process::self().get_randstate();
+    reset_bench();
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("max_errors=%d", max_errors))
+      max_errors = 5;
+    if (!$value$plusargs("test=%s", list))
+      list = "workload";
+    split_tests(list, names);
+    run_tests(names);
   end
 
 endmodule
