@@ -43,13 +43,29 @@ eco_summary before
 # FASTER FLAVOURS
 # Cells on paths that miss setup at SS, or pass by less than the margin, move one
 # step from RVT to LVT to SLVT. The three flavours of a cell share one layout, so
-# no wire changes and the extracted parasitics stay exact. Clock tree cells and
-# registers keep their flavour, so that clock arrivals and the port budgets'
-# reference stay as they are.
+# no wire changes and the extracted parasitics stay exact. Clock tree cells,
+# clock gates and the registers at the ports keep their flavour, so that clock
+# arrivals and the port budgets stay as they are. Other registers may change,
+# because a launching flop's clock-to-output can be all that a path lacks
+# (bank-S13: u_sweep.active to the SRAMs' write data, -10.0 ps with every cell
+# after it already SLVT).
 set setup_margin 10
 set hold_margin 5
 set faster {R L L SL}
 set original {}
+
+proc eco_port_register {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+  }
+  return 0
+}
 
 # SLVT stays within the specification's 35% of cells.
 lassign [eco_cell_counts] cells slvt
@@ -66,7 +82,8 @@ for {set pass 1} {$pass <= 6} {incr pass} {
       if {$inst eq "NULL"} continue
       set master [[$inst getMaster] getName]
       if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavour]} continue
-      if {[regexp {^(SDF|DFF|ICG)} $master] || [[[$inst getFirstOutput] getNet] getSigType] eq "CLOCK"} continue
+      if {[regexp {^ICG} $master] || [[[$inst getFirstOutput] getNet] getSigType] eq "CLOCK"} continue
+      if {[regexp {^(SDF|DFF)} $master] && [eco_port_register $inst]} continue
       set name [$inst getName]
       set target [dict get $faster $flavour]
       if {$target eq "SL"} {
