@@ -168,8 +168,10 @@ package hrt_ref_model_pkg;
     bucket_t     history [8][256][$];
     int          delivered [8][256];
     int          sweep_version [8][256];
+    int          clear_start [8][256];   // first cleared version of the last clearing
     bit          sweep_seen [8];
     bit          uncertain [8][256];
+    bit          spanning [8][256];    // a learn owed across the last clearing may be cleared or kept
     bit          clearing_open [8];    // between reg_req and reg_ack of a clearing write
     bit          clearing_drops;       // that write sets UPPER_EN
 
@@ -217,7 +219,9 @@ package hrt_ref_model_pkg;
           history[b][k].push_back(empty);
           delivered[b][k] = 0;
           sweep_version[b][k] = 0;
+          clear_start[b][k] = 0;
           uncertain[b][k] = 0;
+          spanning[b][k] = 0;
         end
       end
     endfunction
@@ -331,6 +335,7 @@ package hrt_ref_model_pkg;
       entry_t updated;
       expected_t item;
       bit written;
+      bit early;
 
       key = word[140:0];
       mac = word[188:141];
@@ -338,9 +343,10 @@ package hrt_ref_model_pkg;
       seq = word[238:207];
       b = bank_of(key, upper_active);
       k = bucket_of(key);
+      early = 0;
       if (clearing_open[b]) begin
         learns_in_clearing++;
-        check_open_clearing(b, k, key);
+        early = check_open_clearing(b, k, key);
       end
       match = -1;
       free = -1;
@@ -406,6 +412,8 @@ package hrt_ref_model_pkg;
 
       learns_taken++;
       if (written) begin
+        if (early)
+          add_before_sweep(b, k, updated);
         entries[b][k][way] = updated;
         snapshot(b, k);
       end
@@ -482,8 +490,10 @@ package hrt_ref_model_pkg;
       r.alt_high = top_version(r.alt_bank, r.alt_bucket);
       r.miss_ok = miss_banks[r.bank] || (alternate && miss_banks[r.alt_bank]);
       r.must_miss = must_miss_banks[r.bank] && (!alternate || must_miss_banks[r.alt_bank]);
+      // A lookup while the clearing write is open may find the bucket before
+      // or after the sweep whatever the learn did, so it settles nothing.
       r.resolves = uncertain[r.bank][r.bucket] && r.low != r.high && !r.miss_ok &&
-                   !r.must_miss && !alternate;
+                   !r.must_miss && !alternate && !clearing_open[r.bank];
       return r;
     endfunction
 
@@ -513,17 +523,56 @@ package hrt_ref_model_pkg;
       seen[key] = s;
 
       // A miss caused by a clearing hides every entry of the bank from before it
-      if (!got.hit && first < sweep_version[b][k] && v >= sweep_version[b][k])
+      if (!got.hit && first < v && v >= clear_start[b][k] && v <= sweep_version[b][k])
         sweep_seen[b] = 1;
+    endfunction
+
+    function bit found_before_sweep(key_t key, int b, int k);
+      return seen.exists(key) && seen[key].bank == b && seen[key].bucket == k &&
+             seen[key].version < sweep_version[b][k] &&
+             result_in(history[b][k][seen[key].version], key).hit;
+    endfunction
+
+    // A learn owed across a clearing whose entry was found and then missed
+    // acted before the sweep, because a kept entry is found from the end of
+    // the sweep on. Its bucket stays cleared, and having started it is not
+    // dropped.
+    function void settle_cleared(int b, int k, key_t key);
+      int cleared;
+      cleared = sweep_version[b][k];
+      if (!spanning[b][k] || top_version(b, k) != cleared + 1 ||
+          !result_in(history[b][k][cleared + 1], key).hit)
+        return;
+      spanning[b][k] = 0;
+      foreach (expected[b][i])
+        if (expected[b][i].bucket == k && expected[b][i].version == cleared + 1 &&
+            expected[b][i].either) begin
+          expected[b][i].version = -1;
+          expected[b][i].either = 0;
+          expected[b][i].may_drop = 0;
+          void'(history[b][k].pop_back());
+          for (int w = 0; w < 4; w++)
+            entries[b][k][w] = history[b][k][cleared].way[w];
+          return;
+        end
+      if (uncertain[b][k])
+        resolve(b, k, cleared);
     endfunction
 
     function bit check_lookup(lookup_t r, result_t got, output string why);
       int v;
       int first;
+      bit found_before;
       lookups_checked++;
       if (got.hit)
         lookup_hits++;
       why = "";
+
+      // a version taken back after the sample was never in the bucket
+      if (r.high > top_version(r.bank, r.bucket))
+        r.high = top_version(r.bank, r.bucket);
+      if (r.alt_high > top_version(r.alt_bank, r.alt_bucket))
+        r.alt_high = top_version(r.alt_bank, r.alt_bucket);
       if (r.must_miss) begin
         if (got != '0) begin
           why = "a miss";
@@ -534,8 +583,14 @@ package hrt_ref_model_pkg;
 
       v = match_version(r.key, r.bank, r.bucket, r.low, r.high, got, first);
       if (v >= 0) begin
+        found_before = !r.miss_ok && !r.alternate && found_before_sweep(r.key, r.bank, r.bucket);
         note_seen(r.key, r.bank, r.bucket, v, first, got);
-        if (r.resolves && uncertain[r.bank][r.bucket] &&
+
+        // A key found before the sweep and missed after it had its entry swept
+        if (found_before && !got.hit && v >= sweep_version[r.bank][r.bucket])
+          settle_cleared(r.bank, r.bucket, r.key);
+        if (r.resolves && uncertain[r.bank][r.bucket] && !clearing_open[r.bank] &&
+            r.low >= sweep_version[r.bank][r.bucket] &&
             result_in(history[r.bank][r.bucket][r.low], r.key) !=
             result_in(history[r.bank][r.bucket][r.high], r.key))
           resolve(r.bank, r.bucket, v);
@@ -574,6 +629,7 @@ package hrt_ref_model_pkg;
         delivered[b][k] = v;
       end
       uncertain[b][k] = 0;
+      spanning[b][k] = 0;
     endfunction
 
     // CLEARING
@@ -589,7 +645,9 @@ package hrt_ref_model_pkg;
             entries[b][k][w] = '0;
           snapshot(b, k);
           sweep_version[b][k] = top_version(b, k);
+          clear_start[b][k] = sweep_version[b][k];
           uncertain[b][k] = 0;
+          spanning[b][k] = 0;
         end
         keep_either(b);
       end
@@ -622,6 +680,7 @@ package hrt_ref_model_pkg;
         end
         entries[b][k][0] = history[b][k][expected[b][i].version].way[0];
         snapshot(b, k);
+        spanning[b][k] = 1;
         expected[b][i].version = top_version(b, k);
         expected[b][i].either = 1;
         expected[b][i].may_drop |= clearing_drops;
@@ -631,13 +690,29 @@ package hrt_ref_model_pkg;
     // A learn transferred while the clearing write is open may also act
     // before the sweep, on the bucket as it was. As above, only a NEW in way
     // 0 both ways is predicted.
-    function void check_open_clearing(int b, int k, key_t key);
+    function bit check_open_clearing(int b, int k, key_t key);
       bucket_t previous;
-      previous = history[b][k][sweep_version[b][k] - 1];
+      previous = history[b][k][clear_start[b][k] - 1];
       if (top_version(b, k) != sweep_version[b][k] || previous.way[0][255] ||
-          result_in(previous, key).hit)
+          result_in(previous, key).hit) begin
         fail($sformatf("learn of key %h during a clearing of bank %0d, outcome not predicted", key,
                        b));
+        return 0;
+      end
+      return 1;
+    endfunction
+
+    // A learn that acts before the sweep is found until the sweep reaches it.
+    // Its bucket and a second cleared one go in ahead of the kept version, so
+    // that such a hit followed by a miss stays in version order.
+    function void add_before_sweep(int b, int k, entry_t e);
+      bucket_t found;
+      found = history[b][k][clear_start[b][k] - 1];
+      found.way[0] = e;
+      history[b][k].push_back(found);
+      snapshot(b, k);
+      sweep_version[b][k] = top_version(b, k);
+      spanning[b][k] = 1;
     endfunction
 
     // A dropped learn wrote nothing, so its bucket goes back to the version
@@ -671,6 +746,7 @@ package hrt_ref_model_pkg;
         return;
       end
       learns_dropped++;
+      spanning[b][k] = 0;
       void'(history[b][k].pop_back());
       for (int w = 0; w < 4; w++)
         entries[b][k][w] = history[b][k][top_version(b, k)].way[w];
