@@ -109,3 +109,44 @@ with the key choice changed, outside the repository, to see the other loads
 that the Interface's learn-rate sentence names: four banks at random 0.545,
 0.556 and 0.547 (seeds 1 to 3), eight banks at random 0.678 and 0.688, eight
 banks in rotation 0.980.
+
+Layout of the bank
+------------------
+
+The bank was laid out again from synthesis on 8 threads. Bank-R23 and
+bank-R24 were stopped when the RTL changed under them, and bank-R25, with
+the four-entry event buffer, ended global routing with 39 overflows::
+
+   M2   546936   201723   36.88%   1 / 0 / 11
+   M3   733772   425514   57.99%   0 / 2 / 16
+   Total                           2 / 3 / 39
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+With two entries (bank-R26) the floorplan is at 53.6%, global routing has no
+overflow and detailed routing went from 18,503 to 0 violations. The ECO
+stage read -115.8 ps at SS on the extracted wires and left -10.0 ps on two
+endpoints, from ``u_sweep.active`` through its fan-out tree to the SRAMs'
+write data, where every cell after the flop was SLVT already. Sign-off
+confirmed it (bank-S13). The ECO now lets registers that reach no port
+change flavour too, and read::
+
+   [INFO FLW-0940] ECO before: setup WNS -115.8 ps at SS, hold WNS -1.6 ps at FF
+   [INFO FLW-0942] ECO: 231 cells changed flavour, 0 restored for hold.
+   [INFO FLW-0940] ECO after: setup WNS 5.8 ps at SS, hold WNS -1.6 ps at FF
+
+Bank-S14, the whole sign-off run on that database, passed slack in every
+mode (setup +5.8 ps at SS, hold +2.8 ps at FF) and 25 other checks, and
+failed two::
+
+   fail port_skew/all_on/SS/clk_core: 0.053817 ns (at most 0.04545),
+        u_output.res_mac[35]$_SDFF_PN0_/CLK at 0.3601, mean 0.3062;
+        14 of 780 port registers over
+   fail bench_learn_rate: 0.676, recorded as 0.656 (within 0.0131)
+
+The result registers ``res_mac[30]`` to ``res_mac[39]`` were placed up
+channel B (x 117 to 122 um, y 57 to 87 um), beside the select logic that
+feeds them, and their clock leaves end late. Nothing in the flow keeps the
+port registers in the south band, and bank-R21 had them within 33.2 ps by
+placement alone. The port skew stands as a pending row. Bank-S15 repeats the
+whole run with ``--record`` to renew the bank's figures. The top has not
+been laid out at this RTL: top-R31 was stopped in placement.
