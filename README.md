@@ -9,7 +9,7 @@ supply (VDD_SW) that the board can switch off.
 
 ![placed bank](doc/images/hrt_bank_placed.png)
 
-The placed bank (run bank-R20): eight SRAMs in four columns, low words facing
+The placed bank (run bank-R26): eight SRAMs in four columns, low words facing
 channel A and high words facing channel B, a routing corridor between the
 middle columns, ports on the south edge. The routed top (run top-R27, its
 cells): the port units in the west block's south-east corner, the spine band
@@ -32,111 +32,109 @@ gives the sign-off runs behind this release.
 
 ## Status
 
-- **hrt_bank: SIGNOFF PASS** in all_on, upper_off and scan_shift (run
-  bank-S11, commit a39fb2e, on bank-R21). The bank rebuilt with
-  `scan_out`'s least output delay of 20 ps (review RV-15) has bank-R21's
-  databases and passes again (bank-S12 on bank-R22, dd128e0).
-- **hrt_top: SIGNOFF FAIL** in one whole sign-off run on top-R27 (top-S4,
-  checkout of 3824239). It passes DRC (on the 760 of 3,796 windows that the
-  check draws), LVS, the routing rules, equivalence, the bench and
-  gate-level runs, coverage, mutants, crossings, port skew, power, the grid
-  and the placement checks, and the levels check once the bank's own
-  passing run stands beside it (top-S4l). It misses:
-  - setup by 218.4 ps at SS on the spine head to F1 (1,895 of 19,123
-    endpoints), 88.0 ps at TT and 0.3 ps at FF;
-  - hold by 60.2 ps at SS and 39.9 ps at FF at the learn port, and by
-    80.3 ps at FF in scan shift at `rst_core_n`'s first synchronizer stage;
-  - slew on 143 pins at SS (R1's inputs from bank 7) and the port buffers of
-    `scan_out[10]` and `scan_out[8]`;
-  - clock slew at TT on 14 pins of `clk_reg`'s tree (83.6 ps against 60);
-  - static IR: 3.88% on VDD, 6.23% on VDD_SW, 5.32% on VSS against the
-    top's 1.8% share;
-  - the record of its main figures, which still held top-S1's, renewed from
-    top-R27 by a run with `--record` (top-S4r);
-  - one timing exception that matched no path, removed for the release
-    (top-S4x).
-- The project's own checks on top-R27's final netlist: the floorplan and
-  pin checks, the four-state runs (checks-X6, after the check's cell models
-  got a flip-flop delay) and the scan shift through all 11 chains pass. The clamp check
-  fails on one clamp whose inputs the setup repair swapped, flat timing
-  reads setup -269.1 ps from the spine head into bank 3 and hold -40.3 ps
-  at FF at the learn port (checks-T1). The top's scan shift simulation
-  took 32 min 28 s on an idle machine (checks-S9), after it had not
-  finished within its former 40 minutes beside other runs (checks-S8, the
-  release's record).
+The RTL changed after release 1.0 to mend four faults seen at the ports and
+to meet the learn rate with the upper half off (`runs/rtl_faults.rst`):
+
+- a table read that ends with error 1 no longer loads `TABLE_DATA0` to
+  `TABLE_DATA7`;
+- a register access that a core reset undoes just after the `clk_reg` side
+  completed it is performed again after the reset, with no second `reg_ack`;
+- a clearing sweep no longer waits for the learn queues, so table operations
+  complete during an event stall;
+- the aging walk follows the tick count and catches up, so it keeps its
+  period through switched resets;
+- with the upper half off, the event slot turns over banks 0 to 3 only and
+  each of them takes the event credits of its upper twin.
+
+A reviewer with no part in the change found seven faults in its first
+version (design review RV-27 to RV-33), six of them fixed in the RTL and one
+stated in the Interface. The bench gained six tests written from the
+Interface, folded into the sign-off command's twelve runs. Four of them fail
+on the RTL of 0e7c4f3 (tests-B1), the four-bank learn rate read 0.468 there,
+and the sixth fails on copies of the RTL with the fixes of RV-27 and RV-28
+undone; all pass on the mended RTL.
+
+- **hrt_bank: SIGNOFF OPEN** on its new layout, bank-R26 (run bank-S15,
+  a whole run with `--record`). Every check passes but port skew: slack in
+  every mode (setup +5.8 ps at SS, hold +2.8 ps at FF), DRC, LVS, the
+  routing rules, IR (0.54%), power (64.3 mW), the bench, coverage, mutants
+  and the gate-level runs. Port skew misses by 8.4 ps on 14 result
+  registers that the placer put up channel B, a row of `signoff/pending`.
+  The run before it (bank-S14) also failed the record of the bank's figures,
+  which bank-S15 renewed.
+- **hrt_top: not laid out at the current RTL.** The last routed top is
+  top-R27, of release 1.0's RTL, with its whole sign-off run top-S4 (SIGNOFF
+  FAIL). Its misses stand in `signoff/pending` one item each, with figures:
+  setup -218.4 ps at SS on the spine head to F1, hold -60.2 ps at SS and
+  -39.9 ps at FF at the learn port, -80.3 ps at FF in scan shift at
+  `rst_core_n`, slew on 143 pins, the scan outputs' port buffers, clock slew
+  on `clk_reg` (83.6 ps against 60 ps) and static IR (3.88%, 6.23%, 5.32%
+  against 1.8%).
+  A top of the current RTL (top-R31) was started on the bank's new views and
+  stopped in placement, when the working time ran short.
 - Why the top misses. The far spine's one-cycle segments (spine head to F1
   about 620 um, F1 to bank 7, bank 7 to R1 about 520 um, R1 to R0f about
   630 um) and the head to bank 3 (580 um) run mostly on M2 and M4 at about
   1.08 ps/um, and each pays the derates on about 1 ns of clock with little
-  reconvergence credit; the learn and event ports pay the same derates on
-  their hold. A proposal to spend the spine's two reserve cycles on the far
+  reconvergence credit. Spending the spine's two reserve cycles on the far
   path was reviewed and shown not to close timing on its own (design review
-  RV-23 to RV-26).
-- Fixed in the flow after top-R27 and not in this release's databases, on
-  the main line after `v1.0`: a port buffer on each scan output, no gate
-  input swaps in the repairs, a port buffer for each load of the lookup,
-  learn and event inputs (so that hold can be padded per load), and the
-  resets timed in the flow as in scan shift. With them top-R29 holds hold
-  in its tree stage (+2.2 ps against top-R22's -65.8 ps) and reads setup
-  -197.6 ps and hold -41.2 ps after its route stage on global routes
-  (top-R22's tree in probe top-G24d: -167.6 ps and -65.9 ps); it was not routed in detail.
-- The 12-cycle spine of that proposal was tried on the branches reserve,
-  reserve-bench and trial-reserve (bench and skew runs pass, learn rate
-  0.661): its global routing did not converge around the new stages'
-  narrow fence and grid (top-R30), so it stays unmerged
-  (`runs/top_route.rst`).
+  RV-23 to RV-26); its trial's global routing did not converge (top-R30).
+- Flow fixes made after top-R27, not yet in a routed top: a port buffer on
+  each scan output, no gate input swaps in the repairs, a port buffer for
+  each load of the lookup, learn and event inputs, and the resets timed in
+  the flow as in scan shift. With them top-R29 (b26aea5, release RTL) held
+  hold in its tree stage (+2.2 ps) and read setup -197.6 ps and hold
+  -41.2 ps after its route stage on global routes.
 
-Closed: the bank's whole sign-off in all three modes (bank-S11); at the top,
-DRC on the windows that the check draws, LVS, the routing rules,
-equivalence, the bench and gate-level runs, coverage, mutants, crossings,
-port skew, power, the grid, placement, the constraints checks, the levels
-check and the record (top-S4, top-S4l, top-S4r, top-S4s); global routing
-without overflow (top-R27, top-R29); detailed routing without a violation
-(top-R27); the project's floorplan, four-state and scan shift checks on
-top-R27's final netlists (checks-F2, checks-X6, checks-S9); CI; the
-hand-off views (views-V2, views-V3); release 1.0 as tag `v1.0`.
+Closed: the RTL faults above and the learn rate with the upper half off
+(0.700 learns a cycle in rotation, at least 0.545 at random, tests-B3 and
+tests-L1); the bench, coverage and mutants at both levels on the current RTL
+(bank-S14 and bank-S15 at the bank, and CI at both levels, ci-a81f551 and
+ci-de2d5b4); every bank check but port skew on the new layout (bank-S15); CI
+on fresh clones of a81f551 and de2d5b4. From release 1.0, at the top of that
+RTL: DRC on the windows that the check draws, LVS, the routing rules,
+equivalence, gate-level runs, crossings, port skew, power, the grid,
+placement and the constraints checks (top-S4), and the hand-off views
+(views-V2, views-V3).
 
-Open: at the top, setup (-218.4 ps at SS), hold (-60.2 ps at SS, -39.9 ps
-at FF, -80.3 ps at FF in scan shift), slew on 143 pins, the scan outputs'
-port buffers, clock slew on `clk_reg` and static IR (3.88%, 6.23%, 5.32%
-against 1.8%), all top-S4; the project's flat timing (-269.1 ps, -40.3 ps,
-checks-T1) and clamp check (one clamp with its inputs swapped, checks-U4);
-four mutant survivors that no port can show; review findings RV-15 (at the
-top), RV-18, RV-20 to RV-23; one clean `make signoff`, which has not been
-run for the release. The four flow fixes after the release (top-R29) and the
-12-cycle spine trial (top-R30) are not routed in detail. Each sign-off miss
-is a row of `signoff/pending` with its figure and cause.
+Open: the top at the current RTL, which has not been laid out or signed off;
+at the top of release 1.0 (top-S4 on top-R27), setup, hold, slew, the scan
+outputs' port buffers, clock slew on `clk_reg` and static IR, each a row of
+`signoff/pending`; the project's flat timing (-269.1 ps, -40.3 ps,
+checks-T1) and clamp check (one clamp with swapped inputs, checks-U4) on
+top-R27; the mutant survivors that no port can show; review findings RV-15
+(at the top), RV-18, RV-20 to RV-23 and RV-32; port skew at the bank
+(bank-S15); one clean `make signoff` from a checkout, which takes longer
+than a working session here.
 
-This README stands at the main line after release 1.0, which is commit
-070fdea (tag `v1.0`). Its figures come from the runs that each table row
-names: bank-R21 and its sign-off run bank-S11 (a39fb2e), top-R27 (top-R22's
-tree at 5cf7d15, the route stage of dcbff07, the finish stage at f13147b),
-its whole sign-off run top-S4 and the project's checks on its final netlists
-(checkout of 3824239, and of the release branch for the checks' cell models
-and the exception fix), the views runs views-V2 and views-V3, and top-R29
-(b26aea5) and the trial top-R30 (a167b2a) after the release. CI passed on a
-fresh clone of f5443e8 with an empty HOME in 16 min 58 s on an otherwise
-idle machine (ci-f5443e8), and earlier on 0a2c67c (ci-0a2c67c) and on the
-release branch's 1967aea (ci-1967aea); the commits after f5443e8 change only
-this README and runs/.
+This README stands at de2d5b4, and the commits after it change only this
+README and runs/. Its figures come from the runs that each table row names:
+the bench and function checks on the current RTL, bank-R26 and its sign-off
+runs bank-S14 and bank-S15 (from a checkout of dc0a06d, whose RTL and bench
+are those of the layout; de2d5b4 changes only the bench's model), CI on
+fresh clones of a81f551 (ci-a81f551, 31 min 37 s beside other runs) and
+de2d5b4 (ci-de2d5b4, passed in 27 min 43 s, beside a sign-off run for its
+first ten minutes), and from release 1.0 (commit 070fdea, tag `v1.0`)
+top-R27, its sign-off run top-S4 and the project's checks on its final
+netlists, and the views runs views-V2 and views-V3.
 
 | Target | Measured | Run, commit |
 |---|---|---|
-| One lookup per cycle | 1.000 | bench `workload` in bank-S8, f7943b1 |
-| Learns at one per two cycles | 0.656 per cycle | bench `workload` in bank-S8, f7943b1 |
-| Lookup latency at most 12 cycles | 10 | bench `workload` in bank-S8, f7943b1 |
-| Bench, coverage, mutants (both levels) | pass; mutants 29/30 and 19/20 (top), 28/30 and 20/20 (bank) | CI run on a fresh clone, 7ef6f25 |
-| Bank cells (estimate 24,000) | 26,745 logic cells placed, 35,396 routed with buffers | bank-R20, 1461322 |
-| Bank utilization 54% | 54.5% placed, 55.9% routed | bank-R20, 1461322 |
+| One lookup per cycle | 1.000 | bench `workload` in bank-S14, dc0a06d |
+| Learns at one per two cycles | 0.676 per cycle (eight banks, mixed load); with the upper half off **0.700** in rotation over banks 0 to 3 (0.468 before the change), 0.545 to 0.556 at random | bench `workload` and `workload_upper_off` in bank-S14, dc0a06d; tests-B1; probe tests-L1 |
+| Lookup latency at most 12 cycles | 10 | bench `workload` in bank-S14, dc0a06d |
+| Bench, coverage, mutants (both levels) | pass: 18 tests in 12 runs, lines and branches 100% at the bank; mutants 28/30 and 20/20 at the bank (survivors 9 and 13), 29/30 at the top (survivor 9) | bank-S14, dc0a06d; CI ci-a81f551 |
+| Bank cells (estimate 24,000) | 26,899 logic cells synthesized, 35,332 routed with buffers | bank-R26, 94f390d |
+| Bank utilization 54% | 53.6% at the floorplan, 54.7% placed, 56.1% routed | bank-R26, 94f390d |
 | Bank 1.4 times as tall as wide | 145.152 x 203.04 um (1.399) | bank-R12 |
-| Bank placed setup at SS, 909 ps | +1.0 ps, hold -9.0 ps (repaired in the tree stage) | bank-R20, 1461322 |
-| Bank global route overflow | 0; setup +30.7 ps after the repair | bank-R20, 1461322 |
-| Bank sign-off, all three modes | **SIGNOFF PASS** | bank-S11 on bank-R21, a39fb2e |
-| Bank routed setup at SS, hold at FF (sign-off) | pass in every mode, worst setup +5.3 ps at SS, hold +1.8 ps; bank-S9: -2.3 ps and -5.8 ps at the `op_data` inputs | bank-S11, a39fb2e |
-| Bank slew, clock slew | pass; clock slew 23.7 ps, port skew 33.2 ps, clock skew 55.0 ps | bank-S11, a39fb2e |
-| Bank DRC, LVS, routing rules, detailed-route violations | pass; 0 | bank-S11, a39fb2e |
-| Bank static IR, share 0.6% | 0.519% VDD, 0.587% VSS at 64.1 mW | bank-S11, a39fb2e |
-| SLVT at most 35% | bank 4.7% (routed), top 2.7% (placed), 5.5% after the tree | bank-R20; top-R19 |
+| Bank placed setup at SS, 909 ps | +4.5 ps, hold +10.6 ps; after the tree +26.0 ps and +0.1 ps | bank-R26, 94f390d |
+| Bank global route overflow | 0; with a four-entry event buffer 39 (bank-R25) | bank-R26, 94f390d |
+| Bank sign-off, all three modes | **SIGNOFF OPEN**: every check passes but port skew, a pending row (bank-S15, with `--record`; bank-S14 failed on the record of the figures as well); bank-R21 of the release passed (bank-S11) | bank-S15 and bank-S14 on bank-R26, dc0a06d |
+| Bank routed setup at SS, hold at FF (sign-off) | pass in every mode, worst setup +5.8 ps at SS, hold +2.8 ps at FF; before the ECO could speed up internal registers -10.0 ps at SS (bank-S13) | bank-S14, dc0a06d |
+| Bank slew, clock slew, port skew | slew and capacitance pass; clock slew 36.1 ps; **port skew 53.9 ps** against 45.45 ps on 14 of 780 port registers in all_on and upper_off | bank-S14, dc0a06d |
+| Bank DRC, LVS, routing rules, detailed-route violations | pass (DRC on 63 of 315 windows); 0 | bank-S14, dc0a06d |
+| Bank static IR, share 0.6% | 0.54% on the worse rail (3.78 mV) at 64.3 mW | bank-S14, dc0a06d |
+| SLVT at most 35% | bank 4.5% (routed, bank-R26), top 2.7% (placed), 5.5% after the tree | bank-R26; top-R19 |
 | Top placed setup at SS, goal -45 ps | -1.3 ps (TNS -1 ps), hold +3.6 ps; top-R21: -18.4 ps | top-R22, 5cf7d15 |
 | `pwr_clamp` bound 0.9 ns (DR-9) | met by 18.4 ps after the tree (report at the tree stage) | top-R14, 0353513 |
 | Top cells (estimate 16,000) | 20,103 logic cells, 31,454 placed, 49,933 after the tree | top-R16 |
@@ -230,13 +228,18 @@ Weaknesses we know of:
 - The top has no working ECO stage: the flavour ECO made top-R27 worse
   for a reason not found, and hold cells or repeaters after detailed routing
   would need the router again, which the flow has no step for.
-- Four mutants survive, and we found no port behaviour that the interface
-  lets a test see for any of them: the learn queue's full check and the
-  sweep's done flag (in bank 4 at the top too) act only on a LEARN beyond
-  the credits or a SWEEP during a sweep, which the bank's interface rules
-  out, and bank 3's aging walker with its running flag held at 0 only lets a
-  tick during an aging operation arm the next one, which the specification's
-  walk allows (`runs/bench_mutants.rst`).
+- Three mutants survive (two in the bank's draw, one in the top's), and we
+  found no port behaviour that the interface lets a test see for any of
+  them: the learn queue's full check and the sweep's start in its done flag
+  (in bank 4 at the top) act only on a LEARN beyond the credits or a SWEEP
+  during a sweep, which the bank's interface rules out
+  (`runs/bench_mutants.rst`).
+- A register read whose `reg_ack` rises between edges *A* + 2 and *A* + 3 of a
+  core reset can capture a mix of the old and the reset value (design review
+  RV-32); the Interface leaves such read data undefined.
+- The bank's result registers can be placed up the channels, away from its
+  south edge, and then miss port skew (bank-R26); nothing in the flow yet
+  keeps the port registers in the south band.
 - Timing through the SRAMs rests on the kit's typical-only view with a 10%
   derate, and power and IR on 2.5 mW a macro: these figures are estimates.
 
