@@ -54,6 +54,95 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::bank_sdc
 estimate_parasitics -placement
+
+# PORT REGISTER CLOCKS
+# Sign-off holds every register on a port path within 45 ps (5% of the period)
+# of their mean clock arrival. The tree builder left one branch up channel B
+# 30 to 56 ps late, and 14 result registers on it broke the limit (run
+# bank-S14). Each port register more than 20 ps from the mean moves to the
+# nearest leaf net, within 40 um, whose registers arrive within 10 ps of it.
+proc bank_clock_arrival {inst} {
+  return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+}
+
+set port_registers [dict create]
+foreach port [all_outputs] {
+  foreach cell [get_fanin -to $port -startpoints_only -only_cells -flat] {
+    dict set port_registers [sta::sta_to_db_inst $cell] 1
+  }
+}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] in {scan_en scan_mode}} continue
+  foreach cell [get_fanout -from $port -endpoints_only -only_cells -flat] {
+    dict set port_registers [sta::sta_to_db_inst $cell] 1
+  }
+}
+set port_arrivals [dict create]
+dict for {inst unused} $port_registers {
+  if {[$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock]} {
+    dict set port_arrivals $inst [bank_clock_arrival $inst]
+  }
+}
+set port_mean [expr {[tcl::mathop::+ {*}[dict values $port_arrivals]] / [dict size $port_arrivals]}]
+
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} continue
+  set arrivals {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend arrivals [bank_clock_arrival [$iterm getInst]]
+    }
+  }
+  if {$driver eq "" || ![llength $arrivals]} continue
+  set leaf_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  if {abs($leaf_mean - $port_mean) <= 10.0} {
+    lappend leaf_nets [list $net $driver]
+  }
+}
+
+set moved 0
+set kept 0
+set added [dict create]
+set reach [ord::microns_to_dbu 40.0]
+dict for {inst arrival} $port_arrivals {
+  if {abs($arrival - $port_mean) <= 20.0} continue
+  lassign [$inst getLocation] x y
+  set nearest ""
+  set best $reach
+  foreach leaf $leaf_nets {
+    lassign $leaf net driver
+    if {[dict exists $added $net] && [dict get $added $net] >= 4} continue
+    lassign [$driver getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $net
+    }
+  }
+  if {$nearest eq ""} {
+    incr kept
+    continue
+  }
+  set pin [$inst findITerm CLK]
+  $pin disconnect
+  $pin connect $nearest
+  dict incr added $nearest
+  incr moved
+}
+estimate_parasitics -placement
+set spread 0.0
+dict for {inst unused} $port_arrivals {
+  set spread [expr {max($spread, abs([bank_clock_arrival $inst] - $port_mean))}]
+}
+utl::info FLW 925 [format "%d of %d port registers moved to leaf nets near the mean arrival of %.1f ps, %d found none; the largest distance from the mean is now %.1f ps." \
+  $moved [dict size $port_arrivals] $port_mean $kept $spread]
+
+read_sdc $::bank_sdc
+estimate_parasitics -placement
 repair_timing_helper
 
 # HOLD AT THE INPUTS
