@@ -869,6 +869,13 @@ Clocking
   register side of the handshake.
 - Port registers sit next to their pins, and skew at port registers is
   reported.
+- In a bank the tree builder makes one tree of strong buffers on M4 and M5.
+  Each SRAM's clock pin gets a buffer of its own, fed from the net above the
+  nearest leaf. Sign-off holds every register on a port path within 5% of the
+  period (45.45 ps) of their mean arrival, and the builder left one branch up
+  channel B 30 to 56 ps late (run bank-S14). After the tree, each port
+  register more than 20 ps from that mean therefore moves to the nearest leaf
+  net, within 40 um, whose registers arrive within 10 ps of it.
 - Crossings are the register handshake, the three resets and ``pwr_clamp``.
   Each crossing and asynchronous input has a ``set_max_delay`` of at most
   0.9 ns and a ``set_false_path -hold``. ``pwr_drained`` leaves a
@@ -1030,8 +1037,11 @@ mid-height.
   and the corridor, with none (runs bank-R8 and bank-R10).
 - Each channel holds the read-data registers, the lookup copy and the key
   compares of its word.
-- The south band holds the port registers, the learn queue, the slots, the
-  arbiter, the second decision cycle and the pending-write register.
+- The south band holds the learn queue, the slots, the arbiter, the second
+  decision cycle, the pending-write register and most port registers. The
+  result registers of a word's fields stand up its channel, beside the
+  selection that feeds them (235 of 780 port registers lie north of the band
+  in run bank-R26).
 - All signal pins are on the south edge, on M5.
 - Supply straps run on M5, across the SRAMs' M4 supply pins.
 
