@@ -145,8 +145,72 @@ failed two::
 
 The result registers ``res_mac[30]`` to ``res_mac[39]`` were placed up
 channel B (x 117 to 122 um, y 57 to 87 um), beside the select logic that
-feeds them, and their clock leaves end late. Nothing in the flow keeps the
-port registers in the south band, and bank-R21 had them within 33.2 ps by
-placement alone. The port skew stands as a pending row. Bank-S15 repeats the
-whole run with ``--record`` to renew the bank's figures. The top has not
-been laid out at this RTL: top-R31 was stopped in placement.
+feeds them, and bank-R21 had its port registers within 33.2 ps by chance.
+Bank-S15 repeated the whole run with ``--record`` and was open on port skew
+alone. The top was not laid out at this RTL then: top-R31 was stopped in
+placement.
+
+Port registers' clock leaves (bank-R27)
+---------------------------------------
+
+A probe on bank-R26's final database and the flow's own parasitics read the
+clock arrival of all 780 port registers by leaf net. Every leaf lay within
+26 ps of their mean but one branch, leaves 179 to 193 up channel B at y 38
+to 62 um, which arrived 30 to 56 ps late::
+
+   LEAF clknet_leaf_190_clk  n   6  mean 374.8  dev +40.3  x 109-113  y 38-43
+   LEAF clknet_leaf_184_clk  n   3  mean 386.4  dev +51.8  x 119-121  y 54-55
+   LEAF clknet_leaf_180_clk  n   6  mean 390.6  dev +56.0  x 117-121  y 55-62
+
+235 of the 780 port registers lie north of the 33 um south band, most of
+them result registers beside the selection in their word's channel, so
+pulling all of them south would have lengthened 235 internal paths to fix
+14 registers. The tree stage now moves each port register more than 20 ps
+from the mean to the nearest leaf net within 40 um whose registers arrive
+within 10 ps of it (1821914). Bank-R27 ran from bank-R26's placement, in a
+clone with a build folder of its own, so that the top could go on with
+bank-R26's build::
+
+   [INFO FLW-0925] 74 of 780 port registers moved to leaf nets near the mean
+   arrival of 347.8 ps, 0 found none; the largest distance from the mean is
+   now 22.1 ps.
+   [INFO FLW-0940] ECO before: setup WNS -30.0 ps at SS, hold WNS 5.0 ps at FF
+   [INFO FLW-0942] ECO: 64 cells changed flavour, 0 restored for hold.
+   [INFO FLW-0940] ECO after: setup WNS 15.9 ps at SS, hold WNS 5.0 ps at FF
+
+Bank-S16, a whole run with ``--record``, passed port skew and failed the
+clocks check only because nothing failed under the pending row any more. It
+was stopped, the row removed, and bank-S17 ran whole from 30c6b7b::
+
+   PASS  clocks       15 of 15 items passed, 893 s
+   PASS  slack        54 of 54 items passed, 211 s
+   SIGNOFF PASS hrt_bank: 27 passed; not applicable: lock, frozen, antenna,
+   rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - bank-S15 (bank-R26)
+     - bank-S17 (bank-R27)
+   * - port skew at SS, limit 45.45 ps
+     - 53.8 ps
+     - 23.2 ps
+   * - setup at SS, hold at FF
+     - +5.8 ps, +2.8 ps
+     - +15.9 ps, +5.0 ps
+   * - clock slew at TT
+     - 36.1 ps
+     - 58.4 ps
+   * - IR drop, power
+     - 0.54%, 64.3 mW
+     - 0.51%, 64.3 mW
+   * - placed cells
+     - 35,332
+     - 35,238
+
+The moved registers' leaf nets are longer, and the clock slew at TT rose to
+58.4 ps against the limit of 60 ps, which leaves little room. The abstract
+differs from bank-R26's only in the west edge of its obstructions (x 0.427
+against 0.463 um); the pins are the same. The lock check had nothing to
+compare in the clone (N/A); the limits file equals the locked copy.
