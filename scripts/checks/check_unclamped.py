@@ -21,7 +21,7 @@ CLAMP_CELL = re.compile(r"^AND2x\d+_ASAP7_75t_(R|L|SL)$")
 CLAMP_SYNC_SCOPE = "u_clamp_sync"
 CLAMP_PIN = "pwr_clamp"
 SWITCHED_SCAN_OUTPUTS = (4, 5, 6, 7, 9)
-PASSING = re.compile(r"^(BUF|HB|INV)")
+PASSING = re.compile(r"^(BUF|HB|INV|CKINV)")
 FLOP = re.compile(r"^(DFF|SDF)")
 
 passed = 0
