@@ -22,6 +22,14 @@ top-R27: a port buffer on each scan output, repairs that never swap the
 inputs of a gate, a port buffer for each load of the lookup, learn and
 event inputs, and the resets timed in the flow as in scan shift.
 
+The figures in these notes are those of release 1.0. The RTL has changed
+since (README), and its layouts are bank-R27, signed off in all three modes
+(bank-S17), and top-R32, which has the four flow changes above and is not
+signed off (top-S5, with setup -247.8 ps at SS and hold -39.6 ps at FF).
+Run views-V4 wrote the views of both from their final databases, with the
+same outline (checks-C2); its pin positions and its model were not compared
+with release 1.0's.
+
 Hand-off views
 --------------
 

@@ -214,3 +214,112 @@ The moved registers' leaf nets are longer, and the clock slew at TT rose to
 differs from bank-R26's only in the west edge of its obstructions (x 0.427
 against 0.463 um); the pins are the same. The lock check had nothing to
 compare in the clone (N/A); the limits file equals the locked copy.
+
+Layout of the top (top-R32)
+---------------------------
+
+Top-R32 is ``make top-final`` on 8 threads at f19e460, from top-R31's
+synthesis and floorplan stamps, on bank-R26's views. Bank-R27 was routed in
+a clone beside it. Once bank-S17 had passed, bank-R27's results replaced
+bank-R26's in the build folder before the top's finish stage, which then
+merged bank-R27's GDS and timed the top with its Liberty. The stages read::
+
+   HRT place: 32915 cells, setup WNS 0.5 ps TNS 0 ps, hold WNS 1.5 ps
+   HRT cts: 35513 cells, setup WNS -79.7 ps TNS -21994 ps, hold WNS -0.6 ps
+   worst slack max -182.18    (route stage, after its repairs, global routes)
+   worst slack min -38.38
+   [INFO DRT-0199]   Number of violations = 21012.   (passes 1 to 4:
+   21,012, 3,221, 5, 0; 1 h 18 min, peak 25.4 GB)
+   worst slack max -247.77    (finish report, extracted)
+
+The route stage's hold repair found 611 endpoints and inserted two buffers
+in 1,050 passes: it keeps the setup margin, and the learn input's registers
+are at their setup limit as well (in top-S5 ``oldest_q`` misses setup at SS
+by up to 15.7 ps from ``count_q``)::
+
+   final |      18 |       2 |   0 |  +0.0% | -38.388 | -2639.040 | u_dispatch/u_learn_input/oldest_q[178]$_DFFE_PP_/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The project's checks on the first final netlist could not read it::
+
+   6_final.v:158971: error: 'wire35162_load242' has already been declared in this scope.
+   6_final.v:30342:      : It was declared here as a net.
+
+The port buffer split (1b7d795) names each new buffer and its net alike. The
+database keeps the two apart, but Verilog keeps nets and instances in one
+name space, so Icarus, Yosys and sta stopped on the 242 copies. The top's ECO
+stage now renames such nets (944b0e2), and the ECO and finish stages ran
+again under make with the routed stamp held (``make -o``)::
+
+   [INFO FLW-0974] 242 nets renamed apart from instances of the same name.
+
+The clamp check then read all 343 clamps as enabled by something other than
+the clamp synchronizer: the repair drove the enable through a pair of
+``CKINVDCx16`` cells, and the check's pattern of buffers and inverters named
+``INV`` but not ``CKINV``. With the pattern mended (be8271a) it passes on
+top-R32 (checks-U5), and its bad input still fails both items.
+
+Top-S5 is the whole sign-off run of the top, ``--record``, 8 jobs, from
+944b0e2 in the main build folder, with bank-S17's report beside it::
+
+   FAIL  slack        34 of 46 items passed
+   FAIL  electrical   10 of 20 items passed
+   FAIL  clocks       17 of 24 items passed
+   OPEN  ir           0 of 3 items passed
+   FAIL  macros       6 of 7 items passed
+     fail lef/hrt_bank: 11 differences from the LEF that the layout was made
+     with: the obstructions on LVTN, the obstructions on LVTP, ...
+
+The abstract miss comes from the shortcut above: bank-R27's obstructions
+start at x 0.427 um where bank-R26's started at 0.463 um. The items that
+had no pending row (setup and hold in upper_off, hold in scan shift at SS
+and TT, slew and clock slew in upper_off and scan shift, port skew at TT and
+FF, and the abstract) failed the verdict::
+
+   PASS  drc          3 of 3 items passed, 4998 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL hrt_top (not signed off): 24 passed; failed: macros, slack,
+   clocks, electrical; open: ir; not applicable: frozen, antenna, rebuilt,
+   faults, record
+
+The rows were then rewritten from top-S5's figures, one for each family of
+items, and the rows for the scan outputs' port buffers, the event output's
+setup and the clamp check were removed, since they pass. Top-S5p, a run of
+the five checks alone from a clone with the new rows and an output folder
+of its own, read each of them OPEN, with nothing failing outside a row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-S4 (top-R27, release RTL)
+     - top-S5 (top-R32, current RTL)
+   * - setup at SS, at TT
+     - -218.4 ps (1,895 endpoints), -88.0 ps
+     - -247.8 ps (1,997), -53.9 ps
+   * - hold at FF; in scan shift at FF
+     - -39.9 ps; -80.3 ps at ``rst_core_n``
+     - -39.6 ps; -39.6 ps at ``lrn_valid``
+   * - slew pins over 320 ps at SS
+     - 143
+     - 156
+   * - clock slew at TT (``clk_reg``)
+     - 83.6 ps on 14 pins
+     - 84.9 ps on 33 pins
+   * - port skew
+     - pass
+     - 53.1 ps at FF on 5 of 908 registers
+   * - static IR VDD, VDD_SW, VSS
+     - 3.88%, 6.23%, 5.32%
+     - 4.25%, 8.07%, 5.15%
+   * - flat timing setup, hold
+     - -269.1 ps, -40.3 ps (checks-T1)
+     - -257.9 ps, -43.7 ps (checks-C2)
+
+On top-R32's and bank-R27's final databases (checks-C2 and checks-U5) the
+floorplan checks, the clamp check, both four-state runs and scan shift
+through all 11 chains (53,403 flops in 6,952 shift cycles) pass, and flat
+timing fails as above. ``make views`` wrote both levels' views from these
+databases (views-V4); the model was not compared with the routed top. Not
+done: a top laid out on bank-R27's views, and any repair of the top's
+misses.

@@ -15,19 +15,20 @@ hrt_bank,setup_slack_ns,0.01586
 hrt_bank,synth_cells,29428
 hrt_bank,timed_endpoints,38535
 hrt_bank,wire_length_um,465823
-hrt_top,bench_learn_rate,0.656
+hrt_top,bench_learn_rate,0.676
+hrt_top,bench_learn_rate_upper_off,0.7
 hrt_top,bench_lookup_latency,10
 hrt_top,bench_lookup_rate,1
-hrt_top,cell_area_um2,7649.32
+hrt_top,cell_area_um2,6238.74
 hrt_top,core_area_um2,362766
 hrt_top,die_area_um2,366456
 hrt_top,excepted_endpoints,500
 hrt_top,exceptions,12
-hrt_top,hold_slack_ns,-0.080345
+hrt_top,hold_slack_ns,-0.039622
 hrt_top,max_delays_ns,0.9
 hrt_top,period_ns,0.909
-hrt_top,power_mw,551.647
-hrt_top,setup_slack_ns,-0.218401
-hrt_top,synth_cells,22982
-hrt_top,timed_endpoints,57872
-hrt_top,wire_length_um,1.90729e+06
+hrt_top,power_mw,553.813
+hrt_top,setup_slack_ns,-0.247765
+hrt_top,synth_cells,23502
+hrt_top,timed_endpoints,58144
+hrt_top,wire_length_um,1.88949e+06

@@ -9,11 +9,12 @@ supply (VDD_SW) that the board can switch off.
 
 ![placed bank](doc/images/hrt_bank_placed.png)
 
-The placed bank (run bank-R26): eight SRAMs in four columns, low words facing
-channel A and high words facing channel B, a routing corridor between the
-middle columns, ports on the south edge. The routed top (run top-R27, its
-cells): the port units in the west block's south-east corner, the spine band
-under the eight banks holding only the spine, the clamps mid-strip. Both
+The placed bank (run bank-R26, whose placement bank-R27 kept): eight SRAMs
+in four columns, low words facing channel A and high words facing channel B,
+a routing corridor between the middle columns, ports on the south edge. The
+routed top (run top-R32, its cells): the port units in the west block's
+south-east corner, the spine band under the eight banks holding only the
+spine, the clamps mid-strip. Both
 pictures are drawn by `flow/lib/layout_image.tcl`.
 
 ![routed top](doc/images/hrt_top_routed.png)
@@ -54,24 +55,31 @@ on the RTL of 0e7c4f3 (tests-B1), the four-bank learn rate read 0.468 there,
 and the sixth fails on copies of the RTL with the fixes of RV-27 and RV-28
 undone; all pass on the mended RTL.
 
-- **hrt_bank: SIGNOFF OPEN** on its new layout, bank-R26 (run bank-S15,
-  a whole run with `--record`). Every check passes but port skew: slack in
-  every mode (setup +5.8 ps at SS, hold +2.8 ps at FF), DRC, LVS, the
-  routing rules, IR (0.54%), power (64.3 mW), the bench, coverage, mutants
-  and the gate-level runs. Port skew misses by 8.4 ps on 14 result
-  registers that the placer put up channel B, a row of `signoff/pending`.
-  The run before it (bank-S14) also failed the record of the bank's figures,
-  which bank-S15 renewed.
-- **hrt_top: not laid out at the current RTL.** The last routed top is
-  top-R27, of release 1.0's RTL, with its whole sign-off run top-S4 (SIGNOFF
-  FAIL). Its misses stand in `signoff/pending` one item each, with figures:
-  setup -218.4 ps at SS on the spine head to F1, hold -60.2 ps at SS and
-  -39.9 ps at FF at the learn port, -80.3 ps at FF in scan shift at
-  `rst_core_n`, slew on 143 pins, the scan outputs' port buffers, clock slew
-  on `clk_reg` (83.6 ps against 60 ps) and static IR (3.88%, 6.23%, 5.32%
-  against 1.8%).
-  A top of the current RTL (top-R31) was started on the bank's new views and
-  stopped in placement, when the working time ran short.
+- **hrt_bank: SIGNOFF PASS** at the current RTL, on bank-R27 (run bank-S17,
+  a whole run with `--record`): slack in every mode (setup +15.9 ps at SS,
+  hold +5.0 ps at FF), port skew 23.2 ps against 45.45 ps, DRC, LVS, the
+  routing rules, IR (0.51%), power (64.3 mW), the bench, coverage, mutants
+  (28/30) and the gate-level runs. Bank-R26 had missed port skew by 8.4 ps on
+  14 result registers behind one late branch of the tree (bank-S15). The tree
+  stage now moves each port register that arrives more than 20 ps from the
+  port registers' mean to a nearby leaf net near that mean (`runs/rtl_faults.rst`).
+- **hrt_top: laid out at the current RTL (top-R32), not signed off.** Its
+  whole sign-off run top-S5 gives SIGNOFF FAIL: 24 checks pass, among them
+  DRC, LVS, the routing rules, equivalence, crossings, the gate-level runs,
+  the bench, coverage, mutants, power, the grid, levels (with bank-S17
+  beside it) and the constraints checks; slack, electrical, clocks, ir and
+  macros miss, each item a row of `signoff/pending` with its figure and
+  cause. Setup misses by 247.8 ps at SS on bank 7's return into R1, hold by
+  39.6 ps at FF at the learn port, 156 pins break the slew limit, clock slew
+  on `clk_reg` reads 84.9 ps against 60 ps, port skew 53.1 ps at FF on 5
+  port registers (led by the learn port's `lrn_ready`), and static IR reads
+  4.25%, 8.07% and 5.15% against 1.8%.
+  The top was placed, clocked and routed on bank-R26's views while bank-R27
+  was being routed, and finished with bank-R27's GDS and views, so its
+  abstract check fails on the bank's obstructions, which moved by 36 nm.
+  Top-S5 itself fails because several of these items had no pending row when
+  it ran. With the rows written from its figures, a run of those five checks
+  alone (top-S5p) reads each of them OPEN.
 - Why the top misses. The far spine's one-cycle segments (spine head to F1
   about 620 um, F1 to bank 7, bank 7 to R1 about 520 um, R1 to R0f about
   630 um) and the head to bank 3 (580 um) run mostly on M2 and M4 at about
@@ -79,79 +87,74 @@ undone; all pass on the mended RTL.
   reconvergence credit. Spending the spine's two reserve cycles on the far
   path was reviewed and shown not to close timing on its own (design review
   RV-23 to RV-26); its trial's global routing did not converge (top-R30).
-- Flow fixes made after top-R27, not yet in a routed top: a port buffer on
-  each scan output, no gate input swaps in the repairs, a port buffer for
-  each load of the lookup, learn and event inputs, and the resets timed in
-  the flow as in scan shift. With them top-R29 (b26aea5, release RTL) held
-  hold in its tree stage (+2.2 ps) and read setup -197.6 ps and hold
-  -41.2 ps after its route stage on global routes.
+  At the learn port hold and setup meet: `oldest_q` misses setup at SS by up
+  to 15.7 ps from `count_q`, and the route stage's hold repair, which keeps
+  the setup margin, inserted two buffers there.
 
 Closed: the RTL faults above and the learn rate with the upper half off
 (0.700 learns a cycle in rotation, at least 0.545 at random, tests-B3 and
-tests-L1); the bench, coverage and mutants at both levels on the current RTL
-(bank-S14 and bank-S15 at the bank, and CI at both levels, ci-a81f551 and
-ci-de2d5b4); every bank check but port skew on the new layout (bank-S15); CI
-on fresh clones of a81f551 and de2d5b4. From release 1.0, at the top of that
-RTL: DRC on the windows that the check draws, LVS, the routing rules,
-equivalence, gate-level runs, crossings, port skew, power, the grid,
-placement and the constraints checks (top-S4), and the hand-off views
-(views-V2, views-V3).
+tests-L1); the bank's sign-off at the current RTL (bank-S17); at the top of
+the current RTL (top-S5 on top-R32), DRC, LVS, equivalence, gate-level
+runs, crossings, the bench, coverage, mutants, power, the grid, placement,
+the routing rules, levels, the constraints checks, the event output's setup
+and the scan outputs' port buffers; the
+project's clamp check (checks-U5), four-state runs, scan shift through all
+11 chains and the floorplan checks on top-R32's and bank-R27's final
+databases (checks-C2); the hand-off views of both new layouts (views-V4);
+CI on fresh clones of de2d5b4 and f39b375.
 
-Open: the top at the current RTL, which has not been laid out or signed off;
-at the top of release 1.0 (top-S4 on top-R27), setup, hold, slew, the scan
-outputs' port buffers, clock slew on `clk_reg` and static IR, each a row of
-`signoff/pending`; the project's flat timing (-269.1 ps, -40.3 ps,
-checks-T1) and clamp check (one clamp with swapped inputs, checks-U4) on
-top-R27; the mutant survivors that no port can show; review findings RV-15
-(at the top), RV-18, RV-20 to RV-23 and RV-32; port skew at the bank
-(bank-S15); one clean `make signoff` from a checkout, which takes longer
-than a working session here.
+Open: the top's sign-off (setup, hold, slew, clock slew on `clk_reg`, port
+skew at TT and FF, static IR, and the abstract check until the top is laid
+out again on bank-R27's views); the project's flat timing (-257.9 ps setup,
+-43.7 ps hold, checks-C2); the mutant survivors that no port can show;
+review findings RV-15 (at the top), RV-18, RV-20 to RV-23 and RV-32; one
+clean `make signoff` from a checkout, which takes longer than a working
+session here.
 
-This README stands at de2d5b4, and the commits after it change only this
-README and runs/. Its figures come from the runs that each table row names:
-the bench and function checks on the current RTL, bank-R26 and its sign-off
-runs bank-S14 and bank-S15 (from a checkout of dc0a06d, whose RTL and bench
-are those of the layout; de2d5b4 changes only the bench's model), CI on
-fresh clones of a81f551 (ci-a81f551, 31 min 37 s beside other runs) and
-de2d5b4 (ci-de2d5b4, passed in 27 min 43 s, beside a sign-off run for its
-first ten minutes), and from release 1.0 (commit 070fdea, tag `v1.0`)
-top-R27, its sign-off run top-S4 and the project's checks on its final
-netlists, and the views runs views-V2 and views-V3.
+The figures come from the runs that each table row names, on the current
+RTL: bank-R27 (flow of 1821914) and its sign-off run bank-S17 (30c6b7b);
+top-R32 (built through routing at f19e460, its ECO and finish stages run
+again at 944b0e2), its sign-off run top-S5 (944b0e2) and top-S5p (be8271a
+with the new pending rows); the project's checks checks-C2 (944b0e2) and
+checks-U5 (be8271a); views-V4 (944b0e2); CI on a fresh clone of f39b375
+(ci20, 23 min 1 s). The bench figures and the learn-rate probes are those
+of the RTL of 94f390d. The commits after be8271a change only this README,
+runs/, the documents and the pending list.
 
 | Target | Measured | Run, commit |
 |---|---|---|
-| One lookup per cycle | 1.000 | bench `workload` in bank-S14, dc0a06d |
-| Learns at one per two cycles | 0.676 per cycle (eight banks, mixed load); with the upper half off **0.700** in rotation over banks 0 to 3 (0.468 before the change), 0.545 to 0.556 at random | bench `workload` and `workload_upper_off` in bank-S14, dc0a06d; tests-B1; probe tests-L1 |
-| Lookup latency at most 12 cycles | 10 | bench `workload` in bank-S14, dc0a06d |
-| Bench, coverage, mutants (both levels) | pass: 18 tests in 12 runs, lines and branches 100% at the bank; mutants 28/30 and 20/20 at the bank (survivors 9 and 13), 29/30 at the top (survivor 9) | bank-S14, dc0a06d; CI ci-a81f551 |
-| Bank cells (estimate 24,000) | 26,899 logic cells synthesized, 35,332 routed with buffers | bank-R26, 94f390d |
-| Bank utilization 54% | 53.6% at the floorplan, 54.7% placed, 56.1% routed | bank-R26, 94f390d |
+| One lookup per cycle | 1.000 | bench `workload` in bank-S17, 30c6b7b |
+| Learns at one per two cycles | 0.676 per cycle (eight banks, mixed load); with the upper half off **0.700** in rotation over banks 0 to 3 (0.468 before the change), 0.545 to 0.556 at random | bench `workload` and `workload_upper_off` in bank-S17, 30c6b7b; tests-B1; probe tests-L1 |
+| Lookup latency at most 12 cycles | 10 | bench `workload` in bank-S17, 30c6b7b |
+| Bench, coverage, mutants (both levels) | pass: 18 tests in 12 runs, lines and branches 100% at the bank; mutants 28/30 and 20/20 at the bank (survivors 9 and 13), 29/30 at the top (survivor 9) | bank-S17, 30c6b7b; top-S5, 944b0e2; CI ci-a81f551 |
+| Bank cells (estimate 24,000) | 26,899 logic cells synthesized, 35,238 routed with buffers | bank-R27, 1821914 |
+| Bank utilization 54% | 53.6% at the floorplan, 54.7% placed, 56.0% routed | bank-R26 (placement), bank-R27 |
 | Bank 1.4 times as tall as wide | 145.152 x 203.04 um (1.399) | bank-R12 |
-| Bank placed setup at SS, 909 ps | +4.5 ps, hold +10.6 ps; after the tree +26.0 ps and +0.1 ps | bank-R26, 94f390d |
-| Bank global route overflow | 0; with a four-entry event buffer 39 (bank-R25) | bank-R26, 94f390d |
-| Bank sign-off, all three modes | **SIGNOFF OPEN**: every check passes but port skew, a pending row (bank-S15, with `--record`; bank-S14 failed on the record of the figures as well); bank-R21 of the release passed (bank-S11) | bank-S15 and bank-S14 on bank-R26, dc0a06d |
-| Bank routed setup at SS, hold at FF (sign-off) | pass in every mode, worst setup +5.8 ps at SS, hold +2.8 ps at FF; before the ECO could speed up internal registers -10.0 ps at SS (bank-S13) | bank-S14, dc0a06d |
-| Bank slew, clock slew, port skew | slew and capacitance pass; clock slew 36.1 ps; **port skew 53.9 ps** against 45.45 ps on 14 of 780 port registers in all_on and upper_off | bank-S14, dc0a06d |
-| Bank DRC, LVS, routing rules, detailed-route violations | pass (DRC on 63 of 315 windows); 0 | bank-S14, dc0a06d |
-| Bank static IR, share 0.6% | 0.54% on the worse rail (3.78 mV) at 64.3 mW | bank-S14, dc0a06d |
-| SLVT at most 35% | bank 4.5% (routed, bank-R26), top 2.7% (placed), 5.5% after the tree | bank-R26; top-R19 |
-| Top placed setup at SS, goal -45 ps | -1.3 ps (TNS -1 ps), hold +3.6 ps; top-R21: -18.4 ps | top-R22, 5cf7d15 |
+| Bank placed setup at SS, 909 ps | +4.5 ps, hold +10.6 ps (bank-R26); after the tree, with 74 port registers moved to leaf nets near the mean, +41.0 ps and +10.0 ps (bank-R27) | bank-R26, 94f390d; bank-R27, 1821914 |
+| Bank global route overflow | 0; with a four-entry event buffer 39 (bank-R25) | bank-R27, 1821914 |
+| Bank sign-off, all three modes | **SIGNOFF PASS**, 27 checks (bank-S17, with `--record`); bank-R26 was open on port skew (bank-S15) | bank-S17 on bank-R27, 30c6b7b |
+| Bank routed setup at SS, hold at FF (sign-off) | pass in every mode, worst setup +15.9 ps at SS, hold +5.0 ps at FF (bank-R26: +5.8 ps, +2.8 ps) | bank-S17, 30c6b7b |
+| Bank slew, clock slew, port skew | slew and capacitance pass; clock slew 58.4 ps against 60 ps at TT; port skew 23.2 ps against 45.45 ps (bank-R26: 53.8 ps) | bank-S17, 30c6b7b |
+| Bank DRC, LVS, routing rules, detailed-route violations | pass (DRC: 0 violations, 21,191 markers in the rules that stock blocks break); 0 | bank-S17, 30c6b7b |
+| Bank static IR, share 0.6% | 0.51% on the worse rail (3.56 mV) at 64.3 mW | bank-S17, 30c6b7b |
+| SLVT at most 35% | bank 4.2% (bank-R27), top 9.8% (top-R32), both routed | checks-C2, 944b0e2 |
+| Top placed setup at SS, goal -45 ps | +0.5 ps (TNS 0), hold +1.5 ps | top-R32, f19e460 |
 | `pwr_clamp` bound 0.9 ns (DR-9) | met by 18.4 ps after the tree (report at the tree stage) | top-R14, 0353513 |
-| Top cells (estimate 16,000) | 20,103 logic cells, 31,454 placed, 49,933 after the tree | top-R16 |
-| Top strip six times as long as tall, channels at most 10 um | 1,459.4 x 251.1 um (5.81), 8 um; pins, layers and domain checks pass, 13 of 13 | checks-F1 on top-R22's placement, 2ba9248 |
-| Top global route overflow | **0** with 15% of every layer kept back (top-R19: 399; top-G26: about 1,000 congested gcells at the west block's edge). After the route stage's balance, repairs and incremental routing: **setup -167.6 ps**, **hold -65.9 ps**, 34 slew violators; with buffer removal -289.4 ps, -35.3 ps, 63 (top-R24) | top-G24d (top-R27's route stage), dcbff07; top-R24, 7affda5 |
-| Top clock tree | trunk, pin at the middle of the south edge: balance target 949.6 ps, **setup -54.0 ps** (TNS -8.8 ns), **hold -65.8 ps** (learn port), 1,052 hold cells; top-R21 (pin at the west block): 1,359.3 ps, -105.0 ps, -137.6 ps, 804 hold cells; top-R19 (builder's tree): 1,341.8 ps, -114.9 ps, 6,665 hold cells | top-R22, 5cf7d15; top-R21, ee3f2bf (report with M5 clock wires) |
-| Top detailed routing | trunk tree: **0 violations after eight passes** (21,036 after the first, 17 after the sixth) | top-R27, dcbff07 |
-| Top routed setup and hold (sign-off) | setup **-218.4 ps at SS** (spine head to F1; 1,895 of 19,123 endpoints), -88.0 ps at TT, -0.3 ps at FF; hold **-60.2 ps at SS**, -46.0 ps at TT, **-39.9 ps at FF** (153 endpoints, the learn port); output setup -19.1 ps at `evt_data`; scan shift hold -80.3 ps at FF at `rst_core_n`'s first synchronizer stage; top-R16 in top-S2: -382.4 ps, -156.9 ps at FF | top-S4 on top-R27, 3824239; top-S2 on top-R16, dc166ca |
-| Top DRC, LVS, routing rules | **pass**: DRC on the 760 of 3,796 windows that the check draws (258,052 markers in the 15 rules that stock blocks break too, not judged), LVS, the routing rules; top-R16 had 2 LVS shorts | top-S4 on top-R27, 3824239; top-S2 on top-R16, dc166ca |
-| Top static IR, share 1.8% | **3.88% VDD, 6.23% VDD_SW, 5.32% VSS** on the routed top (top-R14 in top-S1: 14.1%, 21.3%, 14.6%) | top-S4 on top-R27, 3824239; top-S1, 6787e75 |
-| Top slew, clock skew at ports | **143 pins over 320 ps** at SS (worst 663 ps at R1's inputs from bank 7); `scan_out[10]` and `scan_out[8]` meet logic with no buffer; **port skew passes**; clock slew at TT **83.6 ps on 14 of 7,755 pins** (clk_reg's tree) against 60 ps | top-S4 on top-R27, 3824239 |
-| No unclamped switched-to-VDD net | **fails on one clamp**: 342 of 343 switched nets reach a clamp's A input; the setup repair after global routing swapped the inputs of `u_clamp/g_bit[295]` (fixed in the flow on the main line after `v1.0`); top-R19's placed netlist passed | checks-U4 on top-R27 final; checks-U3, e50a64a |
-| Four-state run with the switched domain unknown | every output and every VDD flop known, and no mismatch against the model, on top-R27's and bank-R21's final netlists with a 20 ps flip-flop delay in the cell models (without it, ten mismatches from zero-delay races behind the clock tree, checks-X5) | checks-X6 on top-R27 final |
-| Scan shift through every chain | top final: 11 of 11 chains, 53,257 flops in 6,922 shift cycles (chain 8: 6,858); bank final: 4 chains, 5,690 flops | checks-S9 on top-R27 and bank-R21 final, 070fdea; checks-S8 did not finish in 40 min |
-| Flat timing across both levels | **-269.1 ps** setup (spine head into bank 3's input register), **hold -40.3 ps** at FF (learn port); scan shift hold -92.3 ps at `rst_core_n`; top-R14: -771.0 ps, -152.6 ps | checks-T1 on top-R27 and bank-R21 final; top-R14 final, 6787e75 |
-| Hand-off views of both levels | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode; the top's model is 51.0 to 69.9 ps optimistic on its input arcs at SS against the routed top | views-V2 on top-R27 and bank-R21, 3824239 |
-| `signoff --early` | pass in CI on both levels | CI run, feee711 |
+| Top cells (estimate 16,000) | 21,652 logic cells, 32,915 placed, 36,134 routed | top-R32, f19e460 |
+| Top strip six times as long as tall, channels at most 10 um | 1,459.4 x 251.1 um (5.81), 8 um; pins, layers, SLVT and domain checks pass on the final databases | checks-C2 on top-R32 and bank-R27, 944b0e2 |
+| Top global route overflow | **0**; after the route stage's balance, repairs and incremental routing **setup -182.2 ps**, **hold -38.4 ps** (top-R29 at b26aea5: -197.6 ps, -41.2 ps) | top-R32, f19e460 |
+| Top clock tree | trunk, pin at the middle of the south edge, groups balanced at SS: after the tree **setup -79.7 ps** (TNS -22.0 ns), hold -0.6 ps | top-R32, f19e460 |
+| Top detailed routing | **0 violations after four passes** (21,012 after the first), 1 h 18 min on 8 threads | top-R32, f19e460 |
+| Top routed setup and hold (sign-off) | setup **-247.8 ps at SS** in all_on and upper_off (bank 7 to R1; 1,997 of 19,191 endpoints), -53.9 ps at TT, FF passes; hold **-39.6 ps at FF** and -28.1 ps at TT at the learn port (108 endpoints at FF), -4.4 ps at SS in scan shift at `scan_in[1]`; output setup passes; top-R27 (release RTL): -218.4 ps, -39.9 ps | top-S5 on top-R32, 944b0e2; top-S4 on top-R27, 3824239 |
+| Top DRC, LVS, routing rules | **pass**: DRC 0 violations (258,885 markers in the rules that stock blocks break too, not judged), LVS, the routing rules | top-S5 on top-R32, 944b0e2 |
+| Top static IR, share 1.8% | **4.25% VDD, 8.07% VDD_SW, 5.15% VSS** on the routed top (top-R27: 3.88%, 6.23%, 5.32%) | top-S5 on top-R32, 944b0e2 |
+| Top slew, clock skew at ports | **156 pins over 320 ps** at SS (worst 637 ps); port buffers pass; **port skew 53.1 ps at FF** and 50.1 ps at TT against 45.45 ps on 5 of 908 port registers, led by `lrn_ready`; SS passes; clock slew at TT **84.9 ps on 33 of 7,789 pins** (clk_reg's tree) against 60 ps | top-S5 on top-R32, 944b0e2 |
+| No unclamped switched-to-VDD net | pass: 343 of 343 switched nets reach only clamp A inputs, 343 clamps enabled by the clamp synchronizer's second flop, 5 of 5 switched chain outputs clamped | checks-U5 on top-R32 final, be8271a |
+| Four-state run with the switched domain unknown | every output and all 29,802 watched VDD flops and flop signals known, and 33 lookups, 20 learns and 4 table reads match the model, on top-R32's and bank-R27's final netlists with a 20 ps flip-flop delay in the cell models (checks-X5 on top-R27: ten mismatches without it) | checks-C2 on top-R32 final, 944b0e2 |
+| Scan shift through every chain | top final: 11 of 11 chains, 53,403 flops in 6,952 shift cycles (chain 8: 6,888); bank final: 4 chains, 5,704 flops in 1,490 cycles | checks-C2 on top-R32 and bank-R27 final, 944b0e2 |
+| Flat timing across both levels | **-257.9 ps** setup at SS (bank 7 into R1), **hold -43.7 ps** at FF (learn port); scan shift hold -55.6 ps on the same path; top-R27: -269.1 ps, -40.3 ps | checks-C2 on top-R32 and bank-R27 final, 944b0e2; checks-T1 |
+| Hand-off views of both levels | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode, from top-R32 and bank-R27 (views-V4; the model against the routed top not compared on these); release 1.0: the top's model 51.0 to 69.9 ps optimistic on its input arcs at SS (views-V2) | views-V4, 944b0e2; views-V2, 3824239 |
+| `signoff --early` | pass in CI on both levels | CI ci20 on f39b375 |
 
 Weaknesses we know of:
 
@@ -173,8 +176,8 @@ Weaknesses we know of:
   units, has little routing margin: top-R16's last router violations and
   top-R19's overflow sat there. With the tree stage's hold cells cut by
   six, top-R21 routed it globally without overflow.
-- The bank's timing margins are thin: its ECO stage read +5.3 ps setup and
-  +0.9 ps hold on extracted wires (bank-R21). The inputs' hold budget
+- The bank's timing margins are thin: sign-off reads +15.9 ps setup and
+  +5.0 ps hold (bank-S17). The inputs' hold budget
   counts on the top driving every bank input from a flip-flop, and each
   bank's `scan_out` changes no earlier than the 20 ps that the next bank's
   `scan_in` counts on (bank-S12). The bank outputs into the spine are held
@@ -200,7 +203,7 @@ Weaknesses we know of:
   bank 7 in the same cycle. The specification says so; outside a core reset
   the gates' enable equals the former one in every bench cycle (a probe, not
   kept).
-- Top IR on the routed top is 3.88% to 6.23% (top-S4), above the top's
+- Top IR on the routed top is 4.25% to 8.07% (top-S5), above the top's
   1.8%; closing it needs more VDD_SW bumps, less bank power (45.1 of the
   bank's 64.4 mW is its macros, with the 2.5 mW estimate each) or another
   split between the levels. 15 VDD bump sites east of the domain boundary land on
@@ -225,9 +228,11 @@ Weaknesses we know of:
   105 ps at the routed target of 1,053.7 ps (top-G22c). They are the worst
   endpoints after top-R26's tree. A registered `evt_ready` in front of the
   event output stage would give that port room, which is an RTL change.
-- The top has no working ECO stage: the flavour ECO made top-R27 worse
-  for a reason not found, and hold cells or repeaters after detailed routing
-  would need the router again, which the flow has no step for.
+- The top's ECO stage only renames nets that share a name with an instance
+  (242 on top-R32, added by the port buffer split). The flavour ECO made
+  top-R27 worse for a reason not found, and hold cells or repeaters after
+  detailed routing would need the router again, which the flow has no step
+  for.
 - Three mutants survive (two in the bank's draw, one in the top's), and we
   found no port behaviour that the interface lets a test see for any of
   them: the learn queue's full check and the sweep's start in its done flag
@@ -237,9 +242,14 @@ Weaknesses we know of:
 - A register read whose `reg_ack` rises between edges *A* + 2 and *A* + 3 of a
   core reset can capture a mix of the old and the reset value (design review
   RV-32); the Interface leaves such read data undefined.
-- The bank's result registers can be placed up the channels, away from its
-  south edge, and then miss port skew (bank-R26); nothing in the flow yet
-  keeps the port registers in the south band.
+- The bank's port registers are held near their mean clock arrival by
+  moving their clock pins to other leaf nets after the tree, which lengthens
+  those nets: the bank's clock slew at TT rose from 36.1 ps (bank-S15) to
+  58.4 ps against the limit of 60 ps (bank-S17).
+- Top-R32 was placed, clocked and routed on bank-R26's views and finished
+  with bank-R27's GDS and views, which differ in the Liberty timing and, by
+  36 nm, in the abstract's obstructions. The flow, run again from a checkout,
+  lays the top out anew on bank-R27's views.
 - Timing through the SRAMs rests on the kit's typical-only view with a 10%
   derate, and power and IR on 2.5 mW a macro: these figures are estimates.
 
@@ -268,8 +278,8 @@ model`) and Sphinx (for `make docs`).
     make checks         the project's own checks (they need both final databases)
     make signoff        both levels to GDS, sign-off of each, then the project's
                         checks on the final databases (the top's detailed
-                        routing stops after pass 20 at the latest; six passes
-                        and eight took 2 h 57 min on 8 threads in top-R27)
+                        routing stops after pass 20 at the latest; four passes
+                        took 1 h 18 min on 8 threads in top-R32)
     make views          the hand-off views of both levels
 
 The test command, which `.ci/run` calls, is `make ci`. It takes the bank
