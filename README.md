@@ -97,10 +97,9 @@ tests-L1); the bank's sign-off at the current RTL (bank-S17); at the top of
 the current RTL (top-S5 on top-R32), DRC, LVS, equivalence, gate-level
 runs, crossings, the bench, coverage, mutants, power, the grid, placement,
 the routing rules, levels, the constraints checks, the event output's setup
-and the scan outputs' port buffers; the
-project's clamp check (checks-U5), four-state runs, scan shift through all
-11 chains and the floorplan checks on top-R32's and bank-R27's final
-databases (checks-C2); the hand-off views of both new layouts (views-V4);
+and the scan outputs' port buffers; the project's clamp check (checks-U5),
+four-state runs, scan shift through all 11 chains and the floorplan checks
+on top-R32's and bank-R27's final databases (checks-C2); the hand-off views of both new layouts (views-V4);
 CI on fresh clones of de2d5b4 and f39b375.
 
 Open: the top's sign-off (setup, hold, slew, clock slew on `clk_reg`, port
