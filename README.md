@@ -100,7 +100,7 @@ the routing rules, levels, the constraints checks, the event output's setup
 and the scan outputs' port buffers; the project's clamp check (checks-U5),
 four-state runs, scan shift through all 11 chains and the floorplan checks
 on top-R32's and bank-R27's final databases (checks-C2); the hand-off views of both new layouts (views-V4);
-CI on fresh clones of de2d5b4 and f39b375.
+CI on fresh clones of de2d5b4, f39b375 and a95f5a8 (ci21, 25 min 47 s).
 
 Open: the top's sign-off (setup, hold, slew, clock slew on `clk_reg`, port
 skew at TT and FF, static IR, and the abstract check until the top is laid
