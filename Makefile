@@ -46,7 +46,7 @@ ci_early_bank = signoff run signoff/hrt_bank.toml --early $(bank_results)/3_3_pl
 ci:
 	mkdir -p build/ci
 	rm -f build/ci/function.status build/ci/bank_early.status
-	{ $(MAKE) ci-function > build/ci/function.log 2>&1; echo $$? > build/ci/function.status; } & \
+	{ $(MAKE) -j 4 --output-sync=target ci-function > build/ci/function.log 2>&1; echo $$? > build/ci/function.status; } & \
 	$(MAKE) bank-global_place \
 	&& { { $(ci_early_bank) > build/ci/bank_early.log 2>&1; echo $$? > build/ci/bank_early.status; } & \
 	     $(MAKE) ci-flow ci-early-top docs bank_abstract_from=global_place; }; flow=$$?; wait; \
@@ -57,11 +57,16 @@ ci:
 	test $$flow = 0 && test "$$(cat build/ci/bank_early.status)" = 0 && test "$$(cat build/ci/function.status)" = 0
 	@echo "ci: all steps passed"
 
-ci-function:
+# The four function runs write to folders of their own and run side by side. In a
+# row they took 25 min 47 s of CI on a fresh clone of a95f5a8 (ci21).
+ci-function: ci-function-bank ci-function-top bench-skew bench-skew-early
+
+.PHONY: ci-function-bank ci-function-top
+ci-function-bank:
 	signoff run signoff/hrt_bank.toml --only lock,design,bench,coverage,mutants --out build/ci/bank_function -j $(SIGNOFF_CORES)
+
+ci-function-top:
 	signoff run signoff/hrt_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function -j $(SIGNOFF_CORES)
-	$(MAKE) bench-skew
-	$(MAKE) bench-skew-early
 
 ci-flow: bank-global_place ci-check-floorplan ci-check-floorplan-bad
 
