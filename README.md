@@ -100,7 +100,9 @@ the routing rules, levels, the constraints checks, the event output's setup
 and the scan outputs' port buffers; the project's clamp check (checks-U5),
 four-state runs, scan shift through all 11 chains and the floorplan checks
 on top-R32's and bank-R27's final databases (checks-C2); the hand-off views of both new layouts (views-V4);
-CI on fresh clones of de2d5b4, f39b375 and a95f5a8 (ci21, 25 min 47 s).
+CI on fresh clones of de2d5b4, f39b375, a95f5a8 (ci21, 25 min 47 s, over
+the 20-minute aim) and 09719bd (ci22, 10 min 5 s, with the function runs
+side by side).
 
 Open: the top's sign-off (setup, hold, slew, clock slew on `clk_reg`, port
 skew at TT and FF, static IR, and the abstract check until the top is laid
@@ -115,10 +117,11 @@ RTL: bank-R27 (flow of 1821914) and its sign-off run bank-S17 (30c6b7b);
 top-R32 (built through routing at f19e460, its ECO and finish stages run
 again at 944b0e2), its sign-off run top-S5 (944b0e2) and top-S5p (be8271a
 with the new pending rows); the project's checks checks-C2 (944b0e2) and
-checks-U5 (be8271a); views-V4 (944b0e2); CI on a fresh clone of f39b375
-(ci20, 23 min 1 s). The bench figures and the learn-rate probes are those
-of the RTL of 94f390d. The commits after be8271a change only this README,
-runs/, the documents and the pending list.
+checks-U5 (be8271a); views-V4 (944b0e2); CI on fresh clones of f39b375
+(ci20), a95f5a8 (ci21) and 09719bd (ci22). The bench figures and the
+learn-rate probes are those of the RTL of 94f390d. The commits after
+be8271a change only this README, runs/, the documents, the pending list and
+(09719bd) the order of CI's function runs.
 
 | Target | Measured | Run, commit |
 |---|---|---|
@@ -283,7 +286,10 @@ model`) and Sphinx (for `make docs`).
 
 The test command, which `.ci/run` calls, is `make ci`. It takes the bank
 through global placement only, and the bank's floorplan check, early
-sign-off and abstract read that database. A clean clone of e6218f0 with an
+sign-off and abstract read that database. A clean clone of 09719bd with an
+empty HOME passed it in 10 min 5 s on an otherwise idle machine, with the
+bank's and top's function runs and the two skew benches side by side (ci22;
+one after another, a95f5a8 took 25 min 47 s, ci21). A clean clone of e6218f0 with an
 empty HOME and default settings passed it in 19 min 10 s on an otherwise idle
 machine (mutants 28/30 and 20/20 in the bank, 29/30 and 19/20 at the top;
 `power_skew` and `power_skew_early` passed). A clean clone of a39fb2e passed
