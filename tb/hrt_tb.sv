@@ -3307,6 +3307,90 @@ module hrt_tb;
     expect_kind(kinds_before, KIND_DUPLICATE, 0);
   endtask
 
+  // Single ticks up to the target count. A divider of 400 leaves time to see
+  // the count move and stop the tick before a second one.
+  task automatic step_ticks(longint target);
+    logic [31:0] count;
+    longint previous;
+    while (model.now < target) begin
+      previous = model.now;
+      reg_wr(REG_TICK_DIVIDER, 400);
+      count = 32'(previous[11:0]);
+      for (int i = 0; i < 100 && count[11:0] == previous[11:0]; i++)
+        reg_rd(REG_TICK_COUNT, count);
+      reg_wr(REG_TICK_DIVIDER, 0);
+      take_tick_count(previous + 1);
+      if (model.now != previous + 1) begin
+        finish_fail($sformatf("tick count at t + %0d after one step, expected one tick",
+                              model.now - previous));
+        return;
+      end
+    end
+  endtask
+
+  // Every way of bank 6 is moved once at t0, then four switched resets come
+  // exactly 1,024 ticks apart, at the same point of each round of the walk.
+  // The positions whose ticks pass in a reset must still be visited before
+  // t0 + 4,136, where a count left standing has a 12-bit age of 40, below
+  // the window, and would count on.
+  task automatic test_aging_reset_rounds();
+    key_t filled [$];
+    int kinds_before [7];
+    longint t0;
+    longint started;
+    int offset;
+    start_up(1);
+    reg_wr(REG_TICK_DIVIDER, 0);
+    set_window(100);
+    evt_ready_percent = 100;
+    learn_percent = 100;
+
+    // every bucket and way of bank 6, then one move of each key
+    bank_keys(6, filled);
+    foreach (filled[i])
+      send_learn(filled[i], random_mac(), 18'(i), 32'd1);
+    drain(20000);
+    kinds_before = model.kind_count;
+    foreach (filled[i])
+      send_learn(filled[i], random_mac(), 18'(i), 32'd2);
+    drain(20000);
+    expect_kind(kinds_before, KIND_MOVE, 1024);
+    t0 = model.now;
+
+    // a tick every 8 cycles, resets of 8 cycles every 8,192 cycles
+    offset = $urandom_range(500, 50);
+    $display("t0 %0d, switched resets from t0 + %0d, 1,024 ticks apart", t0, offset);
+    reg_wr(REG_TICK_DIVIDER, 8);
+    started = edge_count;
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      wait_edge(started + 8 * offset + 8192 * pulse);
+      pulse_switched_reset(8);
+      wait_switched_ready();
+    end
+
+    // stopped short of t0 + 4,136, then stepped there
+    wait_edge(started + 8 * 4120);
+    reg_wr(REG_TICK_DIVIDER, 0);
+    take_tick_count(t0 + 4120);
+    if (model.now > t0 + 4136) begin
+      finish_fail($sformatf("tick count stopped at t0 + %0d, past t0 + 4,136", model.now - t0));
+      return;
+    end
+    step_ticks(t0 + 4136);
+    if (stopped)
+      return;
+
+    // every window closed about 4,000 ticks ago, so each move restarts at
+    // count 1, taken in walk order
+    kinds_before = model.kind_count;
+    for (int k = 0; k < 256; k++)
+      for (int w = 0; w < 4; w++)
+        send_learn(model.entries[6][k][w][140:0], random_mac(), 18'(4 * k + w), 32'd3);
+    drain(20000);
+    expect_kind(kinds_before, KIND_MOVE, 1024);
+    expect_kind(kinds_before, KIND_DUPLICATE, 0);
+  endtask
+
   // LEARN RATE WITH THE UPPER HALF OFF
   task automatic test_workload_upper_off();
     longint start_edge;
@@ -3752,6 +3836,7 @@ module hrt_tb;
       "reset_core_window": return 120000;
       "event_stall_table": return 80000;
       "aging_switched_resets": return 120000;
+      "aging_reset_rounds": return 120000;
       "workload_upper_off": return 60000;
       "clear_transitions": return 100000;
       default: return 0;
@@ -3776,6 +3861,7 @@ module hrt_tb;
       "reset_core_window": test_reset_core_window();
       "event_stall_table": test_event_stall_table();
       "aging_switched_resets": test_aging_switched_resets();
+      "aging_reset_rounds": test_aging_reset_rounds();
       "workload_upper_off": test_workload_upper_off();
       "clear_transitions": test_clear_transitions();
       default: finish_fail($sformatf("unknown test %s", name));
