@@ -68,7 +68,7 @@
       "+test=reset_switched,table_read_error",
       "+test=power_cycle",
       "+test=mobility",
-      "+test=aging_wrap,aging_switched_resets",
+      "+test=aging_wrap,aging_switched_resets,aging_reset_rounds",
       "+test=forward_lock",
       "+test=hot_bucket,workload_upper_off",
       "+test=sweep_copy,clear_transitions",
