@@ -18,6 +18,7 @@ help:
 	@echo "make bench             testbench runs on the RTL (Verilator)"
 	@echo "make bench-skew        the power_cycle run with the switched gates' reset synchronizer two edges late"
 	@echo "make bench-skew-early  the switched reset and power cycle runs with that synchronizer two edges early"
+	@echo "make bench-capture     the core reset runs with a check of the read data that the clk_reg side captures"
 	@echo "make model             Murphi models of the learn messages and the bank pipeline"
 	@echo "make ci                the checks that run on every landing"
 	@echo "make bank-place        hrt_bank through placement (also bank-synth ... bank-abstract)"
@@ -57,9 +58,9 @@ ci:
 	test $$flow = 0 && test "$$(cat build/ci/bank_early.status)" = 0 && test "$$(cat build/ci/function.status)" = 0
 	@echo "ci: all steps passed"
 
-# The four function runs write to folders of their own and run side by side. In a
-# row they took 25 min 47 s of CI on a fresh clone of a95f5a8 (ci21).
-ci-function: ci-function-bank ci-function-top bench-skew bench-skew-early
+# The function runs write to folders of their own and run side by side. The first
+# four took 25 min 47 s of CI in a row on a fresh clone of a95f5a8 (ci21).
+ci-function: ci-function-bank ci-function-top bench-skew bench-skew-early bench-capture
 
 .PHONY: ci-function-bank ci-function-top
 ci-function-bank:

@@ -97,3 +97,19 @@ bench-skew: $(BENCH_SKEW_DIR)/Vbench
 
 bench-skew-early: $(BENCH_SKEW_EARLY_DIR)/Vbench
 	@$(call bench_skew_run,$(BENCH_SKEW_EARLY_DIR),power_skew_early,$(BENCH_SKEW_EARLY_TESTS))
+
+# READ CAPTURE
+# The core reset and register runs again with a module that reaches inside the register
+# block and fails every read whose data under reg_ack were taken by the clk_reg side
+# while core_read_data changed, from the rise of core_ack to one clk_reg cycle after the
+# capture. In silicon such a capture can mix bits of both values.
+BENCH_CAPTURE_DIR ?= build/bench_capture
+BENCH_CAPTURE_TESTS := reset_core_window reset_core
+
+$(BENCH_CAPTURE_DIR)/Vbench: $(BENCH_RTL) $(BENCH_SIM) $(BENCH_SOURCES) tb/hrt_regs_capture_check.sv
+	mkdir -p $(BENCH_CAPTURE_DIR)
+	$(call bench_verilator,$(BENCH_CAPTURE_DIR)) tb/hrt_regs_capture_check.sv
+
+.PHONY: bench-capture
+bench-capture: $(BENCH_CAPTURE_DIR)/Vbench
+	@$(call bench_skew_run,$(BENCH_CAPTURE_DIR),read_capture,$(BENCH_CAPTURE_TESTS))

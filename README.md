@@ -274,6 +274,9 @@ model`) and Sphinx (for `make docs`).
                         the reset_switched, power_cycle, sweep_reset and
                         sweep_copy runs with that synchronizer two edges
                         early (RV-13, fails before its fix)
+    make bench-capture  the reset_core_window and reset_core runs with a check
+                        of the read data that the clk_reg side captures
+                        across a core reset (RV-32, fails before its fix)
     make model          the Murphi models (about 7 minutes)
     make bank-place     hrt_bank through placement (bank-final to GDS)
     make top-place      hrt_top through placement
