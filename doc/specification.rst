@@ -418,9 +418,12 @@ window has closed, before the age can wrap (DR-5).
   armed or running, it arms one for the pointer's position, and the pointer advances
   when the operation completes. A walk held back by other work falls behind
   and then catches up, one operation after another, and skips nothing.
-- After a reset of its bank the walker takes the position of the first tick
-  as its pointer. The walk keeps its period through a switched reset, and the
-  positions of the ticks that passed during the reset wait for the next round.
+- The pointer keeps its value through a reset of its bank. After a
+  switched reset with the upper half in use, the walk goes on from where it
+  stood and catches up over the ticks that passed during the reset, as after
+  any other hold-up. Every other reset is followed by a sweep, which empties
+  the table, and the end of a sweep sets the pointer to the position that
+  the next tick will name.
 - The operation has its own slot, ahead of learns, and needs no event
   credit, so an event stall does not hold it up (Design review, R2-4). It
   reads the bucket like a learn. If the way is valid with a count above 0
@@ -433,9 +436,9 @@ while the walk keeps up, at an age of at most 3,071, which is below 4,096.
 That visit sees the true age and clears the count if the window has closed,
 and any learn between the two visits also sees the true age. The walk can
 therefore fall behind by up to 1,024 ticks in one round before an age wraps.
-A position whose tick passes during a switched reset is visited a round late,
-2,048 ticks after its last visit, at an age of at most 4,095, so that case
-leaves no room for the walk to be behind as well.
+A switched reset with the upper half in use counts as falling behind for its
+length, so one held for more than about 1,000 ticks (100 s at the 100 ms
+tick) can let an age wrap.
 
 Apart from a few cycles behind an operation in flight or a drain, only two
 things hold the walk back. A sweep lasts 256 cycles, and lookups of several

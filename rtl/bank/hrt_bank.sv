@@ -259,6 +259,7 @@ module hrt_bank
     .tick_position (tick_count[9:0] - 10'd1),
     .start         (start_aging),
     .done          (aging_done),
+    .sweep_done    (sweep_done),
     .armed         (aging_armed),
     .busy          (aging_busy),
     .bucket        (aging_bucket),

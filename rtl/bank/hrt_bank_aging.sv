@@ -6,6 +6,7 @@ module hrt_bank_aging (
   input  logic [9:0] tick_position,     // ticks since the core reset, less one, mod 1024
   input  logic       start,
   input  logic       done,
+  input  logic       sweep_done,
   output logic       armed,
   output logic       busy,
   output logic [7:0] bucket,
@@ -25,29 +26,29 @@ module hrt_bank_aging (
   // POSITIONS
   // Each tick names the position that the walk owes (ticks since the core reset, less one,
   // mod 1024). The walker visits positions in turn until it has caught up, so an operation
-  // held past its tick delays the walk but skips nothing. After a reset the walk starts at
-  // the position of the first tick, so it keeps its period through a switched reset of the
-  // bank, and only the positions of the ticks during the reset wait a round.
+  // held past its tick delays the walk but skips nothing.
   assign behind = synced && pointer != target + 10'd1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       synced <= 1'b0;
       target <= '0;
-      pointer <= '0;
     end
-    else begin
-      if (tick) begin
-        target <= tick_position;
-        synced <= 1'b1;
-      end
-      if (tick && !synced) begin
-        pointer <= tick_position;
-      end
-      else if (done) begin
-        pointer <= pointer + 10'd1;
-      end
+    else if (tick) begin
+      target <= tick_position;
+      synced <= 1'b1;
     end
+  end
+
+  // The pointer has no reset. A switched reset with the upper half in use keeps the entries,
+  // so the walk goes on after it from where it stood and catches up over the ticks that
+  // passed during the reset. Every other reset is followed by a sweep, which empties the
+  // table, and the walk starts again there at the position of the next tick.
+  always_ff @(posedge clk) begin
+    if (sweep_done)
+      pointer <= tick_position + 10'd1;
+    else if (done && !reset)
+      pointer <= pointer + 10'd1;
   end
 
   // ARM AND RUN
