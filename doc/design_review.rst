@@ -773,10 +773,11 @@ and fixed before the layout.
        that the ``clk_reg`` side completes within about 1 ns after it can
        capture a mix of the old and the reset value.
      - minor
-     - None in the RTL. The window lies inside the Interface's "either"
-       window for the reset, and the Interface states that such read data
-       are not defined.
-     - none
+     - The ``clk_reg`` side takes a read's data into a register of its own
+       and raises ``reg_ack`` only after its three-cycle watch for the
+       blocked level, which drops data taken as they change. The read
+       windows of the Interface follow.
+     - ``read_capture``
    * - RV-33
      - After a power-down with no switched reset, banks 4 to 7 kept two
        unused credits each, and banks 0 to 3 got only two.

@@ -761,13 +761,16 @@ window marked "either" may see the state before or after the reset.
      the block, and ``evt_valid`` is low from *A* + 3.
    - ``CONTROL`` returns to 0, so the upper half is off and ``pwr_drained``
      rises after the reset and the switched domain's hold.
-   - A register access whose ``reg_ack`` rises after edge *A* + 3 is
+   - A register write whose ``reg_ack`` rises after edge *A* + 3 is
      performed after the reset and acknowledged once. One whose ``reg_ack``
      rose more than one ``clk_reg`` cycle before edge *A* is not performed
-     again, so the reset undoes a write. Others either. The read data of an
-     access whose ``reg_ack`` rises between edges *A* + 2 and *A* + 3 are not
-     defined. The core side ignores requests until 32
-     ``clk_core`` cycles after the reset ends.
+     again, so the reset undoes it. Others either.
+   - A register read whose ``reg_ack`` rises more than two ``clk_reg``
+     cycles after edge *A* + 2 returns the value after the reset. One whose
+     ``reg_ack`` rose before edge *A* + 2 returns the value from before it.
+     Others return one or the other.
+   - The core side ignores requests until 32 ``clk_core`` cycles after the
+     reset ends.
 
 ``rst_reg_n`` alone
    Returns the ``clk_reg`` half of the handshake to idle, with ``reg_ack``

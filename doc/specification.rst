@@ -902,20 +902,26 @@ A core reset can undo an access that the ``clk_reg`` side has already
 completed. The core side raises its acknowledge before the reset sets its
 blocked level, which shows the reset and the recovery after it (Resets), so an
 acknowledge of a cycle or two before the reset can pass its synchronizer
-first. After each completion (``reg_ack`` rises) the ``clk_reg`` side
-therefore watches the synchronized blocked level for three ``clk_reg``
-cycles. If it rises, the access is taken as undone. It is performed again from
-the held request once the core side is free (acknowledge, busy and blocked
-seen low), with no second ``reg_ack``, and before any new host request is
-issued. A repeat that another core reset cuts off is withdrawn and repeated
-again.
+first. After each completion the ``clk_reg`` side therefore watches the
+synchronized blocked level for three ``clk_reg`` cycles. If it rises, the
+access is taken as undone. It is performed again from the held request once
+the core side is free (acknowledge, busy and blocked seen low), with no second
+``reg_ack``, and before any new host request is issued. A repeat that another
+core reset cuts off is withdrawn and repeated again.
 
 The register file's read data register is loaded while the core reset is
-held, so a read that completes at the ``clk_reg`` side just before that side
-sees the reset returns the selected register as the reset leaves it. An
-access whose ``reg_ack`` rises after edge *A* + 3 is thus performed after the
-reset and acknowledged once, and one whose ``reg_ack`` rose more than one
-``clk_reg`` cycle before edge *A* is not performed again (Interface, Resets).
+held, so that a read performed after the reset returns the selected register
+as the reset leaves it. That load changes the read data under an acknowledge
+that the ``clk_reg`` side may still take as valid, and data taken as they
+change can mix the old and the new value. The ``clk_reg`` side therefore
+takes a read's data at its completion into a register of its own and raises
+``reg_ack`` only when the watch has passed. The blocked level rises at the
+same ``clk_core`` edge as that load, so a watch that could have taken mixed
+data always sees it, drops the data and takes those of the repeat. A write
+is acknowledged at its completion. The windows of the Interface (Resets)
+follow: a write whose ``reg_ack`` rises after edge *A* + 3 is performed after
+the reset, and a read whose ``reg_ack`` rises more than two ``clk_reg``
+cycles after edge *A* + 2 returns the value after it.
 
 ``LEARN_COUNT`` and ``EVENT_COUNT`` are each split into 16-bit halves with a
 registered carry, for timing, so the upper half lags the lower by a cycle. A

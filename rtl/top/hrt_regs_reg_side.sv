@@ -39,6 +39,10 @@ module hrt_regs_reg_side (
   logic        repeat_issue;
   logic        repeat_done;
   logic        undone;
+  logic        read_wait_q;         // read data taken, reg_ack held for the watch
+  logic [31:0] read_data_q;
+  logic        read_capture;
+  logic        read_release;
 
   // CORE STATE SYNCHRONIZERS
   // All reset to 1, so that after a reset of this side no request is issued until the
@@ -87,7 +91,7 @@ module hrt_regs_reg_side (
   assign core_free = ~ack_seen & ~busy_seen & ~blocked_seen;
   assign issue = host_req_q & ~request_q & ~reg_ack_q & ~repeat_q & core_free;
   assign withdraw = request_q & blocked_seen & (~reg_ack_q | repeat_request_q);
-  assign complete = request_q & ~repeat_request_q & ~reg_ack_q & ack_seen & ~blocked_seen;
+  assign complete = request_q & ~repeat_request_q & ~reg_ack_q & ~read_wait_q & ack_seen & ~blocked_seen;
   assign host_done = reg_ack_q & ~host_req_q;
 
   // REPEAT AFTER A CORE RESET
@@ -96,15 +100,21 @@ module hrt_regs_reg_side (
   // reset then undoes it. The blocked level arrives within three cycles of the completion, and
   // such an access is performed again from the held request once the core side has recovered,
   // with no second reg_ack.
+  // A core reset also changes the read data under an acknowledge that this side has not yet
+  // seen fall, so a read is acknowledged only once its watch has passed. Data taken by a
+  // watch that sees the reset are dropped, and the access performed again supplies them.
   assign undone = (watch_q != 2'd0) & blocked_seen;
   assign repeat_issue = repeat_q & ~request_q & core_free;
   assign repeat_done = request_q & repeat_request_q & ack_seen & ~blocked_seen;
+  assign read_capture = (complete & ~request_write_q) | (repeat_done & read_wait_q);
+  assign read_release = read_wait_q & (watch_q == 2'd1) & ~blocked_seen;
 
   always_ff @(posedge clk_reg) begin
     if (reg_rst) begin
       watch_q <= 2'd0;
       repeat_q <= 1'b0;
       repeat_request_q <= 1'b0;
+      read_wait_q <= 1'b0;
     end else begin
       if (complete || repeat_done)
         watch_q <= 2'd3;
@@ -122,6 +132,11 @@ module hrt_regs_reg_side (
         repeat_request_q <= 1'b1;
       else if (withdraw || repeat_done)
         repeat_request_q <= 1'b0;
+
+      if (complete && !request_write_q)
+        read_wait_q <= 1'b1;
+      else if (read_release)
+        read_wait_q <= 1'b0;
     end
   end
 
@@ -136,16 +151,21 @@ module hrt_regs_reg_side (
       else if (withdraw || undone || repeat_done || (host_done && !repeat_request_q))
         request_q <= 1'b0;
 
-      if (complete)
+      if ((complete && request_write_q) || read_release)
         reg_ack_q <= 1'b1;
       else if (host_done)
         reg_ack_q <= 1'b0;
 
-      if (complete)
-        reg_rdata_q <= core_read_data;
+      if (read_release)
+        reg_rdata_q <= read_data_q;
       else if (host_done)
         reg_rdata_q <= '0;
     end
+  end
+
+  always_ff @(posedge clk_reg) begin
+    if (read_capture)
+      read_data_q <= core_read_data;
   end
 
   // HELD REQUEST

@@ -241,9 +241,6 @@ Weaknesses we know of:
   (in bank 4 at the top) act only on a LEARN beyond the credits or a SWEEP
   during a sweep, which the bank's interface rules out
   (`runs/bench_mutants.rst`).
-- A register read whose `reg_ack` rises between edges *A* + 2 and *A* + 3 of a
-  core reset can capture a mix of the old and the reset value (design review
-  RV-32); the Interface leaves such read data undefined.
 - The bank's port registers are held near their mean clock arrival by
   moving their clock pins to other leaf nets after the tree, which lengthens
   those nets: the bank's clock slew at TT rose from 36.1 ps (bank-S15) to
