@@ -47,7 +47,7 @@ ci_early_bank = signoff run signoff/hrt_bank.toml --early $(bank_results)/3_3_pl
 ci:
 	mkdir -p build/ci
 	rm -f build/ci/function.status build/ci/bank_early.status
-	{ $(MAKE) -j 4 --output-sync=target ci-function > build/ci/function.log 2>&1; echo $$? > build/ci/function.status; } & \
+	{ $(MAKE) -j 5 --output-sync=target ci-function > build/ci/function.log 2>&1; echo $$? > build/ci/function.status; } & \
 	$(MAKE) bank-global_place \
 	&& { { $(ci_early_bank) > build/ci/bank_early.log 2>&1; echo $$? > build/ci/bank_early.status; } & \
 	     $(MAKE) ci-flow ci-early-top docs bank_abstract_from=global_place; }; flow=$$?; wait; \
