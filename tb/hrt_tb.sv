@@ -155,6 +155,7 @@ module hrt_tb;
   longint  core_a;
   longint  core_e;
   realtime core_a_time;
+  realtime core_a2_time;
   realtime core_a3_time;
   bit      switched_low;
   bit      switched_in_use;
@@ -631,6 +632,8 @@ module hrt_tb;
       core_low = 0;
       core_e = edge_count;
     end
+    if (core_a >= 0 && edge_count == core_a + 2)
+      core_a2_time = $realtime;
     if (core_a >= 0 && edge_count == core_a + 3) begin
       core_a3_time = $realtime;
       model.core_reset();
@@ -2840,21 +2843,30 @@ module hrt_tb;
     wait_edge(core_e + 150);
   endtask
 
-  // The window rule: 2 performed after the reset, 0 not performed again, 1 either
-  function automatic int window_class(realtime acknowledged);
-    if (acknowledged > core_a3_time)
-      return 2;
-    if (acknowledged < core_a_time - REG_PERIOD)
-      return 0;
+  // Window classes: 2 after the reset, 0 before it, 1 either. A write is
+  // placed by edges A and A + 3, and a read by edge A + 2, because a read is
+  // acknowledged only after its three-cycle watch.
+  function automatic int window_class(bit write, realtime acknowledged);
+    if (write) begin
+      if (acknowledged > core_a3_time)
+        return 2;
+      if (acknowledged < core_a_time - REG_PERIOD)
+        return 0;
+    end else begin
+      if (acknowledged > core_a2_time + 2.0 * REG_PERIOD)
+        return 2;
+      if (acknowledged < core_a2_time)
+        return 0;
+    end
     return 1;
   endfunction
 
-  function automatic string class_text(int class_value);
-    case (class_value)
-      2: return "after A + 3";
-      0: return "more than one clk_reg cycle before A";
-      default: return "either";
-    endcase
+  function automatic string class_text(bit write, int class_value);
+    if (class_value == 1)
+      return "either";
+    if (write)
+      return class_value == 2 ? "after A + 3" : "more than one clk_reg cycle before A";
+    return class_value == 2 ? "more than two clk_reg cycles after A + 2" : "before A + 2";
   endfunction
 
   // Judges one access once the core has recovered. A read returns WINDOW
@@ -2873,11 +2885,11 @@ module hrt_tb;
     seen = "the read returned";
     if (write)
       seen = "WINDOW reads";
-    class_value = window_class(acknowledged);
+    class_value = window_class(write, acknowledged);
     classes[class_value]++;
     timing = $sformatf("%s, edge A %0.3f ns after reg_req, reg_ack %0.3f ns after A (%s)", what,
                        core_a_time - requested, acknowledged - core_a_time,
-                       class_text(class_value));
+                       class_text(write, class_value));
     if (trace)
       $display("%s", timing);
     if (rises != 1)
@@ -2899,7 +2911,9 @@ module hrt_tb;
   endtask
 
   // rst_core_n falls at every clk_core edge from about 13 cycles before the
-  // request to 37 after it, and stays low for 8 cycles
+  // request to 37 after it, and stays low for 8 cycles. A read is acknowledged
+  // three clk_reg cycles later than a write, so its sweep runs 13 cycles
+  // further to reach edges A after its reg_ack.
   task automatic window_sweep(bit write, int hold);
     logic [31:0] previous;
     logic [31:0] value;
@@ -2908,15 +2922,19 @@ module hrt_tb;
     realtime acknowledged;
     longint rises;
     int classes [3];
+    int last_offset;
     real earliest;
     real latest;
     string what;
     string access;
     access = "read";
-    if (write)
+    last_offset = 63;
+    if (write) begin
       access = "write";
+      last_offset = 50;
+    end
     classes = '{0, 0, 0};
-    for (int offset = 0; offset <= 50; offset++) begin
+    for (int offset = 0; offset <= last_offset; offset++) begin
       previous = 32'h2A5;
       value = write ? 32'h175 : 32'($urandom);
       if (!write)
@@ -2947,8 +2965,9 @@ module hrt_tb;
                        hold, offset);
       judge_window(what, write, previous, value, rdata, requested, acknowledged, rises, classes);
     end
-    $display("%s, reg_req held %0d cycles: edge A from %0.1f to %0.1f ns after reg_req, %0d acknowledged after A + 3, %0d more than a cycle before A, %0d either",
-             access, hold, earliest, latest, classes[2], classes[0], classes[1]);
+    $display("%s, reg_req held %0d cycles: edge A from %0.1f to %0.1f ns after reg_req, %0d acknowledged %s, %0d %s, %0d either",
+             access, hold, earliest, latest, classes[2], class_text(write, 2), classes[0],
+             class_text(write, 0), classes[1]);
   endtask
 
   // The reported case: reg_req rises just after a clk_reg edge, and edge A
@@ -3663,6 +3682,7 @@ module hrt_tb;
     core_a = -1;
     core_e = -1;
     core_a_time = 0.0;
+    core_a2_time = 0.0;
     core_a3_time = 0.0;
     switched_low = 0;
     switched_in_use = 0;
