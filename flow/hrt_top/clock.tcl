@@ -17,6 +17,33 @@ read_sdc $::top_sdc
 # The groups of clk_core are brought to the latest group's median (balance.tcl),
 # and the SDC is read again so that the port budgets count from the new mean.
 source $::env(HRT_BLOCK_DIR)/balance.tcl
+
+# LONG LEAF WIRES
+# A builder buffer far from its driver gets a repeater halfway, before the balance
+# times the tree. The learn port's registers stand at their pins, 130 um west of the
+# learn unit, and the builder gave them one leaf buffer 115 um from its driver on M4
+# (every other builder buffer lies within 45 um of its own). That wire took 42 ps
+# at SS and at FF alike while the cells sped up, so its five registers arrived 38.8
+# ps after the mean at SS but 50.1 and 53.1 ps after it at TT and FF (top-S5 on
+# top-R32, limit 45.45 ps).
+set repeaters 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set input [$inst findITerm A]
+  set driver [top_balance::driver [$input getNet]]
+  if {$driver eq ""} continue
+  lassign [$inst getLocation] x y
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) <= [ord::microns_to_dbu 60.0]} continue
+  set name clkrep_[incr repeaters]
+  insert_buffer -buffer_cell $top_balance::stage_cell -load_pins [get_pins [$inst getName]/A] \
+    -location [list [ord::dbu_to_microns [expr {($x + $driver_x) / 2}]] [ord::dbu_to_microns [expr {($y + $driver_y) / 2}]]] \
+    -buffer_name $name -net_name ${name}_net
+  [$input getNet] setSigType CLOCK
+  utl::info FLW 983 [format "Clock buffer %s was %.1f um from its driver %s, now behind a repeater." [$inst getName] \
+    [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] [[$driver getInst] getName]]
+}
+
 top_balance_clock clk_core
 
 # SWITCHED GATES' TAP
