@@ -38,6 +38,15 @@ set_dont_use $hold_cells
 # words then ran 560 to 730 ps of slew (185 violators after top-R23's stage). A
 # second slew repair on top-R23's routes left none and took setup from -262.1 to
 # -200.5 ps (probe top-G23a).
+# The nets that the first slew repair and the setup repair made are routed before
+# this repair, which otherwise judges them on placement estimates. On top-R32 it
+# found nothing to repair, and the incremental routing after it then read 50 slew
+# violators, among them scan_out[7]'s last repeater at 633 ps, 363 um from the one
+# before it.
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 repair_design_helper
 top_release_clock_network
 
