@@ -154,6 +154,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# clk_reg gets a tree of its own from its pin. Left out, its 88 registers hung on a
+# chain of repair repeaters with 16, 30 and 42 loads, and 33 clock pins had more than
+# 60 ps of slew at TT (top-S5 on top-R32; 14 pins behind one repeater in top-S4).
+lappend tree_nets [[[$block findBTerm clk_reg] getNet] getName]
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "]]]
 utl::info FLW 990 [format "Clock trunk: %d stages from x = %.1f um at y = %.1f um, %d register taps, %d trees for the builder." \
   [dict size $stage_x] $pin_x $trunk_y [dict size $registers] [llength $tree_nets]]
