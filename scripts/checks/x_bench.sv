@@ -7,6 +7,8 @@ module x_bench;
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_CONTROL = 8'h01;
   localparam logic [7:0] REG_STATUS = 8'h02;
+  localparam logic [7:0] REG_TICK_DIVIDER = 8'h04;
+  localparam logic [7:0] REG_TICK_COUNT = 8'h05;
   localparam logic [7:0] REG_TABLE_CONTROL = 8'h06;
   localparam logic [7:0] REG_TABLE_DATA = 8'h08;
   localparam logic [31:0] ID_VALUE = 32'h48525401;
@@ -22,6 +24,12 @@ module x_bench;
   localparam int CLAMP_AFTER_RESET_RELEASE = 24;
   localparam int UPPER_EN_AFTER_CLAMP_RELEASE = 4;
   localparam int RESET_AFTER_CLAMP = 4;
+
+  // A tick every eight cycles, the shortest that the block takes, so that the aging walk runs
+  // through the tests. Each test ends long before a window of 1,800 ticks closes, so the walk
+  // clears no move count that the bench expects.
+  localparam int TICK_DIVIDER = 8;
+  localparam int TICK_SLACK = 16;
 
   localparam int KEYS = 8;
 
@@ -117,6 +125,13 @@ module x_bench;
   int      reads_checked;
   int      results_seen;
   int      hits_seen;
+  int      ticks_read;
+  longint  request_edge;
+  longint  ack_edge;
+  longint  divider_request_edge;
+  longint  divider_ack_edge;
+  longint  learn_first_tick;
+  longint  learn_last_tick;
 
   // keys and their expected entries
   logic [140:0] keys [KEYS];
@@ -125,6 +140,8 @@ module x_bench;
   logic [17:0]  adjs [KEYS];
   logic [31:0]  seqs [KEYS];
   logic [2:0]   counts [KEYS];
+  longint       first_starts [KEYS];
+  longint       last_starts [KEYS];
   logic [140:0] spare_key;
 
   // events seen at the port
@@ -280,6 +297,7 @@ module x_bench;
     reg_addr = addr;
     reg_wdata = wdata;
     reg_req = 1'b1;
+    request_edge = edge_count;
     waited = 0;
     while (reg_ack !== 1'b1) begin
       reg_cycles(1);
@@ -288,6 +306,7 @@ module x_bench;
         break;
       end
     end
+    ack_edge = edge_count;
     rdata = reg_rdata;
     reg_req = 1'b0;
     waited = 0;
@@ -317,6 +336,43 @@ module x_bench;
         return;
     end
     mismatch($sformatf("STATUS stays 0x%08h, waiting for 0x%08h under 0x%08h", status, want, mask));
+  endtask
+
+  // TICK MODEL
+  // The divider write restarts the count of cycles to the next tick between its reg_req and
+  // its reg_ack, so the tick count at a clk_core edge is known to within a few ticks. A bank
+  // sees the count some cycles after the block counts it, which TICK_SLACK allows for. Before
+  // the write the default divider gives no tick within the run.
+  function automatic longint fewest_ticks(longint at_edge);
+    if (divider_ack_edge < 0 || at_edge < divider_ack_edge + TICK_SLACK)
+      return 0;
+    return (at_edge - divider_ack_edge - TICK_SLACK) / TICK_DIVIDER;
+  endfunction
+
+  function automatic longint most_ticks(longint at_edge);
+    if (divider_request_edge < 0 || at_edge < divider_request_edge)
+      return 0;
+    return (at_edge - divider_request_edge) / TICK_DIVIDER;
+  endfunction
+
+  task automatic start_ticks();
+    reg_write_word(REG_TICK_DIVIDER, TICK_DIVIDER);
+    divider_request_edge = request_edge;
+    divider_ack_edge = ack_edge;
+  endtask
+
+  task automatic check_tick_count();
+    logic [31:0] count;
+    longint first;
+    longint last;
+    reg_read_word(REG_TICK_COUNT, count);
+    first = fewest_ticks(request_edge);
+    last = most_ticks(ack_edge);
+    if ($isunknown(count) || count[11:0] - 12'(first) > 12'(last - first) || count[31:12] != '0)
+      mismatch($sformatf("TICK_COUNT reads 0x%08h, expected %0d to %0d", count, first, last));
+    if (last == 0)
+      mismatch("no tick during the run");
+    ticks_read = int'(count[11:0]);
   endtask
 
   // TABLE MODEL
@@ -443,6 +499,7 @@ module x_bench;
     end
     #0.1;
     lrn_valid = 1'b0;
+    learn_first_tick = fewest_ticks(edge_count);
     waited = 0;
     while (events.size() == events_before) begin
       cycles(1);
@@ -451,6 +508,7 @@ module x_bench;
         return;
       end
     end
+    learn_last_tick = most_ticks(edge_count);
     got = events.pop_back();
     want = '0;
     want[V_KIND_HI:V_KIND_LO] = kind;
@@ -470,6 +528,8 @@ module x_bench;
     seqs[index] = 32'(100 + index);
     counts[index] = 3'd0;
     learn(keys[index], macs[index], adjs[index], seqs[index], upper, EVT_NEW, 3'd0);
+    first_starts[index] = learn_first_tick;
+    last_starts[index] = learn_last_tick;
     present[index] = 1;
   endtask
 
@@ -481,14 +541,19 @@ module x_bench;
     seqs[index] = seqs[index] + 32'd10;
     counts[index] = 3'd1;
     learn(keys[index], macs[index], adjs[index], seqs[index], upper, EVT_MOVE, 3'd1);
+    first_starts[index] = learn_first_tick;
+    last_starts[index] = learn_last_tick;
     learn(keys[index], 48'hDEAD_BEEF_0000, 18'd3, seqs[index] - 32'd5, upper, EVT_STALE, 3'd1);
   endtask
 
   // TABLE READ
+  // The window start is the tick count when the entry's last NEW or MOVE was decided, which
+  // the tick model places between the learn's transfer and its event.
   task automatic table_read(int index, bit upper);
     logic [31:0] control;
     logic [31:0] word;
     logic [255:0] got;
+    logic [11:0] start;
     int tries;
     control = '0;
     control[4:2] = 3'(bank_of(keys[index], upper));
@@ -504,6 +569,11 @@ module x_bench;
       reg_read_word(REG_TABLE_DATA + 8'(part), word);
       got[32 * part +: 32] = word;
     end
+    start = got[E_WSTART_HI:E_WSTART_LO];
+    if ($isunknown(start) || start - 12'(first_starts[index]) > 12'(last_starts[index] - first_starts[index]))
+      mismatch($sformatf("table read of key %h gives window start %0d, expected %0d to %0d", keys[index],
+                         start, first_starts[index], last_starts[index]));
+    got[E_WSTART_HI:E_WSTART_LO] = '0;
     if (got !== expected_entry(index))
       mismatch($sformatf("table read of key %h gives %h, expected %h", keys[index], got,
                          expected_entry(index)));
@@ -644,9 +714,11 @@ module x_bench;
     lookups_checked += 2 * LOOKUP_LATENCY;
 
     wait_core_ready(1'b1);
+    start_ticks();
     learn_new(0, 0);
     look_up_all(0, 0);
     table_read(0, 0);
+    check_tick_count();
     cycles(20);
   endtask
 
@@ -655,6 +727,7 @@ module x_bench;
     pwr_clamp = 1'b1;
     reset_all(1'b0);
     wait_core_ready(1'b0);
+    start_ticks();
     checkpoint("ready");
 
     // four banks, upper half off
@@ -690,6 +763,7 @@ module x_bench;
     learn(spare_key, 48'h02BB_0000_0001, 18'd9, 32'd7, 0, EVT_NEW, 3'd0);
     look_up(spare_key, 1, 48'h02BB_0000_0001, 18'd9);
     table_read(2, 0);
+    check_tick_count();
     cycles(20);
     checkpoint("end");
   endtask
@@ -714,6 +788,13 @@ module x_bench;
     reads_checked = 0;
     results_seen = 0;
     hits_seen = 0;
+    ticks_read = 0;
+    request_edge = -1;
+    ack_edge = -1;
+    divider_request_edge = -1;
+    divider_ack_edge = -1;
+    learn_first_tick = 0;
+    learn_last_tick = 0;
 
     rst_core_n = 1'b0;
     rst_reg_n = 1'b0;
@@ -775,8 +856,8 @@ module x_bench;
                          first_all_x, output_names(seen_unknown));
     verdict(all_x_edges == 0, "all_outputs", figure);
 
-    figure = $sformatf("%0d lookups, %0d learns and %0d table reads checked, %0d mismatches",
-                       lookups_checked, learns_checked, reads_checked, mismatches);
+    figure = $sformatf("%0d lookups, %0d learns and %0d table reads checked, TICK_COUNT %0d at the end, %0d mismatches",
+                       lookups_checked, learns_checked, reads_checked, ticks_read, mismatches);
     verdict(mismatches == 0 && lookups_checked > 0 && learns_checked > 0 && reads_checked > 0,
             "traffic", figure);
     if ($x_watch_errors() > 0)
