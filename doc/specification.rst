@@ -423,7 +423,10 @@ window has closed, before the age can wrap (DR-5).
   stood and catches up over the ticks that passed during the reset, as after
   any other hold-up. Every other reset is followed by a sweep, which empties
   the table, and the end of a sweep sets the pointer to the position that
-  the next tick will name.
+  the next tick will name, with nothing owed before it. The walker arms nothing while a sweep waits or
+  runs, and the top sends no tick to a segment while one of its banks waits
+  for a sweep, so the pointer is set before a walk uses it, after power-up
+  too.
 - The operation has its own slot, ahead of learns, and needs no event
   credit, so an event stall does not hold it up (Design review, R2-4). It
   reads the bucket like a learn. If the way is valid with a count above 0
@@ -920,7 +923,7 @@ same ``clk_core`` edge as that load, so a watch that could have taken mixed
 data always sees it, drops the data and takes those of the repeat. A write
 is acknowledged at its completion. The windows of the Interface (Resets)
 follow: a write whose ``reg_ack`` rises after edge *A* + 3 is performed after
-the reset, and a read whose ``reg_ack`` rises more than two ``clk_reg``
+the reset, and a read whose ``reg_ack`` rises more than three ``clk_reg``
 cycles after edge *A* + 2 returns the value after it.
 
 ``LEARN_COUNT`` and ``EVENT_COUNT`` are each split into 16-bit halves with a

@@ -111,7 +111,7 @@ module hrt_top
   logic [255:0]   head_op_data;
   logic [7:0]     head_evt_credit;
   logic [7:0]     head_evt_slot;
-  logic           head_tick;
+  logic [1:0]     head_tick;
   logic [11:0]    head_tick_now;
   logic [11:0]    head_window;
 
@@ -376,7 +376,7 @@ module hrt_top
     .op_data            (head_op_data),
     .evt_credit         (head_evt_credit[3:0]),
     .evt_slot           (head_evt_slot[3:0]),
-    .tick               (head_tick),
+    .tick               (head_tick[0]),
     .tick_now           (head_tick_now),
     .window             (head_window),
     .bank_lkp_valid     (low_lkp_valid),
@@ -432,7 +432,7 @@ module hrt_top
     .op_data            (head_op_data),
     .evt_credit         (head_evt_credit[7:4]),
     .evt_slot           (head_evt_slot[7:4]),
-    .tick               (head_tick),
+    .tick               (head_tick[1]),
     .tick_now           (head_tick_now),
     .window             (head_window),
     .bank_lkp_valid     (high_lkp_valid),

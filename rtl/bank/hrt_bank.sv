@@ -260,6 +260,7 @@ module hrt_bank
     .start         (start_aging),
     .done          (aging_done),
     .sweep_done    (sweep_done),
+    .sweep_busy    (sweep_waiting_q || sweep_active),
     .armed         (aging_armed),
     .busy          (aging_busy),
     .bucket        (aging_bucket),

@@ -7,6 +7,7 @@ module hrt_bank_aging (
   input  logic       start,
   input  logic       done,
   input  logic       sweep_done,
+  input  logic       sweep_busy,        // a sweep waits or runs
   output logic       armed,
   output logic       busy,
   output logic [7:0] bucket,
@@ -29,14 +30,16 @@ module hrt_bank_aging (
   // held past its tick delays the walk but skips nothing.
   assign behind = synced && pointer != target + 10'd1;
 
+  // The top holds back ticks while a sweep is owed, so the end of a sweep also takes the
+  // position of the last tick as the target.
   always_ff @(posedge clk) begin
     if (reset) begin
       synced <= 1'b0;
       target <= '0;
     end
-    else if (tick) begin
+    else if (tick || sweep_done) begin
       target <= tick_position;
-      synced <= 1'b1;
+      synced <= synced || tick;
     end
   end
 
@@ -52,6 +55,9 @@ module hrt_bank_aging (
   end
 
   // ARM AND RUN
+  // Nothing is armed while a sweep waits or runs. The sweep empties the table anyway, and an
+  // operation armed under it would visit the position that its end gives the pointer, after
+  // which the walk would owe a whole round.
   always_ff @(posedge clk) begin
     if (reset) begin
       armed <= 1'b0;
@@ -61,7 +67,7 @@ module hrt_bank_aging (
       if (start) begin
         armed <= 1'b0;
       end
-      else if (behind && !busy) begin
+      else if (behind && !busy && !sweep_busy) begin
         armed <= 1'b1;
       end
       if (start) begin

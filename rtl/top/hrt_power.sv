@@ -39,7 +39,7 @@ module hrt_power (
   output logic          pwr_drained,
 
   // SPINE HEAD
-  output logic          head_tick,
+  output logic [1:0]    head_tick,            // banks 0 to 3, banks 4 to 7
   output logic [11:0]   head_tick_now,
   output logic [11:0]   head_window,
 
@@ -102,7 +102,7 @@ module hrt_power (
   logic [31:0]  tick_count_q;
   logic [31:0]  tick_count_next;
   logic         tick_due;
-  logic         tick_q;
+  logic [1:0]   tick_q;
   logic [11:0]  tick_now_q;
   logic [11:0]  window_q;
 
@@ -320,6 +320,8 @@ module hrt_power (
   end
 
   // Dividers of 1 to 7 act as 8, so that an aging operation and its drain fit between ticks.
+  // No tick goes to a segment while one of its banks waits for a sweep. The walk pointer has
+  // no reset and is set at the end of the bank's sweep, so it is never used unknown.
   assign tick_divider_used = ((tick_divider != '0) & (tick_divider[31:3] == '0)) ? 32'd8 : tick_divider;
 
   assign tick_due = tick_enabled_q & (tick_count_q == tick_divider_q) & ~tick_restart_q;
@@ -330,13 +332,13 @@ module hrt_power (
       tick_enabled_q <= 1'b0;
       tick_restart_q <= 1'b0;
       tick_count_q <= 32'd1;
-      tick_q <= 1'b0;
+      tick_q <= '0;
       tick_now_q <= '0;
     end else begin
       tick_divider_q <= tick_divider_used;
       tick_enabled_q <= tick_divider_used != '0;
       tick_restart_q <= tick_divider_written | (tick_divider_used != tick_divider_q);
-      tick_q <= tick_due;
+      tick_q <= {2{tick_due}} & ~{|sweep_needed_q[7:4], |sweep_needed_q[3:0]};
       if (tick_due | tick_restart_q)
         tick_count_q <= 32'd1;
       else if (tick_enabled_q)
