@@ -785,3 +785,66 @@ and fixed before the layout.
      - Banks 4 to 7 are recounted from the queue when their drain completes.
      - ``workload_upper_off``
 
+
+Review of the kept aging pointer and the held read acknowledge
+--------------------------------------------------------------
+
+The aging pointer lost its reset, so that a switched reset with the upper
+half in use no longer skips positions, and a read's ``reg_ack`` now waits for
+the watch that follows its completion. A reviewer who had no part in the
+change worked it by hand, with directed runs on a copy of the bench, a bench
+of the register block alone with 0.9 ns on its crossings, and the walker
+mapped to kit cells in Icarus (RV-34 to RV-37). RV-38 was found after their
+fixes, by a probe of the walk in the four-state bench once it had ticks. All
+five were fixed before the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 27 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-34
+     - An aging operation armed while a sweep waited or ran visited the
+       position that the sweep's end gave the pointer, and the walk then owed
+       a whole round. At a divider of 8, 800 operations ran back to back in
+       500 ticks after a ``CLEAR``, ahead of learns.
+     - serious
+     - The walker arms nothing while a sweep waits or runs.
+     - the reviewer's directed run
+   * - RV-35
+     - The pointer is unknown from power-up until the bank's first sweep.
+       With ticks before that sweep, as banks 4 to 7 get them in UP_DRAIN,
+       the mapped walker's ``armed`` and ``busy`` stayed unknown and reached
+       ``idle``, the drain and the mode on VDD.
+     - minor
+     - The top sends no tick to a segment while one of its banks waits for a
+       sweep.
+     - four-state runs with a tick
+   * - RV-36
+     - With 0.9 ns on the crossings, a read returned the old value with
+       ``reg_ack`` up to 8.8 ns after edge *A* + 2, later than the two
+       ``clk_reg`` cycles that the first wording of the Interface gave.
+     - minor
+     - The Interface and the bench give three cycles (2T + 0.9 ns is below
+       3T).
+     - ``reset_core_window``
+   * - RV-37
+     - After a repeated read the ``clk_reg`` side could issue the held
+       request a third time while the read's watch ran, since the request,
+       acknowledge and repeat levels were all low.
+     - minor
+     - No request is issued while a read waits for its watch.
+     - the reviewer's register bench
+   * - RV-38
+     - With ticks held back during the power-up sweep, banks 0 and 1 kept the
+       target of the last tick before it, and the sweep's end put the pointer
+       past that target, so the walk ran a whole round, one operation about
+       every five cycles (a probe in the four-state bench).
+     - serious
+     - The end of a sweep also sets the target to the position of the last
+       tick.
+     - the probe; no bench run

@@ -765,7 +765,7 @@ window marked "either" may see the state before or after the reset.
      performed after the reset and acknowledged once. One whose ``reg_ack``
      rose more than one ``clk_reg`` cycle before edge *A* is not performed
      again, so the reset undoes it. Others either.
-   - A register read whose ``reg_ack`` rises more than two ``clk_reg``
+   - A register read whose ``reg_ack`` rises more than three ``clk_reg``
      cycles after edge *A* + 2 returns the value after the reset. One whose
      ``reg_ack`` rose before edge *A* + 2 returns the value from before it.
      Others return one or the other.
@@ -989,8 +989,9 @@ register.
   ``evt_slot`` to a bank with four credits at least every fourth cycle. The
   bank buffers two events.
 - A SWEEP waits in the bank until every operation that has started has
-  written its entry and sent its event, and no CPU or aging operation and no
-  learn that holds an event credit is left to start. The sweep then clears the
+  written its entry and sent its event, and no CPU operation, armed aging
+  operation or learn that holds an event credit is left to start. The aging
+  walk arms nothing while a SWEEP waits or runs. The sweep then clears the
   lookup copy, writes zero to all 256 buckets, one per cycle, and gives
   ``sweep_done``. Learns that wait for an event credit stay queued, or with
   the flush bit they leave the queue one per cycle during the sweep, each with

@@ -2853,7 +2853,7 @@ module hrt_tb;
       if (acknowledged < core_a_time - REG_PERIOD)
         return 0;
     end else begin
-      if (acknowledged > core_a2_time + 2.0 * REG_PERIOD)
+      if (acknowledged > core_a2_time + 3.0 * REG_PERIOD)
         return 2;
       if (acknowledged < core_a2_time)
         return 0;
@@ -2866,7 +2866,7 @@ module hrt_tb;
       return "either";
     if (write)
       return class_value == 2 ? "after A + 3" : "more than one clk_reg cycle before A";
-    return class_value == 2 ? "more than two clk_reg cycles after A + 2" : "before A + 2";
+    return class_value == 2 ? "more than three clk_reg cycles after A + 2" : "before A + 2";
   endfunction
 
   // Judges one access once the core has recovered. A read returns WINDOW

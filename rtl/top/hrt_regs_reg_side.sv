@@ -89,7 +89,7 @@ module hrt_regs_reg_side (
   // A request cut off by a core reset is withdrawn and issued again once the core
   // side has recovered, because the core drops everything it was doing.
   assign core_free = ~ack_seen & ~busy_seen & ~blocked_seen;
-  assign issue = host_req_q & ~request_q & ~reg_ack_q & ~repeat_q & core_free;
+  assign issue = host_req_q & ~request_q & ~reg_ack_q & ~repeat_q & ~read_wait_q & core_free;
   assign withdraw = request_q & blocked_seen & (~reg_ack_q | repeat_request_q);
   assign complete = request_q & ~repeat_request_q & ~reg_ack_q & ~read_wait_q & ack_seen & ~blocked_seen;
   assign host_done = reg_ack_q & ~host_req_q;
