@@ -983,6 +983,9 @@ register.
   holds a learn credit for the bank (``LEARN_QUEUE_DEPTH``, 4, per bank, one
   back per ``lrn_pop``), at most one CPU operation at a time in the whole
   block, and no ``evt_credit`` pulse between a SWEEP and its ``sweep_done``.
+- The aging walk's position has no reset, and the end of each sweep sets it.
+  The top sends no ``tick`` to a bank from power-up until its first
+  ``sweep_done``, and it sends none while the bank has a sweep owed.
 - The bank's event credit count starts at 0 after reset, rises by one per
   ``evt_credit`` pulse and returns to 0 when a sweep starts. The top grants at
   most four credits per bank beyond the events it has received, and sends
