@@ -51,7 +51,7 @@ flow_scripts.floorplan := setup.tcl floorplan.tcl pdn.tcl
 flow_scripts.place := scan.tcl pins.tcl place.tcl
 flow_scripts.cts := tree.tcl trunk.tcl clock.tcl balance.tcl
 flow_scripts.route := route.tcl route_repair.tcl rebalance.tcl
-flow_scripts.eco := eco.tcl ../lib/eco_extract.tcl ../lib/eco_flavour.tcl ../lib/eco_stage.tcl
+flow_scripts.eco := eco.tcl ../lib/eco_extract.tcl ../lib/eco_flavour.tcl ../lib/eco_hold.tcl ../lib/eco_hold_route.tcl ../lib/eco_stage.tcl
 flow_scripts.final := final.tcl
 
 # Library files that block scripts source. The report and picture scripts are

@@ -5,3 +5,4 @@ set ::clock_tree_built 1
 read_sdc $::bank_sdc
 
 source $::env(HRT_ROOT)/flow/lib/eco_flavour.tcl
+source $::env(HRT_ROOT)/flow/lib/eco_hold.tcl

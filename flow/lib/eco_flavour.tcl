@@ -154,7 +154,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     set master [[$inst getMaster] getName]
     regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavour
     replace_cell [get_cells $name] [lindex [get_lib_cells $stem[dict get $slower $flavour]] 0]
-    set setup [sta::time_sta_ui [get_property [get_pins $pin_name] slack_max]]
+    set setup [get_property [get_pins $pin_name] slack_max]
     if {$setup < $setup_margin} {
       replace_cell [get_cells $name] [lindex [get_lib_cells $master] 0]
       incr kept_fast
