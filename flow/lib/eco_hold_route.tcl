@@ -42,7 +42,10 @@ foreach entry $loads {
   }
 }
 
-# Only the new cells move in legalization.
+# Only the new cells move in legalization, each with a free site on either side:
+# abutting a locked cell, a new buffer took the last access point of its neighbour's
+# scan enable pin, and the router stopped with DRT-1231 (bank-R28's second ECO).
+set_placement_padding -instances [get_cells [dict keys $new_cells]] -left 1 -right 1
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_cells [$inst getName]]} {
@@ -64,7 +67,23 @@ foreach name [lsort -unique $changed_nets] {
 global_route -end_incremental
 global_connect
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+# A pin left without an access point stops the router. Its net's wires are
+# destroyed and routing starts again, at most three times.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]} break
+  if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    error $message
+  }
+  set split [string last / $pin_name]
+  set net [[[$block findInst [string range $pin_name 0 [expr {$split - 1}]]] findITerm \
+    [string range $pin_name [expr {$split + 1}] end]] getNet]
+  utl::warn FLW 948 "Detailed routing stopped at $pin_name, routing [$net getName] again."
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -start_incremental
+  global_route -end_incremental
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
