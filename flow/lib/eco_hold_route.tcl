@@ -67,13 +67,19 @@ foreach name [lsort -unique $changed_nets] {
 global_route -end_incremental
 global_connect
 
-# A pin left without an access point stops the router. Its net's wires are
-# destroyed and routing starts again, at most three times.
+# A pin left without an access point stops the router, on a net that the ECO did
+# not touch (bank-R28's second ECO: a scan enable pin). The error names only its
+# code, so the pin is read from this stage's log. Its net's wires are destroyed
+# and routing starts again, at most three times.
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]} break
-  if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+  set log [open $::env(LOG_DIR)/5_4_eco.log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
+  close $log
+  if {$attempt == 3 || $pins eq ""} {
     error $message
   }
+  set pin_name [lindex $pins end]
   set split [string last / $pin_name]
   set net [[[$block findInst [string range $pin_name 0 [expr {$split - 1}]]] findITerm \
     [string range $pin_name [expr {$split + 1}] end]] getNet]
