@@ -33,53 +33,61 @@ gives the sign-off runs behind this release.
 
 ## Status
 
-The RTL changed after release 1.0 to mend four faults seen at the ports and
-to meet the learn rate with the upper half off (`runs/rtl_faults.rst`):
+The RTL changed after release 1.0 to mend faults seen at the ports and to
+meet the learn rate with the upper half off (`runs/rtl_faults.rst`,
+`runs/aging_and_read_capture.rst`):
 
 - a table read that ends with error 1 no longer loads `TABLE_DATA0` to
   `TABLE_DATA7`;
 - a register access that a core reset undoes just after the `clk_reg` side
-  completed it is performed again after the reset, with no second `reg_ack`;
+  completed it is performed again after the reset, with no second `reg_ack`,
+  and a read is acknowledged only after the watch for that reset, from data
+  that the `clk_reg` side holds, so its data are never taken as they change;
 - a clearing sweep no longer waits for the learn queues, so table operations
   complete during an event stall;
-- the aging walk follows the tick count and catches up, so it keeps its
-  period through switched resets;
+- the aging walk follows the tick count and catches up, and its pointer is
+  kept through a switched reset, so no timing of switched resets leaves a
+  position unvisited;
 - with the upper half off, the event slot turns over banks 0 to 3 only and
   each of them takes the event credits of its upper twin.
 
-A reviewer with no part in the change found seven faults in its first
-version (design review RV-27 to RV-33), six of them fixed in the RTL and one
-stated in the Interface. The bench gained six tests written from the
-Interface, folded into the sign-off command's twelve runs. Four of them fail
-on the RTL of 0e7c4f3 (tests-B1), the four-bank learn rate read 0.468 there,
-and the sixth fails on copies of the RTL with the fixes of RV-27 and RV-28
-undone; all pass on the mended RTL.
+Independent reviews found seven faults in the first of these changes
+(design review RV-27 to RV-33) and five in the second (RV-34 to RV-38). All
+are fixed in the RTL. The bench gained eight tests written from the
+Interface by engineers who did not write the RTL, seven folded into the
+sign-off command's twelve runs and one (`read_capture`, `make
+bench-capture`) in a build of its own because its checker reaches into the
+register block. Six of them fail on the RTL before their mends (tests-B1,
+tests-A1, tests-R1), one fails only on copies of the RTL with the fixes of
+RV-27 and RV-28 undone, and the four-bank learn rate read 0.468 before its
+change. All pass on the current RTL (tests-B4, tests-F3).
 
-- **hrt_bank: SIGNOFF PASS** at the current RTL, on bank-R27 (run bank-S17,
-  a whole run with `--record`): slack in every mode (setup +15.9 ps at SS,
-  hold +5.0 ps at FF), port skew 23.2 ps against 45.45 ps, DRC, LVS, the
-  routing rules, IR (0.51%), power (64.3 mW), the bench, coverage, mutants
-  (28/30) and the gate-level runs. Bank-R26 had missed port skew by 8.4 ps on
-  14 result registers behind one late branch of the tree (bank-S15). The tree
-  stage now moves each port register that arrives more than 20 ps from the
-  port registers' mean to a nearby leaf net near that mean (`runs/rtl_faults.rst`).
-- **hrt_top: laid out at the current RTL (top-R32), not signed off.** Its
-  whole sign-off run top-S5 gives SIGNOFF FAIL: 24 checks pass, among them
-  DRC, LVS, the routing rules, equivalence, crossings, the gate-level runs,
-  the bench, coverage, mutants, power, the grid, levels (with bank-S17
-  beside it) and the constraints checks; slack, electrical, clocks, ir and
-  macros miss, each item a row of `signoff/pending` with its figure and
-  cause. Setup misses by 247.8 ps at SS on bank 7's return into R1, hold by
-  39.6 ps at FF at the learn port, 156 pins break the slew limit, clock slew
-  on `clk_reg` reads 84.9 ps against 60 ps, port skew 53.1 ps at FF on 5
-  port registers (led by the learn port's `lrn_ready`), and static IR reads
-  4.25%, 8.07% and 5.15% against 1.8%.
-  The top was placed, clocked and routed on bank-R26's views while bank-R27
-  was being routed, and finished with bank-R27's GDS and views, so its
-  abstract check fails on the bank's obstructions, which moved by 36 nm.
-  Top-S5 itself fails because several of these items had no pending row when
-  it ran. With the rows written from its figures, a run of those five checks
-  alone (top-S5p) reads each of them OPEN.
+- **hrt_bank: laid out at the current RTL (bank-R28), not signed off.**
+  Synthesis to GDS on 12 threads: 0 global-route overflow, 0 detailed-route
+  violations. Its sign-off misses hold at FF by 22.9 ps on 76 inputs from
+  `op_data`, whose registers hang on a leaf buffer about 100 ps behind the
+  port reference at FF (bank-S18; bank-S19 is the whole run, see the table).
+  Every cell on those paths is already RVT, so the flavour ECO cannot help.
+  The ECO stage now also puts hold buffers in front of such endpoints and
+  routes them again (534a2cc), but that step has not yet run to the end: its
+  detailed routing stopped twice on DRT-1231 at a pin it did not touch, and
+  its last attempt was stopped for time (bank-R28e, `runs/aging_and_read_capture.rst`).
+  The release's bank-R21 and bank-R27 (the RTL before this change, bank-S17)
+  were signed off.
+- **hrt_top: not laid out at the current RTL.** Top-R33 (on bank-R28's
+  views, 12 threads) was placed (+4.6 ps, hold -23.5 ps before the tree),
+  clocked (-116.3 ps, hold -4.5 ps) and globally routed (after the stage's
+  repairs -207.9 ps, hold -33.2 ps; top-R32: -182.2 ps, -38.4 ps), and was
+  in detailed routing when this work stopped. The layout figures below are
+  top-R32's, on the RTL of 94f390d, from its sign-off run top-S5: SIGNOFF
+  FAIL with 24 checks passing, among them DRC, LVS, the routing rules,
+  equivalence, crossings, the gate-level runs, the bench, coverage, mutants,
+  power, the grid and levels; slack, electrical, clocks, ir and macros miss,
+  each item a row of `signoff/pending` with its figure and cause. The causes
+  of the port skew, the hold at the learn port, the slew pins and the clock
+  slew on `clk_reg` were read on top-R32 and fixed in the flow (0763b0c,
+  a703c7c, af65176); top-R33 is the first run with them, and its figures
+  are not yet known.
 - Why the top misses. The far spine's one-cycle segments (spine head to F1
   about 620 um, F1 to bank 7, bank 7 to R1 about 520 um, R1 to R0f about
   630 um) and the head to bank 3 (580 um) run mostly on M2 and M4 at about
@@ -93,47 +101,43 @@ undone; all pass on the mended RTL.
 
 Closed: the RTL faults above and the learn rate with the upper half off
 (0.700 learns a cycle in rotation, at least 0.545 at random, tests-B3 and
-tests-L1); the bank's sign-off at the current RTL (bank-S17); at the top of
-the current RTL (top-S5 on top-R32), DRC, LVS, equivalence, gate-level
-runs, crossings, the bench, coverage, mutants, power, the grid, placement,
-the routing rules, levels, the constraints checks, the event output's setup
-and the scan outputs' port buffers; the project's clamp check (checks-U5),
-four-state runs, scan shift through all 11 chains and the floorplan checks
-on top-R32's and bank-R27's final databases (checks-C2); the hand-off views of both new layouts (views-V4);
-CI on fresh clones of de2d5b4, f39b375, a95f5a8 (ci21, 25 min 47 s, over
-the 20-minute aim) and 09719bd (ci22, 10 min 5 s, with the function runs
-side by side).
+tests-L1); the bench, coverage and mutants of both levels on the current RTL
+(tests-F3); the bank's layout at the current RTL through routing without
+overflow or router violations (bank-R28); at the top of the RTL before this
+change (top-S5 on top-R32), DRC, LVS, equivalence, gate-level runs,
+crossings, power, the grid, placement, the routing rules, levels and the
+constraints checks; the project's clamp check, four-state runs, scan shift
+and floorplan checks on top-R32's and bank-R27's final databases (checks-C2,
+checks-U5).
 
-Open: the top's sign-off (setup, hold, slew, clock slew on `clk_reg`, port
-skew at TT and FF, static IR, and the abstract check until the top is laid
-out again on bank-R27's views); the project's flat timing (-257.9 ps setup,
--43.7 ps hold, checks-C2); the mutant survivors that no port can show;
-review findings RV-15 (at the top), RV-18, RV-20 to RV-23 and RV-32; one
-clean `make signoff` from a checkout, which takes longer than a working
-session here.
+Open: the bank's hold at FF on bank-R28 (-22.9 ps, the ECO's hold buffers
+not yet run to the end); the top's layout at the current RTL (top-R33 was
+stopped in detailed routing) and its sign-off (on top-R32: setup, hold,
+slew, clock slew on `clk_reg`, port skew at TT and FF, static IR, the
+abstract); the project's flat timing (-257.9 ps setup, -43.7 ps hold on
+top-R32, checks-C2); the mutant survivors that no port can show; review
+findings RV-15 (at the top), RV-18 and RV-20 to RV-23; one clean `make
+signoff` from a checkout, which takes longer than a working session here.
 
-The figures come from the runs that each table row names, on the current
-RTL: bank-R27 (flow of 1821914) and its sign-off run bank-S17 (30c6b7b);
-top-R32 (built through routing at f19e460, its ECO and finish stages run
-again at 944b0e2), its sign-off run top-S5 (944b0e2) and top-S5p (be8271a
-with the new pending rows); the project's checks checks-C2 (944b0e2) and
-checks-U5 (be8271a); views-V4 (944b0e2); CI on fresh clones of f39b375
-(ci20), a95f5a8 (ci21) and 09719bd (ci22). The bench figures and the
-learn-rate probes are those of the RTL of 94f390d. The commits after
-be8271a change only this README, runs/, the documents, the pending list and
-(09719bd) the order of CI's function runs.
+The figures come from the runs that each table row names. Rows that name
+bank-R28, bank-S18, bank-S19, top-R33 or tests-F3 are on the current RTL
+(536ea35 and 753d226); the others are on the RTL of 94f390d, before the
+aging pointer and read acknowledge change: bank-R27 and bank-S17, top-R32
+and top-S5, checks-C2, checks-U5, views-V4 and CI ci22. The current RTL's
+four-state, scan and flat timing checks and views need the top's new
+layout and were not run.
 
 | Target | Measured | Run, commit |
 |---|---|---|
 | One lookup per cycle | 1.000 | bench `workload` in bank-S17, 30c6b7b |
 | Learns at one per two cycles | 0.676 per cycle (eight banks, mixed load); with the upper half off **0.700** in rotation over banks 0 to 3 (0.468 before the change), 0.545 to 0.556 at random | bench `workload` and `workload_upper_off` in bank-S17, 30c6b7b; tests-B1; probe tests-L1 |
 | Lookup latency at most 12 cycles | 10 | bench `workload` in bank-S17, 30c6b7b |
-| Bench, coverage, mutants (both levels) | pass: 18 tests in 12 runs, lines and branches 100% at the bank; mutants 28/30 and 20/20 at the bank (survivors 9 and 13), 29/30 at the top (survivor 9) | bank-S17, 30c6b7b; top-S5, 944b0e2; CI ci-a81f551 |
-| Bank cells (estimate 24,000) | 26,899 logic cells synthesized, 35,238 routed with buffers | bank-R27, 1821914 |
-| Bank utilization 54% | 53.6% at the floorplan, 54.7% placed, 56.0% routed | bank-R26 (placement), bank-R27 |
+| Bench, coverage, mutants (both levels) | pass: 19 tests in 12 runs and the `read_capture` build; mutants 28/30 and 20/20 at the bank (survivors 9 and 13), 29/30 and 19/20 at the top (survivors 9 and, in the control draw, 107) | tests-F3, 753d226 |
+| Bank cells (estimate 24,000) | 26,922 logic cells synthesized, 35,645 routed with buffers | bank-R28, 536ea35 |
+| Bank utilization 54% | 53.6% at the floorplan, 54.7% placed, 56.1% routed | bank-R28, 536ea35 |
 | Bank 1.4 times as tall as wide | 145.152 x 203.04 um (1.399) | bank-R12 |
-| Bank placed setup at SS, 909 ps | +4.5 ps, hold +10.6 ps (bank-R26); after the tree, with 74 port registers moved to leaf nets near the mean, +41.0 ps and +10.0 ps (bank-R27) | bank-R26, 94f390d; bank-R27, 1821914 |
-| Bank global route overflow | 0; with a four-entry event buffer 39 (bank-R25) | bank-R27, 1821914 |
+| Bank placed setup at SS, 909 ps | -1.3 ps (TNS -1 ps), hold +10.7 ps; after the tree, with 64 port registers moved to leaf nets near the mean, +31.9 ps and +3.9 ps; routed, on estimates, +50.2 ps and +4.0 ps | bank-R28, 536ea35 |
+| Bank global route overflow, detailed-route violations | 0, 0 | bank-R28, 536ea35 |
 | Bank sign-off, all three modes | **SIGNOFF PASS**, 27 checks (bank-S17, with `--record`); bank-R26 was open on port skew (bank-S15) | bank-S17 on bank-R27, 30c6b7b |
 | Bank routed setup at SS, hold at FF (sign-off) | pass in every mode, worst setup +15.9 ps at SS, hold +5.0 ps at FF (bank-R26: +5.8 ps, +2.8 ps) | bank-S17, 30c6b7b |
 | Bank slew, clock slew, port skew | slew and capacitance pass; clock slew 58.4 ps against 60 ps at TT; port skew 23.2 ps against 45.45 ps (bank-R26: 53.8 ps) | bank-S17, 30c6b7b |
