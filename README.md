@@ -108,7 +108,9 @@ change (top-S5 on top-R32), DRC, LVS, equivalence, gate-level runs,
 crossings, power, the grid, placement, the routing rules, levels and the
 constraints checks; the project's clamp check, four-state runs, scan shift
 and floorplan checks on top-R32's and bank-R27's final databases (checks-C2,
-checks-U5).
+checks-U5); CI on a fresh clone of 694e1a8 (ci23, 22 min 34 s beside the
+top's detailed routing and a bank sign-off run, over the 20-minute aim that
+an idle machine met in 10 min 5 s on 09719bd).
 
 Open: the bank's hold at FF on bank-R28 (-22.9 ps, the ECO's hold buffers
 not yet run to the end); the top's layout at the current RTL (top-R33 was
