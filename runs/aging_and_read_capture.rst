@@ -196,15 +196,23 @@ Stage by stage (``HRT`` lines of the stage reports), against top-R32:
    * - global routes, after the stage's repairs
      - -182.2 ps, hold -38.4 ps
      - -207.9 ps, hold -33.2 ps
-   * - detailed routing, first pass
-     - 21,012 violations
-     - 22,122 violations
+   * - detailed routing
+     - 0 violations after four passes (21,012 after the first)
+     - 0 violations after four passes (22,122 after the first)
+   * - route report, own extraction
+     - -165.3 ps, hold -9.0 ps
+     - -202.5 ps (TNS -121.9 ns), hold -19.8 ps
 
 The tree stage put a repeater on two long clock wires (FLW-0983): the leaf
 of the learn port's registers, 110.6 um from its driver, and the root of
 ``clk_reg``'s new tree, 100.0 um from the pin's repair buffer. The route
 stage's setup repair ended at -204.3 ps on ``u_result/r0f_q[324]`` (2,298
 endpoints). Why the tree and the route stage read 26 to 37 ps worse than in
-top-R32 was not read. The run was still in detailed routing when this work
-stopped, so the new layout has no sign-off, and the effect of the three flow
-changes on port skew, hold, slew and clock slew is not known yet.
+top-R32 was not read. The run was in its ECO and finish stages when this
+work stopped, so the new layout has no GDS and no sign-off, and the effect
+of the three flow changes on port skew, hold, slew and clock slew is not
+known yet.
+
+Bank-R28's whole sign-off run bank-S19 also found static IR over the bank's
+share, 0.72% on VDD and 0.83% on VSS at a tree buffer in the south band
+(bank-S17 on bank-R27: 0.51%); its cause was not read.

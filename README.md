@@ -66,7 +66,11 @@ change. All pass on the current RTL (tests-B4, tests-F3).
   Synthesis to GDS on 12 threads: 0 global-route overflow, 0 detailed-route
   violations. Its sign-off misses hold at FF by 22.9 ps on 76 inputs from
   `op_data`, whose registers hang on a leaf buffer about 100 ps behind the
-  port reference at FF (bank-S18; bank-S19 is the whole run, see the table).
+  port reference at FF, and static IR reads 0.72% (VDD) and 0.83% (VSS)
+  against 0.6% (bank-S18, bank-S19; bank-S19's other checks that had ended
+  when this work stopped pass, among them LVS, routing, electrical and
+  macros, while its bench, gate-level, mutant, clock and DRC checks had not
+  ended).
   Every cell on those paths is already RVT, so the flavour ECO cannot help.
   The ECO stage now also puts hold buffers in front of such endpoints and
   routes them again (534a2cc), but that step has not yet run to the end: its
@@ -74,20 +78,23 @@ change. All pass on the current RTL (tests-B4, tests-F3).
   its last attempt was stopped for time (bank-R28e, `runs/aging_and_read_capture.rst`).
   The release's bank-R21 and bank-R27 (the RTL before this change, bank-S17)
   were signed off.
-- **hrt_top: not laid out at the current RTL.** Top-R33 (on bank-R28's
-  views, 12 threads) was placed (+4.6 ps, hold -23.5 ps before the tree),
-  clocked (-116.3 ps, hold -4.5 ps) and globally routed (after the stage's
-  repairs -207.9 ps, hold -33.2 ps; top-R32: -182.2 ps, -38.4 ps), and was
-  in detailed routing when this work stopped. The layout figures below are
-  top-R32's, on the RTL of 94f390d, from its sign-off run top-S5: SIGNOFF
-  FAIL with 24 checks passing, among them DRC, LVS, the routing rules,
-  equivalence, crossings, the gate-level runs, the bench, coverage, mutants,
+- **hrt_top: routed at the current RTL, not finished or signed off.**
+  Top-R33 (on bank-R28's views before its ECO, 12 threads) was placed
+  (+4.6 ps, hold -23.5 ps before the tree), clocked (-116.3 ps, hold
+  -4.5 ps), globally routed (after the stage's repairs -207.9 ps, hold
+  -33.2 ps; top-R32: -182.2 ps, -38.4 ps) and detail-routed with 0
+  violations after four passes; the route report reads setup -202.5 ps and
+  hold -19.8 ps on its own extraction. Its ECO and finish stages were
+  running when this work stopped, so it has no GDS and no sign-off. The
+  layout figures below are top-R32's, on the RTL of 94f390d, from its
+  sign-off run top-S5: SIGNOFF FAIL with 24 checks passing, among them DRC,
+  LVS, the routing rules, equivalence, crossings, the gate-level runs,
   power, the grid and levels; slack, electrical, clocks, ir and macros miss,
   each item a row of `signoff/pending` with its figure and cause. The causes
-  of the port skew, the hold at the learn port, the slew pins and the clock
-  slew on `clk_reg` were read on top-R32 and fixed in the flow (0763b0c,
-  a703c7c, af65176); top-R33 is the first run with them, and its figures
-  are not yet known.
+  of top-R32's port skew, hold at the learn port, slew pins and clock slew
+  on `clk_reg` were read and fixed in the flow (0763b0c, a703c7c, af65176);
+  top-R33 is the first run with them, and their effect at sign-off is not
+  yet known.
 - Why the top misses. The far spine's one-cycle segments (spine head to F1
   about 620 um, F1 to bank 7, bank 7 to R1 about 520 um, R1 to R0f about
   630 um) and the head to bank 3 (580 um) run mostly on M2 and M4 at about
