@@ -208,11 +208,13 @@ of the learn port's registers, 110.6 um from its driver, and the root of
 ``clk_reg``'s new tree, 100.0 um from the pin's repair buffer. The route
 stage's setup repair ended at -204.3 ps on ``u_result/r0f_q[324]`` (2,298
 endpoints). Why the tree and the route stage read 26 to 37 ps worse than in
-top-R32 was not read. The run was in its ECO and finish stages when this
-work stopped, so the new layout has no GDS and no sign-off, and the effect
+top-R32 was not read. The run was stopped in its ECO stage, so the new
+layout has no GDS and no sign-off, and the effect
 of the three flow changes on port skew, hold, slew and clock slew is not
 known yet.
 
 Bank-R28's whole sign-off run bank-S19 also found static IR over the bank's
 share, 0.72% on VDD and 0.83% on VSS at a tree buffer in the south band
-(bank-S17 on bank-R27: 0.51%); its cause was not read.
+(bank-S17 on bank-R27: 0.51%); its cause was not read. Bank-S19 was
+stopped after 37 minutes, before its bench, gate-level, mutant, clock and
+DRC checks had ended; the 17 checks that had ended pass.

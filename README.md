@@ -67,11 +67,11 @@ change. All pass on the current RTL (tests-B4, tests-F3).
   violations. Its sign-off misses hold at FF by 22.9 ps on 76 inputs from
   `op_data`, whose registers hang on a leaf buffer about 100 ps behind the
   port reference at FF, and static IR reads 0.72% (VDD) and 0.83% (VSS)
-  against 0.6% (bank-S18, bank-S19; bank-S19's other checks that had ended
-  when this work stopped pass, among them LVS, routing, electrical and
-  macros, while its bench, gate-level, mutant, clock and DRC checks had not
-  ended).
-  Every cell on those paths is already RVT, so the flavour ECO cannot help.
+  against 0.6% (bank-S18, bank-S19). Bank-S19, the whole run, was stopped
+  after 37 minutes for the landing: the 17 checks that had ended pass, among
+  them LVS, routing, electrical, macros and equivalence, and its bench,
+  gate-level, mutant, clock and DRC checks did not run to the end. Every
+  cell on the hold paths is already RVT, so the flavour ECO cannot help.
   The ECO stage now also puts hold buffers in front of such endpoints and
   routes them again (534a2cc), but that step has not yet run to the end: its
   detailed routing stopped twice on DRT-1231 at a pin it did not touch, and
@@ -84,8 +84,8 @@ change. All pass on the current RTL (tests-B4, tests-F3).
   -4.5 ps), globally routed (after the stage's repairs -207.9 ps, hold
   -33.2 ps; top-R32: -182.2 ps, -38.4 ps) and detail-routed with 0
   violations after four passes; the route report reads setup -202.5 ps and
-  hold -19.8 ps on its own extraction. Its ECO and finish stages were
-  running when this work stopped, so it has no GDS and no sign-off. The
+  hold -19.8 ps on its own extraction. It was stopped in its ECO stage for
+  the landing, so it has no GDS and no sign-off. The
   layout figures below are top-R32's, on the RTL of 94f390d, from its
   sign-off run top-S5: SIGNOFF FAIL with 24 checks passing, among them DRC,
   LVS, the routing rules, equivalence, crossings, the gate-level runs,
@@ -116,12 +116,14 @@ crossings, power, the grid, placement, the routing rules, levels and the
 constraints checks; the project's clamp check, four-state runs, scan shift
 and floorplan checks on top-R32's and bank-R27's final databases (checks-C2,
 checks-U5); CI on a fresh clone of 694e1a8 (ci23, 22 min 34 s beside the
-top's detailed routing and a bank sign-off run, over the 20-minute aim that
-an idle machine met in 10 min 5 s on 09719bd).
+top's detailed routing and a bank sign-off run) and of 127e317 on an idle
+machine (ci24, all steps passed in 10 min 23 s, within the 20-minute aim).
 
-Open: the bank's hold at FF on bank-R28 (-22.9 ps, the ECO's hold buffers
-not yet run to the end); the top's layout at the current RTL (top-R33 was
-stopped in detailed routing) and its sign-off (on top-R32: setup, hold,
+Open: the bank's sign-off at the current RTL: hold at FF on bank-R28
+(-22.9 ps, the ECO's hold buffers not yet run to the end), static IR (0.72%
+and 0.83% against 0.6%), and the checks that bank-S19 did not finish; the
+top's layout at the current RTL (top-R33 was stopped in its ECO stage,
+after routing) and its sign-off (on top-R32: setup, hold,
 slew, clock slew on `clk_reg`, port skew at TT and FF, static IR, the
 abstract); the project's flat timing (-257.9 ps setup, -43.7 ps hold on
 top-R32, checks-C2); the mutant survivors that no port can show; review
@@ -129,8 +131,10 @@ findings RV-15 (at the top), RV-18 and RV-20 to RV-23; one clean `make
 signoff` from a checkout, which takes longer than a working session here.
 
 The figures come from the runs that each table row names. Rows that name
-bank-R28, bank-S18, bank-S19, top-R33 or tests-F3 are on the current RTL
-(536ea35 and 753d226); the others are on the RTL of 94f390d, before the
+bank-R28 (flow and RTL of 536ea35), bank-S18 (a07fbef), bank-S19 (694e1a8),
+top-R33 (a07fbef), tests-F3 (753d226) or ci24 are on the current RTL; the
+commits after 694e1a8 change only this README, runs/ and the pending list.
+The others are on the RTL of 94f390d, before the
 aging pointer and read acknowledge change: bank-R27 and bank-S17, top-R32
 and top-S5, checks-C2, checks-U5, views-V4 and CI ci22. The current RTL's
 four-state, scan and flat timing checks and views need the top's new
@@ -147,7 +151,7 @@ layout and were not run.
 | Bank 1.4 times as tall as wide | 145.152 x 203.04 um (1.399) | bank-R12 |
 | Bank placed setup at SS, 909 ps | -1.3 ps (TNS -1 ps), hold +10.7 ps; after the tree, with 64 port registers moved to leaf nets near the mean, +31.9 ps and +3.9 ps; routed, on estimates, +50.2 ps and +4.0 ps | bank-R28, 536ea35 |
 | Bank global route overflow, detailed-route violations | 0, 0 | bank-R28, 536ea35 |
-| Bank sign-off, all three modes | **SIGNOFF PASS**, 27 checks (bank-S17, with `--record`); bank-R26 was open on port skew (bank-S15) | bank-S17 on bank-R27, 30c6b7b |
+| Bank sign-off, all three modes | current RTL: **not signed off**, hold at FF -22.9 ps and static IR 0.72% / 0.83% on bank-R28, 17 checks passed before the run was stopped (bank-S19); RTL of 94f390d: **SIGNOFF PASS**, 27 checks (bank-S17 on bank-R27) | bank-S19, 694e1a8; bank-S17, 30c6b7b |
 | Bank routed setup at SS, hold at FF (sign-off) | pass in every mode, worst setup +15.9 ps at SS, hold +5.0 ps at FF (bank-R26: +5.8 ps, +2.8 ps) | bank-S17, 30c6b7b |
 | Bank slew, clock slew, port skew | slew and capacitance pass; clock slew 58.4 ps against 60 ps at TT; port skew 23.2 ps against 45.45 ps (bank-R26: 53.8 ps) | bank-S17, 30c6b7b |
 | Bank DRC, LVS, routing rules, detailed-route violations | pass (DRC: 0 violations, 21,191 markers in the rules that stock blocks break); 0 | bank-S17, 30c6b7b |
