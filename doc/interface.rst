@@ -806,6 +806,13 @@ window marked "either" may see the state before or after the reset.
    - A sweep of banks 4 to 7 that had not completed runs again from the
      start before learns resume, since the sweep-needed bits stay set until
      a sweep completes.
+   - After the reset each of banks 4 to 7 revisits its 1,024 positions
+     before it starts a learn or a table write (Specification, section Aging
+     walk). This takes about 5,100 cycles while no lookup takes its SRAM
+     cycles. Learns for these banks wait in their queues meanwhile, and once a
+     bank's learn credits are used up the learn at the head of dispatch waits
+     for it, as in any other full queue. Every window that began before the
+     reset is judged by its true age, however long the reset was held.
    - Banks 0 to 3 are not affected, apart from the learns that wait.
 
 ``pwr_sw_rst_n`` alone, upper half not in use
@@ -863,7 +870,7 @@ leave about 600 ps of each cycle to the top's wiring.
      - in
      - 3
      - 0 LEARN, 1 CPU_READ, 2 CPU_WRITE, 3 CPU_DELETE (writes an all-zero
-       entry), 4 SWEEP.
+       entry), 4 SWEEP, 5 RESUME.
    * - ``op_bucket``
      - in
      - 8
@@ -875,7 +882,8 @@ leave about 600 ps of each cycle to the top's wiring.
    * - ``op_data``
      - in
      - 256
-     - Learn word or the entry of a CPU write.
+     - Learn word or the entry of a CPU write. For RESUME, bits [12:0]
+       carry the ticks of the switched reset, at most 4,096.
    * - ``evt_credit``
      - in
      - 1
@@ -999,3 +1007,12 @@ register.
   ``sweep_done``. Learns that wait for an event credit stay queued, or with
   the flush bit they leave the queue one per cycle during the sweep, each with
   an ``lrn_pop`` and no event.
+- RESUME starts a round of the aging walk over all 1,024 positions from the
+  walk's position, one operation at a time as the walk arms them. In this
+  round an operation also writes count 0 to a valid entry with a count above
+  0 whose age plus one is below the RESUME's ticks, or any such entry when
+  the ticks are 4,096. No learn and no CPU write starts until the round ends,
+  and the bank is not idle while it runs. It goes on while a SWEEP waits, and
+  the end of a sweep ends it. The top sends RESUME to banks 4 to 7 at the end
+  of their switched reset, when the upper half is in use, in the first
+  operation slot that no SWEEP takes and ahead of every learn.

@@ -58,7 +58,9 @@ The model checks these properties:
 
 It leaves out the learn pipeline, other buckets, MAC and adjacency values,
 changes of ``WINDOW`` at run time, and table writes of a nonzero move count
-with a window start older than the window.
+with a window start older than the window. It also leaves out switched resets
+and the round after RESUME, whose rule rests on the count of reset ticks
+(Specification, section Aging walk) and is tested by the bench alone.
 
 Bank pipeline
 -------------

@@ -418,12 +418,27 @@ window has closed, before the age can wrap (DR-5).
   armed or running, it arms one for the pointer's position, and the pointer advances
   when the operation completes. A walk held back by other work falls behind
   and then catches up, one operation after another, and skips nothing.
-- The pointer keeps its value through a reset of its bank. After a
-  switched reset with the upper half in use, the walk goes on from where it
-  stood and catches up over the ticks that passed during the reset, as after
-  any other hold-up. Every other reset is followed by a sweep, which empties
-  the table, and the end of a sweep sets the pointer to the position that
-  the next tick will name, with nothing owed before it. The walker arms nothing while a sweep waits or
+- The pointer keeps its value through a reset of its bank. A switched reset
+  with the upper half in use keeps the entries but stops the walk for as long
+  as it is held, so their ages can wrap during it. The top counts the ticks
+  that pass while the switched reset is held, up to 4,096, and when the reset
+  ends it sends the count to banks 4 to 7 in a RESUME operation, ahead of any
+  learn. A window that began before the reset is at least that many ticks
+  old, so an age below the count has wrapped. On RESUME the bank runs one
+  round over all 1,024 positions from its pointer, in which a visit also
+  clears the count of an entry whose age is below the count less one (a learn
+  decided as the reset reaches the bank can carry the first tick counted).
+  With a count of 4,096 it clears every count. Learns and CPU writes of the
+  bank wait until the round ends, so no learn meets a count that the round
+  has still to clear and the round sees no window that began after the reset.
+  The round takes 5 cycles a position when no lookup takes the SRAMs, about
+  5,100 cycles in all, and the walk then catches up over the ticks that
+  passed during the reset and the round.
+- Every other reset is followed by a sweep, which empties the table, and the
+  end of a sweep sets the pointer to the position that the next tick will
+  name, with nothing owed before it. The end of a sweep also ends a round
+  after RESUME, which goes on while a sweep waits, because the sweep can wait
+  for a CPU write that waits for the round. The walker arms nothing while a sweep waits or
   runs, and the top sends no tick to a segment while one of its banks waits
   for a sweep, so the pointer is set before a walk uses it, after power-up
   too.
@@ -439,9 +454,17 @@ while the walk keeps up, at an age of at most 3,071, which is below 4,096.
 That visit sees the true age and clears the count if the window has closed,
 and any learn between the two visits also sees the true age. The walk can
 therefore fall behind by up to 1,024 ticks in one round before an age wraps.
-A switched reset with the upper half in use counts as falling behind for its
-length, so one held for more than about 1,000 ticks (100 s at the 100 ms
-tick) can let an age wrap.
+
+A switched reset of any length is covered by the round after it. Take an
+entry whose window was open at its last visit before the reset, *R* ticks of
+reset, and the round's visit *T* ticks after that last visit. Then *T* is
+*R* plus less than 1,024 ticks to the start of the reset, while the walk
+keeps up, plus at most 640 ticks of round at the least tick period of 8
+cycles. The age at the last visit was at most 2,047, so the true age at the
+round is below *R* + 3,711. An age that has wrapped once therefore reads below
+*R* - 385, which the round catches, and one that has not wrapped reads at
+least *R* - 1, which it leaves to the window rule. With *R* at 4,096 or more
+every window is closed.
 
 Apart from a few cycles behind an operation in flight or a drain, only two
 things hold the walk back. A sweep lasts 256 cycles, and lookups of several

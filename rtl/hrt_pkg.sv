@@ -61,6 +61,7 @@ package hrt_pkg;
   parameter logic [2:0] OP_CPU_WRITE = 3'd2;
   parameter logic [2:0] OP_CPU_DELETE = 3'd3;
   parameter logic [2:0] OP_SWEEP = 3'd4;
+  parameter logic [2:0] OP_RESUME = 3'd5;
 
   // MOBILITY
   parameter int DUPLICATE_MOVES = 5;

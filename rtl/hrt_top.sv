@@ -96,6 +96,8 @@ module hrt_top
   logic           slot_all_banks;
   logic [7:0]     sweep_hold;
   logic [7:0]     lookup_blocked;
+  logic           resume_command;
+  logic [12:0]    resume_ticks;
   logic [7:0]     learn_credit_full;
   logic [7:0]     table_outstanding;
 
@@ -278,6 +280,8 @@ module hrt_top
     .slot_all_banks    (slot_all_banks),
     .sweep_hold        (sweep_hold),
     .lookup_blocked    (lookup_blocked),
+    .resume_command    (resume_command),
+    .resume_ticks      (resume_ticks),
     .sw_rst            (sw_rst),
     .sw_clock_run      (sw_clock_run),
     .pwr_drained       (pwr_drained),
@@ -326,6 +330,8 @@ module hrt_top
     .upper_drained     (upper_drained),
     .slot_all_banks    (slot_all_banks),
     .sweep_hold        (sweep_hold),
+    .resume_command    (resume_command),
+    .resume_ticks      (resume_ticks),
     .bank_sweep_done   (merged_sweep_done),
     .learn_credit_full (learn_credit_full),
     .table_outstanding (table_outstanding),

@@ -1288,9 +1288,10 @@ module hrt_tb;
     learn_queue.push_back(learn_word(key, mac, adj, seq));
   endtask
 
+  // After a switched reset the upper banks take no learn for about 5,100 cycles.
   task automatic learn_and_wait(key_t key, logic [47:0] mac, logic [17:0] adj, logic [31:0] seq);
     send_learn(key, mac, adj, seq);
-    drain(3000);
+    drain(9000);
   endtask
 
   task automatic expect_kind(int kind_before [7], int kind, int count);
@@ -1621,10 +1622,11 @@ module hrt_tb;
     pulse_switched_reset(6);
     cycles(700);
 
-    // a second pulse must not lose learn credits
+    // a second pulse must not lose learn credits; the upper banks revisit
+    // their 1,024 positions before they take learns again
     pulse_switched_reset(4);
     cycles(1500);
-    drain(4000);
+    drain(12000);
     cycles(300);
     model.settle_switched();
     look_up_all(fresh_keys);
@@ -1660,7 +1662,7 @@ module hrt_tb;
     wait_learns_sent(2000);
     cycles(300);
     evt_ready_percent = 100;
-    drain(4000);
+    drain(12000);
     cycles(300);
     model.settle_switched();
     look_up_all(stalled);

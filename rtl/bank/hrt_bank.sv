@@ -63,15 +63,20 @@ module hrt_bank
   logic         sweep_active;
   logic [7:0]   sweep_bucket;
   logic         learn_valid;
+  logic         learn_startable;
   logic [7:0]   learn_bucket;
   logic [238:0] learn_data;
   logic         slot_valid;
+  logic         slot_startable;
   logic [2:0]   slot_kind;
   logic [7:0]   slot_bucket;
   logic [1:0]   slot_way;
   logic [255:0] slot_data;
   logic         aging_armed;
   logic         aging_busy;
+  logic         resume_request;
+  logic         aging_resuming;
+  logic [12:0]  aging_outage;
   logic [7:0]   aging_bucket;
   logic [1:0]   aging_way;
 
@@ -186,6 +191,7 @@ module hrt_bank
 
   // OPERATION DECODE
   assign sweep_request = operation_valid && operation_kind == OP_SWEEP;
+  assign resume_request = operation_valid && operation_kind == OP_RESUME;
   assign learn_push = operation_valid && operation_kind == OP_LEARN;
   assign cpu_load = operation_valid && (operation_kind == OP_CPU_READ || operation_kind == OP_CPU_WRITE || operation_kind == OP_CPU_DELETE);
 
@@ -211,7 +217,14 @@ module hrt_bank
   end
 
   assign sweep_start = sweep_waiting_q && !operation_busy && !pending_valid && events_empty && !response_busy
-                       && !slot_valid && !aging_armed && !(learn_valid && credit_available);
+                       && !slot_valid && !aging_armed && !(learn_startable && credit_available);
+
+  // Learns and CPU writes wait while the round after a RESUME runs. A learn could meet a
+  // count that the round has still to clear, and the round would take the window start of
+  // a new write for one from before the reset. Waiting learns do not hold up a sweep, which
+  // ends the round, while a waiting write does and keeps its order before the sweep.
+  assign learn_startable = learn_valid && !aging_resuming;
+  assign slot_startable = slot_valid && !(aging_resuming && slot_kind == OP_CPU_WRITE);
   assign learn_drop = sweep_active && sweep_flush_q && learn_valid;
   assign learn_pop_any = start_learn || learn_drop;
 
@@ -261,6 +274,11 @@ module hrt_bank
     .done          (aging_done),
     .sweep_done    (sweep_done),
     .sweep_busy    (sweep_waiting_q || sweep_active),
+    .sweep_running (sweep_start || sweep_active),
+    .resume        (resume_request),
+    .resume_ticks  (operation_data[12:0]),
+    .resuming      (aging_resuming),
+    .outage        (aging_outage),
     .armed         (aging_armed),
     .busy          (aging_busy),
     .bucket        (aging_bucket),
@@ -279,11 +297,11 @@ module hrt_bank
     .pending_valid    (pending_valid),
     .pending_bucket   (pending_bucket),
     .pending_way      (pending_way),
-    .cpu_valid        (slot_valid),
+    .cpu_valid        (slot_startable),
     .cpu_bucket       (slot_bucket),
     .aging_armed      (aging_armed),
     .aging_bucket     (aging_bucket),
-    .learn_valid      (learn_valid),
+    .learn_valid      (learn_startable),
     .learn_bucket     (learn_bucket),
     .credit_available (credit_available),
     .sram_enable      (sram_enable),
@@ -404,7 +422,7 @@ module hrt_bank
   hrt_bank_operation u_operation (
     .clk            (clk),
     .operation_busy (operation_busy),
-    .cpu_valid      (slot_valid),
+    .cpu_valid      (slot_startable),
     .aging_armed    (aging_armed),
     .cpu_kind       (slot_kind),
     .cpu_bucket     (slot_bucket),
@@ -466,6 +484,8 @@ module hrt_bank
     .entry_way        (decision_way),
     .tick_count       (tick_count),
     .window_ticks     (window_ticks),
+    .resuming         (aging_resuming),
+    .outage           (aging_outage),
     .pending_load     (pending_load),
     .pending_bucket   (pending_load_bucket),
     .pending_way      (pending_load_way),

@@ -1,26 +1,32 @@
 // Aging walker, one operation for every bucket and way in each round of 1,024 ticks.
 module hrt_bank_aging (
-  input  logic       clk,
-  input  logic       reset,
-  input  logic       tick,
-  input  logic [9:0] tick_position,     // ticks since the core reset, less one, mod 1024
-  input  logic       start,
-  input  logic       done,
-  input  logic       sweep_done,
-  input  logic       sweep_busy,        // a sweep waits or runs
-  output logic       armed,
-  output logic       busy,
-  output logic [7:0] bucket,
-  output logic [1:0] way
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        tick,
+  input  logic [9:0]  tick_position,    // ticks since the core reset, less one, mod 1024
+  input  logic        start,
+  input  logic        done,
+  input  logic        sweep_done,
+  input  logic        sweep_busy,       // a sweep waits or runs
+  input  logic        sweep_running,    // a sweep starts or runs
+  input  logic        resume,
+  input  logic [12:0] resume_ticks,
+  output logic        resuming,         // the round after a RESUME, no learn starts
+  output logic [12:0] outage,
+  output logic        armed,
+  output logic        busy,
+  output logic [7:0]  bucket,
+  output logic [1:0]  way
 );
 
-  logic [9:0] pointer;
-  logic [9:0] target;
-  logic       synced;
-  logic       running;
-  logic       behind;
+  logic [9:0]  pointer;
+  logic [9:0]  target;
+  logic        synced;
+  logic        running;
+  logic        behind;
+  logic [10:0] round_left;
 
-  assign busy = armed || running;
+  assign busy = armed || running || resuming;
   assign bucket = pointer[9:2];
   assign way = pointer[1:0];
 
@@ -28,7 +34,29 @@ module hrt_bank_aging (
   // Each tick names the position that the walk owes (ticks since the core reset, less one,
   // mod 1024). The walker visits positions in turn until it has caught up, so an operation
   // held past its tick delays the walk but skips nothing.
-  assign behind = synced && pointer != target + 10'd1;
+  assign behind = resuming || (synced && pointer != target + 10'd1);
+
+  // RESUME ROUND
+  // A switched reset with the upper half in use stops the walk for as long as it is held,
+  // so the ages of the entries may have wrapped. The RESUME that follows it starts a round
+  // over every position, from the pointer, in which the decision also closes each window
+  // that the ticks of the reset show to have wrapped. The end of a sweep ends the round,
+  // because the table is then empty.
+  always_ff @(posedge clk) begin
+    if (reset || sweep_done)
+      round_left <= '0;
+    else if (resume)
+      round_left <= 11'd1024;
+    else if (done && resuming)
+      round_left <= round_left - 11'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (resume)
+      outage <= resume_ticks;
+  end
+
+  assign resuming = round_left != '0;
 
   // The top holds back ticks while a sweep is owed, so the end of a sweep also takes the
   // position of the last tick as the target.
@@ -57,7 +85,8 @@ module hrt_bank_aging (
   // ARM AND RUN
   // Nothing is armed while a sweep waits or runs. The sweep empties the table anyway, and an
   // operation armed under it would visit the position that its end gives the pointer, after
-  // which the walk would owe a whole round.
+  // which the walk would owe a whole round. The round after a RESUME goes on while a sweep
+  // waits, because the sweep can wait for a CPU write that waits for the round.
   always_ff @(posedge clk) begin
     if (reset) begin
       armed <= 1'b0;
@@ -67,7 +96,7 @@ module hrt_bank_aging (
       if (start) begin
         armed <= 1'b0;
       end
-      else if (behind && !busy && !sweep_busy) begin
+      else if (behind && !armed && !running && !(resuming ? sweep_running : sweep_busy)) begin
         armed <= 1'b1;
       end
       if (start) begin

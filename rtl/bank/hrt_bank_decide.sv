@@ -16,6 +16,8 @@ module hrt_bank_decide
   input  logic [1:0]   entry_way,
   input  logic [11:0]  tick_count,
   input  logic [11:0]  window_ticks,
+  input  logic         resuming,
+  input  logic [12:0]  outage,
   output logic         pending_load,
   output logic [7:0]   pending_bucket,
   output logic [1:0]   pending_way,
@@ -45,6 +47,7 @@ module hrt_bank_decide
   logic [11:0]  window_limit;
   logic [11:0]  elapsed;
   logic         window_closed;
+  logic         wrapped;
   logic         older;
   logic         same;
   logic         changed;
@@ -128,7 +131,11 @@ module hrt_bank_decide
   end
 
   // AGING OUTCOME
-  assign aging_write = stored_valid && stored_count != 3'd0 && window_closed;
+  // In the round after a switched reset an age below the ticks of the reset has wrapped.
+  // The ticks are taken one short, because a learn decided as the reset reached the bank
+  // can carry the first tick that the top counted.
+  assign wrapped = resuming && (outage[12] || {1'b0, elapsed} + 13'd1 < outage);
+  assign aging_write = stored_valid && stored_count != 3'd0 && (window_closed || wrapped);
 
   // NEW ENTRY
   // Learns and CPU writes take the key, MAC, adjacency and sequence from the

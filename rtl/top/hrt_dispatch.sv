@@ -21,6 +21,8 @@ module hrt_dispatch (
   input  logic [7:0]     sweep_command,
   input  logic           sweep_flush,
   input  logic [7:0]     sweep_hold,
+  input  logic           resume_command,
+  input  logic [12:0]    resume_ticks,
   input  logic [7:0]     bank_sweep_done,
   input  logic           upper_drained,
   input  logic           slot_all_banks,
@@ -125,18 +127,20 @@ module hrt_dispatch (
   );
 
   // OPERATION SELECT
-  // One operation per cycle: a sweep, then a table operation, then the head learn.
+  // One operation per cycle: a sweep, then a RESUME, then a table operation, then the head learn.
   assign learn_bank = {learn_hash[10] & upper_active, learn_hash[9:8]};
   assign sweep_go = |sweep_command;
-  assign table_go = table_request & ~sweep_go;
+  assign table_go = table_request & ~sweep_go & ~resume_command;
   assign learn_credit_ok = learn_credit_q[learn_bank] != '0;
-  assign learn_go = learn_valid & learn_open & learn_credit_ok & ~sweep_go & ~table_request;
+  assign learn_go = learn_valid & learn_open & learn_credit_ok & ~sweep_go & ~resume_command & ~table_request;
 
   always_ff @(posedge clk) begin
     if (rst)
       head_op_valid <= '0;
     else if (sweep_go)
       head_op_valid <= sweep_command;
+    else if (resume_command)
+      head_op_valid <= 8'hF0;
     else if (table_go)
       head_op_valid <= 8'b1 << table_bank;
     else if (learn_go)
@@ -148,13 +152,18 @@ module hrt_dispatch (
   always_ff @(posedge clk) begin
     if (sweep_go)
       head_op_kind <= hrt_pkg::OP_SWEEP;
+    else if (resume_command)
+      head_op_kind <= hrt_pkg::OP_RESUME;
     else if (table_request)
       head_op_kind <= table_kind;
     else
       head_op_kind <= hrt_pkg::OP_LEARN;
     head_op_bucket <= table_request ? table_bucket : learn_hash[7:0];
     head_op_way <= sweep_go ? {1'b0, sweep_flush} : table_way;
-    head_op_data <= table_request ? table_wdata : {17'd0, learn_data};
+    if (resume_command)
+      head_op_data <= {243'd0, resume_ticks};
+    else
+      head_op_data <= table_request ? table_wdata : {17'd0, learn_data};
   end
 
   assign learn_sent = learn_go ? (8'b1 << learn_bank) : 8'b0;

@@ -32,6 +32,8 @@ module hrt_power (
   output logic [7:0]    sweep_hold,           // no event credits: a sweep is due or sent
   output logic          slot_all_banks,       // the event slot turns over eight banks
   output logic [7:0]    lookup_blocked,       // lookups dropped at the spine head
+  output logic          resume_command,       // RESUME to banks 4 to 7, takes the next op slot after a sweep
+  output logic [12:0]   resume_ticks,         // ticks of the switched reset, up to 4,096
 
   // SWITCHED DOMAIN
   output logic          sw_rst,
@@ -105,6 +107,11 @@ module hrt_power (
   logic [1:0]   tick_q;
   logic [11:0]  tick_now_q;
   logic [11:0]  window_q;
+
+  logic         sw_rst_seen_q;
+  logic [12:0]  outage_q;
+  logic         resume_owed_q;
+  logic         resume_due;
 
   // SWITCHED RESET
   // Core reset or the pin, then a hold of SWITCHED_HOLD_CYCLES with the clock running so that
@@ -257,8 +264,35 @@ module hrt_power (
   assign sweep_needed = sweep_needed_q;
   assign sweep_busy = |(sweep_needed_q & sweep_scope);
 
+  // OUTAGE
+  // The ticks that pass while the switched reset is held are counted, up to 4,096. When the
+  // reset ends with the upper half in use, banks 4 to 7 get the count in a RESUME ahead of any
+  // learn and close by it every window that began before the reset. A window that began before
+  // the reset is at least that old, so a 12-bit age below the count has wrapped.
+  assign resume_due = resume_owed_q | (sw_rst_seen_q & ~sw_rst_q & upper_active);
+  assign resume_command = resume_due & ~|sweep_command_q;
+  assign resume_ticks = outage_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sw_rst_seen_q <= 1'b0;
+      outage_q <= '0;
+      resume_owed_q <= 1'b0;
+    end else begin
+      sw_rst_seen_q <= sw_rst_q;
+      if (sw_rst_q) begin
+        if (tick_due & ~outage_q[12])
+          outage_q <= outage_q + 1'b1;
+      end
+      else if (~resume_due) begin
+        outage_q <= '0;
+      end
+      resume_owed_q <= resume_due & ~resume_command;
+    end
+  end
+
   // DISPATCH CONTROL
-  assign learn_open = ~sweep_busy & ~transition & ~(upper_active & sw_rst_q);
+  assign learn_open = ~sweep_busy & ~transition & ~(upper_active & sw_rst_q) & ~resume_due;
 
   // The port closes a cycle ahead of dispatch, because lrn_ready is registered and no learn may
   // be taken once the switched reset has been synchronized.
