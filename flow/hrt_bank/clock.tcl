@@ -1,10 +1,42 @@
 source $::env(HRT_BLOCK_DIR)/setup.tcl
 
+# LONG LEAF WIRES
+# A builder buffer far from its driver gets a repeater halfway. On bank-R28 the
+# builder put clkbuf_leaf_202 far from clkbuf_5_14_0, and the slow input edge made
+# the leaf take 142 ps at SS and 149 ps at FF, where its neighbours take 106 and
+# 62 ps. The leaf stood at the mean at SS, so the port register move filled it
+# with op_data registers, which then missed hold at FF by 22.9 ps at sign-off
+# (bank-S18) because the wire does not speed up with the cells.
+set block [ord::get_db_block]
+set repeaters 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set input [$inst findITerm A]
+  set driver ""
+  foreach iterm [[$input getNet] getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} continue
+  lassign [$inst getLocation] x y
+  lassign [$driver getLocation] driver_x driver_y
+  set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  if {$distance <= [ord::microns_to_dbu 60.0]} continue
+  set name clkrep_[incr repeaters]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins [$inst getName]/A] \
+    -location [list [ord::dbu_to_microns [expr {($x + $driver_x) / 2}]] [ord::dbu_to_microns [expr {($y + $driver_y) / 2}]]] \
+    -buffer_name $name -net_name ${name}_net
+  [$input getNet] setSigType CLOCK
+  utl::info FLW 926 [format "Clock buffer %s was %.1f um from its driver %s, now behind a repeater." [$inst getName] \
+    [ord::dbu_to_microns $distance] [$driver getName]]
+}
+utl::info FLW 927 "$repeaters clock buffers got a repeater on their input wire."
+
 # SRAM CLOCK PINS
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the net that
 # feeds the nearest leaf buffer, so that it sits at a leaf's depth without
 # loading a leaf net with a long wire to the macro's edge.
-set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set leaves {}
 foreach inst [$block getInsts] {

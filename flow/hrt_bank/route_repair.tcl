@@ -6,9 +6,14 @@
 # routed again.
 estimate_parasitics -global_routing
 report_check_types -max_slew -violators
+global_route -start_incremental
 repair_design_helper
 
-global_route -start_incremental
+# The flow's repair after global routing keeps the 60 ps setup margin on every
+# path that it delays, so on bank-R28 it left hold at -21.5 ps ("Unable to repair
+# all hold checks within margin"). As after the tree, a second hold pass keeps
+# 20 ps of setup.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 20 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_repair.rpt
 estimate_parasitics -global_routing
