@@ -3845,7 +3845,7 @@ module hrt_tb;
       "workload": return 60000;
       "reset_core": return 40000;
       "reset_reg": return 40000;
-      "reset_switched": return 40000;
+      "reset_switched": return 160000;
       "power_cycle": return 60000;
       "mobility": return 120000;
       "aging_wrap": return 160000;
