@@ -3412,6 +3412,66 @@ module hrt_tb;
     expect_kind(kinds_before, KIND_DUPLICATE, 0);
   endtask
 
+  // Every way of bank 6 is moved once at t0, and one switched reset of
+  // 2,300 to 2,500 ticks starts while every window is still open. The
+  // windows close at t0 + 2,048, all inside the reset, and the moves come
+  // at about t0 + 4,400, where a count left standing has a 12-bit age near
+  // 300, below the window, and would count on.
+  task automatic test_aging_long_reset();
+    key_t filled [$];
+    int kinds_before [7];
+    longint t0;
+    longint started;
+    int offset;
+    int length;
+    start_up(1);
+    reg_wr(REG_TICK_DIVIDER, 0);
+    set_window(2048);
+    evt_ready_percent = 100;
+    learn_percent = 100;
+
+    // every bucket and way of bank 6, then one move of each key
+    bank_keys(6, filled);
+    foreach (filled[i])
+      send_learn(filled[i], random_mac(), 18'(i), 32'd1);
+    drain(20000);
+    kinds_before = model.kind_count;
+    foreach (filled[i])
+      send_learn(filled[i], random_mac(), 18'(i), 32'd2);
+    drain(20000);
+    expect_kind(kinds_before, KIND_MOVE, 1024);
+    t0 = model.now;
+
+    // a tick every 8 cycles, then the reset from inside the windows to past
+    // their close
+    offset = $urandom_range(2000, 1900);
+    length = $urandom_range(2500, 2300);
+    $display("t0 %0d, switched reset from t0 + %0d for %0d ticks", t0, offset, length);
+    reg_wr(REG_TICK_DIVIDER, 8);
+    started = edge_count;
+    wait_edge(started + 8 * offset);
+    pulse_switched_reset(8 * length);
+    wait_switched_ready();
+    reg_wr(REG_TICK_DIVIDER, 0);
+    take_tick_count(t0 + (edge_count - started) / 8);
+    if (model.now - t0 < 4096 || model.now - t0 >= 4096 + 2048) begin
+      finish_fail($sformatf("tick count stopped at t0 + %0d, outside t0 + 4,096 to 6,143",
+                            model.now - t0));
+      return;
+    end
+    $display("moves again at t0 + %0d", model.now - t0);
+
+    // every window closed about 2,400 ticks ago, so each move restarts at
+    // count 1, taken in walk order
+    kinds_before = model.kind_count;
+    for (int k = 0; k < 256; k++)
+      for (int w = 0; w < 4; w++)
+        send_learn(model.entries[6][k][w][140:0], random_mac(), 18'(4 * k + w), 32'd3);
+    drain(40000);
+    expect_kind(kinds_before, KIND_MOVE, 1024);
+    expect_kind(kinds_before, KIND_DUPLICATE, 0);
+  endtask
+
   // LEARN RATE WITH THE UPPER HALF OFF
   task automatic test_workload_upper_off();
     longint start_edge;
@@ -3859,6 +3919,7 @@ module hrt_tb;
       "event_stall_table": return 80000;
       "aging_switched_resets": return 120000;
       "aging_reset_rounds": return 120000;
+      "aging_long_reset": return 120000;
       "workload_upper_off": return 60000;
       "clear_transitions": return 100000;
       default: return 0;
@@ -3884,6 +3945,7 @@ module hrt_tb;
       "event_stall_table": test_event_stall_table();
       "aging_switched_resets": test_aging_switched_resets();
       "aging_reset_rounds": test_aging_reset_rounds();
+      "aging_long_reset": test_aging_long_reset();
       "workload_upper_off": test_workload_upper_off();
       "clear_transitions": test_clear_transitions();
       default: finish_fail($sformatf("unknown test %s", name));
