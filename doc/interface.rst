@@ -202,9 +202,13 @@ cycles.
 Each learn reads its bucket and ends in one of the outcomes below, at most one
 event per learn. The learn carries key *K*, MAC *M*, adjacency index *D* and
 sequence number *S*, and *now* is the tick count when it is decided. The
-window of an entry is closed when its move count is 0, or when
-(*now* - window start) mod 4096 is at least *W*, where *W* is the ``WINDOW``
-register capped at 2,048.
+window of an entry is closed when its move count is 0, or when its age, the
+ticks from its window start to *now*, is at least *W*, where *W* is the
+``WINDOW`` register capped at 2,048. The entry holds its window start as a
+12-bit tick count. The table clears the count of every entry whose window has
+closed before the 12-bit age can wrap, across switched resets too
+(Specification, section Aging walk), so a learn takes the age as
+(*now* - window start) mod 4096.
 
 .. list-table::
    :header-rows: 1
