@@ -848,3 +848,71 @@ five were fixed before the layout.
      - The end of a sweep also sets the target to the position of the last
        tick.
      - the probe; no bench run
+
+
+Review of the round after a switched reset
+------------------------------------------
+
+After a switched reset with the upper half in use, the top now counts the
+ticks of the reset and sends them in a RESUME, and each upper bank runs a
+round of the aging walk that closes every window those ticks show to have
+wrapped. A reviewer who had no part in the change worked it through the RTL
+cycle by cycle, with directed runs on a copy of the bench that looked inside
+the design (RV-39 to RV-44). All six were fixed before the layout, and the
+same directed runs pass on the fixed RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 27 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-39
+     - A second switched reset early in the round after a long one sent only
+       its own ticks, and the new round started over with them. Bank 6 held
+       for 3,900 ticks and then pulsed 200 cycles into its round gave MOVE
+       with count 2 at bucket 0, way 0 for a window closed 2,800 ticks
+       earlier.
+     - serious
+     - The bank keeps, through the reset, whether a round is open, and the
+       next round takes the sum of both counts, up to 4,096.
+     - ``aging_reset_in_round``
+   * - RV-40
+     - The banks report ``idle`` in the cycle between the end of their reset
+       and the RESUME's arrival. With ``UPPER_EN`` cleared during the reset,
+       ``pwr_drained`` rose 39 cycles after the release while bank 4 had
+       1,021 positions of its round left.
+     - minor
+     - RESUME goes out only in UPPER_ON, and banks 4 to 7 do not count as
+       drained until 12 cycles after it.
+     - the reviewer's directed run
+   * - RV-41
+     - A switched reset in UP_SWEEP sent RESUME to banks that had not been
+       swept since power-up, so bank 5 walked from a pointer that no sweep
+       had set, over SRAMs not yet cleared.
+     - minor
+     - RESUME goes only to banks that owe no sweep, in UPPER_ON.
+     - the reviewer's directed run
+   * - RV-42
+     - ``reset_switched`` ran into its 40,000-cycle watchdog, since each of
+       its switched resets is now followed by a round.
+     - minor
+     - The watchdog is 160,000 cycles.
+     - ``reset_switched``
+   * - RV-43
+     - Every switched reset in the bench was a short pulse, so no test showed
+       the mended fault or the round's rule.
+     - minor
+     - Tests of a long reset, a reset in the round and the round's edges.
+     - ``aging_long_reset``, ``aging_reset_in_round``
+   * - RV-44
+     - The Interface and the Specification still said that the walk arms
+       nothing while a sweep waits, that the drain ignores the round and
+       that the round takes at most 640 ticks, and gave a reason for the
+       one-tick margin that the RTL does not bear out.
+     - minor
+     - The documents state the round as it is.
+     - this review

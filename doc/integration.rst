@@ -313,7 +313,9 @@ cycles after the step before.
    * - Down 2
      - Drain. The block waits until banks 4 to 7 report idle and their learn
        credits are back, then flushes R1 with 12 more edges of the switched
-       clock, stops it and raises ``pwr_drained``.
+       clock, stops it and raises ``pwr_drained``. After a switched reset the
+       banks are idle only once their round of the aging walk has ended,
+       about 5,100 cycles.
      - at least 16 after the block takes the bit, longer while learns finish,
        and without bound while ``evt_ready`` is held low
    * - Down 3

@@ -392,7 +392,8 @@ each no earlier than its minimum time after the one before.
      -
    * - Down 2
      - The block drains banks 4 to 7, stops their clock and raises
-       ``pwr_drained`` (``STATUS`` bit 3).
+       ``pwr_drained`` (``STATUS`` bit 3). The drain includes a round of
+       the aging walk that a switched reset started (section Resets).
      - set by the block
    * - Down 3
      - The controller asserts ``pwr_clamp``.
@@ -810,9 +811,9 @@ window marked "either" may see the state before or after the reset.
    - A sweep of banks 4 to 7 that had not completed runs again from the
      start before learns resume, since the sweep-needed bits stay set until
      a sweep completes.
-   - After the reset each of banks 4 to 7 revisits its 1,024 positions
-     before it starts a learn or a table write (Specification, section Aging
-     walk). This takes about 5,100 cycles while no lookup takes its SRAM
+   - After the reset in UPPER_ON each of banks 4 to 7 that owes no sweep
+     revisits its 1,024 positions before it starts a learn or a table write
+     (Specification, section Aging walk). This takes about 5,100 cycles while no lookup takes its SRAM
      cycles. Learns for these banks wait in their queues meanwhile, and once a
      bank's learn credits are used up the learn at the head of dispatch waits
      for it, as in any other full queue. Every window that began before the
@@ -1005,7 +1006,8 @@ register.
   bank buffers two events.
 - A SWEEP waits in the bank until every operation that has started has
   written its entry and sent its event, and no CPU operation, armed aging
-  operation or learn that holds an event credit is left to start. The aging
+  operation or learn that holds an event credit is left to start (learns
+  cannot start during a round after RESUME). Outside such a round the aging
   walk arms nothing while a SWEEP waits or runs. The sweep then clears the
   lookup copy, writes zero to all 256 buckets, one per cycle, and gives
   ``sweep_done``. Learns that wait for an event credit stay queued, or with
@@ -1014,9 +1016,12 @@ register.
 - RESUME starts a round of the aging walk over all 1,024 positions from the
   walk's position, one operation at a time as the walk arms them. In this
   round an operation also writes count 0 to a valid entry with a count above
-  0 whose age plus one is below the RESUME's ticks, or any such entry when
-  the ticks are 4,096. No learn and no CPU write starts until the round ends,
-  and the bank is not idle while it runs. It goes on while a SWEEP waits, and
-  the end of a sweep ends it. The top sends RESUME to banks 4 to 7 at the end
-  of their switched reset, when the upper half is in use, in the first
-  operation slot that no SWEEP takes and ahead of every learn.
+  0 whose age plus one is below the round's ticks, or any such entry when
+  the ticks are 4,096. The round's ticks are the RESUME's, plus those of the
+  round before it (up to 4,096 in all) when a reset cut that one short. No
+  learn and no CPU write starts until the round ends, and the bank is not
+  idle while it runs. It goes on while a SWEEP waits, and the end of a sweep
+  ends it. The top sends RESUME at the end of a switched reset in UPPER_ON,
+  to each of banks 4 to 7 that owes no sweep, in the first operation slot
+  that no SWEEP takes and ahead of every learn, so a bank gets none before
+  its first sweep after power-up.

@@ -354,7 +354,9 @@ queue, if there is one, has no event credit. The sweep then writes zero to the
 256 buckets, one per cycle, first in the arbitration, and gives
 ``sweep_done``. Its start clears the lookup copy and drops the bank's unused
 event credits (Event credits). The bank reports ``idle`` neither while a
-SWEEP waits nor while the sweep runs.
+SWEEP waits nor while the sweep runs. During a round after RESUME, learns
+cannot start and so do not count, and the round's operations do, so the
+sweep starts between two of them or after the round.
 
 Learns that wait for an event credit do not hold the sweep up, and a
 buffered event always has room in the event queue, so a sweep never waits for
@@ -421,27 +423,35 @@ window has closed, before the age can wrap (DR-5).
 - The pointer keeps its value through a reset of its bank. A switched reset
   with the upper half in use keeps the entries but stops the walk for as long
   as it is held, so their ages can wrap during it. The top counts the ticks
-  that pass while the switched reset is held, up to 4,096, and when the reset
-  ends it sends the count to banks 4 to 7 in a RESUME operation, ahead of any
-  learn. A window that began before the reset is at least that many ticks
-  old, so an age below the count has wrapped. On RESUME the bank runs one
-  round over all 1,024 positions from its pointer, in which a visit also
-  clears the count of an entry whose age is below the count less one (a learn
-  decided as the reset reaches the bank can carry the first tick counted).
-  With a count of 4,096 it clears every count. Learns and CPU writes of the
-  bank wait until the round ends, so no learn meets a count that the round
-  has still to clear and the round sees no window that began after the reset.
-  The round takes 5 cycles a position when no lookup takes the SRAMs, about
-  5,100 cycles in all, and the walk then catches up over the ticks that
-  passed during the reset and the round.
-- Every other reset is followed by a sweep, which empties the table, and the
-  end of a sweep sets the pointer to the position that the next tick will
-  name, with nothing owed before it. The end of a sweep also ends a round
-  after RESUME, which goes on while a sweep waits, because the sweep can wait
-  for a CPU write that waits for the round. The walker arms nothing while a sweep waits or
-  runs, and the top sends no tick to a segment while one of its banks waits
-  for a sweep, so the pointer is set before a walk uses it, after power-up
-  too.
+  that pass while the switched reset is held, up to 4,096. When the reset
+  ends in UPPER_ON, each of banks 4 to 7 that owes no sweep gets the count in
+  a RESUME operation, ahead of any learn. A window that began before the
+  reset is at least that many ticks old, so an age below the count has
+  wrapped. On RESUME the bank runs one round over all 1,024 positions from
+  its pointer, in which a visit also clears the count of an entry whose age
+  is below the count less one (one tick of margin for the lag between the
+  top's count and the bank's tick count). With a count of 4,096 it clears
+  every count. Learns and CPU writes of the bank wait until the round ends,
+  so no learn meets a count that the round has still to clear and the round
+  sees no window that began after the reset. The round takes 5 cycles a
+  position when no lookup takes the SRAMs, about 5,100 cycles in all, and the
+  walk then catches up over the ticks that passed during the reset and the
+  round. The bank is not idle while the round runs, so a drain for
+  power-down waits for it.
+- A switched reset that cuts a round short leaves positions unjudged. The
+  bank keeps, through the reset, whether a round is open, and the next
+  RESUME then takes the sum of both counts, up to 4,096. No learn or CPU
+  write has started since the first of the resets, so every entry is at
+  least that old.
+- A bank that owes a sweep gets no RESUME, because the sweep empties it, and
+  in the other modes banks 4 to 7 take no learn before their next sweep.
+  Every other reset is also followed by a sweep. The end of a sweep sets the
+  pointer to the position that the next tick will name, with nothing owed
+  before it, and ends an open round. Outside a round the walker arms nothing
+  while a sweep waits or runs, and the top sends no tick to a segment while
+  one of its banks waits for a sweep, so the pointer is set before a walk
+  uses it, after power-up too. A round goes on while a sweep waits, because
+  the sweep can wait for a CPU write that waits for the round.
 - The operation has its own slot, ahead of learns, and needs no event
   credit, so an event stall does not hold it up (Design review, R2-4). It
   reads the bucket like a learn. If the way is valid with a count above 0
@@ -457,14 +467,16 @@ therefore fall behind by up to 1,024 ticks in one round before an age wraps.
 
 A switched reset of any length is covered by the round after it. Take an
 entry whose window was open at its last visit before the reset, *R* ticks of
-reset, and the round's visit *T* ticks after that last visit. Then *T* is
-*R* plus less than 1,024 ticks to the start of the reset, while the walk
-keeps up, plus at most 640 ticks of round at the least tick period of 8
-cycles. The age at the last visit was at most 2,047, so the true age at the
-round is below *R* + 3,711. An age that has wrapped once therefore reads below
-*R* - 385, which the round catches, and one that has not wrapped reads at
-least *R* - 1, which it leaves to the window rule. With *R* at 4,096 or more
-every window is closed.
+reset, and *P* ticks from the end of the reset to the round's visit. The
+time from the last visit to the start of the reset is below 1,024 ticks
+while the walk keeps up, and the age at the last visit was at most 2,047, so
+the true age at the round is below *R* + *P* + 3,071. An age that has wrapped
+once therefore reads below *R* + *P* - 1,025, which the round catches while
+*P* stays below 1,024 ticks, and one that has not wrapped reads at least
+*R* - 1, which it leaves to the window rule. With *R* at 4,096 or more every
+window is closed. At the least tick period of 8 cycles the round alone takes
+about 640 ticks. Like the walk itself, it can be held back longer only by
+lookups of several hot buckets (DR-8).
 
 Apart from a few cycles behind an operation in flight or a drain, only two
 things hold the walk back. A sweep lasts 256 cycles, and lookups of several

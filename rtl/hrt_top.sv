@@ -97,6 +97,7 @@ module hrt_top
   logic [7:0]     sweep_hold;
   logic [7:0]     lookup_blocked;
   logic           resume_command;
+  logic [3:0]     resume_banks;
   logic [12:0]    resume_ticks;
   logic [7:0]     learn_credit_full;
   logic [7:0]     table_outstanding;
@@ -281,6 +282,7 @@ module hrt_top
     .sweep_hold        (sweep_hold),
     .lookup_blocked    (lookup_blocked),
     .resume_command    (resume_command),
+    .resume_banks      (resume_banks),
     .resume_ticks      (resume_ticks),
     .sw_rst            (sw_rst),
     .sw_clock_run      (sw_clock_run),
@@ -331,6 +333,7 @@ module hrt_top
     .slot_all_banks    (slot_all_banks),
     .sweep_hold        (sweep_hold),
     .resume_command    (resume_command),
+    .resume_banks      (resume_banks),
     .resume_ticks      (resume_ticks),
     .bank_sweep_done   (merged_sweep_done),
     .learn_credit_full (learn_credit_full),

@@ -3472,6 +3472,61 @@ module hrt_tb;
     expect_kind(kinds_before, KIND_DUPLICATE, 0);
   endtask
 
+  // A second switched reset early in the round after a long one. The
+  // positions that the first round had not reached still hold windows that
+  // wrapped during the long reset.
+  task automatic test_aging_reset_in_round();
+    key_t filled [$];
+    int kinds_before [7];
+    longint t0;
+    longint started;
+    int length;
+    int gap;
+    start_up(1);
+    reg_wr(REG_TICK_DIVIDER, 0);
+    set_window(2000);
+    evt_ready_percent = 100;
+    learn_percent = 100;
+
+    // every bucket and way of bank 6, then one move of each key
+    bank_keys(6, filled);
+    foreach (filled[i])
+      send_learn(filled[i], random_mac(), 18'(i), 32'd1);
+    drain(20000);
+    kinds_before = model.kind_count;
+    foreach (filled[i])
+      send_learn(filled[i], random_mac(), 18'(i), 32'd2);
+    drain(20000);
+    expect_kind(kinds_before, KIND_MOVE, 1024);
+    t0 = model.now;
+
+    // a reset long enough to wrap every age, then a short one in its round
+    length = $urandom_range(4000, 3800);
+    gap = $urandom_range(1000, 100);
+    $display("t0 %0d, switched reset of %0d ticks, a second one %0d cycles after it", t0, length, gap);
+    reg_wr(REG_TICK_DIVIDER, 8);
+    started = edge_count;
+    wait_edge(started + 80);
+    pulse_switched_reset(8 * length);
+    wait_switched_ready();
+    cycles(gap);
+    pulse_switched_reset(6);
+    wait_switched_ready();
+    cycles(7000);
+    reg_wr(REG_TICK_DIVIDER, 0);
+    take_tick_count(t0 + (edge_count - started) / 8);
+    $display("moves again at t0 + %0d", model.now - t0);
+
+    // every window closed long ago, so each move restarts at count 1
+    kinds_before = model.kind_count;
+    for (int k = 0; k < 256; k++)
+      for (int w = 0; w < 4; w++)
+        send_learn(model.entries[6][k][w][140:0], random_mac(), 18'(4 * k + w), 32'd3);
+    drain(40000);
+    expect_kind(kinds_before, KIND_MOVE, 1024);
+    expect_kind(kinds_before, KIND_DUPLICATE, 0);
+  endtask
+
   // LEARN RATE WITH THE UPPER HALF OFF
   task automatic test_workload_upper_off();
     longint start_edge;
@@ -3920,6 +3975,7 @@ module hrt_tb;
       "aging_switched_resets": return 120000;
       "aging_reset_rounds": return 120000;
       "aging_long_reset": return 120000;
+      "aging_reset_in_round": return 120000;
       "workload_upper_off": return 60000;
       "clear_transitions": return 100000;
       default: return 0;
@@ -3946,6 +4002,7 @@ module hrt_tb;
       "aging_switched_resets": test_aging_switched_resets();
       "aging_reset_rounds": test_aging_reset_rounds();
       "aging_long_reset": test_aging_long_reset();
+      "aging_reset_in_round": test_aging_reset_in_round();
       "workload_upper_off": test_workload_upper_off();
       "clear_transitions": test_clear_transitions();
       default: finish_fail($sformatf("unknown test %s", name));

@@ -25,6 +25,8 @@ module hrt_bank_aging (
   logic        running;
   logic        behind;
   logic [10:0] round_left;
+  logic        round_open;                // no reset, kept through a switched reset
+  logic [13:0] outage_sum;
 
   assign busy = armed || running || resuming;
   assign bucket = pointer[9:2];
@@ -51,9 +53,31 @@ module hrt_bank_aging (
       round_left <= round_left - 11'd1;
   end
 
+  // A switched reset that cuts a round short leaves positions that it has not judged. No
+  // learn or CPU write has started since the first of the resets, so every entry is at least
+  // as old as all their ticks together, and the next round takes their sum, up to 4,096.
+  // The top sends RESUME only to a bank that has been swept since power-up, so round_open
+  // is known whenever a RESUME reads it.
   always_ff @(posedge clk) begin
-    if (resume)
-      outage <= resume_ticks;
+    if (sweep_done)
+      round_open <= 1'b0;
+    else if (resume)
+      round_open <= 1'b1;
+    else if (done && round_left == 11'd1)
+      round_open <= 1'b0;
+  end
+
+  assign outage_sum = {1'b0, outage} + {1'b0, resume_ticks};
+
+  always_ff @(posedge clk) begin
+    if (resume) begin
+      if (!round_open)
+        outage <= resume_ticks;
+      else if (outage_sum >= 14'd4096)
+        outage <= 13'd4096;
+      else
+        outage <= outage_sum[12:0];
+    end
   end
 
   assign resuming = round_left != '0;

@@ -132,8 +132,8 @@ module hrt_bank_decide
 
   // AGING OUTCOME
   // In the round after a switched reset an age below the ticks of the reset has wrapped.
-  // The ticks are taken one short, because a learn decided as the reset reached the bank
-  // can carry the first tick that the top counted.
+  // The ticks are taken one short, so that no lag between the top's count and the bank's
+  // tick count can close an open window.
   assign wrapped = resuming && (outage[12] || {1'b0, elapsed} + 13'd1 < outage);
   assign aging_write = stored_valid && stored_count != 3'd0 && (window_closed || wrapped);
 

@@ -22,6 +22,7 @@ module hrt_dispatch (
   input  logic           sweep_flush,
   input  logic [7:0]     sweep_hold,
   input  logic           resume_command,
+  input  logic [3:0]     resume_banks,
   input  logic [12:0]    resume_ticks,
   input  logic [7:0]     bank_sweep_done,
   input  logic           upper_drained,
@@ -140,7 +141,7 @@ module hrt_dispatch (
     else if (sweep_go)
       head_op_valid <= sweep_command;
     else if (resume_command)
-      head_op_valid <= 8'hF0;
+      head_op_valid <= {resume_banks, 4'h0};
     else if (table_go)
       head_op_valid <= 8'b1 << table_bank;
     else if (learn_go)

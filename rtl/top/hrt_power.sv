@@ -32,7 +32,8 @@ module hrt_power (
   output logic [7:0]    sweep_hold,           // no event credits: a sweep is due or sent
   output logic          slot_all_banks,       // the event slot turns over eight banks
   output logic [7:0]    lookup_blocked,       // lookups dropped at the spine head
-  output logic          resume_command,       // RESUME to banks 4 to 7, takes the next op slot after a sweep
+  output logic          resume_command,       // RESUME, takes the next op slot after a sweep
+  output logic [3:0]    resume_banks,         // banks 4 to 7 that get it
   output logic [12:0]   resume_ticks,         // ticks of the switched reset, up to 4,096
 
   // SWITCHED DOMAIN
@@ -112,6 +113,7 @@ module hrt_power (
   logic [12:0]  outage_q;
   logic         resume_owed_q;
   logic         resume_due;
+  logic [3:0]   resume_settle_q;
 
   // SWITCHED RESET
   // Core reset or the pin, then a hold of SWITCHED_HOLD_CYCLES with the clock running so that
@@ -182,7 +184,8 @@ module hrt_power (
     if (rst)
       drained_q <= '0;
     else
-      drained_q <= bank_idle & learn_credit_full & ~table_outstanding & ~sweep_active & {{4{~sw_rst_q}}, 4'hF};
+      drained_q <= bank_idle & learn_credit_full & ~table_outstanding & ~sweep_active
+                   & {{4{~sw_rst_q & ~resume_due & (resume_settle_q == '0)}}, 4'hF};
   end
 
   // A sweep and the upper-half clearing need no drain of the learn queues, because the bank
@@ -266,10 +269,13 @@ module hrt_power (
 
   // OUTAGE
   // The ticks that pass while the switched reset is held are counted, up to 4,096. When the
-  // reset ends with the upper half in use, banks 4 to 7 get the count in a RESUME ahead of any
-  // learn and close by it every window that began before the reset. A window that began before
-  // the reset is at least that old, so a 12-bit age below the count has wrapped.
-  assign resume_due = resume_owed_q | (sw_rst_seen_q & ~sw_rst_q & upper_active);
+  // reset ends in UPPER_ON, each of banks 4 to 7 that owes no sweep gets the count in a RESUME
+  // ahead of any learn and closes by it every window that began before the reset. A window that
+  // began before the reset is at least that old, so a 12-bit age below the count has wrapped.
+  // A bank that owes a sweep is emptied by it, and in the other modes banks 4 to 7 take no
+  // learn before their next sweep.
+  assign resume_banks = {4{mode_q == UPPER_ON}} & ~sweep_needed_q[7:4];
+  assign resume_due = (resume_owed_q | (sw_rst_seen_q & ~sw_rst_q)) & |resume_banks;
   assign resume_command = resume_due & ~|sweep_command_q;
   assign resume_ticks = outage_q;
 
@@ -289,6 +295,18 @@ module hrt_power (
       end
       resume_owed_q <= resume_due & ~resume_command;
     end
+  end
+
+  // The banks report idle between the end of their reset and the arrival of the RESUME, and
+  // their idle bit reaches the top some cycles later, so banks 4 to 7 do not count as drained
+  // until the RESUME's round has shown in their idle bits.
+  always_ff @(posedge clk) begin
+    if (rst)
+      resume_settle_q <= '0;
+    else if (resume_due)
+      resume_settle_q <= 4'd12;
+    else if (resume_settle_q != '0)
+      resume_settle_q <= resume_settle_q - 1'b1;
   end
 
   // DISPATCH CONTROL
