@@ -3527,6 +3527,372 @@ module hrt_tb;
     expect_kind(kinds_before, KIND_DUPLICATE, 0);
   endtask
 
+  // AGING AT THE EDGES OF A SWITCHED RESET
+  // The round after a RESUME takes 5 cycles a position, so no learn of banks 4 to 7
+  // decides within 4,096 cycles of the release.
+  localparam int ROUND_LEAST = 4096;
+
+  bit      edges_watching;
+  longint  upper_first_event;
+  longint  lower_taken;
+  longint  lower_last_taken;
+  longint  lower_gap_max;
+  longint  lower_transfers [4][$];
+  longint  lower_latency_max;
+
+  always @(posedge clk_core) begin : edges_watch
+    int bank;
+    longint latency;
+    if (edges_watching && judging) begin
+      if (lrn_valid && lrn_ready) begin
+        bank = key_bank(lrn_data[140:0]);
+        if (bank < 4) begin
+          lower_taken++;
+          if (lower_last_taken >= 0 && edge_count - lower_last_taken > lower_gap_max)
+            lower_gap_max = edge_count - lower_last_taken;
+          lower_last_taken = edge_count;
+          lower_transfers[bank].push_back(edge_count);
+        end
+      end
+      if (evt_valid && evt_ready) begin
+        bank = int'(evt_data[188:186]);
+        if (bank >= 4 && upper_first_event < 0)
+          upper_first_event = edge_count;
+        if (bank < 4 && lower_transfers[bank].size() > 0) begin
+          latency = edge_count - lower_transfers[bank].pop_front();
+          if (latency > lower_latency_max)
+            lower_latency_max = latency;
+        end
+      end
+    end
+  end
+
+  // Every learn and event is accounted for when the watch starts
+  function automatic void watch_edges();
+    edges_watching = 1;
+    upper_first_event = -1;
+    lower_taken = 0;
+    lower_last_taken = -1;
+    lower_gap_max = 0;
+    lower_latency_max = 0;
+    for (int b = 0; b < 4; b++)
+      lower_transfers[b].delete();
+  endfunction
+
+  // Measures from here on, with the learns still owed kept in order
+  function automatic void restart_measure();
+    lower_taken = 0;
+    lower_last_taken = -1;
+    lower_gap_max = 0;
+    lower_latency_max = 0;
+  endfunction
+
+  function automatic void check_upper_wait(string part, longint released);
+    if (upper_first_event < 0)
+      error($sformatf("%s: no event of banks 4 to 7 after the switched reset", part));
+    else if (upper_first_event < released + ROUND_LEAST)
+      error($sformatf("%s: event of banks 4 to 7 at release + %0d, before the round could end",
+                      part, upper_first_event - released));
+    else
+      $display("%s: first event of banks 4 to 7 at release + %0d", part,
+               upper_first_event - released);
+  endfunction
+
+  // Every bucket and way of the bank, then a move of every way, or of ways 0 and 2
+  // only, decided with the tick stopped
+  task automatic fill_and_move(int bank, bit even_ways = 0);
+    key_t filled [$];
+    int kinds_before [7];
+    bank_keys(bank, filled);
+    kinds_before = model.kind_count;
+    foreach (filled[i])
+      send_learn(filled[i], random_mac(), 18'(i), 32'd1);
+    drain(20000);
+    expect_kind(kinds_before, KIND_NEW, 1024);
+    kinds_before = model.kind_count;
+    for (int k = 0; k < 256; k++)
+      for (int w = 0; w < 4; w++)
+        if (!even_ways || w % 2 == 0)
+          send_learn(model.entries[bank][k][w][140:0], random_mac(), 18'(4 * k + w), 32'd2);
+    drain(20000);
+    expect_kind(kinds_before, KIND_MOVE, even_ways ? 512 : 1024);
+  endtask
+
+  // Positions taken alternately from the two ends of the round that starts at
+  // first, so that a learn overtaking the round meets an entry it has still to visit
+  function automatic void round_ends(int first, ref int order [$]);
+    order.delete();
+    for (int i = 0; i < 512; i++) begin
+      order.push_back((first + i) % 1024);
+      order.push_back((first + 1023 - i) % 1024);
+    end
+  endfunction
+
+  task automatic move_positions(int bank, int order [$], int from, int to, logic [31:0] seq);
+    for (int i = from; i < to; i++)
+      send_learn(model.entries[bank][order[i] / 4][order[i] % 4][140:0], random_mac(),
+                 18'(order[i]), seq);
+  endtask
+
+  // Keys of banks 0 to 3 in turn, at most four to a bucket
+  function automatic void lower_rotation(int count);
+    int taken [4][256];
+    key_t key;
+    int bank;
+    foreach (taken[b, k])
+      taken[b][k] = 0;
+    rotate_keys.delete();
+    rotate_index = 0;
+    while (rotate_keys.size() < count) begin
+      bank = rotate_keys.size() % 4;
+      do
+        key = key_in_bank(bank);
+      while (taken[bank][bucket_of(key)] == 4);
+      taken[bank][bucket_of(key)]++;
+      rotate_keys.push_back(add_key(key));
+    end
+  endfunction
+
+  // Each key of the rotation gives a NEW, four moves, a DUPLICATE at count 5,
+  // then moves, all inside one window
+  function automatic void rotation_kinds(int learns, int size, ref int want [7]);
+    int n;
+    foreach (want[k])
+      want[k] = 0;
+    for (int j = 0; j < size; j++) begin
+      n = learns / size + (j < learns % size);
+      if (n >= 1)
+        want[KIND_NEW]++;
+      want[KIND_MOVE] += (n > 5) ? 4 : ((n > 1) ? n - 1 : 0);
+      if (n > 6)
+        want[KIND_MOVE] += n - 6;
+      if (n >= 6)
+        want[KIND_DUPLICATE]++;
+    end
+  endfunction
+
+  // Part 1. Every way of the bank is moved once at t0, then a switched reset of
+  // 20 to 200 ticks comes 100 to 300 ticks later. Every window is still open and
+  // every age is above the ticks of the reset, so the round clears nothing and
+  // each next move counts on to 2.
+  task automatic edges_short_reset(int bank);
+    int order [$];
+    int kinds_before [7];
+    longint t0;
+    longint started;
+    longint released;
+    int lead;
+    int length;
+    int first;
+    $display("part 1 at edge %0d: open windows across a short switched reset, bank %0d",
+             edge_count, bank);
+    fill_and_move(bank);
+    t0 = model.now;
+    lead = $urandom_range(300, 100);
+    length = $urandom_range(200, 20);
+    reg_wr(REG_TICK_DIVIDER, 8);
+    started = edge_count;
+    wait_edge(started + 8 * lead);
+    first = int'((t0 + (edge_count - started) / 8) % 1024);
+    $display("part 1: t0 %0d, switched reset from t0 + %0d for %0d ticks, round from position %0d",
+             t0, lead, length, first);
+    watch_edges();
+    pulse_switched_reset(8 * length);
+    reg_wr(REG_TICK_DIVIDER, 0);
+    wait_switched_ready();
+    released = switched_e;
+    take_tick_count(t0 + (edge_count - started) / 8);
+    if (model.now - t0 < lead + length - 2 || model.now - t0 > lead + length + 64) begin
+      finish_fail($sformatf("part 1: tick count stopped at t0 + %0d, expected t0 + %0d to %0d",
+                            model.now - t0, lead + length - 2, lead + length + 64));
+      return;
+    end
+    $display("part 1: moves again at t0 + %0d", model.now - t0);
+
+    round_ends(first, order);
+    kinds_before = model.kind_count;
+    move_positions(bank, order, 0, 1024, 32'd3);
+    drain(40000);
+    expect_kind(kinds_before, KIND_MOVE, 1024);
+    expect_kind(kinds_before, KIND_DUPLICATE, 0);
+    check_upper_wait("part 1", released);
+    edges_watching = 0;
+  endtask
+
+  // Part 2. Ways 0 and 2 of the bank are moved once at t0, then a switched reset
+  // of 4,200 to 4,600 ticks comes 500 to 1,500 ticks later. The moves come at
+  // t0 + 4,700 to 6,110, where every window has closed by true age but the 12-bit
+  // age reads 600 to 2,010, below the window, so only the saturated count of the
+  // reset closes them. Each move restarts at count 1. The round writes only at
+  // the moved ways, so at ways 1 and 3 it would leave SRAM cycles to a learn that
+  // did not wait for it.
+  task automatic edges_long_reset(int bank);
+    int order [$];
+    int kinds_before [7];
+    longint t0;
+    longint started;
+    longint released;
+    int lead;
+    int length;
+    int first;
+    $display("part 2 at edge %0d: a switched reset longer than 4,096 ticks, bank %0d", edge_count,
+             bank);
+    fill_and_move(bank, 1);
+    t0 = model.now;
+    lead = $urandom_range(1500, 500);
+    length = $urandom_range(4600, 4200);
+    reg_wr(REG_TICK_DIVIDER, 8);
+    started = edge_count;
+    wait_edge(started + 8 * lead);
+    first = int'((t0 + (edge_count - started) / 8) % 1024);
+    $display("part 2: t0 %0d, switched reset from t0 + %0d for %0d ticks, round from position %0d",
+             t0, lead, length, first);
+    watch_edges();
+    pulse_switched_reset(8 * length);
+    reg_wr(REG_TICK_DIVIDER, 0);
+    wait_switched_ready();
+    released = switched_e;
+    take_tick_count(t0 + (edge_count - started) / 8);
+    if (model.now - t0 < lead + length - 2 || model.now - t0 >= 4096 + 2048) begin
+      finish_fail($sformatf("part 2: tick count stopped at t0 + %0d, expected t0 + %0d to 6,143",
+                            model.now - t0, lead + length - 2));
+      return;
+    end
+    $display("part 2: moves again at t0 + %0d, 12-bit age %0d", model.now - t0,
+             (model.now - t0) % 4096);
+
+    round_ends(first, order);
+    kinds_before = model.kind_count;
+    move_positions(bank, order, 0, 1024, 32'd3);
+    drain(40000);
+    expect_kind(kinds_before, KIND_MOVE, 1024);
+    expect_kind(kinds_before, KIND_DUPLICATE, 0);
+    check_upper_wait("part 2", released);
+    edges_watching = 0;
+  endtask
+
+  // Part 3. Every way of the bank is moved once at t0, then the tick runs every
+  // 8 cycles to the end of the part, through a switched reset of 20 to 200 ticks
+  // and the round after it. Learns of banks 0 to 3 go on in rotation before the
+  // reset and during the round, and must be taken and answered as before it.
+  // Four learns of this bank and four of bank 4 are sent first after the reset,
+  // which the learn credits let through to the banks' queues, where they wait
+  // for the round. The tick runs while learns decide, so each learn of this part
+  // has the same outcome at any tick count it can see: windows stay below 1,400
+  // ticks old, far inside the window of 2,048.
+  task automatic edges_lower_banks(int bank);
+    int order [$];
+    int kinds_before [7];
+    int want [7];
+    key_t fresh [$];
+    longint t0;
+    longint started;
+    longint released;
+    longint measured;
+    int lead;
+    int length;
+    int first;
+    real base_rate;
+    real round_rate;
+    longint base_gap;
+    longint base_latency;
+    $display("part 3 at edge %0d: banks 0 to 3 during the round, bank %0d", edge_count, bank);
+    fill_and_move(bank);
+    t0 = model.now;
+    lead = $urandom_range(375, 300);
+    length = $urandom_range(200, 20);
+    lower_rotation(256);
+    kinds_before = model.kind_count;
+    watch_edges();
+    reg_wr(REG_TICK_DIVIDER, 8);
+    started = edge_count;
+
+    // learns of banks 0 to 3 without a reset
+    generate_mode = GENERATE_ROTATE;
+    cycles(200);
+    restart_measure();
+    measured = edge_count;
+    wait_edge(started + 8 * lead);
+    base_rate = real'(lower_taken) / real'(edge_count - measured);
+    base_gap = lower_gap_max;
+    base_latency = lower_latency_max;
+    drain(4000);
+
+    first = int'((t0 + (edge_count - started) / 8) % 1024);
+    $display("part 3: t0 %0d, switched reset at t0 + %0d for %0d ticks, round from position %0d",
+             t0, (edge_count - started) / 8, length, first);
+    pulse_switched_reset(8 * length);
+    wait_switched_ready();
+    released = switched_e;
+
+    // four learns each for this bank and bank 4, then banks 0 to 3 again
+    round_ends(first, order);
+    move_positions(bank, order, 0, 4, 32'd3);
+    for (int i = 0; i < 4; i++) begin
+      fresh.push_back(fresh_key(8'h10));
+      send_learn(fresh[i], random_mac(), 18'(i), $urandom);
+    end
+    generate_mode = GENERATE_ROTATE;
+    wait_edge(released + 300);
+    restart_measure();
+    measured = edge_count;
+    wait_edge(released + ROUND_LEAST - 100);
+    round_rate = real'(lower_taken) / real'(edge_count - measured);
+    $display("part 3: banks 0 to 3 take %0.3f learns a cycle before the reset and %0.3f during the round, longest gap %0d and %0d cycles, longest event wait %0d and %0d cycles",
+             base_rate, round_rate, base_gap, lower_gap_max, base_latency, lower_latency_max);
+    if (round_rate < 0.9 * base_rate)
+      error($sformatf("part 3: banks 0 to 3 take %0.3f learns a cycle during the round, %0.3f before",
+                      round_rate, base_rate));
+    if (lower_gap_max > base_gap + 16)
+      error($sformatf("part 3: %0d cycles without a learn of banks 0 to 3 during the round, %0d before",
+                      lower_gap_max, base_gap));
+    if (lower_latency_max > base_latency + 16)
+      error($sformatf("part 3: an event of banks 0 to 3 %0d cycles after its learn during the round, %0d before",
+                      lower_latency_max, base_latency));
+    drain(12000);
+    check_upper_wait("part 3", released);
+    rotation_kinds(rotate_index, rotate_keys.size(), want);
+    expect_kind(kinds_before, KIND_NEW, want[KIND_NEW] + 4);
+    expect_kind(kinds_before, KIND_MOVE, want[KIND_MOVE] + 4);
+    expect_kind(kinds_before, KIND_DUPLICATE, want[KIND_DUPLICATE]);
+    edges_watching = 0;
+
+    // the other moves with the tick stopped
+    reg_wr(REG_TICK_DIVIDER, 0);
+    take_tick_count(t0 + (edge_count - started) / 8);
+    if (model.now - t0 > 1400) begin
+      finish_fail($sformatf("part 3: tick count stopped at t0 + %0d, past t0 + 1,400",
+                            model.now - t0));
+      return;
+    end
+    $display("part 3: %0d learns of banks 0 to 3, the other moves at t0 + %0d", rotate_index,
+             model.now - t0);
+    kinds_before = model.kind_count;
+    move_positions(bank, order, 4, 1024, 32'd3);
+    drain(20000);
+    expect_kind(kinds_before, KIND_MOVE, 1020);
+    expect_kind(kinds_before, KIND_DUPLICATE, 0);
+  endtask
+
+  // +reset_edges_parts= runs some of the parts, in the order given
+  task automatic test_aging_reset_edges();
+    string parts;
+    start_up(1);
+    reg_wr(REG_TICK_DIVIDER, 0);
+    set_window(2048);
+    evt_ready_percent = 100;
+    learn_percent = 100;
+    if (!$value$plusargs("reset_edges_parts=%s", parts))
+      parts = "123";
+    for (int i = 0; i < parts.len() && !stopped; i++)
+      case (parts[i])
+        "1": edges_short_reset(5);
+        "2": edges_long_reset(7);
+        "3": edges_lower_banks(6);
+        default: finish_fail($sformatf("no part %s in aging_reset_edges", parts.substr(i, i)));
+      endcase
+  endtask
+
   // LEARN RATE WITH THE UPPER HALF OFF
   task automatic test_workload_upper_off();
     longint start_edge;
@@ -3870,6 +4236,14 @@ module hrt_tb;
     hook_op = 0;
     hook_entry = '0;
     hook_banks = '0;
+    edges_watching = 0;
+    upper_first_event = -1;
+    lower_taken = 0;
+    lower_last_taken = -1;
+    lower_gap_max = 0;
+    lower_latency_max = 0;
+    for (int b = 0; b < 4; b++)
+      lower_transfers[b].delete();
     watchdog_edges = 200000;
     model = new();
 
@@ -3976,6 +4350,7 @@ module hrt_tb;
       "aging_reset_rounds": return 120000;
       "aging_long_reset": return 120000;
       "aging_reset_in_round": return 120000;
+      "aging_reset_edges": return 200000;
       "workload_upper_off": return 60000;
       "clear_transitions": return 100000;
       default: return 0;
@@ -4003,6 +4378,7 @@ module hrt_tb;
       "aging_reset_rounds": test_aging_reset_rounds();
       "aging_long_reset": test_aging_long_reset();
       "aging_reset_in_round": test_aging_reset_in_round();
+      "aging_reset_edges": test_aging_reset_edges();
       "workload_upper_off": test_workload_upper_off();
       "clear_transitions": test_clear_transitions();
       default: finish_fail($sformatf("unknown test %s", name));
