@@ -1,20 +1,20 @@
 name,figure,value
-hrt_bank,bench_learn_rate,0.676
-hrt_bank,bench_learn_rate_upper_off,0.7
+hrt_bank,bench_learn_rate,0.682
+hrt_bank,bench_learn_rate_upper_off,0.701
 hrt_bank,bench_lookup_latency,10
 hrt_bank,bench_lookup_rate,1
-hrt_bank,cell_area_um2,4950.95
+hrt_bank,cell_area_um2,4955.45
 hrt_bank,core_area_um2,29096.8
 hrt_bank,die_area_um2,29471.7
 hrt_bank,excepted_endpoints,0
 hrt_bank,exceptions,2
-hrt_bank,hold_slack_ns,0.004971
+hrt_bank,hold_slack_ns,0.004657
 hrt_bank,period_ns,0.909
-hrt_bank,power_mw,64.2646
-hrt_bank,setup_slack_ns,0.01586
-hrt_bank,synth_cells,29428
-hrt_bank,timed_endpoints,38535
-hrt_bank,wire_length_um,465823
+hrt_bank,power_mw,64.7755
+hrt_bank,setup_slack_ns,0.009231
+hrt_bank,synth_cells,29937
+hrt_bank,timed_endpoints,38685
+hrt_bank,wire_length_um,453878
 hrt_top,bench_learn_rate,0.676
 hrt_top,bench_learn_rate_upper_off,0.7
 hrt_top,bench_lookup_latency,10

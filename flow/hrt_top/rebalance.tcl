@@ -36,21 +36,15 @@ proc top_balance::group_point {key} {
 }
 
 # Takes out the buffer that drives a pin's net. Its loads move to its input net.
+# The resizer does it, so that the parasitics follow. With the buffers taken out
+# in the database alone, the next resizer command stopped on EST-0104
+# (inconsistent parasitics state) in top-R35's route stage, twice.
 proc top_balance::remove_driver {pin} {
-  set net [$pin getNet]
-  set drv [driver $net]
-  set buffer [$drv getInst]
-  set input [input_iterm $buffer]
-  set upper [$input getNet]
-  foreach iterm [$net getITerms] {
-    if {$iterm eq $drv} continue
-    $iterm disconnect
-    $iterm connect $upper
+  set name [[[driver [$pin getNet]] getInst] getName]
+  remove_buffers [get_cells $name]
+  if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+    utl::error FLW 986 "Balance buffer $name was not removed."
   }
-  $input disconnect
-  $drv disconnect
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $net
 }
 
 proc top_rebalance_routed {clock} {
