@@ -85,7 +85,7 @@
       "+test=reset_switched,table_read_error",
       "+test=power_cycle",
       "+test=mobility",
-      "+test=aging_wrap,aging_switched_resets,aging_reset_rounds,aging_long_reset,aging_reset_in_round,aging_reset_edges",
+      "+test=aging_wrap,aging_switched_resets,aging_reset_rounds,aging_long_reset,aging_reset_in_round,aging_reset_edges,aging_round_sum",
       "+test=forward_lock",
       "+test=hot_bucket,workload_upper_off",
       "+test=sweep_copy,clear_transitions",

@@ -3893,6 +3893,101 @@ module hrt_tb;
       endcase
   endtask
 
+  // ROUND AFTER A CUT ROUND
+  // The ticks of these resets run only well inside them, so the top counts every one.
+  task automatic counted_reset(int ticks);
+    longint target;
+    target = model.now + ticks;
+    cycles(1);
+    pwr_sw_rst_n = 1'b0;
+    cycles(64);
+    if (ticks > 16)
+      run_ticks(8, ticks - 8);
+    step_ticks(target);
+    if (model.now != target)
+      finish_fail($sformatf("tick count %0d in the switched reset, expected %0d", model.now, target));
+    cycles(64);
+    pwr_sw_rst_n = 1'b1;
+    wait_switched_ready();
+  endtask
+
+  // Moves the keys at the positions of the list, with the tick stopped
+  task automatic move_list(int bank, int positions [$], logic [31:0] seq);
+    int kinds_before [7];
+    kinds_before = model.kind_count;
+    move_positions(bank, positions, 0, positions.size(), seq);
+    drain(20000);
+    expect_kind(kinds_before, KIND_MOVE, positions.size());
+  endtask
+
+  // Every bucket and way of the bank, each a NEW with count 0
+  task automatic fill_bank(int bank);
+    key_t filled [$];
+    int kinds_before [7];
+    bank_keys(bank, filled);
+    kinds_before = model.kind_count;
+    foreach (filled[i])
+      send_learn(filled[i], random_mac(), 18'(i), 32'd1);
+    drain(20000);
+    expect_kind(kinds_before, KIND_NEW, 1024);
+  endtask
+
+  // The ways of the bank are moved in four groups at the last four ticks
+  // before a switched reset of 8m + 5 ticks, and a second reset of 5 ticks cuts
+  // its round short. The sum, 8m + 10, has bit 2 clear. Every window is open and
+  // its age at the second round is the sum plus 0 to 3 ticks, so each next move
+  // counts on to 2. A threshold 4 too high would clear three of the groups.
+  task automatic round_sum_open(int bank);
+    int groups [4][$];
+    int all [$];
+    int kinds_before [7];
+    longint released;
+    int first;
+    int second;
+    $display("open windows just above the sum, bank %0d", bank);
+    fill_bank(bank);
+    for (int p = 0; p < 1024; p++) begin
+      groups[p % 4].push_back(p);
+      all.push_back(p);
+    end
+    for (int g = 0; g < 4; g++) begin
+      if (g > 0)
+        step_ticks(model.now + 1);
+      move_list(bank, groups[g], 32'd2);
+    end
+    first = 8 * $urandom_range(40, 12) + 5;
+    second = 5;
+    $display("window starts %0d to %0d, switched resets of %0d and %0d ticks, sum %0d",
+             model.now - 3, model.now, first, second, first + second);
+    counted_reset(first);
+    released = switched_e;
+    cycles(300);
+    counted_reset(second);
+    if (switched_a - released > ROUND_LEAST) begin
+      finish_fail($sformatf("second reset %0d cycles after the first, past its round",
+                            switched_a - released));
+      return;
+    end
+    $display("second reset %0d cycles into the round, moves at tick %0d",
+             switched_a - released, model.now);
+    kinds_before = model.kind_count;
+    move_positions(bank, all, 0, 1024, 32'd3);
+    drain(40000);
+    expect_kind(kinds_before, KIND_MOVE, 1024);
+    expect_kind(kinds_before, KIND_DUPLICATE, 0);
+  endtask
+
+  // The round after a second switched reset that cut the first round short judges
+  // by the sum of both resets' ticks
+  task automatic test_aging_round_sum();
+    start_up(1);
+    reg_wr(REG_TICK_DIVIDER, 0);
+    set_window(2048);
+    evt_ready_percent = 100;
+    learn_percent = 100;
+    round_sum_open(5);
+  endtask
+
   // LEARN RATE WITH THE UPPER HALF OFF
   task automatic test_workload_upper_off();
     longint start_edge;
@@ -4351,6 +4446,7 @@ module hrt_tb;
       "aging_long_reset": return 120000;
       "aging_reset_in_round": return 120000;
       "aging_reset_edges": return 200000;
+      "aging_round_sum": return 80000;
       "workload_upper_off": return 60000;
       "clear_transitions": return 100000;
       default: return 0;
@@ -4379,6 +4475,7 @@ module hrt_tb;
       "aging_long_reset": test_aging_long_reset();
       "aging_reset_in_round": test_aging_reset_in_round();
       "aging_reset_edges": test_aging_reset_edges();
+      "aging_round_sum": test_aging_round_sum();
       "workload_upper_off": test_workload_upper_off();
       "clear_transitions": test_clear_transitions();
       default: finish_fail($sformatf("unknown test %s", name));
