@@ -71,7 +71,7 @@
       "+test=aging_wrap,aging_switched_resets,aging_reset_rounds,aging_long_reset,aging_reset_in_round,aging_reset_edges,aging_round_sum",
       "+test=forward_lock",
       "+test=hot_bucket,workload_upper_off",
-      "+test=sweep_copy,clear_transitions",
+      "+test=sweep_copy,clear_transitions,aging_sweep_round",
       "+test=event_backpressure,event_stall_table",
       "+test=sweep_reset"
     ]

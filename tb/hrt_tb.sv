@@ -4248,6 +4248,195 @@ module hrt_tb;
     upper_during_clear(150, 1);
   endtask
 
+  // AGING WALK AGAINST A SWEEP
+  // A table write of an upper bank waits for the round after a switched reset,
+  // and a SWEEP waits for that write, so the round has to go on while the
+  // SWEEP waits. The bound allows twice the 5,100 cycles of the round.
+  localparam int ROUND_BOUND = 12000;
+
+  task automatic sweep_in_round(int bank);
+    entry_t entry;
+    entry_t got;
+    bit failed;
+    string why;
+    logic [31:0] control;
+    logic [31:0] word;
+    key_t key;
+    key_t probe [$];
+    longint released;
+    longint cleared;
+    longint written;
+    int bucket;
+    int way;
+    lookup_mode = LOOKUP_OFF;
+    drain(3000);
+    bucket = $urandom_range(255);
+    way = $urandom_range(3);
+    key = key_in(bank, bucket);
+    take_tick_count(model.now);
+    entry = make_entry(1'b1, 1'b0, 12'(model.now), 3'd0, $urandom, 18'($urandom), random_mac(),
+                       key);
+    for (int i = 0; i < 8; i++)
+      reg_wr(REG_TABLE_DATA + 8'(i), entry[32 * i +: 32]);
+
+    // the write goes out early in the round, the CLEAR behind it
+    pulse_switched_reset($urandom_range(40, 8));
+    wait_switched_ready();
+    released = switched_e;
+    hook_op = OP_WRITE;
+    hook_bank = bank;
+    hook_bucket = bucket;
+    hook_way = way;
+    hook_entry = entry;
+    control = table_command(OP_WRITE, bank, bucket, way);
+    reg_wr(REG_TABLE_CONTROL, control, HOOK_TABLE);
+    hook_banks = 8'hFF;
+    reg_wr(REG_CONTROL, 32'h3, HOOK_CLEAR);
+    cleared = edge_count;
+    reg_rd(REG_TABLE_CONTROL, word);
+    if (!word[31])
+      error($sformatf("part 1: the write of bank %0d ended by release + %0d, before the round could",
+                      bank, edge_count - released));
+    $display("part 1 at edge %0d: write of bank %0d bucket %0d way %0d, CLEAR at release + %0d",
+             edge_count, bank, bucket, way, cleared - released);
+
+    // the round ends, then the write, then the sweep
+    forever begin
+      reg_rd(REG_TABLE_CONTROL, word);
+      if (!word[31])
+        break;
+      if (edge_count > released + ROUND_BOUND) begin
+        finish_fail($sformatf("part 1: the write of bank %0d still busy at release + %0d with a CLEAR behind it",
+                              bank, edge_count - released));
+        return;
+      end
+    end
+    written = edge_count;
+    if (word[30])
+      error($sformatf("part 1: the write of bank %0d ended with error", bank));
+    if (written < released + ROUND_LEAST)
+      error($sformatf("part 1: the write of bank %0d ended at release + %0d, before the round could",
+                      bank, written - released));
+    model.table_done(bank, bucket);
+    poll_status(32'h0000_FF07, 32'h0000_0001, 400);
+    $display("part 1: write ended at release + %0d, sweep over at release + %0d", written - released,
+             edge_count - released);
+
+    // the write acted before the sweep, so the entry is gone
+    table_op(OP_READ, bank, bucket, way, '0, got, failed);
+    if (failed || got != '0)
+      error($sformatf("part 1: bank %0d bucket %0d way %0d reads %h after the CLEAR, error %0d",
+                      bank, bucket, way, got, failed));
+    else if (!model.check_read(bank, bucket, way, got, why))
+      error($sformatf("part 1: table read bank %0d bucket %0d way %0d: got %h, expected %s", bank,
+                      bucket, way, got, why));
+    probe.push_back(key);
+    look_up_all(probe);
+  endtask
+
+  // Lookups of two buckets of one bank in every cycle hold its walk at a tick
+  // divider of 8, so it owes some 200 positions when the SWEEP of a CLEAR
+  // comes. An aging operation armed while the SWEEP waits or runs would visit
+  // the position that the sweep's end gives the pointer, and the walk would
+  // then owe a whole round of some 5,100 cycles, ahead of learns. With the
+  // tick stopped the walk owes nothing after the sweep, and learns in rotation
+  // over the eight banks, with a lookup in every cycle, must come at one
+  // every two cycles or better.
+  localparam int RATE_CYCLES = 4000;
+
+  task automatic sweep_behind_walk(int bank);
+    key_t pair [$];
+    logic [31:0] count;
+    longint started;
+    longint first_learns;
+    longint taken;
+    longint last;
+    longint gap;
+    longint gap_max;
+    real rate;
+    int ticks;
+    int index;
+    lookup_mode = LOOKUP_OFF;
+    drain(3000);
+    rotate_keys.delete();
+    lookup_keys.delete();
+    for (int i = 0; i < 32; i++)
+      for (int b = 0; b < 8; b++) begin
+        index = add_key(key_in_bank(b));
+        rotate_keys.push_back(index);
+        lookup_keys.push_back(keys[index]);
+      end
+    pair.push_back(key_in_bank(bank));
+    do
+      pair.push_back(key_in_bank(bank));
+    while (bucket_of(pair[1]) == bucket_of(pair[0]));
+
+    // the walk of the bank falls behind
+    hot_keys = pair;
+    hot_index = 0;
+    lookup_percent = 100;
+    lookup_mode = LOOKUP_HOT;
+    cycles(8);
+    take_tick_count(model.now);
+    reg_wr(REG_TICK_DIVIDER, 8);
+    cycles(1600);
+    reg_wr(REG_TICK_DIVIDER, 0);
+    reg_rd(REG_TICK_COUNT, count);
+    ticks = int'(12'(count[11:0] - model.now[11:0]));
+    model.now += longint'(ticks);
+    if (ticks < 150)
+      error($sformatf("part 2: %0d ticks at a divider of 8 in 1,600 cycles", ticks));
+
+    // CLEAR with the walk behind, then lookups over every bank
+    hook_banks = 8'hFF;
+    reg_wr(REG_CONTROL, 32'h3, HOOK_CLEAR);
+    cycles(20);
+    unknown_percent = 8;
+    lookup_mode = LOOKUP_POOL;
+    poll_status(32'h0000_FF07, 32'h0000_0001, 400);
+    $display("part 2 at edge %0d: bank %0d held for %0d ticks, sweep over", edge_count, bank,
+             ticks);
+
+    // learns in rotation from the end of the sweep
+    rotate_index = 0;
+    generate_mode = GENERATE_ROTATE;
+    started = edge_count;
+    first_learns = learns_seen;
+    taken = learns_seen;
+    last = edge_count;
+    gap_max = 0;
+    while (edge_count < started + RATE_CYCLES) begin
+      cycles(1);
+      if (learns_seen != taken) begin
+        gap = edge_count - last;
+        if (gap > gap_max)
+          gap_max = gap;
+        last = edge_count;
+        taken = learns_seen;
+      end
+    end
+    if (edge_count - last > gap_max)
+      gap_max = edge_count - last;
+    rate = real'(learns_seen - first_learns) / real'(RATE_CYCLES);
+    $display("part 2: %0.3f learns a cycle in %0d cycles after the sweep, longest gap %0d cycles",
+             rate, RATE_CYCLES, gap_max);
+    if (rate < 0.5)
+      error($sformatf("part 2: %0.3f learns a cycle after the CLEAR, longest gap %0d cycles, expected one every two cycles or better",
+                      rate, gap_max));
+    drain(12000);
+    lookup_mode = LOOKUP_OFF;
+  endtask
+
+  task automatic test_aging_sweep_round();
+    start_up(1);
+    reg_wr(REG_TICK_DIVIDER, 0);
+    evt_ready_percent = 100;
+    learn_percent = 100;
+    sweep_in_round($urandom_range(7, 4));
+    if (!stopped)
+      sweep_behind_walk($urandom_range(7));
+  endtask
+
   // BENCH RESET
   // Every bench variable, pin and the model as at time 0, with all three
   // resets low and the upper half clamped
@@ -4449,6 +4638,7 @@ module hrt_tb;
       "aging_round_sum": return 80000;
       "workload_upper_off": return 60000;
       "clear_transitions": return 100000;
+      "aging_sweep_round": return 80000;
       default: return 0;
     endcase
   endfunction
@@ -4478,6 +4668,7 @@ module hrt_tb;
       "aging_round_sum": test_aging_round_sum();
       "workload_upper_off": test_workload_upper_off();
       "clear_transitions": test_clear_transitions();
+      "aging_sweep_round": test_aging_sweep_round();
       default: finish_fail($sformatf("unknown test %s", name));
     endcase
   endtask
