@@ -4250,8 +4250,8 @@ module hrt_tb;
 
   // AGING WALK AGAINST A SWEEP
   // A table write of an upper bank waits for the round after a switched reset,
-  // and a SWEEP waits for that write, so the round has to go on while the
-  // SWEEP waits. The bound allows twice the 5,100 cycles of the round.
+  // with a CLEAR behind it. The write acts before the sweep, which then empties
+  // the bank. The bound allows twice the 5,100 cycles of the round.
   localparam int ROUND_BOUND = 12000;
 
   task automatic sweep_in_round(int bank);
@@ -4336,12 +4336,9 @@ module hrt_tb;
 
   // Lookups of two buckets of one bank in every cycle hold its walk at a tick
   // divider of 8, so it owes some 200 positions when the SWEEP of a CLEAR
-  // comes. An aging operation armed while the SWEEP waits or runs would visit
-  // the position that the sweep's end gives the pointer, and the walk would
-  // then owe a whole round of some 5,100 cycles, ahead of learns. With the
-  // tick stopped the walk owes nothing after the sweep, and learns in rotation
-  // over the eight banks, with a lookup in every cycle, must come at one
-  // every two cycles or better.
+  // comes. With the tick stopped the walk owes nothing after the sweep, and
+  // learns in rotation over the eight banks, with a lookup in every cycle,
+  // must come at one every two cycles or better.
   localparam int RATE_CYCLES = 4000;
 
   task automatic sweep_behind_walk(int bank);
