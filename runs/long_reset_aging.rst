@@ -96,3 +96,53 @@ the round, its first part fails (MOVE count 1 where the open window gives
 during the round, an event of bank 5 comes 167 cycles after the release,
 before any round could have ended, and the second part's last position
 gives count 2.
+
+Two more tests target the mutants that the sign-off's draw left in the new
+logic. ``aging_round_sum`` kills survivor 5 (the sum of both resets' ticks
+off by 4), and ``aging_sweep_round`` passes on copies with survivors 24 and
+92 as on the RTL, so those two stay listed in ``signoff/pending``.
+
+Layout
+------
+
+Bank-R30 is the bank from synthesis on cdda4e2 with two flow changes
+(d706acc): a repeater halfway on every clock builder buffer's input wire
+longer than 60 um, and a second hold pass after global routing. On
+bank-R28's routed parasitics ``clkbuf_leaf_202_clk``, 70.6 um from its
+driver, took 127.8 ps at FF against 43.5 ps for a leaf near its driver, and
+the op_data registers that the tree stage had moved onto it missed hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - bank-R28 (bank-S18, bank-S19)
+     - bank-R30 (bank-S21)
+   * - hold at FF
+     - -22.9 ps (76 endpoints)
+     - +4.7 ps
+   * - setup at SS
+     - +2.3 ps
+     - +9.2 ps
+   * - static IR, worse rail
+     - 0.83%
+     - 0.51%
+   * - buffers
+     - 8,556
+     - 7,710
+   * - verdict
+     - not signed off
+     - SIGNOFF PASS, 28 checks
+
+Top-R35 on the same RTL (bank-R28's views, whose pins are bank-R30's) was
+placed (+8.3 ps, hold -23.4 ps) and clocked (-119.2 ps, hold -5.9 ps). Its
+route stage stopped twice on EST-0104 (inconsistent parasitics state): the
+balance on the global routes took buffers out of the database by hand, and
+the next resizer command then failed, first ``insert_buffer`` in the
+balance and, with the additions moved first, ``repair_design`` after it.
+With the removals made by ``remove_buffers`` (ac4b474) the stage ran
+through: 0 overflow, setup -149.7 ps and hold -47.2 ps on the global routes
+after its repairs (top-R33: -207.9 ps, -33.2 ps), 10 slew violators left.
+Its detailed routing read 22,710 violations after the first pass and was
+stopped for the landing, so the top has no new GDS and no sign-off.

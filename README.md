@@ -9,8 +9,7 @@ supply (VDD_SW) that the board can switch off.
 
 ![placed bank](doc/images/hrt_bank_placed.png)
 
-The placed bank (run bank-R26, whose placement bank-R27 kept): eight SRAMs
-in four columns, low words facing channel A and high words facing channel B,
+The placed bank (run bank-R30): eight SRAMs in four columns, low words facing channel A and high words facing channel B,
 a routing corridor between the middle columns, ports on the south edge. The
 routed top (run top-R32, its cells): the port units in the west block's
 south-east corner, the spine band under the eight banks holding only the
@@ -48,53 +47,69 @@ meet the learn rate with the upper half off (`runs/rtl_faults.rst`,
 - the aging walk follows the tick count and catches up, and its pointer is
   kept through a switched reset, so no timing of switched resets leaves a
   position unvisited;
+- after a switched reset with the upper half in use, banks 4 to 7 revisit
+  every position with the ticks that the top counted during the reset and
+  close every window that those ticks show to have wrapped, before they take
+  a learn again, so a window is judged by its true age however long the
+  reset was held;
 - with the upper half off, the event slot turns over banks 0 to 3 only and
   each of them takes the event credits of its upper twin.
 
 Independent reviews found seven faults in the first of these changes
-(design review RV-27 to RV-33) and five in the second (RV-34 to RV-38). All
-are fixed in the RTL. The bench gained eight tests written from the
-Interface by engineers who did not write the RTL, seven folded into the
-sign-off command's twelve runs and one (`read_capture`, `make
-bench-capture`) in a build of its own because its checker reaches into the
-register block. Six of them fail on the RTL before their mends (tests-B1,
-tests-A1, tests-R1), one fails only on copies of the RTL with the fixes of
-RV-27 and RV-28 undone, and the four-bank learn rate read 0.468 before its
-change. All pass on the current RTL (tests-B4, tests-F3).
+(design review RV-27 to RV-33), five in the second (RV-34 to RV-38) and six
+in the third (RV-39 to RV-44). All are fixed in the RTL. The bench gained
+thirteen tests written from the Interface by engineers who did not write the
+RTL, twelve folded into the sign-off command's twelve runs and one
+(`read_capture`, `make bench-capture`) in a build of its own because its
+checker reaches into the register block. Eight of them fail on the RTL
+before their mends (tests-B1, tests-A1, tests-R1, tests-G1, tests-G2), one
+fails only on copies of the RTL with the fixes of RV-27 and RV-28 undone,
+one (`aging_reset_edges`) fails on three copies of the current RTL with the
+round's rules broken (tests-G3), `aging_round_sum` kills mutant survivor 5
+(tests-G5), `aging_sweep_round` kills neither survivor it was written for
+(tests-G6), and the four-bank learn rate read 0.468 before its change.
 
-- **hrt_bank: laid out at the current RTL (bank-R28), not signed off.**
-  Synthesis to GDS on 12 threads: 0 global-route overflow, 0 detailed-route
-  violations. Its sign-off misses hold at FF by 22.9 ps on 76 inputs from
-  `op_data`, whose registers hang on a leaf buffer about 100 ps behind the
-  port reference at FF, and static IR reads 0.72% (VDD) and 0.83% (VSS)
-  against 0.6% (bank-S18, bank-S19). Bank-S19, the whole run, was stopped
-  after 37 minutes for the landing: the 17 checks that had ended pass, among
-  them LVS, routing, electrical, macros and equivalence, and its bench,
-  gate-level, mutant, clock and DRC checks did not run to the end. Every
-  cell on the hold paths is already RVT, so the flavour ECO cannot help.
-  The ECO stage now also puts hold buffers in front of such endpoints and
-  routes them again (534a2cc), but that step has not yet run to the end: its
-  detailed routing stopped twice on DRT-1231 at a pin it did not touch, and
-  its last attempt was stopped for time (bank-R28e, `runs/aging_and_read_capture.rst`).
-  The release's bank-R21 and bank-R27 (the RTL before this change, bank-S17)
-  were signed off.
-- **hrt_top: routed at the current RTL, not finished or signed off.**
-  Top-R33 (on bank-R28's views before its ECO, 12 threads) was placed
-  (+4.6 ps, hold -23.5 ps before the tree), clocked (-116.3 ps, hold
-  -4.5 ps), globally routed (after the stage's repairs -207.9 ps, hold
-  -33.2 ps; top-R32: -182.2 ps, -38.4 ps) and detail-routed with 0
-  violations after four passes; the route report reads setup -202.5 ps and
-  hold -19.8 ps on its own extraction. It was stopped in its ECO stage for
-  the landing, so it has no GDS and no sign-off. The
+- **hrt_bank: signed off at the current RTL (bank-S21 on bank-R30, SIGNOFF PASS).**
+  Bank-R30 is the bank from synthesis on the RTL of cdda4e2, 6 threads,
+  108 min: 0 global-route overflow, 0 detailed-route violations, and the
+  ECO swapped 14 cells. Its whole sign-off run bank-S21 (at eafa019) gives
+  SIGNOFF PASS with 28 checks: setup +9.2 ps at SS and hold +4.7 ps at FF in
+  every mode, static IR 0.51% against the bank's 0.6% share, clock slew
+  37.3 ps, port skew 23.9 ps, DRC and router violations 0. Against the
+  release's bank-S17 the setup margin is smaller (+15.9 ps there) and the
+  clock slew lower (58.4 ps there).
+  Two flow changes (d706acc) mended bank-R28's misses: the tree stage puts a
+  repeater halfway on every clock builder buffer's input wire longer than
+  60 um (25 in bank-R30), and the route stage runs a second hold pass with
+  20 ps of setup margin. On bank-R28's routed parasitics a leaf 70.6 um from
+  its driver took 127.8 ps at FF, so the port registers that the tree stage
+  had moved onto it missed hold by 22.9 ps (bank-S18). Bank-S19's worst IR
+  drop (0.72% and 0.83%) sat at a tree buffer whose leaves lay 64 to 90 um
+  away. Bank-R30 has 7,710 buffers against bank-R28's 8,556.
+- **hrt_top: not laid out to the end at the current RTL, not signed off.**
+  Top-R35 (RTL of cdda4e2 on bank-R28's views, whose pins are those of
+  bank-R30, 9 threads) was placed (+8.3 ps, hold -23.4 ps) and clocked
+  (-119.2 ps, TNS -27.9 ns, hold -5.9 ps; top-R33: -116.3 ps, -60.8 ns).
+  Its route stage stopped twice on EST-0104 (inconsistent parasitics
+  state) after the balance on the global routes had taken buffers out of the
+  database by hand; the balance now takes them out with the resizer
+  (ac4b474). The third attempt ran the stage through in 1 h 01 min with 0
+  overflow, and after its repairs the global routes read setup -149.7 ps and
+  hold -47.2 ps (top-R33: -207.9 ps, -33.2 ps), with 10 slew violators left
+  on repeaters of long wires (worst 808 ps). Detailed routing read
+  22,710 violations after its first pass, beside a bank sign-off run and
+  CI, and was stopped for the landing, so top-R35 has no GDS and no
+  sign-off. The
   layout figures below are top-R32's, on the RTL of 94f390d, from its
   sign-off run top-S5: SIGNOFF FAIL with 24 checks passing, among them DRC,
   LVS, the routing rules, equivalence, crossings, the gate-level runs,
   power, the grid and levels; slack, electrical, clocks, ir and macros miss,
   each item a row of `signoff/pending` with its figure and cause. The causes
   of top-R32's port skew, hold at the learn port, slew pins and clock slew
-  on `clk_reg` were read and fixed in the flow (0763b0c, a703c7c, af65176);
-  top-R33 is the first run with them, and their effect at sign-off is not
-  yet known.
+  on `clk_reg` were read and fixed in the flow (0763b0c, a703c7c, af65176).
+  Top-R33, on the RTL before the latest change, routed with them to 0
+  violations (route report -202.5 ps, hold -19.8 ps) but was stopped before
+  its GDS, so their effect at sign-off is not yet known.
 - Why the top misses. The far spine's one-cycle segments (spine head to F1
   about 620 um, F1 to bank 7, bank 7 to R1 about 520 um, R1 to R0f about
   630 um) and the head to bank 3 (580 um) run mostly on M2 and M4 at about
@@ -108,61 +123,63 @@ change. All pass on the current RTL (tests-B4, tests-F3).
 
 Closed: the RTL faults above and the learn rate with the upper half off
 (0.700 learns a cycle in rotation, at least 0.545 at random, tests-B3 and
-tests-L1); the bench, coverage and mutants of both levels on the current RTL
-(tests-F3); the bank's layout at the current RTL through routing without
-overflow or router violations (bank-R28); at the top of the RTL before this
-change (top-S5 on top-R32), DRC, LVS, equivalence, gate-level runs,
-crossings, power, the grid, placement, the routing rules, levels and the
-constraints checks; the project's clamp check, four-state runs, scan shift
-and floorplan checks on top-R32's and bank-R27's final databases (checks-C2,
-checks-U5); CI on a fresh clone of 694e1a8 (ci23, 22 min 34 s beside the
-top's detailed routing and a bank sign-off run) and of 127e317 on an idle
-machine (ci24, all steps passed in 10 min 23 s, within the 20-minute aim).
+tests-L1); the bank's sign-off at the current RTL in all three modes
+(bank-S21 on bank-R30, SIGNOFF PASS); the bench, coverage and mutants of
+both levels on the current RTL (bank-S21, ci25); at the top of an earlier RTL
+(top-S5 on top-R32), DRC, LVS, equivalence, gate-level runs, crossings,
+power, the grid, placement, the routing rules, levels and the constraints
+checks; the project's clamp check, four-state runs, scan shift and floorplan
+checks on top-R32's and bank-R27's final databases (checks-C2, checks-U5);
+CI on fresh clones of eafa019 (ci25, all steps passed in 18 min 47 s beside
+a bank sign-off run and the top's route stage) and f1b17a5 (ci26, 34 min 45 s
+beside a bench build and the top's detailed routing, over the 20-minute aim
+for that load) and of 127e317 on an idle
+machine (ci24, 10 min 23 s, within the 20-minute aim).
 
-Open: the bank's sign-off at the current RTL: hold at FF on bank-R28
-(-22.9 ps, the ECO's hold buffers not yet run to the end), static IR (0.72%
-and 0.83% against 0.6%), and the checks that bank-S19 did not finish; the
-top's layout at the current RTL (top-R33 was stopped in its ECO stage,
-after routing) and its sign-off (on top-R32: setup, hold,
-slew, clock slew on `clk_reg`, port skew at TT and FF, static IR, the
-abstract); the project's flat timing (-257.9 ps setup, -43.7 ps hold on
-top-R32, checks-C2); the mutant survivors that no port can show; review
-findings RV-15 (at the top), RV-18 and RV-20 to RV-23; one clean `make
-signoff` from a checkout, which takes longer than a working session here.
+Open: the top's layout at the current RTL (top-R35 was stopped in detailed
+routing for the landing) and its sign-off (on top-R32: setup, hold, slew,
+clock slew on `clk_reg`, port skew at TT and FF, static IR, the abstract);
+the project's checks and the views on the current RTL, which need the top's
+final database; the project's flat timing (-257.9 ps setup, -43.7 ps hold on
+top-R32, checks-C2); the mutant survivors, among them two in the round
+after a switched reset that the new test `aging_sweep_round` does not kill
+(`signoff/pending`); review findings RV-15 (at the top), RV-18 and RV-20 to
+RV-23; one clean `make signoff` from a checkout, which takes longer than a
+working session here.
 
 The figures come from the runs that each table row names. Rows that name
-bank-R28 (flow and RTL of 536ea35), bank-S18 (a07fbef), bank-S19 (694e1a8),
-top-R33 (a07fbef), tests-F3 (753d226) or ci24 are on the current RTL; the
-commits after 694e1a8 change only this README, runs/ and the pending list.
-The others are on the RTL of 94f390d, before the
-aging pointer and read acknowledge change: bank-R27 and bank-S17, top-R32
-and top-S5, checks-C2, checks-U5, views-V4 and CI ci22. The current RTL's
-four-state, scan and flat timing checks and views need the top's new
-layout and were not run.
+bank-R30 (RTL of cdda4e2, flow of d706acc), bank-S21 (eafa019), top-R35
+(cdda4e2) or ci25 are on the current RTL; the commits after eafa019 change
+only the top's route stage, tests, this README, runs/ and the pending list,
+and abe8108 only comments of one test after ci26.
+The others are on earlier RTL: tests-F3 and top-R33 on that of 753d226 and
+a07fbef, and bank-R27 and bank-S17, top-R32 and top-S5, checks-C2, checks-U5,
+views-V4 and CI ci22 on that of 94f390d. The current RTL's four-state, scan
+and flat timing checks and views need the top's new layout and were not run.
 
 | Target | Measured | Run, commit |
 |---|---|---|
-| One lookup per cycle | 1.000 | bench `workload` in bank-S17, 30c6b7b |
-| Learns at one per two cycles | 0.676 per cycle (eight banks, mixed load); with the upper half off **0.700** in rotation over banks 0 to 3 (0.468 before the change), 0.545 to 0.556 at random | bench `workload` and `workload_upper_off` in bank-S17, 30c6b7b; tests-B1; probe tests-L1 |
-| Lookup latency at most 12 cycles | 10 | bench `workload` in bank-S17, 30c6b7b |
-| Bench, coverage, mutants (both levels) | pass: 19 tests in 12 runs and the `read_capture` build; mutants 28/30 and 20/20 at the bank (survivors 9 and 13), 29/30 and 19/20 at the top (survivors 9 and, in the control draw, 107) | tests-F3, 753d226 |
-| Bank cells (estimate 24,000) | 26,922 logic cells synthesized, 35,645 routed with buffers | bank-R28, 536ea35 |
-| Bank utilization 54% | 53.6% at the floorplan, 54.7% placed, 56.1% routed | bank-R28, 536ea35 |
+| One lookup per cycle | 1.000 | bench `workload` in bank-S21, eafa019 |
+| Learns at one per two cycles | 0.682 per cycle (eight banks, mixed load); with the upper half off **0.701** in rotation over banks 0 to 3 (0.468 before its change), 0.545 to 0.556 at random | bench `workload` and `workload_upper_off` in bank-S21, eafa019; tests-B1; probe tests-L1 |
+| Lookup latency at most 12 cycles | 10 | bench `workload` in bank-S21, eafa019 |
+| Bench, coverage, mutants (both levels) | pass: 22 tests in 12 runs and the `read_capture` build; bank lines 99.5%, branches 99.5%, mutants 26/30 and 19/20 (survivors 5 and 24 and, in the control draw, 92 in the round after a switched reset; 11 and 14 as before); with `aging_round_sum` and `aging_sweep_round` (24 tests) survivor 5 is killed in ci26's draw; top survivors 9 and, in the control draw, 109 | bank-S21, eafa019; ci25, eafa019; ci26, f1b17a5 |
+| Bank cells (estimate 24,000) | 27,385 logic cells synthesized, 35,303 routed with buffers | bank-R30, cdda4e2 |
+| Bank utilization 54% | 53.8% at the floorplan, 54.8% placed, 56.0% routed | bank-R30, cdda4e2 |
 | Bank 1.4 times as tall as wide | 145.152 x 203.04 um (1.399) | bank-R12 |
-| Bank placed setup at SS, 909 ps | -1.3 ps (TNS -1 ps), hold +10.7 ps; after the tree, with 64 port registers moved to leaf nets near the mean, +31.9 ps and +3.9 ps; routed, on estimates, +50.2 ps and +4.0 ps | bank-R28, 536ea35 |
-| Bank global route overflow, detailed-route violations | 0, 0 | bank-R28, 536ea35 |
-| Bank sign-off, all three modes | current RTL: **not signed off**, hold at FF -22.9 ps and static IR 0.72% / 0.83% on bank-R28, 17 checks passed before the run was stopped (bank-S19); RTL of 94f390d: **SIGNOFF PASS**, 27 checks (bank-S17 on bank-R27) | bank-S19, 694e1a8; bank-S17, 30c6b7b |
-| Bank routed setup at SS, hold at FF (sign-off) | pass in every mode, worst setup +15.9 ps at SS, hold +5.0 ps at FF (bank-R26: +5.8 ps, +2.8 ps) | bank-S17, 30c6b7b |
-| Bank slew, clock slew, port skew | slew and capacitance pass; clock slew 58.4 ps against 60 ps at TT; port skew 23.2 ps against 45.45 ps (bank-R26: 53.8 ps) | bank-S17, 30c6b7b |
-| Bank DRC, LVS, routing rules, detailed-route violations | pass (DRC: 0 violations, 21,191 markers in the rules that stock blocks break); 0 | bank-S17, 30c6b7b |
-| Bank static IR, share 0.6% | 0.51% on the worse rail (3.56 mV) at 64.3 mW | bank-S17, 30c6b7b |
-| SLVT at most 35% | bank 4.2% (bank-R27), top 9.8% (top-R32), both routed | checks-C2, 944b0e2 |
-| Top placed setup at SS, goal -45 ps | +0.5 ps (TNS 0), hold +1.5 ps | top-R32, f19e460 |
+| Bank placed setup at SS, 909 ps | -1.6 ps (TNS -2 ps), hold +10.4 ps; after the tree, with 25 repeaters on long leaf wires and 19 port registers moved to leaf nets near the mean, +43.7 ps and +2.5 ps; routed, on estimates, +45.2 ps and +2.5 ps | bank-R30, cdda4e2 |
+| Bank global route overflow, detailed-route violations | 0, 0 | bank-R30, cdda4e2 |
+| Bank sign-off, all three modes | **SIGNOFF PASS**, 28 checks (bank-S21 on bank-R30); the release's bank-R27: SIGNOFF PASS, 27 checks (bank-S17) | bank-S21, eafa019; bank-S17, 30c6b7b |
+| Bank routed setup at SS, hold at FF (sign-off) | pass in every mode, worst setup +9.2 ps at SS, hold +4.7 ps at FF (bank-S17 on bank-R27: +15.9 ps, +5.0 ps) | bank-S21, eafa019 |
+| Bank slew, clock slew, port skew | slew and capacitance pass; clock slew 37.3 ps against 60 ps at TT (bank-S17: 58.4 ps); port skew 23.9 ps against 45.45 ps | bank-S21, eafa019 |
+| Bank DRC, LVS, routing rules, detailed-route violations | pass (DRC: 0 violations, 20,164 markers in the rules that stock blocks break, on 63 of 315 windows); 0 | bank-S21, eafa019 |
+| Bank static IR, share 0.6% | 0.51% on the worse rail (3.56 mV) at 64.8 mW (bank-R28: 0.72% and 0.83%) | bank-S21, eafa019 |
+| SLVT at most 35% | bank 4.2% (bank-R27), top 9.8% (top-R32), both routed; bank-R30 4.8% in the flow's final report | checks-C2, 944b0e2; bank-R30, cdda4e2 |
+| Top placed setup at SS, goal -45 ps | +8.3 ps (TNS 0), hold -23.4 ps (top-R32 on the RTL of 94f390d: +0.5 ps, hold +1.5 ps) | top-R35, cdda4e2 |
 | `pwr_clamp` bound 0.9 ns (DR-9) | met by 18.4 ps after the tree (report at the tree stage) | top-R14, 0353513 |
 | Top cells (estimate 16,000) | 21,652 logic cells, 32,915 placed, 36,134 routed | top-R32, f19e460 |
 | Top strip six times as long as tall, channels at most 10 um | 1,459.4 x 251.1 um (5.81), 8 um; pins, layers, SLVT and domain checks pass on the final databases | checks-C2 on top-R32 and bank-R27, 944b0e2 |
-| Top global route overflow | **0**; after the route stage's balance, repairs and incremental routing **setup -182.2 ps**, **hold -38.4 ps** (top-R29 at b26aea5: -197.6 ps, -41.2 ps) | top-R32, f19e460 |
-| Top clock tree | trunk, pin at the middle of the south edge, groups balanced at SS: after the tree **setup -79.7 ps** (TNS -22.0 ns), hold -0.6 ps | top-R32, f19e460 |
+| Top global route overflow | **0**; after the route stage's balance, repairs and incremental routing **setup -149.7 ps**, **hold -47.2 ps** (top-R32 on the RTL of 94f390d: -182.2 ps, -38.4 ps) | top-R35, cdda4e2 and ac4b474 |
+| Top clock tree | trunk, pin at the middle of the south edge, groups balanced at SS: after the tree **setup -119.2 ps** (TNS -27.9 ns), hold -5.9 ps (top-R32: -79.7 ps, TNS -22.0 ns, hold -0.6 ps) | top-R35, cdda4e2 |
 | Top detailed routing | **0 violations after four passes** (21,012 after the first), 1 h 18 min on 8 threads | top-R32, f19e460 |
 | Top routed setup and hold (sign-off) | setup **-247.8 ps at SS** in all_on and upper_off (bank 7 to R1; 1,997 of 19,191 endpoints), -53.9 ps at TT, FF passes; hold **-39.6 ps at FF** and -28.1 ps at TT at the learn port (108 endpoints at FF), -4.4 ps at SS in scan shift at `scan_in[1]`; output setup passes; top-R27 (release RTL): -218.4 ps, -39.9 ps | top-S5 on top-R32, 944b0e2; top-S4 on top-R27, 3824239 |
 | Top DRC, LVS, routing rules | **pass**: DRC 0 violations (258,885 markers in the rules that stock blocks break too, not judged), LVS, the routing rules | top-S5 on top-R32, 944b0e2 |
