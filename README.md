@@ -100,7 +100,7 @@ round's rules broken (tests-G3), `aging_round_sum` kills mutant survivor 5
   22,710 violations after its first pass, beside a bank sign-off run and
   CI, and was stopped for the landing, so top-R35 has no GDS and no
   sign-off. The
-  layout figures below are top-R32's, on the RTL of 94f390d, from its
+  top's sign-off figures below are top-R32's, on the RTL of 94f390d, from its
   sign-off run top-S5: SIGNOFF FAIL with 24 checks passing, among them DRC,
   LVS, the routing rules, equivalence, crossings, the gate-level runs,
   power, the grid and levels; slack, electrical, clocks, ir and macros miss,
@@ -130,11 +130,8 @@ both levels on the current RTL (bank-S21, ci25); at the top of an earlier RTL
 power, the grid, placement, the routing rules, levels and the constraints
 checks; the project's clamp check, four-state runs, scan shift and floorplan
 checks on top-R32's and bank-R27's final databases (checks-C2, checks-U5);
-CI on fresh clones of eafa019 (ci25, all steps passed in 18 min 47 s beside
-a bank sign-off run and the top's route stage) and f1b17a5 (ci26, 34 min 45 s
-beside a bench build and the top's detailed routing, over the 20-minute aim
-for that load) and of 127e317 on an idle
-machine (ci24, 10 min 23 s, within the 20-minute aim).
+CI on a fresh clone with an empty HOME: every step passes on 268e7f5 (ci27,
+idle machine), f1b17a5 (ci26) and eafa019 (ci25).
 
 Open: the top's layout at the current RTL (top-R35 was stopped in detailed
 routing for the landing) and its sign-off (on top-R32: setup, hold, slew,
@@ -144,12 +141,17 @@ final database; the project's flat timing (-257.9 ps setup, -43.7 ps hold on
 top-R32, checks-C2); the mutant survivors, among them two in the round
 after a switched reset that the new test `aging_sweep_round` does not kill
 (`signoff/pending`); review findings RV-15 (at the top), RV-18 and RV-20 to
-RV-23; one clean `make signoff` from a checkout, which takes longer than a
-working session here.
+RV-23; CI's time: ci27 took 28 min 14 s on an idle machine against the
+20-minute aim (ci24 on 127e317: 10 min 23 s), because its three bench builds
+of its own (`power_skew`, `power_skew_early`, `read_capture`) now take about
+28 minutes each side by side, with the bench grown by five tests; one clean
+`make signoff` from a checkout, which takes longer than a working session
+here.
 
 The figures come from the runs that each table row names. Rows that name
 bank-R30 (RTL of cdda4e2, flow of d706acc), bank-S21 (eafa019), top-R35
-(cdda4e2) or ci25 are on the current RTL; the commits after eafa019 change
+(cdda4e2, its route stage with the balance of ac4b474), ci25, ci26 or ci27
+are on the current RTL; the commits after eafa019 change
 only the top's route stage, tests, this README, runs/ and the pending list,
 and abe8108 only comments of one test after ci26.
 The others are on earlier RTL: tests-F3 and top-R33 on that of 753d226 and
