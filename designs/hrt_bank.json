@@ -69,7 +69,7 @@
       "+test=power_cycle",
       "+test=mobility",
       "+test=aging_wrap,aging_switched_resets,aging_reset_rounds,aging_long_reset,aging_reset_in_round,aging_reset_edges,aging_round_sum",
-      "+test=forward_lock",
+      "+test=forward_lock,table_same_key",
       "+test=hot_bucket,workload_upper_off",
       "+test=sweep_copy,clear_transitions,aging_sweep_round",
       "+test=event_backpressure,event_stall_table",

@@ -14,7 +14,7 @@ BENCH_PERIOD := $(call bench_json,print(d["clocks"][0]["period_ns"]))
 
 # DEFAULT RUNS
 # Used only while the design file lists no plusargs of its own.
-BENCH_DEFAULT_RUNS := +test=workload;+test=reset_core,reset_core_window;+test=reset_reg;+test=reset_switched,table_read_error;+test=power_cycle;+test=mobility;+test=aging_wrap,aging_switched_resets,aging_reset_rounds,aging_long_reset,aging_reset_in_round,aging_reset_edges,aging_round_sum;+test=forward_lock;+test=hot_bucket,workload_upper_off;+test=sweep_copy,clear_transitions,aging_sweep_round;+test=event_backpressure,event_stall_table;+test=sweep_reset
+BENCH_DEFAULT_RUNS := +test=workload;+test=reset_core,reset_core_window;+test=reset_reg;+test=reset_switched,table_read_error;+test=power_cycle;+test=mobility;+test=aging_wrap,aging_switched_resets,aging_reset_rounds,aging_long_reset,aging_reset_in_round,aging_reset_edges,aging_round_sum;+test=forward_lock,table_same_key;+test=hot_bucket,workload_upper_off;+test=sweep_copy,clear_transitions,aging_sweep_round;+test=event_backpressure,event_stall_table;+test=sweep_reset
 
 BENCH_RUNS := $(call bench_json,print(";".join(d["bench"].get("plusargs") or "$(BENCH_DEFAULT_RUNS)".split(";"))))
 

@@ -4434,6 +4434,194 @@ module hrt_tb;
       sweep_behind_walk($urandom_range(7));
   endtask
 
+  // SAME KEY IN SEVERAL WAYS
+  // Only CPU writes can put one key in more than one way of a bucket. Each
+  // field of the key's other ways ORed with the lowest way's differs from
+  // both, so a result or a learn decision taken from a mix of ways shows.
+  function automatic bit or_apart(logic [47:0] lowest, logic [47:0] other);
+    return (lowest | other) != lowest && (lowest | other) != other;
+  endfunction
+
+  function automatic bit ways_apart(entry_t lowest, entry_t other);
+    return lowest[254] != other[254] &&
+           or_apart(48'(entry_start(lowest)), 48'(entry_start(other))) &&
+           or_apart(48'(entry_count(lowest)), 48'(entry_count(other))) &&
+           or_apart(48'(entry_seq(lowest)), 48'(entry_seq(other))) &&
+           or_apart(48'(entry_adj(lowest)), 48'(entry_adj(other))) &&
+           or_apart(entry_mac(lowest), entry_mac(other));
+  endfunction
+
+  // Rank 0 is the lowest way of the key. Its count of 3 keeps a move below
+  // the duplicate threshold, which the count of any other way or of an OR
+  // of ways would reach. Every window is open.
+  function automatic entry_t same_key_entry(key_t key, int rank, bit lowest_duplicate);
+    logic [11:0] start;
+    logic [31:0] seq;
+    start = 12'(model.now - longint'($urandom_range(1500, 1)));
+    seq = (rank == 0) ? 32'h10 : 32'h1 << (rank - 1);
+    return make_entry(1'b1, lowest_duplicate ^ (rank != 0), start, 3'(3 + rank), seq,
+                      18'($urandom), random_mac(), key);
+  endfunction
+
+  // Lookups in consecutive cycles, every result judged by the model
+  task automatic checked_lookups(key_t order [$], key_t target);
+    int checked;
+    int hits;
+    int targets;
+    checked = model.lookups_checked;
+    hits = model.lookup_hits;
+    targets = 0;
+    foreach (order[i])
+      targets += (order[i] == target);
+    look_up_all(order);
+    if (model.lookups_checked - checked != order.size())
+      error($sformatf("%0d of %0d lookups of key %h and its neighbours compared with the model",
+                      model.lookups_checked - checked, order.size(), target));
+    if (model.lookup_hits - hits < targets)
+      error($sformatf("%0d hits for %0d lookups of key %h", model.lookup_hits - hits, targets,
+                      target));
+  endtask
+
+  // The bank's last lookup is of another bucket, so the first lookup of the
+  // target reads the SRAMs. Its repeats are answered from the lookup copy.
+  task automatic same_key_lookups(key_t target, key_t neighbours [$], key_t decoy,
+                                  key_t far_decoy);
+    key_t order [$];
+    order = '{decoy, target, target, target, target, target, target, far_decoy, target, decoy,
+              target, target};
+    foreach (neighbours[i]) begin
+      order.push_back(neighbours[i]);
+      order.push_back(target);
+    end
+    checked_lookups(order, target);
+  endtask
+
+  // A refresh, a stale learn and a move of a key held in several ways. Taken
+  // against another way, or against an OR of the ways, each would give
+  // another event.
+  task automatic same_key_learns(key_t key, entry_t lowest, logic [31:0] others_seq,
+                                 key_t neighbours [$], key_t decoy, key_t far_decoy);
+    int kinds [3];
+    logic [31:0] seqs [3];
+    logic [31:0] lowest_seq;
+    logic [47:0] mac;
+    logic [17:0] adj;
+    key_t repeats [$];
+    int kind_before [7];
+    int events;
+    kinds = '{KIND_REFRESH, KIND_STALE, KIND_MOVE};
+    lowest_seq = entry_seq(lowest);
+    seqs = '{lowest_seq, lowest_seq - 1, lowest_seq | others_seq};
+    for (int i = 0; i < 12; i++)
+      repeats.push_back(key);
+    for (int i = 0; i < 3; i++) begin
+      do
+        mac = random_mac();
+      while (mac == entry_mac(lowest));
+      adj = (kinds[i] == KIND_REFRESH) ? entry_adj(lowest) : 18'($urandom);
+      kind_before = model.kind_count;
+      events = model.events_checked;
+
+      // lookups from the copy while the learn decides and drains
+      send_learn(key, mac, adj, seqs[i]);
+      checked_lookups(repeats, key);
+      drain(2000);
+      same_key_lookups(key, neighbours, decoy, far_decoy);
+      if (model.events_checked - events != 1)
+        error($sformatf("%0d events for the %s learn of key %h", model.events_checked - events,
+                        kind_name(kinds[i]), key));
+      expect_kind(kind_before, kinds[i], 1);
+    end
+  endtask
+
+  // Owners name the key of each way, from way 0: A, B, C or "-" for empty.
+  // Key B or C may hold no way and is then looked up as a miss.
+  task automatic same_key_bucket(int bank, string owners, bit lowest_duplicate, bit descending);
+    key_t bucket_keys [3];
+    key_t neighbours [3][$];
+    key_t decoy;
+    key_t far_decoy;
+    entry_t written [4];
+    int lowest [3];
+    int held [3];
+    logic [31:0] others_seq [3];
+    int bucket;
+    int owner;
+    int way;
+
+    bucket = $urandom_range(255);
+    foreach (bucket_keys[i])
+      bucket_keys[i] = key_in(bank, bucket);
+    foreach (bucket_keys[i])
+      foreach (bucket_keys[j])
+        if (j != i)
+          neighbours[i].push_back(bucket_keys[j]);
+    decoy = key_in(bank, (bucket + 128) % 256);
+    far_decoy = key_in((bank + 4) % 8, bucket);
+    send_learn(decoy, random_mac(), 18'($urandom), 32'd1);
+    send_learn(far_decoy, random_mac(), 18'($urandom), 32'd1);
+    drain(2000);
+    $display("bank %0d bucket %0d: ways %s, lowest duplicate %0d", bank, bucket, owners,
+             lowest_duplicate);
+
+    // entries
+    foreach (lowest[i]) begin
+      lowest[i] = -1;
+      held[i] = 0;
+      others_seq[i] = '0;
+    end
+    for (int w = 0; w < 4; w++) begin
+      written[w] = '0;
+      if (owners[w] == "-")
+        continue;
+      owner = owners[w] - "A";
+      if (lowest[owner] < 0) begin
+        lowest[owner] = w;
+        written[w] = same_key_entry(bucket_keys[owner], 0, lowest_duplicate);
+      end else begin
+        do
+          written[w] = same_key_entry(bucket_keys[owner], held[owner], lowest_duplicate);
+        while (!ways_apart(written[lowest[owner]], written[w]));
+        others_seq[owner] |= entry_seq(written[w]);
+      end
+      held[owner]++;
+    end
+
+    // each write, then lookups of its key
+    for (int i = 0; i < 4; i++) begin
+      way = descending ? 3 - i : i;
+      if (owners[way] == "-")
+        continue;
+      owner = owners[way] - "A";
+      table_write(bank, bucket, way, written[way]);
+      same_key_lookups(bucket_keys[owner], neighbours[owner], decoy, far_decoy);
+    end
+
+    // learns
+    for (int i = 0; i < 3; i++)
+      if (held[i] > 1)
+        same_key_learns(bucket_keys[i], written[lowest[i]], others_seq[i], neighbours[i], decoy,
+                        far_decoy);
+
+    // only the lowest way of each key has changed
+    for (int w = 0; w < 4; w++)
+      check_entry(bank, bucket, w);
+  endtask
+
+  task automatic test_table_same_key();
+    string owners [6];
+    int banks [6];
+    owners = '{"ABAB", "ABBA", "AABB", "CAAA", "AAAA", "--AA"};
+    banks = '{1, 6, 2, 5, 3, 7};
+    start_up(1);
+    evt_ready_percent = 100;
+    learn_percent = 100;
+    lookup_mode = LOOKUP_SCRIPT;
+    foreach (owners[i])
+      if (!stopped)
+        same_key_bucket(banks[i], owners[i], i % 2, i % 3 == 1);
+  endtask
+
   // BENCH RESET
   // Every bench variable, pin and the model as at time 0, with all three
   // resets low and the upper half clamped
@@ -4636,6 +4824,7 @@ module hrt_tb;
       "workload_upper_off": return 60000;
       "clear_transitions": return 100000;
       "aging_sweep_round": return 80000;
+      "table_same_key": return 60000;
       default: return 0;
     endcase
   endfunction
@@ -4666,6 +4855,7 @@ module hrt_tb;
       "workload_upper_off": test_workload_upper_off();
       "clear_transitions": test_clear_transitions();
       "aging_sweep_round": test_aging_sweep_round();
+      "table_same_key": test_table_same_key();
       default: finish_fail($sformatf("unknown test %s", name));
     endcase
   endtask
