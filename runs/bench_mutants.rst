@@ -87,10 +87,58 @@ with "an operation that has not started by the next tick stays armed", even
 read as the mutant's behaviour. A test that expects the design's count would
 check a lag of the walk that no document states.
 
+Lowest matching way
+-------------------
+
+Two one-line faults in the bank's way choice passed all twelve runs of the
+bench of 36d768d (tests-G7). Each drops the term for the way two below from
+the lowest-match mask, so that ways 0 and 2, or 1 and 3, are both selected
+and their fields are ORed into the result and the learn decision:
+
+- ``lowest_match`` in ``rtl/bank/hrt_bank_select.sv`` (lookups that read the
+  SRAMs, and learns) with ``~(match << 2)`` written as ``~(match << 1)``;
+- ``copy_lowest`` in the same file (lookups answered from the lookup copy)
+  with ``~(copy_match_q << 2)`` written as ``~(copy_match_q << 1)``.
+
+Neither can show unless one key is valid in two ways of a bucket, which only
+table writes can make (Interface, section Lookups), and no test made such a
+bucket. The new test ``table_same_key`` writes one key into ways {0, 2} and
+{1, 3}, {0, 3} and {1, 2}, {0, 1} and {2, 3}, three ways and four ways, in
+banks of both halves, with fields whose OR differs from both ways. After each
+write it looks the key up once from the SRAMs and then in consecutive cycles
+from the copy, and then sends a refresh, a stale learn and a move whose
+sequence number is the OR of the ways' numbers; the model judges every result
+and event, and table reads end each bucket.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy of the RTL
+     - Bench of 36d768d
+     - With ``table_same_key``
+   * - as committed
+     - 12 of 12 runs pass
+     - 12 of 12 runs pass
+   * - ``lowest_match`` fault
+     - 12 of 12 runs pass
+     - ``forward_lock,table_same_key`` fails at edge 2188 (bank 1 bucket 87,
+       MAC and duplicate flag of ways 0 and 2 ORed); with the error limit
+       lifted the refresh reads STALE (sequence numbers 0x10 and 0x01 ORed)
+   * - ``copy_lowest`` fault
+     - 12 of 12 runs pass
+     - ``forward_lock,table_same_key`` fails at edge 2189, the first repeat
+       answered from the copy; 163 lookups wrong with the limit lifted
+
+The test also fails with a copy of the reference model that takes the highest
+matching way, so its comparisons run. It takes about 25,000 cycles, 0.5 s.
+
 Not checked
 -----------
 
 - Tests-P1 to tests-P3 used the bench's seed 1 only, as the sign-off command
   does. Their monitor reaches inside the design, so it is not part of the
   bench and is not kept.
+- Tests-G7 ran each build once with no seed given, as ``make bench`` does,
+  and the sign-off command's own mutant draws were not run on the two
+  faults. The faulty copies of the RTL are not kept.
 - No bank-level bench was written, for the reason above.

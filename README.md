@@ -58,8 +58,8 @@ meet the learn rate with the upper half off (`runs/rtl_faults.rst`,
 Independent reviews found seven faults in the first of these changes
 (design review RV-27 to RV-33), five in the second (RV-34 to RV-38) and six
 in the third (RV-39 to RV-44). All are fixed in the RTL. The bench gained
-thirteen tests written from the Interface by engineers who did not write the
-RTL, twelve folded into the sign-off command's twelve runs and one
+fourteen tests written from the Interface by engineers who did not write the
+RTL, thirteen folded into the sign-off command's twelve runs and one
 (`read_capture`, `make bench-capture`) in a build of its own because its
 checker reaches into the register block. Eight of them fail on the RTL
 before their mends (tests-B1, tests-A1, tests-R1, tests-G1, tests-G2), one
@@ -68,6 +68,12 @@ one (`aging_reset_edges`) fails on three copies of the current RTL with the
 round's rules broken (tests-G3), `aging_round_sum` kills mutant survivor 5
 (tests-G5), `aging_sweep_round` kills neither survivor it was written for
 (tests-G6), and the four-bank learn rate read 0.468 before its change.
+`table_same_key` writes one key into two, three or four ways of a bucket by
+table writes and checks that the lowest way answers lookups, from the SRAMs
+and from the lookup copy, and takes the learns. Copies of the RTL whose
+lowest-match mask drops the way two below, in either of those two places,
+passed all twelve runs before it and fail with it (tests-G7,
+`runs/bench_mutants.rst`).
 
 - **hrt_bank: signed off at the current RTL (bank-S21 on bank-R30, SIGNOFF PASS).**
   Bank-R30 is the bank from synthesis on the RTL of cdda4e2, 6 threads,
@@ -271,12 +277,13 @@ Weaknesses we know of:
   top-R27 worse for a reason not found, and hold cells or repeaters after
   detailed routing would need the router again, which the flow has no step
   for.
-- Three mutants survive (two in the bank's draw, one in the top's), and we
-  found no port behaviour that the interface lets a test see for any of
-  them: the learn queue's full check and the sweep's start in its done flag
-  (in bank 4 at the top) act only on a LEARN beyond the credits or a SWEEP
-  during a sweep, which the bank's interface rules out
-  (`runs/bench_mutants.rst`).
+- Mutants survive in the sign-off command's draws (listed with their
+  reasons in `signoff/pending`). For the learn queue's full check and the
+  sweep's start in its done flag (in bank 4 at the top) we found no port
+  behaviour that the interface lets a test see: they act only on a LEARN
+  beyond the credits or a SWEEP during a sweep, which the bank's interface
+  rules out (`runs/bench_mutants.rst`). For two in the round after a
+  switched reset no test was found.
 - The bank's port registers are held near their mean clock arrival by
   moving their clock pins to other leaf nets after the tree, which lengthens
   those nets: the bank's clock slew at TT rose from 36.1 ps (bank-S15) to
