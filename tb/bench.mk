@@ -1,7 +1,7 @@
 BENCH_DESIGN ?= designs/hrt_top.json
 BENCH_DIR ?= build/bench
 BENCH_JOBS ?= 4
-BENCH_TIMEOUT ?= 120
+BENCH_TIMEOUT ?= 300
 
 bench_json = $(shell python3 -c 'import json; d = json.load(open("$(BENCH_DESIGN)")); $(1)')
 
@@ -18,7 +18,11 @@ BENCH_DEFAULT_RUNS := +test=workload;+test=reset_core,reset_core_window;+test=re
 
 BENCH_RUNS := $(call bench_json,print(";".join(d["bench"].get("plusargs") or "$(BENCH_DEFAULT_RUNS)".split(";"))))
 
+# The bench's tests become one C++ file of about 20 MB, which took about 40 minutes to
+# compile at the default -Os. Unoptimized it builds in under 2 minutes and the runs
+# take about four times as long (the aging run 55 s).
 bench_verilator = verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint \
+	-MAKEFLAGS OPT_FAST=-O0 \
 	--top-module $(BENCH_TOP) -Mdir $(1)/obj -o ../Vbench $(BENCH_RTL) $(BENCH_SIM) $(BENCH_SOURCES)
 
 $(BENCH_DIR)/Vbench: $(BENCH_RTL) $(BENCH_SIM) $(BENCH_SOURCES) $(BENCH_DESIGN)
