@@ -20,7 +20,7 @@ BENCH_RUNS := $(call bench_json,print(";".join(d["bench"].get("plusargs") or "$(
 
 # The bench's tests become one C++ file of about 20 MB, which took about 40 minutes to
 # compile at the default -Os. Unoptimized it builds in under 2 minutes and the runs
-# take about four times as long (the aging run 55 s).
+# take about four times as long (the aging run 55 s, tests-G8).
 bench_verilator = verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint \
 	-MAKEFLAGS OPT_FAST=-O0 \
 	--top-module $(BENCH_TOP) -Mdir $(1)/obj -o ../Vbench $(BENCH_RTL) $(BENCH_SIM) $(BENCH_SOURCES)

@@ -131,13 +131,15 @@ Closed: the RTL faults above and the learn rate with the upper half off
 (0.700 learns a cycle in rotation, at least 0.545 at random, tests-B3 and
 tests-L1); the bank's sign-off at the current RTL in all three modes
 (bank-S21 on bank-R30, SIGNOFF PASS); the bench, coverage and mutants of
-both levels on the current RTL (bank-S21, ci25); at the top of an earlier RTL
+both levels on the current RTL (bank-S21, ci28, ci29); at the top of an earlier RTL
 (top-S5 on top-R32), DRC, LVS, equivalence, gate-level runs, crossings,
 power, the grid, placement, the routing rules, levels and the constraints
 checks; the project's clamp check, four-state runs, scan shift and floorplan
 checks on top-R32's and bank-R27's final databases (checks-C2, checks-U5);
-CI on a fresh clone with an empty HOME: every step passes on 268e7f5 (ci27,
-idle machine), f1b17a5 (ci26) and eafa019 (ci25).
+CI on a fresh clone with an empty HOME: every step passes on bdc7e12 in
+13 min 30 s on an idle machine (ci29), within the 20-minute aim, since the
+project's own bench builds are compiled without optimization (ci28 on
+76878c9, with them at -Os: 40 min 50 s).
 
 Open: the top's layout at the current RTL (top-R35 was stopped in detailed
 routing for the landing) and its sign-off (on top-R32: setup, hold, slew,
@@ -147,19 +149,18 @@ final database; the project's flat timing (-257.9 ps setup, -43.7 ps hold on
 top-R32, checks-C2); the mutant survivors, among them two in the round
 after a switched reset that the new test `aging_sweep_round` does not kill
 (`signoff/pending`); review findings RV-15 (at the top), RV-18 and RV-20 to
-RV-23; CI's time: ci27 took 28 min 14 s on an idle machine against the
-20-minute aim (ci24 on 127e317: 10 min 23 s), because its three bench builds
-of its own (`power_skew`, `power_skew_early`, `read_capture`) now take about
-28 minutes each side by side, with the bench grown by five tests; one clean
+RV-23; one clean
 `make signoff` from a checkout, which takes longer than a working session
 here.
 
 The figures come from the runs that each table row names. Rows that name
 bank-R30 (RTL of cdda4e2, flow of d706acc), bank-S21 (eafa019), top-R35
-(cdda4e2, its route stage with the balance of ac4b474), ci25, ci26 or ci27
-are on the current RTL; the commits after eafa019 change
-only the top's route stage, tests, this README, runs/ and the pending list,
-and abe8108 only comments of one test after ci26.
+(cdda4e2, its route stage with the balance of ac4b474), ci25 to ci29 or
+tests-G7 are on the current RTL; the commits after eafa019 change
+only the top's route stage, tests, the bench's build options (bdc7e12),
+this README, runs/ and the pending list, and abe8108 only comments of one
+test after ci26. Bank-S21's bench and mutant figures precede the tests
+`aging_sweep_round` and `table_same_key`; ci28 and ci29 ran them.
 The others are on earlier RTL: tests-F3 and top-R33 on that of 753d226 and
 a07fbef, and bank-R27 and bank-S17, top-R32 and top-S5, checks-C2, checks-U5,
 views-V4 and CI ci22 on that of 94f390d. The current RTL's four-state, scan
@@ -170,7 +171,7 @@ and flat timing checks and views need the top's new layout and were not run.
 | One lookup per cycle | 1.000 | bench `workload` in bank-S21, eafa019 |
 | Learns at one per two cycles | 0.682 per cycle (eight banks, mixed load); with the upper half off **0.701** in rotation over banks 0 to 3 (0.468 before its change), 0.545 to 0.556 at random | bench `workload` and `workload_upper_off` in bank-S21, eafa019; tests-B1; probe tests-L1 |
 | Lookup latency at most 12 cycles | 10 | bench `workload` in bank-S21, eafa019 |
-| Bench, coverage, mutants (both levels) | pass: 22 tests in 12 runs and the `read_capture` build; bank lines 99.5%, branches 99.5%, mutants 26/30 and 19/20 (survivors 5 and 24 and, in the control draw, 92 in the round after a switched reset; 11 and 14 as before); with `aging_round_sum` and `aging_sweep_round` (24 tests) survivor 5 is killed in ci26's draw; top survivors 9 and, in the control draw, 109 | bank-S21, eafa019; ci25, eafa019; ci26, f1b17a5 |
+| Bench, coverage, mutants (both levels) | pass: 25 tests in 12 runs and the `read_capture` build; bank lines 99.5%, branches 99.5%, mutants 27/30 and 19/20 (survivors 11, 14 and 24 and, in the control draw, 92; 24 and 92 in the round after a switched reset); top lines 99.2%, branches 98.3%, mutants 29/30 and 19/20 (survivor 9 and, in the control draw, 109) | ci28, 76878c9 |
 | Bank cells (estimate 24,000) | 27,385 logic cells synthesized, 35,303 routed with buffers | bank-R30, cdda4e2 |
 | Bank utilization 54% | 53.8% at the floorplan, 54.8% placed, 56.0% routed | bank-R30, cdda4e2 |
 | Bank 1.4 times as tall as wide | 145.152 x 203.04 um (1.399) | bank-R12 |
@@ -329,7 +330,9 @@ model`) and Sphinx (for `make docs`).
 
 The test command, which `.ci/run` calls, is `make ci`. It takes the bank
 through global placement only, and the bank's floorplan check, early
-sign-off and abstract read that database. A clean clone of 09719bd with an
+sign-off and abstract read that database. A clean clone of bdc7e12 with an
+empty HOME passed it in 13 min 30 s on an otherwise idle machine (ci29). A
+clean clone of 09719bd with an
 empty HOME passed it in 10 min 5 s on an otherwise idle machine, with the
 bank's and top's function runs and the two skew benches side by side (ci22;
 one after another, a95f5a8 took 25 min 47 s, ci21). A clean clone of e6218f0 with an
