@@ -136,8 +136,9 @@ both levels on the current RTL (bank-S21, ci28, ci29); at the top of an earlier 
 power, the grid, placement, the routing rules, levels and the constraints
 checks; the project's clamp check, four-state runs, scan shift and floorplan
 checks on top-R32's and bank-R27's final databases (checks-C2, checks-U5);
-CI on a fresh clone with an empty HOME: every step passes on bdc7e12 in
-13 min 30 s on an idle machine (ci29), within the 20-minute aim, since the
+CI on a fresh clone with an empty HOME: every step passes on c2d8936 in
+13 min 20 s (ci30) and on bdc7e12 in 13 min 30 s (ci29), both on an idle
+machine, within the 20-minute aim, since the
 project's own bench builds are compiled without optimization (ci28 on
 76878c9, with them at -Os: 40 min 50 s).
 
@@ -153,14 +154,17 @@ RV-23; one clean
 `make signoff` from a checkout, which takes longer than a working session
 here.
 
-The figures come from the runs that each table row names. Rows that name
+The RTL is that of cdda4e2, and the last commit that changes what CI runs is
+c2d8936 (a comment in the bench's make file after bdc7e12's build options);
+later commits change only this README and runs/. The figures come from the
+runs that each table row names. Rows that name
 bank-R30 (RTL of cdda4e2, flow of d706acc), bank-S21 (eafa019), top-R35
-(cdda4e2, its route stage with the balance of ac4b474), ci25 to ci29 or
-tests-G7 are on the current RTL; the commits after eafa019 change
+(cdda4e2, its route stage with the balance of ac4b474), ci25 to ci30,
+tests-G7 or tests-G8 are on the current RTL; the commits after eafa019 change
 only the top's route stage, tests, the bench's build options (bdc7e12),
 this README, runs/ and the pending list, and abe8108 only comments of one
 test after ci26. Bank-S21's bench and mutant figures precede the tests
-`aging_sweep_round` and `table_same_key`; ci28 and ci29 ran them.
+`aging_sweep_round` and `table_same_key`; ci28 to ci30 ran them.
 The others are on earlier RTL: tests-F3 and top-R33 on that of 753d226 and
 a07fbef, and bank-R27 and bank-S17, top-R32 and top-S5, checks-C2, checks-U5,
 views-V4 and CI ci22 on that of 94f390d. The current RTL's four-state, scan
@@ -330,8 +334,9 @@ model`) and Sphinx (for `make docs`).
 
 The test command, which `.ci/run` calls, is `make ci`. It takes the bank
 through global placement only, and the bank's floorplan check, early
-sign-off and abstract read that database. A clean clone of bdc7e12 with an
-empty HOME passed it in 13 min 30 s on an otherwise idle machine (ci29). A
+sign-off and abstract read that database. Clean clones of c2d8936 and
+bdc7e12 with an empty HOME passed it in 13 min 20 s and 13 min 30 s on an
+otherwise idle machine (ci30, ci29). A
 clean clone of 09719bd with an
 empty HOME passed it in 10 min 5 s on an otherwise idle machine, with the
 bank's and top's function runs and the two skew benches side by side (ci22;
