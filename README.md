@@ -20,15 +20,11 @@ pictures are drawn by `flow/lib/layout_image.tcl`.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0` on the branch `release-1.0`. It
-hands over bank-R21 and top-R27, the first top routed without a
-detailed-routing violation, with their views from `make views` (run
-views-V2) and the integration notes. The design is **not signed off**: the
-bank is, the top is not, and every miss stands in `signoff/pending` with its
-best figure and cause. The databases were built stage by stage across
-several working sessions, not by one clean `make signoff`, which takes
-longer than a session here; `runs/release.rst` says how each was made and
-gives the sign-off runs behind this release.
+Release 1.0 is commit 070fdea (merged into main at 065008b). It hands over
+bank-R21 and top-R27 with their views from `make views` (run views-V2) and
+the integration notes of that time. It is **not signed off**: the bank is,
+the top is not. `runs/release.rst` says how each database was made and
+gives the sign-off runs behind it.
 
 ## Status
 
@@ -55,43 +51,25 @@ meet the learn rate with the upper half off (`runs/rtl_faults.rst`,
 - with the upper half off, the event slot turns over banks 0 to 3 only and
   each of them takes the event credits of its upper twin.
 
-Independent reviews found seven faults in the first of these changes
-(design review RV-27 to RV-33), five in the second (RV-34 to RV-38) and six
-in the third (RV-39 to RV-44). All are fixed in the RTL. The bench gained
-fourteen tests written from the Interface by engineers who did not write the
-RTL, thirteen folded into the sign-off command's twelve runs and one
-(`read_capture`, `make bench-capture`) in a build of its own because its
-checker reaches into the register block. Eight of them fail on the RTL
-before their mends (tests-B1, tests-A1, tests-R1, tests-G1, tests-G2), one
-fails only on copies of the RTL with the fixes of RV-27 and RV-28 undone,
-one (`aging_reset_edges`) fails on three copies of the current RTL with the
-round's rules broken (tests-G3), `aging_round_sum` kills mutant survivor 5
-(tests-G5), `aging_sweep_round` kills neither survivor it was written for
-(tests-G6), and the four-bank learn rate read 0.468 before its change.
-`table_same_key` writes one key into two, three or four ways of a bucket by
-table writes and checks that the lowest way answers lookups, from the SRAMs
-and from the lookup copy, and takes the learns. Copies of the RTL whose
-lowest-match mask drops the way two below, in either of those two places,
-passed all twelve runs before it and fail with it (tests-G7,
+Independent reviews of these changes found 18 faults (design review RV-27
+to RV-44), all fixed in the RTL. Each change has bench tests written from the
+Interface by engineers who did not write the RTL. The run records say which
+of them fail on the RTL before its mend and which on copies of the RTL with
+one rule broken; `aging_sweep_round` kills neither of the two mutants that it
+was written for (`runs/rtl_faults.rst`, `runs/long_reset_aging.rst`,
 `runs/bench_mutants.rst`).
 
-- **hrt_bank: signed off at the current RTL (bank-S21 on bank-R30, SIGNOFF PASS).**
-  Bank-R30 is the bank from synthesis on the RTL of cdda4e2, 6 threads,
-  108 min: 0 global-route overflow, 0 detailed-route violations, and the
-  ECO swapped 14 cells. Its whole sign-off run bank-S21 (at eafa019) gives
-  SIGNOFF PASS with 28 checks: setup +9.2 ps at SS and hold +4.7 ps at FF in
-  every mode, static IR 0.51% against the bank's 0.6% share, clock slew
-  37.3 ps, port skew 23.9 ps, DRC and router violations 0. Against the
-  release's bank-S17 the setup margin is smaller (+15.9 ps there) and the
-  clock slew lower (58.4 ps there).
-  Two flow changes (d706acc) mended bank-R28's misses: the tree stage puts a
-  repeater halfway on every clock builder buffer's input wire longer than
-  60 um (25 in bank-R30), and the route stage runs a second hold pass with
-  20 ps of setup margin. On bank-R28's routed parasitics a leaf 70.6 um from
-  its driver took 127.8 ps at FF, so the port registers that the tree stage
-  had moved onto it missed hold by 22.9 ps (bank-S18). Bank-S19's worst IR
-  drop (0.72% and 0.83%) sat at a tree buffer whose leaves lay 64 to 90 um
-  away. Bank-R30 has 7,710 buffers against bank-R28's 8,556.
+- **hrt_bank: signed off at the current RTL (SIGNOFF PASS).** Bank-R31 is
+  the bank from synthesis on the RTL of cdda4e2 with the flow of d706acc,
+  6 threads: bank-R30 built again, with the same figures at every stage.
+  Its whole sign-off run bank-S22 passes 28 checks: setup +9.2 ps at SS and
+  hold +4.7 ps at FF in every mode, static IR 0.51% against the bank's 0.6%
+  share, clock slew 37.3 ps, port skew 23.9 ps, DRC and router violations 0,
+  64.8 mW. The release's bank-S17 had +15.9 ps of setup and 58.4 ps of
+  clock slew. The tree stage puts a repeater halfway on every clock builder
+  buffer's input wire longer than 60 um (25 in the bank), and the route
+  stage runs a second hold pass with 20 ps of setup margin
+  (`runs/long_reset_aging.rst`).
 - **hrt_top: not laid out to the end at the current RTL, not signed off.**
   Top-R35 (RTL of cdda4e2 on bank-R28's views, whose pins are those of
   bank-R30, 9 threads) was placed (+8.3 ps, hold -23.4 ps) and clocked
@@ -130,7 +108,7 @@ passed all twelve runs before it and fail with it (tests-G7,
 Closed: the RTL faults above and the learn rate with the upper half off
 (0.700 learns a cycle in rotation, at least 0.545 at random, tests-B3 and
 tests-L1); the bank's sign-off at the current RTL in all three modes
-(bank-S21 on bank-R30, SIGNOFF PASS); the bench, coverage and mutants of
+(bank-S22 on bank-R31 and bank-S21 on bank-R30, both SIGNOFF PASS); the bench, coverage and mutants of
 both levels on the current RTL (bank-S21, ci28, ci29); at the top of an earlier RTL
 (top-S5 on top-R32), DRC, LVS, equivalence, gate-level runs, crossings,
 power, the grid, placement, the routing rules, levels and the constraints
@@ -158,7 +136,8 @@ The RTL is that of cdda4e2, and the last commit that changes what CI runs is
 c2d8936 (a comment in the bench's make file after bdc7e12's build options);
 later commits change only this README and runs/. The figures come from the
 runs that each table row names. Rows that name
-bank-R30 (RTL of cdda4e2, flow of d706acc), bank-S21 (eafa019), top-R35
+bank-R30 and bank-R31 (RTL of cdda4e2, flow of d706acc), bank-S21 (eafa019),
+bank-S22 (70f5067), top-R35
 (cdda4e2, its route stage with the balance of ac4b474), ci25 to ci30,
 tests-G7 or tests-G8 are on the current RTL; the commits after eafa019 change
 only the top's route stage, tests, the bench's build options (bdc7e12),
