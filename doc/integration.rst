@@ -23,12 +23,13 @@ inputs of a gate, a port buffer for each load of the lookup, learn and
 event inputs, and the resets timed in the flow as in scan shift.
 
 The figures in these notes are those of release 1.0. The RTL has changed
-since (README), and its layouts are bank-R27, signed off in all three modes
-(bank-S17), and top-R32, which has the four flow changes above and is not
-signed off (top-S5, with setup -247.8 ps at SS and hold -39.6 ps at FF).
-Run views-V4 wrote the views of both from their final databases, with the
-same outline (checks-C2); its pin positions and its model were not compared
-with release 1.0's.
+since (README). At the RTL of commit cdda4e2 the bank is bank-R31, signed
+off in all three modes (bank-S22, setup +9.2 ps at SS and hold +4.7 ps at
+FF, static drop 0.484% on VDD and 0.508% on VSS at 64.8 mW), and its views
+come from run views-V5. The top at that RTL is top-R36, built with the four
+flow changes above and not signed off (README), and its views also come from
+views-V5. The figures below are still those of top-R27 and views-V2, and
+were not measured again on top-R36.
 
 Hand-off views
 --------------

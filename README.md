@@ -11,7 +11,7 @@ supply (VDD_SW) that the board can switch off.
 
 The placed bank (run bank-R30): eight SRAMs in four columns, low words facing channel A and high words facing channel B,
 a routing corridor between the middle columns, ports on the south edge. The
-routed top (run top-R32, its cells): the port units in the west block's
+routed top (run top-R36, its cells): the port units in the west block's
 south-east corner, the spine band under the eight banks holding only the
 spine, the clamps mid-strip. Both
 pictures are drawn by `flow/lib/layout_image.tcl`.
@@ -70,30 +70,23 @@ was written for (`runs/rtl_faults.rst`, `runs/long_reset_aging.rst`,
   buffer's input wire longer than 60 um (25 in the bank), and the route
   stage runs a second hold pass with 20 ps of setup margin
   (`runs/long_reset_aging.rst`).
-- **hrt_top: not laid out to the end at the current RTL, not signed off.**
-  Top-R35 (RTL of cdda4e2 on bank-R28's views, whose pins are those of
-  bank-R30, 9 threads) was placed (+8.3 ps, hold -23.4 ps) and clocked
-  (-119.2 ps, TNS -27.9 ns, hold -5.9 ps; top-R33: -116.3 ps, -60.8 ns).
-  Its route stage stopped twice on EST-0104 (inconsistent parasitics
-  state) after the balance on the global routes had taken buffers out of the
-  database by hand; the balance now takes them out with the resizer
-  (ac4b474). The third attempt ran the stage through in 1 h 01 min with 0
-  overflow, and after its repairs the global routes read setup -149.7 ps and
-  hold -47.2 ps (top-R33: -207.9 ps, -33.2 ps), with 10 slew violators left
-  on repeaters of long wires (worst 808 ps). Detailed routing read
-  22,710 violations after its first pass, beside a bank sign-off run and
-  CI, and was stopped for the landing, so top-R35 has no GDS and no
-  sign-off. The
-  top's sign-off figures below are top-R32's, on the RTL of 94f390d, from its
-  sign-off run top-S5: SIGNOFF FAIL with 24 checks passing, among them DRC,
-  LVS, the routing rules, equivalence, crossings, the gate-level runs,
-  power, the grid and levels; slack, electrical, clocks, ir and macros miss,
-  each item a row of `signoff/pending` with its figure and cause. The causes
-  of top-R32's port skew, hold at the learn port, slew pins and clock slew
-  on `clk_reg` were read and fixed in the flow (0763b0c, a703c7c, af65176).
-  Top-R33, on the RTL before the latest change, routed with them to 0
-  violations (route report -202.5 ps, hold -19.8 ps) but was stopped before
-  its GDS, so their effect at sign-off is not yet known.
+- **hrt_top: laid out at the current RTL, not signed off.** Top-R36 is the
+  top from synthesis on the RTL of cdda4e2 with bank-R31's abstract and
+  views, 12 threads, 4 h 27 min: placed -1.7 ps (hold -4.6 ps), after the
+  tree -119.7 ps, on the global routes after the route stage's repairs
+  -185.8 ps and hold -54.1 ps with 0 overflow, detailed routing 0
+  violations after 8 passes, and the flow's route and finish report
+  -176.4 ps and hold -5.8 ps. Its whole sign-off run top-S6 had not ended
+  when this was written (its DRC and other layout checks were still
+  running). Of its checks that had ended, slack and electrical miss, macros
+  failed only on its stale pending row (removed), and lock, size,
+  structure, design, crossings, placement, equivalence, bench, coverage,
+  the RTL checks, parasitics, corners, power, the gate-level runs and
+  mutants pass. Setup misses by 300.6 ps at SS from bank 7 into R1 (release
+  top-S4: -218.4 ps) and hold by 53.5 ps at FF from `evt_ready` into
+  `u_evq/pop` (top-S4: -39.9 ps), with 146 slew pins (top-S4: 143). Each
+  miss is a row of `signoff/pending` with its cause, and
+  `runs/current_rtl_layout.rst` gives the causes against the release.
 - Why the top misses. The far spine's one-cycle segments (spine head to F1
   about 620 um, F1 to bank 7, bank 7 to R1 about 520 um, R1 to R0f about
   630 um) and the head to bank 3 (580 um) run mostly on M2 and M4 at about
@@ -101,53 +94,37 @@ was written for (`runs/rtl_faults.rst`, `runs/long_reset_aging.rst`,
   reconvergence credit. Spending the spine's two reserve cycles on the far
   path was reviewed and shown not to close timing on its own (design review
   RV-23 to RV-26); its trial's global routing did not converge (top-R30).
-  At the learn port hold and setup meet: `oldest_q` misses setup at SS by up
-  to 15.7 ps from `count_q`, and the route stage's hold repair, which keeps
-  the setup margin, inserted two buffers there.
+  Hold misses at the event port, where `evt_ready`'s input counts from a
+  reference register that the balance chains clock early at FF, and its
+  setup leaves the hold repair no room.
 
 Closed: the RTL faults above and the learn rate with the upper half off
 (0.700 learns a cycle in rotation, at least 0.545 at random, tests-B3 and
 tests-L1); the bank's sign-off at the current RTL in all three modes
-(bank-S22 on bank-R31 and bank-S21 on bank-R30, both SIGNOFF PASS); the bench, coverage and mutants of
-both levels on the current RTL (bank-S21, ci28, ci29); at the top of an earlier RTL
-(top-S5 on top-R32), DRC, LVS, equivalence, gate-level runs, crossings,
-power, the grid, placement, the routing rules, levels and the constraints
-checks; the project's clamp check, four-state runs, scan shift and floorplan
-checks on top-R32's and bank-R27's final databases (checks-C2, checks-U5);
-CI on a fresh clone with an empty HOME: every step passes on c2d8936 in
-13 min 20 s (ci30) and on bdc7e12 in 13 min 30 s (ci29), both on an idle
-machine, within the 20-minute aim, since the
-project's own bench builds are compiled without optimization (ci28 on
-76878c9, with them at -Os: 40 min 50 s).
+(bank-S22 on bank-R31, SIGNOFF PASS); the bench, coverage and mutants of
+both levels on the current RTL (bank-S22, top-S6, ci28 to ci30); the top's
+layout at the current RTL to GDS with 0 router violations (top-R36); at the
+top, equivalence, the gate-level runs, crossings, power, placement, the
+RTL checks and the constraints checks that top-S6 had ended; the project's
+floorplan and clamp checks and four-state runs on top-R36's and bank-R31's
+final databases (checks-C3); the hand-off views of both levels from them
+(views-V5); CI on a fresh clone with an empty HOME: every step passes on
+c2d8936 in 13 min 20 s on an idle machine (ci30).
 
-Open: the top's layout at the current RTL (top-R35 was stopped in detailed
-routing for the landing) and its sign-off (on top-R32: setup, hold, slew,
-clock slew on `clk_reg`, port skew at TT and FF, static IR, the abstract);
-the project's checks and the views on the current RTL, which need the top's
-final database; the project's flat timing (-257.9 ps setup, -43.7 ps hold on
-top-R32, checks-C2); the mutant survivors, among them two in the round
-after a switched reset that the new test `aging_sweep_round` does not kill
-(`signoff/pending`); review findings RV-15 (at the top), RV-18 and RV-20 to
-RV-23; one clean
+Open: the top's sign-off. Top-S6 misses setup, hold and slew, and its
+clocks, ir, DRC, LVS, routing and levels checks had not ended when this
+was written; `signoff/pending` holds each miss with its figure and cause,
+and the rows for clock slew, port skew and IR still give top-S5's figures
+on top-R32. Also open: the project's flat timing and scan shift on
+top-R36 (see the table), the mutant survivors (`signoff/pending`), review
+findings RV-15 (at the top), RV-18 and RV-20 to RV-23, and one clean
 `make signoff` from a checkout, which takes longer than a working session
-here.
+here (top-R36 alone took 4 h 27 min from synthesis on 12 threads).
 
-The RTL is that of cdda4e2, and the last commit that changes what CI runs is
-c2d8936 (a comment in the bench's make file after bdc7e12's build options);
-later commits change only this README and runs/. The figures come from the
-runs that each table row names. Rows that name
-bank-R30 and bank-R31 (RTL of cdda4e2, flow of d706acc), bank-S21 (eafa019),
-bank-S22 (70f5067), top-R35
-(cdda4e2, its route stage with the balance of ac4b474), ci25 to ci30,
-tests-G7 or tests-G8 are on the current RTL; the commits after eafa019 change
-only the top's route stage, tests, the bench's build options (bdc7e12),
-this README, runs/ and the pending list, and abe8108 only comments of one
-test after ci26. Bank-S21's bench and mutant figures precede the tests
-`aging_sweep_round` and `table_same_key`; ci28 to ci30 ran them.
-The others are on earlier RTL: tests-F3 and top-R33 on that of 753d226 and
-a07fbef, and bank-R27 and bank-S17, top-R32 and top-S5, checks-C2, checks-U5,
-views-V4 and CI ci22 on that of 94f390d. The current RTL's four-state, scan
-and flat timing checks and views need the top's new layout and were not run.
+The RTL is that of cdda4e2, and CI's last run is named in the Use section. The figures come from the runs that each
+table row names. Bank-R31, bank-S22, top-R36, top-S6, checks-C3 and views-V5
+ran at 70f5067 or 4132601, which have the flow and RTL of cdda4e2 and
+ac4b474. Rows that name an earlier run say so.
 
 | Target | Measured | Run, commit |
 |---|---|---|
@@ -165,23 +142,23 @@ and flat timing checks and views need the top's new layout and were not run.
 | Bank slew, clock slew, port skew | slew and capacitance pass; clock slew 37.3 ps against 60 ps at TT (bank-S17: 58.4 ps); port skew 23.9 ps against 45.45 ps | bank-S21, eafa019 |
 | Bank DRC, LVS, routing rules, detailed-route violations | pass (DRC: 0 violations, 20,164 markers in the rules that stock blocks break, on 63 of 315 windows); 0 | bank-S21, eafa019 |
 | Bank static IR, share 0.6% | 0.51% on the worse rail (3.56 mV) at 64.8 mW (bank-R28: 0.72% and 0.83%) | bank-S21, eafa019 |
-| SLVT at most 35% | bank 4.2% (bank-R27), top 9.8% (top-R32), both routed; bank-R30 4.8% in the flow's final report | checks-C2, 944b0e2; bank-R30, cdda4e2 |
-| Top placed setup at SS, goal -45 ps | +8.3 ps (TNS 0), hold -23.4 ps (top-R32 on the RTL of 94f390d: +0.5 ps, hold +1.5 ps) | top-R35, cdda4e2 |
+| SLVT at most 35% | top 7.4%, bank 4.8%, both routed | checks-C3 on top-R36 and bank-R31, 4132601 |
+| Top placed setup at SS, goal -45 ps | -1.7 ps (TNS -2 ps), hold -4.6 ps | top-R36, 70f5067 |
 | `pwr_clamp` bound 0.9 ns (DR-9) | met by 18.4 ps after the tree (report at the tree stage) | top-R14, 0353513 |
-| Top cells (estimate 16,000) | 21,652 logic cells, 32,915 placed, 36,134 routed | top-R32, f19e460 |
-| Top strip six times as long as tall, channels at most 10 um | 1,459.4 x 251.1 um (5.81), 8 um; pins, layers, SLVT and domain checks pass on the final databases | checks-C2 on top-R32 and bank-R27, 944b0e2 |
-| Top global route overflow | **0**; after the route stage's balance, repairs and incremental routing **setup -149.7 ps**, **hold -47.2 ps** (top-R32 on the RTL of 94f390d: -182.2 ps, -38.4 ps) | top-R35, cdda4e2 and ac4b474 |
-| Top clock tree | trunk, pin at the middle of the south edge, groups balanced at SS: after the tree **setup -119.2 ps** (TNS -27.9 ns), hold -5.9 ps (top-R32: -79.7 ps, TNS -22.0 ns, hold -0.6 ps) | top-R35, cdda4e2 |
-| Top detailed routing | **0 violations after four passes** (21,012 after the first), 1 h 18 min on 8 threads | top-R32, f19e460 |
-| Top routed setup and hold (sign-off) | setup **-247.8 ps at SS** in all_on and upper_off (bank 7 to R1; 1,997 of 19,191 endpoints), -53.9 ps at TT, FF passes; hold **-39.6 ps at FF** and -28.1 ps at TT at the learn port (108 endpoints at FF), -4.4 ps at SS in scan shift at `scan_in[1]`; output setup passes; top-R27 (release RTL): -218.4 ps, -39.9 ps | top-S5 on top-R32, 944b0e2; top-S4 on top-R27, 3824239 |
-| Top DRC, LVS, routing rules | **pass**: DRC 0 violations (258,885 markers in the rules that stock blocks break too, not judged), LVS, the routing rules | top-S5 on top-R32, 944b0e2 |
-| Top static IR, share 1.8% | **4.25% VDD, 8.07% VDD_SW, 5.15% VSS** on the routed top (top-R27: 3.88%, 6.23%, 5.32%) | top-S5 on top-R32, 944b0e2 |
-| Top slew, clock skew at ports | **156 pins over 320 ps** at SS (worst 637 ps); port buffers pass; **port skew 53.1 ps at FF** and 50.1 ps at TT against 45.45 ps on 5 of 908 port registers, led by `lrn_ready`; SS passes; clock slew at TT **84.9 ps on 33 of 7,789 pins** (clk_reg's tree) against 60 ps | top-S5 on top-R32, 944b0e2 |
-| No unclamped switched-to-VDD net | pass: 343 of 343 switched nets reach only clamp A inputs, 343 clamps enabled by the clamp synchronizer's second flop, 5 of 5 switched chain outputs clamped | checks-U5 on top-R32 final, be8271a |
-| Four-state run with the switched domain unknown | every output and all 29,802 watched VDD flops and flop signals known, and 33 lookups, 20 learns and 4 table reads match the model, on top-R32's and bank-R27's final netlists with a 20 ps flip-flop delay in the cell models (checks-X5 on top-R27: ten mismatches without it) | checks-C2 on top-R32 final, 944b0e2 |
-| Scan shift through every chain | top final: 11 of 11 chains, 53,403 flops in 6,952 shift cycles (chain 8: 6,888); bank final: 4 chains, 5,704 flops in 1,490 cycles | checks-C2 on top-R32 and bank-R27 final, 944b0e2 |
-| Flat timing across both levels | **-257.9 ps** setup at SS (bank 7 into R1), **hold -43.7 ps** at FF (learn port); scan shift hold -55.6 ps on the same path; top-R27: -269.1 ps, -40.3 ps | checks-C2 on top-R32 and bank-R27 final, 944b0e2; checks-T1 |
-| Hand-off views of both levels | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode, from top-R32 and bank-R27 (views-V4; the model against the routed top not compared on these); release 1.0: the top's model 51.0 to 69.9 ps optimistic on its input arcs at SS (views-V2) | views-V4, 944b0e2; views-V2, 3824239 |
+| Top cells (estimate 16,000) | 21,958 logic cells synthesized, 33,533 placed, 36,553 routed | top-R36, 70f5067 |
+| Top strip six times as long as tall, channels at most 10 um | 1,459.4 x 251.1 um (5.81), 8.02 um; pins, layers, SLVT and domain checks pass on the final databases | checks-C3 on top-R36 and bank-R31, 4132601 |
+| Top global route overflow | **0**; after the route stage's balance, repairs and incremental routing **setup -185.8 ps**, **hold -54.1 ps**, 10 slew violators | top-R36, 70f5067 |
+| Top clock tree | trunk, pin at the middle of the south edge, groups balanced at SS: after the tree **setup -119.7 ps** (TNS -60.7 ns), hold -5.1 ps | top-R36, 70f5067 |
+| Top detailed routing | **0 violations after eight passes** (21,875 after the first), 2 h 08 min on 12 threads | top-R36, 70f5067 |
+| Top routed setup and hold (sign-off) | setup **-300.6 ps at SS** in all_on and upper_off (bank 7 to R1; 2,338 of 19,297 endpoints), -84.2 ps at TT, FF passes; hold **-53.5 ps at FF**, -50.0 ps at TT and -33.1 ps at SS in every mode at `evt_ready` into `u_evq/pop` (212 endpoints at FF); release top-S4: -218.4 ps, -39.9 ps | top-S6 on top-R36, 4132601; top-S4 on top-R27, 3824239 |
+| Top DRC, LVS, routing rules | top-S6 had not ended these checks when this was written; on the earlier RTL, top-S5 on top-R32 passed all three (DRC 0 violations) | top-S6, 4132601; top-S5, 944b0e2 |
+| Top static IR, share 1.8% | top-S6 had not ended this check when this was written; top-S5 on top-R32 (earlier RTL): 4.25% VDD, 8.07% VDD_SW, 5.15% VSS; release top-S4: 3.88%, 6.23%, 5.32% | top-S5, 944b0e2 |
+| Top slew, clock skew at ports | **146 pins over 320 ps** at SS (worst 941 ps at `wire46192/A`), 91 at TT, 78 at FF (release top-S4: 143); clock slew and port skew: top-S6 had not ended that check when this was written (top-S5 on top-R32: port skew 53.1 ps at FF, clock slew 84.9 ps on `clk_reg`) | top-S6 on top-R36, 4132601 |
+| No unclamped switched-to-VDD net | pass: 343 of 343 switched nets reach only clamp A inputs, 343 clamps enabled by the clamp synchronizer's second flop, 5 of 5 switched chain outputs clamped | checks-C3 on top-R36 final, 4132601 |
+| Four-state run with the switched domain unknown | RTL: every output known, 33 lookups, 20 learns and 4 table reads match; after reset on the final netlists: every output known from edge E+14, 28 lookups, 1 learn and 1 table read match; the final netlists with the switched domain unknown had not ended when this was written | checks-C3 on top-R36 and bank-R31, 4132601 |
+| Scan shift through every chain | had not ended when this was written (checks-C2 on top-R32, earlier RTL: 11 of 11 chains, 53,403 flops) | checks-C3 on top-R36 and bank-R31, 4132601 |
+| Flat timing across both levels | had not ended when this was written (checks-C2 on top-R32, earlier RTL: -257.9 ps setup, -43.7 ps hold) | checks-C3 on top-R36 and bank-R31, 4132601 |
+| Hand-off views of both levels | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode, from top-R36 and bank-R31 (the model not compared with the routed top) | views-V5, 70f5067 and 4132601 |
 | `signoff --early` | pass in CI on both levels | CI ci20 on f39b375 |
 
 Weaknesses we know of:
@@ -204,8 +181,8 @@ Weaknesses we know of:
   units, has little routing margin: top-R16's last router violations and
   top-R19's overflow sat there. With the tree stage's hold cells cut by
   six, top-R21 routed it globally without overflow.
-- The bank's timing margins are thin: sign-off reads +15.9 ps setup and
-  +5.0 ps hold (bank-S17). The inputs' hold budget
+- The bank's timing margins are thin: sign-off reads +9.2 ps setup and
+  +4.7 ps hold (bank-S22). The inputs' hold budget
   counts on the top driving every bank input from a flip-flop, and each
   bank's `scan_out` changes no earlier than the 20 ps that the next bank's
   `scan_in` counts on (bank-S12). The bank outputs into the spine are held
@@ -231,7 +208,7 @@ Weaknesses we know of:
   bank 7 in the same cycle. The specification says so; outside a core reset
   the gates' enable equals the former one in every bench cycle (a probe, not
   kept).
-- Top IR on the routed top is 4.25% to 8.07% (top-S5), above the top's
+- Top IR on the routed top-R32 was 4.25% to 8.07% (top-S5), above the top's
   1.8%; closing it needs more VDD_SW bumps, less bank power (45.1 of the
   bank's 64.4 mW is its macros, with the 2.5 mW estimate each) or another
   split between the levels. 15 VDD bump sites east of the domain boundary land on
@@ -270,12 +247,7 @@ Weaknesses we know of:
   switched reset no test was found.
 - The bank's port registers are held near their mean clock arrival by
   moving their clock pins to other leaf nets after the tree, which lengthens
-  those nets: the bank's clock slew at TT rose from 36.1 ps (bank-S15) to
-  58.4 ps against the limit of 60 ps (bank-S17).
-- Top-R32 was placed, clocked and routed on bank-R26's views and finished
-  with bank-R27's GDS and views, which differ in the Liberty timing and, by
-  36 nm, in the abstract's obstructions. The flow, run again from a checkout,
-  lays the top out anew on bank-R27's views.
+  those nets (bank clock slew 37.3 ps at TT against 60 ps, bank-S22).
 - Timing through the SRAMs rests on the kit's typical-only view with a 10%
   derate, and power and IR on 2.5 mW a macro: these figures are estimates.
 
@@ -307,33 +279,16 @@ model`) and Sphinx (for `make docs`).
     make checks         the project's own checks (they need both final databases)
     make signoff        both levels to GDS, sign-off of each, then the project's
                         checks on the final databases (the top's detailed
-                        routing stops after pass 20 at the latest; four passes
-                        took 1 h 18 min on 8 threads in top-R32)
+                        routing stops after pass 20 at the latest; eight
+                        passes took 2 h 08 min on 12 threads in top-R36)
     make views          the hand-off views of both levels
 
 The test command, which `.ci/run` calls, is `make ci`. It takes the bank
 through global placement only, and the bank's floorplan check, early
-sign-off and abstract read that database. Clean clones of c2d8936 and
-bdc7e12 with an empty HOME passed it in 13 min 20 s and 13 min 30 s on an
-otherwise idle machine (ci30, ci29). A
-clean clone of 09719bd with an
-empty HOME passed it in 10 min 5 s on an otherwise idle machine, with the
-bank's and top's function runs and the two skew benches side by side (ci22;
-one after another, a95f5a8 took 25 min 47 s, ci21). A clean clone of e6218f0 with an
-empty HOME and default settings passed it in 19 min 10 s on an otherwise idle
-machine (mutants 28/30 and 20/20 in the bank, 29/30 and 19/20 at the top;
-`power_skew` and `power_skew_early` passed). A clean clone of a39fb2e passed
-in 20 min 15 s beside a whole
-bank sign-off run on 8 threads (mutants unchanged, `power_skew` and
-`power_skew_early` passed); the clone of f2c6e21 before it failed the
-bank's early sign-off run on the inputs' budget window, which a39fb2e
-fixed. A clean clone of 1a12caf with an
-empty HOME and default settings passed it in 18 min 20 s on an otherwise
-idle machine (mutants 28/30 and 20/20 in the bank, 29/30 and 19/20 at the
-top; the `power_skew` run passed), and a clean clone of 9b558f4 in
-14 min 16 s beside one two-thread job. A clean clone of 7ef6f25,
-which still took the bank through detailed placement, needed 27 min 14 s.
-The bench and mutant sign-off runs go beside the flow.
+sign-off and abstract read that database. A clean clone of c2d8936
+with an empty HOME passed `.ci/run` in 13 min 20 s on an idle machine
+(ci30); later commits change only the README, runs/, the integration notes,
+a picture and `signoff/pending`. The bench and mutant sign-off runs go beside the flow.
 
 ## Hand-off views
 
@@ -341,6 +296,15 @@ The bench and mutant sign-off runs go beside the flow.
 `build/views/hrt_top/` and `build/views/hrt_bank/`. `make signoff` builds them
 before its sign-off runs; `VIEWS_TOP_RESULTS` and `VIEWS_BANK_RESULTS` name
 another results folder (with `6_final.odb`, `.v` and `.gds`) to take them from.
+
+The current hand-off views are run views-V5: `make bank-views` and
+`make top-views` at 70f5067 and 4132601, which have the same flow and RTL
+(that of cdda4e2), from
+bank-R31's and top-R36's final databases, 2 threads each. The top is not
+signed off, and its views carry the misses listed above. The top's model
+was not compared with the routed top (`make views-report` was not run on
+them), and the integration notes still give release 1.0's figures.
+Release 1.0's views are views-V2 on bank-R21 and top-R27.
 
 | File (`LEVEL` is `hrt_top` or `hrt_bank`) | Contents |
 |---|---|
