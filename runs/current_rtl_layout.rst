@@ -147,3 +147,21 @@ flow's constraints and its own extraction (``report_checks`` at SS and FF,
      - The route stage left 10 violators on repeaters of long wires, and the
        rest appear on the extracted parasitics after detailed routing. Not
        read further.
+   * - Port skew at the port registers
+     - pass; 49.5 ps at SS, 51.1 at TT, 49.7 at FF
+     - The learn port's five registers, led by ``count_q[0]``, hang on the
+       leaf that the tree stage now puts behind a repeater (113.7 um from
+       its driver). They arrive about 50 ps after the mean at every corner,
+       where top-S5 had them 38.8 ps late at SS and 50 to 53 ps late at TT
+       and FF, so the repeater moved the slow corner's arrival later instead
+       of bringing the fast ones back. Why the balance after the repeater
+       leaves the leaf late was not read. Their hold now passes.
+
+The clock slew on ``clk_reg``'s tree now passes (top-S4: 83.6 ps), so its
+pending row was removed. Static IR, DRC, routing, the grid, exceptions and
+levels had not ended when this record was written. The project's flat
+timing (checks-C3, its own folder) read setup -310.0 ps at SS in
+``all_on`` on the same bank 7 to R1 path, 580 s for that corner; its hold
+corner and the other modes had not ended. The four-state run of the final
+netlists with the switched domain unknown and the top's scan shift were
+still running.

@@ -78,13 +78,14 @@ was written for (`runs/rtl_faults.rst`, `runs/long_reset_aging.rst`,
   violations after 8 passes, and the flow's route and finish report
   -176.4 ps and hold -5.8 ps. Its whole sign-off run top-S6 had not ended
   when this was written (its DRC and other layout checks were still
-  running). Of its checks that had ended, slack and electrical miss, macros
-  failed only on its stale pending row (removed), and lock, size,
-  structure, design, crossings, placement, equivalence, bench, coverage,
-  the RTL checks, parasitics, corners, power, the gate-level runs and
-  mutants pass. Setup misses by 300.6 ps at SS from bank 7 into R1 (release
+  running). Of its checks that had ended, slack, electrical and clocks
+  (port skew) miss, macros and clocks also failed on stale pending rows
+  (removed), and lock, size, structure, design, crossings, placement,
+  equivalence, bench, coverage, the RTL checks, parasitics, corners, power,
+  the gate-level runs, mutants, LVS, sdc and constrained pass. Setup misses by 300.6 ps at SS from bank 7 into R1 (release
   top-S4: -218.4 ps) and hold by 53.5 ps at FF from `evt_ready` into
-  `u_evq/pop` (top-S4: -39.9 ps), with 146 slew pins (top-S4: 143). Each
+  `u_evq/pop` (top-S4: -39.9 ps), with 146 slew pins (top-S4: 143) and
+  port skew of 51.1 ps at TT at the learn port (top-S4: pass). Each
   miss is a row of `signoff/pending` with its cause, and
   `runs/current_rtl_layout.rst` gives the causes against the release.
 - Why the top misses. The far spine's one-cycle segments (spine head to F1
@@ -105,17 +106,17 @@ tests-L1); the bank's sign-off at the current RTL in all three modes
 both levels on the current RTL (bank-S22, top-S6, ci28 to ci30); the top's
 layout at the current RTL to GDS with 0 router violations (top-R36); at the
 top, equivalence, the gate-level runs, crossings, power, placement, the
-RTL checks and the constraints checks that top-S6 had ended; the project's
-floorplan and clamp checks and four-state runs on top-R36's and bank-R31's
-final databases (checks-C3); the hand-off views of both levels from them
+RTL checks, LVS, clock slew and the constraints checks that top-S6 had
+ended; the project's floorplan and clamp checks, the four-state runs on the
+RTL and after reset, and the bank's scan shift (4 chains, 5,729 flops) on
+top-R36's and bank-R31's final databases (checks-C3); the hand-off views of both levels from them
 (views-V5); CI on a fresh clone with an empty HOME: every step passes on
 c2d8936 in 13 min 20 s on an idle machine (ci30).
 
-Open: the top's sign-off. Top-S6 misses setup, hold and slew, and its
-clocks, ir, DRC, LVS, routing and levels checks had not ended when this
-was written; `signoff/pending` holds each miss with its figure and cause,
-and the rows for clock slew, port skew and IR still give top-S5's figures
-on top-R32. Also open: the project's flat timing and scan shift on
+Open: the top's sign-off. Top-S6 misses setup, hold, slew and port skew,
+and its ir, DRC, routing, grid, exceptions and levels checks had not ended
+when this was written; `signoff/pending` holds each miss with its figure
+and cause, and the IR rows still give top-S5's figures on top-R32. Also open: the project's flat timing and scan shift on
 top-R36 (see the table), the mutant survivors (`signoff/pending`), review
 findings RV-15 (at the top), RV-18 and RV-20 to RV-23, and one clean
 `make signoff` from a checkout, which takes longer than a working session
@@ -153,11 +154,11 @@ ac4b474. Rows that name an earlier run say so.
 | Top routed setup and hold (sign-off) | setup **-300.6 ps at SS** in all_on and upper_off (bank 7 to R1; 2,338 of 19,297 endpoints), -84.2 ps at TT, FF passes; hold **-53.5 ps at FF**, -50.0 ps at TT and -33.1 ps at SS in every mode at `evt_ready` into `u_evq/pop` (212 endpoints at FF); release top-S4: -218.4 ps, -39.9 ps | top-S6 on top-R36, 4132601; top-S4 on top-R27, 3824239 |
 | Top DRC, LVS, routing rules | top-S6 had not ended these checks when this was written; on the earlier RTL, top-S5 on top-R32 passed all three (DRC 0 violations) | top-S6, 4132601; top-S5, 944b0e2 |
 | Top static IR, share 1.8% | top-S6 had not ended this check when this was written; top-S5 on top-R32 (earlier RTL): 4.25% VDD, 8.07% VDD_SW, 5.15% VSS; release top-S4: 3.88%, 6.23%, 5.32% | top-S5, 944b0e2 |
-| Top slew, clock skew at ports | **146 pins over 320 ps** at SS (worst 941 ps at `wire46192/A`), 91 at TT, 78 at FF (release top-S4: 143); clock slew and port skew: top-S6 had not ended that check when this was written (top-S5 on top-R32: port skew 53.1 ps at FF, clock slew 84.9 ps on `clk_reg`) | top-S6 on top-R36, 4132601 |
+| Top slew, clock skew at ports | **146 pins over 320 ps** at SS (worst 941 ps at `wire46192/A`), 91 at TT, 78 at FF (release top-S4: 143); **port skew 49.5 ps at SS, 51.1 ps at TT, 49.7 ps at FF** against 45.45 ps, led by the learn port's `count_q[0]` (release: pass); clock slew passes, `clk_reg`'s tree included (top-S5: 84.9 ps) | top-S6 on top-R36, 4132601 |
 | No unclamped switched-to-VDD net | pass: 343 of 343 switched nets reach only clamp A inputs, 343 clamps enabled by the clamp synchronizer's second flop, 5 of 5 switched chain outputs clamped | checks-C3 on top-R36 final, 4132601 |
 | Four-state run with the switched domain unknown | RTL: every output known, 33 lookups, 20 learns and 4 table reads match; after reset on the final netlists: every output known from edge E+14, 28 lookups, 1 learn and 1 table read match; the final netlists with the switched domain unknown had not ended when this was written | checks-C3 on top-R36 and bank-R31, 4132601 |
 | Scan shift through every chain | had not ended when this was written (checks-C2 on top-R32, earlier RTL: 11 of 11 chains, 53,403 flops) | checks-C3 on top-R36 and bank-R31, 4132601 |
-| Flat timing across both levels | had not ended when this was written (checks-C2 on top-R32, earlier RTL: -257.9 ps setup, -43.7 ps hold) | checks-C3 on top-R36 and bank-R31, 4132601 |
+| Flat timing across both levels | all_on setup **-310.0 ps** at SS (bank 7 into R1); the hold corner and the other modes had not ended when this was written (release checks-T1: -269.1 ps, -40.3 ps) | checks-C3 on top-R36 and bank-R31, 913d534 |
 | Hand-off views of both levels | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode, from top-R36 and bank-R31 (the model not compared with the routed top) | views-V5, 70f5067 and 4132601 |
 | `signoff --early` | pass in CI on both levels | CI ci20 on f39b375 |
 
