@@ -165,3 +165,18 @@ timing (checks-C3, its own folder) read setup -310.0 ps at SS in
 corner and the other modes had not ended. The four-state run of the final
 netlists with the switched domain unknown and the top's scan shift were
 still running.
+
+Top-S6's ir check ended after the above:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 3 items passed, 2894 s
+         fail drop/VSS: 5.6494 % (at most 1.8), 39.5 mV at u_seg_hi/_0866_ (868.32, 44.28)
+         fail drop/VDD_SW: 8.7303 % (at most 1.8), 61.1 mV at u_seg_hi/_0954_ (866.862, 44.01)
+         fail drop/VDD: 4.21 % (at most 1.8), 29.5 mV at place40978 (580.068, 44.01)
+
+All three rails read worse than the release's top-S4 (3.88%, 6.23%,
+5.32%), and VDD_SW and VSS worse than top-S5 (8.07%, 5.15%). The worst
+nodes lie where top-S5's did, in the spine band by the domain boundary and
+under bank 2. Why the drop grew was not read; the grid and the bump map
+are unchanged since the release.

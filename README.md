@@ -78,8 +78,8 @@ was written for (`runs/rtl_faults.rst`, `runs/long_reset_aging.rst`,
   violations after 8 passes, and the flow's route and finish report
   -176.4 ps and hold -5.8 ps. Its whole sign-off run top-S6 had not ended
   when this was written (its DRC and other layout checks were still
-  running). Of its checks that had ended, slack, electrical and clocks
-  (port skew) miss, macros and clocks also failed on stale pending rows
+  running). Of its checks that had ended, slack, electrical, clocks (port
+  skew) and ir miss, macros and clocks also failed on stale pending rows
   (removed), and lock, size, structure, design, crossings, placement,
   equivalence, bench, coverage, the RTL checks, parasitics, corners, power,
   the gate-level runs, mutants, LVS, sdc and constrained pass. Setup misses by 300.6 ps at SS from bank 7 into R1 (release
@@ -114,9 +114,10 @@ top-R36's and bank-R31's final databases (checks-C3); the hand-off views of both
 c2d8936 in 13 min 20 s on an idle machine (ci30).
 
 Open: the top's sign-off. Top-S6 misses setup, hold, slew and port skew,
-and its ir, DRC, routing, grid, exceptions and levels checks had not ended
-when this was written; `signoff/pending` holds each miss with its figure
-and cause, and the IR rows still give top-S5's figures on top-R32. Also open: the project's flat timing and scan shift on
+and static IR (4.21%, 8.73% and 5.65% against 1.8%), and its DRC, routing,
+grid, exceptions and levels checks had not ended when this was written.
+`signoff/pending` holds each miss with its figure and cause; its IR rows,
+written before top-S6's ir check ended, still give top-S5's figures. Also open: the project's flat timing and scan shift on
 top-R36 (see the table), the mutant survivors (`signoff/pending`), review
 findings RV-15 (at the top), RV-18 and RV-20 to RV-23, and one clean
 `make signoff` from a checkout, which takes longer than a working session
@@ -152,8 +153,8 @@ ac4b474. Rows that name an earlier run say so.
 | Top clock tree | trunk, pin at the middle of the south edge, groups balanced at SS: after the tree **setup -119.7 ps** (TNS -60.7 ns), hold -5.1 ps | top-R36, 70f5067 |
 | Top detailed routing | **0 violations after eight passes** (21,875 after the first), 2 h 08 min on 12 threads | top-R36, 70f5067 |
 | Top routed setup and hold (sign-off) | setup **-300.6 ps at SS** in all_on and upper_off (bank 7 to R1; 2,338 of 19,297 endpoints), -84.2 ps at TT, FF passes; hold **-53.5 ps at FF**, -50.0 ps at TT and -33.1 ps at SS in every mode at `evt_ready` into `u_evq/pop` (212 endpoints at FF); release top-S4: -218.4 ps, -39.9 ps | top-S6 on top-R36, 4132601; top-S4 on top-R27, 3824239 |
-| Top DRC, LVS, routing rules | top-S6 had not ended these checks when this was written; on the earlier RTL, top-S5 on top-R32 passed all three (DRC 0 violations) | top-S6, 4132601; top-S5, 944b0e2 |
-| Top static IR, share 1.8% | top-S6 had not ended this check when this was written; top-S5 on top-R32 (earlier RTL): 4.25% VDD, 8.07% VDD_SW, 5.15% VSS; release top-S4: 3.88%, 6.23%, 5.32% | top-S5, 944b0e2 |
+| Top DRC, LVS, routing rules | LVS passes; DRC and the routing rules had not ended in top-S6 when this was written (on the earlier RTL, top-S5 on top-R32 passed both, DRC 0 violations) | top-S6 on top-R36, 4132601; top-S5, 944b0e2 |
+| Top static IR, share 1.8% | **4.21% VDD, 8.73% VDD_SW, 5.65% VSS** (VDD_SW and VSS worst at `u_seg_hi` cells by the domain boundary in the spine band, as in top-S5); release top-S4: 3.88%, 6.23%, 5.32% | top-S6 on top-R36, 4132601 |
 | Top slew, clock skew at ports | **146 pins over 320 ps** at SS (worst 941 ps at `wire46192/A`), 91 at TT, 78 at FF (release top-S4: 143); **port skew 49.5 ps at SS, 51.1 ps at TT, 49.7 ps at FF** against 45.45 ps, led by the learn port's `count_q[0]` (release: pass); clock slew passes, `clk_reg`'s tree included (top-S5: 84.9 ps) | top-S6 on top-R36, 4132601 |
 | No unclamped switched-to-VDD net | pass: 343 of 343 switched nets reach only clamp A inputs, 343 clamps enabled by the clamp synchronizer's second flop, 5 of 5 switched chain outputs clamped | checks-C3 on top-R36 final, 4132601 |
 | Four-state run with the switched domain unknown | RTL: every output known, 33 lookups, 20 learns and 4 table reads match; after reset on the final netlists: every output known from edge E+14, 28 lookups, 1 learn and 1 table read match; the final netlists with the switched domain unknown had not ended when this was written | checks-C3 on top-R36 and bank-R31, 4132601 |
@@ -209,7 +210,7 @@ Weaknesses we know of:
   bank 7 in the same cycle. The specification says so; outside a core reset
   the gates' enable equals the former one in every bench cycle (a probe, not
   kept).
-- Top IR on the routed top-R32 was 4.25% to 8.07% (top-S5), above the top's
+- Top IR on the routed top-R36 is 4.21% to 8.73% (top-S6), above the top's
   1.8%; closing it needs more VDD_SW bumps, less bank power (45.1 of the
   bank's 64.4 mW is its macros, with the 2.5 mW estimate each) or another
   split between the levels. 15 VDD bump sites east of the domain boundary land on
