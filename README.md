@@ -111,7 +111,8 @@ ended; the project's floorplan and clamp checks, the four-state runs on the
 RTL and after reset, and the bank's scan shift (4 chains, 5,729 flops) on
 top-R36's and bank-R31's final databases (checks-C3); the hand-off views of both levels from them
 (views-V5); CI on a fresh clone with an empty HOME: every step passes on
-c2d8936 in 13 min 20 s on an idle machine (ci30).
+8064926 in 25 min 3 s beside the top's sign-off (ci32) and on c2d8936 in
+13 min 20 s on an idle machine (ci30).
 
 Open: the top's sign-off. Top-S6 misses setup, hold, slew and port skew,
 and static IR (4.21%, 8.73% and 5.65% against 1.8%), and its DRC, routing,
@@ -287,10 +288,11 @@ model`) and Sphinx (for `make docs`).
 
 The test command, which `.ci/run` calls, is `make ci`. It takes the bank
 through global placement only, and the bank's floorplan check, early
-sign-off and abstract read that database. A clean clone of c2d8936
-with an empty HOME passed `.ci/run` in 13 min 20 s on an idle machine
-(ci30); later commits change only the README, runs/, the integration notes,
-a picture and `signoff/pending`. The bench and mutant sign-off runs go beside the flow.
+sign-off and abstract read that database. The last commit that changes
+what CI runs is 8064926 (`signoff/pending`). A clean clone of it with an
+empty HOME passed `.ci/run` in 25 min 3 s beside the top's sign-off run and
+checks (ci32); c2d8936 passed in 13 min 20 s on an idle machine (ci30).
+Later commits change only the README and runs/. The bench and mutant sign-off runs go beside the flow.
 
 ## Hand-off views
 
