@@ -111,14 +111,16 @@ ended; the project's floorplan and clamp checks, the four-state runs on the
 RTL and after reset, and the bank's scan shift (4 chains, 5,729 flops) on
 top-R36's and bank-R31's final databases (checks-C3); the hand-off views of both levels from them
 (views-V5); CI on a fresh clone with an empty HOME: every step passes on
-8064926 in 25 min 3 s beside the top's sign-off (ci32) and on c2d8936 in
-13 min 20 s on an idle machine (ci30).
+8064926, the last commit that changes what CI runs (ci32).
 
 Open: the top's sign-off. Top-S6 misses setup, hold, slew and port skew,
 and static IR (4.21%, 8.73% and 5.65% against 1.8%), and its DRC, routing,
 grid, exceptions and levels checks had not ended when this was written.
 `signoff/pending` holds each miss with its figure and cause; its IR rows,
-written before top-S6's ir check ended, still give top-S5's figures. Also open: the project's flat timing and scan shift on
+written before top-S6's ir check ended, still give top-S5's figures. CI's time on 8064926 is open too: ci32 took
+25 min 3 s beside the top's sign-off, over the 20-minute aim, and was not
+repeated on an idle machine (c2d8936, which differs from it only in
+`signoff/pending`, took 13 min 20 s idle in ci30). Also open: the project's flat timing and scan shift on
 top-R36 (see the table), the mutant survivors (`signoff/pending`), review
 findings RV-15 (at the top), RV-18 and RV-20 to RV-23, and one clean
 `make signoff` from a checkout, which takes longer than a working session
